@@ -104,15 +104,21 @@ Bits           Field        Meaning
 A beat with status ``TIMEOUT`` reports the restored level as level A, has
 ``b_valid`` at 0, and carries the order ID in ``[47:16]`` and 0 in ``[15:0]``.
 A configuration response has every field 0 except status, the address in
-``[39:32]`` and the data in ``[31:0]``.
+``[39:32]`` and the data in ``[31:0]``. The data of a ``CFG_REJECTED`` beat is
+0.
 
 The instrument and side of a beat are those of the order that the event names
 when it rests, or those of the add itself. The best price is reported for them
 after the event, whatever the status. A beat whose event names no resting order
 (an unknown ID, or an unknown kind) has instrument, side and best price at 0.
-A level is reported only when it lies in the window and the status is not a
-``REJ_*`` code. The level fields then give the level after the event, also when
-the event left it unchanged (a ``CONFIRMED`` beat).
+For an add, they are always the add's own. A level is reported only when it
+lies in the window and the status is not a ``REJ_*`` code, except in a fill
+beat, where level A is reported when the first fill applied and level B when the
+second fill applied (``fill2`` 1 or 2), each in the window. The level fields
+then give the level after the event, also when the event left it unchanged (a
+``CONFIRMED`` beat). Every field that is not reported is 0: the best price when
+``best_valid`` is 0, and the price, quantity and count of a level that is not
+reported.
 
 Status codes
 ~~~~~~~~~~~~
@@ -273,7 +279,7 @@ register's new value, or ``CFG_REJECTED``.
 Address     Name          Type  Reset             Bits
 =========== ============= ===== ================= =============================================
 0x00        VERSION       RO    0x5342_0001       block version
-0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write above 254 is rejected
+0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
 0x02        STATUS        RO    0                 ``[0]`` reserved (journal overflow), reads 0
 0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
 0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
@@ -287,7 +293,11 @@ Address     Name          Type  Reset             Bits
 Counters stop at 65,535. A write of any value to an RC register clears it and
 returns ``CFG_WRITE`` with value 0. A write to ``WINDOW[i]`` is applied only
 when ``ORDERS[i]`` is 0, else it is rejected, so no resting order ever changes
-tick. Writes to RO registers and any access to another address are rejected.
+tick. Bits of the write data above a register's fields are ignored and read
+as 0. Writes to RO registers and any access to another address are rejected.
+
+A rollback that held a level at 16,777,215 leaves later changes to that level
+to count from there, modulo 2^24.
 
 Throughput, contention and latency
 ----------------------------------
