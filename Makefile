@@ -1,0 +1,29 @@
+SIGNOFF_CONFIG := signoff/sbr.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: all test mutants coverage signoff ci clean
+
+all: place
+
+# FUNCTION
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/test
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# FULL SIGN-OFF
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+ci: test place early check-floorplan check-floorplan-fails
+
+clean:
+	rm -rf build/*
+
+-include flow/flow.mk
+-include model/model.mk

@@ -1,0 +1,41 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [expr {[info exists ::env(SBR_FLOW_DIR)] ? $::env(SBR_FLOW_DIR) : "build/flow"}]
+set stage_dir $flow_dir/stages
+set report_dir $flow_dir/reports
+set threads 8
+
+# FLOORPLAN
+set utilization 0.46
+set aspect_ratio 4.0
+set core_margin 2.16                    ;# die edge to core, a multiple of the row and M4 pitches
+set macro_grid 0.054                    ;# one site
+set pin_channel 14.0                    ;# between facing macro pin edges
+set ingress_width 24.0
+set lanes_width 30.0
+set egress_width 30.0
+set least_gap 8.0
+set macro_halo 1.08
+set mouth_depth 6.0                     ;# partial blockage below each pin channel
+set mouth_density 50
+set tap_distance 25
+
+# POWER GRID
+set rail_pitch 0.54
+set mesh_width 1.6
+set mesh_pitch 10.8
+set macro_strap_width 0.12
+set macro_strap_pitch 2.16
+set supply_pin_layer M9
+
+# SIGNAL ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# SCAN
+set scan_chains 16
+set scan_stitched 0
+
+# PLACEMENT
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}

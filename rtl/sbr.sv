@@ -1,0 +1,497 @@
+// Speculative order-book reconciler of one market-data channel.
+module sbr
+  import sbr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ev_valid,
+  output logic         ev_ready,
+  input  logic [127:0] ev_data,
+  output logic         upd_valid,
+  input  logic         upd_ready,
+  output logic [127:0] upd_data,
+  input  logic         scan_en,
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
+);
+
+  assign scan_out = '0;
+
+  // RESET AND INIT SWEEP
+  logic       reset;
+  logic       init_active;
+  logic       init_done;
+  logic [7:0] init_row;
+
+  sbr_reset_reg u_reset (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .reset(reset)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_active <= 1'b1;
+      init_done <= 1'b0;
+      init_row <= '0;
+    end
+    else if (init_active) begin
+      init_row <= init_row + 8'd1;
+      if (init_row == 8'hFF) begin
+        init_active <= 1'b0;
+        init_done <= 1'b1;
+      end
+    end
+  end
+
+  // SHARED SIGNALS
+  logic                       freeze;
+  logic [31:0][15:0]          window_base;
+  logic [31:0]                window_enable;
+  logic [8:0]                 timeout;
+  logic [8:0]                 now;
+  order_write_t [FILL_LANES-1:0]   order_writes;
+  journal_write_t [FILL_LANES-1:0] journal_writes;
+
+  // INGRESS
+  logic         head_valid;
+  logic [127:0] head_data;
+  logic         head_pop;
+  logic         head_pop_early;
+  logic         insert_credit;
+  logic         timeout_take;
+  logic [1:0]   credit_return;
+
+  sbr_ingress u_ingress (
+    .clk           (clk),
+    .reset         (reset),
+    .rst_n         (rst_n),
+    .init_done     (init_done),
+    .ev_valid      (ev_valid),
+    .ev_ready      (ev_ready),
+    .ev_data       (ev_data),
+    .head_pop      (head_pop),
+    .head_pop_early(head_pop_early),
+    .insert_take   (timeout_take),
+    .credit_return (credit_return),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .insert_credit (insert_credit)
+  );
+
+  // DEC
+  slot_t      dec_slot;
+  slot_t      req_slot;
+  slot_t      mem_slot;
+  slot_t      oret_slot;
+  logic       config_busy;
+  logic       sweep_hold;
+  logic       expired_valid;
+  logic [1:0] expired_bank;
+  logic [7:0] expired_set;
+  logic       expired_entry;
+  logic [1:0] expired_slot;
+  logic [8:0] expired_stamp;
+
+  assign config_busy = (dec_slot.valid && dec_slot.op == OP_CONFIG) || (req_slot.valid && req_slot.op == OP_CONFIG)
+                       || (mem_slot.valid && mem_slot.op == OP_CONFIG) || (oret_slot.valid && oret_slot.op == OP_CONFIG);
+
+  sbr_issue u_issue (
+    .clk           (clk),
+    .reset         (reset),
+    .init_done     (init_done),
+    .freeze        (freeze),
+    .config_busy   (config_busy),
+    .sweep_hold    (sweep_hold),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_pop      (head_pop),
+    .head_pop_early(head_pop_early),
+    .insert_credit (insert_credit),
+    .timeout_valid (expired_valid),
+    .timeout_bank  (expired_bank),
+    .timeout_set   (expired_set),
+    .timeout_entry (expired_entry),
+    .timeout_slot  (expired_slot),
+    .timeout_stamp (expired_stamp),
+    .timeout_take  (timeout_take),
+    .dec_slot      (dec_slot)
+  );
+
+  // FRONT STAGES, held together by the ORET freeze
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      req_slot <= '0;
+      mem_slot <= '0;
+      oret_slot <= '0;
+    end
+    else if (!freeze) begin
+      req_slot <= dec_slot;
+      mem_slot <= req_slot;
+      oret_slot <= mem_slot;
+    end
+  end
+
+  // ORDER AND JOURNAL BANKS
+  logic [7:0][127:0] order_return;
+  logic [3:0][63:0]  journal_return;
+  logic [3:0]        sweep_request;
+  logic [3:0][7:0]   sweep_row;
+  logic [3:0]        sweep_accept;
+  logic [3:0]        sweep_data_valid;
+  logic [3:0][63:0]  sweep_data;
+
+  for (genvar i = 0; i < 8; i++) begin : g_order_bank
+    logic         read_valid;
+    logic [7:0]   read_row;
+    logic         deposit_valid;
+    logic [7:0]   deposit_row;
+    logic [127:0] deposit_data;
+
+    always_comb begin
+      read_valid = 1'b0;
+      read_row = '0;
+      if (dec_slot.valid && dec_slot.access0.valid && dec_slot.access0.bank == 3'(i)) begin
+        read_valid = 1'b1;
+        read_row = dec_slot.access0.row;
+      end
+      if (dec_slot.valid && dec_slot.access1.valid && dec_slot.access1.bank == 3'(i)) begin
+        read_valid = 1'b1;
+        read_row = dec_slot.access1.row;
+      end
+      deposit_valid = 1'b0;
+      deposit_row = '0;
+      deposit_data = '0;
+      for (int l = 0; l < FILL_LANES; l++)
+        if (order_writes[l].valid && order_writes[l].bank == 3'(i)) begin
+          deposit_valid = 1'b1;
+          deposit_row = order_writes[l].row;
+          deposit_data = order_writes[l].data;
+        end
+    end
+
+    sbr_order_bank u_bank (
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .freeze       (freeze),
+      .init_active  (init_active),
+      .init_row     (init_row),
+      .read_valid   (read_valid),
+      .read_row     (read_row),
+      .deposit_valid(deposit_valid),
+      .deposit_row  (deposit_row),
+      .deposit_data (deposit_data),
+      .return_data  (order_return[i])
+    );
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_journal_bank
+    logic        read_valid;
+    logic [7:0]  read_row;
+    logic        deposit_valid;
+    logic [7:0]  deposit_row;
+    logic [63:0] deposit_data;
+
+    always_comb begin
+      read_valid = 1'b0;
+      read_row = '0;
+      if (dec_slot.valid && dec_slot.access0.valid && dec_slot.access0.journal && dec_slot.access0.bank[2:1] == 2'(i)) begin
+        read_valid = 1'b1;
+        read_row = dec_slot.access0.row;
+      end
+      if (dec_slot.valid && dec_slot.access1.valid && dec_slot.access1.journal && dec_slot.access1.bank[2:1] == 2'(i)) begin
+        read_valid = 1'b1;
+        read_row = dec_slot.access1.row;
+      end
+      deposit_valid = 1'b0;
+      deposit_row = '0;
+      deposit_data = '0;
+      for (int l = 0; l < FILL_LANES; l++)
+        if (journal_writes[l].valid && journal_writes[l].bank == 2'(i)) begin
+          deposit_valid = 1'b1;
+          deposit_row = journal_writes[l].row;
+          deposit_data = journal_writes[l].data;
+        end
+    end
+
+    sbr_journal_bank u_bank (
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .freeze          (freeze),
+      .init_active     (init_active),
+      .init_row        (init_row),
+      .read_valid      (read_valid),
+      .read_row        (read_row),
+      .deposit_valid   (deposit_valid),
+      .deposit_row     (deposit_row),
+      .deposit_data    (deposit_data),
+      .sweep_request   (sweep_request[i]),
+      .sweep_row       (sweep_row[i]),
+      .sweep_accept    (sweep_accept[i]),
+      .sweep_data_valid(sweep_data_valid[i]),
+      .sweep_data      (sweep_data[i]),
+      .return_data     (journal_return[i])
+    );
+  end
+
+  // FILL LANES
+  lane_result_t [FILL_LANES-1:0] lane_result;
+  lane_action_t [FILL_LANES-1:0] lane_action;
+  lane_action_t                  first_action;
+  lane_action_t                  second_action;
+  logic                          reject;
+
+  for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
+    access_t access;
+    logic    active;
+
+    assign access = (l % 2 == 0) ? oret_slot.access0 : oret_slot.access1;
+    assign active = oret_slot.valid && access.valid && (LANE_PAIRS == 1 || oret_slot.pair == 1'(l / 2));
+    assign lane_action[l] = !(LANE_PAIRS == 1 || oret_slot.pair == 1'(l / 2)) ? '0
+                            : (l % 2 == 0) ? first_action : second_action;
+
+    sbr_fill_lane u_lane (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .freeze        (freeze),
+      .oret_active   (active),
+      .oret_slot     (oret_slot),
+      .oret_access   (access),
+      .order_set_in  (order_return[access.bank]),
+      .journal_set_in(journal_return[access.bank[2:1]]),
+      .order_writes  (order_writes),
+      .journal_writes(journal_writes),
+      .window_base   (window_base),
+      .result        (lane_result[l]),
+      .action        (lane_action[l]),
+      .reject        (reject),
+      .now           (now),
+      .order_write   (order_writes[l]),
+      .journal_write (journal_writes[l])
+    );
+  end
+
+  // ORET: EVENT DECISION
+  decision_t    oret_decision;
+  lane_result_t first_result;
+  lane_result_t second_result;
+
+  assign first_result = lane_result[LANE_PAIRS == 1 ? 0 : 2 * oret_slot.pair];
+  assign second_result = lane_result[LANE_PAIRS == 1 ? 1 : 2 * oret_slot.pair + 1];
+
+  sbr_resolve u_resolve (
+    .clk          (clk),
+    .reset        (reset),
+    .freeze       (freeze),
+    .slot         (oret_slot),
+    .first        (first_result),
+    .second       (second_result),
+    .window_base  (window_base),
+    .window_enable(window_enable),
+    .first_action (first_action),
+    .second_action(second_action),
+    .decision     (oret_decision)
+  );
+
+  // LEVEL BANKS AND SLOTS
+  logic [7:0]       level_read_valid;
+  logic [7:0][7:0]  level_read_row;
+  logic [7:0][63:0] level_read_data;
+  logic [7:0][1:0]  level_buffer_count;
+  logic [7:0]       level_deposit_valid;
+  logic [7:0][7:0]  level_deposit_row;
+  logic [7:0][63:0] level_deposit_data;
+  logic             saturated;
+  level_t           value_a;
+  level_t           value_b;
+  logic [63:0]      own_mask;
+  logic [63:0]      own_data;
+
+  sbr_level_update u_level_update (
+    .clk          (clk),
+    .reset        (reset),
+    .oret_valid   (oret_slot.valid),
+    .oret_decision(oret_decision),
+    .buffer_count (level_buffer_count),
+    .freeze       (freeze),
+    .read_valid   (level_read_valid),
+    .read_row     (level_read_row),
+    .read_data    (level_read_data),
+    .reject       (reject),
+    .deposit_valid(level_deposit_valid),
+    .deposit_row  (level_deposit_row),
+    .deposit_data (level_deposit_data),
+    .saturated    (saturated),
+    .value_a      (value_a),
+    .value_b      (value_b),
+    .own_mask     (own_mask),
+    .own_data     (own_data)
+  );
+
+  for (genvar i = 0; i < 8; i++) begin : g_level_bank
+    sbr_level_bank u_bank (
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .init_active  (init_active),
+      .init_row     (init_row),
+      .read_valid   (level_read_valid[i]),
+      .read_row     (level_read_row[i]),
+      .deposit_valid(level_deposit_valid[i]),
+      .deposit_row  (level_deposit_row[i]),
+      .deposit_data (level_deposit_data[i]),
+      .read_data    (level_read_data[i]),
+      .buffer_count (level_buffer_count[i])
+    );
+  end
+
+  // JM
+  slot_t     jm_slot;
+  decision_t jm_decision;
+  logic [3:0] jm_status;
+  logic       jm_rejected;
+  logic       jm_counted;
+  logic [3:0] config_status;
+  logic [31:0] config_data;
+  report_t    jm_report;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      jm_slot.valid <= 1'b0;
+    else
+      jm_slot.valid <= oret_slot.valid && !freeze;
+    if (!freeze) begin
+      jm_slot[$bits(slot_t)-2:0] <= oret_slot[$bits(slot_t)-2:0];
+      jm_decision <= oret_decision;
+    end
+  end
+
+  assign jm_status = jm_slot.op == OP_CONFIG ? config_status : (reject ? ST_REJ_BOUND : jm_decision.status);
+  assign jm_rejected = jm_status >= ST_REJ_NOT_FOUND && jm_status <= ST_REJ_FORMAT;
+  assign jm_counted = jm_slot.valid && !jm_slot.split_first;
+
+  sbr_config u_config (
+    .clk              (clk),
+    .reset            (reset),
+    .access_valid     (jm_slot.valid && jm_slot.op == OP_CONFIG),
+    .access_address   (jm_slot.cfg_address),
+    .access_write     (jm_slot.cfg_write),
+    .access_data      (jm_slot.cfg_data),
+    .response_status  (config_status),
+    .response_data    (config_data),
+    .count_reject     (jm_counted && jm_rejected),
+    .count_rollback   (jm_counted && jm_status == ST_ROLLED_BACK),
+    .count_timeout    (jm_slot.valid && jm_slot.op == OP_TIMEOUT && !jm_decision.drop),
+    .count_unjournaled(jm_slot.valid ? jm_decision.unjournaled : 2'd0),
+    .count_saturate   (saturated),
+    .order_added      (jm_slot.valid && jm_decision.order_added && !reject),
+    .order_removed    (jm_slot.valid && jm_decision.order_removed),
+    .order_instrument (jm_decision.instrument),
+    .window_base      (window_base),
+    .window_enable    (window_enable),
+    .timeout          (timeout)
+  );
+
+  always_comb begin
+    jm_report = '0;
+    jm_report.valid = jm_slot.valid;
+    jm_report.op = jm_slot.op;
+    jm_report.split_first = jm_slot.split_first;
+    jm_report.split_second = jm_slot.split_second;
+    jm_report.drop = jm_slot.op == OP_TIMEOUT && jm_decision.drop;
+    jm_report.status = jm_status;
+    jm_report.fill2 = jm_decision.fill2;
+    jm_report.names_book = jm_decision.names_book;
+    jm_report.instrument = jm_decision.instrument;
+    jm_report.side = jm_decision.side;
+    jm_report.a_valid = jm_decision.level_a.valid;
+    jm_report.a_price = jm_decision.level_a.price;
+    jm_report.b_valid = jm_decision.level_b.valid;
+    jm_report.b_price = jm_decision.level_b.price;
+    jm_report.same_level = jm_decision.same_level;
+    jm_report.order_id = order_id({jm_decision.tag, jm_slot.access0.row, jm_slot.access0.bank});
+    jm_report.cfg_address = jm_slot.cfg_address;
+    jm_report.cfg_data = config_data;
+  end
+
+  // LUPD, OCC, OUT
+  report_t lupd_report;
+  report_t occ_report;
+  report_t out_report;
+  logic    best_valid;
+  logic [5:0] best_tick;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lupd_report.valid <= 1'b0;
+      occ_report.valid <= 1'b0;
+      out_report.valid <= 1'b0;
+    end
+    else begin
+      lupd_report.valid <= jm_report.valid;
+      occ_report.valid <= lupd_report.valid;
+      out_report.valid <= occ_report.valid;
+    end
+    lupd_report[$bits(report_t)-2:0] <= jm_report[$bits(report_t)-2:0];
+    occ_report[$bits(report_t)-2:0] <= lupd_report[$bits(report_t)-2:0];
+    out_report[$bits(report_t)-2:0] <= occ_report[$bits(report_t)-2:0];
+    out_report.a_level <= value_a;
+    out_report.b_level <= value_b;
+  end
+
+  sbr_occupancy u_occupancy (
+    .clk            (clk),
+    .reset          (reset),
+    .init_active    (init_active),
+    .init_row       (init_row),
+    .read_valid     (lupd_report.valid && lupd_report.names_book),
+    .read_instrument(lupd_report.instrument),
+    .read_side      (lupd_report.side),
+    .occ_valid      (occ_report.valid && occ_report.names_book),
+    .occ_instrument (occ_report.instrument),
+    .occ_side       (occ_report.side),
+    .own_mask       (own_mask),
+    .own_data       (own_data),
+    .best_valid     (best_valid),
+    .best_tick      (best_tick)
+  );
+
+  sbr_egress u_egress (
+    .clk          (clk),
+    .reset        (reset),
+    .report       (out_report),
+    .best_valid   (best_valid),
+    .best_tick    (best_tick),
+    .window_base  (window_base),
+    .upd_valid    (upd_valid),
+    .upd_ready    (upd_ready),
+    .upd_data     (upd_data),
+    .credit_return(credit_return)
+  );
+
+  // ROLLBACK SEQUENCER
+  sbr_rollback_seq u_rollback_seq (
+    .clk             (clk),
+    .reset           (reset),
+    .init_done       (init_done),
+    .timeout         (timeout),
+    .now             (now),
+    .sweep_request   (sweep_request),
+    .sweep_row       (sweep_row),
+    .sweep_accept    (sweep_accept),
+    .sweep_data_valid(sweep_data_valid),
+    .sweep_data      (sweep_data),
+    .sweep_hold      (sweep_hold),
+    .expired_valid   (expired_valid),
+    .expired_bank    (expired_bank),
+    .expired_set     (expired_set),
+    .expired_entry   (expired_entry),
+    .expired_slot    (expired_slot),
+    .expired_stamp   (expired_stamp),
+    .expired_take    (timeout_take)
+  );
+
+endmodule

@@ -1,0 +1,258 @@
+// One fill lane: set return and forwarding, tag compare, record update and order write register.
+module sbr_fill_lane
+  import sbr_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             reset,
+  input  logic                             scan_en,
+  input  logic                             freeze,
+  // ORET
+  input  logic                             oret_active,
+  input  slot_t                            oret_slot,
+  input  access_t                          oret_access,
+  input  logic [127:0]                     order_set_in,
+  input  logic [63:0]                      journal_set_in,
+  input  order_write_t [FILL_LANES-1:0]    order_writes,
+  input  journal_write_t [FILL_LANES-1:0]  journal_writes,
+  input  logic [31:0][15:0]                window_base,
+  output lane_result_t                     result,
+  input  lane_action_t                     action,
+  // JM
+  input  logic                             reject,
+  input  logic [8:0]                       now,
+  output order_write_t                     order_write,
+  output journal_write_t                   journal_write
+);
+
+  // ORET: FORWARDING
+  logic [127:0] order_set;
+  logic [63:0]  journal_set;
+
+  always_comb begin
+    order_set = order_set_in;
+    for (int i = 0; i < FILL_LANES; i++)
+      if (order_writes[i].valid && order_writes[i].bank == oret_access.bank && order_writes[i].row == oret_access.row)
+        order_set = order_writes[i].data;
+    journal_set = journal_set_in;
+    for (int i = 0; i < FILL_LANES; i++)
+      if (journal_writes[i].valid && journal_writes[i].bank == oret_access.bank[2:1] && journal_writes[i].row == oret_access.row)
+        journal_set = journal_writes[i].data;
+  end
+
+  // ORET: TAG COMPARE
+  order_record_t  way_record [2];
+  journal_entry_t journal_entry [2];
+  logic [1:0]     hit;
+  logic [1:0]     match;
+  logic           timeout;
+  logic [1:0]     slot_id;
+  logic [15:0]    base;
+  logic [16:0]    old_offset;
+  logic [16:0]    new_offset;
+
+  assign way_record[0] = order_set[63:0];
+  assign way_record[1] = order_set[127:64];
+  assign journal_entry[0] = journal_set[31:0];
+  assign journal_entry[1] = journal_set[63:32];
+  assign timeout = oret_slot.op == OP_TIMEOUT;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      hit[i] = way_record[i].valid && way_record[i].tag == oret_access.tag;
+
+    result = '0;
+    result.set_full = way_record[0].valid && way_record[1].valid;
+    if (timeout) begin
+      result.way = oret_slot.slot[0];
+      result.found = way_record[oret_slot.slot[0]].valid;
+    end
+    else if (oret_slot.op == OP_ADD) begin
+      result.way = way_record[0].valid;
+      result.found = |hit;
+    end
+    else begin
+      result.way = hit[1];
+      result.found = |hit;
+    end
+    result.record = way_record[result.way];
+
+    slot_id = {oret_access.bank[0], result.way};
+    for (int i = 0; i < 2; i++)
+      match[i] = journal_entry[i].valid && journal_entry[i].slot == slot_id;
+
+    result.entry_free = !journal_entry[0].valid || !journal_entry[1].valid;
+    if (timeout) begin
+      result.entry = oret_slot.entry;
+      result.pending = result.found && journal_entry[oret_slot.entry].valid
+                       && journal_entry[oret_slot.entry].slot == oret_slot.slot
+                       && journal_entry[oret_slot.entry].stamp == oret_slot.stamp;
+    end
+    else begin
+      result.pending = result.found && |match;
+      result.entry = |match ? match[1] : journal_entry[0].valid;
+    end
+    result.pending_quantity = journal_entry[result.entry].quantity;
+
+    // LEVEL GEOMETRY
+    base = window_base[result.record.instrument];
+    old_offset = {1'b0, result.record.price} - {1'b0, base};
+    new_offset = {1'b0, oret_slot.price} - {1'b0, base};
+    result.old_in_window = !old_offset[16] && old_offset[15:6] == '0;
+    result.old_tick = old_offset[5:0];
+    result.new_in_window = !new_offset[16] && new_offset[15:6] == '0;
+    result.new_tick = new_offset[5:0];
+
+    // QUANTITY CHECKS
+    result.fill_ok = oret_access.quantity != '0 && oret_access.quantity <= result.record.quantity;
+    if (oret_slot.op == OP_MODIFY)
+      result.agree = oret_slot.price == result.record.price && oret_slot.quantity == result.record.quantity;
+    else
+      result.agree = result.record.quantity == '0;
+  end
+
+  // JM REGISTERS
+  logic          jm_active_q;
+  lane_action_t  action_q;
+  logic [2:0]    bank_q;
+  logic [7:0]    row_q;
+  logic [127:0]  set_q;
+  logic [63:0]   journal_set_q;
+  logic          way_q;
+  logic          entry_q;
+  logic          pending_q;
+  logic          entry_free_q;
+  logic [19:0]   fill_quantity_q;
+  order_record_t add_record_q;
+  logic [15:0]   new_price_q;
+  logic [19:0]   new_quantity_q;
+  logic          stage_clk;
+
+  sbr_clock_gate u_stage_gate (
+    .clk      (clk),
+    .enable   (!freeze && oret_active),
+    .scan_en  (scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    action_q <= action;
+    bank_q <= oret_access.bank;
+    row_q <= oret_access.row;
+    set_q <= order_set;
+    journal_set_q <= journal_set;
+    way_q <= result.way;
+    entry_q <= result.entry;
+    pending_q <= result.pending;
+    entry_free_q <= result.entry_free;
+    fill_quantity_q <= oret_access.quantity;
+    add_record_q <= '{valid: 1'b1, tag: oret_access.tag, instrument: oret_slot.instrument, side: oret_slot.side,
+                      price: oret_slot.price, quantity: oret_slot.quantity};
+    new_price_q <= oret_slot.price;
+    new_quantity_q <= oret_slot.quantity;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      jm_active_q <= 1'b0;
+    else
+      jm_active_q <= !freeze && oret_active;
+  end
+
+  // JM: JOURNAL MATCH
+  order_record_t record;
+  logic [19:0]   quantity_filled;
+  logic [19:0]   quantity_restored;
+  logic [19:0]   remainder;
+
+  assign record = way_q ? set_q[127:64] : set_q[63:0];
+
+  sbr_journal_match u_journal_match (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .active           (jm_active_q),
+    .journal_bank     (bank_q[2:1]),
+    .journal_row      (row_q),
+    .journal_set      (journal_set_q),
+    .entry            (entry_q),
+    .slot_id          ({bank_q[0], way_q}),
+    .pending          (pending_q),
+    .entry_free       (entry_free_q),
+    .fill             (action_q.fill),
+    .clear            (action_q.confirm || action_q.rollback || action_q.restore),
+    .fill_quantity    (fill_quantity_q),
+    .order_quantity   (record.quantity),
+    .new_quantity     (new_quantity_q),
+    .now              (now),
+    .quantity_filled  (quantity_filled),
+    .quantity_restored(quantity_restored),
+    .remainder        (remainder),
+    .journal_write    (journal_write)
+  );
+
+  // JM: RECORD UPDATE
+  order_record_t record_new;
+  logic          write;
+  logic [127:0]  set_new;
+
+  always_comb begin
+    record_new = record;
+    write = 1'b0;
+    if (action_q.write_add) begin
+      record_new = add_record_q;
+      write = !reject;
+    end
+    else if (action_q.modify) begin
+      if (action_q.rollback)
+        record_new.quantity = quantity_restored;
+      if (!reject) begin
+        record_new.price = new_price_q;
+        record_new.quantity = new_quantity_q;
+      end
+      write = !action_q.confirm && (action_q.rollback || !reject);
+    end
+    else if (action_q.remove) begin
+      record_new = '0;
+      write = 1'b1;
+    end
+    else if (action_q.fill) begin
+      record_new.quantity = quantity_filled;
+      write = 1'b1;
+    end
+    else if (action_q.restore) begin
+      record_new.quantity = quantity_restored;
+      write = 1'b1;
+    end
+    set_new = way_q ? {record_new, set_q[63:0]} : {set_q[127:64], record_new};
+  end
+
+  // ORDER WRITE REGISTER
+  logic         write_valid_q;
+  logic [2:0]   write_bank_q;
+  logic [7:0]   write_row_q;
+  logic [127:0] write_data_q;
+  logic         write_clk;
+
+  sbr_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (jm_active_q && write),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank_q <= bank_q;
+    write_row_q <= row_q;
+    write_data_q <= set_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      write_valid_q <= 1'b0;
+    else
+      write_valid_q <= jm_active_q && write;
+  end
+
+  assign order_write = '{valid: write_valid_q, bank: write_bank_q, row: write_row_q, data: write_data_q};
+
+endmodule

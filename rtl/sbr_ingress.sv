@@ -1,0 +1,90 @@
+// Event skid register, ready register and output credit count at the west edge.
+module sbr_ingress
+  import sbr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         rst_n,
+  input  logic         init_done,
+  input  logic         ev_valid,
+  output logic         ev_ready,
+  input  logic [127:0] ev_data,
+  input  logic         head_pop,
+  input  logic         head_pop_early,   // head_pop before the ORET freeze
+  input  logic         insert_take,
+  input  logic [1:0]   credit_return,
+  output logic         head_valid,
+  output logic [127:0] head_data,
+  output logic         insert_credit
+);
+
+  logic [127:0] entry_q [3];
+  logic [1:0]   count_q;
+  logic [4:0]   credits_q;
+  logic         ready_q;
+
+  logic         accept;
+  logic [1:0]   count_after_pop;
+  logic [1:0]   count_next;
+  logic [2:0]   count_early;
+  logic [5:0]   credits_next;
+
+  assign accept = ev_valid && ready_q && rst_n;
+
+  // SKID
+  // The ORET freeze reaches head_pop late, so ready is taken from the pop
+  // without it and the third entry absorbs the difference.
+  assign count_after_pop = count_q - {1'b0, head_pop};
+  assign count_next = count_after_pop + {1'b0, accept};
+  assign count_early = {1'b0, count_q} + {2'b0, accept} - {2'b0, head_pop_early};
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (accept && count_after_pop == 2'(i))
+        entry_q[i] <= ev_data;
+      else if (head_pop && i < 2)
+        entry_q[i] <= entry_q[i + 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      count_q <= '0;
+    else
+      count_q <= count_next;
+  end
+
+  assign head_valid = count_q != 2'd0;
+  assign head_data = entry_q[0];
+
+  // CREDITS
+  assign credits_next = {1'b0, credits_q} - {5'b0, accept} - {5'b0, insert_take} + {4'b0, credit_return};
+  assign insert_credit = credits_q >= 5'd2;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      credits_q <= 5'(FIFO_DEPTH);
+    else
+      credits_q <= credits_next[4:0];
+  end
+
+  // READY
+  always_ff @(posedge clk) begin
+    if (reset)
+      ready_q <= 1'b0;
+    else
+      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1;
+  end
+
+  assign ev_ready = ready_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(count_q == 2'd3 && accept && !head_pop));
+      assert (!credits_next[5]);
+      assert (credits_next <= 6'(FIFO_DEPTH));
+    end
+  end
+
+endmodule

@@ -1,0 +1,164 @@
+// DEC stage: bank contention, fill split and pacing, TIMEOUT insertion and holds.
+module sbr_issue
+  import sbr_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         init_done,
+  input  logic         freeze,
+  input  logic         config_busy,
+  input  logic         sweep_hold,
+  input  logic         head_valid,
+  input  logic [127:0] head_data,
+  output logic         head_pop,
+  output logic         head_pop_early,
+  input  logic         insert_credit,
+  input  logic         timeout_valid,
+  input  logic [1:0]   timeout_bank,
+  input  logic [7:0]   timeout_set,
+  input  logic         timeout_entry,
+  input  logic [1:0]   timeout_slot,
+  input  logic [8:0]   timeout_stamp,
+  output logic         timeout_take,
+  output slot_t        dec_slot
+);
+
+  localparam logic [1:0] PHASE_NONE = 2'd0;
+  localparam logic [1:0] PHASE_BUBBLE = 2'd1;
+  localparam logic [1:0] PHASE_SECOND = 2'd2;
+
+  logic [2:0] op;
+  access_t    first;
+  access_t    second;
+  slot_t      fields;
+
+  logic [1:0] phase_q;
+  logic       pace_q;
+  logic       pair_q;
+  slot_t      slot_q;
+
+  sbr_decode u_decode (
+    .beat  (head_data),
+    .op    (op),
+    .first (first),
+    .second(second),
+    .fields(fields)
+  );
+
+  // BANK USE
+  function automatic logic [7:0] order_banks(input access_t a0, input access_t a1);
+    logic [7:0] banks;
+    banks = '0;
+    if (a0.valid)
+      banks[a0.bank] = 1'b1;
+    if (a1.valid)
+      banks[a1.bank] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic logic [3:0] journal_banks(input access_t a0, input access_t a1);
+    logic [3:0] banks;
+    banks = '0;
+    if (a0.valid && a0.journal)
+      banks[a0.bank[2:1]] = 1'b1;
+    if (a1.valid && a1.journal)
+      banks[a1.bank[2:1]] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic logic collides(input access_t a0, input access_t a1, input slot_t previous);
+    collides = previous.valid
+               && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
+                   || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0);
+  endfunction
+
+  // CANDIDATES
+  logic    split;
+  slot_t   beat_slot;
+  slot_t   timeout_slot_fields;
+  logic    beat_final;
+
+  assign split = op == OP_FILL && second.valid && first.bank[2:1] == second.bank[2:1];
+
+  always_comb begin
+    beat_slot = fields;
+    beat_slot.valid = 1'b1;
+    beat_slot.pair = LANE_PAIRS > 1 ? pair_q : 1'b0;
+    beat_slot.access0 = first;
+    beat_slot.access1 = second;
+    if (phase_q == PHASE_SECOND) begin
+      beat_slot.split_second = 1'b1;
+      beat_slot.access0 = '0;
+    end
+    else if (split) begin
+      beat_slot.split_first = 1'b1;
+      beat_slot.access1 = '0;
+    end
+  end
+
+  assign beat_final = phase_q == PHASE_SECOND || !split;
+
+  always_comb begin
+    timeout_slot_fields = '0;
+    timeout_slot_fields.valid = 1'b1;
+    timeout_slot_fields.op = OP_TIMEOUT;
+    timeout_slot_fields.pair = LANE_PAIRS > 1 ? pair_q : 1'b0;
+    timeout_slot_fields.access0.valid = 1'b1;
+    timeout_slot_fields.access0.journal = 1'b1;
+    timeout_slot_fields.access0.bank = {timeout_bank, timeout_slot[1]};
+    timeout_slot_fields.access0.row = timeout_set;
+    timeout_slot_fields.entry = timeout_entry;
+    timeout_slot_fields.slot = timeout_slot;
+    timeout_slot_fields.stamp = timeout_stamp;
+  end
+
+  // ISSUE
+  logic open;
+  logic insert_early;
+  logic beat_early;
+
+  assign open = init_done && !sweep_hold && !config_busy;
+  assign insert_early = open && phase_q == PHASE_NONE && timeout_valid && insert_credit
+                        && !collides(timeout_slot_fields.access0, timeout_slot_fields.access1, slot_q);
+  // A configuration beat follows the event before it by two cycles, so the
+  // counters that the event updates at LUPD are settled when it reads them.
+  assign beat_early = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE
+                      && !collides(beat_slot.access0, beat_slot.access1, slot_q)
+                      && !(op == OP_CONFIG && slot_q.valid);
+
+  assign timeout_take = insert_early && !freeze;
+  assign head_pop_early = beat_early && beat_final;
+  assign head_pop = head_pop_early && !freeze;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_q <= '0;
+      phase_q <= PHASE_NONE;
+      pace_q <= 1'b0;
+      pair_q <= 1'b0;
+    end
+    else if (!freeze) begin
+      if (insert_early)
+        slot_q <= timeout_slot_fields;
+      else if (beat_early)
+        slot_q <= beat_slot;
+      else
+        slot_q <= '0;
+
+      if (phase_q == PHASE_BUBBLE)
+        phase_q <= PHASE_SECOND;
+      else if (beat_early && phase_q == PHASE_SECOND)
+        phase_q <= PHASE_NONE;
+      else if (beat_early && split)
+        phase_q <= PHASE_BUBBLE;
+
+      pace_q <= LANE_PAIRS == 1 && beat_early && beat_final && op == OP_FILL;
+
+      if (insert_early || (beat_early && beat_final))
+        pair_q <= !pair_q;
+    end
+  end
+
+  assign dec_slot = slot_q;
+
+endmodule

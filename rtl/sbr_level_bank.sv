@@ -1,0 +1,142 @@
+// One level bank: read mux, posted-write buffer with drain, read correction and its 256x64 macro.
+module sbr_level_bank
+  import sbr_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        init_active,
+  input  logic [7:0]  init_row,
+  input  logic        read_valid,
+  input  logic [7:0]  read_row,
+  input  logic        deposit_valid,
+  input  logic [7:0]  deposit_row,
+  input  logic [63:0] deposit_data,
+  output logic [63:0] read_data,
+  output logic [1:0]  buffer_count
+);
+
+  localparam int DEPTH = LEVEL_BUFFER_DEPTH;
+
+  logic [DEPTH-1:0] valid_q;
+  logic [7:0]       row_q [DEPTH];
+  logic [63:0]      data_q [DEPTH];
+
+  // DRAIN SELECT
+  logic             drain;
+  logic [1:0]       drain_index;
+
+  always_comb begin
+    drain_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--)
+      if (valid_q[i])
+        drain_index = 2'(i);
+  end
+
+  assign drain = !init_active && !read_valid && valid_q != '0;
+
+  // MACRO
+  logic        sram_ce;
+  logic        sram_we;
+  logic [7:0]  sram_addr;
+  logic [63:0] sram_wdata;
+  logic [63:0] sram_rdata;
+
+  assign sram_ce = init_active || read_valid || drain;
+  assign sram_we = init_active || drain;
+  assign sram_addr = init_active ? init_row : (read_valid ? read_row : row_q[drain_index]);
+  assign sram_wdata = init_active ? '0 : data_q[drain_index];
+
+  sbr_sram_256x64 u_sram (
+    .clk  (clk),
+    .ce   (sram_ce),
+    .we   (sram_we),
+    .addr (sram_addr),
+    .wdata(sram_wdata),
+    .rdata(sram_rdata)
+  );
+
+  // READ CORRECTION
+  logic [7:0] last_row_q;
+
+  always_ff @(posedge clk) begin
+    last_row_q <= sram_addr;
+  end
+
+  always_comb begin
+    read_data = sram_rdata;
+    for (int i = 0; i < DEPTH; i++)
+      if (valid_q[i] && row_q[i] == last_row_q)
+        read_data = data_q[i];
+  end
+
+  // BUFFER
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] hit;
+  logic [DEPTH-1:0] into;
+  logic             placed;
+
+  always_comb begin
+    kept = valid_q;
+    if (drain)
+      kept[drain_index] = 1'b0;
+    for (int i = 0; i < DEPTH; i++)
+      hit[i] = kept[i] && row_q[i] == deposit_row;
+    into = '0;
+    placed = 1'b0;
+    if (deposit_valid) begin
+      for (int i = 0; i < DEPTH; i++)
+        if (hit[i] && !placed) begin
+          into[i] = 1'b1;
+          placed = 1'b1;
+        end
+      for (int i = 0; i < DEPTH; i++)
+        if (!kept[i] && !placed) begin
+          into[i] = 1'b1;
+          placed = 1'b1;
+        end
+    end
+  end
+
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    sbr_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (into[i]),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [7:0]  entry_row_q;
+    logic [63:0] entry_data_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_row_q <= deposit_row;
+      entry_data_q <= deposit_data;
+    end
+
+    assign row_q[i] = entry_row_q;
+    assign data_q[i] = entry_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || init_active)
+      valid_q <= '0;
+    else
+      valid_q <= kept | into;
+  end
+
+  always_comb begin
+    buffer_count = '0;
+    for (int i = 0; i < DEPTH; i++)
+      buffer_count = buffer_count + {1'b0, valid_q[i]};
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset)
+      level_buffer_overflow: assert (!(deposit_valid && !placed));
+  end
+
+endmodule

@@ -1,0 +1,60 @@
+// One order bank: bank port and its 256x128 macro.
+module sbr_order_bank (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         scan_en,
+  input  logic         freeze,
+  input  logic         init_active,
+  input  logic [7:0]   init_row,
+  input  logic         read_valid,
+  input  logic [7:0]   read_row,
+  input  logic         deposit_valid,
+  input  logic [7:0]   deposit_row,
+  input  logic [127:0] deposit_data,
+  output logic [127:0] return_data
+);
+
+  logic         sram_ce;
+  logic         sram_we;
+  logic [7:0]   sram_addr;
+  logic [127:0] sram_wdata;
+  logic [127:0] sram_rdata;
+  logic         sweep_accept;
+  logic         sweep_data_valid;
+
+  sbr_bank_port #(
+    .WIDTH(128)
+  ) u_port (
+    .clk             (clk),
+    .reset           (reset),
+    .scan_en         (scan_en),
+    .freeze          (freeze),
+    .init_active     (init_active),
+    .init_row        (init_row),
+    .read_valid      (read_valid),
+    .read_row        (read_row),
+    .deposit_valid   (deposit_valid),
+    .deposit_row     (deposit_row),
+    .deposit_data    (deposit_data),
+    .sweep_request   (1'b0),
+    .sweep_row       (8'd0),
+    .sweep_accept    (sweep_accept),
+    .sweep_data_valid(sweep_data_valid),
+    .return_data     (return_data),
+    .sram_ce         (sram_ce),
+    .sram_we         (sram_we),
+    .sram_addr       (sram_addr),
+    .sram_wdata      (sram_wdata),
+    .sram_rdata      (sram_rdata)
+  );
+
+  sbr_sram_256x128 u_sram (
+    .clk  (clk),
+    .ce   (sram_ce),
+    .we   (sram_we),
+    .addr (sram_addr),
+    .wdata(sram_wdata),
+    .rdata(sram_rdata)
+  );
+
+endmodule

@@ -1,0 +1,303 @@
+// ORET event decisions: statuses, fill pairing and the level operations of an event.
+module sbr_resolve
+  import sbr_pkg::*;
+(
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              freeze,
+  input  slot_t             slot,
+  input  lane_result_t      first,
+  input  lane_result_t      second,
+  input  logic [31:0][15:0] window_base,
+  input  logic [31:0]       window_enable,
+  output lane_action_t      first_action,
+  output lane_action_t      second_action,
+  output decision_t         decision
+);
+
+  // SPLIT CARRY
+  typedef struct packed {
+    logic        found;
+    logic [4:0]  instrument;
+    logic        side;
+    logic [3:0]  status;
+    logic        level_valid;
+    logic [5:0]  tick;
+  } carry_t;
+
+  carry_t carry_q;
+
+  // FILL OUTCOMES
+  function automatic logic [3:0] first_fill_status(input lane_result_t r);
+    if (!r.found)
+      return ST_REJ_NOT_FOUND;
+    else if (!r.fill_ok)
+      return ST_REJ_FORMAT;
+    else if (r.pending || r.entry_free)
+      return ST_APPLIED;
+    else
+      return ST_UNJOURNALED;
+  endfunction
+
+  function automatic logic [2:0] second_fill_code(input lane_result_t r, input logic reference_found,
+                                                  input logic [4:0] reference_instrument, input logic reference_side);
+    if (!r.found)
+      return FILL2_NOT_FOUND;
+    else if (!r.fill_ok)
+      return FILL2_FORMAT;
+    else if (reference_found && (r.record.instrument != reference_instrument || r.record.side != reference_side))
+      return FILL2_OTHER_BOOK;
+    else if (r.pending || r.entry_free)
+      return FILL2_APPLIED;
+    else
+      return FILL2_UNJOURNALED;
+  endfunction
+
+  function automatic level_op_t fill_level(input lane_result_t r, input logic apply, input logic [19:0] quantity);
+    level_op_t op;
+    op = '0;
+    op.valid = apply && r.old_in_window;
+    op.writer = op.valid;
+    op.delta = -{2'b0, quantity};
+    op.instrument = r.record.instrument;
+    op.side = r.record.side;
+    op.tick = r.old_tick;
+    op.price = r.record.price;
+    return op;
+  endfunction
+
+  // ADD GEOMETRY
+  logic [15:0] add_base;
+  logic [16:0] add_offset;
+  logic        add_in_window;
+
+  assign add_base = window_base[slot.instrument];
+  assign add_offset = {1'b0, slot.price} - {1'b0, add_base};
+  assign add_in_window = !add_offset[16] && add_offset[15:6] == '0;
+
+  // DECISION
+  logic [3:0]  first_status;
+  logic [2:0]  second_code;
+  logic        first_apply;
+  logic        second_apply;
+  logic        reference_found;
+  logic [4:0]  reference_instrument;
+  logic        reference_side;
+  logic        live;
+  logic        move;
+  logic [19:0] restore;
+  logic [20:0] quantity_total;
+  level_op_t   first_level;
+  level_op_t   second_level;
+
+  always_comb begin
+    decision = '0;
+    first_action = '0;
+    second_action = '0;
+    first_status = first_fill_status(first);
+    first_apply = first_status == ST_APPLIED || first_status == ST_UNJOURNALED;
+    if (slot.split_second) begin
+      reference_found = carry_q.found;
+      reference_instrument = carry_q.instrument;
+      reference_side = carry_q.side;
+    end
+    else begin
+      reference_found = first.found;
+      reference_instrument = first.record.instrument;
+      reference_side = first.record.side;
+    end
+    second_code = second_fill_code(second, reference_found, reference_instrument, reference_side);
+    second_apply = second_code == FILL2_APPLIED || second_code == FILL2_UNJOURNALED;
+    live = first.found && slot.quantity != '0;
+    move = slot.price != first.record.price;
+    restore = '0;
+    quantity_total = '0;
+    first_level = '0;
+    second_level = '0;
+
+    case (slot.op)
+      OP_ADD: begin
+        decision.names_book = 1'b1;
+        decision.instrument = slot.instrument;
+        decision.side = slot.side;
+        if (slot.quantity == '0)
+          decision.status = ST_REJ_FORMAT;
+        else if (!window_enable[slot.instrument])
+          decision.status = ST_REJ_DISABLED;
+        else if (first.found)
+          decision.status = ST_REJ_EXISTS;
+        else if (first.set_full)
+          decision.status = ST_REJ_SET_FULL;
+        else if (add_in_window)
+          decision.status = ST_APPLIED;
+        else
+          decision.status = ST_OUT_OF_WINDOW;
+        first_action.write_add = decision.status == ST_APPLIED || decision.status == ST_OUT_OF_WINDOW;
+        decision.order_added = first_action.write_add;
+        decision.bound_check = decision.status == ST_APPLIED;
+        decision.level_a.valid = decision.status == ST_APPLIED;
+        decision.level_a.writer = decision.level_a.valid;
+        decision.level_a.checked = 1'b1;
+        decision.level_a.gain = 1'b1;
+        decision.level_a.delta = {2'b0, slot.quantity};
+        decision.level_a.instrument = slot.instrument;
+        decision.level_a.side = slot.side;
+        decision.level_a.tick = add_offset[5:0];
+        decision.level_a.price = slot.price;
+      end
+
+      OP_MODIFY: begin
+        decision.names_book = first.found;
+        decision.instrument = first.record.instrument;
+        decision.side = first.record.side;
+        first_action.modify = live;
+        first_action.confirm = live && first.pending && first.agree;
+        first_action.rollback = live && first.pending && !first.agree;
+        if (slot.quantity == '0)
+          decision.status = ST_REJ_FORMAT;
+        else if (!first.found)
+          decision.status = ST_REJ_NOT_FOUND;
+        else if (first_action.confirm)
+          decision.status = ST_CONFIRMED;
+        else if (first_action.rollback)
+          decision.status = ST_ROLLED_BACK;
+        else if (first.new_in_window)
+          decision.status = ST_APPLIED;
+        else
+          decision.status = ST_OUT_OF_WINDOW;
+        restore = first_action.rollback ? first.pending_quantity : '0;
+        quantity_total = {1'b0, first.record.quantity} + {1'b0, restore};
+
+        decision.level_a.valid = live && first.old_in_window;
+        decision.level_a.writer = decision.level_a.valid && !first_action.confirm;
+        decision.level_a.checked = !move;
+        decision.level_a.lose = move;
+        decision.level_a.restore = restore;
+        decision.level_a.delta = move ? -{1'b0, quantity_total} : {2'b0, slot.quantity} - {1'b0, quantity_total};
+        decision.level_a.instrument = first.record.instrument;
+        decision.level_a.side = first.record.side;
+        decision.level_a.tick = first.old_tick;
+        decision.level_a.price = first.record.price;
+
+        decision.level_b.valid = live && !first_action.confirm && move && first.new_in_window;
+        decision.level_b.writer = decision.level_b.valid;
+        decision.level_b.checked = 1'b1;
+        decision.level_b.gain = 1'b1;
+        decision.level_b.delta = {2'b0, slot.quantity};
+        decision.level_b.instrument = first.record.instrument;
+        decision.level_b.side = first.record.side;
+        decision.level_b.tick = first.new_tick;
+        decision.level_b.price = slot.price;
+
+        decision.bound_check = !first_action.confirm
+                               && ((decision.level_a.valid && !move) || decision.level_b.valid);
+      end
+
+      OP_DELETE: begin
+        decision.names_book = first.found;
+        decision.instrument = first.record.instrument;
+        decision.side = first.record.side;
+        first_action.remove = first.found;
+        first_action.confirm = first.found && first.pending && first.agree;
+        first_action.rollback = first.found && first.pending && !first.agree;
+        if (!first.found)
+          decision.status = ST_REJ_NOT_FOUND;
+        else if (first_action.confirm)
+          decision.status = ST_CONFIRMED;
+        else if (first_action.rollback)
+          decision.status = ST_ROLLED_BACK;
+        else
+          decision.status = ST_APPLIED;
+        decision.order_removed = first.found;
+        restore = first_action.rollback ? first.pending_quantity : '0;
+        quantity_total = {1'b0, first.record.quantity} + {1'b0, restore};
+        decision.level_a.valid = first.found && first.old_in_window;
+        decision.level_a.writer = decision.level_a.valid;
+        decision.level_a.lose = 1'b1;
+        decision.level_a.restore = restore;
+        decision.level_a.delta = -{1'b0, quantity_total};
+        decision.level_a.instrument = first.record.instrument;
+        decision.level_a.side = first.record.side;
+        decision.level_a.tick = first.old_tick;
+        decision.level_a.price = first.record.price;
+      end
+
+      OP_FILL: begin
+        if (slot.split_second) begin
+          decision.status = carry_q.status;
+          decision.fill2 = second_code;
+          decision.names_book = carry_q.found || second.found;
+          decision.instrument = carry_q.found ? carry_q.instrument : second.record.instrument;
+          decision.side = carry_q.found ? carry_q.side : second.record.side;
+          second_action.fill = second_apply;
+          decision.unjournaled = {1'b0, second_code == FILL2_UNJOURNALED};
+          decision.level_a = fill_level(second, second_apply, slot.access1.quantity);
+          decision.same_level = carry_q.level_valid && decision.level_a.valid
+                                && carry_q.instrument == decision.level_a.instrument
+                                && carry_q.side == decision.level_a.side
+                                && carry_q.tick == decision.level_a.tick;
+        end
+        else begin
+          decision.status = first_status;
+          decision.fill2 = slot.access1.valid ? second_code : FILL2_NONE;
+          decision.names_book = first.found || (slot.access1.valid && second.found);
+          decision.instrument = first.found ? first.record.instrument : second.record.instrument;
+          decision.side = first.found ? first.record.side : second.record.side;
+          first_action.fill = first_apply;
+          second_action.fill = slot.access1.valid && second_apply;
+          decision.unjournaled = {1'b0, first_status == ST_UNJOURNALED}
+                                 + {1'b0, slot.access1.valid && second_code == FILL2_UNJOURNALED};
+          first_level = fill_level(first, first_apply, slot.access0.quantity);
+          second_level = fill_level(second, second_action.fill, slot.access1.quantity);
+          if (first_level.valid && second_level.valid && first_level.instrument == second_level.instrument
+              && first_level.side == second_level.side && first_level.tick == second_level.tick) begin
+            first_level.delta = -({2'b0, slot.access0.quantity} + {2'b0, slot.access1.quantity});
+            second_level = '0;
+          end
+          decision.level_a = first_level;
+          decision.level_b = second_level;
+        end
+      end
+
+      OP_TIMEOUT: begin
+        decision.status = ST_TIMEOUT;
+        decision.drop = !(first.found && first.pending);
+        decision.names_book = !decision.drop;
+        decision.instrument = first.record.instrument;
+        decision.side = first.record.side;
+        decision.tag = first.record.tag;
+        first_action.restore = !decision.drop;
+        decision.level_a.valid = !decision.drop && first.old_in_window;
+        decision.level_a.writer = decision.level_a.valid;
+        decision.level_a.restore = first.pending_quantity;
+        decision.level_a.instrument = first.record.instrument;
+        decision.level_a.side = first.record.side;
+        decision.level_a.tick = first.old_tick;
+        decision.level_a.price = first.record.price;
+      end
+
+      OP_FORMAT: begin
+        decision.status = ST_REJ_FORMAT;
+      end
+
+      default: begin
+        decision.status = ST_APPLIED;
+      end
+    endcase
+
+    if (!decision.names_book) begin
+      decision.instrument = '0;
+      decision.side = 1'b0;
+    end
+  end
+
+  // CARRY REGISTER
+  always_ff @(posedge clk) begin
+    if (reset)
+      carry_q <= '0;
+    else if (!freeze && slot.valid && slot.split_first)
+      carry_q <= '{found: first.found, instrument: first.record.instrument, side: first.record.side,
+                   status: first_status, level_valid: decision.level_a.valid, tick: first.old_tick};
+  end
+
+endmodule
