@@ -247,6 +247,9 @@ Configuration
 A rollback of a fill restores the order's quantity and the level's quantity.
 When the level would pass 16,777,215 it is held at 16,777,215 and the
 ``COUNT_SATURATE`` counter counts the event.
+A decrease that would take a level's quantity below 0 leaves it at 0. This can
+only follow a saturated rollback, after which the level's quantity can stay
+below the sum of its orders' quantities until the level is empty.
 
 Pending fills and timeouts
 --------------------------
@@ -264,9 +267,11 @@ A pending fill taken in cycle ``c`` with timeout ``T`` is rolled back by a
 ``TIMEOUT`` beat that is offered no earlier than cycle ``c + 64 * T - 64`` and
 no later than ``c + 64 * (T + 1) + 16,384 + 128``, while ``upd_ready`` is 1 and
 the events after it meet no configuration beat. A ``TIMEOUT`` beat is applied between the events around it
-like any event. When a delete or modify has cleared the entry before the
-sequencer's beat reaches it, that beat is dropped and no update beat leaves for
-it.
+like any event. A ``TIMEOUT`` beat acts on its journal entry as it is when
+the beat is applied, after the events before it. It is dropped, and no update
+beat leaves for it, unless the entry is still pending for the same order with
+the same timestamp. Its rollback restores the entry's quantity at that point,
+including fills merged into the entry after it expired.
 
 Configuration registers
 -----------------------
@@ -296,8 +301,7 @@ when ``ORDERS[i]`` is 0, else it is rejected, so no resting order ever changes
 tick. Bits of the write data above a register's fields are ignored and read
 as 0. Writes to RO registers and any access to another address are rejected.
 
-A rollback that held a level at 16,777,215 leaves later changes to that level
-to count from there, modulo 2^24.
+
 
 Throughput, contention and latency
 ----------------------------------
