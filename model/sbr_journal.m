@@ -1,5 +1,3 @@
--- Pending-fill journal of one journal set: fills, confirms, rollbacks and timeouts
-
 const
   ORDER_IDS: 3;               -- IDs 0 and 1 hash to order bank 0, ID 2 to order bank 1
   ENTRIES: 2;
@@ -36,7 +34,7 @@ type
   Level: record
     quantity: 0..LEVEL_QUANTITY_MAX;
     count: 0..LEVEL_COUNT_MAX;
-    saturated: boolean;       -- a rollback held it at its bound since it was last empty
+    deficit: 0..1;   -- a rollback saturated since the level was last empty
   end;
 
   TimeoutBeat: record
@@ -95,27 +93,29 @@ begin
   level[tick].count := level[tick].count + orders;
 end;
 
--- A decrement below 0 can only follow a saturated rollback, so it stops at 0.
+-- After a saturated rollback the level can hold less than its orders, so a
+-- decrease stops at 0. The level is then exact again once it is empty.
 procedure level_lose(tick: Tick; amount: Quantity; orders: 0..1);
 begin
   assert level[tick].count >= orders "level count goes below 0";
   if level[tick].quantity < amount then
-    assert level[tick].saturated "level quantity goes below 0 without a saturated rollback";
+    assert level[tick].deficit != 0 "level quantity goes below 0 without a saturated rollback";
     level[tick].quantity := 0;
   else
     level[tick].quantity := level[tick].quantity - amount;
   endif;
   level[tick].count := level[tick].count - orders;
   if level[tick].count = 0 then
-    level[tick].saturated := false;
+    assert level[tick].quantity = 0 "empty level keeps a quantity";
+    level[tick].deficit := 0;
   endif;
 end;
 
 procedure level_restore(tick: Tick; amount: Quantity);
 begin
   if level[tick].quantity + amount > LEVEL_QUANTITY_MAX then
+    level[tick].deficit := 1;
     level[tick].quantity := LEVEL_QUANTITY_MAX;
-    level[tick].saturated := true;
   else
     level[tick].quantity := level[tick].quantity + amount;
   endif;
@@ -203,7 +203,7 @@ startstate "empty"
   for t: Tick do
     level[t].quantity := 0;
     level[t].count := 0;
-    level[t].saturated := false;
+    level[t].deficit := 0;
   endfor;
   for e: EntryIndex do
     queue[e].queued := false;
@@ -328,8 +328,14 @@ ruleset id: OrderId; quantity: FillQuantity; price: Price do
       return;
     endif;
 
-    level_lose(old_price, old_quantity, 1);
-    level_gain(price, quantity, 1);
+    if price != old_price then
+      level_lose(old_price, old_quantity, 1);
+      level_gain(price, quantity, 1);
+    elsif quantity >= old_quantity then
+      level_gain(price, quantity - old_quantity, 0);
+    else
+      level_lose(price, old_quantity - quantity, 0);
+    endif;
     order[slot].price := price;
     order[slot].quantity := quantity;
     order[slot].before_fill := quantity;
@@ -338,22 +344,15 @@ endruleset;
 
 -- TIME AND THE ROLLBACK SEQUENCER
 
+-- The sweep reads the entries in any order, and an entry expires when the sweep
+-- reads it. The sweep never queues an entry twice, because a pass over 256 sets
+-- outlasts the beat that it queued.
 ruleset e: EntryIndex do
-  rule "timeout passes"
-    journal[e].valid & !journal[e].expired
+  rule "sweep finds an expired entry"
+    !queue[e].queued & journal[e].valid
   ==>
   begin
     journal[e].expired := true;
-  end;
-endruleset;
-
--- The sweep reads the entries in any order. It never queues an entry twice,
--- because a pass over 256 sets outlasts the beat that it queued.
-ruleset e: EntryIndex do
-  rule "sweep finds an expired entry"
-    !queue[e].queued & journal[e].valid & journal[e].expired
-  ==>
-  begin
     queue[e].queued := true;
     queue[e].slot := journal[e].slot;
   end;
@@ -373,6 +372,7 @@ ruleset e: EntryIndex do
     queue[e].queued := false;
     undefine queue[e].slot;
     if journal[e].valid & journal[e].slot = slot & journal[e].expired then
+      assert journal[e].expired "TIMEOUT beat rolls back a fill that has not expired";
       roll_back(slot, e);
     endif;
   end;
@@ -407,9 +407,9 @@ invariant "level count is the number of resting orders"
     level[t].count = orders_at(t)
   endforall;
 
-invariant "level quantity is the sum of resting quantities"
+invariant "level quantity is the sum of resting quantities, or less after a saturated rollback"
   forall t: Tick do
-    level[t].saturated
-      ? level[t].quantity <= quantity_at(t)
-      : level[t].quantity = quantity_at(t)
+    level[t].deficit = 0
+      ? level[t].quantity = quantity_at(t)
+      : level[t].quantity <= quantity_at(t)
   endforall;

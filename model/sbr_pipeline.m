@@ -1,12 +1,3 @@
--- Event pipeline with its bank ports, cycle by cycle
-
--- Every stored copy of a word (SRAM row, posted-write buffer, data held for an
--- event) is kept as its lag: the number of accepted events on that word that
--- the copy does not yet contain. An event that reads a word must see exactly
--- the events taken before it, so its copy lags by one plus the events taken
--- after it on that word. The level of an event is first known at ORET, so
--- the model picks it there; events reach ORET in the order taken.
-
 const
   DEC: 0;                     -- IN, DEC and OREQ, which keep their distances
   ORD: 1;
@@ -48,6 +39,12 @@ type
     lag: Lag;
   end;
 
+-- Every stored copy of a word (SRAM row, posted-write buffer, data held for an
+-- event) is kept as its lag: the number of accepted events on that word that
+-- the copy does not yet contain. An event that reads a word must see exactly
+-- the events taken before it, so its copy lags by one plus the events taken
+-- after it on that word. The level of an event is first known at ORET, so
+-- the model picks it there; events reach ORET in the order taken.
 var
   pipe: array [Stage] of Event;
   order_ram: array [OrderPlace] of Lag;

@@ -1,0 +1,179 @@
+Bushtit-SBR design review
+=========================
+
+The architecture plan was reviewed against the requirements and the locked
+limits before design work started, and the plan was fixed for every finding.
+Later changes of the architecture are reviewed the same way and are added
+below the findings. Each row names the test that covers the case. Testbench
+runs are selected with ``+test=<name>``, and the Murphi models are run by
+``make model``.
+
+Findings of the architecture review
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fill beat with both fills in order banks 4 and 5 (journal bank 2)
+       reads one single-port bank twice at ORD. With both in one journal set
+       that has one free entry, both lanes claim the entry at JM, and one fill
+       is applied without an entry and can never roll back.
+     - High
+     - A beat whose two fills share an order bank or a journal bank is split.
+       The second fill issues two cycles after the first, and its journal
+       match sees the first fill's entry.
+     - Testbench run ``directed_a`` (both fills in one journal set with one
+       free entry, then a disagreeing modify of each, both rolled back).
+   * - 2
+     - Two order-bank holds within a few cycles while ``ev_valid`` stays 1.
+       With ``ev_ready`` driven from the credit count alone the skid fills, and
+       a beat is taken with nowhere to go.
+     - High
+     - Two-entry skid, ``ev_ready`` registered from the skid occupancy and the
+       credits, and every hold stalls the skid.
+     - Testbench run ``holds`` (random holds with ``ev_valid`` always 1, one
+       update per taken beat) and the RTL assertion that the skid never
+       overflows.
+   * - 3
+     - Four deletes on instruments 0 to 3, all at tick 31, pass DEC with no
+       order-bank conflict and then read one level bank at four rows in four
+       cycles, so its posted writes never drain.
+     - High
+     - Level bank ``tick[3:1] ^ instrument[2:0]``. ORET is a second stall
+       point that freezes IN to ORET for one cycle.
+     - Testbench run ``directed_a`` (consecutive events on one level bank at
+       different rows) and the pipeline model, which contains the freeze.
+   * - 4
+     - A modify from tick 10 to tick 26, or a fill beat over two prices,
+       changes two levels. With one level slot and one level field, fills at
+       two levels give 0.25 fills per cycle per lane (limit 0.5), and a
+       following delete sees 14 cycles of latency (limit 11).
+     - High
+     - Two level-update slots in two level banks, and two level fields in the
+       update beat.
+     - Testbench run ``workload`` (fill beats at two adjacent ticks, figures
+       ``fill_rate`` and ``latency_cycles``) and run ``directed_a``
+       (price-moving modifies).
+   * - 5
+     - Two IDs whose keys differ only in bit 31 share bank, row and a 20-bit
+       tag, so a delete of one removes the other.
+     - High
+     - 21-bit tag. The record is valid 1, tag 21, instrument 5, side 1,
+       price 16 and quantity 20, exactly 64 bits.
+     - Testbench run ``directed_a`` (an ID pair built with the inverse hash).
+   * - 6
+     - A 9-bit cycle timestamp wraps at 512 cycles, so an entry seen every
+       256 cycles never reaches a timeout of 400. Under full fill load every
+       journal bank is busy in every cycle and the sweep gets none.
+     - High
+     - Time in units of 64 cycles, a guaranteed sweep cycle that holds the
+       ingress for a starved bank, and a largest legal timeout of 254 units
+       derived in the specification.
+     - Testbench runs ``timeout_idle`` (timeout 254 on an idle block) and
+       ``timeout_load`` (timeouts under sustained fills), each expiry checked
+       against its bound, and the journal model.
+   * - 7
+     - A FIFO of pipeline depth plus two gives 12 credits for a 13-cycle loop,
+       0.92 events per cycle against 1.0. With the credit count at the east
+       edge, the 500 ps input budget of ``ev_valid`` leaves about 550 ps to
+       cross 450 um.
+     - High
+     - Credit count and ``ev_ready`` at the west edge, pops returned through
+       one register stage, FIFO depth 16 from the credit loop of 14 cycles.
+     - Testbench run ``workload`` (figure ``event_rate`` of 1.0 with
+       ``upd_ready`` at 1). Placed timing of the ``ev_valid`` paths is not yet
+       covered.
+   * - 8
+     - An order outside the window counts at a wrong tick after a base write.
+       Its later delete decrements an empty level, which wraps.
+     - High
+     - A ``WINDOW`` write is applied only for an instrument with no resting
+       order, else it is rejected.
+     - Testbench run ``directed_a`` (base write with a resting order, also one
+       outside the window).
+   * - 9
+     - The 256th add at one price wraps the 8-bit count to 0, and 17 orders of
+       the largest quantity overflow 24 bits.
+     - High
+     - Adds and increases that would pass 255 orders or 16,777,215 contracts
+       are rejected before their order write is posted. A rollback that would
+       pass saturates and is counted.
+     - Testbench run ``directed_b`` (both bounds and rollback saturation).
+   * - 10
+     - ``rst_n`` is registered, so in the first cycle of reset ``ev_ready`` is
+       still 1 and a beat is taken at the edge that clears the ingress, with no
+       update beat after it.
+     - Medium
+     - ``ev_ready`` is cleared straight from the ``rst_n`` pin.
+     - Testbench run ``reset`` (no beat taken from the first edge with
+       ``rst_n`` low until the init sweep ends, resets of minimum length in
+       mid-traffic).
+
+Later changes of the architecture
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The plan forwards between adjacent events on one bank. The journal match
+       and the level update are then one-cycle loops (a tag compare, a 20-bit
+       subtract and a select, and a 24-bit add and a select), and they bound
+       the clock.
+     - High
+     - An event that follows another on one order or journal bank is held one
+       cycle at DEC, and adjacent use of one level bank freezes ORET. Reads of
+       a bank are then two cycles apart, so a one-entry posted-write buffer and
+       forwarding from the write that lands between a read and its use are
+       enough. The contention rule of the interface note follows this change.
+     - Pipeline model, and its broken copies without the landing-write
+       correction, the buffer correction, the journal-bank hold and the ORET
+       freeze. Testbench run ``random`` (contention and backpressure at
+       random). Directed cases for these counterexamples are not yet covered.
+   * - 12
+     - The sweep reads a journal set in a cycle with no event read while the
+       posted-write buffer is full. The drain moves into the cycle of the next
+       event read, and the next posted write overflows the one-entry buffer.
+     - High
+     - The sweep reads only in a cycle with no event read and an empty buffer.
+     - Pipeline model (broken copy ``sweep-any``) and the RTL assertion on the
+       journal buffer in testbench run ``timeout_load``.
+   * - 13
+     - An entry found expired is confirmed, or freed and taken by a new fill,
+       before its TIMEOUT beat arrives. A beat that trusts the sweep rolls
+       back a fill that has not expired, and a beat that uses the sweep's
+       quantity misses a fill merged into the entry.
+     - High
+     - The TIMEOUT beat re-checks valid, slot and timestamp at JM and restores
+       the quantity read there.
+     - Journal model (broken copies ``no-expiry-check`` and
+       ``sweep-quantity``). Testbench cases for both are not yet covered.
+   * - 14
+     - After a saturated rollback the level counts on modulo 2^24. When its
+       orders leave, the empty level keeps a quantity near 2^24 and refuses
+       every add at that price until reset.
+     - Medium
+     - A decrease that would take a level below 0 leaves it at 0, so the
+       level is 0 again once it is empty. The interface note gives the rule.
+     - Journal model (broken copy ``wrap-below-zero``). Not yet covered by the
+       testbench.
+   * - 15
+     - The bound check needs the level word, which the plan reads at LRD,
+       after the order write has been posted at JM.
+     - High
+     - The level read is issued at the end of ORET, so the bound check is made
+       in JM before the order write is posted.
+     - Testbench run ``directed_b`` (adds and modifies at both bounds).

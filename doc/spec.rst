@@ -1,0 +1,495 @@
+Bushtit-SBR block specification
+===============================
+
+Bushtit-SBR is the speculative order-book reconciler of one market-data
+channel. It takes one decoded event per cycle from the decoder on the west
+edge, keeps the order table and the price levels of 32 instruments, and sends
+one update beat per event to the trigger engine on the east edge. Trade-summary
+fills are applied at once and journaled. A later delete or modify of the same
+order confirms the fill when it agrees with it and rolls it back when it does
+not, and the rollback sequencer rolls back fills that stay pending past the
+timeout. The block is flat, in ASAP7, with one clock at 900 MHz in function.
+
+Ports, beat layouts, status codes, registers and the event rules are given in
+*Bushtit-SBR interface*. This note gives the design behind them and derives
+its sizes and margins.
+
+Units
+-----
+
+=================== =================================================================
+Unit                Contents
+=================== =================================================================
+Ingress             two-entry skid register, ``ev_ready`` register, credit count, decode, configuration decode, order-ID hash
+Issue               contention check at DEC, fill-beat split to the lanes, TIMEOUT beat insertion, configuration hold
+Fill lanes          ``FILL_LANES`` lanes (4 planned, 2 allowed), each with a crossbar path to all order and journal banks
+Order table         8 banks of ``fakeram_256x128``, one bank port each
+Journal             4 banks of ``fakeram_256x64``, one bank port each, and the journal match module
+Level table         8 banks of ``fakeram_256x64``, one bank port each, and two level-update slots
+Occupancy map       one ``fakeregfile_128x64`` (one read and one masked write port) and the best-price encoder
+Rollback sequencer  one sweep pointer per journal bank, expiry queue, time counter
+Configuration       registers and counters of the interface note, per-instrument order counts
+Egress              update formatting, 16-beat output FIFO, pop return to the west edge
+=================== =================================================================
+
+A bank port holds the SRAM's address and data registers next to its pins, a
+posted-write buffer, the read-return correction and, for the order table, the
+tag compare of both ways. SRAMs, clock gates and the reset register stand
+behind wrappers.
+
+Pipeline
+--------
+
+All events pass the same ten stages. An update beat is offered after the
+edge that ends OUT, 10 cycles after the event was taken.
+
+====== ===== =======================================================================
+Stage  Cycle Work
+====== ===== =======================================================================
+IN     0     event registered in the skid at the west edge
+DEC    1     decode, hash, contention check, lane split, TIMEOUT beat insertion
+OREQ   2     request crosses the highway to the order and journal bank ports
+ORD    3     order set and journal set read, tag compare of both ways at the bank port
+ORET   4     hit record and journal set return, level address from the record's price, level-bank contention check, level read issued
+JM     5     journal match, level bound check, order and journal writes posted
+LRD    6     level word returned and corrected at the level bank port
+LUPD   7     level update, level write posted, occupancy read address
+OCC    8     occupancy row, the event's own bits applied, best-price encode
+OUT    9     update beat registered at the east edge
+====== ===== =======================================================================
+
+The level read is issued at the end of ORET, and the level word is known in
+JM. The bound check of an add or a quantity increase is made there, before the
+order write is posted, and no write needs undoing.
+
+The journal match is kept in its own module (``sbr_journal_match``) with its
+registers named. It compares the slot of the order with both entries of the
+journal set, subtracts 20 bits and selects. The remainder of the subtract is
+computed already, for the first late change.
+
+Memories
+--------
+
+Order table
+~~~~~~~~~~~
+
+An order ID is hashed to a 32-bit key (the Feistel function of the interface
+note). The order bank is ``key[2:0]``, the row ``key[10:3]`` and the tag
+``key[31:11]``. A 128-bit word is one set of two ways, and each way holds one
+64-bit record.
+
+=========== ====== ============
+Field       Bits   Position
+=========== ====== ============
+valid       1      [63]
+tag         21     [62:42]
+instrument  5      [41:37]
+side        1      [36]
+price       16     [35:20]
+quantity    20     [19:0]
+=========== ====== ============
+
+The 21-bit tag with the 11 bits of bank and row gives the ID back, and two IDs
+cannot share a record.
+
+Journal
+~~~~~~~
+
+Journal bank ``j`` serves order banks ``2j`` and ``2j+1``. The journal set is
+the order row, and a 64-bit word holds two 32-bit entries.
+
+=========== ====== ==============================================
+Field       Bits   Use
+=========== ====== ==============================================
+valid       1      entry pending
+slot        2      ``{order bank[0], way}`` of the order
+quantity    20     pending fill quantity
+timestamp   9      time unit (64 cycles) in which the entry was written
+=========== ====== ==============================================
+
+Level table
+~~~~~~~~~~~
+
+A level is ``{quantity 24, count 8}``, and a 64-bit word holds the levels of
+two neighbouring ticks (``tick[0]`` selects the half). The bank is
+``tick[3:1] ^ instrument[2:0]`` and the row ``{instrument, side, tick[5:4]}``.
+Neighbouring ticks of one instrument, and one tick of neighbouring instruments,
+therefore fall in different banks.
+
+Occupancy map
+~~~~~~~~~~~~~
+
+The row is ``{instrument, side}``, with one bit per tick, set when the level's
+count is not 0. Rows 64 to 127 are spare. A masked write sets or clears the
+bits of the event's levels, and the map needs no read-modify-write. The
+best-price encoder finds the highest set bit of a bid row and the lowest set
+bit of an ask row.
+
+Bank ports and contention
+-------------------------
+
+The SRAMs are single-ported, apart from the occupancy map. The testbench
+classifies contention as given in *Bushtit-SBR interface*, section
+*Throughput, contention and latency*, and the block holds the later event for
+one cycle in each case. Order and journal contention is seen at DEC, where the
+ingress holds the event. The level bank is known only at ORET, from the
+record's price, which makes ORET a second stall point. It freezes IN to ORET for one
+cycle, and the bank ports keep their read registers, while JM and the later
+stages go on.
+
+As a result, two reads of one bank are always at least two cycles apart. Each
+bank port then follows these rules:
+
+- A read has priority. A write is posted and drains in the next cycle with no
+  read, which is the cycle after it was posted or the one after that.
+- The data returned for a read is the SRAM word, replaced by the posted-write
+  buffer when it holds the same row.
+- It is also replaced by a write to the same row that the port receives after
+  the read and before the reader uses the word. In practice this is the JM
+  write of the event two cycles ahead, which lands in the cycle of the read.
+
+Writes are whole words. A correction replaces the whole word, and the newest
+write wins. A one-entry posted-write buffer is enough for the order and journal
+banks. A level bank port has three entries, because the two level slots of one
+event can both deposit in one bank, and ORET also freezes when a deposit would
+find no room.
+
+The occupancy map is read at the end of LUPD, at the same edge at which the
+event ahead writes its bits, and the register file then returns the old row.
+OCC therefore forwards the bits written in the previous cycle. Events on one
+instrument and side in adjacent cycles need no hold.
+
+The rollback sequencer reads a journal bank only in a cycle with no event read
+and an empty posted-write buffer. A sweep read in any other cycle can push a
+drain into the cycle of the next posted write and overflow the buffer.
+
+Design change from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The *Bushtit-SBR architecture plan* forwarded between adjacent events on one
+bank. The journal match was a one-cycle loop, so that an event saw the entry
+that the previous event on the same order had written, and the level update
+was a second one-cycle loop. We hold an event that follows another on the same
+order bank or journal bank for one cycle instead, and freeze ORET for adjacent
+use of one level bank. The requirements ask for one event per cycle only while
+consecutive events use different banks, and the hold costs no throughput that
+is asked for. Both loops become forwarding across two cycles, and the clock is
+no longer bounded by a tag compare, a 20-bit subtract and a select in one
+cycle. The second fill of a beat that shares an order or journal bank with the
+first issues two cycles after it, by the same rule.
+
+Latency and throughput
+----------------------
+
+The latency is 10 cycles for all kinds of event without contention, and the
+interface note allows 11. The spare cycle is kept for a repeater stage on the
+longest crossing, if the floorplan needs one. Fill beats and TIMEOUT beats take
+the same 10 cycles. A hold adds its cycles to the events behind it:
+contention at DEC or ORET, fill pacing with two lanes, an inserted TIMEOUT
+beat, a guaranteed sweep cycle and a configuration beat.
+
+Without contention the block takes one event per cycle. Fill beat ``k`` goes
+to lane pair ``k mod (FILL_LANES / 2)``.
+
+- With four lanes each lane starts a fill every second cycle, and fill beats
+  are taken one per cycle. That gives two fills per cycle, four every two
+  cycles in four different journal banks. Each journal bank is read every
+  second cycle and written in the cycle between.
+- With two lanes fill beats are taken one every second cycle, one fill per
+  lane per cycle on average.
+
+The locked goal of 0.5 fills per cycle per lane is met in both cases. The two
+fills of a beat at one level are summed before the level stage, and at
+different levels they use the two level slots.
+
+Output FIFO depth
+~~~~~~~~~~~~~~~~~
+
+``upd_ready`` never reaches ``ev_ready`` through logic. The credit count and
+the ``ev_ready`` register stand at the west edge, and FIFO pops return to the
+credit count through one register stage. A credit is taken when a beat is
+accepted and is free again after the loop below.
+
+===== ==============================================================
+Edge  Step
+===== ==============================================================
+0     beat accepted, credit taken
+10    update beat registered at OUT and offered (10 pipeline cycles)
+11    beat transferred and popped, with ``upd_ready`` at 1
+12    pop registered in the return stage at the west edge
+13    credit count and ``ev_ready`` register updated
+14    a new beat accepted with the returned credit
+===== ==============================================================
+
+A credit is therefore out for 14 cycles, and one event per cycle needs at
+least 14 credits, or 15 with a repeater stage. We use 16, which also leaves
+room for an inserted TIMEOUT beat, since it takes a credit like any event.
+
+Timeouts
+--------
+
+Time counts in units of 64 cycles from the end of the init sweep. A journal
+entry keeps the 9-bit unit count at which it was written, and the timestamp
+wraps after 512 units (32,768 cycles). An entry has expired when
+``(now - timestamp) mod 512 >= TIMEOUT``.
+
+Each journal bank has its own sweep pointer. The sweep uses idle cycles of its
+bank. When a bank has waited 40 cycles for one, the issue stage holds the
+ingress until it gets it. The gap between sweep reads of a bank then stays
+below 64 cycles under any load. A pass over 256 sets then takes at most
+256 x 64 = 16,384 cycles, which is 256 units.
+
+An entry is found expired at most one pass after its age reaches the timeout.
+Its age is then at most the timeout plus 256 units of the pass plus one unit
+for the quantization of the timestamp, and this must stay below the wrap::
+
+   T + 256 + 1 < 512, so T <= 254
+
+A write of ``TIMEOUT`` above 254 is rejected. The reset value is 16 units
+(1,024 cycles).
+
+An expired entry goes to a two-entry queue of its bank, and the issue stage
+inserts it as a TIMEOUT beat. The beat reads the order set and the journal set like a delete.
+At JM it checks that the entry is still valid with the same slot and the same
+timestamp, else it is dropped at OUT and no update beat leaves. The rollback
+restores the entry's quantity as read at JM.
+
+Level bounds
+------------
+
+The count of a level is 8 bits and its quantity 24 bits. A level holds at
+most 255 orders and 16,777,215 contracts. An order holds at most 1,048,575
+contracts (20 bits), so 17 full orders pass the quantity bound. An add, or a
+modify that would pass either bound, is rejected with ``REJ_BOUND`` at JM,
+before its order write is posted. A rollback cannot be refused. A level that
+it would take past 16,777,215 is held there and ``COUNT_SATURATE`` counts it.
+A decrease that would take a level below 0 leaves it at 0. After a saturated
+rollback a level can hold less than the sum of its orders, and it is exact again
+once it is empty (see Protocol models).
+
+Reset and start
+---------------
+
+``rst_n`` is registered by two flops at the south edge (``sbr_reset_reg``) and
+distributed as a synchronous reset. The ``ev_ready`` register is also cleared
+straight from the ``rst_n`` pin, and no beat is taken at the edges before the
+registered reset acts.
+
+The reset clears all registers of the block, including the configuration
+registers, the counters, the skid, the output FIFO and the credit count. The
+SRAMs are not reset. After release the init sweep writes all rows of all SRAMs
+together in 256 cycles, with ``ev_ready`` low.
+
+``rst_n`` must be low for at least 16 cycles:
+
+- Each register with state is reset directly, and one edge of internal reset
+  clears it.
+- The longest loop that must be empty at release is the credit loop of 14
+  cycles. Holding the internal reset for that long clears a pop that was on
+  its way back to the credit count together with the FIFO that it came from,
+  and covers the two skid entries, which lie inside that loop.
+- The internal reset follows the pin two edges later and keeps its length.
+  From a random start state the two reset flops hold unknown values until the
+  pin has passed through them, so only the last N - 2 cycles of an N-cycle
+  reset are certain at the registers.
+
+N - 2 >= 14 gives the minimum of 16 cycles. A third reset stage, if
+distribution needs one, would raise it to 17, and the interface note would
+have to change with it.
+
+After release ``ev_ready`` rises after the two reset stages, the 256 cycles of
+the init sweep and its own register, about 260 cycles after the first edge
+with ``rst_n`` high, against the 272 of the interface note.
+
+Floorplan
+---------
+
+The core is 4:1 and is sized from a starting utilization of 46% over cells
+and macros. The outline is fixed at RTL freeze from the first synthesis.
+
+====================== ================ ===== ============ ==========
+Macro                  Use              Count Size (um)    Area (um2)
+====================== ================ ===== ============ ==========
+``fakeram_256x128``    order banks      8     16.72 x 84   11,236
+``fakeram_256x64``     journal, levels  12    16.72 x 42   8,427
+``fakeregfile_128x64`` occupancy map    1     8.36 x 33.6  281
+Total                                   21                 19,944
+====================== ================ ===== ============ ==========
+
+With 5,000 to 7,000 um2 of cells the core is 54,000 to 58,000 um2, about
+470 x 118 um.
+
+All macro pins are on M4 along one tall edge (west at R0, east at MY), and
+the macros keep R0 or MY only. They stand in facing pairs that share one pin
+channel of about 14 um, flush to the north or south core edge. The order banks
+are 84 um tall and leave a strip of 34 um along the south edge. This strip is
+the highway for the main pipeline and the lane buses.
+
+================= ========== ==========================================================================================
+Region            x (um)     Contents
+================= ========== ==========================================================================================
+Ingress           0 to 24    ``ev_*`` pins, skid, hash, credit count
+Order and journal 24 to 345  four order pairs, the journal pairs between the pairs they serve, lane logic (about 30 um)
+Level             345 to 440 two columns of level pairs, north and south, with the highway between them
+Egress            440 to 470 occupancy map, best-price encoder, output FIFO, ``upd_*`` pins
+================= ========== ==========================================================================================
+
+The macro rows only just fit. The order section needs 314.6 of its 321 um and
+the level section 94.9 of its 95 um.
+
+Signal pins are on the west edge (``ev_valid``, ``ev_ready``, ``ev_data``) and
+the east edge (``upd_valid``, ``upd_ready``, ``upd_data``) on M4, with the
+valid and ready pins in the middle of the bus. ``clk``, ``rst_n``,
+``scan_en`` and the scan pins are on the south edge on M5. The update pins
+stop below the occupancy map at the north end of the east edge.
+
+Signals route on M1 to M7, and M8 and M9 carry power. Routing congestion is the
+main risk, because the lane buses and the level-bank buses run the length of
+the outline past all pin channels. Spare room for up to 250 instances is left
+beside the journal match logic.
+
+Clocking
+--------
+
+``clk`` is the only clock port. It carries ``core_clk`` (1.111 ns, 900 MHz) in
+mode ``func`` and ``scan_clk`` (10 ns, 100 MHz) in mode ``shift``, where
+``scan_en`` is 1 by case analysis. With no asynchronous input, the block has
+no clock-domain crossing.
+
+========================== ========= =========
+Item                       func      shift
+========================== ========= =========
+Period                     1.111 ns  10 ns
+Setup uncertainty          33 ps     33 ps
+Hold uncertainty           8 ps      8 ps
+========================== ========= =========
+
+Setup is timed at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
+
+The clock tree is built from the south pin. SRAM clock pins hang on the
+register tree, not on a separate tree. Clock gates are ICG cells
+(``ICGx1_ASAP7_75t_R``) behind the ``sbr_clock_gate`` wrapper, with the test
+enable on ``scan_en``, on the bank ports' data registers and the lane
+registers.
+
+The SRAM input pins need about 50 ps of hold each at all corners. The bank
+ports drive them from registers placed next to the pins, so that few hold
+buffers are needed. Left to repair, about 2,100 pins could cost up to 10,000
+buffers.
+
+Power
+-----
+
+The standard cells are fed by M1 and M2 rails. An M8 and M9 mesh carries the
+supply, with the block's supply pins on M9, and via stacks reach down to the
+rails and to the macro power pins on M4. M5 to M7 carry power only where a via
+stack or a macro strap needs it. The static IR drop must stay within 3% per
+rail. For that analysis we take 5 mW per ``fakeram_256x128``, 3 mW per
+``fakeram_256x64`` and 2 mW for the register file, 78 mW for the 21 macros.
+These figures are estimates.
+
+Test
+----
+
+All flops are scan flops (SDFH) in 16 chains, swapped and stitched by location
+in the back-end scripts and shifted by ``scan_clk``. ``scan_out`` is held at 0
+until the chains are stitched.
+
+Cell mix
+--------
+
+Cells are LVT, RVT and SLVT. SLVT is limited to 32% of the cells.
+
+Protocol models
+---------------
+
+The journal protocol and the pipeline's forwarding were model-checked in Murphi
+before the RTL. ``make model`` generates, compiles and runs both models with
+rumur, and each must finish within five minutes. The target also applies the
+broken copies in ``tests/cases/model`` and checks that each fails with its
+expected message.
+
+Journal model
+~~~~~~~~~~~~~
+
+The journal model (``model/sbr_journal.m``) applies adds, fills, agreeing and
+disagreeing deletes and modifies, and TIMEOUT beats to one journal set with two
+entries. Three order IDs rest in two order banks of that set, so the set can
+fill up, and two ticks carry the levels. Quantities are at most 2, and a level
+holds at most 2 orders and 3 contracts. It checks:
+
+- Ownership. A valid entry belongs to a resting order, and an order has at
+  most one entry.
+- Data. The order's quantity plus its pending fill is the quantity before the
+  fill, the level count is the number of resting orders, and the level quantity
+  is the sum of the resting quantities, or less after a saturated rollback.
+- Order. A TIMEOUT beat does not roll back a fill that has not expired, and
+  queued TIMEOUT beats may be applied in any order.
+- Deadlock. No state is stuck.
+
+It explores about 0.74 million states in under two minutes on two threads.
+Writing it made us decide these points:
+
+- A TIMEOUT beat re-reads its entry at JM and acts only when the entry is still
+  valid with the same slot and timestamp. Between the sweep read and the beat
+  the entry can be confirmed, or freed and taken by a new fill.
+- The rollback restores the quantity read at JM, not the one that the sweep
+  saw, because a later fill of the same order can merge into the expired entry.
+- A level quantity that counted on modulo 2^24 after a saturated rollback
+  would wrap when the level empties, keep a quantity near 2^24 and refuse all
+  later adds at that price until reset. The model found this as a deadlock. A
+  decrease now stops at 0, so the level is 0 again once it is empty.
+
+It leaves out the timestamp arithmetic (an entry expires in one step, when the
+sweep reads it), the wrap, which the derivation above covers, IDs outside the
+set, and the ECOs.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model (``model/sbr_pipeline.m``) steps the stages cycle by cycle
+with two order banks (rows 0 and 1 in bank 0, row 0 in bank 1), one journal
+bank serving both, two level banks (two rows in bank 0, one in bank 1) and a
+three-level occupancy row. It contains the hold at DEC, the ORET freeze, the
+one-entry posted-write buffers with read priority, the read corrections from
+the buffer and from the landing write, the one-cycle occupancy forwarding and
+sweep reads of the journal bank. A stored word is kept as the number of taken
+events that it does not yet contain. The check that each event sees the state
+of a sequential model then needs no data values. It checks that each event
+reads the events before it, and no others, at JM, LUPD and OCC, that no posted-write
+buffer overflows, that no bank is read twice in a cycle and that no stall lasts
+two cycles. It explores about 0.8 million states in about 90 seconds.
+
+Writing it made us decide that the sweep reads only when the journal bank has
+no read and an empty buffer. It also showed that level reads need only the
+correction from the buffer, because the ORET freeze keeps adjacent users of a
+level bank apart.
+
+It leaves out events with two levels, the second fill of a beat, configuration
+beats and the egress. IN, DEC and OREQ are one stage, which keeps the distance
+between any two stages that touch a memory. The level buffer has one
+entry, which is enough for events with one level.
+
+Each counterexample of a broken copy is a testbench case, listed in the
+design review under its finding.
+
+Late changes
+------------
+
+Two functional ECOs follow netlist freeze. Each adds or moves at most 250
+instances, and new flops join existing clock leaves and scan chains.
+
+- ECO 1 lets a modify that lowers an order by less than its pending fill
+  confirm the matched part and keep the rest pending in the same entry. It
+  changes the select inside ``sbr_journal_match``, whose registers are named
+  and whose subtract remainder is already computed.
+- ECO 2 adds a sticky journal-overflow flag, set when a fill finds its set
+  full, and read and cleared by configuration. The base already computes the
+  set-full condition (the fill applies with status ``UNJOURNALED``), and bit 0
+  of ``STATUS`` is reserved for the flag and reads 0.
+
+Estimates
+---------
+
+The macro powers, and the timing and IR figures that depend on the SRAMs,
+rest on the kit's typical-only SRAM models and abstracts. They are estimates.
