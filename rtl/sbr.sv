@@ -58,6 +58,7 @@ module sbr
   logic [127:0] head_data;
   logic         head_pop;
   logic         head_pop_early;
+  logic         head_held;
   logic         insert_credit;
   logic         timeout_take;
   logic [1:0]   credit_return;
@@ -72,6 +73,7 @@ module sbr
     .ev_data       (ev_data),
     .head_pop      (head_pop),
     .head_pop_early(head_pop_early),
+    .head_held     (head_held),
     .insert_take   (timeout_take),
     .credit_return (credit_return),
     .head_valid    (head_valid),
@@ -84,6 +86,7 @@ module sbr
   slot_t      req_slot;
   slot_t      mem_slot;
   slot_t      oret_slot;
+  slot_t      jm_slot;
   logic       config_busy;
   logic       sweep_hold;
   logic       expired_valid;
@@ -107,6 +110,7 @@ module sbr
     .head_data     (head_data),
     .head_pop      (head_pop),
     .head_pop_early(head_pop_early),
+    .head_held     (head_held),
     .insert_credit (insert_credit),
     .timeout_valid (expired_valid),
     .timeout_bank  (expired_bank),
@@ -137,6 +141,7 @@ module sbr
   logic [3:0][63:0]  journal_return;
   logic [3:0]        sweep_request;
   logic [3:0][7:0]   sweep_row;
+  logic [3:0]        sweep_force;
   logic [3:0]        sweep_accept;
   logic [3:0]        sweep_data_valid;
   logic [3:0][63:0]  sweep_data;
@@ -228,6 +233,7 @@ module sbr
       .deposit_row     (deposit_row),
       .deposit_data    (deposit_data),
       .sweep_request   (sweep_request[i]),
+      .sweep_force     (sweep_force[i]),
       .sweep_row       (sweep_row[i]),
       .sweep_accept    (sweep_accept[i]),
       .sweep_data_valid(sweep_data_valid[i]),
@@ -242,12 +248,15 @@ module sbr
   lane_action_t                  first_action;
   lane_action_t                  second_action;
   logic                          reject;
+  logic [FILL_LANES-1:0][10:0]   jm_targets;
 
   for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
     access_t access;
+    access_t mem_access;
     logic    active;
 
     assign access = (l % 2 == 0) ? oret_slot.access0 : oret_slot.access1;
+    assign mem_access = (l % 2 == 0) ? mem_slot.access0 : mem_slot.access1;
     assign active = oret_slot.valid && access.valid && (LANE_PAIRS == 1 || oret_slot.pair == 1'(l / 2));
     assign lane_action[l] = !(LANE_PAIRS == 1 || oret_slot.pair == 1'(l / 2)) ? '0
                             : (l % 2 == 0) ? first_action : second_action;
@@ -260,6 +269,9 @@ module sbr
       .oret_active   (active),
       .oret_slot     (oret_slot),
       .oret_access   (access),
+      .mem_access    (mem_access),
+      .jm_targets    (jm_targets),
+      .jm_target     (jm_targets[l]),
       .order_set_in  (order_return[access.bank]),
       .journal_set_in(journal_return[access.bank[2:1]]),
       .order_writes  (order_writes),
@@ -267,6 +279,7 @@ module sbr
       .window_base   (window_base),
       .result        (lane_result[l]),
       .action        (lane_action[l]),
+      .jm_slot       (jm_slot),
       .reject        (reject),
       .now           (now),
       .order_write   (order_writes[l]),
@@ -301,9 +314,9 @@ module sbr
   logic [7:0][7:0]  level_read_row;
   logic [7:0][63:0] level_read_data;
   logic [7:0][1:0]  level_buffer_count;
-  logic [7:0]       level_deposit_valid;
-  logic [7:0][7:0]  level_deposit_row;
-  logic [7:0][63:0] level_deposit_data;
+  logic [7:0][1:0]       level_deposit_valid;
+  logic [7:0][1:0][7:0]  level_deposit_row;
+  logic [7:0][1:0][63:0] level_deposit_data;
   logic             saturated;
   level_t           value_a;
   level_t           value_b;
@@ -349,7 +362,6 @@ module sbr
   end
 
   // JM
-  slot_t     jm_slot;
   decision_t jm_decision;
   logic [3:0] jm_status;
   logic       jm_rejected;
@@ -363,10 +375,8 @@ module sbr
       jm_slot.valid <= 1'b0;
     else
       jm_slot.valid <= oret_slot.valid && !freeze;
-    if (!freeze) begin
-      jm_slot[$bits(slot_t)-2:0] <= oret_slot[$bits(slot_t)-2:0];
-      jm_decision <= oret_decision;
-    end
+    jm_slot[$bits(slot_t)-2:0] <= oret_slot[$bits(slot_t)-2:0];
+    jm_decision <= oret_decision;
   end
 
   assign jm_status = jm_slot.op == OP_CONFIG ? config_status : (reject ? ST_REJ_BOUND : jm_decision.status);
@@ -472,6 +482,33 @@ module sbr
     .credit_return(credit_return)
   );
 
+  // CHECKS
+  logic order_write_clash;
+  logic journal_write_clash;
+
+  always_comb begin
+    order_write_clash = 1'b0;
+    journal_write_clash = 1'b0;
+    for (int l = 0; l < FILL_LANES; l++)
+      for (int m = l + 1; m < FILL_LANES; m++) begin
+        if (order_writes[l].valid && order_writes[m].valid && order_writes[l].bank == order_writes[m].bank)
+          order_write_clash = 1'b1;
+        if (journal_writes[l].valid && journal_writes[m].valid && journal_writes[l].bank == journal_writes[m].bank)
+          journal_write_clash = 1'b1;
+      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      one_read_per_order_bank: assert (!(dec_slot.valid && dec_slot.access0.valid && dec_slot.access1.valid
+                                         && dec_slot.access0.bank == dec_slot.access1.bank));
+      one_read_per_journal_bank: assert (!(dec_slot.valid && dec_slot.access0.valid && dec_slot.access1.valid
+                                           && dec_slot.access0.bank[2:1] == dec_slot.access1.bank[2:1]));
+      one_write_per_order_bank: assert (!order_write_clash);
+      one_write_per_journal_bank: assert (!journal_write_clash);
+    end
+  end
+
   // ROLLBACK SEQUENCER
   sbr_rollback_seq u_rollback_seq (
     .clk             (clk),
@@ -481,6 +518,7 @@ module sbr
     .now             (now),
     .sweep_request   (sweep_request),
     .sweep_row       (sweep_row),
+    .sweep_force     (sweep_force),
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),

@@ -4,14 +4,14 @@ module sbr_config
 (
   input  logic              clk,
   input  logic              reset,
-  // access at JM
+  // ACCESS AT JM
   input  logic              access_valid,
   input  logic [7:0]        access_address,
   input  logic              access_write,
   input  logic [31:0]       access_data,
   output logic [3:0]        response_status,
   output logic [31:0]       response_data,
-  // counting
+  // COUNTING
   input  logic              count_reject,
   input  logic              count_rollback,
   input  logic              count_timeout,
@@ -20,7 +20,7 @@ module sbr_config
   input  logic              order_added,
   input  logic              order_removed,
   input  logic [4:0]        order_instrument,
-  // settings
+  // SETTINGS
   output logic [31:0][15:0] window_base,
   output logic [31:0]       window_enable,
   output logic [8:0]        timeout

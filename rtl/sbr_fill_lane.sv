@@ -10,6 +10,9 @@ module sbr_fill_lane
   input  logic                             oret_active,
   input  slot_t                            oret_slot,
   input  access_t                          oret_access,
+  input  access_t                          mem_access,
+  input  logic [FILL_LANES-1:0][10:0]      jm_targets,
+  output logic [10:0]                      jm_target,
   input  logic [127:0]                     order_set_in,
   input  logic [63:0]                      journal_set_in,
   input  order_write_t [FILL_LANES-1:0]    order_writes,
@@ -18,6 +21,7 @@ module sbr_fill_lane
   output lane_result_t                     result,
   input  lane_action_t                     action,
   // JM
+  input  slot_t                            jm_slot,
   input  logic                             reject,
   input  logic [8:0]                       now,
   output order_write_t                     order_write,
@@ -25,17 +29,44 @@ module sbr_fill_lane
 );
 
   // ORET: FORWARDING
-  logic [127:0] order_set;
-  logic [63:0]  journal_set;
+  // The set addresses are compared with the JM lanes one cycle ahead, so
+  // only the write valid and a mux remain in the ORET cycle.
+  logic [127:0]            set_q;
+  logic [63:0]             journal_set_q;
+  access_t                 next_access;
+  logic [FILL_LANES-1:0]   order_match_q;
+  logic [FILL_LANES-1:0]   journal_match_q;
+  logic [127:0]            order_set;
+  logic [63:0]             journal_set;
+
+  assign next_access = freeze ? oret_access : mem_access;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FILL_LANES; i++) begin
+      order_match_q[i] <= jm_targets[i] == {next_access.bank, next_access.row};
+      journal_match_q[i] <= jm_targets[i][10:9] == next_access.bank[2:1] && jm_targets[i][7:0] == next_access.row;
+    end
+  end
+
+  // A frozen event keeps its corrected sets in the JM registers, which are
+  // free during the freeze, so the bank port needs no second return register.
+  logic held_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      held_q <= 1'b0;
+    else
+      held_q <= freeze && oret_active;
+  end
 
   always_comb begin
-    order_set = order_set_in;
+    order_set = held_q ? set_q : order_set_in;
     for (int i = 0; i < FILL_LANES; i++)
-      if (order_writes[i].valid && order_writes[i].bank == oret_access.bank && order_writes[i].row == oret_access.row)
+      if (order_writes[i].valid && order_match_q[i])
         order_set = order_writes[i].data;
-    journal_set = journal_set_in;
+    journal_set = held_q ? journal_set_q : journal_set_in;
     for (int i = 0; i < FILL_LANES; i++)
-      if (journal_writes[i].valid && journal_writes[i].bank == oret_access.bank[2:1] && journal_writes[i].row == oret_access.row)
+      if (journal_writes[i].valid && journal_match_q[i])
         journal_set = journal_writes[i].data;
   end
 
@@ -46,9 +77,8 @@ module sbr_fill_lane
   logic [1:0]     match;
   logic           timeout;
   logic [1:0]     slot_id;
-  logic [15:0]    base;
-  logic [16:0]    old_offset;
-  logic [16:0]    new_offset;
+  logic [16:0]    old_offset [2];
+  logic [16:0]    new_offset [2];
 
   assign way_record[0] = order_set[63:0];
   assign way_record[1] = order_set[127:64];
@@ -93,14 +123,15 @@ module sbr_fill_lane
     end
     result.pending_quantity = journal_entry[result.entry].quantity;
 
-    // LEVEL GEOMETRY
-    base = window_base[result.record.instrument];
-    old_offset = {1'b0, result.record.price} - {1'b0, base};
-    new_offset = {1'b0, oret_slot.price} - {1'b0, base};
-    result.old_in_window = !old_offset[16] && old_offset[15:6] == '0;
-    result.old_tick = old_offset[5:0];
-    result.new_in_window = !new_offset[16] && new_offset[15:6] == '0;
-    result.new_tick = new_offset[5:0];
+    // LEVEL GEOMETRY, for both ways ahead of the tag compare
+    for (int i = 0; i < 2; i++) begin
+      old_offset[i] = {1'b0, way_record[i].price} - {1'b0, window_base[way_record[i].instrument]};
+      new_offset[i] = {1'b0, oret_slot.price} - {1'b0, window_base[way_record[i].instrument]};
+    end
+    result.old_in_window = !old_offset[result.way][16] && old_offset[result.way][15:6] == '0;
+    result.old_tick = old_offset[result.way][5:0];
+    result.new_in_window = !new_offset[result.way][16] && new_offset[result.way][15:6] == '0;
+    result.new_tick = new_offset[result.way][5:0];
 
     // QUANTITY CHECKS
     result.fill_ok = oret_access.quantity != '0 && oret_access.quantity <= result.record.quantity;
@@ -115,21 +146,17 @@ module sbr_fill_lane
   lane_action_t  action_q;
   logic [2:0]    bank_q;
   logic [7:0]    row_q;
-  logic [127:0]  set_q;
-  logic [63:0]   journal_set_q;
   logic          way_q;
   logic          entry_q;
   logic          pending_q;
   logic          entry_free_q;
   logic [19:0]   fill_quantity_q;
-  order_record_t add_record_q;
-  logic [15:0]   new_price_q;
-  logic [19:0]   new_quantity_q;
+  logic [20:0]   tag_q;
   logic          stage_clk;
 
   sbr_clock_gate u_stage_gate (
     .clk      (clk),
-    .enable   (!freeze && oret_active),
+    .enable   (oret_active),
     .scan_en  (scan_en),
     .gated_clk(stage_clk)
   );
@@ -145,11 +172,10 @@ module sbr_fill_lane
     pending_q <= result.pending;
     entry_free_q <= result.entry_free;
     fill_quantity_q <= oret_access.quantity;
-    add_record_q <= '{valid: 1'b1, tag: oret_access.tag, instrument: oret_slot.instrument, side: oret_slot.side,
-                      price: oret_slot.price, quantity: oret_slot.quantity};
-    new_price_q <= oret_slot.price;
-    new_quantity_q <= oret_slot.quantity;
+    tag_q <= oret_access.tag;
   end
+
+  assign jm_target = {bank_q, row_q};
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -182,7 +208,7 @@ module sbr_fill_lane
     .clear            (action_q.confirm || action_q.rollback || action_q.restore),
     .fill_quantity    (fill_quantity_q),
     .order_quantity   (record.quantity),
-    .new_quantity     (new_quantity_q),
+    .new_quantity     (jm_slot.quantity),
     .now              (now),
     .quantity_filled  (quantity_filled),
     .quantity_restored(quantity_restored),
@@ -199,15 +225,16 @@ module sbr_fill_lane
     record_new = record;
     write = 1'b0;
     if (action_q.write_add) begin
-      record_new = add_record_q;
+      record_new = '{valid: 1'b1, tag: tag_q, instrument: jm_slot.instrument, side: jm_slot.side,
+                     price: jm_slot.price, quantity: jm_slot.quantity};
       write = !reject;
     end
     else if (action_q.modify) begin
       if (action_q.rollback)
         record_new.quantity = quantity_restored;
       if (!reject) begin
-        record_new.price = new_price_q;
-        record_new.quantity = new_quantity_q;
+        record_new.price = jm_slot.price;
+        record_new.quantity = jm_slot.quantity;
       end
       write = !action_q.confirm && (action_q.rollback || !reject);
     end

@@ -11,6 +11,7 @@ module sbr_ingress
   input  logic [127:0] ev_data,
   input  logic         head_pop,
   input  logic         head_pop_early,   // head_pop before the ORET freeze
+  input  logic         head_held,
   input  logic         insert_take,
   input  logic [1:0]   credit_return,
   output logic         head_valid,
@@ -69,11 +70,28 @@ module sbr_ingress
   end
 
   // READY
+  // After a hold the skid is emptied before new beats are taken. Beats
+  // waiting behind a held one would otherwise issue back to back although
+  // they were taken apart, meet holds of their own, and keep the backlog.
+  logic held_q;
+  logic draining_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_q <= 1'b0;
+      draining_q <= 1'b0;
+    end
+    else begin
+      held_q <= head_held;
+      draining_q <= (draining_q || held_q) && count_next != 2'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       ready_q <= 1'b0;
     else
-      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1;
+      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q;
   end
 
   assign ev_ready = ready_q;

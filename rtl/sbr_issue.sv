@@ -12,6 +12,7 @@ module sbr_issue
   input  logic [127:0] head_data,
   output logic         head_pop,
   output logic         head_pop_early,
+  output logic         head_held,        // the head waits for a bank or the ORET freeze
   input  logic         insert_credit,
   input  logic         timeout_valid,
   input  logic [1:0]   timeout_bank,
@@ -126,6 +127,8 @@ module sbr_issue
                       && !collides(beat_slot.access0, beat_slot.access1, slot_q)
                       && !(op == OP_CONFIG && slot_q.valid);
 
+  assign head_held = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE
+                     && (freeze || collides(beat_slot.access0, beat_slot.access1, slot_q));
   assign timeout_take = insert_early && !freeze;
   assign head_pop_early = beat_early && beat_final;
   assign head_pop = head_pop_early && !freeze;

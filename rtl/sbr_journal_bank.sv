@@ -12,6 +12,7 @@ module sbr_journal_bank (
   input  logic [7:0]  deposit_row,
   input  logic [63:0] deposit_data,
   input  logic        sweep_request,
+  input  logic        sweep_force,
   input  logic [7:0]  sweep_row,
   output logic        sweep_accept,
   output logic        sweep_data_valid,
@@ -39,10 +40,12 @@ module sbr_journal_bank (
     .deposit_valid   (deposit_valid),
     .deposit_row     (deposit_row),
     .deposit_data    (deposit_data),
+    .sweep_force     (sweep_force),
     .sweep_request   (sweep_request),
     .sweep_row       (sweep_row),
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
+    .sweep_data      (sweep_data),
     .return_data     (return_data),
     .sram_ce         (sram_ce),
     .sram_we         (sram_we),
@@ -50,8 +53,6 @@ module sbr_journal_bank (
     .sram_wdata      (sram_wdata),
     .sram_rdata      (sram_rdata)
   );
-
-  assign sweep_data = sram_rdata;
 
   sbr_sram_256x64 u_sram (
     .clk  (clk),

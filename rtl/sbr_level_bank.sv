@@ -9,9 +9,9 @@ module sbr_level_bank
   input  logic [7:0]  init_row,
   input  logic        read_valid,
   input  logic [7:0]  read_row,
-  input  logic        deposit_valid,
-  input  logic [7:0]  deposit_row,
-  input  logic [63:0] deposit_data,
+  input  logic [1:0]       deposit_valid,   // one port for each level slot
+  input  logic [1:0][7:0]  deposit_row,
+  input  logic [1:0][63:0] deposit_data,
   output logic [63:0] read_data,
   output logic [1:0]  buffer_count
 );
@@ -71,49 +71,53 @@ module sbr_level_bank
   end
 
   // BUFFER
-  logic [DEPTH-1:0] kept;
-  logic [DEPTH-1:0] hit;
-  logic [DEPTH-1:0] into;
-  logic             placed;
+  // The two ports never carry the same row, since a level pair in one word
+  // uses a single slot.
+  logic [DEPTH-1:0]      kept;
+  logic [1:0][DEPTH-1:0] into;
+  logic [DEPTH-1:0]      taken;
+  logic [1:0]            placed;
 
   always_comb begin
     kept = valid_q;
     if (drain)
       kept[drain_index] = 1'b0;
-    for (int i = 0; i < DEPTH; i++)
-      hit[i] = kept[i] && row_q[i] == deposit_row;
     into = '0;
-    placed = 1'b0;
-    if (deposit_valid) begin
-      for (int i = 0; i < DEPTH; i++)
-        if (hit[i] && !placed) begin
-          into[i] = 1'b1;
-          placed = 1'b1;
-        end
-      for (int i = 0; i < DEPTH; i++)
-        if (!kept[i] && !placed) begin
-          into[i] = 1'b1;
-          placed = 1'b1;
-        end
+    placed = '0;
+    taken = kept;
+    for (int p = 0; p < 2; p++) begin
+      if (deposit_valid[p]) begin
+        for (int i = 0; i < DEPTH; i++)
+          if (kept[i] && row_q[i] == deposit_row[p] && !placed[p]) begin
+            into[p][i] = 1'b1;
+            placed[p] = 1'b1;
+          end
+        for (int i = 0; i < DEPTH; i++)
+          if (!taken[i] && !placed[p]) begin
+            into[p][i] = 1'b1;
+            placed[p] = 1'b1;
+          end
+        taken = taken | into[p];
+      end
     end
   end
 
   logic [DEPTH-1:0] entry_clk;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [7:0]  entry_row_q;
+    logic [63:0] entry_data_q;
+
     sbr_clock_gate u_entry_gate (
       .clk      (clk),
-      .enable   (into[i]),
+      .enable   (into[0][i] || into[1][i]),
       .scan_en  (scan_en),
       .gated_clk(entry_clk[i])
     );
 
-    logic [7:0]  entry_row_q;
-    logic [63:0] entry_data_q;
-
     always_ff @(posedge entry_clk[i]) begin
-      entry_row_q <= deposit_row;
-      entry_data_q <= deposit_data;
+      entry_row_q <= into[1][i] ? deposit_row[1] : deposit_row[0];
+      entry_data_q <= into[1][i] ? deposit_data[1] : deposit_data[0];
     end
 
     assign row_q[i] = entry_row_q;
@@ -124,7 +128,7 @@ module sbr_level_bank
     if (reset || init_active)
       valid_q <= '0;
     else
-      valid_q <= kept | into;
+      valid_q <= kept | into[0] | into[1];
   end
 
   always_comb begin
@@ -136,7 +140,7 @@ module sbr_level_bank
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset)
-      level_buffer_overflow: assert (!(deposit_valid && !placed));
+      level_buffer_overflow: assert ((deposit_valid & ~placed) == 2'b00);
   end
 
 endmodule

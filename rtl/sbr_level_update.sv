@@ -15,9 +15,9 @@ module sbr_level_update
   input  logic [7:0][63:0]      read_data,
   output logic                  reject,
   // LUPD
-  output logic [7:0]            deposit_valid,
-  output logic [7:0][7:0]       deposit_row,
-  output logic [7:0][63:0]      deposit_data,
+  output logic [7:0][1:0]       deposit_valid,
+  output logic [7:0][1:0][7:0]  deposit_row,
+  output logic [7:0][1:0][63:0] deposit_data,
   output logic                  saturated,
   // OCC
   output level_t                value_a,
@@ -88,8 +88,7 @@ module sbr_level_update
   logic [7:0] jm_late_banks;
   logic [7:0][1:0] jm_deposits;
   logic [7:0][1:0] lupd_deposits;
-  logic [7:0][1:0] own_deposits;
-  logic [7:0] contention;
+  logic [1:0] contention;
   logic [7:0] crowded;
 
   always_comb begin
@@ -97,7 +96,6 @@ module sbr_level_update
     jm_late_banks = '0;
     jm_deposits = '0;
     lupd_deposits = '0;
-    own_deposits = '0;
     for (int s = 0; s < 2; s++) begin
       if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].writer) begin
         jm_writer_banks[jm_slot_q[s].bank] = 1'b1;
@@ -107,8 +105,6 @@ module sbr_level_update
         jm_late_banks[jm_slot_q[s].bank] = 1'b1;
       if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer)
         lupd_deposits[lupd_slot_q[s].bank] = lupd_deposits[lupd_slot_q[s].bank] + 2'd1;
-      if (slot_word[s].valid && slot_word[s].writer)
-        own_deposits[slot_word[s].bank] = own_deposits[slot_word[s].bank] + 2'd1;
     end
     contention = '0;
     for (int s = 0; s < 2; s++) begin
@@ -117,28 +113,51 @@ module sbr_level_update
       if (slot_word[s].valid && !slot_word[s].late && jm_late_banks[slot_word[s].bank])
         contention[s] = 1'b1;
     end
+    // A bank with two writes outstanding takes no new read, so that its
+    // buffer drains and the reader's own writes (at most two) still fit.
     for (int k = 0; k < 8; k++)
-      crowded[k] = own_deposits[k] != '0
-                   && {2'b0, buffer_count[k]} + {2'b0, jm_deposits[k]} + {2'b0, lupd_deposits[k]}
-                      + {2'b0, own_deposits[k]} > 4'(LEVEL_BUFFER_DEPTH);
+      crowded[k] = {1'b0, buffer_count[k]} + {1'b0, jm_deposits[k]} + {1'b0, lupd_deposits[k]} >= 3'd2;
+    for (int s = 0; s < 2; s++)
+      if (slot_word[s].valid && crowded[slot_word[s].bank])
+        contention[s] = 1'b1;
   end
 
-  assign freeze = contention != '0 || crowded != '0;
+  assign freeze = contention != '0;
 
   // READ REQUESTS, at ORET and for a late slot at JM
+  // A read of a frozen event is repeated in the next cycle, so only a
+  // crowded bank gates it. The late read of the JM event takes priority.
   always_comb begin
     read_valid = '0;
     read_row = '0;
     for (int s = 0; s < 2; s++) begin
-      if (!freeze && slot_word[s].valid && !slot_word[s].late) begin
+      if (slot_word[s].valid && !slot_word[s].late && !crowded[slot_word[s].bank]) begin
         read_valid[slot_word[s].bank] = 1'b1;
         read_row[slot_word[s].bank] = slot_word[s].row;
       end
+    end
+    for (int s = 0; s < 2; s++) begin
       if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].late) begin
         read_valid[jm_slot_q[s].bank] = 1'b1;
         read_row[jm_slot_q[s].bank] = jm_slot_q[s].row;
       end
     end
+  end
+
+  logic late_read_clash;
+
+  always_comb begin
+    late_read_clash = 1'b0;
+    for (int s = 0; s < 2; s++)
+      for (int t = 0; t < 2; t++)
+        if (slot_word[s].valid && !slot_word[s].late && jm_valid_q && jm_slot_q[t].valid && jm_slot_q[t].late
+            && slot_word[s].bank == jm_slot_q[t].bank)
+          late_read_clash = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset)
+      late_read_held: assert (!late_read_clash || freeze);
   end
 
   always_ff @(posedge clk) begin
@@ -148,12 +167,11 @@ module sbr_level_update
       jm_valid_q <= oret_valid && !freeze;
   end
 
+  // JM data loads in every cycle and only the valid bit sees the freeze.
   always_ff @(posedge clk) begin
-    if (oret_valid && !freeze) begin
-      jm_decision_q <= oret_decision;
-      jm_b_in_slot_q <= b_in_slot;
-      jm_slot_q <= slot_word;
-    end
+    jm_decision_q <= oret_decision;
+    jm_b_in_slot_q <= b_in_slot;
+    jm_slot_q <= slot_word;
   end
 
   // LEVEL ARITHMETIC
@@ -188,7 +206,7 @@ module sbr_level_update
       result.quantity = restored[23:0];
     end
     else begin
-      result.quantity = sum[23:0];
+      result.quantity = sum[25] ? '0 : sum[23:0];
       result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
     end
     return result;
@@ -282,9 +300,9 @@ module sbr_level_update
     deposit_data = '0;
     for (int s = 0; s < 2; s++) begin
       if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer) begin
-        deposit_valid[lupd_slot_q[s].bank] = 1'b1;
-        deposit_row[lupd_slot_q[s].bank] = lupd_slot_q[s].row;
-        deposit_data[lupd_slot_q[s].bank] = word_out[s];
+        deposit_valid[lupd_slot_q[s].bank][s] = 1'b1;
+        deposit_row[lupd_slot_q[s].bank][s] = lupd_slot_q[s].row;
+        deposit_data[lupd_slot_q[s].bank][s] = word_out[s];
       end
     end
   end

@@ -21,6 +21,7 @@ module sbr_order_bank (
   logic [127:0] sram_rdata;
   logic         sweep_accept;
   logic         sweep_data_valid;
+  logic [127:0] sweep_data;
 
   sbr_bank_port #(
     .WIDTH(128)
@@ -36,10 +37,12 @@ module sbr_order_bank (
     .deposit_valid   (deposit_valid),
     .deposit_row     (deposit_row),
     .deposit_data    (deposit_data),
+    .sweep_force     (1'b0),
     .sweep_request   (1'b0),
     .sweep_row       (8'd0),
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
+    .sweep_data      (sweep_data),
     .return_data     (return_data),
     .sram_ce         (sram_ce),
     .sram_we         (sram_we),

@@ -15,7 +15,6 @@ package sbr_pkg;
   localparam logic [2:0] KIND_CONFIG = 3'd5;
 
   // PIPELINE OPERATIONS
-  localparam logic [2:0] OP_NONE = 3'd0;
   localparam logic [2:0] OP_ADD = 3'd1;
   localparam logic [2:0] OP_MODIFY = 3'd2;
   localparam logic [2:0] OP_DELETE = 3'd3;

@@ -10,6 +10,7 @@ module sbr_rollback_seq
   // journal banks
   output logic [3:0]      sweep_request,
   output logic [3:0][7:0] sweep_row,
+  output logic [3:0]      sweep_force,
   input  logic [3:0]      sweep_accept,
   input  logic [3:0]      sweep_data_valid,
   input  logic [3:0][63:0] sweep_data,
@@ -24,8 +25,10 @@ module sbr_rollback_seq
   input  logic            expired_take
 );
 
-  // A bank that has waited this long for an idle cycle holds the ingress,
-  // which frees it within a few cycles and keeps every gap below 64 cycles.
+  // A bank that has waited this long takes its sweep ahead of its posted
+  // writes, in a cycle without an event read made by a one-cycle hold at DEC.
+  // The hold is repeated every four cycles until the sweep is taken, which
+  // keeps every gap below 64 cycles.
   localparam logic [5:0] STARVED = 6'd40;
 
   typedef struct packed {
@@ -71,6 +74,7 @@ module sbr_rollback_seq
     assign sweep_request[j] = init_done && !in_flight_q[j] && !queue_q[j][0].valid && !queue_q[j][1].valid;
     assign sweep_row[j] = pointer_q[j];
     assign starved[j] = sweep_request[j] && wait_q[j] >= STARVED;
+    assign sweep_force[j] = starved[j];
 
     always_ff @(posedge clk) begin
       if (reset || !init_done) begin
@@ -109,7 +113,18 @@ module sbr_rollback_seq
     end
   end
 
-  assign sweep_hold = starved != '0;
+  logic [1:0] cooldown_q;
+
+  assign sweep_hold = starved != '0 && cooldown_q == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      cooldown_q <= '0;
+    else if (sweep_hold)
+      cooldown_q <= 2'd3;
+    else if (cooldown_q != '0)
+      cooldown_q <= cooldown_q - 2'd1;
+  end
 
   // INSERTION, round robin over the banks
   logic [1:0] turn_q;

@@ -125,9 +125,9 @@ module sbr_tb;
   int         valid_drop_pct;
   bit         strict_timeouts;
   bit         workload;
+  bit         long_timeout;                        // random traffic keeps TIMEOUT at its top
   longint     ready_low_cycle;
-  longint     stall_cycle;                         // last cycle in which a beat waited for upd_ready
-  longint     drain_cycle;                         // last cycle with nothing offered
+  longint     drain_cycle;                         // first cycle with nothing offered since a beat waited
 
   // stream history for the contention and latency rules
   longint     stream_index;
@@ -215,7 +215,7 @@ module sbr_tb;
     stream_index++;
     // A beat that waited for upd_ready leaves a backlog that an event at full rate never sees drain.
     clean = !dirty && stream_index - last_dirty_index > CLEAN_RUN && ready_low_cycle < event_taken.cycle &&
-            stall_cycle < drain_cycle && drain_cycle < event_taken.cycle;
+            drain_cycle < event_taken.cycle;
     if (dirty)
       last_dirty_index = stream_index;
     if (contended)
@@ -348,8 +348,8 @@ module sbr_tb;
     if (upd_ready !== 1'b1)
       ready_low_cycle = cycle;
     if (upd_valid === 1'b1 && upd_ready !== 1'b1)
-      stall_cycle = cycle;
-    if (upd_valid === 1'b0 && rst_n)
+      drain_cycle = 64'h7FFF_FFFF_FFFF_FFFF;
+    else if (upd_valid === 1'b0 && rst_n && drain_cycle > cycle)
       drain_cycle = cycle;
     if (cycle <= low_edge + RESET_FLUSH)
       offer_active = 0;
@@ -721,6 +721,8 @@ module sbr_tb;
       data[16] = chance(80);
       return config_beat(noise(), REG_WINDOW + 8'(inst), 1, data);
     end
+    if (roll < 88 && long_timeout)
+      return config_beat(noise(), REG_TIMEOUT, 0, data);
     if (roll < 88) begin
       data = chance(85) ? 32'(2 + below(5)) : chance(50) ? 32'(255 + below(257)) : 32'(2 + below(5)) | (rand32() << 9);
       return config_beat(noise(), REG_TIMEOUT, 1, data);
@@ -902,7 +904,10 @@ module sbr_tb;
     bit [31:0] other;
     int book;
     int distance;
-    for (int tries = 0; tries < 200; tries++) begin
+    for (int tries = 0; tries < 400; tries++) begin
+      // rarely no adjacent pair fits, so the last tries take any two orders of one book
+      if (tries == 300)
+        adjacent = 0;
       first = free_order(max_qty + 1, 0, 1);
       if (first == 0)
         continue;
@@ -930,13 +935,14 @@ module sbr_tb;
 
   // TESTS
   task automatic run_random(bit always_valid);
-    ready_mode = 1;
+    ready_mode = $test$plusargs("ready_high") ? 0 : 1;
     ready_low_pct = 30;
     valid_drop_pct = always_valid ? 0 : 8;
     start_block();
     pick_hot_sets();
     setup_random_windows();
-    write_register(REG_TIMEOUT, 32'(2 + below(4)), ST_CFG_WRITE);
+    long_timeout = ready_mode == 0;
+    write_register(REG_TIMEOUT, long_timeout ? TIMEOUT_MAX : 32'(2 + below(4)), ST_CFG_WRITE);
     random_traffic(always_valid ? 5000 : 4000);
     drain();
     for (int address = 0; address < 8; address++)
@@ -1520,8 +1526,8 @@ module sbr_tb;
     valid_drop_pct = 0;
     strict_timeouts = 0;
     workload = 0;
+    long_timeout = 0;
     ready_low_cycle = 0;
-    stall_cycle = 0;
     drain_cycle = 0;
     stream_index = 0;
     last_dirty_index = 0;
