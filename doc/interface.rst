@@ -310,8 +310,9 @@ Each event uses banks: an add its order bank; a modify or delete its order bank
 and journal bank; a fill the order and journal banks of each fill; a ``TIMEOUT``
 beat the order and journal bank of its entry. Each event that changes a level
 also uses the level banks of the levels that it changes. The testbench
-classifies bank contention exactly as follows, and the block holds the later
-event for one cycle in each case:
+classifies bank contention exactly as follows. In each case the block may hold
+the later event for one cycle, and it always does so for an order bank or a
+journal bank:
 
 - two events taken in adjacent cycles use one order bank, one journal bank, or
   one level bank;

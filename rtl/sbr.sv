@@ -56,6 +56,8 @@ module sbr
   // INGRESS
   logic         head_valid;
   logic [127:0] head_data;
+  logic [31:0]  head_first_key;
+  logic [31:0]  head_second_key;
   logic         head_pop;
   logic         head_pop_early;
   logic         head_held;
@@ -78,6 +80,8 @@ module sbr
     .credit_return (credit_return),
     .head_valid    (head_valid),
     .head_data     (head_data),
+    .head_first_key(head_first_key),
+    .head_second_key(head_second_key),
     .insert_credit (insert_credit)
   );
 
@@ -108,6 +112,8 @@ module sbr
     .sweep_hold    (sweep_hold),
     .head_valid    (head_valid),
     .head_data     (head_data),
+    .head_first_key(head_first_key),
+    .head_second_key(head_second_key),
     .head_pop      (head_pop),
     .head_pop_early(head_pop_early),
     .head_held     (head_held),
@@ -272,8 +278,8 @@ module sbr
       .mem_access    (mem_access),
       .jm_targets    (jm_targets),
       .jm_target     (jm_targets[l]),
-      .order_set_in  (order_return[access.bank]),
-      .journal_set_in(journal_return[access.bank[2:1]]),
+      .order_returns (order_return),
+      .journal_returns(journal_return),
       .order_writes  (order_writes),
       .journal_writes(journal_writes),
       .window_base   (window_base),
@@ -289,6 +295,9 @@ module sbr
 
   // ORET: EVENT DECISION
   decision_t    oret_decision;
+  level_read_t  oret_read_a;
+  level_read_t  oret_read_b;
+  logic         oret_read_b_first;
   lane_result_t first_result;
   lane_result_t second_result;
 
@@ -306,14 +315,17 @@ module sbr
     .window_enable(window_enable),
     .first_action (first_action),
     .second_action(second_action),
-    .decision     (oret_decision)
+    .decision     (oret_decision),
+    .read_a       (oret_read_a),
+    .read_b       (oret_read_b),
+    .read_b_first (oret_read_b_first)
   );
 
   // LEVEL BANKS AND SLOTS
   logic [7:0]       level_read_valid;
   logic [7:0][7:0]  level_read_row;
   logic [7:0][63:0] level_read_data;
-  logic [7:0][1:0]  level_buffer_count;
+  logic [7:0][2:0]  level_buffer_count;
   logic [7:0][1:0]       level_deposit_valid;
   logic [7:0][1:0][7:0]  level_deposit_row;
   logic [7:0][1:0][63:0] level_deposit_data;
@@ -328,6 +340,9 @@ module sbr
     .reset        (reset),
     .oret_valid   (oret_slot.valid),
     .oret_decision(oret_decision),
+    .oret_read_a  (oret_read_a),
+    .oret_read_b  (oret_read_b),
+    .oret_read_b_first(oret_read_b_first),
     .buffer_count (level_buffer_count),
     .freeze       (freeze),
     .read_valid   (level_read_valid),
@@ -383,6 +398,37 @@ module sbr
   assign jm_rejected = jm_status >= ST_REJ_NOT_FOUND && jm_status <= ST_REJ_FORMAT;
   assign jm_counted = jm_slot.valid && !jm_slot.split_first;
 
+  // COUNTING, one cycle after JM
+  // A configuration beat follows the event before it by two cycles, so it
+  // still sees every count of the events ahead of it.
+  logic       count_reject_q;
+  logic       count_rollback_q;
+  logic       count_timeout_q;
+  logic [1:0] count_unjournaled_q;
+  logic       order_added_q;
+  logic       order_removed_q;
+  logic [4:0] order_instrument_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      count_reject_q <= 1'b0;
+      count_rollback_q <= 1'b0;
+      count_timeout_q <= 1'b0;
+      count_unjournaled_q <= '0;
+      order_added_q <= 1'b0;
+      order_removed_q <= 1'b0;
+    end
+    else begin
+      count_reject_q <= jm_counted && jm_rejected;
+      count_rollback_q <= jm_counted && jm_status == ST_ROLLED_BACK;
+      count_timeout_q <= jm_slot.valid && jm_slot.op == OP_TIMEOUT && !jm_decision.drop;
+      count_unjournaled_q <= jm_slot.valid ? jm_decision.unjournaled : 2'd0;
+      order_added_q <= jm_slot.valid && jm_decision.order_added && !reject;
+      order_removed_q <= jm_slot.valid && jm_decision.order_removed;
+    end
+    order_instrument_q <= jm_decision.instrument;
+  end
+
   sbr_config u_config (
     .clk              (clk),
     .reset            (reset),
@@ -392,14 +438,14 @@ module sbr
     .access_data      (jm_slot.cfg_data),
     .response_status  (config_status),
     .response_data    (config_data),
-    .count_reject     (jm_counted && jm_rejected),
-    .count_rollback   (jm_counted && jm_status == ST_ROLLED_BACK),
-    .count_timeout    (jm_slot.valid && jm_slot.op == OP_TIMEOUT && !jm_decision.drop),
-    .count_unjournaled(jm_slot.valid ? jm_decision.unjournaled : 2'd0),
+    .count_reject     (count_reject_q),
+    .count_rollback   (count_rollback_q),
+    .count_timeout    (count_timeout_q),
+    .count_unjournaled(count_unjournaled_q),
     .count_saturate   (saturated),
-    .order_added      (jm_slot.valid && jm_decision.order_added && !reject),
-    .order_removed    (jm_slot.valid && jm_decision.order_removed),
-    .order_instrument (jm_decision.instrument),
+    .order_added      (order_added_q),
+    .order_removed    (order_removed_q),
+    .order_instrument (order_instrument_q),
     .window_base      (window_base),
     .window_enable    (window_enable),
     .timeout          (timeout)

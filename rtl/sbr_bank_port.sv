@@ -62,9 +62,9 @@ module sbr_bank_port #(
 
   assign hold_read = freeze && event_read_q;
   assign take_read = !init_active && !freeze && read_valid;
-  assign take_sweep = !init_active && !take_read && !hold_read && sweep_request
+  assign take_sweep = !init_active && !take_read && !hold_read && sweep_request && !sweep_read_q && !mem_sweep_q
                       && (sweep_force || (buffer_valid_q == '0 && !deposit_valid));
-  assign sweep_accept = take_sweep;
+  assign sweep_accept = sweep_read_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -3,6 +3,8 @@ module sbr_decode
   import sbr_pkg::*;
 (
   input  logic [127:0] beat,
+  input  logic [31:0]  first_key,
+  input  logic [31:0]  second_key,
   output logic [2:0]   op,
   output access_t      first,
   output access_t      second,
@@ -16,19 +18,8 @@ module sbr_decode
   logic [7:0]  second_row;
   logic [20:0] second_tag;
 
-  sbr_order_hash u_first_hash (
-    .id  (beat[31:0]),
-    .bank(first_bank),
-    .row (first_row),
-    .tag (first_tag)
-  );
-
-  sbr_order_hash u_second_hash (
-    .id  (beat[83:52]),
-    .bank(second_bank),
-    .row (second_row),
-    .tag (second_tag)
-  );
+  assign {first_tag, first_row, first_bank} = first_key;
+  assign {second_tag, second_row, second_bank} = second_key;
 
   always_comb begin
     case (beat[127:125])

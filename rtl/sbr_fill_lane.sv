@@ -13,8 +13,8 @@ module sbr_fill_lane
   input  access_t                          mem_access,
   input  logic [FILL_LANES-1:0][10:0]      jm_targets,
   output logic [10:0]                      jm_target,
-  input  logic [127:0]                     order_set_in,
-  input  logic [63:0]                      journal_set_in,
+  input  logic [7:0][127:0]               order_returns,
+  input  logic [3:0][63:0]                 journal_returns,
   input  order_write_t [FILL_LANES-1:0]    order_writes,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
@@ -33,18 +33,17 @@ module sbr_fill_lane
   // only the write valid and a mux remain in the ORET cycle.
   logic [127:0]            set_q;
   logic [63:0]             journal_set_q;
-  access_t                 next_access;
   logic [FILL_LANES-1:0]   order_match_q;
   logic [FILL_LANES-1:0]   journal_match_q;
   logic [127:0]            order_set;
   logic [63:0]             journal_set;
 
-  assign next_access = freeze ? oret_access : mem_access;
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < FILL_LANES; i++) begin
-      order_match_q[i] <= jm_targets[i] == {next_access.bank, next_access.row};
-      journal_match_q[i] <= jm_targets[i][10:9] == next_access.bank[2:1] && jm_targets[i][7:0] == next_access.row;
+      order_match_q[i] <= freeze ? jm_targets[i] == {oret_access.bank, oret_access.row}
+                                 : jm_targets[i] == {mem_access.bank, mem_access.row};
+      journal_match_q[i] <= freeze ? jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row
+                                   : jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
     end
   end
 
@@ -57,6 +56,31 @@ module sbr_fill_lane
       held_q <= 1'b0;
     else
       held_q <= freeze && oret_active;
+  end
+
+  // RETURN SELECT
+  // One-hot bank selects are registered with the set addresses.
+  logic [7:0]   order_select_q;
+  logic [3:0]   journal_select_q;
+  logic [127:0] order_set_in;
+  logic [63:0]  journal_set_in;
+
+  always_ff @(posedge clk) begin
+    if (!freeze) begin
+      for (int b = 0; b < 8; b++)
+        order_select_q[b] <= mem_access.bank == 3'(b);
+      for (int b = 0; b < 4; b++)
+        journal_select_q[b] <= mem_access.bank[2:1] == 2'(b);
+    end
+  end
+
+  always_comb begin
+    order_set_in = '0;
+    for (int b = 0; b < 8; b++)
+      order_set_in = order_set_in | (order_returns[b] & {128{order_select_q[b]}});
+    journal_set_in = '0;
+    for (int b = 0; b < 4; b++)
+      journal_set_in = journal_set_in | (journal_returns[b] & {64{journal_select_q[b]}});
   end
 
   always_comb begin
@@ -217,52 +241,65 @@ module sbr_fill_lane
   );
 
   // JM: RECORD UPDATE
-  order_record_t record_new;
-  logic          write;
-  logic [127:0]  set_new;
+  // The record is formed for both outcomes of the bound check and both are
+  // registered, so the check selects after the register and stays off the
+  // set merge.
+  order_record_t record_taken;
+  order_record_t record_kept;
+  logic          write_taken;
+  logic          write_kept;
 
   always_comb begin
-    record_new = record;
-    write = 1'b0;
+    record_taken = record;
+    record_kept = record;
+    write_taken = 1'b0;
+    write_kept = 1'b0;
     if (action_q.write_add) begin
-      record_new = '{valid: 1'b1, tag: tag_q, instrument: jm_slot.instrument, side: jm_slot.side,
-                     price: jm_slot.price, quantity: jm_slot.quantity};
-      write = !reject;
+      record_taken = '{valid: 1'b1, tag: tag_q, instrument: jm_slot.instrument, side: jm_slot.side,
+                       price: jm_slot.price, quantity: jm_slot.quantity};
+      write_taken = 1'b1;
     end
     else if (action_q.modify) begin
       if (action_q.rollback)
-        record_new.quantity = quantity_restored;
-      if (!reject) begin
-        record_new.price = jm_slot.price;
-        record_new.quantity = jm_slot.quantity;
-      end
-      write = !action_q.confirm && (action_q.rollback || !reject);
+        record_kept.quantity = quantity_restored;
+      record_taken.price = jm_slot.price;
+      record_taken.quantity = jm_slot.quantity;
+      write_taken = !action_q.confirm;
+      write_kept = action_q.rollback;
     end
     else if (action_q.remove) begin
-      record_new = '0;
-      write = 1'b1;
+      record_taken = '0;
+      record_kept = '0;
+      write_taken = 1'b1;
+      write_kept = 1'b1;
     end
     else if (action_q.fill) begin
-      record_new.quantity = quantity_filled;
-      write = 1'b1;
+      record_taken.quantity = quantity_filled;
+      record_kept.quantity = quantity_filled;
+      write_taken = 1'b1;
+      write_kept = 1'b1;
     end
     else if (action_q.restore) begin
-      record_new.quantity = quantity_restored;
-      write = 1'b1;
+      record_taken.quantity = quantity_restored;
+      record_kept.quantity = quantity_restored;
+      write_taken = 1'b1;
+      write_kept = 1'b1;
     end
-    set_new = way_q ? {record_new, set_q[63:0]} : {set_q[127:64], record_new};
   end
 
   // ORDER WRITE REGISTER
-  logic         write_valid_q;
-  logic [2:0]   write_bank_q;
-  logic [7:0]   write_row_q;
-  logic [127:0] write_data_q;
-  logic         write_clk;
+  logic          write_valid_q;
+  logic [2:0]    write_bank_q;
+  logic [7:0]    write_row_q;
+  logic          write_way_q;
+  logic [127:0]  write_taken_q;
+  order_record_t write_kept_q;
+  logic          write_clk;
+  logic [127:0]  write_data;
 
   sbr_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (jm_active_q && write),
+    .enable   (jm_active_q && (write_taken || write_kept)),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
   );
@@ -270,16 +307,34 @@ module sbr_fill_lane
   always_ff @(posedge write_clk) begin
     write_bank_q <= bank_q;
     write_row_q <= row_q;
-    write_data_q <= set_new;
+    write_way_q <= way_q;
+    write_taken_q <= way_q ? {record_taken, set_q[63:0]} : {set_q[127:64], record_taken};
+    write_kept_q <= record_kept;
   end
+
+  logic rejected_q;
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       write_valid_q <= 1'b0;
-    else
-      write_valid_q <= jm_active_q && write;
+      rejected_q <= 1'b0;
+    end
+    else begin
+      write_valid_q <= jm_active_q && (reject ? write_kept : write_taken);
+      rejected_q <= reject;
+    end
   end
 
-  assign order_write = '{valid: write_valid_q, bank: write_bank_q, row: write_row_q, data: write_data_q};
+  always_comb begin
+    write_data = write_taken_q;
+    if (rejected_q) begin
+      if (write_way_q)
+        write_data[127:64] = write_kept_q;
+      else
+        write_data[63:0] = write_kept_q;
+    end
+  end
+
+  assign order_write = '{valid: write_valid_q, bank: write_bank_q, row: write_row_q, data: write_data};
 
 endmodule

@@ -16,10 +16,12 @@ module sbr_ingress
   input  logic [1:0]   credit_return,
   output logic         head_valid,
   output logic [127:0] head_data,
+  output logic [31:0]  head_first_key,   // order keys of the two IDs, hashed on arrival
+  output logic [31:0]  head_second_key,
   output logic         insert_credit
 );
 
-  logic [127:0] entry_q [3];
+  logic [191:0] entry_q [3];
   logic [1:0]   count_q;
   logic [4:0]   credits_q;
   logic         ready_q;
@@ -32,6 +34,30 @@ module sbr_ingress
 
   assign accept = ev_valid && ready_q && rst_n;
 
+  // ORDER KEYS
+  // The IDs are hashed on the way into the skid, which keeps the Feistel
+  // rounds out of the DEC contention check.
+  logic [2:0]  first_bank;
+  logic [7:0]  first_row;
+  logic [20:0] first_tag;
+  logic [2:0]  second_bank;
+  logic [7:0]  second_row;
+  logic [20:0] second_tag;
+
+  sbr_order_hash u_first_hash (
+    .id  (ev_data[31:0]),
+    .bank(first_bank),
+    .row (first_row),
+    .tag (first_tag)
+  );
+
+  sbr_order_hash u_second_hash (
+    .id  (ev_data[83:52]),
+    .bank(second_bank),
+    .row (second_row),
+    .tag (second_tag)
+  );
+
   // SKID
   // The ORET freeze reaches head_pop late, so ready is taken from the pop
   // without it and the third entry absorbs the difference.
@@ -42,7 +68,7 @@ module sbr_ingress
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (accept && count_after_pop == 2'(i))
-        entry_q[i] <= ev_data;
+        entry_q[i] <= {second_tag, second_row, second_bank, first_tag, first_row, first_bank, ev_data};
       else if (head_pop && i < 2)
         entry_q[i] <= entry_q[i + 1];
     end
@@ -56,7 +82,9 @@ module sbr_ingress
   end
 
   assign head_valid = count_q != 2'd0;
-  assign head_data = entry_q[0];
+  assign head_data = entry_q[0][127:0];
+  assign head_first_key = entry_q[0][159:128];
+  assign head_second_key = entry_q[0][191:160];
 
   // CREDITS
   assign credits_next = {1'b0, credits_q} - {5'b0, accept} - {5'b0, insert_take} + {4'b0, credit_return};
@@ -70,6 +98,8 @@ module sbr_ingress
   end
 
   // READY
+  // With one lane pair a fill beat is followed by a cycle without a beat,
+  // the same cycle that DEC holds, so no beat waits behind it.
   // After a hold the skid is emptied before new beats are taken. Beats
   // waiting behind a held one would otherwise issue back to back although
   // they were taken apart, meet holds of their own, and keep the backlog.
@@ -91,7 +121,8 @@ module sbr_ingress
     if (reset)
       ready_q <= 1'b0;
     else
-      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q;
+      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q
+                 && !(LANE_PAIRS == 1 && accept && ev_data[127:125] == KIND_FILL);
   end
 
   assign ev_ready = ready_q;

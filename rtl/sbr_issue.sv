@@ -10,6 +10,8 @@ module sbr_issue
   input  logic         sweep_hold,
   input  logic         head_valid,
   input  logic [127:0] head_data,
+  input  logic [31:0]  head_first_key,
+  input  logic [31:0]  head_second_key,
   output logic         head_pop,
   output logic         head_pop_early,
   output logic         head_held,        // the head waits for a bank or the ORET freeze
@@ -39,11 +41,13 @@ module sbr_issue
   slot_t      slot_q;
 
   sbr_decode u_decode (
-    .beat  (head_data),
-    .op    (op),
-    .first (first),
-    .second(second),
-    .fields(fields)
+    .beat      (head_data),
+    .first_key (head_first_key),
+    .second_key(head_second_key),
+    .op        (op),
+    .first     (first),
+    .second    (second),
+    .fields    (fields)
   );
 
   // BANK USE

@@ -13,7 +13,7 @@ module sbr_level_bank
   input  logic [1:0][7:0]  deposit_row,
   input  logic [1:0][63:0] deposit_data,
   output logic [63:0] read_data,
-  output logic [1:0]  buffer_count
+  output logic [2:0]  buffer_count
 );
 
   localparam int DEPTH = LEVEL_BUFFER_DEPTH;
@@ -23,17 +23,28 @@ module sbr_level_bank
   logic [63:0]      data_q [DEPTH];
 
   // DRAIN SELECT
+  // An entry stays valid for one cycle after its write, and is released from
+  // a register, so the late read request never reaches the buffer logic.
+  logic             written_q;
+  logic [1:0]       written_index_q;
+  logic             overwritten_q;
+  logic [DEPTH-1:0] released;
+  logic [DEPTH-1:0] pending;
   logic             drain;
   logic [1:0]       drain_index;
 
   always_comb begin
+    released = '0;
+    if (written_q && !overwritten_q)
+      released[written_index_q] = 1'b1;
+    pending = valid_q & ~released;
     drain_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
-      if (valid_q[i])
+      if (pending[i])
         drain_index = 2'(i);
   end
 
-  assign drain = !init_active && !read_valid && valid_q != '0;
+  assign drain = !init_active && !read_valid && pending != '0;
 
   // MACRO
   logic        sram_ce;
@@ -66,7 +77,7 @@ module sbr_level_bank
   always_comb begin
     read_data = sram_rdata;
     for (int i = 0; i < DEPTH; i++)
-      if (valid_q[i] && row_q[i] == last_row_q)
+      if (valid_q[i] && !released[i] && row_q[i] == last_row_q)
         read_data = data_q[i];
   end
 
@@ -79,9 +90,7 @@ module sbr_level_bank
   logic [1:0]            placed;
 
   always_comb begin
-    kept = valid_q;
-    if (drain)
-      kept[drain_index] = 1'b0;
+    kept = valid_q & ~released;
     into = '0;
     placed = '0;
     taken = kept;
@@ -125,16 +134,23 @@ module sbr_level_bank
   end
 
   always_ff @(posedge clk) begin
-    if (reset || init_active)
+    if (reset || init_active) begin
       valid_q <= '0;
-    else
+      written_q <= 1'b0;
+      overwritten_q <= 1'b0;
+    end
+    else begin
       valid_q <= kept | into[0] | into[1];
+      written_q <= drain;
+      overwritten_q <= into[0][drain_index] || into[1][drain_index];
+    end
+    written_index_q <= drain_index;
   end
 
   always_comb begin
     buffer_count = '0;
     for (int i = 0; i < DEPTH; i++)
-      buffer_count = buffer_count + {1'b0, valid_q[i]};
+      buffer_count = buffer_count + {2'b0, valid_q[i]};
   end
 
   // CHECKS

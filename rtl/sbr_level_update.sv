@@ -1,4 +1,4 @@
-// Level slots: read requests and the ORET freeze, bound check at JM, level update at LUPD.
+// Level slots: read requests at ORET, level update and bound check at JM, late level and write-back at LUPD.
 module sbr_level_update
   import sbr_pkg::*;
 (
@@ -7,7 +7,10 @@ module sbr_level_update
   // ORET
   input  logic                  oret_valid,
   input  decision_t             oret_decision,
-  input  logic [7:0][1:0]       buffer_count,
+  input  level_read_t           oret_read_a,
+  input  level_read_t           oret_read_b,
+  input  logic                  oret_read_b_first,
+  input  logic [7:0][2:0]       buffer_count,
   output logic                  freeze,
   output logic [7:0]            read_valid,
   output logic [7:0][7:0]       read_row,
@@ -34,15 +37,35 @@ module sbr_level_update
     logic [7:0] row;
   } word_slot_t;
 
+  // ORET: LEVEL READS
+  // Both candidate words are read; when they share a bank the one named
+  // first is read now and the other, if the event uses it, one cycle late.
+  logic [2:0] read_bank_a;
+  logic [2:0] read_bank_b;
+  logic [7:0] read_row_a;
+  logic [7:0] read_row_b;
+  logic       read_collide;
+  logic       read_a_now;
+  logic       read_b_now;
+
+  always_comb begin
+    read_bank_a = level_bank(oret_read_a.instrument, oret_read_a.tick);
+    read_bank_b = level_bank(oret_read_b.instrument, oret_read_b.tick);
+    read_row_a = level_row(oret_read_a.instrument, oret_read_a.side, oret_read_a.tick);
+    read_row_b = level_row(oret_read_b.instrument, oret_read_b.side, oret_read_b.tick);
+    read_collide = oret_read_a.valid && oret_read_b.valid && read_bank_a == read_bank_b;
+    read_a_now = oret_read_a.valid && !(read_collide && oret_read_b_first);
+    read_b_now = oret_read_b.valid && !(read_collide && !oret_read_b_first);
+  end
+
   // ORET: WORD SLOTS
-  logic [2:0]   bank_a;
-  logic [2:0]   bank_b;
-  logic [7:0]   row_a;
-  logic [7:0]   row_b;
-  logic         same_word;
-  logic         double;
-  word_slot_t   slot_word [2];
-  logic         b_in_slot;    // level B uses slot 1, else it shares slot 0
+  logic       [2:0] bank_a;
+  logic       [2:0] bank_b;
+  logic       [7:0] row_a;
+  logic       [7:0] row_b;
+  logic             same_word;
+  word_slot_t       slot_word [2];
+  logic             b_in_slot;    // level B uses slot 1, else it shares slot 0
 
   always_comb begin
     bank_a = level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
@@ -50,7 +73,6 @@ module sbr_level_update
     row_a = level_row(oret_decision.level_a.instrument, oret_decision.level_a.side, oret_decision.level_a.tick);
     row_b = level_row(oret_decision.level_b.instrument, oret_decision.level_b.side, oret_decision.level_b.tick);
     same_word = oret_decision.level_a.valid && oret_decision.level_b.valid && bank_a == bank_b && row_a == row_b;
-    double = oret_decision.level_a.valid && oret_decision.level_b.valid && bank_a == bank_b && row_a != row_b;
     b_in_slot = !same_word;
 
     slot_word[0] = '{valid: oret_decision.level_a.valid,
@@ -58,20 +80,19 @@ module sbr_level_update
                      late: 1'b0, bank: bank_a, row: row_a};
     slot_word[1] = '{valid: oret_decision.level_b.valid && !same_word, writer: oret_decision.level_b.writer,
                      late: 1'b0, bank: bank_b, row: row_b};
-    // The gaining level of a price move must be read on time for the bound check.
-    if (double) begin
-      if (oret_decision.level_b.checked)
-        slot_word[0].late = 1'b1;
-      else
-        slot_word[1].late = 1'b1;
-    end
+    // A used word that was not read now, because the other candidate took
+    // its bank at another row, is read late.
+    if (read_collide && oret_read_b_first && read_row_a != read_row_b)
+      slot_word[0].late = 1'b1;
+    if (read_collide && !oret_read_b_first && read_row_a != read_row_b)
+      slot_word[1].late = 1'b1;
     if (!oret_valid) begin
       slot_word[0].valid = 1'b0;
       slot_word[1].valid = 1'b0;
     end
   end
 
-  // JM, LUPD STAGE STATE
+  // STAGE STATE
   logic       jm_valid_q;
   decision_t  jm_decision_q;
   logic       jm_b_in_slot_q;
@@ -80,61 +101,47 @@ module sbr_level_update
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
   logic       lupd_reject_q;
+  logic       lupd_saturated_q;
   word_slot_t lupd_slot_q [2];
-  level_t     lupd_word_q [2][2];
+  logic [63:0] lupd_word_q [2];
 
   // ORET: FREEZE
-  logic [7:0] jm_writer_banks;
-  logic [7:0] jm_late_banks;
-  logic [7:0][1:0] jm_deposits;
-  logic [7:0][1:0] lupd_deposits;
-  logic [1:0] contention;
-  logic [7:0] crowded;
+  // The freeze comes from registers only, so that it reaches the front
+  // stages early: a late read at JM, or a level bank with three writes
+  // outstanding (the ORET event adds at most two, and the buffer holds four).
+  logic [7:0][2:0] outstanding;
+  logic            jm_late;
+  logic            crowded;
 
   always_comb begin
-    jm_writer_banks = '0;
-    jm_late_banks = '0;
-    jm_deposits = '0;
-    lupd_deposits = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].writer) begin
-        jm_writer_banks[jm_slot_q[s].bank] = 1'b1;
-        jm_deposits[jm_slot_q[s].bank] = jm_deposits[jm_slot_q[s].bank] + 2'd1;
-      end
-      if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].late)
-        jm_late_banks[jm_slot_q[s].bank] = 1'b1;
-      if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer)
-        lupd_deposits[lupd_slot_q[s].bank] = lupd_deposits[lupd_slot_q[s].bank] + 2'd1;
-    end
-    contention = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (slot_word[s].valid && slot_word[s].writer && jm_writer_banks[slot_word[s].bank])
-        contention[s] = 1'b1;
-      if (slot_word[s].valid && !slot_word[s].late && jm_late_banks[slot_word[s].bank])
-        contention[s] = 1'b1;
-    end
-    // A bank with two writes outstanding takes no new read, so that its
-    // buffer drains and the reader's own writes (at most two) still fit.
     for (int k = 0; k < 8; k++)
-      crowded[k] = {1'b0, buffer_count[k]} + {1'b0, jm_deposits[k]} + {1'b0, lupd_deposits[k]} >= 3'd2;
-    for (int s = 0; s < 2; s++)
-      if (slot_word[s].valid && crowded[slot_word[s].bank])
-        contention[s] = 1'b1;
+      outstanding[k] = buffer_count[k];
+    for (int s = 0; s < 2; s++) begin
+      if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].writer)
+        outstanding[jm_slot_q[s].bank] = outstanding[jm_slot_q[s].bank] + 3'd1;
+      if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer)
+        outstanding[lupd_slot_q[s].bank] = outstanding[lupd_slot_q[s].bank] + 3'd1;
+    end
+    crowded = 1'b0;
+    for (int k = 0; k < 8; k++)
+      if (outstanding[k] >= 3'(LEVEL_BUFFER_DEPTH - 1))
+        crowded = 1'b1;
+    jm_late = jm_valid_q && ((jm_slot_q[0].valid && jm_slot_q[0].late) || (jm_slot_q[1].valid && jm_slot_q[1].late));
   end
 
-  assign freeze = contention != '0;
+  assign freeze = oret_valid && (jm_late || crowded);
 
   // READ REQUESTS, at ORET and for a late slot at JM
-  // A read of a frozen event is repeated in the next cycle, so only a
-  // crowded bank gates it. The late read of the JM event takes priority.
   always_comb begin
     read_valid = '0;
     read_row = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (slot_word[s].valid && !slot_word[s].late && !crowded[slot_word[s].bank]) begin
-        read_valid[slot_word[s].bank] = 1'b1;
-        read_row[slot_word[s].bank] = slot_word[s].row;
-      end
+    if (!freeze && read_a_now) begin
+      read_valid[read_bank_a] = 1'b1;
+      read_row[read_bank_a] = read_row_a;
+    end
+    if (!freeze && read_b_now) begin
+      read_valid[read_bank_b] = 1'b1;
+      read_row[read_bank_b] = read_row_b;
     end
     for (int s = 0; s < 2; s++) begin
       if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].late) begin
@@ -142,22 +149,6 @@ module sbr_level_update
         read_row[jm_slot_q[s].bank] = jm_slot_q[s].row;
       end
     end
-  end
-
-  logic late_read_clash;
-
-  always_comb begin
-    late_read_clash = 1'b0;
-    for (int s = 0; s < 2; s++)
-      for (int t = 0; t < 2; t++)
-        if (slot_word[s].valid && !slot_word[s].late && jm_valid_q && jm_slot_q[t].valid && jm_slot_q[t].late
-            && slot_word[s].bank == jm_slot_q[t].bank)
-          late_read_clash = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset)
-      late_read_held: assert (!late_read_clash || freeze);
   end
 
   always_ff @(posedge clk) begin
@@ -179,31 +170,49 @@ module sbr_level_update
     return half ? word[63:32] : word[31:0];
   endfunction
 
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
-    logic [24:0] restored;
-    restored = {1'b0, level.quantity} + {5'b0, op.restore};
+  // Kogge-Stone sum, because the stock adder map gives a ripple carry here.
+  function automatic logic [25:0] sum26(input logic [25:0] a, input logic [25:0] b);
+    logic [25:0] generate_bits;
+    logic [25:0] propagate_bits;
+    logic [25:0] carry;
+    logic [25:0] half_sum;
+    half_sum = a ^ b;
+    generate_bits = a & b;
+    propagate_bits = half_sum;
+    for (int span = 1; span < 26; span = span * 2)
+      for (int i = 25; i >= 0; i--)
+        if (i >= span) begin
+          generate_bits[i] = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+          propagate_bits[i] = propagate_bits[i] & propagate_bits[i - span];
+        end
+    carry = {generate_bits[24:0], 1'b0};
+    return half_sum ^ carry;
+  endfunction
+
+  // The change after the rollback, from registered operands only.
+  function automatic logic [25:0] level_change(input level_op_t op);
+    return {6'b0, op.plus} - {6'b0, op.minus} - {6'b0, op.extra};
+  endfunction
+
+  // Level quantity after the rollback and the change. The rollback and the
+  // change go through one adder; the clipped case has its own sum.
+  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op, input logic [25:0] change,
+                                           input logic [25:0] restore_change);
+    logic [25:0] restored;
+    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
     if (restored[24])
-      restored = {1'b0, LEVEL_QUANTITY_MAX};
-    return {1'b0, restored} + {{4{op.delta[21]}}, op.delta};
+      return sum26({2'b0, LEVEL_QUANTITY_MAX}, change);
+    return sum26({2'b0, level.quantity}, restore_change);
   endfunction
 
-  function automatic logic level_fails(input level_t level, input level_op_t op);
-    logic [25:0] sum;
-    sum = level_sum(level, op);
-    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
-  endfunction
-
-  function automatic level_t level_apply(input level_t level, input level_op_t op, input logic rejected);
+  function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] sum,
+                                          input logic rejected);
     level_t result;
-    logic [24:0] restored;
-    logic [25:0] sum;
-    restored = {1'b0, level.quantity} + {5'b0, op.restore};
-    if (restored[24])
-      restored = {1'b0, LEVEL_QUANTITY_MAX};
-    sum = level_sum(level, op);
+    logic [25:0] restored;
+    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
     result = level;
     if (rejected) begin
-      result.quantity = restored[23:0];
+      result.quantity = restored[24] ? LEVEL_QUANTITY_MAX : restored[23:0];
     end
     else begin
       result.quantity = sum[25] ? '0 : sum[23:0];
@@ -212,20 +221,81 @@ module sbr_level_update
     return result;
   endfunction
 
-  // JM: BOUND CHECK
+  function automatic logic [63:0] word_update(input logic [63:0] word, input level_op_t op, input logic rejected);
+    logic [63:0] result;
+    level_t      level;
+    logic [25:0] change;
+    change = level_change(op);
+    level = level_half(word, op.tick[0]);
+    result = word;
+    if (op.valid) begin
+      if (op.tick[0])
+        result[63:32] = level_result(level, op, level_sum(level, op, change, sum26(change, {6'b0, op.restore})), rejected);
+      else
+        result[31:0] = level_result(level, op, level_sum(level, op, change, sum26(change, {6'b0, op.restore})), rejected);
+    end
+    return result;
+  endfunction
+
+  function automatic logic level_fails(input level_t level, input level_op_t op);
+    logic [25:0] change;
+    logic [25:0] sum;
+    change = level_change(op);
+    sum = level_sum(level, op, change, sum26(change, {6'b0, op.restore}));
+    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
+  endfunction
+
+  // JM: LEVEL UPDATE LOOP
+  // A word written by the event one cycle ahead is not in the bank yet, so
+  // its result register replaces the read. Events further ahead are in the
+  // bank's posted buffer, which corrects the read data.
   logic [63:0] jm_word [2];
-  level_t      jm_level_a;
-  level_t      jm_level_b;
+  logic [63:0] jm_word_a;
+  logic [63:0] jm_word_b;
+  logic        fail_a;
+  logic        fail_b;
+  logic [63:0] jm_result [2];
+  logic        jm_saturated;
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 2; s++) begin
       jm_word[s] = read_data[jm_slot_q[s].bank];
-    jm_level_a = level_half(jm_word[0], jm_decision_q.level_a.tick[0]);
-    jm_level_b = level_half(jm_b_in_slot_q ? jm_word[1] : jm_word[0], jm_decision_q.level_b.tick[0]);
+      for (int p = 0; p < 2; p++)
+        if (lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
+            && lupd_slot_q[p].bank == jm_slot_q[s].bank && lupd_slot_q[p].row == jm_slot_q[s].row)
+          jm_word[s] = lupd_word_q[p];
+    end
+    jm_word_a = jm_word[0];
+    jm_word_b = jm_b_in_slot_q ? jm_word[1] : jm_word[0];
+    fail_a = level_fails(level_half(jm_word_a, jm_decision_q.level_a.tick[0]), jm_decision_q.level_a);
+    fail_b = level_fails(level_half(jm_word_b, jm_decision_q.level_b.tick[0]), jm_decision_q.level_b);
   end
 
-  assign reject = jm_valid_q && jm_decision_q.bound_check
-                  && (level_fails(jm_level_a, jm_decision_q.level_a) || level_fails(jm_level_b, jm_decision_q.level_b));
+  assign reject = jm_valid_q && jm_decision_q.bound_check && (fail_a || fail_b);
+
+  // Both outcomes are formed and the bound check only selects.
+  logic [63:0] kept_result [2];
+  logic [63:0] taken_result [2];
+
+  always_comb begin
+    kept_result[0] = word_update(jm_word[0], jm_decision_q.level_a, 1'b1);
+    taken_result[0] = word_update(jm_word[0], jm_decision_q.level_a, 1'b0);
+    kept_result[1] = jm_word[1];
+    taken_result[1] = jm_word[1];
+    if (jm_b_in_slot_q) begin
+      kept_result[1] = word_update(jm_word[1], jm_decision_q.level_b, 1'b1);
+      taken_result[1] = word_update(jm_word[1], jm_decision_q.level_b, 1'b0);
+    end
+    else begin
+      kept_result[0] = word_update(kept_result[0], jm_decision_q.level_b, 1'b1);
+      taken_result[0] = word_update(taken_result[0], jm_decision_q.level_b, 1'b0);
+    end
+    for (int s = 0; s < 2; s++)
+      jm_result[s] = reject ? kept_result[s] : taken_result[s];
+    jm_saturated = jm_decision_q.level_a.valid && jm_decision_q.level_a.writer
+                   && sum26({2'b0, level_half(jm_word_a, jm_decision_q.level_a.tick[0]).quantity},
+                            {6'b0, jm_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -239,60 +309,26 @@ module sbr_level_update
     lupd_b_in_slot_q <= jm_b_in_slot_q;
     lupd_slot_q <= jm_slot_q;
     lupd_reject_q <= reject;
-    for (int s = 0; s < 2; s++) begin
-      lupd_word_q[s][0] <= jm_word[s][31:0];
-      lupd_word_q[s][1] <= jm_word[s][63:32];
-    end
+    lupd_saturated_q <= jm_saturated && !jm_slot_q[0].late;
+    lupd_word_q <= jm_result;
   end
 
-  // LUPD: FORWARDING AND UPDATE
-  // A level read one cycle after another event wrote the same word misses
-  // that write, so the previous cycle's written words replace the read.
-  logic         previous_valid_q [2];
-  logic [2:0]   previous_bank_q [2];
-  logic [7:0]   previous_row_q [2];
-  logic [63:0]  previous_data_q [2];
-  logic [63:0]  word_in [2];
-  logic [63:0]  word_out [2];
-  level_t       new_a;
-  level_t       new_b;
-  logic         a_slot_one;
+  // LUPD: LATE LEVEL AND WRITE-BACK
+  logic [63:0] final_word [2];
+  logic        late_saturated;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      word_in[s] = lupd_slot_q[s].late ? read_data[lupd_slot_q[s].bank] : {lupd_word_q[s][1], lupd_word_q[s][0]};
-      for (int p = 0; p < 2; p++)
-        if (previous_valid_q[p] && previous_bank_q[p] == lupd_slot_q[s].bank && previous_row_q[p] == lupd_slot_q[s].row)
-          word_in[s] = previous_data_q[p];
-      word_out[s] = word_in[s];
-    end
-
-    new_a = level_apply(level_half(word_in[0], lupd_decision_q.level_a.tick[0]), lupd_decision_q.level_a, lupd_reject_q);
-    if (lupd_decision_q.level_a.valid) begin
-      if (lupd_decision_q.level_a.tick[0])
-        word_out[0][63:32] = new_a;
-      else
-        word_out[0][31:0] = new_a;
-    end
-
-    a_slot_one = lupd_b_in_slot_q;
-    new_b = level_apply(level_half(a_slot_one ? word_out[1] : word_out[0], lupd_decision_q.level_b.tick[0]),
-                        lupd_decision_q.level_b, lupd_reject_q);
-    if (lupd_decision_q.level_b.valid) begin
-      if (lupd_b_in_slot_q) begin
-        if (lupd_decision_q.level_b.tick[0])
-          word_out[1][63:32] = new_b;
-        else
-          word_out[1][31:0] = new_b;
-      end
-      else begin
-        if (lupd_decision_q.level_b.tick[0])
-          word_out[0][63:32] = new_b;
-        else
-          word_out[0][31:0] = new_b;
-      end
-    end
+    final_word = lupd_word_q;
+    if (lupd_slot_q[0].late)
+      final_word[0] = word_update(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a, lupd_reject_q);
+    if (lupd_slot_q[1].late)
+      final_word[1] = word_update(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b, lupd_reject_q);
+    late_saturated = lupd_slot_q[0].late && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer
+                     && sum26({2'b0, level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]).quantity},
+                              {6'b0, lupd_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
   end
+
+  assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);
 
   always_comb begin
     deposit_valid = '0;
@@ -302,32 +338,18 @@ module sbr_level_update
       if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer) begin
         deposit_valid[lupd_slot_q[s].bank][s] = 1'b1;
         deposit_row[lupd_slot_q[s].bank][s] = lupd_slot_q[s].row;
-        deposit_data[lupd_slot_q[s].bank][s] = word_out[s];
+        deposit_data[lupd_slot_q[s].bank][s] = final_word[s];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      if (reset)
-        previous_valid_q[s] <= 1'b0;
-      else
-        previous_valid_q[s] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer;
-      previous_bank_q[s] <= lupd_slot_q[s].bank;
-      previous_row_q[s] <= lupd_slot_q[s].row;
-      previous_data_q[s] <= word_out[s];
-    end
-  end
-
-  // A rollback that clips the level is counted once per event.
-  logic [24:0] restored_a;
-
-  assign restored_a = {1'b0, level_half(word_in[0], lupd_decision_q.level_a.tick[0]).quantity}
-                      + {5'b0, lupd_decision_q.level_a.restore};
-  assign saturated = lupd_valid_q && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer
-                     && restored_a[24];
-
   // OCC OUTPUTS
+  level_t new_a;
+  level_t new_b;
+
+  assign new_a = level_half(final_word[0], lupd_decision_q.level_a.tick[0]);
+  assign new_b = level_half(lupd_b_in_slot_q ? final_word[1] : final_word[0], lupd_decision_q.level_b.tick[0]);
+
   always_ff @(posedge clk) begin
     value_a <= new_a;
     value_b <= new_b;
@@ -340,6 +362,16 @@ module sbr_level_update
     if (lupd_valid_q && lupd_decision_q.level_b.valid && lupd_decision_q.level_b.writer) begin
       own_mask[lupd_decision_q.level_b.tick] <= 1'b1;
       own_data[lupd_decision_q.level_b.tick] <= new_b.count != '0;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      late_read_held: assert (!(jm_late && oret_valid && !freeze));
+      late_never_checked: assert (!(jm_valid_q && jm_decision_q.bound_check
+                                    && ((jm_slot_q[0].late && jm_decision_q.level_a.checked)
+                                        || (jm_slot_q[1].late && jm_decision_q.level_b.checked))));
     end
   end
 

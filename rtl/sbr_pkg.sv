@@ -5,7 +5,7 @@ package sbr_pkg;
   parameter int FILL_LANES = 4;                     // 2 or 4
   localparam int LANE_PAIRS = FILL_LANES / 2;
   localparam int FIFO_DEPTH = 16;
-  localparam int LEVEL_BUFFER_DEPTH = 3;
+  localparam int LEVEL_BUFFER_DEPTH = 4;
 
   // EVENT KINDS
   localparam logic [2:0] KIND_ADD = 3'd1;
@@ -158,12 +158,22 @@ package sbr_pkg;
     logic        gain;
     logic        lose;
     logic [19:0] restore;    // rollback quantity, added with saturation
-    logic [21:0] delta;      // signed change after the rollback
+    logic [19:0] plus;       // change after the rollback: plus - minus - extra
+    logic [19:0] minus;
+    logic [19:0] extra;
     logic [4:0]  instrument;
     logic        side;
     logic [5:0]  tick;
     logic [15:0] price;
   } level_op_t;
+
+  // LEVEL READ AT ORET
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] instrument;
+    logic       side;
+    logic [5:0] tick;
+  } level_read_t;
 
   // EVENT DECISION AT ORET
   typedef struct packed {

@@ -12,7 +12,10 @@ module sbr_resolve
   input  logic [31:0]       window_enable,
   output lane_action_t      first_action,
   output lane_action_t      second_action,
-  output decision_t         decision
+  output decision_t         decision,
+  output level_read_t       read_a,
+  output level_read_t       read_b,
+  output logic              read_b_first
 );
 
   // SPLIT CARRY
@@ -58,7 +61,7 @@ module sbr_resolve
     op = '0;
     op.valid = apply && r.old_in_window;
     op.writer = op.valid;
-    op.delta = -{2'b0, quantity};
+    op.minus = quantity;
     op.instrument = r.record.instrument;
     op.side = r.record.side;
     op.tick = r.old_tick;
@@ -86,7 +89,6 @@ module sbr_resolve
   logic        live;
   logic        move;
   logic [19:0] restore;
-  logic [20:0] quantity_total;
   level_op_t   first_level;
   level_op_t   second_level;
 
@@ -111,7 +113,6 @@ module sbr_resolve
     live = first.found && slot.quantity != '0;
     move = slot.price != first.record.price;
     restore = '0;
-    quantity_total = '0;
     first_level = '0;
     second_level = '0;
 
@@ -139,7 +140,7 @@ module sbr_resolve
         decision.level_a.writer = decision.level_a.valid;
         decision.level_a.checked = 1'b1;
         decision.level_a.gain = 1'b1;
-        decision.level_a.delta = {2'b0, slot.quantity};
+        decision.level_a.plus = slot.quantity;
         decision.level_a.instrument = slot.instrument;
         decision.level_a.side = slot.side;
         decision.level_a.tick = add_offset[5:0];
@@ -166,14 +167,15 @@ module sbr_resolve
         else
           decision.status = ST_OUT_OF_WINDOW;
         restore = first_action.rollback ? first.pending_quantity : '0;
-        quantity_total = {1'b0, first.record.quantity} + {1'b0, restore};
 
         decision.level_a.valid = live && first.old_in_window;
         decision.level_a.writer = decision.level_a.valid && !first_action.confirm;
         decision.level_a.checked = !move;
         decision.level_a.lose = move;
         decision.level_a.restore = restore;
-        decision.level_a.delta = move ? -{1'b0, quantity_total} : {2'b0, slot.quantity} - {1'b0, quantity_total};
+        decision.level_a.plus = move ? '0 : slot.quantity;
+        decision.level_a.minus = first.record.quantity;
+        decision.level_a.extra = restore;
         decision.level_a.instrument = first.record.instrument;
         decision.level_a.side = first.record.side;
         decision.level_a.tick = first.old_tick;
@@ -183,7 +185,7 @@ module sbr_resolve
         decision.level_b.writer = decision.level_b.valid;
         decision.level_b.checked = 1'b1;
         decision.level_b.gain = 1'b1;
-        decision.level_b.delta = {2'b0, slot.quantity};
+        decision.level_b.plus = slot.quantity;
         decision.level_b.instrument = first.record.instrument;
         decision.level_b.side = first.record.side;
         decision.level_b.tick = first.new_tick;
@@ -210,12 +212,12 @@ module sbr_resolve
           decision.status = ST_APPLIED;
         decision.order_removed = first.found;
         restore = first_action.rollback ? first.pending_quantity : '0;
-        quantity_total = {1'b0, first.record.quantity} + {1'b0, restore};
         decision.level_a.valid = first.found && first.old_in_window;
         decision.level_a.writer = decision.level_a.valid;
         decision.level_a.lose = 1'b1;
         decision.level_a.restore = restore;
-        decision.level_a.delta = -{1'b0, quantity_total};
+        decision.level_a.minus = first.record.quantity;
+        decision.level_a.extra = restore;
         decision.level_a.instrument = first.record.instrument;
         decision.level_a.side = first.record.side;
         decision.level_a.tick = first.old_tick;
@@ -251,7 +253,7 @@ module sbr_resolve
           second_level = fill_level(second, second_action.fill, slot.access1.quantity);
           if (first_level.valid && second_level.valid && first_level.instrument == second_level.instrument
               && first_level.side == second_level.side && first_level.tick == second_level.tick) begin
-            first_level.delta = -({2'b0, slot.access0.quantity} + {2'b0, slot.access1.quantity});
+            first_level.extra = slot.access1.quantity;
             second_level = '0;
           end
           decision.level_a = first_level;
@@ -288,6 +290,49 @@ module sbr_resolve
     if (!decision.names_book) begin
       decision.instrument = '0;
       decision.side = 1'b0;
+    end
+  end
+
+  // LEVEL READS
+  // The words to read depend only on the records and the operation, not on
+  // the outcome, so that the level macro address is formed early. A read
+  // that the outcome does not use is harmless.
+  always_comb begin
+    read_a = '0;
+    read_b = '0;
+    read_b_first = 1'b0;
+    case (slot.op)
+      OP_ADD: begin
+        read_a = '{valid: add_in_window, instrument: slot.instrument, side: slot.side, tick: add_offset[5:0]};
+      end
+      OP_MODIFY: begin
+        read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
+                   tick: first.old_tick};
+        read_b = '{valid: first.new_in_window && move, instrument: first.record.instrument, side: first.record.side,
+                   tick: first.new_tick};
+        read_b_first = 1'b1;
+      end
+      OP_DELETE, OP_TIMEOUT: begin
+        read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
+                   tick: first.old_tick};
+      end
+      OP_FILL: begin
+        if (slot.split_second)
+          read_a = '{valid: second.old_in_window, instrument: second.record.instrument, side: second.record.side,
+                     tick: second.old_tick};
+        else begin
+          read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
+                     tick: first.old_tick};
+          read_b = '{valid: slot.access1.valid && second.old_in_window, instrument: second.record.instrument,
+                     side: second.record.side, tick: second.old_tick};
+        end
+      end
+      default: begin
+      end
+    endcase
+    if (!slot.valid) begin
+      read_a.valid = 1'b0;
+      read_b.valid = 1'b0;
     end
   end
 

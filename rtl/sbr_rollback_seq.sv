@@ -58,7 +58,6 @@ module sbr_rollback_seq
 
   // SWEEP PER JOURNAL BANK
   logic [3:0][7:0] pointer_q;
-  logic [3:0]      in_flight_q;
   logic [3:0][5:0] wait_q;
   expired_t        queue_q [4][2];
   logic [3:0]      starved;
@@ -71,7 +70,7 @@ module sbr_rollback_seq
   endfunction
 
   for (genvar j = 0; j < 4; j++) begin : g_bank
-    assign sweep_request[j] = init_done && !in_flight_q[j] && !queue_q[j][0].valid && !queue_q[j][1].valid;
+    assign sweep_request[j] = init_done && !queue_q[j][0].valid && !queue_q[j][1].valid;
     assign sweep_row[j] = pointer_q[j];
     assign starved[j] = sweep_request[j] && wait_q[j] >= STARVED;
     assign sweep_force[j] = starved[j];
@@ -79,14 +78,9 @@ module sbr_rollback_seq
     always_ff @(posedge clk) begin
       if (reset || !init_done) begin
         pointer_q[j] <= '0;
-        in_flight_q[j] <= 1'b0;
         wait_q[j] <= '0;
       end
       else begin
-        if (sweep_accept[j])
-          in_flight_q[j] <= 1'b1;
-        else if (sweep_data_valid[j])
-          in_flight_q[j] <= 1'b0;
         if (sweep_data_valid[j])
           pointer_q[j] <= pointer_q[j] + 8'd1;
         if (sweep_accept[j] || !sweep_request[j])

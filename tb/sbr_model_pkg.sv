@@ -510,6 +510,14 @@ package sbr_model_pkg;
     endfunction
 
     // JOURNAL AND LEVEL CHANGES
+    // A level can hold less than its orders after a saturated rollback, so a decrease stops at 0.
+    function void lower_level(bit [4:0] inst, bit side, bit [5:0] tick, bit [19:0] amount);
+      if (level_qty[inst][side][tick] < 24'(amount))
+        level_qty[inst][side][tick] = 0;
+      else
+        level_qty[inst][side][tick] -= 24'(amount);
+    endfunction
+
     function void clear_entry(order_ref_t order, int entry);
       entry_valid[order.bank >> 1][order.row][entry] = 0;
       pending_cycle.delete(order_id[order.bank][order.row][order.way]);
@@ -549,7 +557,7 @@ package sbr_model_pkg;
       side = order_side[order.bank][order.row][order.way];
       order_qty[order.bank][order.row][order.way] -= fill;
       if (in_window(inst, order_price[order.bank][order.row][order.way], tick))
-        level_qty[inst][side][tick] -= 24'(fill);
+        lower_level(inst, side, tick, fill);
       entry = pending_entry(order);
       jbank = order.bank >> 1;
       if (entry >= 0) begin
@@ -675,7 +683,7 @@ package sbr_model_pkg;
           if (level > LEVEL_QTY_MAX)
             refused = 1;
           else
-            level_qty[inst][side][old_tick] = 24'(level);
+            level_qty[inst][side][old_tick] = (level < 0) ? 24'd0 : 24'(level);
         end
       end
       else begin
@@ -684,7 +692,7 @@ package sbr_model_pkg;
           refused = 1;
         if (!refused) begin
           if (old_inside) begin
-            level_qty[inst][side][old_tick] -= 24'(qty);
+            lower_level(inst, side, old_tick, qty);
             level_count[inst][side][old_tick]--;
           end
           if (new_inside) begin
@@ -736,7 +744,7 @@ package sbr_model_pkg;
       end
 
       if (in_window(inst, order_price[order.bank][order.row][order.way], tick)) begin
-        level_qty[inst][side][tick] -= 24'(order_qty[order.bank][order.row][order.way]);
+        lower_level(inst, side, tick, order_qty[order.bank][order.row][order.way]);
         level_count[inst][side][tick]--;
       end
       order_valid[order.bank][order.row][order.way] = 0;
