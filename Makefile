@@ -16,14 +16,19 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
 
 # FULL SIGN-OFF
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Rebuilds the layout to GDS, then runs the sign-off command and the team's own checks.
+signoff: gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: test place early check-floorplan check-floorplan-fails
+ci: test mutants place early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf build/*
 
--include flow/flow.mk
--include model/model.mk
+include flow/flow.mk
+include flow/backend.mk
+include model/model.mk

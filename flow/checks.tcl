@@ -76,3 +76,34 @@ proc check_supplies {block} {
     }
     utl::info FLW 9 "every supply pin is connected"
 }
+
+# Stop on an unclocked register, an unconstrained endpoint, a combinational loop or a clock conflict.
+proc check_constrained {} {
+    utl::teeStringBegin
+    check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -loops -generated_clocks
+    set log [string trim [utl::teeStringEnd]]
+    if {$log ne ""} {
+        utl::error FLW 15 "check_setup found faults: [lindex [split $log \n] 0]"
+    }
+    utl::info FLW 16 "every endpoint is constrained"
+}
+
+proc report_cell_mix {file} {
+    set counts {}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        }
+    }
+    set out [open $file w]
+    puts $out "cells $cells"
+    dict for {vt count} $counts {
+        puts $out [format "%-3s %6d %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+    }
+    close $out
+    puts [read [open $file]]
+}

@@ -27,3 +27,5 @@ export SYNTH_ARGS = -noabc
 # The stock full and half adder map gives slow ripple chains at this clock.
 export ADDER_MAP_FILE =
 export ABC_AREA ?= 0
+# ABC sees neither the SRAM clock-to-output nor wire delay, so it maps for a tighter clock than the 1111 ps one.
+export ABC_CLOCK_PERIOD_IN_PS = 800

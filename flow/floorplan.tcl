@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set step [expr {4 * 0.27 * 2}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $step) * $step}]
+set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $step) * $step}]
 set core_width [expr {ceil($core_area / $core_height / $macro_grid) * $macro_grid}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
     $cell_area $macro_area $core_area [expr {$utilization * 100}]]
@@ -91,7 +91,7 @@ set level_south [list [list [bank level 4] [bank level 5]] [list [bank level 6] 
 
 set macro_width [expr {[[[bank order 0] getMaster] getWidth] / double($units)}]
 set pair_width [expr {2 * $macro_width + $pin_channel}]
-set spare [expr {$core_width - 8 * $pair_width - $ingress_width - $lanes_width - $egress_width}]
+set spare [expr {$core_width - 8 * $pair_width - $turn_width - $ingress_width - $lanes_width - $egress_width}]
 set gap_scale [expr {1.0 + $spare / ($ingress_width + $lanes_width + $egress_width)}]
 foreach gap {ingress_width lanes_width egress_width} {
     set $gap [expr {[set $gap] * $gap_scale}]
@@ -99,7 +99,7 @@ foreach gap {ingress_width lanes_width egress_width} {
         utl::error FLW 13 [format "%s of %.1f um is below %.1f um: the core is too narrow for the macro rows" $gap [set $gap] $least_gap]
     }
 }
-puts [format "Floorplan: ingress %.1f um, lanes %.1f um, egress %.1f um" $ingress_width $lanes_width $egress_width]
+puts [format "Floorplan: ingress %.1f um, lanes %.1f um, turn %.1f um, egress %.1f um" $ingress_width $lanes_width $turn_width $egress_width]
 
 # Macro widths are off the site grid, so each position is rounded up from the edge of the one before.
 proc snap {value} {
@@ -124,7 +124,9 @@ foreach pair $order_row {
     }
     set x [place_pair $pair $x 1]
 }
-set level_x $x
+# The highway leaves the south strip and climbs between the level columns, so it needs a gap to turn through.
+set level_x [expr {$x + $turn_width}]
+set x $level_x
 foreach pair $level_north {
     set x [place_pair $pair $x 1]
 }
@@ -143,7 +145,13 @@ set occupancy_bottom [expr {$y1 - $height - $macro_halo}]
 
 check_macros $block
 
+# TAPS
+tapcell -distance $tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # HALOS AND CHANNEL MOUTHS
+# The halos match the rows that tapcell has cut around each macro.
 proc micron {value} {
     return [expr {round($value * $::units)}]
 }
@@ -157,27 +165,23 @@ foreach inst [$block getInsts] {
         [expr {min([$box xMax] + $halo, [micron $x1])}] [expr {min([$box yMax] + $halo, [micron $y1])}]
 }
 
-# Partial blockages below each north pin channel keep the cells thin where its wires turn into the highway.
+# Soft blockages below each pin channel keep the global placer from packing cells where its wires turn into
+# the highway. They are soft because the detailed placer takes every blockage as hard.
 foreach pair [concat $order_row $level_north] {
     if {$pair eq "lanes"} continue
     lassign $pair west east
     set top [[$west getBBox] yMin]
     set mouth [odb::dbBlockage_create $block \
         [[$west getBBox] xMax] [expr {$top - [micron $mouth_depth]}] [[$east getBBox] xMin] $top]
-    $mouth setMaxDensity $mouth_density
+    $mouth setSoft
 }
 foreach pair $level_south {
     lassign $pair west east
     set bottom [[$west getBBox] yMax]
     set mouth [odb::dbBlockage_create $block \
         [[$west getBBox] xMax] $bottom [[$east getBBox] xMin] [expr {$bottom + [micron $mouth_depth]}]]
-    $mouth setMaxDensity $mouth_density
+    $mouth setSoft
 }
-
-# TAPS
-tapcell -distance $tap_distance \
-    -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
 # Pins are centred on a track, M4 on the east and west edges and M5 on the south edge.

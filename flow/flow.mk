@@ -20,7 +20,7 @@ ORFS = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
 
-.PHONY: synth floorplan pdn scan place check-floorplan check-floorplan-bad early
+.PHONY: synth floorplan pdn scan place congestion check-floorplan check-floorplan-fails early
 
 synth:
 	$(RUN_STAGE) --name synth --stamp $(FLOW_STAGES)/synth.hash --log $(FLOW_LOGS)/synth.log \
@@ -49,20 +49,30 @@ scan: pdn
 
 place: scan
 	$(RUN_STAGE) --name place --stamp $(FLOW_STAGES)/4_place.hash --log $(FLOW_LOGS)/4_place.log \
-		--inputs $(FLOW_STAGES)/3_scan.odb $(FLOW_TCL) flow/place.tcl constraints/sbr_func.sdc \
+		--inputs $(FLOW_STAGES)/3_scan.odb $(FLOW_TCL) flow/place.tcl constraints/sbr_func.sdc /opt/signoff/sdc.tcl \
 		--outputs $(FLOW_STAGES)/4_place.odb --env FLOW_HOME \
 		-- $(OPENROAD) flow/place.tcl
+	$(RUN_STAGE) --name image --stamp $(FLOW_STAGES)/4_place_image.hash --log $(FLOW_LOGS)/4_place_image.log \
+		--inputs $(FLOW_STAGES)/4_place.odb flow/settings.tcl flow/image.tcl \
+		--outputs $(FLOW_BUILD)/reports/4_place.png \
+		-- env QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/image.tcl
+
+congestion: place
+	$(RUN_STAGE) --name congestion --stamp $(FLOW_STAGES)/4_place_congestion.hash --log $(FLOW_LOGS)/4_place_congestion.log \
+		--inputs $(FLOW_STAGES)/4_place.odb flow/settings.tcl flow/congestion.tcl \
+		--outputs $(FLOW_BUILD)/reports/4_place_congestion.rpt --env FLOW_HOME \
+		-- $(OPENROAD) flow/congestion.tcl
 
 # CHECKS
 check-floorplan: place
 	SBR_CHECK_DB=$(FLOW_STAGES)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # The bad floorplan must fail on each of the faults that it was drawn with.
-check-floorplan-bad:
+check-floorplan-fails:
 	@mkdir -p $(FLOW_LOGS)
-	! SBR_CHECK_DB=tests/cases/floorplan_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
-	@for fault in orientation overlap outside pin_side halo utilization; do \
-		grep -q "^FAIL $$fault" $(FLOW_LOGS)/check_floorplan_bad.log || { echo "check_floorplan missed $$fault"; exit 1; }; \
+	! SBR_CHECK_DB=tests/cases/floorplan_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_fails.log 2>&1
+	@for fault in outline utilization orientation outside overlap halo pin_side supply_layers scan_swap; do \
+		grep -q "^FAIL $$fault" $(FLOW_LOGS)/check_floorplan_fails.log || { echo "check_floorplan missed $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan failed on the bad floorplan as expected"
 

@@ -13,18 +13,20 @@ set pin_channel 14.0                    ;# between facing macro pin edges
 set ingress_width 24.0
 set lanes_width 30.0
 set egress_width 30.0
+set turn_width 10.8                      ;# between the order and level sections
 set least_gap 8.0
 set macro_halo 1.08
-set mouth_depth 6.0                     ;# partial blockage below each pin channel
-set mouth_density 50
+set mouth_depth 6.0                     ;# soft blockage at each pin channel mouth
 set tap_distance 25
 
 # POWER GRID
 set rail_pitch 0.54
-set mesh_width 1.6
-set mesh_pitch 10.8
-set macro_strap_width 0.12
-set macro_strap_pitch 2.16
+set m9_width 1.0
+set m9_pitch 5.4                        ;# each net, so that every channel and the occupancy map see both nets
+set m8_width 1.6
+set m8_pitch 10.8
+set m5_width 0.12
+set m5_pitch 2.16
 set supply_pin_layer M9
 
 # SIGNAL ROUTING

@@ -47,10 +47,12 @@ module sbr
   // SHARED SIGNALS
   logic                       freeze;
   logic [31:0][15:0]          window_base;
+  logic [31:0][10:0]          window_next;
   logic [31:0]                window_enable;
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
+  order_forward_t [FILL_LANES-1:0] order_forwards;
   journal_write_t [FILL_LANES-1:0] journal_writes;
 
   // INGRESS
@@ -68,6 +70,7 @@ module sbr
   sbr_ingress u_ingress (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .init_done     (init_done),
     .ev_valid      (ev_valid),
@@ -92,7 +95,9 @@ module sbr
   slot_t      oret_slot;
   slot_t      jm_slot;
   logic       config_busy;
-  logic       sweep_hold;
+  logic [7:0] order_full;
+  logic [3:0] journal_full;
+  logic [3:0] sweep_block;
   logic       expired_valid;
   logic [1:0] expired_bank;
   logic [7:0] expired_set;
@@ -106,10 +111,14 @@ module sbr
   sbr_issue u_issue (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .init_done     (init_done),
     .freeze        (freeze),
     .config_busy   (config_busy),
-    .sweep_hold    (sweep_hold),
+    .req_busy      (req_slot.valid),
+    .sweep_block   (sweep_block),
+    .order_full    (order_full),
+    .journal_full  (journal_full),
     .head_valid    (head_valid),
     .head_data     (head_data),
     .head_first_key(head_first_key),
@@ -129,18 +138,46 @@ module sbr
   );
 
   // FRONT STAGES, held together by the ORET freeze
+  // The slot data sit behind one clock gate, so the freeze drives a gate
+  // enable instead of some six hundred register enables.
+  logic front_clk;
+
+  sbr_clock_gate u_front_gate (
+    .clk      (clk),
+    .enable   (!freeze),
+    .scan_en  (scan_en),
+    .gated_clk(front_clk)
+  );
+
+  logic [$bits(slot_t)-2:0] req_body_q;
+  logic [$bits(slot_t)-2:0] mem_body_q;
+  logic [$bits(slot_t)-2:0] oret_body_q;
+  logic                     req_valid_q;
+  logic                     mem_valid_q;
+  logic                     oret_valid_q;
+
+  always_ff @(posedge front_clk) begin
+    req_body_q <= dec_slot[$bits(slot_t)-2:0];
+    mem_body_q <= req_body_q;
+    oret_body_q <= mem_body_q;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      req_slot <= '0;
-      mem_slot <= '0;
-      oret_slot <= '0;
+      req_valid_q <= 1'b0;
+      mem_valid_q <= 1'b0;
+      oret_valid_q <= 1'b0;
     end
     else if (!freeze) begin
-      req_slot <= dec_slot;
-      mem_slot <= req_slot;
-      oret_slot <= mem_slot;
+      req_valid_q <= dec_slot.valid;
+      mem_valid_q <= req_valid_q;
+      oret_valid_q <= mem_valid_q;
     end
   end
+
+  assign req_slot = {req_valid_q, req_body_q};
+  assign mem_slot = {mem_valid_q, mem_body_q};
+  assign oret_slot = {oret_valid_q, oret_body_q};
 
   // ORDER AND JOURNAL BANKS
   logic [7:0][127:0] order_return;
@@ -193,7 +230,8 @@ module sbr
       .deposit_valid(deposit_valid),
       .deposit_row  (deposit_row),
       .deposit_data (deposit_data),
-      .return_data  (order_return[i])
+      .return_data  (order_return[i]),
+      .buffer_full  (order_full[i])
     );
   end
 
@@ -244,7 +282,8 @@ module sbr
       .sweep_accept    (sweep_accept[i]),
       .sweep_data_valid(sweep_data_valid[i]),
       .sweep_data      (sweep_data[i]),
-      .return_data     (journal_return[i])
+      .return_data     (journal_return[i]),
+      .buffer_full     (journal_full[i])
     );
   end
 
@@ -280,20 +319,22 @@ module sbr
       .jm_target     (jm_targets[l]),
       .order_returns (order_return),
       .journal_returns(journal_return),
-      .order_writes  (order_writes),
+      .order_forwards(order_forwards),
       .journal_writes(journal_writes),
       .window_base   (window_base),
+      .window_next   (window_next),
       .result        (lane_result[l]),
       .action        (lane_action[l]),
       .jm_slot       (jm_slot),
       .reject        (reject),
       .now           (now),
       .order_write   (order_writes[l]),
+      .order_forward (order_forwards[l]),
       .journal_write (journal_writes[l])
     );
   end
 
-  // ORET: EVENT DECISION
+  // ORET EVENT DECISION
   decision_t    oret_decision;
   level_read_t  oret_read_a;
   level_read_t  oret_read_b;
@@ -312,6 +353,7 @@ module sbr
     .first        (first_result),
     .second       (second_result),
     .window_base  (window_base),
+    .window_next  (window_next),
     .window_enable(window_enable),
     .first_action (first_action),
     .second_action(second_action),
@@ -398,9 +440,9 @@ module sbr
   assign jm_rejected = jm_status >= ST_REJ_NOT_FOUND && jm_status <= ST_REJ_FORMAT;
   assign jm_counted = jm_slot.valid && !jm_slot.split_first;
 
-  // COUNTING, one cycle after JM
-  // A configuration beat follows the event before it by two cycles, so it
-  // still sees every count of the events ahead of it.
+  // COUNTING, one cycle after JM (saturation one cycle after LUPD)
+  // A configuration beat follows the event before it by three cycles, so
+  // it still sees every count of the events ahead of it.
   logic       count_reject_q;
   logic       count_rollback_q;
   logic       count_timeout_q;
@@ -408,6 +450,7 @@ module sbr
   logic       order_added_q;
   logic       order_removed_q;
   logic [4:0] order_instrument_q;
+  logic       count_saturate_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -417,6 +460,7 @@ module sbr
       count_unjournaled_q <= '0;
       order_added_q <= 1'b0;
       order_removed_q <= 1'b0;
+      count_saturate_q <= 1'b0;
     end
     else begin
       count_reject_q <= jm_counted && jm_rejected;
@@ -425,6 +469,7 @@ module sbr
       count_unjournaled_q <= jm_slot.valid ? jm_decision.unjournaled : 2'd0;
       order_added_q <= jm_slot.valid && jm_decision.order_added && !reject;
       order_removed_q <= jm_slot.valid && jm_decision.order_removed;
+      count_saturate_q <= saturated;
     end
     order_instrument_q <= jm_decision.instrument;
   end
@@ -442,11 +487,12 @@ module sbr
     .count_rollback   (count_rollback_q),
     .count_timeout    (count_timeout_q),
     .count_unjournaled(count_unjournaled_q),
-    .count_saturate   (saturated),
+    .count_saturate   (count_saturate_q),
     .order_added      (order_added_q),
     .order_removed    (order_removed_q),
     .order_instrument (order_instrument_q),
     .window_base      (window_base),
+    .window_next      (window_next),
     .window_enable    (window_enable),
     .timeout          (timeout)
   );
@@ -568,7 +614,7 @@ module sbr
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),
-    .sweep_hold      (sweep_hold),
+    .sweep_block     (sweep_block),
     .expired_valid   (expired_valid),
     .expired_bank    (expired_bank),
     .expired_set     (expired_set),

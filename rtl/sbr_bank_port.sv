@@ -1,4 +1,4 @@
-// Bank port logic for one order or journal macro: read register, posted writes and read-return correction.
+// Bank port logic of one order or journal macro.
 module sbr_bank_port #(
   parameter int WIDTH = 128
 ) (
@@ -20,6 +20,7 @@ module sbr_bank_port #(
   output logic             sweep_data_valid,
   output logic [WIDTH-1:0] sweep_data,
   output logic [WIDTH-1:0] return_data,
+  output logic             buffer_full,
   output logic             sram_ce,
   output logic             sram_we,
   output logic [7:0]       sram_addr,
@@ -48,6 +49,7 @@ module sbr_bank_port #(
   logic [7:0]       newest_row_q;
   logic [WIDTH-1:0] newest_data_q;
 
+  assign buffer_full = buffer_valid_q[1];
   assign buffer_row_q[0] = oldest_row_q;
   assign buffer_data_q[0] = oldest_data_q;
   assign buffer_row_q[1] = newest_row_q;
@@ -63,7 +65,7 @@ module sbr_bank_port #(
   assign hold_read = freeze && event_read_q;
   assign take_read = !init_active && !freeze && read_valid;
   assign take_sweep = !init_active && !take_read && !hold_read && sweep_request && !sweep_read_q && !mem_sweep_q
-                      && (sweep_force || (buffer_valid_q == '0 && !deposit_valid));
+                      && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
   assign sweep_accept = sweep_read_q;
 
   always_ff @(posedge clk) begin

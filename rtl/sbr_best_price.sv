@@ -1,4 +1,4 @@
-// Best tick of an occupancy row: highest set tick for bids, lowest for asks.
+// Best tick of an occupancy row.
 module sbr_best_price (
   input  logic [63:0] row,
   input  logic        side,
@@ -7,8 +7,8 @@ module sbr_best_price (
 );
 
   // PREFIX ORS, log depth
-  logic [63:0] from_top;      // bit i: some bit at i or above is set
-  logic [63:0] from_bottom;   // bit i: some bit at i or below is set
+  logic [63:0] from_top;      // bit i set when a bit at i or above is set
+  logic [63:0] from_bottom;   // bit i set when a bit at i or below is set
 
   always_comb begin
     from_top = row;

@@ -1,4 +1,4 @@
-// Event beat decode into a pipeline slot, before lane and split assignment.
+// Event beat decode into a pipeline slot.
 module sbr_decode
   import sbr_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Update beat formatting, output FIFO and credit return at the east edge.
+// Update beat format, output FIFO and credit return at the east edge.
 module sbr_egress
   import sbr_pkg::*;
 (

@@ -1,4 +1,4 @@
-// One fill lane: set return and forwarding, tag compare, record update and order write register.
+// One fill lane, from set return to order write.
 module sbr_fill_lane
   import sbr_pkg::*;
 (
@@ -15,9 +15,10 @@ module sbr_fill_lane
   output logic [10:0]                      jm_target,
   input  logic [7:0][127:0]               order_returns,
   input  logic [3:0][63:0]                 journal_returns,
-  input  order_write_t [FILL_LANES-1:0]    order_writes,
+  input  order_forward_t [FILL_LANES-1:0]  order_forwards,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
+  input  logic [31:0][10:0]                window_next,
   output lane_result_t                     result,
   input  lane_action_t                     action,
   // JM
@@ -25,10 +26,11 @@ module sbr_fill_lane
   input  logic                             reject,
   input  logic [8:0]                       now,
   output order_write_t                     order_write,
+  output order_forward_t                   order_forward,
   output journal_write_t                   journal_write
 );
 
-  // ORET: FORWARDING
+  // ORET FORWARDING
   // The set addresses are compared with the JM lanes one cycle ahead, so
   // only the write valid and a mux remain in the ORET cycle.
   logic [127:0]            set_q;
@@ -47,62 +49,75 @@ module sbr_fill_lane
     end
   end
 
-  // A frozen event keeps its corrected sets in the JM registers, which are
-  // free during the freeze, so the bank port needs no second return register.
-  logic held_q;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      held_q <= 1'b0;
-    else
-      held_q <= freeze && oret_active;
-  end
-
   // RETURN SELECT
-  // One-hot bank selects are registered with the set addresses.
+  // A frozen event keeps its corrected sets in the JM registers, which are
+  // free during the freeze, so the bank port needs no second return
+  // register. One-hot selects, the held sets included, are registered.
   logic [7:0]   order_select_q;
   logic [3:0]   journal_select_q;
+  logic         held_select_q;
   logic [127:0] order_set_in;
   logic [63:0]  journal_set_in;
 
   always_ff @(posedge clk) begin
-    if (!freeze) begin
+    if (reset) begin
+      order_select_q <= '0;
+      journal_select_q <= '0;
+      held_select_q <= 1'b0;
+    end
+    else if (freeze) begin
+      order_select_q <= '0;
+      journal_select_q <= '0;
+      held_select_q <= oret_active;
+    end
+    else begin
       for (int b = 0; b < 8; b++)
         order_select_q[b] <= mem_access.bank == 3'(b);
       for (int b = 0; b < 4; b++)
         journal_select_q[b] <= mem_access.bank[2:1] == 2'(b);
+      held_select_q <= 1'b0;
     end
   end
 
   always_comb begin
-    order_set_in = '0;
+    order_set_in = set_q & {128{held_select_q}};
     for (int b = 0; b < 8; b++)
       order_set_in = order_set_in | (order_returns[b] & {128{order_select_q[b]}});
-    journal_set_in = '0;
+    journal_set_in = journal_set_q & {64{held_select_q}};
     for (int b = 0; b < 4; b++)
       journal_set_in = journal_set_in | (journal_returns[b] & {64{journal_select_q[b]}});
   end
 
+  // Both outcomes of a write in flight come with their own registered valid,
+  // so the bound check result is no select on this path.
   always_comb begin
-    order_set = held_q ? set_q : order_set_in;
-    for (int i = 0; i < FILL_LANES; i++)
-      if (order_writes[i].valid && order_match_q[i])
-        order_set = order_writes[i].data;
-    journal_set = held_q ? journal_set_q : journal_set_in;
+    order_set = order_set_in;
+    for (int i = 0; i < FILL_LANES; i++) begin
+      if (order_forwards[i].taken_valid && order_match_q[i])
+        order_set = order_forwards[i].taken;
+      if (order_forwards[i].kept_valid && order_match_q[i]) begin
+        order_set = order_forwards[i].taken;
+        if (order_forwards[i].way)
+          order_set[127:64] = order_forwards[i].kept;
+        else
+          order_set[63:0] = order_forwards[i].kept;
+      end
+    end
+    journal_set = journal_set_in;
     for (int i = 0; i < FILL_LANES; i++)
       if (journal_writes[i].valid && journal_match_q[i])
         journal_set = journal_writes[i].data;
   end
 
-  // ORET: TAG COMPARE
+  // ORET TAG COMPARE
   order_record_t  way_record [2];
   journal_entry_t journal_entry [2];
   logic [1:0]     hit;
   logic [1:0]     match;
   logic           timeout;
   logic [1:0]     slot_id;
-  logic [16:0]    old_offset [2];
-  logic [16:0]    new_offset [2];
+  logic [6:0]     old_place [2];
+  logic [6:0]     new_place [2];
 
   assign way_record[0] = order_set[63:0];
   assign way_record[1] = order_set[127:64];
@@ -149,13 +164,15 @@ module sbr_fill_lane
 
     // LEVEL GEOMETRY, for both ways ahead of the tag compare
     for (int i = 0; i < 2; i++) begin
-      old_offset[i] = {1'b0, way_record[i].price} - {1'b0, window_base[way_record[i].instrument]};
-      new_offset[i] = {1'b0, oret_slot.price} - {1'b0, window_base[way_record[i].instrument]};
+      old_place[i] = window_place(way_record[i].price, window_base[way_record[i].instrument],
+                                  window_next[way_record[i].instrument]);
+      new_place[i] = window_place(oret_slot.price, window_base[way_record[i].instrument],
+                                  window_next[way_record[i].instrument]);
     end
-    result.old_in_window = !old_offset[result.way][16] && old_offset[result.way][15:6] == '0;
-    result.old_tick = old_offset[result.way][5:0];
-    result.new_in_window = !new_offset[result.way][16] && new_offset[result.way][15:6] == '0;
-    result.new_tick = new_offset[result.way][5:0];
+    result.old_in_window = old_place[result.way][6];
+    result.old_tick = old_place[result.way][5:0];
+    result.new_in_window = new_place[result.way][6];
+    result.new_tick = new_place[result.way][5:0];
 
     // QUANTITY CHECKS
     result.fill_ok = oret_access.quantity != '0 && oret_access.quantity <= result.record.quantity;
@@ -208,7 +225,7 @@ module sbr_fill_lane
       jm_active_q <= !freeze && oret_active;
   end
 
-  // JM: JOURNAL MATCH
+  // JM JOURNAL MATCH
   order_record_t record;
   logic [19:0]   quantity_filled;
   logic [19:0]   quantity_restored;
@@ -240,7 +257,7 @@ module sbr_fill_lane
     .journal_write    (journal_write)
   );
 
-  // JM: RECORD UPDATE
+  // JM RECORD UPDATE
   // The record is formed for both outcomes of the bound check and both are
   // registered, so the check selects after the register and stays off the
   // set merge.
@@ -255,8 +272,7 @@ module sbr_fill_lane
     write_taken = 1'b0;
     write_kept = 1'b0;
     if (action_q.write_add) begin
-      record_taken = '{valid: 1'b1, tag: tag_q, instrument: jm_slot.instrument, side: jm_slot.side,
-                       price: jm_slot.price, quantity: jm_slot.quantity};
+      record_taken = {1'b1, tag_q, jm_slot.instrument, jm_slot.side, jm_slot.price, jm_slot.quantity};
       write_taken = 1'b1;
     end
     else if (action_q.modify) begin
@@ -313,17 +329,25 @@ module sbr_fill_lane
   end
 
   logic rejected_q;
+  logic taken_valid_q;
+  logic kept_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid_q <= 1'b0;
       rejected_q <= 1'b0;
+      taken_valid_q <= 1'b0;
+      kept_valid_q <= 1'b0;
     end
     else begin
       write_valid_q <= jm_active_q && (reject ? write_kept : write_taken);
       rejected_q <= reject;
+      taken_valid_q <= jm_active_q && !reject && write_taken;
+      kept_valid_q <= jm_active_q && reject && write_kept;
     end
   end
+
+  assign order_forward = {taken_valid_q, kept_valid_q, write_way_q, write_taken_q, write_kept_q};
 
   always_comb begin
     write_data = write_taken_q;
@@ -335,6 +359,6 @@ module sbr_fill_lane
     end
   end
 
-  assign order_write = '{valid: write_valid_q, bank: write_bank_q, row: write_row_q, data: write_data};
+  assign order_write = {write_valid_q, write_bank_q, write_row_q, write_data};
 
 endmodule

@@ -4,6 +4,7 @@ module sbr_ingress
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         init_done,
   input  logic         ev_valid,
@@ -23,6 +24,8 @@ module sbr_ingress
 
   logic [191:0] entry_q [3];
   logic [1:0]   count_q;
+  logic [1:0]   write_q;
+  logic [1:0]   read_q;
   logic [4:0]   credits_q;
   logic         ready_q;
 
@@ -59,32 +62,51 @@ module sbr_ingress
   );
 
   // SKID
+  // A ring of three entries, so that a pop moves only the read pointer.
   // The ORET freeze reaches head_pop late, so ready is taken from the pop
   // without it and the third entry absorbs the difference.
   assign count_after_pop = count_q - {1'b0, head_pop};
   assign count_next = count_after_pop + {1'b0, accept};
   assign count_early = {1'b0, count_q} + {2'b0, accept} - {2'b0, head_pop_early};
 
+  logic [2:0] entry_clk;
+
+  for (genvar i = 0; i < 3; i++) begin : g_entry
+    sbr_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (accept && write_q == 2'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [191:0] entry_value_q;
+
+    always_ff @(posedge entry_clk[i]) begin
+      entry_value_q <= {second_tag, second_row, second_bank, first_tag, first_row, first_bank, ev_data};
+    end
+
+    assign entry_q[i] = entry_value_q;
+  end
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (accept && count_after_pop == 2'(i))
-        entry_q[i] <= {second_tag, second_row, second_bank, first_tag, first_row, first_bank, ev_data};
-      else if (head_pop && i < 2)
-        entry_q[i] <= entry_q[i + 1];
+    if (reset) begin
+      count_q <= '0;
+      write_q <= '0;
+      read_q <= '0;
+    end
+    else begin
+      count_q <= count_next;
+      if (accept)
+        write_q <= write_q == 2'd2 ? 2'd0 : write_q + 2'd1;
+      if (head_pop)
+        read_q <= read_q == 2'd2 ? 2'd0 : read_q + 2'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      count_q <= '0;
-    else
-      count_q <= count_next;
-  end
-
   assign head_valid = count_q != 2'd0;
-  assign head_data = entry_q[0][127:0];
-  assign head_first_key = entry_q[0][159:128];
-  assign head_second_key = entry_q[0][191:160];
+  assign head_data = entry_q[read_q][127:0];
+  assign head_first_key = entry_q[read_q][159:128];
+  assign head_second_key = entry_q[read_q][191:160];
 
   // CREDITS
   assign credits_next = {1'b0, credits_q} - {5'b0, accept} - {5'b0, insert_take} + {4'b0, credit_return};

@@ -1,13 +1,17 @@
-// DEC stage: bank contention, fill split and pacing, TIMEOUT insertion and holds.
+// DEC stage of the event pipeline.
 module sbr_issue
   import sbr_pkg::*;
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         init_done,
   input  logic         freeze,
   input  logic         config_busy,
-  input  logic         sweep_hold,
+  input  logic         req_busy,         // a slot two cycles ahead
+  input  logic [3:0]   sweep_block,
+  input  logic [7:0]   order_full,
+  input  logic [3:0]   journal_full,
   input  logic         head_valid,
   input  logic [127:0] head_data,
   input  logic [31:0]  head_first_key,
@@ -39,6 +43,8 @@ module sbr_issue
   logic       pace_q;
   logic       pair_q;
   slot_t      slot_q;
+  logic       slot_valid_q;
+  logic [$bits(slot_t)-2:0] slot_body_q;
 
   sbr_decode u_decode (
     .beat      (head_data),
@@ -71,10 +77,13 @@ module sbr_issue
     return banks;
   endfunction
 
+  // A bank whose posted buffer is full takes no new read until it drains,
+  // and a journal bank waiting for a guaranteed sweep none until the sweep.
   function automatic logic collides(input access_t a0, input access_t a1, input slot_t previous);
-    collides = previous.valid
-               && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
-                   || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0);
+    collides = (order_banks(a0, a1) & order_full) != '0 || (journal_banks(a0, a1) & (journal_full | sweep_block)) != '0
+               || (previous.valid
+                   && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
+                       || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0));
   endfunction
 
   // CANDIDATES
@@ -122,14 +131,15 @@ module sbr_issue
   logic insert_early;
   logic beat_early;
 
-  assign open = init_done && !sweep_hold && !config_busy;
+  assign open = init_done && !config_busy;
   assign insert_early = open && phase_q == PHASE_NONE && timeout_valid && insert_credit
                         && !collides(timeout_slot_fields.access0, timeout_slot_fields.access1, slot_q);
-  // A configuration beat follows the event before it by two cycles, so the
-  // counters that the event updates at LUPD are settled when it reads them.
+  // A configuration beat follows the event before it by three cycles, so the
+  // counters that the event updates after JM and LUPD are settled when it
+  // reads them.
   assign beat_early = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE
                       && !collides(beat_slot.access0, beat_slot.access1, slot_q)
-                      && !(op == OP_CONFIG && slot_q.valid);
+                      && !(op == OP_CONFIG && (slot_q.valid || req_busy));
 
   assign head_held = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE
                      && (freeze || collides(beat_slot.access0, beat_slot.access1, slot_q));
@@ -137,20 +147,30 @@ module sbr_issue
   assign head_pop_early = beat_early && beat_final;
   assign head_pop = head_pop_early && !freeze;
 
+  // The slot body sits behind a clock gate on the freeze. Only the valid
+  // bit and the state below see the freeze as an enable.
+  logic slot_clk;
+
+  sbr_clock_gate u_slot_gate (
+    .clk      (clk),
+    .enable   (!freeze),
+    .scan_en  (scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_body_q <= insert_early ? timeout_slot_fields[$bits(slot_t)-2:0] : beat_slot[$bits(slot_t)-2:0];
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      slot_q <= '0;
+      slot_valid_q <= 1'b0;
       phase_q <= PHASE_NONE;
       pace_q <= 1'b0;
       pair_q <= 1'b0;
     end
     else if (!freeze) begin
-      if (insert_early)
-        slot_q <= timeout_slot_fields;
-      else if (beat_early)
-        slot_q <= beat_slot;
-      else
-        slot_q <= '0;
+      slot_valid_q <= insert_early || beat_early;
 
       if (phase_q == PHASE_BUBBLE)
         phase_q <= PHASE_SECOND;
@@ -166,6 +186,7 @@ module sbr_issue
     end
   end
 
+  assign slot_q = {slot_valid_q, slot_body_q};
   assign dec_slot = slot_q;
 
 endmodule

@@ -1,4 +1,4 @@
-// One journal bank: bank port with sweep reads and its 256x64 macro.
+// One journal bank with its 256x64 macro.
 module sbr_journal_bank (
   input  logic        clk,
   input  logic        reset,
@@ -17,7 +17,8 @@ module sbr_journal_bank (
   output logic        sweep_accept,
   output logic        sweep_data_valid,
   output logic [63:0] sweep_data,
-  output logic [63:0] return_data
+  output logic [63:0] return_data,
+  output logic         buffer_full
 );
 
   logic        sram_ce;
@@ -47,6 +48,7 @@ module sbr_journal_bank (
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),
     .return_data     (return_data),
+    .buffer_full     (buffer_full),
     .sram_ce         (sram_ce),
     .sram_we         (sram_we),
     .sram_addr       (sram_addr),

@@ -1,4 +1,4 @@
-// Journal match of one lane: entry update, fill arithmetic and the journal write register.
+// Journal match and journal write register of one lane.
 module sbr_journal_match
   import sbr_pkg::*;
 (
@@ -89,6 +89,6 @@ module sbr_journal_match
       write_valid_q <= active && write;
   end
 
-  assign journal_write = '{valid: write_valid_q, bank: write_bank_q, row: write_row_q, data: write_data_q};
+  assign journal_write = {write_valid_q, write_bank_q, write_row_q, write_data_q};
 
 endmodule

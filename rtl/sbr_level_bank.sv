@@ -1,4 +1,4 @@
-// One level bank: read mux, posted-write buffer with drain, read correction and its 256x64 macro.
+// One level bank with its posted-write buffer and 256x64 macro.
 module sbr_level_bank
   import sbr_pkg::*;
 (
@@ -68,6 +68,7 @@ module sbr_level_bank
   );
 
   // READ CORRECTION
+  // A released entry holds what the macro holds, so it may still correct.
   logic [7:0] last_row_q;
 
   always_ff @(posedge clk) begin
@@ -77,7 +78,7 @@ module sbr_level_bank
   always_comb begin
     read_data = sram_rdata;
     for (int i = 0; i < DEPTH; i++)
-      if (valid_q[i] && !released[i] && row_q[i] == last_row_q)
+      if (valid_q[i] && row_q[i] == last_row_q)
         read_data = data_q[i];
   end
 

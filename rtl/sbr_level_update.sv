@@ -1,4 +1,4 @@
-// Level slots: read requests at ORET, level update and bound check at JM, late level and write-back at LUPD.
+// Level slots from the read at ORET to the write-back at LUPD.
 module sbr_level_update
   import sbr_pkg::*;
 (
@@ -37,16 +37,14 @@ module sbr_level_update
     logic [7:0] row;
   } word_slot_t;
 
-  // ORET: LEVEL READS
-  // Both candidate words are read; when they share a bank the one named
+  // ORET LEVEL READS
+  // Both candidate words are read. When they share a bank the one named
   // first is read now and the other, if the event uses it, one cycle late.
   logic [2:0] read_bank_a;
   logic [2:0] read_bank_b;
   logic [7:0] read_row_a;
   logic [7:0] read_row_b;
   logic       read_collide;
-  logic       read_a_now;
-  logic       read_b_now;
 
   always_comb begin
     read_bank_a = level_bank(oret_read_a.instrument, oret_read_a.tick);
@@ -54,11 +52,9 @@ module sbr_level_update
     read_row_a = level_row(oret_read_a.instrument, oret_read_a.side, oret_read_a.tick);
     read_row_b = level_row(oret_read_b.instrument, oret_read_b.side, oret_read_b.tick);
     read_collide = oret_read_a.valid && oret_read_b.valid && read_bank_a == read_bank_b;
-    read_a_now = oret_read_a.valid && !(read_collide && oret_read_b_first);
-    read_b_now = oret_read_b.valid && !(read_collide && !oret_read_b_first);
   end
 
-  // ORET: WORD SLOTS
+  // ORET WORD SLOTS
   logic       [2:0] bank_a;
   logic       [2:0] bank_b;
   logic       [7:0] row_a;
@@ -75,11 +71,9 @@ module sbr_level_update
     same_word = oret_decision.level_a.valid && oret_decision.level_b.valid && bank_a == bank_b && row_a == row_b;
     b_in_slot = !same_word;
 
-    slot_word[0] = '{valid: oret_decision.level_a.valid,
-                     writer: oret_decision.level_a.writer || (same_word && oret_decision.level_b.writer),
-                     late: 1'b0, bank: bank_a, row: row_a};
-    slot_word[1] = '{valid: oret_decision.level_b.valid && !same_word, writer: oret_decision.level_b.writer,
-                     late: 1'b0, bank: bank_b, row: row_b};
+    slot_word[0] = {oret_decision.level_a.valid, oret_decision.level_a.writer || (same_word && oret_decision.level_b.writer),
+                    1'b0, bank_a, row_a};
+    slot_word[1] = {oret_decision.level_b.valid && !same_word, oret_decision.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
     if (read_collide && oret_read_b_first && read_row_a != read_row_b)
@@ -105,43 +99,43 @@ module sbr_level_update
   word_slot_t lupd_slot_q [2];
   logic [63:0] lupd_word_q [2];
 
-  // ORET: FREEZE
+  // ORET FREEZE
   // The freeze comes from registers only, so that it reaches the front
   // stages early: a late read at JM, or a level bank with three writes
   // outstanding (the ORET event adds at most two, and the buffer holds four).
-  logic [7:0][2:0] outstanding;
+  logic [7:0][3:0] outstanding;
   logic            jm_late;
   logic            crowded;
 
   always_comb begin
-    for (int k = 0; k < 8; k++)
-      outstanding[k] = buffer_count[k];
-    for (int s = 0; s < 2; s++) begin
-      if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].writer)
-        outstanding[jm_slot_q[s].bank] = outstanding[jm_slot_q[s].bank] + 3'd1;
-      if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer)
-        outstanding[lupd_slot_q[s].bank] = outstanding[lupd_slot_q[s].bank] + 3'd1;
-    end
     crowded = 1'b0;
-    for (int k = 0; k < 8; k++)
-      if (outstanding[k] >= 3'(LEVEL_BUFFER_DEPTH - 1))
+    for (int k = 0; k < 8; k++) begin
+      outstanding[k] = {1'b0, buffer_count[k]}
+                       + {3'b0, jm_valid_q && jm_slot_q[0].valid && jm_slot_q[0].writer && jm_slot_q[0].bank == 3'(k)}
+                       + {3'b0, jm_valid_q && jm_slot_q[1].valid && jm_slot_q[1].writer && jm_slot_q[1].bank == 3'(k)}
+                       + {3'b0, lupd_valid_q && lupd_slot_q[0].valid && lupd_slot_q[0].writer && lupd_slot_q[0].bank == 3'(k)}
+                       + {3'b0, lupd_valid_q && lupd_slot_q[1].valid && lupd_slot_q[1].writer && lupd_slot_q[1].bank == 3'(k)};
+      if (outstanding[k] >= 4'(LEVEL_BUFFER_DEPTH - 1))
         crowded = 1'b1;
+    end
     jm_late = jm_valid_q && ((jm_slot_q[0].valid && jm_slot_q[0].late) || (jm_slot_q[1].valid && jm_slot_q[1].late));
   end
 
   assign freeze = oret_valid && (jm_late || crowded);
 
   // READ REQUESTS, at ORET and for a late slot at JM
+  // Decoded per bank, so that the candidate compare stays off the address.
+  logic [7:0] a_to_bank;
+  logic [7:0] b_to_bank;
+
   always_comb begin
     read_valid = '0;
     read_row = '0;
-    if (!freeze && read_a_now) begin
-      read_valid[read_bank_a] = 1'b1;
-      read_row[read_bank_a] = read_row_a;
-    end
-    if (!freeze && read_b_now) begin
-      read_valid[read_bank_b] = 1'b1;
-      read_row[read_bank_b] = read_row_b;
+    for (int k = 0; k < 8; k++) begin
+      a_to_bank[k] = oret_read_a.valid && read_bank_a == 3'(k);
+      b_to_bank[k] = oret_read_b.valid && read_bank_b == 3'(k);
+      read_valid[k] = !freeze && (a_to_bank[k] || b_to_bank[k]);
+      read_row[k] = (b_to_bank[k] && (oret_read_b_first || !a_to_bank[k])) ? read_row_b : read_row_a;
     end
     for (int s = 0; s < 2; s++) begin
       if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].late) begin
@@ -189,20 +183,33 @@ module sbr_level_update
     return half_sum ^ carry;
   endfunction
 
-  // The change after the rollback, from registered operands only.
-  function automatic logic [25:0] level_change(input level_op_t op);
-    return {6'b0, op.plus} - {6'b0, op.minus} - {6'b0, op.extra};
+  // Carry-save step. The carries come back shifted, with bit 0 free for a +1.
+  function automatic logic [51:0] save3(input logic [25:0] a, input logic [25:0] b, input logic [25:0] c,
+                                        input logic carry_in);
+    logic [25:0] carries;
+    carries = (a & b) | (a & c) | (b & c);
+    return {a ^ b ^ c, carries[24:0], carry_in};
   endfunction
 
-  // Level quantity after the rollback and the change. The rollback and the
-  // change go through one adder; the clipped case has its own sum.
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op, input logic [25:0] change,
-                                           input logic [25:0] restore_change);
+  // Level quantity after the rollback and the change. The operands are
+  // reduced in carry-save form before the level arrives, so the level sees
+  // one carry-save step and one adder. The clipped case has its own sum.
+  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
+    logic [51:0] first;
+    logic [51:0] second;
+    logic [51:0] third;
+    logic [51:0] clip_first;
+    logic [51:0] clip_second;
     logic [25:0] restored;
+    first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
+    second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
+    third = save3({2'b0, level.quantity}, second[51:26], second[25:0], 1'b0);
+    clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
+    clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
     restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
     if (restored[24])
-      return sum26({2'b0, LEVEL_QUANTITY_MAX}, change);
-    return sum26({2'b0, level.quantity}, restore_change);
+      return sum26(clip_second[51:26], clip_second[25:0]);
+    return sum26(third[51:26], third[25:0]);
   endfunction
 
   function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] sum,
@@ -224,28 +231,24 @@ module sbr_level_update
   function automatic logic [63:0] word_update(input logic [63:0] word, input level_op_t op, input logic rejected);
     logic [63:0] result;
     level_t      level;
-    logic [25:0] change;
-    change = level_change(op);
     level = level_half(word, op.tick[0]);
     result = word;
     if (op.valid) begin
       if (op.tick[0])
-        result[63:32] = level_result(level, op, level_sum(level, op, change, sum26(change, {6'b0, op.restore})), rejected);
+        result[63:32] = level_result(level, op, level_sum(level, op), rejected);
       else
-        result[31:0] = level_result(level, op, level_sum(level, op, change, sum26(change, {6'b0, op.restore})), rejected);
+        result[31:0] = level_result(level, op, level_sum(level, op), rejected);
     end
     return result;
   endfunction
 
   function automatic logic level_fails(input level_t level, input level_op_t op);
-    logic [25:0] change;
     logic [25:0] sum;
-    change = level_change(op);
-    sum = level_sum(level, op, change, sum26(change, {6'b0, op.restore}));
+    sum = level_sum(level, op);
     return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
   endfunction
 
-  // JM: LEVEL UPDATE LOOP
+  // JM LEVEL UPDATE LOOP
   // A word written by the event one cycle ahead is not in the bank yet, so
   // its result register replaces the read. Events further ahead are in the
   // bank's posted buffer, which corrects the read data.
@@ -256,6 +259,7 @@ module sbr_level_update
   logic        fail_b;
   logic [63:0] jm_result [2];
   logic        jm_saturated;
+  level_t      jm_level_a;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -292,9 +296,9 @@ module sbr_level_update
     end
     for (int s = 0; s < 2; s++)
       jm_result[s] = reject ? kept_result[s] : taken_result[s];
+    jm_level_a = level_half(jm_word_a, jm_decision_q.level_a.tick[0]);
     jm_saturated = jm_decision_q.level_a.valid && jm_decision_q.level_a.writer
-                   && sum26({2'b0, level_half(jm_word_a, jm_decision_q.level_a.tick[0]).quantity},
-                            {6'b0, jm_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+                   && sum26({2'b0, jm_level_a.quantity}, {6'b0, jm_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
   end
 
   always_ff @(posedge clk) begin
@@ -313,9 +317,10 @@ module sbr_level_update
     lupd_word_q <= jm_result;
   end
 
-  // LUPD: LATE LEVEL AND WRITE-BACK
+  // LUPD LATE LEVEL AND WRITE-BACK
   logic [63:0] final_word [2];
   logic        late_saturated;
+  level_t      late_level_a;
 
   always_comb begin
     final_word = lupd_word_q;
@@ -323,9 +328,10 @@ module sbr_level_update
       final_word[0] = word_update(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a, lupd_reject_q);
     if (lupd_slot_q[1].late)
       final_word[1] = word_update(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b, lupd_reject_q);
+    late_level_a = level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]);
     late_saturated = lupd_slot_q[0].late && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer
-                     && sum26({2'b0, level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]).quantity},
-                              {6'b0, lupd_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+                     && sum26({2'b0, late_level_a.quantity}, {6'b0, lupd_decision_q.level_a.restore})
+                        > 26'(LEVEL_QUANTITY_MAX);
   end
 
   assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);

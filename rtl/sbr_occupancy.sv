@@ -1,4 +1,4 @@
-// Occupancy map: row read before OCC, own and forwarded bits applied, best tick encoded.
+// Occupancy map with the best-tick encoder.
 module sbr_occupancy (
   input  logic        clk,
   input  logic        reset,

@@ -1,4 +1,4 @@
-// One order bank: bank port and its 256x128 macro.
+// One order bank with its 256x128 macro.
 module sbr_order_bank (
   input  logic         clk,
   input  logic         reset,
@@ -11,7 +11,8 @@ module sbr_order_bank (
   input  logic         deposit_valid,
   input  logic [7:0]   deposit_row,
   input  logic [127:0] deposit_data,
-  output logic [127:0] return_data
+  output logic [127:0] return_data,
+  output logic         buffer_full
 );
 
   logic         sram_ce;
@@ -44,6 +45,7 @@ module sbr_order_bank (
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),
     .return_data     (return_data),
+    .buffer_full     (buffer_full),
     .sram_ce         (sram_ce),
     .sram_we         (sram_we),
     .sram_addr       (sram_addr),

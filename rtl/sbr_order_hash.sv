@@ -1,4 +1,4 @@
-// Order ID to order bank, row and tag through the two-round Feistel key.
+// Order ID to order bank, row and tag.
 module sbr_order_hash
   import sbr_pkg::*;
 (

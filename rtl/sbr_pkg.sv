@@ -2,7 +2,7 @@
 package sbr_pkg;
 
   // SIZING
-  parameter int FILL_LANES = 4;                     // 2 or 4
+  parameter int FILL_LANES = 2;                     // 2 or 4
   localparam int LANE_PAIRS = FILL_LANES / 2;
   localparam int FIFO_DEPTH = 16;
   localparam int LEVEL_BUFFER_DEPTH = 4;
@@ -122,6 +122,15 @@ package sbr_pkg;
     logic [63:0] data;
   } journal_write_t;
 
+  // An order write in flight, with both outcomes of its bound check
+  typedef struct packed {
+    logic          taken_valid;
+    logic          kept_valid;
+    logic          way;
+    logic [127:0]  taken;
+    order_record_t kept;
+  } order_forward_t;
+
   // LANE RESULTS AT ORET
   typedef struct packed {
     logic          found;
@@ -190,7 +199,7 @@ package sbr_pkg;
     logic [1:0]  unjournaled;
     logic        order_added;    // before the bound check
     logic        order_removed;
-    logic [20:0] tag;            // TIMEOUT: tag of the order
+    logic [20:0] tag;            // tag of the order of a TIMEOUT beat
   } decision_t;
 
   // EVENT REPORT AT OUT
@@ -240,6 +249,20 @@ package sbr_pkg;
     left = key[31:16] ^ round_g(key[15:0]);
     right = key[15:0] ^ round_f(left);
     order_id = {left, right};
+  endfunction
+
+  // WINDOW PLACEMENT
+  // A price lies in the window when its upper ten bits equal those of the
+  // base and its low six bits are not below the base's, or when they equal
+  // the next block and the low bits are below. This avoids a 16-bit
+  // subtract on the ORET path. next_block is {exists, base[15:6] + 1}.
+  function automatic logic [6:0] window_place(input logic [15:0] price, input logic [15:0] base,
+                                              input logic [10:0] next_block);
+    logic [6:0] low;
+    logic       in_window;
+    low = {1'b0, price[5:0]} - {1'b0, base[5:0]};
+    in_window = (price[15:6] == base[15:6] && !low[6]) || (next_block[10] && price[15:6] == next_block[9:0] && low[6]);
+    return {in_window, low[5:0]};
   endfunction
 
   // LEVEL GEOMETRY

@@ -1,4 +1,4 @@
-// ORET event decisions: statuses, fill pairing and the level operations of an event.
+// Event decisions at ORET.
 module sbr_resolve
   import sbr_pkg::*;
 (
@@ -9,6 +9,7 @@ module sbr_resolve
   input  lane_result_t      first,
   input  lane_result_t      second,
   input  logic [31:0][15:0] window_base,
+  input  logic [31:0][10:0] window_next,
   input  logic [31:0]       window_enable,
   output lane_action_t      first_action,
   output lane_action_t      second_action,
@@ -70,13 +71,13 @@ module sbr_resolve
   endfunction
 
   // ADD GEOMETRY
-  logic [15:0] add_base;
-  logic [16:0] add_offset;
-  logic        add_in_window;
+  logic [6:0] add_place;
+  logic       add_in_window;
+  logic [5:0] add_tick;
 
-  assign add_base = window_base[slot.instrument];
-  assign add_offset = {1'b0, slot.price} - {1'b0, add_base};
-  assign add_in_window = !add_offset[16] && add_offset[15:6] == '0;
+  assign add_place = window_place(slot.price, window_base[slot.instrument], window_next[slot.instrument]);
+  assign add_in_window = add_place[6];
+  assign add_tick = add_place[5:0];
 
   // DECISION
   logic [3:0]  first_status;
@@ -143,7 +144,7 @@ module sbr_resolve
         decision.level_a.plus = slot.quantity;
         decision.level_a.instrument = slot.instrument;
         decision.level_a.side = slot.side;
-        decision.level_a.tick = add_offset[5:0];
+        decision.level_a.tick = add_tick;
         decision.level_a.price = slot.price;
       end
 
@@ -303,28 +304,22 @@ module sbr_resolve
     read_b_first = 1'b0;
     case (slot.op)
       OP_ADD: begin
-        read_a = '{valid: add_in_window, instrument: slot.instrument, side: slot.side, tick: add_offset[5:0]};
+        read_a = {add_in_window, slot.instrument, slot.side, add_tick};
       end
       OP_MODIFY: begin
-        read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
-                   tick: first.old_tick};
-        read_b = '{valid: first.new_in_window && move, instrument: first.record.instrument, side: first.record.side,
-                   tick: first.new_tick};
+        read_a = {first.old_in_window, first.record.instrument, first.record.side, first.old_tick};
+        read_b = {first.new_in_window && move, first.record.instrument, first.record.side, first.new_tick};
         read_b_first = 1'b1;
       end
       OP_DELETE, OP_TIMEOUT: begin
-        read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
-                   tick: first.old_tick};
+        read_a = {first.old_in_window, first.record.instrument, first.record.side, first.old_tick};
       end
       OP_FILL: begin
         if (slot.split_second)
-          read_a = '{valid: second.old_in_window, instrument: second.record.instrument, side: second.record.side,
-                     tick: second.old_tick};
+          read_a = {second.old_in_window, second.record.instrument, second.record.side, second.old_tick};
         else begin
-          read_a = '{valid: first.old_in_window, instrument: first.record.instrument, side: first.record.side,
-                     tick: first.old_tick};
-          read_b = '{valid: slot.access1.valid && second.old_in_window, instrument: second.record.instrument,
-                     side: second.record.side, tick: second.old_tick};
+          read_a = {first.old_in_window, first.record.instrument, first.record.side, first.old_tick};
+          read_b = {slot.access1.valid && second.old_in_window, second.record.instrument, second.record.side, second.old_tick};
         end
       end
       default: begin
@@ -341,8 +336,7 @@ module sbr_resolve
     if (reset)
       carry_q <= '0;
     else if (!freeze && slot.valid && slot.split_first)
-      carry_q <= '{found: first.found, instrument: first.record.instrument, side: first.record.side,
-                   status: first_status, level_valid: decision.level_a.valid, tick: first.old_tick};
+      carry_q <= {first.found, first.record.instrument, first.record.side, first_status, decision.level_a.valid, first.old_tick};
   end
 
 endmodule

@@ -1,4 +1,4 @@
-// Rollback sequencer: time base, journal sweep, expiry queues and guaranteed sweep cycles.
+// Rollback sequencer with the journal sweep and the time base.
 module sbr_rollback_seq
   import sbr_pkg::*;
 (
@@ -14,7 +14,7 @@ module sbr_rollback_seq
   input  logic [3:0]      sweep_accept,
   input  logic [3:0]      sweep_data_valid,
   input  logic [3:0][63:0] sweep_data,
-  output logic            sweep_hold,
+  output logic [3:0]      sweep_block,
   // insertion at DEC
   output logic            expired_valid,
   output logic [1:0]      expired_bank,
@@ -25,11 +25,11 @@ module sbr_rollback_seq
   input  logic            expired_take
 );
 
-  // A bank that has waited this long takes its sweep ahead of its posted
-  // writes, in a cycle without an event read made by a one-cycle hold at DEC.
-  // The hold is repeated every four cycles until the sweep is taken, which
-  // keeps every gap below 64 cycles.
-  localparam logic [5:0] STARVED = 6'd40;
+  // A bank that has waited this long takes no new event read until its
+  // sweep is taken. The limits differ by bank so that two blocks seldom meet. The sweep then goes ahead of the posted writes, so it
+  // costs one read slot and no write slot, and every gap stays below 64
+  // cycles.
+  localparam logic [5:0] STARVED = 6'd36;
 
   typedef struct packed {
     logic       valid;
@@ -72,7 +72,7 @@ module sbr_rollback_seq
   for (genvar j = 0; j < 4; j++) begin : g_bank
     assign sweep_request[j] = init_done && !queue_q[j][0].valid && !queue_q[j][1].valid;
     assign sweep_row[j] = pointer_q[j];
-    assign starved[j] = sweep_request[j] && wait_q[j] >= STARVED;
+    assign starved[j] = sweep_request[j] && wait_q[j] >= STARVED + 6'(4 * j);
     assign sweep_force[j] = starved[j];
 
     always_ff @(posedge clk) begin
@@ -99,26 +99,14 @@ module sbr_rollback_seq
         if (reset || !init_done)
           queue_q[j][e] <= '0;
         else if (sweep_data_valid[j])
-          queue_q[j][e] <= '{valid: is_expired(entry, unit_q, timeout), set: pointer_q[j], slot: entry.slot,
-                             stamp: entry.stamp};
+          queue_q[j][e] <= {is_expired(entry, unit_q, timeout), pointer_q[j], entry.slot, entry.stamp};
         else if (take_entry[j][e])
           queue_q[j][e].valid <= 1'b0;
       end
     end
   end
 
-  logic [1:0] cooldown_q;
-
-  assign sweep_hold = starved != '0 && cooldown_q == '0;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      cooldown_q <= '0;
-    else if (sweep_hold)
-      cooldown_q <= 2'd3;
-    else if (cooldown_q != '0)
-      cooldown_q <= cooldown_q - 2'd1;
-  end
+  assign sweep_block = starved & ~sweep_accept;
 
   // INSERTION, round robin over the banks
   logic [1:0] turn_q;

@@ -15,6 +15,12 @@ sdc = ["constraints/sbr_func.sdc"]
 name = "shift"
 sdc = ["constraints/sbr_shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after synthesis and are stitched into chains by location after placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
@@ -26,3 +32,6 @@ model = ["sim/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+[power]
+mode = "func"

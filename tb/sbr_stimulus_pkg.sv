@@ -783,6 +783,151 @@ package sbr_stimulus_pkg;
       put(delete_beat(noise(), id_at(3, 183, 31)), ST_APPLIED);
     endfunction
 
+    // Each tick emptied and the book read again in the next cycle, bids above and asks below.
+    function void case_occupancy_ticks();
+      bit [31:0] emptied;
+      bit [31:0] other;
+      int below_tick;
+      bit side;
+      for (int tick = 0; tick < 64; tick++) begin
+        side = tick < 2;
+        below_tick = side ? tick + 2 : tick - 2;
+        emptied = id_at(tick % 8, 192 + tick / 8, 21'(40 + tick));
+        other = id_at((tick + 3) % 8, 208 + tick / 8, 21'(140 + tick));
+        void'(send(add_beat(noise(), emptied, 0, side, 16'(1000 + tick), 9), 3, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), emptied), 3, 0, ST_APPLIED));
+        void'(send(add_beat(noise(), other, 0, side, 16'(1000 + below_tick), 8), 0, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), other), 3, 0, ST_APPLIED));
+      end
+    endfunction
+
+    // Events whose two levels share a level bank at different rows, with large quantities.
+    function void case_split_levels();
+      bit [31:0] ids [12];
+      bit [31:0] id;
+      bit [31:0] partner;
+      int tick;
+      for (int index = 0; index < 12; index++) begin
+        ids[index] = id_at(index % 8, 230 + index / 8, 21'(300 + index));
+        void'(send(add_beat(noise(), ids[index], 5, index % 2, 16'(1000 + below(64)), 20'(100000 + below(900000))),
+                   below(3), 0, ST_APPLIED));
+      end
+      for (int step = 0; step < 240; step++) begin
+        id = ids[below(12)];
+        tick = int'(order_field(id, 2)) - 1000;
+        tick = (tick + 16 * (1 + below(3))) % 64;
+        case (below(4))
+          0: begin
+            partner = ids[below(12)];
+            if (partner != id && order_field(partner, 1) == order_field(id, 1) && order_field(partner, 3) > 1)
+              void'(send(fill_beat(noise(), id, 20'(1 + below(int'(order_field(id, 3)))), 1, partner,
+                                   20'(1 + below(int'(order_field(partner, 3)))), 0), below(3)));
+            else
+              void'(send(fill_beat(noise(), id, 20'(1 + below(1000)), 0, 0, 0, 0), below(3)));
+          end
+          default:
+            void'(send(modify_beat(noise(), id, 20'(1 + below(20'hFFFFF)), 16'(1000 + tick)), below(3)));
+        endcase
+      end
+      for (int index = 0; index < 12; index++)
+        void'(send(delete_beat(noise(), ids[index]), 0, 0));
+    endfunction
+
+    // A rollback that saturates the old level of a price-moving modify, upwards and downwards.
+    function void case_split_saturation();
+      int from;
+      int to;
+      for (int direction = 0; direction < 2; direction++) begin
+        from = direction ? 36 : 4;
+        to = direction ? 4 : 20;
+        for (int index = 0; index < 16; index++)
+          put(add_beat(noise(), id_at(index % 8, 240 + 2 * direction + index / 8, 21'(400 + index)), 4, 1,
+                       16'(1000 + from), 20'hFFFFF), ST_APPLIED);
+        put(add_beat(noise(), id_at(0, 244 + direction, 500), 4, 1, 16'(1000 + from), 15), ST_APPLIED);
+        put(fill_beat(noise(), id_at(0, 240 + 2 * direction, 400), 100, 0, 0, 0, 0), ST_APPLIED);
+        put(add_beat(noise(), id_at(1, 244 + direction, 501), 4, 1, 16'(1000 + from), 100), ST_APPLIED);
+        put(modify_beat(noise(), id_at(0, 240 + 2 * direction, 400), 5, 16'(1000 + to)), ST_ROLLED_BACK);
+        read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+        for (int index = 0; index < 16; index++)
+          put(delete_beat(noise(), id_at(index % 8, 240 + 2 * direction + index / 8, 21'(400 + index))), ST_APPLIED);
+        put(delete_beat(noise(), id_at(0, 244 + direction, 500)), ST_APPLIED);
+        put(delete_beat(noise(), id_at(1, 244 + direction, 501)), ST_APPLIED);
+      end
+    endfunction
+
+    // Refused adds and modifies at a full level, each followed by an event that sees whether it wrote.
+    // Movers rest in both ways, some with a pending fill, at prices with bits 6 to 9 clear.
+    function void case_bound_rejects();
+      bit [31:0] refused;
+      bit [31:0] mover;
+      bit [31:0] companion;
+      for (int index = 0; index < 16; index++)
+        put(add_beat(noise(), id_at(index % 8, 250 + index / 8, 21'(600 + index)), 2, 0, 1050, 20'hFFFFF), ST_APPLIED);
+      put(add_beat(noise(), id_at(2, 252, 700), 2, 0, 1050, 15), ST_APPLIED);
+      for (int index = 0; index < 48; index++) begin
+        refused = id_at((index + 3) % 8, 253, 21'(800 + index));
+        mover = id_at(index % 8, 200 + index % 6, 21'(900 + index));
+        companion = id_at(index % 8, 200 + index % 6, 21'(960 + index));
+        // an odd beat in front shifts the lane that each of the following events takes
+        if (chance(50))
+          void'(send(unknown_beat(0), 0, 0, ST_REJ_FORMAT));
+        if (index % 2 == 1)
+          void'(send(add_beat(noise(), companion, 2, 0, 16'(1024 + index % 24), 3), 2, 0, ST_APPLIED));
+        void'(send(add_beat(noise(), mover, 2, 0, 16'(1024 + index % 24), 20'(1 + index)), index % 4, 0, ST_APPLIED));
+        if (index % 3 == 2)
+          void'(send(fill_beat(noise(), mover, 1, 0, 0, 0, 0), 0, 0, ST_APPLIED));
+        void'(send(add_beat(noise(), refused, 2, 0, 1050, 20'(1 + index)), index % 3, 0, ST_REJ_BOUND));
+        void'(send(modify_beat(noise(), mover, 20'(2 + index), 1050), index % 2, 0, ST_REJ_BOUND));
+        void'(send(add_beat(noise(), refused, 2, 0, 16'(1030 + index % 16), 20'(3 + index)), 0, 0, ST_APPLIED));
+        void'(send(modify_beat(noise(), mover, 20'(4 + index), 16'(1024 + index % 24)), 0, 0, ST_APPLIED));
+        void'(send(modify_beat(noise(), mover, 20'(5 + index), 16'(1063 - index % 8)), 1, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), refused), 0, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), mover), 0, 0, ST_APPLIED));
+        if (index % 2 == 1)
+          void'(send(delete_beat(noise(), companion), 0, 0, ST_APPLIED));
+      end
+      for (int index = 0; index < 16; index++)
+        put(delete_beat(noise(), id_at(index % 8, 250 + index / 8, 21'(600 + index))), ST_APPLIED);
+      put(delete_beat(noise(), id_at(2, 252, 700)), ST_APPLIED);
+    endfunction
+
+    // Rollbacks through a delete, a modify at one price and a modify to another row of the same
+    // level bank, on levels that the rollback takes to just below or just past the quantity bound.
+    function void case_rollback_sums();
+      bit [31:0] victim;
+      bit [31:0] topping;
+      bit [31:0] extra;
+      bit [19:0] fill;
+      bit side;
+      for (int index = 0; index < 30; index++)
+        put(add_beat(noise(), id_at(index % 8, 100 + index / 8, 21'(1000 + index)), 3, index % 2, 1004, 20'hFFFFF),
+            ST_APPLIED);
+      for (int trial = 0; trial < 120; trial++) begin
+        side = trial % 2;
+        victim = id_at(trial % 8, 110 + trial % 3, 21'(1100 + trial));
+        topping = id_at((trial + 3) % 8, 114, 21'(1300 + trial));
+        extra = id_at((trial + 5) % 8, 115, 21'(1500 + trial));
+        put(add_beat(noise(), victim, 3, side, 1004, 20'hFFFFF), ST_APPLIED);
+        put(add_beat(noise(), topping, 3, side, 1004, 20'(15 - below(4))), ST_APPLIED);
+        fill = chance(50) ? 20'(1 + below(20'hFFFFF)) : 20'(1 + below(4096));
+        put(fill_beat(noise(), victim, fill, 0, 0, 0, 0), ST_APPLIED);
+        if (chance(50))
+          put(add_beat(noise(), extra, 3, side, 1004, 20'(1 + below(fill < 4 ? int'(fill) : 4))), ST_APPLIED);
+        case (trial % 3)
+          0: put(delete_beat(noise(), victim), ST_ROLLED_BACK);
+          1: put(modify_beat(noise(), victim, 20'(1 + below(1000)), 1004), ST_ROLLED_BACK);
+          default: put(modify_beat(noise(), victim, 20'(1 + below(1000)), 16'(1020 + 16 * below(3))), ST_ROLLED_BACK);
+        endcase
+        put(delete_beat(noise(), topping), ST_APPLIED);
+        put(delete_beat(noise(), extra));
+        put(delete_beat(noise(), victim));
+        if (trial % 10 == 9)
+          read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+      end
+      for (int index = 0; index < 30; index++)
+        put(delete_beat(noise(), id_at(index % 8, 100 + index / 8, 21'(1000 + index))), ST_APPLIED);
+    endfunction
+
   endclass
 
 endpackage

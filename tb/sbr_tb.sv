@@ -98,6 +98,7 @@ module sbr_tb;
   // results
   longint     group_cycles [3];
   longint     group_taken [3];
+  bit         fill_tail;
   longint     fills_applied;
   int         worst_latency;
   longint     beats_checked;
@@ -266,7 +267,6 @@ module sbr_tb;
     end
 
     // EVENT BUS
-    offered = 0;
     if (rst_n) begin
       if (ev_ready === 1'b1) begin
         ready_seen = 1;
@@ -275,6 +275,11 @@ module sbr_tb;
       end
       if (!ready_seen && cycle > high_edge + READY_LIMIT)
         fail($sformatf("ev_ready still low %0d cycles after reset", cycle - high_edge));
+      // A burst of fill beats is not over until the block is ready for the next beat.
+      if (!ev_valid && fill_tail && ev_ready !== 1'b1)
+        group_cycles[2]++;
+      else
+        fill_tail = 0;
       if (ev_valid) begin
         if (stim.tx.size() == 0 || ev_data != stim.tx[0].beat)
           fail("bench offered a beat that is not at the head of its queue");
@@ -287,6 +292,7 @@ module sbr_tb;
             void'(stim.tx.pop_front());
             taken_since_reset = 1;
             last_progress = cycle;
+            fill_tail = head_group == 2;
           end
         end
       end
@@ -408,6 +414,39 @@ module sbr_tb;
     end
   endtask
 
+  task automatic read_all_registers();
+    for (int address = 0; address < 8; address++)
+      stim.read_register(8'(address));
+    for (int address = REG_WINDOW; address < REG_ORDERS + 32; address++)
+      stim.read_register(8'(address));
+    drain();
+  endtask
+
+  // Fills the order table, every set in both ways, and reads the order counts on the way.
+  task automatic fill_order_table(bit one_instrument);
+    bit [4:0] inst;
+    for (int slot = 0; slot < 4096; slot++) begin
+      room(16);
+      inst = one_instrument ? 5'd0 : 5'(slot % 32);
+      void'(stim.send(add_beat(stim.noise(), id_at(slot % 8, (slot / 8) % 256, 21'(1 + slot / 2048)), inst,
+                               slot / 64 % 2, 16'(1000 + slot % 64), 1), 0, 0, ST_APPLIED));
+      if (slot + 1 == 2048 || (one_instrument && (slot + 1) % 256 == 0 && slot + 1 >= 256))
+        for (int address = REG_ORDERS; address < REG_ORDERS + 32; address++)
+          stim.read_register(8'(address));
+    end
+    stim.put(add_beat(stim.noise(), id_at(3, 77, 9), 0, 0, 1000, 1), ST_REJ_SET_FULL);
+    read_all_registers();
+    for (int slot = 0; slot < 4096; slot++) begin
+      room(16);
+      void'(stim.send(delete_beat(stim.noise(), id_at(slot % 8, (slot / 8) % 256, 21'(1 + slot / 2048))), 0, 0,
+                      ST_APPLIED));
+      if (slot + 1 == 1024)
+        for (int address = REG_ORDERS; address < REG_ORDERS + 32; address++)
+          stim.read_register(8'(address));
+    end
+    read_all_registers();
+  endtask
+
   // TESTS
   task automatic run_random(bit always_valid);
     ready_mode = $test$plusargs("ready_high") ? 0 : 1;
@@ -420,8 +459,7 @@ module sbr_tb;
     stim.write_register(REG_TIMEOUT, stim.long_timeout ? TIMEOUT_MAX : 32'(2 + stim.below(4)), ST_CFG_WRITE);
     random_traffic(always_valid ? 5000 : 4000);
     drain();
-    for (int address = 0; address < 8; address++)
-      stim.read_register(8'(address));
+    read_all_registers();
   endtask
 
   task automatic run_workload();
@@ -455,9 +493,7 @@ module sbr_tb;
       end
     end
     drain();
-    for (int address = 3; address < 8; address++)
-      stim.read_register(8'(address));
-    drain();
+    read_all_registers();
 
     // FIGURES
     begin
@@ -656,6 +692,11 @@ module sbr_tb;
     drain();
     stim.case_pipeline_hazards();
     stim.case_saturate_then_empty();
+    stim.case_occupancy_ticks();
+    stim.case_split_levels();
+    stim.case_split_saturation();
+    stim.case_bound_rejects();
+    stim.case_rollback_sums();
     drain();
 
     // sustained fills into one journal bank, every second cycle, while the sweep runs
@@ -785,6 +826,20 @@ module sbr_tb;
     $display("timeout_load: %0d fill beats in %0d cycles, %0d TIMEOUT beats", 18000, cycle - started, timeouts_seen);
     if (timeouts_seen < 100)
       fail($sformatf("only %0d TIMEOUT beats under sustained fills", timeouts_seen));
+
+    // journal bank 2 read and written in every cycle, so that only the guaranteed sweep reaches it
+    for (int order = 0; order < 16; order++)
+      stim.put(add_beat(stim.noise(), id_at(4 + order % 2, 40 + order, 77), 0, 0, 16'(3000 + order), 20'hFFFFF),
+               ST_APPLIED);
+    drain();
+    started = timeouts_seen;
+    for (int index = 0; index < 9000; index++) begin
+      room(16);
+      void'(stim.send(fill_beat(stim.noise(), id_at(4 + index % 2, 40 + index % 16, 77), 1, 0, 0, 0, 0)));
+    end
+    drain();
+    if (timeouts_seen == started)
+      fail("no TIMEOUT beat while one journal bank was busy");
     idle(1000);
     for (int address = 3; address < 8; address++)
       stim.read_register(8'(address));
@@ -861,6 +916,14 @@ module sbr_tb;
       stim.read_register(8'(address));
     drain();
 
+    // ORDER COUNTS
+    apply_reset(RESET_MIN);
+    wait_ready();
+    for (int inst = 0; inst < 32; inst++)
+      stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_03E8, ST_CFG_WRITE);
+    fill_order_table(0);
+    fill_order_table(1);
+
     // REJECT COUNTER STOPS AT ITS TOP
     for (int index = 0; index < 65540; index++) begin
       room(16);
@@ -907,6 +970,7 @@ module sbr_tb;
     last_was_event = 0;
     next_deadline = 0;
     fills_applied = 0;
+    fill_tail = 0;
     worst_latency = 0;
     beats_checked = 0;
     timeouts_seen = 0;
@@ -926,8 +990,8 @@ module sbr_tb;
     case (test)
       "workload":     cycle_limit = 20000;
       "timeout_idle": cycle_limit = 60000;
-      "timeout_load": cycle_limit = 60000;
-      "config":       cycle_limit = 120000;
+      "timeout_load": cycle_limit = 80000;
+      "config":       cycle_limit = 150000;
       default:        cycle_limit = 40000;
     endcase
     $display("sbr_tb: test %s seed %0d, %0d fill lanes, clock %0.3f ns", test, seed, LANES, period_ns);

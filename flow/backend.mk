@@ -1,0 +1,140 @@
+BACKEND_BUILD = build/backend
+BACKEND_THREADS ?= 8
+BACKEND_TCL = flow/settings.tcl flow/checks.tcl flow/corners.tcl flow/wire_rc.tcl
+BACKEND_SDC = constraints/sbr_func.sdc /opt/signoff/sdc.tcl
+BACKEND_OPENROAD = openroad -exit -no_init
+FINAL = $(FLOW_STAGES)/8_final
+SIM_MODELS = $(BACKEND_BUILD)/sim/cells.v
+MACRO_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
+ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+# The thread count reaches the scripts by the environment, so that it does not enter the stage hashes.
+export SBR_THREADS = $(BACKEND_THREADS)
+
+.PHONY: stitch cts route final gds images own-checks own-checks-fail signoff-own
+.PHONY: scan-shift-check x-check vt-share clock-report latency-check scan-shift-check-fails x-check-fails
+.PHONY: vt-share-fails clock-report-fails latency-check-fails
+
+# SCAN CHAINS, CLOCK TREE AND ROUTING
+# Chain ends are chosen by a four-state simulation, which needs the cell models.
+stitch: place $(SIM_MODELS)
+	$(RUN_STAGE) --name stitch --stamp $(FLOW_STAGES)/5_stitch.hash --log $(FLOW_LOGS)/5_stitch.log \
+		--inputs $(FLOW_STAGES)/4_place.odb flow/settings.tcl flow/checks.tcl flow/libraries.tcl \
+			flow/scan_stitch.tcl $(BACKEND_SDC) $(SIM_MODELS) $(MACRO_MODELS) \
+		--outputs $(FLOW_STAGES)/5_stitch.odb $(FLOW_STAGES)/5_stitch.chains --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/scan_stitch.tcl
+
+cts: stitch
+	$(RUN_STAGE) --name cts --stamp $(FLOW_STAGES)/6_cts.hash --log $(FLOW_LOGS)/6_cts.log \
+		--inputs $(FLOW_STAGES)/5_stitch.odb $(BACKEND_TCL) flow/cts.tcl $(BACKEND_SDC) \
+		--outputs $(FLOW_STAGES)/6_cts.odb --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/cts.tcl
+
+# The congestion picture is drawn also when the stage stops on overflow, since that is when it is read.
+route: cts
+	$(RUN_STAGE) --name route --stamp $(FLOW_STAGES)/7_groute.hash --log $(FLOW_LOGS)/7_groute.log \
+		--inputs $(FLOW_STAGES)/6_cts.odb $(BACKEND_TCL) flow/route.tcl $(BACKEND_SDC) \
+		--outputs $(FLOW_STAGES)/7_groute.odb --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/route.tcl; \
+	status=$$?; \
+	$(RUN_STAGE) --name congestion --stamp $(FLOW_STAGES)/7_groute_image.hash --log $(FLOW_LOGS)/7_groute_image.log \
+		--inputs $(FLOW_STAGES)/7_groute.odb flow/settings.tcl flow/libraries.tcl flow/wire_rc.tcl flow/route_image.tcl \
+		--outputs $(FLOW_BUILD)/reports/7_groute_congestion.png --env FLOW_HOME \
+		-- env QT_QPA_PLATFORM=offscreen SBR_IMAGE_DB=$(FLOW_STAGES)/7_groute.odb SBR_IMAGE_CONGESTION=1 \
+			SBR_IMAGE=$(FLOW_BUILD)/reports/7_groute_congestion.png timeout 3600 openroad -gui -no_init flow/route_image.tcl; \
+	exit $$status
+
+final: route
+	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \
+		--inputs $(FLOW_STAGES)/7_groute.odb $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
+		--outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/finish.tcl
+
+# GDS
+# KLayout finds the LEFs relative to the DEF, so the technology file is written beside it and the DEF is
+# named by its real path, past the build link. The SRAM and register-file views have no layout and stay
+# empty cells.
+gds: final
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+		--output $(FLOW_STAGES)/klayout.lyt --reference-dir $(FLOW_STAGES) \
+		--lef-files $(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+			$(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+	$(RUN_STAGE) --name gds --stamp $(FLOW_STAGES)/8_final_gds.hash --log $(FLOW_LOGS)/8_final_gds.log \
+		--inputs $(FINAL).def $(FLOW_STAGES)/klayout.lyt \
+		--outputs $(FINAL).gds \
+		-- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sbr -rd in_def=$(realpath $(FLOW_STAGES))/8_final.def \
+			-rd in_files="$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+			-rd seal_file= -rd layer_map= -rd out_file=$(FINAL).gds -rd tech_file=$(FLOW_STAGES)/klayout.lyt \
+			-r $(FLOW_HOME)/util/def2stream.py
+
+# PICTURES
+images: final
+	$(RUN_STAGE) --name image --stamp $(FLOW_STAGES)/8_final_image.hash --log $(FLOW_LOGS)/8_final_image.log \
+		--inputs $(FINAL).odb flow/settings.tcl flow/libraries.tcl flow/route_image.tcl \
+		--outputs $(BACKEND_BUILD)/8_final.png --env FLOW_HOME \
+		-- env QT_QPA_PLATFORM=offscreen SBR_IMAGE_DB=$(FINAL).odb SBR_IMAGE=$(BACKEND_BUILD)/8_final.png \
+			timeout 1800 openroad -gui -no_init flow/route_image.tcl
+
+# OWN CHECKS
+$(SIM_MODELS): scripts/sim_models.tcl
+	mkdir -p $(dir $@)
+	SBR_SIM_MODELS=$@ yosys -q -c scripts/sim_models.tcl > $(BACKEND_BUILD)/sim/models.log 2>&1
+
+LATENCY_REPORT ?= build/signoff/backend-bench/report.json
+
+scan-shift-check: $(SIM_MODELS)
+	scripts/scan_shift_check.sh $(FINAL).v $(FLOW_STAGES)/5_stitch.chains $(BACKEND_BUILD)/scan_shift.log
+
+x-check: $(SIM_MODELS)
+	scripts/x_check.sh $(FINAL).v $(BACKEND_BUILD)/x_check.log
+
+vt-share:
+	tclsh scripts/vt_share.tcl $(FINAL).v
+
+clock-report:
+	mkdir -p $(BACKEND_BUILD)
+	for corner in SS FF; do \
+		env SBR_CORNER=$$corner SBR_CHECK_DB=$(FINAL).odb $(BACKEND_OPENROAD) scripts/clock_report.tcl \
+			> $(BACKEND_BUILD)/clock_report_$$corner.log 2>&1; \
+		grep -E '^(group|free|gated|macros|earliest|latest|PASS|FAIL)' $(BACKEND_BUILD)/clock_report_$$corner.log; \
+		grep -q '^PASS clock_report' $(BACKEND_BUILD)/clock_report_$$corner.log || exit 1; \
+	done
+
+$(LATENCY_REPORT):
+	signoff run signoff/sbr.toml --only bench --out $(dir $@)
+
+latency-check: $(LATENCY_REPORT)
+	tclsh scripts/latency_check.tcl $(LATENCY_REPORT)
+
+own-checks: scan-shift-check x-check vt-share clock-report latency-check check-floorplan
+
+# BAD INPUTS
+# Each check must fail on its bad input, and for the fault that the input was drawn with.
+scan-shift-check-fails: $(SIM_MODELS)
+	! scripts/scan_shift_check.sh tests/cases/scan_shift_bad.v tests/cases/scan_shift_bad.chains $(BACKEND_BUILD)/scan_shift_bad.log
+	grep -q '^chain  3: .* [1-9][0-9]* wrong' $(BACKEND_BUILD)/scan_shift_bad.log
+
+x-check-fails: $(SIM_MODELS)
+	! scripts/x_check.sh tests/cases/x_check_bad.v $(BACKEND_BUILD)/x_check_bad.log
+	grep -q '^X CHECK FAIL: a control output was unknown' $(BACKEND_BUILD)/x_check_bad.log
+
+vt-share-fails:
+	mkdir -p $(BACKEND_BUILD)
+	! tclsh scripts/vt_share.tcl tests/cases/vt_share_bad.v > $(BACKEND_BUILD)/vt_share_bad.log 2>&1
+	grep -q '^FAIL vt_share: SLVT is 50.0%' $(BACKEND_BUILD)/vt_share_bad.log
+
+clock-report-fails:
+	mkdir -p $(BACKEND_BUILD)
+	! env SBR_CORNER=SS SBR_CHECK_NETLIST=tests/cases/clock_skew_bad.v SBR_CHECK_TOP=clock_skew_bad \
+		$(BACKEND_OPENROAD) scripts/clock_report.tcl > $(BACKEND_BUILD)/clock_report_bad.log 2>&1
+	grep -q '^FAIL skew' $(BACKEND_BUILD)/clock_report_bad.log
+
+latency-check-fails:
+	mkdir -p $(BACKEND_BUILD)
+	! tclsh scripts/latency_check.tcl tests/cases/latency_bad.json > $(BACKEND_BUILD)/latency_bad.log 2>&1
+	grep -q '^FAIL latency_check: bench_latency_cycles is 12' $(BACKEND_BUILD)/latency_bad.log
+
+own-checks-fail: scan-shift-check-fails x-check-fails vt-share-fails clock-report-fails latency-check-fails check-floorplan-fails
+
+signoff-own: own-checks own-checks-fail

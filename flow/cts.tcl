@@ -1,0 +1,302 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
+read_db $stage_dir/5_stitch.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+source flow/wire_rc.tcl
+read_constraints constraints/sbr_func.sdc
+set_dont_use $dont_use_cells
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc loads_of {net} {
+    return [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+}
+
+proc is_buffer {inst} {
+    return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# Nets of the free-running tree, from the clock port through buffers, stopping at clock gates
+proc clock_nets_below {root} {
+    set nets [list $root]
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL" && $out ni $nets} {
+                lappend nets $out
+                lappend queue $out
+            }
+        }
+    }
+    return $nets
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc arrival {iterm} {
+    return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+
+# BUFFERS LEFT ON THE CLOCK NET
+# Repair before the tree may have buffered the clock input as a long wire. Those buffers go, so that the
+# tree starts at the port.
+set early_buffers {}
+foreach net [clock_nets_below $clock_net] {
+    set source [driver_of $net]
+    if {$source ne ""} {
+        lappend early_buffers [[$source getInst] getName]
+    }
+}
+if {[llength $early_buffers]} {
+    remove_buffers {*}$early_buffers
+}
+utl::info FLW 300 "[llength $early_buffers] buffers removed from the clock net before the tree"
+
+# MACRO CLOCK PINS OFF THE TREE
+# The tree builder would give the SRAMs a macro tree of their own, which arrives well before the
+# registers. Their clock pins are taken off now and hung on register leaves once the tree stands.
+set clock_net [[$block findBTerm clk] getNet]
+set macros {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        dict lappend macros [$iterm getInst] $iterm
+    }
+}
+dict for {macro pins} $macros {
+    foreach iterm $pins {
+        $iterm disconnect
+    }
+}
+utl::info FLW 301 "clock pins of [dict size $macros] macros taken off the tree"
+
+# CLOCK TREE
+clock_tree_synthesis \
+    -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+
+set ::clock_tree_built 1
+read_constraints constraints/sbr_func.sdc
+estimate_parasitics -placement
+
+# MACRO CLOCK PINS ON REGISTER LEAVES
+# Each macro gets a copy of the leaf buffer nearest to its clock pin, driven from the same branch, so
+# that it is clocked with the registers that launch into it. A macro clock pin loads as much as 40 flops,
+# too much to add to a leaf.
+set leaves {}
+foreach net [clock_nets_below $clock_net] {
+    set source [driver_of $net]
+    if {$source eq ""} continue
+    foreach iterm [loads_of $net] {
+        if {[is_flop [$iterm getInst]]} {
+            lappend leaves [$source getInst]
+            break
+        }
+    }
+}
+
+dict for {macro pins} $macros {
+    lassign [center [[lindex $pins 0] getBBox]] x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [center [$leaf getBBox]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    utl::info FLW 302 [format "%s clocked beside leaf %s (%s), %.1f um away" \
+        [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
+}
+
+# GATED BRANCHES
+# The tree builder hangs the clock gates high on a tree of their own, so the flops behind them are
+# clocked early. Each gate moves to the free-running net nearby whose arrival makes its flops' mean
+# arrival equal to that of the free-running flops. Distance to a net costs 1 ps per um.
+set gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+
+proc gated_flops {gate} {
+    set flops {}
+    foreach net [clock_nets_below [[$gate findITerm GCLK] getNet]] {
+        foreach iterm [loads_of $net] {
+            if {[is_flop [$iterm getInst]]} {
+                lappend flops $iterm
+            }
+        }
+    }
+    return $flops
+}
+
+proc free_flops {} {
+    set flops {}
+    foreach net [clock_nets_below $::clock_net] {
+        foreach iterm [loads_of $net] {
+            if {[is_flop [$iterm getInst]]} {
+                lappend flops $iterm
+            }
+        }
+    }
+    return $flops
+}
+
+proc net_box {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [center [[$iterm getInst] getBBox]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
+    set candidates {}
+    foreach net [clock_nets_below $clock_net] {
+        set source [driver_of $net]
+        if {$source eq ""} continue
+        lappend candidates [list $net [arrival $source] [net_box $net]]
+    }
+    foreach gate $gates {
+        set clock_pin [$gate findITerm CLK]
+        set flops [gated_flops $gate]
+        if {![llength $flops]} continue
+        set offset [expr {[mean [lmap iterm $flops { arrival $iterm }]] - [arrival $clock_pin]}]
+        set wanted [expr {$target - $offset}]
+        lassign [center [$gate getBBox]] x y
+        set best ""
+        set best_cost 0
+        foreach candidate $candidates {
+            lassign $candidate net time box
+            lassign $box x0 y0 x1 y1
+            set distance [expr {(max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)) / double($units)}]
+            set cost [expr {abs($time - $wanted) + $distance}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best $net
+                set best_cost $cost
+            }
+        }
+        if {$best ne [$clock_pin getNet]} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+        }
+    }
+    estimate_parasitics -placement
+
+    # Tree buffers left without loads
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach net [clock_nets_below $clock_net] {
+            if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
+            set source [driver_of $net]
+            if {$source eq ""} continue
+            odb::dbInst_destroy [$source getInst]
+            odb::dbNet_destroy $net
+            incr removed
+            set again 1
+            break
+        }
+    }
+    estimate_parasitics -placement
+
+    set spread [lmap gate $gates {
+        set flops [gated_flops $gate]
+        if {![llength $flops]} continue
+        expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
+    }]
+    utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps against the free flops, %d buffers removed" \
+        $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] $removed]
+}
+
+# TRUNK RULE
+# Nets of the tree that drive only other tree cells get double width and spacing.
+set ndr_layers [string map {- :} $tree_layers]
+create_ndr -name clock_trunk -spacing "$ndr_layers *2" -width "$ndr_layers *2"
+set trunk 0
+foreach net [clock_nets_below $clock_net] {
+    set sinks [lmap iterm [loads_of $net] {
+        if {[is_buffer [$iterm getInst]]} continue
+        set iterm
+    }]
+    if {![llength $sinks]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk
+    }
+}
+utl::info FLW 303 "[llength $leaves] register leaves, $trunk trunk nets under clock_trunk"
+
+# POST-TREE REPAIR
+# The scan enable is left free, so that shift paths (scan out to scan in, without logic) also get hold
+# repair. The hold margin covers the step from placement to extracted parasitics.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+file mkdir $report_dir
+report_clock_latency
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/6_cts_hold.rpt
+report_design_area
+
+write_db $stage_dir/6_cts.odb

@@ -1,0 +1,73 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
+read_db $stage_dir/6_cts.odb
+set block [ord::get_db_block]
+source flow/wire_rc.tcl
+set ::clock_tree_built 1
+read_constraints constraints/sbr_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_dont_use $dont_use_cells
+file mkdir $report_dir
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $tree_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+
+# The router lists every overflowing edge in its congestion report, so the total is summed from there.
+proc route_and_count {report args} {
+    file delete $report
+    global_route {*}$args -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        foreach {- count} [regexp -all -inline {overflow:(\d+)} [read $handle]] {
+            incr overflow $count
+        }
+        close $handle
+    }
+    return $overflow
+}
+
+set overflow [route_and_count $report_dir/7_groute_congestion.rpt -congestion_iterations 50 -allow_congestion]
+utl::info FLW 401 "global route overflow $overflow"
+
+# REPAIR ON ROUTED PARASITICS
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 10
+global_route -start_incremental
+detailed_placement
+set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
+check_placement
+
+# JUDGEMENT
+# Detailed routing is started only on a routable and nearly closed design: no overflow, and setup
+# within 5% of the period at this stage.
+estimate_parasitics -global_routing
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -format full_clock_expanded > $report_dir/7_groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/7_groute_hold.rpt
+report_design_area
+utl::info FLW 402 [format "global route: overflow %d, setup %.1f ps, hold %.1f ps" $overflow $setup $hold]
+
+write_db $stage_dir/7_groute.odb
+write_guides $stage_dir/7_groute.guide
+
+if {$overflow > 0} {
+    utl::error FLW 403 "global route overflows by $overflow, see $report_dir/7_groute_congestion.png"
+}
+if {$setup < -56} {
+    utl::error FLW 404 [format "setup slack %.1f ps at global route is worse than -56 ps" $setup]
+}

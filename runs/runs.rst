@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup slack at
+the slow corner with 5% OCV and the 33 ps uncertainty. Records are the files
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - synth-4-lanes
+     - synthesis
+     - 112,140
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 73,697 (planned at 46%)
+     - 2026-12-22-synth-lanes.rst
+   * - synth-2-lanes
+     - synthesis
+     - 93,943
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 2026-12-22-synth-lanes.rst
