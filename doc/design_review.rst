@@ -37,7 +37,8 @@ Findings of the architecture review
        a beat is taken with nowhere to go.
      - High
      - Two-entry skid, ``ev_ready`` registered from the skid occupancy and the
-       credits, and every hold stalls the skid.
+       credits, and every hold stalls the skid. The skid has three entries
+       since row 18.
      - Testbench run ``holds`` (random holds with ``ev_valid`` always 1, one
        update per taken beat) and the RTL assertion that the skid never
        overflows.
@@ -47,7 +48,8 @@ Findings of the architecture review
        cycles, so its posted writes never drain.
      - High
      - Level bank ``tick[3:1] ^ instrument[2:0]``. ORET is a second stall
-       point that freezes IN to ORET for one cycle.
+       point that freezes IN to ORET for one cycle. The freeze is replaced by
+       the level update loop of row 17.
      - Testbench run ``directed_a`` (consecutive events on one level bank at
        different rows) and the pipeline model, which contains the freeze.
    * - 4
@@ -86,7 +88,8 @@ Findings of the architecture review
        cross 450 um.
      - High
      - Credit count and ``ev_ready`` at the west edge, pops returned through
-       one register stage, FIFO depth 16 from the credit loop of 14 cycles.
+       one register stage, FIFO depth 16 from the credit loop of 13 cycles
+       (14 with the plan's ten stages).
      - Testbench run ``workload`` (figure ``event_rate`` of 1.0 with
        ``upd_ready`` at 1). Placed timing of the ``ev_valid`` paths is not yet
        covered.
@@ -139,6 +142,7 @@ Later changes of the architecture
        a bank are then two cycles apart, so a one-entry posted-write buffer and
        forwarding from the write that lands between a read and its use are
        enough. The contention rule of the interface note follows this change.
+       For level banks the freeze is replaced by row 17.
      - Pipeline model, and its broken copies without the landing-write
        correction, the buffer correction, the journal-bank hold and the ORET
        freeze. Testbench run ``random`` (contention and backpressure at
@@ -149,6 +153,7 @@ Later changes of the architecture
        event read, and the next posted write overflows the one-entry buffer.
      - High
      - The sweep reads only in a cycle with no event read and an empty buffer.
+       A forced sweep read of a starved bank is the exception of row 21.
      - Pipeline model (broken copy ``sweep-any``) and the RTL assertion on the
        journal buffer in testbench run ``timeout_load``.
    * - 13
@@ -174,6 +179,78 @@ Later changes of the architecture
      - The bound check needs the level word, which the plan reads at LRD,
        after the order write has been posted at JM.
      - High
-     - The level read is issued at the end of ORET, so the bound check is made
-       in JM before the order write is posted.
+     - The level read is issued from ORET and the word returns in JM, so the
+       bound check is made in JM before the order write is posted.
      - Testbench run ``directed_b`` (adds and modifies at both bounds).
+   * - 16
+     - Synthesis with four fill lanes gave 112,140 cells against the planned
+       50,000.
+     - Medium
+     - ``FILL_LANES`` is 2, chosen at trial synthesis (93,943 cells with the
+       same RTL), the nearest to the plan. Fill beats are taken one every
+       second cycle, which still gives 0.5 fills per cycle per lane.
+     - Testbench run ``workload`` (figures ``fill_rate`` 1.0 over two lanes,
+       ``fill_lanes`` 2 and ``latency_cycles`` 9). Four lanes are not in the
+       bench runs.
+   * - 17
+     - The ORET freeze for adjacent use of one level bank needs the hit
+       record's level bank and fans out to every front register and bank
+       port. It was the longest path of the block in synthesis and in the
+       first placement.
+     - High
+     - The level update is a one-cycle loop in JM. The result register of the
+       event one cycle ahead replaces the read word, and the level bank's
+       four-entry posted-write buffer corrects it for events further ahead.
+       The freeze comes from registers only: a level bank with three writes
+       outstanding, or a late read at JM. Level-bank contention no longer
+       holds, so the block is faster than the interface note's contention
+       model for level banks.
+     - Testbench runs ``directed_a`` (consecutive events on one level bank at
+       different rows), ``directed_c`` (events on one set, bank and level at
+       distances 0 to 4, and events whose two levels share a level bank) and
+       ``random``, with the RTL assertions on the level buffer and the late
+       read. The pipeline model does not contain the loop. A directed case
+       with three writes outstanding in one level bank is not yet covered.
+   * - 18
+     - With the freeze in ``ev_ready`` the path from the middle of the block
+       to the west edge is too long. Without it, a beat can be taken in a
+       freeze cycle with both skid entries in use.
+     - High
+     - Three-entry skid, with ``ev_ready`` computed without the freeze. The
+       third entry takes the beat of a freeze cycle.
+     - Testbench run ``holds`` (random holds with ``ev_valid`` always 1) and
+       the RTL assertion that the skid never overflows.
+   * - 19
+     - Beats taken two cycles apart behind a held beat issue back to back,
+       meet holds of their own and keep a backlog of 5 to 7 cycles, so events
+       without contention see 16 to 17 cycles of latency (limit 11).
+     - High
+     - After any hold at DEC or ORET the ingress takes no new beat until the
+       skid is empty.
+     - The latency check of testbench runs ``random``, ``holds`` and
+       ``workload`` (11 cycles for events the testbench counts as
+       uncontended).
+   * - 20
+     - A frozen read at OREQ is repeated, and a forced sweep read takes a
+       cycle ahead of the drains, so one order or journal bank can miss two
+       drain slots and a one-entry posted-write buffer overflows.
+     - High
+     - Two-entry posted-write buffers in the order and journal bank ports.
+     - The RTL assertion on the bank port buffer, which fired in ``random``
+       runs with one entry and is active in every run.
+   * - 21
+     - The guaranteed sweep held the whole ingress until the starved bank was
+       idle with an empty buffer, 8 cycles under sustained fills. Fills into
+       one journal bank every second cycle, with its sweep reads, overflowed
+       that bank's posted-write buffer.
+     - High
+     - A journal bank without a sweep read for 36 to 48 cycles (the limit
+       differs by bank) takes no new event read at DEC until its sweep read
+       is issued, and that read goes ahead of the bank's posted writes. DEC
+       holds an event whose order or journal bank has a full buffer. The
+       largest legal timeout stays 254 units.
+     - Testbench runs ``timeout_load`` (journal bank 2 busy in every cycle,
+       expiries checked against their bound at a timeout of 4 units) and
+       ``directed_c`` (fills into one journal bank every second cycle while the
+       sweep runs). The bound at a timeout of 254 under load, and the wait of
+       expired entries for insertion, are not yet covered.

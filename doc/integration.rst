@@ -40,7 +40,8 @@ Timing at the ports
 
 All ports are synchronous to ``clk``. The budgets below are the delays outside
 the block, taken from the rising edge of ``clk`` at the block's pin, and the
-block meets them at every corner with 5% OCV.
+block is to meet them at every corner with 5% OCV. Placed timing of the
+block is not yet met.
 
 ============================ ============= =============== ===============
 Ports                        Outside (max) Inside, func    Inside, shift
@@ -89,11 +90,16 @@ Flow control seen by the neighbours
 - The decoder sees a registered ``ev_ready``. It may hold ``ev_valid`` high in
   every cycle and may change ``ev_data`` in any cycle. A beat is taken at an
   edge with ``ev_valid``, ``ev_ready`` and ``rst_n`` all at 1.
-- ``ev_ready`` drops for holds inside the block: bank contention, fill pacing
-  with two fill lanes, an inserted TIMEOUT beat, a guaranteed sweep cycle and a
-  configuration beat, which holds the ingress until it has been applied.
+- ``ev_ready`` drops for holds inside the block: order or journal bank
+  contention, a full posted-write buffer, a short freeze at the level stage,
+  an inserted TIMEOUT beat, a journal bank waiting for its guaranteed sweep
+  and a configuration beat, which holds the ingress until it has been applied.
+  After a hold the block takes no new beat until the beats already taken have
+  issued.
+- The block has two fill lanes and takes fill beats one every second cycle.
+  ``ev_ready`` is low in the cycle after a fill beat is taken.
 - ``ev_ready`` also drops when the output credits run out. The output FIFO has
-  16 beats, and a credit comes back 14 cycles after it was taken when the
+  16 beats, and a credit comes back 13 cycles after it was taken when the
   trigger engine keeps ``upd_ready`` at 1. The block then takes one event per
   cycle. When the trigger engine stalls, the block stops taking events a few
   cycles later, once all 16 credits are out, and at most 16 beats wait in the
@@ -102,7 +108,7 @@ Flow control seen by the neighbours
   ``upd_valid`` is 1, both hold until the beat is taken.
 - Every taken event gives one update beat, in order, and the rollback
   sequencer adds TIMEOUT beats between them. The latency from a taken event to
-  its update beat is 10 cycles without contention and with ``upd_ready`` at 1,
+  its update beat is 9 cycles without contention and with ``upd_ready`` at 1,
   within the trigger engine's budget of 11.
 
 Scan
@@ -158,5 +164,6 @@ These figures are estimates and will change:
 - every timing figure that involves an SRAM or the register file, because
   the kit's models of them are typical-only (the constraints carry twice the
   cell derate on them);
-- the cell count of about 50,000 instances, and with it the outline, which is
-  fixed from the first synthesis at RTL freeze.
+- the cell count, 95,408 cells after synthesis against the planned 50,000,
+  and with it the outline (525.15 x 131.76 um in the latest floorplan), which
+  is fixed from synthesis at RTL freeze.

@@ -20,47 +20,55 @@ Units
 =================== =================================================================
 Unit                Contents
 =================== =================================================================
-Ingress             two-entry skid register, ``ev_ready`` register, credit count, decode, configuration decode, order-ID hash
-Issue               contention check at DEC, fill-beat split to the lanes, TIMEOUT beat insertion, configuration hold
-Fill lanes          ``FILL_LANES`` lanes (4 planned, 2 allowed), each with a crossbar path to all order and journal banks
-Order table         8 banks of ``fakeram_256x128``, one bank port each
-Journal             4 banks of ``fakeram_256x64``, one bank port each, and the journal match module
-Level table         8 banks of ``fakeram_256x64``, one bank port each, and two level-update slots
+Ingress             three-entry skid, ``ev_ready`` register, credit count, order-ID hash
+Issue               decode, contention and full-buffer check at DEC, fill-beat split to the lanes, fill pacing, TIMEOUT beat insertion, configuration hold
+Fill lanes          ``FILL_LANES`` lanes (2 built, 4 allowed), each with a crossbar path to all order and journal banks
+Order table         8 banks of ``fakeram_256x128``, one bank port each with a two-entry posted-write buffer
+Journal             4 banks of ``fakeram_256x64``, one bank port each with a two-entry posted-write buffer, and the journal match module
+Level table         8 banks of ``fakeram_256x64``, each with a four-entry posted-write buffer, two level-update slots and the ORET freeze
 Occupancy map       one ``fakeregfile_128x64`` (one read and one masked write port) and the best-price encoder
 Rollback sequencer  one sweep pointer per journal bank, expiry queue, time counter
 Configuration       registers and counters of the interface note, per-instrument order counts
 Egress              update formatting, 16-beat output FIFO, pop return to the west edge
 =================== =================================================================
 
-A bank port holds the SRAM's address and data registers next to its pins, a
-posted-write buffer, the read-return correction and, for the order table, the
-tag compare of both ways. SRAMs, clock gates and the reset register stand
+An order or journal bank port holds the SRAM's read address register next to
+its pins, the posted-write buffer, whose oldest entry drives the macro's write
+data, the read-return correction and one return register. The tag compare of
+both ways is made in the fill lane at ORET. SRAMs, clock gates and the reset register stand
 behind wrappers.
 
 Pipeline
 --------
 
-All events pass the same ten stages. An update beat is offered after the
-edge that ends OUT, 10 cycles after the event was taken.
+All events pass the same nine stages. An update beat is offered after the
+edge that ends OUT, 9 cycles after the event was taken.
 
 ====== ===== =======================================================================
 Stage  Cycle Work
 ====== ===== =======================================================================
-IN     0     event registered in the skid at the west edge
-DEC    1     decode, hash, contention check, lane split, TIMEOUT beat insertion
+IN     0     event hashed and registered in the skid at the west edge
+DEC    1     decode, contention and full-buffer check, lane split, fill pacing, TIMEOUT beat insertion
 OREQ   2     request crosses the highway to the order and journal bank ports
-ORD    3     order set and journal set read, tag compare of both ways at the bank port
-ORET   4     hit record and journal set return, level address from the record's price, level-bank contention check, level read issued
-JM     5     journal match, level bound check, order and journal writes posted
-LRD    6     level word returned and corrected at the level bank port
-LUPD   7     level update, level write posted, occupancy read address
-OCC    8     occupancy row, the event's own bits applied, best-price encode
-OUT    9     update beat registered at the east edge
+ORD    3     order set and journal set read
+ORET   4     sets returned and corrected, tag compare of both ways, level address from the record or the add beat, level read issued, ORET freeze
+JM     5     journal match, level word returned, level update and bound check, order and journal writes posted
+LUPD   6     late level read applied, level writes posted, occupancy read address
+OCC    7     occupancy row, the event's own bits applied, best-price encode
+OUT    8     update beat registered at the east edge
 ====== ===== =======================================================================
 
-The level read is issued at the end of ORET, and the level word is known in
-JM. The bound check of an add or a quantity increase is made there, before the
-order write is posted, and no write needs undoing.
+ORET drives the level macro address directly, and the level word returns in
+JM. The level update and the bound check of an add or a quantity increase are
+made there in one cycle, before the order write is posted, so no write needs
+undoing. The results are written to the level bank's posted-write buffer at
+the end of LUPD.
+
+The level update is a one-cycle loop. A word written by the event one cycle
+ahead is not yet in the bank, and its result register replaces the read word.
+Words written by events further ahead are still in the posted-write buffer,
+which corrects the read. Two level-changing events on one level bank in
+adjacent cycles therefore need no hold.
 
 The journal match is kept in its own module (``sbr_journal_match``) with its
 registers named. It compares the slot of the order with both entries of the
@@ -130,77 +138,101 @@ Bank ports and contention
 
 The SRAMs are single-ported, apart from the occupancy map. The testbench
 classifies contention as given in *Bushtit-SBR interface*, section
-*Throughput, contention and latency*, and the block holds the later event for
-one cycle in each case. Order and journal contention is seen at DEC, where the
-ingress holds the event. The level bank is known only at ORET, from the
-record's price, which makes ORET a second stall point. It freezes IN to ORET for one
-cycle, and the bank ports keep their read registers, while JM and the later
-stages go on.
+*Throughput, contention and latency*. For order and journal banks the block
+holds the later event at DEC for one cycle, exactly as that section says.
+DEC also holds an event whose order or journal bank has a full posted-write
+buffer. This is reached only when one bank is busy in every cycle (fills into
+one journal bank every second cycle, together with its sweep reads).
 
-As a result, two reads of one bank are always at least two cycles apart. Each
-bank port then follows these rules:
+For level banks the block is faster than that model. The level update loop
+in JM makes adjacent use of one level bank correct without a hold, and the
+ORET freeze is raised from registers only:
 
-- A read has priority. A write is posted and drains in the next cycle with no
-  read, which is the cycle after it was posted or the one after that.
+- a level bank has three writes outstanding (the ORET event adds at most two,
+  and the buffer holds four);
+- the event in JM has two levels in one level bank at different rows. The
+  level without the bound check is read one cycle late, during JM, and the
+  event behind it waits one cycle.
+
+The freeze holds IN to ORET for one cycle while JM and the later stages go
+on. A frozen read at OREQ is repeated, because the freeze is known too late to
+change the macro's next operation, and a frozen ORET event keeps its
+corrected sets in its lane's JM registers, which are idle during the freeze.
+The ingress computes ``ev_ready`` without the freeze, which arrives from the
+middle of the block too late for the west edge, and the third skid entry
+takes the one beat that can arrive in a freeze cycle. After any hold at DEC or
+ORET the ingress takes no new beat until the skid is empty. Beats taken apart
+would otherwise issue back to back behind the held one, meet holds of their
+own and keep a backlog.
+
+Each order and journal bank port follows these rules:
+
+- A read has priority. A write is posted and drains in a cycle with no read.
 - The data returned for a read is the SRAM word, replaced by the posted-write
   buffer when it holds the same row.
-- It is also replaced by a write to the same row that the port receives after
-  the read and before the reader uses the word. In practice this is the JM
-  write of the event two cycles ahead, which lands in the cycle of the read.
+- It is also replaced by a write to the same row that arrives in the read
+  cycle or while the returned data is held, and the newest write wins.
 
-Writes are whole words. A correction replaces the whole word, and the newest
-write wins. A one-entry posted-write buffer is enough for the order and journal
-banks. A level bank port has three entries, because the two level slots of one
-event can both deposit in one bank, and ORET also freezes when a deposit would
-find no room.
+Writes are whole words. The posted-write buffer has two entries. A repeated
+frozen read and a forced sweep read can each take a cycle ahead of the
+drains, so one bank can miss two drain slots in a row, and one entry would
+overflow. A level bank port has four entries, because the two level slots of
+one event can write one bank in the same cycle.
 
 The occupancy map is read at the end of LUPD, at the same edge at which the
 event ahead writes its bits, and the register file then returns the old row.
 OCC therefore forwards the bits written in the previous cycle. Events on one
 instrument and side in adjacent cycles need no hold.
 
-The rollback sequencer reads a journal bank only in a cycle with no event read
-and an empty posted-write buffer. A sweep read in any other cycle can push a
-drain into the cycle of the next posted write and overflow the buffer.
+The rollback sequencer reads a journal bank in a cycle with no event read, an
+empty posted-write buffer and no arriving write. A forced sweep read (see
+Timeouts) needs only a cycle with no event read and a buffer that is not full,
+and it goes ahead of the posted writes.
 
-Design change from the plan
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Design changes from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The *Bushtit-SBR architecture plan* forwarded between adjacent events on one
-bank. The journal match was a one-cycle loop, so that an event saw the entry
-that the previous event on the same order had written, and the level update
-was a second one-cycle loop. We hold an event that follows another on the same
-order bank or journal bank for one cycle instead, and freeze ORET for adjacent
-use of one level bank. The requirements ask for one event per cycle only while
+bank, with the journal match and the level update as one-cycle loops. We hold
+an event that follows another on the same order bank or journal bank for one
+cycle instead. The requirements ask for one event per cycle only while
 consecutive events use different banks, and the hold costs no throughput that
-is asked for. Both loops become forwarding across two cycles, and the clock is
-no longer bounded by a tag compare, a 20-bit subtract and a select in one
-cycle. The second fill of a beat that shares an order or journal bank with the
-first issues two cycles after it, by the same rule.
+is asked for. The journal loop becomes forwarding across two cycles, and the
+clock is no longer bounded by a tag compare, a 20-bit subtract and a select in
+one cycle. The second fill of a beat that shares an order or journal bank with
+the first issues two cycles after it, by the same rule.
+
+The level update stays a one-cycle loop in JM, as in the plan. A first
+version froze ORET for adjacent use of one level bank, but that decision
+needed the hit record's level bank and fanned out to every front register and
+bank port, and it was the longest path of the block in synthesis and in
+placement. The freeze now comes from registers only, as described above.
 
 Latency and throughput
 ----------------------
 
-The latency is 10 cycles for all kinds of event without contention, and the
-interface note allows 11. The spare cycle is kept for a repeater stage on the
-longest crossing, if the floorplan needs one. Fill beats and TIMEOUT beats take
-the same 10 cycles. A hold adds its cycles to the events behind it:
-contention at DEC or ORET, fill pacing with two lanes, an inserted TIMEOUT
-beat, a guaranteed sweep cycle and a configuration beat.
+The latency is 9 cycles for every kind of event without contention, as
+measured in the testbench's workload run, and the interface note allows 11.
+The two spare cycles are kept for repeater stages on the longest crossings, if
+the floorplan needs them. TIMEOUT beats take the same 9 cycles. A hold adds
+its cycles to the events behind it: contention or a full posted-write buffer
+at DEC, the ORET freeze, fill pacing, an inserted TIMEOUT beat, a journal bank
+waiting for its guaranteed sweep and a configuration beat.
 
-Without contention the block takes one event per cycle. Fill beat ``k`` goes
-to lane pair ``k mod (FILL_LANES / 2)``.
+Without contention the block takes one event per cycle. ``FILL_LANES`` is 2,
+one lane pair, and fill beats are taken one every second cycle. The ingress
+drops ``ev_ready`` in the cycle after it takes a fill beat, which is the cycle
+that DEC spends on pacing, so no beat waits behind it. Each lane starts one
+fill every second cycle, which is the locked goal of 0.5 fills per cycle per
+lane. The two fills of a beat at one level are summed before the level stage,
+and at different levels they use the two level slots.
 
-- With four lanes each lane starts a fill every second cycle, and fill beats
-  are taken one per cycle. That gives two fills per cycle, four every two
-  cycles in four different journal banks. Each journal bank is read every
-  second cycle and written in the cycle between.
-- With two lanes fill beats are taken one every second cycle, one fill per
-  lane per cycle on average.
-
-The locked goal of 0.5 fills per cycle per lane is met in both cases. The two
-fills of a beat at one level are summed before the level stage, and at
-different levels they use the two level slots.
+We chose two lanes at trial synthesis. The same RTL gave 93,943 cells with
+two lanes and 112,140 with four, and two lanes are the nearest to the planned
+50,000. Four lanes remain a setting of the package, with fill beats taken one
+per cycle and fill beat ``k`` sent to lane pair ``k mod 2``. At four lanes the
+testbench's timeout_load run exceeds the latency limit of 11 cycles on some
+seeds, behind two guaranteed sweeps, and this is not pursued.
 
 Output FIFO depth
 ~~~~~~~~~~~~~~~~~
@@ -210,20 +242,21 @@ the ``ev_ready`` register stand at the west edge, and FIFO pops return to the
 credit count through one register stage. A credit is taken when a beat is
 accepted and is free again after the loop below.
 
-===== ==============================================================
+===== =============================================================
 Edge  Step
-===== ==============================================================
+===== =============================================================
 0     beat accepted, credit taken
-10    update beat registered at OUT and offered (10 pipeline cycles)
-11    beat transferred and popped, with ``upd_ready`` at 1
-12    pop registered in the return stage at the west edge
-13    credit count and ``ev_ready`` register updated
-14    a new beat accepted with the returned credit
-===== ==============================================================
+9     update beat registered at OUT and offered (9 pipeline cycles)
+10    beat transferred and popped, with ``upd_ready`` at 1
+11    pop registered in the return stage at the west edge
+12    credit count and ``ev_ready`` register updated
+13    a new beat accepted with the returned credit
+===== =============================================================
 
-A credit is therefore out for 14 cycles, and one event per cycle needs at
-least 14 credits, or 15 with a repeater stage. We use 16, which also leaves
-room for an inserted TIMEOUT beat, since it takes a credit like any event.
+A credit is therefore out for 13 cycles, and one event per cycle needs at
+least 13 credits, or 15 with both spare cycles used by repeater stages. We use
+16, which also leaves room for an inserted TIMEOUT beat, since it takes a
+credit like any event.
 
 Timeouts
 --------
@@ -233,11 +266,15 @@ entry keeps the 9-bit unit count at which it was written, and the timestamp
 wraps after 512 units (32,768 cycles). An entry has expired when
 ``(now - timestamp) mod 512 >= TIMEOUT``.
 
-Each journal bank has its own sweep pointer. The sweep uses idle cycles of its
-bank. When a bank has waited 40 cycles for one, the issue stage holds the
-ingress until it gets it. The gap between sweep reads of a bank then stays
-below 64 cycles under any load. A pass over 256 sets then takes at most
-256 x 64 = 16,384 cycles, which is 256 units.
+Each journal bank has its own sweep pointer, and the sweep uses idle cycles of
+its bank. A bank that has had no sweep read for 36 + 4j cycles (bank j, 36 to
+48) is starved. DEC then takes no new event read of that bank until its sweep
+read is issued, and the sweep read goes ahead of the bank's posted writes. It
+costs one read slot of that bank and holds no other bank. Reads already past
+DEC are at least two cycles apart, so the sweep read follows within a few
+cycles, and the gap between sweep reads of a bank stays below 64 cycles. A
+pass over 256 sets then takes at most 256 x 64 = 16,384 cycles, which is 256
+units.
 
 An entry is found expired at most one pass after its age reaches the timeout.
 Its age is then at most the timeout plus 256 units of the pass plus one unit
@@ -247,6 +284,12 @@ for the quantization of the timestamp, and this must stay below the wrap::
 
 A write of ``TIMEOUT`` above 254 is rejected. The reset value is 16 units
 (1,024 cycles).
+
+Note that the starvation count of a bank is held at 0 while the bank's expiry
+queue holds entries, so the time that expired entries wait for insertion at DEC
+adds to the gap. The 16 cycles between 48 and 64 must cover that wait with
+``upd_ready`` at 1. The testbench checks the bound at a timeout of 254 only on
+an idle block, and under load only at small timeouts.
 
 An expired entry goes to a two-entry queue of its bank, and the issue stage
 inserts it as a TIMEOUT beat. The beat reads the order set and the journal set like a delete.
@@ -284,18 +327,17 @@ together in 256 cycles, with ``ev_ready`` low.
 
 - Each register with state is reset directly, and one edge of internal reset
   clears it.
-- The longest loop that must be empty at release is the credit loop of 14
+- The longest loop that must be empty at release is the credit loop of 13
   cycles. Holding the internal reset for that long clears a pop that was on
   its way back to the credit count together with the FIFO that it came from,
-  and covers the two skid entries, which lie inside that loop.
+  and covers the three skid entries, which lie inside that loop.
 - The internal reset follows the pin two edges later and keeps its length.
   From a random start state the two reset flops hold unknown values until the
   pin has passed through them, so only the last N - 2 cycles of an N-cycle
   reset are certain at the registers.
 
-N - 2 >= 14 gives the minimum of 16 cycles. A third reset stage, if
-distribution needs one, would raise it to 17, and the interface note would
-have to change with it.
+N - 2 >= 13 gives 15 cycles, and the interface note asks for 16. The spare
+cycle covers a third reset stage, if distribution needs one.
 
 After release ``ev_ready`` rises after the two reset stages, the 256 cycles of
 the init sweep and its own register, about 260 cycles after the first edge
@@ -305,7 +347,7 @@ Floorplan
 ---------
 
 The core is 4:1 and is sized from a starting utilization of 46% over cells
-and macros. The outline is fixed at RTL freeze from the first synthesis.
+and macros. The outline is fixed at RTL freeze from synthesis.
 
 ====================== ================ ===== ============ ==========
 Macro                  Use              Count Size (um)    Area (um2)
@@ -316,8 +358,11 @@ Macro                  Use              Count Size (um)    Area (um2)
 Total                                   21                 19,944
 ====================== ================ ===== ============ ==========
 
-With 5,000 to 7,000 um2 of cells the core is 54,000 to 58,000 um2, about
-470 x 118 um.
+The plan assumed 5,000 to 7,000 um2 of cells and a core of about
+470 x 118 um. The latest synthesis of the two-lane RTL gave 95,408 cells and a chip
+area of 31,421 um2 with the macros, and at 46% the core is 525.15 x 131.76 um. The
+x ranges in the table below are those of the planned 470 um core and have not
+been revised for the wider outline.
 
 All macro pins are on M4 along one tall edge (west at R0, east at MY), and
 the macros keep R0 or MY only. They stand in facing pairs that share one pin
@@ -334,8 +379,8 @@ Level             345 to 440 two columns of level pairs, north and south, with t
 Egress            440 to 470 occupancy map, best-price encoder, output FIFO, ``upd_*`` pins
 ================= ========== ==========================================================================================
 
-The macro rows only just fit. The order section needs 314.6 of its 321 um and
-the level section 94.9 of its 95 um.
+In the planned outline the macro rows only just fit. The order section needs
+314.6 of its 321 um and the level section 94.9 of its 95 um.
 
 Signal pins are on the west edge (``ev_valid``, ``ev_ready``, ``ev_data``) and
 the east edge (``upd_valid``, ``upd_ready``, ``upd_data``) on M4, with the
@@ -365,6 +410,7 @@ Hold uncertainty           8 ps      8 ps
 ========================== ========= =========
 
 Setup is timed at SS, 0.63 V and 100 C with 5% OCV, and hold at SS and FF.
+Placed timing is not yet met.
 
 The clock tree is built from the south pin. SRAM clock pins hang on the
 register tree, not on a separate tree. Clock gates are ICG cells
@@ -470,8 +516,14 @@ beats and the egress. IN, DEC and OREQ are one stage, which keeps the distance
 between any two stages that touch a memory. The level buffer has one
 entry, which is enough for events with one level.
 
-Each counterexample of a broken copy is a testbench case, listed in the
-design review under its finding.
+The model was written for the first RTL structure, with an ORET freeze for
+adjacent use of one level bank, one-entry posted-write buffers and sweep
+reads only into an idle bank. The level update loop in JM, the two-entry
+buffers, the register-only freeze and the forced sweep read are not in the
+model, and they rest on the testbench and the RTL assertions.
+
+Each counterexample of a broken copy is listed in the design review under its
+finding, with the testbench case that covers it or a note that none does yet.
 
 Late changes
 ------------
