@@ -320,6 +320,9 @@ journal bank:
   second fill is issued two cycles after the first, so that it sees the first
   fill's journal entry);
 - the two levels of one event fall in one level bank at different rows.
+- the event uses a journal bank that has been read or written in every cycle
+  for so long that the rollback sequencer takes a guaranteed sweep cycle on it
+  (at most one in every 64 cycles for each journal bank).
 
 A configuration beat holds the ingress until it has been applied. With no
 contention, no configuration beat and ``upd_ready`` at 1, the block takes one
