@@ -24,7 +24,7 @@ signoff: gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: test mutants place early check-floorplan check-floorplan-fails
+ci: test coverage mutants place early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf build/*

@@ -195,6 +195,18 @@ proc net_box {net} {
     return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
 }
 
+proc gate_offsets {target} {
+    return [lmap gate $::gates {
+        set flops [gated_flops $gate]
+        if {![llength $flops]} continue
+        expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
+    }]
+}
+
+set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
+utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps against the free flops" \
+    [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread]]
+
 for {set pass 1} {$pass <= 2} {incr pass} {
     set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
     set candidates {}
@@ -247,11 +259,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     estimate_parasitics -placement
 
-    set spread [lmap gate $gates {
-        set flops [gated_flops $gate]
-        if {![llength $flops]} continue
-        expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
-    }]
+    set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
     utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps against the free flops, %d buffers removed" \
         $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] $removed]
 }
@@ -282,7 +290,13 @@ report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing -setup -setup_margin 10 -repair_tns 100
+# Setup is repaired only within a tenth of the period. Paths beyond that need RTL changes, and repair
+# spends hours on them without closing any.
+if {[sta::worst_slack -max] > -111} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+} else {
+    utl::warn FLW 306 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
+}
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

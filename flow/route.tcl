@@ -40,7 +40,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+if {[sta::worst_slack -max] > -111} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+} else {
+    utl::warn FLW 405 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
+}
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement

@@ -303,7 +303,9 @@ proc new_net {name} {
 }
 
 # Each scan_in port gets a buffer beside its pin, unless port buffering left one there already. Each
-# scan_out port keeps the buffer chain that led from a tie cell, and that tie logic is then removed.
+# scan_out port gets a net and a buffer of its own: synthesis tied the outputs together to one constant,
+# and that tie logic is removed once every port has left it. A tie net that also holds a macro pin stays,
+# renamed, since a net called like a port bit breaks the written netlist.
 proc chain_input {i} {
     set port [$::block findBTerm "scan_in\[$i\]"]
     set net [$port getNet]
@@ -349,23 +351,20 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     }
 
     set port [$block findBTerm "scan_out\[$i\]"]
-    set out_net [$port getNet]
-    set source [driver $out_net]
-    if {$source ne "" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
-        set buffer [$source getInst]
-        lappend dead [[[$buffer findITerm A] getNet] getName]
-        [$buffer findITerm A] disconnect
-    } else {
-        if {$source ne ""} {
-            lappend dead [$out_net getName]
-            $source disconnect
+    set old_net [$port getNet]
+    if {$old_net ne "NULL"} {
+        $port disconnect
+        if {[string match {scan_out\[*} [$old_net getName]]} {
+            $old_net rename "unstitched_scan_out_$i"
         }
-        lassign [pin_location "scan_out\[$i\]"] x y
-        set buffer [add_buffer "scan_out_buffer_$i" $x $y]
-        [$buffer findITerm Y] connect $out_net
+        lappend dead [$old_net getName]
     }
-    [$buffer findITerm A] connect $net
+    set out_net [new_net "scan_chain_${i}_out"]
+    $port connect $out_net
     lassign [pin_location "scan_out\[$i\]"] x y
+    set buffer [add_buffer "scan_out_buffer_$i" $x $y]
+    [$buffer findITerm Y] connect $out_net
+    [$buffer findITerm A] connect $net
     set wire [expr {$wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
     lappend summary [list $i [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }

@@ -38,3 +38,23 @@ named in the last column.
      - not run
      - not run
      - 2026-12-22-synth-lanes.rst
+   * - place-lanes2-a
+     - global placement
+     - 114,109
+     - -937.7
+     - -2,754
+     - not run
+     - not run
+     - not run
+     - 70,126
+     - 2026-12-22-place.rst
+   * - place-lanes2-b
+     - global placement
+     - 108,357
+     - -712.6
+     - -1,470
+     - not run
+     - not run
+     - not run
+     - 70,219
+     - 2026-12-22-place.rst

@@ -13,11 +13,52 @@ SRAM macros and about 94,000 standard cells.
 
 ## Targets and results
 
-FIGURES
+Figures come from the runs named in the last column, on the RTL of commit
+COMMIT. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty. The SRAM models have a typical view only, so every timing figure
+that involves a macro is an estimate.
+
+| target | specification | measured | run |
+| --- | --- | --- | --- |
+| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -712.6 ps, TNS -1,470 ns (placement, ideal clock) | runs: place-lanes2-b |
+| hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
+| event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
+| fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
+| event-to-update latency | <= 11 cycles | 9 cycles | bench run `workload` |
+| SLVT share | <= 32% of cells | 8.6% | runs: place-lanes2-b |
+| starting utilization | 46% | 46% at the floorplan, 50% after placement | runs: place-lanes2-b |
+| outline | 4:1 | 533.0 x 131.8 um core | runs: place-lanes2-b |
+| size | about 50,000 instances | 93,943 cells at synthesis, 108,357 after placement | runs: synth-2-lanes, place-lanes2-b |
+| static IR drop | <= 3% per rail | not run | |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | `make coverage` |
+
 
 ## Status
 
-STATUS
+The design is not signed off. What stands:
+
+- The RTL of every unit is complete at full size with two fill lanes, and the
+  self-checking testbench passes all eleven runs against its reference model
+  (`make test`). Mutants and coverage pass their bars.
+- Both Murphi models pass (`make model`), and their decisions are in the
+  specification.
+- The flow runs from synthesis through floorplan, power grid, scan-flop swap
+  and global placement. `signoff run --early` on the placed database gives
+  SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
+
+Open:
+
+- Placed timing misses the placement bar by a wide margin (-712.6 ps against
+  -56 ps). The level read is issued from ORET, behind the tag compare and the
+  window subtract, and needs a stage of its own (see the run record).
+- The block has about twice the planned 50,000 instances, mostly registers in
+  the bank ports, the lanes and the output FIFO.
+- Scan stitching, clock tree, routing, GDS, power, IR drop, DRC and LVS are
+  scripted but have not produced a signed database. No whole `signoff run` has
+  been made.
+- RTL freeze is not declared.
+
 
 ## Building and testing
 
