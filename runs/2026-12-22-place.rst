@@ -1,7 +1,7 @@
 First placements at 900 MHz
 ===========================
 
-Both runs place the two-lane netlist on the floorplan of ``flow/floorplan.tcl``
+The runs place the two-lane netlist on the floorplan of ``flow/floorplan.tcl``
 (4:1, 46% utilization over cells and macros), with the power grid, the scan-flop
 swap, timing-driven global placement with one weighting at 30% overflow,
 ``repair_design`` and detailed placement. Timing is read at SS with 5% OCV and
@@ -32,24 +32,41 @@ RTL with the level update loop in JM and the shorter ORET and DEC paths:
    Design area 34831 um^2 50% utilization.
    cells 108357   R 57.6%  L 33.8%  SL 8.6%
 
-======================= ============= ============
-Figure                  First         Second
-======================= ============= ============
-WNS (ps)                -937.7        -712.6
-TNS (ns)                -2,754        -1,470
-Cells after placement   114,109       108,357
-SLVT share              10.6%         8.6%
-Utilization             50%           50%
-======================= ============= ============
+The third run places the final RTL of this pass (99,420 cells at synthesis,
+14,343 flops, 79 clock gates) on a core of 534.2 x 131.8 um:
+
+.. code-block:: text
+
+   Floorplan: cells 12431.0 um2, macros 19943.6 um2, core 70379.5 um2 at 46%
+   worst slack max -678.5
+   tns max -1470999.9
+   Design area 35042 um^2 50% utilization.
+   cells 109678
+
+======================= ============= ============ ============
+Figure                  First         Second       Third
+======================= ============= ============ ============
+WNS (ps)                -937.7        -712.6       -678.5
+TNS (ns)                -2,754        -1,470       -1,471
+Cells after placement   114,109       108,357      109,678
+SLVT share              10.6%         8.6%         9.0%
+Utilization             50%           50%          50%
+======================= ============= ============ ============
+
+The whole flow of the third run, from synthesis to the checks, took 20 min
+25 s on 8 threads. ``signoff run --early`` on its placed database passed lock,
+placement, exceptions, constrained and sdc (SIGNOFF PARTIAL), and the floorplan
+check passed its 12 items.
 
 Diagnosis
 ---------
 
-The worst path is the same in both runs. It starts at a fill lane's JM
+The worst path is the same in every run. It starts at a fill lane's JM
 register, runs through the lane's forwarding, the tag compare of both ways, the
 way select, the record's price, the tick subtract against the window base, the
 level bank number and the level address mux, and ends at the level macro's
-``we_in``, ``ce_in`` and ``addr_in`` (about 45 cells, 1,740 ps). The level read
+``we_in``, ``ce_in`` and ``addr_in`` (about 45 to 50 cells, 1,740 ps in the second run, with a 14-cell ripple
+chain of a 16-bit subtract that ABC maps slowly even with an 800 ps target). The level read
 is issued from ORET so that the bound check can be made in JM before the order
 write is posted. Placement adds about 600 ps of wire and buffer delay to the
 85 ps that the same RTL misses with an ideal clock and no wires, because the

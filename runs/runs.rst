@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each run that decided something. WNS and TNS are setup slack at
+One row for each run that decided something. The verification runs are
+recorded in 2026-12-22-verification.rst. WNS and TNS are setup slack at
 the slow corner with 5% OCV and the 33 ps uncertainty. Records are the files
 named in the last column.
 
@@ -57,4 +58,14 @@ named in the last column.
      - not run
      - not run
      - 70,219
+     - 2026-12-22-place.rst
+   * - place-lanes2-c
+     - global placement
+     - 109,678
+     - -678.5
+     - -1,471
+     - not run
+     - not run
+     - not run
+     - 70,380
      - 2026-12-22-place.rst

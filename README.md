@@ -7,7 +7,7 @@ instruments, applies trade-summary fills at once and journals them, and
 confirms or rolls back each fill when the exchange's own delete or modify
 arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
-SRAM macros and about 94,000 standard cells.
+SRAM macros and about 100,000 standard cells.
 
 ![Placed layout](runs/img/placed.png)
 
@@ -20,15 +20,15 @@ that involves a macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -712.6 ps, TNS -1,470 ns (placement, ideal clock) | runs: place-lanes2-b |
+| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -678.5 ps, TNS -1,471 ns (placement, ideal clock) | runs: place-lanes2-c |
 | hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles | bench run `workload` |
-| SLVT share | <= 32% of cells | 8.6% | runs: place-lanes2-b |
-| starting utilization | 46% | 46% at the floorplan, 50% after placement | runs: place-lanes2-b |
-| outline | 4:1 | 533.0 x 131.8 um core | runs: place-lanes2-b |
-| size | about 50,000 instances | 93,943 cells at synthesis, 108,357 after placement | runs: synth-2-lanes, place-lanes2-b |
+| SLVT share | <= 32% of cells | 9.0% after placement | runs: place-lanes2-c |
+| starting utilization | 46% | 46% at the floorplan, 50% after placement | runs: place-lanes2-c |
+| outline | 4:1 | 534.2 x 131.8 um core | runs: place-lanes2-c |
+| size | about 50,000 instances | 99,420 cells at synthesis, 109,678 after placement | runs: place-lanes2-c |
 | static IR drop | <= 3% per rail | not run | |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | `make coverage` |
@@ -49,7 +49,7 @@ The design is not signed off. What stands:
 
 Open:
 
-- Placed timing misses the placement bar by a wide margin (-712.6 ps against
+- Placed timing misses the placement bar by a wide margin (-678.5 ps against
   -56 ps). The level read is issued from ORET, behind the tag compare and the
   window subtract, and needs a stage of its own (see the run record).
 - The block has about twice the planned 50,000 instances, mostly registers in
