@@ -14,7 +14,7 @@ SRAM macros and about 100,000 standard cells.
 ## Targets and results
 
 Figures come from the runs named in the last column, on the RTL of commit
-COMMIT. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+2e3e153. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty. The SRAM models have a typical view only, so every timing figure
 that involves a macro is an estimate.
 
