@@ -69,3 +69,13 @@ named in the last column.
      - not run
      - 70,380
      - 2026-12-22-place.rst
+   * - cts-a
+     - clock tree and post-tree repair
+     - not counted
+     - -1,752 (scan_en chain, not functional)
+     - not counted
+     - -62.4
+     - not run
+     - not run
+     - about 70,000
+     - 2026-12-22-scan-cts.rst

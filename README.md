@@ -54,9 +54,11 @@ Open:
   window subtract, and needs a stage of its own (see the run record).
 - The block has about twice the planned 50,000 instances, mostly registers in
   the bank ports, the lanes and the output FIFO.
-- Scan stitching, clock tree, routing, GDS, power, IR drop, DRC and LVS are
-  scripted but have not produced a signed database. No whole `signoff run` has
-  been made.
+- Scan stitching (16 chains) passed the shift check and the four-state check
+  on a placed database of this pass. The first clock tree missed the team's
+  skew limit (130.5 ps) and needed 13,091 hold buffers (run record
+  2026-12-22-scan-cts). Routing, GDS, power, IR drop, DRC and LVS are scripted
+  but have not run on this design, and no whole `signoff run` has been made.
 - RTL freeze is not declared.
 
 
