@@ -447,7 +447,7 @@ package sbr_model_pkg;
       return tally;
     endfunction
 
-    // BEAT HELPERS
+    // BEAT FUNCTIONS
     function void subject(bit [4:0] inst, bit side);
       subject_valid = 1;
       subject_inst = inst;

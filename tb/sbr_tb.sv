@@ -368,7 +368,7 @@ module sbr_tb;
   always @(posedge clk)
     cycle_step();
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
 
   task automatic room(int depth);
     while (stim.tx.size() >= depth)
