@@ -11,6 +11,10 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 # The thread count reaches the scripts by the environment, so that it does not enter the stage hashes.
 export SBR_THREADS = $(BACKEND_THREADS)
 
+# ROUTE_OPEN_TIMING=1 carries a pass to the GDS with setup open at global route.
+ROUTE_OPEN_TIMING ?= 0
+export SBR_ROUTE_OPEN_TIMING = $(ROUTE_OPEN_TIMING)
+
 .PHONY: stitch cts route final gds images own-checks own-checks-fail signoff-own
 .PHONY: scan-shift-check x-check vt-share clock-report latency-check scan-shift-check-fails x-check-fails
 .PHONY: vt-share-fails clock-report-fails latency-check-fails

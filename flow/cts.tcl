@@ -97,21 +97,25 @@ dict for {macro pins} $macros {
 utl::info FLW 301 "clock pins of [dict size $macros] macros taken off the tree"
 
 # CLOCK TREE
+# Tree buffers may be placed over the macros and are legalized beside them afterwards. Kept clear of the
+# macros, the builder put them along the core edges: 30 ps more spread and 25 ps more insertion.
 clock_tree_synthesis \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
+    -no_obstruction_aware \
     -repair_clock_nets \
     -apply_ndr none
+detailed_placement
 
 set ::clock_tree_built 1
 read_constraints constraints/sbr_func.sdc
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
-# Each macro gets a copy of the leaf buffer nearest to its clock pin, driven from the same branch, so
-# that it is clocked with the registers that launch into it. A macro clock pin loads as much as 40 flops,
-# too much to add to a leaf.
+# Each macro clock pin joins the net that feeds the leaf buffer nearest to it, so the SRAM is clocked about
+# one buffer before the registers beside it. That covers part of the 50 ps hold that its inputs need and
+# gives its read path the same time back.
 set leaves {}
 foreach net [clock_nets_below $clock_net] {
     set source [driver_of $net]
@@ -136,19 +140,12 @@ dict for {macro pins} $macros {
             set best_distance $distance
         }
     }
-    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$name]
-    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
-    set net [odb::dbNet_create $block clknet_macro_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
+    set branch [[$best findITerm A] getNet]
     foreach iterm $pins {
-        $iterm connect $net
+        $iterm connect $branch
     }
-    utl::info FLW 302 [format "%s clocked beside leaf %s (%s), %.1f um away" \
-        [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
+    utl::info FLW 302 [format "%s on %s, which feeds leaf %s %.1f um away" \
+        [$macro getName] [$branch getName] [$best getName] [expr {double($best_distance) / $units}]]
 }
 
 # GATED BRANCHES
@@ -282,22 +279,23 @@ foreach net [clock_nets_below $clock_net] {
 utl::info FLW 303 "[llength $leaves] register leaves, $trunk trunk nets under clock_trunk"
 
 # POST-TREE REPAIR
-# The scan enable is left free, so that shift paths (scan out to scan in, without logic) also get hold
-# repair. The hold margin covers the step from placement to extracted parasitics.
-unset_case_analysis [get_ports scan_en]
+# Setup is repaired in functional mode as signed off. For hold the scan enable is left free, so that the
+# shift paths (scan out to scan in, without logic) are repaired too. The hold margin covers the step from
+# placement to extracted parasitics. Setup is repaired only within a tenth of the period, since paths
+# beyond that need RTL changes and repair spends hours on them without closing any.
 estimate_parasitics -placement
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
 
-# Setup is repaired only within a tenth of the period. Paths beyond that need RTL changes, and repair
-# spends hours on them without closing any.
 if {[sta::worst_slack -max] > -111} {
     repair_timing -setup -setup_margin 10 -repair_tns 100
 } else {
     utl::warn FLW 306 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
 }
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 

@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
 read_constraints constraints/sbr_func.sdc
-unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use_cells
 file mkdir $report_dir
 
@@ -36,6 +35,7 @@ set overflow [route_and_count $report_dir/7_groute_congestion.rpt -congestion_it
 utl::info FLW 401 "global route overflow $overflow"
 
 # REPAIR ON ROUTED PARASITICS
+# As after the tree, hold is repaired with the scan enable free so that the shift paths are covered.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -45,7 +45,9 @@ if {[sta::worst_slack -max] > -111} {
 } else {
     utl::warn FLW 405 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
 }
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
@@ -72,6 +74,12 @@ write_guides $stage_dir/7_groute.guide
 if {$overflow > 0} {
     utl::error FLW 403 "global route overflows by $overflow, see $report_dir/7_groute_congestion.png"
 }
+# A first pass may be carried to the GDS with timing open (SBR_ROUTE_OPEN_TIMING=1), so that every later
+# check runs and each miss is known.
 if {$setup < -56} {
-    utl::error FLW 404 [format "setup slack %.1f ps at global route is worse than -56 ps" $setup]
+    if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
+        utl::warn FLW 406 [format "setup slack %.1f ps at global route is worse than -56 ps, routed anyway" $setup]
+    } else {
+        utl::error FLW 404 [format "setup slack %.1f ps at global route is worse than -56 ps" $setup]
+    }
 }
