@@ -324,9 +324,16 @@ journal bank:
   for so long that the rollback sequencer takes a guaranteed sweep cycle on it
   (at most one in every 64 cycles for each journal bank).
 
-A configuration beat holds the ingress until it has been applied. With no
-contention, no configuration beat and ``upd_ready`` at 1, the block takes one
-event per cycle. Fill beats are taken one per cycle with four fill lanes and one
+A configuration beat is applied after every event taken before it, and it
+holds the ingress until it has been applied. A write to ``WINDOW[i]`` therefore
+counts every earlier add of instrument ``i`` in ``ORDERS[i]``, and every later
+event sees the new window.
+
+A ``TIMEOUT`` beat enters the pipeline in a cycle after one in which
+``ev_ready`` was held at 0 for it, so no event that has been taken waits for a
+``TIMEOUT`` beat. With no contention, no configuration beat and ``upd_ready`` at
+1, the block takes one event per cycle, apart from one cycle for each
+``TIMEOUT`` beat. Fill beats are taken one per cycle with four fill lanes and one
 every second cycle with two.
 
 The latency of an event is the number of cycles from the edge at which it is
