@@ -113,9 +113,9 @@ read_constraints constraints/sbr_func.sdc
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
-# Each macro clock pin joins the net that feeds the leaf buffer nearest to it, so the SRAM is clocked about
-# one buffer before the registers beside it. That covers part of the 50 ps hold that its inputs need and
-# gives its read path the same time back.
+# Each macro gets a buffer of its own at its clock pin, driven from the branch of the leaf buffer nearest
+# to it, so that it is clocked with the registers that launch into it. A macro clock pin loads as much as
+# 40 flops, too much to add to a leaf, and joined to the branch net directly it was clocked 600 ps late.
 set leaves {}
 foreach net [clock_nets_below $clock_net] {
     set source [driver_of $net]
@@ -128,6 +128,7 @@ foreach net [clock_nets_below $clock_net] {
     }
 }
 
+set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 dict for {macro pins} $macros {
     lassign [center [[lindex $pins 0] getBBox]] x y
     set best ""
@@ -140,12 +141,29 @@ dict for {macro pins} $macros {
             set best_distance $distance
         }
     }
-    set branch [[$best findITerm A] getNet]
-    foreach iterm $pins {
-        $iterm connect $branch
+    set name [string map {\\ "" [ _ ] _ . _} [$macro getName]]
+    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+
+    # The buffer goes in the pin channel beside the clock pin. Placed on the pin, inside the macro, it
+    # was legalized to the core edge 80 um away.
+    set outline [$macro getBBox]
+    set gap [expr {$units / 2}]
+    if {$x - [$outline xMin] < [$outline xMax] - $x} {
+        set buffer_x [expr {[$outline xMin] - [$macro_buffer getWidth] - $gap}]
+    } else {
+        set buffer_x [expr {[$outline xMax] + $gap}]
     }
-    utl::info FLW 302 [format "%s on %s, which feeds leaf %s %.1f um away" \
-        [$macro getName] [$branch getName] [$best getName] [expr {double($best_distance) / $units}]]
+    $buffer setLocation [expr {round($buffer_x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm connect $net
+    }
+    utl::info FLW 302 [format "%s clocked beside leaf %s (%s), %.1f um away" \
+        [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
 }
 
 # GATED BRANCHES
