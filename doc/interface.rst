@@ -329,9 +329,12 @@ holds the ingress until it has been applied. A write to ``WINDOW[i]`` therefore
 counts every earlier add of instrument ``i`` in ``ORDERS[i]``, and every later
 event sees the new window.
 
-A ``TIMEOUT`` beat enters the pipeline in a cycle after one in which
-``ev_ready`` was held at 0 for it, so no event that has been taken waits for a
-``TIMEOUT`` beat. With no contention, no configuration beat and ``upd_ready`` at
+A ``TIMEOUT`` beat enters the pipeline only where no taken event waits for
+it: in a cycle in which no event is waiting, or after a cycle in which
+``ev_ready`` was held at 0 for it. For contention it counts as an event taken
+in the cycle in which ``ev_ready`` was held at 0 for it, or in the idle cycle
+that it used, so the next event taken that uses one of its order or journal
+banks may be held for one cycle. With no contention, no configuration beat and ``upd_ready`` at
 1, the block takes one event per cycle, apart from one cycle for each
 ``TIMEOUT`` beat. Fill beats are taken one per cycle with four fill lanes and one
 every second cycle with two.
