@@ -129,6 +129,8 @@ foreach net [clock_nets_below $clock_net] {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_lead 25.0                        ;# ps, SRAMs clocked early for their 50 ps input hold
+set macro_buffers {}
 dict for {macro pins} $macros {
     lassign [center [[lindex $pins 0] getBBox]] x y
     set best ""
@@ -162,14 +164,17 @@ dict for {macro pins} $macros {
     foreach iterm $pins {
         $iterm connect $net
     }
+    lappend macro_buffers $buffer
     utl::info FLW 302 [format "%s clocked beside leaf %s (%s), %.1f um away" \
         [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
 }
 
-# GATED BRANCHES
+# GATED BRANCHES AND MACRO BUFFERS
 # The tree builder hangs the clock gates high on a tree of their own, so the flops behind them are
-# clocked early. Each gate moves to the free-running net nearby whose arrival makes its flops' mean
-# arrival equal to that of the free-running flops. Distance to a net costs 1 ps per um.
+# clocked early. Each gate, and each macro's own buffer, moves to the free-running net nearby whose
+# arrival makes its sinks' mean arrival equal to that of the free-running flops. Distance to a net costs
+# 1 ps per um. The leaf nearest to the order banks at the west end lies 90 um away, and its branch
+# clocked them 360 ps late.
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
@@ -227,15 +232,20 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     set candidates {}
     foreach net [clock_nets_below $clock_net] {
         set source [driver_of $net]
-        if {$source eq ""} continue
+        if {$source eq "" || [$source getInst] in $macro_buffers} continue
         lappend candidates [list $net [arrival $source] [net_box $net]]
     }
-    foreach gate $gates {
-        set clock_pin [$gate findITerm CLK]
-        set flops [gated_flops $gate]
+    foreach gate [concat $gates $macro_buffers] {
+        if {$gate in $macro_buffers} {
+            set clock_pin [$gate findITerm A]
+            set flops [loads_of [[$gate findITerm Y] getNet]]
+        } else {
+            set clock_pin [$gate findITerm CLK]
+            set flops [gated_flops $gate]
+        }
         if {![llength $flops]} continue
         set offset [expr {[mean [lmap iterm $flops { arrival $iterm }]] - [arrival $clock_pin]}]
-        set wanted [expr {$target - $offset}]
+        set wanted [expr {$target - $offset - ($gate in $macro_buffers ? $macro_lead : 0)}]
         lassign [center [$gate getBBox]] x y
         set best ""
         set best_cost 0
@@ -274,9 +284,14 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     estimate_parasitics -placement
 
-    set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
-    utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps against the free flops, %d buffers removed" \
-        $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] $removed]
+    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
+    set spread [gate_offsets $target]
+    set macro_spread [lmap buffer $macro_buffers {
+        expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
+    }]
+    utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops (aimed at -%.0f), %d buffers removed" \
+        $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
+        [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread] $macro_lead $removed]
 }
 
 # TRUNK RULE
