@@ -65,6 +65,9 @@ module sbr
   logic         head_held;
   logic         insert_credit;
   logic         timeout_take;
+  logic         insert_wait;
+  logic         insert_next;
+  logic         insert_chain;
   logic [1:0]   credit_return;
 
   sbr_ingress u_ingress (
@@ -80,6 +83,9 @@ module sbr
     .head_pop_early(head_pop_early),
     .head_held     (head_held),
     .insert_take   (timeout_take),
+    .insert_wait   (insert_wait),
+    .insert_next   (insert_next),
+    .insert_chain  (insert_chain),
     .credit_return (credit_return),
     .head_valid    (head_valid),
     .head_data     (head_data),
@@ -104,6 +110,8 @@ module sbr
   logic       expired_entry;
   logic [1:0] expired_slot;
   logic [8:0] expired_stamp;
+  logic       expired_more;
+  logic       expired_other;
 
   assign config_busy = (dec_slot.valid && dec_slot.op == OP_CONFIG) || (req_slot.valid && req_slot.op == OP_CONFIG)
                        || (mem_slot.valid && mem_slot.op == OP_CONFIG) || (oret_slot.valid && oret_slot.op == OP_CONFIG);
@@ -133,7 +141,12 @@ module sbr
     .timeout_entry (expired_entry),
     .timeout_slot  (expired_slot),
     .timeout_stamp (expired_stamp),
+    .timeout_more  (expired_more),
+    .timeout_other (expired_other),
     .timeout_take  (timeout_take),
+    .insert_wait   (insert_wait),
+    .insert_next   (insert_next),
+    .insert_chain  (insert_chain),
     .dec_slot      (dec_slot)
   );
 
@@ -621,6 +634,8 @@ module sbr
     .expired_entry   (expired_entry),
     .expired_slot    (expired_slot),
     .expired_stamp   (expired_stamp),
+    .expired_more    (expired_more),
+    .expired_other   (expired_other),
     .expired_take    (timeout_take)
   );
 

@@ -14,6 +14,9 @@ module sbr_ingress
   input  logic         head_pop_early,   // head_pop before the ORET freeze
   input  logic         head_held,
   input  logic         insert_take,
+  input  logic         insert_wait,
+  input  logic         insert_next,
+  input  logic         insert_chain,
   input  logic [1:0]   credit_return,
   output logic         head_valid,
   output logic [127:0] head_data,
@@ -125,6 +128,14 @@ module sbr_ingress
   // After a hold the skid is emptied before new beats are taken. Beats
   // waiting behind a held one would otherwise issue back to back although
   // they were taken apart, meet holds of their own, and keep the backlog.
+  // A waiting TIMEOUT beat lowers ready for one cycle, unless the skid
+  // empties by itself and DEC can take the beat in the next cycle. A
+  // chain of TIMEOUT beats in different banks keeps ready low for one
+  // cycle per beat, so that they enter DEC back to back.
+  logic gap;
+
+  assign gap = insert_wait && (insert_chain || !(count_early == 3'd0 && credits_next >= 6'd2 && insert_next));
+
   logic held_q;
   logic draining_q;
 
@@ -143,7 +154,7 @@ module sbr_ingress
     if (reset)
       ready_q <= 1'b0;
     else
-      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q
+      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q && !gap
                  && !(LANE_PAIRS == 1 && accept && ev_data[127:125] == KIND_FILL);
   end
 

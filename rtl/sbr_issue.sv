@@ -26,7 +26,12 @@ module sbr_issue
   input  logic         timeout_entry,
   input  logic [1:0]   timeout_slot,
   input  logic [8:0]   timeout_stamp,
+  input  logic         timeout_more,
+  input  logic         timeout_other,
   output logic         timeout_take,
+  output logic         insert_wait,      // a TIMEOUT beat waits after this cycle
+  output logic         insert_next,      // and can follow in the next cycle
+  output logic         insert_chain,     // and another can follow it straight after
   output slot_t        dec_slot
 );
 
@@ -77,13 +82,17 @@ module sbr_issue
     return banks;
   endfunction
 
+  function automatic logic adjacent(input access_t a0, input access_t a1, input slot_t previous);
+    adjacent = previous.valid
+               && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
+                   || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0);
+  endfunction
+
   // A bank whose posted buffer is full takes no new read until it drains,
   // and a journal bank waiting for a guaranteed sweep none until the sweep.
   function automatic logic collides(input access_t a0, input access_t a1, input slot_t previous);
     collides = (order_banks(a0, a1) & order_full) != '0 || (journal_banks(a0, a1) & (journal_full | sweep_block)) != '0
-               || (previous.valid
-                   && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
-                       || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0));
+               || adjacent(a0, a1, previous);
   endfunction
 
   // CANDIDATES
@@ -131,8 +140,11 @@ module sbr_issue
   logic insert_early;
   logic beat_early;
 
+  // A TIMEOUT beat takes DEC only while the skid is empty, so no beat that
+  // has been taken waits for it. The ingress lowers ev_ready to make that
+  // cycle when the traffic leaves none.
   assign open = init_done && !config_busy;
-  assign insert_early = open && phase_q == PHASE_NONE && timeout_valid && insert_credit
+  assign insert_early = open && !head_valid && phase_q == PHASE_NONE && timeout_valid && insert_credit
                         && !collides(timeout_slot_fields.access0, timeout_slot_fields.access1, slot_q);
   // A configuration beat follows the event before it by three cycles, so the
   // counters that the event updates after JM and LUPD are settled when it
@@ -146,6 +158,23 @@ module sbr_issue
   assign timeout_take = insert_early && !freeze;
   assign head_pop_early = beat_early && beat_final;
   assign head_pop = head_pop_early && !freeze;
+
+  // GAP REQUEST
+  // Taken from the early issue decisions, without the freeze, like ev_ready.
+  // A beat issued now that shares a bank with the waiting TIMEOUT beat, or
+  // a split fill, keeps it out of the next cycle.
+  slot_t issued;
+
+  always_comb begin
+    issued = beat_slot;
+    issued.valid = beat_early;
+  end
+
+  assign insert_wait = insert_early ? timeout_more : timeout_valid;
+  assign insert_next = insert_early ? timeout_other
+                                    : !(beat_early && (!beat_final
+                                                       || adjacent(timeout_slot_fields.access0, timeout_slot_fields.access1, issued)));
+  assign insert_chain = !insert_early && timeout_other;
 
   // The slot body sits behind a clock gate on the freeze. Only the valid
   // bit and the state below see the freeze as an enable.
@@ -188,5 +217,11 @@ module sbr_issue
 
   assign slot_q = {slot_valid_q, slot_body_q};
   assign dec_slot = slot_q;
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!reset)
+      timeout_behind_beat: assert (!(timeout_take && head_valid));
+  end
 
 endmodule

@@ -22,6 +22,8 @@ module sbr_rollback_seq
   output logic            expired_entry,
   output logic [1:0]      expired_slot,
   output logic [8:0]      expired_stamp,
+  output logic            expired_more,     // a second entry waits behind the offered one
+  output logic            expired_other,    // an entry waits in another bank
   input  logic            expired_take
 );
 
@@ -148,5 +150,17 @@ module sbr_rollback_seq
   assign expired_entry = pick_entry;
   assign expired_slot = queue_q[pick_bank][pick_entry].slot;
   assign expired_stamp = queue_q[pick_bank][pick_entry].stamp;
+
+  // The round robin moves to another bank whenever one has an entry, so the
+  // beat after the offered one shares no bank with it exactly when
+  // expired_other is set.
+  logic [3:0] bank_queued;
+
+  for (genvar j = 0; j < 4; j++) begin : g_queued
+    assign bank_queued[j] = queue_q[j][0].valid || queue_q[j][1].valid;
+  end
+
+  assign expired_other = (bank_queued & ~(4'b0001 << pick_bank)) != '0;
+  assign expired_more = expired_other || (queue_q[pick_bank][0].valid && queue_q[pick_bank][1].valid);
 
 endmodule
