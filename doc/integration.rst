@@ -92,10 +92,12 @@ Flow control seen by the neighbours
   edge with ``ev_valid``, ``ev_ready`` and ``rst_n`` all at 1.
 - ``ev_ready`` drops for holds inside the block: order or journal bank
   contention, a full posted-write buffer, a short freeze at the level stage,
-  an inserted TIMEOUT beat, a journal bank waiting for its guaranteed sweep
-  and a configuration beat, which holds the ingress until it has been applied.
-  After a hold the block takes no new beat until the beats already taken have
-  issued.
+  a journal bank waiting for its guaranteed sweep and a configuration beat,
+  which holds the ingress until it has been applied. After a hold the block
+  takes no new beat until the beats already taken have issued.
+- ``ev_ready`` also drops for one cycle ahead of a TIMEOUT beat, unless the
+  decoder leaves an idle cycle for it. The beat then enters the pipeline in
+  place of an event, and no event that has been taken waits for it.
 - The block has two fill lanes and takes fill beats one every second cycle.
   ``ev_ready`` is low in the cycle after a fill beat is taken.
 - ``ev_ready`` also drops when the output credits run out. The output FIFO has

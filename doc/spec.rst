@@ -20,7 +20,7 @@ Units
 =================== =================================================================
 Unit                Contents
 =================== =================================================================
-Ingress             three-entry skid, ``ev_ready`` register, credit count, order-ID hash
+Ingress             three-entry skid, ``ev_ready`` register with the gap for TIMEOUT beats, credit count, order-ID hash
 Issue               decode, contention and full-buffer check at DEC, fill-beat split to the lanes, fill pacing, TIMEOUT beat insertion, configuration hold
 Fill lanes          ``FILL_LANES`` lanes (2 built, 4 allowed), each with a crossbar path to all order and journal banks
 Order table         8 banks of ``fakeram_256x128``, one bank port each with a two-entry posted-write buffer
@@ -216,10 +216,17 @@ measured in the testbench's workload run, and the interface note allows 11.
 The two spare cycles are kept for repeater stages on the longest crossings, if
 the floorplan needs them. TIMEOUT beats take the same 9 cycles. A hold adds
 its cycles to the events behind it: contention or a full posted-write buffer
-at DEC, the ORET freeze, fill pacing, an inserted TIMEOUT beat, a journal bank
-waiting for its guaranteed sweep and a configuration beat.
+at DEC, the ORET freeze, fill pacing, a journal bank waiting for its
+guaranteed sweep and a configuration beat.
 
-Without contention the block takes one event per cycle. ``FILL_LANES`` is 2,
+An inserted TIMEOUT beat is not such a hold. It enters DEC only while the skid
+is empty (see Timeouts), so it costs a cycle of ``ev_ready`` and no cycle of
+latency. The event taken after it is held for one cycle when it shares an
+order or journal bank with the TIMEOUT beat, as for any contention, because
+it is still on the west pins when the TIMEOUT beat enters DEC.
+
+Without contention the block takes one event per cycle, apart from one cycle
+for each TIMEOUT beat. ``FILL_LANES`` is 2,
 one lane pair, and fill beats are taken one every second cycle. The ingress
 drops ``ev_ready`` in the cycle after it takes a fill beat, which is the cycle
 that DEC spends on pacing, so no beat waits behind it. Each lane starts one
@@ -288,12 +295,66 @@ A write of ``TIMEOUT`` above 254 is rejected. The reset value is 16 units
 Note that the starvation count of a bank is held at 0 while the bank's expiry
 queue holds entries, so the time that expired entries wait for insertion at DEC
 adds to the gap. The 16 cycles between 48 and 64 must cover that wait with
-``upd_ready`` at 1. The testbench checks the bound at a timeout of 254 only on
-an idle block, and under load only at small timeouts.
+``upd_ready`` at 1. A TIMEOUT beat waits for a cycle with an empty skid (see
+TIMEOUT beat insertion), and under sustained fills (testbench run
+timeout_load, 20 seeds) a queue waited up to 20 cycles, which is more than
+those 16. The longest gap between sweep reads was 59 cycles, on the journal
+bank that is busy in every cycle, so the bound held in these runs, but the
+margin is not derived. The testbench checks the bound at a timeout of 254 only on an idle block, and under
+load only at small timeouts.
 
-An expired entry goes to a two-entry queue of its bank, and the issue stage
-inserts it as a TIMEOUT beat. The beat reads the order set and the journal set like a delete.
-At JM it checks that the entry is still valid with the same slot and the same
+A starved bank keeps its hold at DEC. A cycle of ``ev_ready`` low does not
+replace it, because the forced sweep read takes a drain slot of its bank, and
+only an event held on that bank gives the slot back. The cycle that the
+ingress drops can fall where fill pacing leaves DEC idle anyway. With the hold
+moved six cycles later and the ingress asked for such cycles instead, the
+journal posted-write buffer overflowed in the testbench runs directed_c and
+timeout_load.
+
+TIMEOUT beat insertion
+~~~~~~~~~~~~~~~~~~~~~~
+
+An expired entry goes to a two-entry queue of its bank. DEC takes the queued
+entries as TIMEOUT beats, round robin over the banks, and only in a cycle in
+which the skid is empty. A beat that has been taken therefore never waits at
+DEC behind a TIMEOUT beat. The beat also needs two credits, no split fill
+beat between its two fills, no configuration beat between DEC and ORET and no
+order or journal bank in common with the slot issued one cycle before.
+
+Idle cycles of the decoder, the cycle after a fill beat that DEC spends on
+pacing, and the cycle in which the skid runs empty after a hold give such a
+cycle without cost. When the traffic leaves none, the ingress holds
+``ev_ready`` at 0 for one cycle, so that no beat is taken in it and DEC finds
+the skid empty one cycle later. The issue stage gives the ingress three
+signals, made from the early DEC decisions without the ORET freeze, like the
+rest of the ready logic.
+
+============== ===============================================================
+Signal         Meaning
+============== ===============================================================
+insert_wait    a TIMEOUT beat still waits after this edge
+insert_next    it can enter DEC in the next cycle, because the beat issued in this cycle shares no order or journal bank with it and is not the first fill of a split beat
+insert_chain   a second queued beat is in another journal bank and can follow the first directly
+============== ===============================================================
+
+``ev_ready`` stays at 1 when the skid empties at this edge, two credits
+remain and ``insert_next`` is set, because the beat then enters in the next
+cycle without a gap. Otherwise a waiting beat drops ``ev_ready`` for one
+cycle. ``insert_chain`` drops it in any case, so that TIMEOUT beats of
+different banks enter back to back at one dropped cycle each. The two
+entries of one journal set share a bank, and a taken event enters between
+their beats.
+
+A dropped cycle that DEC cannot use is lost, and the ingress drops the next
+one. This happens after an ORET freeze, with a full posted-write buffer on the
+beat's banks, or while a configuration beat is between DEC and ORET. A lost
+cycle leaves the beat's journal bank without a read, so the buffer drains, and
+a waiting beat cannot be passed over for good. The RTL assertion
+``timeout_behind_beat`` checks that no TIMEOUT beat enters DEC while the skid
+holds a beat.
+
+The beat reads the order set and the journal set like a delete. At JM it
+checks that the entry is still valid with the same slot and the same
 timestamp, else it is dropped at OUT and no update beat leaves. The rollback
 restores the entry's quantity as read at JM.
 
