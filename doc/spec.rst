@@ -345,6 +345,15 @@ different banks enter back to back at one dropped cycle each. The two
 entries of one journal set share a bank, and a taken event enters between
 their beats.
 
+Back-to-back TIMEOUT beats that restore levels in one level bank fill its
+posted-write buffer like any events on one level bank, and the ORET freeze
+that follows holds the events taken after them. In a directed simulation with
+eight entries expiring together on two level banks, and ORET freezes keeping
+two or three beats in the skid, events taken within eight cycles of a TIMEOUT
+beat reached a latency of 12 cycles, against 18 when TIMEOUT beats went ahead
+of the skid. Without the back-to-back chain they reached 11, but a queue then
+waited up to 28 cycles under sustained fills, so we keep the chain.
+
 A dropped cycle that DEC cannot use is lost, and the ingress drops the next
 one. This happens after an ORET freeze, with a full posted-write buffer on the
 beat's banks, or while a configuration beat is between DEC and ORET. A lost

@@ -128,14 +128,6 @@ module sbr_ingress
   // After a hold the skid is emptied before new beats are taken. Beats
   // waiting behind a held one would otherwise issue back to back although
   // they were taken apart, meet holds of their own, and keep the backlog.
-  // A waiting TIMEOUT beat lowers ready for one cycle, unless the skid
-  // empties by itself and DEC can take the beat in the next cycle. A
-  // chain of TIMEOUT beats in different banks keeps ready low for one
-  // cycle per beat, so that they enter DEC back to back.
-  logic gap;
-
-  assign gap = insert_wait && (insert_chain || !(count_early == 3'd0 && credits_next >= 6'd2 && insert_next));
-
   logic held_q;
   logic draining_q;
 
@@ -149,6 +141,14 @@ module sbr_ingress
       draining_q <= (draining_q || held_q) && count_next != 2'd0;
     end
   end
+
+  // A waiting TIMEOUT beat lowers ready for one cycle, unless the skid
+  // empties by itself and DEC can take the beat in the next cycle. TIMEOUT
+  // beats of different banks keep ready low for one cycle each, so that
+  // they enter DEC back to back.
+  logic gap;
+
+  assign gap = insert_wait && (insert_chain || !(count_early == 3'd0 && credits_next >= 6'd2 && insert_next));
 
   always_ff @(posedge clk) begin
     if (reset)
