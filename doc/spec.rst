@@ -300,8 +300,8 @@ TIMEOUT beat insertion), and under sustained fills (testbench run
 timeout_load, 20 seeds) a queue waited up to 20 cycles, which is more than
 those 16. The longest gap between sweep reads was 59 cycles, on the journal
 bank that is busy in every cycle, so the bound held in these runs, but the
-margin is not derived. The testbench checks the bound at a timeout of 254 only on an idle block, and under
-load only at small timeouts.
+margin is not derived. The testbench checks the bound at a timeout of 254
+only on an idle block, and under load only at small timeouts.
 
 A starved bank keeps its hold at DEC. A cycle of ``ev_ready`` low does not
 replace it, because the forced sweep read takes a drain slot of its bank, and
