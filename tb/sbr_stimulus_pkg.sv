@@ -26,6 +26,7 @@ package sbr_stimulus_pkg;
     int         hot_bank [16];
     int         hot_row [16];
     usage_t     free_usage;
+    usage_t     reserved_usage;                    // banks kept free of contention-free traffic
     bit         long_timeout;                      // random traffic keeps TIMEOUT at its top
     int         errors;
 
@@ -34,6 +35,7 @@ package sbr_stimulus_pkg;
       rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
       void'(rand32());
       free_usage = '0;
+      reserved_usage = '0;
       long_timeout = 0;
       errors = 0;
     endfunction
@@ -55,6 +57,7 @@ package sbr_stimulus_pkg;
         book_members[book].delete();
       predictor.reset();
       free_usage = '0;
+      reserved_usage = '0;
     endfunction
 
     function void put(bit [127:0] beat, int expect_status = -1, int expect_fill2 = -1);
@@ -441,7 +444,7 @@ package sbr_stimulus_pkg;
     function bit fits(bit [127:0] beat);
       usage_t usage;
       usage = predictor.usage_of(beat);
-      return !usage.split && !overlaps(usage, free_usage);
+      return !usage.split && !overlaps(usage, free_usage) && !overlaps(usage, reserved_usage);
     endfunction
 
     function void send_free(bit [127:0] beat, int gap, int group);
@@ -709,6 +712,151 @@ package sbr_stimulus_pkg;
       put(unknown_beat(6), ST_REJ_FORMAT);
       put(unknown_beat(7), ST_REJ_FORMAT);
     endfunction
+    // REFUSED EVENTS AND THE EVENTS BEHIND THEM
+    // An add refused at a bound is followed within 0 to 3 cycles by events on the same ID, which
+    // must find no order. A refused modify is followed the same way and must find the order as it was.
+    function void case_bound_followers();
+      bit [31:0] refused;
+      bit [31:0] companion;
+      bit [31:0] member;
+      bit [31:0] victim;
+
+      // count bound: instrument 2, bid side, price 1020
+      for (int index = 0; index < 255; index++)
+        put(add_beat(noise(), id_at(index % 8, 20 + index / 8, 21'(3000 + index)), 2, 0, 1020, 1), ST_APPLIED);
+      member = id_at(0, 20, 3000);
+      for (int gap = 0; gap < 4; gap++) begin
+        refused = id_at(2 * gap, 60 + gap, 21'(3300 + gap));
+        companion = id_at(2 * gap, 60 + gap, 21'(3400 + gap));
+        // with a companion in way 0 the refused add would have taken way 1
+        if (gap % 2 == 1)
+          void'(send(add_beat(noise(), companion, 2, 0, 1022, 4), 2, 0, ST_APPLIED));
+        void'(send(add_beat(noise(), refused, 2, 0, 1020, 10), 2, 0, ST_REJ_BOUND));
+        void'(send(delete_beat(noise(), refused), gap, 0, ST_REJ_NOT_FOUND));
+        void'(send(add_beat(noise(), refused, 2, 0, 1020, 10), 2, 0, ST_REJ_BOUND));
+        void'(send(modify_beat(noise(), refused, 5, 1021), gap, 0, ST_REJ_NOT_FOUND));
+        void'(send(add_beat(noise(), refused, 2, 0, 1020, 10), 2, 0, ST_REJ_BOUND));
+        void'(send(fill_beat(noise(), refused, 1, 0, 0, 0, 0), gap, 0, ST_REJ_NOT_FOUND));
+        void'(send(add_beat(noise(), refused, 2, 0, 1020, 10), 2, 0, ST_REJ_BOUND));
+        void'(send(add_beat(noise(), refused, 2, 0, 1021, 10), gap, 0, ST_APPLIED));
+        void'(send(modify_beat(noise(), refused, 10, 1020), 0, 0, ST_REJ_BOUND));
+        void'(send(delete_beat(noise(), refused), gap, 0, ST_APPLIED));
+        void'(send(modify_beat(noise(), member, 1, 1020), 0, 0, ST_APPLIED));
+        read_register(REG_ORDERS + 2, ST_CFG_READ);
+        if (gap % 2 == 1)
+          void'(send(delete_beat(noise(), companion), 0, 0, ST_APPLIED));
+      end
+      for (int index = 0; index < 255; index++)
+        put(delete_beat(noise(), id_at(index % 8, 20 + index / 8, 21'(3000 + index))), ST_APPLIED);
+
+      // quantity bound: instrument 2, ask side, price 1030, 10 contracts below the bound
+      for (int index = 0; index < 16; index++)
+        put(add_beat(noise(), id_at(index % 8, 70 + index / 8, 21'(3500 + index)), 2, 1, 1030, 20'hFFFFF), ST_APPLIED);
+      for (int gap = 0; gap < 4; gap++) begin
+        victim = id_at(gap + 4, 72 + gap, 21'(3600 + gap));
+        refused = id_at(gap, 76 + gap, 21'(3700 + gap));
+        put(add_beat(noise(), victim, 2, 1, 1030, 10), ST_APPLIED);
+        void'(send(add_beat(noise(), refused, 2, 1, 1030, 10), 2, 0, ST_REJ_BOUND));
+        void'(send(delete_beat(noise(), refused), gap, 0, ST_REJ_NOT_FOUND));
+        void'(send(add_beat(noise(), refused, 2, 1, 1030, 5), 2, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), refused), gap, 0, ST_APPLIED));
+
+        // a refused increase at one price, then the same order again
+        void'(send(modify_beat(noise(), victim, 16, 1030), 2, 0, ST_REJ_BOUND));
+        case (gap % 3)
+          0: void'(send(modify_beat(noise(), victim, 15, 1030), gap, 0, ST_APPLIED));
+          1: void'(send(fill_beat(noise(), victim, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
+          default: void'(send(modify_beat(noise(), victim, 12, 1031), gap, 0, ST_APPLIED));
+        endcase
+        void'(send(modify_beat(noise(), victim, 30, 1030), 2, 0));
+        void'(send(delete_beat(noise(), victim), gap, 0));
+
+        // a disagreeing modify rolls back its fill and is then refused
+        put(add_beat(noise(), victim, 2, 1, 1031, 10), ST_APPLIED);
+        put(modify_beat(noise(), victim, 10, 1030), ST_APPLIED);
+        put(fill_beat(noise(), victim, 4, 0, 0, 0, 0), ST_APPLIED);
+        void'(send(modify_beat(noise(), victim, 20, 1030), 2, 0, ST_REJ_BOUND));
+        void'(send(delete_beat(noise(), victim), gap, 0, ST_APPLIED));
+      end
+      for (int index = 0; index < 16; index++)
+        put(delete_beat(noise(), id_at(index % 8, 70 + index / 8, 21'(3500 + index))), ST_APPLIED);
+    endfunction
+
+    // WINDOW WRITES AGAINST EVENTS IN FLIGHT
+    // The write follows an add or a delete of its instrument by 1 to 16 cycles, and events follow
+    // an accepted write at once.
+    function void case_window_races();
+      bit [31:0] resting;
+      bit [31:0] inner;
+      bit [31:0] outer;
+      write_register(REG_WINDOW + 5, 32'h0001_03E8, ST_CFG_WRITE);
+      for (int distance = 1; distance <= 16; distance++) begin
+        resting = id_at(distance % 8, 120 + distance, 21'(50 + distance));
+        inner = id_at((distance + 3) % 8, 140 + distance, 21'(70 + distance));
+        outer = id_at((distance + 5) % 8, 160 + distance, 21'(90 + distance));
+        void'(send(add_beat(noise(), resting, 5, 0, 1010, 7), 2, 0, ST_APPLIED));
+        void'(send(config_beat(noise(), REG_WINDOW + 5, 1, 32'h0001_03ED), distance - 1, 0, ST_CFG_REJECTED));
+        read_register(REG_ORDERS + 5, ST_CFG_READ);
+        read_register(REG_WINDOW + 5, ST_CFG_READ);
+        void'(send(delete_beat(noise(), resting), distance % 4, 0, ST_APPLIED));
+        void'(send(config_beat(noise(), REG_WINDOW + 5, 1, 32'h0001_03ED), distance - 1, 0, ST_CFG_WRITE));
+        void'(send(add_beat(noise(), inner, 5, 1, 1010, 9), distance % 4, 0, ST_APPLIED));
+        void'(send(add_beat(noise(), outer, 5, 1, 1002, 9), 0, 0, ST_OUT_OF_WINDOW));
+        void'(send(delete_beat(noise(), inner), 0, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), outer), 0, 0, ST_APPLIED));
+        void'(send(config_beat(noise(), REG_WINDOW + 5, 1, 32'h0001_03E8), 0, 0, ST_CFG_WRITE));
+        void'(send(add_beat(noise(), outer, 5, 0, 1002, 3), 0, 0, ST_APPLIED));
+        void'(send(delete_beat(noise(), outer), 0, 0, ST_APPLIED));
+      end
+      read_register(REG_ORDERS + 5, ST_CFG_READ);
+    endfunction
+
+    // LEVEL BANK PRESSURE
+    // Every event below uses level bank 1, at a new row each time, and the order banks turn so that
+    // DEC never holds. The level bank is read in every cycle, so its posted writes pile up to the
+    // freeze limit. Price-moving modifies and fill beats then put two levels of one event in bank 1.
+    function bit [15:0] bank1_price(int row);
+      int inst;
+      int tick;
+      inst = row % 8;
+      tick = 2 * (1 ^ inst) + 16 * ((row / 16) % 4);
+      return 16'(1000 + tick);
+    endfunction
+
+    function void case_level_bank_pressure();
+      bit [31:0] ids [32];
+      int order_bank;
+      int inst;
+      bit side;
+      // rows next to each other, and rows 16 apart, fall in different journal banks
+      for (int row = 0; row < 32; row++) begin
+        order_bank = 2 * ((row + row / 16) % 4) + (row / 4) % 2;
+        ids[row] = id_at(order_bank, 140 + row, 21'(2000 + row));
+      end
+      for (int round = 0; round < 3; round++) begin
+        for (int row = 0; row < 32; row++)
+          put(add_beat(noise(), ids[row], 5'(row % 8), (row / 8) % 2, bank1_price(row), 20'(100 + row)), ST_APPLIED);
+        for (int row = 0; row < 32; row++)
+          void'(send(modify_beat(noise(), ids[row], 20'(200 + row), bank1_price(row)), round == 2 ? below(2) : 0, 0,
+                     ST_APPLIED));
+        for (int row = 0; row < 32; row++)
+          put(modify_beat(noise(), ids[row], 20'(150 + row), bank1_price(row + 16)), ST_APPLIED);
+        for (int row = 0; row < 32; row++) begin
+          if (round == 1 && row % 4 == 0)
+            put(unknown_beat(0), ST_REJ_FORMAT);
+          if (row % 2 == 0)
+            put(fill_beat(noise(), ids[row], 20'(1 + row), 1, ids[(row + 16) % 32], 2, 0));
+          else
+            put(fill_beat(noise(), ids[row], 20'(1 + row), 0, 0, 0, 0), ST_APPLIED);
+        end
+        for (int row = 0; row < 32; row++)
+          void'(send(modify_beat(noise(), ids[row], 20'(300 + row), bank1_price(row + 32 * (round % 2) + 16)),
+                     round == 2 ? below(2) : 0, 0, ST_ROLLED_BACK));
+        for (int row = 0; row < 32; row++)
+          put(delete_beat(noise(), ids[row]), ST_APPLIED);
+      end
+    endfunction
+
     // PIPELINE HAZARDS
     // Pairs of events on one set, bank or level at small distances, so that landing writes,
     // posted-write buffers and level and occupancy forwarding are all exercised.

@@ -10,6 +10,8 @@ module sbr_tb;
   localparam int RESET_FLUSH  = 3;                 // cycles in which upd_valid may outlive reset
   localparam int CLEAN_RUN    = 8;                 // clean events needed ahead of a latency check
   localparam int STALL_LIMIT  = 6000;
+  localparam int SWEEP_GAP    = 64;                // cycles between guaranteed sweep cycles of one journal bank
+  localparam int KINDS        = 9;                 // event kinds 0 to 7, then TIMEOUT beats
 
   // PORTS
   logic         clk;
@@ -85,6 +87,11 @@ module sbr_tb;
   bit         strict_timeouts;
   bit         workload;
   bit         latency_exempt;                      // phase with holds that the bench cannot see
+  bit         sweep_excuse;                        // journal banks busy in every cycle
+  bit         tally_latency;                       // late events are counted and reported once per phase
+  longint     late_events;
+  string      first_late;
+  bit         timeout_dirty;                       // TIMEOUT beats exempt the events behind them
   longint     ready_low_cycle;
   longint     drain_cycle;                         // first cycle with nothing offered since a beat waited
 
@@ -106,6 +113,14 @@ module sbr_tb;
   longint     timeouts_seen;
   longint     contended_events;
   longint     latency_checks;
+  int         kind_latency [KINDS];
+  longint     kind_count [KINDS];
+  longint     sweep_excuse_cycle [4];
+  longint     sweep_excuses;
+  longint     timeout_cycle [bit [31:0]];          // last TIMEOUT beat of each order
+  int         modify_status [bit [31:0]];          // status of the last modify of each order
+  longint     adjacent_timeouts;
+  longint     last_timeout_index;
 
   // REPORTING
   function automatic void fail(string text);
@@ -115,6 +130,36 @@ module sbr_tb;
   function automatic void compare(bit [127:0] expected, logic [127:0] got, string what);
     if (got !== expected)
       fail($sformatf("%s\n    expected %s\n    got      %s", what, update_text(expected), update_text(got)));
+  endfunction
+
+  function automatic int kind_index(bit [127:0] beat);
+    return int'(beat[127:125]);
+  endfunction
+
+  function automatic void note_latency(int kind, int latency);
+    kind_count[kind]++;
+    if (latency > kind_latency[kind])
+      kind_latency[kind] = latency;
+  endfunction
+
+  function automatic void print_latencies();
+    string names [KINDS] = '{"kind 0", "add", "modify", "delete", "fill", "configuration", "kind 6", "kind 7",
+                             "TIMEOUT bound"};
+    for (int kind = 0; kind < KINDS; kind++)
+      if (kind_count[kind] != 0)
+        $display("latency %s: %0d beats, largest %0d cycles", names[kind], kind_count[kind], kind_latency[kind]);
+  endfunction
+
+  // A journal bank that is busy in every cycle can take one guaranteed sweep cycle in each window of
+  // SWEEP_GAP cycles. The first late event on that bank in a window is counted as contended.
+  function automatic bit sweep_contended(usage_t usage, longint taken);
+    for (int bank = 0; bank < 4; bank++)
+      if (usage.journal_banks[bank] && taken - sweep_excuse_cycle[bank] >= SWEEP_GAP) begin
+        sweep_excuse_cycle[bank] = taken;
+        sweep_excuses++;
+        return 1;
+      end
+    return 0;
   endfunction
 
   // UPDATE STREAM
@@ -127,8 +172,16 @@ module sbr_tb;
       return;
     end
     compare(expected, beat, $sformatf("TIMEOUT beat for ID %08h", beat[47:16]));
+    timeout_cycle[beat[47:16]] = cycle;
+    if (stream_index - last_timeout_index <= 2)
+      adjacent_timeouts++;
+    last_timeout_index = stream_index + 1;
+    // The beat entered DEC no earlier than the cycle after the event ahead of it, so this bounds its latency.
+    if (last_was_event)
+      note_latency(KINDS - 1, int'(cycle - 2 - last_taken_cycle));
     stream_index++;
-    last_dirty_index = stream_index;
+    if (timeout_dirty)
+      last_dirty_index = stream_index;
     last_was_event = 0;
   endfunction
 
@@ -161,10 +214,15 @@ module sbr_tb;
     latency = int'(cycle - 1 - event_taken.cycle);
     contended = usage.split || (last_was_event && last_taken_cycle == event_taken.cycle - 1 &&
                                 overlaps(last_usage, usage));
+    if (sweep_excuse && !contended && latency > LATENCY_MAX)
+      contended = sweep_contended(usage, event_taken.cycle);
+    if (event_taken.beat[127:125] == KIND_MODIFY)
+      modify_status[event_taken.beat[31:0]] = int'(expected[127:124]);
     dirty = contended || usage.configuration;
     stream_index++;
     // A beat that waited for upd_ready leaves a backlog that an event at full rate never sees drain.
-    clean = !dirty && stream_index - last_dirty_index > CLEAN_RUN && ready_low_cycle < event_taken.cycle &&
+    // A configuration beat after a clean run is checked, and the events behind its hold are not.
+    clean = !contended && stream_index - last_dirty_index > CLEAN_RUN && ready_low_cycle < event_taken.cycle &&
             drain_cycle < event_taken.cycle;
     if (dirty)
       last_dirty_index = stream_index;
@@ -179,12 +237,20 @@ module sbr_tb;
         fail($sformatf("workload event meets contention: %s", event_text(event_taken.beat)));
       if (!usage.configuration && latency > worst_latency)
         worst_latency = latency;
+      note_latency(kind_index(event_taken.beat), latency);
       if (!usage.configuration && latency > LATENCY_MAX)
         fail($sformatf("latency %0d cycles in the workload: %s", latency, event_text(event_taken.beat)));
     end
     else if (clean && !latency_exempt) begin
       latency_checks++;
-      if (latency > LATENCY_MAX)
+      note_latency(kind_index(event_taken.beat), latency);
+      if (latency > LATENCY_MAX && tally_latency) begin
+        if (late_events == 0)
+          first_late = $sformatf("cycle %0d: latency %0d cycles, taken in cycle %0d: %s", cycle, latency,
+                                 event_taken.cycle, event_text(event_taken.beat));
+        late_events++;
+      end
+      else if (latency > LATENCY_MAX)
         fail($sformatf("latency %0d cycles without contention: %s", latency, event_text(event_taken.beat)));
     end
 
@@ -515,6 +581,25 @@ module sbr_tb;
       if (fills_applied != 2 * 24 * rounds)
         fail($sformatf("%0d fills applied, the workload sent %0d", fills_applied, 2 * 24 * rounds));
     end
+
+    // LATENCY OF EACH KIND
+    // Configuration beats and unknown kinds between contention-free events and fill beats, with the
+    // latency rule of the other runs.
+    workload = 0;
+    for (int index = 0; index < 600; index++) begin
+      room(16);
+      case (index % 20)
+        5:  stim.send_free(stim.workload_fill(40, 1), 0, 0);
+        10: stim.read_register(REG_COUNT_REJECT + 8'(stim.below(5)), ST_CFG_READ);
+        13: stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
+        15: stim.put(stim.unknown_beat(index % 40 == 15 ? 3'd0 : 3'd6), ST_REJ_FORMAT);
+        default: stim.send_free(stim.workload_event(), 0, 0);
+      endcase
+    end
+    drain();
+    for (int kind = KIND_ADD; kind <= KIND_CONFIG; kind++)
+      if (kind_count[kind] == 0)
+        fail($sformatf("no latency measured for kind %0d", kind));
   endtask
 
   task automatic run_reset();
@@ -585,8 +670,10 @@ module sbr_tb;
     stim.case_level_bank_rows();
     stim.case_price_moves();
     stim.case_key_bit31();
+    stim.case_level_bank_pressure();
     strict_timeouts = 0;
     stim.case_window_write();
+    drain();
 
     // the same cases again behind backpressure
     ready_mode = 1;
@@ -600,6 +687,7 @@ module sbr_tb;
     stim.case_level_bank_rows();
     stim.case_price_moves();
     stim.case_key_bit31();
+    stim.case_level_bank_pressure();
   endtask
 
   task automatic run_directed_b();
@@ -678,6 +766,12 @@ module sbr_tb;
     stim.read_register(REG_COUNT_SATURATE, ST_CFG_READ);
     stim.read_register(REG_ORDERS + 1, ST_CFG_READ);
     drain();
+
+    // REFUSED EVENTS WITH FOLLOWERS
+    stim.case_bound_followers();
+    stim.read_register(REG_ORDERS + 2, ST_CFG_READ);
+    stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
+    drain();
   endtask
 
   // Expiries met by a refill, a delete and a second fill of the same entry, at spread distances.
@@ -750,6 +844,63 @@ module sbr_tb;
       fail($sformatf("%0d fills still pending", model.pending_cycle.size()));
     for (int address = 3; address < 8; address++)
       stim.read_register(8'(address));
+    drain();
+    timeout_reuse_races();
+  endtask
+
+  task automatic wait_timeout(bit [31:0] id, longint after, output longint seen);
+    longint start;
+    start = cycle;
+    while (!(timeout_cycle.exists(id) && timeout_cycle[id] > after) && cycle < start + 64 * 4 + 2 * SWEEP_ROWS * 4)
+      @(posedge clk);
+    if (!(timeout_cycle.exists(id) && timeout_cycle[id] > after))
+      fail($sformatf("no TIMEOUT beat for ID %08h after cycle %0d", id, after));
+    seen = timeout_cycle.exists(id) ? timeout_cycle[id] : cycle;
+  endtask
+
+  // A pending fill is confirmed and a new fill of the same order takes its journal entry at cycles
+  // around the sweep read that finds the old fill expired. Each TIMEOUT beat of the order marks a
+  // sweep read of its set, and the confirm is offered one sweep period after it, shifted by -24 to
+  // +6 cycles. The new fill must stay applied (70 of 100 contracts) whatever the TIMEOUT beat found.
+  task automatic timeout_reuse_races();
+    bit [31:0] order;
+    longint anchor;
+    longint period;
+    longint target;
+    longint mark;
+    string outcomes;
+    order = id_at(6, 77, 21'(4242));
+    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
+    stim.put(add_beat(stim.noise(), order, 6, 0, 1050, 100), ST_APPLIED);
+    stim.put(fill_beat(stim.noise(), order, 10, 0, 0, 0, 0), ST_APPLIED);
+    wait_timeout(order, cycle, anchor);
+
+    // sweep period of the set with the same events in it
+    stim.put(modify_beat(stim.noise(), order, 100, 1050), ST_APPLIED);
+    stim.put(fill_beat(stim.noise(), order, 10, 0, 0, 0, 0), ST_APPLIED);
+    wait_timeout(order, anchor, mark);
+    period = mark - anchor;
+    anchor = mark;
+
+    outcomes = "";
+    for (int shift = -24; shift <= 6; shift++) begin
+      stim.put(modify_beat(stim.noise(), order, 100, 1050), ST_APPLIED);
+      stim.put(fill_beat(stim.noise(), order, 10, 0, 0, 0, 0), ST_APPLIED);
+      target = anchor + period + shift;
+      while (cycle < target - 1)
+        @(posedge clk);
+      stim.put(modify_beat(stim.noise(), order, 90, 1050));
+      stim.put(fill_beat(stim.noise(), order, 20, 0, 0, 0, 0), ST_APPLIED);
+      while (stim.tx.size() != 0 || flight.size() != 0)
+        @(posedge clk);
+      if (model.quantity_of(order) != 70)
+        fail($sformatf("order %08h holds %0d contracts after the confirm and the new fill, not 70", order,
+                       model.quantity_of(order)));
+      outcomes = {outcomes, modify_status[order] == ST_CONFIRMED ? "C" : "T"};
+      wait_timeout(order, cycle, anchor);
+    end
+    $display("timeout reuse: sweep period %0d cycles, modify at shifts -24 to +6: %s (C confirmed, T after a TIMEOUT beat)",
+             period, outcomes);
   endtask
 
   task automatic run_timeout_idle();
@@ -799,7 +950,9 @@ module sbr_tb;
     drain();
   endtask
 
-  task automatic run_timeout_load();
+  // With narrow set, the phase with a busy journal bank applies the latency bound with only the
+  // exemption that the interface gives for guaranteed sweep cycles.
+  task automatic run_timeout_load(bit narrow);
     longint started;
     ready_mode = 0;
     start_block();
@@ -834,9 +987,12 @@ module sbr_tb;
                ST_APPLIED);
     drain();
     started = timeouts_seen;
-    // Guaranteed sweep cycles hold the ingress here, and the bench cannot see them, so the
-    // latency bound is not applied in this phase.
-    latency_exempt = 1;
+    // Guaranteed sweep cycles hold the ingress here, and so do full posted-write buffers, so without
+    // narrow the latency bound is not applied in this phase.
+    latency_exempt = !narrow;
+    sweep_excuse = narrow;
+    tally_latency = narrow;
+    latency_checks = 0;
     for (int index = 0; index < 9000; index++) begin
       room(16);
       void'(stim.send(fill_beat(stim.noise(), id_at(4 + index % 2, 40 + index % 16, 77), 1, 0, 0, 0, 0)));
@@ -844,11 +1000,86 @@ module sbr_tb;
     drain();
     if (timeouts_seen == started)
       fail("no TIMEOUT beat while one journal bank was busy");
+    if (narrow)
+      report_late("journal bank busy in every cycle");
     latency_exempt = 0;
+    sweep_excuse = 0;
+    tally_latency = 0;
     idle(1000);
     for (int address = 3; address < 8; address++)
       stim.read_register(8'(address));
     drain();
+  endtask
+
+  // Late events of a phase are reported in one line, so that each phase of the run gives its own result.
+  function automatic void report_late(string phase);
+    $display("%s: %0d latency checks, %0d events over %0d cycles", phase, latency_checks, late_events, LATENCY_MAX);
+    if (late_events != 0)
+      fail($sformatf("%s: %0d events over %0d cycles, first at %s", phase, late_events, LATENCY_MAX, first_late));
+    late_events = 0;
+    latency_checks = 0;
+  endfunction
+
+  // The timeout_load run, which here excuses one late event for each guaranteed sweep cycle in its
+  // phase with a busy bank. Then both entries of one journal set expire in one sweep read while
+  // contention-free events arrive in every cycle, and no event may wait for the two TIMEOUT beats.
+  task automatic run_timeout_pair();
+    bit [31:0] pair [2];
+    longint seen;
+    longint started;
+    run_timeout_load(1);
+    strict_timeouts = 0;
+    apply_reset(RESET_MIN);
+    wait_ready();
+    for (int inst = 0; inst < 16; inst++)
+      stim.write_register(REG_WINDOW + 8'(inst), {15'd0, 1'b1, 16'(2000 + inst * 1800 + stim.below(1000))}, ST_CFG_WRITE);
+    stim.write_register(REG_WINDOW + 16, 32'h0001_03E8, ST_CFG_WRITE);
+    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
+
+    // journal bank 3, set 33, and level bank 2 stay out of the traffic
+    pair[0] = id_at(6, 33, 21'(11));
+    pair[1] = id_at(7, 33, 21'(12));
+    stim.reserved_usage.order_banks = 8'hC0;
+    stim.reserved_usage.journal_banks = 4'h8;
+    stim.reserved_usage.level_banks = 8'h04;
+    stim.put(add_beat(stim.noise(), pair[0], 16, 0, 1020, 500), ST_APPLIED);
+    stim.put(add_beat(stim.noise(), pair[1], 16, 0, 1020, 500), ST_APPLIED);
+    stim.free_usage = '0;
+    for (int index = 0; index < 400; index++) begin
+      room(16);
+      stim.send_free(stim.workload_event(), 0, 1);
+    end
+    drain();
+    strict_timeouts = 1;
+
+    // TWO TIMEOUT BEATS IN A ROW
+    timeout_dirty = 0;
+    tally_latency = 1;
+    latency_checks = 0;
+    adjacent_timeouts = 0;
+    started = timeouts_seen;
+    for (int round = 0; round < 6; round++) begin
+      seen = timeouts_seen;
+      stim.put(fill_beat(stim.noise(), pair[0], 20'(1 + round), 0, 0, 0, 0), ST_APPLIED);
+      stim.send_free(stim.workload_event(), 0, 1);
+      stim.put(fill_beat(stim.noise(), pair[1], 20'(2 + round), 0, 0, 0, 0), ST_APPLIED);
+      while (timeouts_seen < seen + 2 && cycle < cycle_limit) begin
+        room(16);
+        stim.send_free(stim.workload_event(), 0, 1);
+      end
+      for (int index = 0; index < 40; index++) begin
+        room(16);
+        stim.send_free(stim.workload_event(), 0, 1);
+      end
+    end
+    drain();
+    $display("timeout_pair: %0d TIMEOUT beats, %0d within two beats of another", timeouts_seen - started,
+             adjacent_timeouts);
+    if (adjacent_timeouts == 0)
+      fail("no two TIMEOUT beats left close together");
+    report_late("two TIMEOUT beats in a row");
+    timeout_dirty = 1;
+    tally_latency = 0;
   endtask
 
   task automatic run_config();
@@ -895,6 +1126,7 @@ module sbr_tb;
     stim.read_register(REG_ORDERS + 11, ST_CFG_READ);
     stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
     stim.read_register(REG_TIMEOUT, ST_CFG_READ);
+    stim.case_window_races();
 
     // COUNTERS
     for (int index = 0; index < 4; index++) begin
@@ -967,6 +1199,20 @@ module sbr_tb;
     strict_timeouts = 0;
     workload = 0;
     latency_exempt = 0;
+    sweep_excuse = 0;
+    tally_latency = 0;
+    late_events = 0;
+    first_late = "";
+    timeout_dirty = 1;
+    sweep_excuses = 0;
+    adjacent_timeouts = 0;
+    last_timeout_index = -8;
+    for (int bank = 0; bank < 4; bank++)
+      sweep_excuse_cycle[bank] = -SWEEP_GAP;
+    for (int kind = 0; kind < KINDS; kind++) begin
+      kind_latency[kind] = 0;
+      kind_count[kind] = 0;
+    end
     ready_low_cycle = 0;
     drain_cycle = 0;
     stream_index = 0;
@@ -998,6 +1244,8 @@ module sbr_tb;
       "timeout_idle": cycle_limit = 60000;
       "timeout_load": cycle_limit = 80000;
       "config":       cycle_limit = 150000;
+      "timeout_pair": cycle_limit = 130000;
+      "directed_c":   cycle_limit = 100000;
       default:        cycle_limit = 40000;
     endcase
     $display("sbr_tb: test %s seed %0d, %0d fill lanes, clock %0.3f ns", test, seed, LANES, period_ns);
@@ -1011,8 +1259,9 @@ module sbr_tb;
       "directed_b":   run_directed_b();
       "directed_c":   run_directed_c();
       "timeout_idle": run_timeout_idle();
-      "timeout_load": run_timeout_load();
+      "timeout_load": run_timeout_load(0);
       "config":       run_config();
+      "timeout_pair": run_timeout_pair();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1021,6 +1270,9 @@ module sbr_tb;
     idle(200);
     $display("sbr_tb: %0d cycles in %0t, %0d beats checked, %0d TIMEOUT beats, %0d contended events, %0d latency checks",
              cycle, $realtime, beats_checked, timeouts_seen, contended_events, latency_checks);
+    print_latencies();
+    if (sweep_excuses != 0)
+      $display("sbr_tb: %0d late events counted behind a guaranteed sweep cycle", sweep_excuses);
     if (stim.errors != 0)
       $display("BENCH FAIL: %0d errors", stim.errors);
     else
