@@ -237,7 +237,8 @@ module sbr_tb;
         fail($sformatf("workload event meets contention: %s", event_text(event_taken.beat)));
       if (!usage.configuration && latency > worst_latency)
         worst_latency = latency;
-      note_latency(kind_index(event_taken.beat), latency);
+      if (!usage.configuration)
+        note_latency(kind_index(event_taken.beat), latency);
       if (!usage.configuration && latency > LATENCY_MAX)
         fail($sformatf("latency %0d cycles in the workload: %s", latency, event_text(event_taken.beat)));
     end
@@ -589,10 +590,12 @@ module sbr_tb;
     for (int index = 0; index < 600; index++) begin
       room(16);
       case (index % 20)
+        0:  if (index % 40 == 0)
+              stim.read_register(REG_COUNT_REJECT + 8'(stim.below(5)), ST_CFG_READ);
+            else
+              stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
         5:  stim.send_free(stim.workload_fill(40, 1), 0, 0);
-        10: stim.read_register(REG_COUNT_REJECT + 8'(stim.below(5)), ST_CFG_READ);
-        13: stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
-        15: stim.put(stim.unknown_beat(index % 40 == 15 ? 3'd0 : 3'd6), ST_REJ_FORMAT);
+        12: stim.put(stim.unknown_beat(3'(index % 60 == 12 ? 0 : index % 60 == 32 ? 6 : 7)), ST_REJ_FORMAT);
         default: stim.send_free(stim.workload_event(), 0, 0);
       endcase
     end
