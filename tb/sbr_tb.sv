@@ -91,6 +91,7 @@ module sbr_tb;
   bit         tally_latency;                       // late events are counted and reported once per phase
   longint     late_events;
   string      first_late;
+  longint     latency_spread [32];                 // checked events by latency, for the phase report
   bit         timeout_dirty;                       // TIMEOUT beats exempt the events behind them
   longint     ready_low_cycle;
   longint     drain_cycle;                         // first cycle with nothing offered since a beat waited
@@ -245,6 +246,7 @@ module sbr_tb;
     else if (clean && !latency_exempt) begin
       latency_checks++;
       note_latency(kind_index(event_taken.beat), latency);
+      latency_spread[latency < 31 ? latency : 31]++;
       if (latency > LATENCY_MAX && tally_latency) begin
         if (late_events == 0)
           first_late = $sformatf("cycle %0d: latency %0d cycles, taken in cycle %0d: %s", cycle, latency,
@@ -995,7 +997,8 @@ module sbr_tb;
     latency_exempt = !narrow;
     sweep_excuse = narrow;
     tally_latency = narrow;
-    latency_checks = 0;
+    if (narrow)
+      report_late("sustained fill beats");
     for (int index = 0; index < 9000; index++) begin
       room(16);
       void'(stim.send(fill_beat(stim.noise(), id_at(4 + index % 2, 40 + index % 16, 77), 1, 0, 0, 0, 0)));
@@ -1016,11 +1019,19 @@ module sbr_tb;
 
   // Late events of a phase are reported in one line, so that each phase of the run gives its own result.
   function automatic void report_late(string phase);
-    $display("%s: %0d latency checks, %0d events over %0d cycles", phase, latency_checks, late_events, LATENCY_MAX);
+    string spread;
+    spread = "";
+    for (int latency = 0; latency < 32; latency++)
+      if (latency_spread[latency] != 0)
+        spread = {spread, $sformatf(" %0d:%0d", latency, latency_spread[latency])};
+    $display("%s: %0d latency checks, %0d events over %0d cycles, events by latency%s", phase, latency_checks,
+             late_events, LATENCY_MAX, spread);
     if (late_events != 0)
       fail($sformatf("%s: %0d events over %0d cycles, first at %s", phase, late_events, LATENCY_MAX, first_late));
     late_events = 0;
     latency_checks = 0;
+    for (int latency = 0; latency < 32; latency++)
+      latency_spread[latency] = 0;
   endfunction
 
   // The timeout_load run, which here excuses one late event for each guaranteed sweep cycle in its
@@ -1039,11 +1050,11 @@ module sbr_tb;
     stim.write_register(REG_WINDOW + 16, 32'h0001_03E8, ST_CFG_WRITE);
     stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
 
-    // journal bank 3, set 33, and level bank 2 stay out of the traffic
+    // journal banks 2 and 3, and level bank 2, stay out of the traffic
     pair[0] = id_at(6, 33, 21'(11));
     pair[1] = id_at(7, 33, 21'(12));
-    stim.reserved_usage.order_banks = 8'hC0;
-    stim.reserved_usage.journal_banks = 4'h8;
+    stim.reserved_usage.order_banks = 8'hF0;
+    stim.reserved_usage.journal_banks = 4'hC;
     stim.reserved_usage.level_banks = 8'h04;
     stim.put(add_beat(stim.noise(), pair[0], 16, 0, 1020, 500), ST_APPLIED);
     stim.put(add_beat(stim.noise(), pair[1], 16, 0, 1020, 500), ST_APPLIED);
@@ -1058,7 +1069,7 @@ module sbr_tb;
     // TWO TIMEOUT BEATS IN A ROW
     timeout_dirty = 0;
     tally_latency = 1;
-    latency_checks = 0;
+    report_late("contention-free traffic");
     adjacent_timeouts = 0;
     started = timeouts_seen;
     for (int round = 0; round < 6; round++) begin
@@ -1081,6 +1092,45 @@ module sbr_tb;
     if (adjacent_timeouts == 0)
       fail("no two TIMEOUT beats left close together");
     report_late("two TIMEOUT beats in a row");
+
+    // TIMEOUT BEATS OF TWO JOURNAL BANKS
+    // Both entries of every set of journal banks 2 and 3 are filled with timeouts off and expire
+    // together when TIMEOUT is written, so that both sweeps queue TIMEOUT beats at once and the issue
+    // stage takes them from the two banks in turn. The orders rest at 32 levels of instruments 16 to
+    // 23, all in level bank 2.
+    for (int inst = 17; inst < 24; inst++)
+      stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_03E8, ST_CFG_WRITE);
+    for (int set = 0; set < 256; set++)
+      for (int bank = 4; bank < 8; bank++) begin
+        room(16);
+        if (set == 33 && bank >= 6)
+          continue;
+        stim.put(add_beat(stim.noise(), id_at(bank, set, 21'(20 + bank)), 5'(16 + set % 8), 0,
+                          16'(1000 + 2 * (2 ^ (set % 8)) + 16 * ((set / 8) % 4)), 500), ST_APPLIED);
+      end
+    stim.write_register(REG_TIMEOUT, 0, ST_CFG_WRITE);
+    drain();
+    for (int set = 0; set < 256; set++)
+      for (int bank = 4; bank < 8; bank++) begin
+        room(16);
+        if (set == 33 && bank >= 6)
+          continue;
+        stim.put(fill_beat(stim.noise(), id_at(bank, set, 21'(20 + bank)), 3, 0, 0, 0, 0), ST_APPLIED);
+        stim.send_free(stim.workload_event(), 0, 1);
+      end
+    drain();
+    report_late("fills of journal banks 2 and 3 with timeouts off");
+    adjacent_timeouts = 0;
+    started = timeouts_seen;
+    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
+    while (timeouts_seen < started + 1022 && cycle < cycle_limit) begin
+      room(16);
+      stim.send_free(stim.workload_event(), 0, 1);
+    end
+    drain();
+    $display("timeout_pair: %0d TIMEOUT beats of two banks, %0d within two beats of another", timeouts_seen - started,
+             adjacent_timeouts);
+    report_late("TIMEOUT beats of two journal banks");
     timeout_dirty = 1;
     tally_latency = 0;
   endtask
@@ -1206,6 +1256,8 @@ module sbr_tb;
     tally_latency = 0;
     late_events = 0;
     first_late = "";
+    for (int latency = 0; latency < 32; latency++)
+      latency_spread[latency] = 0;
     timeout_dirty = 1;
     sweep_excuses = 0;
     adjacent_timeouts = 0;
