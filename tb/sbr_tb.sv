@@ -959,6 +959,8 @@ module sbr_tb;
   // exemption that the interface gives for guaranteed sweep cycles.
   task automatic run_timeout_load(bit narrow);
     longint started;
+    longint earlier;
+    earlier = timeouts_seen;
     ready_mode = 0;
     start_block();
     for (int inst = 0; inst < 16; inst++)
@@ -982,9 +984,10 @@ module sbr_tb;
       stim.send_free(stim.workload_fill(3, stim.chance(50)), 0, 2);
     end
     drain();
-    $display("timeout_load: %0d fill beats in %0d cycles, %0d TIMEOUT beats", 18000, cycle - started, timeouts_seen);
-    if (timeouts_seen < 100)
-      fail($sformatf("only %0d TIMEOUT beats under sustained fills", timeouts_seen));
+    $display("timeout_load: %0d fill beats in %0d cycles, %0d TIMEOUT beats", 18000, cycle - started,
+             timeouts_seen - earlier);
+    if (timeouts_seen - earlier < 100)
+      fail($sformatf("only %0d TIMEOUT beats under sustained fills", timeouts_seen - earlier));
 
     // journal bank 2 read and written in every cycle, so that only the guaranteed sweep reaches it
     for (int order = 0; order < 16; order++)
@@ -1041,7 +1044,15 @@ module sbr_tb;
     bit [31:0] pair [2];
     longint seen;
     longint started;
-    run_timeout_load(1);
+    // The late events of that phase depend on the exact timing, so it is run with two generator seeds.
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial != 0) begin
+        strict_timeouts = 0;
+        apply_reset(RESET_MIN);
+        stim = new(seed + 5);
+      end
+      run_timeout_load(1);
+    end
     strict_timeouts = 0;
     apply_reset(RESET_MIN);
     wait_ready();
@@ -1299,7 +1310,7 @@ module sbr_tb;
       "timeout_idle": cycle_limit = 60000;
       "timeout_load": cycle_limit = 80000;
       "config":       cycle_limit = 150000;
-      "timeout_pair": cycle_limit = 130000;
+      "timeout_pair": cycle_limit = 220000;
       "directed_c":   cycle_limit = 100000;
       default:        cycle_limit = 40000;
     endcase
