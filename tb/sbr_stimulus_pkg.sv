@@ -712,6 +712,7 @@ package sbr_stimulus_pkg;
       put(unknown_beat(6), ST_REJ_FORMAT);
       put(unknown_beat(7), ST_REJ_FORMAT);
     endfunction
+
     // REFUSED EVENTS AND THE EVENTS BEHIND THEM
     // An add refused at a bound is followed within 0 to 3 cycles by events on the same ID, which
     // must find no order. A refused modify is followed the same way and must find the order as it was.
@@ -749,7 +750,7 @@ package sbr_stimulus_pkg;
       for (int index = 0; index < 255; index++)
         put(delete_beat(noise(), id_at(index % 8, 20 + index / 8, 21'(3000 + index))), ST_APPLIED);
 
-      // quantity bound: instrument 2, ask side, price 1030, 10 contracts below the bound
+      // quantity bound: instrument 2, ask side, price 1030, 15 contracts below the bound
       for (int index = 0; index < 16; index++)
         put(add_beat(noise(), id_at(index % 8, 70 + index / 8, 21'(3500 + index)), 2, 1, 1030, 20'hFFFFF), ST_APPLIED);
       for (int gap = 0; gap < 4; gap++) begin
@@ -780,6 +781,53 @@ package sbr_stimulus_pkg;
       end
       for (int index = 0; index < 16; index++)
         put(delete_beat(noise(), id_at(index % 8, 70 + index / 8, 21'(3500 + index))), ST_APPLIED);
+    endfunction
+
+    // SATURATION AT EVERY CARRY LENGTH
+    // Levels one bit short of the quantity bound, for each bit, take rollbacks of fills whose
+    // restore carries through that bit. The rollback is made by a modify at the same price, or by a
+    // modify to the row of the same level bank one tick group up, whose old level is read late.
+    function void case_saturation_carries();
+      bit [31:0] orders [18];
+      bit [23:0] target;
+      bit [19:0] fill;
+      int full;
+      int count;
+      for (int bit_index = 0; bit_index <= 24; bit_index++) begin
+        target = bit_index == 24 ? 24'hFF_FFFF : 24'hFF_FFFF ^ (24'd1 << bit_index);
+        full = int'(target) / 20'hFFFFF;
+        count = 0;
+        for (int index = 0; index < full; index++) begin
+          orders[count] = id_at(count % 8, 100 + count / 8, 21'(5000 + 32 * bit_index + count));
+          put(add_beat(noise(), orders[count], 0, bit_index % 2, 1002, 20'hFFFFF), ST_APPLIED);
+          count++;
+        end
+        if (int'(target) % 20'hFFFFF != 0) begin
+          orders[count] = id_at(count % 8, 100 + count / 8, 21'(5000 + 32 * bit_index + count));
+          put(add_beat(noise(), orders[count], 0, bit_index % 2, 1002, 20'(int'(target) % 20'hFFFFF)), ST_APPLIED);
+          count++;
+        end
+        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_APPLIED);
+        read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+
+        // a restore that ends exactly at the level it left
+        fill = bit_index < 20 ? 20'(1 << bit_index) : 20'hFFFFF;
+        put(fill_beat(noise(), orders[0], fill, 0, 0, 0, 0), ST_APPLIED);
+        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_ROLLED_BACK);
+        read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+
+        // a restore one past it, so that it saturates
+        fill = bit_index < 20 ? 20'((1 << bit_index) | 1) : 20'h8_0001;
+        put(fill_beat(noise(), orders[1], fill, 0, 0, 0, 0), ST_APPLIED);
+        put(add_beat(noise(), orders[count], 0, bit_index % 2, 1002, fill), ST_APPLIED);
+        if (bit_index % 2 == 0)
+          put(modify_beat(noise(), orders[1], 20'(bit_index + 1), 1018), ST_ROLLED_BACK);
+        else
+          put(modify_beat(noise(), orders[1], 20'(bit_index + 1), 1002), ST_ROLLED_BACK);
+        read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+        for (int index = 0; index <= count; index++)
+          put(delete_beat(noise(), orders[index]), ST_APPLIED);
+      end
     endfunction
 
     // WINDOW WRITES AGAINST EVENTS IN FLIGHT

@@ -774,6 +774,7 @@ module sbr_tb;
 
     // REFUSED EVENTS WITH FOLLOWERS
     stim.case_bound_followers();
+    stim.case_saturation_carries();
     stim.read_register(REG_ORDERS + 2, ST_CFG_READ);
     stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
     drain();
@@ -1011,12 +1012,34 @@ module sbr_tb;
       fail("no TIMEOUT beat while one journal bank was busy");
     if (narrow)
       report_late("journal bank busy in every cycle");
-    latency_exempt = 0;
-    sweep_excuse = 0;
-    tally_latency = 0;
+    for (int bank = 0; bank < 4; bank++)
+      sweep_excuse_cycle[bank] = -SWEEP_GAP;
     idle(1000);
     for (int address = 3; address < 8; address++)
       stim.read_register(8'(address));
+    drain();
+
+    // journal bank 2 busy alone, with no entry pending elsewhere, so that no TIMEOUT beat of another
+    // bank leaves it an idle cycle and its sweep moves only by guaranteed sweep cycles
+    started = cycle;
+    while (model.pending_cycle.size() != 0 && cycle < started + 64 * 5 + SWEEP_PASS + 256)
+      @(posedge clk);
+    if (model.pending_cycle.size() != 0)
+      fail($sformatf("%0d fills still pending before the second busy phase", model.pending_cycle.size()));
+    started = timeouts_seen;
+    for (int index = 0; index < 10000; index++) begin
+      room(16);
+      void'(stim.send(fill_beat(stim.noise(), id_at(4 + index % 2, 40 + index % 16, 77), 1, 0, 0, 0, 0)));
+    end
+    drain();
+    if (timeouts_seen == started)
+      fail("no TIMEOUT beat while journal bank 2 alone was busy");
+    if (narrow)
+      report_late("journal bank 2 alone busy in every cycle");
+    latency_exempt = 0;
+    sweep_excuse = 0;
+    tally_latency = 0;
+    idle(500);
     drain();
   endtask
 
@@ -1044,12 +1067,15 @@ module sbr_tb;
     bit [31:0] pair [2];
     longint seen;
     longint started;
+    int errors;
     // The late events of that phase depend on the exact timing, so it is run with two generator seeds.
     for (int trial = 0; trial < 2; trial++) begin
       if (trial != 0) begin
         strict_timeouts = 0;
         apply_reset(RESET_MIN);
+        errors = stim.errors;
         stim = new(seed + 5);
+        stim.errors = errors;
       end
       run_timeout_load(1);
     end
@@ -1308,9 +1334,9 @@ module sbr_tb;
     case (test)
       "workload":     cycle_limit = 20000;
       "timeout_idle": cycle_limit = 60000;
-      "timeout_load": cycle_limit = 80000;
+      "timeout_load": cycle_limit = 110000;
       "config":       cycle_limit = 150000;
-      "timeout_pair": cycle_limit = 220000;
+      "timeout_pair": cycle_limit = 280000;
       "directed_c":   cycle_limit = 100000;
       default:        cycle_limit = 40000;
     endcase
