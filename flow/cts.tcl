@@ -340,8 +340,9 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+report_design_area
+write_db $stage_dir/6_cts.odb
+
+# One run stopped here with STA-0515 after the database was due, so the path reports come last.
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $report_dir/6_cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $report_dir/6_cts_hold.rpt
-report_design_area
-
-write_db $stage_dir/6_cts.odb
