@@ -53,6 +53,7 @@ module sbr
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
   order_forward_t [FILL_LANES-1:0] order_forwards;
+  order_waiting_t [FILL_LANES-1:0] order_waits;
   journal_write_t [FILL_LANES-1:0] journal_writes;
 
   // INGRESS
@@ -98,6 +99,8 @@ module sbr
   logic [7:0] order_full;
   logic [3:0] journal_full;
   logic [3:0] sweep_block;
+  logic       check_ahead;
+  logic       near;
   logic       expired_valid;
   logic [1:0] expired_bank;
   logic [7:0] expired_set;
@@ -116,6 +119,8 @@ module sbr
     .freeze        (freeze),
     .config_busy   (config_busy),
     .req_busy      (req_slot.valid),
+    .check_ahead   (check_ahead),
+    .check_set     ({req_slot.access0.bank, req_slot.access0.row}),
     .sweep_block   (sweep_block),
     .order_full    (order_full),
     .journal_full  (journal_full),
@@ -176,6 +181,10 @@ module sbr
   end
 
   assign req_slot = {req_valid_q, req_body_q};
+
+  // The bound check of an add or modify two cycles ahead of DEC can fail
+  // only while a level is near a bound.
+  assign check_ahead = near && req_slot.valid && (req_slot.op == OP_ADD || req_slot.op == OP_MODIFY);
   assign mem_slot = {mem_valid_q, mem_body_q};
   assign oret_slot = {oret_valid_q, oret_body_q};
 
@@ -294,6 +303,8 @@ module sbr
   lane_action_t                  second_action;
   logic                          reject;
   logic [FILL_LANES-1:0][10:0]   jm_targets;
+  logic [FILL_LANES-1:0][10:0]   waiting_targets;
+  decision_t                     jm_decision;
 
   for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
     access_t access;
@@ -317,8 +328,11 @@ module sbr
       .mem_access    (mem_access),
       .jm_targets    (jm_targets),
       .jm_target     (jm_targets[l]),
+      .waiting_targets(waiting_targets),
+      .waiting_target(waiting_targets[l]),
       .order_returns (order_return),
       .journal_returns(journal_return),
+      .order_waits   (order_waits),
       .order_forwards(order_forwards),
       .journal_writes(journal_writes),
       .window_base   (window_base),
@@ -326,11 +340,13 @@ module sbr
       .result        (lane_result[l]),
       .action        (lane_action[l]),
       .jm_slot       (jm_slot),
-      .reject        (reject),
+      .jm_checked    (jm_decision.bound_check),
       .now           (now),
+      .order_wait    (order_waits[l]),
+      .journal_write (journal_writes[l]),
+      .reject        (reject),
       .order_write   (order_writes[l]),
-      .order_forward (order_forwards[l]),
-      .journal_write (journal_writes[l])
+      .order_forward (order_forwards[l])
     );
   end
 
@@ -387,6 +403,7 @@ module sbr
     .oret_read_b_first(oret_read_b_first),
     .buffer_count (level_buffer_count),
     .freeze       (freeze),
+    .near         (near),
     .read_valid   (level_read_valid),
     .read_row     (level_read_row),
     .read_data    (level_read_data),
@@ -419,13 +436,7 @@ module sbr
   end
 
   // JM
-  decision_t jm_decision;
-  logic [3:0] jm_status;
-  logic       jm_rejected;
-  logic       jm_counted;
-  logic [3:0] config_status;
-  logic [31:0] config_data;
-  report_t    jm_report;
+  report_t jm_report;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -436,11 +447,59 @@ module sbr
     jm_decision <= oret_decision;
   end
 
-  assign jm_status = jm_slot.op == OP_CONFIG ? config_status : (reject ? ST_REJ_BOUND : jm_decision.status);
-  assign jm_rejected = jm_status >= ST_REJ_NOT_FOUND && jm_status <= ST_REJ_FORMAT;
-  assign jm_counted = jm_slot.valid && !jm_slot.split_first;
+  always_comb begin
+    jm_report = '0;
+    jm_report.valid = jm_slot.valid;
+    jm_report.op = jm_slot.op;
+    jm_report.split_first = jm_slot.split_first;
+    jm_report.split_second = jm_slot.split_second;
+    jm_report.drop = jm_slot.op == OP_TIMEOUT && jm_decision.drop;
+    jm_report.status = jm_decision.status;
+    jm_report.fill2 = jm_decision.fill2;
+    jm_report.names_book = jm_decision.names_book;
+    jm_report.instrument = jm_decision.instrument;
+    jm_report.side = jm_decision.side;
+    jm_report.a_valid = jm_decision.level_a.valid;
+    jm_report.a_price = jm_decision.level_a.price;
+    jm_report.b_valid = jm_decision.level_b.valid;
+    jm_report.b_price = jm_decision.level_b.price;
+    jm_report.same_level = jm_decision.same_level;
+    jm_report.order_id = order_id({jm_decision.tag, jm_slot.access0.row, jm_slot.access0.bank});
+    jm_report.cfg_address = jm_slot.cfg_address;
+  end
 
-  // COUNTING, one cycle after JM (saturation one cycle after LUPD)
+  // LCHK
+  report_t     check_report;
+  logic [1:0]  check_unjournaled;
+  logic        check_added;
+  logic        check_removed;
+  logic        check_cfg_write;
+  logic [31:0] check_cfg_data;
+  logic [3:0]  check_status;
+  logic        check_rejected;
+  logic        check_counted;
+  logic [3:0]  config_status;
+  logic [31:0] config_data;
+  report_t     lchk_report;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      check_report.valid <= 1'b0;
+    else
+      check_report.valid <= jm_report.valid;
+    check_report[$bits(report_t)-2:0] <= jm_report[$bits(report_t)-2:0];
+    check_unjournaled <= jm_decision.unjournaled;
+    check_added <= jm_decision.order_added;
+    check_removed <= jm_decision.order_removed;
+    check_cfg_write <= jm_slot.cfg_write;
+    check_cfg_data <= jm_slot.cfg_data;
+  end
+
+  assign check_status = check_report.op == OP_CONFIG ? config_status : (reject ? ST_REJ_BOUND : check_report.status);
+  assign check_rejected = check_status >= ST_REJ_NOT_FOUND && check_status <= ST_REJ_FORMAT;
+  assign check_counted = check_report.valid && !check_report.split_first;
+
+  // COUNTING, one cycle after LCHK (saturation one cycle after LUPD)
   // A configuration beat follows the event before it by three cycles, so
   // it still sees every count of the events ahead of it.
   logic       count_reject_q;
@@ -463,24 +522,24 @@ module sbr
       count_saturate_q <= 1'b0;
     end
     else begin
-      count_reject_q <= jm_counted && jm_rejected;
-      count_rollback_q <= jm_counted && jm_status == ST_ROLLED_BACK;
-      count_timeout_q <= jm_slot.valid && jm_slot.op == OP_TIMEOUT && !jm_decision.drop;
-      count_unjournaled_q <= jm_slot.valid ? jm_decision.unjournaled : 2'd0;
-      order_added_q <= jm_slot.valid && jm_decision.order_added && !reject;
-      order_removed_q <= jm_slot.valid && jm_decision.order_removed;
+      count_reject_q <= check_counted && check_rejected;
+      count_rollback_q <= check_counted && check_status == ST_ROLLED_BACK;
+      count_timeout_q <= check_report.valid && check_report.op == OP_TIMEOUT && !check_report.drop;
+      count_unjournaled_q <= check_report.valid ? check_unjournaled : 2'd0;
+      order_added_q <= check_report.valid && check_added && !reject;
+      order_removed_q <= check_report.valid && check_removed;
       count_saturate_q <= saturated;
     end
-    order_instrument_q <= jm_decision.instrument;
+    order_instrument_q <= check_report.instrument;
   end
 
   sbr_config u_config (
     .clk              (clk),
     .reset            (reset),
-    .access_valid     (jm_slot.valid && jm_slot.op == OP_CONFIG),
-    .access_address   (jm_slot.cfg_address),
-    .access_write     (jm_slot.cfg_write),
-    .access_data      (jm_slot.cfg_data),
+    .access_valid     (check_report.valid && check_report.op == OP_CONFIG),
+    .access_address   (check_report.cfg_address),
+    .access_write     (check_cfg_write),
+    .access_data      (check_cfg_data),
     .response_status  (config_status),
     .response_data    (config_data),
     .count_reject     (count_reject_q),
@@ -498,30 +557,13 @@ module sbr
   );
 
   always_comb begin
-    jm_report = '0;
-    jm_report.valid = jm_slot.valid;
-    jm_report.op = jm_slot.op;
-    jm_report.split_first = jm_slot.split_first;
-    jm_report.split_second = jm_slot.split_second;
-    jm_report.drop = jm_slot.op == OP_TIMEOUT && jm_decision.drop;
-    jm_report.status = jm_status;
-    jm_report.fill2 = jm_decision.fill2;
-    jm_report.names_book = jm_decision.names_book;
-    jm_report.instrument = jm_decision.instrument;
-    jm_report.side = jm_decision.side;
-    jm_report.a_valid = jm_decision.level_a.valid;
-    jm_report.a_price = jm_decision.level_a.price;
-    jm_report.b_valid = jm_decision.level_b.valid;
-    jm_report.b_price = jm_decision.level_b.price;
-    jm_report.same_level = jm_decision.same_level;
-    jm_report.order_id = order_id({jm_decision.tag, jm_slot.access0.row, jm_slot.access0.bank});
-    jm_report.cfg_address = jm_slot.cfg_address;
-    jm_report.cfg_data = config_data;
+    lchk_report = check_report;
+    lchk_report.status = check_status;
+    lchk_report.cfg_data = config_data;
   end
 
-  // LUPD, OCC, OUT
+  // LUPD, OUT
   report_t lupd_report;
-  report_t occ_report;
   report_t out_report;
   logic    best_valid;
   logic [5:0] best_tick;
@@ -529,17 +571,14 @@ module sbr
   always_ff @(posedge clk) begin
     if (reset) begin
       lupd_report.valid <= 1'b0;
-      occ_report.valid <= 1'b0;
       out_report.valid <= 1'b0;
     end
     else begin
-      lupd_report.valid <= jm_report.valid;
-      occ_report.valid <= lupd_report.valid;
-      out_report.valid <= occ_report.valid;
+      lupd_report.valid <= lchk_report.valid;
+      out_report.valid <= lupd_report.valid;
     end
-    lupd_report[$bits(report_t)-2:0] <= jm_report[$bits(report_t)-2:0];
-    occ_report[$bits(report_t)-2:0] <= lupd_report[$bits(report_t)-2:0];
-    out_report[$bits(report_t)-2:0] <= occ_report[$bits(report_t)-2:0];
+    lupd_report[$bits(report_t)-2:0] <= lchk_report[$bits(report_t)-2:0];
+    out_report[$bits(report_t)-2:0] <= lupd_report[$bits(report_t)-2:0];
     out_report.a_level <= value_a;
     out_report.b_level <= value_b;
   end
@@ -549,12 +588,12 @@ module sbr
     .reset          (reset),
     .init_active    (init_active),
     .init_row       (init_row),
-    .read_valid     (lupd_report.valid && lupd_report.names_book),
-    .read_instrument(lupd_report.instrument),
-    .read_side      (lupd_report.side),
-    .occ_valid      (occ_report.valid && occ_report.names_book),
-    .occ_instrument (occ_report.instrument),
-    .occ_side       (occ_report.side),
+    .read_valid     (lchk_report.valid && lchk_report.names_book),
+    .read_instrument(lchk_report.instrument),
+    .read_side      (lchk_report.side),
+    .occ_valid      (lupd_report.valid && lupd_report.names_book),
+    .occ_instrument (lupd_report.instrument),
+    .occ_side       (lupd_report.side),
     .own_mask       (own_mask),
     .own_data       (own_data),
     .best_valid     (best_valid),

@@ -13,8 +13,11 @@ module sbr_fill_lane
   input  access_t                          mem_access,
   input  logic [FILL_LANES-1:0][10:0]      jm_targets,
   output logic [10:0]                      jm_target,
+  input  logic [FILL_LANES-1:0][10:0]      waiting_targets,
+  output logic [10:0]                      waiting_target,
   input  logic [7:0][127:0]               order_returns,
   input  logic [3:0][63:0]                 journal_returns,
+  input  order_waiting_t [FILL_LANES-1:0]  order_waits,
   input  order_forward_t [FILL_LANES-1:0]  order_forwards,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
@@ -23,18 +26,24 @@ module sbr_fill_lane
   input  lane_action_t                     action,
   // JM
   input  slot_t                            jm_slot,
-  input  logic                             reject,
+  input  logic                             jm_checked,
   input  logic [8:0]                       now,
+  output order_waiting_t                   order_wait,
+  output journal_write_t                   journal_write,
+  // LCHK
+  input  logic                             reject,
   output order_write_t                     order_write,
-  output order_forward_t                   order_forward,
-  output journal_write_t                   journal_write
+  output order_forward_t                   order_forward
 );
 
   // ORET FORWARDING
-  // The set addresses are compared with the JM lanes one cycle ahead, so
-  // only the write valid and a mux remain in the ORET cycle.
+  // The set addresses are compared one cycle ahead with the lanes' JM
+  // events and with their writes waiting at LCHK, which are the waiting and
+  // the posted writes in the ORET cycle. Only the write valid and a mux
+  // remain in that cycle.
   logic [127:0]            set_q;
   logic [63:0]             journal_set_q;
+  logic [FILL_LANES-1:0]   wait_match_q;
   logic [FILL_LANES-1:0]   order_match_q;
   logic [FILL_LANES-1:0]   journal_match_q;
   logic [127:0]            order_set;
@@ -42,8 +51,10 @@ module sbr_fill_lane
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < FILL_LANES; i++) begin
-      order_match_q[i] <= freeze ? jm_targets[i] == {oret_access.bank, oret_access.row}
-                                 : jm_targets[i] == {mem_access.bank, mem_access.row};
+      wait_match_q[i] <= freeze ? jm_targets[i] == {oret_access.bank, oret_access.row}
+                                : jm_targets[i] == {mem_access.bank, mem_access.row};
+      order_match_q[i] <= freeze ? waiting_targets[i] == {oret_access.bank, oret_access.row}
+                                 : waiting_targets[i] == {mem_access.bank, mem_access.row};
       journal_match_q[i] <= freeze ? jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row
                                    : jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
     end
@@ -88,8 +99,10 @@ module sbr_fill_lane
       journal_set_in = journal_set_in | (journal_returns[b] & {64{journal_select_q[b]}});
   end
 
-  // Both outcomes of a write in flight come with their own registered valid,
-  // so the bound check result is no select on this path.
+  // Both outcomes of a posted write come with their own registered valid,
+  // so the bound check result is no select on this path. A waiting write
+  // is forwarded as taken, because DEC holds every event whose set has a
+  // write two cycles ahead with a check that can still fail.
   always_comb begin
     order_set = order_set_in;
     for (int i = 0; i < FILL_LANES; i++) begin
@@ -103,6 +116,9 @@ module sbr_fill_lane
           order_set[63:0] = order_forwards[i].kept;
       end
     end
+    for (int i = 0; i < FILL_LANES; i++)
+      if (order_waits[i].valid && wait_match_q[i])
+        order_set = order_waits[i].data;
     journal_set = journal_set_in;
     for (int i = 0; i < FILL_LANES; i++)
       if (journal_writes[i].valid && journal_match_q[i])
@@ -303,7 +319,50 @@ module sbr_fill_lane
     end
   end
 
-  // ORDER WRITE REGISTER
+  // WAITING WRITE
+  // The write waits one cycle at LCHK for the bound check of its event.
+  logic          wait_taken_q;
+  logic          wait_kept_q;
+  logic          wait_checked_q;
+  logic [2:0]    wait_bank_q;
+  logic [7:0]    wait_row_q;
+  logic          wait_way_q;
+  logic [127:0]  wait_data_q;
+  order_record_t wait_kept_record_q;
+  logic          wait_clk;
+
+  sbr_clock_gate u_wait_gate (
+    .clk      (clk),
+    .enable   (jm_active_q && (write_taken || write_kept)),
+    .scan_en  (scan_en),
+    .gated_clk(wait_clk)
+  );
+
+  always_ff @(posedge wait_clk) begin
+    wait_bank_q <= bank_q;
+    wait_row_q <= row_q;
+    wait_way_q <= way_q;
+    wait_data_q <= way_q ? {record_taken, set_q[63:0]} : {set_q[127:64], record_taken};
+    wait_kept_record_q <= record_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wait_taken_q <= 1'b0;
+      wait_kept_q <= 1'b0;
+      wait_checked_q <= 1'b0;
+    end
+    else begin
+      wait_taken_q <= jm_active_q && write_taken;
+      wait_kept_q <= jm_active_q && write_kept;
+      wait_checked_q <= jm_active_q && jm_checked && (write_taken || write_kept);
+    end
+  end
+
+  assign waiting_target = {wait_bank_q, wait_row_q};
+  assign order_wait = {wait_taken_q, wait_checked_q, wait_data_q};
+
+  // POSTED WRITE REGISTER
   logic          write_valid_q;
   logic [2:0]    write_bank_q;
   logic [7:0]    write_row_q;
@@ -315,17 +374,17 @@ module sbr_fill_lane
 
   sbr_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (jm_active_q && (write_taken || write_kept)),
+    .enable   (wait_taken_q || wait_kept_q),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    write_bank_q <= bank_q;
-    write_row_q <= row_q;
-    write_way_q <= way_q;
-    write_taken_q <= way_q ? {record_taken, set_q[63:0]} : {set_q[127:64], record_taken};
-    write_kept_q <= record_kept;
+    write_bank_q <= wait_bank_q;
+    write_row_q <= wait_row_q;
+    write_way_q <= wait_way_q;
+    write_taken_q <= wait_data_q;
+    write_kept_q <= wait_kept_record_q;
   end
 
   logic rejected_q;
@@ -340,10 +399,10 @@ module sbr_fill_lane
       kept_valid_q <= 1'b0;
     end
     else begin
-      write_valid_q <= jm_active_q && (reject ? write_kept : write_taken);
+      write_valid_q <= reject ? wait_kept_q : wait_taken_q;
       rejected_q <= reject;
-      taken_valid_q <= jm_active_q && !reject && write_taken;
-      kept_valid_q <= jm_active_q && reject && write_kept;
+      taken_valid_q <= !reject && wait_taken_q;
+      kept_valid_q <= reject && wait_kept_q;
     end
   end
 
@@ -360,5 +419,20 @@ module sbr_fill_lane
   end
 
   assign order_write = {write_valid_q, write_bank_q, write_row_q, write_data};
+
+  // CHECKS
+  logic [FILL_LANES-1:0] waits_checked;
+  logic                  refused_forward;
+
+  always_comb begin
+    for (int i = 0; i < FILL_LANES; i++)
+      waits_checked[i] = order_waits[i].checked;
+    refused_forward = oret_active && (wait_match_q & waits_checked) != '0 && reject;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset)
+      forwarded_write_refused: assert (!refused_forward);
+  end
 
 endmodule

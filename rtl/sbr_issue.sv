@@ -9,6 +9,8 @@ module sbr_issue
   input  logic         freeze,
   input  logic         config_busy,
   input  logic         req_busy,         // a slot two cycles ahead
+  input  logic         check_ahead,      // that slot has a bound check that can fail
+  input  logic [10:0]  check_set,
   input  logic [3:0]   sweep_block,
   input  logic [7:0]   order_full,
   input  logic [3:0]   journal_full,
@@ -77,10 +79,18 @@ module sbr_issue
     return banks;
   endfunction
 
+  // An order set whose write two cycles ahead still waits for a bound check
+  // at the ORET of this event is read one cycle later, when that check is
+  // decided. This is needed only while a level is near a bound.
+  function automatic logic waits_check(input access_t a0, input access_t a1);
+    return check_ahead && ((a0.valid && {a0.bank, a0.row} == check_set) || (a1.valid && {a1.bank, a1.row} == check_set));
+  endfunction
+
   // A bank whose posted buffer is full takes no new read until it drains,
   // and a journal bank waiting for a guaranteed sweep none until the sweep.
   function automatic logic collides(input access_t a0, input access_t a1, input slot_t previous);
     collides = (order_banks(a0, a1) & order_full) != '0 || (journal_banks(a0, a1) & (journal_full | sweep_block)) != '0
+               || waits_check(a0, a1)
                || (previous.valid
                    && ((order_banks(a0, a1) & order_banks(previous.access0, previous.access1)) != '0
                        || (journal_banks(a0, a1) & journal_banks(previous.access0, previous.access1)) != '0));

@@ -17,6 +17,7 @@ module sbr_level_bank
 );
 
   localparam int DEPTH = LEVEL_BUFFER_DEPTH;
+  localparam int INDEX = $clog2(DEPTH);
 
   logic [DEPTH-1:0] valid_q;
   logic [7:0]       row_q [DEPTH];
@@ -26,12 +27,12 @@ module sbr_level_bank
   // An entry stays valid for one cycle after its write, and is released from
   // a register, so the late read request never reaches the buffer logic.
   logic             written_q;
-  logic [1:0]       written_index_q;
+  logic [INDEX-1:0] written_index_q;
   logic             overwritten_q;
   logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] pending;
   logic             drain;
-  logic [1:0]       drain_index;
+  logic [INDEX-1:0] drain_index;
 
   always_comb begin
     released = '0;
@@ -41,7 +42,7 @@ module sbr_level_bank
     drain_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
       if (pending[i])
-        drain_index = 2'(i);
+        drain_index = INDEX'(i);
   end
 
   assign drain = !init_active && !read_valid && pending != '0;

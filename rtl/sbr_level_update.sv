@@ -1,4 +1,4 @@
-// Level slots from the read at ORET to the write-back at LUPD.
+// Level slots from the read address at ORET to the write-back at LUPD.
 module sbr_level_update
   import sbr_pkg::*;
 (
@@ -12,9 +12,11 @@ module sbr_level_update
   input  logic                  oret_read_b_first,
   input  logic [7:0][2:0]       buffer_count,
   output logic                  freeze,
+  output logic                  near,
+  // JM
   output logic [7:0]            read_valid,
   output logic [7:0][7:0]       read_row,
-  // JM
+  // LCHK
   input  logic [7:0][63:0]      read_data,
   output logic                  reject,
   // LUPD
@@ -22,7 +24,7 @@ module sbr_level_update
   output logic [7:0][1:0][7:0]  deposit_row,
   output logic [7:0][1:0][63:0] deposit_data,
   output logic                  saturated,
-  // OCC
+  // LUPD occupancy and report
   output level_t                value_a,
   output level_t                value_b,
   output logic [63:0]           own_mask,
@@ -32,29 +34,60 @@ module sbr_level_update
   typedef struct packed {
     logic       valid;
     logic       writer;
-    logic       late;       // read one cycle after the other slot, at JM
+    logic       late;       // read one cycle after the other slot, at LCHK
     logic [2:0] bank;
     logic [7:0] row;
   } word_slot_t;
 
-  // ORET LEVEL READS
+  // JM READ STAGE
+  // The read requests and the decision are registered at the end of ORET,
+  // so the level macros are driven from registers in JM.
+  logic        issue_valid_q;
+  decision_t   issue_decision_q;
+  level_read_t issue_read_a_q;
+  level_read_t issue_read_b_q;
+  logic        issue_read_b_first_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      issue_valid_q <= 1'b0;
+    else
+      issue_valid_q <= oret_valid && !freeze;
+  end
+
+  always_ff @(posedge clk) begin
+    issue_decision_q <= oret_decision;
+    issue_read_a_q <= oret_read_a;
+    issue_read_b_q <= oret_read_b;
+    issue_read_b_first_q <= oret_read_b_first;
+  end
+
+  // JM LEVEL READS
   // Both candidate words are read. When they share a bank the one named
   // first is read now and the other, if the event uses it, one cycle late.
-  logic [2:0] read_bank_a;
+  level_read_t read_a;
+  level_read_t read_b;
+  logic       [2:0] read_bank_a;
   logic [2:0] read_bank_b;
   logic [7:0] read_row_a;
   logic [7:0] read_row_b;
   logic       read_collide;
 
   always_comb begin
-    read_bank_a = level_bank(oret_read_a.instrument, oret_read_a.tick);
-    read_bank_b = level_bank(oret_read_b.instrument, oret_read_b.tick);
-    read_row_a = level_row(oret_read_a.instrument, oret_read_a.side, oret_read_a.tick);
-    read_row_b = level_row(oret_read_b.instrument, oret_read_b.side, oret_read_b.tick);
-    read_collide = oret_read_a.valid && oret_read_b.valid && read_bank_a == read_bank_b;
+    read_a = issue_read_a_q;
+    read_b = issue_read_b_q;
+    if (!issue_valid_q) begin
+      read_a.valid = 1'b0;
+      read_b.valid = 1'b0;
+    end
+    read_bank_a = level_bank(read_a.instrument, read_a.tick);
+    read_bank_b = level_bank(read_b.instrument, read_b.tick);
+    read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
+    read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
+    read_collide = read_a.valid && read_b.valid && read_bank_a == read_bank_b;
   end
 
-  // ORET WORD SLOTS
+  // JM WORD SLOTS
   logic       [2:0] bank_a;
   logic       [2:0] bank_b;
   logic       [7:0] row_a;
@@ -64,33 +97,33 @@ module sbr_level_update
   logic             b_in_slot;    // level B uses slot 1, else it shares slot 0
 
   always_comb begin
-    bank_a = level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
-    bank_b = level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
-    row_a = level_row(oret_decision.level_a.instrument, oret_decision.level_a.side, oret_decision.level_a.tick);
-    row_b = level_row(oret_decision.level_b.instrument, oret_decision.level_b.side, oret_decision.level_b.tick);
-    same_word = oret_decision.level_a.valid && oret_decision.level_b.valid && bank_a == bank_b && row_a == row_b;
+    bank_a = level_bank(issue_decision_q.level_a.instrument, issue_decision_q.level_a.tick);
+    bank_b = level_bank(issue_decision_q.level_b.instrument, issue_decision_q.level_b.tick);
+    row_a = level_row(issue_decision_q.level_a.instrument, issue_decision_q.level_a.side, issue_decision_q.level_a.tick);
+    row_b = level_row(issue_decision_q.level_b.instrument, issue_decision_q.level_b.side, issue_decision_q.level_b.tick);
+    same_word = issue_decision_q.level_a.valid && issue_decision_q.level_b.valid && bank_a == bank_b && row_a == row_b;
     b_in_slot = !same_word;
 
-    slot_word[0] = {oret_decision.level_a.valid, oret_decision.level_a.writer || (same_word && oret_decision.level_b.writer),
-                    1'b0, bank_a, row_a};
-    slot_word[1] = {oret_decision.level_b.valid && !same_word, oret_decision.level_b.writer, 1'b0, bank_b, row_b};
+    slot_word[0] = {issue_decision_q.level_a.valid,
+                    issue_decision_q.level_a.writer || (same_word && issue_decision_q.level_b.writer), 1'b0, bank_a, row_a};
+    slot_word[1] = {issue_decision_q.level_b.valid && !same_word, issue_decision_q.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
-    if (read_collide && oret_read_b_first && read_row_a != read_row_b)
+    if (read_collide && issue_read_b_first_q && read_row_a != read_row_b)
       slot_word[0].late = 1'b1;
-    if (read_collide && !oret_read_b_first && read_row_a != read_row_b)
+    if (read_collide && !issue_read_b_first_q && read_row_a != read_row_b)
       slot_word[1].late = 1'b1;
-    if (!oret_valid) begin
+    if (!issue_valid_q) begin
       slot_word[0].valid = 1'b0;
       slot_word[1].valid = 1'b0;
     end
   end
 
   // STAGE STATE
-  logic       jm_valid_q;
-  decision_t  jm_decision_q;
-  logic       jm_b_in_slot_q;
-  word_slot_t jm_slot_q [2];
+  logic       check_valid_q;
+  decision_t  check_decision_q;
+  logic       check_b_in_slot_q;
+  word_slot_t check_slot_q [2];
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -98,32 +131,39 @@ module sbr_level_update
   logic       lupd_saturated_q;
   word_slot_t lupd_slot_q [2];
   logic [63:0] lupd_word_q [2];
+  logic [63:0] lupd_old_q [2];
+  logic        near_q;
 
   // ORET FREEZE
   // The freeze comes from registers only, so that it reaches the front
-  // stages early: a late read at JM, or a level bank with three writes
-  // outstanding (the ORET event adds at most two, and the buffer holds four).
+  // stages early. It is raised for a late read of the JM event, which the
+  // next event would meet at JM, and for a level bank with four writes
+  // outstanding (the ORET event adds at most two, and the buffer holds
+  // five).
   logic [7:0][3:0] outstanding;
-  logic            jm_late;
+  logic            issue_late;
   logic            crowded;
 
   always_comb begin
     crowded = 1'b0;
     for (int k = 0; k < 8; k++) begin
       outstanding[k] = {1'b0, buffer_count[k]}
-                       + {3'b0, jm_valid_q && jm_slot_q[0].valid && jm_slot_q[0].writer && jm_slot_q[0].bank == 3'(k)}
-                       + {3'b0, jm_valid_q && jm_slot_q[1].valid && jm_slot_q[1].writer && jm_slot_q[1].bank == 3'(k)}
+                       + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
+                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
+                       + {3'b0, check_valid_q && check_slot_q[0].valid && check_slot_q[0].writer && check_slot_q[0].bank == 3'(k)}
+                       + {3'b0, check_valid_q && check_slot_q[1].valid && check_slot_q[1].writer && check_slot_q[1].bank == 3'(k)}
                        + {3'b0, lupd_valid_q && lupd_slot_q[0].valid && lupd_slot_q[0].writer && lupd_slot_q[0].bank == 3'(k)}
                        + {3'b0, lupd_valid_q && lupd_slot_q[1].valid && lupd_slot_q[1].writer && lupd_slot_q[1].bank == 3'(k)};
       if (outstanding[k] >= 4'(LEVEL_BUFFER_DEPTH - 1))
         crowded = 1'b1;
     end
-    jm_late = jm_valid_q && ((jm_slot_q[0].valid && jm_slot_q[0].late) || (jm_slot_q[1].valid && jm_slot_q[1].late));
+    issue_late = (slot_word[0].valid && slot_word[0].late) || (slot_word[1].valid && slot_word[1].late);
   end
 
-  assign freeze = oret_valid && (jm_late || crowded);
+  assign freeze = oret_valid && (issue_late || crowded);
+  assign near = near_q;
 
-  // READ REQUESTS, at ORET and for a late slot at JM
+  // READ REQUESTS, at JM and for a late slot at LCHK
   // Decoded per bank, so that the candidate compare stays off the address.
   logic [7:0] a_to_bank;
   logic [7:0] b_to_bank;
@@ -132,31 +172,30 @@ module sbr_level_update
     read_valid = '0;
     read_row = '0;
     for (int k = 0; k < 8; k++) begin
-      a_to_bank[k] = oret_read_a.valid && read_bank_a == 3'(k);
-      b_to_bank[k] = oret_read_b.valid && read_bank_b == 3'(k);
-      read_valid[k] = !freeze && (a_to_bank[k] || b_to_bank[k]);
-      read_row[k] = (b_to_bank[k] && (oret_read_b_first || !a_to_bank[k])) ? read_row_b : read_row_a;
+      a_to_bank[k] = read_a.valid && read_bank_a == 3'(k);
+      b_to_bank[k] = read_b.valid && read_bank_b == 3'(k);
+      read_valid[k] = a_to_bank[k] || b_to_bank[k];
+      read_row[k] = (b_to_bank[k] && (issue_read_b_first_q || !a_to_bank[k])) ? read_row_b : read_row_a;
     end
     for (int s = 0; s < 2; s++) begin
-      if (jm_valid_q && jm_slot_q[s].valid && jm_slot_q[s].late) begin
-        read_valid[jm_slot_q[s].bank] = 1'b1;
-        read_row[jm_slot_q[s].bank] = jm_slot_q[s].row;
+      if (check_valid_q && check_slot_q[s].valid && check_slot_q[s].late) begin
+        read_valid[check_slot_q[s].bank] = 1'b1;
+        read_row[check_slot_q[s].bank] = check_slot_q[s].row;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset)
-      jm_valid_q <= 1'b0;
+      check_valid_q <= 1'b0;
     else
-      jm_valid_q <= oret_valid && !freeze;
+      check_valid_q <= issue_valid_q;
   end
 
-  // JM data loads in every cycle and only the valid bit sees the freeze.
   always_ff @(posedge clk) begin
-    jm_decision_q <= oret_decision;
-    jm_b_in_slot_q <= b_in_slot;
-    jm_slot_q <= slot_word;
+    check_decision_q <= issue_decision_q;
+    check_b_in_slot_q <= b_in_slot;
+    check_slot_q <= slot_word;
   end
 
   // LEVEL ARITHMETIC
@@ -248,73 +287,74 @@ module sbr_level_update
     return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
   endfunction
 
-  // JM LEVEL UPDATE LOOP
+  // LCHK LEVEL UPDATE LOOP
   // A word written by the event one cycle ahead is not in the bank yet, so
   // its result register replaces the read. Events further ahead are in the
   // bank's posted buffer, which corrects the read data.
-  logic [63:0] jm_word [2];
-  logic [63:0] jm_word_a;
-  logic [63:0] jm_word_b;
+  logic [63:0] check_word [2];
+  logic [63:0] check_word_a;
+  logic [63:0] check_word_b;
   logic        fail_a;
   logic        fail_b;
-  logic [63:0] jm_result [2];
-  logic        jm_saturated;
-  level_t      jm_level_a;
+  logic [63:0] check_result [2];
+  logic        check_saturated;
+  level_t      check_level_a;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      jm_word[s] = read_data[jm_slot_q[s].bank];
+      check_word[s] = read_data[check_slot_q[s].bank];
       for (int p = 0; p < 2; p++)
         if (lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
-            && lupd_slot_q[p].bank == jm_slot_q[s].bank && lupd_slot_q[p].row == jm_slot_q[s].row)
-          jm_word[s] = lupd_word_q[p];
+            && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row)
+          check_word[s] = lupd_word_q[p];
     end
-    jm_word_a = jm_word[0];
-    jm_word_b = jm_b_in_slot_q ? jm_word[1] : jm_word[0];
-    fail_a = level_fails(level_half(jm_word_a, jm_decision_q.level_a.tick[0]), jm_decision_q.level_a);
-    fail_b = level_fails(level_half(jm_word_b, jm_decision_q.level_b.tick[0]), jm_decision_q.level_b);
+    check_word_a = check_word[0];
+    check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
+    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a);
+    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b);
   end
 
-  assign reject = jm_valid_q && jm_decision_q.bound_check && (fail_a || fail_b);
+  assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
 
   // Both outcomes are formed and the bound check only selects.
   logic [63:0] kept_result [2];
   logic [63:0] taken_result [2];
 
   always_comb begin
-    kept_result[0] = word_update(jm_word[0], jm_decision_q.level_a, 1'b1);
-    taken_result[0] = word_update(jm_word[0], jm_decision_q.level_a, 1'b0);
-    kept_result[1] = jm_word[1];
-    taken_result[1] = jm_word[1];
-    if (jm_b_in_slot_q) begin
-      kept_result[1] = word_update(jm_word[1], jm_decision_q.level_b, 1'b1);
-      taken_result[1] = word_update(jm_word[1], jm_decision_q.level_b, 1'b0);
+    kept_result[0] = word_update(check_word[0], check_decision_q.level_a, 1'b1);
+    taken_result[0] = word_update(check_word[0], check_decision_q.level_a, 1'b0);
+    kept_result[1] = check_word[1];
+    taken_result[1] = check_word[1];
+    if (check_b_in_slot_q) begin
+      kept_result[1] = word_update(check_word[1], check_decision_q.level_b, 1'b1);
+      taken_result[1] = word_update(check_word[1], check_decision_q.level_b, 1'b0);
     end
     else begin
-      kept_result[0] = word_update(kept_result[0], jm_decision_q.level_b, 1'b1);
-      taken_result[0] = word_update(taken_result[0], jm_decision_q.level_b, 1'b0);
+      kept_result[0] = word_update(kept_result[0], check_decision_q.level_b, 1'b1);
+      taken_result[0] = word_update(taken_result[0], check_decision_q.level_b, 1'b0);
     end
     for (int s = 0; s < 2; s++)
-      jm_result[s] = reject ? kept_result[s] : taken_result[s];
-    jm_level_a = level_half(jm_word_a, jm_decision_q.level_a.tick[0]);
-    jm_saturated = jm_decision_q.level_a.valid && jm_decision_q.level_a.writer
-                   && sum26({2'b0, jm_level_a.quantity}, {6'b0, jm_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+      check_result[s] = reject ? kept_result[s] : taken_result[s];
+    check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
+    check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
+                   && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       lupd_valid_q <= 1'b0;
     else
-      lupd_valid_q <= jm_valid_q;
+      lupd_valid_q <= check_valid_q;
   end
 
   always_ff @(posedge clk) begin
-    lupd_decision_q <= jm_decision_q;
-    lupd_b_in_slot_q <= jm_b_in_slot_q;
-    lupd_slot_q <= jm_slot_q;
+    lupd_decision_q <= check_decision_q;
+    lupd_b_in_slot_q <= check_b_in_slot_q;
+    lupd_slot_q <= check_slot_q;
     lupd_reject_q <= reject;
-    lupd_saturated_q <= jm_saturated && !jm_slot_q[0].late;
-    lupd_word_q <= jm_result;
+    lupd_saturated_q <= check_saturated && !check_slot_q[0].late;
+    lupd_word_q <= check_result;
+    lupd_old_q <= check_word;
   end
 
   // LUPD LATE LEVEL AND WRITE-BACK
@@ -336,6 +376,51 @@ module sbr_level_update
 
   assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);
 
+  // LEVELS NEAR A BOUND
+  // A level counts as near at 240 orders or 2,097,152 contracts. An event
+  // changes a level by at most one order and 2,097,150 contracts, and DEC
+  // reads the count up to six events before the bound check that it
+  // guards, so a level that the check can refuse was near when DEC read it.
+  function automatic logic level_near(input level_t level);
+    return level.count[7:4] == 4'hF || level.quantity[23:21] != '0;
+  endfunction
+
+  logic [12:0] near_count_q;
+  logic [3:0]  near_rise_q;
+  logic [3:0]  near_fall_q;
+  logic [63:0] old_word [2];
+  logic [12:0] near_count_next;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      old_word[s] = lupd_slot_q[s].late ? read_data[lupd_slot_q[s].bank] : lupd_old_q[s];
+    near_count_next = near_count_q;
+    for (int e = 0; e < 4; e++)
+      near_count_next = near_count_next + {12'b0, near_rise_q[e]} - {12'b0, near_fall_q[e]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      near_rise_q <= '0;
+      near_fall_q <= '0;
+      near_count_q <= '0;
+      near_q <= 1'b0;
+    end
+    else begin
+      for (int s = 0; s < 2; s++)
+        for (int h = 0; h < 2; h++) begin
+          near_rise_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
+                                    && level_near(level_half(final_word[s], 1'(h)))
+                                    && !level_near(level_half(old_word[s], 1'(h)));
+          near_fall_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
+                                    && !level_near(level_half(final_word[s], 1'(h)))
+                                    && level_near(level_half(old_word[s], 1'(h)));
+        end
+      near_count_q <= near_count_next;
+      near_q <= near_count_next != '0;
+    end
+  end
+
   always_comb begin
     deposit_valid = '0;
     deposit_row = '0;
@@ -349,35 +434,32 @@ module sbr_level_update
     end
   end
 
-  // OCC OUTPUTS
-  level_t new_a;
-  level_t new_b;
+  // OCCUPANCY BITS AND LEVELS
+  assign value_a = level_half(final_word[0], lupd_decision_q.level_a.tick[0]);
+  assign value_b = level_half(lupd_b_in_slot_q ? final_word[1] : final_word[0], lupd_decision_q.level_b.tick[0]);
 
-  assign new_a = level_half(final_word[0], lupd_decision_q.level_a.tick[0]);
-  assign new_b = level_half(lupd_b_in_slot_q ? final_word[1] : final_word[0], lupd_decision_q.level_b.tick[0]);
-
-  always_ff @(posedge clk) begin
-    value_a <= new_a;
-    value_b <= new_b;
-    own_mask <= '0;
-    own_data <= '0;
+  always_comb begin
+    own_mask = '0;
+    own_data = '0;
     if (lupd_valid_q && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer) begin
-      own_mask[lupd_decision_q.level_a.tick] <= 1'b1;
-      own_data[lupd_decision_q.level_a.tick] <= new_a.count != '0;
+      own_mask[lupd_decision_q.level_a.tick] = 1'b1;
+      own_data[lupd_decision_q.level_a.tick] = value_a.count != '0;
     end
     if (lupd_valid_q && lupd_decision_q.level_b.valid && lupd_decision_q.level_b.writer) begin
-      own_mask[lupd_decision_q.level_b.tick] <= 1'b1;
-      own_data[lupd_decision_q.level_b.tick] <= new_b.count != '0;
+      own_mask[lupd_decision_q.level_b.tick] = 1'b1;
+      own_data[lupd_decision_q.level_b.tick] = value_b.count != '0;
     end
   end
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      late_read_held: assert (!(jm_late && oret_valid && !freeze));
-      late_never_checked: assert (!(jm_valid_q && jm_decision_q.bound_check
-                                    && ((jm_slot_q[0].late && jm_decision_q.level_a.checked)
-                                        || (jm_slot_q[1].late && jm_decision_q.level_b.checked))));
+      late_read_held: assert (!(check_valid_q && issue_valid_q
+                                && ((check_slot_q[0].valid && check_slot_q[0].late)
+                                    || (check_slot_q[1].valid && check_slot_q[1].late))));
+      late_never_checked: assert (!(check_valid_q && check_decision_q.bound_check
+                                    && ((check_slot_q[0].late && check_decision_q.level_a.checked)
+                                        || (check_slot_q[1].late && check_decision_q.level_b.checked))));
     end
   end
 

@@ -4,11 +4,11 @@ module sbr_occupancy (
   input  logic        reset,
   input  logic        init_active,
   input  logic [7:0]  init_row,
-  // LUPD
+  // LCHK
   input  logic        read_valid,
   input  logic [4:0]  read_instrument,
   input  logic        read_side,
-  // OCC
+  // LUPD
   input  logic        occ_valid,
   input  logic [4:0]  occ_instrument,
   input  logic        occ_side,

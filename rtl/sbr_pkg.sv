@@ -5,7 +5,7 @@ package sbr_pkg;
   parameter int FILL_LANES = 2;                     // 2 or 4
   localparam int LANE_PAIRS = FILL_LANES / 2;
   localparam int FIFO_DEPTH = 16;
-  localparam int LEVEL_BUFFER_DEPTH = 4;
+  localparam int LEVEL_BUFFER_DEPTH = 5;
 
   // EVENT KINDS
   localparam logic [2:0] KIND_ADD = 3'd1;
@@ -130,6 +130,13 @@ package sbr_pkg;
     logic [127:0]  taken;
     order_record_t kept;
   } order_forward_t;
+
+  // An order write waiting at LCHK for the bound check
+  typedef struct packed {
+    logic         valid;        // written when the check passes
+    logic         checked;      // the outcome depends on the check
+    logic [127:0] data;
+  } order_waiting_t;
 
   // LANE RESULTS AT ORET
   typedef struct packed {
