@@ -70,17 +70,25 @@ module sbr_level_bank
 
   // READ CORRECTION
   // A released entry holds what the macro holds, so it may still correct.
-  logic [7:0] last_row_q;
+  // The entry select is resolved from registers, and the macro data meets
+  // a single mux.
+  logic [7:0]       last_row_q;
+  logic [DEPTH-1:0] correct;
+  logic [63:0]      correct_data;
 
   always_ff @(posedge clk) begin
     last_row_q <= sram_addr;
   end
 
   always_comb begin
-    read_data = sram_rdata;
+    correct = '0;
     for (int i = 0; i < DEPTH; i++)
       if (valid_q[i] && row_q[i] == last_row_q)
-        read_data = data_q[i];
+        correct = DEPTH'(1) << i;
+    correct_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      correct_data = correct_data | (data_q[i] & {64{correct[i]}});
+    read_data = correct != '0 ? correct_data : sram_rdata;
   end
 
   // BUFFER

@@ -67,11 +67,11 @@ module sbr_level_update
   // first is read now and the other, if the event uses it, one cycle late.
   level_read_t read_a;
   level_read_t read_b;
-  logic       [2:0] read_bank_a;
-  logic [2:0] read_bank_b;
-  logic [7:0] read_row_a;
-  logic [7:0] read_row_b;
-  logic       read_collide;
+  logic [2:0]  read_bank_a;
+  logic [2:0]  read_bank_b;
+  logic [7:0]  read_row_a;
+  logic [7:0]  read_row_b;
+  logic        read_collide;
 
   always_comb begin
     read_a = issue_read_a_q;
@@ -130,8 +130,10 @@ module sbr_level_update
   logic       lupd_reject_q;
   logic       lupd_saturated_q;
   word_slot_t lupd_slot_q [2];
-  logic [63:0] lupd_word_q [2];
-  logic [63:0] lupd_old_q [2];
+  logic [63:0] lupd_taken_q [2];
+  logic [63:0] lupd_kept_q [2];
+  logic [63:0] lupd_word [2];
+  logic [1:0]  lupd_old_near_q [2];
   logic        near_q;
 
   // ORET FREEZE
@@ -281,10 +283,37 @@ module sbr_level_update
     return result;
   endfunction
 
+  // Each half of a slot's word meets at most one level, so two levels in one
+  // word do not chain two adders.
+  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a, input logic a_here,
+                                              input level_op_t op_b, input logic b_here, input logic rejected);
+    logic [63:0] result;
+    level_op_t   op;
+    result = word;
+    for (int h = 0; h < 2; h++) begin
+      op = '0;
+      if (a_here && op_a.valid && op_a.tick[0] == 1'(h))
+        op = op_a;
+      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h))
+        op = op_b;
+      if (op.valid)
+        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, level_sum(level_half(word, 1'(h)), op), rejected);
+    end
+    return result;
+  endfunction
+
   function automatic logic level_fails(input level_t level, input level_op_t op);
     logic [25:0] sum;
     sum = level_sum(level, op);
     return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
+  endfunction
+
+  // A level counts as near at 240 orders or 2,097,152 contracts. An event
+  // changes a level by at most one order and 2,097,150 contracts, and DEC
+  // reads the count up to six events before the bound check that it
+  // guards, so a level that the check can refuse was near when DEC read it.
+  function automatic logic level_near(input level_t level);
+    return level.count[7:4] == 4'hF || level.quantity[23:21] != '0;
   endfunction
 
   // LCHK LEVEL UPDATE LOOP
@@ -296,7 +325,6 @@ module sbr_level_update
   logic [63:0] check_word_b;
   logic        fail_a;
   logic        fail_b;
-  logic [63:0] check_result [2];
   logic        check_saturated;
   level_t      check_level_a;
 
@@ -306,7 +334,7 @@ module sbr_level_update
       for (int p = 0; p < 2; p++)
         if (lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
             && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row)
-          check_word[s] = lupd_word_q[p];
+          check_word[s] = lupd_word[p];
     end
     check_word_a = check_word[0];
     check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
@@ -316,25 +344,20 @@ module sbr_level_update
 
   assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
 
-  // Both outcomes are formed and the bound check only selects.
+  // Both outcomes are registered, and the bound check selects after the
+  // register.
   logic [63:0] kept_result [2];
   logic [63:0] taken_result [2];
 
   always_comb begin
-    kept_result[0] = word_update(check_word[0], check_decision_q.level_a, 1'b1);
-    taken_result[0] = word_update(check_word[0], check_decision_q.level_a, 1'b0);
-    kept_result[1] = check_word[1];
-    taken_result[1] = check_word[1];
-    if (check_b_in_slot_q) begin
-      kept_result[1] = word_update(check_word[1], check_decision_q.level_b, 1'b1);
-      taken_result[1] = word_update(check_word[1], check_decision_q.level_b, 1'b0);
-    end
-    else begin
-      kept_result[0] = word_update(kept_result[0], check_decision_q.level_b, 1'b1);
-      taken_result[0] = word_update(taken_result[0], check_decision_q.level_b, 1'b0);
-    end
-    for (int s = 0; s < 2; s++)
-      check_result[s] = reject ? kept_result[s] : taken_result[s];
+    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
+                                 check_decision_q.level_b, !check_b_in_slot_q, 1'b1);
+    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
+                                  check_decision_q.level_b, !check_b_in_slot_q, 1'b0);
+    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
+                                 check_decision_q.level_b, check_b_in_slot_q, 1'b1);
+    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
+                                  check_decision_q.level_b, check_b_in_slot_q, 1'b0);
     check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
     check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
                    && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
@@ -353,8 +376,16 @@ module sbr_level_update
     lupd_slot_q <= check_slot_q;
     lupd_reject_q <= reject;
     lupd_saturated_q <= check_saturated && !check_slot_q[0].late;
-    lupd_word_q <= check_result;
-    lupd_old_q <= check_word;
+    lupd_taken_q <= taken_result;
+    lupd_kept_q <= kept_result;
+    for (int s = 0; s < 2; s++)
+      for (int h = 0; h < 2; h++)
+        lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
+  end
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      lupd_word[s] = lupd_reject_q ? lupd_kept_q[s] : lupd_taken_q[s];
   end
 
   // LUPD LATE LEVEL AND WRITE-BACK
@@ -363,7 +394,7 @@ module sbr_level_update
   level_t      late_level_a;
 
   always_comb begin
-    final_word = lupd_word_q;
+    final_word = lupd_word;
     if (lupd_slot_q[0].late)
       final_word[0] = word_update(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a, lupd_reject_q);
     if (lupd_slot_q[1].late)
@@ -377,23 +408,17 @@ module sbr_level_update
   assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);
 
   // LEVELS NEAR A BOUND
-  // A level counts as near at 240 orders or 2,097,152 contracts. An event
-  // changes a level by at most one order and 2,097,150 contracts, and DEC
-  // reads the count up to six events before the bound check that it
-  // guards, so a level that the check can refuse was near when DEC read it.
-  function automatic logic level_near(input level_t level);
-    return level.count[7:4] == 4'hF || level.quantity[23:21] != '0;
-  endfunction
-
   logic [12:0] near_count_q;
   logic [3:0]  near_rise_q;
   logic [3:0]  near_fall_q;
-  logic [63:0] old_word [2];
+  logic [1:0]  old_near [2];
   logic [12:0] near_count_next;
 
   always_comb begin
     for (int s = 0; s < 2; s++)
-      old_word[s] = lupd_slot_q[s].late ? read_data[lupd_slot_q[s].bank] : lupd_old_q[s];
+      for (int h = 0; h < 2; h++)
+        old_near[s][h] = lupd_slot_q[s].late ? level_near(level_half(read_data[lupd_slot_q[s].bank], 1'(h)))
+                                             : lupd_old_near_q[s][h];
     near_count_next = near_count_q;
     for (int e = 0; e < 4; e++)
       near_count_next = near_count_next + {12'b0, near_rise_q[e]} - {12'b0, near_fall_q[e]};
@@ -411,10 +436,10 @@ module sbr_level_update
         for (int h = 0; h < 2; h++) begin
           near_rise_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
                                     && level_near(level_half(final_word[s], 1'(h)))
-                                    && !level_near(level_half(old_word[s], 1'(h)));
+                                    && !old_near[s][h];
           near_fall_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
                                     && !level_near(level_half(final_word[s], 1'(h)))
-                                    && level_near(level_half(old_word[s], 1'(h)));
+                                    && old_near[s][h];
         end
       near_count_q <= near_count_next;
       near_q <= near_count_next != '0;
