@@ -25,7 +25,7 @@ Issue               decode, contention and full-buffer check at DEC, fill-beat s
 Fill lanes          ``FILL_LANES`` lanes (2 built, 4 allowed), each with a crossbar path to all order and journal banks
 Order table         8 banks of ``fakeram_256x128``, one bank port each with a two-entry posted-write buffer
 Journal             4 banks of ``fakeram_256x64``, one bank port each with a two-entry posted-write buffer, and the journal match module
-Level table         8 banks of ``fakeram_256x64``, each with a four-entry posted-write buffer, two level-update slots and the ORET freeze
+Level table         8 banks of ``fakeram_256x64``, each with a five-entry posted-write buffer, two level-update slots, the ORET freeze and the near-bound count
 Occupancy map       one ``fakeregfile_128x64`` (one read and one masked write port) and the best-price encoder
 Rollback sequencer  one sweep pointer per journal bank, expiry queue, time counter
 Configuration       registers and counters of the interface note, per-instrument order counts
@@ -51,24 +51,44 @@ IN     0     event hashed and registered in the skid at the west edge
 DEC    1     decode, contention and full-buffer check, lane split, fill pacing, TIMEOUT beat insertion
 OREQ   2     request crosses the highway to the order and journal bank ports
 ORD    3     order set and journal set read
-ORET   4     sets returned and corrected, tag compare of both ways, level address from the record or the add beat, level read issued, ORET freeze
-JM     5     journal match, level word returned, level update and bound check, order and journal writes posted
-LUPD   6     late level read applied, level writes posted, occupancy read address
-OCC    7     occupancy row, the event's own bits applied, best-price encode
+ORET   4     sets returned and corrected, tag compare of both ways, level address from the record or the add beat registered, ORET freeze
+JM     5     journal match, level read issued from registers, journal write posted, order write formed for both outcomes of the bound check
+LCHK   6     level word returned, level update and bound check, order write posted, occupancy read address
+LUPD   7     late level read applied, level writes posted, occupancy row with the event's own bits, best-price encode
 OUT    8     update beat registered at the east edge
 ====== ===== =======================================================================
 
-ORET drives the level macro address directly, and the level word returns in
-JM. The level update and the bound check of an add or a quantity increase are
-made there in one cycle, before the order write is posted, so no write needs
-undoing. The results are written to the level bank's posted-write buffer at
+The level read has a stage of its own. ORET registers the candidate level
+words of the event (instrument, side and tick), and the level macros are
+driven from these registers in JM. The level word returns in LCHK, where the
+level update and the bound check of an add or a quantity increase are made in
+one cycle. The results are written to the level bank's posted-write buffer at
 the end of LUPD.
+
+The order write is formed in JM for both outcomes of the bound check and waits
+one cycle in its lane. LCHK decides it, and it is posted to the order bank at
+the end of LCHK, so no write needs undoing. The journal write does not depend
+on the bound check and is posted at the end of JM.
 
 The level update is a one-cycle loop. A word written by the event one cycle
 ahead is not yet in the bank, and its result register replaces the read word.
 Words written by events further ahead are still in the posted-write buffer,
 which corrects the read. Two level-changing events on one level bank in
 adjacent cycles therefore need no hold.
+
+Order writes reach an ORET event from two lane registers:
+
+=============== ============================================ =================
+Register        Holds                                        Event ahead by
+=============== ============================================ =================
+waiting write   the write of the LCHK event, both outcomes   2 cycles
+posted write    the decided write, as it enters the bank     3 cycles
+=============== ============================================ =================
+
+The waiting write is forwarded as if the bound check passes. This is correct
+only when the check cannot fail, and DEC ensures it with the bound-check hold
+(see Level bounds). Writes of events further ahead are corrected in the bank
+port.
 
 The journal match is kept in its own module (``sbr_journal_match``) with its
 registers named. It compares the slot of the order with both entries of the
@@ -145,14 +165,14 @@ buffer. This is reached only when one bank is busy in every cycle (fills into
 one journal bank every second cycle, together with its sweep reads).
 
 For level banks the block is faster than that model. The level update loop
-in JM makes adjacent use of one level bank correct without a hold, and the
+in LCHK makes adjacent use of one level bank correct without a hold, and the
 ORET freeze is raised from registers only:
 
-- a level bank has three writes outstanding (the ORET event adds at most two,
-  and the buffer holds four);
+- a level bank has four writes outstanding in its buffer, JM, LCHK and LUPD
+  (the ORET event adds at most two, and the buffer holds five);
 - the event in JM has two levels in one level bank at different rows. The
-  level without the bound check is read one cycle late, during JM, and the
-  event behind it waits one cycle.
+  level without the bound check is read one cycle late, during LCHK, and the
+  event behind it waits one cycle, so that it does not read in that cycle.
 
 The freeze holds IN to ORET for one cycle while JM and the later stages go
 on. A frozen read at OREQ is repeated, because the freeze is known too late to
@@ -176,13 +196,17 @@ Each order and journal bank port follows these rules:
 Writes are whole words. The posted-write buffer has two entries. A repeated
 frozen read and a forced sweep read can each take a cycle ahead of the
 drains, so one bank can miss two drain slots in a row, and one entry would
-overflow. A level bank port has four entries, because the two level slots of
-one event can write one bank in the same cycle.
+overflow. A level bank port has five entries, because the two level slots of
+one event can write one bank in the same cycle and three stages hold writes
+that are not yet in the buffer. With four entries the freeze for outstanding
+writes held events of the testbench's workload run.
 
-The occupancy map is read at the end of LUPD, at the same edge at which the
+The occupancy map is read at the end of LCHK, at the same edge at which the
 event ahead writes its bits, and the register file then returns the old row.
-OCC therefore forwards the bits written in the previous cycle. Events on one
-instrument and side in adjacent cycles need no hold.
+LUPD therefore forwards the bits written in the previous cycle. Events on one
+instrument and side in adjacent cycles need no hold. The event's own bits come
+from its level results in LUPD, and for a level read late they come from the
+returned word in the same cycle.
 
 The rollback sequencer reads a journal bank in a cycle with no event read, an
 empty posted-write buffer and no arriving write. A forced sweep read (see
@@ -202,11 +226,26 @@ clock is no longer bounded by a tag compare, a 20-bit subtract and a select in
 one cycle. The second fill of a beat that shares an order or journal bank with
 the first issues two cycles after it, by the same rule.
 
-The level update stays a one-cycle loop in JM, as in the plan. A first
-version froze ORET for adjacent use of one level bank, but that decision
-needed the hit record's level bank and fanned out to every front register and
-bank port, and it was the longest path of the block in synthesis and in
-placement. The freeze now comes from registers only, as described above.
+The level update stays a one-cycle loop, as in the plan, and now runs in
+LCHK. A first version froze ORET for adjacent use of one level bank, but that
+decision needed the hit record's level bank and fanned out to every front
+register and bank port, and it was the longest path of the block in synthesis
+and in placement. The freeze now comes from registers only, as described
+above.
+
+The plan's LRD stage is back. With the level read issued from ORET, the
+longest path ran from a lane's forwarding register through the tag compare,
+the record's price, the tick subtract, the level bank number and the address
+mux to the level macro pins, and placement put about 600 ps of wire and
+buffers on it (runs record *First placements at 900 MHz*). The level macros
+are now driven from registers, and the bound check moves to LCHK, one cycle
+after JM. Two changes keep the latency at 9 cycles:
+
+- The order write waits one cycle in its lane for the bound check, instead of
+  a stage being added for every event.
+- The occupancy read moves from the end of LUPD to the end of LCHK, and the
+  occupancy row and best-price encode share LUPD with the late level read, so
+  the OCC stage is gone.
 
 Latency and throughput
 ----------------------
@@ -216,8 +255,9 @@ measured in the testbench's workload run, and the interface note allows 11.
 The two spare cycles are kept for repeater stages on the longest crossings, if
 the floorplan needs them. TIMEOUT beats take the same 9 cycles. A hold adds
 its cycles to the events behind it: contention or a full posted-write buffer
-at DEC, the ORET freeze, fill pacing, an inserted TIMEOUT beat, a journal bank
-waiting for its guaranteed sweep and a configuration beat.
+at DEC, the bound-check hold at DEC, the ORET freeze, fill pacing, an
+inserted TIMEOUT beat, a journal bank waiting for its guaranteed sweep and a
+configuration beat.
 
 Without contention the block takes one event per cycle. ``FILL_LANES`` is 2,
 one lane pair, and fill beats are taken one every second cycle. The ingress
@@ -303,12 +343,41 @@ Level bounds
 The count of a level is 8 bits and its quantity 24 bits. A level holds at
 most 255 orders and 16,777,215 contracts. An order holds at most 1,048,575
 contracts (20 bits), so 17 full orders pass the quantity bound. An add, or a
-modify that would pass either bound, is rejected with ``REJ_BOUND`` at JM,
+modify that would pass either bound, is rejected with ``REJ_BOUND`` at LCHK,
 before its order write is posted. A rollback cannot be refused. A level that
 it would take past 16,777,215 is held there and ``COUNT_SATURATE`` counts it.
 A decrease that would take a level below 0 leaves it at 0. After a saturated
 rollback a level can hold less than the sum of its orders, and it is exact again
 once it is empty (see Protocol models).
+
+Bound-check hold
+~~~~~~~~~~~~~~~~
+
+An event two cycles behind an add or modify on the same order set reaches
+ORET while that write waits in LCHK, and it takes the write as if the check
+passes. A failed check would then leave the event acting on an order that
+does not rest, or on a quantity that was not applied. For example, a level
+holds 255 orders, an add of order X with quantity 10 is taken, and a delete of
+X follows two cycles later. The delete would take 10 contracts and one order
+from the level, the add would be refused, and the level would show 254 orders
+with 255 resting. Without the forwarding the delete would miss X whenever the
+add is applied.
+
+DEC therefore holds an event for one cycle when one of its order sets is that
+of an add or modify at OREQ, two cycles ahead, while any level is near a
+bound. The held event reaches ORET one cycle later and takes the decided
+write from the posted-write register.
+
+A level is near a bound at 240 orders or 2,097,152 contracts. The level update
+counts the near levels from the old and new words of each write-back in LUPD,
+and the count is registered twice, so DEC reads it up to six events before the
+check that it guards. An event changes a level by at most one order and
+2,097,150 contracts (a rollback and a new quantity). A check refuses a level
+of 255 orders, or one of more than 15,728,640 contracts before the change. Six
+events bring a level from below 240 orders to at most 245, and from below
+2,097,152 contracts to at most 14,680,051, so no check can fail while the
+count is 0. The testbench's workload run never reaches a near level and sees
+no bound-check hold.
 
 Reset and start
 ---------------
@@ -518,9 +587,10 @@ entry, which is enough for events with one level.
 
 The model was written for the first RTL structure, with an ORET freeze for
 adjacent use of one level bank, one-entry posted-write buffers and sweep
-reads only into an idle bank. The level update loop in JM, the two-entry
-buffers, the register-only freeze and the forced sweep read are not in the
-model, and they rest on the testbench and the RTL assertions.
+reads only into an idle bank. The level read stage with the order write
+waiting for the bound check, the bound-check hold, the level update loop, the
+two-entry buffers, the register-only freeze and the forced sweep read are not
+in the model, and they rest on the testbench and the RTL assertions.
 
 Each counterexample of a broken copy is listed in the design review under its
 finding, with the testbench case that covers it or a note that none does yet.
