@@ -302,6 +302,17 @@ module sbr_level_update
     return result;
   endfunction
 
+  // Whether the level keeps an order after the change, without the count
+  // adder.
+  function automatic logic level_occupied(input level_t level, input level_op_t op, input logic rejected);
+    if (rejected || op.gain == op.lose)
+      return level.count != '0;
+    else if (op.gain)
+      return level.count != 8'hFF;
+    else
+      return level.count != 8'h01;
+  endfunction
+
   function automatic logic level_fails(input level_t level, input level_op_t op);
     logic [25:0] sum;
     sum = level_sum(level, op);
@@ -460,19 +471,32 @@ module sbr_level_update
   end
 
   // OCCUPANCY BITS AND LEVELS
+  // The bit of a level read late comes from the returned word, not from the
+  // count after the change.
+  logic occupied_a;
+  logic occupied_b;
+
   assign value_a = level_half(final_word[0], lupd_decision_q.level_a.tick[0]);
   assign value_b = level_half(lupd_b_in_slot_q ? final_word[1] : final_word[0], lupd_decision_q.level_b.tick[0]);
 
   always_comb begin
+    occupied_a = value_a.count != '0;
+    if (lupd_slot_q[0].late)
+      occupied_a = level_occupied(level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]),
+                                  lupd_decision_q.level_a, lupd_reject_q);
+    occupied_b = value_b.count != '0;
+    if (lupd_b_in_slot_q && lupd_slot_q[1].late)
+      occupied_b = level_occupied(level_half(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b.tick[0]),
+                                  lupd_decision_q.level_b, lupd_reject_q);
     own_mask = '0;
     own_data = '0;
     if (lupd_valid_q && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer) begin
       own_mask[lupd_decision_q.level_a.tick] = 1'b1;
-      own_data[lupd_decision_q.level_a.tick] = value_a.count != '0;
+      own_data[lupd_decision_q.level_a.tick] = occupied_a;
     end
     if (lupd_valid_q && lupd_decision_q.level_b.valid && lupd_decision_q.level_b.writer) begin
       own_mask[lupd_decision_q.level_b.tick] = 1'b1;
-      own_data[lupd_decision_q.level_b.tick] = value_b.count != '0;
+      own_data[lupd_decision_q.level_b.tick] = occupied_b;
     end
   end
 

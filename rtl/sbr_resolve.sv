@@ -26,7 +26,7 @@ module sbr_resolve
     logic        side;
     logic [3:0]  status;
     logic        level_valid;
-    logic [5:0]  tick;
+    logic [15:0] price;
   } carry_t;
 
   carry_t carry_q;
@@ -238,7 +238,7 @@ module sbr_resolve
           decision.same_level = carry_q.level_valid && decision.level_a.valid
                                 && carry_q.instrument == decision.level_a.instrument
                                 && carry_q.side == decision.level_a.side
-                                && carry_q.tick == decision.level_a.tick;
+                                && carry_q.price == decision.level_a.price;
         end
         else begin
           decision.status = first_status;
@@ -252,8 +252,10 @@ module sbr_resolve
                                  + {1'b0, slot.access1.valid && second_code == FILL2_UNJOURNALED};
           first_level = fill_level(first, first_apply, slot.access0.quantity);
           second_level = fill_level(second, second_action.fill, slot.access1.quantity);
+          // Levels in the window are compared by price, which does not wait
+          // for the window subtract.
           if (first_level.valid && second_level.valid && first_level.instrument == second_level.instrument
-              && first_level.side == second_level.side && first_level.tick == second_level.tick) begin
+              && first_level.side == second_level.side && first_level.price == second_level.price) begin
             first_level.extra = slot.access1.quantity;
             second_level = '0;
           end
@@ -336,7 +338,8 @@ module sbr_resolve
     if (reset)
       carry_q <= '0;
     else if (!freeze && slot.valid && slot.split_first)
-      carry_q <= {first.found, first.record.instrument, first.record.side, first_status, decision.level_a.valid, first.old_tick};
+      carry_q <= {first.found, first.record.instrument, first.record.side, first_status, decision.level_a.valid,
+                  first.record.price};
   end
 
 endmodule
