@@ -179,9 +179,16 @@ Later changes of the architecture
      - The bound check needs the level word, which the plan reads at LRD,
        after the order write has been posted at JM.
      - High
-     - The level read is issued from ORET and the word returns in JM, so the
-       bound check is made in JM before the order write is posted.
-     - Testbench run ``directed_b`` (adds and modifies at both bounds).
+     - The level read is issued at JM from registers and the word returns in
+       LCHK. The order write is formed in JM for both outcomes of the bound
+       check and waits one cycle in its lane, so it is posted after the check.
+       An event two cycles behind an add or modify on its set would take the
+       waiting write before the check, so DEC holds it for one cycle while
+       any level is near a bound, and the RTL asserts that no forwarded
+       waiting write is refused.
+     - Testbench runs ``directed_b`` (adds and modifies at both bounds) and
+       ``directed_c`` (refused adds and modifies at a full level, each
+       followed by an event on the same order).
    * - 16
      - Synthesis with four fill lanes gave 112,140 cells against the planned
        50,000.
@@ -198,11 +205,11 @@ Later changes of the architecture
        port. It was the longest path of the block in synthesis and in the
        first placement.
      - High
-     - The level update is a one-cycle loop in JM. The result register of the
-       event one cycle ahead replaces the read word, and the level bank's
-       four-entry posted-write buffer corrects it for events further ahead.
-       The freeze comes from registers only: a level bank with three writes
-       outstanding, or a late read at JM. Level-bank contention no longer
+     - The level update is a one-cycle loop in LCHK. The result register of
+       the event one cycle ahead replaces the read word, and the level bank's
+       five-entry posted-write buffer corrects it for events further ahead.
+       The freeze comes from registers only: a level bank with four writes
+       outstanding, or a late read at LCHK. Level-bank contention no longer
        holds, so the block is faster than the interface note's contention
        model for level banks.
      - Testbench runs ``directed_a`` (consecutive events on one level bank at
