@@ -69,6 +69,16 @@ named in the last column.
      - not run
      - 70,380
      - 2026-12-22-place.rst
+   * - place-level-a
+     - global placement
+     - 116,129
+     - -684.1
+     - -1,932
+     - not run
+     - not run
+     - not run
+     - 72,472
+     - 2026-12-23-level-stage.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted

@@ -49,9 +49,12 @@ The design is not signed off. What stands:
 
 Open:
 
-- Placed timing misses the placement bar by a wide margin (-678.5 ps against
-  -56 ps). The level read is issued from ORET, behind the tag compare and the
-  window subtract, and needs a stage of its own (see the run record).
+- Placed timing misses the placement bar by a wide margin. The level read now
+  has a stage of its own and its path is off the top, but the placement of
+  that RTL gives -684.1 ps against -56 ps, with the late level read in LUPD,
+  the ORET remainder and the freeze crossing to the west edge as the worst
+  paths (run record 2026-12-23-level-stage). Synthesis gives 107,209 cells,
+  above the ceiling of 100,000.
 - The block has about twice the planned 50,000 instances, mostly registers in
   the bank ports, the lanes and the output FIFO.
 - Scan stitching (16 chains) passed the shift check and the four-state check
