@@ -174,6 +174,10 @@ ORET freeze is raised from registers only:
   level without the bound check is read one cycle late, during LCHK, and the
   event behind it waits one cycle, so that it does not read in that cycle.
 
+The buffer entries of the next cycle and the writes of the events that will
+be in LCHK and LUPD are summed one cycle ahead, so that the freeze cycle adds
+only the writes of the JM event.
+
 The freeze holds IN to ORET for one cycle while JM and the later stages go
 on. A frozen read at OREQ is repeated, because the freeze is known too late to
 change the macro's next operation, and a frozen ORET event keeps its

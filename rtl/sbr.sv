@@ -383,7 +383,7 @@ module sbr
   logic [7:0]       level_read_valid;
   logic [7:0][7:0]  level_read_row;
   logic [7:0][63:0] level_read_data;
-  logic [7:0][2:0]  level_buffer_count;
+  logic [7:0][2:0]  level_buffer_next;
   logic [7:0][1:0]       level_deposit_valid;
   logic [7:0][1:0][7:0]  level_deposit_row;
   logic [7:0][1:0][63:0] level_deposit_data;
@@ -401,7 +401,7 @@ module sbr
     .oret_read_a  (oret_read_a),
     .oret_read_b  (oret_read_b),
     .oret_read_b_first(oret_read_b_first),
-    .buffer_count (level_buffer_count),
+    .buffer_next  (level_buffer_next),
     .freeze       (freeze),
     .near         (near),
     .read_valid   (level_read_valid),
@@ -431,7 +431,7 @@ module sbr
       .deposit_row  (level_deposit_row[i]),
       .deposit_data (level_deposit_data[i]),
       .read_data    (level_read_data[i]),
-      .buffer_count (level_buffer_count[i])
+      .buffer_next  (level_buffer_next[i])
     );
   end
 

@@ -13,7 +13,7 @@ module sbr_level_bank
   input  logic [1:0][7:0]  deposit_row,
   input  logic [1:0][63:0] deposit_data,
   output logic [63:0] read_data,
-  output logic [2:0]  buffer_count
+  output logic [2:0]  buffer_next      // entries in use from the next cycle
 );
 
   localparam int DEPTH = LEVEL_BUFFER_DEPTH;
@@ -143,6 +143,10 @@ module sbr_level_bank
     assign data_q[i] = entry_data_q;
   end
 
+  logic [DEPTH-1:0] next_valid;
+
+  assign next_valid = kept | into[0] | into[1];
+
   always_ff @(posedge clk) begin
     if (reset || init_active) begin
       valid_q <= '0;
@@ -150,7 +154,7 @@ module sbr_level_bank
       overwritten_q <= 1'b0;
     end
     else begin
-      valid_q <= kept | into[0] | into[1];
+      valid_q <= next_valid;
       written_q <= drain;
       overwritten_q <= into[0][drain_index] || into[1][drain_index];
     end
@@ -158,9 +162,10 @@ module sbr_level_bank
   end
 
   always_comb begin
-    buffer_count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      buffer_count = buffer_count + {2'b0, valid_q[i]};
+    buffer_next = '0;
+    if (!(reset || init_active))
+      for (int i = 0; i < DEPTH; i++)
+        buffer_next = buffer_next + {2'b0, next_valid[i]};
   end
 
   // CHECKS

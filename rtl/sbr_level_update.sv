@@ -10,7 +10,7 @@ module sbr_level_update
   input  level_read_t           oret_read_a,
   input  level_read_t           oret_read_b,
   input  logic                  oret_read_b_first,
-  input  logic [7:0][2:0]       buffer_count,
+  input  logic [7:0][2:0]       buffer_next,
   output logic                  freeze,
   output logic                  near,
   // JM
@@ -142,20 +142,31 @@ module sbr_level_update
   // next event would meet at JM, and for a level bank with four writes
   // outstanding (the ORET event adds at most two, and the buffer holds
   // five).
+  // The buffer entries and the writes of the LCHK and LUPD events are summed
+  // one cycle ahead, and the freeze cycle adds only the JM writes.
+  logic [7:0][3:0] ahead_q;
   logic [7:0][3:0] outstanding;
   logic            issue_late;
   logic            crowded;
 
+  always_ff @(posedge clk) begin
+    if (reset)
+      ahead_q <= '0;
+    else
+      for (int k = 0; k < 8; k++)
+        ahead_q[k] <= {1'b0, buffer_next[k]}
+                      + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
+                      + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
+                      + {3'b0, check_valid_q && check_slot_q[0].valid && check_slot_q[0].writer && check_slot_q[0].bank == 3'(k)}
+                      + {3'b0, check_valid_q && check_slot_q[1].valid && check_slot_q[1].writer && check_slot_q[1].bank == 3'(k)};
+  end
+
   always_comb begin
     crowded = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      outstanding[k] = {1'b0, buffer_count[k]}
+      outstanding[k] = ahead_q[k]
                        + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
-                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
-                       + {3'b0, check_valid_q && check_slot_q[0].valid && check_slot_q[0].writer && check_slot_q[0].bank == 3'(k)}
-                       + {3'b0, check_valid_q && check_slot_q[1].valid && check_slot_q[1].writer && check_slot_q[1].bank == 3'(k)}
-                       + {3'b0, lupd_valid_q && lupd_slot_q[0].valid && lupd_slot_q[0].writer && lupd_slot_q[0].bank == 3'(k)}
-                       + {3'b0, lupd_valid_q && lupd_slot_q[1].valid && lupd_slot_q[1].writer && lupd_slot_q[1].bank == 3'(k)};
+                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)};
       if (outstanding[k] >= 4'(LEVEL_BUFFER_DEPTH - 1))
         crowded = 1'b1;
     end
