@@ -38,20 +38,28 @@ with the specification's constraints and no wires.
 Worst endpoints after placement
 -------------------------------
 
-========================================== ============ ==========
-Endpoint group                             Stage ended  WNS (ps)
-========================================== ============ ==========
-level bank buffer entries (data)           LUPD         -684.1
-``out_report`` levels                      LUPD         -663.8
-occupancy best tick and valid              LUPD         -643.7
-near-bound flags                           LUPD         -609.5
-level read registers (decision)            ORET         -563.5
-lane posted-write valids                   LCHK         -560.3
-level update results                       LCHK         -510.4
-order bank read rows                       DEC          -446.7
-ingress skid pointers                      IN           -461.6
-egress FIFO array                          OUT          -393.4
-========================================== ============ ==========
+The place-lanes2-c column comes from a placement of commit b4a82b2 (the RTL of
+that run) repeated in this pass, which gave the same -678.5 ps and -1,471 ns.
+
+========================================== ============ ================ ===============
+Endpoint group                             Stage ended  place-lanes2-c   place-level-a
+========================================== ============ ================ ===============
+level macro pins (``ce_in``, ``addr_in``)  ORET, now JM -678.5           passes
+egress FIFO array                          OUT          -623.0           -393.4
+level bank read correction row             ORET, now JM -618.4           passes
+level bank buffer entries (data)           LUPD         -580.7           -684.1
+levels of the update beat                  LUPD         -577.6           -663.8
+occupancy best tick and valid              LUPD         (in OCC)         -643.7
+near-bound flags                           LUPD         (new)            -609.5
+level read registers (decision)            ORET         (new)            -563.5
+lane posted-write valids                   LCHK         -555.8           -560.3
+level update results                       LCHK         -532.8           -510.4
+ingress skid pointers                      IN           above -520       -461.6
+order bank read rows                       DEC          above -520       -446.7
+========================================== ============ ================ ===============
+
+Slacks are the worst of each group, in ps. "Above -520" means that the group is
+not among the 1,000 worst endpoints of that run.
 
 A bounded timing repair on the placed database (``repair_timing -setup
 -max_passes 3``, without legalization) took the worst slack to -489.2 ps and
@@ -63,7 +71,9 @@ Diagnosis
 The path of the first placements, from a lane register through the tag
 compare and the tick subtract to the level macro pins, is gone. Its remainder
 ends at the level read registers at -563.5 ps, behind the lane forwarding and
-the fan-out of the set bits along the highway.
+the fan-out of the set bits along the highway. The worst slack is 5.6 ps worse
+than before and the TNS 461 ns worse, because the late level read paths lost
+about 100 ps and the five-entry level buffers add failing endpoints.
 
 The worst path is now a late level read in LUPD. It runs from the level
 bank's read correction through the level update's bank select, the level
