@@ -44,9 +44,9 @@ that run) repeated in this pass, which gave the same -678.5 ps and -1,471 ns.
 ========================================== ============ ================ ===============
 Endpoint group                             Stage ended  place-lanes2-c   place-level-a
 ========================================== ============ ================ ===============
-level macro pins (``ce_in``, ``addr_in``)  ORET, now JM -678.5           passes
+level macro pins                           ORET, now JM -678.5           -13.5
 egress FIFO array                          OUT          -623.0           -393.4
-level bank read correction row             ORET, now JM -618.4           passes
+level bank read correction row             ORET, now JM -618.4           +47.6
 level bank buffer entries (data)           LUPD         -580.7           -684.1
 levels of the update beat                  LUPD         -577.6           -663.8
 occupancy best tick and valid              LUPD         (in OCC)         -643.7
