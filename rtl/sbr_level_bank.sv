@@ -13,10 +13,11 @@ module sbr_level_bank
   input  logic [1:0][7:0]  deposit_row,
   input  logic [1:0][63:0] deposit_data,
   output logic [63:0] read_data,
-  output logic [2:0]  buffer_count
+  output logic [2:0]  buffer_next      // entries in use from the next cycle
 );
 
   localparam int DEPTH = LEVEL_BUFFER_DEPTH;
+  localparam int INDEX = $clog2(DEPTH);
 
   logic [DEPTH-1:0] valid_q;
   logic [7:0]       row_q [DEPTH];
@@ -26,12 +27,12 @@ module sbr_level_bank
   // An entry stays valid for one cycle after its write, and is released from
   // a register, so the late read request never reaches the buffer logic.
   logic             written_q;
-  logic [1:0]       written_index_q;
+  logic [INDEX-1:0] written_index_q;
   logic             overwritten_q;
   logic [DEPTH-1:0] released;
   logic [DEPTH-1:0] pending;
   logic             drain;
-  logic [1:0]       drain_index;
+  logic [INDEX-1:0] drain_index;
 
   always_comb begin
     released = '0;
@@ -41,7 +42,7 @@ module sbr_level_bank
     drain_index = '0;
     for (int i = DEPTH - 1; i >= 0; i--)
       if (pending[i])
-        drain_index = 2'(i);
+        drain_index = INDEX'(i);
   end
 
   assign drain = !init_active && !read_valid && pending != '0;
@@ -69,17 +70,25 @@ module sbr_level_bank
 
   // READ CORRECTION
   // A released entry holds what the macro holds, so it may still correct.
-  logic [7:0] last_row_q;
+  // The entry select is resolved from registers, and the macro data meets
+  // a single mux.
+  logic [7:0]       last_row_q;
+  logic [DEPTH-1:0] correct;
+  logic [63:0]      correct_data;
 
   always_ff @(posedge clk) begin
     last_row_q <= sram_addr;
   end
 
   always_comb begin
-    read_data = sram_rdata;
+    correct = '0;
     for (int i = 0; i < DEPTH; i++)
       if (valid_q[i] && row_q[i] == last_row_q)
-        read_data = data_q[i];
+        correct = DEPTH'(1) << i;
+    correct_data = '0;
+    for (int i = 0; i < DEPTH; i++)
+      correct_data = correct_data | (data_q[i] & {64{correct[i]}});
+    read_data = correct != '0 ? correct_data : sram_rdata;
   end
 
   // BUFFER
@@ -134,6 +143,10 @@ module sbr_level_bank
     assign data_q[i] = entry_data_q;
   end
 
+  logic [DEPTH-1:0] next_valid;
+
+  assign next_valid = kept | into[0] | into[1];
+
   always_ff @(posedge clk) begin
     if (reset || init_active) begin
       valid_q <= '0;
@@ -141,7 +154,7 @@ module sbr_level_bank
       overwritten_q <= 1'b0;
     end
     else begin
-      valid_q <= kept | into[0] | into[1];
+      valid_q <= next_valid;
       written_q <= drain;
       overwritten_q <= into[0][drain_index] || into[1][drain_index];
     end
@@ -149,9 +162,10 @@ module sbr_level_bank
   end
 
   always_comb begin
-    buffer_count = '0;
-    for (int i = 0; i < DEPTH; i++)
-      buffer_count = buffer_count + {2'b0, valid_q[i]};
+    buffer_next = '0;
+    if (!(reset || init_active))
+      for (int i = 0; i < DEPTH; i++)
+        buffer_next = buffer_next + {2'b0, next_valid[i]};
   end
 
   // CHECKS
