@@ -45,10 +45,13 @@ if {[sta::worst_slack -max] > -111} {
 } else {
     utl::warn FLW 405 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
 }
+# Hold is repaired on placement parasitics. On routed ones every hold buffer reran the global router on
+# its nets, and the repair had not ended after 40 minutes.
+estimate_parasitics -placement
+global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
 detailed_placement
 set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
 check_placement
