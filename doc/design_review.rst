@@ -165,7 +165,9 @@ Later changes of the architecture
      - The TIMEOUT beat re-checks valid, slot and timestamp at JM and restores
        the quantity read there.
      - Journal model (broken copies ``no-expiry-check`` and
-       ``sweep-quantity``). Testbench cases for both are not yet covered.
+       ``sweep-quantity``). Testbench run ``directed_c`` (a confirm and a new
+       fill of the same order offered -24 to +6 cycles around the sweep of
+       the set, row 24). A fill merged into an expired entry is not directed.
    * - 14
      - After a saturated rollback the level counts on modulo 2^24. When its
        orders leave, the empty level keeps a quantity near 2^24 and refuses
@@ -217,7 +219,9 @@ Later changes of the architecture
        distances 0 to 4, and events whose two levels share a level bank) and
        ``random``, with the RTL assertions on the level buffer and the late
        read. The pipeline model does not contain the loop. A directed case
-       with three writes outstanding in one level bank is not yet covered.
+       with events at a new row of level bank 1 in every cycle is in
+       ``directed_a``. The testbench cannot see the freeze, so that its
+       outstanding-write case is reached there is not confirmed.
    * - 18
      - With the freeze in ``ev_ready`` the path from the middle of the block
        to the west edge is too long. Without it, a beat can be taken in a
@@ -261,3 +265,83 @@ Later changes of the architecture
        ``directed_c`` (fills into one journal bank every second cycle while the
        sweep runs). The bound at a timeout of 254 under load, and the wait of
        expired entries for insertion, are not yet covered.
+
+Findings of the second review of the plan
+-----------------------------------------
+
+A second review worked concrete cases through the plan. Each case below held
+for the plan, and the table gives the design's answer as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 22
+     - A level holds 255 orders. An add at that level is taken and a delete of
+       the same order one cycle later. If the delete sees the add by
+       forwarding before the add's bound check refuses it, the level loses an
+       order that still rests. If unchecked adds are not forwarded, the delete
+       misses an accepted add. A refused modify fails the same way.
+     - High
+     - The order write waits in its lane until the bound check in LCHK
+       decides it. The waiting write is forwarded as if the check passes, and
+       while any level is near a bound (240 orders or 2,097,152 contracts,
+       counted from every level write-back) DEC holds an event whose order set
+       has an add or modify two cycles ahead, so a refusal can never meet a
+       forwarded write. An RTL assertion checks that no forwarded write is
+       refused.
+     - Testbench run ``directed_b`` (refused adds at the 255-order bound and
+       at the quantity bound, followed 0 to 3 cycles later by a delete, a
+       modify, a fill or a new add of the same order, and refused modifies
+       with followers) and ``directed_c``, in which the hold is taken 270
+       times and the assertion fires with the hold disabled.
+   * - 23
+     - A window base write is taken a few cycles after an add of an empty
+       instrument. If the write checks the order count before the add is
+       counted, it is accepted, and the order later lowers the wrong level.
+     - Medium
+     - A configuration beat follows the event before it by three cycles, when
+       every count that the event changes is settled, and holds the ingress
+       until it has been applied. The interface note states the rule.
+     - Testbench run ``config`` (a ``WINDOW`` write 1 to 16 cycles after an
+       add, always refused, and an add just behind an accepted write, which
+       uses the new base).
+   * - 24
+     - An entry found expired is confirmed and then taken by a new fill of the
+       same order before its ``TIMEOUT`` beat arrives. A beat that checks only
+       valid and slot rolls back the new fill.
+     - High
+     - The beat carries the slot and timestamp that the sweep read, and JM
+       rolls back only when the entry, with forwarded writes, is pending with
+       the same slot and timestamp (row 13).
+     - Testbench run ``directed_c`` (a confirm and a new fill of 20 offered
+       -24 to +6 cycles around the measured sweep of the set, which always
+       leaves 70 contracts) and the journal model.
+   * - 25
+     - Registers in front of every SRAM input pin, as the plan proposes for
+       hold, add a cycle to every memory read, and latency becomes 12 cycles.
+     - Medium
+     - Not adopted. Read addresses and enables drive the SRAMs from the
+       pipeline registers, and the 50 ps of hold at the SRAM inputs is met by
+       hold buffers in the repair after the clock tree, whose cells are
+       counted in the layout runs.
+     - Testbench run ``workload`` (9 cycles for every event kind) and hold at
+       the SRAM pins in the sign-off timing of the routed runs.
+   * - 26
+     - Both entries of one journal set expire, and two ``TIMEOUT`` beats are
+       inserted in succession. An event already taken waits two cycles, and
+       its latency reaches 11 or more without contention.
+     - High
+     - A ``TIMEOUT`` beat enters DEC only with the skid empty, and the
+       ingress lowers ``ev_ready`` for one cycle for each beat to make that
+       gap, so no taken event waits for one. The RTL assertion
+       ``timeout_behind_beat`` holds it in every run.
+     - Testbench run ``timeout_pair`` (both entries of a set expiring in one
+       sweep read, and streams of ``TIMEOUT`` beats from two journal banks,
+       under contention-free traffic with the 11-cycle bound checked strictly).
+       Before the fix, 513 of 792 events in that run exceeded 11 cycles.
