@@ -11,7 +11,8 @@ ASAP7 = $(FLOW_HOME)/platforms/asap7
 # The thread count reaches the scripts by the environment, so that it does not enter the stage hashes.
 export SBR_THREADS = $(BACKEND_THREADS)
 
-# ROUTE_OPEN_TIMING=1 carries a pass to the GDS with setup open at global route.
+# ROUTE_OPEN_TIMING=1 carries a first pass to the GDS with setup open at global route and routing
+# violations left, so that every later check runs.
 ROUTE_OPEN_TIMING ?= 0
 export SBR_ROUTE_OPEN_TIMING = $(ROUTE_OPEN_TIMING)
 

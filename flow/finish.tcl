@@ -47,5 +47,9 @@ utl::info FLW 502 [format "final: %d route violations, setup %.1f ps, hold %.1f 
     $violations [sta::worst_slack -max] [sta::worst_slack -min]]
 
 if {$violations > 0} {
-    utl::error FLW 503 "$violations routing violations, see $report_dir/8_route_drc.rpt"
+    if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
+        utl::warn FLW 504 "$violations routing violations, see $report_dir/8_route_drc.rpt, carried on to the GDS"
+    } else {
+        utl::error FLW 503 "$violations routing violations, see $report_dir/8_route_drc.rpt"
+    }
 }
