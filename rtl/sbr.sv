@@ -401,6 +401,7 @@ module sbr
   logic [7:0][1:0][7:0]  level_deposit_row;
   logic [7:0][1:0][63:0] level_deposit_data;
   logic             saturated;
+  logic             level_hold;        // LUPD event waits one cycle for its late level
   level_t           value_a;
   level_t           value_b;
   logic [63:0]      own_mask;
@@ -425,6 +426,7 @@ module sbr
     .deposit_row  (level_deposit_row),
     .deposit_data (level_deposit_data),
     .saturated    (saturated),
+    .hold         (level_hold),
     .value_a      (value_a),
     .value_b      (value_b),
     .own_mask     (own_mask),
@@ -512,9 +514,11 @@ module sbr
   assign check_rejected = check_status >= ST_REJ_NOT_FOUND && check_status <= ST_REJ_FORMAT;
   assign check_counted = check_report.valid && !check_report.split_first;
 
-  // COUNTING, one cycle after LCHK (saturation one cycle after LUPD)
+  // COUNTING, one cycle after LCHK (saturation at LUPD)
   // A configuration beat follows the event before it by three cycles, so
-  // it still sees every count of the events ahead of it.
+  // it still sees every count of the events ahead of it. Saturation is
+  // counted without a register, because an event with a late level reports
+  // it one cycle later, in its second LUPD cycle.
   logic       count_reject_q;
   logic       count_rollback_q;
   logic       count_timeout_q;
@@ -522,7 +526,6 @@ module sbr
   logic       order_added_q;
   logic       order_removed_q;
   logic [4:0] order_instrument_q;
-  logic       count_saturate_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -532,7 +535,6 @@ module sbr
       count_unjournaled_q <= '0;
       order_added_q <= 1'b0;
       order_removed_q <= 1'b0;
-      count_saturate_q <= 1'b0;
     end
     else begin
       count_reject_q <= check_counted && check_rejected;
@@ -541,7 +543,6 @@ module sbr
       count_unjournaled_q <= check_report.valid ? check_unjournaled : 2'd0;
       order_added_q <= check_report.valid && check_added && !reject;
       order_removed_q <= check_report.valid && check_removed;
-      count_saturate_q <= saturated;
     end
     order_instrument_q <= check_report.instrument;
   end
@@ -559,7 +560,7 @@ module sbr
     .count_rollback   (count_rollback_q),
     .count_timeout    (count_timeout_q),
     .count_unjournaled(count_unjournaled_q),
-    .count_saturate   (count_saturate_q),
+    .count_saturate   (saturated),
     .order_added      (order_added_q),
     .order_removed    (order_removed_q),
     .order_instrument (order_instrument_q),
@@ -576,10 +577,17 @@ module sbr
   end
 
   // LUPD, OUT
-  report_t lupd_report;
-  report_t out_report;
-  logic    best_valid;
+  // An event with a late level stays in LUPD for one more cycle, which the
+  // ORET freeze has left empty behind it. Its occupancy row is read again in
+  // that cycle, since LCHK is idle and the register file gives no data
+  // without a read.
+  report_t    lupd_report;
+  report_t    out_report;
+  logic       best_valid;
   logic [5:0] best_tick;
+  logic       occ_read_valid;
+  logic [4:0] occ_read_instrument;
+  logic       occ_read_side;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -587,13 +595,25 @@ module sbr
       out_report.valid <= 1'b0;
     end
     else begin
-      lupd_report.valid <= lchk_report.valid;
-      out_report.valid <= lupd_report.valid;
+      lupd_report.valid <= level_hold || lchk_report.valid;
+      out_report.valid <= lupd_report.valid && !level_hold;
     end
-    lupd_report[$bits(report_t)-2:0] <= lchk_report[$bits(report_t)-2:0];
+    if (!level_hold)
+      lupd_report[$bits(report_t)-2:0] <= lchk_report[$bits(report_t)-2:0];
     out_report[$bits(report_t)-2:0] <= lupd_report[$bits(report_t)-2:0];
     out_report.a_level <= value_a;
     out_report.b_level <= value_b;
+  end
+
+  always_comb begin
+    occ_read_valid = lchk_report.valid && lchk_report.names_book;
+    occ_read_instrument = lchk_report.instrument;
+    occ_read_side = lchk_report.side;
+    if (level_hold) begin
+      occ_read_valid = lupd_report.names_book;
+      occ_read_instrument = lupd_report.instrument;
+      occ_read_side = lupd_report.side;
+    end
   end
 
   sbr_occupancy u_occupancy (
@@ -601,10 +621,10 @@ module sbr
     .reset          (reset),
     .init_active    (init_active),
     .init_row       (init_row),
-    .read_valid     (lchk_report.valid && lchk_report.names_book),
-    .read_instrument(lchk_report.instrument),
-    .read_side      (lchk_report.side),
-    .occ_valid      (lupd_report.valid && lupd_report.names_book),
+    .read_valid     (occ_read_valid),
+    .read_instrument(occ_read_instrument),
+    .read_side      (occ_read_side),
+    .occ_valid      (lupd_report.valid && lupd_report.names_book && !level_hold),
     .occ_instrument (lupd_report.instrument),
     .occ_side       (lupd_report.side),
     .own_mask       (own_mask),
@@ -650,6 +670,7 @@ module sbr
                                            && dec_slot.access0.bank[2:1] == dec_slot.access1.bank[2:1]));
       one_write_per_order_bank: assert (!order_write_clash);
       one_write_per_journal_bank: assert (!journal_write_clash);
+      late_level_behind_bubble: assert (!(level_hold && lchk_report.valid));
     end
   end
 

@@ -24,6 +24,7 @@ module sbr_level_update
   output logic [7:0][1:0][7:0]  deposit_row,
   output logic [7:0][1:0][63:0] deposit_data,
   output logic                  saturated,
+  output logic                  hold,
   // LUPD occupancy and report
   output level_t                value_a,
   output level_t                value_b,
@@ -34,7 +35,7 @@ module sbr_level_update
   typedef struct packed {
     logic       valid;
     logic       writer;
-    logic       late;       // read one cycle after the other slot, at LCHK
+    logic       late;       // read one cycle after the other slot, at LCHK, and updated one cycle later
     logic [2:0] bank;
     logic [7:0] row;
   } word_slot_t;
@@ -121,6 +122,7 @@ module sbr_level_update
 
   // STAGE STATE
   logic       check_valid_q;
+  logic       check_replay_q;   // the late slot of the LUPD event, in the idle LCHK cycle behind it
   decision_t  check_decision_q;
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
@@ -133,6 +135,7 @@ module sbr_level_update
   logic [63:0] lupd_taken_q [2];
   logic [63:0] lupd_kept_q [2];
   logic [63:0] lupd_word [2];
+  logic [1:0]  lupd_deposit;
   logic [1:0]  lupd_old_near_q [2];
   logic        near_q;
 
@@ -148,6 +151,12 @@ module sbr_level_update
   logic [7:0][3:0] outstanding;
   logic            issue_late;
   logic            crowded;
+  logic [1:0]      check_writes;
+
+  always_comb
+    for (int s = 0; s < 2; s++)
+      check_writes[s] = check_slot_q[s].valid && check_slot_q[s].writer
+                        && (check_valid_q || (check_replay_q && check_slot_q[s].late));
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -157,8 +166,8 @@ module sbr_level_update
         ahead_q[k] <= {1'b0, buffer_next[k]}
                       + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
-                      + {3'b0, check_valid_q && check_slot_q[0].valid && check_slot_q[0].writer && check_slot_q[0].bank == 3'(k)}
-                      + {3'b0, check_valid_q && check_slot_q[1].valid && check_slot_q[1].writer && check_slot_q[1].bank == 3'(k)};
+                      + {3'b0, check_writes[0] && check_slot_q[0].bank == 3'(k)}
+                      + {3'b0, check_writes[1] && check_slot_q[1].bank == 3'(k)};
   end
 
   always_comb begin
@@ -198,17 +207,31 @@ module sbr_level_update
     end
   end
 
+  // A late slot is updated by the LCHK logic in the cycle after its read,
+  // which the ORET freeze leaves idle, so the check registers keep the
+  // event for that cycle.
+  logic check_replay_next;
+
+  assign check_replay_next = check_valid_q && ((check_slot_q[0].valid && check_slot_q[0].late)
+                                               || (check_slot_q[1].valid && check_slot_q[1].late));
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       check_valid_q <= 1'b0;
-    else
+      check_replay_q <= 1'b0;
+    end
+    else begin
       check_valid_q <= issue_valid_q;
+      check_replay_q <= check_replay_next;
+    end
   end
 
   always_ff @(posedge clk) begin
-    check_decision_q <= issue_decision_q;
-    check_b_in_slot_q <= b_in_slot;
-    check_slot_q <= slot_word;
+    if (!check_replay_next) begin
+      check_decision_q <= issue_decision_q;
+      check_b_in_slot_q <= b_in_slot;
+      check_slot_q <= slot_word;
+    end
   end
 
   // LEVEL ARITHMETIC
@@ -280,20 +303,6 @@ module sbr_level_update
     return result;
   endfunction
 
-  function automatic logic [63:0] word_update(input logic [63:0] word, input level_op_t op, input logic rejected);
-    logic [63:0] result;
-    level_t      level;
-    level = level_half(word, op.tick[0]);
-    result = word;
-    if (op.valid) begin
-      if (op.tick[0])
-        result[63:32] = level_result(level, op, level_sum(level, op), rejected);
-      else
-        result[31:0] = level_result(level, op, level_sum(level, op), rejected);
-    end
-    return result;
-  endfunction
-
   // Each half of a slot's word meets at most one level, so two levels in one
   // word do not chain two adders.
   function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a, input logic a_here,
@@ -311,17 +320,6 @@ module sbr_level_update
         result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, level_sum(level_half(word, 1'(h)), op), rejected);
     end
     return result;
-  endfunction
-
-  // Whether the level keeps an order after the change, without the count
-  // adder.
-  function automatic logic level_occupied(input level_t level, input level_op_t op, input logic rejected);
-    if (rejected || op.gain == op.lose)
-      return level.count != '0;
-    else if (op.gain)
-      return level.count != 8'hFF;
-    else
-      return level.count != 8'h01;
   endfunction
 
   function automatic logic level_fails(input level_t level, input level_op_t op);
@@ -385,49 +383,51 @@ module sbr_level_update
                    && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
   end
 
+  // In the replay the other slot keeps the result that it wrote one cycle
+  // earlier, for the report and the occupancy bits, and is not written again.
   always_ff @(posedge clk) begin
     if (reset)
       lupd_valid_q <= 1'b0;
     else
-      lupd_valid_q <= check_valid_q;
+      lupd_valid_q <= check_valid_q || check_replay_q;
   end
 
   always_ff @(posedge clk) begin
-    lupd_decision_q <= check_decision_q;
-    lupd_b_in_slot_q <= check_b_in_slot_q;
-    lupd_slot_q <= check_slot_q;
-    lupd_reject_q <= reject;
-    lupd_saturated_q <= check_saturated && !check_slot_q[0].late;
-    lupd_taken_q <= taken_result;
-    lupd_kept_q <= kept_result;
-    for (int s = 0; s < 2; s++)
+    if (!check_replay_q) begin
+      lupd_decision_q <= check_decision_q;
+      lupd_b_in_slot_q <= check_b_in_slot_q;
+      lupd_reject_q <= reject;
+    end
+    lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
+    for (int s = 0; s < 2; s++) begin
+      if (!check_replay_q || check_slot_q[s].late) begin
+        lupd_slot_q[s] <= check_slot_q[s];
+        lupd_taken_q[s] <= taken_result[s];
+        lupd_kept_q[s] <= kept_result[s];
+      end
+      else
+        lupd_slot_q[s].writer <= 1'b0;
+      if (check_replay_q)
+        lupd_slot_q[s].late <= 1'b0;
       for (int h = 0; h < 2; h++)
         lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
+    end
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 2; s++) begin
       lupd_word[s] = lupd_reject_q ? lupd_kept_q[s] : lupd_taken_q[s];
+      lupd_deposit[s] = lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer && !lupd_slot_q[s].late;
+    end
   end
 
-  // LUPD LATE LEVEL AND WRITE-BACK
+  // LUPD WRITE-BACK
   logic [63:0] final_word [2];
-  logic        late_saturated;
-  level_t      late_level_a;
 
-  always_comb begin
-    final_word = lupd_word;
-    if (lupd_slot_q[0].late)
-      final_word[0] = word_update(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a, lupd_reject_q);
-    if (lupd_slot_q[1].late)
-      final_word[1] = word_update(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b, lupd_reject_q);
-    late_level_a = level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]);
-    late_saturated = lupd_slot_q[0].late && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer
-                     && sum26({2'b0, late_level_a.quantity}, {6'b0, lupd_decision_q.level_a.restore})
-                        > 26'(LEVEL_QUANTITY_MAX);
-  end
-
-  assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);
+  assign final_word = lupd_word;
+  assign saturated = lupd_valid_q && lupd_saturated_q;
+  assign hold = lupd_valid_q && ((lupd_slot_q[0].valid && lupd_slot_q[0].late)
+                                 || (lupd_slot_q[1].valid && lupd_slot_q[1].late));
 
   // LEVELS NEAR A BOUND
   logic [12:0] near_count_q;
@@ -437,10 +437,7 @@ module sbr_level_update
   logic [12:0] near_count_next;
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      for (int h = 0; h < 2; h++)
-        old_near[s][h] = lupd_slot_q[s].late ? level_near(level_half(read_data[lupd_slot_q[s].bank], 1'(h)))
-                                             : lupd_old_near_q[s][h];
+    old_near = lupd_old_near_q;
     near_count_next = near_count_q;
     for (int e = 0; e < 4; e++)
       near_count_next = near_count_next + {12'b0, near_rise_q[e]} - {12'b0, near_fall_q[e]};
@@ -456,11 +453,9 @@ module sbr_level_update
     else begin
       for (int s = 0; s < 2; s++)
         for (int h = 0; h < 2; h++) begin
-          near_rise_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
-                                    && level_near(level_half(final_word[s], 1'(h)))
+          near_rise_q[2 * s + h] <= lupd_deposit[s] && level_near(level_half(final_word[s], 1'(h)))
                                     && !old_near[s][h];
-          near_fall_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
-                                    && !level_near(level_half(final_word[s], 1'(h)))
+          near_fall_q[2 * s + h] <= lupd_deposit[s] && !level_near(level_half(final_word[s], 1'(h)))
                                     && old_near[s][h];
         end
       near_count_q <= near_count_next;
@@ -473,7 +468,7 @@ module sbr_level_update
     deposit_row = '0;
     deposit_data = '0;
     for (int s = 0; s < 2; s++) begin
-      if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer) begin
+      if (lupd_deposit[s]) begin
         deposit_valid[lupd_slot_q[s].bank][s] = 1'b1;
         deposit_row[lupd_slot_q[s].bank][s] = lupd_slot_q[s].row;
         deposit_data[lupd_slot_q[s].bank][s] = final_word[s];
@@ -482,8 +477,6 @@ module sbr_level_update
   end
 
   // OCCUPANCY BITS AND LEVELS
-  // The bit of a level read late comes from the returned word, not from the
-  // count after the change.
   logic occupied_a;
   logic occupied_b;
 
@@ -492,13 +485,7 @@ module sbr_level_update
 
   always_comb begin
     occupied_a = value_a.count != '0;
-    if (lupd_slot_q[0].late)
-      occupied_a = level_occupied(level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]),
-                                  lupd_decision_q.level_a, lupd_reject_q);
     occupied_b = value_b.count != '0;
-    if (lupd_b_in_slot_q && lupd_slot_q[1].late)
-      occupied_b = level_occupied(level_half(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b.tick[0]),
-                                  lupd_decision_q.level_b, lupd_reject_q);
     own_mask = '0;
     own_data = '0;
     if (lupd_valid_q && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer) begin
