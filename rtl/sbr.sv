@@ -229,9 +229,11 @@ module sbr
         read_valid = 1'b1;
         read_row = dec_slot.access1.row;
       end
+      // The port reads the row and data only with the valid, so lane 0's
+      // write stands in when no lane writes the bank, and no zero mux is built.
       deposit_valid = 1'b0;
-      deposit_row = '0;
-      deposit_data = '0;
+      deposit_row = order_writes[0].row;
+      deposit_data = order_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
         if (order_writes[l].valid && order_writes[l].bank == 3'(i)) begin
           deposit_valid = 1'b1;
@@ -276,8 +278,8 @@ module sbr
         read_row = dec_slot.access1.row;
       end
       deposit_valid = 1'b0;
-      deposit_row = '0;
-      deposit_data = '0;
+      deposit_row = journal_writes[0].row;
+      deposit_data = journal_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
         if (journal_writes[l].valid && journal_writes[l].bank == 2'(i)) begin
           deposit_valid = 1'b1;
@@ -581,13 +583,14 @@ module sbr
   // ORET freeze has left empty behind it. Its occupancy row is read again in
   // that cycle, since LCHK is idle and the register file gives no data
   // without a read.
-  report_t    lupd_report;
-  report_t    out_report;
-  logic       best_valid;
-  logic [5:0] best_tick;
-  logic       occ_read_valid;
-  logic [4:0] occ_read_instrument;
-  logic       occ_read_side;
+  report_t     lupd_report;
+  report_t     out_report;
+  logic [15:0] out_window_base;     // looked up in LUPD, off the path to the output FIFO
+  logic        best_valid;
+  logic [5:0]  best_tick;
+  logic        occ_read_valid;
+  logic [4:0]  occ_read_instrument;
+  logic        occ_read_side;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -603,6 +606,7 @@ module sbr
     out_report[$bits(report_t)-2:0] <= lupd_report[$bits(report_t)-2:0];
     out_report.a_level <= value_a;
     out_report.b_level <= value_b;
+    out_window_base <= window_base[lupd_report.instrument];
   end
 
   always_comb begin
@@ -639,7 +643,7 @@ module sbr
     .report       (out_report),
     .best_valid   (best_valid),
     .best_tick    (best_tick),
-    .window_base  (window_base),
+    .window_base  (out_window_base),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_data     (upd_data),

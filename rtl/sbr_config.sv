@@ -154,16 +154,21 @@ module sbr_config
   end
 
   // ORDER COUNTS
+  // One adder for the counted instrument.
+  logic [12:0] order_count;
+  logic [12:0] order_count_next;
+  logic        order_change;
+
+  assign order_count = orders_q[order_instrument];
+  assign order_count_next = order_added ? order_count + 13'd1 : order_count - 13'd1;
+  assign order_change = order_added != order_removed;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
       if (reset)
         orders_q[i] <= '0;
-      else if (order_instrument == 5'(i)) begin
-        if (order_added && !order_removed)
-          orders_q[i] <= orders_q[i] + 13'd1;
-        else if (order_removed && !order_added)
-          orders_q[i] <= orders_q[i] - 13'd1;
-      end
+      else if (order_change && order_instrument == 5'(i))
+        orders_q[i] <= order_count_next;
     end
   end
 

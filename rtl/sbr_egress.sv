@@ -7,7 +7,7 @@ module sbr_egress
   input  report_t           report,
   input  logic              best_valid,
   input  logic [5:0]        best_tick,
-  input  logic [31:0][15:0] window_base,
+  input  logic [15:0]       window_base,       // of the report's instrument
   output logic              upd_valid,
   input  logic              upd_ready,
   output logic [127:0]      upd_data,
@@ -36,7 +36,7 @@ module sbr_egress
   // Fill levels follow each fill's own outcome, so a rejected first fill
   // still lets the second fill's level through.
   assign shown = !rejected || report.op == OP_FILL;
-  assign best_price = best_valid ? window_base[report.instrument] + {10'b0, best_tick} : '0;
+  assign best_price = best_valid ? window_base + {10'b0, best_tick} : '0;
 
   always_comb begin
     a_valid = report.a_valid;

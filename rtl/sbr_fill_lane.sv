@@ -67,8 +67,6 @@ module sbr_fill_lane
   logic [7:0]   order_select_q;
   logic [3:0]   journal_select_q;
   logic         held_select_q;
-  logic [127:0] order_set_in;
-  logic [63:0]  journal_set_in;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,36 +88,47 @@ module sbr_fill_lane
     end
   end
 
-  always_comb begin
-    order_set_in = set_q & {128{held_select_q}};
-    for (int b = 0; b < 8; b++)
-      order_set_in = order_set_in | (order_returns[b] & {128{order_select_q[b]}});
-    journal_set_in = journal_set_q & {64{held_select_q}};
-    for (int b = 0; b < 4; b++)
-      journal_set_in = journal_set_in | (journal_returns[b] & {64{journal_select_q[b]}});
-  end
+  // The set is one AND-OR over every source. The priority between the
+  // sources is resolved on the selects, which come from registers, so the
+  // returned data meets no mux chain: a waiting write wins over a posted
+  // write, which wins over the bank return and the held set. A posted write
+  // that the check refused gives its kept record in the written way.
+  logic [FILL_LANES-1:0] wait_use;
+  logic [FILL_LANES-1:0] posted_use;
+  logic                  return_use;
+  logic                  kept_half;
 
-  // Both outcomes of a posted write come with their own registered valid,
-  // so the bound check result is no select on this path. A waiting write
-  // is forwarded as taken, because DEC holds every event whose set has a
-  // write two cycles ahead with a check that can still fail.
   always_comb begin
-    order_set = order_set_in;
+    wait_use = '0;
+    posted_use = '0;
+    return_use = 1'b1;
+    for (int i = FILL_LANES - 1; i >= 0; i--)
+      if (return_use && order_waits[i].valid && wait_match_q[i]) begin
+        wait_use[i] = 1'b1;
+        return_use = 1'b0;
+      end
+    for (int i = FILL_LANES - 1; i >= 0; i--)
+      if (return_use && (order_forwards[i].taken_valid || order_forwards[i].kept_valid) && order_match_q[i]) begin
+        posted_use[i] = 1'b1;
+        return_use = 1'b0;
+      end
+
+    order_set = set_q & {128{return_use && held_select_q}};
+    for (int b = 0; b < 8; b++)
+      order_set = order_set | (order_returns[b] & {128{return_use && order_select_q[b]}});
     for (int i = 0; i < FILL_LANES; i++) begin
-      if (order_forwards[i].taken_valid && order_match_q[i])
-        order_set = order_forwards[i].taken;
-      if (order_forwards[i].kept_valid && order_match_q[i]) begin
-        order_set = order_forwards[i].taken;
-        if (order_forwards[i].way)
-          order_set[127:64] = order_forwards[i].kept;
-        else
-          order_set[63:0] = order_forwards[i].kept;
+      order_set = order_set | (order_waits[i].data & {128{wait_use[i]}});
+      for (int h = 0; h < 2; h++) begin
+        kept_half = order_forwards[i].kept_valid && order_forwards[i].way == 1'(h);
+        order_set[64 * h +: 64] = order_set[64 * h +: 64]
+                                  | (order_forwards[i].taken[64 * h +: 64] & {64{posted_use[i] && !kept_half}})
+                                  | (order_forwards[i].kept & {64{posted_use[i] && kept_half}});
       end
     end
-    for (int i = 0; i < FILL_LANES; i++)
-      if (order_waits[i].valid && wait_match_q[i])
-        order_set = order_waits[i].data;
-    journal_set = journal_set_in;
+
+    journal_set = journal_set_q & {64{held_select_q}};
+    for (int b = 0; b < 4; b++)
+      journal_set = journal_set | (journal_returns[b] & {64{journal_select_q[b]}});
     for (int i = 0; i < FILL_LANES; i++)
       if (journal_writes[i].valid && journal_match_q[i])
         journal_set = journal_writes[i].data;

@@ -463,17 +463,14 @@ module sbr_level_update
     end
   end
 
+  // Row and data go to every bank, and only the valid is decoded.
   always_comb begin
-    deposit_valid = '0;
-    deposit_row = '0;
-    deposit_data = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (lupd_deposit[s]) begin
-        deposit_valid[lupd_slot_q[s].bank][s] = 1'b1;
-        deposit_row[lupd_slot_q[s].bank][s] = lupd_slot_q[s].row;
-        deposit_data[lupd_slot_q[s].bank][s] = final_word[s];
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 2; s++) begin
+        deposit_valid[k][s] = lupd_deposit[s] && lupd_slot_q[s].bank == 3'(k);
+        deposit_row[k][s] = lupd_slot_q[s].row;
+        deposit_data[k][s] = final_word[s];
       end
-    end
   end
 
   // OCCUPANCY BITS AND LEVELS
