@@ -47,7 +47,6 @@ module sbr
   // SHARED SIGNALS
   logic                       freeze;
   logic [31:0][15:0]          window_base;
-  logic [31:0][10:0]          window_next;
   logic [31:0]                window_enable;
   logic [8:0]                 timeout;
   logic [8:0]                 now;
@@ -351,7 +350,6 @@ module sbr
       .order_forwards(order_forwards),
       .journal_writes(journal_writes),
       .window_base   (window_base),
-      .window_next   (window_next),
       .result        (lane_result[l]),
       .action        (lane_action[l]),
       .jm_slot       (jm_slot),
@@ -384,7 +382,6 @@ module sbr
     .first        (first_result),
     .second       (second_result),
     .window_base  (window_base),
-    .window_next  (window_next),
     .window_enable(window_enable),
     .first_action (first_action),
     .second_action(second_action),
@@ -567,7 +564,6 @@ module sbr
     .order_removed    (order_removed_q),
     .order_instrument (order_instrument_q),
     .window_base      (window_base),
-    .window_next      (window_next),
     .window_enable    (window_enable),
     .timeout          (timeout)
   );

@@ -22,7 +22,6 @@ module sbr_config
   input  logic [4:0]        order_instrument,
   // SETTINGS
   output logic [31:0][15:0] window_base,
-  output logic [31:0][10:0] window_next,
   output logic [31:0]       window_enable,
   output logic [8:0]        timeout
 );
@@ -36,7 +35,6 @@ module sbr_config
   logic [8:0]        timeout_q;
   logic [4:0][15:0]  counter_q;      // reject, rollback, timeout, unjournaled, saturate
   logic [31:0][15:0] base_q;
-  logic [31:0][10:0] next_q;          // {exists, base[15:6] + 1}
   logic [31:0]       enable_q;
   logic [31:0][12:0] orders_q;
 
@@ -113,8 +111,6 @@ module sbr_config
       timeout_q <= TIMEOUT_RESET;
       base_q <= '0;
       enable_q <= '0;
-      for (int i = 0; i < 32; i++)
-        next_q[i] <= {1'b1, 10'd1};
     end
     else if (write_applied) begin
       if (access_address == ADDRESS_TIMEOUT)
@@ -122,7 +118,6 @@ module sbr_config
       if (is_window) begin
         base_q[index] <= access_data[15:0];
         enable_q[index] <= access_data[16];
-        next_q[index] <= {access_data[15:6] != '1, access_data[15:6] + 10'd1};
       end
     end
   end
@@ -173,7 +168,6 @@ module sbr_config
   end
 
   assign window_base = base_q;
-  assign window_next = next_q;
   assign window_enable = enable_q;
   assign timeout = timeout_q;
 

@@ -21,7 +21,6 @@ module sbr_fill_lane
   input  order_forward_t [FILL_LANES-1:0]  order_forwards,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
-  input  logic [31:0][10:0]                window_next,
   output lane_result_t                     result,
   input  lane_action_t                     action,
   // JM
@@ -189,10 +188,8 @@ module sbr_fill_lane
 
     // LEVEL GEOMETRY, for both ways ahead of the tag compare
     for (int i = 0; i < 2; i++) begin
-      old_place[i] = window_place(way_record[i].price, window_base[way_record[i].instrument],
-                                  window_next[way_record[i].instrument]);
-      new_place[i] = window_place(oret_slot.price, window_base[way_record[i].instrument],
-                                  window_next[way_record[i].instrument]);
+      old_place[i] = window_place(way_record[i].price, window_base[way_record[i].instrument]);
+      new_place[i] = window_place(oret_slot.price, window_base[way_record[i].instrument]);
     end
     result.old_in_window = old_place[result.way][6];
     result.old_tick = old_place[result.way][5:0];

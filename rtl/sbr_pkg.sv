@@ -260,15 +260,19 @@ package sbr_pkg;
 
   // WINDOW PLACEMENT
   // A price lies in the window when its upper ten bits equal those of the
-  // base and its low six bits are not below the base's, or when they equal
-  // the next block and the low bits are below. This avoids a 16-bit
-  // subtract on the ORET path. next_block is {exists, base[15:6] + 1}.
-  function automatic logic [6:0] window_place(input logic [15:0] price, input logic [15:0] base,
-                                              input logic [10:0] next_block);
+  // base and its low six bits are not below the base's, or when they are
+  // one block above the base and the low bits are below. This avoids a 16-bit
+  // subtract on the ORET path. The block below the price is formed from the
+  // price, in parallel with the base lookup, so no table of next blocks is
+  // kept.
+  function automatic logic [6:0] window_place(input logic [15:0] price, input logic [15:0] base);
     logic [6:0] low;
+    logic [9:0] block_below;
     logic       in_window;
     low = {1'b0, price[5:0]} - {1'b0, base[5:0]};
-    in_window = (price[15:6] == base[15:6] && !low[6]) || (next_block[10] && price[15:6] == next_block[9:0] && low[6]);
+    block_below = price[15:6] - 10'd1;
+    in_window = (price[15:6] == base[15:6] && !low[6])
+                || (price[15:6] != '0 && block_below == base[15:6] && low[6]);
     return {in_window, low[5:0]};
   endfunction
 

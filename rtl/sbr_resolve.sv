@@ -9,7 +9,6 @@ module sbr_resolve
   input  lane_result_t      first,
   input  lane_result_t      second,
   input  logic [31:0][15:0] window_base,
-  input  logic [31:0][10:0] window_next,
   input  logic [31:0]       window_enable,
   output lane_action_t      first_action,
   output lane_action_t      second_action,
@@ -75,7 +74,7 @@ module sbr_resolve
   logic       add_in_window;
   logic [5:0] add_tick;
 
-  assign add_place = window_place(slot.price, window_base[slot.instrument], window_next[slot.instrument]);
+  assign add_place = window_place(slot.price, window_base[slot.instrument]);
   assign add_in_window = add_place[6];
   assign add_tick = add_place[5:0];
 
