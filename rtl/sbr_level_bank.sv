@@ -70,25 +70,18 @@ module sbr_level_bank
 
   // READ CORRECTION
   // A released entry holds what the macro holds, so it may still correct.
-  // The entry select is resolved from registers, and the macro data meets
-  // a single mux.
-  logic [7:0]       last_row_q;
-  logic [DEPTH-1:0] correct;
+  // The entry that corrects a read is chosen in the read cycle, from the read
+  // row and the entries as they stand after the edge (see below), so the
+  // returned data meets only an AND-OR and a single mux. No two valid
+  // entries hold one row.
+  logic [DEPTH-1:0] correct_q;
   logic [63:0]      correct_data;
 
-  always_ff @(posedge clk) begin
-    last_row_q <= sram_addr;
-  end
-
   always_comb begin
-    correct = '0;
-    for (int i = 0; i < DEPTH; i++)
-      if (valid_q[i] && row_q[i] == last_row_q)
-        correct = DEPTH'(1) << i;
     correct_data = '0;
     for (int i = 0; i < DEPTH; i++)
-      correct_data = correct_data | (data_q[i] & {64{correct[i]}});
-    read_data = correct != '0 ? correct_data : sram_rdata;
+      correct_data = correct_data | (data_q[i] & {64{correct_q[i]}});
+    read_data = correct_q != '0 ? correct_data : sram_rdata;
   end
 
   // BUFFER
@@ -144,8 +137,18 @@ module sbr_level_bank
   end
 
   logic [DEPTH-1:0] next_valid;
+  logic [7:0]       next_row [DEPTH];
 
   assign next_valid = kept | into[0] | into[1];
+
+  always_comb
+    for (int i = 0; i < DEPTH; i++)
+      next_row[i] = into[1][i] ? deposit_row[1] : (into[0][i] ? deposit_row[0] : row_q[i]);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++)
+      correct_q[i] <= !(reset || init_active) && next_valid[i] && next_row[i] == read_row;
+  end
 
   always_ff @(posedge clk) begin
     if (reset || init_active) begin
