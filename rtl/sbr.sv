@@ -549,6 +549,7 @@ module sbr
   sbr_config u_config (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .access_valid     (check_report.valid && check_report.op == OP_CONFIG),
     .access_address   (check_report.cfg_address),
     .access_write     (check_cfg_write),
@@ -636,6 +637,7 @@ module sbr
   sbr_egress u_egress (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .report       (out_report),
     .best_valid   (best_valid),
     .best_tick    (best_tick),

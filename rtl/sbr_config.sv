@@ -4,6 +4,7 @@ module sbr_config
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   // ACCESS AT JM
   input  logic              access_valid,
   input  logic [7:0]        access_address,
@@ -107,18 +108,57 @@ module sbr_config
   assign write_applied = access_valid && access_write && accepted;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       timeout_q <= TIMEOUT_RESET;
-      base_q <= '0;
-      enable_q <= '0;
-    end
-    else if (write_applied) begin
-      if (access_address == ADDRESS_TIMEOUT)
-        timeout_q <= access_data[8:0];
-      if (is_window) begin
-        base_q[index] <= access_data[15:0];
-        enable_q[index] <= access_data[16];
+    else if (write_applied && access_address == ADDRESS_TIMEOUT)
+      timeout_q <= access_data[8:0];
+  end
+
+  // PER-INSTRUMENT REGISTERS
+  // The window and the order count of each instrument have their own clock
+  // gates, open in reset, since the kit has no enable flop.
+  logic [12:0] order_count;
+  logic [12:0] order_count_next;
+  logic        order_change;
+
+  assign order_count = orders_q[order_instrument];
+  assign order_count_next = order_added ? order_count + 13'd1 : order_count - 13'd1;
+  assign order_change = order_added != order_removed;
+
+  for (genvar i = 0; i < 32; i++) begin : g_instrument
+    logic window_clk;
+    logic orders_clk;
+
+    sbr_clock_gate u_window_gate (
+      .clk      (clk),
+      .enable   (reset || (write_applied && is_window && index == 5'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(window_clk)
+    );
+
+    sbr_clock_gate u_orders_gate (
+      .clk      (clk),
+      .enable   (reset || (order_change && order_instrument == 5'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(orders_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (reset) begin
+        base_q[i] <= '0;
+        enable_q[i] <= 1'b0;
       end
+      else begin
+        base_q[i] <= access_data[15:0];
+        enable_q[i] <= access_data[16];
+      end
+    end
+
+    always_ff @(posedge orders_clk) begin
+      if (reset)
+        orders_q[i] <= '0;
+      else
+        orders_q[i] <= order_count_next;
     end
   end
 
@@ -145,25 +185,6 @@ module sbr_config
         counter_q[i] <= '0;
       else
         counter_q[i] <= bump(counter_q[i], amount[i]);
-    end
-  end
-
-  // ORDER COUNTS
-  // One adder for the counted instrument.
-  logic [12:0] order_count;
-  logic [12:0] order_count_next;
-  logic        order_change;
-
-  assign order_count = orders_q[order_instrument];
-  assign order_count_next = order_added ? order_count + 13'd1 : order_count - 13'd1;
-  assign order_change = order_added != order_removed;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (reset)
-        orders_q[i] <= '0;
-      else if (order_change && order_instrument == 5'(i))
-        orders_q[i] <= order_count_next;
     end
   end
 

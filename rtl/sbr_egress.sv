@@ -4,6 +4,7 @@ module sbr_egress
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   input  report_t           report,
   input  logic              best_valid,
   input  logic [5:0]        best_tick,
@@ -135,16 +136,33 @@ module sbr_egress
       head_valid_q <= from_array || push_to_head;
   end
 
-  always_ff @(posedge clk) begin
-    if (from_array)
-      head_q <= array_q[read_q];
-    else if (push_to_head)
-      head_q <= beat;
+  // Each entry and the head have their own clock gate, since the kit has no
+  // enable flop and a hold mux on every bit would cost about 2,000 cells.
+  logic                   head_clk;
+  logic [ARRAY_DEPTH-1:0] entry_clk;
+
+  sbr_clock_gate u_head_gate (
+    .clk      (clk),
+    .enable   (from_array || push_to_head),
+    .scan_en  (scan_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_q <= from_array ? array_q[read_q] : beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (push_to_array)
-      array_q[write_q] <= beat;
+  for (genvar i = 0; i < ARRAY_DEPTH; i++) begin : g_entry
+    sbr_clock_gate u_entry_gate (
+      .clk      (clk),
+      .enable   (push_to_array && write_q == 4'(i)),
+      .scan_en  (scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      array_q[i] <= beat;
+    end
   end
 
   always_ff @(posedge clk) begin
