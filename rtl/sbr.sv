@@ -409,6 +409,7 @@ module sbr
   sbr_level_update u_level_update (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .oret_valid   (oret_slot.valid),
     .oret_decision(oret_decision),
     .oret_read_a  (oret_read_a),

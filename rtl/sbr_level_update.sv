@@ -4,6 +4,7 @@ module sbr_level_update
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   // ORET
   input  logic                  oret_valid,
   input  decision_t             oret_decision,
@@ -226,12 +227,19 @@ module sbr_level_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!check_replay_next) begin
-      check_decision_q <= issue_decision_q;
-      check_b_in_slot_q <= b_in_slot;
-      check_slot_q <= slot_word;
-    end
+  logic check_clk;
+
+  sbr_clock_gate u_check_gate (
+    .clk      (clk),
+    .enable   (!check_replay_next),
+    .scan_en  (scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_decision_q <= issue_decision_q;
+    check_b_in_slot_q <= b_in_slot;
+    check_slot_q <= slot_word;
   end
 
   // LEVEL ARITHMETIC
@@ -400,17 +408,32 @@ module sbr_level_update
     end
     lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
     for (int s = 0; s < 2; s++) begin
-      if (!check_replay_q || check_slot_q[s].late) begin
+      if (!check_replay_q || check_slot_q[s].late)
         lupd_slot_q[s] <= check_slot_q[s];
-        lupd_taken_q[s] <= taken_result[s];
-        lupd_kept_q[s] <= kept_result[s];
-      end
       else
         lupd_slot_q[s].writer <= 1'b0;
       if (check_replay_q)
         lupd_slot_q[s].late <= 1'b0;
       for (int h = 0; h < 2; h++)
         lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
+    end
+  end
+
+  // The results of a slot are held behind a clock gate, which keeps a hold
+  // mux off the level update loop.
+  for (genvar s = 0; s < 2; s++) begin : g_result
+    logic result_clk;
+
+    sbr_clock_gate u_result_gate (
+      .clk      (clk),
+      .enable   (!check_replay_q || check_slot_q[s].late),
+      .scan_en  (scan_en),
+      .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      lupd_taken_q[s] <= taken_result[s];
+      lupd_kept_q[s] <= kept_result[s];
     end
   end
 
