@@ -147,37 +147,43 @@ module sbr_level_update
   // outstanding (the ORET event adds at most two, and the buffer holds
   // five).
   // The buffer entries and the writes of the LCHK and LUPD events are summed
-  // one cycle ahead, and the freeze cycle adds only the JM writes.
-  logic [7:0][3:0] ahead_q;
-  logic [7:0][3:0] outstanding;
+  // one cycle ahead and registered as three thresholds, so the freeze cycle
+  // compares no sum and only decodes the JM writes.
+  localparam int LIMIT = LEVEL_BUFFER_DEPTH - 1;
+
+  logic [7:0][3:0] ahead;
+  logic [7:0][2:0] ahead_at_q;    // at least LIMIT, LIMIT - 1, LIMIT - 2 writes
   logic            issue_late;
   logic            crowded;
   logic [1:0]      check_writes;
+  logic [1:0]      issue_writes;
 
-  always_comb
+  always_comb begin
     for (int s = 0; s < 2; s++)
       check_writes[s] = check_slot_q[s].valid && check_slot_q[s].writer
                         && (check_valid_q || (check_replay_q && check_slot_q[s].late));
+    for (int k = 0; k < 8; k++)
+      ahead[k] = {1'b0, buffer_next[k]}
+                 + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
+                 + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
+                 + {3'b0, check_writes[0] && check_slot_q[0].bank == 3'(k)}
+                 + {3'b0, check_writes[1] && check_slot_q[1].bank == 3'(k)};
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
-      ahead_q <= '0;
+      ahead_at_q <= '0;
     else
       for (int k = 0; k < 8; k++)
-        ahead_q[k] <= {1'b0, buffer_next[k]}
-                      + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
-                      + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
-                      + {3'b0, check_writes[0] && check_slot_q[0].bank == 3'(k)}
-                      + {3'b0, check_writes[1] && check_slot_q[1].bank == 3'(k)};
+        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT), ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
   end
 
   always_comb begin
     crowded = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      outstanding[k] = ahead_q[k]
-                       + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
-                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)};
-      if (outstanding[k] >= 4'(LEVEL_BUFFER_DEPTH - 1))
+      for (int s = 0; s < 2; s++)
+        issue_writes[s] = slot_word[s].valid && slot_word[s].writer && slot_word[s].bank == 3'(k);
+      if (ahead_at_q[k][2] || (ahead_at_q[k][1] && issue_writes != '0) || (ahead_at_q[k][0] && issue_writes == '1))
         crowded = 1'b1;
     end
     issue_late = (slot_word[0].valid && slot_word[0].late) || (slot_word[1].valid && slot_word[1].late);
