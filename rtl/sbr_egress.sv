@@ -160,9 +160,13 @@ module sbr_egress
       .gated_clk(entry_clk[i])
     );
 
+    logic [127:0] entry_q;
+
     always_ff @(posedge entry_clk[i]) begin
-      array_q[i] <= beat;
+      entry_q <= beat;
     end
+
+    assign array_q[i] = entry_q;
   end
 
   always_ff @(posedge clk) begin

@@ -437,10 +437,16 @@ module sbr_level_update
       .gated_clk(result_clk)
     );
 
+    logic [63:0] taken_q;
+    logic [63:0] kept_q;
+
     always_ff @(posedge result_clk) begin
-      lupd_taken_q[s] <= taken_result[s];
-      lupd_kept_q[s] <= kept_result[s];
+      taken_q <= taken_result[s];
+      kept_q <= kept_result[s];
     end
+
+    assign lupd_taken_q[s] = taken_q;
+    assign lupd_kept_q[s] = kept_q;
   end
 
   always_comb begin
