@@ -399,6 +399,8 @@ module sbr_level_update
 
   // In the replay the other slot keeps the result that it wrote one cycle
   // earlier, for the report and the occupancy bits, and is not written again.
+  // The check registers still hold the event, and only the bound check
+  // outcome, which LCHK does not repeat, is held here.
   always_ff @(posedge clk) begin
     if (reset)
       lupd_valid_q <= 1'b0;
@@ -407,11 +409,10 @@ module sbr_level_update
   end
 
   always_ff @(posedge clk) begin
-    if (!check_replay_q) begin
-      lupd_decision_q <= check_decision_q;
-      lupd_b_in_slot_q <= check_b_in_slot_q;
+    lupd_decision_q <= check_decision_q;
+    lupd_b_in_slot_q <= check_b_in_slot_q;
+    if (!check_replay_q)
       lupd_reject_q <= reject;
-    end
     lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
     for (int s = 0; s < 2; s++) begin
       if (!check_replay_q || check_slot_q[s].late)
