@@ -42,7 +42,8 @@ Pipeline
 --------
 
 All events pass the same nine stages. An update beat is offered after the
-edge that ends OUT, 9 cycles after the event was taken.
+edge that ends OUT, 9 cycles after the event was taken. An event with a level
+read late spends two cycles in LUPD (see Bank ports and contention).
 
 ====== ===== =======================================================================
 Stage  Cycle Work
@@ -54,7 +55,7 @@ ORD    3     order set and journal set read
 ORET   4     sets returned and corrected, tag compare of both ways, level address from the record or the add beat registered, ORET freeze
 JM     5     journal match, level read issued from registers, journal write posted, order write formed for both outcomes of the bound check
 LCHK   6     level word returned, level update and bound check, order write posted, occupancy read address
-LUPD   7     late level read applied, level writes posted, occupancy row with the event's own bits, best-price encode
+LUPD   7     level writes posted, occupancy row with the event's own bits, best-price encode
 OUT    8     update beat registered at the east edge
 ====== ===== =======================================================================
 
@@ -178,6 +179,21 @@ The buffer entries of the next cycle and the writes of the events that will
 be in LCHK and LUPD are summed one cycle ahead, so that the freeze cycle adds
 only the writes of the JM event.
 
+A late level is updated by the LCHK logic, in the cycle after its read, which
+the freeze leaves idle. The LCHK registers keep the event for that cycle, and
+the level update loop corrects the late word like any other. The event stays
+in LUPD for a second cycle. The other level is written at the end of the
+first, the late level at the end of the second, and the update beat, the
+occupancy bits and the near-bound count follow the second. The late write
+counts as outstanding for the freeze until it is posted. ``COUNT_SATURATE``
+counts from LUPD without a register, so that a configuration beat three cycles
+behind still sees a saturation found in the second cycle. The beat takes the
+place of the idle cycle, so the events behind lose nothing, and the event's own
+latency is one cycle longer, as its contention allows. A late word that was
+applied in LUPD itself crossed the level section twice in one cycle, from the
+bank's read correction to the level update and back to all eight posted-write
+buffers, and it was the longest path of the block after placement.
+
 The freeze holds IN to ORET for one cycle while JM and the later stages go
 on. A frozen read at OREQ is repeated, because the freeze is known too late to
 change the macro's next operation, and a frozen ORET event keeps its
@@ -209,8 +225,9 @@ The occupancy map is read at the end of LCHK, at the same edge at which the
 event ahead writes its bits, and the register file then returns the old row.
 LUPD therefore forwards the bits written in the previous cycle. Events on one
 instrument and side in adjacent cycles need no hold. The event's own bits come
-from its level results in LUPD, and for a level read late they come from the
-returned word in the same cycle.
+from its level results in LUPD. An event with a late level writes them in its
+second LUPD cycle, and its row is read again in the idle LCHK cycle before
+that, because the register file returns no data without a read.
 
 The rollback sequencer reads a journal bank in a cycle with no event read, an
 empty posted-write buffer and no arriving write. A forced sweep read (see
@@ -248,7 +265,7 @@ after JM. Two changes keep the latency at 9 cycles:
 - The order write waits one cycle in its lane for the bound check, instead of
   a stage being added for every event.
 - The occupancy read moves from the end of LUPD to the end of LCHK, and the
-  occupancy row and best-price encode share LUPD with the late level read, so
+  occupancy row and best-price encode share LUPD with the level writes, so
   the OCC stage is gone.
 
 Latency and throughput
@@ -256,11 +273,17 @@ Latency and throughput
 
 The latency is 9 cycles for every kind of event without contention, as
 measured in the testbench's workload run, and the interface note allows 11.
-The two spare cycles are kept for repeater stages on the longest crossings, if
-the floorplan needs them. TIMEOUT beats take the same 9 cycles. A hold adds
+TIMEOUT beats take the same 9 cycles. An event with two levels in one level
+bank at different rows takes 10, because of its late level. A hold adds
 its cycles to the events behind it: contention or a full posted-write buffer
 at DEC, the bound-check hold at DEC, the ORET freeze, fill pacing, a journal
 bank waiting for its guaranteed sweep and a configuration beat.
+
+The spare cycles cannot hold a repeater stage. Configuration beats, which wait
+at DEC for the events ahead of them, take up to 11 cycles in the bench runs,
+and in the runs directed_c and timeout_pair some events that the testbench
+counts as free of contention reach 11 behind the block's own holds. A register
+stage in front of the output FIFO made them 12.
 
 An inserted TIMEOUT beat is not such a hold. It enters DEC only while the skid
 is empty (see Timeouts), so it costs a cycle of ``ev_ready`` and no cycle of
@@ -304,9 +327,9 @@ Edge  Step
 ===== =============================================================
 
 A credit is therefore out for 13 cycles, and one event per cycle needs at
-least 13 credits, or 15 with both spare cycles used by repeater stages. We use
-16, which also leaves room for an inserted TIMEOUT beat, since it takes a
-credit like any event.
+least 13 credits. We use 16, which also leaves room for an event with a late
+level, whose credit is out for one cycle more, and for an inserted TIMEOUT
+beat, since it takes a credit like any event.
 
 Timeouts
 --------
@@ -557,8 +580,10 @@ Placed timing is not yet met.
 The clock tree is built from the south pin. SRAM clock pins hang on the
 register tree, not on a separate tree. Clock gates are ICG cells
 (``ICGx1_ASAP7_75t_R``) behind the ``sbr_clock_gate`` wrapper, with the test
-enable on ``scan_en``, on the bank ports' data registers and the lane
-registers.
+enable on ``scan_en``, on the bank ports' data registers, the lane
+registers, the output FIFO entries, the per-instrument configuration registers
+and the registers that the level update holds for a late level. The kit has no
+enable flop, and a hold mux on each of these bits would cost about 3,400 cells.
 
 The SRAM input pins need about 50 ps of hold each at all corners. The bank
 ports drive them from registers placed next to the pins, so that few hold
