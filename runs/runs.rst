@@ -79,6 +79,36 @@ named in the last column.
      - not run
      - 72,472
      - 2026-12-23-level-stage.rst
+   * - place-level-b (dc6ca92)
+     - global placement
+     - 108,222
+     - -322.4
+     - -196
+     - not run
+     - not run
+     - not run
+     - 71,872
+     - 2026-12-23-level-stage.rst
+   * - place-level-c (4c24faf)
+     - global placement
+     - 106,751
+     - -406.7
+     - -274
+     - not run
+     - not run
+     - not run
+     - 71,435
+     - 2026-12-23-level-stage.rst
+   * - place-level-d (575a5ba)
+     - global placement
+     - 94,684
+     - -430.3
+     - -99
+     - not run
+     - not run
+     - not run
+     - 68,671
+     - 2026-12-23-level-stage.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted
