@@ -4,6 +4,7 @@ module sbr_config
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
   // ACCESS AT JM
   input  logic              access_valid,
   input  logic [7:0]        access_address,
@@ -22,7 +23,6 @@ module sbr_config
   input  logic [4:0]        order_instrument,
   // SETTINGS
   output logic [31:0][15:0] window_base,
-  output logic [31:0][10:0] window_next,
   output logic [31:0]       window_enable,
   output logic [8:0]        timeout
 );
@@ -36,7 +36,6 @@ module sbr_config
   logic [8:0]        timeout_q;
   logic [4:0][15:0]  counter_q;      // reject, rollback, timeout, unjournaled, saturate
   logic [31:0][15:0] base_q;
-  logic [31:0][10:0] next_q;          // {exists, base[15:6] + 1}
   logic [31:0]       enable_q;
   logic [31:0][12:0] orders_q;
 
@@ -109,21 +108,57 @@ module sbr_config
   assign write_applied = access_valid && access_write && accepted;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       timeout_q <= TIMEOUT_RESET;
-      base_q <= '0;
-      enable_q <= '0;
-      for (int i = 0; i < 32; i++)
-        next_q[i] <= {1'b1, 10'd1};
-    end
-    else if (write_applied) begin
-      if (access_address == ADDRESS_TIMEOUT)
-        timeout_q <= access_data[8:0];
-      if (is_window) begin
-        base_q[index] <= access_data[15:0];
-        enable_q[index] <= access_data[16];
-        next_q[index] <= {access_data[15:6] != '1, access_data[15:6] + 10'd1};
+    else if (write_applied && access_address == ADDRESS_TIMEOUT)
+      timeout_q <= access_data[8:0];
+  end
+
+  // PER-INSTRUMENT REGISTERS
+  // The window and the order count of each instrument have their own clock
+  // gates, open in reset, since the kit has no enable flop.
+  logic [12:0] order_count;
+  logic [12:0] order_count_next;
+  logic        order_change;
+
+  assign order_count = orders_q[order_instrument];
+  assign order_count_next = order_added ? order_count + 13'd1 : order_count - 13'd1;
+  assign order_change = order_added != order_removed;
+
+  for (genvar i = 0; i < 32; i++) begin : g_instrument
+    logic window_clk;
+    logic orders_clk;
+
+    sbr_clock_gate u_window_gate (
+      .clk      (clk),
+      .enable   (reset || (write_applied && is_window && index == 5'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(window_clk)
+    );
+
+    sbr_clock_gate u_orders_gate (
+      .clk      (clk),
+      .enable   (reset || (order_change && order_instrument == 5'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(orders_clk)
+    );
+
+    always_ff @(posedge window_clk) begin
+      if (reset) begin
+        base_q[i] <= '0;
+        enable_q[i] <= 1'b0;
       end
+      else begin
+        base_q[i] <= access_data[15:0];
+        enable_q[i] <= access_data[16];
+      end
+    end
+
+    always_ff @(posedge orders_clk) begin
+      if (reset)
+        orders_q[i] <= '0;
+      else
+        orders_q[i] <= order_count_next;
     end
   end
 
@@ -153,22 +188,7 @@ module sbr_config
     end
   end
 
-  // ORDER COUNTS
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (reset)
-        orders_q[i] <= '0;
-      else if (order_instrument == 5'(i)) begin
-        if (order_added && !order_removed)
-          orders_q[i] <= orders_q[i] + 13'd1;
-        else if (order_removed && !order_added)
-          orders_q[i] <= orders_q[i] - 13'd1;
-      end
-    end
-  end
-
   assign window_base = base_q;
-  assign window_next = next_q;
   assign window_enable = enable_q;
   assign timeout = timeout_q;
 

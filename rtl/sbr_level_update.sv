@@ -4,6 +4,7 @@ module sbr_level_update
 (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   // ORET
   input  logic                  oret_valid,
   input  decision_t             oret_decision,
@@ -24,6 +25,7 @@ module sbr_level_update
   output logic [7:0][1:0][7:0]  deposit_row,
   output logic [7:0][1:0][63:0] deposit_data,
   output logic                  saturated,
+  output logic                  hold,
   // LUPD occupancy and report
   output level_t                value_a,
   output level_t                value_b,
@@ -34,7 +36,7 @@ module sbr_level_update
   typedef struct packed {
     logic       valid;
     logic       writer;
-    logic       late;       // read one cycle after the other slot, at LCHK
+    logic       late;       // read one cycle after the other slot, at LCHK, and updated one cycle later
     logic [2:0] bank;
     logic [7:0] row;
   } word_slot_t;
@@ -121,6 +123,7 @@ module sbr_level_update
 
   // STAGE STATE
   logic       check_valid_q;
+  logic       check_replay_q;   // the late slot of the LUPD event, in the idle LCHK cycle behind it
   decision_t  check_decision_q;
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
@@ -133,6 +136,7 @@ module sbr_level_update
   logic [63:0] lupd_taken_q [2];
   logic [63:0] lupd_kept_q [2];
   logic [63:0] lupd_word [2];
+  logic [1:0]  lupd_deposit;
   logic [1:0]  lupd_old_near_q [2];
   logic        near_q;
 
@@ -143,31 +147,43 @@ module sbr_level_update
   // outstanding (the ORET event adds at most two, and the buffer holds
   // five).
   // The buffer entries and the writes of the LCHK and LUPD events are summed
-  // one cycle ahead, and the freeze cycle adds only the JM writes.
-  logic [7:0][3:0] ahead_q;
-  logic [7:0][3:0] outstanding;
+  // one cycle ahead and registered as three thresholds, so the freeze cycle
+  // compares no sum and only decodes the JM writes.
+  localparam int LIMIT = LEVEL_BUFFER_DEPTH - 1;
+
+  logic [7:0][3:0] ahead;
+  logic [7:0][2:0] ahead_at_q;    // at least LIMIT, LIMIT - 1, LIMIT - 2 writes
   logic            issue_late;
   logic            crowded;
+  logic [1:0]      check_writes;
+  logic [1:0]      issue_writes;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      check_writes[s] = check_slot_q[s].valid && check_slot_q[s].writer
+                        && (check_valid_q || (check_replay_q && check_slot_q[s].late));
+    for (int k = 0; k < 8; k++)
+      ahead[k] = {1'b0, buffer_next[k]}
+                 + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
+                 + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
+                 + {3'b0, check_writes[0] && check_slot_q[0].bank == 3'(k)}
+                 + {3'b0, check_writes[1] && check_slot_q[1].bank == 3'(k)};
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
-      ahead_q <= '0;
+      ahead_at_q <= '0;
     else
       for (int k = 0; k < 8; k++)
-        ahead_q[k] <= {1'b0, buffer_next[k]}
-                      + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
-                      + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)}
-                      + {3'b0, check_valid_q && check_slot_q[0].valid && check_slot_q[0].writer && check_slot_q[0].bank == 3'(k)}
-                      + {3'b0, check_valid_q && check_slot_q[1].valid && check_slot_q[1].writer && check_slot_q[1].bank == 3'(k)};
+        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT), ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
   end
 
   always_comb begin
     crowded = 1'b0;
     for (int k = 0; k < 8; k++) begin
-      outstanding[k] = ahead_q[k]
-                       + {3'b0, slot_word[0].valid && slot_word[0].writer && slot_word[0].bank == 3'(k)}
-                       + {3'b0, slot_word[1].valid && slot_word[1].writer && slot_word[1].bank == 3'(k)};
-      if (outstanding[k] >= 4'(LEVEL_BUFFER_DEPTH - 1))
+      for (int s = 0; s < 2; s++)
+        issue_writes[s] = slot_word[s].valid && slot_word[s].writer && slot_word[s].bank == 3'(k);
+      if (ahead_at_q[k][2] || (ahead_at_q[k][1] && issue_writes != '0) || (ahead_at_q[k][0] && issue_writes == '1))
         crowded = 1'b1;
     end
     issue_late = (slot_word[0].valid && slot_word[0].late) || (slot_word[1].valid && slot_word[1].late);
@@ -198,14 +214,35 @@ module sbr_level_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      check_valid_q <= 1'b0;
-    else
-      check_valid_q <= issue_valid_q;
-  end
+  // A late slot is updated by the LCHK logic in the cycle after its read,
+  // which the ORET freeze leaves idle, so the check registers keep the
+  // event for that cycle.
+  logic check_replay_next;
+
+  assign check_replay_next = check_valid_q && ((check_slot_q[0].valid && check_slot_q[0].late)
+                                               || (check_slot_q[1].valid && check_slot_q[1].late));
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      check_valid_q <= 1'b0;
+      check_replay_q <= 1'b0;
+    end
+    else begin
+      check_valid_q <= issue_valid_q;
+      check_replay_q <= check_replay_next;
+    end
+  end
+
+  logic check_clk;
+
+  sbr_clock_gate u_check_gate (
+    .clk      (clk),
+    .enable   (!check_replay_next),
+    .scan_en  (scan_en),
+    .gated_clk(check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     check_decision_q <= issue_decision_q;
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
@@ -280,20 +317,6 @@ module sbr_level_update
     return result;
   endfunction
 
-  function automatic logic [63:0] word_update(input logic [63:0] word, input level_op_t op, input logic rejected);
-    logic [63:0] result;
-    level_t      level;
-    level = level_half(word, op.tick[0]);
-    result = word;
-    if (op.valid) begin
-      if (op.tick[0])
-        result[63:32] = level_result(level, op, level_sum(level, op), rejected);
-      else
-        result[31:0] = level_result(level, op, level_sum(level, op), rejected);
-    end
-    return result;
-  endfunction
-
   // Each half of a slot's word meets at most one level, so two levels in one
   // word do not chain two adders.
   function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a, input logic a_here,
@@ -311,17 +334,6 @@ module sbr_level_update
         result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, level_sum(level_half(word, 1'(h)), op), rejected);
     end
     return result;
-  endfunction
-
-  // Whether the level keeps an order after the change, without the count
-  // adder.
-  function automatic logic level_occupied(input level_t level, input level_op_t op, input logic rejected);
-    if (rejected || op.gain == op.lose)
-      return level.count != '0;
-    else if (op.gain)
-      return level.count != 8'hFF;
-    else
-      return level.count != 8'h01;
   endfunction
 
   function automatic logic level_fails(input level_t level, input level_op_t op);
@@ -385,49 +397,73 @@ module sbr_level_update
                    && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
   end
 
+  // In the replay the other slot keeps the result that it wrote one cycle
+  // earlier, for the report and the occupancy bits, and is not written again.
+  // The check registers still hold the event, and only the bound check
+  // outcome, which LCHK does not repeat, is held here.
   always_ff @(posedge clk) begin
     if (reset)
       lupd_valid_q <= 1'b0;
     else
-      lupd_valid_q <= check_valid_q;
+      lupd_valid_q <= check_valid_q || check_replay_q;
   end
 
   always_ff @(posedge clk) begin
     lupd_decision_q <= check_decision_q;
     lupd_b_in_slot_q <= check_b_in_slot_q;
-    lupd_slot_q <= check_slot_q;
-    lupd_reject_q <= reject;
-    lupd_saturated_q <= check_saturated && !check_slot_q[0].late;
-    lupd_taken_q <= taken_result;
-    lupd_kept_q <= kept_result;
-    for (int s = 0; s < 2; s++)
+    if (!check_replay_q)
+      lupd_reject_q <= reject;
+    lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
+    for (int s = 0; s < 2; s++) begin
+      if (!check_replay_q || check_slot_q[s].late)
+        lupd_slot_q[s] <= check_slot_q[s];
+      else
+        lupd_slot_q[s].writer <= 1'b0;
+      if (check_replay_q)
+        lupd_slot_q[s].late <= 1'b0;
       for (int h = 0; h < 2; h++)
         lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
+    end
+  end
+
+  // The results of a slot are held behind a clock gate, which keeps a hold
+  // mux off the level update loop.
+  for (genvar s = 0; s < 2; s++) begin : g_result
+    logic result_clk;
+
+    sbr_clock_gate u_result_gate (
+      .clk      (clk),
+      .enable   (!check_replay_q || check_slot_q[s].late),
+      .scan_en  (scan_en),
+      .gated_clk(result_clk)
+    );
+
+    logic [63:0] taken_q;
+    logic [63:0] kept_q;
+
+    always_ff @(posedge result_clk) begin
+      taken_q <= taken_result[s];
+      kept_q <= kept_result[s];
+    end
+
+    assign lupd_taken_q[s] = taken_q;
+    assign lupd_kept_q[s] = kept_q;
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
+    for (int s = 0; s < 2; s++) begin
       lupd_word[s] = lupd_reject_q ? lupd_kept_q[s] : lupd_taken_q[s];
+      lupd_deposit[s] = lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer && !lupd_slot_q[s].late;
+    end
   end
 
-  // LUPD LATE LEVEL AND WRITE-BACK
+  // LUPD WRITE-BACK
   logic [63:0] final_word [2];
-  logic        late_saturated;
-  level_t      late_level_a;
 
-  always_comb begin
-    final_word = lupd_word;
-    if (lupd_slot_q[0].late)
-      final_word[0] = word_update(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a, lupd_reject_q);
-    if (lupd_slot_q[1].late)
-      final_word[1] = word_update(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b, lupd_reject_q);
-    late_level_a = level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]);
-    late_saturated = lupd_slot_q[0].late && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer
-                     && sum26({2'b0, late_level_a.quantity}, {6'b0, lupd_decision_q.level_a.restore})
-                        > 26'(LEVEL_QUANTITY_MAX);
-  end
-
-  assign saturated = lupd_valid_q && (lupd_saturated_q || late_saturated);
+  assign final_word = lupd_word;
+  assign saturated = lupd_valid_q && lupd_saturated_q;
+  assign hold = lupd_valid_q && ((lupd_slot_q[0].valid && lupd_slot_q[0].late)
+                                 || (lupd_slot_q[1].valid && lupd_slot_q[1].late));
 
   // LEVELS NEAR A BOUND
   logic [12:0] near_count_q;
@@ -437,10 +473,7 @@ module sbr_level_update
   logic [12:0] near_count_next;
 
   always_comb begin
-    for (int s = 0; s < 2; s++)
-      for (int h = 0; h < 2; h++)
-        old_near[s][h] = lupd_slot_q[s].late ? level_near(level_half(read_data[lupd_slot_q[s].bank], 1'(h)))
-                                             : lupd_old_near_q[s][h];
+    old_near = lupd_old_near_q;
     near_count_next = near_count_q;
     for (int e = 0; e < 4; e++)
       near_count_next = near_count_next + {12'b0, near_rise_q[e]} - {12'b0, near_fall_q[e]};
@@ -456,11 +489,9 @@ module sbr_level_update
     else begin
       for (int s = 0; s < 2; s++)
         for (int h = 0; h < 2; h++) begin
-          near_rise_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
-                                    && level_near(level_half(final_word[s], 1'(h)))
+          near_rise_q[2 * s + h] <= lupd_deposit[s] && level_near(level_half(final_word[s], 1'(h)))
                                     && !old_near[s][h];
-          near_fall_q[2 * s + h] <= lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer
-                                    && !level_near(level_half(final_word[s], 1'(h)))
+          near_fall_q[2 * s + h] <= lupd_deposit[s] && !level_near(level_half(final_word[s], 1'(h)))
                                     && old_near[s][h];
         end
       near_count_q <= near_count_next;
@@ -468,22 +499,17 @@ module sbr_level_update
     end
   end
 
+  // Row and data go to every bank, and only the valid is decoded.
   always_comb begin
-    deposit_valid = '0;
-    deposit_row = '0;
-    deposit_data = '0;
-    for (int s = 0; s < 2; s++) begin
-      if (lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer) begin
-        deposit_valid[lupd_slot_q[s].bank][s] = 1'b1;
-        deposit_row[lupd_slot_q[s].bank][s] = lupd_slot_q[s].row;
-        deposit_data[lupd_slot_q[s].bank][s] = final_word[s];
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 2; s++) begin
+        deposit_valid[k][s] = lupd_deposit[s] && lupd_slot_q[s].bank == 3'(k);
+        deposit_row[k][s] = lupd_slot_q[s].row;
+        deposit_data[k][s] = final_word[s];
       end
-    end
   end
 
   // OCCUPANCY BITS AND LEVELS
-  // The bit of a level read late comes from the returned word, not from the
-  // count after the change.
   logic occupied_a;
   logic occupied_b;
 
@@ -492,13 +518,7 @@ module sbr_level_update
 
   always_comb begin
     occupied_a = value_a.count != '0;
-    if (lupd_slot_q[0].late)
-      occupied_a = level_occupied(level_half(read_data[lupd_slot_q[0].bank], lupd_decision_q.level_a.tick[0]),
-                                  lupd_decision_q.level_a, lupd_reject_q);
     occupied_b = value_b.count != '0;
-    if (lupd_b_in_slot_q && lupd_slot_q[1].late)
-      occupied_b = level_occupied(level_half(read_data[lupd_slot_q[1].bank], lupd_decision_q.level_b.tick[0]),
-                                  lupd_decision_q.level_b, lupd_reject_q);
     own_mask = '0;
     own_data = '0;
     if (lupd_valid_q && lupd_decision_q.level_a.valid && lupd_decision_q.level_a.writer) begin
