@@ -7,31 +7,35 @@ instruments, applies trade-summary fills at once and journals them, and
 confirms or rolls back each fill when the exchange's own delete or modify
 arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
-SRAM macros and about 100,000 standard cells.
+SRAM macros and about 90,000 standard cells.
 
 ![Placed layout](runs/img/placed.png)
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the RTL of commit
-2e3e153. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty. The SRAM models have a typical view only, so every timing figure
-that involves a macro is an estimate.
+Placement figures come from run place-level-d, on the RTL of commit 575a5ba
+(the RTL of main differs from it only by the removal of a redundant hold).
+Clock tree, routing and layout figures come from the first pass, which carried
+the older placement place-lanes2-c (RTL of commit 2e3e153) to the GDS with
+setup open. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty. The SRAM models have a typical view only, so
+every timing figure that involves a macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -678.5 ps, TNS -1,471 ns (placement, ideal clock) | runs: place-lanes2-c |
-| hold at SS and FF | slack >= 0 | not run (no clock tree yet) | |
+| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -430.3 ps, TNS -99 ns (placement, ideal clock) | runs: place-level-d |
+| hold at SS and FF | slack >= 0 | -375.8 ps at SS on global-route parasitics | runs: first pass |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 148.0 ps and 483.3 ps at SS, 106.9 ps at FF, after the tree | runs: first pass |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
-| event-to-update latency | <= 11 cycles | 9 cycles | bench run `workload` |
-| SLVT share | <= 32% of cells | 9.0% after placement | runs: place-lanes2-c |
-| starting utilization | 46% | 46% at the floorplan, 50% after placement | runs: place-lanes2-c |
-| outline | 4:1 | 534.2 x 131.8 um core | runs: place-lanes2-c |
-| size | about 50,000 instances | 99,420 cells at synthesis, 109,678 after placement | runs: place-lanes2-c |
+| event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
+| SLVT share | <= 32% of cells | 6.8% after placement | runs: place-level-d |
+| starting utilization | 46% | 46% at the floorplan | runs: place-level-d |
+| outline | 4:1 | 521.2 x 131.8 um core | runs: place-level-d |
+| size | about 50,000 instances | 89,341 cells at synthesis, 94,684 after placement | runs: place-level-d |
 | static IR drop | <= 3% per rail | not run | |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 | `make mutants` |
-| RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches | `make coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (commit 1233b3d) | `make mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches (earlier RTL) | `make coverage` |
 
 
 ## Status
@@ -39,31 +43,33 @@ that involves a macro is an estimate.
 The design is not signed off. What stands:
 
 - The RTL of every unit is complete at full size with two fill lanes, and the
-  self-checking testbench passes all eleven runs against its reference model
-  (`make test`). Mutants and coverage pass their bars.
+  self-checking testbench passes all twelve runs against its reference model
+  (`make test`), including the cases of the second review of the plan.
+  Mutants and coverage pass their bars.
 - Both Murphi models pass (`make model`), and their decisions are in the
-  specification.
+  specification. The pipeline model does not yet contain the level read stage
+  or the bound-check hold.
 - The flow runs from synthesis through floorplan, power grid, scan-flop swap
   and global placement. `signoff run --early` on the placed database gives
   SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
+- The back end (scan stitching, clock tree, global and detailed routing,
+  fill, GDS) has run once on an older placement, with setup open, and its
+  global route has no overflow (run record 2026-12-23-first-pass).
 
 Open:
 
-- Placed timing misses the placement bar by a wide margin. The level read now
-  has a stage of its own and its path is off the top, but the placement of
-  that RTL gives -684.1 ps against -56 ps, with the late level read in LUPD,
-  the ORET remainder and the freeze crossing to the west edge as the worst
-  paths (run record 2026-12-23-level-stage). Synthesis gives 107,209 cells,
-  above the ceiling of 100,000.
-- The block has about twice the planned 50,000 instances, mostly registers in
-  the bank ports, the lanes and the output FIFO.
-- Scan stitching (16 chains) passed the shift check and the four-state check
-  on a placed database of this pass. The first clock tree missed the team's
-  skew limit (130.5 ps) and needed 13,091 hold buffers (run record
-  2026-12-22-scan-cts). Routing, GDS, power, IR drop, DRC and LVS are scripted
-  but have not run on this design, and no whole `signoff run` has been made.
-- RTL freeze is not declared.
-
+- Placed timing misses the placement bar by 374 ps. The worst paths are the
+  ORET freeze decision crossing the core to the ingress at the west edge, and
+  the lane forwarding fan-out (run record 2026-12-23-level-stage).
+  Placement's timing repair is skipped while the worst slack is beyond a
+  tenth of the period.
+- The clock tree misses the team's skew and insertion limits, and hold read on
+  global-route parasitics is -375.8 ps behind two slow tree buffers, for a
+  cause not yet confirmed.
+- No whole `signoff run` has passed. RTL freeze is not declared, because
+  placed timing still needs RTL changes.
+- The block has about 1.8 times the planned 50,000 instances, mostly
+  registers in the bank ports, the lanes and the output FIFO.
 
 ## Building and testing
 
@@ -85,9 +91,10 @@ The project needs these installed tools:
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
 | `make model` | both Murphi models and their broken copies |
 | `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
+| `make final ROUTE_OPEN_TIMING=1` | a first pass to the GDS that carries open setup and routing violations on, so that every later check runs |
 
-`.ci/run` installs what it uses and runs `make ci` (test, mutants, placement,
-early sign-off and the floorplan checks). Build results go to `build/`.
+`.ci/run` installs what it uses and runs `make ci` (test, coverage, mutants,
+placement, early sign-off and the floorplan checks). Build results go to `build/`.
 
 ## Documents
 
