@@ -77,3 +77,59 @@ and near the SRAMs M5 also carries their supply straps. A detour for want of
 M5 and M6 tracks is the likely cause, but it was not confirmed. The next run
 should let the tree use more layers and read the clock arrivals on
 global-route parasitics before the hold repair.
+
+Detailed route
+--------------
+
+Detailed routing ran on eight threads for about 105 minutes (the first
+iteration took 14 minutes in 20 GB) and was stopped after 19 iterations,
+before the end of the pass, so no final database, GDS or sign-off run came of
+it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 64107.
+   ...
+   [INFO DRT-0199]   Number of violations = 382.
+   [INFO DRT-0199]   Number of violations = 786.
+   [INFO DRT-0199]   Number of violations = 392.
+   Viol/Layer          M2     M3     M5     M6
+   EOL                  1      0      0      0
+   Metal Spacing        0      3      4      4
+   Rect Only            0      0    372      3
+   Short                2      0      0      0
+
+Other classes fell from tens of thousands to a few, and the count stalled at
+370 to 440 ``Rect Only`` markers on M5, which every iteration left in place.
+The technology LEF makes M5 rectangle-only. The clock tree is the only routing
+confined to M5 and M6, and its trunk nets carry a rule of double width and
+spacing, so the non-rectangular shapes are probably the wide trunk wires where
+they turn or meet a via. That was not confirmed, because the router's marker
+file is written only at the end.
+
+Figures
+-------
+
+============================================ =================
+Figure                                       First pass
+============================================ =================
+cells after global route (area)              37,704 um2, 54%
+setup after global route                     -1,152.9 ps
+hold after global route                      -375.8 ps
+global route overflow                        0
+routing violations after 19 iterations       392
+============================================ =================
+
+Next run
+--------
+
+- Route the tree on more layers than M5 and M6, and give the trunk rule only
+  on layers without the rectangle-only rule, or none, then judge the markers
+  after two iterations.
+- Read the clock arrivals on global-route parasitics, and repair hold there
+  in one step after the incremental route.
+- Start from a placement with timing close enough for repair: the first pass
+  shows that the stages run, and its timing figures belong to the older RTL.
+
+Not run: final database, extraction, GDS, power, IR drop, DRC, LVS and the
+whole ``signoff run``.

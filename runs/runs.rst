@@ -119,3 +119,23 @@ named in the last column.
      - not run
      - about 70,000
      - 2026-12-22-scan-cts.rst
+   * - cts-b (first pass)
+     - clock tree and post-tree repair
+     - not counted
+     - -766.9
+     - not counted
+     - -94.3
+     - not run
+     - not run
+     - 36,826 um2 cells, 52%
+     - 2026-12-23-first-pass.rst
+   * - route-a (first pass)
+     - global route; detailed route stopped after 19 iterations
+     - not counted
+     - -1,152.9 (global route)
+     - -2,786 (global route)
+     - -375.8 (global route)
+     - 0
+     - 392 router markers, 372 of them Rect Only on M5
+     - 37,704 um2 cells, 54%
+     - 2026-12-23-first-pass.rst
