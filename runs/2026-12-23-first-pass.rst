@@ -113,7 +113,7 @@ Figures
 ============================================ =================
 Figure                                       First pass
 ============================================ =================
-cells after global route (area)              37,704 um2, 54%
+cell area after global route                 37,704 um2, 54%
 setup after global route                     -1,152.9 ps
 hold after global route                      -375.8 ps
 global route overflow                        0

@@ -127,7 +127,7 @@ named in the last column.
      - -94.3
      - not run
      - not run
-     - 36,826 um2 cells, 52%
+     - 70,380 (cells 52%)
      - 2026-12-23-first-pass.rst
    * - route-a (first pass)
      - global route; detailed route stopped after 19 iterations
@@ -137,5 +137,5 @@ named in the last column.
      - -375.8 (global route)
      - 0
      - 392 router markers, 372 of them Rect Only on M5
-     - 37,704 um2 cells, 54%
+     - 70,380 (cells 54%)
      - 2026-12-23-first-pass.rst
