@@ -226,3 +226,23 @@ Next fix after these runs
 
 Not checked: hold (before the clock tree), congestion after global route,
 gate-level simulation of the new netlist.
+
+Placement of the merged RTL
+---------------------------
+
+The clean-clone run of ``.ci/run`` on commit f49e18d placed the RTL of
+commit 1233b3d together with the TIMEOUT-beat change (place-level-e):
+
+.. code-block:: text
+
+   Floorplan: cells 11569.0 um2, macros 19943.6 um2, core 68505.7 um2 at 46%
+   Floorplan: core 519.966 x 131.760 um
+   [WARNING FLW-0017] worst slack -330.9 ps is beyond a tenth of the period: timing repair skipped
+   tns max -180924.4
+   Design area 33790 um^2 49% utilization.
+   cells 95183
+
+Synthesis gave 89,044 cells, and the SLVT share after placement is 6.0%. The
+worst path starts at the level update's issue decision
+(``u_level_update.issue_decision_q``) and ends at ``u_ingress.ev_ready``, the
+freeze crossing to the west edge named above.

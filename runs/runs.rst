@@ -109,6 +109,16 @@ named in the last column.
      - not run
      - 68,671
      - 2026-12-23-level-stage.rst
+   * - place-level-e (f49e18d, clean clone)
+     - global placement
+     - 95,183
+     - -330.9
+     - -181
+     - not run
+     - not run
+     - not run
+     - 68,506
+     - 2026-12-23-level-stage.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted
