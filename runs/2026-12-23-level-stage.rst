@@ -246,3 +246,10 @@ Synthesis gave 89,044 cells, and the SLVT share after placement is 6.0%. The
 worst path starts at the level update's issue decision
 (``u_level_update.issue_decision_q``) and ends at ``u_ingress.ev_ready``, the
 freeze crossing to the west edge named above.
+
+The layout picture of this run (``runs/img/placed.png``) shows the west fifth
+of the core nearly empty apart from order banks 0 and 1. The placer drew the
+ingress logic towards the mass of the pipeline in the middle, so the ports at
+the west edge reach it over wire alone, and ``ev_ready`` is one of those
+wires. A register stage at the west edge for the freeze decision, or a fence
+that holds the ingress beside its pins, is the next thing to try.
