@@ -52,9 +52,10 @@ The design is not signed off. What stands:
 - The flow runs from synthesis through floorplan, power grid, scan-flop swap
   and global placement. `signoff run --early` on the placed database gives
   SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
-- The back end (scan stitching, clock tree, global and detailed routing,
-  fill, GDS) has run once on an older placement, with setup open, and its
-  global route has no overflow (run record 2026-12-23-first-pass).
+- The back end has run once on an older placement, with setup open, through
+  scan stitching, the clock tree and global routing, which has no overflow.
+  Detailed routing was stopped after 19 iterations at 392 markers, so that
+  pass made no GDS (run record 2026-12-23-first-pass).
 
 Open:
 
