@@ -68,7 +68,7 @@ Open:
 - The clock tree misses the team's skew and insertion limits, and hold read on
   global-route parasitics is -375.8 ps behind two slow tree buffers, for a
   cause not yet confirmed.
-- No whole `signoff run` has passed. RTL freeze is not declared, because
+- No whole `signoff run` has been made. RTL freeze is not declared, because
   placed timing still needs RTL changes.
 - The block has about 1.8 times the planned 50,000 instances, mostly
   registers in the bank ports, the lanes and the output FIFO.
