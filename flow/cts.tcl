@@ -295,9 +295,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 # TRUNK RULE
-# Nets of the tree that drive only other tree cells get double width and spacing.
+# Nets of the tree that drive only other tree cells get double spacing. With double width as well, the
+# first pass kept about 370 rect-only markers on M5 through every detailed-route iteration.
 set ndr_layers [string map {- :} $tree_layers]
-create_ndr -name clock_trunk -spacing "$ndr_layers *2" -width "$ndr_layers *2"
+create_ndr -name clock_trunk -spacing "$ndr_layers *2"
 set trunk 0
 foreach net [clock_nets_below $clock_net] {
     set sinks [lmap iterm [loads_of $net] {
