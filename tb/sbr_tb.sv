@@ -460,20 +460,22 @@ module sbr_tb;
   endtask
 
   // rst_n is low at exactly `length` rising edges. Beats queued before are dropped.
+  // It changes a quarter period after the rising edge: changed at the edge itself, the monitor saw the
+  // new value in that edge in the netlist simulation, one cycle before the block did.
   task automatic apply_reset(int length);
     @(posedge clk);
-    rst_n <= 0;
+    rst_n <= #(half_period / 2) 0;
     @(posedge clk);
     stim.clear();
     repeat (length - 1)
       @(posedge clk);
-    rst_n <= 1;
+    rst_n <= #(half_period / 2) 1;
   endtask
 
   task automatic start_block();
     rst_n <= 0;
     idle(RESET_MIN + 4);
-    rst_n <= 1;
+    rst_n <= #(half_period / 2) 1;
     wait_ready();
   endtask
 
@@ -961,6 +963,7 @@ module sbr_tb;
   task automatic run_timeout_load(bit narrow);
     longint started;
     longint earlier;
+    bit [255:0] used_rows;
     earlier = timeouts_seen;
     ready_mode = 0;
     start_block();
@@ -991,9 +994,18 @@ module sbr_tb;
       fail($sformatf("only %0d TIMEOUT beats under sustained fills", timeouts_seen - earlier));
 
     // journal bank 2 read and written in every cycle, so that only the guaranteed sweep reaches it
-    for (int order = 0; order < 16; order++)
-      stim.put(add_beat(stim.noise(), id_at(4 + order % 2, 40 + order, 77), 0, 0, 16'(3000 + order), 20'hFFFFF),
-               ST_APPLIED);
+    // Each add goes to a set of its own with a free way, whatever the earlier random adds left.
+    used_rows = '0;
+    for (int order = 0; order < 16; order++) begin
+      int bank;
+      int row;
+      bank = 4 + order % 2;
+      row = 40 + order;
+      while (used_rows[row] || (stim.predictor.order_valid[bank][row][0] && stim.predictor.order_valid[bank][row][1]))
+        row = (row + 1) % 256;
+      used_rows[row] = 1;
+      stim.put(add_beat(stim.noise(), id_at(bank, row, 77), 0, 0, 16'(3000 + order), 20'hFFFFF), ST_APPLIED);
+    end
     drain();
     started = timeouts_seen;
     // Guaranteed sweep cycles hold the ingress here, and so do full posted-write buffers, so without
