@@ -1,137 +1,97 @@
 const
-  DEC: 0;                     -- IN, DEC and OREQ, which keep their distances
-  ORD: 1;
-  ORET: 2;
-  JM: 3;
-  LRD: 4;
-  LUPD: 5;
-  OCC: 6;
-  LAG_MAX: 7;
+  IN: 0;                      -- the head of the skid, where DEC decides
+  DEC: 1;
+  OREQ: 2;                    -- order and journal macros read
+  ORD: 3;                     -- sets returned and corrected in the bank port
+  ORET: 4;
+  JM: 5;
+  LCHK: 6;
+  LUPD: 7;
+
+  WORD: 0;                    -- order bank 0 row 0, whose set and journal set are followed
+  FRESH: 1;                   -- a row of order bank 0 that no other event in flight uses
+  OTHER: 2;                   -- order bank 1, sharing the followed journal set
+  ENTRIES: 2;
+  FREEZE_RUN: 5;              -- longest run of freeze cycles, from the level model
+  LAG_MAX: 12;
+  WAIT_MAX: 6;
+  ARRIVALS: 6;
+  SWEEP: 1;
+  STARVE: 2;
 
 type
-  Stage: 0..OCC;
-  OrderPlace: 0..2;           -- order bank 0 row 0, order bank 0 row 1, order bank 1 row 0
-  LevelPlace: 0..2;           -- level bank 0 row 0, level bank 0 row 1, level bank 1 row 0
+  Stage: IN..LUPD;
+  OrderPlace: WORD..OTHER;
   Bank: 0..1;
-  Row: 0..1;
   Lag: 0..LAG_MAX;
+  Count: 0..ENTRIES;
+  Wait: 0..WAIT_MAX;
+  Run: 0..FREEZE_RUN;
+  Arrival: 0..ARRIVALS;
+  Environment: 0..STARVE;
 
   Event: record
     valid: boolean;
-    journal: boolean;         -- uses its journal set (fill, modify, delete, TIMEOUT)
     order: OrderPlace;
-    level: LevelPlace;
-    order_copy: Lag;
+    journal: boolean;         -- uses its journal set (fill, modify, delete, TIMEOUT)
+    refusable: boolean;       -- add whose bound check can fail (a level is near a bound)
+    order_copy: Lag;          -- from ORD the set as read, from JM the set as written
     journal_copy: Lag;
-    level_copy: Lag;          -- after LUPD, the level as written
-    occupancy_copy: array [LevelPlace] of Lag;
   end;
 
-  Buffer: record
+  Entry: record
     valid: boolean;
-    row: Row;
     lag: Lag;
   end;
 
-  OccupancyWrite: record
-    valid: boolean;
-    level: LevelPlace;
-    lag: Lag;
-  end;
-
--- Every stored copy of a word (SRAM row, posted-write buffer, data held for an
--- event) is kept as its lag: the number of accepted events on that word that
--- the copy does not yet contain. An event that reads a word must see exactly
--- the events taken before it, so its copy lags by one plus the events taken
--- after it on that word. The level of an event is first known at ORET, so
--- the model picks it there; events reach ORET in the order taken.
+-- Every stored copy of the followed set and journal set (SRAM row,
+-- posted-write entry, lane register, data held for an event) is kept as its
+-- lag: the number of taken events on it that the copy does not yet contain.
+-- An event that reads it must see exactly the events taken before it, so
+-- its copy lags by one plus the events taken after it. A fresh row stands
+-- for the rows of order bank 0 that no other event in flight uses, with a
+-- journal set of its own. Its writes take buffer entries of their own, and
+-- its data is not followed. Order bank 1 is followed only as the other user
+-- of the journal set. The ORET freeze is an input here, and the level model
+-- bounds its runs. It can also fall on an event of order bank 1 without a
+-- journal set, which the model leaves out as a bubble.
 var
   pipe: array [Stage] of Event;
-  order_ram: array [OrderPlace] of Lag;
-  order_buffer: array [Bank] of Buffer;
-  journal_ram: array [Row] of Lag;
-  journal_buffer: Buffer;
-  level_ram: array [LevelPlace] of Lag;
-  level_buffer: array [Bank] of Buffer;
-  occupancy: array [LevelPlace] of Lag;
-  occupancy_last: OccupancyWrite;
-  frozen_last: boolean;
-  held_last: boolean;
+  order_ram: Lag;
+  order_entry: Entry;
+  order_fresh: Count;
+  journal_ram: Lag;
+  journal_entry: Entry;
+  journal_fresh: Count;
+  frozen: Run;                -- freeze cycles in a row up to this cycle
+  sweep_read: boolean;        -- a sweep read at the journal macro
+  sweep_return: boolean;
+  starved: boolean;
+  starve_armed: boolean;      -- a bank starves at most once per emptied skid head, not every few cycles
+  waited: Wait;               -- cycles in which the front moved and the head did not
 
 -- PLACES
 
--- One journal bank serves both order banks, and the journal set is the order row.
 function order_bank(place: OrderPlace): Bank;
 begin
-  return place = 2 ? 1 : 0;
+  return place = OTHER ? 1 : 0;
 end;
 
-function order_row(place: OrderPlace): Row;
+-- One journal bank serves both order banks, and the journal set is the order row.
+function on_journal(e: Event): boolean;
 begin
-  return place = 1 ? 1 : 0;
-end;
-
-function level_bank(place: LevelPlace): Bank;
-begin
-  return place = 2 ? 1 : 0;
-end;
-
-function level_row(place: LevelPlace): Row;
-begin
-  return place = 1 ? 1 : 0;
-end;
-
-function order_place(bank: Bank; row: Row): OrderPlace;
-begin
-  return bank = 1 ? 2 : row;
-end;
-
-function level_place(bank: Bank; row: Row): LevelPlace;
-begin
-  return bank = 1 ? 2 : row;
+  return e.valid & !isundefined(e.journal) & e.journal & e.order != FRESH;
 end;
 
 -- EVENTS TAKEN AFTER A STAGE
 
-function later_on_order(s: Stage; place: OrderPlace): Lag;
+function later_on_order(s: Stage): Lag;
 var count: Lag;
 begin
   count := 0;
   for k: Stage do
     if k < s & pipe[k].valid then
-      if k <= JM then
-        if pipe[k].order = place then
-          count := count + 1;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return count;
-end;
-
-function later_on_journal(s: Stage; row: Row): Lag;
-var count: Lag;
-begin
-  count := 0;
-  for k: Stage do
-    if k < s & pipe[k].valid then
-      if k <= JM then
-        if pipe[k].journal & order_row(pipe[k].order) = row then
-          count := count + 1;
-        endif;
-      endif;
-    endif;
-  endfor;
-  return count;
-end;
-
-function later_on_level(s: Stage; place: LevelPlace): Lag;
-var count: Lag;
-begin
-  count := 0;
-  for k: Stage do
-    if k < s & k >= ORET & pipe[k].valid then
-      if pipe[k].level = place then
+      if pipe[k].order = WORD then
         count := count + 1;
       endif;
     endif;
@@ -139,126 +99,142 @@ begin
   return count;
 end;
 
+function later_on_journal(s: Stage): Lag;
+var count: Lag;
+begin
+  count := 0;
+  for k: Stage do
+    if k < s & on_journal(pipe[k]) then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+-- BUFFER OCCUPANCY
+
+function order_count(): Count;
+begin
+  return order_fresh + (order_entry.valid ? 1 : 0);
+end;
+
+function journal_count(): Count;
+begin
+  return journal_fresh + (journal_entry.valid ? 1 : 0);
+end;
+
 -- CLEARING
 
 procedure empty_stage(s: Stage);
 begin
   pipe[s].valid := false;
-  undefine pipe[s].journal;
   undefine pipe[s].order;
-  undefine pipe[s].level;
+  undefine pipe[s].journal;
+  undefine pipe[s].refusable;
   undefine pipe[s].order_copy;
   undefine pipe[s].journal_copy;
-  undefine pipe[s].level_copy;
-  undefine pipe[s].occupancy_copy;
 end;
 
-procedure empty_buffer(var buffer: Buffer);
+procedure empty_entry(var entry: Entry);
 begin
-  buffer.valid := false;
-  undefine buffer.row;
-  undefine buffer.lag;
+  entry.valid := false;
+  undefine entry.lag;
 end;
 
-procedure post(var buffer: Buffer; row: Row; lag: Lag);
+procedure fill_entry(var entry: Entry; lag: Lag);
 begin
-  assert !buffer.valid "posted-write buffer overflows";
-  buffer.valid := true;
-  buffer.row := row;
-  buffer.lag := lag;
+  entry.valid := true;
+  entry.lag := lag;
 end;
 
 -- ACCEPTANCE
 
--- Every copy of a word that a new event changes falls one event further behind.
-procedure accept(journal: boolean; order: OrderPlace);
+-- Every copy that a new event changes falls one event further behind.
+procedure accept(e: Event);
 begin
-  order_ram[order] := order_ram[order] + 1;
-  if order_buffer[order_bank(order)].valid then
-    if order_buffer[order_bank(order)].row = order_row(order) then
-      order_buffer[order_bank(order)].lag := order_buffer[order_bank(order)].lag + 1;
+  if e.order = WORD then
+    order_ram := order_ram + 1;
+    if order_entry.valid then
+      order_entry.lag := order_entry.lag + 1;
     endif;
-  endif;
-  if journal then
-    journal_ram[order_row(order)] := journal_ram[order_row(order)] + 1;
-    if journal_buffer.valid then
-      if journal_buffer.row = order_row(order) then
-        journal_buffer.lag := journal_buffer.lag + 1;
+    for s: Stage do
+      if pipe[s].valid & !isundefined(pipe[s].order_copy) then
+        pipe[s].order_copy := pipe[s].order_copy + 1;
       endif;
-    endif;
+    endfor;
   endif;
 
-  for s: Stage do
-    if pipe[s].valid then
-      if !isundefined(pipe[s].order_copy) then
-        if pipe[s].order = order then
-          pipe[s].order_copy := pipe[s].order_copy + 1;
-        endif;
-      endif;
-      if !isundefined(pipe[s].journal_copy) & journal then
-        if order_row(pipe[s].order) = order_row(order) then
-          pipe[s].journal_copy := pipe[s].journal_copy + 1;
-        endif;
-      endif;
+  if on_journal(e) then
+    journal_ram := journal_ram + 1;
+    if journal_entry.valid then
+      journal_entry.lag := journal_entry.lag + 1;
     endif;
-  endfor;
-end;
-
-procedure accept_level(level: LevelPlace);
-begin
-  level_ram[level] := level_ram[level] + 1;
-  if level_buffer[level_bank(level)].valid then
-    if level_buffer[level_bank(level)].row = level_row(level) then
-      level_buffer[level_bank(level)].lag := level_buffer[level_bank(level)].lag + 1;
-    endif;
+    for s: Stage do
+      if pipe[s].valid & !isundefined(pipe[s].journal_copy) then
+        pipe[s].journal_copy := pipe[s].journal_copy + 1;
+      endif;
+    endfor;
   endif;
-  occupancy[level] := occupancy[level] + 1;
-  if occupancy_last.valid then
-    if occupancy_last.level = level then
-      occupancy_last.lag := occupancy_last.lag + 1;
-    endif;
-  endif;
-
-  for s: Stage do
-    if pipe[s].valid then
-      if !isundefined(pipe[s].level_copy) then
-        if pipe[s].level = level then
-          pipe[s].level_copy := pipe[s].level_copy + 1;
-        endif;
-      endif;
-      if !isundefined(pipe[s].occupancy_copy[level]) then
-        pipe[s].occupancy_copy[level] := pipe[s].occupancy_copy[level] + 1;
-      endif;
-    endif;
-  endfor;
 end;
 
 -- STALLS
 
--- An event at ORET is frozen with everything before it when the event at
--- JM uses its level bank, so that two reads of a level bank stay two cycles apart.
-function freezing(): boolean;
+function shares_bank(a: Event; b: Event): boolean;
 begin
-  if pipe[ORET].valid & pipe[JM].valid then
-    return level_bank(pipe[ORET].level) = level_bank(pipe[JM].level);
-  endif;
-  return false;
+  return order_bank(a.order) = order_bank(b.order) | (a.journal & b.journal);
 end;
 
+-- DEC holds the head for a bank used one cycle ahead, a full posted-write
+-- buffer, a journal bank waiting for its forced sweep, and an order set
+-- whose write two cycles ahead still waits for a bound check that can fail.
 function holding(): boolean;
 begin
-  if pipe[DEC].valid & pipe[ORD].valid & !freezing() then
-    return order_bank(pipe[DEC].order) = order_bank(pipe[ORD].order)
-           | (pipe[DEC].journal & pipe[ORD].journal);
+  if !pipe[IN].valid then
+    return false;
+  endif;
+  if pipe[DEC].valid then
+    if shares_bank(pipe[IN], pipe[DEC]) then
+      return true;
+    endif;
+  endif;
+  if order_bank(pipe[IN].order) = 0 & order_count() = ENTRIES then
+    return true;
+  endif;
+  if pipe[IN].journal & (journal_count() = ENTRIES | (starved & !sweep_read)) then
+    return true;
+  endif;
+  if pipe[OREQ].valid & pipe[IN].order = WORD then
+    if pipe[OREQ].refusable & pipe[OREQ].order = WORD then
+      return true;
+    endif;
   endif;
   return false;
 end;
 
--- The sweep reads a journal set only in a cycle in which the journal bank has
--- no event read and no write waiting, so that it never delays a drain.
-function sweep_possible(): boolean;
+function journal_deposit(): boolean;
 begin
-  return !(pipe[ORD].valid & !frozen_last & pipe[ORD].journal) & !journal_buffer.valid;
+  return pipe[LCHK].valid & !isundefined(pipe[LCHK].journal) & pipe[LCHK].journal;
+end;
+
+-- The sweep read is taken one cycle ahead of its macro cycle. It needs a
+-- cycle without an event read, an empty buffer and no arriving write, or,
+-- when forced, only a buffer that is not full.
+function sweep_possible(freeze: boolean): boolean;
+begin
+  if pipe[DEC].valid & !freeze then
+    if pipe[DEC].journal then
+      return false;
+    endif;
+  endif;
+  if pipe[OREQ].valid & freeze then
+    if pipe[OREQ].journal then
+      return false;
+    endif;
+  endif;
+  if sweep_read | sweep_return then
+    return false;
+  endif;
+  return (starved & journal_count() < ENTRIES) | (journal_count() = 0 & !journal_deposit());
 end;
 
 -- STARTING STATE
@@ -267,207 +243,202 @@ startstate "after the init sweep"
   for s: Stage do
     empty_stage(s);
   endfor;
-  for p: OrderPlace do
-    order_ram[p] := 0;
-  endfor;
-  for b: Bank do
-    empty_buffer(order_buffer[b]);
-    empty_buffer(level_buffer[b]);
-  endfor;
-  for r: Row do
-    journal_ram[r] := 0;
-  endfor;
-  empty_buffer(journal_buffer);
-  for p: LevelPlace do
-    level_ram[p] := 0;
-    occupancy[p] := 0;
-  endfor;
-  occupancy_last.valid := false;
-  undefine occupancy_last.level;
-  undefine occupancy_last.lag;
-  frozen_last := false;
-  held_last := false;
+  order_ram := 0;
+  empty_entry(order_entry);
+  order_fresh := 0;
+  journal_ram := 0;
+  empty_entry(journal_entry);
+  journal_fresh := 0;
+  frozen := 0;
+  sweep_read := false;
+  sweep_return := false;
+  starved := false;
+  starve_armed := true;
+  waited := 0;
 end;
 
 -- ONE CYCLE
 
-ruleset offered: boolean; journal: boolean; order: OrderPlace; level: LevelPlace; sweep: boolean do
+-- An arrival is an event on the followed set with or without a journal set,
+-- or as an add whose bound check can fail, an event on a fresh row with or
+-- without a journal set, or an event of order bank 1 on the followed
+-- journal set. The environment asks for a sweep read or starves the journal
+-- bank.
+ruleset arrival: Arrival; freeze: boolean; environment: Environment do
   rule "cycle"
-    (offered | (!journal & order = 0))
-    & ((pipe[ORD].valid & !freezing()) | level = 0)
-    & (sweep_possible() | !sweep)
+    (arrival = 0 | !pipe[IN].valid)
+    & (!freeze | frozen < FREEZE_RUN)
+    & (environment != SWEEP | sweep_possible(freeze))
+    & (environment != STARVE | (!starved & starve_armed))
   ==>
-  var freeze: boolean;
   var hold: boolean;
-  var order_read: boolean;
-  var journal_read: boolean;
-  var sweep_read: boolean;
-  var level_read: boolean;
-  var view: Lag;
-  var bank: Bank;
-  var row: Row;
+  var issue: boolean;
+  var read: boolean;
   begin
 
+    -- ARRIVAL
+    -- A new event is decided in the cycle in which it reaches the head of the skid.
+    if arrival != 0 then
+      pipe[IN].valid := true;
+      pipe[IN].order := arrival <= 3 ? WORD : (arrival <= 5 ? FRESH : OTHER);
+      pipe[IN].journal := arrival = 2 | arrival = 5 | arrival = 6;
+      pipe[IN].refusable := arrival = 3;
+      accept(pipe[IN]);
+    endif;
+
     -- STALLS
-    freeze := freezing();
-    assert !(freeze & frozen_last) "ORET frozen for two cycles";
     hold := holding();
-    assert !(hold & held_last) "DEC held for two cycles";
+    issue := environment = SWEEP | (starved & sweep_possible(freeze));
 
-    -- ORDER AND JOURNAL READS
-    -- The event at ORD reads in its first cycle there, and a frozen bank port keeps its read register.
-    order_read := pipe[ORD].valid & !frozen_last;
-    journal_read := order_read & pipe[ORD].journal;
-    sweep_read := sweep;
-    assert !(journal_read & sweep_read) "journal bank read twice in a cycle";
-
-    if order_read then
-      bank := order_bank(pipe[ORD].order);
-      row := order_row(pipe[ORD].order);
-      pipe[ORD].order_copy := order_ram[pipe[ORD].order];
-      if order_buffer[bank].valid then
-        if order_buffer[bank].row = row then
-          pipe[ORD].order_copy := order_buffer[bank].lag;
-        endif;
-      endif;
-    endif;
-    if journal_read then
-      row := order_row(pipe[ORD].order);
-      pipe[ORD].journal_copy := journal_ram[row];
-      if journal_buffer.valid then
-        if journal_buffer.row = row then
-          pipe[ORD].journal_copy := journal_buffer.lag;
-        endif;
-      endif;
+    -- OREQ READS
+    if pipe[OREQ].valid then
+      assert !(pipe[OREQ].journal & sweep_read) "journal bank read twice in a cycle";
     endif;
 
-    -- LEVEL READ
-    level_read := pipe[LRD].valid;
-    if level_read then
-      bank := level_bank(pipe[LRD].level);
-      row := level_row(pipe[LRD].level);
-      pipe[LRD].level_copy := level_ram[pipe[LRD].level];
-      if level_buffer[bank].valid then
-        if level_buffer[bank].row = row then
-          pipe[LRD].level_copy := level_buffer[bank].lag;
+    -- ORD RETURN
+    -- A fresh return is the macro word replaced by the posted-write entry of
+    -- its row. The return register then takes every write that arrives
+    -- while it holds the set, also in the freeze.
+    if pipe[ORD].valid then
+      if frozen = 0 then
+        if pipe[ORD].order = WORD then
+          pipe[ORD].order_copy := order_entry.valid ? order_entry.lag : order_ram;
         endif;
+        if on_journal(pipe[ORD]) then
+          pipe[ORD].journal_copy := journal_entry.valid ? journal_entry.lag : journal_ram;
+        endif;
+      endif;
+      if pipe[ORD].order = WORD & pipe[LUPD].valid then
+        if pipe[LUPD].order = WORD then
+          pipe[ORD].order_copy := pipe[LUPD].order_copy;
+        endif;
+      endif;
+      if on_journal(pipe[ORD]) & on_journal(pipe[LCHK]) then
+        pipe[ORD].journal_copy := pipe[LCHK].journal_copy;
+      endif;
+    endif;
+
+    -- ORET LANE FORWARDING
+    -- The waiting write of the LCHK event goes ahead of the posted write of
+    -- the LUPD event. The waiting write is taken as if its check passes.
+    if pipe[ORET].valid then
+      if pipe[ORET].order = WORD then
+        if pipe[LCHK].valid & pipe[LCHK].order = WORD then
+          assert !pipe[LCHK].refusable "ORET takes a waiting write that its bound check can refuse";
+          pipe[ORET].order_copy := pipe[LCHK].order_copy;
+        elsif pipe[LUPD].valid then
+          if pipe[LUPD].order = WORD then
+            pipe[ORET].order_copy := pipe[LUPD].order_copy;
+          endif;
+        endif;
+      endif;
+      if on_journal(pipe[ORET]) & on_journal(pipe[LCHK]) then
+        pipe[ORET].journal_copy := pipe[LCHK].journal_copy;
+      endif;
+    endif;
+
+    -- JOURNAL MATCH
+    if pipe[JM].valid then
+      if pipe[JM].order = WORD then
+        assert pipe[JM].order_copy = 1 + later_on_order(JM) "JM sees a wrong order set";
+        pipe[JM].order_copy := pipe[JM].order_copy - 1;
+      endif;
+      if on_journal(pipe[JM]) then
+        assert pipe[JM].journal_copy = 1 + later_on_journal(JM) "JM sees a wrong journal set";
+        pipe[JM].journal_copy := pipe[JM].journal_copy - 1;
       endif;
     endif;
 
     -- DRAINS
-    -- A posted write goes to its SRAM in a cycle in which the bank has no read.
-    for b: Bank do
-      if order_buffer[b].valid & !(order_read & order_bank(pipe[ORD].order) = b) then
-        order_ram[order_place(b, order_buffer[b].row)] := order_buffer[b].lag;
-        empty_buffer(order_buffer[b]);
-      endif;
-      if level_buffer[b].valid & !(level_read & level_bank(pipe[LRD].level) = b) then
-        level_ram[level_place(b, level_buffer[b].row)] := level_buffer[b].lag;
-        empty_buffer(level_buffer[b]);
-      endif;
-    endfor;
-    if journal_buffer.valid & !journal_read & !sweep_read then
-      journal_ram[journal_buffer.row] := journal_buffer.lag;
-      empty_buffer(journal_buffer);
+    -- A posted write goes to its macro in a cycle without a read, the followed row first.
+    read := pipe[OREQ].valid & order_bank(pipe[OREQ].order) = 0;
+    if !read & order_entry.valid then
+      assert order_entry.lag <= order_ram "an order drain writes an older set";
+      order_ram := order_entry.lag;
+      empty_entry(order_entry);
+    elsif !read & order_fresh > 0 then
+      order_fresh := order_fresh - 1;
     endif;
 
-    -- JOURNAL MATCH
-    -- A write posted from JM reaches the events that have read the same word
-    -- and not yet used it.
-    if pipe[JM].valid then
-      assert pipe[JM].order_copy = 1 + later_on_order(JM, pipe[JM].order) "JM sees a wrong order word";
-      bank := order_bank(pipe[JM].order);
-      row := order_row(pipe[JM].order);
-      post(order_buffer[bank], row, pipe[JM].order_copy - 1);
-      for s: Stage do
-        if (s = ORD | s = ORET) & pipe[s].valid then
-          if pipe[s].order = pipe[JM].order then
-            pipe[s].order_copy := pipe[JM].order_copy - 1;
-          endif;
-        endif;
-      endfor;
-
-      if pipe[JM].journal then
-        assert pipe[JM].journal_copy = 1 + later_on_journal(JM, row) "JM sees a wrong journal set";
-        post(journal_buffer, row, pipe[JM].journal_copy - 1);
-        for s: Stage do
-          if (s = ORD | s = ORET) & pipe[s].valid then
-            if pipe[s].journal & order_row(pipe[s].order) = row then
-              pipe[s].journal_copy := pipe[JM].journal_copy - 1;
-            endif;
-          endif;
-        endfor;
-      endif;
+    read := (pipe[OREQ].valid & pipe[OREQ].journal) | sweep_read;
+    if !read & journal_entry.valid then
+      assert journal_entry.lag <= journal_ram "a journal drain writes an older set";
+      journal_ram := journal_entry.lag;
+      empty_entry(journal_entry);
+    elsif !read & journal_fresh > 0 then
+      journal_fresh := journal_fresh - 1;
     endif;
 
-    -- LEVEL UPDATE AND OCCUPANCY READ
+    -- DEPOSITS
+    -- The decided order write enters its bank from LUPD, the journal write from LCHK.
     if pipe[LUPD].valid then
-      assert pipe[LUPD].level_copy = 1 + later_on_level(LUPD, pipe[LUPD].level) "LUPD sees a wrong level";
-      pipe[LUPD].level_copy := pipe[LUPD].level_copy - 1;
-      post(level_buffer[level_bank(pipe[LUPD].level)], level_row(pipe[LUPD].level), pipe[LUPD].level_copy);
-      for p: LevelPlace do
-        pipe[LUPD].occupancy_copy[p] := occupancy[p];
-      endfor;
+      if pipe[LUPD].order = FRESH then
+        assert order_count() < ENTRIES "order posted-write buffer overflows";
+        order_fresh := order_fresh + 1;
+      elsif pipe[LUPD].order = WORD then
+        if !order_entry.valid then
+          assert order_count() < ENTRIES "order posted-write buffer overflows";
+        endif;
+        fill_entry(order_entry, pipe[LUPD].order_copy);
+      endif;
+    endif;
+    if journal_deposit() then
+      if pipe[LCHK].order = FRESH then
+        assert journal_count() < ENTRIES "journal posted-write buffer overflows";
+        journal_fresh := journal_fresh + 1;
+      else
+        if !journal_entry.valid then
+          assert journal_count() < ENTRIES "journal posted-write buffer overflows";
+        endif;
+        fill_entry(journal_entry, pipe[LCHK].journal_copy);
+      endif;
     endif;
 
-    -- OCCUPANCY
-    -- The row read at the edge of the previous event's masked write misses that write.
-    if pipe[OCC].valid then
-      for p: LevelPlace do
-        view := pipe[OCC].occupancy_copy[p];
-        if occupancy_last.valid then
-          if occupancy_last.level = p then
-            view := occupancy_last.lag;
-          endif;
-        endif;
-        if p = pipe[OCC].level then
-          view := pipe[OCC].level_copy;
-        endif;
-        assert view = later_on_level(OCC, p) "OCC sees a wrong occupancy row";
-      endfor;
-      occupancy[pipe[OCC].level] := pipe[OCC].level_copy;
-      occupancy_last.valid := true;
-      occupancy_last.level := pipe[OCC].level;
-      occupancy_last.lag := pipe[OCC].level_copy;
-    else
-      occupancy_last.valid := false;
-      undefine occupancy_last.level;
-      undefine occupancy_last.lag;
+    -- SWEEP
+    if sweep_read then
+      starved := false;
+    endif;
+    sweep_return := sweep_read;
+    sweep_read := issue;
+    if environment = STARVE then
+      starved := true;
+      starve_armed := false;
     endif;
 
     -- ADVANCE
-    pipe[OCC] := pipe[LUPD];
-    pipe[LUPD] := pipe[LRD];
-    pipe[LRD] := pipe[JM];
-    if pipe[LRD].valid then
-      undefine pipe[LRD].journal;
-      undefine pipe[LRD].order;
-      undefine pipe[LRD].order_copy;
-      undefine pipe[LRD].journal_copy;
+    pipe[LUPD] := pipe[LCHK];
+    if pipe[LUPD].valid then
+      undefine pipe[LUPD].journal;
+      undefine pipe[LUPD].journal_copy;
+      undefine pipe[LUPD].refusable;
     endif;
+    pipe[LCHK] := pipe[JM];
     if freeze then
       empty_stage(JM);
+      frozen := frozen + 1;
     else
       pipe[JM] := pipe[ORET];
       pipe[ORET] := pipe[ORD];
-      if pipe[ORET].valid then
-        pipe[ORET].level := level;
-        accept_level(level);
-      endif;
+      pipe[ORD] := pipe[OREQ];
+      pipe[OREQ] := pipe[DEC];
       if hold then
-        empty_stage(ORD);
-      else
-        pipe[ORD] := pipe[DEC];
         empty_stage(DEC);
-        if offered then
-          pipe[DEC].valid := true;
-          pipe[DEC].journal := journal;
-          pipe[DEC].order := order;
-          accept(journal, order);
-        endif;
+      else
+        pipe[DEC] := pipe[IN];
+        empty_stage(IN);
       endif;
+      frozen := 0;
     endif;
-    frozen_last := freeze;
-    held_last := hold;
+
+    -- A held head must issue within a few cycles in which the front moves.
+    if pipe[IN].valid then
+      if !freeze then
+        assert waited < WAIT_MAX "DEC holds an event for seven cycles";
+        waited := waited + 1;
+      endif;
+    else
+      waited := 0;
+      starve_armed := true;
+    endif;
   end;
 endruleset;
