@@ -12,7 +12,7 @@ model: model-check model-cases
 model-check:
 	@command -v rumur > /dev/null || { echo "model: rumur is not installed (apt-get install -y rumur)"; exit 1; }
 	@mkdir -p $(MODEL_OUT)
-	@set -e; for name in sbr_journal sbr_pipeline; do \
+	@set -e; for name in sbr_journal sbr_pipeline sbr_level; do \
 	  rumur $(RUMUR_FLAGS) --output $(MODEL_OUT)/$$name.c model/$$name.m; \
 	  cc -O2 -mcx16 -o $(MODEL_OUT)/$$name $(MODEL_OUT)/$$name.c -lpthread; \
 	  status=0; timeout $(MODEL_SECONDS) $(MODEL_OUT)/$$name > $(MODEL_OUT)/$$name.log 2>&1 || status=$$?; \
