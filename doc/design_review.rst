@@ -51,7 +51,8 @@ Findings of the architecture review
        point that freezes IN to ORET for one cycle. The freeze is replaced by
        the level update loop of row 17.
      - Testbench run ``directed_a`` (consecutive events on one level bank at
-       different rows) and the pipeline model, which contains the freeze.
+       different rows) and the level model, which contains the freeze of
+       row 17 (broken copy ``no-freeze``).
    * - 4
      - A modify from tick 10 to tick 26, or a fill beat over two prices,
        changes two levels. With one level slot and one level field, fills at
@@ -144,9 +145,10 @@ Later changes of the architecture
        enough. The contention rule of the interface note follows this change.
        For level banks the freeze is replaced by row 17.
      - Pipeline model, and its broken copies without the landing-write
-       correction, the buffer correction, the journal-bank hold and the ORET
-       freeze. Testbench run ``random`` (contention and backpressure at
-       random). Directed cases for these counterexamples are not yet covered.
+       correction, the buffer correction and the journal-bank hold, and the
+       level model's copy without the ORET freeze. Testbench run ``random``
+       (contention and backpressure at random). Directed cases for these
+       counterexamples are not yet covered.
    * - 12
      - The sweep reads a journal set in a cycle with no event read while the
        posted-write buffer is full. The drain moves into the cycle of the next
@@ -190,7 +192,8 @@ Later changes of the architecture
        waiting write is refused.
      - Testbench runs ``directed_b`` (adds and modifies at both bounds) and
        ``directed_c`` (refused adds and modifies at a full level, each
-       followed by an event on the same order).
+       followed by an event on the same order), and the pipeline model
+       (broken copies ``no-check-hold`` and ``no-waiting-forward``).
    * - 16
      - Synthesis with four fill lanes gave 112,140 cells against the planned
        50,000.
@@ -218,9 +221,11 @@ Later changes of the architecture
        different rows), ``directed_c`` (events on one set, bank and level at
        distances 0 to 4, and events whose two levels share a level bank) and
        ``random``, with the RTL assertions on the level buffer and the late
-       read. The pipeline model does not contain the loop. A directed case
-       with events at a new row of level bank 1 in every cycle is in
-       ``directed_a``. The testbench cannot see the freeze, so that its
+       read. The level model contains the loop, both freezes and the
+       occupancy forwarding (broken copies ``no-loop``, ``no-freeze``,
+       ``no-crowded-freeze``, ``no-occupancy-forward`` and ``no-reread``). A
+       directed case with events at a new row of level bank 1 in every cycle
+       is in ``directed_a``. The testbench cannot see the freeze, so that its
        outstanding-write case is reached there is not confirmed.
    * - 18
      - With the freeze in ``ev_ready`` the path from the middle of the block
@@ -247,7 +252,8 @@ Later changes of the architecture
        drain slots and a one-entry posted-write buffer overflows.
      - High
      - Two-entry posted-write buffers in the order and journal bank ports.
-     - The RTL assertion on the bank port buffer, which fired in ``random``
+     - The pipeline model (broken copy ``one-entry``) and the RTL assertion on
+       the bank port buffer, which fired in ``random``
        runs with one entry and is active in every run.
    * - 21
      - The guaranteed sweep held the whole ingress until the starved bank was
@@ -299,7 +305,8 @@ for the plan, and the table gives the design's answer as it stands.
        at the quantity bound, followed 0 to 3 cycles later by a delete, a
        modify, a fill or a new add of the same order, and refused modifies
        with followers) and ``directed_c``, in which the hold is taken 270
-       times and the assertion fires with the hold disabled.
+       times and the assertion fires with the hold disabled. The pipeline
+       model fails without the hold (broken copy ``no-check-hold``).
    * - 23
      - A window base write is taken a few cycles after an add of an empty
        instrument. If the write checks the order count before the add is
@@ -345,3 +352,55 @@ for the plan, and the table gives the design's answer as it stands.
        sweep read, and streams of ``TIMEOUT`` beats from two journal banks,
        under contention-free traffic with the 11-cycle bound checked strictly).
        Before the fix, 513 of 792 events in that run exceeded 11 cycles.
+
+Findings of the pipeline and level models
+-----------------------------------------
+
+The pipeline and level models were brought up to the level read stage after
+the RTL. The models pass, and the rows below record where they differ from
+the reasoning of the specification. No RTL change follows from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Three events in adjacent cycles write level bank 0: one level, then
+       two levels at two other rows, then two levels at two rows again, each
+       pair with a late read. The event behind them is frozen at ORET for
+       five cycles in a row, one for the late read and four for outstanding
+       writes, so the repeated read at OREQ takes five drain slots of one
+       order or journal bank, not the two that the buffer sizing counts.
+     - Low
+     - None. The pipeline model with freeze runs of up to five cycles finds
+       no overflow of the two-entry buffers, and the frozen event is five
+       cycles late behind events that the testbench counts as contended.
+     - Level model (runs of more than five freeze cycles fail) and pipeline
+       model. Not covered by the testbench, which cannot see the freeze.
+   * - 28
+     - The level buffer sizing assumes that the two level slots of one event
+       write one bank in the same cycle. Two levels in one bank at different
+       rows are read and written a cycle apart, so a bank takes at most one
+       write per cycle, and the level model never finds more than four
+       entries in use.
+     - Low
+     - None. The RTL keeps five entries, and the fifth is spare at the
+       present freeze threshold. With three entries the level model
+       overflows.
+     - Level model. The RTL assertion on the level buffer is active in every
+       testbench run.
+   * - 29
+     - Events that read a level without writing it (a confirming modify) in
+       every cycle keep a bank busy without a freeze, since the freeze counts
+       writes only. A posted level write then stays in the buffer and its
+       macro word falls behind without limit.
+     - Low
+     - None. The entry corrects every read, and later writes to its row
+       replace it in place. The level model leaves the macro copy undefined
+       while an entry holds the word.
+     - Level model. Not covered by the testbench.

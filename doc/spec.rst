@@ -616,11 +616,12 @@ Cells are LVT, RVT and SLVT. SLVT is limited to 32% of the cells.
 Protocol models
 ---------------
 
-The journal protocol and the pipeline's forwarding were model-checked in Murphi
-before the RTL. ``make model`` generates, compiles and runs both models with
-rumur, and each must finish within five minutes. The target also applies the
-broken copies in ``tests/cases/model`` and checks that each fails with its
-expected message.
+The journal protocol and the pipeline's forwarding were model-checked in
+Murphi before the RTL, and the pipeline was modelled again for the level read
+stage. ``make model`` generates, compiles and runs the three models with rumur
+on two threads, and each must finish within five minutes. The target also
+applies the broken copies in ``tests/cases/model`` and checks that each fails
+with its expected message.
 
 Journal model
 ~~~~~~~~~~~~~
@@ -657,38 +658,129 @@ It leaves out the timestamp arithmetic (an entry expires in one step, when the
 sweep reads it), the wrap, which the derivation above covers, IDs outside the
 set, and the ECOs.
 
-Pipeline model
-~~~~~~~~~~~~~~
+Pipeline and level models
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pipeline model (``model/sbr_pipeline.m``) steps the stages cycle by cycle
-with two order banks (rows 0 and 1 in bank 0, row 0 in bank 1), one journal
-bank serving both, two level banks (two rows in bank 0, one in bank 1) and a
-three-level occupancy row. It contains the hold at DEC, the ORET freeze, the
-one-entry posted-write buffers with read priority, the read corrections from
-the buffer and from the landing write, the one-cycle occupancy forwarding and
-sweep reads of the journal bank. A stored word is kept as the number of taken
-events that it does not yet contain. The check that each event sees the state
-of a sequential model then needs no data values. It checks that each event
-reads the events before it, and no others, at JM, LUPD and OCC, that no posted-write
-buffer overflows, that no bank is read twice in a cycle and that no stall lasts
-two cycles. It explores about 0.8 million states in about 90 seconds.
+The pipeline is checked in two models that meet at the ORET freeze. The
+pipeline model (``model/sbr_pipeline.m``) steps IN to LUPD cycle by cycle with
+the order and journal banks. The level model (``model/sbr_level.m``) steps
+ORET to LUPD with the level banks and the occupancy map. A first model with
+both halves passed 36 million states without finishing. Each stored copy of a
+word is kept as the number of taken events that it does not yet contain, so
+the check that every event sees the state of a sequential model needs no data
+values.
 
-Writing it made us decide that the sweep reads only when the journal bank has
-no read and an empty buffer. It also showed that level reads need only the
-correction from the buffer, because the ORET freeze keeps adjacent users of a
-level bank apart.
+The pipeline model follows one order set in order bank 0 and its journal set.
+An event of order bank 1 shares that journal set, and a fresh row stands for
+the other rows of order bank 0, with a journal set of its own. Writes to a
+fresh row take buffer entries of their own, and their data is not followed.
+The model contains:
 
-It leaves out events with two levels, the second fill of a beat, configuration
-beats and the egress. IN, DEC and OREQ are one stage, which keeps the distance
-between any two stages that touch a memory. The level buffer has one
-entry, which is enough for events with one level.
+- the DEC holds for a bank used one cycle ahead, a full posted-write buffer,
+  a journal bank that waits for its forced sweep, and the bound-check hold;
+- the macro read at OREQ, repeated in each freeze cycle, and the return at
+  ORD, corrected from the posted-write buffer and by every write that arrives
+  while the return register holds the set;
+- the waiting and the posted order write of the lane at ORET, and the journal
+  write of the LCHK event;
+- two-entry posted-write buffers with read priority, fed by the journal write
+  from LCHK and the decided order write from LUPD;
+- sweep reads, forced sweep reads and the starvation hold.
 
-The model was written for the first RTL structure, with an ORET freeze for
-adjacent use of one level bank, one-entry posted-write buffers and sweep
-reads only into an idle bank. The level read stage with the order write
-waiting for the bound check, the bound-check hold, the level update loop, the
-two-entry buffers, the register-only freeze and the forced sweep read are not
-in the model, and they rest on the testbench and the RTL assertions.
+The freeze is an input that can fall in any cycle, in runs of up to five
+cycles, which is the longest run that the level model finds. An add is marked
+as refusable when a level is near a bound, and DEC then holds the event two
+cycles behind it on the same set.
+
+The level model follows two rows of level bank 0 and one of level bank 1,
+which share one occupancy row, and fresh rows of level bank 0. An event
+reaches ORET in any cycle that the freeze allows, and its levels are picked as
+it enters JM. It has no level, one level, two levels at two rows of level
+bank 0 (a late pair) in either order, two levels in two banks, a late pair on
+fresh rows, or one level that is read and not written (a confirming modify). The model contains the freeze from
+registers, the level reads from registers at JM, the late read at LCHK and its
+replay in the idle LCHK cycle, the level update loop, the five-entry buffers
+with the release register, and the occupancy read at the end of LCHK with the
+forwarding of the previous write and the second read of a held event.
+
+The models check:
+
+- Ownership. No bank is read twice in a cycle, no event is at JM during a
+  late read, and LCHK holds one event at a time.
+- Data. Each event sees the events before it, and no others, at JM (order and
+  journal sets), at LCHK (level words) and at LUPD (occupancy row). No event
+  takes a waiting write that its bound check can refuse, and no posted-write
+  buffer overflows.
+- Order. A drain never writes an older set to the macro, and a level write
+  never replaces a newer entry.
+- Deadlock. A held event issues within six cycles in which the front moves,
+  and a freeze lasts at most five cycles. No state is stuck.
+
+The pipeline model explores about 1.16 million states in 20 seconds and the
+level model about 71,000 states in 10 seconds. A whole ``make model`` takes
+about four minutes.
+
+=================================== =========================================== =======================================================
+Broken copy                         Left out                                    Fails with
+=================================== =========================================== =======================================================
+``sbr_pipeline-no-buffer-forward``  buffer correction of the return             JM sees a wrong order set
+``sbr_pipeline-no-landing``         writes that arrive while the return is held JM sees a wrong order set
+``sbr_pipeline-no-waiting-forward`` waiting write at ORET                       JM sees a wrong order set
+``sbr_pipeline-order-hold-only``    DEC hold for the journal bank               JM sees a wrong journal set
+``sbr_pipeline-no-check-hold``      bound-check hold                            ORET takes a waiting write that its check can refuse
+``sbr_pipeline-sweep-any``          empty buffer for an unforced sweep          journal buffer overflows, or DEC holds for seven cycles
+``sbr_pipeline-one-entry``          second buffer entry                         posted-write buffer overflows
+``sbr_level-no-freeze``             ORET freeze                                 late level read meets an event at JM
+``sbr_level-no-crowded-freeze``     freeze for outstanding writes               level buffer overflows
+``sbr_level-no-loop``               level update loop at LCHK                   LCHK sees a wrong level
+``sbr_level-no-occupancy-forward``  forwarding of the previous occupancy write  LUPD sees a wrong occupancy row
+``sbr_level-no-reread``             second occupancy read of a held event       LUPD sees a wrong occupancy row
+=================================== =========================================== =======================================================
+
+Writing the models made us decide, or showed, these points:
+
+- The bound-check hold is needed. Without it the event two cycles behind an
+  add on the same set takes the waiting write while the check of the add can
+  still refuse it.
+- The sweep still reads only when the journal bank has no read, an empty
+  buffer and no arriving write. A forced sweep needs only a buffer that is not
+  full, and two entries are enough for it, where one overflows.
+- The freeze can be raised in five cycles in a row. A late pair at JM freezes
+  one cycle, and the writes of the events ahead of it in the same level bank
+  can keep four writes outstanding for four more. The repeated read at OREQ
+  then takes five drain slots of an order or journal bank in a row, not the
+  two that *Bank ports and contention* counts, and the pipeline model finds
+  that two entries still hold. The event frozen at ORET is five cycles late.
+- A level buffer never holds more than four entries, and with three it
+  overflows. Two levels of one event in one level bank at different rows are
+  written a cycle apart, so a level bank takes at most one write per cycle,
+  and the five entries of *Bank ports and contention* have one to spare at the
+  present freeze threshold. The RTL keeps five.
+- A level write can stay in its buffer for as long as its bank is read in
+  every cycle, because reads without writes raise no freeze, and the macro
+  word then falls behind without limit. The entry corrects every read, so the
+  data stays correct, and the model leaves the macro copy undefined while an
+  entry holds the word.
+- A held event waits up to six cycles in which the front moves, behind a full
+  journal buffer and a forced sweep.
+
+The models leave out:
+
+- two fills of one beat in two lanes, and so the forwarding between lanes,
+  and the second fill of a split beat;
+- configuration beats and the insertion rules of TIMEOUT beats, which enter as
+  journal events;
+- refusable modifies, which meet the same hold as adds, events that write
+  nothing (every event writes its set) and the kept record of a refused write;
+- the skid beyond its head, ``ev_ready``, the OUT stage and the egress;
+- the data of fresh rows, the posted-write buffer of order bank 1 and fresh
+  rows of level bank 1, whose rows we take as alike to those followed;
+- in the level model, the bound check and the near-bound count (both outcomes
+  of a check write the level), saturation, and two levels in one word, which
+  use one slot.
+
+The freeze input of the pipeline model rests on the level model, whose
+arrivals at ORET are free.
 
 Each counterexample of a broken copy is listed in the design review under its
 finding, with the testbench case that covers it or a note that none does yet.

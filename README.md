@@ -46,9 +46,12 @@ The design is not signed off. What stands:
   self-checking testbench passes all twelve runs against its reference model
   (`make test`), including the cases of the second review of the plan.
   Mutants and coverage pass their bars.
-- Both Murphi models pass (`make model`), and their decisions are in the
-  specification. The pipeline model does not yet contain the level read stage
-  or the bound-check hold.
+- The three Murphi models pass (`make model`), and their decisions are in the
+  specification. The pipeline and level models contain the level read stage
+  and the bound-check hold. They found ORET freezes of up to five cycles in a
+  row and at most four level buffer entries in use, and neither needs an RTL
+  change (*Bushtit-SBR design review*, findings of the pipeline and level
+  models).
 - The flow runs from synthesis through floorplan, power grid, scan-flop swap
   and global placement. `signoff run --early` on the placed database gives
   SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
@@ -91,7 +94,7 @@ The project needs these installed tools:
 | `make place` | synthesis, floorplan, power grid, scan-flop swap and global placement, each stage rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
-| `make model` | both Murphi models and their broken copies |
+| `make model` | the Murphi models and their broken copies |
 | `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
 | `make final ROUTE_OPEN_TIMING=1` | a first pass to the GDS that carries open setup and routing violations on, so that every later check runs |
 
