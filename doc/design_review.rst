@@ -225,8 +225,9 @@ Later changes of the architecture
        occupancy forwarding (broken copies ``no-loop``, ``no-freeze``,
        ``no-crowded-freeze``, ``no-occupancy-forward`` and ``no-reread``). A
        directed case with events at a new row of level bank 1 in every cycle
-       is in ``directed_a``. The testbench cannot see the freeze, so that its
-       outstanding-write case is reached there is not confirmed.
+       is in ``directed_a``. The testbench cannot see the freeze itself, and
+       ``directed_c`` confirms its outstanding-write case through the latency
+       of the event behind a freeze run (row 27).
    * - 18
      - With the freeze in ``ev_ready`` the path from the middle of the block
        to the west edge is too long. Without it, a beat can be taken in a
@@ -381,7 +382,10 @@ the reasoning of the specification. No RTL change follows from them.
        no overflow of the two-entry buffers, and the frozen event is five
        cycles late behind events that the testbench counts as contended.
      - Level model (runs of more than five freeze cycles fail) and pipeline
-       model. Not covered by the testbench, which cannot see the freeze.
+       model. Testbench run ``directed_c`` sends the three events and an add
+       in level bank 1 behind them, and checks that the add's update beat is
+       offered exactly 14 cycles after it is taken, nine plus the five
+       freeze cycles.
    * - 28
      - The level buffer sizing assumes that the two level slots of one event
        write one bank in the same cycle. Two levels in one bank at different

@@ -750,7 +750,8 @@ Writing the models made us decide, or showed, these points:
   can keep four writes outstanding for four more. The repeated read at OREQ
   then takes five drain slots of an order or journal bank in a row, not the
   two that *Bank ports and contention* counts, and the pipeline model finds
-  that two entries still hold. The event frozen at ORET is five cycles late.
+  that two entries still hold. The event frozen at ORET is five cycles late,
+  and testbench run ``directed_c`` finds the same run in the RTL.
 - A level buffer never holds more than four entries, and with three it
   overflows. Two levels of one event in one level bank at different rows are
   written a cycle apart, so a level bank takes at most one write per cycle,

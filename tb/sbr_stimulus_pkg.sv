@@ -7,6 +7,7 @@ package sbr_stimulus_pkg;
     int         group;                             // 1 measured events, 2 measured fill beats
     int         expect_status;
     int         expect_fill2;
+    int         expect_latency;                    // checked when not negative
   } send_t;
 
   function automatic bit overlaps(usage_t left, usage_t right);
@@ -124,10 +125,10 @@ package sbr_stimulus_pkg;
 
     // Queues a beat and runs it through the predictor, which gives the stimulus its view of the book.
     function bit [127:0] send(bit [127:0] beat, int gap = 0, int group = 0, int expect_status = -1,
-                                        int expect_fill2 = -1);
+                                        int expect_fill2 = -1, int expect_latency = -1);
       bit [127:0] predicted;
       bit [3:0] status;
-      tx.push_back('{beat, gap, group, expect_status, expect_fill2});
+      tx.push_back('{beat, gap, group, expect_status, expect_fill2, expect_latency});
       if (beat[127:125] == KIND_DELETE && predictor.has_order(beat[31:0]))
         forget_book(beat[31:0], book_of(beat[31:0]));
       predicted = predictor.apply(beat, 0);
@@ -1027,6 +1028,22 @@ package sbr_stimulus_pkg;
       end
       for (int index = 0; index < 12; index++)
         void'(send(delete_beat(noise(), ids[index]), 0, 0));
+    endfunction
+
+    // An add and two price moves write four rows of level bank 0, and both moves read a level late.
+    // ORET then stays frozen for five cycles, one for the late read and four for outstanding writes.
+    function void case_freeze_run();
+      bit [31:0] ids [4];
+      for (int index = 0; index < 4; index++)
+        ids[index] = id_at(2 * index, 190 + index, 21'(600 + index));
+      put(add_beat(noise(), ids[1], 0, 0, 1032, 100), ST_APPLIED);
+      put(add_beat(noise(), ids[2], 0, 0, 1016, 200), ST_APPLIED);
+      void'(send(add_beat(noise(), ids[0], 0, 0, 1000, 300), 12, 0, ST_APPLIED));
+      void'(send(modify_beat(noise(), ids[1], 100, 1048), 0, 0, ST_APPLIED));
+      void'(send(modify_beat(noise(), ids[2], 200, 1000), 1, 0, ST_APPLIED));
+      void'(send(add_beat(noise(), ids[3], 1, 0, 1000, 400), 0, 0, ST_APPLIED, -1, 14));
+      for (int index = 0; index < 4; index++)
+        put(delete_beat(noise(), ids[index]), ST_APPLIED);
     endfunction
 
     // A rollback that saturates the old level of a price-moving modify, upwards and downwards.

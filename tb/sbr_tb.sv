@@ -59,6 +59,7 @@ module sbr_tb;
     int         group;
     int         expect_status;
     int         expect_fill2;
+    int         expect_latency;
   } taken_t;
 
   sbr_model    model;                              // follows the update stream
@@ -213,6 +214,9 @@ module sbr_tb;
 
     // CONTENTION AND LATENCY
     latency = int'(cycle - 1 - event_taken.cycle);
+    if (event_taken.expect_latency >= 0 && latency != event_taken.expect_latency)
+      fail($sformatf("latency %0d cycles, case needs %0d: %s", latency, event_taken.expect_latency,
+                     event_text(event_taken.beat)));
     contended = usage.split || (last_was_event && last_taken_cycle == event_taken.cycle - 1 &&
                                 overlaps(last_usage, usage));
     if (sweep_excuse && !contended && latency > LATENCY_MAX)
@@ -358,7 +362,8 @@ module sbr_tb;
           group_cycles[head_group]++;
           if (ev_ready === 1'b1) begin
             group_taken[head_group]++;
-            flight.push_back('{stim.tx[0].beat, cycle, head_group, stim.tx[0].expect_status, stim.tx[0].expect_fill2});
+            flight.push_back('{stim.tx[0].beat, cycle, head_group, stim.tx[0].expect_status, stim.tx[0].expect_fill2,
+                               stim.tx[0].expect_latency});
             void'(stim.tx.pop_front());
             taken_since_reset = 1;
             last_progress = cycle;
@@ -795,6 +800,7 @@ module sbr_tb;
     stim.case_saturate_then_empty();
     stim.case_occupancy_ticks();
     stim.case_split_levels();
+    stim.case_freeze_run();
     stim.case_split_saturation();
     stim.case_bound_rejects();
     stim.case_rollback_sums();
