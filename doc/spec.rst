@@ -665,10 +665,10 @@ The pipeline is checked in two models that meet at the ORET freeze. The
 pipeline model (``model/sbr_pipeline.m``) steps IN to LUPD cycle by cycle with
 the order and journal banks. The level model (``model/sbr_level.m``) steps
 ORET to LUPD with the level banks and the occupancy map. A first model with
-both halves passed 36 million states without finishing. Each stored copy of a
-word is kept as the number of taken events that it does not yet contain, so
-the check that every event sees the state of a sequential model needs no data
-values.
+both halves held 29 million states after ten minutes and did not finish.
+Each stored copy of a word is kept as the number of taken events that it does
+not yet contain, so the check that every event sees the state of a sequential
+model needs no data values.
 
 The pipeline model follows one order set in order bank 0 and its journal set.
 An event of order bank 1 shares that journal set, and a fresh row stands for
