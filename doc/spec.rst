@@ -717,8 +717,9 @@ The models check:
   and a freeze lasts at most five cycles. No state is stuck.
 
 The pipeline model explores about 1.16 million states in 20 seconds and the
-level model about 71,000 states in 10 seconds. A whole ``make model`` takes
-about four minutes.
+level model about 71,000 states in 10 seconds. A whole ``make model``, with
+the journal model and all broken copies, takes about three and a half
+minutes.
 
 =================================== =========================================== =======================================================
 Broken copy                         Left out                                    Fails with
