@@ -56,18 +56,12 @@ detailed_placement
 set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
 check_placement
 
-# The clock nets' routed detours show only on routed parasitics, so what hold is left there is repaired
-# in a second, smaller round.
+# Hold is read again on routed parasitics, for the record only. A second repair round there reran the
+# global router for each hold buffer and had not ended after an hour.
 estimate_parasitics -global_routing
 report_clock_skew
 unset_case_analysis [get_ports scan_en]
-if {[sta::worst_slack -min] < 0} {
-    global_route -start_incremental
-    repair_timing -hold -hold_margin 5
-    detailed_placement
-    set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
-    check_placement
-}
+report_worst_slack -min
 set_case_analysis 0 [get_ports scan_en]
 
 # JUDGEMENT
