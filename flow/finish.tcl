@@ -11,8 +11,10 @@ read_constraints constraints/sbr_func.sdc
 file mkdir $report_dir
 
 # DETAILED ROUTE
+# The router is held to 20 iterations. The first pass still had about 400 markers after 19, in 105
+# minutes, and the stock limit of 64 would take hours more.
 set_routing_layers -signal $signal_layers -clock $tree_layers
-detailed_route -output_drc $report_dir/8_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/8_route_drc.rpt -verbose 1 -droute_end_iter 20
 set handle [open $report_dir/8_route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
