@@ -16,7 +16,7 @@ export SBR_THREADS = $(BACKEND_THREADS)
 ROUTE_OPEN_TIMING ?= 0
 export SBR_ROUTE_OPEN_TIMING = $(ROUTE_OPEN_TIMING)
 
-.PHONY: stitch cts route final gds images own-checks own-checks-fail signoff-own
+.PHONY: stitch cts route droute final gds images own-checks own-checks-fail signoff-own
 .PHONY: scan-shift-check x-check vt-share clock-report latency-check scan-shift-check-fails x-check-fails
 .PHONY: vt-share-fails clock-report-fails latency-check-fails
 
@@ -49,9 +49,17 @@ route: cts
 			SBR_IMAGE=$(FLOW_BUILD)/reports/7_groute_congestion.png timeout 3600 openroad -gui -no_init flow/route_image.tcl; \
 	exit $$status
 
-final: route
+# The routed database is a stage of its own, so that a fault in fill or extraction does not cost the
+# hour of detailed routing.
+droute: route
+	$(RUN_STAGE) --name droute --stamp $(FLOW_STAGES)/8_route.hash --log $(FLOW_LOGS)/8_route.log \
+		--inputs $(FLOW_STAGES)/7_groute.odb $(BACKEND_TCL) flow/droute.tcl $(BACKEND_SDC) \
+		--outputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/droute.tcl
+
+final: droute
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \
-		--inputs $(FLOW_STAGES)/7_groute.odb $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
 		--outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --env FLOW_HOME \
 		-- $(BACKEND_OPENROAD) flow/finish.tcl
 
