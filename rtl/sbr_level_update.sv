@@ -147,16 +147,16 @@ module sbr_level_update
   // outstanding (the ORET event adds at most two, and the buffer holds
   // five).
   // The buffer entries and the writes of the LCHK and LUPD events are summed
-  // one cycle ahead and registered as three thresholds, so the freeze cycle
-  // compares no sum and only decodes the JM writes.
+  // one cycle ahead and registered as thresholds, so the freeze cycle
+  // compares no sum and only looks up the banks of the JM writes.
   localparam int LIMIT = LEVEL_BUFFER_DEPTH - 1;
 
   logic [7:0][3:0] ahead;
-  logic [7:0][2:0] ahead_at_q;    // at least LIMIT, LIMIT - 1, LIMIT - 2 writes
+  logic [7:0][1:0] ahead_at_q;    // at least LIMIT - 1, LIMIT - 2 writes
+  logic            ahead_full_q;  // some bank at LIMIT
   logic            issue_late;
   logic            crowded;
   logic [1:0]      check_writes;
-  logic [1:0]      issue_writes;
 
   always_comb begin
     for (int s = 0; s < 2; s++)
@@ -171,22 +171,37 @@ module sbr_level_update
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       ahead_at_q <= '0;
-    else
-      for (int k = 0; k < 8; k++)
-        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT), ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
+      ahead_full_q <= 1'b0;
+    end
+    else begin
+      ahead_full_q <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
+        if (ahead[k] >= 4'(LIMIT))
+          ahead_full_q <= 1'b1;
+      end
+    end
   end
 
+  // The freeze terms are formed straight from the JM registers, apart from
+  // the slot words, and the thresholds are looked up by bank instead of
+  // decoding the writes. A level and its read candidate name the same word
+  // whenever the level is valid, so rows that differ also rule out a shared
+  // word.
+  logic write_a;
+  logic write_b;
+
   always_comb begin
-    crowded = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      for (int s = 0; s < 2; s++)
-        issue_writes[s] = slot_word[s].valid && slot_word[s].writer && slot_word[s].bank == 3'(k);
-      if (ahead_at_q[k][2] || (ahead_at_q[k][1] && issue_writes != '0) || (ahead_at_q[k][0] && issue_writes == '1))
-        crowded = 1'b1;
-    end
-    issue_late = (slot_word[0].valid && slot_word[0].late) || (slot_word[1].valid && slot_word[1].late);
+    issue_late = issue_valid_q && issue_read_a_q.valid && issue_read_b_q.valid && read_bank_a == read_bank_b
+                 && read_row_a != read_row_b
+                 && (issue_read_b_first_q ? issue_decision_q.level_a.valid : issue_decision_q.level_b.valid);
+
+    write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
+    write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
+    crowded = ahead_full_q || (write_a && ahead_at_q[bank_a][1]) || (write_b && ahead_at_q[bank_b][1])
+              || (write_a && write_b && bank_a == bank_b && row_a != row_b && ahead_at_q[bank_a][0]);
   end
 
   assign freeze = oret_valid && (issue_late || crowded);
@@ -283,35 +298,52 @@ module sbr_level_update
   // Level quantity after the rollback and the change. The operands are
   // reduced in carry-save form before the level arrives, so the level sees
   // one carry-save step and one adder. The clipped case has its own sum.
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
+  typedef struct packed {
+    logic [25:0] restored;
+    logic [25:0] normal;
+    logic [25:0] clipped;
+  } level_sums_t;
+
+  function automatic level_sums_t level_sums(input level_t level, input level_op_t op);
+    level_sums_t sums;
     logic [51:0] first;
     logic [51:0] second;
     logic [51:0] third;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
-    logic [25:0] restored;
     first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
     second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
     third = save3({2'b0, level.quantity}, second[51:26], second[25:0], 1'b0);
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
-    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-    if (restored[24])
-      return sum26(clip_second[51:26], clip_second[25:0]);
-    return sum26(third[51:26], third[25:0]);
+    sums.restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
+    sums.normal = sum26(third[51:26], third[25:0]);
+    sums.clipped = sum26(clip_second[51:26], clip_second[25:0]);
+    return sums;
   endfunction
 
-  function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] sum,
-                                          input logic rejected);
-    level_t result;
-    logic [25:0] restored;
-    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
+  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
+    level_sums_t sums;
+    sums = level_sums(level, op);
+    return sums.restored[24] ? sums.clipped : sums.normal;
+  endfunction
+
+  // The saturation and the clip at 0 of both sums are decided together and
+  // select the quantity in one AND-OR, so the carries meet one fan-out.
+  function automatic level_t level_result(input level_t level, input level_op_t op, input logic rejected);
+    level_t      result;
+    level_sums_t sums;
+    logic        use_clipped;
+    logic        use_normal;
+    sums = level_sums(level, op);
     result = level;
     if (rejected) begin
-      result.quantity = restored[24] ? LEVEL_QUANTITY_MAX : restored[23:0];
+      result.quantity = sums.restored[24] ? LEVEL_QUANTITY_MAX : sums.restored[23:0];
     end
     else begin
-      result.quantity = sum[25] ? '0 : sum[23:0];
+      use_clipped = sums.restored[24] && !sums.clipped[25];
+      use_normal = !sums.restored[24] && !sums.normal[25];
+      result.quantity = (sums.clipped[23:0] & {24{use_clipped}}) | (sums.normal[23:0] & {24{use_normal}});
       result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
     end
     return result;
@@ -331,7 +363,7 @@ module sbr_level_update
       else if (b_here && op_b.valid && op_b.tick[0] == 1'(h))
         op = op_b;
       if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, level_sum(level_half(word, 1'(h)), op), rejected);
+        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, rejected);
     end
     return result;
   endfunction
