@@ -60,10 +60,11 @@ module sbr
   logic [127:0] head_data;
   logic [31:0]  head_first_key;
   logic [31:0]  head_second_key;
-  logic         head_pop;
   logic         head_pop_early;
-  logic         head_held;
+  logic         head_offer;
+  logic         head_blocked;
   logic         insert_credit;
+  logic         timeout_early;
   logic         timeout_take;
   logic         insert_wait;
   logic         insert_next;
@@ -79,10 +80,11 @@ module sbr
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
     .ev_data       (ev_data),
-    .head_pop      (head_pop),
+    .freeze        (freeze),
     .head_pop_early(head_pop_early),
-    .head_held     (head_held),
-    .insert_take   (timeout_take),
+    .head_offer    (head_offer),
+    .head_blocked  (head_blocked),
+    .insert_early  (timeout_early),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),
     .insert_chain  (insert_chain),
@@ -135,9 +137,9 @@ module sbr
     .head_data     (head_data),
     .head_first_key(head_first_key),
     .head_second_key(head_second_key),
-    .head_pop      (head_pop),
     .head_pop_early(head_pop_early),
-    .head_held     (head_held),
+    .head_offer    (head_offer),
+    .head_blocked  (head_blocked),
     .insert_credit (insert_credit),
     .timeout_valid (expired_valid),
     .timeout_bank  (expired_bank),
@@ -147,6 +149,7 @@ module sbr
     .timeout_stamp (expired_stamp),
     .timeout_more  (expired_more),
     .timeout_other (expired_other),
+    .timeout_early (timeout_early),
     .timeout_take  (timeout_take),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),

@@ -58,14 +58,22 @@ module sbr_bank_port #(
   // NEXT READ
   // A frozen REQ read stays in the register and is repeated, because the
   // freeze is known too late to change the operation of the next edge.
-  logic hold_read;
-  logic take_read;
-  logic take_sweep;
+  // The freeze arrives late from the level section, so the next read is
+  // formed for both cases and the freeze selects last.
+  logic       sweep_ready;
+  logic       take_read;
+  logic       take_sweep;
+  logic       frozen_sweep;
+  logic [7:0] row_free;
+  logic [7:0] row_frozen;
 
-  assign hold_read = freeze && event_read_q;
-  assign take_read = !init_active && !freeze && read_valid;
-  assign take_sweep = !init_active && !take_read && !hold_read && sweep_request && !sweep_read_q && !mem_sweep_q
-                      && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
+  assign sweep_ready = !init_active && sweep_request && !sweep_read_q && !mem_sweep_q
+                       && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
+  assign take_read = !init_active && read_valid;
+  assign take_sweep = !take_read && sweep_ready;
+  assign frozen_sweep = !event_read_q && sweep_ready;
+  assign row_free = take_read ? read_row : take_sweep ? sweep_row : read_row_q;
+  assign row_frozen = frozen_sweep ? sweep_row : read_row_q;
   assign sweep_accept = sweep_read_q;
 
   always_ff @(posedge clk) begin
@@ -73,17 +81,14 @@ module sbr_bank_port #(
       event_read_q <= 1'b0;
       sweep_read_q <= 1'b0;
     end
-    else if (!hold_read) begin
-      event_read_q <= take_read;
-      sweep_read_q <= take_sweep;
+    else begin
+      event_read_q <= freeze ? event_read_q : take_read;
+      sweep_read_q <= freeze ? (event_read_q ? sweep_read_q : frozen_sweep) : take_sweep;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (take_read)
-      read_row_q <= read_row;
-    else if (take_sweep)
-      read_row_q <= sweep_row;
+    read_row_q <= freeze ? row_frozen : row_free;
   end
 
   // MACRO PINS
