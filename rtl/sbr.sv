@@ -53,6 +53,7 @@ module sbr
   order_write_t [FILL_LANES-1:0]   order_writes;
   order_forward_t [FILL_LANES-1:0] order_forwards;
   order_waiting_t [FILL_LANES-1:0] order_waits;
+  logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
 
   // INGRESS
@@ -350,6 +351,7 @@ module sbr
       .order_returns (order_return),
       .journal_returns(journal_return),
       .order_waits   (order_waits),
+      .wait_nexts    (wait_nexts),
       .order_forwards(order_forwards),
       .journal_writes(journal_writes),
       .window_base   (window_base),
@@ -359,6 +361,7 @@ module sbr
       .jm_checked    (jm_decision.bound_check),
       .now           (now),
       .order_wait    (order_waits[l]),
+      .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
       .reject        (reject),
       .order_write   (order_writes[l]),

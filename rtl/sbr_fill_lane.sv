@@ -18,6 +18,7 @@ module sbr_fill_lane
   input  logic [7:0][127:0]               order_returns,
   input  logic [3:0][63:0]                 journal_returns,
   input  order_waiting_t [FILL_LANES-1:0]  order_waits,
+  input  logic [FILL_LANES-1:0]            wait_nexts,
   input  order_forward_t [FILL_LANES-1:0]  order_forwards,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
@@ -28,6 +29,7 @@ module sbr_fill_lane
   input  logic                             jm_checked,
   input  logic [8:0]                       now,
   output order_waiting_t                   order_wait,
+  output logic                             wait_next,        // a waiting write in the next cycle
   output journal_write_t                   journal_write,
   // LCHK
   input  logic                             reject,
@@ -38,91 +40,144 @@ module sbr_fill_lane
   // ORET FORWARDING
   // The set addresses are compared one cycle ahead with the lanes' JM
   // events and with their writes waiting at LCHK, which are the waiting and
-  // the posted writes in the ORET cycle. Only the write valid and a mux
-  // remain in that cycle.
+  // the posted writes in the ORET cycle.
   logic [127:0]            set_q;
   logic [63:0]             journal_set_q;
-  logic [FILL_LANES-1:0]   wait_match_q;
-  logic [FILL_LANES-1:0]   order_match_q;
   logic [FILL_LANES-1:0]   journal_match_q;
   logic [127:0]            order_set;
   logic [63:0]             journal_set;
 
-  always_ff @(posedge clk) begin
+  // Both compares are made, and the freeze, which arrives late, selects.
+  // The select is an AND-OR, because synthesis turns a mux of two compares
+  // into one compare behind a mux of its operands.
+  logic [FILL_LANES-1:0] wait_match_held;
+  logic [FILL_LANES-1:0] wait_match_next;
+  logic [FILL_LANES-1:0] order_match_held;
+  logic [FILL_LANES-1:0] order_match_next;
+  logic [FILL_LANES-1:0] journal_match_held;
+  logic [FILL_LANES-1:0] journal_match_next;
+
+  always_comb begin
     for (int i = 0; i < FILL_LANES; i++) begin
-      wait_match_q[i] <= freeze ? jm_targets[i] == {oret_access.bank, oret_access.row}
-                                : jm_targets[i] == {mem_access.bank, mem_access.row};
-      order_match_q[i] <= freeze ? waiting_targets[i] == {oret_access.bank, oret_access.row}
-                                 : waiting_targets[i] == {mem_access.bank, mem_access.row};
-      journal_match_q[i] <= freeze ? jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row
-                                   : jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
+      wait_match_held[i] = jm_targets[i] == {oret_access.bank, oret_access.row};
+      wait_match_next[i] = jm_targets[i] == {mem_access.bank, mem_access.row};
+      order_match_held[i] = waiting_targets[i] == {oret_access.bank, oret_access.row};
+      order_match_next[i] = waiting_targets[i] == {mem_access.bank, mem_access.row};
+      journal_match_held[i] = jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row;
+      journal_match_next[i] = jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    journal_match_q <= (journal_match_held & {FILL_LANES{freeze}}) | (journal_match_next & {FILL_LANES{!freeze}});
+  end
+
+  // SOURCE SELECTS
+  // The set is one AND-OR over every source: a waiting write wins over a
+  // posted write, which wins over the bank return and the held set. A
+  // frozen event keeps its corrected sets in the JM registers, which are
+  // free during the freeze, so the bank port needs no second return
+  // register. A posted write that the check refused gives its kept record
+  // in the written way.
+  // The priority is resolved one cycle ahead for both outcomes of the bound
+  // check of the LCHK event, whose writes are the posted writes in the ORET
+  // cycle, and the registered outcome picks one set of selects. The set data
+  // then meets only the AND-OR.
+  typedef struct packed {
+    logic                       held;
+    logic [7:0]                 bank;
+    logic [FILL_LANES-1:0]      waiting;
+    logic [FILL_LANES-1:0][1:0] taken;      // by half
+    logic [FILL_LANES-1:0][1:0] kept;
+  } source_t;
+
+  function automatic source_t source_select(input logic frozen, input logic refused);
+    source_t    chosen;
+    logic       open;
+    logic       matched;
+    logic       posted;
+    logic       kept_half;
+    chosen = '0;
+    open = 1'b1;
+    for (int i = FILL_LANES - 1; i >= 0; i--) begin
+      matched = frozen ? wait_match_held[i] : wait_match_next[i];
+      if (open && wait_nexts[i] && matched) begin
+        chosen.waiting[i] = 1'b1;
+        open = 1'b0;
+      end
+    end
+    for (int i = FILL_LANES - 1; i >= 0; i--) begin
+      matched = frozen ? order_match_held[i] : order_match_next[i];
+      posted = refused ? order_waits[i].kept_valid : order_waits[i].valid;
+      if (open && posted && matched) begin
+        for (int h = 0; h < 2; h++) begin
+          kept_half = refused && order_waits[i].way == 1'(h);
+          chosen.taken[i][h] = !kept_half;
+          chosen.kept[i][h] = kept_half;
+        end
+        open = 1'b0;
+      end
+    end
+    if (frozen)
+      chosen.held = open && oret_active;
+    else
+      for (int b = 0; b < 8; b++)
+        chosen.bank[b] = open && mem_access.bank == 3'(b);
+    return chosen;
+  endfunction
+
+  // The freeze selects last, as an AND-OR.
+  source_t taken_select_q;
+  source_t kept_select_q;
+  source_t select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_select_q <= '0;
+      kept_select_q <= '0;
+    end
+    else begin
+      taken_select_q <= (source_select(1'b1, 1'b0) & {$bits(source_t){freeze}})
+                        | (source_select(1'b0, 1'b0) & {$bits(source_t){!freeze}});
+      kept_select_q <= (source_select(1'b1, 1'b1) & {$bits(source_t){freeze}})
+                       | (source_select(1'b0, 1'b1) & {$bits(source_t){!freeze}});
     end
   end
 
   // RETURN SELECT
-  // A frozen event keeps its corrected sets in the JM registers, which are
-  // free during the freeze, so the bank port needs no second return
-  // register. One-hot selects, the held sets included, are registered.
-  logic [7:0]   order_select_q;
-  logic [3:0]   journal_select_q;
-  logic         held_select_q;
+  logic [3:0] journal_select_q;
+  logic       held_select_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      order_select_q <= '0;
       journal_select_q <= '0;
       held_select_q <= 1'b0;
     end
     else if (freeze) begin
-      order_select_q <= '0;
       journal_select_q <= '0;
       held_select_q <= oret_active;
     end
     else begin
-      for (int b = 0; b < 8; b++)
-        order_select_q[b] <= mem_access.bank == 3'(b);
       for (int b = 0; b < 4; b++)
         journal_select_q[b] <= mem_access.bank[2:1] == 2'(b);
       held_select_q <= 1'b0;
     end
   end
 
-  // The set is one AND-OR over every source. The priority between the
-  // sources is resolved on the selects, which come from registers, so the
-  // returned data meets no mux chain: a waiting write wins over a posted
-  // write, which wins over the bank return and the held set. A posted write
-  // that the check refused gives its kept record in the written way.
-  logic [FILL_LANES-1:0] wait_use;
-  logic [FILL_LANES-1:0] posted_use;
-  logic                  return_use;
-  logic                  kept_half;
+  logic rejected_q;
 
   always_comb begin
-    wait_use = '0;
-    posted_use = '0;
-    return_use = 1'b1;
-    for (int i = FILL_LANES - 1; i >= 0; i--)
-      if (return_use && order_waits[i].valid && wait_match_q[i]) begin
-        wait_use[i] = 1'b1;
-        return_use = 1'b0;
-      end
-    for (int i = FILL_LANES - 1; i >= 0; i--)
-      if (return_use && (order_forwards[i].taken_valid || order_forwards[i].kept_valid) && order_match_q[i]) begin
-        posted_use[i] = 1'b1;
-        return_use = 1'b0;
-      end
+    select = rejected_q ? kept_select_q : taken_select_q;
 
-    order_set = set_q & {128{return_use && held_select_q}};
+    order_set = set_q & {128{select.held}};
     for (int b = 0; b < 8; b++)
-      order_set = order_set | (order_returns[b] & {128{return_use && order_select_q[b]}});
+      order_set = order_set | (order_returns[b] & {128{select.bank[b]}});
     for (int i = 0; i < FILL_LANES; i++) begin
-      order_set = order_set | (order_waits[i].data & {128{wait_use[i]}});
-      for (int h = 0; h < 2; h++) begin
-        kept_half = order_forwards[i].kept_valid && order_forwards[i].way == 1'(h);
+      order_set = order_set | (order_waits[i].data & {128{select.waiting[i]}});
+      for (int h = 0; h < 2; h++)
         order_set[64 * h +: 64] = order_set[64 * h +: 64]
-                                  | (order_forwards[i].taken[64 * h +: 64] & {64{posted_use[i] && !kept_half}})
-                                  | (order_forwards[i].kept & {64{posted_use[i] && kept_half}});
-      end
+                                  | (order_forwards[i].taken[64 * h +: 64] & {64{select.taken[i][h]}})
+                                  | (order_forwards[i].kept & {64{select.kept[i][h]}});
     end
 
     journal_set = journal_set_q & {64{held_select_q}};
@@ -366,7 +421,8 @@ module sbr_fill_lane
   end
 
   assign waiting_target = {wait_bank_q, wait_row_q};
-  assign order_wait = {wait_taken_q, wait_checked_q, wait_data_q};
+  assign order_wait = {wait_taken_q, wait_kept_q, wait_checked_q, wait_way_q, wait_data_q};
+  assign wait_next = jm_active_q && write_taken;
 
   // POSTED WRITE REGISTER
   logic          write_valid_q;
@@ -393,7 +449,6 @@ module sbr_fill_lane
     write_kept_q <= wait_kept_record_q;
   end
 
-  logic rejected_q;
   logic taken_valid_q;
   logic kept_valid_q;
 
@@ -433,7 +488,7 @@ module sbr_fill_lane
   always_comb begin
     for (int i = 0; i < FILL_LANES; i++)
       waits_checked[i] = order_waits[i].checked;
-    refused_forward = oret_active && (wait_match_q & waits_checked) != '0 && reject;
+    refused_forward = oret_active && (select.waiting & waits_checked) != '0 && reject;
   end
 
   always_ff @(posedge clk) begin

@@ -134,7 +134,9 @@ package sbr_pkg;
   // An order write waiting at LCHK for the bound check
   typedef struct packed {
     logic         valid;        // written when the check passes
+    logic         kept_valid;   // written when the check refuses
     logic         checked;      // the outcome depends on the check
+    logic         way;
     logic [127:0] data;
   } order_waiting_t;
 
