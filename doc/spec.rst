@@ -68,7 +68,10 @@ the end of LUPD.
 
 The order write is formed in JM for both outcomes of the bound check and waits
 one cycle in its lane. LCHK decides it, and it is posted to the order bank at
-the end of LCHK, so no write needs undoing. The journal write does not depend
+the end of LCHK, so no write needs undoing. A refused add or modify writes its
+set back unchanged, so a write is posted whatever the check decides. The lanes
+therefore register the selects of their set sources one cycle ahead of ORET,
+and the outcome of the check reaches only the posted data. The journal write does not depend
 on the bound check and is posted at the end of JM.
 
 The level update is a one-cycle loop. A word written by the event one cycle
@@ -200,7 +203,9 @@ change the macro's next operation, and a frozen ORET event keeps its
 corrected sets in its lane's JM registers, which are idle during the freeze.
 The ingress computes ``ev_ready`` without the freeze, which arrives from the
 middle of the block too late for the west edge, and the third skid entry
-takes the one beat that can arrive in a freeze cycle. After any hold at DEC or
+takes the one beat that can arrive in a freeze cycle. Every register that the
+freeze holds is formed for both of its values, and the freeze selects last. The
+ingress does the same for the accept from the pins. After any hold at DEC or
 ORET the ingress takes no new beat until the skid is empty. Beats taken apart
 would otherwise issue back to back behind the held one, meet holds of their
 own and keep a backlog.

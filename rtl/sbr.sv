@@ -51,7 +51,6 @@ module sbr
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
-  order_forward_t [FILL_LANES-1:0] order_forwards;
   order_waiting_t [FILL_LANES-1:0] order_waits;
   logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
@@ -352,7 +351,7 @@ module sbr
       .journal_returns(journal_return),
       .order_waits   (order_waits),
       .wait_nexts    (wait_nexts),
-      .order_forwards(order_forwards),
+      .order_writes  (order_writes),
       .journal_writes(journal_writes),
       .window_base   (window_base),
       .result        (lane_result[l]),
@@ -364,8 +363,7 @@ module sbr
       .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
       .reject        (reject),
-      .order_write   (order_writes[l]),
-      .order_forward (order_forwards[l])
+      .order_write   (order_writes[l])
     );
   end
 

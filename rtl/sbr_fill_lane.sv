@@ -19,7 +19,7 @@ module sbr_fill_lane
   input  logic [3:0][63:0]                 journal_returns,
   input  order_waiting_t [FILL_LANES-1:0]  order_waits,
   input  logic [FILL_LANES-1:0]            wait_nexts,
-  input  order_forward_t [FILL_LANES-1:0]  order_forwards,
+  input  order_write_t [FILL_LANES-1:0]    order_writes,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
   output lane_result_t                     result,
@@ -33,8 +33,7 @@ module sbr_fill_lane
   output journal_write_t                   journal_write,
   // LCHK
   input  logic                             reject,
-  output order_write_t                     order_write,
-  output order_forward_t                   order_forward
+  output order_write_t                     order_write
 );
 
   // ORET FORWARDING
@@ -77,26 +76,20 @@ module sbr_fill_lane
   // posted write, which wins over the bank return and the held set. A
   // frozen event keeps its corrected sets in the JM registers, which are
   // free during the freeze, so the bank port needs no second return
-  // register. A posted write that the check refused gives its kept record
-  // in the written way.
-  // The priority is resolved one cycle ahead for both outcomes of the bound
-  // check of the LCHK event, whose writes are the posted writes in the ORET
-  // cycle, and the registered outcome picks one set of selects. The set data
-  // then meets only the AND-OR.
+  // register. A posted write carries the data that its check decided.
+  // The priority is resolved one cycle ahead and registered, so the set
+  // data meets only the AND-OR.
   typedef struct packed {
-    logic                       held;
-    logic [7:0]                 bank;
-    logic [FILL_LANES-1:0]      waiting;
-    logic [FILL_LANES-1:0][1:0] taken;      // by half
-    logic [FILL_LANES-1:0][1:0] kept;
+    logic                  held;
+    logic [7:0]            bank;
+    logic [FILL_LANES-1:0] waiting;
+    logic [FILL_LANES-1:0] posted;
   } source_t;
 
-  function automatic source_t source_select(input logic frozen, input logic refused);
-    source_t    chosen;
-    logic       open;
-    logic       matched;
-    logic       posted;
-    logic       kept_half;
+  function automatic source_t source_select(input logic frozen);
+    source_t chosen;
+    logic    open;
+    logic    matched;
     chosen = '0;
     open = 1'b1;
     for (int i = FILL_LANES - 1; i >= 0; i--) begin
@@ -108,13 +101,8 @@ module sbr_fill_lane
     end
     for (int i = FILL_LANES - 1; i >= 0; i--) begin
       matched = frozen ? order_match_held[i] : order_match_next[i];
-      posted = refused ? order_waits[i].kept_valid : order_waits[i].valid;
-      if (open && posted && matched) begin
-        for (int h = 0; h < 2; h++) begin
-          kept_half = refused && order_waits[i].way == 1'(h);
-          chosen.taken[i][h] = !kept_half;
-          chosen.kept[i][h] = kept_half;
-        end
+      if (open && order_waits[i].valid && matched) begin
+        chosen.posted[i] = 1'b1;
         open = 1'b0;
       end
     end
@@ -127,21 +115,14 @@ module sbr_fill_lane
   endfunction
 
   // The freeze selects last, as an AND-OR.
-  source_t taken_select_q;
-  source_t kept_select_q;
-  source_t select;
+  source_t select_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      taken_select_q <= '0;
-      kept_select_q <= '0;
-    end
-    else begin
-      taken_select_q <= (source_select(1'b1, 1'b0) & {$bits(source_t){freeze}})
-                        | (source_select(1'b0, 1'b0) & {$bits(source_t){!freeze}});
-      kept_select_q <= (source_select(1'b1, 1'b1) & {$bits(source_t){freeze}})
-                       | (source_select(1'b0, 1'b1) & {$bits(source_t){!freeze}});
-    end
+    if (reset)
+      select_q <= '0;
+    else
+      select_q <= (source_select(1'b1) & {$bits(source_t){freeze}})
+                  | (source_select(1'b0) & {$bits(source_t){!freeze}});
   end
 
   // RETURN SELECT
@@ -164,21 +145,13 @@ module sbr_fill_lane
     end
   end
 
-  logic rejected_q;
-
   always_comb begin
-    select = rejected_q ? kept_select_q : taken_select_q;
-
-    order_set = set_q & {128{select.held}};
+    order_set = set_q & {128{select_q.held}};
     for (int b = 0; b < 8; b++)
-      order_set = order_set | (order_returns[b] & {128{select.bank[b]}});
-    for (int i = 0; i < FILL_LANES; i++) begin
-      order_set = order_set | (order_waits[i].data & {128{select.waiting[i]}});
-      for (int h = 0; h < 2; h++)
-        order_set[64 * h +: 64] = order_set[64 * h +: 64]
-                                  | (order_forwards[i].taken[64 * h +: 64] & {64{select.taken[i][h]}})
-                                  | (order_forwards[i].kept & {64{select.kept[i][h]}});
-    end
+      order_set = order_set | (order_returns[b] & {128{select_q.bank[b]}});
+    for (int i = 0; i < FILL_LANES; i++)
+      order_set = order_set | (order_waits[i].data & {128{select_q.waiting[i]}})
+                  | (order_writes[i].data & {128{select_q.posted[i]}});
 
     journal_set = journal_set_q & {64{held_select_q}};
     for (int b = 0; b < 4; b++)
@@ -337,17 +310,17 @@ module sbr_fill_lane
   // JM RECORD UPDATE
   // The record is formed for both outcomes of the bound check and both are
   // registered, so the check selects after the register and stays off the
-  // set merge.
+  // set merge. A refused add or modify writes its set back unchanged, so
+  // that every write is posted whatever the check decides, and the
+  // forwarding selects need not wait for it.
   order_record_t record_taken;
   order_record_t record_kept;
   logic          write_taken;
-  logic          write_kept;
 
   always_comb begin
     record_taken = record;
     record_kept = record;
     write_taken = 1'b0;
-    write_kept = 1'b0;
     if (action_q.write_add) begin
       record_taken = {1'b1, tag_q, jm_slot.instrument, jm_slot.side, jm_slot.price, jm_slot.quantity};
       write_taken = 1'b1;
@@ -358,32 +331,27 @@ module sbr_fill_lane
       record_taken.price = jm_slot.price;
       record_taken.quantity = jm_slot.quantity;
       write_taken = !action_q.confirm;
-      write_kept = action_q.rollback;
     end
     else if (action_q.remove) begin
       record_taken = '0;
       record_kept = '0;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
     else if (action_q.fill) begin
       record_taken.quantity = quantity_filled;
       record_kept.quantity = quantity_filled;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
     else if (action_q.restore) begin
       record_taken.quantity = quantity_restored;
       record_kept.quantity = quantity_restored;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
   end
 
   // WAITING WRITE
   // The write waits one cycle at LCHK for the bound check of its event.
   logic          wait_taken_q;
-  logic          wait_kept_q;
   logic          wait_checked_q;
   logic [2:0]    wait_bank_q;
   logic [7:0]    wait_row_q;
@@ -394,7 +362,7 @@ module sbr_fill_lane
 
   sbr_clock_gate u_wait_gate (
     .clk      (clk),
-    .enable   (jm_active_q && (write_taken || write_kept)),
+    .enable   (jm_active_q && write_taken),
     .scan_en  (scan_en),
     .gated_clk(wait_clk)
   );
@@ -410,18 +378,16 @@ module sbr_fill_lane
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_taken_q <= 1'b0;
-      wait_kept_q <= 1'b0;
       wait_checked_q <= 1'b0;
     end
     else begin
       wait_taken_q <= jm_active_q && write_taken;
-      wait_kept_q <= jm_active_q && write_kept;
-      wait_checked_q <= jm_active_q && jm_checked && (write_taken || write_kept);
+      wait_checked_q <= jm_active_q && jm_checked && write_taken;
     end
   end
 
   assign waiting_target = {wait_bank_q, wait_row_q};
-  assign order_wait = {wait_taken_q, wait_kept_q, wait_checked_q, wait_way_q, wait_data_q};
+  assign order_wait = {wait_taken_q, wait_checked_q, wait_data_q};
   assign wait_next = jm_active_q && write_taken;
 
   // POSTED WRITE REGISTER
@@ -436,7 +402,7 @@ module sbr_fill_lane
 
   sbr_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (wait_taken_q || wait_kept_q),
+    .enable   (wait_taken_q),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
   );
@@ -449,25 +415,18 @@ module sbr_fill_lane
     write_kept_q <= wait_kept_record_q;
   end
 
-  logic taken_valid_q;
-  logic kept_valid_q;
+  logic rejected_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid_q <= 1'b0;
       rejected_q <= 1'b0;
-      taken_valid_q <= 1'b0;
-      kept_valid_q <= 1'b0;
     end
     else begin
-      write_valid_q <= reject ? wait_kept_q : wait_taken_q;
+      write_valid_q <= wait_taken_q;
       rejected_q <= reject;
-      taken_valid_q <= !reject && wait_taken_q;
-      kept_valid_q <= reject && wait_kept_q;
     end
   end
-
-  assign order_forward = {taken_valid_q, kept_valid_q, write_way_q, write_taken_q, write_kept_q};
 
   always_comb begin
     write_data = write_taken_q;
@@ -488,7 +447,7 @@ module sbr_fill_lane
   always_comb begin
     for (int i = 0; i < FILL_LANES; i++)
       waits_checked[i] = order_waits[i].checked;
-    refused_forward = oret_active && (select.waiting & waits_checked) != '0 && reject;
+    refused_forward = oret_active && (select_q.waiting & waits_checked) != '0 && reject;
   end
 
   always_ff @(posedge clk) begin

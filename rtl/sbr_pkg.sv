@@ -122,21 +122,10 @@ package sbr_pkg;
     logic [63:0] data;
   } journal_write_t;
 
-  // An order write in flight, with both outcomes of its bound check
-  typedef struct packed {
-    logic          taken_valid;
-    logic          kept_valid;
-    logic          way;
-    logic [127:0]  taken;
-    order_record_t kept;
-  } order_forward_t;
-
   // An order write waiting at LCHK for the bound check
   typedef struct packed {
-    logic         valid;        // written when the check passes
-    logic         kept_valid;   // written when the check refuses
+    logic         valid;
     logic         checked;      // the outcome depends on the check
-    logic         way;
     logic [127:0] data;
   } order_waiting_t;
 
