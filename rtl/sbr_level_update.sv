@@ -43,12 +43,18 @@ module sbr_level_update
 
   // JM READ STAGE
   // The read requests and the decision are registered at the end of ORET,
-  // so the level macros are driven from registers in JM.
+  // so the level macros are driven from registers in JM. The banks of the
+  // candidates and the levels are registered too, which takes their XOR off
+  // the freeze.
   logic        issue_valid_q;
   decision_t   issue_decision_q;
   level_read_t issue_read_a_q;
   level_read_t issue_read_b_q;
   logic        issue_read_b_first_q;
+  logic [2:0]  issue_read_bank_a_q;
+  logic [2:0]  issue_read_bank_b_q;
+  logic [2:0]  issue_bank_a_q;
+  logic [2:0]  issue_bank_b_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -62,6 +68,10 @@ module sbr_level_update
     issue_read_a_q <= oret_read_a;
     issue_read_b_q <= oret_read_b;
     issue_read_b_first_q <= oret_read_b_first;
+    issue_read_bank_a_q <= level_bank(oret_read_a.instrument, oret_read_a.tick);
+    issue_read_bank_b_q <= level_bank(oret_read_b.instrument, oret_read_b.tick);
+    issue_bank_a_q <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
+    issue_bank_b_q <= level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
   end
 
   // JM LEVEL READS
@@ -82,8 +92,8 @@ module sbr_level_update
       read_a.valid = 1'b0;
       read_b.valid = 1'b0;
     end
-    read_bank_a = level_bank(read_a.instrument, read_a.tick);
-    read_bank_b = level_bank(read_b.instrument, read_b.tick);
+    read_bank_a = issue_read_bank_a_q;
+    read_bank_b = issue_read_bank_b_q;
     read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
     read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
     read_collide = read_a.valid && read_b.valid && read_bank_a == read_bank_b;
@@ -99,8 +109,8 @@ module sbr_level_update
   logic             b_in_slot;    // level B uses slot 1, else it shares slot 0
 
   always_comb begin
-    bank_a = level_bank(issue_decision_q.level_a.instrument, issue_decision_q.level_a.tick);
-    bank_b = level_bank(issue_decision_q.level_b.instrument, issue_decision_q.level_b.tick);
+    bank_a = issue_bank_a_q;
+    bank_b = issue_bank_b_q;
     row_a = level_row(issue_decision_q.level_a.instrument, issue_decision_q.level_a.side, issue_decision_q.level_a.tick);
     row_b = level_row(issue_decision_q.level_b.instrument, issue_decision_q.level_b.side, issue_decision_q.level_b.tick);
     same_word = issue_decision_q.level_a.valid && issue_decision_q.level_b.valid && bank_a == bank_b && row_a == row_b;
@@ -127,6 +137,7 @@ module sbr_level_update
   decision_t  check_decision_q;
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
+  logic [25:0] check_change_q [2];   // quantity change of level A and B
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -259,6 +270,8 @@ module sbr_level_update
 
   always_ff @(posedge check_clk) begin
     check_decision_q <= issue_decision_q;
+    check_change_q[0] <= level_change(issue_decision_q.level_a);
+    check_change_q[1] <= level_change(issue_decision_q.level_b);
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
   end
@@ -295,47 +308,52 @@ module sbr_level_update
     return {a ^ b ^ c, carries[24:0], carry_in};
   endfunction
 
-  // Level quantity after the rollback and the change. The operands are
-  // reduced in carry-save form before the level arrives, so the level sees
-  // one carry-save step and one adder. The clipped case has its own sum.
+  // Change of a level quantity after its rollback, restore + plus - minus -
+  // extra, summed in JM from the decision registers.
+  function automatic logic [25:0] level_change(input level_op_t op);
+    logic [51:0] first;
+    logic [51:0] second;
+    first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
+    second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
+    return sum26(second[51:26], second[25:0]);
+  endfunction
+
+  // Level quantity after the rollback and the change. The change is summed
+  // ahead, so the level word meets one two-operand adder. The clipped case
+  // has its own sum.
   typedef struct packed {
     logic [25:0] restored;
     logic [25:0] normal;
     logic [25:0] clipped;
   } level_sums_t;
 
-  function automatic level_sums_t level_sums(input level_t level, input level_op_t op);
+  function automatic level_sums_t level_sums(input level_t level, input level_op_t op, input logic [25:0] change);
     level_sums_t sums;
-    logic [51:0] first;
-    logic [51:0] second;
-    logic [51:0] third;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
-    first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
-    second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
-    third = save3({2'b0, level.quantity}, second[51:26], second[25:0], 1'b0);
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
     sums.restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-    sums.normal = sum26(third[51:26], third[25:0]);
+    sums.normal = sum26({2'b0, level.quantity}, change);
     sums.clipped = sum26(clip_second[51:26], clip_second[25:0]);
     return sums;
   endfunction
 
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
+  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op, input logic [25:0] change);
     level_sums_t sums;
-    sums = level_sums(level, op);
+    sums = level_sums(level, op, change);
     return sums.restored[24] ? sums.clipped : sums.normal;
   endfunction
 
   // The saturation and the clip at 0 of both sums are decided together and
   // select the quantity in one AND-OR, so the carries meet one fan-out.
-  function automatic level_t level_result(input level_t level, input level_op_t op, input logic rejected);
+  function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] change,
+                                          input logic rejected);
     level_t      result;
     level_sums_t sums;
     logic        use_clipped;
     logic        use_normal;
-    sums = level_sums(level, op);
+    sums = level_sums(level, op, change);
     result = level;
     if (rejected) begin
       result.quantity = sums.restored[24] ? LEVEL_QUANTITY_MAX : sums.restored[23:0];
@@ -351,26 +369,33 @@ module sbr_level_update
 
   // Each half of a slot's word meets at most one level, so two levels in one
   // word do not chain two adders.
-  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a, input logic a_here,
-                                              input level_op_t op_b, input logic b_here, input logic rejected);
+  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a,
+                                              input logic [25:0] change_a, input logic a_here, input level_op_t op_b,
+                                              input logic [25:0] change_b, input logic b_here, input logic rejected);
     logic [63:0] result;
     level_op_t   op;
+    logic [25:0] change;
     result = word;
     for (int h = 0; h < 2; h++) begin
       op = '0;
-      if (a_here && op_a.valid && op_a.tick[0] == 1'(h))
+      change = '0;
+      if (a_here && op_a.valid && op_a.tick[0] == 1'(h)) begin
         op = op_a;
-      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h))
+        change = change_a;
+      end
+      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h)) begin
         op = op_b;
+        change = change_b;
+      end
       if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, rejected);
+        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, change, rejected);
     end
     return result;
   endfunction
 
-  function automatic logic level_fails(input level_t level, input level_op_t op);
+  function automatic logic level_fails(input level_t level, input level_op_t op, input logic [25:0] change);
     logic [25:0] sum;
-    sum = level_sum(level, op);
+    sum = level_sum(level, op, change);
     return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
   endfunction
 
@@ -394,18 +419,25 @@ module sbr_level_update
   logic        check_saturated;
   level_t      check_level_a;
 
+  // The word of a slot is one AND-OR over the banks and the LUPD results,
+  // and its selects come from registers.
+  logic [1:0] forward [2];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      check_word[s] = read_data[check_slot_q[s].bank];
       for (int p = 0; p < 2; p++)
-        if (lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
-            && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row)
-          check_word[s] = lupd_word[p];
+        forward[s][p] = lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
+                        && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row;
+      check_word[s] = (lupd_word[1] & {64{forward[s][1]}}) | (lupd_word[0] & {64{forward[s] == 2'b01}});
+      for (int k = 0; k < 8; k++)
+        check_word[s] = check_word[s] | (read_data[k] & {64{forward[s] == '0 && check_slot_q[s].bank == 3'(k)}});
     end
     check_word_a = check_word[0];
     check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
-    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a);
-    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b);
+    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a,
+                         check_change_q[0]);
+    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b,
+                         check_change_q[1]);
   end
 
   assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
@@ -416,14 +448,14 @@ module sbr_level_update
   logic [63:0] taken_result [2];
 
   always_comb begin
-    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
-                                 check_decision_q.level_b, !check_b_in_slot_q, 1'b1);
-    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
-                                  check_decision_q.level_b, !check_b_in_slot_q, 1'b0);
-    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
-                                 check_decision_q.level_b, check_b_in_slot_q, 1'b1);
-    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
-                                  check_decision_q.level_b, check_b_in_slot_q, 1'b0);
+    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_change_q[0], 1'b1,
+                                 check_decision_q.level_b, check_change_q[1], !check_b_in_slot_q, 1'b1);
+    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_change_q[0], 1'b1,
+                                  check_decision_q.level_b, check_change_q[1], !check_b_in_slot_q, 1'b0);
+    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_change_q[0], 1'b0,
+                                 check_decision_q.level_b, check_change_q[1], check_b_in_slot_q, 1'b1);
+    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_change_q[0], 1'b0,
+                                  check_decision_q.level_b, check_change_q[1], check_b_in_slot_q, 1'b0);
     check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
     check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
                    && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
