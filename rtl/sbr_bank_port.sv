@@ -58,22 +58,17 @@ module sbr_bank_port #(
   // NEXT READ
   // A frozen REQ read stays in the register and is repeated, because the
   // freeze is known too late to change the operation of the next edge.
-  // The freeze arrives late from the level section, so the next read is
-  // formed for both cases and the freeze selects last.
-  logic       sweep_ready;
-  logic       take_read;
-  logic       take_sweep;
-  logic       frozen_sweep;
-  logic [7:0] row_free;
-  logic [7:0] row_frozen;
+  // The freeze arrives late from the level section, so the event row sits
+  // behind a clock gate and the read valids take the freeze at their final
+  // select. A sweep read addresses the macro with the sweep row, which holds
+  // until the sweep data returns, and needs no row register.
+  logic sweep_ready;
+  logic take_read;
+  logic row_clk;
 
   assign sweep_ready = !init_active && sweep_request && !sweep_read_q && !mem_sweep_q
                        && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
   assign take_read = !init_active && read_valid;
-  assign take_sweep = !take_read && sweep_ready;
-  assign frozen_sweep = !event_read_q && sweep_ready;
-  assign row_free = take_read ? read_row : take_sweep ? sweep_row : read_row_q;
-  assign row_frozen = frozen_sweep ? sweep_row : read_row_q;
   assign sweep_accept = sweep_read_q;
 
   always_ff @(posedge clk) begin
@@ -83,22 +78,31 @@ module sbr_bank_port #(
     end
     else begin
       event_read_q <= freeze ? event_read_q : take_read;
-      sweep_read_q <= freeze ? (event_read_q ? sweep_read_q : frozen_sweep) : take_sweep;
+      sweep_read_q <= freeze ? !event_read_q && sweep_ready : !take_read && sweep_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_row_q <= freeze ? row_frozen : row_free;
+  sbr_clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (take_read && !freeze),
+    .scan_en  (scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    read_row_q <= read_row;
   end
 
   // MACRO PINS
   // The oldest posted write goes to the macro in every cycle without a read.
-  logic write_now;
+  logic       write_now;
+  logic [7:0] read_address;
 
   assign write_now = !init_active && !event_read_q && !sweep_read_q && buffer_valid_q[0];
+  assign read_address = event_read_q ? read_row_q : sweep_row;
   assign sram_ce = init_active || event_read_q || sweep_read_q || buffer_valid_q[0];
   assign sram_we = init_active || write_now;
-  assign sram_addr = init_active ? init_row : (event_read_q || sweep_read_q) ? read_row_q : oldest_row_q;
+  assign sram_addr = init_active ? init_row : (event_read_q || sweep_read_q) ? read_address : oldest_row_q;
   assign sram_wdata = init_active ? '0 : oldest_data_q;
 
   // READ-RETURN CORRECTION
@@ -125,7 +129,7 @@ module sbr_bank_port #(
   end
 
   always_ff @(posedge clk) begin
-    mem_row_q <= read_row_q;
+    mem_row_q <= read_address;
   end
 
   assign sweep_data_valid = mem_sweep_q;
