@@ -51,6 +51,7 @@ module sbr
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
+  order_posted_t [FILL_LANES-1:0]  order_posteds;
   order_waiting_t [FILL_LANES-1:0] order_waits;
   logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
@@ -65,7 +66,6 @@ module sbr
   logic         head_blocked;
   logic         insert_credit;
   logic         timeout_early;
-  logic         timeout_take;
   logic         insert_wait;
   logic         insert_next;
   logic         insert_chain;
@@ -150,7 +150,6 @@ module sbr
     .timeout_more  (expired_more),
     .timeout_other (expired_other),
     .timeout_early (timeout_early),
-    .timeout_take  (timeout_take),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),
     .insert_chain  (insert_chain),
@@ -351,7 +350,7 @@ module sbr
       .journal_returns(journal_return),
       .order_waits   (order_waits),
       .wait_nexts    (wait_nexts),
-      .order_writes  (order_writes),
+      .order_posteds (order_posteds),
       .journal_writes(journal_writes),
       .window_base   (window_base),
       .result        (lane_result[l]),
@@ -363,7 +362,8 @@ module sbr
       .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
       .reject        (reject),
-      .order_write   (order_writes[l])
+      .order_write   (order_writes[l]),
+      .order_posted  (order_posteds[l])
     );
   end
 
@@ -703,7 +703,8 @@ module sbr
     .expired_stamp   (expired_stamp),
     .expired_more    (expired_more),
     .expired_other   (expired_other),
-    .expired_take    (timeout_take)
+    .expired_early   (timeout_early),
+    .freeze          (freeze)
   );
 
 endmodule

@@ -19,7 +19,7 @@ module sbr_fill_lane
   input  logic [3:0][63:0]                 journal_returns,
   input  order_waiting_t [FILL_LANES-1:0]  order_waits,
   input  logic [FILL_LANES-1:0]            wait_nexts,
-  input  order_write_t [FILL_LANES-1:0]    order_writes,
+  input  order_posted_t [FILL_LANES-1:0]   order_posteds,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
   output lane_result_t                     result,
@@ -33,7 +33,8 @@ module sbr_fill_lane
   output journal_write_t                   journal_write,
   // LCHK
   input  logic                             reject,
-  output order_write_t                     order_write
+  output order_write_t                     order_write,
+  output order_posted_t                    order_posted
 );
 
   // ORET FORWARDING
@@ -76,9 +77,11 @@ module sbr_fill_lane
   // posted write, which wins over the bank return and the held set. A
   // frozen event keeps its corrected sets in the JM registers, which are
   // free during the freeze, so the bank port needs no second return
-  // register. A posted write carries the data that its check decided.
+  // register. A posted write that the check refused gives its kept record
+  // in the written way.
   // The priority is resolved one cycle ahead and registered, so the set
-  // data meets only the AND-OR.
+  // data meets only the AND-OR and the refusal only the selects of the
+  // posted halves.
   typedef struct packed {
     logic                  held;
     logic [7:0]            bank;
@@ -145,13 +148,21 @@ module sbr_fill_lane
     end
   end
 
+  logic kept_half;
+
   always_comb begin
     order_set = set_q & {128{select_q.held}};
     for (int b = 0; b < 8; b++)
       order_set = order_set | (order_returns[b] & {128{select_q.bank[b]}});
-    for (int i = 0; i < FILL_LANES; i++)
-      order_set = order_set | (order_waits[i].data & {128{select_q.waiting[i]}})
-                  | (order_writes[i].data & {128{select_q.posted[i]}});
+    for (int i = 0; i < FILL_LANES; i++) begin
+      order_set = order_set | (order_waits[i].data & {128{select_q.waiting[i]}});
+      for (int h = 0; h < 2; h++) begin
+        kept_half = order_posteds[i].refused && order_posteds[i].way == 1'(h);
+        order_set[64 * h +: 64] = order_set[64 * h +: 64]
+                                  | (order_posteds[i].taken[64 * h +: 64] & {64{select_q.posted[i] && !kept_half}})
+                                  | (order_posteds[i].kept & {64{select_q.posted[i] && kept_half}});
+      end
+    end
 
     journal_set = journal_set_q & {64{held_select_q}};
     for (int b = 0; b < 4; b++)
@@ -439,6 +450,7 @@ module sbr_fill_lane
   end
 
   assign order_write = {write_valid_q, write_bank_q, write_row_q, write_data};
+  assign order_posted = {rejected_q, write_way_q, write_taken_q, write_kept_q};
 
   // CHECKS
   logic [FILL_LANES-1:0] waits_checked;

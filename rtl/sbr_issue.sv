@@ -31,7 +31,6 @@ module sbr_issue
   input  logic         timeout_more,
   input  logic         timeout_other,
   output logic         timeout_early,    // a TIMEOUT beat enters unless the freeze holds it
-  output logic         timeout_take,
   output logic         insert_wait,      // a TIMEOUT beat waits after this cycle
   output logic         insert_next,      // and can follow in the next cycle
   output logic         insert_chain,     // and another can follow it straight after
@@ -167,7 +166,6 @@ module sbr_issue
   assign head_offer = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE;
   assign head_blocked = head_offer && collides(beat_slot.access0, beat_slot.access1, slot_q);
   assign timeout_early = insert_early;
-  assign timeout_take = insert_early && !freeze;
   assign head_pop_early = beat_early && beat_final;
 
   // GAP REQUEST
@@ -232,7 +230,7 @@ module sbr_issue
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset)
-      timeout_behind_beat: assert (!(timeout_take && head_valid));
+      timeout_behind_beat: assert (!(insert_early && !freeze && head_valid));
   end
 
 endmodule

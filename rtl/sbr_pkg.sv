@@ -122,6 +122,14 @@ package sbr_pkg;
     logic [63:0] data;
   } journal_write_t;
 
+  // A posted order write with both outcomes of its bound check
+  typedef struct packed {
+    logic          refused;
+    logic          way;
+    logic [127:0]  taken;
+    order_record_t kept;
+  } order_posted_t;
+
   // An order write waiting at LCHK for the bound check
   typedef struct packed {
     logic         valid;
