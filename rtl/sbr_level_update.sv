@@ -41,6 +41,18 @@ module sbr_level_update
     logic [7:0] row;
   } word_slot_t;
 
+  // Level work ahead of the level word
+  typedef struct packed {
+    logic [25:0] change;
+    logic        rises;           // change above 0
+    logic        falls;           // change below 0
+    logic [23:0] limit;           // -change, mod 2^24
+    logic        restores;        // rollback quantity above 0
+    logic [23:0] restore_limit;   // -restore, mod 2^24
+    logic [23:0] clipped;         // quantity after a saturated rollback and the change, at least 0
+    logic        clipped_fails;   // that quantity passes the bound
+  } level_plan_t;
+
   // JM READ STAGE
   // The read requests and the decision are registered at the end of ORET,
   // so the level macros are driven from registers in JM. The banks of the
@@ -137,7 +149,7 @@ module sbr_level_update
   decision_t  check_decision_q;
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
-  logic [25:0] check_change_q [2];   // quantity change of level A and B
+  level_plan_t check_plan_q [2];     // of level A and B
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -270,8 +282,8 @@ module sbr_level_update
 
   always_ff @(posedge check_clk) begin
     check_decision_q <= issue_decision_q;
-    check_change_q[0] <= level_change(issue_decision_q.level_a);
-    check_change_q[1] <= level_change(issue_decision_q.level_b);
+    check_plan_q[0] <= level_plan(issue_decision_q.level_a);
+    check_plan_q[1] <= level_plan(issue_decision_q.level_b);
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
   end
@@ -308,60 +320,70 @@ module sbr_level_update
     return {a ^ b ^ c, carries[24:0], carry_in};
   endfunction
 
-  // Change of a level quantity after its rollback, restore + plus - minus -
-  // extra, summed in JM from the decision registers.
-  function automatic logic [25:0] level_change(input level_op_t op);
+  // LEVEL PLANS
+  // Whatever does not depend on the level word is worked out in JM from the
+  // decision registers: the change after the rollback (restore + plus -
+  // minus - extra) and the limits at which the level saturates, passes its
+  // quantity bound or would go below 0. LCHK then compares the level with
+  // the limits, and only the new quantity itself meets an adder. A level
+  // passes its bound at 2^24 - change when the change is above 0, and goes
+  // below 0 under -change when it is below 0, so one limit serves both.
+
+  function automatic level_plan_t level_plan(input level_op_t op);
+    level_plan_t plan;
     logic [51:0] first;
     logic [51:0] second;
-    first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
-    second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
-    return sum26(second[51:26], second[25:0]);
-  endfunction
-
-  // Level quantity after the rollback and the change. The change is summed
-  // ahead, so the level word meets one two-operand adder. The clipped case
-  // has its own sum.
-  typedef struct packed {
-    logic [25:0] restored;
-    logic [25:0] normal;
-    logic [25:0] clipped;
-  } level_sums_t;
-
-  function automatic level_sums_t level_sums(input level_t level, input level_op_t op, input logic [25:0] change);
-    level_sums_t sums;
+    logic [51:0] back_first;
+    logic [51:0] back_second;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
+    logic [25:0] back;
+    logic [25:0] clipped;
+    logic [25:0] restore_back;
+    first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
+    second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
+    plan.change = sum26(second[51:26], second[25:0]);
+    back_first = save3({6'b0, op.minus}, {6'b0, op.extra}, ~{6'b0, op.restore}, 1'b1);
+    back_second = save3(back_first[51:26], back_first[25:0], ~{6'b0, op.plus}, 1'b1);
+    back = sum26(back_second[51:26], back_second[25:0]);
+    plan.rises = !plan.change[25] && plan.change != '0;
+    plan.falls = plan.change[25];
+    plan.limit = back[23:0];
+    restore_back = sum26(~{6'b0, op.restore}, 26'd1);
+    plan.restores = op.restore != '0;
+    plan.restore_limit = restore_back[23:0];
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
-    sums.restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-    sums.normal = sum26({2'b0, level.quantity}, change);
-    sums.clipped = sum26(clip_second[51:26], clip_second[25:0]);
-    return sums;
+    clipped = sum26(clip_second[51:26], clip_second[25:0]);
+    plan.clipped = clipped[25] ? '0 : clipped[23:0];
+    plan.clipped_fails = !clipped[25] && clipped[24];
+    return plan;
   endfunction
 
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op, input logic [25:0] change);
-    level_sums_t sums;
-    sums = level_sums(level, op, change);
-    return sums.restored[24] ? sums.clipped : sums.normal;
+  // A saturated rollback holds the level at 16,777,215 before the change, and
+  // a level that would go below 0 is held at 0.
+  function automatic logic level_saturates(input level_t level, input level_plan_t plan);
+    return plan.restores && level.quantity >= plan.restore_limit;
   endfunction
 
-  // The saturation and the clip at 0 of both sums are decided together and
-  // select the quantity in one AND-OR, so the carries meet one fan-out.
-  function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] change,
+  function automatic level_t level_result(input level_t level, input level_op_t op, input level_plan_t plan,
                                           input logic rejected);
     level_t      result;
-    level_sums_t sums;
-    logic        use_clipped;
-    logic        use_normal;
-    sums = level_sums(level, op, change);
+    logic [25:0] restored;
+    logic [25:0] changed;
     result = level;
     if (rejected) begin
-      result.quantity = sums.restored[24] ? LEVEL_QUANTITY_MAX : sums.restored[23:0];
+      restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
+      result.quantity = level_saturates(level, plan) ? LEVEL_QUANTITY_MAX : restored[23:0];
     end
     else begin
-      use_clipped = sums.restored[24] && !sums.clipped[25];
-      use_normal = !sums.restored[24] && !sums.normal[25];
-      result.quantity = (sums.clipped[23:0] & {24{use_clipped}}) | (sums.normal[23:0] & {24{use_normal}});
+      changed = sum26({2'b0, level.quantity}, plan.change);
+      if (level_saturates(level, plan))
+        result.quantity = plan.clipped;
+      else if (plan.falls && level.quantity < plan.limit)
+        result.quantity = '0;
+      else
+        result.quantity = changed[23:0];
       result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
     end
     return result;
@@ -370,33 +392,35 @@ module sbr_level_update
   // Each half of a slot's word meets at most one level, so two levels in one
   // word do not chain two adders.
   function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a,
-                                              input logic [25:0] change_a, input logic a_here, input level_op_t op_b,
-                                              input logic [25:0] change_b, input logic b_here, input logic rejected);
+                                              input level_plan_t plan_a, input logic a_here, input level_op_t op_b,
+                                              input level_plan_t plan_b, input logic b_here, input logic rejected);
     logic [63:0] result;
     level_op_t   op;
-    logic [25:0] change;
+    level_plan_t plan;
     result = word;
     for (int h = 0; h < 2; h++) begin
       op = '0;
-      change = '0;
+      plan = '0;
       if (a_here && op_a.valid && op_a.tick[0] == 1'(h)) begin
         op = op_a;
-        change = change_a;
+        plan = plan_a;
       end
       else if (b_here && op_b.valid && op_b.tick[0] == 1'(h)) begin
         op = op_b;
-        change = change_b;
+        plan = plan_b;
       end
       if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, change, rejected);
+        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, plan, rejected);
     end
     return result;
   endfunction
 
-  function automatic logic level_fails(input level_t level, input level_op_t op, input logic [25:0] change);
-    logic [25:0] sum;
-    sum = level_sum(level, op, change);
-    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
+  // The level stays below its quantity bound when the change is 0 or less,
+  // because a level holds at most 16,777,215 contracts.
+  function automatic logic level_fails(input level_t level, input level_op_t op, input level_plan_t plan);
+    logic beyond;
+    beyond = level_saturates(level, plan) ? plan.clipped_fails : plan.rises && level.quantity >= plan.limit;
+    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || beyond);
   endfunction
 
   // A level counts as near at 240 orders or 2,097,152 contracts. An event
@@ -435,9 +459,9 @@ module sbr_level_update
     check_word_a = check_word[0];
     check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
     fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a,
-                         check_change_q[0]);
+                         check_plan_q[0]);
     fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b,
-                         check_change_q[1]);
+                         check_plan_q[1]);
   end
 
   assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
@@ -448,17 +472,17 @@ module sbr_level_update
   logic [63:0] taken_result [2];
 
   always_comb begin
-    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_change_q[0], 1'b1,
-                                 check_decision_q.level_b, check_change_q[1], !check_b_in_slot_q, 1'b1);
-    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_change_q[0], 1'b1,
-                                  check_decision_q.level_b, check_change_q[1], !check_b_in_slot_q, 1'b0);
-    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_change_q[0], 1'b0,
-                                 check_decision_q.level_b, check_change_q[1], check_b_in_slot_q, 1'b1);
-    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_change_q[0], 1'b0,
-                                  check_decision_q.level_b, check_change_q[1], check_b_in_slot_q, 1'b0);
+    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
+                                 check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b1);
+    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
+                                  check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b0);
+    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
+                                 check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b1);
+    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
+                                  check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b0);
     check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
     check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
-                   && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+                      && level_saturates(check_level_a, check_plan_q[0]);
   end
 
   // In the replay the other slot keeps the result that it wrote one cycle
