@@ -556,7 +556,10 @@ Signal pins are on the west edge (``ev_valid``, ``ev_ready``, ``ev_data``) and
 the east edge (``upd_valid``, ``upd_ready``, ``upd_data``) on M4, with the
 valid and ready pins in the middle of the bus. ``clk``, ``rst_n``,
 ``scan_en`` and the scan pins are on the south edge on M5. The update pins
-stop below the occupancy map at the north end of the east edge.
+stop below the occupancy map at the north end of the east edge. ``clk`` and
+``scan_en`` enter in the middle of the south edge. ``rst_n`` enters a quarter
+of the way from the west end, because it gates the accept and the ``ev_ready``
+register of the ingress within the cycle.
 
 Signals route on M1 to M7, and M8 and M9 carry power. Routing congestion is the
 main risk, because the lane buses and the level-bank buses run the length of
