@@ -588,6 +588,7 @@ module sbr
   report_t     lupd_report;
   report_t     out_report;
   logic [15:0] out_window_base;     // looked up in LUPD, off the path to the output FIFO
+  logic        out_shown;           // decoded in LUPD, for the same reason
   logic        best_valid;
   logic [5:0]  best_tick;
   logic        occ_read_valid;
@@ -609,6 +610,10 @@ module sbr
     out_report.a_level <= value_a;
     out_report.b_level <= value_b;
     out_window_base <= window_base[lupd_report.instrument];
+    // Fill levels follow each fill's own outcome, so a rejected first fill
+    // still lets the second fill's level through.
+    out_shown <= !(lupd_report.status >= ST_REJ_NOT_FOUND && lupd_report.status <= ST_REJ_FORMAT)
+                 || lupd_report.op == OP_FILL;
   end
 
   always_comb begin
@@ -647,6 +652,7 @@ module sbr
     .best_valid   (best_valid),
     .best_tick    (best_tick),
     .window_base  (out_window_base),
+    .shown        (out_shown),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_data     (upd_data),
