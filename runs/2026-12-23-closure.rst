@@ -109,7 +109,7 @@ bank thresholds beside the level banks and ``oret_valid_q`` stand far apart,
 and in place-closure-d the lane selects ended at -126 ps behind it.
 
 The worst slack has not followed, because the LCHK loop now leads, with the
-ORET decision about 20 ps behind it in place-closure-e. The LCHK paths start
+ORET decision about 30 ps behind it in place-closure-e. The LCHK paths start
 at the level macro outputs (240 ps clock to output), cross the bank's
 correction mux and the eight-bank AND-OR, and spend 340 to 400 ps in 13 to 15
 gates of the sum or of the limit compares before they reach the results, the
@@ -120,8 +120,8 @@ these paths as its longest. A 26-bit sum synthesized alone maps to 11 gates
 (354 ps at SS). The compares of place-closure-d saved about 60 ps of logic
 against the sum, and the placement lost it again.
 
-The ORET paths move by 50 to 100 ps from run to run without a change to
-their logic, with the level update's placement. The selects of the lane set
+The ORET paths moved by 54 ps between place-closure-c and -d without a change
+to their logic, with the level update's placement. The selects of the lane set
 still fan out to 128 bits each across the 130 um height of the lane column,
 which costs 200 to 400 ps before the AND-OR.
 
