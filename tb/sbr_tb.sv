@@ -1154,6 +1154,21 @@ module sbr_tb;
       fail("no two TIMEOUT beats left close together");
     report_late("two TIMEOUT beats in a row");
 
+    // TIMEOUT UNDER UNBROKEN TRAFFIC
+    // No fill beat paces the ingress here, so an event is offered in every cycle and the TIMEOUT beat
+    // gets in only by ev_ready held at 0 for it. The deadline check fails the run if it never does.
+    seen = timeouts_seen;
+    stim.put(fill_beat(stim.noise(), pair[0], 20'd3, 0, 0, 0, 0), ST_APPLIED);
+    while (timeouts_seen == seen && cycle < cycle_limit) begin
+      bit [127:0] beat;
+      room(16);
+      do
+        beat = stim.workload_event();
+      while (beat[127:125] == KIND_FILL);
+      stim.send_free(beat, 0, 1);
+    end
+    drain();
+
     // TIMEOUT BEATS OF TWO JOURNAL BANKS
     // Both entries of every set of journal banks 2 and 3 are filled with timeouts off and expire
     // together when TIMEOUT is written, so that both sweeps queue TIMEOUT beats at once and the issue
