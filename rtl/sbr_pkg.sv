@@ -122,17 +122,18 @@ package sbr_pkg;
     logic [63:0] data;
   } journal_write_t;
 
-  // A posted order write with both outcomes of its bound check
+  // An order write in flight, with both outcomes of its bound check
   typedef struct packed {
-    logic          refused;
+    logic          taken_valid;
+    logic          kept_valid;
     logic          way;
     logic [127:0]  taken;
     order_record_t kept;
-  } order_posted_t;
+  } order_forward_t;
 
   // An order write waiting at LCHK for the bound check
   typedef struct packed {
-    logic         valid;
+    logic         valid;        // written when the check passes
     logic         checked;      // the outcome depends on the check
     logic [127:0] data;
   } order_waiting_t;

@@ -13,8 +13,8 @@ SRAM macros and about 90,000 standard cells.
 
 ## Targets and results
 
-Placement figures come from run place-closure-e (commit 6c61343), the latest
-placement of this branch's RTL.
+Placement figures come from run place-level-e, the placement that `.ci/run`
+made on a clean clone of commit f49e18d, whose RTL is that of main.
 Clock tree, routing and layout figures come from the first pass, which carried
 the older placement place-lanes2-c (RTL of commit 2e3e153) to the GDS with
 setup open. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
@@ -23,19 +23,19 @@ every timing figure that involves a macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -225.9 ps, TNS -37 ns (placement, ideal clock) | runs: place-closure-e |
+| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -330.9 ps, TNS -181 ns (placement, ideal clock) | runs: place-level-e |
 | hold at SS and FF | slack >= 0 | -375.8 ps at SS on global-route parasitics | runs: first pass |
 | clock skew and insertion (team limits 60 ps, 450 ps) | | 148.0 ps and 483.3 ps at SS, 106.9 ps at FF, after the tree | runs: first pass |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 6.2% after placement | runs: place-closure-e |
-| starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-closure-e |
-| outline | 4:1 | 525.9 x 129.6 um core | runs: place-closure-e |
-| size | about 50,000 instances | 87,191 cells at synthesis, 89,594 after placement | runs: place-closure-e |
+| SLVT share | <= 32% of cells | 6.0% after placement | runs: place-level-e |
+| starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-level-e |
+| outline | 4:1 | 520.0 x 131.8 um core | runs: place-level-e |
+| size | about 50,000 instances | 89,044 cells at synthesis, 95,183 after placement | runs: place-level-e |
 | static IR drop | <= 3% per rail | not run | |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 16 of 20 (commit 7143231) | `make mutants` |
-| RTL coverage | 90% of lines and branches | 99.4% lines, 98.7% branches (commit 7143231) | `make coverage` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (commit 1233b3d) | `make mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches (earlier RTL) | `make coverage` |
 
 
 ## Status
@@ -62,11 +62,10 @@ The design is not signed off. What stands:
 
 Open:
 
-- Placed timing misses the placement bar by 170 ps. The freeze paths to the
-  west edge are within 70 ps. The worst paths now run from the level macro
-  outputs through the LCHK level loop to the level results, the saturation
-  flag and the lanes' refusal register, with the ORET decision about 20 ps
-  behind (run record 2026-12-23-closure).
+- Placed timing misses the placement bar by 275 ps. The worst path runs from
+  the level update's issue decision across the core to ``ev_ready`` at the
+  west edge, and the lane forwarding fan-out follows (run record
+  2026-12-23-level-stage).
   Placement's timing repair is skipped while the worst slack is beyond a
   tenth of the period.
 - The clock tree misses the team's skew and insertion limits, and hold read on
