@@ -69,3 +69,83 @@ A second hold repair on global-route parasitics, added for this pass, reran
 the global router for every buffer and had not ended after an hour. That run
 was stopped and the stage was run again with the second round replaced by a
 read of hold.
+
+Detailed route and GDS
+----------------------
+
+Detailed routing ended with no marker after eight iterations (about 55
+minutes on eight threads). The first try of the stage then stopped in
+``filler_placement`` (DPL-0050, no filler for the RVT rows) and lost the
+routed database, so detailed routing became a stage of its own that writes
+``8_route.odb``, and fill takes the fillers of all three threshold flavours.
+The second try, on ten threads, repeated the route exactly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 54903.
+   [INFO DRT-0199]   Number of violations = 12024.
+   ...
+   [INFO DRT-0199]   Number of violations = 16.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0502] final: 0 route violations, setup -756.2 ps, hold -360.9 ps
+
+Whole sign-off
+--------------
+
+``signoff run signoff/sbr.toml -j 10 --record`` on the routed GDS (commit
+4b6c0a1 of the flow, RTL b3de13f) took 52 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sbr (not signed off): 23 passed; failed: routing, drc, clocks, electrical; open: slack;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+- Function and logic pass: bench, coverage, mutants, gate simulation of the
+  synthesized and the final netlist, size, equivalence, RTL match, structure
+  and crossings. Gate simulation had first failed on a race of the bench
+  (rst_n changed at the edge that the monitor sampled), found on the
+  stitched database before this run and fixed in the bench.
+- Layout passes placement, macros, grid, power (163.5 mW on the workload)
+  and IR drop, with the supply fed over the M9 pins. LVS passes.
+- Routing fails only because the pending row for the first pass's markers no
+  longer matches anything. The row is removed.
+- DRC fails with 8,899 V6.S.1-2-3 markers in the via arrays of the macro
+  grid, whose M5 to M8 stacks have no cut pitch on their M6 to M7 cuts.
+- Electrical fails on slew at 1,277 pins at SS, the worst on scan-enable pins
+  of the ingress (1.015 ns against 0.32 ns).
+- Clocks fail on clock-pin slew at TT (361.9 ps, 99 pins over 60 ps) and on
+  port-register skew (143.4 ps at SS, 81 of 668 registers).
+- Slack is open: setup -756.2 ps at SS, -316.0 ps at TT, -77.9 ps at FF;
+  hold -360.9 ps at SS, -274.7 ps at TT, -235.1 ps at FF.
+
+The project's own checks on the final netlist: the scan shift simulation
+passes on all 16 chains, the four-state check passes (ev_ready, upd_valid and
+scan_out known in 416 cycles), SLVT is 4.8% of 127,236 cells, and the clock
+report fails (skew 466.7 ps, insertion 860.8 ps at SS). The latency check and
+the bad-input runs did not run in this pass, because ``make signoff-own``
+stopped at the clock report.
+
+Figures
+-------
+
+============================================ ===============
+Figure                                       Second pass
+============================================ ===============
+cells after routing (fill aside)             127,236
+hold buffers (tree, global route)            17,199 + 9,292
+global route overflow                        0
+router markers                               0
+setup at SS, extracted                       -756.2 ps
+hold at SS, extracted                        -360.9 ps
+die, core                                    71,345 um2, 68,511 um2
+power on the workload                        163.5 mW
+============================================ ===============
+
+Next run
+--------
+
+- Stop the balancing after its first pass, and find why tree nets route far
+  longer at global route than their placement estimate.
+- Give the M6 to M7 cuts of the macro grid a cut pitch, and repair the
+  scan-enable tree after the tree.
+- Place the RTL of the closure runs, which is not on main (below).

@@ -119,6 +119,56 @@ named in the last column.
      - not run
      - 68,506
      - 2026-12-23-level-stage.rst
+   * - place-closure-a (9e0255b)
+     - global placement
+     - 94,859
+     - -226.4
+     - -71
+     - not run
+     - not run
+     - not run
+     - 68,749
+     - 2026-12-23-closure.rst
+   * - place-closure-b (6bb1e75)
+     - global placement
+     - 90,009
+     - -265.1
+     - -81
+     - not run
+     - not run
+     - not run
+     - 67,967
+     - 2026-12-23-closure.rst
+   * - place-closure-c (58f232b)
+     - global placement
+     - 89,569
+     - -278.4
+     - -46
+     - not run
+     - not run
+     - not run
+     - 67,977
+     - 2026-12-23-closure.rst
+   * - place-closure-d (7912083)
+     - global placement
+     - 90,603
+     - -262.5
+     - -67
+     - not run
+     - not run
+     - not run
+     - 68,114
+     - 2026-12-23-closure.rst
+   * - place-closure-e (6c61343)
+     - global placement
+     - 89,594
+     - -225.9
+     - -37
+     - not run
+     - not run
+     - not run
+     - 68,151
+     - 2026-12-23-closure.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted
@@ -149,3 +199,23 @@ named in the last column.
      - 392 router markers, 372 of them Rect Only on M5
      - 70,380 (cells 54%)
      - 2026-12-23-first-pass.rst
+   * - place-main (b3de13f)
+     - global placement
+     - 95,183
+     - -330.9
+     - -181
+     - not run
+     - not run
+     - not run
+     - 68,511
+     - 2026-12-23-second-pass.rst
+   * - route-b (second pass)
+     - routed, GDS, whole sign-off
+     - 127,236
+     - -756.2 (extracted)
+     - not counted
+     - -360.9 (extracted)
+     - 0
+     - 0 router markers, 8,899 V6 markers in DRC
+     - 68,511 (cells 54%)
+     - 2026-12-23-second-pass.rst

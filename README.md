@@ -9,23 +9,24 @@ arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
 SRAM macros and about 90,000 standard cells.
 
-![Placed layout](runs/img/placed.png)
+![Routed layout](runs/img/routed.png)
 
 ## Targets and results
 
 Placement figures come from run place-level-e, the placement that `.ci/run`
-made on a clean clone of commit f49e18d, whose RTL is that of main.
-Clock tree, routing and layout figures come from the first pass, which carried
-the older placement place-lanes2-c (RTL of commit 2e3e153) to the GDS with
-setup open. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty. The SRAM models have a typical view only, so
-every timing figure that involves a macro is an estimate.
+made on a clean clone of commit f49e18d, whose RTL is that of main; the main
+build repeated it exactly. Clock tree, routing, power and sign-off figures come
+from the second pass (route-b), which carried that placement to a routed GDS
+with setup open and ran the whole sign-off on it. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty. The SRAM models have a typical
+view only, so every timing figure that involves a macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -330.9 ps, TNS -181 ns (placement, ideal clock) | runs: place-level-e |
-| hold at SS and FF | slack >= 0 | -375.8 ps at SS on global-route parasitics | runs: first pass |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 148.0 ps and 483.3 ps at SS, 106.9 ps at FF, after the tree | runs: first pass |
+| setup at sign-off | slack >= 0 | -756.2 ps at SS, -77.9 ps at FF (extracted) | runs: route-b |
+| hold at SS and FF | slack >= 0 | -360.9 ps at SS, -235.1 ps at FF (extracted) | runs: route-b |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 466.7 ps and 860.8 ps at SS after routing (141.1 and 496.6 after the tree) | runs: route-b |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
@@ -33,7 +34,8 @@ every timing figure that involves a macro is an estimate.
 | starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-level-e |
 | outline | 4:1 | 520.0 x 131.8 um core | runs: place-level-e |
 | size | about 50,000 instances | 89,044 cells at synthesis, 95,183 after placement | runs: place-level-e |
-| static IR drop | <= 3% per rail | not run | |
+| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-b |
+| routing and DRC | no marker | 0 router markers; 8,899 V6.S.1-2-3 markers in DRC | runs: route-b |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (commit 1233b3d) | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches (earlier RTL) | `make coverage` |
 
@@ -55,10 +57,12 @@ The design is not signed off. What stands:
 - The flow runs from synthesis through floorplan, power grid, scan-flop swap
   and global placement. `signoff run --early` on the placed database gives
   SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
-- The back end has run once on an older placement, with setup open, through
-  scan stitching, the clock tree and global routing, which has no overflow.
-  Detailed routing was stopped after 19 iterations at 392 markers, so that
-  pass made no GDS (run record 2026-12-23-first-pass).
+- The back end has run from placement to a routed GDS with no router marker
+  (route-b), and the whole `signoff run` has been made on it: SIGNOFF FAIL,
+  with 23 checks passing (function, logic, gate simulation, placement, grid,
+  power, IR drop, LVS) and drc, electrical, clocks and slack missed, each
+  listed in signoff/pending (run record 2026-12-23-second-pass). The scan
+  shift, four-state and SLVT checks pass on the final netlist.
 
 Open:
 
@@ -68,11 +72,13 @@ Open:
   2026-12-23-level-stage).
   Placement's timing repair is skipped while the worst slack is beyond a
   tenth of the period.
-- The clock tree misses the team's skew and insertion limits, and hold read on
-  global-route parasitics is -375.8 ps behind two slow tree buffers, for a
-  cause not yet confirmed.
-- No whole `signoff run` has been made. RTL freeze is not declared, because
-  placed timing still needs RTL changes.
+- The clock tree misses the team's skew and insertion limits, far more on
+  routed parasitics than on placement estimates, and hold is short by
+  360.9 ps behind 26,491 hold buffers.
+- RTL freeze is not declared, because placed timing still needs RTL
+  changes. The closure RTL on branch rtl-timing2 placed at -196.3 ps, but it
+  is not merged until the mutant run passes without an exemption (run record
+  2026-12-23-closure).
 - The block has about 1.8 times the planned 50,000 instances, mostly
   registers in the bank ports, the lanes and the output FIFO.
 
