@@ -35,8 +35,8 @@ Egress              update formatting, 16-beat output FIFO, pop return to the we
 An order or journal bank port holds the SRAM's read address register next to
 its pins, the posted-write buffer, whose oldest entry drives the macro's write
 data, the read-return correction and one return register. The tag compare of
-both ways is made in the fill lane at ORET. SRAMs, clock gates and the reset register stand
-behind wrappers.
+both ways is made in the fill lane at ORET. SRAMs, clock gates, the reset register and the
+``ev_ready`` register stand behind wrappers.
 
 Pipeline
 --------
@@ -68,7 +68,10 @@ the end of LUPD.
 
 The order write is formed in JM for both outcomes of the bound check and waits
 one cycle in its lane. LCHK decides it, and it is posted to the order bank at
-the end of LCHK, so no write needs undoing. The journal write does not depend
+the end of LCHK, so no write needs undoing. A refused add or modify writes its
+set back unchanged, so a write is posted whatever the check decides. The lanes
+therefore register the selects of their set sources one cycle ahead of ORET,
+and the outcome of the check reaches only the posted data. The journal write does not depend
 on the bound check and is posted at the end of JM.
 
 The level update is a one-cycle loop. A word written by the event one cycle
@@ -200,7 +203,9 @@ change the macro's next operation, and a frozen ORET event keeps its
 corrected sets in its lane's JM registers, which are idle during the freeze.
 The ingress computes ``ev_ready`` without the freeze, which arrives from the
 middle of the block too late for the west edge, and the third skid entry
-takes the one beat that can arrive in a freeze cycle. After any hold at DEC or
+takes the one beat that can arrive in a freeze cycle. Every register that the
+freeze holds is formed for both of its values, and the freeze selects last. The
+ingress does the same for the accept from the pins. After any hold at DEC or
 ORET the ingress takes no new beat until the skid is empty. Beats taken apart
 would otherwise issue back to back behind the held one, meet holds of their
 own and keep a backlog.
@@ -551,7 +556,10 @@ Signal pins are on the west edge (``ev_valid``, ``ev_ready``, ``ev_data``) and
 the east edge (``upd_valid``, ``upd_ready``, ``upd_data``) on M4, with the
 valid and ready pins in the middle of the bus. ``clk``, ``rst_n``,
 ``scan_en`` and the scan pins are on the south edge on M5. The update pins
-stop below the occupancy map at the north end of the east edge.
+stop below the occupancy map at the north end of the east edge. ``clk`` and
+``scan_en`` enter in the middle of the south edge. ``rst_n`` enters a quarter
+of the way from the west end, because it gates the accept and the ``ev_ready``
+register of the ingress within the cycle.
 
 Signals route on M1 to M7, and M8 and M9 carry power. Routing congestion is the
 main risk, because the lane buses and the level-bank buses run the length of

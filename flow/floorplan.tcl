@@ -219,8 +219,10 @@ proc south_pin {name x} {
 
 set middle [expr {($x0 + $x1) / 2}]
 south_pin clk $middle
-south_pin rst_n [expr {$middle + 2.0}]
 south_pin scan_en [expr {$middle - 2.0}]
+# rst_n also reaches the ready register and the accept of the ingress within the cycle, with 468 ps inside the
+# block, so it enters at the west end of the south edge, between the scan pins of chains 3 and 4.
+south_pin rst_n [expr {$x0 + 4 * $core_width / $scan_chains}]
 for {set i 0} {$i < $scan_chains} {incr i} {
     set x [expr {$x0 + ($i + 0.5) * $core_width / $scan_chains}]
     south_pin "scan_in\[$i\]" [expr {$x - 1.0}]

@@ -51,8 +51,9 @@ module sbr
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
-  order_forward_t [FILL_LANES-1:0] order_forwards;
+  order_posted_t [FILL_LANES-1:0]  order_posteds;
   order_waiting_t [FILL_LANES-1:0] order_waits;
+  logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
 
   // INGRESS
@@ -60,11 +61,11 @@ module sbr
   logic [127:0] head_data;
   logic [31:0]  head_first_key;
   logic [31:0]  head_second_key;
-  logic         head_pop;
   logic         head_pop_early;
-  logic         head_held;
+  logic         head_offer;
+  logic         head_blocked;
   logic         insert_credit;
-  logic         timeout_take;
+  logic         timeout_early;
   logic         insert_wait;
   logic         insert_next;
   logic         insert_chain;
@@ -79,10 +80,11 @@ module sbr
     .ev_valid      (ev_valid),
     .ev_ready      (ev_ready),
     .ev_data       (ev_data),
-    .head_pop      (head_pop),
+    .freeze        (freeze),
     .head_pop_early(head_pop_early),
-    .head_held     (head_held),
-    .insert_take   (timeout_take),
+    .head_offer    (head_offer),
+    .head_blocked  (head_blocked),
+    .insert_early  (timeout_early),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),
     .insert_chain  (insert_chain),
@@ -135,9 +137,9 @@ module sbr
     .head_data     (head_data),
     .head_first_key(head_first_key),
     .head_second_key(head_second_key),
-    .head_pop      (head_pop),
     .head_pop_early(head_pop_early),
-    .head_held     (head_held),
+    .head_offer    (head_offer),
+    .head_blocked  (head_blocked),
     .insert_credit (insert_credit),
     .timeout_valid (expired_valid),
     .timeout_bank  (expired_bank),
@@ -147,7 +149,7 @@ module sbr
     .timeout_stamp (expired_stamp),
     .timeout_more  (expired_more),
     .timeout_other (expired_other),
-    .timeout_take  (timeout_take),
+    .timeout_early (timeout_early),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),
     .insert_chain  (insert_chain),
@@ -347,7 +349,8 @@ module sbr
       .order_returns (order_return),
       .journal_returns(journal_return),
       .order_waits   (order_waits),
-      .order_forwards(order_forwards),
+      .wait_nexts    (wait_nexts),
+      .order_posteds (order_posteds),
       .journal_writes(journal_writes),
       .window_base   (window_base),
       .result        (lane_result[l]),
@@ -356,10 +359,11 @@ module sbr
       .jm_checked    (jm_decision.bound_check),
       .now           (now),
       .order_wait    (order_waits[l]),
+      .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
       .reject        (reject),
       .order_write   (order_writes[l]),
-      .order_forward (order_forwards[l])
+      .order_posted  (order_posteds[l])
     );
   end
 
@@ -584,6 +588,7 @@ module sbr
   report_t     lupd_report;
   report_t     out_report;
   logic [15:0] out_window_base;     // looked up in LUPD, off the path to the output FIFO
+  logic        out_shown;           // decoded in LUPD, for the same reason
   logic        best_valid;
   logic [5:0]  best_tick;
   logic        occ_read_valid;
@@ -605,6 +610,10 @@ module sbr
     out_report.a_level <= value_a;
     out_report.b_level <= value_b;
     out_window_base <= window_base[lupd_report.instrument];
+    // Fill levels follow each fill's own outcome, so a rejected first fill
+    // still lets the second fill's level through.
+    out_shown <= !(lupd_report.status >= ST_REJ_NOT_FOUND && lupd_report.status <= ST_REJ_FORMAT)
+                 || lupd_report.op == OP_FILL;
   end
 
   always_comb begin
@@ -643,6 +652,7 @@ module sbr
     .best_valid   (best_valid),
     .best_tick    (best_tick),
     .window_base  (out_window_base),
+    .shown        (out_shown),
     .upd_valid    (upd_valid),
     .upd_ready    (upd_ready),
     .upd_data     (upd_data),
@@ -699,7 +709,8 @@ module sbr
     .expired_stamp   (expired_stamp),
     .expired_more    (expired_more),
     .expired_other   (expired_other),
-    .expired_take    (timeout_take)
+    .expired_early   (timeout_early),
+    .freeze          (freeze)
   );
 
 endmodule

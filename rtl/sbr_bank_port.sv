@@ -58,14 +58,17 @@ module sbr_bank_port #(
   // NEXT READ
   // A frozen REQ read stays in the register and is repeated, because the
   // freeze is known too late to change the operation of the next edge.
-  logic hold_read;
+  // The freeze arrives late from the level section, so the event row sits
+  // behind a clock gate and the read valids take the freeze at their final
+  // select. A sweep read addresses the macro with the sweep row, which holds
+  // until the sweep data returns, and needs no row register.
+  logic sweep_ready;
   logic take_read;
-  logic take_sweep;
+  logic row_clk;
 
-  assign hold_read = freeze && event_read_q;
-  assign take_read = !init_active && !freeze && read_valid;
-  assign take_sweep = !init_active && !take_read && !hold_read && sweep_request && !sweep_read_q && !mem_sweep_q
-                      && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
+  assign sweep_ready = !init_active && sweep_request && !sweep_read_q && !mem_sweep_q
+                       && ((sweep_force && !buffer_valid_q[1]) || (buffer_valid_q == '0 && !deposit_valid));
+  assign take_read = !init_active && read_valid;
   assign sweep_accept = sweep_read_q;
 
   always_ff @(posedge clk) begin
@@ -73,27 +76,33 @@ module sbr_bank_port #(
       event_read_q <= 1'b0;
       sweep_read_q <= 1'b0;
     end
-    else if (!hold_read) begin
-      event_read_q <= take_read;
-      sweep_read_q <= take_sweep;
+    else begin
+      event_read_q <= freeze ? event_read_q : take_read;
+      sweep_read_q <= freeze ? !event_read_q && sweep_ready : !take_read && sweep_ready;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_read)
-      read_row_q <= read_row;
-    else if (take_sweep)
-      read_row_q <= sweep_row;
+  sbr_clock_gate u_row_gate (
+    .clk      (clk),
+    .enable   (take_read && !freeze),
+    .scan_en  (scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    read_row_q <= read_row;
   end
 
   // MACRO PINS
   // The oldest posted write goes to the macro in every cycle without a read.
-  logic write_now;
+  logic       write_now;
+  logic [7:0] read_address;
 
   assign write_now = !init_active && !event_read_q && !sweep_read_q && buffer_valid_q[0];
+  assign read_address = event_read_q ? read_row_q : sweep_row;
   assign sram_ce = init_active || event_read_q || sweep_read_q || buffer_valid_q[0];
   assign sram_we = init_active || write_now;
-  assign sram_addr = init_active ? init_row : (event_read_q || sweep_read_q) ? read_row_q : oldest_row_q;
+  assign sram_addr = init_active ? init_row : (event_read_q || sweep_read_q) ? read_address : oldest_row_q;
   assign sram_wdata = init_active ? '0 : oldest_data_q;
 
   // READ-RETURN CORRECTION
@@ -120,7 +129,7 @@ module sbr_bank_port #(
   end
 
   always_ff @(posedge clk) begin
-    mem_row_q <= read_row_q;
+    mem_row_q <= read_address;
   end
 
   assign sweep_data_valid = mem_sweep_q;

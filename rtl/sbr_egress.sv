@@ -9,6 +9,7 @@ module sbr_egress
   input  logic              best_valid,
   input  logic [5:0]        best_tick,
   input  logic [15:0]       window_base,       // of the report's instrument
+  input  logic              shown,             // the report's levels may be shown
   output logic              upd_valid,
   input  logic              upd_ready,
   output logic [127:0]      upd_data,
@@ -21,8 +22,6 @@ module sbr_egress
   level_t      carry_a_level_q;
 
   // FORMAT
-  logic         rejected;
-  logic         shown;
   logic         a_valid;
   logic [15:0]  a_price;
   level_t       a_level;
@@ -33,10 +32,6 @@ module sbr_egress
   logic [127:0] beat;
   logic         push;
 
-  assign rejected = report.status >= ST_REJ_NOT_FOUND && report.status <= ST_REJ_FORMAT;
-  // Fill levels follow each fill's own outcome, so a rejected first fill
-  // still lets the second fill's level through.
-  assign shown = !rejected || report.op == OP_FILL;
   assign best_price = best_valid ? window_base + {10'b0, best_tick} : '0;
 
   always_comb begin

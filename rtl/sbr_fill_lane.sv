@@ -18,7 +18,8 @@ module sbr_fill_lane
   input  logic [7:0][127:0]               order_returns,
   input  logic [3:0][63:0]                 journal_returns,
   input  order_waiting_t [FILL_LANES-1:0]  order_waits,
-  input  order_forward_t [FILL_LANES-1:0]  order_forwards,
+  input  logic [FILL_LANES-1:0]            wait_nexts,
+  input  order_posted_t [FILL_LANES-1:0]   order_posteds,
   input  journal_write_t [FILL_LANES-1:0]  journal_writes,
   input  logic [31:0][15:0]                window_base,
   output lane_result_t                     result,
@@ -28,100 +29,138 @@ module sbr_fill_lane
   input  logic                             jm_checked,
   input  logic [8:0]                       now,
   output order_waiting_t                   order_wait,
+  output logic                             wait_next,        // a waiting write in the next cycle
   output journal_write_t                   journal_write,
   // LCHK
   input  logic                             reject,
   output order_write_t                     order_write,
-  output order_forward_t                   order_forward
+  output order_posted_t                    order_posted
 );
 
   // ORET FORWARDING
   // The set addresses are compared one cycle ahead with the lanes' JM
   // events and with their writes waiting at LCHK, which are the waiting and
-  // the posted writes in the ORET cycle. Only the write valid and a mux
-  // remain in that cycle.
+  // the posted writes in the ORET cycle.
   logic [127:0]            set_q;
   logic [63:0]             journal_set_q;
-  logic [FILL_LANES-1:0]   wait_match_q;
-  logic [FILL_LANES-1:0]   order_match_q;
   logic [FILL_LANES-1:0]   journal_match_q;
   logic [127:0]            order_set;
   logic [63:0]             journal_set;
 
-  always_ff @(posedge clk) begin
+  // Both compares are made, and the freeze, which arrives late, selects.
+  // The select is an AND-OR, because synthesis turns a mux of two compares
+  // into one compare behind a mux of its operands.
+  logic [FILL_LANES-1:0] wait_match_held;
+  logic [FILL_LANES-1:0] wait_match_next;
+  logic [FILL_LANES-1:0] order_match_held;
+  logic [FILL_LANES-1:0] order_match_next;
+  logic [FILL_LANES-1:0] journal_match_held;
+  logic [FILL_LANES-1:0] journal_match_next;
+
+  always_comb begin
     for (int i = 0; i < FILL_LANES; i++) begin
-      wait_match_q[i] <= freeze ? jm_targets[i] == {oret_access.bank, oret_access.row}
-                                : jm_targets[i] == {mem_access.bank, mem_access.row};
-      order_match_q[i] <= freeze ? waiting_targets[i] == {oret_access.bank, oret_access.row}
-                                 : waiting_targets[i] == {mem_access.bank, mem_access.row};
-      journal_match_q[i] <= freeze ? jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row
-                                   : jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
+      wait_match_held[i] = jm_targets[i] == {oret_access.bank, oret_access.row};
+      wait_match_next[i] = jm_targets[i] == {mem_access.bank, mem_access.row};
+      order_match_held[i] = waiting_targets[i] == {oret_access.bank, oret_access.row};
+      order_match_next[i] = waiting_targets[i] == {mem_access.bank, mem_access.row};
+      journal_match_held[i] = jm_targets[i][10:9] == oret_access.bank[2:1] && jm_targets[i][7:0] == oret_access.row;
+      journal_match_next[i] = jm_targets[i][10:9] == mem_access.bank[2:1] && jm_targets[i][7:0] == mem_access.row;
     end
   end
 
-  // RETURN SELECT
-  // A frozen event keeps its corrected sets in the JM registers, which are
+  always_ff @(posedge clk) begin
+    journal_match_q <= (journal_match_held & {FILL_LANES{freeze}}) | (journal_match_next & {FILL_LANES{!freeze}});
+  end
+
+  // SOURCE SELECTS
+  // The set is one AND-OR over every source: a waiting write wins over a
+  // posted write, which wins over the bank return and the held set. A
+  // frozen event keeps its corrected sets in the JM registers, which are
   // free during the freeze, so the bank port needs no second return
-  // register. One-hot selects, the held sets included, are registered.
-  logic [7:0]   order_select_q;
-  logic [3:0]   journal_select_q;
-  logic         held_select_q;
+  // register. A posted write that the check refused gives its kept record
+  // in the written way.
+  // The priority is resolved one cycle ahead and registered, so the set
+  // data meets only the AND-OR and the refusal only the selects of the
+  // posted halves.
+  typedef struct packed {
+    logic                  held;
+    logic [7:0]            bank;
+    logic [FILL_LANES-1:0] waiting;
+    logic [FILL_LANES-1:0] posted;
+  } source_t;
+
+  function automatic source_t source_select(input logic frozen);
+    source_t chosen;
+    logic    open;
+    logic    matched;
+    chosen = '0;
+    open = 1'b1;
+    for (int i = FILL_LANES - 1; i >= 0; i--) begin
+      matched = frozen ? wait_match_held[i] : wait_match_next[i];
+      if (open && wait_nexts[i] && matched) begin
+        chosen.waiting[i] = 1'b1;
+        open = 1'b0;
+      end
+    end
+    for (int i = FILL_LANES - 1; i >= 0; i--) begin
+      matched = frozen ? order_match_held[i] : order_match_next[i];
+      if (open && order_waits[i].valid && matched) begin
+        chosen.posted[i] = 1'b1;
+        open = 1'b0;
+      end
+    end
+    if (frozen)
+      chosen.held = open && oret_active;
+    else
+      for (int b = 0; b < 8; b++)
+        chosen.bank[b] = open && mem_access.bank == 3'(b);
+    return chosen;
+  endfunction
+
+  // The freeze selects last, as an AND-OR.
+  source_t select_q;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      select_q <= '0;
+    else
+      select_q <= (source_select(1'b1) & {$bits(source_t){freeze}})
+                  | (source_select(1'b0) & {$bits(source_t){!freeze}});
+  end
+
+  // RETURN SELECT
+  logic [3:0] journal_select_q;
+  logic       held_select_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      order_select_q <= '0;
       journal_select_q <= '0;
       held_select_q <= 1'b0;
     end
     else if (freeze) begin
-      order_select_q <= '0;
       journal_select_q <= '0;
       held_select_q <= oret_active;
     end
     else begin
-      for (int b = 0; b < 8; b++)
-        order_select_q[b] <= mem_access.bank == 3'(b);
       for (int b = 0; b < 4; b++)
         journal_select_q[b] <= mem_access.bank[2:1] == 2'(b);
       held_select_q <= 1'b0;
     end
   end
 
-  // The set is one AND-OR over every source. The priority between the
-  // sources is resolved on the selects, which come from registers, so the
-  // returned data meets no mux chain: a waiting write wins over a posted
-  // write, which wins over the bank return and the held set. A posted write
-  // that the check refused gives its kept record in the written way.
-  logic [FILL_LANES-1:0] wait_use;
-  logic [FILL_LANES-1:0] posted_use;
-  logic                  return_use;
-  logic                  kept_half;
+  logic kept_half;
 
   always_comb begin
-    wait_use = '0;
-    posted_use = '0;
-    return_use = 1'b1;
-    for (int i = FILL_LANES - 1; i >= 0; i--)
-      if (return_use && order_waits[i].valid && wait_match_q[i]) begin
-        wait_use[i] = 1'b1;
-        return_use = 1'b0;
-      end
-    for (int i = FILL_LANES - 1; i >= 0; i--)
-      if (return_use && (order_forwards[i].taken_valid || order_forwards[i].kept_valid) && order_match_q[i]) begin
-        posted_use[i] = 1'b1;
-        return_use = 1'b0;
-      end
-
-    order_set = set_q & {128{return_use && held_select_q}};
+    order_set = set_q & {128{select_q.held}};
     for (int b = 0; b < 8; b++)
-      order_set = order_set | (order_returns[b] & {128{return_use && order_select_q[b]}});
+      order_set = order_set | (order_returns[b] & {128{select_q.bank[b]}});
     for (int i = 0; i < FILL_LANES; i++) begin
-      order_set = order_set | (order_waits[i].data & {128{wait_use[i]}});
+      order_set = order_set | (order_waits[i].data & {128{select_q.waiting[i]}});
       for (int h = 0; h < 2; h++) begin
-        kept_half = order_forwards[i].kept_valid && order_forwards[i].way == 1'(h);
+        kept_half = order_posteds[i].refused && order_posteds[i].way == 1'(h);
         order_set[64 * h +: 64] = order_set[64 * h +: 64]
-                                  | (order_forwards[i].taken[64 * h +: 64] & {64{posted_use[i] && !kept_half}})
-                                  | (order_forwards[i].kept & {64{posted_use[i] && kept_half}});
+                                  | (order_posteds[i].taken[64 * h +: 64] & {64{select_q.posted[i] && !kept_half}})
+                                  | (order_posteds[i].kept & {64{select_q.posted[i] && kept_half}});
       end
     end
 
@@ -282,17 +321,17 @@ module sbr_fill_lane
   // JM RECORD UPDATE
   // The record is formed for both outcomes of the bound check and both are
   // registered, so the check selects after the register and stays off the
-  // set merge.
+  // set merge. A refused add or modify writes its set back unchanged, so
+  // that every write is posted whatever the check decides, and the
+  // forwarding selects need not wait for it.
   order_record_t record_taken;
   order_record_t record_kept;
   logic          write_taken;
-  logic          write_kept;
 
   always_comb begin
     record_taken = record;
     record_kept = record;
     write_taken = 1'b0;
-    write_kept = 1'b0;
     if (action_q.write_add) begin
       record_taken = {1'b1, tag_q, jm_slot.instrument, jm_slot.side, jm_slot.price, jm_slot.quantity};
       write_taken = 1'b1;
@@ -303,32 +342,27 @@ module sbr_fill_lane
       record_taken.price = jm_slot.price;
       record_taken.quantity = jm_slot.quantity;
       write_taken = !action_q.confirm;
-      write_kept = action_q.rollback;
     end
     else if (action_q.remove) begin
       record_taken = '0;
       record_kept = '0;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
     else if (action_q.fill) begin
       record_taken.quantity = quantity_filled;
       record_kept.quantity = quantity_filled;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
     else if (action_q.restore) begin
       record_taken.quantity = quantity_restored;
       record_kept.quantity = quantity_restored;
       write_taken = 1'b1;
-      write_kept = 1'b1;
     end
   end
 
   // WAITING WRITE
   // The write waits one cycle at LCHK for the bound check of its event.
   logic          wait_taken_q;
-  logic          wait_kept_q;
   logic          wait_checked_q;
   logic [2:0]    wait_bank_q;
   logic [7:0]    wait_row_q;
@@ -339,7 +373,7 @@ module sbr_fill_lane
 
   sbr_clock_gate u_wait_gate (
     .clk      (clk),
-    .enable   (jm_active_q && (write_taken || write_kept)),
+    .enable   (jm_active_q && write_taken),
     .scan_en  (scan_en),
     .gated_clk(wait_clk)
   );
@@ -355,18 +389,17 @@ module sbr_fill_lane
   always_ff @(posedge clk) begin
     if (reset) begin
       wait_taken_q <= 1'b0;
-      wait_kept_q <= 1'b0;
       wait_checked_q <= 1'b0;
     end
     else begin
       wait_taken_q <= jm_active_q && write_taken;
-      wait_kept_q <= jm_active_q && write_kept;
-      wait_checked_q <= jm_active_q && jm_checked && (write_taken || write_kept);
+      wait_checked_q <= jm_active_q && jm_checked && write_taken;
     end
   end
 
   assign waiting_target = {wait_bank_q, wait_row_q};
   assign order_wait = {wait_taken_q, wait_checked_q, wait_data_q};
+  assign wait_next = jm_active_q && write_taken;
 
   // POSTED WRITE REGISTER
   logic          write_valid_q;
@@ -380,7 +413,7 @@ module sbr_fill_lane
 
   sbr_clock_gate u_write_gate (
     .clk      (clk),
-    .enable   (wait_taken_q || wait_kept_q),
+    .enable   (wait_taken_q),
     .scan_en  (scan_en),
     .gated_clk(write_clk)
   );
@@ -394,25 +427,17 @@ module sbr_fill_lane
   end
 
   logic rejected_q;
-  logic taken_valid_q;
-  logic kept_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid_q <= 1'b0;
       rejected_q <= 1'b0;
-      taken_valid_q <= 1'b0;
-      kept_valid_q <= 1'b0;
     end
     else begin
-      write_valid_q <= reject ? wait_kept_q : wait_taken_q;
+      write_valid_q <= wait_taken_q;
       rejected_q <= reject;
-      taken_valid_q <= !reject && wait_taken_q;
-      kept_valid_q <= reject && wait_kept_q;
     end
   end
-
-  assign order_forward = {taken_valid_q, kept_valid_q, write_way_q, write_taken_q, write_kept_q};
 
   always_comb begin
     write_data = write_taken_q;
@@ -425,6 +450,7 @@ module sbr_fill_lane
   end
 
   assign order_write = {write_valid_q, write_bank_q, write_row_q, write_data};
+  assign order_posted = {rejected_q, write_way_q, write_taken_q, write_kept_q};
 
   // CHECKS
   logic [FILL_LANES-1:0] waits_checked;
@@ -433,7 +459,7 @@ module sbr_fill_lane
   always_comb begin
     for (int i = 0; i < FILL_LANES; i++)
       waits_checked[i] = order_waits[i].checked;
-    refused_forward = oret_active && (wait_match_q & waits_checked) != '0 && reject;
+    refused_forward = oret_active && (select_q.waiting & waits_checked) != '0 && reject;
   end
 
   always_ff @(posedge clk) begin

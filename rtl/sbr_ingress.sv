@@ -10,10 +10,11 @@ module sbr_ingress
   input  logic         ev_valid,
   output logic         ev_ready,
   input  logic [127:0] ev_data,
-  input  logic         head_pop,
-  input  logic         head_pop_early,   // head_pop before the ORET freeze
-  input  logic         head_held,
-  input  logic         insert_take,
+  input  logic         freeze,
+  input  logic         head_pop_early,   // the head leaves the skid unless the ORET freeze holds it
+  input  logic         head_offer,       // DEC offers the head, which the freeze holds
+  input  logic         head_blocked,     // DEC holds the head for a bank
+  input  logic         insert_early,     // a TIMEOUT beat enters DEC unless the freeze holds it
   input  logic         insert_wait,
   input  logic         insert_next,
   input  logic         insert_chain,
@@ -31,12 +32,9 @@ module sbr_ingress
   logic [1:0]   read_q;
   logic [4:0]   credits_q;
   logic         ready_q;
-
+  logic         held_q;
+  logic         draining_q;
   logic         accept;
-  logic [1:0]   count_after_pop;
-  logic [1:0]   count_next;
-  logic [2:0]   count_early;
-  logic [5:0]   credits_next;
 
   assign accept = ev_valid && ready_q && rst_n;
 
@@ -66,11 +64,37 @@ module sbr_ingress
 
   // SKID
   // A ring of three entries, so that a pop moves only the read pointer.
-  // The ORET freeze reaches head_pop late, so ready is taken from the pop
-  // without it and the third entry absorbs the difference.
-  assign count_after_pop = count_q - {1'b0, head_pop};
-  assign count_next = count_after_pop + {1'b0, accept};
-  assign count_early = {1'b0, count_q} + {2'b0, accept} - {2'b0, head_pop_early};
+  // Ready is taken from the pop without the ORET freeze, and the third entry
+  // absorbs the difference.
+  // The accept, which comes from the pins, and the freeze, which comes from
+  // the middle of the block, both arrive late. Each register below is formed
+  // for every value of the two, and they select last, in an AND-OR so that
+  // synthesis does not move them in front of the adders.
+  function automatic logic [5:0] late_pick(input logic taken, input logic frozen, input logic [5:0] free_value,
+                                           input logic [5:0] frozen_value, input logic [5:0] taken_free_value,
+                                           input logic [5:0] taken_frozen_value);
+    return (free_value & {6{!taken && !frozen}}) | (frozen_value & {6{!taken && frozen}})
+           | (taken_free_value & {6{taken && !frozen}}) | (taken_frozen_value & {6{taken && frozen}});
+  endfunction
+
+  function automatic logic late_bit(input logic taken, input logic frozen, input logic free_value,
+                                    input logic frozen_value, input logic taken_free_value,
+                                    input logic taken_frozen_value);
+    return late_pick(taken, frozen, {5'b0, free_value}, {5'b0, frozen_value}, {5'b0, taken_free_value},
+                     {5'b0, taken_frozen_value}) != '0;
+  endfunction
+
+  function automatic logic [1:0] count_after(input logic taken, input logic frozen);
+    return count_q + {1'b0, taken} - {1'b0, head_pop_early && !frozen};
+  endfunction
+
+  function automatic logic [2:0] count_early(input logic taken);
+    return {1'b0, count_q} + {2'b0, taken} - {2'b0, head_pop_early};
+  endfunction
+
+  function automatic logic [5:0] credits_after(input logic taken, input logic frozen);
+    return {1'b0, credits_q} - {5'b0, taken} - {5'b0, insert_early && !frozen} + {4'b0, credit_return};
+  endfunction
 
   logic [2:0] entry_clk;
 
@@ -91,6 +115,13 @@ module sbr_ingress
     assign entry_q[i] = entry_value_q;
   end
 
+  logic [1:0] read_popped;
+  logic [1:0] count_next;
+
+  assign read_popped = !head_pop_early ? read_q : read_q == 2'd2 ? 2'd0 : read_q + 2'd1;
+  assign count_next = 2'(late_pick(accept, freeze, 6'(count_after(1'b0, 1'b0)), 6'(count_after(1'b0, 1'b1)),
+                                   6'(count_after(1'b1, 1'b0)), 6'(count_after(1'b1, 1'b1))));
+
   always_ff @(posedge clk) begin
     if (reset) begin
       count_q <= '0;
@@ -101,8 +132,7 @@ module sbr_ingress
       count_q <= count_next;
       if (accept)
         write_q <= write_q == 2'd2 ? 2'd0 : write_q + 2'd1;
-      if (head_pop)
-        read_q <= read_q == 2'd2 ? 2'd0 : read_q + 2'd1;
+      read_q <= freeze ? read_q : read_popped;
     end
   end
 
@@ -112,7 +142,10 @@ module sbr_ingress
   assign head_second_key = entry_q[read_q][191:160];
 
   // CREDITS
-  assign credits_next = {1'b0, credits_q} - {5'b0, accept} - {5'b0, insert_take} + {4'b0, credit_return};
+  logic [5:0] credits_next;
+
+  assign credits_next = late_pick(accept, freeze, credits_after(1'b0, 1'b0), credits_after(1'b0, 1'b1),
+                                  credits_after(1'b1, 1'b0), credits_after(1'b1, 1'b1));
   assign insert_credit = credits_q >= 5'd2;
 
   always_ff @(posedge clk) begin
@@ -128,8 +161,9 @@ module sbr_ingress
   // After a hold the skid is emptied before new beats are taken. Beats
   // waiting behind a held one would otherwise issue back to back although
   // they were taken apart, meet holds of their own, and keep the backlog.
-  logic held_q;
-  logic draining_q;
+  function automatic logic drain_after(input logic taken, input logic frozen);
+    return (draining_q || held_q) && count_after(taken, frozen) != 2'd0;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -137,8 +171,9 @@ module sbr_ingress
       draining_q <= 1'b0;
     end
     else begin
-      held_q <= head_held;
-      draining_q <= (draining_q || held_q) && count_next != 2'd0;
+      held_q <= freeze ? head_offer : head_blocked;
+      draining_q <= late_bit(accept, freeze, drain_after(1'b0, 1'b0), drain_after(1'b0, 1'b1),
+                             drain_after(1'b1, 1'b0), drain_after(1'b1, 1'b1));
     end
   end
 
@@ -146,24 +181,33 @@ module sbr_ingress
   // empties by itself and DEC can take the beat in the next cycle. TIMEOUT
   // beats of different banks keep ready low for one cycle each, so that
   // they enter DEC back to back.
-  logic gap;
+  function automatic logic ready_after(input logic taken, input logic frozen);
+    logic [5:0] credits;
+    logic       gap;
+    credits = credits_after(taken, frozen);
+    gap = insert_wait && (insert_chain || !(count_early(taken) == 3'd0 && credits >= 6'd2 && insert_next));
+    return count_early(taken) <= 3'd1 && credits >= 6'd1 && !held_q && !draining_q && !gap;
+  endfunction
 
-  assign gap = insert_wait && (insert_chain || !(count_early == 3'd0 && credits_next >= 6'd2 && insert_next));
+  logic fill_taken;
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      ready_q <= 1'b0;
-    else
-      ready_q <= rst_n && init_done && count_early <= 3'd1 && credits_next >= 6'd1 && !held_q && !draining_q && !gap
-                 && !(LANE_PAIRS == 1 && accept && ev_data[127:125] == KIND_FILL);
-  end
+  assign fill_taken = LANE_PAIRS == 1 && ev_data[127:125] == KIND_FILL;
+
+  sbr_ready_reg u_ready (
+    .clk       (clk),
+    .reset     (reset),
+    .rst_n     (rst_n),
+    .ready_next(init_done && late_bit(accept, freeze, ready_after(1'b0, 1'b0), ready_after(1'b0, 1'b1),
+                                      ready_after(1'b1, 1'b0) && !fill_taken, ready_after(1'b1, 1'b1) && !fill_taken)),
+    .ready_q   (ready_q)
+  );
 
   assign ev_ready = ready_q;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(count_q == 2'd3 && accept && !head_pop));
+      assert (!(count_q == 2'd3 && accept && !(head_pop_early && !freeze)));
       assert (!credits_next[5]);
       assert (credits_next <= 6'(FIFO_DEPTH));
     end

@@ -18,9 +18,9 @@ module sbr_issue
   input  logic [127:0] head_data,
   input  logic [31:0]  head_first_key,
   input  logic [31:0]  head_second_key,
-  output logic         head_pop,
-  output logic         head_pop_early,
-  output logic         head_held,        // the head waits for a bank or the ORET freeze
+  output logic         head_pop_early,   // the head leaves unless the ORET freeze holds it
+  output logic         head_offer,       // the head is offered, and the freeze holds it
+  output logic         head_blocked,     // the head waits for a bank
   input  logic         insert_credit,
   input  logic         timeout_valid,
   input  logic [1:0]   timeout_bank,
@@ -30,7 +30,7 @@ module sbr_issue
   input  logic [8:0]   timeout_stamp,
   input  logic         timeout_more,
   input  logic         timeout_other,
-  output logic         timeout_take,
+  output logic         timeout_early,    // a TIMEOUT beat enters unless the freeze holds it
   output logic         insert_wait,      // a TIMEOUT beat waits after this cycle
   output logic         insert_next,      // and can follow in the next cycle
   output logic         insert_chain,     // and another can follow it straight after
@@ -163,11 +163,10 @@ module sbr_issue
                       && !collides(beat_slot.access0, beat_slot.access1, slot_q)
                       && !(op == OP_CONFIG && (slot_q.valid || req_busy));
 
-  assign head_held = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE
-                     && (freeze || collides(beat_slot.access0, beat_slot.access1, slot_q));
-  assign timeout_take = insert_early && !freeze;
+  assign head_offer = open && !insert_early && head_valid && !pace_q && phase_q != PHASE_BUBBLE;
+  assign head_blocked = head_offer && collides(beat_slot.access0, beat_slot.access1, slot_q);
+  assign timeout_early = insert_early;
   assign head_pop_early = beat_early && beat_final;
-  assign head_pop = head_pop_early && !freeze;
 
   // GAP REQUEST
   // Taken from the early issue decisions, without the freeze, like ev_ready.
@@ -231,7 +230,7 @@ module sbr_issue
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset)
-      timeout_behind_beat: assert (!(timeout_take && head_valid));
+      timeout_behind_beat: assert (!(insert_early && !freeze && head_valid));
   end
 
 endmodule

@@ -137,17 +137,28 @@ module sbr_level_bank
   end
 
   logic [DEPTH-1:0] next_valid;
-  logic [7:0]       next_row [DEPTH];
 
   assign next_valid = kept | into[0] | into[1];
 
-  always_comb
-    for (int i = 0; i < DEPTH; i++)
-      next_row[i] = into[1][i] ? deposit_row[1] : (into[0][i] ? deposit_row[0] : row_q[i]);
+  // The read row is compared with the deposits and the entries in parallel
+  // with the deposit placement, which then selects.
+  logic [1:0]       deposit_read;
+  logic [DEPTH-1:0] entry_read;
+  logic [DEPTH-1:0] correct_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++)
+      deposit_read[p] = deposit_row[p] == read_row;
+    for (int i = 0; i < DEPTH; i++) begin
+      entry_read[i] = row_q[i] == read_row;
+      correct_next[i] = (into[1][i] && deposit_read[1]) || (!into[1][i] && into[0][i] && deposit_read[0])
+                        || (!into[1][i] && !into[0][i] && kept[i] && entry_read[i]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++)
-      correct_q[i] <= !(reset || init_active) && next_valid[i] && next_row[i] == read_row;
+      correct_q[i] <= !(reset || init_active) && correct_next[i];
   end
 
   always_ff @(posedge clk) begin

@@ -41,14 +41,32 @@ module sbr_level_update
     logic [7:0] row;
   } word_slot_t;
 
+  // Level work ahead of the level word
+  typedef struct packed {
+    logic [25:0] change;
+    logic        rises;           // change above 0
+    logic        falls;           // change below 0
+    logic [23:0] limit;           // -change, mod 2^24
+    logic        restores;        // rollback quantity above 0
+    logic [23:0] restore_limit;   // -restore, mod 2^24
+    logic [23:0] clipped;         // quantity after a saturated rollback and the change, at least 0
+    logic        clipped_fails;   // that quantity passes the bound
+  } level_plan_t;
+
   // JM READ STAGE
   // The read requests and the decision are registered at the end of ORET,
-  // so the level macros are driven from registers in JM.
+  // so the level macros are driven from registers in JM. The banks of the
+  // candidates and the levels are registered too, which takes their XOR off
+  // the freeze.
   logic        issue_valid_q;
   decision_t   issue_decision_q;
   level_read_t issue_read_a_q;
   level_read_t issue_read_b_q;
   logic        issue_read_b_first_q;
+  logic [2:0]  issue_read_bank_a_q;
+  logic [2:0]  issue_read_bank_b_q;
+  logic [2:0]  issue_bank_a_q;
+  logic [2:0]  issue_bank_b_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -62,6 +80,10 @@ module sbr_level_update
     issue_read_a_q <= oret_read_a;
     issue_read_b_q <= oret_read_b;
     issue_read_b_first_q <= oret_read_b_first;
+    issue_read_bank_a_q <= level_bank(oret_read_a.instrument, oret_read_a.tick);
+    issue_read_bank_b_q <= level_bank(oret_read_b.instrument, oret_read_b.tick);
+    issue_bank_a_q <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
+    issue_bank_b_q <= level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
   end
 
   // JM LEVEL READS
@@ -82,8 +104,8 @@ module sbr_level_update
       read_a.valid = 1'b0;
       read_b.valid = 1'b0;
     end
-    read_bank_a = level_bank(read_a.instrument, read_a.tick);
-    read_bank_b = level_bank(read_b.instrument, read_b.tick);
+    read_bank_a = issue_read_bank_a_q;
+    read_bank_b = issue_read_bank_b_q;
     read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
     read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
     read_collide = read_a.valid && read_b.valid && read_bank_a == read_bank_b;
@@ -99,8 +121,8 @@ module sbr_level_update
   logic             b_in_slot;    // level B uses slot 1, else it shares slot 0
 
   always_comb begin
-    bank_a = level_bank(issue_decision_q.level_a.instrument, issue_decision_q.level_a.tick);
-    bank_b = level_bank(issue_decision_q.level_b.instrument, issue_decision_q.level_b.tick);
+    bank_a = issue_bank_a_q;
+    bank_b = issue_bank_b_q;
     row_a = level_row(issue_decision_q.level_a.instrument, issue_decision_q.level_a.side, issue_decision_q.level_a.tick);
     row_b = level_row(issue_decision_q.level_b.instrument, issue_decision_q.level_b.side, issue_decision_q.level_b.tick);
     same_word = issue_decision_q.level_a.valid && issue_decision_q.level_b.valid && bank_a == bank_b && row_a == row_b;
@@ -127,6 +149,7 @@ module sbr_level_update
   decision_t  check_decision_q;
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
+  level_plan_t check_plan_q [2];     // of level A and B
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -147,16 +170,16 @@ module sbr_level_update
   // outstanding (the ORET event adds at most two, and the buffer holds
   // five).
   // The buffer entries and the writes of the LCHK and LUPD events are summed
-  // one cycle ahead and registered as three thresholds, so the freeze cycle
-  // compares no sum and only decodes the JM writes.
+  // one cycle ahead and registered as thresholds, so the freeze cycle
+  // compares no sum and only looks up the banks of the JM writes.
   localparam int LIMIT = LEVEL_BUFFER_DEPTH - 1;
 
   logic [7:0][3:0] ahead;
-  logic [7:0][2:0] ahead_at_q;    // at least LIMIT, LIMIT - 1, LIMIT - 2 writes
+  logic [7:0][1:0] ahead_at_q;    // at least LIMIT - 1, LIMIT - 2 writes
+  logic            ahead_full_q;  // some bank at LIMIT
   logic            issue_late;
   logic            crowded;
   logic [1:0]      check_writes;
-  logic [1:0]      issue_writes;
 
   always_comb begin
     for (int s = 0; s < 2; s++)
@@ -171,22 +194,37 @@ module sbr_level_update
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       ahead_at_q <= '0;
-    else
-      for (int k = 0; k < 8; k++)
-        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT), ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
+      ahead_full_q <= 1'b0;
+    end
+    else begin
+      ahead_full_q <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        ahead_at_q[k] <= {ahead[k] >= 4'(LIMIT - 1), ahead[k] >= 4'(LIMIT - 2)};
+        if (ahead[k] >= 4'(LIMIT))
+          ahead_full_q <= 1'b1;
+      end
+    end
   end
 
+  // The freeze terms are formed straight from the JM registers, apart from
+  // the slot words, and the thresholds are looked up by bank instead of
+  // decoding the writes. A level and its read candidate name the same word
+  // whenever the level is valid, so rows that differ also rule out a shared
+  // word.
+  logic write_a;
+  logic write_b;
+
   always_comb begin
-    crowded = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      for (int s = 0; s < 2; s++)
-        issue_writes[s] = slot_word[s].valid && slot_word[s].writer && slot_word[s].bank == 3'(k);
-      if (ahead_at_q[k][2] || (ahead_at_q[k][1] && issue_writes != '0) || (ahead_at_q[k][0] && issue_writes == '1))
-        crowded = 1'b1;
-    end
-    issue_late = (slot_word[0].valid && slot_word[0].late) || (slot_word[1].valid && slot_word[1].late);
+    issue_late = issue_valid_q && issue_read_a_q.valid && issue_read_b_q.valid && read_bank_a == read_bank_b
+                 && read_row_a != read_row_b
+                 && (issue_read_b_first_q ? issue_decision_q.level_a.valid : issue_decision_q.level_b.valid);
+
+    write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
+    write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
+    crowded = ahead_full_q || (write_a && ahead_at_q[bank_a][1]) || (write_b && ahead_at_q[bank_b][1])
+              || (write_a && write_b && bank_a == bank_b && row_a != row_b && ahead_at_q[bank_a][0]);
   end
 
   assign freeze = oret_valid && (issue_late || crowded);
@@ -244,6 +282,8 @@ module sbr_level_update
 
   always_ff @(posedge check_clk) begin
     check_decision_q <= issue_decision_q;
+    check_plan_q[0] <= level_plan(issue_decision_q.level_a);
+    check_plan_q[1] <= level_plan(issue_decision_q.level_b);
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
   end
@@ -280,38 +320,70 @@ module sbr_level_update
     return {a ^ b ^ c, carries[24:0], carry_in};
   endfunction
 
-  // Level quantity after the rollback and the change. The operands are
-  // reduced in carry-save form before the level arrives, so the level sees
-  // one carry-save step and one adder. The clipped case has its own sum.
-  function automatic logic [25:0] level_sum(input level_t level, input level_op_t op);
+  // LEVEL PLANS
+  // Whatever does not depend on the level word is worked out in JM from the
+  // decision registers: the change after the rollback (restore + plus -
+  // minus - extra) and the limits at which the level saturates, passes its
+  // quantity bound or would go below 0. LCHK then compares the level with
+  // the limits, and only the new quantity itself meets an adder. A level
+  // passes its bound at 2^24 - change when the change is above 0, and goes
+  // below 0 under -change when it is below 0, so one limit serves both.
+
+  function automatic level_plan_t level_plan(input level_op_t op);
+    level_plan_t plan;
     logic [51:0] first;
     logic [51:0] second;
-    logic [51:0] third;
+    logic [51:0] back_first;
+    logic [51:0] back_second;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
-    logic [25:0] restored;
+    logic [25:0] back;
+    logic [25:0] clipped;
+    logic [25:0] restore_back;
     first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
     second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
-    third = save3({2'b0, level.quantity}, second[51:26], second[25:0], 1'b0);
+    plan.change = sum26(second[51:26], second[25:0]);
+    back_first = save3({6'b0, op.minus}, {6'b0, op.extra}, ~{6'b0, op.restore}, 1'b1);
+    back_second = save3(back_first[51:26], back_first[25:0], ~{6'b0, op.plus}, 1'b1);
+    back = sum26(back_second[51:26], back_second[25:0]);
+    plan.rises = !plan.change[25] && plan.change != '0;
+    plan.falls = plan.change[25];
+    plan.limit = back[23:0];
+    restore_back = sum26(~{6'b0, op.restore}, 26'd1);
+    plan.restores = op.restore != '0;
+    plan.restore_limit = restore_back[23:0];
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
-    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-    if (restored[24])
-      return sum26(clip_second[51:26], clip_second[25:0]);
-    return sum26(third[51:26], third[25:0]);
+    clipped = sum26(clip_second[51:26], clip_second[25:0]);
+    plan.clipped = clipped[25] ? '0 : clipped[23:0];
+    plan.clipped_fails = !clipped[25] && clipped[24];
+    return plan;
   endfunction
 
-  function automatic level_t level_result(input level_t level, input level_op_t op, input logic [25:0] sum,
+  // A saturated rollback holds the level at 16,777,215 before the change, and
+  // a level that would go below 0 is held at 0.
+  function automatic logic level_saturates(input level_t level, input level_plan_t plan);
+    return plan.restores && level.quantity >= plan.restore_limit;
+  endfunction
+
+  function automatic level_t level_result(input level_t level, input level_op_t op, input level_plan_t plan,
                                           input logic rejected);
-    level_t result;
+    level_t      result;
     logic [25:0] restored;
-    restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
+    logic [25:0] changed;
     result = level;
     if (rejected) begin
-      result.quantity = restored[24] ? LEVEL_QUANTITY_MAX : restored[23:0];
+      restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
+      result.quantity = level_saturates(level, plan) ? LEVEL_QUANTITY_MAX : restored[23:0];
     end
     else begin
-      result.quantity = sum[25] ? '0 : sum[23:0];
+      changed = sum26({2'b0, level.quantity}, plan.change);
+      if (level_saturates(level, plan))
+        result.quantity = plan.clipped;
+      else if (plan.falls && level.quantity < plan.limit)
+        result.quantity = '0;
+      else
+        result.quantity = changed[23:0];
       result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
     end
     return result;
@@ -319,27 +391,36 @@ module sbr_level_update
 
   // Each half of a slot's word meets at most one level, so two levels in one
   // word do not chain two adders.
-  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a, input logic a_here,
-                                              input level_op_t op_b, input logic b_here, input logic rejected);
+  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a,
+                                              input level_plan_t plan_a, input logic a_here, input level_op_t op_b,
+                                              input level_plan_t plan_b, input logic b_here, input logic rejected);
     logic [63:0] result;
     level_op_t   op;
+    level_plan_t plan;
     result = word;
     for (int h = 0; h < 2; h++) begin
       op = '0;
-      if (a_here && op_a.valid && op_a.tick[0] == 1'(h))
+      plan = '0;
+      if (a_here && op_a.valid && op_a.tick[0] == 1'(h)) begin
         op = op_a;
-      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h))
+        plan = plan_a;
+      end
+      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h)) begin
         op = op_b;
+        plan = plan_b;
+      end
       if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, level_sum(level_half(word, 1'(h)), op), rejected);
+        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, plan, rejected);
     end
     return result;
   endfunction
 
-  function automatic logic level_fails(input level_t level, input level_op_t op);
-    logic [25:0] sum;
-    sum = level_sum(level, op);
-    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || (!sum[25] && sum[24]));
+  // The level stays below its quantity bound when the change is 0 or less,
+  // because a level holds at most 16,777,215 contracts.
+  function automatic logic level_fails(input level_t level, input level_op_t op, input level_plan_t plan);
+    logic beyond;
+    beyond = level_saturates(level, plan) ? plan.clipped_fails : plan.rises && level.quantity >= plan.limit;
+    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || beyond);
   endfunction
 
   // A level counts as near at 240 orders or 2,097,152 contracts. An event
@@ -362,18 +443,25 @@ module sbr_level_update
   logic        check_saturated;
   level_t      check_level_a;
 
+  // The word of a slot is one AND-OR over the banks and the LUPD results,
+  // and its selects come from registers.
+  logic [1:0] forward [2];
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      check_word[s] = read_data[check_slot_q[s].bank];
       for (int p = 0; p < 2; p++)
-        if (lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
-            && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row)
-          check_word[s] = lupd_word[p];
+        forward[s][p] = lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
+                        && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row;
+      check_word[s] = (lupd_word[1] & {64{forward[s][1]}}) | (lupd_word[0] & {64{forward[s] == 2'b01}});
+      for (int k = 0; k < 8; k++)
+        check_word[s] = check_word[s] | (read_data[k] & {64{forward[s] == '0 && check_slot_q[s].bank == 3'(k)}});
     end
     check_word_a = check_word[0];
     check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
-    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a);
-    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b);
+    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a,
+                         check_plan_q[0]);
+    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b,
+                         check_plan_q[1]);
   end
 
   assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
@@ -384,17 +472,17 @@ module sbr_level_update
   logic [63:0] taken_result [2];
 
   always_comb begin
-    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
-                                 check_decision_q.level_b, !check_b_in_slot_q, 1'b1);
-    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, 1'b1,
-                                  check_decision_q.level_b, !check_b_in_slot_q, 1'b0);
-    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
-                                 check_decision_q.level_b, check_b_in_slot_q, 1'b1);
-    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, 1'b0,
-                                  check_decision_q.level_b, check_b_in_slot_q, 1'b0);
+    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
+                                 check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b1);
+    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
+                                  check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b0);
+    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
+                                 check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b1);
+    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
+                                  check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b0);
     check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
     check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
-                   && sum26({2'b0, check_level_a.quantity}, {6'b0, check_decision_q.level_a.restore}) > 26'(LEVEL_QUANTITY_MAX);
+                      && level_saturates(check_level_a, check_plan_q[0]);
   end
 
   // In the replay the other slot keeps the result that it wrote one cycle

@@ -122,18 +122,17 @@ package sbr_pkg;
     logic [63:0] data;
   } journal_write_t;
 
-  // An order write in flight, with both outcomes of its bound check
+  // A posted order write with both outcomes of its bound check
   typedef struct packed {
-    logic          taken_valid;
-    logic          kept_valid;
+    logic          refused;
     logic          way;
     logic [127:0]  taken;
     order_record_t kept;
-  } order_forward_t;
+  } order_posted_t;
 
   // An order write waiting at LCHK for the bound check
   typedef struct packed {
-    logic         valid;        // written when the check passes
+    logic         valid;
     logic         checked;      // the outcome depends on the check
     logic [127:0] data;
   } order_waiting_t;

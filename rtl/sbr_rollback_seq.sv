@@ -24,7 +24,8 @@ module sbr_rollback_seq
   output logic [8:0]      expired_stamp,
   output logic            expired_more,     // a second entry waits behind the offered one
   output logic            expired_other,    // an entry waits in another bank
-  input  logic            expired_take
+  input  logic            expired_early,    // the offered entry enters DEC unless the freeze holds it
+  input  logic            freeze
 );
 
   // A bank that has waited this long takes no new event read until its
@@ -97,13 +98,14 @@ module sbr_rollback_seq
 
       assign entry = sweep_data[j][32*e +: 32];
 
+      // The freeze arrives late, so it selects last.
       always_ff @(posedge clk) begin
         if (reset || !init_done)
           queue_q[j][e] <= '0;
         else if (sweep_data_valid[j])
           queue_q[j][e] <= {is_expired(entry, unit_q, timeout), pointer_q[j], entry.slot, entry.stamp};
-        else if (take_entry[j][e])
-          queue_q[j][e].valid <= 1'b0;
+        else
+          queue_q[j][e].valid <= queue_q[j][e].valid && (freeze || !take_entry[j][e]);
       end
     end
   end
@@ -133,15 +135,15 @@ module sbr_rollback_seq
 
   always_comb begin
     take_entry = '0;
-    if (expired_take)
+    if (expired_early)
       take_entry[pick_bank][pick_entry] = 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (reset)
       turn_q <= '0;
-    else if (expired_take)
-      turn_q <= pick_bank + 2'd1;
+    else
+      turn_q <= freeze || !expired_early ? turn_q : pick_bank + 2'd1;
   end
 
   assign expired_valid = found;

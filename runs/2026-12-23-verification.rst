@@ -62,6 +62,7 @@ RTL                                    All          Control
 before this pass (earlier record)      26 of 30     16 of 20
 TIMEOUT-beat fix, new cases            25 of 30     16 of 20
 level read stage (commit 5eba97a)      27 of 30     17 of 20
+freeze and forwarding (commit 7143231) 26 of 30     16 of 20
 ====================================== ============ ============
 
 The draw of mutants follows the RTL, so the rows are not the same mutants.

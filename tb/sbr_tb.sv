@@ -740,6 +740,12 @@ module sbr_tb;
       stim.put(add_beat(stim.noise(), big[index], 1, 1, 1010, 20'hFFFFF), ST_APPLIED);
     end
     stim.put(add_beat(stim.noise(), id_at(2, 220, 9), 1, 1, 1010, 16), ST_REJ_BOUND);
+    // an add and a price-moving modify that end 7 contracts below the bound, from 16 below
+    stim.put(add_beat(stim.noise(), id_at(7, 221, 14), 1, 1, 1010, 8), ST_APPLIED);
+    stim.put(delete_beat(stim.noise(), id_at(7, 221, 14)), ST_APPLIED);
+    stim.put(add_beat(stim.noise(), id_at(7, 221, 15), 1, 1, 1012, 8), ST_APPLIED);
+    stim.put(modify_beat(stim.noise(), id_at(7, 221, 15), 8, 1010), ST_APPLIED);
+    stim.put(delete_beat(stim.noise(), id_at(7, 221, 15)), ST_APPLIED);
     big[16] = id_at(3, 220, 10);
     stim.put(add_beat(stim.noise(), big[16], 1, 1, 1010, 15), ST_APPLIED);
     stim.put(modify_beat(stim.noise(), big[16], 16, 1010), ST_REJ_BOUND);
