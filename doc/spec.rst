@@ -35,8 +35,8 @@ Egress              update formatting, 16-beat output FIFO, pop return to the we
 An order or journal bank port holds the SRAM's read address register next to
 its pins, the posted-write buffer, whose oldest entry drives the macro's write
 data, the read-return correction and one return register. The tag compare of
-both ways is made in the fill lane at ORET. SRAMs, clock gates, the reset register and the
-``ev_ready`` register stand behind wrappers.
+both ways is made in the fill lane at ORET. SRAMs, clock gates and the reset register stand
+behind wrappers.
 
 Pipeline
 --------

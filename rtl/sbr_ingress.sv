@@ -186,21 +186,20 @@ module sbr_ingress
     logic       gap;
     credits = credits_after(taken, frozen);
     gap = insert_wait && (insert_chain || !(count_early(taken) == 3'd0 && credits >= 6'd2 && insert_next));
-    return count_early(taken) <= 3'd1 && credits >= 6'd1 && !held_q && !draining_q && !gap;
+    return init_done && count_early(taken) <= 3'd1 && credits >= 6'd1 && !held_q && !draining_q && !gap;
   endfunction
 
   logic fill_taken;
 
   assign fill_taken = LANE_PAIRS == 1 && ev_data[127:125] == KIND_FILL;
 
-  sbr_ready_reg u_ready (
-    .clk       (clk),
-    .reset     (reset),
-    .rst_n     (rst_n),
-    .ready_next(init_done && late_bit(accept, freeze, ready_after(1'b0, 1'b0), ready_after(1'b0, 1'b1),
-                                      ready_after(1'b1, 1'b0) && !fill_taken, ready_after(1'b1, 1'b1) && !fill_taken)),
-    .ready_q   (ready_q)
-  );
+  always_ff @(posedge clk) begin
+    if (reset)
+      ready_q <= 1'b0;
+    else
+      ready_q <= rst_n && late_bit(accept, freeze, ready_after(1'b0, 1'b0), ready_after(1'b0, 1'b1),
+                                   ready_after(1'b1, 1'b0) && !fill_taken, ready_after(1'b1, 1'b1) && !fill_taken);
+  end
 
   assign ev_ready = ready_q;
 

@@ -40,7 +40,3 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [power]
 mode = "func"
-
-[[mutants.keep]]
-module = "sbr_ready_reg"
-reason = "ev_ready is cleared from the rst_n pin within the edge. In the Yosys netlist the bench's reset, driven at that edge, reaches the register through logic that the simulator settles after it, and the reset run fails with no mutant on"
