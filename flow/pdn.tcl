@@ -34,7 +34,8 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakereg
 straps sram M5 $m5_width $m5_pitch
 straps sram M8 $m8_width $m8_pitch
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2
+# The default arrays put V6 cuts 34 nm apart where the deck wants 45.
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
