@@ -20,7 +20,7 @@ coverage:
 signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) signoff-own || status=1; \
+	$(MAKE) -k signoff-own || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

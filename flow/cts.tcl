@@ -227,7 +227,9 @@ set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
 utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps against the free flops" \
     [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread]]
 
-for {set pass 1} {$pass <= 2} {incr pass} {
+# One pass only. In the second pass of the second layout run, gates moved back and forth between nets
+# and the gated spread widened from -76.8..12.8 ps to -91.4..54.0 ps.
+for {set pass 1} {$pass <= 1} {incr pass} {
     set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
     set candidates {}
     foreach net [clock_nets_below $clock_net] {
@@ -328,6 +330,7 @@ if {[sta::worst_slack -max] > -111} {
     utl::warn FLW 306 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
 }
 unset_case_analysis [get_ports scan_en]
+repair_design
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

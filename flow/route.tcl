@@ -39,7 +39,11 @@ utl::info FLW 401 "global route overflow $overflow"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+# The scan enable is left free while slews are repaired, as after the tree. Held at 0, its tree kept
+# wires of the second layout run with 1.015 ns of slew at the ingress flops.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {[sta::worst_slack -max] > -111} {
     repair_timing -setup -setup_margin 5 -repair_tns 100
 } else {
