@@ -124,6 +124,12 @@ module sbr_tb;
   longint     adjacent_timeouts;
   longint     last_timeout_index;
 
+  // event rate under contention-free traffic
+  bit         rate_window;
+  longint     rate_refused;                        // cycles with ev_valid high and ev_ready low
+  longint     rate_fills;
+  longint     rate_timeouts;
+
   // REPORTING
   function automatic void fail(string text);
     stim.fail($sformatf("cycle %0d: %s", cycle, text));
@@ -354,6 +360,8 @@ module sbr_tb;
         group_cycles[2]++;
       else
         fill_tail = 0;
+      if (rate_window && ev_valid && ev_ready !== 1'b1)
+        rate_refused++;
       if (ev_valid) begin
         if (stim.tx.size() == 0 || ev_data != stim.tx[0].beat)
           fail("bench offered a beat that is not at the head of its queue");
@@ -368,6 +376,8 @@ module sbr_tb;
             taken_since_reset = 1;
             last_progress = cycle;
             fill_tail = head_group == 2;
+            if (rate_window && ev_data[127:125] == KIND_FILL)
+              rate_fills++;
           end
         end
       end
@@ -1067,6 +1077,29 @@ module sbr_tb;
     drain();
   endtask
 
+  // EVENT RATE
+  // With no contention, no configuration beat and upd_ready at 1, an offered event may be refused
+  // once for each TIMEOUT beat, and with one lane pair once for each fill beat. The window opens
+  // and closes with nothing queued, so every TIMEOUT beat that took a cycle from it has left by the
+  // close.
+  function automatic void rate_open();
+    rate_window = 1;
+    rate_refused = 0;
+    rate_fills = 0;
+    rate_timeouts = timeouts_seen;
+  endfunction
+
+  function automatic void rate_close(string phase);
+    longint allowed;
+    rate_window = 0;
+    allowed = (timeouts_seen - rate_timeouts) + (LANES == 2 ? rate_fills : 0);
+    $display("%s: %0d offers refused, %0d TIMEOUT beats, %0d fill beats", phase, rate_refused,
+             timeouts_seen - rate_timeouts, rate_fills);
+    if (rate_refused > allowed)
+      fail($sformatf("%s: %0d offers refused under contention-free traffic, %0d allowed", phase, rate_refused,
+                     allowed));
+  endfunction
+
   // Late events of a phase are reported in one line, so that each phase of the run gives its own result.
   function automatic void report_late(string phase);
     string spread;
@@ -1133,6 +1166,7 @@ module sbr_tb;
     report_late("contention-free traffic");
     adjacent_timeouts = 0;
     started = timeouts_seen;
+    rate_open();
     for (int round = 0; round < 6; round++) begin
       seen = timeouts_seen;
       stim.put(fill_beat(stim.noise(), pair[0], 20'(1 + round), 0, 0, 0, 0), ST_APPLIED);
@@ -1148,6 +1182,7 @@ module sbr_tb;
       end
     end
     drain();
+    rate_close("two TIMEOUT beats in a row");
     $display("timeout_pair: %0d TIMEOUT beats, %0d within two beats of another", timeouts_seen - started,
              adjacent_timeouts);
     if (adjacent_timeouts == 0)
@@ -1158,6 +1193,7 @@ module sbr_tb;
     // No fill beat paces the ingress here, so an event is offered in every cycle and the TIMEOUT beat
     // gets in only by ev_ready held at 0 for it. The deadline check fails the run if it never does.
     seen = timeouts_seen;
+    rate_open();
     stim.put(fill_beat(stim.noise(), pair[0], 20'd3, 0, 0, 0, 0), ST_APPLIED);
     while (timeouts_seen == seen && cycle < cycle_limit) begin
       bit [127:0] beat;
@@ -1168,6 +1204,8 @@ module sbr_tb;
       stim.send_free(beat, 0, 1);
     end
     drain();
+    rate_close("TIMEOUT under unbroken traffic");
+
 
     // TIMEOUT BEATS OF TWO JOURNAL BANKS
     // Both entries of every set of journal banks 2 and 3 are filled with timeouts off and expire
@@ -1207,6 +1245,32 @@ module sbr_tb;
     $display("timeout_pair: %0d TIMEOUT beats of two banks, %0d within two beats of another", timeouts_seen - started,
              adjacent_timeouts);
     report_late("TIMEOUT beats of two journal banks");
+
+    // TIMEOUT BEATS AMONG EVENTS OF ORDER BANKS 0 TO 5
+    // The rounds of two TIMEOUT beats in a row again, with order banks 4 and 5 and journal bank 2
+    // open to the traffic, so that the event issued just before a TIMEOUT beat can fall in any order
+    // bank but the pair's. No event shares a bank with the pair, so each TIMEOUT beat may cost one
+    // refused offer and no more.
+    stim.reserved_usage.order_banks = 8'hC0;
+    stim.reserved_usage.journal_banks = 4'h8;
+    rate_open();
+    for (int round = 0; round < 48; round++) begin
+      seen = timeouts_seen;
+      stim.put(fill_beat(stim.noise(), pair[0], 20'(1 + round % 4), 0, 0, 0, 0), ST_APPLIED);
+      stim.send_free(stim.workload_event(), 0, 1);
+      stim.put(fill_beat(stim.noise(), pair[1], 20'(2 + round % 4), 0, 0, 0, 0), ST_APPLIED);
+      while (timeouts_seen < seen + 2 && cycle < cycle_limit) begin
+        room(16);
+        stim.send_free(stim.workload_event(), 0, 1);
+      end
+      for (int index = 0; index < 40; index++) begin
+        room(16);
+        stim.send_free(stim.workload_event(), 0, 1);
+      end
+    end
+    drain();
+    rate_close("TIMEOUT beats among events of order banks 0 to 5");
+    report_late("TIMEOUT beats among events of order banks 0 to 5");
     timeout_dirty = 1;
     tally_latency = 0;
   endtask
@@ -1337,6 +1401,10 @@ module sbr_tb;
     timeout_dirty = 1;
     sweep_excuses = 0;
     adjacent_timeouts = 0;
+    rate_window = 0;
+    rate_refused = 0;
+    rate_fills = 0;
+    rate_timeouts = 0;
     last_timeout_index = -8;
     for (int bank = 0; bank < 4; bank++)
       sweep_excuse_cycle[bank] = -SWEEP_GAP;
