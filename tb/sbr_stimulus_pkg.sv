@@ -1141,6 +1141,33 @@ package sbr_stimulus_pkg;
         put(delete_beat(noise(), id_at(index % 8, 100 + index / 8, 21'(1000 + index))), ST_APPLIED);
     endfunction
 
+    // UNUSED BITS AT FULL RATE
+    // Adds to new rows of level bank 5 alternate with deletes of orders resting in level bank 2, the
+    // adds in order banks 0 to 3 and the deletes in 4 to 7, so that no two events in adjacent cycles
+    // share a bank. The unused bits of each delete carry a price of its order's window that lies in
+    // level bank 5. Without traffic set, only the orders to delete are added.
+    function void case_unused_bits(bit traffic);
+      bit [127:0] beat;
+      int inst;
+      bit side;
+      int group;
+      for (int index = 0; index < 64; index++) begin
+        inst = 8 + index % 8;
+        side = (index / 8) % 2;
+        group = index / 16;
+        if (!traffic)
+          put(add_beat(noise(), id_at(4 + index % 4, 60 + index, 21'(3000 + index)), 5'(inst), side,
+                       16'(3000 + 2 * (2 ^ (inst % 8)) + 16 * group), 20'(50 + index)), ST_APPLIED);
+        else begin
+          put(add_beat(noise(), id_at(index % 4, 60 + index, 21'(3100 + index)), 5'(inst), side,
+                       16'(3000 + 2 * (5 ^ (inst % 8)) + 16 * group), 20'(50 + index)), ST_APPLIED);
+          beat = delete_beat(noise(), id_at(4 + index % 4, 60 + index, 21'(3000 + index)));
+          beat[67:52] = 16'(3000 + 2 * (5 ^ (inst % 8)) + 16 * ((group + 1) % 4) + 1);
+          put(beat, ST_APPLIED);
+        end
+      end
+    endfunction
+
   endclass
 
 endpackage

@@ -801,6 +801,16 @@ module sbr_tb;
     stim.read_register(REG_ORDERS + 2, ST_CFG_READ);
     stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
     drain();
+
+    // UNUSED BITS AT FULL RATE
+    for (int inst = 8; inst < 16; inst++)
+      stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_0BB8, ST_CFG_WRITE);
+    stim.case_unused_bits(0);
+    drain();
+    rate_open();
+    stim.case_unused_bits(1);
+    drain();
+    rate_close("unused bits of delete beats");
   endtask
 
   // Expiries met by a refill, a delete and a second fill of the same entry, at spread distances.
