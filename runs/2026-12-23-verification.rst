@@ -56,14 +56,16 @@ exemption, which is wider than the interface allows.
 Mutants
 -------
 
-====================================== ============ ============
-RTL                                    All          Control
-====================================== ============ ============
-before this pass (earlier record)      26 of 30     16 of 20
-TIMEOUT-beat fix, new cases            25 of 30     16 of 20
-level read stage (commit 5eba97a)      27 of 30     17 of 20
-freeze and forwarding (commit 7143231) 26 of 30     16 of 20
-====================================== ============ ============
+=============================================== ============ ============
+RTL                                             All          Control
+=============================================== ============ ============
+before this pass (earlier record)               26 of 30     16 of 20
+TIMEOUT-beat fix, new cases                     25 of 30     16 of 20
+level read stage (commit 5eba97a)               27 of 30     17 of 20
+freeze and forwarding (commit 7143231)          26 of 30     16 of 20
+ready register in the ingress (commit 3804da5)  25 of 30     15 of 20
+same RTL, event-rate checks (commit 3c042cf)    27 of 30     16 of 20
+=============================================== ============ ============
 
 The draw of mutants follows the RTL, so the rows are not the same mutants.
 With the TIMEOUT-beat fix the run missed the bar of 26 by one survivor in
@@ -72,6 +74,83 @@ as equivalent without proof: the occupancy write enable held at 1 (the mask is
 empty when idle), two mutants of the saturating carry of the level update, and
 the re-check of a price-moving modify's old level, which can never fail a
 bound.
+
+Event rate and unused bits
+--------------------------
+
+With the ``ev_ready`` register back in the ingress and no mutant exemption
+(commit 3804da5), the mutant run caught 25 of 30, one below the bar. Two of
+the survivors changed only how often the block refused an offered event, and
+no check read that. The testbench now counts, in a window of contention-free
+traffic with ``upd_ready`` at 1, the cycles in which ``ev_valid`` is 1 and
+``ev_ready`` is 0. A window fails when it refuses more offers than it has
+``TIMEOUT`` beats, plus its fill beats with one lane pair (*Bushtit-SBR
+interface*, Throughput, contention and latency).
+
+Four phases are checked. The two unbroken-traffic phases of ``timeout_pair``
+keep their traffic. A new phase at the end of ``timeout_pair`` repeats the
+rounds of two ``TIMEOUT`` beats in a row 48 times with order banks 4 and 5
+open to the traffic, so that the event issued just before a ``TIMEOUT`` beat
+can fall in any order bank but the pair's. A new phase at the end of
+``directed_b`` alternates adds to new rows of level bank 5 with deletes whose
+unused price bits name a tick of level bank 5, bits that the interface says
+are ignored (*Bushtit-SBR interface*, Event beat).
+
+================================================ ============== ======= =======
+Phase                                            Run            Refused Allowed
+================================================ ============== ======= =======
+two TIMEOUT beats in a row                       timeout_pair   24      24
+TIMEOUT under unbroken traffic                   timeout_pair   2       2
+TIMEOUT beats among events of order banks 0 to 5 timeout_pair   192     192
+unused bits of delete beats                      directed_b     0       0
+================================================ ============== ======= =======
+
+The RTL meets each bound exactly, on Verilator seeds 1 to 5. ``make test``
+passes, and ``timeout_pair`` now takes about 5 s of the 40 s budget. The
+mutant run on commit 3c042cf:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 383 s
+   all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
+   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
+
+The new ``timeout_pair`` phase catches the DEC check of a ``TIMEOUT`` beat
+with order bank 4 always set (``sbr_issue.sv`` line 89), which refuses 211
+offers where 192 are allowed. A blocked ``TIMEOUT`` beat misses the cycle that
+``ev_ready`` was lowered for, and needs another one. The ``directed_b`` phase
+catches the second level read of a modify made for every kind
+(``sbr_resolve.sv`` line 310). The deletes then read level bank 5 in the
+cycles that it drains its posted writes in, the freeze follows, and events
+reach 12 cycles. The phase of order banks 0 to 5 also catches the control
+mutant that takes both writes of an event as one level bank
+(``sbr_level_update.sv`` line 227).
+
+Three survivors are left in the first set.
+
+- ``!gap`` stuck at 1 (``sbr_ingress.sv`` line 189). The tool applies it to
+  the synthesized form, in which ``ready_after`` is built once for each value
+  of the accept and the ORET freeze, and the term is held only in the copy for
+  a cycle with no beat taken and the freeze high. ``ev_ready`` then stays at 1
+  for one more beat while a ``TIMEOUT`` beat waits, and the next beat taken
+  lowers it through the other copies. The ``TIMEOUT`` beat enters one event
+  later and costs no extra refused offer. Its point of insertion is free, so
+  the mutant is read as equivalent at the ports, without proof. The same edit
+  in the source holds all four copies and is caught by the deadline check of
+  ``timeout_pair``.
+- The occupancy write enable held at 1 (``sbr_regfile_128x64.sv`` line 13),
+  equivalent as before, since the mask is empty when idle.
+- Bit 0 of the outstanding-write count of level bank 0 held at 0 in the
+  threshold of three (``sbr_level_update.sv`` line 204). It drops the freeze
+  of that bank at exactly three outstanding writes. A random mix of adds,
+  moves, fills and deletes all in level bank 0, 3,200 events in
+  ``directed_a``, gave the same update beats with the mutant in 13,867 cycles
+  against 13,769. The mix was not kept, since it caught nothing. The mutant
+  only moves freezes under level bank contention, where no bound applies.
+
+The control survivors are three sweep conditions of the journal bank ports
+and the rollback sequencer, and the init term of an order bank's write. They
+were not studied in this pass.
 
 Not covered
 -----------
@@ -85,3 +164,7 @@ Not covered
   51,516 cycles over three Verilator seeds).
 - Events right behind a configuration beat are excused from the latency check
   for eight events.
+- The event-rate check runs only in the four phases above. The other runs
+  have ``upd_ready`` low, configuration beats or contention in their traffic.
+- A window counts every ``TIMEOUT`` beat seen by its close. One that entered
+  DEC in an idle cycle after the last offer loosens the bound by one.
