@@ -36,7 +36,7 @@ view only, so every timing figure that involves a macro is an estimate.
 | size | about 50,000 instances | 89,044 cells at synthesis, 95,183 after placement | runs: place-level-e |
 | static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-b |
 | routing and DRC | no marker | 0 router markers; 8,899 V6.S.1-2-3 markers in DRC | runs: route-b |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (commit 1233b3d) | `make mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (commit 3c042cf) | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches (earlier RTL) | `make coverage` |
 
 
@@ -76,9 +76,9 @@ Open:
   routed parasitics than on placement estimates, and hold is short by
   360.9 ps behind 26,491 hold buffers.
 - RTL freeze is not declared, because placed timing still needs RTL
-  changes. The closure RTL on branch rtl-timing2 placed at -196.3 ps, but it
-  is not merged until the mutant run passes without an exemption (run record
-  2026-12-23-closure).
+  changes. The closure RTL is merged (run record 2026-12-23-closure) now that
+  the mutant run passes without an exemption, after two new bench checks
+  (run record 2026-12-23-verification).
 - The block has about 1.8 times the planned 50,000 instances, mostly
   registers in the bank ports, the lanes and the output FIFO.
 
