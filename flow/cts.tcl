@@ -330,7 +330,6 @@ if {[sta::worst_slack -max] > -111} {
     utl::warn FLW 306 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
 }
 unset_case_analysis [get_ports scan_en]
-repair_design
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
