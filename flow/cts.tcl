@@ -106,6 +106,17 @@ clock_tree_synthesis \
     -no_obstruction_aware \
     -repair_clock_nets \
     -apply_ndr none
+
+# CLOCK GATE DRIVE
+# Most gates sit beside the root buffer of their branch, but a few are 25 um from it, and the global
+# router detoured such a wire to 150 um. An ICGx1 took 120 ps more on it than on the placement estimate,
+# so every ICGx1 becomes an ICGx4 before legalization.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+    }
+}
 detailed_placement
 
 set ::clock_tree_built 1
