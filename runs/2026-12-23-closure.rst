@@ -165,6 +165,113 @@ low bit at 0, which the testbench cannot see, one order bank of the DEC check
 of a TIMEOUT beat, the second read candidate of a modify, and three sweep
 conditions of the journal bank ports and the rollback sequencer.
 
+Bound checks in the level banks
+-------------------------------
+
+place-closure-g places this branch as it stood at commit 3804da5, with the
+ready register back in the ingress. It repeats place-closure-e to the last
+figure (-225.9 ps, -36.9 ns, 89,594 cells), so the 30 ps of place-closure-f
+on branch rtl-timing2 came from the placement and not from the logic.
+
+A timing of the synthesized netlists without wires showed where the LCHK
+time went. The level results had 123 ps of slack there and -192.2 ps after
+placement. From the level macro pin, 200 ps went to the bank correction and
+the eight-bank AND-OR, and the 24-bit level sum and the limit compares took
+20 and 13 gates. ABC had mapped the compares as a chain of MAJ cells and the
+sum as a long AND-OR chain, because it times the macro outputs as registers
+and saw these paths as short. The same chain of MAJ cells stood in the fill
+quantity check of the ORET decision.
+
+The changes of place-closure-h (commit fe16a0a):
+
+- The sums and compares of LCHK are parallel-prefix trees in modules of
+  their own (``sbr_level_sum``, ``sbr_level_compare``), whose nets are kept,
+  so that ABC maps them as written.
+- Each level bank compares its own returned word with the limits of the slot
+  that reads it, and only the flags cross to the level update. The level
+  update compares only a word forwarded from LUPD.
+- Each lane registers its set selects and the refusal once for each half of
+  the set, and takes its own refusal copy for every lane's posted write.
+
+.. code-block:: text
+
+   place-closure-h  Floorplan: core 537.516 x 133.920 um
+                    [WARNING FLW-0017] worst slack -189.5 ps is beyond a tenth of the period: timing repair skipped
+                    tns max -12878.6
+                    Design area 34280 um^2 48% utilization.
+                    cells 98774
+
+The level results gained 157 ps and the saturation flag 208 ps. The worst
+path is now the refusal itself, from the macro pin through the bank compare
+and the flag OR to ``lupd_reject_q``, with about 280 ps of wire on three
+long nets. The ORET decision still starts at the lanes' refusal copies,
+whose fan-out through the posted-half selects costs about 220 ps, and ends
+after the fill quantity chain.
+
+The kept nets cost cells. A step of the tree that only passed a bit on
+became a buffer, and synthesis gave 107,816 cells against 87,191. The
+placement ended at 98,774 cells, the floorplan grew to 537.5 x 133.9 um, and
+the SLVT share rose from 6.2% to 9.8%.
+
+place-closure-i (commit 85d68f5) moved the whole bound check into the level
+banks, on the macro word and on the correcting entry apart, folded the
+refusal into the lanes' posted-half selects as they are registered, gave the
+fill quantity check a tree compare and took the pass-through nets out of the
+trees. It placed worse, and commit c8a2f90 takes it back:
+
+.. code-block:: text
+
+   place-closure-i  Floorplan: core 532.980 x 133.920 um
+                    [WARNING FLW-0017] worst slack -249.8 ps is beyond a tenth of the period: timing repair skipped
+                    tns max -51841.2
+                    Design area 35076 um^2 49% utilization.
+                    cells 106257
+
+The limits reach the banks through a select of the plan by half, which is
+made in LCHK from the check registers and then fans out to 16 compares per
+limit. Once the compares started at the macro pins, that broadcast arrived
+at about 440 ps and became the late input. The refusal then crossed to the
+lanes at about 1,280 ps into 16 select registers each, so the lane selects
+(-249.8 ps), the ORET decision (-245.2 ps) and the LCHK report (-239.7 ps)
+all fell behind. The freeze paths lost 50 to 90 ps with the larger netlist.
+
+=================================== ========= ========= =========
+Worst slack (ps)                    closure-g closure-h closure-i
+=================================== ========= ========= =========
+WNS                                 -225.9    -189.5    -249.8
+TNS (ns)                            -36.9     -12.9     -51.8
+Cells after placement               89,594    98,774    106,257
+saturation flag                     -225.9    -18.1     -133.1
+lane refusal                        -213.8    -158.4    -215.8
+LCHK report and counts              -198.1    -189.5    -239.7
+ORET decision                       -193.7    -167.9    -245.2
+LCHK results                        -192.2    -35.5     -175.4
+lane selects                        -37.7     -61.2     -249.8
+order and journal bank ports        -43.0     -89.7     -97.2
+``ev_ready`` register               -50.4     -15.9     -106.6
+=================================== ========= ========= =========
+
+The branch therefore ends at the RTL of place-closure-h. ``make test`` passes
+on each commit. The mutant run on it caught 25 of 30 in the whole draw (bar
+26) and 16 of 20 in the control draw (bar 14). The survivors of the whole
+draw are ``!gap`` stuck at 1 in the ready logic, one bank bit of the
+insertion check, the case match of a modify for the second read candidate,
+the occupancy write enable and bit 0 of the outstanding-write sum of level
+bank 0. The mutant run on the RTL of place-closure-i caught 24 of 30 and 15
+of 20, with one more survivor in the new bank select of the refusal. Hold,
+congestion and gate-level simulation were not checked on these placements.
+
+Next fix
+~~~~~~~~
+
+- Register the limits and bound rules of each slot and half at the end of
+  JM, so that the banks compare against registers.
+- Keep the refusal out of the lanes' select registers, as in
+  place-closure-h, and shorten the path from ``reject`` to
+  ``lupd_reject_q``, which has about 280 ps of wire.
+- The ORET decision ends with 180 ps of wire into the level update's issue
+  registers, after the fill quantity check.
+
 Not kept
 --------
 

@@ -169,6 +169,36 @@ named in the last column.
      - not run
      - 68,151
      - 2026-12-23-closure.rst
+   * - place-closure-g (3804da5)
+     - global placement
+     - 89,594
+     - -225.9
+     - -37
+     - not run
+     - not run
+     - not run
+     - 68,151
+     - 2026-12-23-closure.rst
+   * - place-closure-h (fe16a0a)
+     - global placement
+     - 98,774
+     - -189.5
+     - -13
+     - not run
+     - not run
+     - not run
+     - 71,984
+     - 2026-12-23-closure.rst
+   * - place-closure-i (85d68f5, reverted)
+     - global placement
+     - 106,257
+     - -249.8
+     - -52
+     - not run
+     - not run
+     - not run
+     - 71,377
+     - 2026-12-23-closure.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted
