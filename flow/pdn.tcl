@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -f
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 straps core M9 $m9_width $m9_pitch
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+# Cuts 100 nm apart in both stacks' via arrays: the default put V6 cuts 34 nm apart where the deck
+# wants 45, and V8 needs 57.
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch {0.1 0.1}
 
 # MACRO GRID
 # The SRAM supply pins are M4 bars across the full width. M5 straps join them, and M8 straps over each
@@ -34,7 +36,6 @@ define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakereg
 straps sram M5 $m5_width $m5_pitch
 straps sram M8 $m8_width $m8_pitch
 add_pdn_connect -grid sram -layers {M4 M5}
-# The default arrays put V6 cuts 34 nm apart where the deck wants 45.
 add_pdn_connect -grid sram -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid sram -layers {M8 M9} -cut_pitch 0.114
 
