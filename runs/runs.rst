@@ -249,3 +249,23 @@ named in the last column.
      - 0 router markers, 8,899 V6 markers in DRC
      - 68,511 (cells 54%)
      - 2026-12-23-second-pass.rst
+   * - place-c (3804da5)
+     - global placement
+     - 89,598
+     - -223.2
+     - -38
+     - not run
+     - not run
+     - not run
+     - 68,157
+     - 2026-12-23-third-pass.rst
+   * - route-c (third pass)
+     - routed, GDS, whole sign-off
+     - 124,563 (global route)
+     - -631.4 (final report)
+     - not counted
+     - -128.5 (final report)
+     - 0
+     - 0 router markers
+     - 68,157 (cells 54%)
+     - 2026-12-23-third-pass.rst

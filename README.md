@@ -13,31 +13,31 @@ SRAM macros and about 90,000 standard cells.
 
 ## Targets and results
 
-Placement figures come from run place-level-e, the placement that `.ci/run`
-made on a clean clone of commit f49e18d, whose RTL is that of main; the main
-build repeated it exactly. Clock tree, routing, power and sign-off figures come
-from the second pass (route-b), which carried that placement to a routed GDS
-with setup open and ran the whole sign-off on it. Timing is at SS (0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty. The SRAM models have a typical
-view only, so every timing figure that involves a macro is an estimate.
+Figures come from the third pass (runs place-c and route-c), which carried
+the RTL of commit 3804da5 from synthesis to a routed GDS with setup open and
+ran the whole sign-off on it, with the flow of commit ed12972. Timing is at
+SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The SRAM
+models have a typical view only, so every timing figure that involves a
+macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -330.9 ps, TNS -181 ns (placement, ideal clock) | runs: place-level-e |
-| setup at sign-off | slack >= 0 | -756.2 ps at SS, -77.9 ps at FF (extracted) | runs: route-b |
-| hold at SS and FF | slack >= 0 | -360.9 ps at SS, -235.1 ps at FF (extracted) | runs: route-b |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 466.7 ps and 860.8 ps at SS after routing (141.1 and 496.6 after the tree) | runs: route-b |
+| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -223.2 ps, TNS -38 ns (placement, ideal clock) | runs: place-c |
+| setup at sign-off | slack >= 0 | -631.4 ps at SS, -199.4 ps at TT (extracted) | runs: route-c |
+| hold at SS, TT and FF | slack >= 0 | -118.3 ps at SS, -128.5 ps at FF (extracted) | runs: route-c |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 271.5 ps and 635.3 ps at SS after routing | runs: route-c |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 6.0% after placement | runs: place-level-e |
-| starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-level-e |
-| outline | 4:1 | 520.0 x 131.8 um core | runs: place-level-e |
-| size | about 50,000 instances | 89,044 cells at synthesis, 95,183 after placement | runs: place-level-e |
-| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-b |
-| routing and DRC | no marker | 0 router markers; 8,899 V6.S.1-2-3 markers in DRC | runs: route-b |
+| SLVT share | <= 32% of cells | 4.7% after routing | runs: route-c |
+| starting utilization | 46% | 46% at the floorplan, 48.4% after placement | runs: place-c |
+| outline | 4:1 | core 525.9 x 129.6 um (68,157 um2), die 530.2 x 133.9 um (71,002 um2) | runs: place-c |
+| size | about 50,000 instances | 87,170 cells at synthesis, 89,598 after placement, 124,563 after routing | runs: route-c |
+| power on the workload | | 162.5 mW | runs: route-c |
+| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-c |
+| routing and DRC | no marker | 0 router markers; 8,641 V6.S.1-2-3 markers in DRC | runs: route-c |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (commit 3c042cf) | `make mutants` |
-| RTL coverage | 90% of lines and branches | 99.5% lines, 99.1% branches (earlier RTL) | `make coverage` |
+| RTL coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | runs: route-c, `make coverage` |
 
 
 ## Status
@@ -46,39 +46,37 @@ The design is not signed off. What stands:
 
 - The RTL of every unit is complete at full size with two fill lanes, and the
   self-checking testbench passes all twelve runs against its reference model
-  (`make test`), including the cases of the second review of the plan.
-  Mutants and coverage pass their bars.
+  (`make test`), including the cases of the second review of the plan and
+  the event-rate checks under TIMEOUT beats. Mutants and coverage pass their
+  bars.
 - The three Murphi models pass (`make model`), and their decisions are in the
-  specification. The pipeline and level models contain the level read stage
-  and the bound-check hold. They found ORET freezes of up to five cycles in a
-  row and at most four level buffer entries in use, and neither needs an RTL
-  change (*Bushtit-SBR design review*, findings of the pipeline and level
-  models).
-- The flow runs from synthesis through floorplan, power grid, scan-flop swap
-  and global placement. `signoff run --early` on the placed database gives
-  SIGNOFF PARTIAL with nothing failing, and the floorplan check passes.
-- The back end has run from placement to a routed GDS with no router marker
-  (route-b), and the whole `signoff run` has been made on it: SIGNOFF FAIL,
-  with 23 checks passing (function, logic, gate simulation, placement, grid,
-  power, IR drop, LVS) and drc, electrical, clocks and slack missed, each
-  listed in signoff/pending (run record 2026-12-23-second-pass). The scan
-  shift, four-state and SLVT checks pass on the final netlist.
+  specification.
+- The flow runs from synthesis to the GDS. `.ci/run` places the design and
+  runs `signoff run --early` and the floorplan check on it.
+- The whole `signoff run` on the third pass's routed GDS gives SIGNOFF OPEN:
+  24 checks pass (function, logic, gate simulation, equivalence, placement,
+  grid, routing, power, IR drop, LVS, constraints) and drc, electrical,
+  clocks and slack miss, each listed in signoff/pending (run record
+  2026-12-23-third-pass). The scan shift, four-state, SLVT, latency and
+  floorplan checks pass on the final netlist, and each fails on its bad
+  input.
 
 Open:
 
-- Placed timing misses the placement bar by 275 ps. The worst path runs from
-  the level update's issue decision across the core to ``ev_ready`` at the
-  west edge, and the lane forwarding fan-out follows (run record
-  2026-12-23-level-stage).
-  Placement's timing repair is skipped while the worst slack is beyond a
-  tenth of the period.
-- The clock tree misses the team's skew and insertion limits, far more on
-  routed parasitics than on placement estimates, and hold is short by
-  360.9 ps behind 26,491 hold buffers.
+- Placed timing misses the placement bar by 167 ps. The worst paths run
+  from the level update's issue registers to the enables of the bank and
+  issue clock gates, and through the LCHK bound check and the ORET decision.
+  A further RTL change placed at -189.5 ps (place-closure-h) for 10,000 more
+  cells, but stays on branch closure-rtl because its mutant run catches 25
+  of 30 (run record 2026-12-23-closure).
+- The clock tree misses the team's skew and insertion limits. The router
+  detours tree nets around the crowded middle band (run record
+  2026-12-23-clock-tree), and the gate balancing after the tree widens the
+  gated spread instead of narrowing it.
+- The DRC markers lie in the core grid's via stacks. The flow now spaces
+  their cuts, but no GDS has been made with that grid yet.
 - RTL freeze is not declared, because placed timing still needs RTL
-  changes. The closure RTL is merged (run record 2026-12-23-closure) now that
-  the mutant run passes without an exemption, after two new bench checks
-  (run record 2026-12-23-verification).
+  changes. The outline above is the latest at 46%, not a frozen one.
 - The block has about 1.8 times the planned 50,000 instances, mostly
   registers in the bank ports, the lanes and the output FIFO.
 
