@@ -166,6 +166,7 @@ These figures are estimates and will change:
 - every timing figure that involves an SRAM or the register file, because
   the kit's models of them are typical-only (the constraints carry twice the
   cell derate on them);
-- the cell count, 95,408 cells after synthesis against the planned 50,000,
-  and with it the outline (525.15 x 131.76 um in the latest floorplan), which
+- the cell count, 87,170 cells after synthesis against the planned 50,000,
+  and with it the outline (core 525.9 x 129.6 um, die 530.2 x 133.9 um in the
+  floorplan of run route-c), which
   is fixed from synthesis at RTL freeze.

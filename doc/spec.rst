@@ -529,8 +529,9 @@ Total                                   21                 19,944
 ====================== ================ ===== ============ ==========
 
 The plan assumed 5,000 to 7,000 um2 of cells and a core of about
-470 x 118 um. The latest synthesis of the two-lane RTL gave 95,408 cells and a chip
-area of 31,421 um2 with the macros, and at 46% the core is 525.15 x 131.76 um. The
+470 x 118 um. The synthesis of the third layout run (route-c) gave 87,170 cells
+and 31,349 um2 with the macros, and at 46% the core is 525.9 x 129.6 um
+(68,157 um2) in a die of 530.2 x 133.9 um (71,002 um2). The
 x ranges in the table below are those of the planned 470 um core and have not
 been revised for the wider outline.
 
