@@ -16,7 +16,7 @@ export SBR_THREADS = $(BACKEND_THREADS)
 ROUTE_OPEN_TIMING ?= 0
 export SBR_ROUTE_OPEN_TIMING = $(ROUTE_OPEN_TIMING)
 
-.PHONY: stitch cts route droute final gds images own-checks own-checks-fail signoff-own
+.PHONY: stitch cts route droute eco final gds images own-checks own-checks-fail signoff-own
 .PHONY: scan-shift-check x-check vt-share clock-report latency-check scan-shift-check-fails x-check-fails
 .PHONY: vt-share-fails clock-report-fails latency-check-fails
 
@@ -57,9 +57,17 @@ droute: route
 		--outputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt --env FLOW_HOME \
 		-- $(BACKEND_OPENROAD) flow/droute.tcl
 
-final: droute
+# ECO
+# Hold and slew are repaired on the extracted routed wires, and only the changed nets are routed again.
+eco: droute
+	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
+		--inputs $(FLOW_STAGES)/8_route.odb $(BACKEND_TCL) flow/eco.tcl $(BACKEND_SDC) \
+		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
+		-- $(BACKEND_OPENROAD) flow/eco.tcl
+
+final: eco
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
 		--outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --env FLOW_HOME \
 		-- $(BACKEND_OPENROAD) flow/finish.tcl
 
