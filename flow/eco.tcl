@@ -25,11 +25,11 @@ proc report_state {label} {
     set setup [sta::worst_slack -max]
     unset_case_analysis [get_ports scan_en]
     set hold [sta::worst_slack -min]
-    set hold_count [sta::endpoint_violation_count min]
+    set hold_count [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
     set_case_analysis 0 [get_ports scan_en]
+    set setup_count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
     utl::info FLW 701 [format "%s: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints (scan enable free), %d slew and %d load misses" \
-        $label $setup [sta::endpoint_violation_count max] $hold $hold_count \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+        $label $setup $setup_count $hold $hold_count [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
     report_check_types -max_slew -max_capacitance -violators > $::report_dir/8_eco_${label}_electrical.rpt
 }
 report_state before
