@@ -31,7 +31,9 @@ if {[info exists ::env(SBR_CHECK_DB)]} {
             break
         }
     }
-    if {$routed} {
+    if {[info exists ::env(SBR_CHECK_SPEF)]} {
+        read_spef $::env(SBR_CHECK_SPEF)
+    } elseif {$routed} {
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
         file mkdir build/backend
