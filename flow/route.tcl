@@ -31,7 +31,9 @@ proc route_and_count {report args} {
     return $overflow
 }
 
-set overflow [route_and_count $report_dir/7_groute_congestion.rpt -congestion_iterations 50 -allow_congestion]
+# The router is resistance aware. Without it, the tree nets above the leaves were detoured around the
+# crowded middle band on M5 and M6, and the slow-corner spread of the tree grew from 143 to 214 ps.
+set overflow [route_and_count $report_dir/7_groute_congestion.rpt -congestion_iterations 50 -allow_congestion -resistance_aware]
 utl::info FLW 401 "global route overflow $overflow"
 
 # REPAIR ON ROUTED PARASITICS
@@ -57,7 +59,7 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion]
+set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion -resistance_aware]
 check_placement
 
 # Hold is read again on routed parasitics, for the record only. A second repair round there reran the
