@@ -140,7 +140,6 @@ foreach net [clock_nets_below $clock_net] {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_lead 25.0                        ;# ps, SRAMs clocked early for their 50 ps input hold
 set macro_buffers {}
 dict for {macro pins} $macros {
     lassign [center [[lindex $pins 0] getBBox]] x y
@@ -180,12 +179,12 @@ dict for {macro pins} $macros {
         [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
 }
 
-# GATED BRANCHES AND MACRO BUFFERS
-# The tree builder hangs the clock gates high on a tree of their own, so the flops behind them are
-# clocked early. Each gate, and each macro's own buffer, moves to the free-running net nearby whose
-# arrival makes its sinks' mean arrival equal to that of the free-running flops. Distance to a net costs
-# 1 ps per um. The leaf nearest to the order banks at the west end lies 90 um away, and its branch
-# clocked them 360 ps late.
+# GATED BRANCHES
+# The gates stay where the tree builder hung them. Moving each gate and macro buffer to the free-running
+# net whose arrival suited its sinks widened the slow-corner spread of the third layout run's tree from
+# 132.8 to 143.2 ps and its latest arrival from 468.3 to 503.5 ps, on placement parasitics, because every
+# move also changed the loads of the nets that it left and joined. With a tolerance, a distance limit or
+# early gates alone, the spread stayed between 149 and 153 ps.
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
@@ -203,109 +202,26 @@ proc gated_flops {gate} {
     return $flops
 }
 
-proc free_flops {} {
-    set flops {}
-    foreach net [clock_nets_below $::clock_net] {
-        foreach iterm [loads_of $net] {
-            if {[is_flop [$iterm getInst]]} {
-                lappend flops $iterm
-            }
+set free_flops {}
+foreach net [clock_nets_below $clock_net] {
+    foreach iterm [loads_of $net] {
+        if {[is_flop [$iterm getInst]]} {
+            lappend free_flops $iterm
         }
     }
-    return $flops
 }
-
-proc net_box {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [center [[$iterm getInst] getBBox]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-proc gate_offsets {target} {
-    return [lmap gate $::gates {
-        set flops [gated_flops $gate]
-        if {![llength $flops]} continue
-        expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
-    }]
-}
-
-set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
-utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps against the free flops" \
-    [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread]]
-
-# One pass only. In the second pass of the second layout run, gates moved back and forth between nets
-# and the gated spread widened from -76.8..12.8 ps to -91.4..54.0 ps.
-for {set pass 1} {$pass <= 1} {incr pass} {
-    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
-    set candidates {}
-    foreach net [clock_nets_below $clock_net] {
-        set source [driver_of $net]
-        if {$source eq "" || [$source getInst] in $macro_buffers} continue
-        lappend candidates [list $net [arrival $source] [net_box $net]]
-    }
-    foreach gate [concat $gates $macro_buffers] {
-        if {$gate in $macro_buffers} {
-            set clock_pin [$gate findITerm A]
-            set flops [loads_of [[$gate findITerm Y] getNet]]
-        } else {
-            set clock_pin [$gate findITerm CLK]
-            set flops [gated_flops $gate]
-        }
-        if {![llength $flops]} continue
-        set offset [expr {[mean [lmap iterm $flops { arrival $iterm }]] - [arrival $clock_pin]}]
-        set wanted [expr {$target - $offset - ($gate in $macro_buffers ? $macro_lead : 0)}]
-        lassign [center [$gate getBBox]] x y
-        set best ""
-        set best_cost 0
-        foreach candidate $candidates {
-            lassign $candidate net time box
-            lassign $box x0 y0 x1 y1
-            set distance [expr {(max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)) / double($units)}]
-            set cost [expr {abs($time - $wanted) + $distance}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        if {$best ne [$clock_pin getNet]} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-        }
-    }
-    estimate_parasitics -placement
-
-    # Tree buffers left without loads
-    set removed 0
-    set again 1
-    while {$again} {
-        set again 0
-        foreach net [clock_nets_below $clock_net] {
-            if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
-            set source [driver_of $net]
-            if {$source eq ""} continue
-            odb::dbInst_destroy [$source getInst]
-            odb::dbNet_destroy $net
-            incr removed
-            set again 1
-            break
-        }
-    }
-    estimate_parasitics -placement
-
-    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
-    set spread [gate_offsets $target]
-    set macro_spread [lmap buffer $macro_buffers {
-        expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
-    }]
-    utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops (aimed at -%.0f), %d buffers removed" \
-        $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
-        [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread] $macro_lead $removed]
-}
+set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+set spread [lmap gate $gates {
+    set flops [gated_flops $gate]
+    if {![llength $flops]} continue
+    expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
+}]
+set macro_spread [lmap buffer $macro_buffers {
+    expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
+}]
+utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
+    [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
+    [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
 
 # TRUNK RULE
 # Nets of the tree that drive only other tree cells get double spacing. With double width as well, the
