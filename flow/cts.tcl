@@ -124,9 +124,10 @@ read_constraints constraints/sbr_func.sdc
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
-# Each macro gets a buffer of its own at its clock pin, driven from the branch of the leaf buffer nearest
-# to it, so that it is clocked with the registers that launch into it. A macro clock pin loads as much as
-# 40 flops, too much to add to a leaf, and joined to the branch net directly it was clocked 600 ps late.
+# Each macro gets a buffer of its own at its clock pin, driven from the net one level above the leaf buffer
+# nearest to it, so that it is clocked with the registers that launch into it and can be delayed to its
+# lead below. A macro clock pin loads as much as 40 flops, too much to add to a leaf, and joined to the
+# branch net directly it was clocked 600 ps late.
 set leaves {}
 foreach net [clock_nets_below $clock_net] {
     set source [driver_of $net]
@@ -167,7 +168,12 @@ dict for {macro pins} $macros {
     }
     $buffer setLocation [expr {round($buffer_x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set branch [[$best findITerm A] getNet]
+    set parent [driver_of $branch]
+    if {$parent ne "" && [is_buffer [$parent getInst]]} {
+        set branch [[[$parent getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $branch
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -221,6 +227,81 @@ set macro_spread [lmap buffer $macro_buffers {
 }]
 utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
     [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
+    [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
+
+# EARLY BRANCHES DELAYED
+# The builder balances the gated branches against the free ones only coarsely, and hangs the gates high.
+# Every leaf, clock gate and macro buffer whose sinks arrive more than 20 ps before the free flops' mean
+# gets one BUFx4 more in front of its clock pin, round by round, until none is that early. The leaves go
+# first, since a gate or a macro may hang below one. The SRAMs are aimed 25 ps early for their 50 ps input
+# hold.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_threshold 20.0
+set macro_lead 25.0
+set delays 0
+
+proc delay_early {groups} {
+    global block delay_master delay_threshold delays free_flops
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+        set added 0
+        foreach group $groups {
+            lassign $group clock_pin sinks lead
+            set offset [expr {[mean [lmap iterm $sinks { arrival $iterm }]] - ($target - $lead)}]
+            if {$offset > -$delay_threshold} continue
+            set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delays]
+            set net [odb::dbNet_create $block clknet_delay_$delays]
+            $net setSigType CLOCK
+            lassign [[$clock_pin getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [$clock_pin getNet]
+            [$buffer findITerm Y] connect $net
+            $clock_pin disconnect
+            $clock_pin connect $net
+            incr delays
+            incr added
+        }
+        if {!$added} break
+    }
+}
+
+set groups {}
+foreach leaf $leaves {
+    set flops [lmap iterm [loads_of [[$leaf findITerm Y] getNet]] {
+        if {![is_flop [$iterm getInst]]} continue
+        set iterm
+    }]
+    lappend groups [list [$leaf findITerm A] $flops 0]
+}
+delay_early $groups
+
+set groups {}
+foreach gate $gates {
+    set flops [gated_flops $gate]
+    if {[llength $flops]} {
+        lappend groups [list [$gate findITerm CLK] $flops 0]
+    }
+}
+foreach buffer $macro_buffers {
+    lappend groups [list [$buffer findITerm A] [loads_of [[$buffer findITerm Y] getNet]] $macro_lead]
+}
+delay_early $groups
+detailed_placement
+
+estimate_parasitics -placement
+set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+set spread [lmap gate $gates {
+    set flops [gated_flops $gate]
+    if {![llength $flops]} continue
+    expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
+}]
+set macro_spread [lmap buffer $macro_buffers {
+    expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
+}]
+utl::info FLW 307 [format "%d delay buffers: gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
+    $delays [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
     [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
 
 # TRUNK RULE
