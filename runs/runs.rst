@@ -269,3 +269,33 @@ named in the last column.
      - 0 router markers
      - 68,157 (cells 54%)
      - 2026-12-23-third-pass.rst
+   * - groute-a (reference tree, resistance-aware route)
+     - global route
+     - 134,662 instances
+     - -297.0 (global route)
+     - -124.9 (global route)
+     - -7.1 (global route)
+     - 0
+     - not run
+     - 68,157
+     - 2026-12-23-clock-tree-2.rst
+   * - groute-b (tree without gate balancing)
+     - clock tree and global route
+     - 131,758 instances
+     - -317.3 (global route)
+     - -110.5 (global route)
+     - -4.4 (global route)
+     - 0
+     - not run
+     - 68,157
+     - 2026-12-23-clock-tree-2.rst
+   * - groute-c (tree with delay stages)
+     - clock tree and global route
+     - 125,159 instances
+     - -274.4 (global route)
+     - -82.5 (global route)
+     - -0.4 (global route)
+     - 0
+     - not run
+     - 68,157
+     - 2026-12-23-clock-tree-2.rst

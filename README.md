@@ -69,10 +69,11 @@ Open:
   A further RTL change placed at -189.5 ps (place-closure-h) for 10,000 more
   cells, but stays on branch closure-rtl because its mutant run catches 25
   of 30 (run record 2026-12-23-closure).
-- The clock tree misses the team's skew and insertion limits. The router
-  detours tree nets around the crowded middle band (run record
-  2026-12-23-clock-tree), and the gate balancing after the tree widens the
-  gated spread instead of narrowing it.
+- The clock tree misses the team's insertion limit. With the
+  resistance-aware global route and delay stages in place of gate balancing,
+  it reads 54.5 ps of skew and 459.5 ps of insertion at SS at global route,
+  against 230.1 and 614.9 ps before (run record 2026-12-23-clock-tree-2).
+  No routed database has been made with the new tree yet.
 - The DRC markers lie in the core grid's via stacks. The flow now spaces
   their cuts, but no GDS has been made with that grid yet.
 - RTL freeze is not declared, because placed timing still needs RTL
