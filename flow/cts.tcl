@@ -216,18 +216,23 @@ foreach net [clock_nets_below $clock_net] {
         }
     }
 }
-set target [mean [lmap iterm $free_flops { arrival $iterm }]]
-set spread [lmap gate $gates {
-    set flops [gated_flops $gate]
-    if {![llength $flops]} continue
-    expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
-}]
-set macro_spread [lmap buffer $macro_buffers {
-    expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
-}]
-utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
-    [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
-    [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
+# Gated flops and macro pins against the free flops' mean
+proc branch_spread {} {
+    global free_flops gates macro_buffers
+    set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+    set spread [lmap gate $gates {
+        set flops [gated_flops $gate]
+        if {![llength $flops]} continue
+        expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
+    }]
+    set macro_spread [lmap buffer $macro_buffers {
+        expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
+    }]
+    return [format "gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
+        [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
+        [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
+}
+utl::info FLW 305 "tree as built: [llength $gates] gates, [branch_spread]"
 
 # EARLY BRANCHES DELAYED
 # The builder balances the gated branches against the free ones only coarsely, and hangs the gates high.
@@ -291,18 +296,7 @@ delay_early $groups
 detailed_placement
 
 estimate_parasitics -placement
-set target [mean [lmap iterm $free_flops { arrival $iterm }]]
-set spread [lmap gate $gates {
-    set flops [gated_flops $gate]
-    if {![llength $flops]} continue
-    expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
-}]
-set macro_spread [lmap buffer $macro_buffers {
-    expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
-}]
-utl::info FLW 307 [format "%d delay buffers: gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
-    $delays [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
-    [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
+utl::info FLW 307 "$delays delay buffers: [branch_spread]"
 
 # TRUNK RULE
 # Nets of the tree that drive only other tree cells get double spacing. With double width as well, the
