@@ -82,8 +82,8 @@ resistance that the platform does not give (8.4e-3 from the extraction
 rules, with M7's capacitance) and a detailed route that has never run with
 M8 guides, so it was not taken.
 
-The balancing was judged on placement parasitics, where the resistance-aware
-route now lands within a few picoseconds:
+The balancing was judged on placement parasitics, which the resistance-aware
+route now meets within 8 ps (gr-res against tree-ref):
 
 ======================================================== ========= =========
 Tree (placement parasitics, SS)                          Spread    Latest
