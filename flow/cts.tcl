@@ -124,9 +124,10 @@ read_constraints constraints/sbr_func.sdc
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS ON REGISTER LEAVES
-# Each macro gets a buffer of its own at its clock pin, driven from the branch of the leaf buffer nearest
-# to it, so that it is clocked with the registers that launch into it. A macro clock pin loads as much as
-# 40 flops, too much to add to a leaf, and joined to the branch net directly it was clocked 600 ps late.
+# Each macro gets a buffer of its own at its clock pin, driven from the net one level above the leaf buffer
+# nearest to it, so that it is clocked with the registers that launch into it and can be delayed to its
+# lead below. A macro clock pin loads as much as 40 flops, too much to add to a leaf, and joined to the
+# branch net directly it was clocked 600 ps late.
 set leaves {}
 foreach net [clock_nets_below $clock_net] {
     set source [driver_of $net]
@@ -140,7 +141,6 @@ foreach net [clock_nets_below $clock_net] {
 }
 
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set macro_lead 25.0                        ;# ps, SRAMs clocked early for their 50 ps input hold
 set macro_buffers {}
 dict for {macro pins} $macros {
     lassign [center [[lindex $pins 0] getBBox]] x y
@@ -168,7 +168,12 @@ dict for {macro pins} $macros {
     }
     $buffer setLocation [expr {round($buffer_x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set branch [[$best findITerm A] getNet]
+    set parent [driver_of $branch]
+    if {$parent ne "" && [is_buffer [$parent getInst]]} {
+        set branch [[[$parent getInst] findITerm A] getNet]
+    }
+    [$buffer findITerm A] connect $branch
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -180,12 +185,12 @@ dict for {macro pins} $macros {
         [$macro getName] [$best getName] [[$best getMaster] getName] [expr {double($best_distance) / $units}]]
 }
 
-# GATED BRANCHES AND MACRO BUFFERS
-# The tree builder hangs the clock gates high on a tree of their own, so the flops behind them are
-# clocked early. Each gate, and each macro's own buffer, moves to the free-running net nearby whose
-# arrival makes its sinks' mean arrival equal to that of the free-running flops. Distance to a net costs
-# 1 ps per um. The leaf nearest to the order banks at the west end lies 90 um away, and its branch
-# clocked them 360 ps late.
+# GATED BRANCHES
+# The gates stay where the tree builder hung them. Moving each gate and macro buffer to the free-running
+# net whose arrival suited its sinks widened the slow-corner spread of the third layout run's tree from
+# 132.8 to 143.2 ps and its latest arrival from 468.3 to 503.5 ps, on placement parasitics, because every
+# move also changed the loads of the nets that it left and joined. With a tolerance, a distance limit or
+# early gates alone, the spread stayed between 149 and 153 ps.
 set gates [lmap inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set inst
@@ -203,109 +208,95 @@ proc gated_flops {gate} {
     return $flops
 }
 
-proc free_flops {} {
-    set flops {}
-    foreach net [clock_nets_below $::clock_net] {
-        foreach iterm [loads_of $net] {
-            if {[is_flop [$iterm getInst]]} {
-                lappend flops $iterm
-            }
+set free_flops {}
+foreach net [clock_nets_below $clock_net] {
+    foreach iterm [loads_of $net] {
+        if {[is_flop [$iterm getInst]]} {
+            lappend free_flops $iterm
         }
     }
-    return $flops
 }
-
-proc net_box {net} {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-        lassign [center [[$iterm getInst] getBBox]] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-}
-
-proc gate_offsets {target} {
-    return [lmap gate $::gates {
+# Gated flops and macro pins against the free flops' mean
+proc branch_spread {} {
+    global free_flops gates macro_buffers
+    set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+    set spread [lmap gate $gates {
         set flops [gated_flops $gate]
         if {![llength $flops]} continue
         expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}
     }]
-}
-
-set spread [gate_offsets [mean [lmap iterm [free_flops] { arrival $iterm }]]]
-utl::info FLW 305 [format "tree as built: %d gates, gated flops from %.1f to %.1f ps against the free flops" \
-    [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread]]
-
-# One pass only. In the second pass of the second layout run, gates moved back and forth between nets
-# and the gated spread widened from -76.8..12.8 ps to -91.4..54.0 ps.
-for {set pass 1} {$pass <= 1} {incr pass} {
-    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
-    set candidates {}
-    foreach net [clock_nets_below $clock_net] {
-        set source [driver_of $net]
-        if {$source eq "" || [$source getInst] in $macro_buffers} continue
-        lappend candidates [list $net [arrival $source] [net_box $net]]
-    }
-    foreach gate [concat $gates $macro_buffers] {
-        if {$gate in $macro_buffers} {
-            set clock_pin [$gate findITerm A]
-            set flops [loads_of [[$gate findITerm Y] getNet]]
-        } else {
-            set clock_pin [$gate findITerm CLK]
-            set flops [gated_flops $gate]
-        }
-        if {![llength $flops]} continue
-        set offset [expr {[mean [lmap iterm $flops { arrival $iterm }]] - [arrival $clock_pin]}]
-        set wanted [expr {$target - $offset - ($gate in $macro_buffers ? $macro_lead : 0)}]
-        lassign [center [$gate getBBox]] x y
-        set best ""
-        set best_cost 0
-        foreach candidate $candidates {
-            lassign $candidate net time box
-            lassign $box x0 y0 x1 y1
-            set distance [expr {(max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)) / double($units)}]
-            set cost [expr {abs($time - $wanted) + $distance}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
-        if {$best ne [$clock_pin getNet]} {
-            $clock_pin disconnect
-            $clock_pin connect $best
-        }
-    }
-    estimate_parasitics -placement
-
-    # Tree buffers left without loads
-    set removed 0
-    set again 1
-    while {$again} {
-        set again 0
-        foreach net [clock_nets_below $clock_net] {
-            if {[llength [loads_of $net]] || [llength [$net getBTerms]]} continue
-            set source [driver_of $net]
-            if {$source eq ""} continue
-            odb::dbInst_destroy [$source getInst]
-            odb::dbNet_destroy $net
-            incr removed
-            set again 1
-            break
-        }
-    }
-    estimate_parasitics -placement
-
-    set target [mean [lmap iterm [free_flops] { arrival $iterm }]]
-    set spread [gate_offsets $target]
     set macro_spread [lmap buffer $macro_buffers {
         expr {[arrival [lindex [loads_of [[$buffer findITerm Y] getNet]] 0]] - $target}
     }]
-    utl::info FLW 304 [format "pass %d: %d gates, gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops (aimed at -%.0f), %d buffers removed" \
-        $pass [llength $gates] [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
-        [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread] $macro_lead $removed]
+    return [format "gated flops from %.1f to %.1f ps, macros from %.1f to %.1f ps against the free flops" \
+        [tcl::mathfunc::min 0 {*}$spread] [tcl::mathfunc::max 0 {*}$spread] \
+        [tcl::mathfunc::min {*}$macro_spread] [tcl::mathfunc::max {*}$macro_spread]]
 }
+utl::info FLW 305 "tree as built: [llength $gates] gates, [branch_spread]"
+
+# EARLY BRANCHES DELAYED
+# The builder balances the gated branches against the free ones only coarsely, and hangs the gates high.
+# Every leaf, clock gate and macro buffer whose sinks arrive more than 20 ps before the free flops' mean
+# gets one BUFx4 more in front of its clock pin, round by round, until none is that early. The leaves go
+# first, since a gate or a macro may hang below one. The SRAMs are aimed 25 ps early for their 50 ps input
+# hold.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_threshold 20.0
+set macro_lead 25.0
+set delays 0
+
+proc delay_early {groups} {
+    global block delay_master delay_threshold delays free_flops
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+        set added 0
+        foreach group $groups {
+            lassign $group clock_pin sinks lead
+            set offset [expr {[mean [lmap iterm $sinks { arrival $iterm }]] - ($target - $lead)}]
+            if {$offset > -$delay_threshold} continue
+            set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delays]
+            set net [odb::dbNet_create $block clknet_delay_$delays]
+            $net setSigType CLOCK
+            lassign [[$clock_pin getInst] getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect [$clock_pin getNet]
+            [$buffer findITerm Y] connect $net
+            $clock_pin disconnect
+            $clock_pin connect $net
+            incr delays
+            incr added
+        }
+        if {!$added} break
+    }
+}
+
+set groups {}
+foreach leaf $leaves {
+    set flops [lmap iterm [loads_of [[$leaf findITerm Y] getNet]] {
+        if {![is_flop [$iterm getInst]]} continue
+        set iterm
+    }]
+    lappend groups [list [$leaf findITerm A] $flops 0]
+}
+delay_early $groups
+
+set groups {}
+foreach gate $gates {
+    set flops [gated_flops $gate]
+    if {[llength $flops]} {
+        lappend groups [list [$gate findITerm CLK] $flops 0]
+    }
+}
+foreach buffer $macro_buffers {
+    lappend groups [list [$buffer findITerm A] [loads_of [[$buffer findITerm Y] getNet]] $macro_lead]
+}
+delay_early $groups
+detailed_placement
+
+estimate_parasitics -placement
+utl::info FLW 307 "$delays delay buffers: [branch_spread]"
 
 # TRUNK RULE
 # Nets of the tree that drive only other tree cells get double spacing. With double width as well, the
