@@ -299,3 +299,13 @@ named in the last column.
      - not run
      - 68,157
      - 2026-12-23-clock-tree-2.rst
+   * - route-d (fourth pass)
+     - routed, GDS, whole sign-off, ECO stage stopped
+     - 124,575 (global route)
+     - -554.7 (final report)
+     - not counted
+     - -124.7 (final report)
+     - 0
+     - 0 router markers, 0 DRC markers in 152 windows
+     - 68,157 (cells 54%)
+     - 2026-12-23-fourth-pass.rst
