@@ -78,6 +78,16 @@ paths end at scan inputs of order bank 5's registers behind its gates, and
 the slowest clock pins are order bank 1's return registers. Function, logic,
 layout, mutants, power, IR drop, LVS and routing pass as before.
 
+Slew misses
+-----------
+
+A timing of the final database on its SPEF traced the 547 slew misses at SS
+to 152 nets. Every one of the worst is driven by a buffer from the
+placement's repair, either with many loads (75 on a BUFx6f, 65 on a BUFx24,
+57 on a BUFx10) or over a long wire on a small buffer (130 um on BUFx2 to
+BUFx5). Their routed wires are longer than the estimate that sized them,
+and no repair reads the extracted wires before the ECO stage.
+
 Own checks
 ----------
 
@@ -116,5 +126,4 @@ Not checked
 -----------
 
 - The DRC deck's other 604 windows.
-- Slew misses were not traced to a cause in this pass.
 - The ECO stage has not finished on any database.
