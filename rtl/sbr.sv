@@ -400,6 +400,9 @@ module sbr
   logic [7:0][7:0]  level_read_row;
   logic [7:0][63:0] level_read_data;
   logic [7:0][2:0]  level_buffer_next;
+  level_check_t     level_check;
+  logic [7:0]       level_check_here;
+  logic [7:0]       level_check_fail;
   logic [7:0][1:0]       level_deposit_valid;
   logic [7:0][1:0][7:0]  level_deposit_row;
   logic [7:0][1:0][63:0] level_deposit_data;
@@ -425,6 +428,9 @@ module sbr
     .read_valid   (level_read_valid),
     .read_row     (level_read_row),
     .read_data    (level_read_data),
+    .check_level  (level_check),
+    .check_here   (level_check_here),
+    .check_fail   (level_check_fail),
     .reject       (reject),
     .deposit_valid(level_deposit_valid),
     .deposit_row  (level_deposit_row),
@@ -449,7 +455,10 @@ module sbr
       .deposit_valid(level_deposit_valid[i]),
       .deposit_row  (level_deposit_row[i]),
       .deposit_data (level_deposit_data[i]),
+      .check_here   (level_check_here[i]),
+      .check        (level_check),
       .read_data    (level_read_data[i]),
+      .check_fail   (level_check_fail[i]),
       .buffer_next  (level_buffer_next[i])
     );
   end

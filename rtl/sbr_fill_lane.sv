@@ -117,15 +117,33 @@ module sbr_fill_lane
     return chosen;
   endfunction
 
-  // The freeze selects last, as an AND-OR.
-  source_t select_q;
+  // The freeze selects last, as an AND-OR. The refusal of the LCHK event
+  // applies to the posted writes of the next cycle, so it picks the taken
+  // or the kept record of each half as their selects are registered.
+  source_t                    select_next;
+  source_t                    select_q;
+  logic [FILL_LANES-1:0][1:0] posted_taken_q;
+  logic [FILL_LANES-1:0][1:0] posted_kept_q;
+  logic                       refused_half;
+
+  assign select_next = (source_select(1'b1) & {$bits(source_t){freeze}})
+                       | (source_select(1'b0) & {$bits(source_t){!freeze}});
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       select_q <= '0;
-    else
-      select_q <= (source_select(1'b1) & {$bits(source_t){freeze}})
-                  | (source_select(1'b0) & {$bits(source_t){!freeze}});
+      posted_taken_q <= '0;
+      posted_kept_q <= '0;
+    end
+    else begin
+      select_q <= select_next;
+      for (int i = 0; i < FILL_LANES; i++)
+        for (int h = 0; h < 2; h++) begin
+          refused_half = reject && order_waits[i].way == 1'(h);
+          posted_taken_q[i][h] <= select_next.posted[i] && !refused_half;
+          posted_kept_q[i][h] <= select_next.posted[i] && refused_half;
+        end
+    end
   end
 
   // RETURN SELECT
@@ -148,20 +166,16 @@ module sbr_fill_lane
     end
   end
 
-  logic kept_half;
-
   always_comb begin
     order_set = set_q & {128{select_q.held}};
     for (int b = 0; b < 8; b++)
       order_set = order_set | (order_returns[b] & {128{select_q.bank[b]}});
     for (int i = 0; i < FILL_LANES; i++) begin
       order_set = order_set | (order_waits[i].data & {128{select_q.waiting[i]}});
-      for (int h = 0; h < 2; h++) begin
-        kept_half = order_posteds[i].refused && order_posteds[i].way == 1'(h);
+      for (int h = 0; h < 2; h++)
         order_set[64 * h +: 64] = order_set[64 * h +: 64]
-                                  | (order_posteds[i].taken[64 * h +: 64] & {64{select_q.posted[i] && !kept_half}})
-                                  | (order_posteds[i].kept & {64{select_q.posted[i] && kept_half}});
-      end
+                                  | (order_posteds[i].taken[64 * h +: 64] & {64{posted_taken_q[i][h]}})
+                                  | (order_posteds[i].kept & {64{posted_kept_q[i][h]}});
     end
 
     journal_set = journal_set_q & {64{held_select_q}};
@@ -176,6 +190,9 @@ module sbr_fill_lane
   order_record_t  way_record [2];
   journal_entry_t journal_entry [2];
   logic [1:0]     hit;
+  logic [1:0]     fill_fits;
+  logic [1:0]     price_same;
+  logic [1:0]     quantity_same;
   logic [1:0]     match;
   logic           timeout;
   logic [1:0]     slot_id;
@@ -189,8 +206,15 @@ module sbr_fill_lane
   assign timeout = oret_slot.op == OP_TIMEOUT;
 
   always_comb begin
-    for (int i = 0; i < 2; i++)
+    // The quantity and price compares are made for both ways, in parallel
+    // with the tag compare, and the way selects their results.
+    for (int i = 0; i < 2; i++) begin
       hit[i] = way_record[i].valid && way_record[i].tag == oret_access.tag;
+      fill_fits[i] = oret_access.quantity != '0 && oret_access.quantity <= way_record[i].quantity;
+      price_same[i] = oret_slot.price == way_record[i].price;
+      quantity_same[i] = oret_slot.op == OP_MODIFY ? oret_slot.quantity == way_record[i].quantity
+                                                   : way_record[i].quantity == '0;
+    end
 
     result = '0;
     result.set_full = way_record[0].valid && way_record[1].valid;
@@ -236,11 +260,9 @@ module sbr_fill_lane
     result.new_tick = new_place[result.way][5:0];
 
     // QUANTITY CHECKS
-    result.fill_ok = oret_access.quantity != '0 && oret_access.quantity <= result.record.quantity;
-    if (oret_slot.op == OP_MODIFY)
-      result.agree = oret_slot.price == result.record.price && oret_slot.quantity == result.record.quantity;
-    else
-      result.agree = result.record.quantity == '0;
+    result.fill_ok = fill_fits[result.way];
+    result.agree = quantity_same[result.way] && (oret_slot.op != OP_MODIFY || price_same[result.way]);
+    result.moved = !price_same[result.way];
   end
 
   // JM REGISTERS
@@ -398,7 +420,7 @@ module sbr_fill_lane
   end
 
   assign waiting_target = {wait_bank_q, wait_row_q};
-  assign order_wait = {wait_taken_q, wait_checked_q, wait_data_q};
+  assign order_wait = {wait_taken_q, wait_checked_q, wait_way_q, wait_data_q};
   assign wait_next = jm_active_q && write_taken;
 
   // POSTED WRITE REGISTER
@@ -426,31 +448,29 @@ module sbr_fill_lane
     write_kept_q <= wait_kept_record_q;
   end
 
-  logic rejected_q;
+  // The refusal is registered for each half, against the way that the
+  // write takes.
+  logic [1:0] refused_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid_q <= 1'b0;
-      rejected_q <= 1'b0;
+      refused_q <= '0;
     end
     else begin
       write_valid_q <= wait_taken_q;
-      rejected_q <= reject;
+      for (int h = 0; h < 2; h++)
+        refused_q[h] <= reject && wait_way_q == 1'(h);
     end
   end
 
   always_comb begin
-    write_data = write_taken_q;
-    if (rejected_q) begin
-      if (write_way_q)
-        write_data[127:64] = write_kept_q;
-      else
-        write_data[63:0] = write_kept_q;
-    end
+    for (int h = 0; h < 2; h++)
+      write_data[64 * h +: 64] = refused_q[h] ? write_kept_q : write_taken_q[64 * h +: 64];
   end
 
   assign order_write = {write_valid_q, write_bank_q, write_row_q, write_data};
-  assign order_posted = {rejected_q, write_way_q, write_taken_q, write_kept_q};
+  assign order_posted = {write_taken_q, write_kept_q};
 
   // CHECKS
   logic [FILL_LANES-1:0] waits_checked;

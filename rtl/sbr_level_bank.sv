@@ -12,7 +12,10 @@ module sbr_level_bank
   input  logic [1:0]       deposit_valid,   // one port for each level slot
   input  logic [1:0][7:0]  deposit_row,
   input  logic [1:0][63:0] deposit_data,
+  input  logic        check_here,      // the read word holds the checked level
+  input  level_check_t check,
   output logic [63:0] read_data,
+  output logic        check_fail,
   output logic [2:0]  buffer_next      // entries in use from the next cycle
 );
 
@@ -83,6 +86,34 @@ module sbr_level_bank
       correct_data = correct_data | (data_q[i] & {64{correct_q[i]}});
     read_data = correct_q != '0 ? correct_data : sram_rdata;
   end
+
+  // BOUND CHECK
+  // The checked level is compared here, on the bank's own word, so that only
+  // the fail flag crosses to the level update. A level passes its quantity
+  // bound when the sum with a rising change carries out of 24 bits, and it
+  // saturates when the sum with its rollback quantity does.
+  logic [23:0] check_quantity;
+  logic [7:0]  check_count;
+  logic        check_beyond;
+  logic        check_saturates;
+
+  assign check_quantity = check.half ? read_data[63:40] : read_data[31:8];
+  assign check_count = check.half ? read_data[39:32] : read_data[7:0];
+
+  sbr_level_carry u_beyond (
+    .a    (check_quantity),
+    .b    (check.change),
+    .carry(check_beyond)
+  );
+
+  sbr_level_carry u_saturates (
+    .a    (check_quantity),
+    .b    ({4'b0, check.restore}),
+    .carry(check_saturates)
+  );
+
+  assign check_fail = check_here && ((check.gain && check_count == 8'hFF)
+                                     || (check_saturates ? check.clipped_fails : check.rises && check_beyond));
 
   // BUFFER
   // The two ports never carry the same row, since a level pair in one word

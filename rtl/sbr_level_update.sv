@@ -19,6 +19,9 @@ module sbr_level_update
   output logic [7:0][7:0]       read_row,
   // LCHK
   input  logic [7:0][63:0]      read_data,
+  output level_check_t          check_level,
+  output logic [7:0]            check_here,
+  input  logic [7:0]            check_fail,
   output logic                  reject,
   // LUPD
   output logic [7:0][1:0]       deposit_valid,
@@ -45,10 +48,6 @@ module sbr_level_update
   typedef struct packed {
     logic [25:0] change;
     logic        rises;           // change above 0
-    logic        falls;           // change below 0
-    logic [23:0] limit;           // -change, mod 2^24
-    logic        restores;        // rollback quantity above 0
-    logic [23:0] restore_limit;   // -restore, mod 2^24
     logic [23:0] clipped;         // quantity after a saturated rollback and the change, at least 0
     logic        clipped_fails;   // that quantity passes the bound
   } level_plan_t;
@@ -150,6 +149,10 @@ module sbr_level_update
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
   level_plan_t check_plan_q [2];     // of level A and B
+  level_check_t check_level_q;
+  logic [7:0]  check_here_q;
+  logic        check_present_q;    // the event has a checked level
+  logic        check_in_slot_q;    // slot of the checked level
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -280,13 +283,45 @@ module sbr_level_update
     .gated_clk(check_clk)
   );
 
+  // CHECKED LEVEL
+  // An event checks at most one level, because a modify that moves checks
+  // only its new level. Its limits are registered once and go to every
+  // level bank, which compares its own word.
+  level_plan_t  plan_a;
+  level_plan_t  plan_b;
+  logic         checked_a;
+  logic         checked_b;
+  level_check_t checked;
+  logic [2:0]   checked_bank;
+
+  always_comb begin
+    plan_a = level_plan(issue_decision_q.level_a);
+    plan_b = level_plan(issue_decision_q.level_b);
+    checked_a = issue_decision_q.level_a.valid && issue_decision_q.level_a.checked;
+    checked_b = issue_decision_q.level_b.valid && issue_decision_q.level_b.checked;
+    if (checked_a)
+      checked = {issue_decision_q.level_a.tick[0], plan_a.change[23:0], plan_a.rises,
+                 issue_decision_q.level_a.restore, issue_decision_q.level_a.gain, plan_a.clipped_fails};
+    else
+      checked = {issue_decision_q.level_b.tick[0], plan_b.change[23:0], plan_b.rises,
+                 issue_decision_q.level_b.restore, issue_decision_q.level_b.gain, plan_b.clipped_fails};
+    checked_bank = checked_a ? bank_a : bank_b;
+  end
+
   always_ff @(posedge check_clk) begin
     check_decision_q <= issue_decision_q;
-    check_plan_q[0] <= level_plan(issue_decision_q.level_a);
-    check_plan_q[1] <= level_plan(issue_decision_q.level_b);
+    check_plan_q[0] <= plan_a;
+    check_plan_q[1] <= plan_b;
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
+    check_level_q <= checked;
+    check_present_q <= checked_a || checked_b;
+    check_in_slot_q <= !checked_a && b_in_slot;
+    for (int k = 0; k < 8; k++)
+      check_here_q[k] <= (checked_a || checked_b) && checked_bank == 3'(k);
   end
+
+  assign check_level = check_level_q;
 
   // LEVEL ARITHMETIC
   function automatic level_t level_half(input logic [63:0] word, input logic half);
@@ -323,35 +358,23 @@ module sbr_level_update
   // LEVEL PLANS
   // Whatever does not depend on the level word is worked out in JM from the
   // decision registers: the change after the rollback (restore + plus -
-  // minus - extra) and the limits at which the level saturates, passes its
-  // quantity bound or would go below 0. LCHK then compares the level with
-  // the limits, and only the new quantity itself meets an adder. A level
-  // passes its bound at 2^24 - change when the change is above 0, and goes
-  // below 0 under -change when it is below 0, so one limit serves both.
+  // minus - extra) and the quantity after a saturated rollback. LCHK adds
+  // the change and the rollback quantity to the level, and the carries of
+  // those sums give the bounds. A level passes its quantity bound when a
+  // rising change carries out of 24 bits, goes below 0 when a falling one
+  // does not, and saturates when its rollback quantity carries out.
 
   function automatic level_plan_t level_plan(input level_op_t op);
     level_plan_t plan;
     logic [51:0] first;
     logic [51:0] second;
-    logic [51:0] back_first;
-    logic [51:0] back_second;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
-    logic [25:0] back;
     logic [25:0] clipped;
-    logic [25:0] restore_back;
     first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
     second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
     plan.change = sum26(second[51:26], second[25:0]);
-    back_first = save3({6'b0, op.minus}, {6'b0, op.extra}, ~{6'b0, op.restore}, 1'b1);
-    back_second = save3(back_first[51:26], back_first[25:0], ~{6'b0, op.plus}, 1'b1);
-    back = sum26(back_second[51:26], back_second[25:0]);
     plan.rises = !plan.change[25] && plan.change != '0;
-    plan.falls = plan.change[25];
-    plan.limit = back[23:0];
-    restore_back = sum26(~{6'b0, op.restore}, 26'd1);
-    plan.restores = op.restore != '0;
-    plan.restore_limit = restore_back[23:0];
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
     clipped = sum26(clip_second[51:26], clip_second[25:0]);
@@ -360,67 +383,14 @@ module sbr_level_update
     return plan;
   endfunction
 
-  // A saturated rollback holds the level at 16,777,215 before the change, and
-  // a level that would go below 0 is held at 0.
-  function automatic logic level_saturates(input level_t level, input level_plan_t plan);
-    return plan.restores && level.quantity >= plan.restore_limit;
-  endfunction
-
-  function automatic level_t level_result(input level_t level, input level_op_t op, input level_plan_t plan,
-                                          input logic rejected);
-    level_t      result;
-    logic [25:0] restored;
-    logic [25:0] changed;
-    result = level;
-    if (rejected) begin
-      restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-      result.quantity = level_saturates(level, plan) ? LEVEL_QUANTITY_MAX : restored[23:0];
-    end
-    else begin
-      changed = sum26({2'b0, level.quantity}, plan.change);
-      if (level_saturates(level, plan))
-        result.quantity = plan.clipped;
-      else if (plan.falls && level.quantity < plan.limit)
-        result.quantity = '0;
-      else
-        result.quantity = changed[23:0];
-      result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
-    end
-    return result;
-  endfunction
-
-  // Each half of a slot's word meets at most one level, so two levels in one
-  // word do not chain two adders.
-  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a,
-                                              input level_plan_t plan_a, input logic a_here, input level_op_t op_b,
-                                              input level_plan_t plan_b, input logic b_here, input logic rejected);
-    logic [63:0] result;
-    level_op_t   op;
-    level_plan_t plan;
-    result = word;
-    for (int h = 0; h < 2; h++) begin
-      op = '0;
-      plan = '0;
-      if (a_here && op_a.valid && op_a.tick[0] == 1'(h)) begin
-        op = op_a;
-        plan = plan_a;
-      end
-      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h)) begin
-        op = op_b;
-        plan = plan_b;
-      end
-      if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, plan, rejected);
-    end
-    return result;
-  endfunction
-
-  // The level stays below its quantity bound when the change is 0 or less,
-  // because a level holds at most 16,777,215 contracts.
-  function automatic logic level_fails(input level_t level, input level_op_t op, input level_plan_t plan);
-    logic beyond;
-    beyond = level_saturates(level, plan) ? plan.clipped_fails : plan.rises && level.quantity >= plan.limit;
-    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || beyond);
+  // The checked level of a word forwarded from LUPD is compared here, since
+  // no bank holds that word yet.
+  function automatic logic check_fails(input level_t level, input level_check_t check);
+    logic [24:0] beyond;
+    logic [24:0] restored;
+    beyond = {1'b0, level.quantity} + {1'b0, check.change};
+    restored = {1'b0, level.quantity} + {5'b0, check.restore};
+    return (check.gain && level.count == 8'hFF) || (restored[24] ? check.clipped_fails : check.rises && beyond[24]);
   endfunction
 
   // A level counts as near at 240 orders or 2,097,152 contracts. An event
@@ -436,12 +406,7 @@ module sbr_level_update
   // its result register replaces the read. Events further ahead are in the
   // bank's posted buffer, which corrects the read data.
   logic [63:0] check_word [2];
-  logic [63:0] check_word_a;
-  logic [63:0] check_word_b;
-  logic        fail_a;
-  logic        fail_b;
   logic        check_saturated;
-  level_t      check_level_a;
 
   // The word of a slot is one AND-OR over the banks and the LUPD results,
   // and its selects come from registers.
@@ -456,34 +421,94 @@ module sbr_level_update
       for (int k = 0; k < 8; k++)
         check_word[s] = check_word[s] | (read_data[k] & {64{forward[s] == '0 && check_slot_q[s].bank == 3'(k)}});
     end
-    check_word_a = check_word[0];
-    check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
-    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a,
-                         check_plan_q[0]);
-    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b,
-                         check_plan_q[1]);
   end
 
-  assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
-
-  // Both outcomes are registered, and the bound check selects after the
-  // register.
-  logic [63:0] kept_result [2];
-  logic [63:0] taken_result [2];
+  // BOUND CHECK
+  // A checked word read from a bank is compared in that bank. A forwarded
+  // word comes from the LUPD registers, early enough to be compared here.
+  logic [1:0]  check_forward;
+  logic [63:0] forward_word;
+  logic        forward_fail;
 
   always_comb begin
-    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
-                                 check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b1);
-    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
-                                  check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b0);
-    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
-                                 check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b1);
-    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
-                                  check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b0);
-    check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
-    check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
-                      && level_saturates(check_level_a, check_plan_q[0]);
+    check_forward = check_in_slot_q ? forward[1] : forward[0];
+    forward_word = check_forward[1] ? lupd_word[1] : lupd_word[0];
+    forward_fail = check_present_q && check_fails(level_half(forward_word, check_level_q.half), check_level_q);
   end
+
+  assign check_here = check_here_q;
+  assign reject = check_valid_q && check_decision_q.bound_check && (check_forward != '0 ? forward_fail : check_fail != '0);
+
+  // SLOT RESULTS
+  // Each half of a slot's word meets at most one level, so two levels in one
+  // word do not chain two adders. Both outcomes of the bound check are
+  // registered, and the check selects after the register.
+  logic [63:0] kept_result [2];
+  logic [63:0] taken_result [2];
+  logic [1:0]  saturates [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        use_a;
+      logic        use_b;
+      level_op_t   op;
+      level_plan_t plan;
+      level_t      level;
+      logic [23:0] changed;
+      logic        changed_carry;
+      logic [23:0] restored;
+      logic        restored_carry;
+      level_t      taken;
+      level_t      kept;
+
+      always_comb begin
+        use_a = s == 0 && check_decision_q.level_a.valid && check_decision_q.level_a.tick[0] == 1'(h);
+        use_b = !use_a && (s == 0 ? !check_b_in_slot_q : check_b_in_slot_q) && check_decision_q.level_b.valid
+                && check_decision_q.level_b.tick[0] == 1'(h);
+        op = use_a ? check_decision_q.level_a : check_decision_q.level_b;
+        plan = use_a ? check_plan_q[0] : check_plan_q[1];
+        level = level_half(check_word[s], 1'(h));
+      end
+
+      sbr_level_adder u_change (
+        .a    (level.quantity),
+        .b    (plan.change[23:0]),
+        .sum  (changed),
+        .carry(changed_carry)
+      );
+
+      sbr_level_adder u_restore (
+        .a    (level.quantity),
+        .b    ({4'b0, op.restore}),
+        .sum  (restored),
+        .carry(restored_carry)
+      );
+
+      // A saturated rollback holds the level at 16,777,215 before the
+      // change, and a level that would go below 0 is held at 0.
+      always_comb begin
+        taken = level;
+        kept = level;
+        if (use_a || use_b) begin
+          kept.quantity = restored_carry ? LEVEL_QUANTITY_MAX : restored;
+          if (restored_carry)
+            taken.quantity = plan.clipped;
+          else if (plan.change[25] && !changed_carry)
+            taken.quantity = '0;
+          else
+            taken.quantity = changed;
+          taken.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
+        end
+      end
+
+      assign taken_result[s][32 * h +: 32] = taken;
+      assign kept_result[s][32 * h +: 32] = kept;
+      assign saturates[s][h] = restored_carry;
+    end
+  end
+
+  assign check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
+                           && saturates[0][check_decision_q.level_a.tick[0]];
 
   // In the replay the other slot keeps the result that it wrote one cycle
   // earlier, for the report and the occupancy bits, and is not written again.

@@ -124,8 +124,6 @@ package sbr_pkg;
 
   // A posted order write with both outcomes of its bound check
   typedef struct packed {
-    logic          refused;
-    logic          way;
     logic [127:0]  taken;
     order_record_t kept;
   } order_posted_t;
@@ -134,6 +132,7 @@ package sbr_pkg;
   typedef struct packed {
     logic         valid;
     logic         checked;      // the outcome depends on the check
+    logic         way;
     logic [127:0] data;
   } order_waiting_t;
 
@@ -153,6 +152,7 @@ package sbr_pkg;
     logic [5:0]    new_tick;
     logic          fill_ok;      // 0 < f <= q
     logic          agree;        // modify: same price and quantity
+    logic          moved;        // modify: new price
   } lane_result_t;
 
   typedef struct packed {
@@ -181,6 +181,16 @@ package sbr_pkg;
     logic [5:0]  tick;
     logic [15:0] price;
   } level_op_t;
+
+  // CHECKED LEVEL, compared in its level bank at LCHK
+  typedef struct packed {
+    logic        half;
+    logic [23:0] change;       // mod 2^24
+    logic        rises;        // change above 0
+    logic [19:0] restore;
+    logic        gain;
+    logic        clipped_fails;
+  } level_check_t;
 
   // LEVEL READ AT ORET
   typedef struct packed {

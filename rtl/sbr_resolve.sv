@@ -111,7 +111,7 @@ module sbr_resolve
     second_code = second_fill_code(second, reference_found, reference_instrument, reference_side);
     second_apply = second_code == FILL2_APPLIED || second_code == FILL2_UNJOURNALED;
     live = first.found && slot.quantity != '0;
-    move = slot.price != first.record.price;
+    move = first.moved;
     restore = '0;
     first_level = '0;
     second_level = '0;
