@@ -372,6 +372,7 @@ module sbr
   level_read_t  oret_read_a;
   level_read_t  oret_read_b;
   logic         oret_read_b_first;
+  logic         oret_levels_clash;
   lane_result_t first_result;
   lane_result_t second_result;
 
@@ -392,7 +393,8 @@ module sbr
     .decision     (oret_decision),
     .read_a       (oret_read_a),
     .read_b       (oret_read_b),
-    .read_b_first (oret_read_b_first)
+    .read_b_first (oret_read_b_first),
+    .levels_clash (oret_levels_clash)
   );
 
   // LEVEL BANKS AND SLOTS
@@ -422,6 +424,7 @@ module sbr
     .oret_read_a  (oret_read_a),
     .oret_read_b  (oret_read_b),
     .oret_read_b_first(oret_read_b_first),
+    .oret_levels_clash(oret_levels_clash),
     .buffer_next  (level_buffer_next),
     .freeze       (freeze),
     .near         (near),

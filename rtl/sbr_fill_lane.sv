@@ -198,6 +198,7 @@ module sbr_fill_lane
   logic [1:0]     slot_id;
   logic [6:0]     old_place [2];
   logic [6:0]     new_place [2];
+  logic [1:0]     clash;
 
   assign way_record[0] = order_set[63:0];
   assign way_record[1] = order_set[127:64];
@@ -253,11 +254,13 @@ module sbr_fill_lane
     for (int i = 0; i < 2; i++) begin
       old_place[i] = window_place(way_record[i].price, window_base[way_record[i].instrument]);
       new_place[i] = window_place(oret_slot.price, window_base[way_record[i].instrument]);
+      clash[i] = old_place[i][3:1] == new_place[i][3:1] && old_place[i][5:4] != new_place[i][5:4];
     end
     result.old_in_window = old_place[result.way][6];
     result.old_tick = old_place[result.way][5:0];
     result.new_in_window = new_place[result.way][6];
     result.new_tick = new_place[result.way][5:0];
+    result.ticks_clash = clash[result.way];
 
     // QUANTITY CHECKS
     result.fill_ok = fill_fits[result.way];

@@ -11,6 +11,7 @@ module sbr_level_update
   input  level_read_t           oret_read_a,
   input  level_read_t           oret_read_b,
   input  logic                  oret_read_b_first,
+  input  logic                  oret_levels_clash,
   input  logic [7:0][2:0]       buffer_next,
   output logic                  freeze,
   output logic                  near,
@@ -66,6 +67,9 @@ module sbr_level_update
   logic [2:0]  issue_read_bank_b_q;
   logic [2:0]  issue_bank_a_q;
   logic [2:0]  issue_bank_b_q;
+  logic        issue_late_a_q;    // level A is read late if it is used
+  logic        issue_late_b_q;
+  logic        issue_clash_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -83,6 +87,9 @@ module sbr_level_update
     issue_read_bank_b_q <= level_bank(oret_read_b.instrument, oret_read_b.tick);
     issue_bank_a_q <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
     issue_bank_b_q <= level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
+    issue_late_a_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && oret_read_b_first;
+    issue_late_b_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && !oret_read_b_first;
+    issue_clash_q <= oret_levels_clash;
   end
 
   // JM LEVEL READS
@@ -94,7 +101,6 @@ module sbr_level_update
   logic [2:0]  read_bank_b;
   logic [7:0]  read_row_a;
   logic [7:0]  read_row_b;
-  logic        read_collide;
 
   always_comb begin
     read_a = issue_read_a_q;
@@ -107,7 +113,6 @@ module sbr_level_update
     read_bank_b = issue_read_bank_b_q;
     read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
     read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
-    read_collide = read_a.valid && read_b.valid && read_bank_a == read_bank_b;
   end
 
   // JM WORD SLOTS
@@ -132,10 +137,8 @@ module sbr_level_update
     slot_word[1] = {issue_decision_q.level_b.valid && !same_word, issue_decision_q.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
-    if (read_collide && issue_read_b_first_q && read_row_a != read_row_b)
-      slot_word[0].late = 1'b1;
-    if (read_collide && !issue_read_b_first_q && read_row_a != read_row_b)
-      slot_word[1].late = 1'b1;
+    slot_word[0].late = issue_late_a_q;
+    slot_word[1].late = issue_late_b_q;
     if (!issue_valid_q) begin
       slot_word[0].valid = 1'b0;
       slot_word[1].valid = 1'b0;
@@ -213,21 +216,19 @@ module sbr_level_update
 
   // The freeze terms are formed straight from the JM registers, apart from
   // the slot words, and the thresholds are looked up by bank instead of
-  // decoding the writes. A level and its read candidate name the same word
-  // whenever the level is valid, so rows that differ also rule out a shared
-  // word.
+  // decoding the writes. The bank and row compares of the two levels are
+  // made at ORET, so the freeze meets no compare.
   logic write_a;
   logic write_b;
 
   always_comb begin
-    issue_late = issue_valid_q && issue_read_a_q.valid && issue_read_b_q.valid && read_bank_a == read_bank_b
-                 && read_row_a != read_row_b
-                 && (issue_read_b_first_q ? issue_decision_q.level_a.valid : issue_decision_q.level_b.valid);
+    issue_late = issue_valid_q && ((issue_late_a_q && issue_decision_q.level_a.valid)
+                                   || (issue_late_b_q && issue_decision_q.level_b.valid));
 
     write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
     write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
     crowded = ahead_full_q || (write_a && ahead_at_q[bank_a][1]) || (write_b && ahead_at_q[bank_b][1])
-              || (write_a && write_b && bank_a == bank_b && row_a != row_b && ahead_at_q[bank_a][0]);
+              || (write_a && write_b && issue_clash_q && ahead_at_q[bank_a][0]);
   end
 
   assign freeze = oret_valid && (issue_late || crowded);

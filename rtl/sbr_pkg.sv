@@ -153,6 +153,7 @@ package sbr_pkg;
     logic          fill_ok;      // 0 < f <= q
     logic          agree;        // modify: same price and quantity
     logic          moved;        // modify: new price
+    logic          ticks_clash;  // modify: old and new tick in one level bank at different rows
   } lane_result_t;
 
   typedef struct packed {

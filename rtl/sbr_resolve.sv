@@ -15,7 +15,8 @@ module sbr_resolve
   output decision_t         decision,
   output level_read_t       read_a,
   output level_read_t       read_b,
-  output logic              read_b_first
+  output logic              read_b_first,
+  output logic              levels_clash
 );
 
   // SPLIT CARRY
@@ -330,6 +331,23 @@ module sbr_resolve
       read_a.valid = 1'b0;
       read_b.valid = 1'b0;
     end
+  end
+
+  // LEVEL CLASH
+  // Both read candidates, and both levels when the event writes both, lie in
+  // one level bank at different rows. The levels of an event name the same
+  // words as its read candidates, and a modify keeps its instrument and side,
+  // so its ticks decide alone. This goes to the ORET freeze of the next
+  // cycle, which then needs no compare.
+  always_comb begin
+    levels_clash = 1'b0;
+    if (slot.op == OP_MODIFY)
+      levels_clash = first.ticks_clash;
+    else if (slot.op == OP_FILL && !slot.split_second)
+      levels_clash = level_bank(first.record.instrument, first.old_tick)
+                     == level_bank(second.record.instrument, second.old_tick)
+                     && level_row(first.record.instrument, first.record.side, first.old_tick)
+                     != level_row(second.record.instrument, second.record.side, second.old_tick);
   end
 
   // CARRY REGISTER
