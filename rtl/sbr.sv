@@ -51,6 +51,7 @@ module sbr
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
+  logic [FILL_LANES-1:0][7:0]      order_write_banks;
   order_posted_t [FILL_LANES-1:0]  order_posteds;
   order_waiting_t [FILL_LANES-1:0] order_waits;
   logic [FILL_LANES-1:0]           wait_nexts;
@@ -236,7 +237,7 @@ module sbr
       deposit_row = order_writes[0].row;
       deposit_data = order_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
-        if (order_writes[l].valid && order_writes[l].bank == 3'(i)) begin
+        if (order_write_banks[l][i]) begin
           deposit_valid = 1'b1;
           deposit_row = order_writes[l].row;
           deposit_data = order_writes[l].data;
@@ -363,6 +364,7 @@ module sbr
       .journal_write (journal_writes[l]),
       .reject        (reject),
       .order_write   (order_writes[l]),
+      .write_banks   (order_write_banks[l]),
       .order_posted  (order_posteds[l])
     );
   end
@@ -373,6 +375,7 @@ module sbr
   level_read_t  oret_read_b;
   logic         oret_read_b_first;
   logic         oret_levels_clash;
+  logic [2:0]   oret_bank_b;
   lane_result_t first_result;
   lane_result_t second_result;
 
@@ -394,7 +397,8 @@ module sbr
     .read_a       (oret_read_a),
     .read_b       (oret_read_b),
     .read_b_first (oret_read_b_first),
-    .levels_clash (oret_levels_clash)
+    .levels_clash (oret_levels_clash),
+    .bank_b       (oret_bank_b)
   );
 
   // LEVEL BANKS AND SLOTS
@@ -425,6 +429,7 @@ module sbr
     .oret_read_b  (oret_read_b),
     .oret_read_b_first(oret_read_b_first),
     .oret_levels_clash(oret_levels_clash),
+    .oret_bank_b  (oret_bank_b),
     .buffer_next  (level_buffer_next),
     .freeze       (freeze),
     .near         (near),

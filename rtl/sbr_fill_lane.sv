@@ -34,6 +34,7 @@ module sbr_fill_lane
   // LCHK
   input  logic                             reject,
   output order_write_t                     order_write,
+  output logic [7:0]                       write_banks,      // the bank of the order write, decoded
   output order_posted_t                    order_posted
 );
 
@@ -261,6 +262,8 @@ module sbr_fill_lane
     result.new_in_window = new_place[result.way][6];
     result.new_tick = new_place[result.way][5:0];
     result.ticks_clash = clash[result.way];
+    for (int i = 0; i < 2; i++)
+      result.way_key[i] = {way_record[i].instrument, way_record[i].side, way_record[i].price};
 
     // QUANTITY CHECKS
     result.fill_ok = fill_fits[result.way];
@@ -452,20 +455,26 @@ module sbr_fill_lane
   end
 
   // The refusal is registered for each half, against the way that the
-  // write takes.
+  // write takes, and the bank is decoded ahead of the bank ports' selects.
   logic [1:0] refused_q;
+  logic [7:0] write_banks_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       write_valid_q <= 1'b0;
       refused_q <= '0;
+      write_banks_q <= '0;
     end
     else begin
       write_valid_q <= wait_taken_q;
       for (int h = 0; h < 2; h++)
         refused_q[h] <= reject && wait_way_q == 1'(h);
+      for (int b = 0; b < 8; b++)
+        write_banks_q[b] <= wait_taken_q && wait_bank_q == 3'(b);
     end
   end
+
+  assign write_banks = write_banks_q;
 
   always_comb begin
     for (int h = 0; h < 2; h++)

@@ -12,6 +12,7 @@ module sbr_level_update
   input  level_read_t           oret_read_b,
   input  logic                  oret_read_b_first,
   input  logic                  oret_levels_clash,
+  input  logic [2:0]            oret_bank_b,
   input  logic [7:0][2:0]       buffer_next,
   output logic                  freeze,
   output logic                  near,
@@ -70,6 +71,8 @@ module sbr_level_update
   logic        issue_late_a_q;    // level A is read late if it is used
   logic        issue_late_b_q;
   logic        issue_clash_q;
+  logic [7:0]  issue_hot_a_q;     // banks of the levels, for the freeze
+  logic [7:0]  issue_hot_b_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -86,7 +89,11 @@ module sbr_level_update
     issue_read_bank_a_q <= level_bank(oret_read_a.instrument, oret_read_a.tick);
     issue_read_bank_b_q <= level_bank(oret_read_b.instrument, oret_read_b.tick);
     issue_bank_a_q <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
-    issue_bank_b_q <= level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
+    issue_bank_b_q <= oret_bank_b;
+    for (int k = 0; k < 8; k++) begin
+      issue_hot_a_q[k] <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick) == 3'(k);
+      issue_hot_b_q[k] <= oret_bank_b == 3'(k);
+    end
     issue_late_a_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && oret_read_b_first;
     issue_late_b_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && !oret_read_b_first;
     issue_clash_q <= oret_levels_clash;
@@ -215,20 +222,27 @@ module sbr_level_update
   end
 
   // The freeze terms are formed straight from the JM registers, apart from
-  // the slot words, and the thresholds are looked up by bank instead of
-  // decoding the writes. The bank and row compares of the two levels are
-  // made at ORET, so the freeze meets no compare.
+  // the slot words. The bank and row compares of the two levels are made at
+  // ORET, and the thresholds are picked by banks decoded there, so the
+  // freeze meets no compare.
   logic write_a;
   logic write_b;
+  logic [1:0] at_a;
+  logic [1:0] at_b;
 
   always_comb begin
     issue_late = issue_valid_q && ((issue_late_a_q && issue_decision_q.level_a.valid)
                                    || (issue_late_b_q && issue_decision_q.level_b.valid));
 
+    at_a = '0;
+    at_b = '0;
+    for (int k = 0; k < 8; k++) begin
+      at_a = at_a | (ahead_at_q[k] & {2{issue_hot_a_q[k]}});
+      at_b = at_b | (ahead_at_q[k] & {2{issue_hot_b_q[k]}});
+    end
     write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
     write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
-    crowded = ahead_full_q || (write_a && ahead_at_q[bank_a][1]) || (write_b && ahead_at_q[bank_b][1])
-              || (write_a && write_b && issue_clash_q && ahead_at_q[bank_a][0]);
+    crowded = ahead_full_q || (write_a && at_a[1]) || (write_b && at_b[1]) || (write_a && write_b && issue_clash_q && at_a[0]);
   end
 
   assign freeze = oret_valid && (issue_late || crowded);

@@ -154,6 +154,7 @@ package sbr_pkg;
     logic          agree;        // modify: same price and quantity
     logic          moved;        // modify: new price
     logic          ticks_clash;  // modify: old and new tick in one level bank at different rows
+    logic [1:0][21:0] way_key;   // instrument, side and price of each way
   } lane_result_t;
 
   typedef struct packed {

@@ -16,7 +16,8 @@ module sbr_resolve
   output level_read_t       read_a,
   output level_read_t       read_b,
   output logic              read_b_first,
-  output logic              levels_clash
+  output logic              levels_clash,
+  output logic [2:0]        bank_b        // of level B whenever it is valid
 );
 
   // SPLIT CARRY
@@ -44,12 +45,12 @@ module sbr_resolve
   endfunction
 
   function automatic logic [2:0] second_fill_code(input lane_result_t r, input logic reference_found,
-                                                  input logic [4:0] reference_instrument, input logic reference_side);
+                                                  input logic other_book);
     if (!r.found)
       return FILL2_NOT_FOUND;
     else if (!r.fill_ok)
       return FILL2_FORMAT;
-    else if (reference_found && (r.record.instrument != reference_instrument || r.record.side != reference_side))
+    else if (reference_found && other_book)
       return FILL2_OTHER_BOOK;
     else if (r.pending || r.entry_free)
       return FILL2_APPLIED;
@@ -79,14 +80,31 @@ module sbr_resolve
   assign add_in_window = add_place[6];
   assign add_tick = add_place[5:0];
 
+  // FILL PAIR
+  // The two records of a fill beat are compared for all four pairs of ways,
+  // in parallel with the tag compares, and the ways select the outcome.
+  logic [1:0][1:0] book_same;
+  logic [1:0][1:0] price_same;
+  logic            book_match;
+  logic            level_match;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2; j++) begin
+        book_same[i][j] = first.way_key[i][21:16] == second.way_key[j][21:16];
+        price_same[i][j] = first.way_key[i][15:0] == second.way_key[j][15:0];
+      end
+    book_match = book_same[first.way][second.way];
+    level_match = book_match && price_same[first.way][second.way];
+  end
+
   // DECISION
   logic [3:0]  first_status;
   logic [2:0]  second_code;
   logic        first_apply;
   logic        second_apply;
   logic        reference_found;
-  logic [4:0]  reference_instrument;
-  logic        reference_side;
+  logic        other_book;
   logic        live;
   logic        move;
   logic [19:0] restore;
@@ -101,15 +119,13 @@ module sbr_resolve
     first_apply = first_status == ST_APPLIED || first_status == ST_UNJOURNALED;
     if (slot.split_second) begin
       reference_found = carry_q.found;
-      reference_instrument = carry_q.instrument;
-      reference_side = carry_q.side;
+      other_book = second.record.instrument != carry_q.instrument || second.record.side != carry_q.side;
     end
     else begin
       reference_found = first.found;
-      reference_instrument = first.record.instrument;
-      reference_side = first.record.side;
+      other_book = !book_match;
     end
-    second_code = second_fill_code(second, reference_found, reference_instrument, reference_side);
+    second_code = second_fill_code(second, reference_found, other_book);
     second_apply = second_code == FILL2_APPLIED || second_code == FILL2_UNJOURNALED;
     live = first.found && slot.quantity != '0;
     move = first.moved;
@@ -254,8 +270,7 @@ module sbr_resolve
           second_level = fill_level(second, second_action.fill, slot.access1.quantity);
           // Levels in the window are compared by price, which does not wait
           // for the window subtract.
-          if (first_level.valid && second_level.valid && first_level.instrument == second_level.instrument
-              && first_level.side == second_level.side && first_level.price == second_level.price) begin
+          if (first_level.valid && second_level.valid && level_match) begin
             first_level.extra = slot.access1.quantity;
             second_level = '0;
           end
@@ -331,6 +346,16 @@ module sbr_resolve
       read_a.valid = 1'b0;
       read_b.valid = 1'b0;
     end
+  end
+
+  // The bank of level B is formed from its geometry before a fill pair is
+  // merged, since the merge only clears a level that is then not valid.
+  always_comb begin
+    bank_b = '0;
+    if (slot.op == OP_MODIFY)
+      bank_b = level_bank(first.record.instrument, first.new_tick);
+    else if (slot.op == OP_FILL && !slot.split_second)
+      bank_b = level_bank(second.record.instrument, second.old_tick);
   end
 
   // LEVEL CLASH
