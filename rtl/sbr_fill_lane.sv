@@ -262,8 +262,10 @@ module sbr_fill_lane
     result.new_in_window = new_place[result.way][6];
     result.new_tick = new_place[result.way][5:0];
     result.ticks_clash = clash[result.way];
-    for (int i = 0; i < 2; i++)
+    for (int i = 0; i < 2; i++) begin
       result.way_key[i] = {way_record[i].instrument, way_record[i].side, way_record[i].price};
+      result.way_tick[i] = old_place[i][5:0];
+    end
 
     // QUANTITY CHECKS
     result.fill_ok = fill_fits[result.way];

@@ -68,8 +68,6 @@ module sbr_level_update
   logic [2:0]  issue_read_bank_b_q;
   logic [2:0]  issue_bank_a_q;
   logic [2:0]  issue_bank_b_q;
-  logic        issue_late_a_q;    // level A is read late if it is used
-  logic        issue_late_b_q;
   logic        issue_clash_q;
   logic [7:0]  issue_hot_a_q;     // banks of the levels, for the freeze
   logic [7:0]  issue_hot_b_q;
@@ -94,8 +92,6 @@ module sbr_level_update
       issue_hot_a_q[k] <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick) == 3'(k);
       issue_hot_b_q[k] <= oret_bank_b == 3'(k);
     end
-    issue_late_a_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && oret_read_b_first;
-    issue_late_b_q <= oret_read_a.valid && oret_read_b.valid && oret_levels_clash && !oret_read_b_first;
     issue_clash_q <= oret_levels_clash;
   end
 
@@ -108,6 +104,8 @@ module sbr_level_update
   logic [2:0]  read_bank_b;
   logic [7:0]  read_row_a;
   logic [7:0]  read_row_b;
+  logic        late_a;        // level A is read late if it is used
+  logic        late_b;
 
   always_comb begin
     read_a = issue_read_a_q;
@@ -120,6 +118,8 @@ module sbr_level_update
     read_bank_b = issue_read_bank_b_q;
     read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
     read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
+    late_a = issue_read_a_q.valid && issue_read_b_q.valid && issue_clash_q && issue_read_b_first_q;
+    late_b = issue_read_a_q.valid && issue_read_b_q.valid && issue_clash_q && !issue_read_b_first_q;
   end
 
   // JM WORD SLOTS
@@ -144,8 +144,8 @@ module sbr_level_update
     slot_word[1] = {issue_decision_q.level_b.valid && !same_word, issue_decision_q.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
-    slot_word[0].late = issue_late_a_q;
-    slot_word[1].late = issue_late_b_q;
+    slot_word[0].late = late_a;
+    slot_word[1].late = late_b;
     if (!issue_valid_q) begin
       slot_word[0].valid = 1'b0;
       slot_word[1].valid = 1'b0;
@@ -231,8 +231,8 @@ module sbr_level_update
   logic [1:0] at_b;
 
   always_comb begin
-    issue_late = issue_valid_q && ((issue_late_a_q && issue_decision_q.level_a.valid)
-                                   || (issue_late_b_q && issue_decision_q.level_b.valid));
+    issue_late = issue_valid_q && ((late_a && issue_decision_q.level_a.valid)
+                                   || (late_b && issue_decision_q.level_b.valid));
 
     at_a = '0;
     at_b = '0;
@@ -398,15 +398,6 @@ module sbr_level_update
     return plan;
   endfunction
 
-  // The checked level of a word forwarded from LUPD is compared here, since
-  // no bank holds that word yet.
-  function automatic logic check_fails(input level_t level, input level_check_t check);
-    logic [24:0] beyond;
-    logic [24:0] restored;
-    beyond = {1'b0, level.quantity} + {1'b0, check.change};
-    restored = {1'b0, level.quantity} + {5'b0, check.restore};
-    return (check.gain && level.count == 8'hFF) || (restored[24] ? check.clipped_fails : check.rises && beyond[24]);
-  endfunction
 
   // A level counts as near at 240 orders or 2,097,152 contracts. An event
   // changes a level by at most one order and 2,097,150 contracts, and DEC
@@ -423,36 +414,115 @@ module sbr_level_update
   logic [63:0] check_word [2];
   logic        check_saturated;
 
-  // The word of a slot is one AND-OR over the banks and the LUPD results,
-  // and its selects come from registers.
-  logic [1:0] forward [2];
+  // WORD SELECTS, one cycle ahead
+  // The slots that enter LCHK are compared with those that enter LUPD at the
+  // same edge, and the selects are registered together with the bound check
+  // outcome of the LUPD result, so that the word of a slot is one AND-OR
+  // over the banks and the LUPD results with selects from registers.
+  word_slot_t  lupd_slot_next [2];
+  word_slot_t  check_slot_next [2];
+  logic        check_in_slot_next;
+  logic        lupd_valid_next;
+  logic        reject_next;
+  logic [1:0]  forward_next [2];
+  logic [1:0]  check_forward_next;
+  logic [1:0]  taken_select_q [2];    // slot, LUPD result
+  logic [1:0]  kept_select_q [2];
+  logic [7:0]  bank_select_q [2];
+  logic [1:0]  check_taken_q;         // for the checked slot
+  logic [1:0]  check_kept_q;
+  logic        check_forward_q;
+
+  function automatic logic [1:0] forward_pick(input logic [1:0] forward);
+    return {forward[1], forward == 2'b01};
+  endfunction
+
+  always_comb begin
+    lupd_valid_next = check_valid_q || check_replay_q;
+    reject_next = check_replay_q ? lupd_reject_q : reject;
+    for (int p = 0; p < 2; p++) begin
+      lupd_slot_next[p] = (!check_replay_q || check_slot_q[p].late) ? check_slot_q[p] : lupd_slot_q[p];
+      if (check_replay_q && !check_slot_q[p].late)
+        lupd_slot_next[p].writer = 1'b0;
+      if (check_replay_q)
+        lupd_slot_next[p].late = 1'b0;
+      check_slot_next[p] = check_replay_next ? check_slot_q[p] : slot_word[p];
+    end
+    check_in_slot_next = check_replay_next ? check_in_slot_q : !checked_a && b_in_slot;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 2; p++)
+        forward_next[s][p] = lupd_valid_next && lupd_slot_next[p].valid && lupd_slot_next[p].writer
+                             && !lupd_slot_next[p].late && lupd_slot_next[p].bank == check_slot_next[s].bank
+                             && lupd_slot_next[p].row == check_slot_next[s].row;
+    check_forward_next = check_in_slot_next ? forward_next[1] : forward_next[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_select_q <= '{default: '0};
+      kept_select_q <= '{default: '0};
+      check_taken_q <= '0;
+      check_kept_q <= '0;
+      check_forward_q <= 1'b0;
+    end
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        taken_select_q[s] <= forward_pick(forward_next[s]) & {2{!reject_next}};
+        kept_select_q[s] <= forward_pick(forward_next[s]) & {2{reject_next}};
+      end
+      check_taken_q <= forward_pick(check_forward_next) & {2{!reject_next}};
+      check_kept_q <= forward_pick(check_forward_next) & {2{reject_next}};
+      check_forward_q <= check_forward_next != '0;
+    end
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 8; k++)
+        bank_select_q[s][k] <= forward_next[s] == '0 && check_slot_next[s].bank == 3'(k);
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
+      check_word[s] = '0;
       for (int p = 0; p < 2; p++)
-        forward[s][p] = lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
-                        && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row;
-      check_word[s] = (lupd_word[1] & {64{forward[s][1]}}) | (lupd_word[0] & {64{forward[s] == 2'b01}});
+        check_word[s] = check_word[s] | (lupd_taken_q[p] & {64{taken_select_q[s][p]}})
+                        | (lupd_kept_q[p] & {64{kept_select_q[s][p]}});
       for (int k = 0; k < 8; k++)
-        check_word[s] = check_word[s] | (read_data[k] & {64{forward[s] == '0 && check_slot_q[s].bank == 3'(k)}});
+        check_word[s] = check_word[s] | (read_data[k] & {64{bank_select_q[s][k]}});
     end
   end
 
   // BOUND CHECK
   // A checked word read from a bank is compared in that bank. A forwarded
-  // word comes from the LUPD registers, early enough to be compared here.
-  logic [1:0]  check_forward;
+  // word comes from the LUPD registers and is compared here.
   logic [63:0] forward_word;
+  level_t      forward_level;
+  logic        forward_beyond;
+  logic        forward_saturates;
   logic        forward_fail;
 
   always_comb begin
-    check_forward = check_in_slot_q ? forward[1] : forward[0];
-    forward_word = check_forward[1] ? lupd_word[1] : lupd_word[0];
-    forward_fail = check_present_q && check_fails(level_half(forward_word, check_level_q.half), check_level_q);
+    forward_word = '0;
+    for (int p = 0; p < 2; p++)
+      forward_word = forward_word | (lupd_taken_q[p] & {64{check_taken_q[p]}}) | (lupd_kept_q[p] & {64{check_kept_q[p]}});
+    forward_level = level_half(forward_word, check_level_q.half);
   end
 
+  sbr_level_carry u_forward_beyond (
+    .a    (forward_level.quantity),
+    .b    (check_level_q.change),
+    .carry(forward_beyond)
+  );
+
+  sbr_level_carry u_forward_saturates (
+    .a    (forward_level.quantity),
+    .b    ({4'b0, check_level_q.restore}),
+    .carry(forward_saturates)
+  );
+
+  assign forward_fail = check_present_q
+                        && ((check_level_q.gain && forward_level.count == 8'hFF)
+                            || (forward_saturates ? check_level_q.clipped_fails : check_level_q.rises && forward_beyond));
   assign check_here = check_here_q;
-  assign reject = check_valid_q && check_decision_q.bound_check && (check_forward != '0 ? forward_fail : check_fail != '0);
+  assign reject = check_valid_q && check_decision_q.bound_check && (check_forward_q ? forward_fail : check_fail != '0);
 
   // SLOT RESULTS
   // Each half of a slot's word meets at most one level, so two levels in one
@@ -542,13 +612,8 @@ module sbr_level_update
     if (!check_replay_q)
       lupd_reject_q <= reject;
     lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
+    lupd_slot_q <= lupd_slot_next;
     for (int s = 0; s < 2; s++) begin
-      if (!check_replay_q || check_slot_q[s].late)
-        lupd_slot_q[s] <= check_slot_q[s];
-      else
-        lupd_slot_q[s].writer <= 1'b0;
-      if (check_replay_q)
-        lupd_slot_q[s].late <= 1'b0;
       for (int h = 0; h < 2; h++)
         lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
     end
@@ -627,12 +692,27 @@ module sbr_level_update
     end
   end
 
-  // Row and data go to every bank, and only the valid is decoded.
+  // Data go to every bank. Each bank takes its valid and row from registers
+  // of its own, which load only for a write to that bank, so that the row
+  // compares of the eight buffers share no net.
+  logic [7:0][1:0]      deposit_valid_q;
+  logic [7:0][1:0][7:0] deposit_row_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 2; s++) begin
+        deposit_valid_q[k][s] <= !reset && lupd_valid_next && lupd_slot_next[s].valid && lupd_slot_next[s].writer
+                                 && !lupd_slot_next[s].late && lupd_slot_next[s].bank == 3'(k);
+        if (lupd_slot_next[s].bank == 3'(k))
+          deposit_row_q[k][s] <= lupd_slot_next[s].row;
+      end
+  end
+
   always_comb begin
     for (int k = 0; k < 8; k++)
       for (int s = 0; s < 2; s++) begin
-        deposit_valid[k][s] = lupd_deposit[s] && lupd_slot_q[s].bank == 3'(k);
-        deposit_row[k][s] = lupd_slot_q[s].row;
+        deposit_valid[k][s] = deposit_valid_q[k][s];
+        deposit_row[k][s] = deposit_row_q[k][s];
         deposit_data[k][s] = final_word[s];
       end
   end

@@ -155,6 +155,7 @@ package sbr_pkg;
     logic          moved;        // modify: new price
     logic          ticks_clash;  // modify: old and new tick in one level bank at different rows
     logic [1:0][21:0] way_key;   // instrument, side and price of each way
+    logic [1:0][5:0] way_tick;   // tick of each way's record in the window
   } lane_result_t;
 
   typedef struct packed {

@@ -85,14 +85,25 @@ module sbr_resolve
   // in parallel with the tag compares, and the ways select the outcome.
   logic [1:0][1:0] book_same;
   logic [1:0][1:0] price_same;
+  logic [1:0][1:0] pair_clash;
   logic            book_match;
   logic            level_match;
+
+  function automatic logic [10:0] way_word(input lane_result_t r, input int i);
+    return {level_bank(r.way_key[i][21:17], r.way_tick[i]), level_row(r.way_key[i][21:17], r.way_key[i][16], r.way_tick[i])};
+  endfunction
+
+  logic [10:0] first_word;
+  logic [10:0] second_word;
 
   always_comb begin
     for (int i = 0; i < 2; i++)
       for (int j = 0; j < 2; j++) begin
+        first_word = way_word(first, i);
+        second_word = way_word(second, j);
         book_same[i][j] = first.way_key[i][21:16] == second.way_key[j][21:16];
         price_same[i][j] = first.way_key[i][15:0] == second.way_key[j][15:0];
+        pair_clash[i][j] = first_word[10:8] == second_word[10:8] && first_word[7:0] != second_word[7:0];
       end
     book_match = book_same[first.way][second.way];
     level_match = book_match && price_same[first.way][second.way];
@@ -369,10 +380,7 @@ module sbr_resolve
     if (slot.op == OP_MODIFY)
       levels_clash = first.ticks_clash;
     else if (slot.op == OP_FILL && !slot.split_second)
-      levels_clash = level_bank(first.record.instrument, first.old_tick)
-                     == level_bank(second.record.instrument, second.old_tick)
-                     && level_row(first.record.instrument, first.record.side, first.old_tick)
-                     != level_row(second.record.instrument, second.record.side, second.old_tick);
+      levels_clash = pair_clash[first.way][second.way];
   end
 
   // CARRY REGISTER
