@@ -56,6 +56,7 @@ module sbr
   order_waiting_t [FILL_LANES-1:0] order_waits;
   logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
+  logic [FILL_LANES-1:0][3:0]      journal_write_banks;
 
   // INGRESS
   logic         head_valid;
@@ -283,7 +284,7 @@ module sbr
       deposit_row = journal_writes[0].row;
       deposit_data = journal_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
-        if (journal_writes[l].valid && journal_writes[l].bank == 2'(i)) begin
+        if (journal_write_banks[l][i]) begin
           deposit_valid = 1'b1;
           deposit_row = journal_writes[l].row;
           deposit_data = journal_writes[l].data;
@@ -322,6 +323,7 @@ module sbr
   logic [FILL_LANES-1:0][10:0]   jm_targets;
   logic [FILL_LANES-1:0][10:0]   waiting_targets;
   decision_t                     jm_decision;
+  logic                          jm_merge;
 
   for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
     access_t access;
@@ -362,6 +364,7 @@ module sbr
       .order_wait    (order_waits[l]),
       .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
+      .journal_banks (journal_write_banks[l]),
       .reject        (reject),
       .order_write   (order_writes[l]),
       .write_banks   (order_write_banks[l]),
@@ -376,6 +379,7 @@ module sbr
   logic         oret_read_b_first;
   logic         oret_levels_clash;
   logic [2:0]   oret_bank_b;
+  logic         oret_merge;
   lane_result_t first_result;
   lane_result_t second_result;
 
@@ -398,7 +402,8 @@ module sbr
     .read_b       (oret_read_b),
     .read_b_first (oret_read_b_first),
     .levels_clash (oret_levels_clash),
-    .bank_b       (oret_bank_b)
+    .bank_b       (oret_bank_b),
+    .merge        (oret_merge)
   );
 
   // LEVEL BANKS AND SLOTS
@@ -430,6 +435,7 @@ module sbr
     .oret_read_b_first(oret_read_b_first),
     .oret_levels_clash(oret_levels_clash),
     .oret_bank_b  (oret_bank_b),
+    .oret_merge   (oret_merge),
     .buffer_next  (level_buffer_next),
     .freeze       (freeze),
     .near         (near),
@@ -481,6 +487,7 @@ module sbr
       jm_slot.valid <= oret_slot.valid && !freeze;
     jm_slot[$bits(slot_t)-2:0] <= oret_slot[$bits(slot_t)-2:0];
     jm_decision <= oret_decision;
+    jm_merge <= oret_merge;
   end
 
   always_comb begin
@@ -497,8 +504,8 @@ module sbr
     jm_report.side = jm_decision.side;
     jm_report.a_valid = jm_decision.level_a.valid;
     jm_report.a_price = jm_decision.level_a.price;
-    jm_report.b_valid = jm_decision.level_b.valid;
-    jm_report.b_price = jm_decision.level_b.price;
+    jm_report.b_valid = jm_decision.level_b.valid && !jm_merge;
+    jm_report.b_price = jm_merge ? '0 : jm_decision.level_b.price;
     jm_report.same_level = jm_decision.same_level;
     jm_report.order_id = order_id({jm_decision.tag, jm_slot.access0.row, jm_slot.access0.bank});
     jm_report.cfg_address = jm_slot.cfg_address;

@@ -31,6 +31,7 @@ module sbr_fill_lane
   output order_waiting_t                   order_wait,
   output logic                             wait_next,        // a waiting write in the next cycle
   output journal_write_t                   journal_write,
+  output logic [3:0]                       journal_banks,    // the bank of the journal write, decoded
   // LCHK
   input  logic                             reject,
   output order_write_t                     order_write,
@@ -345,7 +346,8 @@ module sbr_fill_lane
     .quantity_filled  (quantity_filled),
     .quantity_restored(quantity_restored),
     .remainder        (remainder),
-    .journal_write    (journal_write)
+    .journal_write    (journal_write),
+    .write_banks      (journal_banks)
   );
 
   // JM RECORD UPDATE

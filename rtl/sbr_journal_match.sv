@@ -22,7 +22,8 @@ module sbr_journal_match
   output logic [19:0]    quantity_filled,
   output logic [19:0]    quantity_restored,
   output logic [19:0]    remainder,
-  output journal_write_t journal_write
+  output journal_write_t journal_write,
+  output logic [3:0]     write_banks       // the bank of the journal write, decoded
 );
 
   journal_entry_t entry_old;
@@ -72,6 +73,7 @@ module sbr_journal_match
   );
 
   logic        write_valid_q;
+  logic [3:0]  write_banks_q;
   logic [1:0]  write_bank_q;
   logic [7:0]  write_row_q;
   logic [63:0] write_data_q;
@@ -83,12 +85,18 @@ module sbr_journal_match
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       write_valid_q <= 1'b0;
-    else
+      write_banks_q <= '0;
+    end
+    else begin
       write_valid_q <= active && write;
+      for (int j = 0; j < 4; j++)
+        write_banks_q[j] <= active && write && journal_bank == 2'(j);
+    end
   end
 
   assign journal_write = {write_valid_q, write_bank_q, write_row_q, write_data_q};
+  assign write_banks = write_banks_q;
 
 endmodule

@@ -13,6 +13,7 @@ module sbr_level_update
   input  logic                  oret_read_b_first,
   input  logic                  oret_levels_clash,
   input  logic [2:0]            oret_bank_b,
+  input  logic                  oret_merge,
   input  logic [7:0][2:0]       buffer_next,
   output logic                  freeze,
   output logic                  near,
@@ -61,6 +62,8 @@ module sbr_level_update
   // the freeze.
   logic        issue_valid_q;
   decision_t   issue_decision_q;
+  logic        issue_merge_q;
+  decision_t   issue_decision;       // with a fill pair merged
   level_read_t issue_read_a_q;
   level_read_t issue_read_b_q;
   logic        issue_read_b_first_q;
@@ -81,6 +84,7 @@ module sbr_level_update
 
   always_ff @(posedge clk) begin
     issue_decision_q <= oret_decision;
+    issue_merge_q <= oret_merge;
     issue_read_a_q <= oret_read_a;
     issue_read_b_q <= oret_read_b;
     issue_read_b_first_q <= oret_read_b_first;
@@ -94,6 +98,8 @@ module sbr_level_update
     end
     issue_clash_q <= oret_levels_clash;
   end
+
+  assign issue_decision = merged_levels(issue_decision_q, issue_merge_q);
 
   // JM LEVEL READS
   // Both candidate words are read. When they share a bank the one named
@@ -134,14 +140,14 @@ module sbr_level_update
   always_comb begin
     bank_a = issue_bank_a_q;
     bank_b = issue_bank_b_q;
-    row_a = level_row(issue_decision_q.level_a.instrument, issue_decision_q.level_a.side, issue_decision_q.level_a.tick);
-    row_b = level_row(issue_decision_q.level_b.instrument, issue_decision_q.level_b.side, issue_decision_q.level_b.tick);
-    same_word = issue_decision_q.level_a.valid && issue_decision_q.level_b.valid && bank_a == bank_b && row_a == row_b;
+    row_a = level_row(issue_decision.level_a.instrument, issue_decision.level_a.side, issue_decision.level_a.tick);
+    row_b = level_row(issue_decision.level_b.instrument, issue_decision.level_b.side, issue_decision.level_b.tick);
+    same_word = issue_decision.level_a.valid && issue_decision.level_b.valid && bank_a == bank_b && row_a == row_b;
     b_in_slot = !same_word;
 
-    slot_word[0] = {issue_decision_q.level_a.valid,
-                    issue_decision_q.level_a.writer || (same_word && issue_decision_q.level_b.writer), 1'b0, bank_a, row_a};
-    slot_word[1] = {issue_decision_q.level_b.valid && !same_word, issue_decision_q.level_b.writer, 1'b0, bank_b, row_b};
+    slot_word[0] = {issue_decision.level_a.valid,
+                    issue_decision.level_a.writer || (same_word && issue_decision.level_b.writer), 1'b0, bank_a, row_a};
+    slot_word[1] = {issue_decision.level_b.valid && !same_word, issue_decision.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
     slot_word[0].late = late_a;
@@ -231,8 +237,8 @@ module sbr_level_update
   logic [1:0] at_b;
 
   always_comb begin
-    issue_late = issue_valid_q && ((late_a && issue_decision_q.level_a.valid)
-                                   || (late_b && issue_decision_q.level_b.valid));
+    issue_late = issue_valid_q && ((late_a && issue_decision.level_a.valid)
+                                   || (late_b && issue_decision.level_b.valid));
 
     at_a = '0;
     at_b = '0;
@@ -240,8 +246,8 @@ module sbr_level_update
       at_a = at_a | (ahead_at_q[k] & {2{issue_hot_a_q[k]}});
       at_b = at_b | (ahead_at_q[k] & {2{issue_hot_b_q[k]}});
     end
-    write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
-    write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
+    write_a = issue_valid_q && issue_decision.level_a.valid && issue_decision.level_a.writer;
+    write_b = issue_valid_q && issue_decision.level_b.valid && issue_decision.level_b.writer;
     crowded = ahead_full_q || (write_a && at_a[1]) || (write_b && at_b[1]) || (write_a && write_b && issue_clash_q && at_a[0]);
   end
 
@@ -310,21 +316,21 @@ module sbr_level_update
   logic [2:0]   checked_bank;
 
   always_comb begin
-    plan_a = level_plan(issue_decision_q.level_a);
-    plan_b = level_plan(issue_decision_q.level_b);
-    checked_a = issue_decision_q.level_a.valid && issue_decision_q.level_a.checked;
-    checked_b = issue_decision_q.level_b.valid && issue_decision_q.level_b.checked;
+    plan_a = level_plan(issue_decision.level_a);
+    plan_b = level_plan(issue_decision.level_b);
+    checked_a = issue_decision.level_a.valid && issue_decision.level_a.checked;
+    checked_b = issue_decision.level_b.valid && issue_decision.level_b.checked;
     if (checked_a)
-      checked = {issue_decision_q.level_a.tick[0], plan_a.change[23:0], plan_a.rises,
-                 issue_decision_q.level_a.restore, issue_decision_q.level_a.gain, plan_a.clipped_fails};
+      checked = {issue_decision.level_a.tick[0], plan_a.change[23:0], plan_a.rises,
+                 issue_decision.level_a.restore, issue_decision.level_a.gain, plan_a.clipped_fails};
     else
-      checked = {issue_decision_q.level_b.tick[0], plan_b.change[23:0], plan_b.rises,
-                 issue_decision_q.level_b.restore, issue_decision_q.level_b.gain, plan_b.clipped_fails};
+      checked = {issue_decision.level_b.tick[0], plan_b.change[23:0], plan_b.rises,
+                 issue_decision.level_b.restore, issue_decision.level_b.gain, plan_b.clipped_fails};
     checked_bank = checked_a ? bank_a : bank_b;
   end
 
   always_ff @(posedge check_clk) begin
-    check_decision_q <= issue_decision_q;
+    check_decision_q <= issue_decision;
     check_plan_q[0] <= plan_a;
     check_plan_q[1] <= plan_b;
     check_b_in_slot_q <= b_in_slot;
@@ -643,9 +649,18 @@ module sbr_level_update
     assign lupd_kept_q[s] = kept_q;
   end
 
+  // The outcome is registered once more for each slot, which splits the
+  // select fan-out. A slot without a level holds one word in both results.
+  logic [1:0] lupd_kept_select_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      lupd_kept_select_q[s] <= reject_next && check_slot_q[s].valid;
+  end
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      lupd_word[s] = lupd_reject_q ? lupd_kept_q[s] : lupd_taken_q[s];
+      lupd_word[s] = lupd_kept_select_q[s] ? lupd_kept_q[s] : lupd_taken_q[s];
       lupd_deposit[s] = lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer && !lupd_slot_q[s].late;
     end
   end

@@ -221,6 +221,18 @@ package sbr_pkg;
     logic [20:0] tag;            // tag of the order of a TIMEOUT beat
   } decision_t;
 
+  // Two fills of a beat at one level are applied as one, with the second
+  // quantity taken as extra.
+  function automatic decision_t merged_levels(input decision_t decision, input logic merge);
+    decision_t result;
+    result = decision;
+    if (merge) begin
+      result.level_a.extra = decision.level_b.minus;
+      result.level_b = '0;
+    end
+    return result;
+  endfunction
+
   // EVENT REPORT AT OUT
   typedef struct packed {
     logic        valid;

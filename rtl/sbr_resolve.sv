@@ -17,7 +17,8 @@ module sbr_resolve
   output level_read_t       read_b,
   output logic              read_b_first,
   output logic              levels_clash,
-  output logic [2:0]        bank_b        // of level B whenever it is valid
+  output logic [2:0]        bank_b,       // of level B whenever it is valid
+  output logic              merge         // the fill pair at one level, applied at JM
 );
 
   // SPLIT CARRY
@@ -124,6 +125,7 @@ module sbr_resolve
 
   always_comb begin
     decision = '0;
+    merge = 1'b0;
     first_action = '0;
     second_action = '0;
     first_status = first_fill_status(first);
@@ -280,11 +282,9 @@ module sbr_resolve
           first_level = fill_level(first, first_apply, slot.access0.quantity);
           second_level = fill_level(second, second_action.fill, slot.access1.quantity);
           // Levels in the window are compared by price, which does not wait
-          // for the window subtract.
-          if (first_level.valid && second_level.valid && level_match) begin
-            first_level.extra = slot.access1.quantity;
-            second_level = '0;
-          end
+          // for the window subtract. The merge fans out to both levels, so
+          // it is registered alone and applied at JM.
+          merge = first_level.valid && second_level.valid && level_match;
           decision.level_a = first_level;
           decision.level_b = second_level;
         end
