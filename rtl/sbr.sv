@@ -213,6 +213,7 @@ module sbr
   logic [3:0]        sweep_accept;
   logic [3:0]        sweep_data_valid;
   logic [3:0][63:0]  sweep_data;
+  logic [3:0][1:0]   sweep_expired;
 
   for (genvar i = 0; i < 8; i++) begin : g_order_bank
     logic         read_valid;
@@ -309,6 +310,9 @@ module sbr
       .sweep_accept    (sweep_accept[i]),
       .sweep_data_valid(sweep_data_valid[i]),
       .sweep_data      (sweep_data[i]),
+      .now             (now),
+      .timeout         (timeout),
+      .sweep_expired   (sweep_expired[i]),
       .return_data     (journal_return[i]),
       .buffer_full     (journal_full[i])
     );
@@ -716,7 +720,6 @@ module sbr
     .clk             (clk),
     .reset           (reset),
     .init_done       (init_done),
-    .timeout         (timeout),
     .now             (now),
     .sweep_request   (sweep_request),
     .sweep_row       (sweep_row),
@@ -724,6 +727,7 @@ module sbr
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),
+    .sweep_expired   (sweep_expired),
     .sweep_block     (sweep_block),
     .expired_valid   (expired_valid),
     .expired_bank    (expired_bank),

@@ -1,5 +1,7 @@
 // One journal bank with its 256x64 macro.
-module sbr_journal_bank (
+module sbr_journal_bank
+  import sbr_pkg::*;
+(
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_en,
@@ -17,6 +19,9 @@ module sbr_journal_bank (
   output logic        sweep_accept,
   output logic        sweep_data_valid,
   output logic [63:0] sweep_data,
+  input  logic [8:0]  now,
+  input  logic [8:0]  timeout,
+  output logic [1:0]  sweep_expired,
   output logic [63:0] return_data,
   output logic         buffer_full
 );
@@ -55,6 +60,19 @@ module sbr_journal_bank (
     .sram_wdata      (sram_wdata),
     .sram_rdata      (sram_rdata)
   );
+
+  // EXPIRY
+  // The entries of a sweep read are checked here, next to the corrected
+  // data, so that only the flags cross to the rollback sequencer.
+  function automatic logic is_expired(input journal_entry_t entry, input logic [8:0] unit, input logic [8:0] limit);
+    logic [8:0] age;
+    age = unit - entry.stamp;
+    return entry.valid && limit != '0 && age >= limit;
+  endfunction
+
+  for (genvar e = 0; e < 2; e++) begin : g_expiry
+    assign sweep_expired[e] = is_expired(sweep_data[32*e +: 32], now, timeout);
+  end
 
   sbr_sram_256x64 u_sram (
     .clk  (clk),

@@ -5,7 +5,6 @@ module sbr_rollback_seq
   input  logic            clk,
   input  logic            reset,
   input  logic            init_done,
-  input  logic [8:0]      timeout,
   output logic [8:0]      now,
   // journal banks
   output logic [3:0]      sweep_request,
@@ -14,6 +13,7 @@ module sbr_rollback_seq
   input  logic [3:0]      sweep_accept,
   input  logic [3:0]      sweep_data_valid,
   input  logic [3:0][63:0] sweep_data,
+  input  logic [3:0][1:0] sweep_expired,
   output logic [3:0]      sweep_block,
   // insertion at DEC
   output logic            expired_valid,
@@ -66,12 +66,6 @@ module sbr_rollback_seq
   logic [3:0]      starved;
   logic [3:0][1:0] take_entry;
 
-  function automatic logic is_expired(input journal_entry_t entry, input logic [8:0] unit, input logic [8:0] limit);
-    logic [8:0] age;
-    age = unit - entry.stamp;
-    return entry.valid && limit != '0 && age >= limit;
-  endfunction
-
   for (genvar j = 0; j < 4; j++) begin : g_bank
     assign sweep_request[j] = init_done && !queue_q[j][0].valid && !queue_q[j][1].valid;
     assign sweep_row[j] = pointer_q[j];
@@ -103,7 +97,7 @@ module sbr_rollback_seq
         if (reset || !init_done)
           queue_q[j][e] <= '0;
         else if (sweep_data_valid[j])
-          queue_q[j][e] <= {is_expired(entry, unit_q, timeout), pointer_q[j], entry.slot, entry.stamp};
+          queue_q[j][e] <= {sweep_expired[j][e], pointer_q[j], entry.slot, entry.stamp};
         else
           queue_q[j][e].valid <= queue_q[j][e].valid && (freeze || !take_entry[j][e]);
       end
