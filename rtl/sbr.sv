@@ -585,7 +585,6 @@ module sbr
     .scan_en          (scan_en),
     .access_valid     (check_report.valid && check_report.op == OP_CONFIG),
     .access_address   (check_report.cfg_address),
-    .next_address     (jm_slot.cfg_address),
     .access_write     (check_cfg_write),
     .access_data      (check_cfg_data),
     .response_status  (config_status),

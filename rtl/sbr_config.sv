@@ -8,7 +8,6 @@ module sbr_config
   // ACCESS AT JM
   input  logic              access_valid,
   input  logic [7:0]        access_address,
-  input  logic [7:0]        next_address,       // of the JM beat, the access of the next cycle
   input  logic              access_write,
   input  logic [31:0]       access_data,
   output logic [3:0]        response_status,
@@ -41,50 +40,19 @@ module sbr_config
   logic [31:0][12:0] orders_q;
 
   // DECODE
-  // The register of an access is decoded one cycle ahead, from the address
-  // of the beat in JM, so the read mux and the write enables meet only
-  // one-hot selects from registers.
-  logic [31:0] window_hot_q;
-  logic [31:0] orders_hot_q;
-  logic [4:0]  counter_hot_q;
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      window_hot_q[i] <= next_address[7:5] == 3'b001 && next_address[4:0] == 5'(i);
-      orders_hot_q[i] <= next_address[7:5] == 3'b010 && next_address[4:0] == 5'(i);
-    end
-    for (int i = 0; i < 5; i++)
-      counter_hot_q[i] <= next_address == ADDRESS_COUNT_REJECT + 8'(i);
-  end
-
-  logic [16:0] window_current;
-  logic        window_free;
-  logic [12:0] orders_current;
-  logic [15:0] counter_current;
-
-  always_comb begin
-    window_current = '0;
-    window_free = 1'b0;
-    orders_current = '0;
-    counter_current = '0;
-    for (int i = 0; i < 32; i++) begin
-      window_current = window_current | ({enable_q[i], base_q[i]} & {17{window_hot_q[i]}});
-      window_free = window_free | (window_hot_q[i] && orders_q[i] == '0);
-      orders_current = orders_current | (orders_q[i] & {13{orders_hot_q[i]}});
-    end
-    for (int i = 0; i < 5; i++)
-      counter_current = counter_current | (counter_q[i] & {16{counter_hot_q[i]}});
-  end
-
   logic        is_counter;
   logic        is_window;
   logic        is_orders;
+  logic [2:0]  counter_index;
+  logic [4:0]  index;
   logic [31:0] current;
   logic        known;
   logic        writable;
   logic        accepted;
 
   always_comb begin
+    index = access_address[4:0];
+    counter_index = 3'(access_address - ADDRESS_COUNT_REJECT);
     is_counter = access_address >= ADDRESS_COUNT_REJECT && access_address <= ADDRESS_COUNT_SATURATE;
     is_window = access_address[7:5] == 3'b001;
     is_orders = access_address[7:5] == 3'b010;
@@ -100,15 +68,15 @@ module sbr_config
     else if (access_address == ADDRESS_STATUS)
       current = '0;
     else if (is_counter) begin
-      current = {16'b0, counter_current};
+      current = {16'b0, counter_q[counter_index]};
       writable = 1'b1;
     end
     else if (is_window) begin
-      current = {15'b0, window_current};
-      writable = window_free;
+      current = {15'b0, enable_q[index], base_q[index]};
+      writable = orders_q[index] == '0;
     end
     else if (is_orders)
-      current = {19'b0, orders_current};
+      current = {19'b0, orders_q[index]};
     else
       known = 1'b0;
     accepted = known && (!access_write || writable);
@@ -163,7 +131,7 @@ module sbr_config
 
     sbr_clock_gate u_window_gate (
       .clk      (clk),
-      .enable   (reset || (write_applied && window_hot_q[i])),
+      .enable   (reset || (write_applied && is_window && index == 5'(i))),
       .scan_en  (scan_en),
       .gated_clk(window_clk)
     );
@@ -213,7 +181,7 @@ module sbr_config
     for (int i = 0; i < 5; i++) begin
       if (reset)
         counter_q[i] <= '0;
-      else if (write_applied && counter_hot_q[i])
+      else if (write_applied && is_counter && counter_index == 3'(i))
         counter_q[i] <= '0;
       else
         counter_q[i] <= bump(counter_q[i], amount[i]);
