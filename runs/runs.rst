@@ -199,6 +199,76 @@ named in the last column.
      - not run
      - 71,377
      - 2026-12-23-closure.rst
+   * - place-closure-j (7b742cc)
+     - global placement
+     - 92,136
+     - -131.0
+     - -5
+     - not run
+     - not run
+     - not run
+     - 68,859
+     - 2026-12-23-closure-4.rst
+   * - place-closure-k (6383455)
+     - global placement
+     - 91,767
+     - -122.0
+     - -7
+     - not run
+     - not run
+     - not run
+     - 68,774
+     - 2026-12-23-closure-4.rst
+   * - place-closure-l (6d6ae1a)
+     - global placement
+     - 91,499
+     - -68.8 before repair, 0.0 after
+     - -3 before repair, 0 after
+     - not run
+     - not run
+     - not run
+     - 68,710
+     - 2026-12-23-closure-4.rst
+   * - place-closure-m (0802025)
+     - global placement
+     - 91,514
+     - -81.6 before repair, +0.1 after
+     - -5 before repair, 0 after
+     - not run
+     - not run
+     - not run
+     - 68,731
+     - 2026-12-23-closure-4.rst
+   * - place-closure-n (9ea0ac1)
+     - global placement
+     - 91,421
+     - -101.3 before repair, +1.2 after
+     - -8 before repair, 0 after
+     - not run
+     - not run
+     - not run
+     - 68,966
+     - 2026-12-23-closure-4.rst
+   * - place-closure-o (9741a0f)
+     - global placement
+     - 90,737
+     - -39.5 before repair, +2.3 after
+     - -0.3 before repair, 0 after
+     - not run
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-23-closure-4.rst
+   * - place-closure-p (07ec311, reverted)
+     - global placement
+     - 91,160
+     - -136.7
+     - -12
+     - not run
+     - not run
+     - not run
+     - 68,660
+     - 2026-12-23-closure-4.rst
    * - cts-a
      - clock tree and post-tree repair
      - not counted
