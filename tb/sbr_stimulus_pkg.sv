@@ -831,6 +831,89 @@ package sbr_stimulus_pkg;
       end
     endfunction
 
+    // QUANTITY BOUND AT EVERY CARRY LENGTH
+    // A level in each level bank is held one bit short of the quantity bound, for bits 19 down to 0,
+    // and takes adds and increases whose carry stops at that bit, reaches the bound exactly or passes
+    // it by one. Each case follows an event on the same level either in the cycle before, so that the
+    // level update forwards its word, or after a gap, so that the word is read from the level bank.
+    // A refused add of a full order sets up a forwarded word without changing the level.
+    function void case_bound_carries();
+      localparam int GAP = 8;
+      bit [31:0] base [17];
+      bit [31:0] refused [8];
+      bit [31:0] forward [7];
+      bit [31:0] reached;
+      bit [31:0] raised;
+      bit [19:0] step;
+      bit [15:0] price;
+      bit [4:0] inst;
+      bit side;
+      int tag;
+      inst = 2;
+      for (int level_bank = 0; level_bank < 8; level_bank++) begin
+        price = 16'(1000 + 2 * (level_bank ^ 2) + level_bank % 2 + 16 * (level_bank / 2));
+        side = level_bank / 4;
+        tag = 20000 + 1024 * level_bank;
+
+        // 15 full orders, 15 contracts and a top order that sets the missing bit
+        for (int index = 0; index < 17; index++) begin
+          base[index] = id_at(index % 8, 160 + index / 8, 21'(tag + index));
+          put(add_beat(noise(), base[index], inst, side, price,
+                       index < 15 ? 20'hFFFFF : index == 15 ? 20'd15 : 20'hFFFFF - 20'(1 << 19)), ST_APPLIED);
+        end
+
+        for (int bit_index = 19; bit_index >= 0; bit_index--) begin
+          step = 20'(1 << bit_index);
+          for (int index = 0; index < 8; index++)
+            refused[index] = id_at(0, 166, 21'(tag + 32 + 32 * bit_index + index));
+          for (int index = 0; index < 7; index++)
+            forward[index] = id_at(1 + (2 * index + 2) % 7, 167, 21'(tag + 40 + 32 * bit_index + index));
+          reached = id_at(4, 168, 21'(tag + 48 + 32 * bit_index));
+          raised = id_at(5, 168, 21'(tag + 49 + 32 * bit_index));
+          if (bit_index != 19)
+            void'(send(modify_beat(noise(), base[16], 20'hFFFFF - step, price), GAP, 0, ST_APPLIED));
+
+          // forwarded word
+          void'(send(add_beat(noise(), refused[0], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), forward[0], inst, side, price, 1), 0, 0, ST_APPLIED));
+          void'(send(delete_beat(noise(), forward[0]), GAP, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), forward[1], inst, side, price, step + 1), 0, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), refused[1], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), forward[2], inst, side, price, step), 0, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), refused[2], inst, side, price, 1), GAP, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), forward[3], inst, side, price, 1), 0, 0, ST_REJ_BOUND));
+          void'(send(delete_beat(noise(), forward[2]), GAP, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), forward[4], inst, side, price, 1), 0, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), refused[3], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), forward[5], inst, side, price, step), 0, 0, ST_REJ_BOUND));
+          if (bit_index != 0) begin
+            void'(send(add_beat(noise(), refused[4], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+            void'(send(add_beat(noise(), forward[6], inst, side, price, step - 1), 0, 0, ST_APPLIED));
+            void'(send(delete_beat(noise(), forward[6]), GAP, 0, ST_APPLIED));
+          end
+
+          // increases of one order, forwarded and read
+          void'(send(add_beat(noise(), refused[5], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+          void'(send(modify_beat(noise(), forward[4], step + 1, price), 0, 0, ST_REJ_BOUND));
+          void'(send(modify_beat(noise(), forward[4], step + 1, price), GAP, 0, ST_REJ_BOUND));
+          if (bit_index != 0)
+            void'(send(modify_beat(noise(), forward[4], step, price), GAP, 0, ST_APPLIED));
+          void'(send(delete_beat(noise(), forward[4]), GAP, 0, ST_APPLIED));
+
+          // word read from the bank
+          void'(send(add_beat(noise(), refused[6], inst, side, price, step + 1), GAP, 0, ST_REJ_BOUND));
+          void'(send(add_beat(noise(), reached, inst, side, price, step), GAP, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), refused[7], inst, side, price, 1), GAP, 0, ST_REJ_BOUND));
+          void'(send(delete_beat(noise(), reached), GAP, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), raised, inst, side, price, 1), GAP, 0, ST_APPLIED));
+          void'(send(delete_beat(noise(), raised), GAP, 0, ST_APPLIED));
+        end
+
+        for (int index = 0; index < 17; index++)
+          put(delete_beat(noise(), base[index]), ST_APPLIED);
+      end
+    endfunction
+
     // WINDOW WRITES AGAINST EVENTS IN FLIGHT
     // The write follows an add or a delete of its instrument by 1 to 16 cycles, and events follow
     // an accepted write at once.

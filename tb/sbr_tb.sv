@@ -802,6 +802,12 @@ module sbr_tb;
     stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
     drain();
 
+    // QUANTITY BOUND AT EVERY CARRY LENGTH
+    stim.case_bound_carries();
+    stim.read_register(REG_ORDERS + 2, ST_CFG_READ);
+    stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
+    drain();
+
     // UNUSED BITS AT FULL RATE
     for (int inst = 8; inst < 16; inst++)
       stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_0BB8, ST_CFG_WRITE);
@@ -1454,6 +1460,7 @@ module sbr_tb;
       "timeout_load": cycle_limit = 110000;
       "config":       cycle_limit = 150000;
       "timeout_pair": cycle_limit = 280000;
+      "directed_b":   cycle_limit = 60000;
       "directed_c":   cycle_limit = 100000;
       default:        cycle_limit = 40000;
     endcase
