@@ -840,10 +840,11 @@ package sbr_stimulus_pkg;
     function void case_bound_carries();
       localparam int GAP = 8;
       bit [31:0] base [17];
-      bit [31:0] refused [8];
+      bit [31:0] refused [10];
       bit [31:0] forward [7];
       bit [31:0] reached;
       bit [31:0] raised;
+      bit [31:0] topped;
       bit [19:0] step;
       bit [15:0] price;
       bit [4:0] inst;
@@ -864,12 +865,13 @@ package sbr_stimulus_pkg;
 
         for (int bit_index = 19; bit_index >= 0; bit_index--) begin
           step = 20'(1 << bit_index);
-          for (int index = 0; index < 8; index++)
+          for (int index = 0; index < 10; index++)
             refused[index] = id_at(0, 166, 21'(tag + 32 + 32 * bit_index + index));
           for (int index = 0; index < 7; index++)
             forward[index] = id_at(1 + (2 * index + 2) % 7, 167, 21'(tag + 40 + 32 * bit_index + index));
           reached = id_at(4, 168, 21'(tag + 48 + 32 * bit_index));
           raised = id_at(5, 168, 21'(tag + 49 + 32 * bit_index));
+          topped = id_at(6, 168, 21'(tag + 50 + 32 * bit_index));
           if (bit_index != 19)
             void'(send(modify_beat(noise(), base[16], 20'hFFFFF - step, price), GAP, 0, ST_APPLIED));
 
@@ -896,8 +898,12 @@ package sbr_stimulus_pkg;
           void'(send(add_beat(noise(), refused[5], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
           void'(send(modify_beat(noise(), forward[4], step + 1, price), 0, 0, ST_REJ_BOUND));
           void'(send(modify_beat(noise(), forward[4], step + 1, price), GAP, 0, ST_REJ_BOUND));
-          if (bit_index != 0)
+          if (bit_index != 0) begin
             void'(send(modify_beat(noise(), forward[4], step, price), GAP, 0, ST_APPLIED));
+            void'(send(modify_beat(noise(), forward[4], 1, price), GAP, 0, ST_APPLIED));
+            void'(send(add_beat(noise(), refused[8], inst, side, price, 20'hFFFFF), GAP, 0, ST_REJ_BOUND));
+            void'(send(modify_beat(noise(), forward[4], step, price), 0, 0, ST_APPLIED));
+          end
           void'(send(delete_beat(noise(), forward[4]), GAP, 0, ST_APPLIED));
 
           // word read from the bank
@@ -906,6 +912,11 @@ package sbr_stimulus_pkg;
           void'(send(add_beat(noise(), refused[7], inst, side, price, 1), GAP, 0, ST_REJ_BOUND));
           void'(send(delete_beat(noise(), reached), GAP, 0, ST_APPLIED));
           void'(send(add_beat(noise(), raised, inst, side, price, 1), GAP, 0, ST_APPLIED));
+          void'(send(add_beat(noise(), refused[9], inst, side, price, step), GAP, 0, ST_REJ_BOUND));
+          if (bit_index != 0) begin
+            void'(send(add_beat(noise(), topped, inst, side, price, step - 1), GAP, 0, ST_APPLIED));
+            void'(send(delete_beat(noise(), topped), GAP, 0, ST_APPLIED));
+          end
           void'(send(delete_beat(noise(), raised), GAP, 0, ST_APPLIED));
         end
 
