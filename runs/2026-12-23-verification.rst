@@ -168,3 +168,109 @@ Not covered
   have ``upd_ready`` low, configuration beats or contention in their traffic.
 - A window counts every ``TIMEOUT`` beat seen by its close. One that entered
   DEC in an idle cycle after the last offer loosens the bound by one.
+
+Quantity bound at every carry length
+------------------------------------
+
+The level stage now decides the quantity bound from the carry out of the
+level quantity plus the change, in binary carry trees (``sbr_level_carry``).
+There is one tree in each level bank for a word read from the bank, and one in
+the level update for a word forwarded from the event one cycle ahead. On this
+RTL the mutant run caught 25 of 30, one below the bar. Two survivors sat in
+these trees:
+
+- ``p_low`` stuck at 1 in ``p_high & p_low`` (``sbr_carry_node.sv`` line 24),
+  at the node of bits 18 and 19 of the forwarded-word tree.
+- Bit 10 of ``b`` stuck at 0 in ``a | b`` (``sbr_level_carry.sv`` line 25), in
+  the tree of level bank 3.
+
+The bound cases of the testbench took levels to 7 or 16 contracts below the
+bound. Every bit that their carries crossed was already 1 in the level, so a
+fault in the middle of a tree changed no outcome.
+
+We added a phase to ``directed_b``, after the refused events with followers.
+For each of the eight level banks, one level of instrument 2 holds 15 full
+orders, an order of 15 contracts and a top order. The top order is raised
+step by step, so that the level stands at 2^24 - 1 - 2^k for k = 19 down to 0.
+The cases at each k are listed below. An add holds at most 1,048,575
+contracts, so k stops at 19.
+
+================================== ================ ============== ===========
+Event                              Level before     Change         Status
+================================== ================ ============== ===========
+raise of the top order             2^24-1-2^(k+1)   2^k            applied
+add                                2^24 - 1 - 2^k   1              applied
+add                                2^24 - 1 - 2^k   2^k + 1        REJ_BOUND
+add                                2^24 - 1 - 2^k   2^k            applied
+add                                2^24 - 1         1              REJ_BOUND
+add                                2^24 - 2^k       2^k            REJ_BOUND
+add                                2^24 - 2^k       2^k - 1        applied
+modify of an order of 1 contract   2^24 - 2^k       2^k            REJ_BOUND
+modify of an order of 1 contract   2^24 - 2^k       2^k - 1        applied
+================================== ================ ============== ===========
+
+The carry of the first case stops at bit k + 1 and that of the second at bit
+k. Cases with a change of 0 are left out at k = 0. Every case except the
+raise is taken twice, once one cycle behind another event on the same level,
+so that the level update forwards its word, and once after eight idle cycles,
+so that the word is read from the level bank. The event in front of a
+forwarded case is mostly a refused add of a full order, which leaves the level
+unchanged. Adjacent events use different order and journal banks, so that DEC holds
+none of them. The statuses follow the level bounds of the specification
+(*Bushtit-SBR block specification*, Level bounds), and every update beat is
+compared with the reference model as in the other runs.
+
+A probe of the level update in a scratch simulation, kept out of the
+repository, showed that all 1,424 cases meant to be forwarded took the
+forwarded word. ``directed_b`` now takes 41,042 cycles (5,183 before) and
+0.6 s, so its watchdog was raised to 60,000 cycles. The twelve runs take
+about 9.9 s together, and ``make test`` passes.
+
+The first failing lines with each mutant on, for ``p_low`` of the forwarded
+tree at bit 18, then bit 10 of ``b`` in level bank 3:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 4890: event taken in cycle 4880: add id 69a2fc0c inst 2 side 0 price 1004 qty 1
+       expected status 0 fill2 0 inst 2 side 0 best 1/1004 A 1/1004 q16515072 c18 B 0/0 q0 c0
+       got      status 9 fill2 0 inst 2 side 0 best 1/1004 A 0/0 q0 c0 B 0/0 q0 c0
+   BENCH FAIL: cycle 20258: event taken in cycle 20248: add id e2d17e2d inst 2 side 0 price 1019 qty 1025
+       expected status 9 fill2 0 inst 2 side 0 best 1/1019 A 0/0 q0 c0 B 0/0 q0 c0
+       got      status 0 fill2 0 inst 2 side 0 best 1/1019 A 1/1019 q0 c18 B 0/0 q0 c0
+
+With the second mutant the level takes the add and wraps to 0 contracts.
+
+The mutant run on commit 19de1d2:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 442 s
+   all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent)
+   control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
+
+============================================== ============ ============
+Testbench on the same RTL                      All          Control
+============================================== ============ ============
+before the phase (commit 1009067)              25 of 30     16 of 20
+quantity bound phase (commit 4de4329)          27 of 30     16 of 20
+both paths for every case (commit 19de1d2)     27 of 30     16 of 20
+============================================== ============ ============
+
+Survivors in the whole draw:
+
+- ``!gap`` stuck at 1 (``sbr_ingress.sv`` line 189), read as equivalent at
+  the ports as before.
+- Bit 0 of ``ahead[0]`` stuck at 0 in ``ahead[k] >= 4'(LIMIT - 1)``
+  (``sbr_level_update.sv`` line 223), the freeze threshold of level bank 0.
+- The occupancy write enable held at 1 (``sbr_regfile_128x64.sv`` line 13).
+
+The control survivors are unchanged: ``sbr_bank_port.sv`` lines 70, 81 and
+101, and ``sbr_rollback_seq.sv`` line 83. Coverage is also unchanged at
+99.5% of lines (1,455 of 1,463) and 98.7% of branches (472 of 478).
+
+Not covered:
+
+- A level whose missing bit is 20 to 23. Only a rollback with a new quantity
+  changes a level by more than 2^20 contracts.
+- Each level bank is tried with one half of its word and one instrument.
+- The freeze threshold survivor was not studied in this pass.
