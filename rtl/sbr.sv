@@ -51,10 +51,12 @@ module sbr
   logic [8:0]                 timeout;
   logic [8:0]                 now;
   order_write_t [FILL_LANES-1:0]   order_writes;
+  logic [FILL_LANES-1:0][7:0]      order_write_banks;
   order_posted_t [FILL_LANES-1:0]  order_posteds;
   order_waiting_t [FILL_LANES-1:0] order_waits;
   logic [FILL_LANES-1:0]           wait_nexts;
   journal_write_t [FILL_LANES-1:0] journal_writes;
+  logic [FILL_LANES-1:0][3:0]      journal_write_banks;
 
   // INGRESS
   logic         head_valid;
@@ -211,6 +213,7 @@ module sbr
   logic [3:0]        sweep_accept;
   logic [3:0]        sweep_data_valid;
   logic [3:0][63:0]  sweep_data;
+  logic [3:0][1:0]   sweep_expired;
 
   for (genvar i = 0; i < 8; i++) begin : g_order_bank
     logic         read_valid;
@@ -236,7 +239,7 @@ module sbr
       deposit_row = order_writes[0].row;
       deposit_data = order_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
-        if (order_writes[l].valid && order_writes[l].bank == 3'(i)) begin
+        if (order_write_banks[l][i]) begin
           deposit_valid = 1'b1;
           deposit_row = order_writes[l].row;
           deposit_data = order_writes[l].data;
@@ -282,7 +285,7 @@ module sbr
       deposit_row = journal_writes[0].row;
       deposit_data = journal_writes[0].data;
       for (int l = 0; l < FILL_LANES; l++)
-        if (journal_writes[l].valid && journal_writes[l].bank == 2'(i)) begin
+        if (journal_write_banks[l][i]) begin
           deposit_valid = 1'b1;
           deposit_row = journal_writes[l].row;
           deposit_data = journal_writes[l].data;
@@ -307,6 +310,9 @@ module sbr
       .sweep_accept    (sweep_accept[i]),
       .sweep_data_valid(sweep_data_valid[i]),
       .sweep_data      (sweep_data[i]),
+      .now             (now),
+      .timeout         (timeout),
+      .sweep_expired   (sweep_expired[i]),
       .return_data     (journal_return[i]),
       .buffer_full     (journal_full[i])
     );
@@ -321,6 +327,7 @@ module sbr
   logic [FILL_LANES-1:0][10:0]   jm_targets;
   logic [FILL_LANES-1:0][10:0]   waiting_targets;
   decision_t                     jm_decision;
+  logic                          jm_merge;
 
   for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
     access_t access;
@@ -361,8 +368,10 @@ module sbr
       .order_wait    (order_waits[l]),
       .wait_next     (wait_nexts[l]),
       .journal_write (journal_writes[l]),
+      .journal_banks (journal_write_banks[l]),
       .reject        (reject),
       .order_write   (order_writes[l]),
+      .write_banks   (order_write_banks[l]),
       .order_posted  (order_posteds[l])
     );
   end
@@ -372,6 +381,9 @@ module sbr
   level_read_t  oret_read_a;
   level_read_t  oret_read_b;
   logic         oret_read_b_first;
+  logic         oret_levels_clash;
+  logic [2:0]   oret_bank_b;
+  logic         oret_merge;
   lane_result_t first_result;
   lane_result_t second_result;
 
@@ -392,7 +404,10 @@ module sbr
     .decision     (oret_decision),
     .read_a       (oret_read_a),
     .read_b       (oret_read_b),
-    .read_b_first (oret_read_b_first)
+    .read_b_first (oret_read_b_first),
+    .levels_clash (oret_levels_clash),
+    .bank_b       (oret_bank_b),
+    .merge        (oret_merge)
   );
 
   // LEVEL BANKS AND SLOTS
@@ -400,6 +415,9 @@ module sbr
   logic [7:0][7:0]  level_read_row;
   logic [7:0][63:0] level_read_data;
   logic [7:0][2:0]  level_buffer_next;
+  level_check_t     level_check;
+  logic [7:0]       level_check_here;
+  logic [7:0]       level_check_fail;
   logic [7:0][1:0]       level_deposit_valid;
   logic [7:0][1:0][7:0]  level_deposit_row;
   logic [7:0][1:0][63:0] level_deposit_data;
@@ -419,12 +437,18 @@ module sbr
     .oret_read_a  (oret_read_a),
     .oret_read_b  (oret_read_b),
     .oret_read_b_first(oret_read_b_first),
+    .oret_levels_clash(oret_levels_clash),
+    .oret_bank_b  (oret_bank_b),
+    .oret_merge   (oret_merge),
     .buffer_next  (level_buffer_next),
     .freeze       (freeze),
     .near         (near),
     .read_valid   (level_read_valid),
     .read_row     (level_read_row),
     .read_data    (level_read_data),
+    .check_level  (level_check),
+    .check_here   (level_check_here),
+    .check_fail   (level_check_fail),
     .reject       (reject),
     .deposit_valid(level_deposit_valid),
     .deposit_row  (level_deposit_row),
@@ -449,7 +473,10 @@ module sbr
       .deposit_valid(level_deposit_valid[i]),
       .deposit_row  (level_deposit_row[i]),
       .deposit_data (level_deposit_data[i]),
+      .check_here   (level_check_here[i]),
+      .check        (level_check),
       .read_data    (level_read_data[i]),
+      .check_fail   (level_check_fail[i]),
       .buffer_next  (level_buffer_next[i])
     );
   end
@@ -464,6 +491,7 @@ module sbr
       jm_slot.valid <= oret_slot.valid && !freeze;
     jm_slot[$bits(slot_t)-2:0] <= oret_slot[$bits(slot_t)-2:0];
     jm_decision <= oret_decision;
+    jm_merge <= oret_merge;
   end
 
   always_comb begin
@@ -480,8 +508,8 @@ module sbr
     jm_report.side = jm_decision.side;
     jm_report.a_valid = jm_decision.level_a.valid;
     jm_report.a_price = jm_decision.level_a.price;
-    jm_report.b_valid = jm_decision.level_b.valid;
-    jm_report.b_price = jm_decision.level_b.price;
+    jm_report.b_valid = jm_decision.level_b.valid && !jm_merge;
+    jm_report.b_price = jm_merge ? '0 : jm_decision.level_b.price;
     jm_report.same_level = jm_decision.same_level;
     jm_report.order_id = order_id({jm_decision.tag, jm_slot.access0.row, jm_slot.access0.bank});
     jm_report.cfg_address = jm_slot.cfg_address;
@@ -692,7 +720,6 @@ module sbr
     .clk             (clk),
     .reset           (reset),
     .init_done       (init_done),
-    .timeout         (timeout),
     .now             (now),
     .sweep_request   (sweep_request),
     .sweep_row       (sweep_row),
@@ -700,6 +727,7 @@ module sbr
     .sweep_accept    (sweep_accept),
     .sweep_data_valid(sweep_data_valid),
     .sweep_data      (sweep_data),
+    .sweep_expired   (sweep_expired),
     .sweep_block     (sweep_block),
     .expired_valid   (expired_valid),
     .expired_bank    (expired_bank),

@@ -11,6 +11,9 @@ module sbr_level_update
   input  level_read_t           oret_read_a,
   input  level_read_t           oret_read_b,
   input  logic                  oret_read_b_first,
+  input  logic                  oret_levels_clash,
+  input  logic [2:0]            oret_bank_b,
+  input  logic                  oret_merge,
   input  logic [7:0][2:0]       buffer_next,
   output logic                  freeze,
   output logic                  near,
@@ -19,6 +22,9 @@ module sbr_level_update
   output logic [7:0][7:0]       read_row,
   // LCHK
   input  logic [7:0][63:0]      read_data,
+  output level_check_t          check_level,
+  output logic [7:0]            check_here,
+  input  logic [7:0]            check_fail,
   output logic                  reject,
   // LUPD
   output logic [7:0][1:0]       deposit_valid,
@@ -45,10 +51,6 @@ module sbr_level_update
   typedef struct packed {
     logic [25:0] change;
     logic        rises;           // change above 0
-    logic        falls;           // change below 0
-    logic [23:0] limit;           // -change, mod 2^24
-    logic        restores;        // rollback quantity above 0
-    logic [23:0] restore_limit;   // -restore, mod 2^24
     logic [23:0] clipped;         // quantity after a saturated rollback and the change, at least 0
     logic        clipped_fails;   // that quantity passes the bound
   } level_plan_t;
@@ -60,6 +62,8 @@ module sbr_level_update
   // the freeze.
   logic        issue_valid_q;
   decision_t   issue_decision_q;
+  logic        issue_merge_q;
+  decision_t   issue_decision;       // with a fill pair merged
   level_read_t issue_read_a_q;
   level_read_t issue_read_b_q;
   logic        issue_read_b_first_q;
@@ -67,6 +71,9 @@ module sbr_level_update
   logic [2:0]  issue_read_bank_b_q;
   logic [2:0]  issue_bank_a_q;
   logic [2:0]  issue_bank_b_q;
+  logic        issue_clash_q;
+  logic [7:0]  issue_hot_a_q;     // banks of the levels, for the freeze
+  logic [7:0]  issue_hot_b_q;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -77,14 +84,22 @@ module sbr_level_update
 
   always_ff @(posedge clk) begin
     issue_decision_q <= oret_decision;
+    issue_merge_q <= oret_merge;
     issue_read_a_q <= oret_read_a;
     issue_read_b_q <= oret_read_b;
     issue_read_b_first_q <= oret_read_b_first;
     issue_read_bank_a_q <= level_bank(oret_read_a.instrument, oret_read_a.tick);
     issue_read_bank_b_q <= level_bank(oret_read_b.instrument, oret_read_b.tick);
     issue_bank_a_q <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick);
-    issue_bank_b_q <= level_bank(oret_decision.level_b.instrument, oret_decision.level_b.tick);
+    issue_bank_b_q <= oret_bank_b;
+    for (int k = 0; k < 8; k++) begin
+      issue_hot_a_q[k] <= level_bank(oret_decision.level_a.instrument, oret_decision.level_a.tick) == 3'(k);
+      issue_hot_b_q[k] <= oret_bank_b == 3'(k);
+    end
+    issue_clash_q <= oret_levels_clash;
   end
+
+  assign issue_decision = merged_levels(issue_decision_q, issue_merge_q);
 
   // JM LEVEL READS
   // Both candidate words are read. When they share a bank the one named
@@ -95,7 +110,8 @@ module sbr_level_update
   logic [2:0]  read_bank_b;
   logic [7:0]  read_row_a;
   logic [7:0]  read_row_b;
-  logic        read_collide;
+  logic        late_a;        // level A is read late if it is used
+  logic        late_b;
 
   always_comb begin
     read_a = issue_read_a_q;
@@ -108,7 +124,8 @@ module sbr_level_update
     read_bank_b = issue_read_bank_b_q;
     read_row_a = level_row(read_a.instrument, read_a.side, read_a.tick);
     read_row_b = level_row(read_b.instrument, read_b.side, read_b.tick);
-    read_collide = read_a.valid && read_b.valid && read_bank_a == read_bank_b;
+    late_a = issue_read_a_q.valid && issue_read_b_q.valid && issue_clash_q && issue_read_b_first_q;
+    late_b = issue_read_a_q.valid && issue_read_b_q.valid && issue_clash_q && !issue_read_b_first_q;
   end
 
   // JM WORD SLOTS
@@ -123,20 +140,18 @@ module sbr_level_update
   always_comb begin
     bank_a = issue_bank_a_q;
     bank_b = issue_bank_b_q;
-    row_a = level_row(issue_decision_q.level_a.instrument, issue_decision_q.level_a.side, issue_decision_q.level_a.tick);
-    row_b = level_row(issue_decision_q.level_b.instrument, issue_decision_q.level_b.side, issue_decision_q.level_b.tick);
-    same_word = issue_decision_q.level_a.valid && issue_decision_q.level_b.valid && bank_a == bank_b && row_a == row_b;
+    row_a = level_row(issue_decision.level_a.instrument, issue_decision.level_a.side, issue_decision.level_a.tick);
+    row_b = level_row(issue_decision.level_b.instrument, issue_decision.level_b.side, issue_decision.level_b.tick);
+    same_word = issue_decision.level_a.valid && issue_decision.level_b.valid && bank_a == bank_b && row_a == row_b;
     b_in_slot = !same_word;
 
-    slot_word[0] = {issue_decision_q.level_a.valid,
-                    issue_decision_q.level_a.writer || (same_word && issue_decision_q.level_b.writer), 1'b0, bank_a, row_a};
-    slot_word[1] = {issue_decision_q.level_b.valid && !same_word, issue_decision_q.level_b.writer, 1'b0, bank_b, row_b};
+    slot_word[0] = {issue_decision.level_a.valid,
+                    issue_decision.level_a.writer || (same_word && issue_decision.level_b.writer), 1'b0, bank_a, row_a};
+    slot_word[1] = {issue_decision.level_b.valid && !same_word, issue_decision.level_b.writer, 1'b0, bank_b, row_b};
     // A used word that was not read now, because the other candidate took
     // its bank at another row, is read late.
-    if (read_collide && issue_read_b_first_q && read_row_a != read_row_b)
-      slot_word[0].late = 1'b1;
-    if (read_collide && !issue_read_b_first_q && read_row_a != read_row_b)
-      slot_word[1].late = 1'b1;
+    slot_word[0].late = late_a;
+    slot_word[1].late = late_b;
     if (!issue_valid_q) begin
       slot_word[0].valid = 1'b0;
       slot_word[1].valid = 1'b0;
@@ -150,6 +165,10 @@ module sbr_level_update
   logic       check_b_in_slot_q;
   word_slot_t check_slot_q [2];
   level_plan_t check_plan_q [2];     // of level A and B
+  level_check_t check_level_q;
+  logic [7:0]  check_here_q;
+  logic        check_present_q;    // the event has a checked level
+  logic        check_in_slot_q;    // slot of the checked level
   logic       lupd_valid_q;
   decision_t  lupd_decision_q;
   logic       lupd_b_in_slot_q;
@@ -209,22 +228,27 @@ module sbr_level_update
   end
 
   // The freeze terms are formed straight from the JM registers, apart from
-  // the slot words, and the thresholds are looked up by bank instead of
-  // decoding the writes. A level and its read candidate name the same word
-  // whenever the level is valid, so rows that differ also rule out a shared
-  // word.
+  // the slot words. The bank and row compares of the two levels are made at
+  // ORET, and the thresholds are picked by banks decoded there, so the
+  // freeze meets no compare.
   logic write_a;
   logic write_b;
+  logic [1:0] at_a;
+  logic [1:0] at_b;
 
   always_comb begin
-    issue_late = issue_valid_q && issue_read_a_q.valid && issue_read_b_q.valid && read_bank_a == read_bank_b
-                 && read_row_a != read_row_b
-                 && (issue_read_b_first_q ? issue_decision_q.level_a.valid : issue_decision_q.level_b.valid);
+    issue_late = issue_valid_q && ((late_a && issue_decision.level_a.valid)
+                                   || (late_b && issue_decision.level_b.valid));
 
-    write_a = issue_valid_q && issue_decision_q.level_a.valid && issue_decision_q.level_a.writer;
-    write_b = issue_valid_q && issue_decision_q.level_b.valid && issue_decision_q.level_b.writer;
-    crowded = ahead_full_q || (write_a && ahead_at_q[bank_a][1]) || (write_b && ahead_at_q[bank_b][1])
-              || (write_a && write_b && bank_a == bank_b && row_a != row_b && ahead_at_q[bank_a][0]);
+    at_a = '0;
+    at_b = '0;
+    for (int k = 0; k < 8; k++) begin
+      at_a = at_a | (ahead_at_q[k] & {2{issue_hot_a_q[k]}});
+      at_b = at_b | (ahead_at_q[k] & {2{issue_hot_b_q[k]}});
+    end
+    write_a = issue_valid_q && issue_decision.level_a.valid && issue_decision.level_a.writer;
+    write_b = issue_valid_q && issue_decision.level_b.valid && issue_decision.level_b.writer;
+    crowded = ahead_full_q || (write_a && at_a[1]) || (write_b && at_b[1]) || (write_a && write_b && issue_clash_q && at_a[0]);
   end
 
   assign freeze = oret_valid && (issue_late || crowded);
@@ -280,13 +304,45 @@ module sbr_level_update
     .gated_clk(check_clk)
   );
 
+  // CHECKED LEVEL
+  // An event checks at most one level, because a modify that moves checks
+  // only its new level. Its limits are registered once and go to every
+  // level bank, which compares its own word.
+  level_plan_t  plan_a;
+  level_plan_t  plan_b;
+  logic         checked_a;
+  logic         checked_b;
+  level_check_t checked;
+  logic [2:0]   checked_bank;
+
+  always_comb begin
+    plan_a = level_plan(issue_decision.level_a);
+    plan_b = level_plan(issue_decision.level_b);
+    checked_a = issue_decision.level_a.valid && issue_decision.level_a.checked;
+    checked_b = issue_decision.level_b.valid && issue_decision.level_b.checked;
+    if (checked_a)
+      checked = {issue_decision.level_a.tick[0], plan_a.change[23:0], plan_a.rises,
+                 issue_decision.level_a.restore, issue_decision.level_a.gain, plan_a.clipped_fails};
+    else
+      checked = {issue_decision.level_b.tick[0], plan_b.change[23:0], plan_b.rises,
+                 issue_decision.level_b.restore, issue_decision.level_b.gain, plan_b.clipped_fails};
+    checked_bank = checked_a ? bank_a : bank_b;
+  end
+
   always_ff @(posedge check_clk) begin
-    check_decision_q <= issue_decision_q;
-    check_plan_q[0] <= level_plan(issue_decision_q.level_a);
-    check_plan_q[1] <= level_plan(issue_decision_q.level_b);
+    check_decision_q <= issue_decision;
+    check_plan_q[0] <= plan_a;
+    check_plan_q[1] <= plan_b;
     check_b_in_slot_q <= b_in_slot;
     check_slot_q <= slot_word;
+    check_level_q <= checked;
+    check_present_q <= checked_a || checked_b;
+    check_in_slot_q <= !checked_a && b_in_slot;
+    for (int k = 0; k < 8; k++)
+      check_here_q[k] <= (checked_a || checked_b) && checked_bank == 3'(k);
   end
+
+  assign check_level = check_level_q;
 
   // LEVEL ARITHMETIC
   function automatic level_t level_half(input logic [63:0] word, input logic half);
@@ -323,35 +379,23 @@ module sbr_level_update
   // LEVEL PLANS
   // Whatever does not depend on the level word is worked out in JM from the
   // decision registers: the change after the rollback (restore + plus -
-  // minus - extra) and the limits at which the level saturates, passes its
-  // quantity bound or would go below 0. LCHK then compares the level with
-  // the limits, and only the new quantity itself meets an adder. A level
-  // passes its bound at 2^24 - change when the change is above 0, and goes
-  // below 0 under -change when it is below 0, so one limit serves both.
+  // minus - extra) and the quantity after a saturated rollback. LCHK adds
+  // the change and the rollback quantity to the level, and the carries of
+  // those sums give the bounds. A level passes its quantity bound when a
+  // rising change carries out of 24 bits, goes below 0 when a falling one
+  // does not, and saturates when its rollback quantity carries out.
 
   function automatic level_plan_t level_plan(input level_op_t op);
     level_plan_t plan;
     logic [51:0] first;
     logic [51:0] second;
-    logic [51:0] back_first;
-    logic [51:0] back_second;
     logic [51:0] clip_first;
     logic [51:0] clip_second;
-    logic [25:0] back;
     logic [25:0] clipped;
-    logic [25:0] restore_back;
     first = save3({6'b0, op.restore}, {6'b0, op.plus}, ~{6'b0, op.minus}, 1'b1);
     second = save3(first[51:26], first[25:0], ~{6'b0, op.extra}, 1'b1);
     plan.change = sum26(second[51:26], second[25:0]);
-    back_first = save3({6'b0, op.minus}, {6'b0, op.extra}, ~{6'b0, op.restore}, 1'b1);
-    back_second = save3(back_first[51:26], back_first[25:0], ~{6'b0, op.plus}, 1'b1);
-    back = sum26(back_second[51:26], back_second[25:0]);
     plan.rises = !plan.change[25] && plan.change != '0;
-    plan.falls = plan.change[25];
-    plan.limit = back[23:0];
-    restore_back = sum26(~{6'b0, op.restore}, 26'd1);
-    plan.restores = op.restore != '0;
-    plan.restore_limit = restore_back[23:0];
     clip_first = save3({6'b0, op.plus}, ~{6'b0, op.minus}, ~{6'b0, op.extra}, 1'b1);
     clip_second = save3({2'b0, LEVEL_QUANTITY_MAX}, clip_first[51:26], clip_first[25:0], 1'b1);
     clipped = sum26(clip_second[51:26], clip_second[25:0]);
@@ -360,68 +404,6 @@ module sbr_level_update
     return plan;
   endfunction
 
-  // A saturated rollback holds the level at 16,777,215 before the change, and
-  // a level that would go below 0 is held at 0.
-  function automatic logic level_saturates(input level_t level, input level_plan_t plan);
-    return plan.restores && level.quantity >= plan.restore_limit;
-  endfunction
-
-  function automatic level_t level_result(input level_t level, input level_op_t op, input level_plan_t plan,
-                                          input logic rejected);
-    level_t      result;
-    logic [25:0] restored;
-    logic [25:0] changed;
-    result = level;
-    if (rejected) begin
-      restored = sum26({2'b0, level.quantity}, {6'b0, op.restore});
-      result.quantity = level_saturates(level, plan) ? LEVEL_QUANTITY_MAX : restored[23:0];
-    end
-    else begin
-      changed = sum26({2'b0, level.quantity}, plan.change);
-      if (level_saturates(level, plan))
-        result.quantity = plan.clipped;
-      else if (plan.falls && level.quantity < plan.limit)
-        result.quantity = '0;
-      else
-        result.quantity = changed[23:0];
-      result.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
-    end
-    return result;
-  endfunction
-
-  // Each half of a slot's word meets at most one level, so two levels in one
-  // word do not chain two adders.
-  function automatic logic [63:0] slot_update(input logic [63:0] word, input level_op_t op_a,
-                                              input level_plan_t plan_a, input logic a_here, input level_op_t op_b,
-                                              input level_plan_t plan_b, input logic b_here, input logic rejected);
-    logic [63:0] result;
-    level_op_t   op;
-    level_plan_t plan;
-    result = word;
-    for (int h = 0; h < 2; h++) begin
-      op = '0;
-      plan = '0;
-      if (a_here && op_a.valid && op_a.tick[0] == 1'(h)) begin
-        op = op_a;
-        plan = plan_a;
-      end
-      else if (b_here && op_b.valid && op_b.tick[0] == 1'(h)) begin
-        op = op_b;
-        plan = plan_b;
-      end
-      if (op.valid)
-        result[32 * h +: 32] = level_result(level_half(word, 1'(h)), op, plan, rejected);
-    end
-    return result;
-  endfunction
-
-  // The level stays below its quantity bound when the change is 0 or less,
-  // because a level holds at most 16,777,215 contracts.
-  function automatic logic level_fails(input level_t level, input level_op_t op, input level_plan_t plan);
-    logic beyond;
-    beyond = level_saturates(level, plan) ? plan.clipped_fails : plan.rises && level.quantity >= plan.limit;
-    return op.valid && op.checked && ((op.gain && level.count == 8'hFF) || beyond);
-  endfunction
 
   // A level counts as near at 240 orders or 2,097,152 contracts. An event
   // changes a level by at most one order and 2,097,150 contracts, and DEC
@@ -436,54 +418,188 @@ module sbr_level_update
   // its result register replaces the read. Events further ahead are in the
   // bank's posted buffer, which corrects the read data.
   logic [63:0] check_word [2];
-  logic [63:0] check_word_a;
-  logic [63:0] check_word_b;
-  logic        fail_a;
-  logic        fail_b;
   logic        check_saturated;
-  level_t      check_level_a;
 
-  // The word of a slot is one AND-OR over the banks and the LUPD results,
-  // and its selects come from registers.
-  logic [1:0] forward [2];
+  // WORD SELECTS, one cycle ahead
+  // The slots that enter LCHK are compared with those that enter LUPD at the
+  // same edge, and the selects are registered together with the bound check
+  // outcome of the LUPD result, so that the word of a slot is one AND-OR
+  // over the banks and the LUPD results with selects from registers.
+  word_slot_t  lupd_slot_next [2];
+  word_slot_t  check_slot_next [2];
+  logic        check_in_slot_next;
+  logic        lupd_valid_next;
+  logic        reject_next;
+  logic [1:0]  forward_next [2];
+  logic [1:0]  check_forward_next;
+  logic [1:0]  taken_select_q [2];    // slot, LUPD result
+  logic [1:0]  kept_select_q [2];
+  logic [7:0]  bank_select_q [2];
+  logic [1:0]  check_taken_q;         // for the checked slot
+  logic [1:0]  check_kept_q;
+  logic        check_forward_q;
+
+  function automatic logic [1:0] forward_pick(input logic [1:0] forward);
+    return {forward[1], forward == 2'b01};
+  endfunction
+
+  always_comb begin
+    lupd_valid_next = check_valid_q || check_replay_q;
+    reject_next = check_replay_q ? lupd_reject_q : reject;
+    for (int p = 0; p < 2; p++) begin
+      lupd_slot_next[p] = (!check_replay_q || check_slot_q[p].late) ? check_slot_q[p] : lupd_slot_q[p];
+      if (check_replay_q && !check_slot_q[p].late)
+        lupd_slot_next[p].writer = 1'b0;
+      if (check_replay_q)
+        lupd_slot_next[p].late = 1'b0;
+      check_slot_next[p] = check_replay_next ? check_slot_q[p] : slot_word[p];
+    end
+    check_in_slot_next = check_replay_next ? check_in_slot_q : !checked_a && b_in_slot;
+    for (int s = 0; s < 2; s++)
+      for (int p = 0; p < 2; p++)
+        forward_next[s][p] = lupd_valid_next && lupd_slot_next[p].valid && lupd_slot_next[p].writer
+                             && !lupd_slot_next[p].late && lupd_slot_next[p].bank == check_slot_next[s].bank
+                             && lupd_slot_next[p].row == check_slot_next[s].row;
+    check_forward_next = check_in_slot_next ? forward_next[1] : forward_next[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken_select_q <= '{default: '0};
+      kept_select_q <= '{default: '0};
+      check_taken_q <= '0;
+      check_kept_q <= '0;
+      check_forward_q <= 1'b0;
+    end
+    else begin
+      for (int s = 0; s < 2; s++) begin
+        taken_select_q[s] <= forward_pick(forward_next[s]) & {2{!reject_next}};
+        kept_select_q[s] <= forward_pick(forward_next[s]) & {2{reject_next}};
+      end
+      check_taken_q <= forward_pick(check_forward_next) & {2{!reject_next}};
+      check_kept_q <= forward_pick(check_forward_next) & {2{reject_next}};
+      check_forward_q <= check_forward_next != '0;
+    end
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < 8; k++)
+        bank_select_q[s][k] <= forward_next[s] == '0 && check_slot_next[s].bank == 3'(k);
+  end
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
+      check_word[s] = '0;
       for (int p = 0; p < 2; p++)
-        forward[s][p] = lupd_valid_q && lupd_slot_q[p].valid && lupd_slot_q[p].writer && !lupd_slot_q[p].late
-                        && lupd_slot_q[p].bank == check_slot_q[s].bank && lupd_slot_q[p].row == check_slot_q[s].row;
-      check_word[s] = (lupd_word[1] & {64{forward[s][1]}}) | (lupd_word[0] & {64{forward[s] == 2'b01}});
+        check_word[s] = check_word[s] | (lupd_taken_q[p] & {64{taken_select_q[s][p]}})
+                        | (lupd_kept_q[p] & {64{kept_select_q[s][p]}});
       for (int k = 0; k < 8; k++)
-        check_word[s] = check_word[s] | (read_data[k] & {64{forward[s] == '0 && check_slot_q[s].bank == 3'(k)}});
+        check_word[s] = check_word[s] | (read_data[k] & {64{bank_select_q[s][k]}});
     end
-    check_word_a = check_word[0];
-    check_word_b = check_b_in_slot_q ? check_word[1] : check_word[0];
-    fail_a = level_fails(level_half(check_word_a, check_decision_q.level_a.tick[0]), check_decision_q.level_a,
-                         check_plan_q[0]);
-    fail_b = level_fails(level_half(check_word_b, check_decision_q.level_b.tick[0]), check_decision_q.level_b,
-                         check_plan_q[1]);
   end
 
-  assign reject = check_valid_q && check_decision_q.bound_check && (fail_a || fail_b);
-
-  // Both outcomes are registered, and the bound check selects after the
-  // register.
-  logic [63:0] kept_result [2];
-  logic [63:0] taken_result [2];
+  // BOUND CHECK
+  // A checked word read from a bank is compared in that bank. A forwarded
+  // word comes from the LUPD registers and is compared here.
+  logic [63:0] forward_word;
+  level_t      forward_level;
+  logic        forward_beyond;
+  logic        forward_saturates;
+  logic        forward_fail;
 
   always_comb begin
-    kept_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
-                                 check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b1);
-    taken_result[0] = slot_update(check_word[0], check_decision_q.level_a, check_plan_q[0], 1'b1,
-                                  check_decision_q.level_b, check_plan_q[1], !check_b_in_slot_q, 1'b0);
-    kept_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
-                                 check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b1);
-    taken_result[1] = slot_update(check_word[1], check_decision_q.level_a, check_plan_q[0], 1'b0,
-                                  check_decision_q.level_b, check_plan_q[1], check_b_in_slot_q, 1'b0);
-    check_level_a = level_half(check_word_a, check_decision_q.level_a.tick[0]);
-    check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
-                      && level_saturates(check_level_a, check_plan_q[0]);
+    forward_word = '0;
+    for (int p = 0; p < 2; p++)
+      forward_word = forward_word | (lupd_taken_q[p] & {64{check_taken_q[p]}}) | (lupd_kept_q[p] & {64{check_kept_q[p]}});
+    forward_level = level_half(forward_word, check_level_q.half);
   end
+
+  sbr_level_carry u_forward_beyond (
+    .a    (forward_level.quantity),
+    .b    (check_level_q.change),
+    .carry(forward_beyond)
+  );
+
+  sbr_level_carry u_forward_saturates (
+    .a    (forward_level.quantity),
+    .b    ({4'b0, check_level_q.restore}),
+    .carry(forward_saturates)
+  );
+
+  assign forward_fail = check_present_q
+                        && ((check_level_q.gain && forward_level.count == 8'hFF)
+                            || (forward_saturates ? check_level_q.clipped_fails : check_level_q.rises && forward_beyond));
+  assign check_here = check_here_q;
+  assign reject = check_valid_q && check_decision_q.bound_check && (check_forward_q ? forward_fail : check_fail != '0);
+
+  // SLOT RESULTS
+  // Each half of a slot's word meets at most one level, so two levels in one
+  // word do not chain two adders. Both outcomes of the bound check are
+  // registered, and the check selects after the register.
+  logic [63:0] kept_result [2];
+  logic [63:0] taken_result [2];
+  logic [1:0]  saturates [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        use_a;
+      logic        use_b;
+      level_op_t   op;
+      level_plan_t plan;
+      level_t      level;
+      logic [23:0] changed;
+      logic        changed_carry;
+      logic [23:0] restored;
+      logic        restored_carry;
+      level_t      taken;
+      level_t      kept;
+
+      always_comb begin
+        use_a = s == 0 && check_decision_q.level_a.valid && check_decision_q.level_a.tick[0] == 1'(h);
+        use_b = !use_a && (s == 0 ? !check_b_in_slot_q : check_b_in_slot_q) && check_decision_q.level_b.valid
+                && check_decision_q.level_b.tick[0] == 1'(h);
+        op = use_a ? check_decision_q.level_a : check_decision_q.level_b;
+        plan = use_a ? check_plan_q[0] : check_plan_q[1];
+        level = level_half(check_word[s], 1'(h));
+      end
+
+      sbr_level_adder u_change (
+        .a    (level.quantity),
+        .b    (plan.change[23:0]),
+        .sum  (changed),
+        .carry(changed_carry)
+      );
+
+      sbr_level_adder u_restore (
+        .a    (level.quantity),
+        .b    ({4'b0, op.restore}),
+        .sum  (restored),
+        .carry(restored_carry)
+      );
+
+      // A saturated rollback holds the level at 16,777,215 before the
+      // change, and a level that would go below 0 is held at 0.
+      always_comb begin
+        taken = level;
+        kept = level;
+        if (use_a || use_b) begin
+          kept.quantity = restored_carry ? LEVEL_QUANTITY_MAX : restored;
+          if (restored_carry)
+            taken.quantity = plan.clipped;
+          else if (plan.change[25] && !changed_carry)
+            taken.quantity = '0;
+          else
+            taken.quantity = changed;
+          taken.count = level.count + {7'b0, op.gain} - {7'b0, op.lose};
+        end
+      end
+
+      assign taken_result[s][32 * h +: 32] = taken;
+      assign kept_result[s][32 * h +: 32] = kept;
+      assign saturates[s][h] = restored_carry;
+    end
+  end
+
+  assign check_saturated = check_decision_q.level_a.valid && check_decision_q.level_a.writer
+                           && saturates[0][check_decision_q.level_a.tick[0]];
 
   // In the replay the other slot keeps the result that it wrote one cycle
   // earlier, for the report and the occupancy bits, and is not written again.
@@ -502,13 +618,8 @@ module sbr_level_update
     if (!check_replay_q)
       lupd_reject_q <= reject;
     lupd_saturated_q <= check_saturated && check_slot_q[0].late == check_replay_q;
+    lupd_slot_q <= lupd_slot_next;
     for (int s = 0; s < 2; s++) begin
-      if (!check_replay_q || check_slot_q[s].late)
-        lupd_slot_q[s] <= check_slot_q[s];
-      else
-        lupd_slot_q[s].writer <= 1'b0;
-      if (check_replay_q)
-        lupd_slot_q[s].late <= 1'b0;
       for (int h = 0; h < 2; h++)
         lupd_old_near_q[s][h] <= level_near(level_half(check_word[s], 1'(h)));
     end
@@ -538,9 +649,18 @@ module sbr_level_update
     assign lupd_kept_q[s] = kept_q;
   end
 
+  // The outcome is registered once more for each slot, which splits the
+  // select fan-out. A slot without a level holds one word in both results.
+  logic [1:0] lupd_kept_select_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++)
+      lupd_kept_select_q[s] <= reject_next && check_slot_q[s].valid;
+  end
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      lupd_word[s] = lupd_reject_q ? lupd_kept_q[s] : lupd_taken_q[s];
+      lupd_word[s] = lupd_kept_select_q[s] ? lupd_kept_q[s] : lupd_taken_q[s];
       lupd_deposit[s] = lupd_valid_q && lupd_slot_q[s].valid && lupd_slot_q[s].writer && !lupd_slot_q[s].late;
     end
   end
@@ -587,12 +707,27 @@ module sbr_level_update
     end
   end
 
-  // Row and data go to every bank, and only the valid is decoded.
+  // Data go to every bank. Each bank takes its valid and row from registers
+  // of its own, which load only for a write to that bank, so that the row
+  // compares of the eight buffers share no net.
+  logic [7:0][1:0]      deposit_valid_q;
+  logic [7:0][1:0][7:0] deposit_row_q;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++)
+      for (int s = 0; s < 2; s++) begin
+        deposit_valid_q[k][s] <= !reset && lupd_valid_next && lupd_slot_next[s].valid && lupd_slot_next[s].writer
+                                 && !lupd_slot_next[s].late && lupd_slot_next[s].bank == 3'(k);
+        if (lupd_slot_next[s].bank == 3'(k))
+          deposit_row_q[k][s] <= lupd_slot_next[s].row;
+      end
+  end
+
   always_comb begin
     for (int k = 0; k < 8; k++)
       for (int s = 0; s < 2; s++) begin
-        deposit_valid[k][s] = lupd_deposit[s] && lupd_slot_q[s].bank == 3'(k);
-        deposit_row[k][s] = lupd_slot_q[s].row;
+        deposit_valid[k][s] = deposit_valid_q[k][s];
+        deposit_row[k][s] = deposit_row_q[k][s];
         deposit_data[k][s] = final_word[s];
       end
   end

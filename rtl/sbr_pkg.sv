@@ -124,8 +124,6 @@ package sbr_pkg;
 
   // A posted order write with both outcomes of its bound check
   typedef struct packed {
-    logic          refused;
-    logic          way;
     logic [127:0]  taken;
     order_record_t kept;
   } order_posted_t;
@@ -134,6 +132,7 @@ package sbr_pkg;
   typedef struct packed {
     logic         valid;
     logic         checked;      // the outcome depends on the check
+    logic         way;
     logic [127:0] data;
   } order_waiting_t;
 
@@ -153,6 +152,10 @@ package sbr_pkg;
     logic [5:0]    new_tick;
     logic          fill_ok;      // 0 < f <= q
     logic          agree;        // modify: same price and quantity
+    logic          moved;        // modify: new price
+    logic          ticks_clash;  // modify: old and new tick in one level bank at different rows
+    logic [1:0][21:0] way_key;   // instrument, side and price of each way
+    logic [1:0][5:0] way_tick;   // tick of each way's record in the window
   } lane_result_t;
 
   typedef struct packed {
@@ -182,6 +185,16 @@ package sbr_pkg;
     logic [15:0] price;
   } level_op_t;
 
+  // CHECKED LEVEL, compared in its level bank at LCHK
+  typedef struct packed {
+    logic        half;
+    logic [23:0] change;       // mod 2^24
+    logic        rises;        // change above 0
+    logic [19:0] restore;
+    logic        gain;
+    logic        clipped_fails;
+  } level_check_t;
+
   // LEVEL READ AT ORET
   typedef struct packed {
     logic       valid;
@@ -207,6 +220,18 @@ package sbr_pkg;
     logic        order_removed;
     logic [20:0] tag;            // tag of the order of a TIMEOUT beat
   } decision_t;
+
+  // Two fills of a beat at one level are applied as one, with the second
+  // quantity taken as extra.
+  function automatic decision_t merged_levels(input decision_t decision, input logic merge);
+    decision_t result;
+    result = decision;
+    if (merge) begin
+      result.level_a.extra = decision.level_b.minus;
+      result.level_b = '0;
+    end
+    return result;
+  endfunction
 
   // EVENT REPORT AT OUT
   typedef struct packed {

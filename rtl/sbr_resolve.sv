@@ -15,7 +15,10 @@ module sbr_resolve
   output decision_t         decision,
   output level_read_t       read_a,
   output level_read_t       read_b,
-  output logic              read_b_first
+  output logic              read_b_first,
+  output logic              levels_clash,
+  output logic [2:0]        bank_b,       // of level B whenever it is valid
+  output logic              merge         // the fill pair at one level, applied at JM
 );
 
   // SPLIT CARRY
@@ -43,12 +46,12 @@ module sbr_resolve
   endfunction
 
   function automatic logic [2:0] second_fill_code(input lane_result_t r, input logic reference_found,
-                                                  input logic [4:0] reference_instrument, input logic reference_side);
+                                                  input logic other_book);
     if (!r.found)
       return FILL2_NOT_FOUND;
     else if (!r.fill_ok)
       return FILL2_FORMAT;
-    else if (reference_found && (r.record.instrument != reference_instrument || r.record.side != reference_side))
+    else if (reference_found && other_book)
       return FILL2_OTHER_BOOK;
     else if (r.pending || r.entry_free)
       return FILL2_APPLIED;
@@ -78,14 +81,42 @@ module sbr_resolve
   assign add_in_window = add_place[6];
   assign add_tick = add_place[5:0];
 
+  // FILL PAIR
+  // The two records of a fill beat are compared for all four pairs of ways,
+  // in parallel with the tag compares, and the ways select the outcome.
+  logic [1:0][1:0] book_same;
+  logic [1:0][1:0] price_same;
+  logic [1:0][1:0] pair_clash;
+  logic            book_match;
+  logic            level_match;
+
+  function automatic logic [10:0] way_word(input lane_result_t r, input int i);
+    return {level_bank(r.way_key[i][21:17], r.way_tick[i]), level_row(r.way_key[i][21:17], r.way_key[i][16], r.way_tick[i])};
+  endfunction
+
+  logic [10:0] first_word;
+  logic [10:0] second_word;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2; j++) begin
+        first_word = way_word(first, i);
+        second_word = way_word(second, j);
+        book_same[i][j] = first.way_key[i][21:16] == second.way_key[j][21:16];
+        price_same[i][j] = first.way_key[i][15:0] == second.way_key[j][15:0];
+        pair_clash[i][j] = first_word[10:8] == second_word[10:8] && first_word[7:0] != second_word[7:0];
+      end
+    book_match = book_same[first.way][second.way];
+    level_match = book_match && price_same[first.way][second.way];
+  end
+
   // DECISION
   logic [3:0]  first_status;
   logic [2:0]  second_code;
   logic        first_apply;
   logic        second_apply;
   logic        reference_found;
-  logic [4:0]  reference_instrument;
-  logic        reference_side;
+  logic        other_book;
   logic        live;
   logic        move;
   logic [19:0] restore;
@@ -94,24 +125,23 @@ module sbr_resolve
 
   always_comb begin
     decision = '0;
+    merge = 1'b0;
     first_action = '0;
     second_action = '0;
     first_status = first_fill_status(first);
     first_apply = first_status == ST_APPLIED || first_status == ST_UNJOURNALED;
     if (slot.split_second) begin
       reference_found = carry_q.found;
-      reference_instrument = carry_q.instrument;
-      reference_side = carry_q.side;
+      other_book = second.record.instrument != carry_q.instrument || second.record.side != carry_q.side;
     end
     else begin
       reference_found = first.found;
-      reference_instrument = first.record.instrument;
-      reference_side = first.record.side;
+      other_book = !book_match;
     end
-    second_code = second_fill_code(second, reference_found, reference_instrument, reference_side);
+    second_code = second_fill_code(second, reference_found, other_book);
     second_apply = second_code == FILL2_APPLIED || second_code == FILL2_UNJOURNALED;
     live = first.found && slot.quantity != '0;
-    move = slot.price != first.record.price;
+    move = first.moved;
     restore = '0;
     first_level = '0;
     second_level = '0;
@@ -252,12 +282,9 @@ module sbr_resolve
           first_level = fill_level(first, first_apply, slot.access0.quantity);
           second_level = fill_level(second, second_action.fill, slot.access1.quantity);
           // Levels in the window are compared by price, which does not wait
-          // for the window subtract.
-          if (first_level.valid && second_level.valid && first_level.instrument == second_level.instrument
-              && first_level.side == second_level.side && first_level.price == second_level.price) begin
-            first_level.extra = slot.access1.quantity;
-            second_level = '0;
-          end
+          // for the window subtract. The merge fans out to both levels, so
+          // it is registered alone and applied at JM.
+          merge = first_level.valid && second_level.valid && level_match;
           decision.level_a = first_level;
           decision.level_b = second_level;
         end
@@ -330,6 +357,30 @@ module sbr_resolve
       read_a.valid = 1'b0;
       read_b.valid = 1'b0;
     end
+  end
+
+  // The bank of level B is formed from its geometry before a fill pair is
+  // merged, since the merge only clears a level that is then not valid.
+  always_comb begin
+    bank_b = '0;
+    if (slot.op == OP_MODIFY)
+      bank_b = level_bank(first.record.instrument, first.new_tick);
+    else if (slot.op == OP_FILL && !slot.split_second)
+      bank_b = level_bank(second.record.instrument, second.old_tick);
+  end
+
+  // LEVEL CLASH
+  // Both read candidates, and both levels when the event writes both, lie in
+  // one level bank at different rows. The levels of an event name the same
+  // words as its read candidates, and a modify keeps its instrument and side,
+  // so its ticks decide alone. This goes to the ORET freeze of the next
+  // cycle, which then needs no compare.
+  always_comb begin
+    levels_clash = 1'b0;
+    if (slot.op == OP_MODIFY)
+      levels_clash = first.ticks_clash;
+    else if (slot.op == OP_FILL && !slot.split_second)
+      levels_clash = pair_clash[first.way][second.way];
   end
 
   // CARRY REGISTER
