@@ -166,7 +166,7 @@ These figures are estimates and will change:
 - every timing figure that involves an SRAM or the register file, because
   the kit's models of them are typical-only (the constraints carry twice the
   cell derate on them);
-- the cell count, 87,170 cells after synthesis against the planned 50,000,
-  and with it the outline (core 525.9 x 129.6 um, die 530.2 x 133.9 um in the
-  floorplan of run route-c), which
-  is fixed from synthesis at RTL freeze.
+- the cell count, 90,303 cells after synthesis against the planned 50,000.
+  The outline is fixed from the synthesis of the frozen RTL (commit 7c02c2c,
+  run place-closure-o): core 523.5 x 131.8 um (68,973 um2), die
+  527.8 x 136.1 um (71,822 um2).

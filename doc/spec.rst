@@ -529,11 +529,12 @@ Total                                   21                 19,944
 ====================== ================ ===== ============ ==========
 
 The plan assumed 5,000 to 7,000 um2 of cells and a core of about
-470 x 118 um. The synthesis of the third layout run (route-c) gave 87,170 cells
-and 31,349 um2 with the macros, and at 46% the core is 525.9 x 129.6 um
-(68,157 um2) in a die of 530.2 x 133.9 um (71,002 um2). The
-x ranges in the table below are those of the planned 470 um core and have not
-been revised for the wider outline.
+470 x 118 um. The RTL is frozen at commit 7c02c2c, whose RTL is that of run
+place-closure-o. Its synthesis gave 90,303 cells, and at 46% the core is
+523.5 x 131.8 um (68,973 um2) in a die of 527.8 x 136.1 um (71,822 um2).
+This is the block's outline from the freeze on. The x ranges in the table
+below are those of the planned 470 um core and have not been revised for the
+wider outline.
 
 All macro pins are on M4 along one tall edge (west at R0, east at MY), and
 the macros keep R0 or MY only. They stand in facing pairs that share one pin
@@ -795,6 +796,14 @@ arrivals at ORET are free.
 
 Each counterexample of a broken copy is listed in the design review under its
 finding, with the testbench case that covers it or a note that none does yet.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7c02c2c, whose RTL placed at -39.5 ps before
+timing repair (run place-closure-o). From then on an RTL change needs a
+reason from a report, a review finding or a failing test, and its commit
+states that reason. The two functional ECOs below are such changes.
 
 Late changes
 ------------
