@@ -13,31 +13,33 @@ SRAM macros and about 90,000 standard cells.
 
 ## Targets and results
 
-Figures come from the third pass (runs place-c and route-c), which carried
-the RTL of commit 3804da5 from synthesis to a routed GDS with setup open and
-ran the whole sign-off on it, with the flow of commit ed12972. Timing is at
-SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The SRAM
-models have a typical view only, so every timing figure that involves a
-macro is an estimate.
+The RTL is frozen at commit 7c02c2c (see the specification, *RTL freeze*).
+Placed timing comes from that RTL (run place-closure-o). The routed figures
+come from the fourth pass (run route-d), which carried the RTL before the
+freeze (commit 3804da5) to a routed GDS with setup open and ran the whole
+sign-off on it, with the flow of commit 2144251. Timing is at SS (0.63 V,
+100 C) with 5% OCV and the specification's uncertainty. The SRAM models have
+a typical view only, so every timing figure that involves a macro is an
+estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup, `core_clk` 1.111 ns | slack >= 0 at sign-off, >= -56 ps after placement | -223.2 ps, TNS -38 ns (placement, ideal clock) | runs: place-c |
-| setup at sign-off | slack >= 0 | -631.4 ps at SS, -199.4 ps at TT (extracted) | runs: route-c |
-| hold at SS, TT and FF | slack >= 0 | -118.3 ps at SS, -128.5 ps at FF (extracted) | runs: route-c |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 271.5 ps and 635.3 ps at SS after routing | runs: route-c |
+| setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it, TNS -0.3 ns (frozen RTL) | runs: place-closure-o |
+| setup at sign-off | slack >= 0 | -554.7 ps at SS, -150.9 ps at TT (extracted, RTL before the freeze) | runs: route-d |
+| hold at SS, TT and FF | slack >= 0 | -124.7 ps at SS, -119.2 ps at TT, -115.5 ps at FF | runs: route-d |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 249.6 ps and 612.1 ps at SS after routing | runs: route-d |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 4.7% after routing | runs: route-c |
-| starting utilization | 46% | 46% at the floorplan, 48.4% after placement | runs: place-c |
-| outline | 4:1 | core 525.9 x 129.6 um (68,157 um2), die 530.2 x 133.9 um (71,002 um2) | runs: place-c |
-| size | about 50,000 instances | 87,170 cells at synthesis, 89,598 after placement, 124,563 after routing | runs: route-c |
-| power on the workload | | 162.5 mW | runs: route-c |
-| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-c |
-| routing and DRC | no marker | 0 router markers; 8,641 V6.S.1-2-3 markers in DRC | runs: route-c |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (commit 3c042cf) | `make mutants` |
-| RTL coverage | 90% of lines and branches | 99.4% lines, 98.7% branches | runs: route-c, `make coverage` |
+| SLVT share | <= 32% of cells | 4.7% after routing | runs: route-d |
+| starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-closure-o |
+| outline at freeze | 4:1 | core 523.5 x 131.8 um (68,973 um2), die 527.8 x 136.1 um (71,822 um2) | runs: place-closure-o |
+| size | about 50,000 instances | 90,303 cells at synthesis, 90,737 after placement (frozen RTL) | runs: place-closure-o |
+| power on the workload | | 162.6 mW | runs: route-d |
+| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-d |
+| routing and DRC | no marker | 0 router markers, 0 DRC markers in the 152 windows that the deck ran | runs: route-d |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (frozen RTL) | `make mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (frozen RTL) | `make coverage` |
 
 
 ## Status
@@ -46,38 +48,35 @@ The design is not signed off. What stands:
 
 - The RTL of every unit is complete at full size with two fill lanes, and the
   self-checking testbench passes all twelve runs against its reference model
-  (`make test`), including the cases of the second review of the plan and
-  the event-rate checks under TIMEOUT beats. Mutants and coverage pass their
-  bars.
+  (`make test`), including the cases of the second review of the plan, the
+  event-rate checks under TIMEOUT beats and the level-bound carry cases.
+  Mutants and coverage pass their bars.
+- Placed timing meets the 5% bar on the frozen RTL (run record
+  2026-12-23-closure-4).
 - The three Murphi models pass (`make model`), and their decisions are in the
   specification.
 - The flow runs from synthesis to the GDS. `.ci/run` places the design and
   runs `signoff run --early` and the floorplan check on it.
-- The whole `signoff run` on the third pass's routed GDS gives SIGNOFF OPEN:
-  24 checks pass (function, logic, gate simulation, equivalence, placement,
-  grid, routing, power, IR drop, LVS, constraints) and drc, electrical,
-  clocks and slack miss, each listed in signoff/pending (run record
-  2026-12-23-third-pass). The scan shift, four-state, SLVT, latency and
-  floorplan checks pass on the final netlist, and each fails on its bad
-  input.
+- The whole `signoff run` on the fourth pass's routed GDS passes 25 checks
+  (function, logic, gate simulation, equivalence, placement, grid, routing,
+  DRC, power, IR drop, LVS, constraints), and electrical, clocks and slack
+  miss, each listed in signoff/pending (run record 2026-12-23-fourth-pass).
+  The scan shift, four-state, SLVT, latency and floorplan checks pass on the
+  final netlist, and each fails on its bad input.
 
 Open:
 
-- Placed timing misses the placement bar by 167 ps. The worst paths run
-  from the level update's issue registers to the enables of the bank and
-  issue clock gates, and through the LCHK bound check and the ORET decision.
-  A further RTL change placed at -189.5 ps (place-closure-h) for 10,000 more
-  cells, but stays on branch closure-rtl because its mutant run catches 25
-  of 30 (run record 2026-12-23-closure).
-- The clock tree misses the team's insertion limit. With the
+- No routed database of the frozen RTL exists yet. Every routed figure above
+  comes from the RTL before the freeze.
+- The clock tree misses the team's limits after routing. With the
   resistance-aware global route and delay stages in place of gate balancing,
   it reads 54.5 ps of skew and 459.5 ps of insertion at SS at global route,
   against 230.1 and 614.9 ps before (run record 2026-12-23-clock-tree-2).
-  No routed database has been made with the new tree yet.
-- The DRC markers lie in the core grid's via stacks. The flow now spaces
-  their cuts, but no GDS has been made with that grid yet.
-- RTL freeze is not declared, because placed timing still needs RTL
-  changes. The outline above is the latest at 46%, not a frozen one.
+- Hold and the electrical misses need the scripted ECO stage (flow/eco.tcl)
+  on the extracted wires. On the fourth pass it inserted 7,508 hold buffers
+  and its router was ended for memory, so it has not finished on any
+  database.
+- The DRC deck ran on 152 of the die's 756 windows.
 - The block has about 1.8 times the planned 50,000 instances, mostly
   registers in the bank ports, the lanes and the output FIFO.
 
