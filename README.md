@@ -57,10 +57,12 @@ The design is not signed off. What stands:
   specification.
 - The flow runs from synthesis to the GDS. `.ci/run` places the design and
   runs `signoff run --early` and the floorplan check on it.
-- The whole `signoff run` on the fourth pass's routed GDS passes 25 checks
+- The whole `signoff run` on the fourth pass's routed GDS passes 24 checks
   (function, logic, gate simulation, equivalence, placement, grid, routing,
-  DRC, power, IR drop, LVS, constraints), and electrical, clocks and slack
-  miss, each listed in signoff/pending (run record 2026-12-23-fourth-pass).
+  power, IR drop, LVS, constraints). Its DRC deck found no marker, and the
+  drc check failed only on the pending row of the old markers, which is now
+  removed. Electrical, clocks and slack miss, each listed in signoff/pending
+  (run record 2026-12-23-fourth-pass).
   The scan shift, four-state, SLVT, latency and floorplan checks pass on the
   final netlist, and each fails on its bad input.
 
