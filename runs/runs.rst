@@ -379,3 +379,13 @@ named in the last column.
      - 0 router markers, 0 DRC markers in 152 windows
      - 68,157 (cells 54%)
      - 2026-12-23-fourth-pass.rst
+   * - route-e (fifth pass, new clock tree)
+     - routed, GDS, whole sign-off; ECO stage failed
+     - 114,824 (global route)
+     - -334.1 (final report)
+     - not counted
+     - -1.7 (final report)
+     - 0
+     - 0 router markers
+     - 68,157 (cells 53%)
+     - 2026-12-23-fifth-pass.rst
