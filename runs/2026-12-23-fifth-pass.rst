@@ -35,8 +35,8 @@ Detailed route and final
    [INFO FLW-0501] detailed route: 0 violations
    [INFO FLW-0502] final: 0 route violations, setup -334.1 ps, hold -1.7 ps
 
-The router ended with no marker after seven iterations. The tree took
-220.6 ps of final setup slack and 123.0 ps of hold:
+The router ended with no marker after seven iterations. Against the fourth
+pass, the tree gained 220.6 ps of final setup slack and 123.0 ps of hold:
 
 ================================ ================= =================
 Final report, extracted          Fourth pass       Fifth pass
