@@ -77,6 +77,55 @@ the flow as ``make eco`` and is not part of the chain.
 The fallback final database and GDS were made from the routed database with
 the same final stage as the flow's, in a separate build folder.
 
+Sign-off
+--------
+
+``signoff run signoff/sbr.toml -j 10 --record`` on the fallback GDS took 60
+minutes, with the pending rows of the fourth pass:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sbr (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  clocks       10 of 11 items passed, 3225 s
+           fail pending/*: nothing fails under the pending row sbr:clocks: remove the row
+   PASS  drc          3 of 3 items passed, 1044 s
+           note: the deck ran on 152 of the die's 756 windows; --seed draws others
+
+Clock-pin slew and port-register skew now pass at every corner, so the
+clocks check failed only on its stale pending row, which is removed, as is
+the row of the own clock report. DRC, routing, power (162.5 mW), IR drop and
+LVS pass.
+
+================================ ================= =================
+Sign-off figure                  Fourth pass       Fifth pass
+================================ ================= =================
+setup at SS                      -554.7 ps         -334.1 ps (1,027 endpoints)
+setup at TT                      -150.9 ps         passes
+hold at SS                       -124.7 ps         -8.6 ps (4 endpoints)
+hold at TT                       -119.2 ps         -6.7 ps (5 endpoints)
+hold at FF                       -115.5 ps         -9.5 ps (14 endpoints)
+clock-pin slew at TT             195.7 ps          passes
+port-register skew at SS         90.2 ps           passes
+slew misses at SS, TT, FF        547, 165, 133     175, 18, 31
+load misses                      1 pin, 23.28 fF   1 pin, 24.39 fF
+================================ ================= =================
+
+The worst setup path now runs from lane 1's refusal register
+(``rejected_q``) to the level update's ``bank_b[1]``, one of the paths that
+the frozen RTL reworks. The hold misses are input paths from ``ev_data`` to
+the ingress skid entries, by at most 9.5 ps.
+
+Own checks
+----------
+
+On the fallback final database: the scan shift simulation passes on all 16
+chains, the four-state check passes, SLVT is 5.1% of 114,824 cells, latency
+is 9 cycles against 11, and the own clock report passes for the first time
+(58.9 ps of skew and 447.4 ps of insertion at SS, 41.7 and 285.5 ps at FF,
+against 60 and 450 ps). Each of these checks failed on its bad input. The
+floorplan check was not run on this pass, because its placement is the
+fourth pass's, where it passed.
+
 Not checked
 -----------
 

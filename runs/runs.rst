@@ -382,10 +382,10 @@ named in the last column.
    * - route-e (fifth pass, new clock tree)
      - routed, GDS, whole sign-off; ECO stage failed
      - 114,824 (global route)
-     - -334.1 (final report)
+     - -334.1 (final report and sign-off)
      - not counted
-     - -1.7 (final report)
+     - -1.7 (final report), -9.5 at FF (sign-off)
      - 0
-     - 0 router markers
+     - 0 router markers, 0 DRC markers in 152 windows
      - 68,157 (cells 53%)
      - 2026-12-23-fifth-pass.rst
