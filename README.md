@@ -15,9 +15,10 @@ SRAM macros and about 90,000 standard cells.
 
 The RTL is frozen at commit 7c02c2c (see the specification, *RTL freeze*).
 Placed timing comes from that RTL (run place-closure-o). The routed figures
-come from the fourth pass (run route-d), which carried the RTL before the
+come from the fifth pass (run route-e), which carried the RTL before the
 freeze (commit 3804da5) to a routed GDS with setup open and ran the whole
-sign-off on it, with the flow of commit 2144251. Timing is at SS (0.63 V,
+sign-off on it, with the flow of commit 90161c1 and the final stage reading
+the routed database (as the flow now does). Timing is at SS (0.63 V,
 100 C) with 5% OCV and the specification's uncertainty. The SRAM models have
 a typical view only, so every timing figure that involves a macro is an
 estimate.
@@ -25,19 +26,21 @@ estimate.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it, TNS -0.3 ns (frozen RTL) | runs: place-closure-o |
-| setup at sign-off | slack >= 0 | -554.7 ps at SS, -150.9 ps at TT (extracted, RTL before the freeze) | runs: route-d |
-| hold at SS, TT and FF | slack >= 0 | -124.7 ps at SS, -119.2 ps at TT, -115.5 ps at FF | runs: route-d |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 249.6 ps and 612.1 ps at SS after routing | runs: route-d |
+| setup at sign-off | slack >= 0 | -334.1 ps at SS, met at TT (extracted, RTL before the freeze) | runs: route-e |
+| hold at SS, TT and FF | slack >= 0 | -8.6 ps at SS, -6.7 ps at TT, -9.5 ps at FF (14 input paths) | runs: route-e |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 58.9 ps and 447.4 ps at SS after routing | runs: route-e |
+| clock-pin slew, port-register skew | `signoff` clocks | pass | runs: route-e |
+| slew and load | Liberty and SDC limits | 175 pins over at SS (worst 0.377 ns against 0.32 ns), one pin at 24.39 fF against 23.04 fF | runs: route-e |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 4.7% after routing | runs: route-d |
+| SLVT share | <= 32% of cells | 5.1% after routing | runs: route-e |
 | starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-closure-o |
 | outline at freeze | 4:1 | core 523.5 x 131.8 um (68,973 um2), die 527.8 x 136.1 um (71,822 um2) | runs: place-closure-o |
 | size | about 50,000 instances | 90,303 cells at synthesis, 90,737 after placement (frozen RTL) | runs: place-closure-o |
-| power on the workload | | 162.6 mW | runs: route-d |
-| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-d |
-| routing and DRC | no marker | 0 router markers, 0 DRC markers in the 152 windows that the deck ran | runs: route-d |
+| power on the workload | | 162.5 mW | runs: route-e |
+| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-e |
+| routing and DRC | no marker | 0 router markers, 0 DRC markers in the 152 windows that the deck ran | runs: route-d, route-e |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (frozen RTL) | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (frozen RTL) | `make coverage` |
 
@@ -57,26 +60,25 @@ The design is not signed off. What stands:
   specification.
 - The flow runs from synthesis to the GDS. `.ci/run` places the design and
   runs `signoff run --early` and the floorplan check on it.
-- The whole `signoff run` on the fourth pass's routed GDS passes 24 checks
+- The whole `signoff run` on the fifth pass's routed GDS passes 25 checks
   (function, logic, gate simulation, equivalence, placement, grid, routing,
-  power, IR drop, LVS, constraints). Its DRC deck found no marker, and the
-  drc check failed only on the pending row of the old markers, which is now
-  removed. Electrical, clocks and slack miss, each listed in signoff/pending
-  (run record 2026-12-23-fourth-pass).
-  The scan shift, four-state, SLVT, latency and floorplan checks pass on the
-  final netlist, and each fails on its bad input.
+  DRC, power, IR drop, LVS, clocks, constraints). Clocks failed only on its
+  stale pending row, which is now removed. Electrical and slack miss, each
+  listed in signoff/pending (run record 2026-12-23-fifth-pass). The scan
+  shift, four-state, SLVT, latency and clock report checks pass on the final
+  netlist, and each fails on its bad input.
 
 Open:
 
 - No routed database of the frozen RTL exists yet. Every routed figure above
   comes from the RTL before the freeze.
-- The clock tree misses the team's limits after routing. With the
-  resistance-aware global route and delay stages in place of gate balancing,
-  it reads 54.5 ps of skew and 459.5 ps of insertion at SS at global route,
-  against 230.1 and 614.9 ps before (run record 2026-12-23-clock-tree-2).
-- Hold and the electrical misses need the scripted ECO stage (flow/eco.tcl)
-  on the extracted wires. On the fourth pass it inserted 7,508 hold buffers
-  and its router was ended for memory, so it has not finished on any
+- Setup misses by 334.1 ps at SS after routing. Its worst paths are those
+  that the frozen RTL reworks, and that RTL has not been routed.
+- Hold (14 input paths, at most 9.5 ps) and the electrical misses need the
+  scripted ECO stage (`make eco`, flow/eco.tcl) on the extracted wires. On
+  the fifth pass its repair took 253 hold and 80 slew buffers, but its
+  detailed route lost the wiring of untouched nets (DRT-0206), so the stage
+  stands outside the chain to the GDS and has not finished on any
   database.
 - The DRC deck ran on 152 of the die's 756 windows.
 - The block has about 1.8 times the planned 50,000 instances, mostly
