@@ -389,3 +389,13 @@ named in the last column.
      - 0 router markers, 0 DRC markers in 152 windows
      - 68,157 (cells 53%)
      - 2026-12-23-fifth-pass.rst
+   * - groute-f (frozen RTL, 7c02c2c)
+     - global route, before its repair
+     - 90,737 (placement)
+     - -227.1 (tree), -242.9 (global route)
+     - not counted
+     - -38.6 (global route)
+     - 0
+     - not run
+     - 68,973
+     - 2026-12-23-frozen-tree.rst
