@@ -66,3 +66,8 @@ min = 0.5
 [[goal]]
 figure = "bench_latency_cycles"     # longest event-to-update latency, no bank contention
 max = 11
+
+# OUTLINE, fixed at RTL freeze from the 46% starting utilization
+[[goal]]
+figure = "die_area_um2"             # die 527.796 x 136.080 um, core 523.476 x 131.760 um
+max = 71823
