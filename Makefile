@@ -31,4 +31,5 @@ clean:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include model/model.mk
