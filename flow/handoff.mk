@@ -15,10 +15,10 @@ HANDOFF_BASE_GDS ?= $(FINAL).gds
 HANDOFF_BASE_CHAINS ?= $(FLOW_STAGES)/5_stitch.chains
 HANDOFF_ECO1_ODB ?= build/eco1/flow/stages/8_final.odb
 HANDOFF_ECO1_GDS ?= build/eco1/flow/stages/8_final.gds
-HANDOFF_ECO1_CHAINS ?= build/eco1/flow/stages/5_stitch.chains
+HANDOFF_ECO1_CHAINS ?= build/eco1/flow/stages/8_eco.chains
 HANDOFF_ECO2_ODB ?= build/eco2/flow/stages/8_final.odb
 HANDOFF_ECO2_GDS ?= build/eco2/flow/stages/8_final.gds
-HANDOFF_ECO2_CHAINS ?= build/eco2/flow/stages/5_stitch.chains
+HANDOFF_ECO2_CHAINS ?= build/eco2/flow/stages/8_eco.chains
 HANDOFF_REVISIONS = base eco1 eco2
 
 handoff_variable = $(HANDOFF_$(subst base,BASE,$(subst eco1,ECO1,$(subst eco2,ECO2,$(1))))_$(2))
@@ -101,6 +101,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 		python3 scripts/compare_port_timing.py table $$work/handoff_func_$$corner.rpt $$work/model_func_$$corner.rpt \
 			--output $$work/model_compare_$$corner.txt; \
 	done
+	python3 scripts/handoff_summary.py $(HANDOFF_BUILD)/$* --output $(HANDOFF_BUILD)/$*/work/summary.txt
 
 # PIN ORDER
 # The table in the integration notes is made from the base abstract, and every revision must keep its pins.
