@@ -1,8 +1,8 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -834,6 +834,19 @@
- merged fill quantity, and the select between them comes from a register, so
- the journal write gains one input of its quantity select and no compare.
+@@ -848,6 +848,19 @@
+ such compares in parallel with the tag compare, one for each
+ way, would take more than the 250 instances that an ECO may add.
  
 +Journal overflow flag (ECO 2)
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,7 +22,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -298,7 +298,7 @@
+@@ -302,7 +302,7 @@
  =========== ============= ===== ================= =============================================
  0x00        VERSION       RO    0x5342_0001       block version
  0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
@@ -31,7 +31,7 @@
  0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
  0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
  0x05        COUNT_TIMEOUT RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
-@@ -314,6 +314,22 @@
+@@ -318,6 +318,22 @@
  tick. Bits of the write data above a register's fields are ignored and read
  as 0. Writes to RO registers and any access to another address are rejected.
  
