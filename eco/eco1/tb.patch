@@ -1,0 +1,496 @@
+diff --git a/design.json b/design.json
+index 0230a70..b80e71b 100644
+--- a/design.json
++++ b/design.json
+@@ -4,7 +4,7 @@
+   "inc": [],
+   "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+   "reset": {"port": "rst_n", "active": "low", "sync": true},
+-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
+   "spec": "doc/spec.rst",
+   "model": "tb/sbr_model_pkg.sv",
+   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+diff --git a/tb/sbr_model_pkg.sv b/tb/sbr_model_pkg.sv
+index 1a2c9e7..2560bbd 100644
+--- a/tb/sbr_model_pkg.sv
++++ b/tb/sbr_model_pkg.sv
+@@ -643,6 +643,7 @@ package sbr_model_pkg;
+       bit refused;
+       int entry;
+       longint level;
++      bit [19:0] resting;
+       new_qty = beat[51:32];
+       new_price = beat[67:52];
+       order = lookup(beat[31:0]);
+@@ -669,6 +670,14 @@ package sbr_model_pkg;
+           report_level(0, inst, side, price);
+           return;
+         end
++        // part kept pending
++        resting = order_qty[order.bank][order.row][order.way];
++        if (new_price == price && new_qty > resting) begin
++          entry_qty[order.bank >> 1][order.row][entry] = new_qty - resting;
++          out.status = ST_CONFIRMED;
++          report_level(0, inst, side, price);
++          return;
++        end
+         rollback(order, entry);
+         rolled = 1;
+       end
+diff --git a/tb/sbr_stimulus_pkg.sv b/tb/sbr_stimulus_pkg.sv
+index 95d7da9..63c726a 100644
+--- a/tb/sbr_stimulus_pkg.sv
++++ b/tb/sbr_stimulus_pkg.sv
+@@ -140,7 +140,7 @@ package sbr_stimulus_pkg;
+             book_members[{beat[36:32], beat[37]}].push_back(beat[31:0]);
+           end
+         KIND_MODIFY:
+-          if (status == ST_CONFIRMED || status == ST_ROLLED_BACK || status == ST_REJ_BOUND)
++          if (!predictor.has_pending(beat[31:0]))
+             forget_pending(beat[31:0]);
+         KIND_DELETE:
+           if (!is_reject(status))
+@@ -658,7 +658,7 @@ package sbr_stimulus_pkg;
+       put(modify_beat(noise(), 32'hDEAD_0005, 0, 1011), ST_REJ_FORMAT);
+       put(delete_beat(noise(), 32'hDEAD_0005), ST_REJ_NOT_FOUND);
+       put(fill_beat(noise(), ids[4], 500, 0, 0, 0, 0), ST_APPLIED);
+-      put(modify_beat(noise(), ids[4], 7, 1011), ST_ROLLED_BACK);
++      put(modify_beat(noise(), ids[4], 7, 1012), ST_ROLLED_BACK);
+       put(delete_beat(noise(), ids[4]), ST_APPLIED);
+     endfunction
+ 
+@@ -677,7 +677,7 @@ package sbr_stimulus_pkg;
+       put(fill_beat(noise(), high, 2, 0, 0, 0, 0), ST_APPLIED);
+       put(delete_beat(noise(), low), ST_APPLIED);
+       put(delete_beat(noise(), low), ST_REJ_NOT_FOUND);
+-      put(modify_beat(noise(), high, 25, 1030), ST_ROLLED_BACK);
++      put(modify_beat(noise(), high, 19, 1030), ST_ROLLED_BACK);
+       put(add_beat(noise(), low, 4, 0, 1021, 44), ST_APPLIED);
+       put(delete_beat(noise(), high), ST_APPLIED);
+       put(modify_beat(noise(), low, 45, 1021), ST_APPLIED);
+@@ -767,7 +767,10 @@ package sbr_stimulus_pkg;
+         void'(send(modify_beat(noise(), victim, 16, 1030), 2, 0, ST_REJ_BOUND));
+         case (gap % 3)
+           0: void'(send(modify_beat(noise(), victim, 15, 1030), gap, 0, ST_APPLIED));
+-          1: void'(send(fill_beat(noise(), victim, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++          1: begin
++            void'(send(fill_beat(noise(), victim, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++            void'(send(modify_beat(noise(), victim, 7, 1030), 0, 0, ST_CONFIRMED));
++          end
+           default: void'(send(modify_beat(noise(), victim, 12, 1031), gap, 0, ST_APPLIED));
+         endcase
+         void'(send(modify_beat(noise(), victim, 30, 1030), 2, 0));
+@@ -775,7 +778,7 @@ package sbr_stimulus_pkg;
+ 
+         // a disagreeing modify rolls back its fill and is then refused
+         put(add_beat(noise(), victim, 2, 1, 1031, 10), ST_APPLIED);
+-        put(modify_beat(noise(), victim, 10, 1030), ST_APPLIED);
++        put(modify_beat(noise(), victim, 10, 1032), ST_APPLIED);
+         put(fill_beat(noise(), victim, 4, 0, 0, 0, 0), ST_APPLIED);
+         void'(send(modify_beat(noise(), victim, 20, 1030), 2, 0, ST_REJ_BOUND));
+         void'(send(delete_beat(noise(), victim), gap, 0, ST_APPLIED));
+@@ -814,7 +817,8 @@ package sbr_stimulus_pkg;
+         // a restore that ends exactly at the level it left
+         fill = bit_index < 20 ? 20'(1 << bit_index) : 20'hFFFFF;
+         put(fill_beat(noise(), orders[0], fill, 0, 0, 0, 0), ST_APPLIED);
+-        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_ROLLED_BACK);
++        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1018), ST_ROLLED_BACK);
++        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_APPLIED);
+         read_register(REG_COUNT_SATURATE, ST_CFG_READ);
+ 
+         // a restore one past it, so that it saturates
+@@ -993,7 +997,7 @@ package sbr_stimulus_pkg;
+             put(fill_beat(noise(), ids[row], 20'(1 + row), 0, 0, 0, 0), ST_APPLIED);
+         end
+         for (int row = 0; row < 32; row++)
+-          void'(send(modify_beat(noise(), ids[row], 20'(300 + row), bank1_price(row + 32 * (round % 2) + 16)),
++          void'(send(modify_beat(noise(), ids[row], 20'(100 + row), bank1_price(row + 32 * (round % 2) + 16)),
+                      round == 2 ? below(2) : 0, 0, ST_ROLLED_BACK));
+         for (int row = 0; row < 32; row++)
+           put(delete_beat(noise(), ids[row]), ST_APPLIED);
+@@ -1262,6 +1266,166 @@ package sbr_stimulus_pkg;
+       end
+     endfunction
+ 
++    // SPLIT-FILL CONFIRMATION
++    // Each order rests with 100 contracts and takes a fill of 30, so q is 70 and f is 30. The events
++    // after the fill follow each other by gap cycles: at 0 the journal entry reaches the next event
++    // forwarded from the one that wrote it, at 8 it is read from the journal bank.
++    function void case_split_fill(int gap);
++      localparam int LEAD = 8;
++      bit [31:0] ids [13];
++      bit [31:0] partner;
++      bit [31:0] third;
++      bit [31:0] other;
++      bit [15:0] prices [13];
++      int row;
++      row = 20 + 16 * gap;
++      for (int index = 0; index < 13; index++) begin
++        ids[index] = id_at(index % 8, row + index, 21'(6000 + 16 * gap + index));
++        prices[index] = 16'(1010 + index);
++        if (index != 7 && index != 12)
++          void'(send(add_beat(noise(), ids[index], 5'(index % 8), index % 2, prices[index], 100), 0, 0, ST_APPLIED));
++      end
++
++      // lowered by less than the fill, twice, then confirmed
++      void'(send(fill_beat(noise(), ids[0], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[0], 80, prices[0]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[0], 72, prices[0]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[0], 70, prices[0]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[0], 71, prices[0]), gap, 0, ST_APPLIED));
++
++      // lowered by exactly the fill
++      void'(send(fill_beat(noise(), ids[1], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[1], 70, prices[1]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[1], 75, prices[1]), gap, 0, ST_APPLIED));
++
++      // lowered by more than the fill
++      void'(send(fill_beat(noise(), ids[2], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[2], 69, prices[2]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[2], 60, prices[2]), gap, 0, ST_APPLIED));
++
++      // not lowered, to q + f and past it, then lowered by more than what is pending
++      void'(send(fill_beat(noise(), ids[3], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[3], 100, prices[3]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[3], 131, prices[3]), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), ids[3], 30, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[3], 41, prices[3]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[3], 39, prices[3]), gap, 0, ST_ROLLED_BACK));
++
++      // a quantity between q and q + f at another price
++      void'(send(fill_beat(noise(), ids[4], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[4], 80, prices[4] + 16'd1), gap, 0, ST_ROLLED_BACK));
++
++      // remainder rolled back by a modify one below q
++      void'(send(fill_beat(noise(), ids[5], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[5], 90, prices[5]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[5], 89, prices[5]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[5], 69, prices[5]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[5], 50, prices[5]), gap, 0, ST_APPLIED));
++
++      // remainder rolled back by a delete
++      void'(send(fill_beat(noise(), ids[6], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[6], 85, prices[6]), gap, 0, ST_CONFIRMED));
++      void'(send(delete_beat(noise(), ids[6]), gap, 0, ST_ROLLED_BACK));
++
++      // an order filled whole, lowered in two steps and confirmed by its delete
++      void'(send(add_beat(noise(), ids[7], 7, 1, prices[7], 40), LEAD, 0, ST_APPLIED));
++      void'(send(fill_beat(noise(), ids[7], 40, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[7], 25, prices[7]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[7], 1, prices[7]), gap, 0, ST_CONFIRMED));
++      void'(send(delete_beat(noise(), ids[7]), gap, 0, ST_CONFIRMED));
++
++      // fills merged into a remainder
++      void'(send(fill_beat(noise(), ids[8], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[8], 90, prices[8]), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), ids[8], 5, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[8], 89, prices[8]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[8], 65, prices[8]), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), ids[8], 2, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[8], 64, prices[8]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[8], 62, prices[8]), gap, 0, ST_ROLLED_BACK));
++
++      // both entries of one journal set, taken in either order, and a third order that finds it full
++      partner = id_at(0, row + 9, 21'(6400 + 16 * gap));
++      third = id_at(1, row + 9, 21'(6500 + 16 * gap));
++      void'(send(add_beat(noise(), partner, 1, 0, prices[9] + 16'd20, 100), LEAD, 0, ST_APPLIED));
++      void'(send(add_beat(noise(), third, 1, 0, prices[9] + 16'd21, 100), 0, 0, ST_APPLIED));
++      if (gap % 2 == 0) begin
++        void'(send(fill_beat(noise(), ids[9], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++        void'(send(fill_beat(noise(), partner, 20, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      end
++      else begin
++        void'(send(fill_beat(noise(), partner, 20, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++        void'(send(fill_beat(noise(), ids[9], 30, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      end
++      void'(send(modify_beat(noise(), partner, 90, prices[9] + 16'd20), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[9], 80, prices[9]), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), third, 1, 0, 0, 0, 0), gap, 0, ST_UNJOURNALED));
++      void'(send(modify_beat(noise(), partner, 80, prices[9] + 16'd20), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), third, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[9], 50, prices[9]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), third, 97, prices[9] + 16'd21), gap, 0, ST_CONFIRMED));
++      void'(send(delete_beat(noise(), third), gap, 0, ST_ROLLED_BACK));
++      void'(send(delete_beat(noise(), partner), 0, 0, ST_APPLIED));
++
++      // entry written by the second fill of a beat, and a second fill merged into a remainder
++      other = id_at(3, row + 10, 21'(6600 + 16 * gap));
++      void'(send(add_beat(noise(), other, 2, 0, prices[10] + 16'd20, 100), LEAD, 0, ST_APPLIED));
++      void'(send(fill_beat(noise(), other, 5, 1, ids[10], 30, 0), LEAD, 0, ST_APPLIED, FILL2_APPLIED));
++      void'(send(modify_beat(noise(), ids[10], 80, prices[10]), gap, 0, ST_CONFIRMED));
++      void'(send(fill_beat(noise(), other, 5, 1, ids[10], 4, 0), gap, 0, ST_APPLIED, FILL2_APPLIED));
++      void'(send(modify_beat(noise(), ids[10], 79, prices[10]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[10], 66, prices[10]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), other, 90, prices[10] + 16'd20), gap, 0, ST_CONFIRMED));
++      void'(send(delete_beat(noise(), other), 0, 0, ST_APPLIED));
++
++      // remainder of the largest and the smallest size
++      void'(send(fill_beat(noise(), ids[11], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[11], 99, prices[11]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[11], 71, prices[11]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[11], 72, prices[11]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[11], 69, prices[11]), gap, 0, ST_ROLLED_BACK));
++
++      // an order outside its window
++      void'(send(add_beat(noise(), ids[12], 4, 0, 900, 100), LEAD, 0, ST_OUT_OF_WINDOW));
++      void'(send(fill_beat(noise(), ids[12], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[12], 80, 900), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[12], 70, 900), gap, 0, ST_CONFIRMED));
++
++      for (int index = 0; index < 13; index++)
++        if (index != 6 && index != 7)
++          void'(send(delete_beat(noise(), ids[index]), 0, 0, ST_APPLIED));
++    endfunction
++
++    // Modifies that keep part of a fill pending, and one that raises the order past q + f, at a level
++    // that holds the quantity bound. They write no level and meet no bound check.
++    function void case_split_bound();
++      bit [31:0] fillers [16];
++      bit [31:0] order;
++      bit [31:0] topping;
++      for (int index = 0; index < 16; index++) begin
++        fillers[index] = id_at(index % 8, 180 + index / 8, 21'(6700 + index));
++        put(add_beat(noise(), fillers[index], 3, 1, 1040, index < 15 ? 20'hFFFFF : 20'd1048490), ST_APPLIED);
++      end
++      order = id_at(2, 182, 6720);
++      topping = id_at(3, 182, 6721);
++      put(add_beat(noise(), order, 3, 1, 1040, 100), ST_APPLIED);
++      put(fill_beat(noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
++      put(add_beat(noise(), topping, 3, 1, 1040, 30), ST_APPLIED);
++      put(modify_beat(noise(), order, 90, 1040), ST_CONFIRMED);
++      put(modify_beat(noise(), order, 200, 1040), ST_CONFIRMED);
++      put(modify_beat(noise(), order, 71, 1040), ST_CONFIRMED);
++      read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++      read_register(REG_COUNT_REJECT, ST_CFG_READ);
++      put(fill_beat(noise(), order, 10, 0, 0, 0, 0), ST_APPLIED);
++      put(modify_beat(noise(), topping, 40, 1040), ST_APPLIED);
++      put(modify_beat(noise(), order, 65, 1040), ST_CONFIRMED);
++      put(modify_beat(noise(), order, 60, 1040), ST_CONFIRMED);
++      put(delete_beat(noise(), order), ST_APPLIED);
++      put(delete_beat(noise(), topping), ST_APPLIED);
++      for (int index = 0; index < 16; index++)
++        put(delete_beat(noise(), fillers[index]), ST_APPLIED);
++    endfunction
++
+   endclass
+ 
+ endpackage
+diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
+index d497277..641f1fc 100644
+--- a/tb/sbr_tb.sv
++++ b/tb/sbr_tb.sv
+@@ -1383,6 +1383,183 @@ module sbr_tb;
+     drain();
+   endtask
+ 
++  // SPLIT-FILL CONFIRMATION
++  task automatic run_split_fill();
++    ready_mode = 0;
++    apply_reset(RESET_MIN);
++    wait_ready();
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    for (int inst = 0; inst < 8; inst++)
++      stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_03E8, ST_CFG_WRITE);
++    drain();
++    strict_timeouts = 1;
++    stim.case_split_fill(0);
++    stim.case_split_fill(1);
++    stim.case_split_fill(2);
++    stim.case_split_fill(3);
++    stim.case_split_fill(8);
++    stim.case_split_bound();
++    drain();
++
++    // behind backpressure
++    ready_mode = 1;
++    ready_low_pct = 20;
++    stim.case_split_fill(4);
++    drain();
++    ready_mode = 0;
++
++    split_fill_expiries();
++    split_fill_races();
++    split_fill_timestamp();
++  endtask
++
++  // Pending quantities left by modifies time out, each order at a level of its own, so that the
++  // TIMEOUT beat shows the quantity restored. The order keeps 2^index - 1 contracts after its fill.
++  // Even indexes are raised to 0xFFFFF, past q + f, and odd ones are raised and then lowered by less
++  // than the fill. One more order rests at a level that holds the quantity bound, which its TIMEOUT
++  // beat saturates.
++  task automatic split_fill_expiries();
++    bit [31:0] ids [20];
++    bit [31:0] fillers [16];
++    bit [31:0] order;
++    bit [31:0] topping;
++    bit [19:0] resting;
++    bit [19:0] fill;
++    bit [15:0] price;
++    longint start;
++    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
++    for (int index = 0; index < 16; index++) begin
++      fillers[index] = id_at(index % 8, 220 + index / 8, 21'(7300 + index));
++      stim.put(add_beat(stim.noise(), fillers[index], 7, 0, 1060, index < 15 ? 20'hFFFFF : 20'd1048490), ST_APPLIED);
++    end
++    order = id_at(2, 222, 21'(7320));
++    topping = id_at(3, 222, 21'(7321));
++    stim.put(add_beat(stim.noise(), order, 7, 0, 1060, 100), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), topping, 7, 0, 1060, 30), ST_REJ_BOUND);
++    drain();
++
++    for (int index = 0; index < 20; index++) begin
++      ids[index] = id_at(index % 8, 200 + index / 8, 21'(7000 + index));
++      resting = 20'((1 << index) - 1);
++      fill = ((20'hFFFFF - resting) >> 1) | 20'd1;
++      price = 16'(1030 + index / 8);
++      stim.put(add_beat(stim.noise(), ids[index], 5'(index % 8), 1, price, resting + fill), ST_APPLIED);
++      void'(stim.send(fill_beat(stim.noise(), ids[index], fill, 0, 0, 0, 0), 8, 0, ST_APPLIED));
++      if (index % 2 == 0)
++        void'(stim.send(modify_beat(stim.noise(), ids[index], 20'hFFFFF, price), index % 4 == 0 ? 0 : 8, 0,
++                        ST_CONFIRMED));
++      else begin
++        void'(stim.send(modify_beat(stim.noise(), ids[index], resting + fill + 20'd5, price), 0, 0, ST_CONFIRMED));
++        void'(stim.send(modify_beat(stim.noise(), ids[index], resting + fill - 20'd1, price), index % 4 == 1 ? 0 : 8,
++                        0, ST_CONFIRMED));
++      end
++    end
++    stim.put(fill_beat(stim.noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), topping, 7, 0, 1060, 30), ST_APPLIED);
++    stim.put(modify_beat(stim.noise(), order, 200, 1060), ST_CONFIRMED);
++    drain();
++
++    start = cycle;
++    while (model.pending_cycle.size() != 0 && cycle < start + 64 * 3 + SWEEP_PASS + 256)
++      @(posedge clk);
++    if (model.pending_cycle.size() != 0)
++      fail($sformatf("%0d pending quantities did not time out", model.pending_cycle.size()));
++    stim.read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++    stim.read_register(REG_COUNT_TIMEOUT, ST_CFG_READ);
++    for (int index = 0; index < 20; index++)
++      stim.put(delete_beat(stim.noise(), ids[index]), ST_APPLIED);
++    stim.put(delete_beat(stim.noise(), order), ST_APPLIED);
++    stim.put(delete_beat(stim.noise(), topping), ST_APPLIED);
++    for (int index = 0; index < 16; index++)
++      stim.put(delete_beat(stim.noise(), fillers[index]), ST_APPLIED);
++    drain();
++  endtask
++
++  // A partial confirmation is offered at cycles around the sweep read that finds its entry expired,
++  // shifted by -24 to +6 cycles from the TIMEOUT beat of the round before. The TIMEOUT beat then
++  // follows the modify closely and rolls back the remainder, or goes ahead of it and the modify
++  // applies. Either way the order ends at 90 contracts.
++  task automatic split_fill_races();
++    bit [31:0] order;
++    longint anchor;
++    longint period;
++    longint target;
++    longint mark;
++    longint answered;
++    longint closest;
++    string outcomes;
++    order = id_at(5, 90, 21'(7100));
++    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
++    stim.put(add_beat(stim.noise(), order, 5, 1, 1050, 100), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), order, 20, 0, 0, 0, 0), ST_APPLIED);
++    wait_timeout(order, cycle, anchor);
++
++    // sweep period of the set with the same events in it
++    stim.put(modify_beat(stim.noise(), order, 100, 1050), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), order, 20, 0, 0, 0, 0), ST_APPLIED);
++    wait_timeout(order, anchor, mark);
++    period = mark - anchor;
++    anchor = mark;
++
++    outcomes = "";
++    closest = period;
++    for (int shift = -24; shift <= 6; shift++) begin
++      stim.put(modify_beat(stim.noise(), order, 100, 1050), ST_APPLIED);
++      stim.put(fill_beat(stim.noise(), order, 20, 0, 0, 0, 0), ST_APPLIED);
++      target = anchor + period + shift;
++      while (cycle < target - 1)
++        @(posedge clk);
++      modify_status.delete(order);
++      stim.put(modify_beat(stim.noise(), order, 90, 1050));
++      while (!modify_status.exists(order) && cycle < target + 64)
++        @(posedge clk);
++      answered = cycle;
++      if (modify_status.exists(order) && modify_status[order] == ST_CONFIRMED) begin
++        wait_timeout(order, answered - 1, mark);
++        if (mark - answered < closest)
++          closest = mark - answered;
++        outcomes = {outcomes, "C"};
++      end
++      else
++        outcomes = {outcomes, "T"};
++      drain();
++      if (model.quantity_of(order) != 90)
++        fail($sformatf("order %08h holds %0d contracts after the partial confirmation and its TIMEOUT beat, not 90",
++                       order, model.quantity_of(order)));
++      anchor = timeout_cycle[order];
++    end
++    $display("split fill races: sweep period %0d cycles, modify at shifts -24 to +6: %s (C confirmed in part, T after a TIMEOUT beat), closest TIMEOUT beat %0d cycles behind",
++             period, outcomes, closest);
++    if (closest > 2)
++      fail($sformatf("no TIMEOUT beat within 2 cycles behind a partial confirmation, closest %0d", closest));
++  endtask
++
++  // The partial confirmation keeps the fill's timestamp. It comes 1000 cycles after the fill, with
++  // a timeout of 20 units, and a TIMEOUT beat before 64 * 20 - 64 cycles after it shows that the
++  // entry did not take the time of the modify.
++  task automatic split_fill_timestamp();
++    bit [31:0] order;
++    longint filled;
++    longint confirmed;
++    longint seen;
++    order = id_at(6, 91, 21'(7200));
++    stim.write_register(REG_TIMEOUT, 20, ST_CFG_WRITE);
++    stim.put(add_beat(stim.noise(), order, 6, 0, 1020, 100), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
++    drain();
++    filled = model.pending_cycle.exists(order) ? model.pending_cycle[order] : cycle;
++    while (cycle < filled + 1000)
++      @(posedge clk);
++    confirmed = cycle;
++    stim.put(modify_beat(stim.noise(), order, 80, 1020), ST_CONFIRMED);
++    wait_timeout(order, confirmed, seen);
++    if (seen >= confirmed + 64 * 20 - 64)
++      fail($sformatf("TIMEOUT beat in cycle %0d for a fill taken in cycle %0d: the partial confirmation in cycle %0d renewed its timestamp",
++                     seen, filled, confirmed));
++    stim.put(delete_beat(stim.noise(), order), ST_APPLIED);
++    drain();
++  endtask
++
+   // SEQUENCER
+   initial begin
+     rst_n = 0;
+@@ -1460,6 +1637,7 @@ module sbr_tb;
+       "timeout_load": cycle_limit = 110000;
+       "config":       cycle_limit = 150000;
+       "timeout_pair": cycle_limit = 280000;
++      "split_fill":   cycle_limit = 60000;
+       "directed_b":   cycle_limit = 60000;
+       "directed_c":   cycle_limit = 100000;
+       default:        cycle_limit = 40000;
+@@ -1478,9 +1656,21 @@ module sbr_tb;
+       "timeout_load": run_timeout_load(0);
+       "config":       run_config();
+       "timeout_pair": run_timeout_pair();
++      "split_fill":   run_split_fill();
+       default:        fail($sformatf("unknown test %s", test));
+     endcase
+ 
++    // SECOND TEST
++    // The design check allows twelve runs, so the tests of a late change follow a base test in its run.
++    if ($value$plusargs("then=%s", test)) begin
++      $display("sbr_tb: then test %s", test);
++      cycle_limit = cycle + 60000;
++      case (test)
++        "split_fill": run_split_fill();
++        default:      fail($sformatf("unknown test %s", test));
++      endcase
++    end
++
+     // no stray beats after the last event
+     drain();
+     idle(200);

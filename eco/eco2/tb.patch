@@ -1,0 +1,260 @@
+diff --git a/design.json b/design.json
+index b80e71b..9019db7 100644
+--- a/design.json
++++ b/design.json
+@@ -4,7 +4,7 @@
+   "inc": [],
+   "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
+   "reset": {"port": "rst_n", "active": "low", "sync": true},
+-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a +then=overflow_flag", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
+   "spec": "doc/spec.rst",
+   "model": "tb/sbr_model_pkg.sv",
+   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
+diff --git a/tb/sbr_model_pkg.sv b/tb/sbr_model_pkg.sv
+index 2560bbd..388fa02 100644
+--- a/tb/sbr_model_pkg.sv
++++ b/tb/sbr_model_pkg.sv
+@@ -257,6 +257,7 @@ package sbr_model_pkg;
+     bit [15:0] count_unjournaled;
+     bit [15:0] count_saturate;
+     bit [12:0] orders [32];
++    bit        journal_overflow;
+ 
+     // Pending fills by order ID, for the timeout bound checks
+     longint    pending_cycle [bit [31:0]];
+@@ -310,6 +311,7 @@ package sbr_model_pkg;
+       count_timeout = 0;
+       count_unjournaled = 0;
+       count_saturate = 0;
++      journal_overflow = 0;
+       pending_cycle.delete();
+       pending_epoch.delete();
+     endfunction
+@@ -576,6 +578,7 @@ package sbr_model_pkg;
+           return 1;
+         end
+       count_unjournaled = saturate_inc(count_unjournaled);
++      journal_overflow = 1;
+       return 0;
+     endfunction
+ 
+@@ -820,7 +823,7 @@ package sbr_model_pkg;
+       else if (address == REG_TIMEOUT)
+         value = 32'(timeout);
+       else if (address == REG_STATUS)
+-        value = 0;
++        value = 32'(journal_overflow);
+       else if (address == REG_COUNT_REJECT)
+         value = 32'(count_reject);
+       else if (address == REG_COUNT_ROLLBACK)
+@@ -866,8 +869,9 @@ package sbr_model_pkg;
+           status = ST_CFG_WRITE;
+         end
+       end
+-      else if (address >= REG_COUNT_REJECT && address <= REG_COUNT_SATURATE) begin
++      else if (address >= REG_STATUS && address <= REG_COUNT_SATURATE) begin
+         case (address)
++          REG_STATUS:            journal_overflow = 0;
+           REG_COUNT_REJECT:      count_reject = 0;
+           REG_COUNT_ROLLBACK:    count_rollback = 0;
+           REG_COUNT_TIMEOUT:     count_timeout = 0;
+diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
+index 641f1fc..24de161 100644
+--- a/tb/sbr_tb.sv
++++ b/tb/sbr_tb.sv
+@@ -1560,6 +1560,170 @@ module sbr_tb;
+     drain();
+   endtask
+ 
++  // JOURNAL OVERFLOW FLAG
++  // Orders a and b fill journal set 50 of journal bank 2, and c, in the same set, then finds it full.
++  // d rests on the same book in another set, for fill beats with a journaled fill beside c's.
++  function automatic void read_status(bit flag);
++    stim.read_register(REG_STATUS, ST_CFG_READ);
++    if (stim.predictor.journal_overflow != flag)
++      fail($sformatf("model gives journal overflow %0d, case needs %0d", stim.predictor.journal_overflow, flag));
++  endfunction
++
++  function automatic void clear_status(int gap);
++    void'(stim.send(config_beat(stim.noise(), REG_STATUS, 1, stim.rand32()), gap, 0, ST_CFG_WRITE));
++  endfunction
++
++  task automatic run_overflow_flag();
++    bit [31:0] a;
++    bit [31:0] b;
++    bit [31:0] c;
++    bit [31:0] d;
++    bit [31:0] lone;
++    longint start;
++    a = id_at(4, 50, 21'(8001));
++    b = id_at(4, 50, 21'(8002));
++    c = id_at(5, 50, 21'(8003));
++    d = id_at(0, 51, 21'(8004));
++    lone = id_at(6, 52, 21'(8005));
++    ready_mode = 0;
++    apply_reset(RESET_MIN);
++    wait_ready();
++    strict_timeouts = 1;
++    read_status(0);
++    clear_status(0);
++    read_status(0);
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    stim.write_register(REG_WINDOW + 0, 32'h0001_03E8, ST_CFG_WRITE);
++    stim.put(add_beat(stim.noise(), a, 0, 0, 1010, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), b, 0, 0, 1011, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), c, 0, 0, 1012, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), d, 0, 0, 1013, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), lone, 0, 0, 1014, 1000), ST_APPLIED);
++
++    // journaled and refused fills leave it clear
++    stim.put(fill_beat(stim.noise(), a, 5, 0, 0, 0, 0), ST_APPLIED);
++    read_status(0);
++    stim.put(fill_beat(stim.noise(), b, 5, 0, 0, 0, 0), ST_APPLIED);
++    read_status(0);
++    stim.put(fill_beat(stim.noise(), c, 1001, 0, 0, 0, 0), ST_REJ_FORMAT);
++    stim.put(fill_beat(stim.noise(), a, 3, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), d, 1, 1, c, 0, 0), ST_APPLIED, FILL2_FORMAT);
++    stim.put(fill_beat(stim.noise(), 32'h0BAD_0BAD, 1, 1, c, 2000, 0), ST_REJ_NOT_FOUND, FILL2_FORMAT);
++    read_status(0);
++
++    // set by a full journal set, and read twice
++    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    read_status(1);
++    read_status(1);
++
++    // held across later fills, events and configuration writes
++    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), d, 2, 1, lone, 3, 0), ST_APPLIED, FILL2_APPLIED);
++    stim.put(modify_beat(stim.noise(), lone, 997, 1014), ST_CONFIRMED);
++    stim.put(modify_beat(stim.noise(), lone, 900, 1015), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), id_at(1, 53, 21'(8006)), 0, 1, 1020, 50), ST_APPLIED);
++    stim.put(delete_beat(stim.noise(), id_at(1, 53, 21'(8006))), ST_APPLIED);
++    stim.put(stim.unknown_beat(7), ST_REJ_FORMAT);
++    stim.read_register(REG_COUNT_UNJOURNALED, ST_CFG_READ);
++    stim.write_register(REG_COUNT_UNJOURNALED, stim.rand32(), ST_CFG_WRITE);
++    stim.write_register(REG_COUNT_REJECT, stim.rand32(), ST_CFG_WRITE);
++    stim.write_register(REG_VERSION, stim.rand32(), ST_CFG_REJECTED);
++    stim.write_register(REG_WINDOW + 20, 32'h0001_0400, ST_CFG_WRITE);
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    read_status(1);
++
++    // held across TIMEOUT beats, which free the set
++    stim.write_register(REG_TIMEOUT, 1, ST_CFG_WRITE);
++    drain();
++    start = cycle;
++    while (model.pending_cycle.size() != 0 && cycle < start + 64 * 2 + SWEEP_PASS + 256)
++      @(posedge clk);
++    if (model.pending_cycle.size() != 0)
++      fail($sformatf("%0d fills still pending", model.pending_cycle.size()));
++    read_status(1);
++
++    // cleared, and set again
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    clear_status(0);
++    read_status(0);
++    clear_status(0);
++    read_status(0);
++    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), b, 1, 0, 0, 0, 0), ST_APPLIED);
++    read_status(0);
++    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    read_status(1);
++    clear_status(0);
++    read_status(0);
++
++    // set by the second fill of a beat, by the first, and by both
++    stim.put(fill_beat(stim.noise(), d, 1, 1, c, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
++    read_status(1);
++    clear_status(0);
++    stim.put(fill_beat(stim.noise(), c, 1, 1, d, 1, 0), ST_UNJOURNALED, FILL2_APPLIED);
++    read_status(1);
++    clear_status(0);
++    stim.put(fill_beat(stim.noise(), c, 1, 1, c, 1, 0), ST_UNJOURNALED, FILL2_UNJOURNALED);
++    read_status(1);
++    clear_status(0);
++    read_status(0);
++
++    // an overflow just ahead of the clear is cleared, one just behind it is kept
++    for (int gap = 0; gap < 5; gap++) begin
++      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
++      clear_status(gap);
++      read_status(0);
++      clear_status(4);
++      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), gap, 0, ST_UNJOURNALED));
++      read_status(1);
++      clear_status(0);
++      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
++      void'(stim.send(config_beat(stim.noise(), REG_STATUS, 0, stim.rand32()), gap, 0, ST_CFG_READ));
++      clear_status(0);
++      read_status(0);
++    end
++    drain();
++
++    // the same behind backpressure
++    ready_mode = 1;
++    ready_low_pct = 30;
++    for (int round = 0; round < 4; round++) begin
++      stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++      read_status(1);
++      clear_status(0);
++      stim.put(fill_beat(stim.noise(), d, 1, 1, c, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
++      clear_status(0);
++      read_status(0);
++    end
++    drain();
++    ready_mode = 0;
++
++    // reset
++    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    read_status(1);
++    drain();
++    apply_reset(RESET_MIN);
++    wait_ready();
++    read_status(0);
++    stim.write_register(REG_WINDOW + 0, 32'h0001_03E8, ST_CFG_WRITE);
++    stim.put(add_beat(stim.noise(), c, 0, 0, 1012, 1000), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_APPLIED);
++    read_status(0);
++    drain();
++
++    // reset with an overflow in flight
++    stim.put(add_beat(stim.noise(), a, 0, 0, 1010, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), b, 0, 0, 1011, 1000), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
++    drain();
++    stim.put(fill_beat(stim.noise(), b, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    idle(3);
++    apply_reset(RESET_MIN);
++    wait_ready();
++    read_status(0);
++    drain();
++  endtask
++
+   // SEQUENCER
+   initial begin
+     rst_n = 0;
+@@ -1638,6 +1802,7 @@ module sbr_tb;
+       "config":       cycle_limit = 150000;
+       "timeout_pair": cycle_limit = 280000;
+       "split_fill":   cycle_limit = 60000;
++      "overflow_flag": cycle_limit = 60000;
+       "directed_b":   cycle_limit = 60000;
+       "directed_c":   cycle_limit = 100000;
+       default:        cycle_limit = 40000;
+@@ -1657,6 +1822,7 @@ module sbr_tb;
+       "config":       run_config();
+       "timeout_pair": run_timeout_pair();
+       "split_fill":   run_split_fill();
++      "overflow_flag": run_overflow_flag();
+       default:        fail($sformatf("unknown test %s", test));
+     endcase
+ 
+@@ -1667,6 +1833,7 @@ module sbr_tb;
+       cycle_limit = cycle + 60000;
+       case (test)
+         "split_fill": run_split_fill();
++        "overflow_flag": run_overflow_flag();
+         default:      fail($sformatf("unknown test %s", test));
+       endcase
+     end
