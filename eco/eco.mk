@@ -1,0 +1,37 @@
+# LATE CHANGES
+# build/ecoN/src is the base with the patches of ECO 1 to N applied in name order, and
+# build/ecoN/design.json points into it. Both are made again when a patch or a base file changes.
+ECO_STAGE = python3 scripts/run_stage.py
+ECO_BASE = design.json flow/config.mk $(wildcard rtl/* tb/* doc/* sim/* constraints/*)
+ECO1_PATCHES = $(sort $(wildcard eco/eco1/*.patch))
+ECO2_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard eco/eco2/*.patch))
+
+# Other files that a patch changes are copied too, so their content counts.
+eco_touched = $(wildcard $(shell sed -n 's|^--- a/\([^[:space:]]*\).*|\1|p' $(1)))
+
+define eco_source
+	$(ECO_STAGE) --name $(1)-src --stamp build/$(1)/src.hash --log build/$(1)/src.log \
+		--inputs $(ECO_BASE) $(call eco_touched,$(2)) eco/eco_src.py $(2) \
+		--outputs build/$(1)/design.json build/$(1)/src/design.json \
+		-- python3 eco/eco_src.py --out build/$(1) $(2)
+endef
+
+.PHONY: eco1-src eco2-src eco-src-fails
+
+eco1-src:
+	$(call eco_source,eco1,$(ECO1_PATCHES))
+
+eco2-src:
+	$(call eco_source,eco2,$(ECO2_PATCHES))
+
+# The copy must fail on a hunk that does not apply and on a design.json that names a missing file.
+eco-src-fails:
+	@mkdir -p build/eco-bad
+	@for case in hunk:"did not apply" path:"does not hold"; do \
+		name=$${case%%:*}; message=$${case#*:}; \
+		if python3 eco/eco_src.py --out build/eco-bad/$$name tests/cases/eco_src_bad_$$name.patch \
+			> build/eco-bad/$$name.log 2>&1; then \
+			echo "eco_src took tests/cases/eco_src_bad_$$name.patch"; exit 1; fi; \
+		grep -q "$$message" build/eco-bad/$$name.log || { echo "eco_src failed on $$name without '$$message'"; exit 1; }; \
+	done
+	@echo "eco_src failed on both bad patches as expected"
