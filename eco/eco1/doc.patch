@@ -12,7 +12,7 @@
  
  Memories
  --------
-@@ -820,6 +821,33 @@
+@@ -820,6 +821,35 @@
    set-full condition (the fill applies with status ``UNJOURNALED``), and bit 0
    of ``STATUS`` is reserved for the flag and reads 0.
  
@@ -23,9 +23,11 @@
 +ways, in parallel with the tag compare, for the fill check (a modify carries
 +its new quantity where a fill carries its own). At ORET a modify at the
 +order's price with a pending fill and a new quantity above the order's is
-+therefore a confirming modify, as one that agrees. It writes no order, its
-+level is written back as read and has no bound check, and its beat reports
-+level A with status ``CONFIRMED``. Only its journal write differs. Where a
++therefore a confirming modify, as one that agrees. It writes no order and no
++level and has no bound check, and its beat reports level A with status
++``CONFIRMED``. Its level change takes the new quantity as the quantity that
++leaves, so that the reported level is the one read. Only its journal write
++differs. Where a
 +confirmation clears the entry, the select in ``sbr_journal_match`` keeps the
 +entry's valid bit, slot and timestamp and writes the remainder ``n - q``.
 +The remainder is subtracted from JM registers in parallel with the merged
