@@ -277,10 +277,10 @@ index 95d7da9..63c726a 100644
  
  endpackage
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index d497277..641f1fc 100644
+index d497277..8adad61 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1383,6 +1383,183 @@ module sbr_tb;
+@@ -1383,6 +1383,184 @@ module sbr_tb;
      drain();
    endtask
  
@@ -376,10 +376,11 @@ index d497277..641f1fc 100644
 +    drain();
 +  endtask
 +
-+  // A partial confirmation is offered at cycles around the sweep read that finds its entry expired,
-+  // shifted by -24 to +6 cycles from the TIMEOUT beat of the round before. The TIMEOUT beat then
-+  // follows the modify closely and rolls back the remainder, or goes ahead of it and the modify
-+  // applies. Either way the order ends at 90 contracts.
++  // A modify that keeps part of a fill pending is offered at cycles around the sweep read that finds
++  // the entry expired, shifted by -24 to +6 cycles from the TIMEOUT beat of the round before. The
++  // TIMEOUT beat then follows the modify and rolls back what it kept, or goes ahead of it and the
++  // modify applies. Either way the order ends at 90 contracts. Two cycles is the nearest that DEC lets
++  // a TIMEOUT beat follow an event on its journal bank, where it takes the entry forwarded.
 +  task automatic split_fill_races();
 +    bit [31:0] order;
 +    longint anchor;
@@ -425,19 +426,19 @@ index d497277..641f1fc 100644
 +        outcomes = {outcomes, "T"};
 +      drain();
 +      if (model.quantity_of(order) != 90)
-+        fail($sformatf("order %08h holds %0d contracts after the partial confirmation and its TIMEOUT beat, not 90",
++        fail($sformatf("order %08h holds %0d contracts after the modify and the TIMEOUT beat, not 90",
 +                       order, model.quantity_of(order)));
 +      anchor = timeout_cycle[order];
 +    end
-+    $display("split fill races: sweep period %0d cycles, modify at shifts -24 to +6: %s (C confirmed in part, T after a TIMEOUT beat), closest TIMEOUT beat %0d cycles behind",
++    $display("split fill races: sweep period %0d cycles, modify at shifts -24 to +6: %s (C kept part pending, T after a TIMEOUT beat), closest TIMEOUT beat %0d cycles behind",
 +             period, outcomes, closest);
 +    if (closest > 2)
-+      fail($sformatf("no TIMEOUT beat within 2 cycles behind a partial confirmation, closest %0d", closest));
++      fail($sformatf("no TIMEOUT beat within 2 cycles behind a modify that kept part of a fill, closest %0d", closest));
 +  endtask
 +
-+  // The partial confirmation keeps the fill's timestamp. It comes 1000 cycles after the fill, with
-+  // a timeout of 20 units, and a TIMEOUT beat before 64 * 20 - 64 cycles after it shows that the
-+  // entry did not take the time of the modify.
++  // A modify that keeps part of a fill pending keeps the fill's timestamp. It comes 1000 cycles after
++  // the fill, with a timeout of 20 units, and a TIMEOUT beat less than 64 * 20 - 64 cycles after it
++  // shows that the entry did not take the time of the modify.
 +  task automatic split_fill_timestamp();
 +    bit [31:0] order;
 +    longint filled;
@@ -455,7 +456,7 @@ index d497277..641f1fc 100644
 +    stim.put(modify_beat(stim.noise(), order, 80, 1020), ST_CONFIRMED);
 +    wait_timeout(order, confirmed, seen);
 +    if (seen >= confirmed + 64 * 20 - 64)
-+      fail($sformatf("TIMEOUT beat in cycle %0d for a fill taken in cycle %0d: the partial confirmation in cycle %0d renewed its timestamp",
++      fail($sformatf("TIMEOUT beat in cycle %0d for a fill taken in cycle %0d: the modify in cycle %0d renewed its timestamp",
 +                     seen, filled, confirmed));
 +    stim.put(delete_beat(stim.noise(), order), ST_APPLIED);
 +    drain();
@@ -464,7 +465,7 @@ index d497277..641f1fc 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1460,6 +1637,7 @@ module sbr_tb;
+@@ -1460,6 +1638,7 @@ module sbr_tb;
        "timeout_load": cycle_limit = 110000;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
@@ -472,7 +473,7 @@ index d497277..641f1fc 100644
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1478,9 +1656,21 @@ module sbr_tb;
+@@ -1478,9 +1657,22 @@ module sbr_tb;
        "timeout_load": run_timeout_load(0);
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
@@ -483,6 +484,7 @@ index d497277..641f1fc 100644
 +    // SECOND TEST
 +    // The design check allows twelve runs, so the tests of a late change follow a base test in its run.
 +    if ($value$plusargs("then=%s", test)) begin
++      drain();
 +      $display("sbr_tb: then test %s", test);
 +      cycle_limit = cycle + 60000;
 +      case (test)

@@ -60,16 +60,16 @@ index 2560bbd..388fa02 100644
            REG_COUNT_ROLLBACK:    count_rollback = 0;
            REG_COUNT_TIMEOUT:     count_timeout = 0;
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index 641f1fc..24de161 100644
+index 8adad61..9ff8305 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1560,6 +1560,170 @@ module sbr_tb;
+@@ -1561,6 +1561,172 @@ module sbr_tb;
      drain();
    endtask
  
 +  // JOURNAL OVERFLOW FLAG
-+  // Orders a and b fill journal set 50 of journal bank 2, and c, in the same set, then finds it full.
-+  // d rests on the same book in another set, for fill beats with a journaled fill beside c's.
++  // The fills of first and second take both entries of journal set 50 of journal bank 2, and a fill
++  // of crowded, in the same set, then finds it full. partner rests on the same book in another set.
 +  function automatic void read_status(bit flag);
 +    stim.read_register(REG_STATUS, ST_CFG_READ);
 +    if (stim.predictor.journal_overflow != flag)
@@ -81,16 +81,16 @@ index 641f1fc..24de161 100644
 +  endfunction
 +
 +  task automatic run_overflow_flag();
-+    bit [31:0] a;
-+    bit [31:0] b;
-+    bit [31:0] c;
-+    bit [31:0] d;
++    bit [31:0] first;
++    bit [31:0] second;
++    bit [31:0] crowded;
++    bit [31:0] partner;
 +    bit [31:0] lone;
 +    longint start;
-+    a = id_at(4, 50, 21'(8001));
-+    b = id_at(4, 50, 21'(8002));
-+    c = id_at(5, 50, 21'(8003));
-+    d = id_at(0, 51, 21'(8004));
++    first = id_at(4, 50, 21'(8001));
++    second = id_at(4, 50, 21'(8002));
++    crowded = id_at(5, 50, 21'(8003));
++    partner = id_at(0, 51, 21'(8004));
 +    lone = id_at(6, 52, 21'(8005));
 +    ready_mode = 0;
 +    apply_reset(RESET_MIN);
@@ -101,31 +101,31 @@ index 641f1fc..24de161 100644
 +    read_status(0);
 +    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
 +    stim.write_register(REG_WINDOW + 0, 32'h0001_03E8, ST_CFG_WRITE);
-+    stim.put(add_beat(stim.noise(), a, 0, 0, 1010, 1000), ST_APPLIED);
-+    stim.put(add_beat(stim.noise(), b, 0, 0, 1011, 1000), ST_APPLIED);
-+    stim.put(add_beat(stim.noise(), c, 0, 0, 1012, 1000), ST_APPLIED);
-+    stim.put(add_beat(stim.noise(), d, 0, 0, 1013, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), first, 0, 0, 1010, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), second, 0, 0, 1011, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), crowded, 0, 0, 1012, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), partner, 0, 0, 1013, 1000), ST_APPLIED);
 +    stim.put(add_beat(stim.noise(), lone, 0, 0, 1014, 1000), ST_APPLIED);
 +
 +    // journaled and refused fills leave it clear
-+    stim.put(fill_beat(stim.noise(), a, 5, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), first, 5, 0, 0, 0, 0), ST_APPLIED);
 +    read_status(0);
-+    stim.put(fill_beat(stim.noise(), b, 5, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), second, 5, 0, 0, 0, 0), ST_APPLIED);
 +    read_status(0);
-+    stim.put(fill_beat(stim.noise(), c, 1001, 0, 0, 0, 0), ST_REJ_FORMAT);
-+    stim.put(fill_beat(stim.noise(), a, 3, 0, 0, 0, 0), ST_APPLIED);
-+    stim.put(fill_beat(stim.noise(), d, 1, 1, c, 0, 0), ST_APPLIED, FILL2_FORMAT);
-+    stim.put(fill_beat(stim.noise(), 32'h0BAD_0BAD, 1, 1, c, 2000, 0), ST_REJ_NOT_FOUND, FILL2_FORMAT);
++    stim.put(fill_beat(stim.noise(), crowded, 1001, 0, 0, 0, 0), ST_REJ_FORMAT);
++    stim.put(fill_beat(stim.noise(), first, 3, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), partner, 1, 1, crowded, 0, 0), ST_APPLIED, FILL2_FORMAT);
++    stim.put(fill_beat(stim.noise(), 32'h0BAD_0BAD, 1, 1, crowded, 2000, 0), ST_REJ_NOT_FOUND, FILL2_FORMAT);
 +    read_status(0);
 +
 +    // set by a full journal set, and read twice
-+    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), ST_UNJOURNALED);
 +    read_status(1);
 +    read_status(1);
 +
 +    // held across later fills, events and configuration writes
-+    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
-+    stim.put(fill_beat(stim.noise(), d, 2, 1, lone, 3, 0), ST_APPLIED, FILL2_APPLIED);
++    stim.put(fill_beat(stim.noise(), first, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), partner, 2, 1, lone, 3, 0), ST_APPLIED, FILL2_APPLIED);
 +    stim.put(modify_beat(stim.noise(), lone, 997, 1014), ST_CONFIRMED);
 +    stim.put(modify_beat(stim.noise(), lone, 900, 1015), ST_APPLIED);
 +    stim.put(add_beat(stim.noise(), id_at(1, 53, 21'(8006)), 0, 1, 1020, 50), ST_APPLIED);
@@ -155,36 +155,38 @@ index 641f1fc..24de161 100644
 +    read_status(0);
 +    clear_status(0);
 +    read_status(0);
-+    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
-+    stim.put(fill_beat(stim.noise(), b, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), first, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), second, 1, 0, 0, 0, 0), ST_APPLIED);
 +    read_status(0);
-+    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), ST_UNJOURNALED);
 +    read_status(1);
 +    clear_status(0);
 +    read_status(0);
 +
 +    // set by the second fill of a beat, by the first, and by both
-+    stim.put(fill_beat(stim.noise(), d, 1, 1, c, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), partner, 1, 1, crowded, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
 +    read_status(1);
 +    clear_status(0);
-+    stim.put(fill_beat(stim.noise(), c, 1, 1, d, 1, 0), ST_UNJOURNALED, FILL2_APPLIED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 1, partner, 1, 0), ST_UNJOURNALED, FILL2_APPLIED);
 +    read_status(1);
 +    clear_status(0);
-+    stim.put(fill_beat(stim.noise(), c, 1, 1, c, 1, 0), ST_UNJOURNALED, FILL2_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 1, crowded, 1, 0), ST_UNJOURNALED, FILL2_UNJOURNALED);
 +    read_status(1);
 +    clear_status(0);
 +    read_status(0);
 +
 +    // an overflow just ahead of the clear is cleared, one just behind it is kept
++    // A set and a clear cannot meet in one cycle from the ports, since a configuration beat reaches
++    // LCHK at least three cycles from the events around it, so these are the nearest cases.
 +    for (int gap = 0; gap < 5; gap++) begin
-+      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
++      void'(stim.send(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
 +      clear_status(gap);
 +      read_status(0);
 +      clear_status(4);
-+      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), gap, 0, ST_UNJOURNALED));
++      void'(stim.send(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), gap, 0, ST_UNJOURNALED));
 +      read_status(1);
 +      clear_status(0);
-+      void'(stim.send(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
++      void'(stim.send(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), 4, 0, ST_UNJOURNALED));
 +      void'(stim.send(config_beat(stim.noise(), REG_STATUS, 0, stim.rand32()), gap, 0, ST_CFG_READ));
 +      clear_status(0);
 +      read_status(0);
@@ -195,10 +197,10 @@ index 641f1fc..24de161 100644
 +    ready_mode = 1;
 +    ready_low_pct = 30;
 +    for (int round = 0; round < 4; round++) begin
-+      stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++      stim.put(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), ST_UNJOURNALED);
 +      read_status(1);
 +      clear_status(0);
-+      stim.put(fill_beat(stim.noise(), d, 1, 1, c, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
++      stim.put(fill_beat(stim.noise(), partner, 1, 1, crowded, 1, 0), ST_APPLIED, FILL2_UNJOURNALED);
 +      clear_status(0);
 +      read_status(0);
 +    end
@@ -206,24 +208,24 @@ index 641f1fc..24de161 100644
 +    ready_mode = 0;
 +
 +    // reset
-+    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), ST_UNJOURNALED);
 +    read_status(1);
 +    drain();
 +    apply_reset(RESET_MIN);
 +    wait_ready();
 +    read_status(0);
 +    stim.write_register(REG_WINDOW + 0, 32'h0001_03E8, ST_CFG_WRITE);
-+    stim.put(add_beat(stim.noise(), c, 0, 0, 1012, 1000), ST_APPLIED);
-+    stim.put(fill_beat(stim.noise(), c, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), crowded, 0, 0, 1012, 1000), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), crowded, 1, 0, 0, 0, 0), ST_APPLIED);
 +    read_status(0);
 +    drain();
 +
 +    // reset with an overflow in flight
-+    stim.put(add_beat(stim.noise(), a, 0, 0, 1010, 1000), ST_APPLIED);
-+    stim.put(add_beat(stim.noise(), b, 0, 0, 1011, 1000), ST_APPLIED);
-+    stim.put(fill_beat(stim.noise(), a, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), first, 0, 0, 1010, 1000), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), second, 0, 0, 1011, 1000), ST_APPLIED);
++    stim.put(fill_beat(stim.noise(), first, 1, 0, 0, 0, 0), ST_APPLIED);
 +    drain();
-+    stim.put(fill_beat(stim.noise(), b, 1, 0, 0, 0, 0), ST_UNJOURNALED);
++    stim.put(fill_beat(stim.noise(), second, 1, 0, 0, 0, 0), ST_UNJOURNALED);
 +    idle(3);
 +    apply_reset(RESET_MIN);
 +    wait_ready();
@@ -234,7 +236,7 @@ index 641f1fc..24de161 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1638,6 +1802,7 @@ module sbr_tb;
+@@ -1639,6 +1805,7 @@ module sbr_tb;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
        "split_fill":   cycle_limit = 60000;
@@ -242,7 +244,7 @@ index 641f1fc..24de161 100644
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1657,6 +1822,7 @@ module sbr_tb;
+@@ -1658,6 +1825,7 @@ module sbr_tb;
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
        "split_fill":   run_split_fill();
@@ -250,7 +252,7 @@ index 641f1fc..24de161 100644
        default:        fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1667,6 +1833,7 @@ module sbr_tb;
+@@ -1669,6 +1837,7 @@ module sbr_tb;
        cycle_limit = cycle + 60000;
        case (test)
          "split_fill": run_split_fill();
