@@ -530,29 +530,45 @@ Total                                   21                 19,944
 
 The plan assumed 5,000 to 7,000 um2 of cells and a core of about
 470 x 118 um. The RTL is frozen at commit 7c02c2c, whose RTL is that of run
-place-closure-o. Its synthesis gave 90,303 cells, and at 46% the core is
-523.5 x 131.8 um (68,973 um2) in a die of 527.8 x 136.1 um (71,822 um2).
-This is the block's outline from the freeze on. The x ranges in the table
-below are those of the planned 470 um core and have not been revised for the
-wider outline.
+place-closure-o. Its synthesis gave 90,303 cells (11,781 um2), and with the
+macros at 46% the core is 523.476 x 131.760 um (68,973 um2) in a die of
+527.796 x 136.080 um (71,822 um2), with a margin of 2.16 um. This outline is
+fixed from the freeze on: the floorplan script takes these numbers from its
+settings and no longer sizes the core from the netlist, so that a later
+netlist moves no macro or pin.
 
 All macro pins are on M4 along one tall edge (west at R0, east at MY), and
 the macros keep R0 or MY only. They stand in facing pairs that share one pin
-channel of about 14 um, flush to the north or south core edge. The order banks
-are 84 um tall and leave a strip of 34 um along the south edge. This strip is
+channel of 14 um, flush to the north or south core edge. The order banks
+are 84 um tall and leave a strip of 47.7 um along the south edge. This strip is
 the highway for the main pipeline and the lane buses.
 
-================= ========== ==========================================================================================
-Region            x (um)     Contents
-================= ========== ==========================================================================================
-Ingress           0 to 24    ``ev_*`` pins, skid, hash, credit count
-Order and journal 24 to 345  four order pairs, the journal pairs between the pairs they serve, lane logic (about 30 um)
-Level             345 to 440 two columns of level pairs, north and south, with the highway between them
-Egress            440 to 470 occupancy map, best-price encoder, output FIFO, ``upd_*`` pins
-================= ========== ==========================================================================================
+The columns below are those that the floorplan script places in the frozen
+outline (x from the die's west edge). The gaps for the ingress, the lanes
+and the egress share what the macro pairs leave, in the ratio 24 to 30 to 30.
 
-In the planned outline the macro rows only just fit. The order section needs
-314.6 of its 321 um and the level section 94.9 of its 95 um.
+================= ================ ==========================================================================================
+Region            x (um)           Contents
+================= ================ ==========================================================================================
+Ingress           0 to 40.2        ``ev_*`` pins, skid, hash, credit count
+Order pair 0, 1   40.2 to 87.7     order banks 0 and 1
+Journal pair 0, 1 87.7 to 135.1    journal banks 0 and 1, north, with logic below them
+Order pair 2, 3   135.2 to 182.6   order banks 2 and 3
+Lanes             182.6 to 230.2   both fill lanes and their journal match logic, and the spare room
+Order pair 4, 5   230.2 to 277.6   order banks 4 and 5
+Journal pair 2, 3 277.7 to 325.1   journal banks 2 and 3, north, with logic below them
+Order pair 6, 7   325.1 to 372.6   order banks 6 and 7
+Turn              372.6 to 383.4   the highway turning north between the level columns
+Level             383.4 to 478.3   level banks 0 to 3 on the north edge and 4 to 7 on the south edge, the highway between them
+Egress            478.3 to 527.8   occupancy map (north-east corner, from 517.3), best-price encoder, output FIFO, ``upd_*`` pins
+================= ================ ==========================================================================================
+
+The journal match logic of both lanes is placed in the lanes column, level
+with the journal banks. A hard placement keep-out of 12.96 x 6.48 um at
+(199.908, 92.070) is left empty at the south end of that group as room for
+the late changes (250 instances of about 0.09 um2 at half density need
+45 um2). The floorplan check holds the placed design to at least 45 um2 free
+there, and the ECO scripts release the keep-out before they place new cells.
 
 Signal pins are on the west edge (``ev_valid``, ``ev_ready``, ``ev_data``) and
 the east edge (``upd_valid``, ``upd_ready``, ``upd_data``) on M4, with the
@@ -565,8 +581,7 @@ register of the ingress within the cycle.
 
 Signals route on M1 to M7, and M8 and M9 carry power. Routing congestion is the
 main risk, because the lane buses and the level-bank buses run the length of
-the outline past all pin channels. Spare room for up to 250 instances is left
-beside the journal match logic.
+the outline past all pin channels.
 
 Clocking
 --------

@@ -16,7 +16,7 @@ link_design sbr
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# CORE SIZE
+# UTILIZATION
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,13 +28,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set step [expr {4 * 0.27 * 2}]
-set core_height [expr {round(sqrt($core_area / $aspect_ratio) / $step) * $step}]
-set core_width [expr {ceil($core_area / $core_height / $macro_grid) * $macro_grid}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {$utilization * 100}]]
-puts [format "Floorplan: core %.3f x %.3f um" $core_width $core_height]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, %.1f%% of the frozen core %.3f x %.3f um" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    $core_width $core_height]
 
 set x0 $core_margin
 set y0 $core_margin
@@ -182,6 +178,14 @@ foreach pair $level_south {
         [[$west getBBox] xMax] $bottom [[$east getBBox] xMin] [expr {$bottom + [micron $mouth_depth]}]]
     $mouth setSoft
 }
+
+# SPARE ROOM
+# The journal match logic of both lanes is placed in the lanes column level with the journal banks. A soft
+# keep-out at the south end of that group holds room for the late changes. A hard one left the taps inside
+# it off their rows (DPL-0004).
+lassign $spare_room room_x0 room_y0 room_x1 room_y1
+set room [odb::dbBlockage_create $block [micron $room_x0] [micron $room_y0] [micron $room_x1] [micron $room_y1]]
+$room setSoft
 
 # PINS
 # Pins are centred on a track, M4 on the east and west edges and M5 on the south edge.

@@ -71,7 +71,7 @@ check-floorplan: place
 check-floorplan-fails:
 	@mkdir -p $(FLOW_LOGS)
 	! SBR_CHECK_DB=tests/cases/floorplan_bad.def $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_fails.log 2>&1
-	@for fault in outline utilization orientation outside overlap halo pin_side supply_layers scan_swap; do \
+	@for fault in outline utilization orientation outside overlap halo spare_room pin_side supply_layers scan_swap; do \
 		grep -q "^FAIL $$fault" $(FLOW_LOGS)/check_floorplan_fails.log || { echo "check_floorplan missed $$fault"; exit 1; }; \
 	done
 	@echo "check_floorplan failed on the bad floorplan as expected"

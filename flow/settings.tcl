@@ -7,6 +7,10 @@ set threads 8
 # FLOORPLAN
 set utilization 0.46
 set aspect_ratio 4.0
+# The outline was fixed at RTL freeze from the 46% utilization of that synthesis, and no longer follows the
+# netlist, so that later netlists keep every macro and pin in place.
+set core_width 523.476
+set core_height 131.760
 set core_margin 2.16                    ;# die edge to core, a multiple of the row and M4 pitches
 set macro_grid 0.054                    ;# one site
 set pin_channel 14.0                    ;# between facing macro pin edges
@@ -18,6 +22,8 @@ set least_gap 8.0
 set macro_halo 1.08
 set mouth_depth 6.0                     ;# soft blockage at each pin channel mouth
 set tap_distance 25
+set spare_room {199.908 92.070 212.868 98.550}  ;# x0 y0 x1 y1 beside the journal match, held for the late changes
+set spare_room_free 45.0                ;# um2 left free there: 250 cells of 0.09 um2 at half density
 
 # POWER GRID
 set rail_pitch 0.54

@@ -47,13 +47,21 @@ if {$supply_pin_layer ne "M9"} { lappend faults "supply pins on $supply_pin_laye
 verdict settings $faults "46% utilization, 4:1, signals M1 to M7, supply pins on M9"
 
 # OUTLINE AND UTILIZATION
-set core_width [expr {[$core dx] / $units}]
-set core_height [expr {[$core dy] / $units}]
+# The outline is the one fixed at RTL freeze, to the nanometre.
+set placed_core_width [expr {[$core dx] / $units}]
+set placed_core_height [expr {[$core dy] / $units}]
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
 set faults {}
-if {abs($core_width / $core_height - 4.0) > 0.1} {
-    lappend faults [format "core is %.1f x %.1f um" $core_width $core_height]
+foreach {name have want} [list \
+    "core width" $placed_core_width $core_width "core height" $placed_core_height $core_height \
+    "die width" $die_width [expr {$core_width + 2 * $core_margin}] \
+    "die height" $die_height [expr {$core_height + 2 * $core_margin}]] {
+    if {abs($have - $want) > 0.0005} {
+        lappend faults [format "%s %.3f um, frozen at %.3f um" $name $have $want]
+    }
 }
-verdict outline $faults [format "core %.1f x %.1f um" $core_width $core_height]
+verdict outline $faults [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $placed_core_width $placed_core_height]
 
 # Repair buffers and scan flops add a few points to the 46% that the floorplan starts from.
 set used 0.0
@@ -130,6 +138,38 @@ foreach inst $macros {
     }
 }
 verdict halo $faults "every macro has a keep-out of 1 um or more"
+
+# SPARE ROOM
+set faults {}
+set free 0.0
+lassign [lmap value $spare_room { expr {round($value * $units)} }] room_x0 room_y0 room_x1 room_y1
+set kept 0
+foreach blockage [$block getBlockages] {
+    set keep [$blockage getBBox]
+    if {[$blockage isSoft] && [$keep xMin] == $room_x0 && [$keep yMin] == $room_y0 && [$keep xMax] == $room_x1 && [$keep yMax] == $room_y1} {
+        set kept 1
+    }
+}
+if {!$kept} {
+    lappend faults "no keep-out over the spare room"
+}
+set room_area [expr {($room_x1 - $room_x0) * double($room_y1 - $room_y0) / $units / $units}]
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [$master isBlock]} continue
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], $room_x1) - max([$box xMin], $room_x0)}]
+    set dy [expr {min([$box yMax], $room_y1) - max([$box yMin], $room_y0)}]
+    if {$dx > 0 && $dy > 0} {
+        set used [expr {$used + $dx * double($dy) / $units / $units}]
+    }
+}
+set free [expr {$room_area - $used}]
+if {$free < $spare_room_free} {
+    lappend faults [format "spare room has %.1f um2 free of %.1f, needs %.1f" $free $room_area $spare_room_free]
+}
+verdict spare_room $faults [format "%.1f um2 of %.1f free beside the journal match" $free $room_area]
 
 # PINS
 set faults {}
