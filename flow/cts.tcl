@@ -64,6 +64,89 @@ proc mean {values} {
 
 set clock_net [[$block findBTerm clk] getNet]
 
+# CLOCK GATE CLONES
+# A gate that serves a whole register array drives a tree of its own, so its clock pin arrives that tree's
+# depth before the registers that launch its enable. On the frozen RTL the order banks' entry gates were
+# clocked 210 ps before their enables' registers (run groute-f). Each gate with more than clone_size sinks
+# is split by location into clones of at most that many, and every gate then drives its registers directly,
+# with no tree below it, so that its clock pin arrives at the depth of a leaf. Cloned alone, each clone still
+# got a root and four leaf buffers from the tree builder and stayed 190 ps early (run groute-g).
+set clone_size 32
+
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach iterm [loads_of [[$gate findITerm GCLK] getNet]] {
+        lassign [center [$iterm getBBox]] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    return $sinks
+}
+
+# Halves at the median along the longer side.
+proc split_sinks {sinks} {
+    global clone_size
+    if {[llength $sinks] <= $clone_size} {
+        return [list $sinks]
+    }
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]]] [split_sinks [lrange $sorted $half end]]]
+}
+
+proc group_center {sinks} {
+    set x [expr {round([mean [lmap sink $sinks { lindex $sink 1 }]])}]
+    set y [expr {round([mean [lmap sink $sinks { lindex $sink 2 }]])}]
+    return [list $x $y]
+}
+
+set clones 0
+set split_gates 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set groups [split_sinks [gate_sinks $gate]]
+    if {[llength $groups] < 2} continue
+    incr split_gates
+    set gate_name [$gate getName]
+    $gate setLocation {*}[group_center [lindex $groups 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set clone [odb::dbInst_create $block [$gate getMaster] ${gate_name}_clone$index]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${gate_name}_clone${index}_gclk]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation {*}[group_center $group]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+}
+utl::info FLW 308 "$clones clones of $split_gates clock gates, at most $clone_size sinks each"
+
+# Gates drive their registers directly, so every one is an ICGx5.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+    }
+}
+
+# The enables now reach several clones across the array.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # BUFFERS LEFT ON THE CLOCK NET
 # Repair before the tree may have buffered the clock input as a long wire. Those buffers go, so that the
 # tree starts at the port.
@@ -98,8 +181,10 @@ utl::info FLW 301 "clock pins of [dict size $macros] macros taken off the tree"
 
 # CLOCK TREE
 # Tree buffers may be placed over the macros and are legalized beside them afterwards. Kept clear of the
-# macros, the builder put them along the core edges: 30 ps more spread and 25 ps more insertion.
+# macros, the builder put them along the core edges: 30 ps more spread and 25 ps more insertion. Only the
+# free-running net is listed, so that no tree is built below the gates.
 clock_tree_synthesis \
+    -clk_nets [$clock_net getName] \
     -root_buf BUFx24_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable \
@@ -107,16 +192,6 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 
-# CLOCK GATE DRIVE
-# Most gates sit beside the root buffer of their branch, but a few are 25 um from it, and the global
-# router detoured such a wire to 150 um. An ICGx1 took 120 ps more on it than on the placement estimate,
-# so every ICGx1 becomes an ICGx4 before legalization.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
-        $inst swapMaster $gate_master
-    }
-}
 detailed_placement
 
 set ::clock_tree_built 1
@@ -298,6 +373,66 @@ detailed_placement
 estimate_parasitics -placement
 utl::info FLW 307 "$delays delay buffers: [branch_spread]"
 
+# LATE GATES AND EARLY LAUNCH
+# A gate drives its registers directly, so they arrive its own delay after its clock pin. Where that makes a
+# gate's registers late against the free ones and its enable has slack to spare, the gate moves up the tree
+# by one buffer level.
+proc raise_pin {clock_pin budget levels} {
+    set start [arrival $clock_pin]
+    set net [$clock_pin getNet]
+    set target ""
+    for {set level 0} {$level < $levels} {incr level} {
+        set source [driver_of $net]
+        if {$source eq "" || ![is_buffer [$source getInst]]} break
+        set input [[$source getInst] findITerm A]
+        if {$start - [arrival $input] > $budget} break
+        set net [$input getNet]
+        set target $net
+    }
+    if {$target eq ""} {
+        return 0
+    }
+    $clock_pin disconnect
+    $clock_pin connect $target
+    return 1
+}
+
+estimate_parasitics -placement
+set target [mean [lmap iterm $free_flops { arrival $iterm }]]
+set raised_gates 0
+foreach gate $gates {
+    set flops [gated_flops $gate]
+    if {![llength $flops]} continue
+    set late [expr {[mean [lmap iterm $flops { arrival $iterm }]] - $target}]
+    if {$late < $delay_threshold} continue
+    set slack [get_property [sta::find_pin [$gate getName]/ENA] slack_max]
+    incr raised_gates [raise_pin [$gate findITerm CLK] [expr {min($late + 10.0, $slack - 20.0)}] 1]
+}
+
+# A gate's enable has that delay less of the cycle than a register's input. Registers that launch a failing
+# enable are moved up the tree, up to three levels, as far as the slack at their own inputs allows.
+estimate_parasitics -placement
+set launchers {}
+foreach gate $gates {
+    set enable [sta::find_pin [$gate getName]/ENA]
+    if {[get_property $enable slack_max] >= 0} continue
+    foreach path_end [find_timing_paths -to $enable -path_delay max -group_path_count 50 -endpoint_path_count 50 -slack_max 0] {
+        set start [sta::sta_to_db_pin [get_property $path_end startpoint]]
+        if {$start eq "NULL"} continue
+        set inst [$start getInst]
+        if {[is_flop $inst]} {
+            dict set launchers [$inst getName] [$inst findITerm CLK]
+        }
+    }
+}
+set raised_launchers 0
+dict for {name clock_pin} $launchers {
+    set slack [get_property [sta::find_pin $name/D] slack_max]
+    incr raised_launchers [raise_pin $clock_pin [expr {$slack - 20.0}] 3]
+}
+estimate_parasitics -placement
+utl::info FLW 309 "$raised_gates late gates and $raised_launchers of [dict size $launchers] enable launchers moved up the tree: [branch_spread]"
+
 # TRUNK RULE
 # Nets of the tree that drive only other tree cells get double spacing. With double width as well, the
 # first pass kept about 370 rect-only markers on M5 through every detailed-route iteration.
@@ -319,18 +454,14 @@ utl::info FLW 303 "[llength $leaves] register leaves, $trunk trunk nets under cl
 # POST-TREE REPAIR
 # Setup is repaired in functional mode as signed off. For hold the scan enable is left free, so that the
 # shift paths (scan out to scan in, without logic) are repaired too. The hold margin covers the step from
-# placement to extracted parasitics. Setup is repaired only within a tenth of the period, since paths
-# beyond that need RTL changes and repair spends hours on them without closing any.
+# placement to extracted parasitics. Setup is repaired however far it misses: after the tree the gate
+# enables' paths keep the cells that placement sized for ideal clocks, and skipping repair beyond a tenth of
+# the period left an INVx1 at 151 ps on the worst of them (run groute-g).
 estimate_parasitics -placement
 report_clock_latency
 report_worst_slack -max
 report_worst_slack -min
-
-if {[sta::worst_slack -max] > -111} {
-    repair_timing -setup -setup_margin 10 -repair_tns 100
-} else {
-    utl::warn FLW 306 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
-}
+repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_en]
