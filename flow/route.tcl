@@ -43,20 +43,19 @@ report_worst_slack -max
 report_worst_slack -min
 # The scan enable is left free while slews are repaired, as after the tree. Held at 0, its tree kept
 # wires of the second layout run with 1.015 ns of slew at the ingress flops.
+# The margins cover nets that detailed routing makes longer than their global route. The fifth pass kept
+# 175 slew misses at sign-off, on repair buffers' nets, with no margin here.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-if {[sta::worst_slack -max] > -111} {
-    repair_timing -setup -setup_margin 5 -repair_tns 100
-} else {
-    utl::warn FLW 405 [format "worst slack %.1f ps: setup repair skipped" [sta::worst_slack -max]]
-}
+repair_timing -setup -setup_margin 5 -repair_tns 100
 # Hold is repaired on placement parasitics. On routed ones every hold buffer reran the global router on
 # its nets, and the repair had not ended after 40 minutes.
 estimate_parasitics -placement
 global_route -start_incremental
+# The fifth pass lost about 10 ps of hold between this estimate and extraction, so the margin is twice that.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 set overflow [route_and_count $report_dir/7_groute_congestion_repaired.rpt -end_incremental -allow_congestion -resistance_aware]
