@@ -58,18 +58,17 @@ droute: route
 		-- $(BACKEND_OPENROAD) flow/droute.tcl
 
 # ECO
-# Hold and slew repaired on the extracted routed wires, with only the changed nets routed again. The
-# stage is not part of the chain to the GDS: its detailed route has not yet finished on a routed
-# database of this block.
+# Hold and slew repaired on the extracted routed wires. The repaired nets get new guides and the block is
+# routed again in detail from its guides. A round with nothing to repair keeps the routed database.
 eco: droute
 	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(BACKEND_TCL) flow/eco.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco.tcl $(BACKEND_SDC) \
 		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
 		-- $(BACKEND_OPENROAD) flow/eco.tcl
 
-final: droute
+final: eco
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
 		--outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --env FLOW_HOME \
 		-- $(BACKEND_OPENROAD) flow/finish.tcl
 

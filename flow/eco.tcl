@@ -72,6 +72,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A round with nothing to repair passes the routed database on unchanged.
+if {![llength $changed]} {
+    utl::info FLW 707 "nothing to repair: the routed database is kept"
+    file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
+    file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
+    exit
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized around them.
 detailed_placement
 set moved 0
@@ -89,7 +97,7 @@ dict for {name record} $before {
 }
 check_placement
 
-# WIRES OF CHANGED CELLS AND NETS
+# GUIDES OF CHANGED NETS
 # A net also counts as changed when it lost or gained a pin, as where a removed buffer stood.
 set nets {}
 foreach net [$block getNets] {
@@ -112,7 +120,22 @@ dict for {name net} $nets {
     }
 }
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
+
+# The detailed router reroutes every net from its guide and does not keep the wires it finds: with them
+# left in place, the fifth pass's round reached 1.9 million markers in its first iteration and lost the
+# connections of untouched nets (DRT-0206). Every signal and clock wire is therefore taken out, and the
+# whole block is routed again from the guides, which are unchanged outside the repaired nets.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+utl::info FLW 708 "$cleared routed nets cleared for the detailed route"
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The
@@ -151,8 +174,22 @@ set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 utl::info FLW 706 "ECO detailed route: $violations violations after $attempts attempts"
 
+# ANTENNAS
+# Rerouted nets can break the antenna rules again, so diodes are added and their nets routed once more.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    utl::info FLW 709 "antenna check, round $round: $antennas violations"
+    if {!$antennas} break
+    repair_antennas
+    detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1 -droute_end_iter 20
+}
+set handle [open $report_dir/8_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+
 # RESULT
-# The changed nets are extracted again so that the figures below read the ECO as routed.
+# The database goes out before extraction, which drops the router's patches.
+write_db $stage_dir/8_eco.odb
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/8_eco_out.spef
 foreach corner {slow fast} {
@@ -160,4 +197,3 @@ foreach corner {slow fast} {
 }
 report_state after
 report_design_area
-write_db $stage_dir/8_eco.odb

@@ -3,7 +3,7 @@ source flow/checks.tcl
 source flow/corners.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
-read_db $stage_dir/8_route.odb
+read_db $stage_dir/8_eco.odb
 set block [ord::get_db_block]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
@@ -11,7 +11,7 @@ read_constraints constraints/sbr_func.sdc
 file mkdir $report_dir
 
 # ROUTER MARKERS
-set handle [open $report_dir/8_route_drc.rpt]
+set handle [open $report_dir/8_eco_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 
@@ -47,8 +47,8 @@ utl::info FLW 502 [format "final: %d route violations, setup %.1f ps, hold %.1f 
 
 if {$violations > 0} {
     if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
-        utl::warn FLW 504 "$violations routing violations, see $report_dir/8_route_drc.rpt, carried on to the GDS"
+        utl::warn FLW 504 "$violations routing violations, see $report_dir/8_eco_drc.rpt, carried on to the GDS"
     } else {
-        utl::error FLW 503 "$violations routing violations, see $report_dir/8_route_drc.rpt"
+        utl::error FLW 503 "$violations routing violations, see $report_dir/8_eco_drc.rpt"
     }
 }
