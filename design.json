@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
+  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
   "spec": "doc/spec.rst",
   "model": "tb/sbr_model_pkg.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],

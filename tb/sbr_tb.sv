@@ -11,6 +11,8 @@ module sbr_tb;
   localparam int CLEAN_RUN    = 8;                 // clean events needed ahead of a latency check
   localparam int STALL_LIMIT  = 6000;
   localparam int SWEEP_GAP    = 64;                // cycles between guaranteed sweep cycles of one journal bank
+  localparam int SWEEP_STARVED      = 36;          // cycles without a sweep read that starve journal bank 0
+  localparam int SWEEP_STARVED_STEP = 4;           // and each further bank waits that much longer
   localparam int KINDS        = 9;                 // event kinds 0 to 7, then TIMEOUT beats
 
   // PORTS
@@ -87,7 +89,6 @@ module sbr_tb;
   int         valid_drop_pct;
   bit         strict_timeouts;
   bit         workload;
-  bit         latency_exempt;                      // phase with holds that the bench cannot see
   bit         sweep_excuse;                        // journal banks busy in every cycle
   bit         tally_latency;                       // late events are counted and reported once per phase
   longint     late_events;
@@ -119,6 +120,7 @@ module sbr_tb;
   longint     kind_count [KINDS];
   longint     sweep_excuse_cycle [4];
   longint     sweep_excuses;
+  longint     journal_use [4][$];                  // taken cycles of recent events on each journal bank
   longint     timeout_cycle [bit [31:0]];          // last TIMEOUT beat of each order
   int         modify_status [bit [31:0]];          // status of the last modify of each order
   longint     adjacent_timeouts;
@@ -158,16 +160,41 @@ module sbr_tb;
         $display("latency %s: %0d beats, largest %0d cycles", names[kind], kind_count[kind], kind_latency[kind]);
   endfunction
 
-  // A journal bank that is busy in every cycle can take one guaranteed sweep cycle in each window of
-  // SWEEP_GAP cycles. The first late event on that bank in a window is counted as contended.
-  function automatic bit sweep_contended(usage_t usage, longint taken);
+  // The rule of the interface (Bushtit-SBR interface, Throughput, contention and latency): a journal
+  // bank read or written in every cycle until its rollback sequencer takes a guaranteed sweep cycle
+  // may hold the event that uses it for one cycle, at most once in every SWEEP_GAP cycles. Each event
+  // keeps its journal bank busy for two cycles at most, its read and its write, so the bank must have
+  // served at least half as many events as the starvation span of the specification (Timeouts) in the
+  // SWEEP_GAP cycles before. Events queued behind the held one fall under CLEAN_RUN like any others.
+  function automatic bit sweep_contended(usage_t usage, longint taken, int latency);
+    if (latency > LATENCY_MAX + 1)
+      return 0;
     for (int bank = 0; bank < 4; bank++)
-      if (usage.journal_banks[bank] && taken - sweep_excuse_cycle[bank] >= SWEEP_GAP) begin
+      if (usage.journal_banks[bank] && taken - sweep_excuse_cycle[bank] >= SWEEP_GAP
+          && journal_uses(bank, taken) >= (SWEEP_STARVED + SWEEP_STARVED_STEP * bank) / 2) begin
         sweep_excuse_cycle[bank] = taken;
         sweep_excuses++;
         return 1;
       end
     return 0;
+  endfunction
+
+  function automatic void note_journal_use(usage_t usage, longint taken);
+    for (int bank = 0; bank < 4; bank++)
+      if (usage.journal_banks[bank]) begin
+        journal_use[bank].push_back(taken);
+        while (journal_use[bank][0] < taken - SWEEP_GAP)
+          void'(journal_use[bank].pop_front());
+      end
+  endfunction
+
+  function automatic int journal_uses(int bank, longint taken);
+    int count;
+    count = 0;
+    foreach (journal_use[bank][index])
+      if (journal_use[bank][index] >= taken - SWEEP_GAP && journal_use[bank][index] < taken)
+        count++;
+    return count;
   endfunction
 
   // UPDATE STREAM
@@ -226,7 +253,8 @@ module sbr_tb;
     contended = usage.split || (last_was_event && last_taken_cycle == event_taken.cycle - 1 &&
                                 overlaps(last_usage, usage));
     if (sweep_excuse && !contended && latency > LATENCY_MAX)
-      contended = sweep_contended(usage, event_taken.cycle);
+      contended = sweep_contended(usage, event_taken.cycle, latency);
+    note_journal_use(usage, event_taken.cycle);
     if (event_taken.beat[127:125] == KIND_MODIFY)
       modify_status[event_taken.beat[31:0]] = int'(expected[127:124]);
     dirty = contended || usage.configuration;
@@ -253,7 +281,7 @@ module sbr_tb;
       if (!usage.configuration && latency > LATENCY_MAX)
         fail($sformatf("latency %0d cycles in the workload: %s", latency, event_text(event_taken.beat)));
     end
-    else if (clean && !latency_exempt) begin
+    else if (clean) begin
       latency_checks++;
       note_latency(kind_index(event_taken.beat), latency);
       latency_spread[latency < 31 ? latency : 31]++;
@@ -996,9 +1024,9 @@ module sbr_tb;
     drain();
   endtask
 
-  // With narrow set, the phase with a busy journal bank applies the latency bound with only the
-  // exemption that the interface gives for guaranteed sweep cycles.
-  task automatic run_timeout_load(bit narrow);
+  // The phases with a busy journal bank apply the latency bound with only the exemption that the
+  // interface gives for guaranteed sweep cycles (sweep_contended).
+  task automatic run_timeout_load();
     longint started;
     longint earlier;
     bit [255:0] used_rows;
@@ -1046,13 +1074,9 @@ module sbr_tb;
     end
     drain();
     started = timeouts_seen;
-    // Guaranteed sweep cycles hold the ingress here, and so do full posted-write buffers, so without
-    // narrow the latency bound is not applied in this phase.
-    latency_exempt = !narrow;
-    sweep_excuse = narrow;
-    tally_latency = narrow;
-    if (narrow)
-      report_late("sustained fill beats");
+    sweep_excuse = 1;
+    tally_latency = 1;
+    report_late("sustained fill beats");
     for (int index = 0; index < 9000; index++) begin
       room(16);
       void'(stim.send(fill_beat(stim.noise(), id_at(4 + index % 2, 40 + index % 16, 77), 1, 0, 0, 0, 0)));
@@ -1060,8 +1084,7 @@ module sbr_tb;
     drain();
     if (timeouts_seen == started)
       fail("no TIMEOUT beat while one journal bank was busy");
-    if (narrow)
-      report_late("journal bank busy in every cycle");
+    report_late("journal bank busy in every cycle");
     for (int bank = 0; bank < 4; bank++)
       sweep_excuse_cycle[bank] = -SWEEP_GAP;
     idle(1000);
@@ -1084,9 +1107,7 @@ module sbr_tb;
     drain();
     if (timeouts_seen == started)
       fail("no TIMEOUT beat while journal bank 2 alone was busy");
-    if (narrow)
-      report_late("journal bank 2 alone busy in every cycle");
-    latency_exempt = 0;
+    report_late("journal bank 2 alone busy in every cycle");
     sweep_excuse = 0;
     tally_latency = 0;
     idle(500);
@@ -1150,7 +1171,7 @@ module sbr_tb;
         stim = new(seed + 5);
         stim.errors = errors;
       end
-      run_timeout_load(1);
+      run_timeout_load();
     end
     strict_timeouts = 0;
     apply_reset(RESET_MIN);
@@ -1407,7 +1428,6 @@ module sbr_tb;
     valid_drop_pct = 0;
     strict_timeouts = 0;
     workload = 0;
-    latency_exempt = 0;
     sweep_excuse = 0;
     tally_latency = 0;
     late_events = 0;
@@ -1475,7 +1495,7 @@ module sbr_tb;
       "directed_b":   run_directed_b();
       "directed_c":   run_directed_c();
       "timeout_idle": run_timeout_idle();
-      "timeout_load": run_timeout_load(0);
+      "timeout_load": run_timeout_load();
       "config":       run_config();
       "timeout_pair": run_timeout_pair();
       default:        fail($sformatf("unknown test %s", test));
