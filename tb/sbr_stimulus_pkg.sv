@@ -1262,6 +1262,28 @@ package sbr_stimulus_pkg;
       end
     endfunction
 
+    // LEVEL BANK CROWDING
+    // Six adds at six rows of one level bank, taken in consecutive cycles from six order banks. The
+    // level bank is read in every cycle, so no posted write drains. When the fourth add is at JM, the
+    // writes of the first three are outstanding in the buffer, LUPD and LCHK, and the freeze for four
+    // outstanding writes holds the fifth add at ORET. Two more freeze cycles follow, with four writes
+    // outstanding without the fourth add's, and then with the drained entry, which stays valid for one
+    // cycle after its write. The fifth add is 12 cycles late, and without the first freeze 9.
+    function void case_level_bank_crowding();
+      bit [31:0] ids [6];
+      int tick;
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int index = 0; index < 6; index++) begin
+          ids[index] = id_at(index, 120 + bank, 21'(700 + index));
+          tick = 2 * bank + 16 * (index % 4);
+          void'(send(add_beat(noise(), ids[index], 0, index / 4, 16'(1000 + tick), 20'(10 + index)),
+                     index == 0 ? 12 : 0, 0, ST_APPLIED, -1, index == 4 ? 12 : index < 4 ? 9 : -1));
+        end
+        for (int index = 0; index < 6; index++)
+          void'(send(delete_beat(noise(), ids[index]), index == 0 ? 12 : 0, 0, ST_APPLIED));
+      end
+    endfunction
+
   endclass
 
 endpackage

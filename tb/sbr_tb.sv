@@ -863,6 +863,7 @@ module sbr_tb;
     stim.case_occupancy_ticks();
     stim.case_split_levels();
     stim.case_freeze_run();
+    stim.case_level_bank_crowding();
     stim.case_split_saturation();
     stim.case_bound_rejects();
     stim.case_rollback_sums();
