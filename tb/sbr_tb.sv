@@ -121,6 +121,7 @@ module sbr_tb;
   longint     sweep_excuse_cycle [4];
   longint     sweep_excuses;
   longint     journal_use [4][$];                  // taken cycles of recent events on each journal bank
+  int         sweep_rows [16];
   longint     timeout_cycle [bit [31:0]];          // last TIMEOUT beat of each order
   int         modify_status [bit [31:0]];          // status of the last modify of each order
   longint     adjacent_timeouts;
@@ -257,6 +258,10 @@ module sbr_tb;
     note_journal_use(usage, event_taken.cycle);
     if (event_taken.beat[127:125] == KIND_MODIFY)
       modify_status[event_taken.beat[31:0]] = int'(expected[127:124]);
+    // A fill can start a pending entry and a configuration beat can change the timeout, so the
+    // deadlines are looked at again. With nothing pending the check would otherwise never wake.
+    if (event_taken.beat[127:125] == KIND_FILL || usage.configuration)
+      next_deadline = 0;
     dirty = contended || usage.configuration;
     stream_index++;
     // A beat that waited for upd_ready leaves a backlog that an event at full rate never sees drain.
@@ -1109,10 +1114,52 @@ module sbr_tb;
     if (timeouts_seen == started)
       fail("no TIMEOUT beat while journal bank 2 alone was busy");
     report_late("journal bank 2 alone busy in every cycle");
+
     sweep_excuse = 0;
     tally_latency = 0;
     idle(500);
     drain();
+  endtask
+
+  // Fills every second cycle, alternating order banks 0 and 1, keep journal bank 0 read or written in
+  // every cycle, so that only guaranteed sweep cycles move its sweep. The phase outlasts a sweep pass
+  // and the timeout, so a sweep that stops fails the deadline check.
+  task automatic run_sweep_pass_load();
+    longint started;
+    bit [255:0] used_rows;
+    used_rows = '0;
+    started = cycle;
+    while (model.pending_cycle.size() != 0 && cycle < started + 64 * 5 + SWEEP_PASS + 256)
+      @(posedge clk);
+    if (model.pending_cycle.size() != 0)
+      fail($sformatf("%0d fills still pending before the sweep pass phase", model.pending_cycle.size()));
+    for (int order = 0; order < 16; order++) begin
+      int row;
+      row = 140 + order;
+      while (used_rows[row] || (stim.predictor.order_valid[order % 2][row][0] && stim.predictor.order_valid[order % 2][row][1]))
+        row = (row + 1) % 256;
+      used_rows[row] = 1;
+      sweep_rows[order] = row;
+      stim.put(add_beat(stim.noise(), id_at(order % 2, row, 78), 1, 0, 16'(5000 + order), 20'hFFFFF), ST_APPLIED);
+    end
+    drain();
+    strict_timeouts = 1;
+    sweep_excuse = 1;
+    tally_latency = 1;
+    for (int bank = 0; bank < 4; bank++)
+      sweep_excuse_cycle[bank] = -SWEEP_GAP;
+    started = timeouts_seen;
+    for (int index = 0; index < 9000; index++) begin
+      room(16);
+      void'(stim.send(fill_beat(stim.noise(), id_at(index % 2, sweep_rows[index % 16], 78), 1, 0, 0, 0, 0), 1));
+    end
+    drain();
+    $display("sweep pass load: %0d TIMEOUT beats", timeouts_seen - started);
+    if (timeouts_seen == started)
+      fail("no TIMEOUT beat while journal bank 0 was busy for a sweep pass");
+    report_late("journal bank 0 busy for a sweep pass");
+    sweep_excuse = 0;
+    tally_latency = 0;
   endtask
 
   // EVENT RATE
@@ -1496,7 +1543,10 @@ module sbr_tb;
       "directed_b":   run_directed_b();
       "directed_c":   run_directed_c();
       "timeout_idle": run_timeout_idle();
-      "timeout_load": run_timeout_load();
+      "timeout_load": begin
+        run_timeout_load();
+        run_sweep_pass_load();
+      end
       "config":       run_config();
       "timeout_pair": run_timeout_pair();
       default:        fail($sformatf("unknown test %s", test));
