@@ -789,7 +789,18 @@ The models leave out:
   rows of level bank 1, whose rows we take as alike to those followed;
 - in the level model, the bound check and the near-bound count (both outcomes
   of a check write the level), saturation, and two levels in one word, which
-  use one slot.
+  use one slot;
+- in the pipeline model, the level read stage. LCHK is a stage there only for
+  the waiting order write and the journal write. The level read from
+  registers at JM, its return at LCHK, the level update loop and the late read
+  are in the level model alone, and the freeze that they raise enters the
+  pipeline model as a free input;
+- in the pipeline model, how the bound-check hold is decided. An add is marked
+  as refusable when it arrives, and DEC holds on that mark. The RTL holds on
+  the near-bound count, which is registered twice and read up to six events
+  before the check that it guards. No model checks that the count is raised in
+  time for every check that can fail, which rests on the argument in
+  *Bound-check hold* alone.
 
 The freeze input of the pipeline model rests on the level model, whose
 arrivals at ORET are free.
