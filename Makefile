@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/sbr.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test mutants coverage signoff ci clean
+.PHONY: all test mutants coverage signoff ci ci-function ci-layout clean
 
 all: place
 
@@ -24,7 +24,19 @@ signoff: gds
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-ci: test coverage mutants place early check-floorplan check-floorplan-fails
+# The function checks run beside synthesis and placement. The placement keeps its FLOW_THREADS
+# (8), and the function part takes CI_FUNCTION_JOBS, so the two stay within the 15 cores. Each part
+# is a make of its own with -k, and its output is printed as one block when it ends.
+CI_FUNCTION_JOBS = 4
+
+ci:
+	$(MAKE) -k -j 2 --output-sync=recurse ci-function ci-layout
+
+ci-function:
+	$(MAKE) -k -j 1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) test coverage mutants proofs
+
+ci-layout:
+	$(MAKE) -k -j 1 place early check-floorplan check-floorplan-fails
 
 clean:
 	rm -rf build/*
@@ -32,3 +44,4 @@ clean:
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
+include formal/formal.mk
