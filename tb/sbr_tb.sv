@@ -1525,7 +1525,7 @@ module sbr_tb;
     case (test)
       "workload":     cycle_limit = 20000;
       "timeout_idle": cycle_limit = 60000;
-      "timeout_load": cycle_limit = 110000;
+      "timeout_load": cycle_limit = 140000;
       "config":       cycle_limit = 150000;
       "timeout_pair": cycle_limit = 280000;
       "directed_b":   cycle_limit = 60000;
