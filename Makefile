@@ -1,7 +1,7 @@
 SIGNOFF_CONFIG := signoff/sbr.toml
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all test mutants coverage signoff ci ci-function ci-layout clean
+.PHONY: all test mutants coverage bench-cases signoff ci ci-function ci-layout clean
 
 all: place
 
@@ -14,6 +14,20 @@ mutants:
 
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+BENCH_CASES := $(wildcard tests/cases/bench/*.patch)
+
+# The bench on each broken copy of the RTL must fail with the message that its check gives.
+bench-cases:
+	@test -n "$(BENCH_CASES)" || { echo "bench-cases: no cases in tests/cases/bench"; exit 1; }
+	@status=0; \
+	for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  line=$$(grep "^$$name|" tests/cases/bench/expected.txt) || { echo "bench-cases: $$name has no expected message"; status=1; continue; }; \
+	  scripts/bench_case.sh $$case build/bench-cases/$$name "$$(echo "$$line" | cut -d'|' -f2)" \
+	    "$$(echo "$$line" | cut -d'|' -f3)" || status=1; \
+	done; \
+	exit $$status
 
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS, then runs the sign-off command and the team's own checks.
@@ -33,7 +47,7 @@ ci:
 	$(MAKE) -k -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
-	$(MAKE) -k -j 1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) test coverage mutants proofs
+	$(MAKE) -k -j 1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) BENCH_CASE_JOBS=$(CI_FUNCTION_JOBS) test coverage mutants bench-cases proofs
 
 ci-layout:
 	$(MAKE) -k -j 1 place early check-floorplan check-floorplan-fails
