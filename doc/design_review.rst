@@ -227,7 +227,10 @@ Later changes of the architecture
        directed case with events at a new row of level bank 1 in every cycle
        is in ``directed_a``. The testbench cannot see the freeze itself, and
        ``directed_c`` confirms its outstanding-write case through the latency
-       of the event behind a freeze run (row 27).
+       of the event behind a freeze run (row 27). ``directed_c`` also sends
+       six adds to six rows of each level bank in adjacent cycles, so that the
+       fourth add reaches JM with three writes outstanding, and checks that
+       the fifth is offered exactly 12 cycles after it is taken.
    * - 18
      - With the freeze in ``ev_ready`` the path from the middle of the block
        to the west edge is too long. Without it, a beat can be taken in a

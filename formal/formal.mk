@@ -1,0 +1,20 @@
+PROOF_OUT := build/formal
+PROOF_CASES := $(wildcard tests/cases/formal/*.patch)
+
+.PHONY: proofs
+
+# MUTANT PROOFS
+# Each case must end as listed: proved equivalent to the RTL, or shown different by a counterexample.
+proofs:
+	@test -n "$(PROOF_CASES)" || { echo "proofs: no cases in tests/cases/formal"; exit 1; }
+	@status=0; \
+	for case in $(PROOF_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  line=$$(grep "^$$name " tests/cases/formal/expected.txt) || { echo "proofs: $$name has no expected result"; status=1; continue; }; \
+	  expected=$$(echo $$line | cut -d' ' -f2); \
+	  code=0; scripts/mutant_proof.sh $$case $(PROOF_OUT)/$$name $$(echo $$line | cut -d' ' -f3) || code=$$?; \
+	  if [ $$code -eq 0 ] && [ $$expected = proved ]; then continue; fi; \
+	  if [ $$code -eq 1 ] && [ $$expected = counterexample ]; then continue; fi; \
+	  echo "proofs: $$name did not end as $$expected"; status=1; \
+	done; \
+	exit $$status
