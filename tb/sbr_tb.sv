@@ -1114,7 +1114,6 @@ module sbr_tb;
     if (timeouts_seen == started)
       fail("no TIMEOUT beat while journal bank 2 alone was busy");
     report_late("journal bank 2 alone busy in every cycle");
-
     sweep_excuse = 0;
     tally_latency = 0;
     idle(500);
