@@ -2,7 +2,7 @@ Runs
 ====
 
 One row for each run that decided something. The verification runs are
-recorded in 2026-12-22-verification.rst. WNS and TNS are setup slack at
+recorded in the files named by date and ``verification``. WNS and TNS are setup slack at
 the slow corner with 5% OCV and the 33 ps uncertainty. Records are the files
 named in the last column.
 

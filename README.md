@@ -41,7 +41,7 @@ estimate.
 | power on the workload | | 162.5 mW | runs: route-e |
 | static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-e |
 | routing and DRC | no marker | 0 router markers, 0 DRC markers in the 152 windows that the deck ran | runs: route-d, route-e |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 (frozen RTL) | `make mutants` |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (frozen RTL); one control survivor proved equivalent by `make proofs` | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (frozen RTL) | `make coverage` |
 
 
@@ -94,11 +94,14 @@ The project needs these installed tools:
 | Verilator, Yosys (with `read_slang`), OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform, KLayout | simulation, synthesis, layout |
 | Icarus Verilog | the four-state check of the netlist |
 | rumur (Debian package) | the protocol models, `make model`, outside CI |
+| SymbiYosys (`sby`) | the mutant proofs, `make proofs` |
 
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/sbr.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutation testing and coverage of the testbench |
+| `make bench-cases` | the bench on broken copies of the RTL in `tests/cases/bench`, each of which must fail with its check's message |
+| `make proofs` | equivalence proofs of surviving mutants against the RTL, and the changes in `tests/cases/formal` that must give a counterexample |
 | `make place` | synthesis, floorplan, power grid, scan-flop swap and global placement, each stage rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
@@ -106,8 +109,11 @@ The project needs these installed tools:
 | `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
 | `make final ROUTE_OPEN_TIMING=1` | a first pass to the GDS that carries open setup and routing violations on, so that every later check runs |
 
-`.ci/run` installs what it uses and runs `make ci` (test, coverage, mutants,
-placement, early sign-off and the floorplan checks). Build results go to `build/`.
+`.ci/run` installs what it uses and runs `make ci`. The function checks (test,
+coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
+placement, the early sign-off and the floorplan checks, which keep the flow's
+8 threads. Each part prints its output as one block when it ends, and a
+failure in either fails the target. Build results go to `build/`.
 
 ## Documents
 
