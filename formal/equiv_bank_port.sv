@@ -46,7 +46,7 @@ module equiv_bank_port #(
     .sram_we(sram_we[1]), .sram_addr(sram_addr[1]), .sram_wdata(sram_wdata[1])
   );
 
-  // Function mode: the clock gates' test enable is held low.
+  // The clock gates' test enable is held low, as in function mode.
   always @* assume (!scan_en);
 
   // The macro ignores its address, write enable and write data while its enable is low.
