@@ -193,12 +193,14 @@ ends, and a failure in either fails the target.
 
 A clean run of the function part alone (``make ci-function``, with the
 machine's other work at a load of about 13) took 12 min 27 s: bench 42 s,
-coverage 57 s, mutants 401 s, bench cases and proofs about 5 min. In a clean
+coverage 57 s, mutants 401 s, bench cases and proofs about 5 min. The same
+part in a fresh clone with an empty ``HOME`` (``env HOME=$(mktemp -d) make
+ci-function``) passed in 12 min 38 s, at a load of 8 to 10. In a clean
 sequential ``make ci`` before this change, which took 30 min 7 s, the layout
 part took 24.5 min (synthesis 2.8 min, power grid 1.7 min, global placement
 18.5 min, early sign-off 1.3 min). The whole parallel ``make ci``
 was not run in a fresh clone, because other placement and routing runs kept
-the machine's load at 13 to 15 of its 15 cores. We expect about 25 minutes,
+the machine's load at 8 to 15 of its 15 cores. We expect about 25 minutes,
 set by the placement, which is still above the 20-minute aim. Only a shorter
 flow could reach it.
 
