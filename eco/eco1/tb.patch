@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 0230a70..b80e71b 100644
+index 419f821..5f3596e 100644
 --- a/design.json
 +++ b/design.json
 @@ -4,7 +4,7 @@
    "inc": [],
    "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
    "reset": {"port": "rst_n", "active": "low", "sync": true},
--  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
-+  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
+-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
    "spec": "doc/spec.rst",
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
@@ -39,7 +39,7 @@ index 1a2c9e7..2560bbd 100644
          rolled = 1;
        end
 diff --git a/tb/sbr_stimulus_pkg.sv b/tb/sbr_stimulus_pkg.sv
-index 95d7da9..63c726a 100644
+index 19d9ed3..df517bb 100644
 --- a/tb/sbr_stimulus_pkg.sv
 +++ b/tb/sbr_stimulus_pkg.sv
 @@ -140,7 +140,7 @@ package sbr_stimulus_pkg;
@@ -109,7 +109,7 @@ index 95d7da9..63c726a 100644
                       round == 2 ? below(2) : 0, 0, ST_ROLLED_BACK));
          for (int row = 0; row < 32; row++)
            put(delete_beat(noise(), ids[row]), ST_APPLIED);
-@@ -1262,6 +1266,166 @@ package sbr_stimulus_pkg;
+@@ -1284,6 +1288,166 @@ package sbr_stimulus_pkg;
        end
      endfunction
  
@@ -277,10 +277,10 @@ index 95d7da9..63c726a 100644
  
  endpackage
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index d497277..8adad61 100644
+index af6d95c..aa05534 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1383,6 +1383,184 @@ module sbr_tb;
+@@ -1451,6 +1451,184 @@ module sbr_tb;
      drain();
    endtask
  
@@ -465,16 +465,16 @@ index d497277..8adad61 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1460,6 +1638,7 @@ module sbr_tb;
-       "timeout_load": cycle_limit = 110000;
+@@ -1527,6 +1705,7 @@ module sbr_tb;
+       "timeout_load": cycle_limit = 140000;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
 +      "split_fill":   cycle_limit = 60000;
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1478,9 +1657,22 @@ module sbr_tb;
-       "timeout_load": run_timeout_load(0);
+@@ -1548,9 +1727,22 @@ module sbr_tb;
+       end
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
 +      "split_fill":   run_split_fill();

@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index b80e71b..9019db7 100644
+index 5f3596e..9ca5bd1 100644
 --- a/design.json
 +++ b/design.json
 @@ -4,7 +4,7 @@
    "inc": [],
    "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
    "reset": {"port": "rst_n", "active": "low", "sync": true},
--  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
-+  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a +then=overflow_flag", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load", "+test=config", "+test=timeout_pair"]},
+-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a +then=overflow_flag", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
    "spec": "doc/spec.rst",
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
@@ -60,10 +60,10 @@ index 2560bbd..388fa02 100644
            REG_COUNT_ROLLBACK:    count_rollback = 0;
            REG_COUNT_TIMEOUT:     count_timeout = 0;
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index 8adad61..9ff8305 100644
+index aa05534..a2f557a 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1561,6 +1561,172 @@ module sbr_tb;
+@@ -1629,6 +1629,172 @@ module sbr_tb;
      drain();
    endtask
  
@@ -236,7 +236,7 @@ index 8adad61..9ff8305 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1639,6 +1805,7 @@ module sbr_tb;
+@@ -1706,6 +1872,7 @@ module sbr_tb;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
        "split_fill":   cycle_limit = 60000;
@@ -244,7 +244,7 @@ index 8adad61..9ff8305 100644
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1658,6 +1825,7 @@ module sbr_tb;
+@@ -1728,6 +1895,7 @@ module sbr_tb;
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
        "split_fill":   run_split_fill();
@@ -252,7 +252,7 @@ index 8adad61..9ff8305 100644
        default:        fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1669,6 +1837,7 @@ module sbr_tb;
+@@ -1739,6 +1907,7 @@ module sbr_tb;
        cycle_limit = cycle + 60000;
        case (test)
          "split_fill": run_split_fill();
