@@ -151,7 +151,8 @@ the modify in cycle 5147 renewed its timestamp``). The surviving edit cannot
 be reached from the ports. A configuration beat reaches LCHK at least three
 cycles after the event ahead of it and three before the event behind it, so a
 set and a clear never fall in one cycle (*Bushtit-SBR block specification*,
-Journal overflow flag (ECO 2)). The test covers the nearest cases on both sides.
+Journal overflow flag (ECO 2)). The test covers the nearest cases on both
+sides.
 
 Coverage lists no changed line as missed in either run. The kept-entry branch
 of the journal select is reached by ``split_fill`` and by the random, reset
