@@ -58,11 +58,12 @@
          if (slot.quantity == '0)
            decision.status = ST_REJ_FORMAT;
          else if (!first.found)
-@@ -204,7 +208,7 @@
+@@ -204,7 +208,8 @@
          decision.level_a.lose = move;
          decision.level_a.restore = restore;
          decision.level_a.plus = move ? '0 : slot.quantity;
 -        decision.level_a.minus = first.record.quantity;
++        // A confirmation that keeps n - q pending reports its level as read.
 +        decision.level_a.minus = first_action.partial ? slot.quantity : first.record.quantity;
          decision.level_a.extra = restore;
          decision.level_a.instrument = first.record.instrument;
