@@ -12,7 +12,7 @@
  
  Memories
  --------
-@@ -820,6 +821,35 @@
+@@ -846,6 +847,35 @@
    set-full condition (the fill applies with status ``UNJOURNALED``), and bit 0
    of ``STATUS`` is reserved for the flag and reads 0.
  

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -850,6 +850,19 @@
+@@ -876,6 +876,19 @@
  such compares in parallel with the tag compare, one for each
  way, would take more than the 250 instances that an ECO may add.
  
