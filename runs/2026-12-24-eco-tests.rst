@@ -65,6 +65,8 @@ with ``include = "signoff/sbr_ecoN.limits.toml"`` and ``design =
 "build/ecoN/design.json"``, with main at commit 7d2e0a6 and the patches of
 this branch (``signoff run build/sbr_ecoN.toml --only design,bench -j 3``,
 then ``--only mutants`` and ``--only coverage``, each with its own ``--out``).
+The ECO 1 RTL patch then gained one comment line. Design and bench were run
+again on it and pass, and mutants and coverage were not run again.
 
 =============================== ============== ============== ==============
 Check                           base (main)    ECO 1          ECO 2
