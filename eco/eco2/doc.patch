@@ -1,8 +1,23 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -876,6 +876,19 @@
- such compares in parallel with the tag compare, one for each
- way, would take more than the 250 instances that an ECO may add.
+@@ -844,10 +844,10 @@
+   pending fill confirm the matched part and keep the rest pending in the same
+   entry. It is decided at JM inside ``sbr_journal_match``, whose registers are
+   named, and the ORET decision is that of the base.
+-- ECO 2 adds a sticky journal-overflow flag, set when a fill finds its set
+-  full, and read and cleared by configuration. The base already computes the
+-  set-full condition (the fill applies with status ``UNJOURNALED``), and bit 0
+-  of ``STATUS`` is reserved for the flag and reads 0.
++- ECO 2 adds a sticky journal-overflow flag at bit 0 of ``STATUS``, set when a
++  fill finds its set full and cleared by a configuration write (see Journal
++  overflow flag). The base already computes the set-full condition (the fill
++  applies with status ``UNJOURNALED``).
+ 
+ Partial confirmation (ECO 1)
+ ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+@@ -904,6 +904,19 @@
+ the logic around the change. The fill lane gains 349 cells, while the whole
+ block gives 90,301 cells against 90,303 for the base.
  
 +Journal overflow flag (ECO 2)
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -22,7 +37,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -302,7 +302,7 @@
+@@ -306,7 +306,7 @@
  =========== ============= ===== ================= =============================================
  0x00        VERSION       RO    0x5342_0001       block version
  0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
@@ -31,7 +46,7 @@
  0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
  0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
  0x05        COUNT_TIMEOUT RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
-@@ -318,6 +318,22 @@
+@@ -322,6 +322,22 @@
  tick. Bits of the write data above a register's fields are ignored and read
  as 0. Writes to RO registers and any access to another address are rejected.
  
