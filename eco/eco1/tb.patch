@@ -12,7 +12,7 @@ index 419f821..5f3596e 100644
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
 diff --git a/tb/sbr_model_pkg.sv b/tb/sbr_model_pkg.sv
-index 1a2c9e7..2560bbd 100644
+index 1a2c9e7..3c9d584 100644
 --- a/tb/sbr_model_pkg.sv
 +++ b/tb/sbr_model_pkg.sv
 @@ -643,6 +643,7 @@ package sbr_model_pkg;
@@ -23,13 +23,14 @@ index 1a2c9e7..2560bbd 100644
        new_qty = beat[51:32];
        new_price = beat[67:52];
        order = lookup(beat[31:0]);
-@@ -669,6 +670,14 @@ package sbr_model_pkg;
+@@ -669,6 +670,15 @@ package sbr_model_pkg;
            report_level(0, inst, side, price);
            return;
          end
 +        // part kept pending
 +        resting = order_qty[order.bank][order.row][order.way];
-+        if (new_price == price && new_qty > resting) begin
++        if (new_price == price && new_qty > resting &&
++            int'(new_qty) < int'(resting) + int'(entry_qty[order.bank >> 1][order.row][entry])) begin
 +          entry_qty[order.bank >> 1][order.row][entry] = new_qty - resting;
 +          out.status = ST_CONFIRMED;
 +          report_level(0, inst, side, price);
@@ -39,7 +40,7 @@ index 1a2c9e7..2560bbd 100644
          rolled = 1;
        end
 diff --git a/tb/sbr_stimulus_pkg.sv b/tb/sbr_stimulus_pkg.sv
-index 19d9ed3..df517bb 100644
+index 19d9ed3..4e254a2 100644
 --- a/tb/sbr_stimulus_pkg.sv
 +++ b/tb/sbr_stimulus_pkg.sv
 @@ -140,7 +140,7 @@ package sbr_stimulus_pkg;
@@ -51,65 +52,17 @@ index 19d9ed3..df517bb 100644
              forget_pending(beat[31:0]);
          KIND_DELETE:
            if (!is_reject(status))
-@@ -658,7 +658,7 @@ package sbr_stimulus_pkg;
+@@ -658,7 +658,8 @@ package sbr_stimulus_pkg;
        put(modify_beat(noise(), 32'hDEAD_0005, 0, 1011), ST_REJ_FORMAT);
        put(delete_beat(noise(), 32'hDEAD_0005), ST_REJ_NOT_FOUND);
        put(fill_beat(noise(), ids[4], 500, 0, 0, 0, 0), ST_APPLIED);
 -      put(modify_beat(noise(), ids[4], 7, 1011), ST_ROLLED_BACK);
-+      put(modify_beat(noise(), ids[4], 7, 1012), ST_ROLLED_BACK);
++      put(modify_beat(noise(), ids[4], 7, 1011), ST_CONFIRMED);
++      put(modify_beat(noise(), ids[4], 500, 1011), ST_ROLLED_BACK);
        put(delete_beat(noise(), ids[4]), ST_APPLIED);
      endfunction
  
-@@ -677,7 +677,7 @@ package sbr_stimulus_pkg;
-       put(fill_beat(noise(), high, 2, 0, 0, 0, 0), ST_APPLIED);
-       put(delete_beat(noise(), low), ST_APPLIED);
-       put(delete_beat(noise(), low), ST_REJ_NOT_FOUND);
--      put(modify_beat(noise(), high, 25, 1030), ST_ROLLED_BACK);
-+      put(modify_beat(noise(), high, 19, 1030), ST_ROLLED_BACK);
-       put(add_beat(noise(), low, 4, 0, 1021, 44), ST_APPLIED);
-       put(delete_beat(noise(), high), ST_APPLIED);
-       put(modify_beat(noise(), low, 45, 1021), ST_APPLIED);
-@@ -767,7 +767,10 @@ package sbr_stimulus_pkg;
-         void'(send(modify_beat(noise(), victim, 16, 1030), 2, 0, ST_REJ_BOUND));
-         case (gap % 3)
-           0: void'(send(modify_beat(noise(), victim, 15, 1030), gap, 0, ST_APPLIED));
--          1: void'(send(fill_beat(noise(), victim, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
-+          1: begin
-+            void'(send(fill_beat(noise(), victim, 3, 0, 0, 0, 0), gap, 0, ST_APPLIED));
-+            void'(send(modify_beat(noise(), victim, 7, 1030), 0, 0, ST_CONFIRMED));
-+          end
-           default: void'(send(modify_beat(noise(), victim, 12, 1031), gap, 0, ST_APPLIED));
-         endcase
-         void'(send(modify_beat(noise(), victim, 30, 1030), 2, 0));
-@@ -775,7 +778,7 @@ package sbr_stimulus_pkg;
- 
-         // a disagreeing modify rolls back its fill and is then refused
-         put(add_beat(noise(), victim, 2, 1, 1031, 10), ST_APPLIED);
--        put(modify_beat(noise(), victim, 10, 1030), ST_APPLIED);
-+        put(modify_beat(noise(), victim, 10, 1032), ST_APPLIED);
-         put(fill_beat(noise(), victim, 4, 0, 0, 0, 0), ST_APPLIED);
-         void'(send(modify_beat(noise(), victim, 20, 1030), 2, 0, ST_REJ_BOUND));
-         void'(send(delete_beat(noise(), victim), gap, 0, ST_APPLIED));
-@@ -814,7 +817,8 @@ package sbr_stimulus_pkg;
-         // a restore that ends exactly at the level it left
-         fill = bit_index < 20 ? 20'(1 << bit_index) : 20'hFFFFF;
-         put(fill_beat(noise(), orders[0], fill, 0, 0, 0, 0), ST_APPLIED);
--        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_ROLLED_BACK);
-+        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1018), ST_ROLLED_BACK);
-+        put(modify_beat(noise(), orders[0], 20'hFFFFF, 1002), ST_APPLIED);
-         read_register(REG_COUNT_SATURATE, ST_CFG_READ);
- 
-         // a restore one past it, so that it saturates
-@@ -993,7 +997,7 @@ package sbr_stimulus_pkg;
-             put(fill_beat(noise(), ids[row], 20'(1 + row), 0, 0, 0, 0), ST_APPLIED);
-         end
-         for (int row = 0; row < 32; row++)
--          void'(send(modify_beat(noise(), ids[row], 20'(300 + row), bank1_price(row + 32 * (round % 2) + 16)),
-+          void'(send(modify_beat(noise(), ids[row], 20'(100 + row), bank1_price(row + 32 * (round % 2) + 16)),
-                      round == 2 ? below(2) : 0, 0, ST_ROLLED_BACK));
-         for (int row = 0; row < 32; row++)
-           put(delete_beat(noise(), ids[row]), ST_APPLIED);
-@@ -1284,6 +1288,166 @@ package sbr_stimulus_pkg;
+@@ -1284,6 +1285,206 @@ package sbr_stimulus_pkg;
        end
      endfunction
  
@@ -150,13 +103,14 @@ index 19d9ed3..df517bb 100644
 +      void'(send(modify_beat(noise(), ids[2], 69, prices[2]), gap, 0, ST_ROLLED_BACK));
 +      void'(send(modify_beat(noise(), ids[2], 60, prices[2]), gap, 0, ST_APPLIED));
 +
-+      // not lowered, to q + f and past it, then lowered by more than what is pending
++      // not lowered, to q + f and past it, then to q + f of a kept entry
 +      void'(send(fill_beat(noise(), ids[3], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
-+      void'(send(modify_beat(noise(), ids[3], 100, prices[3]), gap, 0, ST_CONFIRMED));
-+      void'(send(modify_beat(noise(), ids[3], 131, prices[3]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[3], 100, prices[3]), gap, 0, ST_ROLLED_BACK));
 +      void'(send(fill_beat(noise(), ids[3], 30, 0, 0, 0, 0), gap, 0, ST_APPLIED));
-+      void'(send(modify_beat(noise(), ids[3], 41, prices[3]), gap, 0, ST_CONFIRMED));
-+      void'(send(modify_beat(noise(), ids[3], 39, prices[3]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[3], 131, prices[3]), gap, 0, ST_ROLLED_BACK));
++      void'(send(fill_beat(noise(), ids[3], 30, 0, 0, 0, 0), gap, 0, ST_APPLIED));
++      void'(send(modify_beat(noise(), ids[3], 110, prices[3]), gap, 0, ST_CONFIRMED));
++      void'(send(modify_beat(noise(), ids[3], 110, prices[3]), gap, 0, ST_ROLLED_BACK));
 +
 +      // a quantity between q and q + f at another price
 +      void'(send(fill_beat(noise(), ids[4], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
@@ -225,12 +179,12 @@ index 19d9ed3..df517bb 100644
 +      void'(send(modify_beat(noise(), other, 90, prices[10] + 16'd20), gap, 0, ST_CONFIRMED));
 +      void'(send(delete_beat(noise(), other), 0, 0, ST_APPLIED));
 +
-+      // remainder of the largest and the smallest size
++      // remainder of the largest and the smallest size, then passed
 +      void'(send(fill_beat(noise(), ids[11], 30, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
 +      void'(send(modify_beat(noise(), ids[11], 99, prices[11]), gap, 0, ST_CONFIRMED));
 +      void'(send(modify_beat(noise(), ids[11], 71, prices[11]), gap, 0, ST_CONFIRMED));
-+      void'(send(modify_beat(noise(), ids[11], 72, prices[11]), gap, 0, ST_CONFIRMED));
-+      void'(send(modify_beat(noise(), ids[11], 69, prices[11]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[11], 72, prices[11]), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[11], 69, prices[11]), gap, 0, ST_APPLIED));
 +
 +      // an order outside its window
 +      void'(send(add_beat(noise(), ids[12], 4, 0, 900, 100), LEAD, 0, ST_OUT_OF_WINDOW));
@@ -243,44 +197,83 @@ index 19d9ed3..df517bb 100644
 +          void'(send(delete_beat(noise(), ids[index]), 0, 0, ST_APPLIED));
 +    endfunction
 +
-+    // Modifies that keep part of a fill pending, and one that raises the order past q + f, at a level
-+    // that holds the quantity bound. They write no level and meet no bound check.
-+    function void case_split_bound();
-+      bit [31:0] fillers [16];
-+      bit [31:0] order;
-+      bit [31:0] topping;
-+      for (int index = 0; index < 16; index++) begin
-+        fillers[index] = id_at(index % 8, 180 + index / 8, 21'(6700 + index));
-+        put(add_beat(noise(), fillers[index], 3, 1, 1040, index < 15 ? 20'hFFFFF : 20'd1048490), ST_APPLIED);
++    // MODIFY AT THE ORDER'S PRICE ABOVE q
++    // Orders of 100 contracts take a fill of 40 (q 60, f 40), and a modify follows each fill after gap
++    // cycles. The modifies to 100 and 150 roll the fill back, and those to 80 keep 20 pending. A second
++    // modify shows the 20 from both sides: 80 rolls back, which a larger remainder would confirm, and
++    // 79 confirms, which a smaller one would roll back.
++    function void case_modify_above_fill(int gap, bit outside);
++      localparam int LEAD = 8;
++      bit [31:0] ids [5];
++      bit [19:0] quantities [5];
++      int statuses [5];
++      bit [15:0] price;
++      quantities = '{20'd100, 20'd150, 20'd80, 20'd80, 20'd60};
++      statuses = '{ST_ROLLED_BACK, ST_ROLLED_BACK, ST_CONFIRMED, ST_CONFIRMED, ST_CONFIRMED};
++      for (int index = 0; index < 5; index++) begin
++        ids[index] = id_at(index, 230 + index, 21'(6800 + 16 * gap + 8 * outside + index));
++        price = outside ? 16'(900 + index) : 16'(1030 + index);
++        void'(send(add_beat(noise(), ids[index], 6, 1, price, 100), LEAD, 0, outside ? ST_OUT_OF_WINDOW : ST_APPLIED));
++        void'(send(fill_beat(noise(), ids[index], 40, 0, 0, 0, 0), LEAD, 0, ST_APPLIED));
++        void'(send(modify_beat(noise(), ids[index], quantities[index], price), gap, 0, statuses[index]));
 +      end
-+      order = id_at(2, 182, 6720);
-+      topping = id_at(3, 182, 6721);
-+      put(add_beat(noise(), order, 3, 1, 1040, 100), ST_APPLIED);
-+      put(fill_beat(noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
-+      put(add_beat(noise(), topping, 3, 1, 1040, 30), ST_APPLIED);
-+      put(modify_beat(noise(), order, 90, 1040), ST_CONFIRMED);
-+      put(modify_beat(noise(), order, 200, 1040), ST_CONFIRMED);
-+      put(modify_beat(noise(), order, 71, 1040), ST_CONFIRMED);
-+      read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++      void'(send(modify_beat(noise(), ids[2], 80, outside ? 16'd902 : 16'd1032), gap, 0, ST_ROLLED_BACK));
++      void'(send(modify_beat(noise(), ids[3], 79, outside ? 16'd903 : 16'd1033), gap, 0, ST_CONFIRMED));
++      void'(send(delete_beat(noise(), ids[3]), gap, 0, ST_ROLLED_BACK));
++      for (int index = 0; index < 5; index++)
++        if (index != 3)
++          void'(send(delete_beat(noise(), ids[index]), 0, 0, ST_APPLIED));
++    endfunction
++
++    // RAISE PAST q + f AT A FULL LEVEL
++    // Fifteen orders of 0xFFFFF, the raised order of 1,048,000 and one of 590 hold level 1040 of
++    // instrument 3 at the quantity bound with 17 orders. The raise rolls back the fill of 100 and is
++    // then refused, as in the base. The level then takes modifies that keep part of a fill pending,
++    // which are never refused, and a rollback past q + f that ends exactly at the bound.
++    function void case_raise_at_bound();
++      bit [31:0] fillers [15];
++      bit [31:0] raised;
++      bit [31:0] last;
++      for (int index = 0; index < 15; index++) begin
++        fillers[index] = id_at(index % 8, 180 + index / 8, 21'(6700 + index));
++        put(add_beat(noise(), fillers[index], 3, 1, 1040, 20'hFFFFF), ST_APPLIED);
++      end
++      raised = id_at(7, 181, 6720);
++      last = id_at(2, 182, 6721);
++      put(add_beat(noise(), raised, 3, 1, 1040, 20'd1048000), ST_APPLIED);
++      put(add_beat(noise(), last, 3, 1, 1040, 20'd590), ST_APPLIED);
++      put(fill_beat(noise(), raised, 100, 0, 0, 0, 0), ST_APPLIED);
++      put(modify_beat(noise(), raised, 20'd1048575, 1040), ST_REJ_BOUND);
 +      read_register(REG_COUNT_REJECT, ST_CFG_READ);
-+      put(fill_beat(noise(), order, 10, 0, 0, 0, 0), ST_APPLIED);
-+      put(modify_beat(noise(), topping, 40, 1040), ST_APPLIED);
-+      put(modify_beat(noise(), order, 65, 1040), ST_CONFIRMED);
-+      put(modify_beat(noise(), order, 60, 1040), ST_CONFIRMED);
-+      put(delete_beat(noise(), order), ST_APPLIED);
-+      put(delete_beat(noise(), topping), ST_APPLIED);
-+      for (int index = 0; index < 16; index++)
-+        put(delete_beat(noise(), fillers[index]), ST_APPLIED);
++      read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++
++      // kept parts at the bound
++      put(fill_beat(noise(), raised, 100, 0, 0, 0, 0), ST_APPLIED);
++      put(modify_beat(noise(), last, 690, 1040), ST_APPLIED);
++      put(modify_beat(noise(), raised, 20'd1047950, 1040), ST_CONFIRMED);
++      put(modify_beat(noise(), raised, 20'd1047949, 1040), ST_CONFIRMED);
++      put(modify_beat(noise(), last, 590, 1040), ST_APPLIED);
++      put(modify_beat(noise(), raised, 20'd1048000, 1040), ST_ROLLED_BACK);
++      read_register(REG_COUNT_REJECT, ST_CFG_READ);
++      read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++    endfunction
++
++    // The rest of the level, so that the last delete reports 590 contracts and one order.
++    function void case_raise_at_bound_clear();
++      for (int index = 0; index < 15; index++)
++        put(delete_beat(noise(), id_at(index % 8, 180 + index / 8, 21'(6700 + index))), ST_APPLIED);
++      put(delete_beat(noise(), id_at(7, 181, 6720)), ST_APPLIED);
++      put(delete_beat(noise(), id_at(2, 182, 6721)), ST_APPLIED);
 +    endfunction
 +
    endclass
  
  endpackage
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index af6d95c..aa05534 100644
+index af6d95c..56d92fb 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1451,6 +1451,184 @@ module sbr_tb;
+@@ -1451,6 +1451,201 @@ module sbr_tb;
      drain();
    endtask
  
@@ -299,13 +292,18 @@ index af6d95c..aa05534 100644
 +    stim.case_split_fill(2);
 +    stim.case_split_fill(3);
 +    stim.case_split_fill(8);
-+    stim.case_split_bound();
++    stim.case_modify_above_fill(0, 0);
++    stim.case_modify_above_fill(30, 0);
++    stim.case_modify_above_fill(0, 1);
++    stim.case_modify_above_fill(30, 1);
 +    drain();
++    split_fill_bound();
 +
 +    // behind backpressure
 +    ready_mode = 1;
 +    ready_low_pct = 20;
 +    stim.case_split_fill(4);
++    stim.case_modify_above_fill(1, 0);
 +    drain();
 +    ready_mode = 0;
 +
@@ -314,18 +312,31 @@ index af6d95c..aa05534 100644
 +    split_fill_timestamp();
 +  endtask
 +
++  // A raise past q + f at a full level leaves no entry behind, so with a timeout of one unit no
++  // TIMEOUT beat follows and the saturation count stays 0.
++  task automatic split_fill_bound();
++    stim.case_raise_at_bound();
++    stim.write_register(REG_TIMEOUT, 1, ST_CFG_WRITE);
++    drain();
++    idle(64 * 2 + 2 * SWEEP_ROWS * 4);
++    stim.read_register(REG_COUNT_SATURATE, ST_CFG_READ);
++    stim.read_register(REG_COUNT_TIMEOUT, ST_CFG_READ);
++    stim.case_raise_at_bound_clear();
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    drain();
++  endtask
++
 +  // Pending quantities left by modifies time out, each order at a level of its own, so that the
-+  // TIMEOUT beat shows the quantity restored. The order keeps 2^index - 1 contracts after its fill.
-+  // Even indexes are raised to 0xFFFFF, past q + f, and odd ones are raised and then lowered by less
-+  // than the fill. One more order rests at a level that holds the quantity bound, which its TIMEOUT
-+  // beat saturates.
++  // TIMEOUT beat shows the quantity restored. Every order rests with 0xFFFFF contracts and keeps
++  // 2^index - 1 after its fill. At even indexes the modify keeps all of the fill but one contract
++  // pending, and at odd ones a second modify leaves one contract pending. One more order rests at a
++  // level that holds the quantity bound, which its TIMEOUT beat saturates.
 +  task automatic split_fill_expiries();
 +    bit [31:0] ids [20];
 +    bit [31:0] fillers [16];
 +    bit [31:0] order;
 +    bit [31:0] topping;
 +    bit [19:0] resting;
-+    bit [19:0] fill;
 +    bit [15:0] price;
 +    longint start;
 +    stim.write_register(REG_TIMEOUT, 2, ST_CFG_WRITE);
@@ -342,22 +353,21 @@ index af6d95c..aa05534 100644
 +    for (int index = 0; index < 20; index++) begin
 +      ids[index] = id_at(index % 8, 200 + index / 8, 21'(7000 + index));
 +      resting = 20'((1 << index) - 1);
-+      fill = ((20'hFFFFF - resting) >> 1) | 20'd1;
 +      price = 16'(1030 + index / 8);
-+      stim.put(add_beat(stim.noise(), ids[index], 5'(index % 8), 1, price, resting + fill), ST_APPLIED);
-+      void'(stim.send(fill_beat(stim.noise(), ids[index], fill, 0, 0, 0, 0), 8, 0, ST_APPLIED));
++      stim.put(add_beat(stim.noise(), ids[index], 5'(index % 8), 1, price, 20'hFFFFF), ST_APPLIED);
++      void'(stim.send(fill_beat(stim.noise(), ids[index], 20'hFFFFF - resting, 0, 0, 0, 0), 8, 0, ST_APPLIED));
 +      if (index % 2 == 0)
-+        void'(stim.send(modify_beat(stim.noise(), ids[index], 20'hFFFFF, price), index % 4 == 0 ? 0 : 8, 0,
++        void'(stim.send(modify_beat(stim.noise(), ids[index], 20'hFFFFE, price), index % 4 == 0 ? 0 : 8, 0,
 +                        ST_CONFIRMED));
 +      else begin
-+        void'(stim.send(modify_beat(stim.noise(), ids[index], resting + fill + 20'd5, price), 0, 0, ST_CONFIRMED));
-+        void'(stim.send(modify_beat(stim.noise(), ids[index], resting + fill - 20'd1, price), index % 4 == 1 ? 0 : 8,
++        void'(stim.send(modify_beat(stim.noise(), ids[index], 20'hFFFFE, price), 0, 0, ST_CONFIRMED));
++        void'(stim.send(modify_beat(stim.noise(), ids[index], resting + 20'd1, price), index % 4 == 1 ? 0 : 8,
 +                        0, ST_CONFIRMED));
 +      end
 +    end
 +    stim.put(fill_beat(stim.noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
 +    stim.put(add_beat(stim.noise(), topping, 7, 0, 1060, 30), ST_APPLIED);
-+    stim.put(modify_beat(stim.noise(), order, 200, 1060), ST_CONFIRMED);
++    stim.put(modify_beat(stim.noise(), order, 90, 1060), ST_CONFIRMED);
 +    drain();
 +
 +    start = cycle;
@@ -465,7 +475,7 @@ index af6d95c..aa05534 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1527,6 +1705,7 @@ module sbr_tb;
+@@ -1527,6 +1722,7 @@ module sbr_tb;
        "timeout_load": cycle_limit = 140000;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
@@ -473,7 +483,7 @@ index af6d95c..aa05534 100644
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1548,9 +1727,22 @@ module sbr_tb;
+@@ -1548,9 +1744,22 @@ module sbr_tb;
        end
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
