@@ -12,7 +12,7 @@ index 5f3596e..9ca5bd1 100644
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
 diff --git a/tb/sbr_model_pkg.sv b/tb/sbr_model_pkg.sv
-index 2560bbd..388fa02 100644
+index 3c9d584..b708ef1 100644
 --- a/tb/sbr_model_pkg.sv
 +++ b/tb/sbr_model_pkg.sv
 @@ -257,6 +257,7 @@ package sbr_model_pkg;
@@ -39,7 +39,7 @@ index 2560bbd..388fa02 100644
        return 0;
      endfunction
  
-@@ -820,7 +823,7 @@ package sbr_model_pkg;
+@@ -821,7 +824,7 @@ package sbr_model_pkg;
        else if (address == REG_TIMEOUT)
          value = 32'(timeout);
        else if (address == REG_STATUS)
@@ -48,7 +48,7 @@ index 2560bbd..388fa02 100644
        else if (address == REG_COUNT_REJECT)
          value = 32'(count_reject);
        else if (address == REG_COUNT_ROLLBACK)
-@@ -866,8 +869,9 @@ package sbr_model_pkg;
+@@ -867,8 +870,9 @@ package sbr_model_pkg;
            status = ST_CFG_WRITE;
          end
        end
@@ -60,10 +60,10 @@ index 2560bbd..388fa02 100644
            REG_COUNT_ROLLBACK:    count_rollback = 0;
            REG_COUNT_TIMEOUT:     count_timeout = 0;
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index aa05534..a2f557a 100644
+index 56d92fb..686a243 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1629,6 +1629,172 @@ module sbr_tb;
+@@ -1646,6 +1646,172 @@ module sbr_tb;
      drain();
    endtask
  
@@ -236,7 +236,7 @@ index aa05534..a2f557a 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1706,6 +1872,7 @@ module sbr_tb;
+@@ -1723,6 +1889,7 @@ module sbr_tb;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
        "split_fill":   cycle_limit = 60000;
@@ -244,7 +244,7 @@ index aa05534..a2f557a 100644
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1728,6 +1895,7 @@ module sbr_tb;
+@@ -1745,6 +1912,7 @@ module sbr_tb;
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
        "split_fill":   run_split_fill();
@@ -252,7 +252,7 @@ index aa05534..a2f557a 100644
        default:        fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1739,6 +1907,7 @@ module sbr_tb;
+@@ -1756,6 +1924,7 @@ module sbr_tb;
        cycle_limit = cycle + 60000;
        case (test)
          "split_fill": run_split_fill();
