@@ -16,7 +16,7 @@ define eco_source
 		-- python3 eco/eco_src.py --out build/$(1) $(2)
 endef
 
-.PHONY: eco1-src eco2-src eco-src-fails
+.PHONY: eco1-src eco2-src eco-src-fails eco-mutants
 
 eco1-src:
 	$(call eco_source,eco1,$(ECO1_PATCHES))
@@ -35,3 +35,11 @@ eco-src-fails:
 		grep -q "$$message" build/eco-bad/$$name.log || { echo "eco_src failed on $$name without '$$message'"; exit 1; }; \
 	done
 	@echo "eco_src failed on both bad patches as expected"
+
+# HAND MUTANTS
+# The bench on ECO 1 and ECO 2 together must catch each edit of the changed lines in eco/eco_mutants.py,
+# except the one listed there as out of reach of the ports.
+ECO_MUTANT_JOBS = 4
+
+eco-mutants: eco2-src
+	python3 eco/eco_mutants.py --src build/eco2/src --out build/eco-mutants -j $(ECO_MUTANT_JOBS)
