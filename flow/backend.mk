@@ -58,13 +58,13 @@ droute: route
 		-- $(BACKEND_OPENROAD) flow/droute.tcl
 
 # ECO
-# Hold and slew repaired on the extracted routed wires. The repaired nets get new guides and the block is
-# routed again in detail from its guides. A round with nothing to repair keeps the routed database.
+# Hold and slew repaired on the extracted routed wires, with only the changed nets routed again. A round
+# with nothing to repair keeps the routed database.
 eco: droute
 	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_extract.tcl flow/eco.tcl $(BACKEND_SDC) \
 		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
-		-- $(BACKEND_OPENROAD) flow/eco.tcl
+		-- sh -c "$(BACKEND_OPENROAD) flow/eco_extract.tcl && $(BACKEND_OPENROAD) flow/eco.tcl"
 
 final: eco
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \

@@ -13,10 +13,7 @@ file mkdir $report_dir
 
 # EXTRACTED PARASITICS
 # The repair reads the routed wires, since hold and slew were repaired before detailed routing on
-# estimates that missed the routed tree by 150 ps.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/8_eco_in.spef
+# estimates that missed the routed tree by 150 ps. They were extracted in a session of their own.
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_eco_in.spef
 }
@@ -97,8 +94,12 @@ dict for {name record} $before {
 }
 check_placement
 
-# GUIDES OF CHANGED NETS
-# A net also counts as changed when it lost or gained a pin, as where a removed buffer stood.
+# WIRES OF CHANGED NETS
+# A net also counts as changed when it lost or gained a pin, as where a removed buffer stood. Only these
+# lose their wires. In the fifth pass's round the wires of every net were reread after an extraction in the
+# same session, and the router reached 1.9 million markers in its first iteration and lost untouched nets
+# (DRT-0206). With the extraction in a session of its own, a routed database of that pass with seven nets
+# cleared had 3 markers at 30% of the first iteration.
 set nets {}
 foreach net [$block getNets] {
     set name [$net getName]
@@ -121,21 +122,6 @@ dict for {name net} $nets {
 }
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -resistance_aware
-
-# The detailed router reroutes every net from its guide and does not keep the wires it finds: with them
-# left in place, the fifth pass's round reached 1.9 million markers in its first iteration and lost the
-# connections of untouched nets (DRT-0206). Every signal and clock wire is therefore taken out, and the
-# whole block is routed again from the guides, which are unchanged outside the repaired nets.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
-utl::info FLW 708 "$cleared routed nets cleared for the detailed route"
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The
@@ -190,6 +176,7 @@ close $handle
 # RESULT
 # The database goes out before extraction, which drops the router's patches.
 write_db $stage_dir/8_eco.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/8_eco_out.spef
 foreach corner {slow fast} {

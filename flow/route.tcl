@@ -37,24 +37,23 @@ set overflow [route_and_count $report_dir/7_groute_congestion.rpt -congestion_it
 utl::info FLW 401 "global route overflow $overflow"
 
 # REPAIR ON ROUTED PARASITICS
-# As after the tree, hold is repaired with the scan enable free so that the shift paths are covered.
+# Setup is repaired on the global route's parasitics.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-# The scan enable is left free while slews are repaired, as after the tree. Held at 0, its tree kept
-# wires of the second layout run with 1.015 ns of slew at the ingress flops.
-# The margins cover nets that detailed routing makes longer than their global route. The fifth pass kept
-# 175 slew misses at sign-off, on repair buffers' nets, with no margin here.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100
-# Hold is repaired on placement parasitics. On routed ones every hold buffer reran the global router on
-# its nets, and the repair had not ended after 40 minutes.
+
+# Slews, loads and hold are repaired on placement parasitics, with the global route kept incremental. On
+# routed ones every hold buffer reran the global router on its nets, and the repair had not ended after 40
+# minutes, and the slew repair of run groute-g stopped on a new net (GRT-0183, heap underflow in the 3D maze
+# route). The scan enable is left free, so that its tree and the shift paths are repaired too. Held at 0,
+# its tree kept wires of the second layout run with 1.015 ns of slew at the ingress flops. The margins cover
+# nets that detailed routing makes longer than their estimate, since the fifth pass kept 175 slew misses at
+# sign-off on repair buffers' nets with no margin, and lost about 10 ps of hold after global route.
 estimate_parasitics -placement
 global_route -start_incremental
-# The fifth pass lost about 10 ps of hold between this estimate and extraction, so the margin is twice that.
 unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 20
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
