@@ -66,7 +66,16 @@ Run groute-g
 
 The flow with these changes ran from the floorplan (now fixed at the frozen
 outline, with the spare room beside the journal match) to global route on
-the frozen RTL:
+the frozen RTL. Its first global route stopped in the slew repair on routed
+parasitics, on a net that the repair had just made:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net33019: heap underflow during 3D maze routing.
+
+Slews, loads and hold are now repaired on placement parasitics with the
+global route kept incremental, as hold already was, and setup on the global
+route's parasitics. The second run:
 
 .. code-block:: text
 
@@ -80,22 +89,33 @@ the frozen RTL:
    [INFO FLW-0401] global route overflow 0
    worst slack max -43.43           (global route, before its repair)
    worst slack min -111.10
+   [INFO RSZ-0051] Resized 126 instances: 27 up, 0 up match, 0 down, 99 VT
+   [INFO RSZ-0038] Inserted 208 buffers in 118 nets.
+   [INFO RSZ-0032] Inserted 11166 hold buffers.
+   [INFO FLW-0402] global route: overflow 0, setup -20.8 ps, hold 2.3 ps
+   Design area 35749 um^2 52% utilization.
 
 ========================== ============= ============= ==============
 Point                      groute-f      groute-g      change
 ========================== ============= ============= ==============
 setup after the tree       -227.1 ps     -155.3 ps     +71.8 ps
 setup after tree repair    not repaired  +4.3 ps
-setup at global route      -242.9 ps     -43.4 ps      +199.5 ps
-hold at global route       -38.6 ps      -111.1 ps     -72.5 ps
+setup at global route      -242.9 ps     -20.8 ps      +222.1 ps
+TNS at global route        not counted   -0.04 ns
+hold at global route       -38.6 ps      +2.3 ps       +40.9 ps
 delay buffers in the tree  163           63
 clock gates                184           636
 ========================== ============= ============= ==============
 
-Hold got worse. After the tree 852 endpoints missed hold with the scan
-enable free, 572 of them at scan inputs, and the repair stopped after 65
-buffers with RSZ-0064. The worst is a scan path from ``check_report[33]``,
-which moved up two levels as an enable launcher, to a window register behind
-a late gate (226 ps of skew). The moves up the tree weigh only the setup
-slack at the moved register's own input, not the hold of the paths that it
-launches.
+The three setup misses left at global route are the inputs of level banks 1
+and 3 (``written_index_q`` to the macro), whose clocks lead the registers by
+about 25 ps for the SRAMs' input hold.
+
+Hold cost 11,166 buffers. After the tree 852 endpoints missed hold with the
+scan enable free, 572 of them at scan inputs, and the tree stage's repair
+stopped after 65 buffers with RSZ-0064. The worst was a scan path from
+``check_report[33]``, which had moved up two levels as an enable launcher,
+to a window register behind a late gate (226 ps of skew). The moves up the
+tree weigh only the setup slack at the moved register's own input, not the
+hold of the paths that it launches, and the gates' own delay leaves gated
+registers up to 58 ps late. Both are the next things to correct in the tree.

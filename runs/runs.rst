@@ -399,3 +399,23 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-23-frozen-tree.rst
+   * - tree-g trials (frozen RTL, stitched database of groute-f)
+     - tree, placement parasitics
+     - 91,735 (after clones)
+     - -281.5 (clones with trees), -189.1 (gates driving registers), -152.5 (with moves up the tree)
+     - not counted
+     - not read
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-24-gate-clones.rst
+   * - groute-g (frozen RTL, 7c02c2c, cloned gates)
+     - global route, repaired
+     - not counted
+     - -155.3 (tree), +4.3 (tree repaired), -43.4 and -20.8 (global route before and after repair)
+     - -0.04 (global route)
+     - +2.3 (global route, placement parasitics)
+     - 0
+     - not run
+     - 68,973 (cells 52%)
+     - 2026-12-24-gate-clones.rst
