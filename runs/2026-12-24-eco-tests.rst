@@ -100,9 +100,13 @@ Results
 
 The runs used two configuration files in the build folder, ``signoff/sbr.toml``
 with ``include = "signoff/sbr_ecoN.limits.toml"`` and ``design =
-"build/ecoN/design.json"``, on main at commit 7d2e0a6 with the patches of this
-branch (``signoff run build/sbr_ecoN.toml --only design,bench``, then
-``--only mutants`` and ``--only coverage``, each with its own ``--out``).
+"build/ecoN/design.json"``, with the patches of this branch
+(``signoff run build/sbr_ecoN.toml --only design,bench``, then ``--only
+mutants`` and ``--only coverage``, each with its own ``--out``). Mutants and
+coverage ran on main at commit 7d2e0a6. Main then moved to commit 8350691,
+which changes none of the files that the ECO copies take, and both patches
+still apply with no offset. Design, bench and ``make eco-mutants`` were run
+again on it and pass (``make eco-mutants`` in 12 min 24 s at 4 jobs).
 
 =============================== ============== ============== ==============
 Check                           base (main)    ECO 1          ECO 2
