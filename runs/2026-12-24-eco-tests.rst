@@ -44,16 +44,17 @@ counts, and cleared by a write to ``STATUS`` and by reset.
   to its ``q + f`` and past it (rolled back), uses both entries of one journal
   set with a third order that finds the set full, and an order outside its
   window.
-- ``case_modify_above_fill``, the cases of the review of the change. Orders
+- ``case_modify_above_fill``, the cases of the design review of ECO 1. Orders
   of 100 take a fill of 40, and a modify to 100, 150, 80 or 60 follows the
   fill 0 or 30 cycles behind, in the window and outside it. The 20 kept by the
   modify to 80 is shown by a second modify to 80 (rolled back) on one order and
   to 79 (confirmed) on another.
-- ``split_fill_bound``, the refused raise of the review. Fifteen orders of
-  1,048,575, one of 1,048,000 and one of 590 hold a level at the quantity bound,
-  and a fill of 100 and a modify of the second order to 1,048,575 give
-  ``REJ_BOUND``. Then partial modifies at the full level, which are never
-  refused, and a rollback past ``q + f`` that ends exactly at the bound. With
+- ``split_fill_bound``, the refused raise of the design review of ECO 1.
+  Fifteen orders of 1,048,575, one of 1,048,000 and one of 590 hold a level at
+  the quantity bound, and a fill of 100 and a modify of the second order to
+  1,048,575 give ``REJ_BOUND``. Then partial modifies at the full level, which
+  are never refused, and a rollback past ``q + f`` that ends exactly at the
+  bound. With
   ``TIMEOUT`` at 1 the block idles for 2,176 cycles, no ``TIMEOUT`` beat comes,
   ``COUNT_SATURATE`` reads 0, and the last delete of the level reports 590
   contracts and one order.
@@ -154,7 +155,7 @@ partial case fails, and the runs without one pass:
        expected status 1 fill2 0 inst 3 side 1 best 1/1011 A 1/1011 q0 c1 B 0/0 q0 c0
        got      status 2 fill2 0 inst 3 side 1 best 1/1011 A 1/1011 q7 c1 B 0/0 q0 c0
 
-The cases of the review give the same outcome on the base RTL for
+The design review cases give the same outcome on the base RTL for
 ``n >= q + f``, so they fail there only where they hold a partial case. They
 were therefore also run on the RTL of the first ECO 1 patch, which took every
 ``n > q`` as partial. The whole bench fails 8 of 12 runs on it (``split_fill``,
@@ -241,9 +242,9 @@ clipped below it. The gate is therefore redundant, and the edit is listed in
 the script as out of reach, with the flag's set and clear in one cycle
 (*Bushtit-SBR block specification*, Journal overflow flag (ECO 2)).
 
-Coverage lists no changed line as missed in either revision. The uncovered
-points are those of the base (``sbr.sv`` lines 706 to 709,
-``sbr_bank_port.sv`` lines 181 and 183, ``sbr_level_update.sv`` line 409).
+Coverage lists no changed line as missed in either revision. The points left
+uncovered are ``sbr.sv`` lines 706 to 709, ``sbr_bank_port.sv`` lines 181 and
+183 and ``sbr_level_update.sv`` line 409, none of which the ECOs change.
 
 Open and unchecked
 ------------------
