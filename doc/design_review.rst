@@ -411,3 +411,78 @@ the reasoning of the specification. No RTL change follows from them.
        replace it in place. The level model leaves the macro copy undefined
        while an entry holds the word.
      - Level model. Not covered by the testbench.
+
+Findings of the review of the late changes
+------------------------------------------
+
+Each late change had one review that saw only the specification and its
+patch (the interface, the RTL and the patches in eco/). The reviewer worked
+the cases through the patched text and RTL, with a simulation of its own
+against the interface rules. With q the order's quantity after a fill, f
+the pending fill and n a modify's new quantity at the order's price, the
+first ECO 1 patch took every n > q as a partial confirmation. The ECO
+testbench runs are ``+test=timeout_idle +then=split_fill`` (ECO 1) and
+``+test=directed_a +then=overflow_flag`` (ECO 2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1.1
+     - Add 100, fill 40, modify to 150 at the same price. The request and
+       the base roll the fill back (``ROLLED_BACK``, level 150). The patch
+       gave ``CONFIRMED`` at level 60 and kept 90 pending until a
+       ``TIMEOUT`` beat, so the book stayed below the exchange's quantity.
+     - High
+     - The partial case is only q < n < q + f, decided at JM in
+       ``sbr_journal_match`` (n > q from the carry of the merge adder, n <
+       q + f from a compare with the q + f already formed). ORET is the
+       base's, and every other modify is applied exactly as in the base.
+     - ``split_fill`` (``case_modify_above_fill``: modifies to 100, 150, 80
+       and 60, forwarded and read from the bank, in and outside the
+       window; ``case_split_fill``), ``directed_a``.
+   * - E1.2
+     - A raise above q + f at a level near 16,777,215 skipped ``REJ_BOUND``
+       and saturated the level at the later rollback, which then stayed
+       below the sum of its orders.
+     - High
+     - Fixed with E1.1: such a raise is a rollback with a bound check.
+     - ``split_fill`` (``case_raise_at_bound``: ``REJ_BOUND``,
+       ``COUNT_SATURATE`` 0, level 590 after the deletes).
+   * - E1.3
+     - The patch added terms to the ORET decision (level A's minus, confirm,
+       rollback, status, bound check), whose registers had 3 to 66 ps of
+       placed slack, and its timing note covered only the JM select.
+     - Medium
+     - ORET and ``sbr_resolve`` are the base's. Every new gate lies between
+       JM registers. In the synthesized fill lane the worst new paths
+       arrive 91 and 81 ps later, against 149 to 169 ps of placed slack.
+     - Not timed on a placed ECO netlist. The hand edit of ``make
+       eco-mutants`` that writes level A for a partial case is caught.
+   * - E1.4
+     - For an order outside its window the interface gave two statuses for
+       a confirming modify (``CONFIRMED`` and ``OUT_OF_WINDOW``).
+     - Medium
+     - The sentence reads "unless the modify confirmed or rolled back a
+       fill".
+     - ``split_fill`` (``case_modify_above_fill`` outside the window:
+       ``CONFIRMED`` with no level for 80 and 60).
+   * - E1.5
+     - The *Late changes* bullet, the journal table and the journal model's
+       data property still described the base.
+     - Low
+     - Rewritten. The journal model applies the partial modify, and its
+       data property reads "the last quantity that the exchange gave the
+       order".
+     - ``make model`` on the patched journal model (reaches only q 0, f 2,
+       n 1 at its sizes). Not run in CI.
+   * - E2.1
+     - The *Late changes* bullet still called ``STATUS`` bit 0 reserved.
+     - Low
+     - The bullet places the flag at bit 0 and points to the ECO 2 section.
+     - Text only.
