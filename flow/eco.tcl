@@ -114,12 +114,38 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+# The cells that abut a changed cell in its row lose the wires of their nets as well. In run route-g the
+# router stopped on the scan enable pin of such a neighbour (DRT-1231), and the error that reaches this
+# script does not name the pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        set near [$other getBBox]
+        if {[$near xMin] > [$box xMax] + $row_height || [$near xMax] < [$box xMin] - $row_height} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+utl::info FLW 710 "$neighbours nets of neighbouring cells cleared as well"
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -resistance_aware
 
@@ -127,6 +153,19 @@ global_route -end_incremental -allow_congestion -resistance_aware
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The
 # wires of the nets at the named pins are taken out as well and the route is run again.
 set_routing_layers -signal $signal_layers -clock $tree_layers
+# A first pass carried on with timing open (SBR_ROUTE_OPEN_TIMING=1) keeps the routed database when the
+# ECO's route fails, so that every later check runs. Otherwise the failure stops the flow.
+proc route_failed {message} {
+    global stage_dir report_dir
+    if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
+        utl::warn FLW 711 "$message: the routed database is carried on without the repair"
+        file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
+        file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
+        exit
+    }
+    utl::error FLW 703 $message
+}
+
 set attempts 0
 while {1} {
     incr attempts
@@ -134,7 +173,7 @@ while {1} {
         break
     }
     if {$attempts >= 4 || ![string match *DRT-1231* $message]} {
-        utl::error FLW 703 "detailed route of the ECO failed after $attempts attempts: $message"
+        route_failed "detailed route of the ECO failed after $attempts attempts: $message"
     }
     set cleared 0
     foreach {- inst_name} [regexp -all -inline {([^\s/()]+)/[^\s/()]+} $message] {
@@ -151,7 +190,7 @@ while {1} {
         }
     }
     if {!$cleared} {
-        utl::error FLW 704 "DRT-1231 named no net that could be cleared: $message"
+        route_failed "DRT-1231 named no net that could be cleared: $message"
     }
     utl::warn FLW 705 "detailed route stopped on DRT-1231, $cleared more nets cleared, attempt [expr {$attempts + 1}]"
 }

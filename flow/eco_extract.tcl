@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/checks.tcl
+source flow/corners.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
 read_db $stage_dir/8_route.odb
