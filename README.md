@@ -15,34 +15,34 @@ SRAM macros and about 90,000 standard cells.
 
 The RTL is frozen at commit 7c02c2c (see the specification, *RTL freeze*).
 Placed timing comes from that RTL (run place-closure-o). The routed figures
-come from the fifth pass (run route-e), which carried the RTL before the
-freeze (commit 3804da5) to a routed GDS with setup open and ran the whole
-sign-off on it, with the flow of commit 90161c1 and the final stage reading
-the routed database (as the flow now does). Timing is at SS (0.63 V,
-100 C) with 5% OCV and the specification's uncertainty. The SRAM models have
-a typical view only, so every timing figure that involves a macro is an
-estimate.
+come from the sixth pass (run route-g, record 2026-12-24-sixth-pass), the
+first routed database of the frozen RTL, with cloned clock gates that drive
+their registers directly (record 2026-12-24-gate-clones). Its ECO round
+stopped in detailed route, so the GDS carries the routed database without
+the round's repair. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
+specification's uncertainty. The SRAM models have a typical view only, so
+every timing figure that involves a macro is an estimate.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it, TNS -0.3 ns (frozen RTL) | runs: place-closure-o |
-| setup at sign-off | slack >= 0 | -334.1 ps at SS, met at TT (extracted, RTL before the freeze) | runs: route-e |
-| hold at SS, TT and FF | slack >= 0 | -8.6 ps at SS, -6.7 ps at TT, -9.5 ps at FF (14 input paths) | runs: route-e |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 58.9 ps and 447.4 ps at SS after routing | runs: route-e |
-| clock-pin slew, port-register skew | `signoff` clocks | pass | runs: route-e |
-| slew and load | Liberty and SDC limits | 175 pins over at SS (worst 0.377 ns against 0.32 ns), one pin at 24.39 fF against 23.04 fF | runs: route-e |
+| setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it, TNS -0.3 ns | runs: place-closure-o |
+| setup at global route | within about 20 ps before detailed route | -20.8 ps, TNS -0.04 ns | runs: groute-g |
+| setup at sign-off | slack >= 0 | -104.4 ps at SS, TNS -7.99 ns (final report, extracted) | runs: route-g |
+| hold | slack >= 0 | -19.1 ps at 18 endpoints (final report, extracted) | runs: route-g |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 221.9 ps and 445.6 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | runs: route-g |
+| slew and load | Liberty and SDC limits | 2,185 slew misses on the extracted wires (worst 1.03 ns against 0.32 ns), no load miss | runs: route-g |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
-| event-to-update latency | <= 11 cycles | 9 cycles in the workload, 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 5.1% after routing | runs: route-e |
-| starting utilization | 46% | 46% at the floorplan, 49% after placement | runs: place-closure-o |
-| outline at freeze | 4:1 | core 523.5 x 131.8 um (68,973 um2), die 527.8 x 136.1 um (71,822 um2) | runs: place-closure-o |
-| size | about 50,000 instances | 90,303 cells at synthesis, 90,737 after placement (frozen RTL) | runs: place-closure-o |
-| power on the workload | | 162.5 mW | runs: route-e |
-| static IR drop | <= 3% per rail | passes `signoff` ir, fed over the M9 pins | runs: route-e |
-| routing and DRC | no marker | 0 router markers, 0 DRC markers in the 152 windows that the deck ran | runs: route-d, route-e |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 (frozen RTL); one control survivor proved equivalent by `make proofs` | `make mutants` |
-| RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches (frozen RTL) | `make coverage` |
+| event-to-update latency | <= 11 cycles | 9 cycles in the workload (`make latency-check`), 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
+| SLVT share | <= 32% of cells | 6.0% of 118,098 cells (`make vt-share`) | runs: route-g |
+| starting utilization | 46% | 46% at the floorplan, 48.2% after placement, 52% after global route | runs: route-g |
+| outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | runs: route-g |
+| spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | runs: route-g |
+| size | about 50,000 instances | 90,303 cells at synthesis, 118,098 after routing (11,166 hold buffers) | runs: route-g |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck ran | runs: route-g |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
+| RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
+| ECO 1 and ECO 2 | at most 250 instances added or moved each | not applied to the routed database yet | |
 
 
 ## Status
@@ -50,39 +50,38 @@ estimate.
 The design is not signed off. What stands:
 
 - The RTL of every unit is complete at full size with two fill lanes, and the
-  self-checking testbench passes all twelve runs against its reference model
-  (`make test`), including the cases of the second review of the plan, the
-  event-rate checks under TIMEOUT beats and the level-bound carry cases.
-  Mutants and coverage pass their bars.
-- Placed timing meets the 5% bar on the frozen RTL (run record
-  2026-12-23-closure-4).
-- The three Murphi models pass (`make model`), and their decisions are in the
-  specification.
-- The flow runs from synthesis to the GDS. `.ci/run` places the design and
-  runs `signoff run --early` and the floorplan check on it.
-- The whole `signoff run` on the fifth pass's routed GDS passes 25 checks
-  (function, logic, gate simulation, equivalence, placement, grid, routing,
-  DRC, power, IR drop, LVS, clocks, constraints). Clocks failed only on its
-  stale pending row, which is now removed. Electrical and slack miss, each
-  listed in signoff/pending (run record 2026-12-23-fifth-pass). The scan
-  shift, four-state, SLVT, latency and clock report checks pass on the final
-  netlist, and each fails on its bad input.
+  self-checking testbench passes all twelve runs (`make test`). Mutants and
+  coverage pass their bars, and `make proofs` proves two control survivors
+  equivalent or gives their counterexamples.
+- The frozen RTL is routed with no marker (run route-g). On its GDS the
+  whole `signoff run` passes the function, logic, placement, DRC, LVS, grid
+  and power checks that had finished when this was written; the timing,
+  electrical and remaining layout checks are listed below. The scan shift
+  check (16 chains), the four-state check, the SLVT share and the latency
+  check pass on the final netlist, and each fails on its bad input.
+- The two late changes are specified, reviewed and carried as patches in
+  `eco/` (`make eco1-src`, `make eco2-src`), with their own testbench
+  patches: all twelve runs pass on both revisions, mutants 28 of 30 on each.
 
 Open:
 
-- No routed database of the frozen RTL exists yet. Every routed figure above
-  comes from the RTL before the freeze.
-- Setup misses by 334.1 ps at SS after routing. Its worst paths are those
-  that the frozen RTL reworks, and that RTL has not been routed.
-- Hold (14 input paths, at most 9.5 ps) and the electrical misses need the
-  scripted ECO stage (`make eco`, flow/eco.tcl) on the extracted wires. On
-  the fifth pass its repair took 253 hold and 80 slew buffers, but its
-  detailed route lost the wiring of untouched nets (DRT-0206), so the stage
-  stands outside the chain to the GDS and has not finished on any
-  database.
-- The DRC deck ran on 152 of the die's 756 windows.
-- The block has about 1.8 times the planned 50,000 instances, mostly
-  registers in the bank ports, the lanes and the output FIFO.
+- Setup misses by 104.4 ps at SS after routing. The worst paths start at the
+  order banks' return registers, whose gates drive 32 registers each with no
+  tree below them and are late on their routed wires, and run through the
+  ORET compare to the level update's issue registers.
+- Hold misses at 18 endpoints (19.1 ps) and 2,185 pins miss their slew limit.
+  The ECO stage repaired both on the extracted wires (411 slew and 117 hold
+  buffers), but its detailed route stopped on DRT-1231 at an untouched
+  neighbour's pin. The stage now clears the nets of abutting cells as well;
+  that has not been run.
+- The own clock report fails on skew (221.9 ps), because registers that
+  launch failing gate enables were moved up to three levels up the tree and
+  gated registers are up to 58 ps late behind their gates.
+- The ECO revisions (eco1, eco2), their sign-off and the hand-off views are
+  not yet built from this base.
+- Two mutant survivors remain without a test or proof (`sbr_ingress.sv` line
+  189, `sbr_bank_port.sv` lines 70 and 81), and CI takes about 25 minutes
+  against the 20-minute aim.
 
 ## Building and testing
 
@@ -107,7 +106,9 @@ The project needs these installed tools:
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
 | `make model` | the Murphi models and their broken copies |
 | `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
-| `make final ROUTE_OPEN_TIMING=1` | a first pass to the GDS that carries open setup and routing violations on, so that every later check runs |
+| `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
+| `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
+| `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
 
 `.ci/run` installs what it uses and runs `make ci`. The function checks (test,
 coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
