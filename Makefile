@@ -57,6 +57,7 @@ clean:
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include model/model.mk
 include formal/formal.mk
 include eco/eco.mk
