@@ -32,3 +32,4 @@ clean:
 include flow/flow.mk
 include flow/backend.mk
 include model/model.mk
+include eco/revision.mk

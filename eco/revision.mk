@@ -1,0 +1,121 @@
+# ECO REVISIONS
+# eco1 is the base with ECO 1, eco2 is eco1 with ECO 2. Each revision synthesises its patched RTL with
+# the base's synthesis, patches the previous revision's final database and routes the change alone.
+ECO_LIBERTY = $(ASAP7)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* $(ASAP7)/lib/NLDM/fake*.lib
+ECO_TCL = $(BACKEND_TCL) flow/libraries.tcl
+ECO_SIM = $(SIM_MODELS) $(MACRO_MODELS)
+
+.PHONY: eco1 eco2 eco-count-fails
+
+# One revision: name, previous revision's build folder, previous revision's netlist, chains file and
+# make target.
+define ECO_REVISION
+$(1)_BUILD = build/$(1)/flow
+$(1)_STAGES = build/$(1)/flow/stages
+$(1)_NETLIST = build/$(1)/flow/results/asap7/sbr/base/1_2_yosys.v
+$(1)_FINAL = build/$(1)/flow/stages/8_final
+$(1)_CHAINS = build/$(1)/flow/stages/8_eco.chains
+
+.PHONY: $(1)-synth $(1)-synth-stage $(1)-patch $(1)-route $(1)-final $(1)-gds $(1)-checks $(1)-scan-shift-check $(1)-x-check
+.PHONY: $(1)-latency-check $(1)-count
+
+# SYNTHESIS
+# The file list is read from the patched design.json by a second make, since the previous target lays
+# the patched sources out.
+$(1)_FILES = $$(if $$(wildcard build/$(1)/design.json),$$(shell python3 -c 'import json, sys; \
+	print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json))
+
+$(1)-synth: $(1)-src
+	$$(MAKE) --no-print-directory $(1)-synth-stage
+
+$(1)-synth-stage:
+	test -n "$$($(1)_FILES)"
+	$$(RUN_STAGE) --name $(1)-synth --stamp $$($(1)_STAGES)/synth.hash --log $$($(1)_BUILD)/logs/synth.log \
+		--inputs build/$(1)/design.json flow/config.mk constraints/sbr_func.sdc $$($(1)_FILES) \
+		--outputs $$($(1)_NETLIST) \
+		-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
+			$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' synth"
+
+# NETLIST EDIT, PLACEMENT AND GLOBAL ROUTE
+$(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
+	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
+		--inputs $(2)/stages/8_final.odb $(2)/stages/8_final.spef $(3) $$($(1)_NETLIST) $(4) eco/$(1)/registers.txt \
+			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
+			scripts/scan_shift_check.sv $$(ECO_SIM) \
+		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_eco_patch.txt \
+		--env FLOW_HOME \
+		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
+			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
+			SBR_ECO_REGISTERS=eco/$(1)/registers.txt \
+			$$(BACKEND_OPENROAD) flow/eco_patch.tcl
+
+# DETAILED ROUTE
+# The routed database is named as in the base, so that the base's final stage reads it unchanged.
+$(1)-route: $(1)-patch
+	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_route.hash --log $$($(1)_BUILD)/logs/8_route.log \
+		--inputs $$($(1)_STAGES)/8_eco.odb $$(BACKEND_TCL) flow/eco_route.tcl $$(BACKEND_SDC) \
+		--outputs $$($(1)_STAGES)/8_route.odb $$($(1)_BUILD)/reports/8_route_drc.rpt \
+		--env FLOW_HOME \
+		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/eco_route.tcl
+
+# FILL, VIEWS AND GDS
+$(1)-final: $(1)-route
+	$$(RUN_STAGE) --name $(1)-final --stamp $$($(1)_STAGES)/8_final.hash --log $$($(1)_BUILD)/logs/8_final.log \
+		--inputs $$($(1)_STAGES)/8_route.odb $$($(1)_BUILD)/reports/8_route_drc.rpt $$(BACKEND_TCL) flow/finish.tcl \
+			$$(BACKEND_SDC) \
+		--outputs $$($(1)_FINAL).odb $$($(1)_FINAL).def $$($(1)_FINAL).v $$($(1)_FINAL).spef \
+		--env FLOW_HOME \
+		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/finish.tcl
+
+$(1)-gds: $(1)-final
+	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
+		--output $$($(1)_STAGES)/klayout.lyt --reference-dir $$($(1)_STAGES) \
+		--lef-files $$(ASAP7)/lef/asap7_tech_1x_201209.lef $$(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$$(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $$(ASAP7)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+			$$(ASAP7)/lef/fakeram_256x128.lef $$(ASAP7)/lef/fakeram_256x64.lef $$(ASAP7)/lef/fakeregfile_128x64.lef
+	$$(RUN_STAGE) --name $(1)-gds --stamp $$($(1)_STAGES)/8_final_gds.hash --log $$($(1)_BUILD)/logs/8_final_gds.log \
+		--inputs $$($(1)_FINAL).def $$($(1)_STAGES)/klayout.lyt \
+		--outputs $$($(1)_FINAL).gds \
+		-- env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=sbr \
+			-rd in_def=$$(realpath $$($(1)_STAGES))/8_final.def \
+			-rd in_files="$$(ASAP7)/gds/asap7sc7p5t_28_L_220121a.gds $$(ASAP7)/gds/asap7sc7p5t_28_R_220121a.gds $$(ASAP7)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+			-rd seal_file= -rd layer_map= -rd out_file=$$($(1)_FINAL).gds -rd tech_file=$$($(1)_STAGES)/klayout.lyt \
+			-r $$(FLOW_HOME)/util/def2stream.py
+
+$(1): $(1)-gds
+
+# OWN CHECKS OF THE REVISION
+# As the base's own checks, on the revision's netlist and chains. The latency figure comes from a
+# bench run of the revision's own sign-off configuration.
+$(1)-scan-shift-check: $$(SIM_MODELS)
+	scripts/scan_shift_check.sh $$($(1)_FINAL).v $$($(1)_CHAINS) build/$(1)/backend/scan_shift.log
+
+$(1)-x-check: $$(SIM_MODELS)
+	scripts/x_check.sh $$($(1)_FINAL).v build/$(1)/backend/x_check.log
+
+build/signoff/$(1)-bench/report.json:
+	signoff run signoff/sbr_$(1).toml --only bench --out build/signoff/$(1)-bench
+
+$(1)-latency-check: build/signoff/$(1)-bench/report.json
+	tclsh scripts/latency_check.tcl build/signoff/$(1)-bench/report.json
+
+$(1)-count:
+	python3 scripts/eco_count.py $(2)/stages/8_final.def $$($(1)_FINAL).def
+
+$(1)-checks: $(1)-scan-shift-check $(1)-x-check $(1)-latency-check $(1)-count
+endef
+
+# The synthesis of a revision runs as the base's, in its own work folder.
+ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
+
+$(eval $(call ECO_REVISION,eco1,$(FLOW_BUILD),$(SBR_NETLIST),$(FLOW_STAGES)/5_stitch.chains,final))
+$(eval $(call ECO_REVISION,eco2,build/eco1/flow,$(eco1_NETLIST),$(eco1_CHAINS),eco1-final))
+
+# BAD INPUT
+# A revision whose start and final DEFs differ by 260 added cells must fail the count.
+eco-count-fails:
+	mkdir -p build/eco
+	! python3 scripts/eco_count.py tests/cases/eco_count_start.def tests/cases/eco_count_bad.def \
+		> build/eco/eco_count_bad.log 2>&1
+	grep -q '^FAIL eco_count: 260 cells added' build/eco/eco_count_bad.log

@@ -1,0 +1,450 @@
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+
+set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
+set tag $::env(SBR_ECO)
+set start $::env(SBR_ECO_START)
+# A placed database without wires can stand in for the routed one while the edit is developed.
+set routed [expr {![info exists ::env(SBR_ECO_UNROUTED)] || !$::env(SBR_ECO_UNROUTED)}]
+read_db $start.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+source flow/wire_rc.tcl
+set ::clock_tree_built 1
+read_constraints constraints/sbr_func.sdc
+file mkdir $stage_dir $report_dir
+
+# PARASITICS OF THE START
+# The previous revision's extracted wires, read per corner as sign-off reads them.
+if {$routed} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $start.spef
+    }
+    utl::info FLW 801 [format "start: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# CELLS AND NETS AS STARTED
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+
+if {$routed} {
+    remove_fillers
+}
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+set_routing_layers -signal $signal_layers -clock $tree_layers
+set_global_routing_layer_adjustment M2-M7 0.25
+if {$routed} {
+    global_route -start_incremental
+}
+
+# NETLIST OF THE START
+# The cone comparison reads the database from a flat dump, with the names as the database holds them.
+set dump_file $report_dir/8_eco_database.txt
+set dump [open $dump_file w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set location [$inst getLocation]
+    puts $dump [join [list I [$inst getName] [$master getName] {*}$location] \t]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $dump [join [list P [$inst getName] [[$iterm getMTerm] getName] [$net getName]] \t]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    puts $dump [join [list T [$bterm getName] [$net getName] [$bterm getIoType]] \t]
+}
+close $dump
+
+# CHANGED CONES
+set patch_file $report_dir/8_eco_patch.txt
+set liberty [list $platform_dir/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* $platform_dir/lib/NLDM/fake*.lib]
+if {[catch {exec python3 scripts/eco_cone.py --liberty {*}$liberty --base $::env(SBR_ECO_BASE) \
+        --new $::env(SBR_ECO_NETLIST) --database $dump_file --expected $::env(SBR_ECO_REGISTERS) \
+        --tag $tag --patch $patch_file 2>@1} message]} {
+    puts $message
+    utl::error FLW 802 "the cone comparison failed"
+}
+puts $message
+
+# PATCH
+set new_cells {}
+set new_flops {}
+set old_data {}
+set handle [open $patch_file]
+foreach line [split [string trim [read $handle]] \n] {
+    lassign [split $line \t] kind first second third
+    switch $kind {
+        cell {
+            set master [$db findMaster $second]
+            if {$master eq "NULL"} {
+                utl::error FLW 803 "no master $second"
+            }
+            lappend new_cells [odb::dbInst_create $block $master $first]
+        }
+        flop {
+            set inst [odb::dbInst_create $block [$db findMaster $second] $first]
+            lappend new_cells $inst
+            lappend new_flops [list $inst $third]
+        }
+        net {
+            set net [odb::dbNet_create $block $first]
+            $net setSigType SIGNAL
+        }
+        connect {
+            set inst [$block findInst $first]
+            set net [$block findNet $third]
+            if {$inst eq "NULL" || $net eq "NULL"} {
+                utl::error FLW 804 "patch line names a missing instance or net: $line"
+            }
+            [$inst findITerm $second] connect $net
+        }
+        reconnect {
+            set iterm [[$block findInst $first] findITerm $second]
+            set net [$block findNet $third]
+            if {$iterm eq "NULL" || $net eq "NULL"} {
+                utl::error FLW 805 "patch line names a missing pin or net: $line"
+            }
+            if {[$iterm getNet] ne "NULL"} {
+                lappend old_data [[$iterm getNet] getName]
+                $iterm disconnect
+            }
+            $iterm connect $net
+        }
+        default {
+            utl::error FLW 806 "cannot read patch line: $line"
+        }
+    }
+}
+close $handle
+global_connect
+
+# DEAD GATES
+# Cells left without loads by the reconnected pins are removed, back to registers, ports and macros.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set removed {}
+set queue $old_data
+while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+    set source [driver_of $net]
+    if {[llength [$net getITerms]] > ($source ne "" ? 1 : 0)} continue
+    if {$source ne ""} {
+        set inst [$source getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [[$iterm getNet] getName]
+            }
+        }
+        lappend removed [$inst getName]
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+}
+utl::info FLW 807 "[llength $new_cells] cells added, [llength $removed] dead cells removed"
+
+# PLACEMENT
+# Each new cell starts at the mean of the placed cells on its nets, found outward from the old cells
+# over a few rounds, and is then legalized with every other cell locked.
+proc neighbours_mean {inst placed} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} continue
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst || ![dict exists $placed $neighbour]} continue
+            lassign [dict get $placed $neighbour] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        return ""
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
+set placed {}
+foreach inst [$block getInsts] {
+    if {$inst in $new_cells} continue
+    set box [$inst getBBox]
+    dict set placed $inst [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set waiting $new_cells
+for {set round 0} {$round < 20 && [llength $waiting]} {incr round} {
+    set later {}
+    set found {}
+    foreach inst $waiting {
+        set mean [neighbours_mean $inst $placed]
+        if {$mean eq ""} {
+            lappend later $inst
+        } else {
+            dict set found $inst $mean
+        }
+    }
+    dict for {inst mean} $found {
+        dict set placed $inst $mean
+        $inst setLocation {*}$mean
+        $inst setPlacementStatus PLACED
+    }
+    set waiting $later
+}
+if {[llength $waiting]} {
+    utl::error FLW 808 "[llength $waiting] new cells have no placed neighbour, first: [[lindex $waiting 0] getName]"
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# CLOCK LEAVES
+# A new flop hangs on the nearest leaf buffer below its own source: the root for a free register, or
+# its clock gate. A leaf is a net of the tree that clocks registers.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc tree_leaves {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set clocks_flops 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set clocks_flops 1
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            }
+        }
+        if {$clocks_flops} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc nearest_leaf {leaves inst} {
+    lassign [center $inst] x y
+    set best ""
+    set best_distance 0
+    foreach net $leaves {
+        set source [driver_of $net]
+        if {$source eq ""} {
+            set here [list $x $y]
+        } else {
+            set here [center [$source getInst]]
+        }
+        set distance [expr {abs([lindex $here 0] - $x) + abs([lindex $here 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set root [[$block findBTerm clk] getNet]
+foreach item $new_flops {
+    lassign $item inst source
+    if {$source eq "clk"} {
+        set top $root
+    } else {
+        set gate [$block findInst $source]
+        set top [[$gate findITerm GCLK] getNet]
+    }
+    lassign [nearest_leaf [tree_leaves $top] $inst] leaf distance
+    if {$leaf eq ""} {
+        utl::error FLW 809 "no clock leaf below $source for [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $leaf
+    utl::info FLW 810 [format "%s clocked from %s, %.1f um from its buffer" [$inst getName] [$leaf getName] \
+        [expr {double($distance) / $units}]]
+}
+
+# SCAN CHAINS
+# A new flop joins the chain of its nearest chain flop, after it, or before it where that flop ends
+# the chain. It never goes between the two stages of the reset register. SDFH has QN only, so each
+# flop takes its scan input from the QN of the one before.
+set chains {}
+set handle [open $::env(SBR_ECO_CHAINS)]
+foreach line [split [string trim [read $handle]] \n] {
+    lappend chains [lrange $line 2 end]
+}
+close $handle
+
+foreach item $new_flops {
+    set inst [lindex $item 0]
+    lassign [center $inst] x y
+    set best ""
+    set index -1
+    foreach chain $chains {
+        incr index
+        foreach name $chain {
+            set member [$block findInst $name]
+            if {$member eq "NULL"} {
+                utl::error FLW 811 "chain flop $name is not in the database"
+            }
+            lassign [center $member] here_x here_y
+            set distance [expr {abs($here_x - $x) + abs($here_y - $y)}]
+            if {$best eq "" || $distance < [lindex $best 2]} {
+                set best [list $index $name $distance]
+            }
+        }
+    }
+    lassign $best index name
+    set chain [lindex $chains $index]
+    set position [expr {[lsearch -exact $chain $name] + 1}]
+    if {$position == [llength $chain]} {
+        incr position -1
+    }
+    if {$position == 1 && [string match u_reset* [lindex $chain 0]]} {
+        set position 2
+    }
+    set next [$block findInst [lindex $chain $position]]
+    set scan_input [[$next findITerm SI] getNet]
+    if {$position > 0} {
+        set previous [$block findInst [lindex $chain [expr {$position - 1}]]]
+        if {[[$previous findITerm QN] getNet] ne $scan_input} {
+            utl::error FLW 812 "chain $index in $::env(SBR_ECO_CHAINS) does not match the database at [lindex $chain $position]"
+        }
+    }
+    [$inst findITerm SI] connect $scan_input
+    [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect [[$inst findITerm QN] getNet]
+    lset chains $index [linsert $chain $position [$inst getName]]
+    utl::info FLW 813 "[$inst getName] joins chain $index at place $position of [llength $chain]"
+}
+
+set handle [open $stage_dir/8_eco.chains w]
+set index 0
+foreach chain $chains {
+    puts $handle [concat $index [llength $chain] $chain]
+    incr index
+}
+close $handle
+
+# SCAN SHIFT
+# The chains are shifted on the patched netlist before the route is spent on it.
+set probe $report_dir/8_eco_scan
+write_verilog $probe.v
+if {[catch {exec sh scripts/scan_shift_check.sh $probe.v $stage_dir/8_eco.chains $probe.log 2>@1} message]} {
+    puts $message
+    utl::error FLW 814 "scan shift failed on the patched netlist, see $probe.log"
+}
+puts $message
+
+# CHANGED NETS
+# A net is routed again where it gained or lost a pin, or where a cell on it is new or moved.
+set moved 0
+set resized 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        dict set touched $inst 1
+        continue
+    }
+    lassign [dict get $before $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        dict set touched $inst 1
+    } elseif {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        incr moved
+        dict set touched $inst 1
+    }
+}
+set nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set nets $name $net
+    }
+}
+foreach inst [dict keys $touched] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+set cleared 0
+dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+utl::info FLW 815 [format "%d cells added, %d removed, %d resized, %d moved; %d nets changed, %d wires cleared" \
+    [llength $new_cells] [llength $removed] $resized $moved [dict size $nets] $cleared]
+if {$moved} {
+    utl::error FLW 816 "$moved cells of the start moved"
+}
+
+if {$routed} {
+    global_route -end_incremental -allow_congestion
+
+    # GUIDES OF THE CHANGED NETS ONLY
+    # The detailed router routes every net that has guides, over the wires that it already has: on the
+    # fifth pass that gave millions of markers and DRT-0206. The guides of unchanged nets are dropped, so
+    # that their wires are the start of the route.
+    set guided 0
+    foreach net [$block getNets] {
+        if {[dict exists $nets [$net getName]]} {
+            incr guided [expr {[llength [$net getGuides]] > 0}]
+        } else {
+            $net clearGuides
+        }
+    }
+    utl::info FLW 817 "$guided of [dict size $nets] changed nets have guides, every other net's guides dropped"
+}
+write_db $stage_dir/8_eco.odb
