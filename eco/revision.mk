@@ -8,7 +8,8 @@ ECO_SIM = $(SIM_MODELS) $(MACRO_MODELS)
 .PHONY: eco1 eco2 eco-count-fails
 
 # One revision: name, previous revision's build folder, previous revision's netlist, chains file and
-# make target.
+# make target. An empty target, as in 'make eco1 ECO1_AFTER=', patches a previous revision built
+# elsewhere without rebuilding it.
 define ECO_REVISION
 $(1)_BUILD = build/$(1)/flow
 $(1)_STAGES = build/$(1)/flow/stages
@@ -109,8 +110,11 @@ endef
 ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
 
-$(eval $(call ECO_REVISION,eco1,$(FLOW_BUILD),$(SBR_NETLIST),$(FLOW_STAGES)/5_stitch.chains,final))
-$(eval $(call ECO_REVISION,eco2,build/eco1/flow,$(eco1_NETLIST),$(eco1_CHAINS),eco1-final))
+ECO1_AFTER ?= final
+ECO2_AFTER ?= eco1-final
+
+$(eval $(call ECO_REVISION,eco1,$(FLOW_BUILD),$(SBR_NETLIST),$(FLOW_STAGES)/5_stitch.chains,$$(ECO1_AFTER)))
+$(eval $(call ECO_REVISION,eco2,build/eco1/flow,$(eco1_NETLIST),$(eco1_CHAINS),$$(ECO2_AFTER)))
 
 # BAD INPUT
 # A revision whose start and final DEFs differ by 260 added cells must fail the count.

@@ -52,35 +52,40 @@ if {$routed} {
 
 # NETLIST OF THE START
 # The cone comparison reads the database from a flat dump, with the names as the database holds them.
-set dump_file $report_dir/8_eco_database.txt
-set dump [open $dump_file w]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set location [$inst getLocation]
-    puts $dump [join [list I [$inst getName] [$master getName] {*}$location] \t]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        puts $dump [join [list P [$inst getName] [[$iterm getMTerm] getName] [$net getName]] \t]
+proc dump_database {file} {
+    set dump [open $file w]
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        puts $dump [join [list I [$inst getName] [$master getName] {*}[$inst getLocation]] \t]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            puts $dump [join [list P [$inst getName] [[$iterm getMTerm] getName] [$net getName]] \t]
+        }
     }
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        puts $dump [join [list T [$bterm getName] [$net getName] [$bterm getIoType]] \t]
+    }
+    close $dump
 }
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    puts $dump [join [list T [$bterm getName] [$net getName] [$bterm getIoType]] \t]
+
+proc cone_script {args} {
+    set liberty [list $::platform_dir/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* $::platform_dir/lib/NLDM/fake*.lib]
+    set failed [catch {exec python3 scripts/eco_cone.py --liberty {*}$liberty --new $::env(SBR_ECO_NETLIST) {*}$args 2>@1} message]
+    puts $message
+    return [expr {!$failed}]
 }
-close $dump
+
+dump_database $report_dir/8_eco_start.txt
 
 # CHANGED CONES
 set patch_file $report_dir/8_eco_patch.txt
-set liberty [list $platform_dir/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* $platform_dir/lib/NLDM/fake*.lib]
-if {[catch {exec python3 scripts/eco_cone.py --liberty {*}$liberty --base $::env(SBR_ECO_BASE) \
-        --new $::env(SBR_ECO_NETLIST) --database $dump_file --expected $::env(SBR_ECO_REGISTERS) \
-        --tag $tag --patch $patch_file 2>@1} message]} {
-    puts $message
+if {![cone_script --base $::env(SBR_ECO_BASE) --database $report_dir/8_eco_start.txt \
+        --expected $::env(SBR_ECO_REGISTERS) --tag $tag --patch $patch_file]} {
     utl::error FLW 802 "the cone comparison failed"
 }
-puts $message
 
 # PATCH
 set new_cells {}
@@ -255,7 +260,7 @@ proc tree_leaves {net} {
             set master [[$inst getMaster] getName]
             if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
                 set clocks_flops 1
-            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|HB)} $master]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL"} {
                     lappend queue $out
@@ -348,9 +353,16 @@ foreach item $new_flops {
     }
     set next [$block findInst [lindex $chain $position]]
     set scan_input [[$next findITerm SI] getNet]
+    # Hold repair may have put buffers between two chain flops: the new flop goes after them.
     if {$position > 0} {
         set previous [$block findInst [lindex $chain [expr {$position - 1}]]]
-        if {[[$previous findITerm QN] getNet] ne $scan_input} {
+        set link $scan_input
+        while {$link ne [[$previous findITerm QN] getNet]} {
+            set source [driver_of $link]
+            if {$source eq "" || ![regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} break
+            set link [[[$source getInst] findITerm A] getNet]
+        }
+        if {$link ne [[$previous findITerm QN] getNet]} {
             utl::error FLW 812 "chain $index in $::env(SBR_ECO_CHAINS) does not match the database at [lindex $chain $position]"
         }
     }
@@ -379,6 +391,13 @@ if {[catch {exec sh scripts/scan_shift_check.sh $probe.v $stage_dir/8_eco.chains
     utl::error FLW 814 "scan shift failed on the patched netlist, see $probe.log"
 }
 puts $message
+
+# PROOF OF THE PATCH
+# Every endpoint of the patched database is proved against the new netlist before the route is spent.
+dump_database $report_dir/8_eco_patched.txt
+if {![cone_script --check --database $report_dir/8_eco_patched.txt]} {
+    utl::error FLW 818 "the patched database does not match the new netlist"
+}
 
 # CHANGED NETS
 # A net is routed again where it gained or lost a pin, or where a cell on it is new or moved.

@@ -747,24 +747,56 @@ class Patch:
         return output
 
 
+def check(cells, new, database):
+    """Every endpoint of the patched database against the new netlist: equal by structure or by proof."""
+    table = Keys(cells)
+    new_keys = table.compute(new, anonymous_aliases(new, table))
+    database_keys = table.compute(database, anonymous_aliases(database, table))
+    new_points, new_clocks = endpoints(new, new_keys, cells, table)
+    database_points, database_clocks = endpoints(database, database_keys, cells, table)
+    faults = [f"{name} is missing from the database" for name in sorted(set(new_points) - set(database_points))]
+    faults += [f"{name} is not in the new netlist" for name in sorted(set(database_points) - set(new_points))]
+    faults += [f"register {name} has another clock" for name in sorted(new_clocks)
+               if database_clocks.get(name) != new_clocks[name]]
+    pairs = [(database_points[name], new_points[name]) for name in sorted(new_points)
+             if name in database_points and database_points[name] != new_points[name]]
+    proved = prove_pairs(table, pairs, "check")
+    for name in sorted(new_points):
+        if name in database_points and database_points[name] != new_points[name]:
+            if proved.get((database_points[name], new_points[name])) is not True:
+                faults.append(f"{name} differs from the new netlist or was not proved")
+    for fault in faults[:20]:
+        print(f"  {fault}")
+    if faults:
+        fail(f"{len(faults)} endpoints of the patched database do not match the new netlist")
+    print(f"ECO CHECK PASS: {len(new_points)} endpoints and {len(new_clocks)} register clocks match the new "
+          f"netlist, {len(pairs)} of them by proof")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--base", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--database", required=True)
-    parser.add_argument("--expected", required=True)
-    parser.add_argument("--tag", required=True)
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--check", action="store_true", help="prove the database equal to the new netlist")
+    parser.add_argument("--base")
+    parser.add_argument("--expected")
+    parser.add_argument("--tag")
+    parser.add_argument("--patch")
     args = parser.parse_args()
+    if not args.check and not (args.base and args.expected and args.tag and args.patch):
+        parser.error("a patch needs --base, --expected, --tag and --patch")
 
     paths = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
     if not paths:
         fail("no Liberty files")
     cells = read_liberty(paths)
-    base = read_verilog(args.base, "base", cells)
     new = read_verilog(args.new, "new", cells)
     database = read_dump(args.database, cells)
+    if args.check:
+        check(cells, new, database)
+        return
+    base = read_verilog(args.base, "base", cells)
     for netlist in (base, new, database):
         unknown = sorted({m for m in netlist.instances.values() if m not in cells and not m.startswith("fake")})
         unknown = [m for m in unknown if not m.startswith(("FILLER", "TAPCELL", "DECAP"))]
@@ -779,7 +811,6 @@ def main():
     database_keys = table.compute(database, anonymous_aliases(database, table))
     base_points, base_clocks = endpoints(base, base_keys, cells, table)
     new_points, new_clocks = endpoints(new, new_keys, cells, table)
-    database_points, _ = endpoints(database, database_keys, cells, table)
 
     # CHANGED ENDPOINTS
     expected = read_expected(args.expected)
