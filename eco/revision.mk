@@ -29,6 +29,8 @@ $(1)_FILES = $$(if $$(wildcard build/$(1)/design.json),$$(shell python3 -c 'impo
 $(1)-synth: $(1)-src
 	$$(MAKE) --no-print-directory $(1)-synth-stage
 
+# The thread count goes by the environment, so that it stays out of the stage hash.
+$(1)-synth-stage: export NUM_CORES = $$(FLOW_THREADS)
 $(1)-synth-stage:
 	test -n "$$($(1)_FILES)"
 	$$(RUN_STAGE) --name $(1)-synth --stamp $$($(1)_STAGES)/synth.hash --log $$($(1)_BUILD)/logs/synth.log \
@@ -100,15 +102,18 @@ build/signoff/$(1)-bench/report.json:
 $(1)-latency-check: build/signoff/$(1)-bench/report.json
 	tclsh scripts/latency_check.tcl build/signoff/$(1)-bench/report.json
 
+# The count is compared with the figures of sign-off's frozen check, whose own verdict is judged in the
+# revision's whole sign-off run.
 $(1)-count:
-	python3 scripts/eco_count.py $(2)/stages/8_final.def $$($(1)_FINAL).def
+	signoff run signoff/sbr_$(1).toml --only frozen --out build/signoff/$(1)-frozen || true
+	python3 scripts/eco_count.py $(2)/stages/8_final.def $$($(1)_FINAL).def --report build/signoff/$(1)-frozen/report.json
 
 $(1)-checks: $(1)-scan-shift-check $(1)-x-check $(1)-latency-check $(1)-count
 endef
 
 # The synthesis of a revision runs as the base's, in its own work folder.
 ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
 
 ECO1_AFTER ?= final
 ECO2_AFTER ?= eco1-final

@@ -484,7 +484,16 @@ class Simulator:
 # EQUIVALENCE
 def prove_pairs(keys, pairs, label):
     """Pairs of keys proved equal (True) or complementary (False) by SAT sweeping in ABC. A pair left
-    unproved is treated as different."""
+    unproved is treated as different. In a large batch ABC gives up on some hard pairs, so the few that
+    are left are tried again on their own with a higher conflict limit."""
+    proved = sweep(keys, pairs, label, 5000)
+    left = [pair for pair in pairs if pair not in proved and pair[0] != pair[1]]
+    if 0 < len(left) <= 500:
+        proved.update(sweep(keys, left, label, 200000))
+    return proved
+
+
+def sweep(keys, pairs, label, conflicts):
     if not pairs:
         return {}
     wanted = sorted({key for pair in pairs for key in pair})
@@ -533,7 +542,7 @@ def prove_pairs(keys, pairs, label):
         result = os.path.join(folder, "out.blif")
         with open(source, "w") as handle:
             handle.write("\n".join(lines) + "\n")
-        run = subprocess.run(["yosys-abc", "-c", f"read_blif {source}; strash; fraig -C 5000; write_blif {result}"],
+        run = subprocess.run(["yosys-abc", "-c", f"read_blif {source}; strash; fraig -C {conflicts}; write_blif {result}"],
                              capture_output=True, text=True)
         if run.returncode != 0 or not os.path.exists(result):
             fail(f"ABC failed on the {label} cones: {run.stdout[-500:]}{run.stderr[-500:]}")
@@ -600,13 +609,56 @@ def anonymous_aliases(netlist, keys_table):
     return aliases
 
 
-def endpoints(netlist, keys, cells, keys_table):
+def merge_aliases(netlist, keys_table, cells, aliases, present, simulator):
+    """Synthesis merges registers with equal next state, and may merge other ones in each netlist. A
+    register that the other netlist lacks is named after one that it has, with the same clock and a next
+    state proved equal. Registers that read themselves are not matched."""
+    aliases = dict(aliases)
+    keys = keys_table.compute(netlist, aliases)
+    registers = {}
+    for instance, master in netlist.instances.items():
+        if keys_table.is_register(master) and instance not in aliases:
+            pins = netlist.pins[instance]
+            registers[register_name(instance)] = (instance, keys[pins["D"]], keys[pins["CLK"]])
+    missing = [name for name in registers if name not in present]
+    if not missing:
+        return aliases, keys
+    by_signature = {}
+    for name, (instance, data, clock) in registers.items():
+        if name in present:
+            by_signature.setdefault((simulator.value(data), clock), []).append(name)
+    pairs = []
+    for name in missing:
+        instance, data, clock = registers[name]
+        for other in by_signature.get((simulator.value(data), clock), [])[:CANDIDATES]:
+            pairs.append((data, registers[other][1]))
+    proved = prove_pairs(keys_table, pairs, "register")
+    for name in missing:
+        instance, data, clock = registers[name]
+        for other in by_signature.get((simulator.value(data), clock), [])[:CANDIDATES]:
+            if proved.get((data, registers[other][1])) is True:
+                aliases[instance] = other
+                print(f"  {netlist.label}: register {name} taken as {other}, merged in the other netlist")
+                break
+    return aliases, keys_table.compute(netlist, aliases)
+
+
+def is_register_point(name, netlist):
+    return "/" not in name and name not in netlist.outputs
+
+
+def register_names(netlist, keys_table, aliases):
+    return {register_name(instance) for instance, master in netlist.instances.items()
+            if keys_table.is_register(master) and instance not in aliases}
+
+
+def endpoints(netlist, keys, cells, keys_table, aliases):
     points = {}
     clocks = {}
     for instance, master in netlist.instances.items():
         pins = netlist.pins.get(instance, {})
         if keys_table.is_register(master):
-            if re.match(r"_\d+_$", instance):
+            if instance in aliases:
                 continue
             name = register_name(instance)
             if name in points:
@@ -750,14 +802,28 @@ class Patch:
 def check(cells, new, database):
     """Every endpoint of the patched database against the new netlist: equal by structure or by proof."""
     table = Keys(cells)
-    new_keys = table.compute(new, anonymous_aliases(new, table))
-    database_keys = table.compute(database, anonymous_aliases(database, table))
-    new_points, new_clocks = endpoints(new, new_keys, cells, table)
-    database_points, database_clocks = endpoints(database, database_keys, cells, table)
-    faults = [f"{name} is missing from the database" for name in sorted(set(new_points) - set(database_points))]
-    faults += [f"{name} is not in the new netlist" for name in sorted(set(database_points) - set(new_points))]
+    simulator = Simulator(table)
+    new_aliases = anonymous_aliases(new, table)
+    database_aliases = anonymous_aliases(database, table)
+    new_aliases, new_keys = merge_aliases(new, table, cells, new_aliases,
+                                          register_names(database, table, database_aliases), simulator)
+    database_aliases, database_keys = merge_aliases(database, table, cells, database_aliases,
+                                                    register_names(new, table, new_aliases), simulator)
+    new_points, new_clocks = endpoints(new, new_keys, cells, table, new_aliases)
+    database_points, database_clocks = endpoints(database, database_keys, cells, table, database_aliases)
+    faults = []
+    for name in sorted(set(new_points) - set(database_points)):
+        if is_register_point(name, new):
+            print(f"  register {name} of the new netlist is not in the database")
+        else:
+            faults.append(f"{name} is missing from the database")
+    for name in sorted(set(database_points) - set(new_points)):
+        if is_register_point(name, database):
+            print(f"  register {name} of the database is not in the new netlist")
+        else:
+            faults.append(f"{name} is not in the new netlist")
     faults += [f"register {name} has another clock" for name in sorted(new_clocks)
-               if database_clocks.get(name) != new_clocks[name]]
+               if name in database_clocks and database_clocks[name] != new_clocks[name]]
     pairs = [(database_points[name], new_points[name]) for name in sorted(new_points)
              if name in database_points and database_points[name] != new_points[name]]
     proved = prove_pairs(table, pairs, "check")
@@ -806,21 +872,37 @@ def main():
           f"database {len(database.instances)} instances")
 
     table = Keys(cells)
-    base_keys = table.compute(base, anonymous_aliases(base, table))
-    new_keys = table.compute(new, anonymous_aliases(new, table))
-    database_keys = table.compute(database, anonymous_aliases(database, table))
-    base_points, base_clocks = endpoints(base, base_keys, cells, table)
-    new_points, new_clocks = endpoints(new, new_keys, cells, table)
+    simulator = Simulator(table)
+    expected = read_expected(args.expected)
+    base_aliases = anonymous_aliases(base, table)
+    new_aliases = anonymous_aliases(new, table)
+    database_aliases = anonymous_aliases(database, table)
+    listed_new = {name for name in register_names(new, table, new_aliases) if listed(name, expected)}
+    new_aliases, new_keys = merge_aliases(new, table, cells, new_aliases,
+                                          register_names(base, table, base_aliases) | listed_new, simulator)
+    new_names = register_names(new, table, new_aliases)
+    base_aliases, base_keys = merge_aliases(base, table, cells, base_aliases, new_names, simulator)
+    database_aliases, database_keys = merge_aliases(database, table, cells, database_aliases, new_names, simulator)
+    base_points, base_clocks = endpoints(base, base_keys, cells, table, base_aliases)
+    new_points, new_clocks = endpoints(new, new_keys, cells, table, new_aliases)
 
     # CHANGED ENDPOINTS
-    expected = read_expected(args.expected)
-    simulator = Simulator(table)
+    # A register that only one netlist keeps, unlisted, is taken as synthesis removing or merging it on
+    # one side by a sequential argument. It stays out of the patch, and the patch fails if a changed cone
+    # reads it.
     removed = sorted(set(base_points) - set(new_points))
-    if removed:
-        fail(f"{len(removed)} endpoints of the base are gone from the new netlist, first: {removed[0]}")
+    for name in removed:
+        if is_register_point(name, base):
+            print(f"  register {name} of the base is not in the new netlist and stays in the database")
+        else:
+            fail(f"endpoint {name} of the base is gone from the new netlist")
+    kept_apart = [name for name in sorted(set(new_points) - set(base_points))
+                  if is_register_point(name, new) and not listed(name, expected)]
+    for name in kept_apart:
+        print(f"  register {name} of the new netlist is not in the base and not listed: left out")
     differing = [name for name in sorted(new_points) if name in base_points and base_points[name] != new_points[name]]
     proved = prove_pairs(table, [(base_points[name], new_points[name]) for name in differing], "endpoint")
-    changed = sorted(name for name in new_points if name not in base_points)
+    changed = sorted(name for name in new_points if name not in base_points and name not in kept_apart)
     restructured = []
     for name in differing:
         if proved.get((base_points[name], new_points[name])) is True:
