@@ -41,11 +41,11 @@ $(1)-synth-stage:
 
 # NETLIST EDIT, PLACEMENT AND GLOBAL ROUTE
 $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
-	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
+	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_patch.hash --log $$($(1)_BUILD)/logs/8_patch.log \
 		--inputs $(2)/stages/8_final.odb $(2)/stages/8_final.spef $(3) $$($(1)_NETLIST) $(4) eco/$(1)/registers.txt \
 			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
 			scripts/scan_shift_check.sv $$(ECO_SIM) \
-		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_eco_patch.txt \
+		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
 		--env FLOW_HOME \
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
 			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
@@ -53,18 +53,19 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 			$$(BACKEND_OPENROAD) flow/eco_patch.tcl
 
 # DETAILED ROUTE
-# The routed database is named as in the base, so that the base's final stage reads it unchanged.
+# The routed database and its markers are named as the base's ECO stage names them, so that the base's
+# final stage reads them unchanged.
 $(1)-route: $(1)-patch
-	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_route.hash --log $$($(1)_BUILD)/logs/8_route.log \
-		--inputs $$($(1)_STAGES)/8_eco.odb $$(BACKEND_TCL) flow/eco_route.tcl $$(BACKEND_SDC) \
-		--outputs $$($(1)_STAGES)/8_route.odb $$($(1)_BUILD)/reports/8_route_drc.rpt \
+	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
+		--inputs $$($(1)_STAGES)/8_patch.odb $$(BACKEND_TCL) flow/eco_route.tcl $$(BACKEND_SDC) \
+		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt \
 		--env FLOW_HOME \
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/eco_route.tcl
 
 # FILL, VIEWS AND GDS
 $(1)-final: $(1)-route
 	$$(RUN_STAGE) --name $(1)-final --stamp $$($(1)_STAGES)/8_final.hash --log $$($(1)_BUILD)/logs/8_final.log \
-		--inputs $$($(1)_STAGES)/8_route.odb $$($(1)_BUILD)/reports/8_route_drc.rpt $$(BACKEND_TCL) flow/finish.tcl \
+		--inputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt $$(BACKEND_TCL) flow/finish.tcl \
 			$$(BACKEND_SDC) \
 		--outputs $$($(1)_FINAL).odb $$($(1)_FINAL).def $$($(1)_FINAL).v $$($(1)_FINAL).spef \
 		--env FLOW_HOME \

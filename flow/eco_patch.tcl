@@ -78,11 +78,11 @@ proc cone_script {args} {
     return [expr {!$failed}]
 }
 
-dump_database $report_dir/8_eco_start.txt
+dump_database $report_dir/8_patch_start.txt
 
 # CHANGED CONES
-set patch_file $report_dir/8_eco_patch.txt
-if {![cone_script --base $::env(SBR_ECO_BASE) --database $report_dir/8_eco_start.txt \
+set patch_file $report_dir/8_patch.txt
+if {![cone_script --base $::env(SBR_ECO_BASE) --database $report_dir/8_patch_start.txt \
         --expected $::env(SBR_ECO_REGISTERS) --tag $tag --patch $patch_file]} {
     utl::error FLW 802 "the cone comparison failed"
 }
@@ -294,16 +294,22 @@ proc nearest_leaf {leaves inst} {
     return [list $best $best_distance]
 }
 
+# A gate split by the tree stage counts with all its clones.
 set root [[$block findBTerm clk] getNet]
 foreach item $new_flops {
     lassign $item inst source
+    set leaves {}
     if {$source eq "clk"} {
-        set top $root
+        set leaves [tree_leaves $root]
     } else {
-        set gate [$block findInst $source]
-        set top [[$gate findITerm GCLK] getNet]
+        foreach gate [$block getInsts] {
+            set name [$gate getName]
+            if {$name eq $source || [string first "${source}_clone" $name] == 0} {
+                lappend leaves {*}[tree_leaves [[$gate findITerm GCLK] getNet]]
+            }
+        }
     }
-    lassign [nearest_leaf [tree_leaves $top] $inst] leaf distance
+    lassign [nearest_leaf $leaves $inst] leaf distance
     if {$leaf eq ""} {
         utl::error FLW 809 "no clock leaf below $source for [$inst getName]"
     }
@@ -384,7 +390,7 @@ close $handle
 
 # SCAN SHIFT
 # The chains are shifted on the patched netlist before the route is spent on it.
-set probe $report_dir/8_eco_scan
+set probe $report_dir/8_patch_scan
 write_verilog $probe.v
 if {[catch {exec sh scripts/scan_shift_check.sh $probe.v $stage_dir/8_eco.chains $probe.log 2>@1} message]} {
     puts $message
@@ -394,8 +400,8 @@ puts $message
 
 # PROOF OF THE PATCH
 # Every endpoint of the patched database is proved against the new netlist before the route is spent.
-dump_database $report_dir/8_eco_patched.txt
-if {![cone_script --check --database $report_dir/8_eco_patched.txt]} {
+dump_database $report_dir/8_patch_done.txt
+if {![cone_script --check --database $report_dir/8_patch_done.txt]} {
     utl::error FLW 818 "the patched database does not match the new netlist"
 }
 
@@ -466,4 +472,4 @@ if {$routed} {
     }
     utl::info FLW 817 "$guided of [dict size $nets] changed nets have guides, every other net's guides dropped"
 }
-write_db $stage_dir/8_eco.odb
+write_db $stage_dir/8_patch.odb

@@ -3,7 +3,7 @@ source flow/checks.tcl
 source flow/corners.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
-read_db $stage_dir/8_eco.odb
+read_db $stage_dir/8_patch.odb
 set block [ord::get_db_block]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
@@ -63,8 +63,8 @@ proc count_antennas {} {
     return $count
 }
 
-set attempts [route_open_nets $report_dir/8_route_drc.rpt]
-utl::info FLW 825 "detailed route: [count_markers $report_dir/8_route_drc.rpt] markers after $attempts attempts"
+set attempts [route_open_nets $report_dir/8_eco_drc.rpt]
+utl::info FLW 825 "detailed route: [count_markers $report_dir/8_eco_drc.rpt] markers after $attempts attempts"
 
 # ANTENNAS
 # Rerouted long nets can break an antenna rule again, so repair and route are repeated while any remain.
@@ -74,9 +74,9 @@ while {[set antennas [count_antennas]] > 0} {
         utl::error FLW 826 "$antennas antenna violations left after three repairs"
     }
     repair_antennas
-    route_open_nets $report_dir/8_route_drc.rpt
+    route_open_nets $report_dir/8_eco_drc.rpt
 }
-utl::info FLW 827 "antennas: none left after $rounds repairs, [count_markers $report_dir/8_route_drc.rpt] router markers"
+utl::info FLW 827 "antennas: none left after $rounds repairs, [count_markers $report_dir/8_eco_drc.rpt] router markers"
 
 # Fill and the supply connections follow in the final stage, as in the base.
-write_db $stage_dir/8_route.odb
+write_db $stage_dir/8_eco.odb

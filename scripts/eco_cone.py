@@ -205,6 +205,11 @@ def register_name(instance):
     return instance.split("$_", 1)[0]
 
 
+def gate_name(instance):
+    """The clock tree stage splits a large clock gate into clones named after it."""
+    return re.sub(r"_clone\d+$", "", instance)
+
+
 class Netlist:
     def __init__(self, label):
         self.label = label
@@ -375,7 +380,7 @@ class Keys:
         if self.is_register(master):
             return self.make(("register", aliases.get(instance, register_name(instance)), pin))
         if self.is_gate(master):
-            return self.make(("clock_gate", instance))
+            return self.make(("clock_gate", gate_name(instance)))
         if master.startswith("TIELO"):
             return self.make(("const", 0))
         if master.startswith("TIEHI"):
@@ -811,13 +816,17 @@ def check(cells, new, database):
                                                     register_names(new, table, new_aliases), simulator)
     new_points, new_clocks = endpoints(new, new_keys, cells, table, new_aliases)
     database_points, database_clocks = endpoints(database, database_keys, cells, table, database_aliases)
+    clones = {}
+    for name in list(database_points):
+        if name.endswith("/ENA") and gate_name(name[:-4]) != name[:-4]:
+            clones[name] = gate_name(name[:-4]) + "/ENA"
     faults = []
     for name in sorted(set(new_points) - set(database_points)):
         if is_register_point(name, new):
             print(f"  register {name} of the new netlist is not in the database")
         else:
             faults.append(f"{name} is missing from the database")
-    for name in sorted(set(database_points) - set(new_points)):
+    for name in sorted(set(database_points) - set(new_points) - set(clones)):
         if is_register_point(name, database):
             print(f"  register {name} of the database is not in the new netlist")
         else:
@@ -826,7 +835,16 @@ def check(cells, new, database):
                if name in database_clocks and database_clocks[name] != new_clocks[name]]
     pairs = [(database_points[name], new_points[name]) for name in sorted(new_points)
              if name in database_points and database_points[name] != new_points[name]]
+    for clone, name in sorted(clones.items()):
+        if name not in new_points:
+            faults.append(f"{clone} is a clone of a gate that is not in the new netlist")
+        elif database_points[clone] != new_points[name]:
+            pairs.append((database_points[clone], new_points[name]))
     proved = prove_pairs(table, pairs, "check")
+    for clone, name in sorted(clones.items()):
+        if name in new_points and database_points[clone] != new_points[name]:
+            if proved.get((database_points[clone], new_points[name])) is not True:
+                faults.append(f"{clone} differs from {name} of the new netlist or was not proved")
     for name in sorted(new_points):
         if name in database_points and database_points[name] != new_points[name]:
             if proved.get((database_points[name], new_points[name])) is not True:
