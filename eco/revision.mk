@@ -43,13 +43,14 @@ $(1)-synth-stage:
 $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_patch.hash --log $$($(1)_BUILD)/logs/8_patch.log \
 		--inputs $(2)/stages/8_final.odb $(2)/stages/8_final.spef $(3) $$($(1)_NETLIST) $(4) eco/$(1)/registers.txt \
+			build/$(1)/design.json \
 			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
 			scripts/scan_shift_check.sv $$(ECO_SIM) \
 		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
 		--env FLOW_HOME \
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
 			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
-			SBR_ECO_REGISTERS=eco/$(1)/registers.txt \
+			SBR_ECO_REGISTERS=eco/$(1)/registers.txt SBR_ECO_DESIGN=build/$(1)/design.json \
 			$$(BACKEND_OPENROAD) flow/eco_patch.tcl
 
 # DETAILED ROUTE

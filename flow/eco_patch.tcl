@@ -82,8 +82,9 @@ dump_database $report_dir/8_patch_start.txt
 
 # CHANGED CONES
 set patch_file $report_dir/8_patch.txt
-if {![cone_script --base $::env(SBR_ECO_BASE) --database $report_dir/8_patch_start.txt \
-        --expected $::env(SBR_ECO_REGISTERS) --tag $tag --patch $patch_file]} {
+if {![cone_script --base $::env(SBR_ECO_BASE) --design $::env(SBR_ECO_DESIGN) \
+        --database $report_dir/8_patch_start.txt --expected $::env(SBR_ECO_REGISTERS) --tag $tag \
+        --patch $patch_file]} {
     utl::error FLW 802 "the cone comparison failed"
 }
 
@@ -453,6 +454,11 @@ utl::info FLW 815 [format "%d cells added, %d removed, %d resized, %d moved; %d 
     [llength $new_cells] [llength $removed] $resized $moved [dict size $nets] $cleared]
 if {$moved} {
     utl::error FLW 816 "$moved cells of the start moved"
+}
+# The specification's limit is judged on the final databases by eco_count, so a larger patch is still
+# carried to the GDS.
+if {[llength $new_cells] > 250} {
+    utl::warn FLW 819 "[llength $new_cells] cells added, over the 250 that the specification allows an ECO"
 }
 
 if {$routed} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import json
 import glob
 import gzip
 import hashlib
@@ -501,7 +502,24 @@ def prove_pairs(keys, pairs, label):
 def sweep(keys, pairs, label, conflicts):
     if not pairs:
         return {}
-    wanted = sorted({key for pair in pairs for key in pair})
+    classes = sweep_classes(keys, {key for pair in pairs for key in pair}, label, conflicts)
+    proved = {}
+    for left, right in pairs:
+        left_node, left_polarity = classes[left]
+        right_node, right_polarity = classes[right]
+        if left == right:
+            proved[(left, right)] = True
+        elif left_node == right_node:
+            proved[(left, right)] = left_polarity == right_polarity
+        elif left_node[0] == "const" and right_node[0] == "const":
+            proved[(left, right)] = left_node == right_node
+    return proved
+
+
+def sweep_classes(keys, wanted, label, conflicts):
+    """Each key's node and polarity after SAT sweeping: keys with the same node are proved equal, or
+    complementary where the polarities differ."""
+    wanted = sorted(wanted)
     order = []
     seen = set()
     for key in wanted:
@@ -583,17 +601,7 @@ def sweep(keys, pairs, label, conflicts):
             return (name, ""), polarity
         fail(f"ABC result on the {label} cones loops at {name}")
 
-    proved = {}
-    for left, right in pairs:
-        left_node, left_polarity = resolve(f"p{left}")
-        right_node, right_polarity = resolve(f"p{right}")
-        if left == right:
-            proved[(left, right)] = True
-        elif left_node == right_node:
-            proved[(left, right)] = left_polarity == right_polarity
-        elif left_node[0] == "const" and right_node[0] == "const":
-            proved[(left, right)] = left_node == right_node
-    return proved
+    return {key: resolve(f"p{key}") for key in wanted}
 
 
 # ENDPOINTS
@@ -682,28 +690,101 @@ def endpoints(netlist, keys, cells, keys_table, aliases):
     return points, clocks
 
 
+# NAMES OF THE RTL
+def rtl_names(design_path, liberty):
+    """The RTL's register bits, and the names that one register bit goes by once Yosys has merged equal
+    registers and their wires, from a run of its coarse stages. A register bit of the netlist keeps only
+    one of those names, so that a listed register is found under any of them."""
+    with open(design_path) as handle:
+        design = json.load(handle)
+    with tempfile.TemporaryDirectory() as folder:
+        script = os.path.join(folder, "names.ys")
+        with open(script, "w") as handle:
+            for path in liberty:
+                if "SEQ" in path or "fake" in path:
+                    handle.write(f"read_liberty -lib {path}\n")
+            handle.write(f"read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --top {design['top']} "
+                         + " ".join(design["files"]) + "\n")
+            handle.write(f"hierarchy -top {design['top']}\nproc\nflatten\n")
+            handle.write(f"write_json {folder}/registers.json\n")
+            handle.write(f"synth -top {design['top']} -flatten -run coarse:fine\n")
+            handle.write(f"write_json {folder}/merged.json\n")
+        run = subprocess.run(["yosys", "-q", "-s", script], capture_output=True, text=True)
+        if run.returncode != 0:
+            fail(f"Yosys could not read the RTL of {design_path}: {(run.stdout + run.stderr)[-500:]}")
+        registers = set()
+        for group in register_bits(os.path.join(folder, "registers.json"), design["top"]):
+            registers.update(group)
+        groups = {}
+        for group in register_bits(os.path.join(folder, "merged.json"), design["top"]):
+            for name in group:
+                groups.setdefault(name, set()).update(group)
+    return registers, groups
+
+
+def register_bits(path, top):
+    with open(path) as handle:
+        module = json.load(handle)["modules"][top]
+    names = {}
+    for name, net in module["netnames"].items():
+        if name.startswith("$"):
+            continue
+        bits = net["bits"]
+        offset = net.get("offset", 0)
+        for i, bit in enumerate(bits):
+            if isinstance(bit, int):
+                index = offset + (len(bits) - 1 - i if net.get("upto") else i)
+                names.setdefault(bit, []).append(f"{name}[{index}]" if len(bits) > 1 else name)
+    for cell in module["cells"].values():
+        if "dff" in cell["type"].lower():
+            for bit in cell["connections"].get("Q", []):
+                if isinstance(bit, int) and bit in names:
+                    yield names[bit]
+
+
+class Expected:
+    """The entries of registers.txt: exact names, buses, bit ranges (name[7:0]) and * patterns."""
+
+    def __init__(self, entries):
+        self.entries = list(entries)
+        self.exact = {}
+        self.ranges = {}
+        self.patterns = []
+        for entry in self.entries:
+            plain = entry.replace("\\", "")
+            bus = re.match(r"(.*)\[(\d+):(\d+)\]$", plain)
+            if "*" in plain:
+                self.patterns.append((plain, entry))
+            elif bus:
+                low, high = sorted((int(bus.group(2)), int(bus.group(3))))
+                self.ranges.setdefault(bus.group(1), []).append((low, high, entry))
+            else:
+                self.exact.setdefault(plain, entry)
+
+    def entry_for(self, name):
+        if name in self.exact:
+            return self.exact[name]
+        bit = re.match(r"(.*)\[(\d+)\]$", name)
+        if bit:
+            if bit.group(1) in self.exact:
+                return self.exact[bit.group(1)]
+            for low, high, entry in self.ranges.get(bit.group(1), []):
+                if low <= int(bit.group(2)) <= high:
+                    return entry
+        for pattern, entry in self.patterns:
+            if fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")):
+                return entry
+        return None
+
+
 def read_expected(path):
-    names = []
+    entries = []
     with open(path) as handle:
         for line in handle:
             line = line.split("#", 1)[0].strip()
             if line:
-                names.append(line.split()[0])
-    return names
-
-
-def listed(name, expected):
-    for entry in expected:
-        plain = entry.replace("\\", "")
-        if name == plain or name.startswith(plain + "[") or fnmatch.fnmatchcase(name, plain):
-            return entry
-        bus = re.match(r"(.*)\[(\d+):(\d+)\]$", plain)
-        if bus:
-            bit = re.match(re.escape(bus.group(1)) + r"\[(\d+)\]$", name)
-            low, high = sorted((int(bus.group(2)), int(bus.group(3))))
-            if bit and low <= int(bit.group(1)) <= high:
-                return entry
-    return None
+                entries.append(line.split()[0])
+    return Expected(entries)
 
 
 # PATCH
@@ -717,6 +798,8 @@ class Patch:
         self.lines = []
         self.found = {}                 # key -> database nets (clean names)
         self.inverted = {}              # key -> key of a database net with the complement
+        self.classes = {}               # key -> (node, polarity) of the SAT sweep
+        self.made_class = {}            # node -> (net, polarity) built by the patch
         self.made = {}                  # key -> net created by the patch
         self.new_registers = {}
         self.added = {}
@@ -750,8 +833,20 @@ class Patch:
     def emit(self, *fields):
         self.lines.append("\t".join(fields))
 
+    def inverter(self, key, source):
+        name = self.fresh("cell")
+        output = self.fresh("net")
+        self.made[key] = output
+        self.emit("cell", name, INVERTER)
+        self.emit("net", output)
+        self.emit("connect", name, "Y", output)
+        self.emit("connect", name, "A", source)
+        self.added[INVERTER] = self.added.get(INVERTER, 0) + 1
+        return output
+
     def net_for(self, net, new_keys, near):
-        """A database net for the new netlist's net: found by key, or built from its driver."""
+        """A database net for the new netlist's net: found by key, or built from its driver. Delay mapping
+        duplicates logic, so a function that the patch has built once is built only once."""
         key = new_keys[net]
         if key in self.made:
             return self.made[key]
@@ -760,16 +855,14 @@ class Patch:
             self.reused += 1
             return self.database.raw[existing]
         if key in self.inverted:
-            source = self.database.raw[self.database_net(self.inverted[key], near)]
-            name = self.fresh("cell")
-            output = self.fresh("net")
-            self.made[key] = output
-            self.emit("cell", name, INVERTER)
-            self.emit("net", output)
-            self.emit("connect", name, "Y", output)
-            self.emit("connect", name, "A", source)
-            self.added[INVERTER] = self.added.get(INVERTER, 0) + 1
-            return output
+            return self.inverter(key, self.database.raw[self.database_net(self.inverted[key], near)])
+        node, polarity = self.classes.get(key, (None, None))
+        if node in self.made_class:
+            built, built_polarity = self.made_class[node]
+            if built_polarity == polarity:
+                self.made[key] = built
+                return built
+            return self.inverter(key, built)
         instance, pin = self.new.driver.get(net, (None, None))
         if instance is None or instance == "":
             fail(f"{net} of the new netlist has no counterpart in the database")
@@ -801,6 +894,8 @@ class Patch:
         for input_pin in cell.inputs:
             source = self.net_for(self.new.pins[instance][input_pin], new_keys, near)
             self.emit("connect", name, input_pin, source)
+        if node is not None:
+            self.made_class.setdefault(node, (output, polarity))
         return output
 
 
@@ -864,12 +959,13 @@ def main():
     parser.add_argument("--database", required=True)
     parser.add_argument("--check", action="store_true", help="prove the database equal to the new netlist")
     parser.add_argument("--base")
+    parser.add_argument("--design", help="design.json of the new netlist's RTL")
     parser.add_argument("--expected")
     parser.add_argument("--tag")
     parser.add_argument("--patch")
     args = parser.parse_args()
-    if not args.check and not (args.base and args.expected and args.tag and args.patch):
-        parser.error("a patch needs --base, --expected, --tag and --patch")
+    if not args.check and not (args.base and args.design and args.expected and args.tag and args.patch):
+        parser.error("a patch needs --base, --design, --expected, --tag and --patch")
 
     paths = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
     if not paths:
@@ -892,10 +988,19 @@ def main():
     table = Keys(cells)
     simulator = Simulator(table)
     expected = read_expected(args.expected)
+    rtl_registers, groups = rtl_names(args.design, paths)
+
+    def explain(name):
+        for alias in [name] + sorted(groups.get(name, set()) - {name}):
+            entry = expected.entry_for(alias)
+            if entry:
+                return entry
+        return None
+
     base_aliases = anonymous_aliases(base, table)
     new_aliases = anonymous_aliases(new, table)
     database_aliases = anonymous_aliases(database, table)
-    listed_new = {name for name in register_names(new, table, new_aliases) if listed(name, expected)}
+    listed_new = {name for name in register_names(new, table, new_aliases) if explain(name)}
     new_aliases, new_keys = merge_aliases(new, table, cells, new_aliases,
                                           register_names(base, table, base_aliases) | listed_new, simulator)
     new_names = register_names(new, table, new_aliases)
@@ -915,7 +1020,7 @@ def main():
         else:
             fail(f"endpoint {name} of the base is gone from the new netlist")
     kept_apart = [name for name in sorted(set(new_points) - set(base_points))
-                  if is_register_point(name, new) and not listed(name, expected)]
+                  if is_register_point(name, new) and not explain(name)]
     for name in kept_apart:
         print(f"  register {name} of the new netlist is not in the base and not listed: left out")
     differing = [name for name in sorted(new_points) if name in base_points and base_points[name] != new_points[name]]
@@ -939,9 +1044,35 @@ def main():
     print(f"endpoints: {len(new_points)} in the new netlist, {len(changed)} changed "
           f"({len(new_registers)} new registers), {len(restructured)} restructured and proved equal")
     for name in changed:
-        print(f"  changed {name} ({listed(name, expected) or 'not listed'})")
-    unexplained = [name for name in changed if listed(name, expected) is None]
-    missing = [entry for entry in expected if not any(listed(name, [entry]) for name in changed)]
+        print(f"  changed {name} ({explain(name) or 'not listed'})")
+    unexplained = [name for name in changed if explain(name) is None]
+
+    # A listed register that no register of either netlist carries, under any of its names, was removed
+    # by synthesis (an unread bit, say) and has nothing to patch.
+    hit = {explain(name) for name in changed}
+    flat = set()
+    for netlist, aliases in ((new, new_aliases), (base, base_aliases)):
+        for name in register_names(netlist, table, aliases):
+            flat.add(name)
+            flat.update(groups.get(name, ()))
+    missing = []
+    removed_by_synthesis = []
+    for entry in expected.entries:
+        if entry in hit:
+            continue
+        alone = Expected([entry])
+        if re.match(r"[^*:]*\]$", entry.replace("\\", "")):
+            plain = entry.replace("\\", "")
+            gone = plain not in flat and plain in rtl_registers
+        else:
+            gone = (not any(alone.entry_for(name) for name in flat)
+                    and any(alone.entry_for(name) for name in rtl_registers))
+        if gone:
+            removed_by_synthesis.append(entry)
+        else:
+            missing.append(entry)
+    for entry in removed_by_synthesis:
+        print(f"  listed register {entry} has no register in the netlists: removed by synthesis")
     for name in unexplained:
         if name in base_points and simulator.value(base_points[name]) == simulator.value(new_points[name]):
             print(f"  UNEXPLAINED change at {name}: equal on {LANES} random patterns, but not proved")
@@ -951,10 +1082,12 @@ def main():
         print(f"  MISSING expected change at {entry}")
     if unexplained or missing:
         fail(f"{len(unexplained)} changes not in {args.expected}, {len(missing)} of its entries unchanged")
+    print(f"{len(hit)} entries of {args.expected} changed, {len(removed_by_synthesis)} removed by synthesis")
 
     # FUNCTIONS THAT THE DATABASE ALREADY HAS
-    # A function of the changed cones that the database holds under another structure is found by its
-    # signature and then proved. Nearly constant signatures say little, so those functions are copied.
+    # A function of the changed cones that the database holds under another structure is found by SAT
+    # sweeping the changed cones together with the database's own cones of the same endpoints, and with
+    # database nets of the same random signature from anywhere else.
     patch = Patch(args.tag, base, new, database, table, cells)
     patch.index(database_keys)
     found_before = len(patch.found)
@@ -968,24 +1101,40 @@ def main():
         node = table.nodes[key]
         if node[0] == "gate":
             stack.extend(node[3])
-    unmatched = [key for key in cone if table.nodes[key][0] == "gate"]
+    unmatched = {key for key in cone if table.nodes[key][0] == "gate"}
+    database_points, _ = endpoints(database, database_keys, cells, table, database_aliases)
+    neighbours = set()
+    stack = [database_points[name] for name in changed if name in database_points]
+    while stack:
+        key = stack.pop()
+        if key in neighbours:
+            continue
+        neighbours.add(key)
+        node = table.nodes[key]
+        if node[0] == "gate":
+            stack.extend(node[3])
+    neighbours = {key for key in neighbours if key in patch.found}
     by_signature = {}
     for key in patch.found:
         by_signature.setdefault(simulator.value(key), []).append(key)
-    pairs = []
     for key in unmatched:
         signature = simulator.value(key)
-        ones = bin(signature).count("1")
-        if 4 <= ones <= LANES - 4:
-            pairs.extend((key, other) for other in by_signature.get(signature, [])[:CANDIDATES])
-            pairs.extend((key, other) for other in by_signature.get(~signature & simulator.mask, [])[:CANDIDATES])
-    proved = prove_pairs(table, pairs, "changed")
-    for (key, other), equal in sorted(proved.items()):
-        if equal:
-            patch.found.setdefault(key, patch.found[other])
-    for (key, other), equal in sorted(proved.items()):
-        if not equal and key not in patch.found:
-            patch.inverted.setdefault(key, other)
+        for other in (by_signature.get(signature, [])[:CANDIDATES]
+                      + by_signature.get(~signature & simulator.mask, [])[:CANDIDATES]):
+            neighbours.add(other)
+    classes = sweep_classes(table, unmatched | neighbours, "changed", 5000)
+    patch.classes = {key: classes[key] for key in unmatched}
+    in_database = {}
+    for key in sorted(neighbours):
+        in_database.setdefault(classes[key][0], (key, classes[key][1]))
+    for key in sorted(unmatched):
+        node, polarity = classes[key]
+        if node in in_database:
+            other, other_polarity = in_database[node]
+            if polarity == other_polarity:
+                patch.found.setdefault(key, patch.found[other])
+            else:
+                patch.inverted.setdefault(key, other)
     print(f"changed cones: {len(unmatched)} functions not in the database by structure, "
           f"{len(patch.found) - found_before} found there by proof, {len(patch.inverted)} as complements")
 
