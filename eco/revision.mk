@@ -99,7 +99,7 @@ $(1)-x-check: $$(SIM_MODELS)
 	scripts/x_check.sh $$($(1)_FINAL).v build/$(1)/backend/x_check.log
 
 build/signoff/$(1)-bench/report.json:
-	signoff run signoff/sbr_$(1).toml --only bench --out build/signoff/$(1)-bench
+	signoff run signoff/sbr_$(1).toml --only bench -j $$(SIGNOFF_JOBS) --out build/signoff/$(1)-bench
 
 $(1)-latency-check: build/signoff/$(1)-bench/report.json
 	tclsh scripts/latency_check.tcl build/signoff/$(1)-bench/report.json
@@ -107,7 +107,7 @@ $(1)-latency-check: build/signoff/$(1)-bench/report.json
 # The count is compared with the figures of sign-off's frozen check, whose own verdict is judged in the
 # revision's whole sign-off run.
 $(1)-count:
-	signoff run signoff/sbr_$(1).toml --only frozen --out build/signoff/$(1)-frozen || true
+	signoff run signoff/sbr_$(1).toml --only frozen -j $$(SIGNOFF_JOBS) --out build/signoff/$(1)-frozen || true
 	python3 scripts/eco_count.py $(2)/stages/8_final.def $$($(1)_FINAL).def --report build/signoff/$(1)-frozen/report.json
 
 $(1)-checks: $(1)-scan-shift-check $(1)-x-check $(1)-latency-check $(1)-count

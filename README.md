@@ -108,6 +108,8 @@ The project needs these installed tools:
 | `make model` | the Murphi models and their broken copies |
 | `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
 | `make final ROUTE_OPEN_TIMING=1` | a first pass to the GDS that carries open setup and routing violations on, so that every later check runs |
+| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed cones patched into the previous revision's final database, and only the changed nets routed again; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
+| `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
 
 `.ci/run` installs what it uses and runs `make ci`. The function checks (test,
 coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
