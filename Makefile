@@ -61,3 +61,4 @@ include flow/handoff.mk
 include model/model.mk
 include formal/formal.mk
 include eco/eco.mk
+include eco/revision.mk
