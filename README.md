@@ -30,6 +30,7 @@ every timing figure that involves a macro is an estimate.
 | setup at sign-off | slack >= 0 | -104.4 ps at SS, TNS -7.99 ns (final report, extracted) | runs: route-g |
 | hold | slack >= 0 | -19.1 ps at 18 endpoints (final report, extracted) | runs: route-g |
 | clock skew and insertion (team limits 60 ps, 450 ps) | | 221.9 ps and 445.6 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | runs: route-g |
+| clock-pin slew | `signoff` clocks, at most 60 ps | 233.8 ps at TT on 5,184 of 15,330 register clock pins, behind gates that drive 32 registers directly | runs: route-g |
 | slew and load | Liberty and SDC limits | 2,185 slew misses on the extracted wires (worst 1.03 ns against 0.32 ns), no load miss | runs: route-g |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
@@ -39,6 +40,7 @@ every timing figure that involves a macro is an estimate.
 | outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | runs: route-g |
 | spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | runs: route-g |
 | size | about 50,000 instances | 90,303 cells at synthesis, 118,098 after routing (11,166 hold buffers) | runs: route-g |
+| power on the workload | | 160.9 mW | runs: route-g |
 | routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck ran | runs: route-g |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
@@ -54,9 +56,12 @@ The design is not signed off. What stands:
   coverage pass their bars, and `make proofs` proves two control survivors
   equivalent or gives their counterexamples.
 - The frozen RTL is routed with no marker (run route-g). On its GDS the
-  whole `signoff run` passes the function, logic, placement, DRC, LVS, grid
-  and power checks that had finished when this was written; the timing,
-  electrical and remaining layout checks are listed below. The scan shift
+  whole `signoff run` gives SIGNOFF FAIL with 25 checks passed (function,
+  logic, gate simulation, equivalence, placement, grid, routing, DRC, LVS,
+  power, IR drop, constraints, goals). Slack and electrical are open with
+  their pending rows; clocks (clock-pin slew 233.8 ps against 60 ps at 5,184
+  pins) and record (the figures moved from the fifth pass) fail and are
+  listed in signoff/pending for the next run. The scan shift
   check (16 chains), the four-state check, the SLVT share and the latency
   check pass on the final netlist, and each fails on its bad input.
 - The two late changes are specified, reviewed and carried as patches in
