@@ -87,3 +87,29 @@ Not checked
 - Clock gates that drive their registers directly were not checked against
   the routed clock-pin slew at this stage; the sign-off's clocks check reads
   them.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/sbr.toml -j 12`` on the GDS took 68
+minutes:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 3687 s
+           fail slew/func/TT: 233.81 ps (at most 60), u_config.window_base[262]$_DFF_P_/CLK; 5184 of 15330 pins over
+   OPEN  electrical   7 of 13 items passed, 2575 s
+   OPEN  slack        29 of 36 items passed, 2578 s
+   PASS  routing      6 of 6 items passed, 4067 s
+   PASS  drc          3 of 3 items passed, 996 s
+           note: the deck ran on 149 of the die's 742 windows; --seed draws others
+   FAIL  record       15 of 19 items passed, 0 s
+   SIGNOFF FAIL sbr (not signed off): 25 passed; failed: clocks, record; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Clock-pin slew is the cost of gates that drive their registers with no tree
+below them: a gate of 32 registers over its routed wires gives edges of up
+to 234 ps. The fifth pass passed this check. A leaf buffer level below each
+gate would restore the edges and give back part of the clock gain. The own
+clock report reads 221.9 ps of skew and 445.6 ps of insertion at SS, the
+skew from the registers moved up the tree on purpose. DRC was not run with
+further seeds.

@@ -419,3 +419,13 @@ named in the last column.
      - not run
      - 68,973 (cells 52%)
      - 2026-12-24-gate-clones.rst
+   * - route-g (sixth pass, frozen RTL)
+     - routed, GDS, whole sign-off; ECO round stopped on DRT-1231
+     - 118,098
+     - -104.4 (final report and sign-off)
+     - -7.99
+     - -19.1 (final report and sign-off)
+     - 0
+     - 0 router markers, drc passes in 149 windows
+     - 68,973 (cells 52%)
+     - 2026-12-24-sixth-pass.rst
