@@ -13,10 +13,7 @@ file mkdir $report_dir
 
 # EXTRACTED PARASITICS
 # The repair reads the routed wires, since hold and slew were repaired before detailed routing on
-# estimates that missed the routed tree by 150 ps.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/8_eco_in.spef
+# estimates that missed the routed tree by 150 ps. They were extracted in a session of their own.
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_eco_in.spef
 }
@@ -72,6 +69,14 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A round with nothing to repair passes the routed database on unchanged.
+if {![llength $changed]} {
+    utl::info FLW 707 "nothing to repair: the routed database is kept"
+    file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
+    file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
+    exit
+}
+
 # Unchanged cells are locked while the new and resized ones are legalized around them.
 detailed_placement
 set moved 0
@@ -89,8 +94,12 @@ dict for {name record} $before {
 }
 check_placement
 
-# WIRES OF CHANGED CELLS AND NETS
-# A net also counts as changed when it lost or gained a pin, as where a removed buffer stood.
+# WIRES OF CHANGED NETS
+# A net also counts as changed when it lost or gained a pin, as where a removed buffer stood. Only these
+# lose their wires. In the fifth pass's round the wires of every net were reread after an extraction in the
+# same session, and the router reached 1.9 million markers in its first iteration and lost untouched nets
+# (DRT-0206). With the extraction in a session of its own, a routed database of that pass with seven nets
+# cleared had 3 markers at 30% of the first iteration.
 set nets {}
 foreach net [$block getNets] {
     set name [$net getName]
@@ -105,19 +114,58 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
+# The cells that abut a changed cell in its row lose the wires of their nets as well. In run route-g the
+# router stopped on the scan enable pin of such a neighbour (DRT-1231), and the error that reaches this
+# script does not name the pin.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set rows {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set neighbours 0
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach other [dict get $rows [$box yMin]] {
+        set near [$other getBBox]
+        if {[$near xMin] > [$box xMax] + $row_height || [$near xMax] < [$box xMin] - $row_height} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            if {![dict exists $nets [$net getName]]} {
+                dict set nets [$net getName] $net
+                incr neighbours
+            }
+        }
+    }
+}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
+utl::info FLW 710 "$neighbours nets of neighbouring cells cleared as well"
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental -allow_congestion -resistance_aware
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The
 # wires of the nets at the named pins are taken out as well and the route is run again.
 set_routing_layers -signal $signal_layers -clock $tree_layers
+# A first pass carried on with timing open (SBR_ROUTE_OPEN_TIMING=1) keeps the routed database when the
+# ECO's route fails, so that every later check runs. Otherwise the failure stops the flow.
+proc route_failed {message} {
+    global stage_dir report_dir
+    if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
+        utl::warn FLW 711 "$message: the routed database is carried on without the repair"
+        file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
+        file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
+        exit
+    }
+    utl::error FLW 703 $message
+}
+
 set attempts 0
 while {1} {
     incr attempts
@@ -125,7 +173,7 @@ while {1} {
         break
     }
     if {$attempts >= 4 || ![string match *DRT-1231* $message]} {
-        utl::error FLW 703 "detailed route of the ECO failed after $attempts attempts: $message"
+        route_failed "detailed route of the ECO failed after $attempts attempts: $message"
     }
     set cleared 0
     foreach {- inst_name} [regexp -all -inline {([^\s/()]+)/[^\s/()]+} $message] {
@@ -142,7 +190,7 @@ while {1} {
         }
     }
     if {!$cleared} {
-        utl::error FLW 704 "DRT-1231 named no net that could be cleared: $message"
+        route_failed "DRT-1231 named no net that could be cleared: $message"
     }
     utl::warn FLW 705 "detailed route stopped on DRT-1231, $cleared more nets cleared, attempt [expr {$attempts + 1}]"
 }
@@ -151,8 +199,23 @@ set violations [regexp -all -line {^\s*violation type} [read $handle]]
 close $handle
 utl::info FLW 706 "ECO detailed route: $violations violations after $attempts attempts"
 
+# ANTENNAS
+# Rerouted nets can break the antenna rules again, so diodes are added and their nets routed once more.
+for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas]
+    utl::info FLW 709 "antenna check, round $round: $antennas violations"
+    if {!$antennas} break
+    repair_antennas
+    detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1 -droute_end_iter 20
+}
+set handle [open $report_dir/8_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $handle]]
+close $handle
+
 # RESULT
-# The changed nets are extracted again so that the figures below read the ECO as routed.
+# The database goes out before extraction, which drops the router's patches.
+write_db $stage_dir/8_eco.odb
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $stage_dir/8_eco_out.spef
 foreach corner {slow fast} {
@@ -160,4 +223,3 @@ foreach corner {slow fast} {
 }
 report_state after
 report_design_area
-write_db $stage_dir/8_eco.odb
