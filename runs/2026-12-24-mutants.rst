@@ -1,0 +1,155 @@
+Three mutant survivors without a test
+=====================================
+
+The mutant run on the frozen RTL with the testbench of main 1521090 caught 28
+of 30 and 17 of 20 in control. Three survivors had neither a test nor a proof.
+We looked for a sequence at the ports that makes each of them break a rule of
+*Bushtit-SBR interface*, and found none. The testbench is unchanged by this
+pass, so the score is the same before and after, and all three stay open for
+the reasons below.
+
+.. code-block:: text
+
+   $ make mutants SIGNOFF_JOBS=2
+   PASS  mutants      2 of 2 items passed, 633 s
+   survivor 1 (all): rtl/sbr_ingress.sv:189: '!gap' stuck at 1, in the logic of u_ingress.ready_q
+   survivor 94 (control): rtl/sbr_bank_port.sv:70: g_journal_bank[0].u_bank.u_port.buffer_valid_q[1] stuck at 0 in '!buffer_valid_q[1]', ...
+   survivor 97 (control): rtl/sbr_bank_port.sv:81: '!event_read_q && sweep_ready' stuck at 0, in the logic of g_journal_bank[1].u_bank.u_port.sweep_read_q
+
+How the survivors were studied
+------------------------------
+
+Each survivor was written as a change to a copy of the RTL in the build
+folder, and the bench was built on it with the Verilator command of
+``scripts/bench_case.sh``. The two bank port survivors act in one journal bank
+only, so their copies give ``sbr_bank_port`` and ``sbr_journal_bank`` a
+parameter that only the instance of that bank sets. A module bound into the
+bench counted the cycles in which each mutant's condition holds, and a second
+one wrote the ingress signals of every cycle. The bench may not reach inside
+the design, so the copies, the probes and the scratch bench of sixteen stress
+runs stay in the build folder and out of the repository.
+
+Survivor 1, the TIMEOUT gap in a freeze cycle
+---------------------------------------------
+
+``ready_after`` is expanded four times, once for each value of the accept and
+the freeze, and the mutant sits in one copy. We built all four.
+
+============================ =====================================================
+Copy (accepted, frozen)      Twelve runs with ``!gap`` stuck at 1 in that copy
+============================ =====================================================
+no beat, no freeze           timeout_load and timeout_pair fail the deadline check
+beat, no freeze              timeout_pair fails the deadline check
+beat, freeze                 all runs pass with the RTL's cycle counts
+no beat, freeze              all runs pass, timeout_load 108,257 cycles (RTL
+                             108,244), timeout_pair 227,594 (RTL 227,384)
+============================ =====================================================
+
+The last copy gives the run lengths of the survivor, so survivor 1 acts in a
+freeze cycle in which no beat was taken. Its first difference in
+``timeout_load`` (seed 7) comes under sustained fill beats. A TIMEOUT beat
+waits from cycle 6,073, and cycle 6,075 is a freeze cycle without an accepted
+beat (v ``ev_valid``, r ``ev_ready``, f the ORET freeze, w ``insert_wait``,
+n the skid count).
+
+.. code-block:: text
+
+   cycle   RTL                   mutant
+   6074    v1 r1 f0 w1 n0        v1 r1 f0 w1 n0
+   6075    v1 r0 f1 w1 n1        v1 r0 f1 w1 n1
+   6076    v1 r0 f1 w1 n1        v1 r1 f1 w1 n1   (fill beat taken)
+   6077    v1 r0 f0 w1 n1        v1 r0 f0 w1 n2
+
+Without a waiting TIMEOUT beat the RTL takes the same fill beat in cycle
+6,076, because ``ev_ready`` is formed without the freeze and the third skid
+entry takes the beat. The mutant therefore behaves as if no beat waited, and
+the TIMEOUT beat enters DEC after the skid has run empty behind the freeze's
+hold, with the extra fill beat ahead of it. The interface leaves that point free (*Bushtit-SBR
+interface*, Order is free in these cases). It gives no rate under contention,
+and an ORET freeze comes from level bank contention. The rule that the mutant
+breaks is the one in *Bushtit-SBR block specification*, TIMEOUT beat
+insertion: a dropped cycle that DEC cannot use is lost, and the ingress drops
+the next one. A check at the ports can only apply it when it knows the cycle
+in which the sweep found the entry, and the interface does not fix that cycle.
+
+Survivor 97, the sweep of journal bank 1 in a freeze cycle
+----------------------------------------------------------
+
+A freeze cycle without an event read leaves the bank's read slot free, and
+the RTL gives it to the sweep. The mutant moves that sweep read to the next
+cycle that allows one. The condition is reached in seven of the twelve runs.
+
+======================== ============================== =========================
+Run                      Cycles with the condition      Run length, RTL / mutant
+======================== ============================== =========================
+directed_a               367                            4,402 / 4,402
+directed_b               113                            41,042 / 41,042
+directed_c               110                            57,408 / 57,408
+timeout_pair             187                            227,384 / 227,579
+timeout_load (seed 7)    3                              108,244 / 108,228
+holds (seed 2)           2                              13,314 / 13,134
+random (seed 1)          2                              11,081 / 11,133
+other five runs          0                              unchanged
+======================== ============================== =========================
+
+Every run passes on the mutant. So do ``random``, ``holds`` and
+``timeout_load`` with seeds 11 to 16, and the sixteen stress runs. The
+sweep takes a later cycle, and TIMEOUT beats leave at other times and at other
+points among the events. At worst a bank that is idle only in freeze cycles
+waits for its guaranteed sweep, 40 cycles for bank 1, and the event held for
+it loses one cycle, which the interface allows. Such a bank still gets a sweep
+read well within the 64 cycles that the timeout bound of *Bushtit-SBR
+interface*, Pending fills and timeouts, rests on, so we expect no deadline to
+be missed. This is an argument from the design and is not proved. Killing the mutant needs a reference of the sweep schedule, which
+the interface leaves to the block.
+
+Survivor 94, a forced sweep with a full buffer
+----------------------------------------------
+
+The mutant lets a forced sweep of journal bank 0 go ahead of a full
+posted-write buffer. No run reaches it. In the twelve runs journal bank 0 was
+forced in 1,062 cycles (66 in ``directed_c``, 996 in ``timeout_load``), never
+with a full buffer. Its buffer was full in three cycles of the twelve runs,
+all in ``timeout_load`` and each six to eight cycles after a sweep read, while
+the bank is starved only 36 cycles after one. None of the sixteen stress
+runs reached it either, although one of them filled the buffer in 17
+cycles. They sent fill beats into order banks 0 and 1 with one and two fills,
+modifies of orders in journal banks 0 and 1 at one level bank (up to 2,998
+freeze cycles in a run), and random mixes of both.
+
+If the condition were reached, the sweep read would take a cycle in which the
+RTL drains the buffer. A write to a new row arriving in that cycle would find
+both entries taken and be lost, and the model compare of the bench would then
+fail. Without such a write only the sweep moves one cycle earlier. The
+proof over the bank port alone gives a counterexample in five steps
+(``bank_port-forced-sweep-full``), with writes arriving in three adjacent
+cycles. No run, stress runs included, sent writes to one journal bank in
+adjacent cycles, since the issue stage holds adjacent events on one journal
+bank (*Bushtit-SBR interface*, Throughput, contention and latency). Whether the
+block can reach the condition is therefore open. It would take a proof over
+the issue stage, the journal bank and the rollback sequencer together, which
+we have not written.
+
+Results
+-------
+
+============================================ ============ ============
+Testbench                                    All          Control
+============================================ ============ ============
+before this pass (main 1521090)              28 of 30     17 of 20
+after this pass                              28 of 30     17 of 20
+============================================ ============ ============
+
+``make test SIGNOFF_JOBS=2`` passes, with design 14 of 14 items in 6 s and
+bench 15 of 15 items in 52 s. CI time is unchanged, since no run was added or
+lengthened.
+
+Open
+----
+
+- Survivor 1 and survivor 97 are not equivalent, but each stays within the
+  freedom that the interface gives the block. Only a cycle-exact reference of
+  the sweep and of the ingress gap could catch them.
+- Survivor 94 is neither reached nor proved unreachable.
+- The bench already has twelve runs, the most that ``signoff`` takes, so a
+  future directed case must go into one of them.

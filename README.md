@@ -84,9 +84,11 @@ Open:
   gated registers are up to 58 ps late behind their gates.
 - The ECO revisions (eco1, eco2), their sign-off and the hand-off views are
   not yet built from this base.
-- Two mutant survivors remain without a test or proof (`sbr_ingress.sv` line
-  189, `sbr_bank_port.sv` lines 70 and 81), and CI takes about 25 minutes
-  against the 20-minute aim.
+- Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
+  line 189, `sbr_bank_port.sv` lines 70 and 81). The first and the last only
+  move TIMEOUT beats and sweep reads within the interface's freedom, and no
+  run reaches the second (record 2026-12-24-mutants).
+- CI takes about 25 minutes against the 20-minute aim.
 
 ## Building and testing
 
