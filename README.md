@@ -87,7 +87,8 @@ Open:
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). The first and the last only
   move TIMEOUT beats and sweep reads within the interface's freedom, and no
-  run reaches the second (record 2026-12-24-mutants).
+  run reaches the second (runs record *Three mutant survivors without a
+  test*).
 - CI takes about 25 minutes against the 20-minute aim.
 
 ## Building and testing
