@@ -58,7 +58,7 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 # final stage reads them unchanged.
 $(1)-route: $(1)-patch
 	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
-		--inputs $$($(1)_STAGES)/8_patch.odb $$(BACKEND_TCL) flow/eco_route.tcl $$(BACKEND_SDC) \
+		--inputs $$($(1)_STAGES)/8_patch.odb $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \
 		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt \
 		--env FLOW_HOME \
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/eco_route.tcl

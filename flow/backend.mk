@@ -62,7 +62,7 @@ droute: route
 # with nothing to repair keeps the routed database.
 eco: droute
 	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_extract.tcl flow/eco.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_extract.tcl flow/eco_droute.tcl flow/eco.tcl $(BACKEND_SDC) \
 		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
 		-- sh -c "$(BACKEND_OPENROAD) flow/eco_extract.tcl && $(BACKEND_OPENROAD) flow/eco.tcl"
 

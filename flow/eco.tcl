@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/corners.tcl
+source flow/eco_droute.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
 read_db $stage_dir/8_route.odb
@@ -45,11 +46,18 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
-# Slew and load first, then hold with the scan enable free so that the shift paths are covered.
-# Setup is not repaired here, because its paths need RTL changes.
+# Slew and load first, then setup by cell sizes and threshold flavours only (the late return gates of
+# run route-g leave about 100 ps that no buffer mends), then hold with the scan enable free so that the
+# shift paths are covered.
+set_routing_layers -signal $signal_layers -clock $tree_layers
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 5 -cap_margin 5
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_buffering -skip_gate_cloning -max_passes 10
+report_state sized
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 8 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
@@ -114,48 +122,20 @@ foreach inst $changed {
         dict set nets [$net getName] $net
     }
 }
-# The cells that abut a changed cell in its row lose the wires of their nets as well. In run route-g the
-# router stopped on the scan enable pin of such a neighbour (DRT-1231), and the error that reaches this
-# script does not name the pin.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set neighbours 0
-foreach inst $changed {
-    set box [$inst getBBox]
-    foreach other [dict get $rows [$box yMin]] {
-        set near [$other getBBox]
-        if {[$near xMin] > [$box xMax] + $row_height || [$near xMax] < [$box xMin] - $row_height} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {![dict exists $nets [$net getName]]} {
-                dict set nets [$net getName] $net
-                incr neighbours
-            }
-        }
-    }
-}
 dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-utl::info FLW 710 "$neighbours nets of neighbouring cells cleared as well"
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -resistance_aware
+eco_keep_guides $nets
 
 # DETAILED ROUTE
-# The router can stop on a pin without an access point (DRT-1231) on a net that was not touched. The
-# wires of the nets at the named pins are taken out as well and the route is run again.
-set_routing_layers -signal $signal_layers -clock $tree_layers
 # A first pass carried on with timing open (SBR_ROUTE_OPEN_TIMING=1) keeps the routed database when the
 # ECO's route fails, so that every later check runs. Otherwise the failure stops the flow.
-proc route_failed {message} {
+proc eco_route_failed {message} {
     global stage_dir report_dir
     if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
         utl::warn FLW 711 "$message: the routed database is carried on without the repair"
@@ -165,52 +145,9 @@ proc route_failed {message} {
     }
     utl::error FLW 703 $message
 }
-
-set attempts 0
-while {1} {
-    incr attempts
-    if {![catch {detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1 -droute_end_iter 20} message]} {
-        break
-    }
-    if {$attempts >= 4 || ![string match *DRT-1231* $message]} {
-        route_failed "detailed route of the ECO failed after $attempts attempts: $message"
-    }
-    set cleared 0
-    foreach {- inst_name} [regexp -all -inline {([^\s/()]+)/[^\s/()]+} $message] {
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
-    }
-    if {!$cleared} {
-        route_failed "DRT-1231 named no net that could be cleared: $message"
-    }
-    utl::warn FLW 705 "detailed route stopped on DRT-1231, $cleared more nets cleared, attempt [expr {$attempts + 1}]"
-}
-set handle [open $report_dir/8_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
-utl::info FLW 706 "ECO detailed route: $violations violations after $attempts attempts"
-
-# ANTENNAS
-# Rerouted nets can break the antenna rules again, so diodes are added and their nets routed once more.
-for {set round 1} {$round <= 3} {incr round} {
-    set antennas [check_antennas]
-    utl::info FLW 709 "antenna check, round $round: $antennas violations"
-    if {!$antennas} break
-    repair_antennas
-    detailed_route -output_drc $report_dir/8_eco_drc.rpt -verbose 1 -droute_end_iter 20
-}
-set handle [open $report_dir/8_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $handle]]
-close $handle
+set attempts [eco_route_open_nets $report_dir/8_eco_drc.rpt nets]
+utl::info FLW 706 "ECO detailed route: [eco_count_markers $report_dir/8_eco_drc.rpt] violations after $attempts attempts"
+eco_antennas $report_dir/8_eco_drc.rpt nets
 
 # RESULT
 # The database goes out before extraction, which drops the router's patches.
