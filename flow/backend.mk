@@ -16,7 +16,7 @@ export SBR_THREADS = $(BACKEND_THREADS)
 ROUTE_OPEN_TIMING ?= 0
 export SBR_ROUTE_OPEN_TIMING = $(ROUTE_OPEN_TIMING)
 
-.PHONY: stitch cts route droute eco final gds images own-checks own-checks-fail signoff-own
+.PHONY: stitch cts route droute eco-place eco final gds images own-checks own-checks-fail signoff-own
 .PHONY: scan-shift-check x-check vt-share clock-report latency-check scan-shift-check-fails x-check-fails
 .PHONY: vt-share-fails clock-report-fails latency-check-fails
 
@@ -58,13 +58,22 @@ droute: route
 		-- $(BACKEND_OPENROAD) flow/droute.tcl
 
 # ECO
-# Hold and slew repaired on the extracted routed wires, with only the changed nets routed again. A round
-# with nothing to repair keeps the routed database.
-eco: droute
+# Slew, setup by sizes and hold repaired on the extracted routed wires, and only the changed nets routed
+# again. The repair and the route are stages of their own, so that a failed route does not cost the
+# half hour of repair. A round with nothing to repair keeps the routed database.
+eco-place: droute
+	$(RUN_STAGE) --name eco-place --stamp $(FLOW_STAGES)/8_eco_place.hash --log $(FLOW_LOGS)/8_eco_place.log \
+		--inputs $(FLOW_STAGES)/8_route.odb $(BACKEND_TCL) flow/eco_extract.tcl flow/eco_droute.tcl flow/eco_repair.tcl $(BACKEND_SDC) \
+		--outputs $(FLOW_STAGES)/8_eco_place.odb --env FLOW_HOME \
+		-- sh -c "$(BACKEND_OPENROAD) flow/eco_extract.tcl && $(BACKEND_OPENROAD) flow/eco_repair.tcl"
+
+eco: eco-place
 	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
-		--inputs $(FLOW_STAGES)/8_route.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_extract.tcl flow/eco_droute.tcl flow/eco.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_eco_place.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $(BACKEND_SDC) \
 		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
-		-- sh -c "$(BACKEND_OPENROAD) flow/eco_extract.tcl && $(BACKEND_OPENROAD) flow/eco.tcl"
+		-- env SBR_ECO_START=$(FLOW_STAGES)/8_eco_place.odb \
+			SBR_ECO_FALLBACK=$(if $(filter 1,$(ROUTE_OPEN_TIMING)),$(FLOW_STAGES)/8_route.odb) \
+			$(BACKEND_OPENROAD) flow/eco_route.tcl
 
 final: eco
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \

@@ -59,9 +59,12 @@ proc eco_route_open_nets {report changed_var} {
         }
         global_route -start_incremental
         foreach {- pin} $pins {
-            set pin [string map {\\ {}} $pin]
             set split [string last / $pin]
-            set inst [$::block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set name [string range $pin 0 [expr {$split - 1}]]
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$::block findInst [string map {\\ {}} $name]]
+            }
             if {$inst eq "NULL"} {
                 eco_route_failed "DRT-1231 named $pin, which is not in the database"
                 return $attempts

@@ -80,13 +80,23 @@ foreach inst [$block getInsts] {
 # A round with nothing to repair passes the routed database on unchanged.
 if {![llength $changed]} {
     utl::info FLW 707 "nothing to repair: the routed database is kept"
-    file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
-    file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
+    foreach net [$block getNets] {
+        $net clearGuides
+    }
+    write_db $stage_dir/8_eco_place.odb
     exit
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized around them.
+# Unchanged cells are locked while the new and resized ones are legalized around them. The new and
+# resized cells keep a site clear on each side: in run route-g and in the first round of this stage a
+# hold buffer that abutted a scan flop left its scan enable pin without an access point (DRT-1231).
+foreach inst $changed {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+    dpl::set_padding_inst $inst 0 0
+}
 set moved 0
 dict for {name record} $before {
     set inst [$block findInst $name]
@@ -131,32 +141,4 @@ dict for {name net} $nets {
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -resistance_aware
 eco_keep_guides $nets
-
-# DETAILED ROUTE
-# A first pass carried on with timing open (SBR_ROUTE_OPEN_TIMING=1) keeps the routed database when the
-# ECO's route fails, so that every later check runs. Otherwise the failure stops the flow.
-proc eco_route_failed {message} {
-    global stage_dir report_dir
-    if {[info exists ::env(SBR_ROUTE_OPEN_TIMING)] && $::env(SBR_ROUTE_OPEN_TIMING)} {
-        utl::warn FLW 711 "$message: the routed database is carried on without the repair"
-        file copy -force $report_dir/8_route_drc.rpt $report_dir/8_eco_drc.rpt
-        file copy -force $stage_dir/8_route.odb $stage_dir/8_eco.odb
-        exit
-    }
-    utl::error FLW 703 $message
-}
-set attempts [eco_route_open_nets $report_dir/8_eco_drc.rpt nets]
-utl::info FLW 706 "ECO detailed route: [eco_count_markers $report_dir/8_eco_drc.rpt] violations after $attempts attempts"
-eco_antennas $report_dir/8_eco_drc.rpt nets
-
-# RESULT
-# The database goes out before extraction, which drops the router's patches.
-write_db $stage_dir/8_eco.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/8_eco_out.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/8_eco_out.spef
-}
-report_state after
-report_design_area
+write_db $stage_dir/8_eco_place.odb
