@@ -235,7 +235,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New cells keep a site clear on each side, since a new cell that abutted a scan flop in the base's ECO
+# round left the flop's enable pin without an access point for the router (DRT-1231).
+foreach inst $new_cells {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $new_cells {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
