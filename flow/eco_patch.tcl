@@ -235,8 +235,8 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-# New cells keep a site clear on each side, since a new cell that abutted a scan flop in the base's ECO
-# round left the flop's enable pin without an access point for the router (DRT-1231).
+# New cells keep a site clear on each side. In the base's ECO round, with new cells legalized against
+# unchanged ones, the router stopped twice at the same scan flop's enable pin (DRT-1231).
 foreach inst $new_cells {
     dpl::set_padding_inst $inst 1 1
 }

@@ -87,9 +87,9 @@ if {![llength $changed]} {
     exit
 }
 
-# Unchanged cells are locked while the new and resized ones are legalized around them. The new and
-# resized cells keep a site clear on each side: in run route-g and in the first round of this stage a
-# hold buffer that abutted a scan flop left its scan enable pin without an access point (DRT-1231).
+# Unchanged cells are locked while the new and resized ones are legalized around them, keeping a site
+# clear on each side. With new cells abutting unchanged ones, the router stopped twice at the same scan
+# flop's enable pin, which then had no access point (DRT-1231, run route-g and the next round).
 foreach inst $changed {
     dpl::set_padding_inst $inst 1 1
 }
