@@ -235,7 +235,15 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+# New cells keep a site clear on each side. In the base's ECO round, with new cells legalized against
+# unchanged ones, the router stopped twice at the same scan flop's enable pin (DRT-1231).
+foreach inst $new_cells {
+    dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $new_cells {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
