@@ -4,9 +4,10 @@ Three mutant survivors without a test
 The mutant run on the frozen RTL with the testbench of main 1521090 caught 28
 of 30 and 17 of 20 in control. Three survivors had neither a test nor a proof.
 We looked for a sequence at the ports that makes each of them break a rule of
-*Bushtit-SBR interface*, and found none. The testbench is unchanged by this
-pass, so the score is the same before and after, and all three stay open for
-the reasons below.
+*Bushtit-SBR interface*, and found none. In every run that reaches one of
+them, it changes only the timing of sweep reads or TIMEOUT beats, within what
+the interface allows. The testbench is unchanged by this pass, so the score is
+the same before and after, and all three stay open for the reasons below.
 
 .. code-block:: text
 
@@ -23,11 +24,13 @@ Each survivor was written as a change to a copy of the RTL in the build
 folder, and the bench was built on it with the Verilator command of
 ``scripts/bench_case.sh``. The two bank port survivors act in one journal bank
 only, so their copies give ``sbr_bank_port`` and ``sbr_journal_bank`` a
-parameter that only the instance of that bank sets. A module bound into the
-bench counted the cycles in which each mutant's condition holds, and a second
-one wrote the ingress signals of every cycle. The bench may not reach inside
-the design, so the copies, the probes and the scratch bench of sixteen stress
-runs stay in the build folder and out of the repository.
+parameter that only the instance of that bank sets. Modules bound into the
+bench counted the cycles in which each mutant's condition holds and wrote the
+ingress and bank port signals of chosen cycles. The bench may not reach inside
+the design, so the copies, the probes and a scratch bench with two sets of
+stress runs stay in the build folder and out of the repository. The first set
+has sixteen runs of fill beats and modifies on journal banks 0 and 1, and the
+second has 600 runs aimed at survivor 94.
 
 Survivor 1, the TIMEOUT gap in a freeze cycle
 ---------------------------------------------
@@ -64,13 +67,14 @@ Without a waiting TIMEOUT beat the RTL takes the same fill beat in cycle
 6,076, because ``ev_ready`` is formed without the freeze and the third skid
 entry takes the beat. The mutant therefore behaves as if no beat waited, and
 the TIMEOUT beat enters DEC after the skid has run empty behind the freeze's
-hold, with the extra fill beat ahead of it. The interface leaves that point free (*Bushtit-SBR
-interface*, Order is free in these cases). It gives no rate under contention,
-and an ORET freeze comes from level bank contention. The rule that the mutant
-breaks is the one in *Bushtit-SBR block specification*, TIMEOUT beat
-insertion: a dropped cycle that DEC cannot use is lost, and the ingress drops
-the next one. A check at the ports can only apply it when it knows the cycle
-in which the sweep found the entry, and the interface does not fix that cycle.
+hold, with the extra fill beat ahead of it. The interface leaves that point
+free (*Bushtit-SBR interface*, Order is free in these cases). It gives no rate
+under contention, and an ORET freeze comes from level bank contention. The
+rule that the mutant breaks is in *Bushtit-SBR block specification*, TIMEOUT
+beat insertion, where a dropped cycle that DEC cannot use is lost and the
+ingress drops the next one. A check at the ports can only apply it when it
+knows the cycle in which the sweep found the entry, and the interface does not
+fix that cycle.
 
 Survivor 97, the sweep of journal bank 1 in a freeze cycle
 ----------------------------------------------------------
@@ -93,42 +97,70 @@ other five runs          0                              unchanged
 ======================== ============================== =========================
 
 Every run passes on the mutant. So do ``random``, ``holds`` and
-``timeout_load`` with seeds 11 to 16, and the sixteen stress runs. The
+``timeout_load`` with seeds 11 to 16, and the first set of stress runs. The
 sweep takes a later cycle, and TIMEOUT beats leave at other times and at other
 points among the events. At worst a bank that is idle only in freeze cycles
 waits for its guaranteed sweep, 40 cycles for bank 1, and the event held for
 it loses one cycle, which the interface allows. Such a bank still gets a sweep
 read well within the 64 cycles that the timeout bound of *Bushtit-SBR
 interface*, Pending fills and timeouts, rests on, so we expect no deadline to
-be missed. This is an argument from the design and is not proved. Killing the mutant needs a reference of the sweep schedule, which
-the interface leaves to the block.
+be missed. This is an argument from the design and is not proved. Killing the
+mutant needs a reference of the sweep schedule, which the interface leaves to
+the block.
 
 Survivor 94, a forced sweep with a full buffer
 ----------------------------------------------
 
 The mutant lets a forced sweep of journal bank 0 go ahead of a full
-posted-write buffer. No run reaches it. In the twelve runs journal bank 0 was
-forced in 1,062 cycles (66 in ``directed_c``, 996 in ``timeout_load``), never
-with a full buffer. Its buffer was full in three cycles of the twelve runs,
-all in ``timeout_load`` and each six to eight cycles after a sweep read, while
-the bank is starved only 36 cycles after one. None of the sixteen stress
-runs reached it either, although one of them filled the buffer in 17
-cycles. They sent fill beats into order banks 0 and 1 with one and two fills,
-modifies of orders in journal banks 0 and 1 at one level bank (up to 2,998
-freeze cycles in a run), and random mixes of both.
+posted-write buffer. No run of the bench reaches it, but a stress run does. In
+the twelve runs journal bank 0 was forced in 1,062 cycles (66 in
+``directed_c``, 996 in ``timeout_load``), never with a full buffer. Its buffer
+was full in three cycles of the twelve runs, all in ``timeout_load`` and each
+six to eight cycles after a sweep read, while the bank is starved only 36
+cycles after one.
 
-If the condition were reached, the sweep read would take a cycle in which the
-RTL drains the buffer. A write to a new row arriving in that cycle would find
-both entries taken and be lost, and the model compare of the bench would then
-fail. Without such a write only the sweep moves one cycle earlier. The
-proof over the bank port alone gives a counterexample in five steps
-(``bank_port-forced-sweep-full``), with writes arriving in three adjacent
-cycles. No run, stress runs included, sent writes to one journal bank in
-adjacent cycles, since the issue stage holds adjacent events on one journal
-bank (*Bushtit-SBR interface*, Throughput, contention and latency). Whether the
-block can reach the condition is therefore open. It would take a proof over
-the issue stage, the journal bank and the rollback sequencer together, which
-we have not written.
+We expected a full buffer at the start of starvation to need a frozen read of
+the bank just before it. The second stress set therefore keeps journal bank 0
+busy with fill beats into order banks 0 and 1, one every second cycle, while
+30% to 100% of 1,536 pending entries in journal banks 1 to 3 expire at once
+(``TIMEOUT`` written to 1). Their TIMEOUT beats enter in the pacing cycles
+and restore levels in the level bank of the fills, so the block freezes in
+1,058 to 2,873 cycles of a run. We ran it with 600 seeds on the RTL and on the
+mutant.
+
+===================================================== ========= =========
+600 stress runs                                       RTL       mutant
+===================================================== ========= =========
+runs with a forced sweep and a full buffer            90        90
+runs that reach the mutant's condition                7         7
+runs that pass                                        599       599
+===================================================== ========= =========
+
+The one failing seed fails on both copies alike, with two fill events at 12
+cycles, so the mutant has no part in it. The scratch test checks latency
+without the guaranteed-sweep rule of the bench. In all seven runs the
+condition comes in a freeze cycle at the first cycle of starvation, with no
+read in progress and an event of the bank waiting at DEC. The buffer drains
+one entry in that cycle, so the mutant's sweep read finds one entry, and no
+write arrives in it. The runs end 2 to 13 cycles apart, and two of them give
+two TIMEOUT beats fewer, which the interface allows.
+
+The mutant would lose a write only when a write to a new row arrives while
+its sweep read holds the macro with both entries taken. In the cases above
+that needs writes to journal bank 0 in adjacent cycles, or events issued to
+it in adjacent cycles, and the issue stage holds adjacent events on one
+journal bank (*Bushtit-SBR interface*, Throughput, contention and latency). No
+run, stress runs included, sent writes to one journal bank in adjacent
+cycles. This is an argument and not a proof. The proof over the bank port
+alone gives a counterexample in five steps (``bank_port-forced-sweep-full``),
+with writes in three adjacent cycles, and a proof over the issue stage, the
+journal bank and the rollback sequencer together has not been written.
+
+The stress also showed a thin margin in the RTL itself. A forced sweep is
+started on the registered buffer state, so it can start with one entry while a
+write arrives, and the buffer is then full during the sweep read (cycle 8,576
+of a stress run with seed 361). A second write in the next cycle would
+overflow it, and none can come while writes to one bank stay two cycles apart.
 
 Results
 -------
@@ -136,8 +168,8 @@ Results
 ============================================ ============ ============
 Testbench                                    All          Control
 ============================================ ============ ============
-before this pass (main 1521090)              28 of 30     17 of 20
-after this pass                              28 of 30     17 of 20
+before this pass (main 1521090, 633 s)       28 of 30     17 of 20
+after the merge of main d890f2b (700 s)      28 of 30     17 of 20
 ============================================ ============ ============
 
 ``make test SIGNOFF_JOBS=2`` passes, with design 14 of 14 items in 6 s and
@@ -150,6 +182,7 @@ Open
 - Survivor 1 and survivor 97 are not equivalent, but each stays within the
   freedom that the interface gives the block. Only a cycle-exact reference of
   the sweep and of the ingress gap could catch them.
-- Survivor 94 is neither reached nor proved unreachable.
+- Survivor 94 is reached in stress runs outside the bench with a timing
+  effect only. That it can never lose a write is argued, not proved.
 - The bench already has twelve runs, the most that ``signoff`` takes, so a
   future directed case must go into one of them.
