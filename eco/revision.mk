@@ -5,7 +5,7 @@ ECO_LIBERTY = $(ASAP7)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* $(ASAP7)/lib/N
 ECO_TCL = $(BACKEND_TCL) flow/libraries.tcl
 ECO_SIM = $(SIM_MODELS) $(MACRO_MODELS)
 
-.PHONY: eco1 eco2 eco-count-fails
+.PHONY: eco1 eco2 eco-count-fails eco-select-fails
 
 # One revision: name, previous revision's build folder, previous revision's netlist, chains file and
 # make target. An empty target, as in 'make eco1 ECO1_AFTER=', patches a previous revision built
@@ -17,7 +17,7 @@ $(1)_NETLIST = build/$(1)/flow/results/asap7/sbr/base/1_2_yosys.v
 $(1)_FINAL = build/$(1)/flow/stages/8_final
 $(1)_CHAINS = build/$(1)/flow/stages/8_eco.chains
 
-.PHONY: $(1)-synth $(1)-synth-stage $(1)-patch $(1)-route $(1)-final $(1)-gds $(1)-checks $(1)-scan-shift-check $(1)-x-check
+.PHONY: $(1)-synth $(1)-synth-stage $(1)-synth-variants $(1)-patch $(1)-route $(1)-final $(1)-gds $(1)-checks $(1)-scan-shift-check $(1)-x-check
 .PHONY: $(1)-latency-check $(1)-count
 
 # SYNTHESIS
@@ -27,7 +27,7 @@ $(1)_FILES = $$(if $$(wildcard build/$(1)/design.json),$$(shell python3 -c 'impo
 	print(" ".join(json.load(open(sys.argv[1]))["files"]))' build/$(1)/design.json))
 
 $(1)-synth: $(1)-src
-	$$(MAKE) --no-print-directory $(1)-synth-stage
+	$$(MAKE) --no-print-directory $(1)-synth-stage $(1)-synth-variants
 
 # The thread count goes by the environment, so that it stays out of the stage hash.
 $(1)-synth-stage: export NUM_CORES = $$(FLOW_THREADS)
@@ -39,11 +39,32 @@ $(1)-synth-stage:
 		-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
 			$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' synth"
 
+# SELECT AND COFACTOR
+# Where eco/$(1) has select.ys and cofactor.ys, the patched RTL is synthesised twice more, each time with
+# that file's edit of the flattened netlist ahead of mapping: the select net brought out to a port, and the
+# select tied to 1. The patch then puts a mux in front of each changed endpoint's own net where it can.
+$(1)_VARIANTS = $$(if $$(wildcard eco/$(1)/select.ys),select cofactor)
+$(1)_VARIANT_NETLISTS = $$(foreach variant,$$($(1)_VARIANTS),build/$(1)/$$(variant)/results/asap7/sbr/base/1_2_yosys.v)
+
+$(1)-synth-variants: export NUM_CORES = $$(FLOW_THREADS)
+$(1)-synth-variants:
+	for variant in $$($(1)_VARIANTS); do \
+		$$(RUN_STAGE) --name $(1)-$$$$variant --stamp build/$(1)/$$$$variant/synth.hash \
+			--log build/$(1)/$$$$variant/synth.log \
+			--inputs build/$(1)/design.json flow/config.mk constraints/sbr_func.sdc flow/eco_synth.tcl \
+				eco/$(1)/$$$$variant.ys $$($(1)_FILES) \
+			--outputs build/$(1)/$$$$variant/results/asap7/sbr/base/1_2_yosys.v \
+			-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$$$variant VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
+				SBR_SYNTH_EDIT=$$(CURDIR)/eco/$(1)/$$$$variant.ys $$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$$$variant \
+				VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' SYNTH_SCRIPT=$$(CURDIR)/flow/eco_synth.tcl synth" \
+			|| exit 1; \
+	done
+
 # NETLIST EDIT, PLACEMENT AND GLOBAL ROUTE
 $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_patch.hash --log $$($(1)_BUILD)/logs/8_patch.log \
 		--inputs $(2)/stages/8_final.odb $(2)/stages/8_final.spef $(3) $$($(1)_NETLIST) $(4) eco/$(1)/registers.txt \
-			build/$(1)/design.json \
+			build/$(1)/design.json $$($(1)_VARIANT_NETLISTS) \
 			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
 			scripts/scan_shift_check.sv $$(ECO_SIM) \
 		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
@@ -51,6 +72,7 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
 			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
 			SBR_ECO_REGISTERS=eco/$(1)/registers.txt SBR_ECO_DESIGN=build/$(1)/design.json \
+			SBR_ECO_SELECT=$$(word 1,$$($(1)_VARIANT_NETLISTS)) SBR_ECO_COFACTOR=$$(word 2,$$($(1)_VARIANT_NETLISTS)) \
 			$$(BACKEND_OPENROAD) flow/eco_patch.tcl
 
 # DETAILED ROUTE
@@ -130,3 +152,22 @@ eco-count-fails:
 	! python3 scripts/eco_count.py tests/cases/eco_count_start.def tests/cases/eco_count_bad.def \
 		> build/eco/eco_count_bad.log 2>&1
 	grep -q '^FAIL eco_count: 260 cells added' build/eco/eco_count_bad.log
+
+# A mux in front of an endpoint must be proved: the wrong cofactor in tests/cases/eco_select must leave the
+# endpoint to be copied whole, and the right one must give the mux.
+ECO_SELECT_CASE = tests/cases/eco_select
+ECO_SELECT_RUN = python3 scripts/eco_cone.py --liberty $(ECO_LIBERTY) --new $(ECO_SELECT_CASE)/new.v \
+	--base $(ECO_SELECT_CASE)/base.v --design $(ECO_SELECT_CASE)/design.json \
+	--database $(ECO_SELECT_CASE)/database.txt --expected $(ECO_SELECT_CASE)/registers.txt --tag eco \
+	--select $(ECO_SELECT_CASE)/select.v
+
+eco-select-fails:
+	mkdir -p build/eco
+	$(ECO_SELECT_RUN) --patch build/eco/eco_select_bad.txt \
+		--cofactor $(ECO_SELECT_CASE)/cofactor_bad.ys $(ECO_SELECT_CASE)/cofactor_bad.v > build/eco/eco_select_bad.log 2>&1
+	grep -q '^  r is copied whole' build/eco/eco_select_bad.log
+	! grep -q 'proved as a mux' build/eco/eco_select_bad.log
+	$(ECO_SELECT_RUN) --patch build/eco/eco_select_good.txt \
+		--cofactor $(ECO_SELECT_CASE)/cofactor_good.ys $(ECO_SELECT_CASE)/cofactor_good.v > build/eco/eco_select_good.log 2>&1
+	grep -q '^select sel: 1 changed endpoints proved as a mux' build/eco/eco_select_good.log
+	@echo "eco_cone took the mux on the right cofactor only"

@@ -82,9 +82,13 @@ dump_database $report_dir/8_patch_start.txt
 
 # CHANGED CONES
 set patch_file $report_dir/8_patch.txt
+set variants {}
+if {[info exists ::env(SBR_ECO_SELECT)] && $::env(SBR_ECO_SELECT) ne ""} {
+    set variants [list --select $::env(SBR_ECO_SELECT) --cofactor $::env(SBR_ECO_COFACTOR)]
+}
 if {![cone_script --base $::env(SBR_ECO_BASE) --design $::env(SBR_ECO_DESIGN) \
         --database $report_dir/8_patch_start.txt --expected $::env(SBR_ECO_REGISTERS) --tag $tag \
-        --patch $patch_file]} {
+        --patch $patch_file {*}$variants]} {
     utl::error FLW 802 "the cone comparison failed"
 }
 

@@ -14,6 +14,10 @@ import tempfile
 LANES = 1024                            # random patterns in a signature
 CANDIDATES = 8                          # database nets tried for each new function
 INVERTER = "INVx1_ASAP7_75t_R"
+SELECT_MUX = "AO22x1_ASAP7_75t_R"        # select * cofactor + !select * old
+SELECT_AND = "AND2x2_ASAP7_75t_R"
+SELECT_OR = "OR2x2_ASAP7_75t_R"
+MUX_TABLE = sum(1 << row for row in range(8) if (row & 1 and row >> 1 & 1) or (not row & 1 and row >> 2 & 1))
 
 
 def fail(message):
@@ -656,6 +660,20 @@ def merge_aliases(netlist, keys_table, cells, aliases, present, simulator):
     return aliases, keys_table.compute(netlist, aliases)
 
 
+def endpoint_nets(netlist, keys_table, aliases):
+    """Endpoint name -> net, as endpoints() names them."""
+    nets = {}
+    for instance, master in netlist.instances.items():
+        if keys_table.is_register(master) and instance not in aliases:
+            nets[register_name(instance)] = netlist.pins[instance]["D"]
+        elif keys_table.is_gate(master) or keys_table.is_macro(master):
+            for pin, net in netlist.pins.get(instance, {}).items():
+                nets[f"{instance}/{pin}"] = net
+    for port, net in netlist.outputs.items():
+        nets[port] = net
+    return nets
+
+
 def is_register_point(name, netlist):
     return "/" not in name and name not in netlist.outputs
 
@@ -805,6 +823,54 @@ class Patch:
         self.added = {}
         self.reused = 0
         self.count = 0
+        self.sources = {}               # cells added, by the netlist that they come from
+        self.select_netlist = None
+
+    def complement(self, key, net):
+        inverse_key = self.keys.make(("gate", 1, 0b01, (key,)))
+        return inverse_key, self.made.get(inverse_key) or self.inverter(inverse_key, net)
+
+    def select_mux(self, select, cofactor, old_net, near):
+        """old_net behind a select: the cofactor where the select is 1. A constant cofactor takes an AND or an
+        OR gate instead of the mux."""
+        literals, keys = select
+        key = None
+        for net, negated in literals:
+            term_key = keys[net]
+            term = self.net_for(net, keys, near, self.select_netlist)
+            if negated:
+                term_key, term = self.complement(term_key, term)
+            if key is None:
+                key, select_net = term_key, term
+                continue
+            key = self.keys.make(("gate", 2, 0b1000, (key, term_key)))
+            if key not in self.made:
+                self.made[key] = self.gate(SELECT_AND, {"A": select_net, "B": term})
+            select_net = self.made[key]
+        if cofactor[0] == "const":
+            node = cofactor
+        else:
+            cofactor_netlist, cofactor_keys, cofactor_net = cofactor
+            node = self.keys.nodes[cofactor_keys[cofactor_net]]
+        if node == ("const", 1):
+            return self.gate(SELECT_OR, {"A": select_net, "B": old_net})
+        _, inverse = self.complement(key, select_net)
+        if node == ("const", 0):
+            return self.gate(SELECT_AND, {"A": inverse, "B": old_net})
+        value = self.net_for(cofactor_net, cofactor_keys, near, cofactor_netlist)
+        return self.gate(SELECT_MUX, {"A1": select_net, "A2": value, "B1": inverse, "B2": old_net})
+
+    def gate(self, master, inputs):
+        name = self.fresh("cell")
+        output = self.fresh("net")
+        self.emit("cell", name, master)
+        self.emit("net", output)
+        self.emit("connect", name, "Y", output)
+        for pin, net in inputs.items():
+            self.emit("connect", name, pin, net)
+        self.added[master] = self.added.get(master, 0) + 1
+        self.sources["mux"] = self.sources.get("mux", 0) + 1
+        return output
 
     def index(self, database_keys):
         for net, key in database_keys.items():
@@ -842,11 +908,13 @@ class Patch:
         self.emit("connect", name, "Y", output)
         self.emit("connect", name, "A", source)
         self.added[INVERTER] = self.added.get(INVERTER, 0) + 1
+        self.sources["inverter"] = self.sources.get("inverter", 0) + 1
         return output
 
-    def net_for(self, net, new_keys, near):
+    def net_for(self, net, new_keys, near, source=None):
         """A database net for the new netlist's net: found by key, or built from its driver. Delay mapping
         duplicates logic, so a function that the patch has built once is built only once."""
+        source = source or self.new
         key = new_keys[net]
         if key in self.made:
             return self.made[key]
@@ -863,10 +931,10 @@ class Patch:
                 self.made[key] = built
                 return built
             return self.inverter(key, built)
-        instance, pin = self.new.driver.get(net, (None, None))
+        instance, pin = source.driver.get(net, (None, None))
         if instance is None or instance == "":
             fail(f"{net} of the new netlist has no counterpart in the database")
-        master = self.new.instances[instance]
+        master = source.instances[instance]
         if self.keys.is_register(master):
             name = register_name(instance)
             if name not in self.new_registers:
@@ -878,7 +946,7 @@ class Patch:
         if cell is None or cell.sequential:
             fail(f"{instance} ({master}) of the new netlist has no counterpart in the database")
         if cell.tables.get(pin) == 0b10 and len(cell.inputs) == 1:
-            result = self.net_for(self.new.pins[instance][cell.inputs[0]], new_keys, near)
+            result = self.net_for(source.pins[instance][cell.inputs[0]], new_keys, near, source)
             self.made[key] = result
             return result
         name = self.fresh("cell")
@@ -887,13 +955,14 @@ class Patch:
         self.emit("cell", name, master)
         self.emit("net", output)
         self.added[master] = self.added.get(master, 0) + 1
+        self.sources[source.label] = self.sources.get(source.label, 0) + 1
         for other_pin in cell.outputs:
-            if other_pin != pin and self.new.pins[instance].get(other_pin) in self.new.loads:
+            if other_pin != pin and source.pins[instance].get(other_pin) in source.loads:
                 fail(f"{instance} drives several outputs, which this script does not copy")
         self.emit("connect", name, pin, output)
         for input_pin in cell.inputs:
-            source = self.net_for(self.new.pins[instance][input_pin], new_keys, near)
-            self.emit("connect", name, input_pin, source)
+            input_net = self.net_for(source.pins[instance][input_pin], new_keys, near, source)
+            self.emit("connect", name, input_pin, input_net)
         if node is not None:
             self.made_class.setdefault(node, (output, polarity))
         return output
@@ -963,9 +1032,14 @@ def main():
     parser.add_argument("--expected")
     parser.add_argument("--tag")
     parser.add_argument("--patch")
+    parser.add_argument("--select", help="the new RTL synthesised with the select net as an extra output")
+    parser.add_argument("--cofactor", nargs=2, action="append", metavar=("SCRIPT", "NETLIST"),
+                        help="the new RTL synthesised with the edit SCRIPT, whose '# select' lines name its selects")
     args = parser.parse_args()
     if not args.check and not (args.base and args.design and args.expected and args.tag and args.patch):
         parser.error("a patch needs --base, --design, --expected, --tag and --patch")
+    if bool(args.select) != bool(args.cofactor):
+        parser.error("--select and --cofactor go together")
 
     paths = [path for pattern in args.liberty for path in sorted(glob.glob(pattern))]
     if not paths:
@@ -1084,15 +1158,89 @@ def main():
         fail(f"{len(unexplained)} changes not in {args.expected}, {len(missing)} of its entries unchanged")
     print(f"{len(hit)} entries of {args.expected} changed, {len(removed_by_synthesis)} removed by synthesis")
 
+    # SELECTED CHANGES
+    # Where the change selects new logic in place of the old, an endpoint can keep its database net behind a
+    # mux: select ? cofactor : old. The selects come from a synthesis of the new RTL with them brought out to
+    # ports, and each cofactor from one with its select's wires tied, as its script lists them. A select is
+    # a product of those ports. An endpoint takes the first mux that is proved equal to the new netlist, and
+    # any other is copied whole.
+    database_points, _ = endpoints(database, database_keys, cells, table, database_aliases)
+    muxed = {}
+    if args.select:
+        select = read_verilog(args.select, "select", cells)
+        select_aliases, select_keys = merge_aliases(select, table, cells, anonymous_aliases(select, table),
+                                                    new_names, simulator)
+        ports = set(select.outputs) - set(new.outputs)
+        forms = {}
+        for script, path in args.cofactor:
+            products = []
+            with open(script) as handle:
+                for line in handle:
+                    if line.startswith("# select "):
+                        products.append(tuple(line.split()[2:]))
+            if not products:
+                fail(f"{script} names no select")
+            cofactor = read_verilog(path, "cofactor", cells)
+            cofactor_aliases, cofactor_keys = merge_aliases(cofactor, table, cells,
+                                                            anonymous_aliases(cofactor, table), new_names, simulator)
+            cofactor_points, _ = endpoints(cofactor, cofactor_keys, cells, table, cofactor_aliases)
+            cofactor_nets = endpoint_nets(cofactor, table, cofactor_aliases)
+            for product in products:
+                literals = []
+                for literal in product:
+                    port = literal.lstrip("!")
+                    if port not in ports:
+                        fail(f"{script}: select {port} is no port of {args.select} beside the new netlist's")
+                    literals.append((select.outputs[port], literal.startswith("!")))
+                key = None
+                for net, negated in literals:
+                    term = select_keys[net]
+                    if negated:
+                        term = table.make(("gate", 1, 0b01, (term,)))
+                    key = term if key is None else table.make(("gate", 2, 0b1000, (key, term)))
+                # Synthesis removes a register whose cofactor is a constant, so both constants are tried for it.
+                for name in changed:
+                    if name in new_registers or name not in database_points:
+                        continue
+                    if name in cofactor_points:
+                        values = [(cofactor_points[name], (cofactor, cofactor_keys, cofactor_nets[name]))]
+                    elif is_register_point(name, new):
+                        values = [(table.make(("const", value)), ("const", value)) for value in (0, 1)]
+                    else:
+                        continue
+                    for value_key, value in values:
+                        form = table.make(("gate", 3, MUX_TABLE, (key, value_key, database_points[name])))
+                        forms.setdefault(name, []).append((form, (literals, select_keys), value, " & ".join(product)))
+        pairs = [(form, new_points[name]) for name in sorted(forms) for form, _, _, _ in forms[name]]
+        proved = prove_pairs(table, pairs, "select")
+        taken = {}
+        for name in sorted(forms):
+            for form, product, cofactor, label in forms[name]:
+                if proved.get((form, new_points[name])) is True:
+                    muxed[name] = (product, cofactor)
+                    taken[label] = taken.get(label, 0) + 1
+                    break
+        for label, count in taken.items():
+            print(f"select {label}: {count} changed endpoints proved as a mux in front of their database nets")
+        for name in changed:
+            if name not in muxed:
+                print(f"  {name} is copied whole")
+
     # FUNCTIONS THAT THE DATABASE ALREADY HAS
     # A function of the changed cones that the database holds under another structure is found by SAT
     # sweeping the changed cones together with the database's own cones of the same endpoints, and with
     # database nets of the same random signature from anywhere else.
     patch = Patch(args.tag, base, new, database, table, cells)
     patch.index(database_keys)
+    if muxed:
+        patch.select_netlist = select
     found_before = len(patch.found)
     cone = set()
-    stack = [new_points[name] for name in changed]
+    stack = [new_points[name] for name in changed if name not in muxed]
+    for (literals, keys), value in muxed.values():
+        stack += [keys[net] for net, _ in literals]
+        if value[0] != "const":
+            stack.append(value[1][value[2]])
     while stack:
         key = stack.pop()
         if key in cone or key in patch.found:
@@ -1102,7 +1250,6 @@ def main():
         if node[0] == "gate":
             stack.extend(node[3])
     unmatched = {key for key in cone if table.nodes[key][0] == "gate"}
-    database_points, _ = endpoints(database, database_keys, cells, table, database_aliases)
     neighbours = set()
     stack = [database_points[name] for name in changed if name in database_points]
     while stack:
@@ -1198,13 +1345,18 @@ def main():
                 instance = register_instances[name]
                 target = (database.raw[instance], "D")
                 near = database.location.get(instance)
-        net = patch.net_for(source_net, new_keys, near)
+        if name in muxed:
+            old_net = database.raw[database.pins[clean(target[0])][target[1]]]
+            net = patch.select_mux(*muxed[name], old_net, near)
+        else:
+            net = patch.net_for(source_net, new_keys, near)
         patch.emit("reconnect", target[0], target[1], net)
 
     with open(args.patch, "w") as handle:
         handle.write("\n".join(patch.lines) + "\n")
     cells_added = sum(patch.added.values())
     print(f"patch: {cells_added} cells to add, {patch.reused} database nets reused, {len(changed)} pins reconnected")
+    print("  by source: " + ", ".join(f"{count} {label}" for label, count in sorted(patch.sources.items())))
     for master in sorted(patch.added):
         print(f"  {patch.added[master]:4d} {master}")
     print(f"ECO CONE PASS: {len(changed)} endpoints, as listed in {args.expected}")

@@ -1,0 +1,4 @@
+# select g_lane[0].u_lane.u_journal_match.partial
+# select jm_partial
+connect -set \g_lane[0].u_lane.u_journal_match.partial 1'b1
+connect -set \g_lane[0].u_lane.u_journal_match.price_kept 1'b1
