@@ -39,32 +39,32 @@ $(1)-synth-stage:
 		-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
 			$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' synth"
 
-# SELECT AND COFACTOR
-# Where eco/$(1) has select.ys and cofactor.ys, the patched RTL is synthesised twice more, each time with
-# that file's edit of the flattened netlist ahead of mapping: the select net brought out to a port, and the
-# select tied to 1. The patch then puts a mux in front of each changed endpoint's own net where it can.
-$(1)_VARIANTS = $$(if $$(wildcard eco/$(1)/select.ys),select cofactor)
+# SELECTS AND COFACTORS
+# Where eco/$(1) has select.ys and cofactor*.ys, the patched RTL is synthesised once more for each, with that
+# file's edit of the flattened netlist ahead of mapping: the selects brought out to ports, or a select's
+# wires tied. The patch then puts a mux in front of each changed endpoint's own net where it can.
+$(1)_COFACTORS = $$(basename $$(notdir $$(sort $$(wildcard eco/$(1)/cofactor*.ys))))
+$(1)_VARIANTS = $$(if $$(wildcard eco/$(1)/select.ys),select $$($(1)_COFACTORS))
 $(1)_VARIANT_NETLISTS = $$(foreach variant,$$($(1)_VARIANTS),build/$(1)/$$(variant)/results/asap7/sbr/base/1_2_yosys.v)
 
-$(1)-synth-variants: export NUM_CORES = $$(FLOW_THREADS)
 $(1)-synth-variants:
-	for variant in $$($(1)_VARIANTS); do \
-		$$(RUN_STAGE) --name $(1)-$$$$variant --stamp build/$(1)/$$$$variant/synth.hash \
-			--log build/$(1)/$$$$variant/synth.log \
-			--inputs build/$(1)/design.json flow/config.mk constraints/sbr_func.sdc flow/eco_synth.tcl \
-				eco/$(1)/$$$$variant.ys $$($(1)_FILES) \
-			--outputs build/$(1)/$$$$variant/results/asap7/sbr/base/1_2_yosys.v \
-			-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$$$variant VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
-				SBR_SYNTH_EDIT=$$(CURDIR)/eco/$(1)/$$$$variant.ys $$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$$$variant \
-				VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' SYNTH_SCRIPT=$$(CURDIR)/flow/eco_synth.tcl synth" \
-			|| exit 1; \
-	done
+	$$(MAKE) --no-print-directory -j $$(ECO_VARIANT_JOBS) $$(addprefix $(1)-variant-,$$($(1)_VARIANTS))
+
+$(1)-variant-%: export NUM_CORES = 1
+$(1)-variant-%:
+	$$(RUN_STAGE) --name $(1)-$$* --stamp build/$(1)/$$*/synth.hash --log build/$(1)/$$*/synth.log \
+		--inputs build/$(1)/design.json flow/config.mk constraints/sbr_func.sdc flow/eco_synth.tcl eco/$(1)/$$*.ys \
+			$$($(1)_FILES) \
+		--outputs build/$(1)/$$*/results/asap7/sbr/base/1_2_yosys.v \
+		-- sh -c "$$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$* VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' clean_synth && \
+			SBR_SYNTH_EDIT=$$(CURDIR)/eco/$(1)/$$*.ys $$(ORFS_ECO) WORK_HOME=$$(CURDIR)/build/$(1)/$$* \
+			VERILOG_FILES='$$(addprefix $$(CURDIR)/,$$($(1)_FILES))' SYNTH_SCRIPT=$$(CURDIR)/flow/eco_synth.tcl synth"
 
 # NETLIST EDIT, PLACEMENT AND GLOBAL ROUTE
 $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 	$$(RUN_STAGE) --name $(1)-patch --stamp $$($(1)_STAGES)/8_patch.hash --log $$($(1)_BUILD)/logs/8_patch.log \
 		--inputs $(2)/stages/8_final.odb $(2)/stages/8_final.spef $(3) $$($(1)_NETLIST) $(4) eco/$(1)/registers.txt \
-			build/$(1)/design.json $$($(1)_VARIANT_NETLISTS) \
+			build/$(1)/design.json $$($(1)_VARIANT_NETLISTS) $$(wildcard eco/$(1)/*.ys) \
 			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
 			scripts/scan_shift_check.sv $$(ECO_SIM) \
 		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
@@ -72,7 +72,8 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
 			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
 			SBR_ECO_REGISTERS=eco/$(1)/registers.txt SBR_ECO_DESIGN=build/$(1)/design.json \
-			SBR_ECO_SELECT=$$(word 1,$$($(1)_VARIANT_NETLISTS)) SBR_ECO_COFACTOR=$$(word 2,$$($(1)_VARIANT_NETLISTS)) \
+			SBR_ECO_SELECT="$$(word 1,$$($(1)_VARIANT_NETLISTS))" \
+			SBR_ECO_COFACTORS="$$(foreach variant,$$($(1)_COFACTORS),eco/$(1)/$$(variant).ys build/$(1)/$$(variant)/results/asap7/sbr/base/1_2_yosys.v)" \
 			$$(BACKEND_OPENROAD) flow/eco_patch.tcl
 
 # DETAILED ROUTE
@@ -138,6 +139,9 @@ endef
 # The synthesis of a revision runs as the base's, in its own work folder.
 ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DONT_USE_CELLS='$(SYNTH_DONT_USE)' $(ORFS_ARGS)
+
+# Each variant synthesis is one ABC process.
+ECO_VARIANT_JOBS = 3
 
 ECO1_AFTER ?= final
 ECO2_AFTER ?= eco1-final

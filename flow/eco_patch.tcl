@@ -84,7 +84,10 @@ dump_database $report_dir/8_patch_start.txt
 set patch_file $report_dir/8_patch.txt
 set variants {}
 if {[info exists ::env(SBR_ECO_SELECT)] && $::env(SBR_ECO_SELECT) ne ""} {
-    set variants [list --select $::env(SBR_ECO_SELECT) --cofactor $::env(SBR_ECO_COFACTOR)]
+    set variants [list --select $::env(SBR_ECO_SELECT)]
+    foreach {script netlist} $::env(SBR_ECO_COFACTORS) {
+        lappend variants --cofactor $script $netlist
+    }
 }
 if {![cone_script --base $::env(SBR_ECO_BASE) --design $::env(SBR_ECO_DESIGN) \
         --database $report_dir/8_patch_start.txt --expected $::env(SBR_ECO_REGISTERS) --tag $tag \

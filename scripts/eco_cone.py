@@ -1171,6 +1171,8 @@ def main():
         select_aliases, select_keys = merge_aliases(select, table, cells, anonymous_aliases(select, table),
                                                     new_names, simulator)
         ports = set(select.outputs) - set(new.outputs)
+        # A constant cofactor, then one that the database already holds, then the narrowest select.
+        held = set(database_keys.values())
         forms = {}
         for script, path in args.cofactor:
             products = []
@@ -1210,12 +1212,14 @@ def main():
                         continue
                     for value_key, value in values:
                         form = table.make(("gate", 3, MUX_TABLE, (key, value_key, database_points[name])))
-                        forms.setdefault(name, []).append((form, (literals, select_keys), value, " & ".join(product)))
-        pairs = [(form, new_points[name]) for name in sorted(forms) for form, _, _, _ in forms[name]]
+                        rank = (value[0] != "const", value_key not in held, -len(literals))
+                        forms.setdefault(name, []).append(
+                            (rank, form, (literals, select_keys), value, " & ".join(product)))
+        pairs = [(form, new_points[name]) for name in sorted(forms) for _, form, _, _, _ in forms[name]]
         proved = prove_pairs(table, pairs, "select")
         taken = {}
         for name in sorted(forms):
-            for form, product, cofactor, label in forms[name]:
+            for _, form, product, cofactor, label in sorted(forms[name], key=lambda item: item[0]):
                 if proved.get((form, new_points[name])) is True:
                     muxed[name] = (product, cofactor)
                     taken[label] = taken.get(label, 0) + 1

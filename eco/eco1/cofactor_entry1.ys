@@ -1,4 +1,4 @@
-# select g_lane[0].u_lane.u_journal_match.partial g_lane[0].u_lane.u_journal_match.entry
+# select g_lane[0].u_lane.u_journal_match.partial g_lane[0].u_lane.action_q[5] g_lane[0].u_lane.action_q[3] !g_lane[0].u_lane.jm_moved g_lane[0].u_lane.u_journal_match.entry
 connect -set \g_lane[0].u_lane.u_journal_match.partial 1'b1
 connect -set \g_lane[0].u_lane.u_journal_match.price_kept 1'b1
 connect -set \g_lane[0].u_lane.u_journal_match.entry 1'b1
