@@ -429,3 +429,13 @@ named in the last column.
      - 0 router markers, drc passes in 149 windows
      - 68,973 (cells 52%)
      - 2026-12-24-sixth-pass.rst
+   * - eco1-patch-s (ECO 1 on the route-g database)
+     - ECO 1 patch stage, placed and globally routed, not detail-routed
+     - 536 added, 0 removed, 0 moved
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-24-eco-small.rst

@@ -44,7 +44,7 @@ every timing figure that involves a macro is an estimate.
 | routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck ran | runs: route-g |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
-| ECO 1 and ECO 2 | at most 250 instances added or moved each | not applied to the routed database yet | |
+| ECO 1 and ECO 2 | at most 250 instances added or moved each | ECO 1: 536 cells added, 0 moved at the patch stage, ECO CHECK passes, not routed; ECO 2: 36 cells from its cone script alone | runs: eco1-patch-s |
 
 
 ## Status
@@ -84,6 +84,10 @@ Open:
   gated registers are up to 58 ps late behind their gates.
 - The ECO revisions (eco1, eco2), their sign-off and the hand-off views are
   not yet built from this base.
+- ECO 1's patch adds 536 cells against the specification's 250 (record
+  2026-12-24-eco-small). It keeps every base cell and puts a proved mux in
+  front of each changed endpoint, but the partial flag's two 20-bit compares
+  and the register polarities put the floor of that form near 250.
 - Two mutant survivors remain without a test or proof (`sbr_ingress.sv` line
   189, `sbr_bank_port.sv` lines 70 and 81), and CI takes about 25 minutes
   against the 20-minute aim.
@@ -116,6 +120,7 @@ The project needs these installed tools:
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
 | `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed cones patched into the previous revision's final database, and only the changed nets routed again; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
+| `make eco-select-fails` | the patch of `tests/cases/eco_select`, whose wrong cofactor must leave its endpoint to be copied whole |
 | `make handoff`, `make handoff-base` (`-eco1`, `-eco2`) | the hand-off views of each revision in `build/handoff/`: GDS, abstract, netlists, scan chains, and SPEF, Liberty model and SDCs at SS, TT and FF, with the SDCs' port timing checked against the flow's |
 | `make pin-order-check`, `make pin-order-check-fails` | the revisions' abstracts agree pin for pin with the pin table of the integration notes, and two swapped pins fail |
 
