@@ -156,5 +156,8 @@ Not checked
 - The patch stage ran with 8 threads: ``flow/backend.mk`` sets ``SBR_THREADS``
   from ``BACKEND_THREADS``, so a thread count must be given as
   ``BACKEND_THREADS=3`` on make's command line.
+- The measured patch stage predates the one-site padding of new cells that
+  the patch stage now has. Padding changes where the cells are placed, not
+  what the patch contains, but the stage has not been run again with it.
 - The extra syntheses add six runs of about four minutes each to ``make
   eco1-synth`` (three at a time).
