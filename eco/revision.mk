@@ -67,7 +67,7 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 			build/$(1)/design.json $$($(1)_VARIANT_NETLISTS) $$(wildcard eco/$(1)/*.ys) \
 			$$(ECO_TCL) flow/eco_patch.tcl scripts/eco_cone.py $$(BACKEND_SDC) scripts/scan_shift_check.sh \
 			scripts/scan_shift_check.sv $$(ECO_SIM) \
-		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
+		--outputs $$($(1)_STAGES)/8_patch.odb $$($(1)_STAGES)/8_patch.nets $$($(1)_CHAINS) $$($(1)_BUILD)/reports/8_patch.txt \
 		--env FLOW_HOME \
 		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO=$(1) SBR_ECO_START=$(2)/stages/8_final \
 			SBR_ECO_BASE=$(3) SBR_ECO_NETLIST=$$($(1)_NETLIST) SBR_ECO_CHAINS=$(4) \
@@ -78,13 +78,15 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 
 # DETAILED ROUTE
 # The routed database and its markers are named as the base's ECO stage names them, so that the base's
-# final stage reads them unchanged.
+# final stage reads them unchanged. The changed nets are routed alone first, and the whole block again
+# from its guides if that route stops.
 $(1)-route: $(1)-patch
 	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
-		--inputs $$($(1)_STAGES)/8_patch.odb $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \
+		--inputs $$($(1)_STAGES)/8_patch.odb $$($(1)_STAGES)/8_patch.nets $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \
 		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt \
 		--env FLOW_HOME \
-		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/eco_route.tcl
+		-- sh -c "env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=changed $$(BACKEND_OPENROAD) flow/eco_route.tcl || \
+			env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=whole $$(BACKEND_OPENROAD) flow/eco_route.tcl"
 
 # FILL, VIEWS AND GDS
 $(1)-final: $(1)-route

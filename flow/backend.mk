@@ -58,20 +58,21 @@ droute: route
 		-- $(BACKEND_OPENROAD) flow/droute.tcl
 
 # ECO
-# Slew, setup by sizes and hold repaired on the extracted routed wires, and only the changed nets routed
-# again. The repair and the route are stages of their own, so that a failed route does not cost the
-# half hour of repair. A round with nothing to repair keeps the routed database.
+# Slew, setup by sizes and hold repaired on the extracted routed wires. The repair and the route are
+# stages of their own, so that a failed route does not cost the half hour of repair. The changes lie all
+# over the block, so the block is routed again whole from its guides. A round with nothing to repair
+# keeps the routed database.
 eco-place: droute
 	$(RUN_STAGE) --name eco-place --stamp $(FLOW_STAGES)/8_eco_place.hash --log $(FLOW_LOGS)/8_eco_place.log \
 		--inputs $(FLOW_STAGES)/8_route.odb $(BACKEND_TCL) flow/eco_extract.tcl flow/eco_droute.tcl flow/eco_repair.tcl $(BACKEND_SDC) \
-		--outputs $(FLOW_STAGES)/8_eco_place.odb --env FLOW_HOME \
+		--outputs $(FLOW_STAGES)/8_eco_place.odb $(FLOW_STAGES)/8_eco_place.nets --env FLOW_HOME \
 		-- sh -c "$(BACKEND_OPENROAD) flow/eco_extract.tcl && $(BACKEND_OPENROAD) flow/eco_repair.tcl"
 
 eco: eco-place
 	$(RUN_STAGE) --name eco --stamp $(FLOW_STAGES)/8_eco.hash --log $(FLOW_LOGS)/8_eco.log \
-		--inputs $(FLOW_STAGES)/8_eco_place.odb $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_eco_place.odb $(FLOW_STAGES)/8_eco_place.nets $(FLOW_BUILD)/reports/8_route_drc.rpt $(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $(BACKEND_SDC) \
 		--outputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt --env FLOW_HOME \
-		-- env SBR_ECO_START=$(FLOW_STAGES)/8_eco_place.odb \
+		-- env SBR_ECO_START=$(FLOW_STAGES)/8_eco_place SBR_ECO_ROUTE=whole \
 			SBR_ECO_FALLBACK=$(if $(filter 1,$(ROUTE_OPEN_TIMING)),$(FLOW_STAGES)/8_route.odb) \
 			$(BACKEND_OPENROAD) flow/eco_route.tcl
 

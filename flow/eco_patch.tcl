@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/corners.tcl
+source flow/eco_droute.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
 set tag $::env(SBR_ECO)
@@ -476,21 +477,10 @@ if {[llength $new_cells] > 250} {
     utl::warn FLW 819 "[llength $new_cells] cells added, over the 250 that the specification allows an ECO"
 }
 
+# The route stage reads the changed nets from a list, since it may route them alone or route the block
+# again from every net's guides.
 if {$routed} {
     global_route -end_incremental -allow_congestion
-
-    # GUIDES OF THE CHANGED NETS ONLY
-    # The detailed router routes every net that has guides, over the wires that it already has: on the
-    # fifth pass that gave millions of markers and DRT-0206. The guides of unchanged nets are dropped, so
-    # that their wires are the start of the route.
-    set guided 0
-    foreach net [$block getNets] {
-        if {[dict exists $nets [$net getName]]} {
-            incr guided [expr {[llength [$net getGuides]] > 0}]
-        } else {
-            $net clearGuides
-        }
-    }
-    utl::info FLW 817 "$guided of [dict size $nets] changed nets have guides, every other net's guides dropped"
 }
+eco_write_nets $stage_dir/8_patch.nets $nets
 write_db $stage_dir/8_patch.odb

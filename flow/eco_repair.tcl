@@ -80,9 +80,7 @@ foreach inst [$block getInsts] {
 # A round with nothing to repair passes the routed database on unchanged.
 if {![llength $changed]} {
     utl::info FLW 707 "nothing to repair: the routed database is kept"
-    foreach net [$block getNets] {
-        $net clearGuides
-    }
+    eco_write_nets $stage_dir/8_eco_place.nets {}
     write_db $stage_dir/8_eco_place.odb
     exit
 }
@@ -140,5 +138,5 @@ dict for {name net} $nets {
 }
 utl::info FLW 702 "[llength $changed] cells new, resized or moved ($moved moved), [dict size $nets] nets to route again"
 global_route -end_incremental -allow_congestion -resistance_aware
-eco_keep_guides $nets
+eco_write_nets $stage_dir/8_eco_place.nets $nets
 write_db $stage_dir/8_eco_place.odb

@@ -4,7 +4,8 @@ source flow/corners.tcl
 source flow/eco_droute.tcl
 
 set_thread_count [expr {[info exists ::env(SBR_THREADS)] ? $::env(SBR_THREADS) : $threads}]
-read_db [expr {[info exists ::env(SBR_ECO_START)] ? $::env(SBR_ECO_START) : "$stage_dir/8_patch.odb"}]
+set start [expr {[info exists ::env(SBR_ECO_START)] ? $::env(SBR_ECO_START) : "$stage_dir/8_patch"}]
+read_db $start.odb
 set block [ord::get_db_block]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
@@ -12,7 +13,8 @@ read_constraints constraints/sbr_func.sdc
 file mkdir $report_dir
 
 # DETAILED ROUTE
-# Only the nets whose wires the patch stage cleared have guides, and they are the changed set.
+# SBR_ECO_ROUTE is "changed" to route only the changed nets, with every other net's wires as they are, or
+# "whole" to route the block again from every net's guides.
 set_routing_layers -signal $signal_layers -clock $tree_layers
 set_global_routing_layer_adjustment M2-M7 0.25
 # A first pass of the base carried on with timing open (SBR_ECO_FALLBACK names its routed database)
@@ -27,12 +29,10 @@ proc eco_route_failed {message} {
     }
     utl::error FLW 821 $message
 }
-set changed {}
-foreach net [$block getNets] {
-    if {[llength [$net getGuides]]} {
-        dict set changed [$net getName] $net
-    }
-}
+set ::eco_mode [expr {[info exists ::env(SBR_ECO_ROUTE)] ? $::env(SBR_ECO_ROUTE) : "changed"}]
+set mode $::eco_mode
+set changed [eco_read_nets $start.nets]
+utl::info FLW 830 "$mode route, [dict size $changed] changed nets"
 if {![dict size $changed]} {
     utl::info FLW 829 "no net to route: the database is passed on"
     write_db $stage_dir/8_eco.odb
@@ -43,9 +43,16 @@ if {![dict size $changed]} {
     }
     exit
 }
+if {$mode eq "whole"} {
+    eco_clear_all_wires
+} elseif {$mode eq "changed"} {
+    eco_keep_guides $changed
+} else {
+    utl::error FLW 831 "SBR_ECO_ROUTE is $mode, not changed or whole"
+}
 set attempts [eco_route_open_nets $report_dir/8_eco_drc.rpt changed]
 utl::info FLW 825 "detailed route: [eco_count_markers $report_dir/8_eco_drc.rpt] markers after $attempts attempts"
-eco_antennas $report_dir/8_eco_drc.rpt changed
+eco_antennas $report_dir/8_eco_drc.rpt
 
 # Fill and the supply connections follow in the final stage, as in the base.
 write_db $stage_dir/8_eco.odb
