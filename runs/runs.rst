@@ -439,3 +439,13 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-24-eco-small.rst
+   * - tree-leaf (frozen RTL, stitched database of groute-g, a BUFx8 leaf level below every clock gate)
+     - global route, repaired
+     - 121,162 (taps left out)
+     - -164.2 (tree), -0.3 (tree repaired), -49.8 and -32.2 (global route before and after repair)
+     - -0.03 (global route)
+     - +4.7 (global route, placement parasitics)
+     - 0
+     - not run
+     - 68,973 (cells 52%)
+     - 2026-12-24-leaf-tree.rst
