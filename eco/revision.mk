@@ -18,7 +18,7 @@ $(1)_FINAL = build/$(1)/flow/stages/8_final
 $(1)_CHAINS = build/$(1)/flow/stages/8_eco.chains
 
 .PHONY: $(1)-synth $(1)-synth-stage $(1)-synth-variants $(1)-patch $(1)-route $(1)-final $(1)-gds $(1)-checks $(1)-scan-shift-check $(1)-x-check
-.PHONY: $(1)-latency-check $(1)-count
+.PHONY: $(1)-latency-check $(1)-count $(1)-signoff
 
 # SYNTHESIS
 # The file list is read from the patched design.json by a second make, since the previous target lays
@@ -136,6 +136,13 @@ $(1)-count:
 	python3 scripts/eco_count.py $(2)/stages/8_final.def $$($(1)_FINAL).def --report build/signoff/$(1)-frozen/report.json
 
 $(1)-checks: $(1)-scan-shift-check $(1)-x-check $(1)-latency-check $(1)-count
+
+# SIGN-OFF OF THE REVISION
+$(1)-signoff: $(1)
+	status=0; \
+	signoff run signoff/sbr_$(1).toml -j $$(SIGNOFF_JOBS) || status=1; \
+	$$(MAKE) -k $(1)-checks || status=1; \
+	exit $$$$status
 endef
 
 # The synthesis of a revision runs as the base's, in its own work folder.
