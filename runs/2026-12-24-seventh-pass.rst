@@ -94,9 +94,4 @@ Not checked or left open
 - A second sizing round on the new extraction was not run. Threshold swaps
   keep every cell's outline and pins, so such a round needs no new wires and
   is the cheapest next step for these paths.
-- The global-route stage's stamp does not match the committed
-  ``flow/route.tcl`` (commit 2e48b06 changed the repair order and comments
-  while the stage of run groute-g was running), so a clean ``make`` reruns
-  global route and everything after it, and the result can differ from run
-  route-h.
 - DRC was not run with further seeds.
