@@ -11,89 +11,137 @@ SRAM macros and about 90,000 standard cells.
 
 ![Routed layout](runs/img/routed.png)
 
+The block is not signed off. The whole `signoff run` gives SIGNOFF FAIL on
+every revision, with setup, slew and clock-pin slew open (see *Status*).
+
+## Revisions
+
+| revision | content | RTL | database |
+| --- | --- | --- | --- |
+| base | the frozen RTL | commit 7c02c2c | run route-h, `make gds` |
+| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-h, `make eco1` |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-h, `make eco2` |
+
+Each revision's RTL, testbench and document changes are patches that make
+applies to a copy in `build/`, so the base's sources stay as they are.
+
 ## Targets and results
 
 The RTL is frozen at commit 7c02c2c (see the specification, *RTL freeze*).
-Placed timing comes from that RTL (run place-closure-o). The routed figures
-come from the sixth pass (run route-g, record 2026-12-24-sixth-pass), the
-first routed database of the frozen RTL, with cloned clock gates that drive
-their registers directly (record 2026-12-24-gate-clones). Its ECO round
-stopped in detailed route, so the GDS carries the routed database without
-the round's repair. Timing is at SS (0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty. The SRAM models have a typical view only, so
-every timing figure that involves a macro is an estimate.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
+uncertainty, as the whole `signoff run` reads it on the GDS. The SRAM models
+have a typical view only, so every timing figure that involves a macro is an
+estimate. Each figure names its run; the runs table is `runs/runs.rst`.
+
+Base (run route-h, flow at commit 0a4ff0d on the frozen RTL; whole sign-off
+recorded in `runs/signoff.csv`, record *Seventh pass*):
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it, TNS -0.3 ns | runs: place-closure-o |
-| setup at global route | within about 20 ps before detailed route | -20.8 ps, TNS -0.04 ns | runs: groute-g |
-| setup at sign-off | slack >= 0 | -104.4 ps at SS, TNS -7.99 ns (final report, extracted) | runs: route-g |
-| hold | slack >= 0 | -19.1 ps at 18 endpoints (final report, extracted) | runs: route-g |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 221.9 ps and 445.6 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | runs: route-g |
-| clock-pin slew | `signoff` clocks, at most 60 ps | 233.8 ps at TT on 5,184 of 15,330 register clock pins, behind gates that drive 32 registers directly | runs: route-g |
-| slew and load | Liberty and SDC limits | 2,185 slew misses on the extracted wires (worst 1.03 ns against 0.32 ns), no load miss | runs: route-g |
+| setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it | place-closure-o |
+| setup at global route | within about 20 ps before detailed route | -20.8 ps, TNS -0.04 ns | groute-g |
+| setup at sign-off | slack >= 0 | -65.6 ps at SS, 201 of 33,431 endpoints, TNS -5.72 ns | route-h |
+| hold at sign-off | slack >= 0 | -1.0 ps at FF (1 endpoint), -0.7 ps at SS (3) | route-h |
+| slew and load | Liberty and SDC limits | 1,711 slew misses at SS (worst 0.89 ns against 0.32 ns), no load miss | route-h |
+| clock-pin slew | `signoff` clocks, at most 60 ps at TT | 243.7 ps on 4,963 of 15,330 register clock pins, behind gates that drive up to 32 registers directly | route-h |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 218.2 ps and 437.8 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | route-h |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload (`make latency-check`), 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 6.0% of 118,098 cells (`make vt-share`) | runs: route-g |
-| starting utilization | 46% | 46% at the floorplan, 48.2% after placement, 52% after global route | runs: route-g |
-| outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | runs: route-g |
-| spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | runs: route-g |
-| size | about 50,000 instances | 90,303 cells at synthesis, 118,098 after routing (11,166 hold buffers) | runs: route-g |
-| power on the workload | | 160.9 mW | runs: route-g |
-| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck ran | runs: route-g |
+| SLVT share | <= 32% of cells | 6.5% of 118,628 cells (`make vt-share`) | route-h |
+| starting utilization | 46% | 46% at the floorplan, 48.2% after placement, 52% after routing | route-h |
+| outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | route-h |
+| spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | route-h |
+| size | about 50,000 instances | 90,282 cells at synthesis, 118,628 after routing | route-h |
+| power on the workload | | 161.1 mW at TT | route-h |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew, and with two further seeds (see *Status*) | route-h |
+| IR drop | at most 3% per rail | passes (`signoff` ir) | route-h |
+| scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | route-h |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
-| ECO 1 and ECO 2 | at most 250 instances added or moved each | ECO 1: 536 cells added, 0 moved at the patch stage, ECO CHECK passes, not routed; ECO 2: 36 cells from its cone script alone | runs: eco1-patch-s |
 
+Late-change revisions (record *Late-change revisions*):
+
+| target | specification | eco1 | eco2 |
+| --- | --- | --- | --- |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (patch stage, run eco1-h) | not built in this pass |
+| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | not built |
+| scan chains after the patch | shift | 16 chains pass | not built |
+| routing | no marker | the route of the 853 changed nets kept 431 to 1,012 markers from its 5th to 18th iteration (run eco1-h) | not built |
+| whole sign-off | SIGNOFF PASS | not finished in this pass | not run |
 
 ## Status
 
-The design is not signed off. What stands:
+Closed:
 
 - The RTL of every unit is complete at full size with two fill lanes, and the
   self-checking testbench passes all twelve runs (`make test`). Mutants and
   coverage pass their bars, and `make proofs` proves two control survivors
   equivalent or gives their counterexamples.
-- The frozen RTL is routed with no marker (run route-g). On its GDS the
-  whole `signoff run` gives SIGNOFF FAIL with 25 checks passed (function,
-  logic, gate simulation, equivalence, placement, grid, routing, DRC, LVS,
-  power, IR drop, constraints, goals). Slack and electrical are open with
-  their pending rows; clocks (clock-pin slew 233.8 ps against 60 ps at 5,184
-  pins) and record (the figures moved from the fifth pass) fail and are
-  listed in signoff/pending for the next run. The scan shift
-  check (16 chains), the four-state check, the SLVT share and the latency
-  check pass on the final netlist, and each fails on its bad input.
+- The frozen base is routed with no marker (run route-h). On its GDS the
+  whole `signoff run` passes 25 checks: function, logic, gate simulation,
+  equivalence, placement, grid, routing, DRC, LVS, power, IR drop, macros,
+  constraints, goals and record. The scan shift check (16 chains), the
+  four-state check, the SLVT share, the latency check and the floorplan check
+  pass on its final netlist, and each fails on its bad input.
 - The two late changes are specified, reviewed and carried as patches in
-  `eco/` (`make eco1-src`, `make eco2-src`), with their own testbench
-  patches: all twelve runs pass on both revisions, mutants 28 of 30 on each.
+  `eco/`, with their own testbench patches: all twelve runs pass on both
+  revisions, mutants 28 of 30 on each.
+- The hand-off views build for each revision (`make handoff`), with a pin
+  table that the three abstracts must match.
 
-Open:
+Open, each with a row in `signoff/pending` that names its attempts:
 
-- Setup misses by 104.4 ps at SS after routing. The worst paths start at the
-  order banks' return registers, whose gates drive 32 registers each with no
-  tree below them and are late on their routed wires, and run through the
-  ORET compare to the level update's issue registers.
-- Hold misses at 18 endpoints (19.1 ps) and 2,185 pins miss their slew limit.
-  The ECO stage repaired both on the extracted wires (411 slew and 117 hold
-  buffers), but its detailed route stopped on DRT-1231 at an untouched
-  neighbour's pin. The stage now clears the nets of abutting cells as well;
-  that has not been run.
-- The own clock report fails on skew (221.9 ps), because registers that
-  launch failing gate enables were moved up to three levels up the tree and
-  gated registers are up to 58 ps late behind their gates.
-- The ECO revisions (eco1, eco2), their sign-off and the hand-off views are
-  not yet built from this base.
-- ECO 1's patch adds 536 cells against the specification's 250 (record
-  2026-12-24-eco-small). It keeps every base cell and puts a proved mux in
-  front of each changed endpoint, but the partial flag's two 20-bit compares
-  and the register polarities put the floor of that form near 250.
+- Setup misses by 65.6 ps at SS on the base. The worst paths start at the
+  order banks' return registers behind their return gates and run through the
+  ORET compare to the level update's issue registers. The ECO round's sizing
+  reached -18.5 ps on the previous wires, and its whole re-route lost the
+  rest. A threshold-swap round on the routed database, which needs no new
+  wires, is the next step.
+- 1,711 pins miss their slew limit after that re-route, and hold misses by
+  1.0 ps at one endpoint.
+- Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
+  the cloned gates drive up to 32 registers with no tree below them. A leaf
+  level below each gate removed every slew miss at global route for 11.4 ps
+  of setup (record *Leaf buffers below the clock gates*); it is not in this
+  base.
+- ECO 1's patch adds 536 cells against the specification's 250 (record *ECO 1
+  patch size*). It keeps every base cell and
+  puts a proved mux in front of each changed endpoint, and the partial flag's
+  two 20-bit compares and the register polarities put the floor of that form
+  near 250.
+- The eco1 revision is patched (536 cells, every endpoint proved against the
+  new netlist, chains shift) but its route of the changed nets alone did not
+  converge: the router held several hundred markers against the unchanged
+  nets' wires, which keep no guides. The whole route, which the make rule
+  runs when the partial one stops, takes about 90 minutes and was not reached
+  here. eco1's sign-off, the eco2 revision and both revisions' hand-off views
+  are not built in this pass.
+- DRC with two further seeds on the base's GDS was started and is recorded
+  in *Seventh pass* where it finished.
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
   them they only move TIMEOUT beats and sweep reads within the interface's
-  freedom, and the bench reaches the second in no run (runs record *Three
-  mutant survivors without a test*).
-- CI takes about 25 minutes against the 20-minute aim.
+  freedom (runs record *Three mutant survivors without a test*). The same
+  study found a thin margin in the RTL: a forced sweep can start with one
+  buffer entry while a write arrives, and only the two-cycle spacing of
+  writes to one bank keeps the buffer from overflowing.
+- CI takes about 27 minutes against the 20-minute aim.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the frozen RTL, the flow
+that routes it (run route-h), the two late changes as patches with the
+scripts that build their revisions, and the hand-off views' build. It is not
+signed off: the misses of *Status* stand in `signoff/pending`. From a clean
+checkout of that commit:
+
+| command | result |
+| --- | --- |
+| `make signoff` | the base to GDS, its whole `signoff run` and the own checks |
+| `make eco1-signoff`, `make eco2-signoff` | each revision to GDS from the previous one's final database, its whole `signoff run` and its own checks |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDCs of every revision in `build/handoff/`, and the pin-order check across the three |
+| `.ci/run` | the CI run: function checks beside placement and the floorplan checks |
 
 ## Building and testing
 
@@ -121,7 +169,8 @@ The project needs these installed tools:
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
-| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed cones patched into the previous revision's final database, and only the changed nets routed again; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
+| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database, and the changed nets routed again (the whole block if that route stops); views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
+| `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
 | `make eco-select-fails` | the patch of `tests/cases/eco_select`, whose wrong cofactor must leave its endpoint to be copied whole |
 | `make handoff`, `make handoff-base` (`-eco1`, `-eco2`) | the hand-off views of each revision in `build/handoff/`: GDS, abstract, netlists, scan chains, and SPEF, Liberty model and SDCs at SS, TT and FF, with the SDCs' port timing checked against the flow's |
