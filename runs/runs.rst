@@ -449,3 +449,23 @@ named in the last column.
      - not run
      - 68,973 (cells 52%)
      - 2026-12-24-leaf-tree.rst
+   * - route-h (seventh pass, ECO round of route-g sized and routed whole)
+     - routed, GDS, whole sign-off recorded
+     - 118,628
+     - -65.6 (final report and sign-off)
+     - -5.72
+     - -1.0 at FF (sign-off)
+     - 0
+     - 0 router markers, drc passes in 149 windows
+     - 68,973 (cells 52%)
+     - 2026-12-24-seventh-pass.rst
+   * - eco1-h (ECO 1 on the route-h database)
+     - patched (536 cells, ECO CHECK passes), changed nets routed with markers left
+     - 119,164
+     - not read
+     - not read
+     - not read
+     - 0
+     - 431 to 1,012 router markers in iterations 5 to 18
+     - 68,973
+     - 2026-12-24-eco-revisions.rst

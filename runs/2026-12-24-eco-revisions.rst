@@ -1,0 +1,59 @@
+Late-change revisions on the routed base
+=======================================
+
+Run eco1-h builds the eco1 revision on the final database of run route-h
+(``make eco1 ECO1_AFTER=``, eight threads): the patched RTL synthesised with
+the base's synthesis and its select and cofactor variants, the patch stage,
+and the route of the changed nets.
+
+Patch
+-----
+
+.. code-block:: text
+
+   [INFO FLW-0801] start: setup -65.6 ps, hold -1.0 ps
+   endpoints: 17800 in the new netlist, 110 changed (0 new registers), 10028 restructured and proved equal
+   patch: 536 cells to add, 768 database nets reused, 110 pins reconnected
+   SCAN SHIFT PASS: 16 chains
+   ECO CHECK PASS: 17800 endpoints and 15328 register clocks match the new netlist, 10470 of them by proof
+   [INFO FLW-0815] 536 cells added, 0 removed, 0 resized, 0 moved; 853 nets changed, 317 wires cleared
+   [WARNING FLW-0819] 536 cells added, over the 250 that the specification allows an ECO
+
+The figures equal those of the patch's development run on route-g's
+database (record *ECO 1 patch size*), since the patch depends on register
+names and not on the base's repair buffers. The new cells were legalized with
+one site clear on each side and every base cell locked.
+
+Route of the changed nets
+-------------------------
+
+The 853 changed nets kept their guides, and every other net kept its wires
+and lost its guides. The router did not converge:
+
+============ ======= ============ =======
+Iteration    Markers Iteration    Markers
+============ ======= ============ =======
+0            7,253   9            449
+1            1,415   12           433
+2            1,252   15           430
+3            839     16           430
+5            605     17           1,012
+============ ======= ============ =======
+
+From the eighth iteration on, the markers stay near 430, where new wires
+meet unchanged ones that the router cannot move without their guides, and
+the seventeenth iteration, which widens its search, made them worse. The
+make rule routes the whole block again when the changed-net route stops, but
+a route that ends with markers does not stop, so the whole route was not
+reached. The base's closure round met the same limit from the other side
+(DRT-1231 at an unchanged pin, record *Seventh pass*) and routes whole.
+
+Not checked or left open
+------------------------
+
+- The eco1 revision's final database, GDS, sign-off and hand-off views, and
+  the whole eco2 revision, were not built in this pass.
+- The next step is to route the revisions whole as well, or to give the
+  unchanged nets near the change their guides back so that the router can
+  move them. A whole route costs about 90 minutes per revision and moves
+  every wire, as the base's round showed (-18.5 ps before it, -65.6 ps after).
