@@ -95,3 +95,30 @@ Not checked or left open
   keep every cell's outline and pins, so such a round needs no new wires and
   is the cheapest next step for these paths.
 - DRC was not run with further seeds.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/sbr.toml -j 6 --record`` on the GDS took 81
+minutes beside the revision builds, and its figures are in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 2641 s
+           fail slew/func/SS: 1711 pins over; worst _135444_/A 0.8921 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 2647 s
+           fail setup/func/SS: -0.065638 ns (at least 0), g_order_bank[5].u_bank.u_port.return_data[44]$_DFF_P_/QN to u_level_update.issue_decision_q[176]$_SDFF_PN0_/D; 201 of 33431 endpoints miss, by 5.721 ns in all
+           fail hold/func/SS: -0.000703 ns (at least 0), ev_data[126] to u_ingress.g_entry[0].entry_value_q[126]$_DFF_P_/D; 3 of 33431 endpoints miss
+           fail hold/func/FF: -0.001045 ns (at least 0), g_lane[1].u_lane.order_posted[35]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.return_data[20]$_DFF_P_/SI; 1 of 33431 endpoints miss
+   OPEN  clocks       8 of 10 items passed, 3981 s
+           fail slew/func/TT: 243.71 ps (at most 60), u_config.window_base[359]$_DFF_P_/CLK; 4963 of 15330 pins over
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row sbr:record: remove the row
+   SIGNOFF FAIL sbr (not signed off): 25 passed; failed: record; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record row was removed, since the run wrote its figures. Power on the
+workload is 161.1 mW. The own checks on the final netlist: scan shift passes
+on 16 chains, the four-state check passes, SLVT is 6.5% of 118,628 cells, the
+latency check reads 9 cycles, the floorplan check passes, and the own clock
+report fails on skew (218.2 ps at SS, latest arrival 437.8 ps).
