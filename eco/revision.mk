@@ -78,15 +78,15 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 
 # DETAILED ROUTE
 # The routed database and its markers are named as the base's ECO stage names them, so that the base's
-# final stage reads them unchanged. The changed nets are routed alone first, and the whole block again
-# from its guides if that route stops.
+# final stage reads them unchanged. The block is routed again whole. The route of the changed nets alone
+# kept about 430 markers from its eighth iteration and 905 after the twentieth on ECO 1 (run eco1-h),
+# since the unchanged wires around the patch have no guides and the router cannot move them.
 $(1)-route: $(1)-patch
 	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
 		--inputs $$($(1)_STAGES)/8_patch.odb $$($(1)_STAGES)/8_patch.nets $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \
 		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt \
 		--env FLOW_HOME \
-		-- sh -c "env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=changed $$(BACKEND_OPENROAD) flow/eco_route.tcl || \
-			env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=whole $$(BACKEND_OPENROAD) flow/eco_route.tcl"
+		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=whole $$(BACKEND_OPENROAD) flow/eco_route.tcl
 
 # FILL, VIEWS AND GDS
 $(1)-final: $(1)-route

@@ -43,9 +43,15 @@ Iteration    Markers Iteration    Markers
 From the eighth iteration on, the markers stay near 430, where new wires
 meet unchanged ones that the router cannot move without their guides, and
 the seventeenth iteration, which widens its search, made them worse. The
-make rule routes the whole block again when the changed-net route stops, but
-a route that ends with markers does not stop, so the whole route was not
-reached. The base's closure round met the same limit from the other side
+route ended after 20 iterations with 905 markers:
+
+.. code-block:: text
+
+   [INFO FLW-0825] detailed route: 905 markers after 1 attempts
+
+The make rule then routed the whole block only when the changed-net route
+stopped with an error, and a route that ends with markers does not stop.
+The revisions' route stage now routes the whole block again from the start. The base's closure round met the same limit from the other side
 (DRT-1231 at an unchanged pin, record *Seventh pass*) and routes whole.
 
 Not checked or left open

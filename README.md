@@ -115,10 +115,9 @@ Open, each with a row in `signoff/pending` that names its attempts:
   near 250.
 - The eco1 revision is patched (536 cells, every endpoint proved against the
   new netlist, chains shift) but its route of the changed nets alone did not
-  converge: the router held several hundred markers against the unchanged
-  nets' wires, which keep no guides. The whole route, which the make rule
-  runs when the partial one stops, takes about 90 minutes and was not reached
-  here. eco1's sign-off, the eco2 revision and both revisions' hand-off views
+  converge: it ended with 905 markers, against the unchanged nets' wires,
+  which keep no guides. The revisions now route the whole block again, as
+  the base's round does; that takes about 90 minutes a revision. eco1's sign-off, the eco2 revision and both revisions' hand-off views
   are not built in this pass.
 - DRC with two further seeds on the base's GDS was started and is recorded
   in *Seventh pass* where it finished.
@@ -172,7 +171,7 @@ The project needs these installed tools:
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
-| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database, and the changed nets routed again (the whole block if that route stops); views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
+| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database, and the block routed again whole; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
 | `make eco-select-fails` | the patch of `tests/cases/eco_select`, whose wrong cofactor must leave its endpoint to be copied whole |
