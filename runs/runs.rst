@@ -466,6 +466,6 @@ named in the last column.
      - not read
      - not read
      - 0
-     - 431 to 1,012 router markers in iterations 5 to 18
+     - 905 router markers after 20 iterations
      - 68,973
      - 2026-12-24-eco-revisions.rst

@@ -67,7 +67,7 @@ Late-change revisions (record *Late-change revisions*):
 | instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (patch stage, run eco1-h) | not built in this pass |
 | patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | not built |
 | scan chains after the patch | shift | 16 chains pass | not built |
-| routing | no marker | the route of the 853 changed nets kept 431 to 1,012 markers from its 5th to 18th iteration (run eco1-h) | not built |
+| routing | no marker | the route of the 853 changed nets ended with 905 markers after 20 iterations (run eco1-h) | not built |
 | whole sign-off | SIGNOFF PASS | not finished in this pass | not run |
 
 ## Status
