@@ -54,11 +54,39 @@ stopped with an error, and a route that ends with markers does not stop.
 The revisions' route stage now routes the whole block again from the start. The base's closure round met the same limit from the other side
 (DRT-1231 at an unchanged pin, record *Seventh pass*) and routes whole.
 
+Final database
+--------------
+
+The final stage carried the routed database on with its markers
+(``ROUTE_OPEN_TIMING=1``) and wrote the GDS:
+
+.. code-block:: text
+
+   [INFO FLW-0502] final: 905 route violations, setup -2262.0 ps, hold -1.4 ps
+   FAIL eco_count: 536 cells added and 0 moved, over 250
+
+Setup fails by 2.26 ns. The patch's logic is mapped for area and placed with
+no repair, so the partial flag's compares run as chains of small cells on
+long wires, and they sit inside the one-cycle journal match loop:
+
+.. code-block:: text
+
+   Startpoint: g_lane[0].u_lane.way_q$_DFF_P_
+   Endpoint: g_lane[0].u_lane.wait_data_q[0]$_DFF_P_
+    287.16 1355.12 ^ eco1_cell_205/Y (NAND2x1_ASAP7_75t_R)
+    190.12 1989.31 v eco1_cell_547/Y (AO221x1_ASAP7_75t_R)
+    212.08 2201.38 v eco1_cell_541/Y (AO22x1_ASAP7_75t_R)
+        -2261.96   slack (VIOLATED)
+
+The ECO needs a timing step before its route: the delta mapped by ABC for
+delay rather than area, and the new cells sized and buffered (which adds to
+the 536). Its count is over the specification's 250 as it stands.
+
 Not checked or left open
 ------------------------
 
-- The eco1 revision's final database, GDS, sign-off and hand-off views, and
-  the whole eco2 revision, were not built in this pass.
+- eco1's whole sign-off and hand-off views, and the whole eco2 revision,
+  were not built in this pass.
 - The next step is to route the revisions whole as well, or to give the
   unchanged nets near the change their guides back so that the router can
   move them. A whole route costs about 90 minutes per revision and moves

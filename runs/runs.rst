@@ -462,9 +462,9 @@ named in the last column.
    * - eco1-h (ECO 1 on the route-h database)
      - patched (536 cells, ECO CHECK passes), changed nets routed with markers left
      - 119,164
+     - -2,262 (final report)
      - not read
-     - not read
-     - not read
+     - -1.4 (final report)
      - 0
      - 905 router markers after 20 iterations
      - 68,973

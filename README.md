@@ -64,11 +64,12 @@ Late-change revisions (record *Late-change revisions*):
 
 | target | specification | eco1 | eco2 |
 | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (patch stage, run eco1-h) | not built in this pass |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (`scripts/eco_count.py` on the final DEFs, run eco1-h): fails | not built in this pass |
 | patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | not built |
 | scan chains after the patch | shift | 16 chains pass | not built |
 | routing | no marker | the route of the 853 changed nets ended with 905 markers after 20 iterations (run eco1-h) | not built |
-| whole sign-off | SIGNOFF PASS | not finished in this pass | not run |
+| setup and hold (final report) | slack >= 0 | setup -2,262 ps (the patch logic is mapped for area and not repaired), hold -1.4 ps (run eco1-h) | not built |
+| whole sign-off | SIGNOFF PASS | not run in this pass | not run |
 
 ## Status
 
@@ -117,7 +118,9 @@ Open, each with a row in `signoff/pending` that names its attempts:
   new netlist, chains shift) but its route of the changed nets alone did not
   converge: it ended with 905 markers, against the unchanged nets' wires,
   which keep no guides. The revisions now route the whole block again, as
-  the base's round does; that takes about 90 minutes a revision. eco1's sign-off, the eco2 revision and both revisions' hand-off views
+  the base's round does; that takes about 90 minutes a revision. Its setup
+  fails by 2.26 ns, because the patch's compares are mapped for area, placed
+  without repair and sit in the one-cycle journal match loop. eco1's sign-off, the eco2 revision and both revisions' hand-off views
   are not built in this pass.
 - DRC with two further seeds on the base's GDS was started and is recorded
   in *Seventh pass* where it finished.
