@@ -136,7 +136,8 @@ Open, each with a row in `signoff/pending` that names its attempts:
 ## Release 1.0
 
 Release 1.0 is commit ae9dce9, tagged `v1.0`. A clean-clone `.ci/run`
-passed on its parent documents commit 5716cc0 (29 minutes). It holds the frozen RTL, the flow
+passed on commit 5716cc0 (29 minutes), which differs from it in documents,
+`signoff/pending` and the revisions' route recipe only. It holds the frozen RTL, the flow
 that routes it (run route-h), the two late changes as patches with the
 scripts that build their revisions, and the hand-off views' build. It is not
 signed off: the misses of *Status* stand in `signoff/pending`. From a clean
