@@ -45,5 +45,4 @@ mode = "func"
 start = "build/flow/stages/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["g_lane[0].u_lane.action_q[7]*"]
-reason = "ECO 1 adds the partial bit of lane 0's action register, which joins the nearest free leaf of the clock tree and a scan chain. Placement is not kept: every dead gate that the patch removes would need an exception, so moved and added cells are counted by eco_count against the figures. M8, M9 and their vias carry only the power grid."
+reason = "ECO 1 adds no register: its patch puts a mux in front of each changed register's own next state, so the clock tree is kept whole. Placement is not kept, since the patch adds cells, which eco_count counts against the specification's 250. M8, M9 and their vias carry only the power grid."
