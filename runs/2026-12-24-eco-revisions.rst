@@ -82,6 +82,25 @@ The ECO needs a timing step before its route: the delta mapped by ABC for
 delay rather than area, and the new cells sized and buffered (which adds to
 the 536). Its count is over the specification's 250 as it stands.
 
+Sign-off checks of eco1
+-----------------------
+
+Two checks of ``signoff/sbr_eco1.toml`` were run on the GDS and database
+(``--only``, own output folders):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 242 s
+   PASS  frozen       9 of 9 items passed, 297 s
+   figures: cells_added 536, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1804
+
+The equivalence check proves the patched layout against the patched RTL,
+and the frozen check holds ports, pins, pin order, outline, the clock tree
+and M8, M9 with their vias to the base's final database. The first frozen
+run failed on an exception for a new register that the present patch no
+longer adds, and the configuration lost that exception. The sign-off's
+figures agree with ``scripts/eco_count.py`` on the final DEFs.
+
 Not checked or left open
 ------------------------
 

@@ -69,6 +69,7 @@ Late-change revisions (record *Late-change revisions*):
 | scan chains after the patch | shift | 16 chains pass | not built |
 | routing | no marker | the route of the 853 changed nets ended with 905 markers after 20 iterations (run eco1-h) | not built |
 | setup and hold (final report) | slack >= 0 | setup -2,262 ps (the patch logic is mapped for area and not repaired), hold -1.4 ps (run eco1-h) | not built |
+| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass (`--only`, run eco1-h): the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | not built |
 | whole sign-off | SIGNOFF PASS | not run in this pass | not run |
 
 ## Status
