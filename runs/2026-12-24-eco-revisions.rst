@@ -94,6 +94,10 @@ Two checks of ``signoff/sbr_eco1.toml`` were run on the GDS and database
    PASS  frozen       9 of 9 items passed, 297 s
    figures: cells_added 536, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 1804
 
+   FAIL  slack        29 of 36 items passed, 1559 s
+           fail setup/func/SS: -2.262 ns (at least 0), g_lane[0].u_lane.way_q$_DFF_P_/QN to g_lane[0].u_lane.wait_data_q[0]$_DFF_P_/D; 322 of 33431 endpoints miss, by 242.2 ns in all
+           fail setup/func/FF: -0.77566 ns (at least 0), ...; 110 of 33431 endpoints miss
+
 The equivalence check proves the patched layout against the patched RTL,
 and the frozen check holds ports, pins, pin order, outline, the clock tree
 and M8, M9 with their vias to the base's final database. The first frozen
@@ -101,11 +105,31 @@ run failed on an exception for a new register that the present patch no
 longer adds, and the configuration lost that exception. The sign-off's
 figures agree with ``scripts/eco_count.py`` on the final DEFs.
 
+ECO 2 patch
+-----------
+
+The patch stage of eco2 ran on eco1's final database (``make eco2-patch
+ECO2_AFTER=``); it was not routed:
+
+.. code-block:: text
+
+   endpoints: 17801 in the new netlist, 4 changed (1 new registers), 9061 restructured and proved equal
+   patch: 36 cells to add, 54 database nets reused, 4 pins reconnected
+   [INFO FLW-0810] u_config.journal_overflow_q$_SDFFE_PN0P_ clocked from clknet_leaf_229_clk_regs, 8.8 um from its buffer
+   [INFO FLW-0813] u_config.journal_overflow_q$_SDFFE_PN0P_ joins chain 5 at place 409 of 958
+   SCAN SHIFT PASS: 16 chains
+   ECO CHECK PASS: 17801 endpoints and 15329 register clocks match the new netlist, 10469 of them by proof
+   [INFO FLW-0815] 36 cells added, 16 removed, 0 resized, 0 moved; 97 nets changed, 61 wires cleared
+
+The flag's flop joins an existing leaf of the free tree and chain 5, which
+grows from 958 to 959 flops, with the flop at place 409. Its 36 cells are
+within the specification's 250.
+
 Not checked or left open
 ------------------------
 
-- eco1's whole sign-off and hand-off views, and the whole eco2 revision,
-  were not built in this pass.
+- eco1's whole sign-off and hand-off views, and eco2's route, final
+  database, sign-off and views, were not built in this pass.
 - The next step is to route the revisions whole as well, or to give the
   unchanged nets near the change their guides back so that the router can
   move them. A whole route costs about 90 minutes per revision and moves

@@ -94,7 +94,9 @@ Not checked or left open
 - A second sizing round on the new extraction was not run. Threshold swaps
   keep every cell's outline and pins, so such a round needs no new wires and
   is the cheapest next step for these paths.
-- DRC was not run with further seeds.
+- DRC ran with two further seeds on the GDS (``--only drc --seed 2`` and
+  ``--seed 3``, own output folders): both pass, each on 149 of the 742
+  windows, so about 40% of the windows have been drawn in all.
 
 Sign-off
 --------

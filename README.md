@@ -54,7 +54,7 @@ recorded in `runs/signoff.csv`, record *Seventh pass*):
 | spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | route-h |
 | size | about 50,000 instances | 90,282 cells at synthesis, 118,628 after routing | route-h |
 | power on the workload | | 161.1 mW at TT | route-h |
-| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew, and with two further seeds (see *Status*) | route-h |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew, and again with seeds 2 and 3 | route-h |
 | IR drop | at most 3% per rail | passes (`signoff` ir) | route-h |
 | scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | route-h |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
@@ -64,11 +64,11 @@ Late-change revisions (record *Late-change revisions*):
 
 | target | specification | eco1 | eco2 |
 | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (`scripts/eco_count.py` on the final DEFs, run eco1-h): fails | not built in this pass |
-| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | not built |
-| scan chains after the patch | shift | 16 chains pass | not built |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (`scripts/eco_count.py` on the final DEFs, run eco1-h): fails | 36 added, 16 removed, 0 moved (patch stage on eco1, not routed) |
+| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | passes: 17,801 endpoints, 15,329 register clocks |
+| scan chains after the patch | shift | 16 chains pass | 16 chains pass; the flag's flop joins chain 5 (959 flops) and a free-tree leaf |
 | routing | no marker | the route of the 853 changed nets ended with 905 markers after 20 iterations (run eco1-h) | not built |
-| setup and hold (final report) | slack >= 0 | setup -2,262 ps (the patch logic is mapped for area and not repaired), hold -1.4 ps (run eco1-h) | not built |
+| setup and hold | slack >= 0 | setup -2,262 ps at SS on 322 endpoints (`signoff` slack: the patch logic is mapped for area and not repaired), hold -1.4 ps (run eco1-h) | not built |
 | equivalence and frozen layout | `signoff` equiv and frozen pass | both pass (`--only`, run eco1-h): the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | not built |
 | whole sign-off | SIGNOFF PASS | not run in this pass | not run |
 
@@ -123,8 +123,6 @@ Open, each with a row in `signoff/pending` that names its attempts:
   fails by 2.26 ns, because the patch's compares are mapped for area, placed
   without repair and sit in the one-cycle journal match loop. eco1's sign-off, the eco2 revision and both revisions' hand-off views
   are not built in this pass.
-- DRC with two further seeds on the base's GDS was started and is recorded
-  in *Seventh pass* where it finished.
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
   them they only move TIMEOUT beats and sweep reads within the interface's
