@@ -469,3 +469,13 @@ named in the last column.
      - 905 router markers after 20 iterations
      - 68,973
      - 2026-12-24-eco-revisions.rst
+   * - eco2-p (ECO 2 on the eco1-h database)
+     - patch stage only, not routed
+     - 119,184
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-24-eco-revisions.rst

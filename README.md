@@ -121,8 +121,9 @@ Open, each with a row in `signoff/pending` that names its attempts:
   which keep no guides. The revisions now route the whole block again, as
   the base's round does; that takes about 90 minutes a revision. Its setup
   fails by 2.26 ns, because the patch's compares are mapped for area, placed
-  without repair and sit in the one-cycle journal match loop. eco1's sign-off, the eco2 revision and both revisions' hand-off views
-  are not built in this pass.
+  without repair and sit in the one-cycle journal match loop. eco1's whole sign-off, eco2's route and sign-off, and both revisions'
+  hand-off views are not built in this pass; eco2's patch (36 cells) is
+  proved and its chains shift.
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
   them they only move TIMEOUT beats and sweep reads within the interface's
