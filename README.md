@@ -110,20 +110,20 @@ Open, each with a row in `signoff/pending` that names its attempts:
   level below each gate removed every slew miss at global route for 11.4 ps
   of setup (record *Leaf buffers below the clock gates*); it is not in this
   base.
-- ECO 1's patch adds 536 cells against the specification's 250 (record *ECO 1
-  patch size*). It keeps every base cell and
-  puts a proved mux in front of each changed endpoint, and the partial flag's
-  two 20-bit compares and the register polarities put the floor of that form
-  near 250.
-- The eco1 revision is patched (536 cells, every endpoint proved against the
-  new netlist, chains shift) but its route of the changed nets alone did not
-  converge: it ended with 905 markers, against the unchanged nets' wires,
-  which keep no guides. The revisions now route the whole block again, as
-  the base's round does; that takes about 90 minutes a revision. Its setup
-  fails by 2.26 ns, because the patch's compares are mapped for area, placed
-  without repair and sit in the one-cycle journal match loop. eco1's whole sign-off, eco2's route and sign-off, and both revisions'
-  hand-off views are not built in this pass; eco2's patch (36 cells) is
-  proved and its chains shift.
+- ECO 1's patch adds 536 cells against the specification's 250 (record
+  *ECO 1 patch size*). It keeps every base cell and puts a proved mux in
+  front of each changed endpoint, and the partial flag's two 20-bit compares
+  and the register polarities put the floor of that form near 250.
+- The eco1 revision is patched and proved (equivalence and frozen checks
+  pass), but its route of the changed nets alone ended with 905 markers
+  against the unchanged nets' wires, which keep no guides. The revisions now
+  route the whole block again, as the base's round does, which takes about
+  90 minutes a revision. Its setup fails by 2.26 ns, because the patch's
+  compares are mapped for area, placed without repair and sit in the
+  one-cycle journal match loop.
+- eco1's whole sign-off, eco2's route and sign-off, and both revisions'
+  hand-off views are not built in this pass. eco2's patch (36 cells) is
+  proved at every endpoint and its chains shift.
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
   them they only move TIMEOUT beats and sweep reads within the interface's
