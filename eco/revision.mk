@@ -78,24 +78,28 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 
 # DETAILED ROUTE
 # The routed database and its markers are named as the base's ECO stage names them, so that the base's
-# final stage reads them unchanged. The block is routed again whole. The route of the changed nets alone
-# kept about 430 markers from its eighth iteration and 905 after the twentieth on ECO 1 (run eco1-h),
-# since the unchanged wires around the patch have no guides and the router cannot move them.
+# final stage reads them unchanged. ECO_ROUTE_<revision> lists the route modes tried in turn: the next
+# runs only where the one before stopped, or where a route of the changed nets left markers. ECO 1 is routed again whole at once: the route
+# of its changed nets alone kept about 430 markers from its eighth iteration and 905 after the twentieth
+# (run eco1-h), since the unchanged wires around a 536-cell patch have no guides and the router cannot
+# move them. ECO 2 changes 36 cells, and its changed nets are tried alone first.
 $(1)-route: $(1)-patch
 	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
 		--inputs $$($(1)_STAGES)/8_patch.odb $$($(1)_STAGES)/8_patch.nets $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \
 		--outputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt \
 		--env FLOW_HOME \
-		-- env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=whole $$(BACKEND_OPENROAD) flow/eco_route.tcl
+		-- sh -c "$$(foreach mode,$$(ECO_ROUTE_$(1)),(env SBR_FLOW_DIR=$$($(1)_BUILD) SBR_ECO_ROUTE=$$(mode) \
+			$$(BACKEND_OPENROAD) flow/eco_route.tcl && $$(if $$(filter changed,$$(mode)),! grep -q 'violation type' \
+			$$($(1)_BUILD)/reports/8_eco_drc.rpt,true)) ||) false"
 
-# FILL, VIEWS AND GDS
+# FILL, THRESHOLD SWAP, VIEWS AND GDS
 $(1)-final: $(1)-route
 	$$(RUN_STAGE) --name $(1)-final --stamp $$($(1)_STAGES)/8_final.hash --log $$($(1)_BUILD)/logs/8_final.log \
 		--inputs $$($(1)_STAGES)/8_eco.odb $$($(1)_BUILD)/reports/8_eco_drc.rpt $$(BACKEND_TCL) flow/finish.tcl \
-			$$(BACKEND_SDC) \
+			flow/vt_swap.tcl $$(BACKEND_SDC) \
 		--outputs $$($(1)_FINAL).odb $$($(1)_FINAL).def $$($(1)_FINAL).v $$($(1)_FINAL).spef \
 		--env FLOW_HOME \
-		-- env SBR_FLOW_DIR=$$($(1)_BUILD) $$(BACKEND_OPENROAD) flow/finish.tcl
+		-- env SBR_FLOW_DIR=$$($(1)_BUILD) sh -c "$$(BACKEND_OPENROAD) flow/finish.tcl && $$(BACKEND_OPENROAD) flow/vt_swap.tcl"
 
 $(1)-gds: $(1)-final
 	python3 $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(ASAP7)/KLayout/asap7.lyt \
@@ -151,6 +155,9 @@ ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOM
 
 # Each variant synthesis is one ABC process.
 ECO_VARIANT_JOBS = 3
+
+ECO_ROUTE_eco1 = whole
+ECO_ROUTE_eco2 = changed whole
 
 ECO1_AFTER ?= final
 ECO2_AFTER ?= eco1-final

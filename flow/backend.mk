@@ -76,11 +76,15 @@ eco: eco-place
 			SBR_ECO_FALLBACK=$(if $(filter 1,$(ROUTE_OPEN_TIMING)),$(FLOW_STAGES)/8_route.odb) \
 			$(BACKEND_OPENROAD) flow/eco_route.tcl
 
+# FINAL
+# Fill, the final database and its extraction, then the threshold swap on the extracted wires
+# (flow/vt_swap.tcl), which changes no wire and rewrites the database, DEF and netlist.
 final: eco
 	$(RUN_STAGE) --name final --stamp $(FLOW_STAGES)/8_final.hash --log $(FLOW_LOGS)/8_final.log \
-		--inputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt $(BACKEND_TCL) flow/finish.tcl $(BACKEND_SDC) \
+		--inputs $(FLOW_STAGES)/8_eco.odb $(FLOW_BUILD)/reports/8_eco_drc.rpt $(BACKEND_TCL) flow/finish.tcl flow/vt_swap.tcl \
+			$(BACKEND_SDC) \
 		--outputs $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef --env FLOW_HOME \
-		-- $(BACKEND_OPENROAD) flow/finish.tcl
+		-- sh -c "$(BACKEND_OPENROAD) flow/finish.tcl && $(BACKEND_OPENROAD) flow/vt_swap.tcl"
 
 # GDS
 # KLayout finds the LEFs relative to the DEF, so the technology file is written beside it and the DEF is

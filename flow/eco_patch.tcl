@@ -405,6 +405,119 @@ foreach chain $chains {
 }
 close $handle
 
+# TIMING OF THE PATCH
+# The patch's cells come from the synthesis of the whole RTL and are placed without repair: on ECO 1 its
+# compares drove up to 33 loads from single-strength cells and the routed patch missed setup by 2.26 ns
+# (run eco1-h). They are now sized and buffered on placement estimates, with hold repaired after. Only
+# the patch's nets and the cells on them may change: every other cell and net of the start is held with
+# dont_touch for the repair and released after it. A cell of the start on a patch net stays free, since
+# the repair stops where it would buffer a net with a held load (RSZ-3006). Freeing four levels of the
+# start's logic in front of the patch as well gained nothing (-490 against -469 ps on ECO 1), since the
+# miss lies in the patch's depth. Registers are not held either, for the same reason; a cell of the
+# start that the repair resizes counts as resized. A repair that stops is reported and the patch goes on
+# as far as it got: the route and sign-off judge its timing.
+set free_nets {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set free_nets $net 1
+        }
+    }
+}
+set free {}
+foreach net [dict keys $free_nets] {
+    foreach iterm [$net getITerms] {
+        dict set free [$iterm getInst] 1
+    }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![dict exists $free $inst] && ![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {![dict exists $free_nets $net] && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
+proc patch_state {label} {
+    set setup [sta::worst_slack -max]
+    set setup_count [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    unset_case_analysis [get_ports scan_en]
+    set hold [sta::worst_slack -min]
+    set hold_count [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]]
+    set_case_analysis 0 [get_ports scan_en]
+    utl::info FLW 840 [format "%s: setup %.1f ps at %d endpoints, hold %.1f ps at %d endpoints (scan enable free), %d slew and %d load misses, placement estimates" \
+        $label $setup $setup_count $hold $hold_count [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+set before_repair {}
+foreach inst [$block getInsts] {
+    dict set before_repair $inst [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+patch_state "patch placed"
+utl::info FLW 841 "[dict size $free] cells and [dict size $free_nets] nets free for the repair, [llength $held_cells] cells and [llength $held_nets] nets held"
+foreach {label command} {
+    slew {repair_design -slew_margin 10 -cap_margin 10}
+    setup {repair_timing -setup -skip_gate_cloning -skip_pin_swap -max_passes 20}
+    hold {repair_timing -hold -hold_margin 8 -max_buffer_percent 10}
+} {
+    if {$label eq "hold"} {
+        unset_case_analysis [get_ports scan_en]
+    }
+    if {[catch $command message]} {
+        utl::warn FLW 843 "the patch's $label repair stopped: $message"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+patch_state "patch repaired"
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# The repair's new cells join the patch's; they and the resized cells are legalized with a site clear on
+# each side, every other cell locked.
+set repaired {}
+set added_by_repair 0
+foreach inst [$block getInsts] {
+    if {![dict exists $before_repair $inst]} {
+        lappend new_cells $inst
+        lappend repaired $inst
+        incr added_by_repair
+    } elseif {[[$inst getMaster] getName] ne [dict get $before_repair $inst]} {
+        lappend repaired $inst
+    }
+}
+utl::info FLW 842 "repair: $added_by_repair cells added, [expr {[llength $repaired] - $added_by_repair}] resized"
+if {[llength $repaired]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {$inst ni $repaired && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach inst $repaired {
+        dpl::set_padding_inst $inst 1 1
+    }
+    detailed_placement
+    foreach inst $repaired {
+        dpl::set_padding_inst $inst 0 0
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
 # SCAN SHIFT
 # The chains are shifted on the patched netlist before the route is spent on it.
 set probe $report_dir/8_patch_scan
