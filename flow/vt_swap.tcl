@@ -8,7 +8,8 @@ source flow/corners.tcl
 # After the whole re-route of the base's ECO round moved every wire, its sizing was lost (run route-h:
 # -18.5 ps on the old wires, -65.6 ps after). This stage reads the final database with the parasitics
 # extracted from it and swaps, without moving a cell:
-# - every cell on a setup path within the margin, to SLVT, over a few passes;
+# - every cell on a setup path within the margin, to SLVT, pass after pass while any is left (eight passes
+#   left the base at -8.1 ps, with 14 cells swapped in the last);
 # - the driver of every net that breaks the slew limit, to SLVT;
 # - back to its own flavour, every swapped cell on a path that then misses hold.
 # Clock buffers and clock gates are never swapped, so that the tree stays as built.
@@ -23,7 +24,7 @@ foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_final.spef
 }
 set setup_margin 5.0                    ;# ps
-set setup_passes 8
+set setup_passes 20
 set hold_rounds 4
 
 proc swap_state {label} {
@@ -147,13 +148,15 @@ swap_state "slew, $count drivers swapped"
 # Hold is judged with the scan enable free, so that the shift paths count. A path that misses hold gets
 # its swapped cells back in their own flavour. Where it has none, one of its logic cells with at least
 # hold_setup_room of setup slack through its output is swapped one flavour slower (SLVT to LVT, LVT to
-# RVT), the cell nearest the endpoint first; registers, clock cells and held cells are left alone.
+# RVT), the cell nearest the endpoint first, the launching register included; clock cells and held cells
+# are left alone. In run route-h the last hold miss was a scan path of hold buffers that were RVT
+# already, between two registers.
 set hold_setup_room 30.0                ;# ps
 set slowed {}
 
 proc swap_slower {inst output} {
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || [swap_is_clock_cell $inst] || [[$inst getMaster] isSequential] || [dict exists $::slowed $inst]} {
+    if {[$inst isDoNotTouch] || [swap_is_clock_cell $inst] || [dict exists $::slowed $inst]} {
         return 0
     }
     if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> stem flavour]} {
