@@ -1,0 +1,69 @@
+Threshold swap on the routed base
+=================================
+
+Run swap-i takes the routed database of run route-h (the ECO round's whole
+re-route, no router marker) through the final stage again, which now ends
+with a threshold swap (``flow/vt_swap.tcl``, ``make gds``, eight threads).
+
+Cause
+-----
+
+The ECO round of run route-h sized the worst paths to -18.5 ps on the wires
+of the first route, and its whole re-route moved every wire, which left the
+base at -65.6 ps on 201 endpoints. The worst paths start at the order banks'
+return registers, which their cloned return gates clock about 90 ps late, and
+run through the ORET compare to the level update's issue registers. About
+half of the cells on them were still RVT or LVT.
+
+The three threshold flavours of each ASAP7 cell have the same outline and the
+same pin shapes; their LEF macros differ only in the threshold implant layer.
+A cell swapped for its own flavour therefore needs no new wire, and the
+extraction of the final database stays valid.
+
+Stage
+-----
+
+The final stage fills, writes the database and extracts it as before; a
+second session then reads the database and the extracted parasitics per
+corner and swaps, without moving a cell:
+
+- every cell on a path with less than 5 ps of setup slack to SLVT, pass
+  after pass;
+- the driver of each net that misses its slew limit to SLVT;
+- every swapped cell on a path that then misses hold back to its own flavour,
+  and otherwise one cell on the path, the register included, one flavour
+  slower where it has 30 ps of setup slack to spare.
+
+Clock buffers and clock gates are never swapped. The first attempt with the
+resizer's own threshold move (``repair_timing -sequence vt_swap``) crashed
+in the global router's callback without an incremental global route started,
+and once started it moved the worst slack from -65.6 to -44.8 ps in 500
+iterations and then alternated; the own passes replace it.
+
+.. code-block:: text
+
+   [INFO FLW-0850] routed: setup -65.6 ps at 202 endpoints, hold -1.0 ps at 1 endpoints (scan enable free), 1711 slew misses
+   [INFO FLW-0850] setup pass 1, 708 cells swapped: setup -42.5 ps at 50 endpoints, hold -2.2 ps at 2 endpoints (scan enable free), 1708 slew misses
+   [INFO FLW-0850] setup pass 8, 14 cells swapped: setup -8.1 ps at 2 endpoints, hold -2.2 ps at 2 endpoints (scan enable free), 1704 slew misses
+   [INFO FLW-0850] setup pass 16, 10 cells swapped: setup 0.4 ps at 0 endpoints, hold -2.2 ps at 2 endpoints (scan enable free), 1704 slew misses
+   [INFO FLW-0850] setup pass 20, 6 cells swapped: setup 4.5 ps at 0 endpoints, hold -2.2 ps at 2 endpoints (scan enable free), 1704 slew misses
+   [INFO FLW-0850] slew, 564 drivers swapped: setup 4.5 ps at 0 endpoints, hold -2.2 ps at 2 endpoints (scan enable free), 1183 slew misses
+   [INFO FLW-0850] hold round 1, 1 cells swapped back, 0 swapped slower: setup 4.5 ps at 0 endpoints, hold -1.0 ps at 1 endpoints (scan enable free), 1183 slew misses
+   [INFO FLW-0854] 1680 cells swapped to SLVT and 0 one flavour slower, none moved
+   [INFO FLW-0855] final after the swap: setup 4.5 ps, hold -1.0 ps
+
+A first run with eight setup passes stopped at -8.1 ps with 14 cells swapped
+in its last pass, still converging; the stage now allows 20.
+
+Result
+------
+
+- Setup at SS closes in the flow: +4.5 ps (was -65.6 ps at 201 endpoints).
+- Slew misses fall from 1,711 to 1,183. The rest need buffers, that is new
+  wires.
+- The hold miss of run route-h stays: -1.0 ps at FF on the scan path from
+  ``g_lane[1].u_lane.order_posted[35]`` to
+  ``g_order_bank[5].u_bank.u_port.return_data[20]`` (scan input), through two
+  hold buffers that are RVT already; the launching register has less than
+  30 ps of setup slack, so the stage does not slow it.
+- 1,680 more SLVT cells; the sign-off figures below give the share.
