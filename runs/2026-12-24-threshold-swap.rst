@@ -67,3 +67,27 @@ Result
   hold buffers that are RVT already; the launching register has less than
   30 ps of setup slack, so the stage does not slow it.
 - 1,680 more SLVT cells; the sign-off figures below give the share.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on the GDS of run swap-i (six jobs, 71 minutes,
+recorded in ``runs/signoff.csv``) passes 25 checks and leaves three open:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 1177 pins over; worst _135444_/A 0.8656 ns (at most 0.32)
+   OPEN  slack        32 of 36 items passed
+         fail hold/func/SS: -0.00079 ns (at least 0), ev_data[126] to u_ingress.g_entry[0].entry_value_q[126]$_DFF_P_/D; 3 of 33431 endpoints miss
+         fail hold/func/FF: -0.001045 ns (at least 0), g_lane[1].u_lane.order_posted[35]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.return_data[20]$_DFF_P_/SI; 1 of 33431 endpoints miss
+   OPEN  clocks       8 of 10 items passed
+         fail slew/func/TT: 243.71 ps (at most 60), u_config.window_base[359]$_DFF_P_/CLK; 4970 of 15330 pins over
+   figures: ... power_mw=161.25 ... setup_slack_ns=0.004501 hold_slack_ns=-0.001045 ...
+
+Setup passes at every mode and corner. Own checks on the final netlist
+(``make scan-shift-check x-check vt-share clock-report check-floorplan``):
+16 chains shift, the four-state check passes, SLVT is 7.9% of 118,628
+cells, the floorplan check passes, and the clock report fails on skew as
+before (218.2 ps at SS, latest arrival 437.8 ps): the swap touches no clock
+cell.

@@ -459,6 +459,16 @@ named in the last column.
      - 0 router markers, drc passes in 149 windows
      - 68,973 (cells 52%)
      - 2026-12-24-seventh-pass.rst
+   * - swap-i (route-h's routed database, final stage with the threshold swap)
+     - routed, GDS, whole sign-off recorded
+     - 118,628
+     - +4.5 (final report and sign-off)
+     - 0
+     - -1.0 at FF (sign-off)
+     - 0
+     - 0 router markers, drc passes in 149 windows
+     - 68,973 (cells 52%)
+     - 2026-12-24-threshold-swap.rst
    * - eco1-h (ECO 1 on the route-h database)
      - patched (536 cells, ECO CHECK passes), changed nets routed with markers left
      - 119,164

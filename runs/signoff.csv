@@ -11,8 +11,8 @@ sbr,exceptions,2
 sbr,fill_rate_per_lane,0.5
 sbr,hold_slack_ns,-0.001045
 sbr,period_ns,1.111
-sbr,power_mw,161.117
-sbr,setup_slack_ns,-0.065638
+sbr,power_mw,161.25
+sbr,setup_slack_ns,0.004501
 sbr,synth_cells,90282
 sbr,timed_endpoints,67154
 sbr,wire_length_um,1.35309e+06
