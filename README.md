@@ -33,30 +33,32 @@ uncertainty, as the whole `signoff run` reads it on the GDS. The SRAM models
 have a typical view only, so every timing figure that involves a macro is an
 estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 
-Base (run route-h, flow at commit 0a4ff0d on the frozen RTL; whole sign-off
-recorded in `runs/signoff.csv`, record *Seventh pass*):
+Base (run swap-i: the routed database of run route-h through the final
+stage with the threshold swap, flow at commit edcd1b4 on the frozen RTL;
+whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
+*Threshold swap on the routed base*):
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | setup after placement | >= -56 ps (5% of 1.111 ns) | -39.5 ps before the stage's repair, +2.3 ps after it | place-closure-o |
 | setup at global route | within about 20 ps before detailed route | -20.8 ps, TNS -0.04 ns | groute-g |
-| setup at sign-off | slack >= 0 | -65.6 ps at SS, 201 of 33,431 endpoints, TNS -5.72 ns | route-h |
-| hold at sign-off | slack >= 0 | -1.0 ps at FF (1 endpoint), -0.7 ps at SS (3) | route-h |
-| slew and load | Liberty and SDC limits | 1,711 slew misses at SS (worst 0.89 ns against 0.32 ns), no load miss | route-h |
-| clock-pin slew | `signoff` clocks, at most 60 ps at TT | 243.7 ps on 4,963 of 15,330 register clock pins, behind gates that drive up to 32 registers directly | route-h |
-| clock skew and insertion (team limits 60 ps, 450 ps) | | 218.2 ps and 437.8 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | route-h |
+| setup at sign-off | slack >= 0 | +4.5 ps at SS, every mode and corner passes (-65.6 ps at 201 endpoints in route-h, before the swap) | swap-i |
+| hold at sign-off | slack >= 0 | -1.0 ps at FF (1 endpoint), -0.8 ps at SS (3) | swap-i |
+| slew and load | Liberty and SDC limits | 1,177 slew misses at SS (worst 0.87 ns against 0.32 ns), no load miss | swap-i |
+| clock-pin slew | `signoff` clocks, at most 60 ps at TT | 243.7 ps on 4,970 of 15,330 register clock pins, behind gates that drive up to 32 registers directly | swap-i |
+| clock skew and insertion (team limits 60 ps, 450 ps) | | 218.2 ps and 437.8 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | swap-i |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
 | event-to-update latency | <= 11 cycles | 9 cycles in the workload (`make latency-check`), 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
-| SLVT share | <= 32% of cells | 6.5% of 118,628 cells (`make vt-share`) | route-h |
+| SLVT share | <= 32% of cells | 7.9% of 118,628 cells (`make vt-share`) | swap-i |
 | starting utilization | 46% | 46% at the floorplan, 48.2% after placement, 52% after routing | route-h |
 | outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | route-h |
 | spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | route-h |
 | size | about 50,000 instances | 90,282 cells at synthesis, 118,628 after routing | route-h |
-| power on the workload | | 161.1 mW at TT | route-h |
-| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew, and again with seeds 2 and 3 | route-h |
-| IR drop | at most 3% per rail | passes (`signoff` ir) | route-h |
-| scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | route-h |
+| power on the workload | | 161.3 mW at TT | swap-i |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew (swap-i), and with seeds 2 and 3 on the route-h GDS, which has the same wires | swap-i |
+| IR drop | at most 3% per rail | passes (`signoff` ir) | swap-i |
+| scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | swap-i |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
 
