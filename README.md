@@ -91,11 +91,11 @@ Closed:
 - The two late changes are specified, reviewed and carried as patches in
   `eco/`, with their own testbench patches: all twelve runs pass on both
   revisions, mutants 28 of 30 on each.
-- The hand-off views of the base build (`make handoff-base`, run route-h):
+- The hand-off views of the base build (`make handoff-base`, run swap-i):
   GDS, abstract, Liberty at SS, TT and FF each from a session of its own,
   netlists, SPEF, and SDCs with numeric port delays that agree with the flow
   SDC on all 18 port paths of every mode and corner. The Liberty model reads
-  up to 43 ps better than the block (integration notes).
+  up to 42 ps better than the block (integration notes).
 
 Open, each with a row in `signoff/pending` that names its attempts:
 
