@@ -489,3 +489,13 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-24-eco-revisions.rst
+   * - eco1-i (ECO 1 on the swap-i database, patch repaired, routed whole)
+     - patched (629 cells, ECO CHECK passes), routed whole, GDS
+     - 119,257
+     - -295.2 (final report)
+     - not read
+     - -2.3 (final report)
+     - 0
+     - 0 router markers
+     - 68,973
+     - 2026-12-25-revisions.rst
