@@ -11,16 +11,17 @@ SRAM macros and about 90,000 standard cells.
 
 ![Routed layout](runs/img/routed.png)
 
-The block is not signed off. The whole `signoff run` gives SIGNOFF FAIL on
-every revision, with setup, slew and clock-pin slew open (see *Status*).
+The block is not signed off. On the base, setup now passes, and the whole
+`signoff run` leaves hold (1 ps), slew and clock-pin slew open; eco1 misses
+setup by 295 ps as well, and eco2 is not yet routed (see *Status*).
 
 ## Revisions
 
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
-| base | the frozen RTL | commit 7c02c2c | run route-h, `make gds` |
-| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-h, `make eco1` |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-h, `make eco2` |
+| base | the frozen RTL | commit 7c02c2c | run swap-i (route-h's routed database, threshold-swapped), `make gds` |
+| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-i, `make eco1` |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-i (patched; route not finished), `make eco2` |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
@@ -56,23 +57,27 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | route-h |
 | size | about 50,000 instances | 90,282 cells at synthesis, 118,628 after routing | route-h |
 | power on the workload | | 161.3 mW at TT | swap-i |
-| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew (swap-i), and with seeds 2 and 3 on the route-h GDS, which has the same wires | swap-i |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew (swap-i), again with seed 2, and with seeds 2 and 3 on the route-h GDS, which has the same wires | swap-i |
 | IR drop | at most 3% per rail | passes (`signoff` ir) | swap-i |
 | scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | swap-i |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
 
-Late-change revisions (record *Late-change revisions*):
+Late-change revisions (records *Late-change revisions on the swapped base*
+and *Late-change revisions on the routed base*):
 
-| target | specification | eco1 | eco2 |
+| target | specification | eco1 (run eco1-i) | eco2 (run eco2-i) |
 | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO (`make eco1-count`) | 536 added, 0 moved, 0 removed (`scripts/eco_count.py` on the final DEFs, run eco1-h): fails | 36 added, 16 removed, 0 moved (patch stage on eco1, not routed) |
-| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | passes: 17,801 endpoints, 15,329 register clocks |
-| scan chains after the patch | shift | 16 chains pass | 16 chains pass; the flag's flop joins chain 5 (959 flops) and a free-tree leaf |
-| routing | no marker | the route of the 853 changed nets ended with 905 markers after 20 iterations (run eco1-h) | not built |
-| setup and hold | slack >= 0 | setup -2,262 ps at SS on 322 endpoints (`signoff` slack: the patch logic is mapped for area and not repaired), hold -1.4 ps (run eco1-h) | not built |
-| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass (`--only`, run eco1-h): the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | not built |
-| whole sign-off | SIGNOFF PASS | not run in this pass | not run |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 629 added, 21 moved, 0 removed, 959 resized (`scripts/eco_count.py` on the final DEFs, agreeing with `signoff` frozen): fails | 40 added, 16 removed at the patch stage; not routed |
+| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | passes |
+| scan chains | shift | 16 chains pass on the final netlist (`make eco1-checks`) | 16 chains pass at the patch stage; the flag's flop joins chain 5 and a free-tree leaf |
+| routing | no marker | 0 markers (whole re-route) | the route of the changed nets stopped at 82 markers after eight iterations; the whole re-route did not finish in this pass |
+| setup and hold | slack >= 0 | setup -295.2 ps at SS on 113 endpoints, hold -4.2 ps at SS (2), -2.3 ps at FF (1) (`signoff` slack) | not built |
+| slew, clock-pin slew, port skew | as the base | 1,040 slew misses; 248.2 ps at 5,114 clock pins; port skew 55.9 ps against 55.6 at one register | not built |
+| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass in the whole run: the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | not built |
+| four-state and latency | as the base | pass; 9 cycles | not built |
+| hand-off views | every revision | built, 18 port paths agree in each of six checks; pins agree with the base's | not built |
+| whole sign-off | SIGNOFF PASS | fails: slack, electrical, clocks (run eco1-i) | not run |
 
 ## Status
 
@@ -82,9 +87,11 @@ Closed:
   self-checking testbench passes all twelve runs (`make test`). Mutants and
   coverage pass their bars, and `make proofs` proves two control survivors
   equivalent or gives their counterexamples.
-- The frozen base is routed with no marker (run route-h). On its GDS the
-  whole `signoff run` passes 25 checks: function, logic, gate simulation,
-  equivalence, placement, grid, routing, DRC, LVS, power, IR drop, macros,
+- The frozen base is routed with no marker (run route-h) and its cells are
+  threshold-swapped on the routed wires (run swap-i). On its GDS the whole
+  `signoff run` passes 25 checks, setup at every mode and corner among them,
+  besides function, logic, gate simulation, equivalence, placement, grid,
+  routing, DRC (also with a second seed), LVS, power, IR drop, macros,
   constraints, goals and record. The scan shift check (16 chains), the
   four-state check, the SLVT share, the latency check and the floorplan check
   pass on its final netlist, and each fails on its bad input.
@@ -99,33 +106,29 @@ Closed:
 
 Open, each with a row in `signoff/pending` that names its attempts:
 
-- Setup misses by 65.6 ps at SS on the base. The worst paths start at the
-  order banks' return registers behind their return gates and run through the
-  ORET compare to the level update's issue registers. The ECO round's sizing
-  reached -18.5 ps on the previous wires, and its whole re-route lost the
-  rest. A threshold-swap round on the routed database, which needs no new
-  wires, is the next step.
-- 1,711 pins miss their slew limit after that re-route, and hold misses by
-  1.0 ps at one endpoint.
+- Hold misses by 1.0 ps on the base at one scan path at FF (two RVT hold
+  buffers between two registers) and by 0.8 ps at SS on `ev_data` into the
+  ingress skid. Setup passes on the base since the threshold swap on the
+  routed database (run swap-i, +4.5 ps; -65.6 ps before it).
+- 1,177 pins miss their slew limit on the base after the ECO round's whole
+  re-route (1,711 before the swap of their drivers); the rest need buffers.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
   of setup (record *Leaf buffers below the clock gates*); it is not in this
   base.
-- ECO 1's patch adds 536 cells against the specification's 250 (record
-  *ECO 1 patch size*). It keeps every base cell and puts a proved mux in
-  front of each changed endpoint, and the partial flag's two 20-bit compares
-  and the register polarities put the floor of that form near 250.
-- The eco1 revision is patched and proved (equivalence and frozen checks
-  pass), but its route of the changed nets alone ended with 905 markers
-  against the unchanged nets' wires, which keep no guides. The revisions now
-  route the whole block again, as the base's round does, which takes about
-  90 minutes a revision. Its setup fails by 2.26 ns, because the patch's
-  compares are mapped for area, placed without repair and sit in the
-  one-cycle journal match loop.
-- eco1's whole sign-off, eco2's route and sign-off, and both revisions'
-  hand-off views are not built in this pass. eco2's patch (36 cells) is
-  proved at every endpoint and its chains shift.
+- ECO 1 adds 629 cells and moves 21 against the specification's 250 (536 for
+  the proved muxes of the patch, record *ECO 1 patch size*, and 93 repair
+  buffers).
+- eco1 misses setup by 295 ps at 113 endpoints: the partial flag's adder and
+  compare stand in series in front of the journal match's write data inside
+  its one-cycle loop, on cells that are all SLVT now (record *Late-change
+  revisions on the swapped base*). Its hold (4.2 ps), slew and clock-pin
+  slew misses are the base's classes after its whole re-route, and one port
+  register is 0.3 ps over the port-skew limit.
+- eco2 is patched and proved at every endpoint, and its chains shift; the
+  route of its changed nets stopped at 82 markers, and its whole re-route,
+  final database, sign-off and hand-off views are not done in this pass.
 - Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
   line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
   them they only move TIMEOUT beats and sweep reads within the interface's
