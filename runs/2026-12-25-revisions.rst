@@ -74,3 +74,70 @@ out to every bit of the entry through chains of repair buffers. What is left
 is the patch's logic depth: closing it needs the partial flag computed
 beside the merge adder instead of after it, that is a change of ECO 1's RTL,
 or a patch synthesised for the arrival times of its inputs.
+
+eco1: sign-off
+--------------
+
+The whole ``signoff run`` of ``signoff/sbr_eco1.toml`` on eco1-i's GDS (six
+jobs, recorded in ``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+         fail slew/func/SS: 1040 pins over; worst _134047_/A2 0.7728 ns (at most 0.32)
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.29519 ns (at least 0), g_lane[0].u_lane.way_q$_DFF_P_/QN to g_lane[0].u_lane.u_journal_match.write_data_q[19]$_DFF_P_/D; 113 of 33431 endpoints miss
+         fail hold/func/SS: -0.004173 ns (at least 0), ev_data[69] to u_ingress.g_entry[2].entry_value_q[69]$_DFF_P_/D; 2 of 33431 endpoints miss
+         fail hold/func/FF: -0.002333 ns (at least 0), g_journal_bank[1].u_bank.u_port.oldest_row_q[4]$_DFF_P_/QN to g_journal_bank[1].u_bank.u_sram.u_macro/addr_in[4]; 1 of 33431 endpoints miss
+   FAIL  clocks       7 of 10 items passed
+         fail port_skew/func/SS/core_clk: 0.055916 ns (at most 0.05555), u_config.window_base[266]$_DFF_P_/CLK at 0.473, mean 0.4171; 1 of 668 port registers over
+         fail slew/func/TT: 248.17 ps (at most 60), u_config.window_base[260]$_DFF_P_/CLK; 5114 of 15330 pins over
+   figures: ... power_mw=161.6 ... setup_slack_ns=-0.29519 hold_slack_ns=-0.004173 ...
+   SIGNOFF FAIL sbr_eco1 (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Equivalence (the layout against the patched RTL) and the frozen check (ports,
+pins, pin order, outline, clock tree, M8, M9 and their vias against the
+base) pass, as do bench, mutants, gate simulation, DRC, LVS, IR drop and the
+rest. The pending rows for eco1 were written after this run, which therefore
+reads FAIL rather than OPEN.
+
+Own checks (``make eco1-checks``): 16 chains shift, the four-state check and
+the latency check (9 cycles) pass, and the count fails:
+
+.. code-block:: text
+
+   cells_added 629
+   cells_removed 0
+   cells_resized 959
+   cells_moved 21
+   cells_added agrees with sign-off
+   cells_moved agrees with sign-off
+   FAIL eco_count: 629 cells added and 21 moved, over 250
+
+The 21 moved cells are cells of the start that the patch's repair resized to
+a wider cell, which legalization then shifted; 959 cells changed flavour or
+size in place, most of them in the final stage's threshold swap.
+
+eco1: hand-off views
+--------------------
+
+``make handoff-eco1`` built every view; the hand-off SDCs agree with the flow
+SDC on all 18 port paths in each of the six mode and corner checks, the
+Liberty model reads at most 42.6 ps better than the block, and
+``scripts/pin_order.py check`` finds the abstracts of base and eco1 equal on
+all 297 pins and equal to the pin table of the integration notes.
+
+eco2: patch and route
+---------------------
+
+.. code-block:: text
+
+   [INFO FLW-0840] patch repaired: setup -214.7 ps at 111 endpoints, hold -5.0 ps at 8 endpoints (scan enable free), 0 slew and 0 load misses, placement estimates
+   [INFO FLW-0842] repair: 4 cells added, 60 resized
+   [INFO FLW-0815] 40 cells added, 16 removed, 54 resized, 0 moved; 278 nets changed, 238 wires cleared
+
+The route of the 278 changed nets went from 2,948 markers after its first
+iteration to 364, 263, 99 and then 91, 91, 82, 82 in its eighth; it was
+stopped there, since it kept the pattern of eco1-h's changed route, and the
+make rule's next mode, the whole re-route, followed. That route, the final
+stage, sign-off and views of eco2 did not finish in this pass.
