@@ -140,7 +140,10 @@ Open, each with a row in `signoff/pending` that names its attempts:
 
 ## Release 1.0
 
-Release 1.0 is commit ae9dce9, tagged `v1.0`. A clean-clone `.ci/run`
+Release 1.0 is commit ae9dce9, tagged `v1.0`. The commits after it add the
+threshold swap of the final stage (run swap-i, where the base's setup
+passes), the repaired ECO 1 patch and the eco1 revision routed, signed off
+and handed off (run eco1-i); they are not a release. A clean-clone `.ci/run`
 passed on commit 5716cc0 (29 minutes), which differs from it in documents,
 `signoff/pending` and the revisions' route recipe only. It holds the frozen RTL, the flow
 that routes it (run route-h), the two late changes as patches with the
