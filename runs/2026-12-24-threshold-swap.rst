@@ -85,7 +85,10 @@ recorded in ``runs/signoff.csv``) passes 25 checks and leaves three open:
          fail slew/func/TT: 243.71 ps (at most 60), u_config.window_base[359]$_DFF_P_/CLK; 4970 of 15330 pins over
    figures: ... power_mw=161.25 ... setup_slack_ns=0.004501 hold_slack_ns=-0.001045 ...
 
-Setup passes at every mode and corner. Own checks on the final netlist
+Setup passes at every mode and corner. DRC on the same GDS with seeds 2 and
+3 (``--only drc --seed N``, own output folders) passes too, each run drawing
+its own share of the windows; the threshold implant is the only layer that
+the swap changed. Own checks on the final netlist
 (``make scan-shift-check x-check vt-share clock-report check-floorplan``):
 16 chains shift, the four-state check passes, SLVT is 7.9% of 118,628
 cells, the floorplan check passes, and the clock report fails on skew as

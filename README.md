@@ -57,7 +57,7 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | spare room for the late changes | 250 instances beside the journal match | 82.3 of 84.0 um2 free (`make check-floorplan`) | route-h |
 | size | about 50,000 instances | 90,282 cells at synthesis, 118,628 after routing | route-h |
 | power on the workload | | 161.3 mW at TT | swap-i |
-| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew (swap-i), again with seed 2, and with seeds 2 and 3 on the route-h GDS, which has the same wires | swap-i |
+| routing and DRC | no marker | 0 router markers; `signoff` drc passes in the 149 windows that the deck drew (swap-i), and again with seeds 2 and 3 | swap-i |
 | IR drop | at most 3% per rail | passes (`signoff` ir) | swap-i |
 | scan | every chain shifts | 16 chains pass (`make scan-shift-check`), four-state check passes | swap-i |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
@@ -91,7 +91,7 @@ Closed:
   threshold-swapped on the routed wires (run swap-i). On its GDS the whole
   `signoff run` passes 25 checks, setup at every mode and corner among them,
   besides function, logic, gate simulation, equivalence, placement, grid,
-  routing, DRC (also with a second seed), LVS, power, IR drop, macros,
+  routing, DRC (also with seeds 2 and 3), LVS, power, IR drop, macros,
   constraints, goals and record. The scan shift check (16 chains), the
   four-state check, the SLVT share, the latency check and the floorplan check
   pass on its final netlist, and each fails on its bad input.
@@ -144,8 +144,9 @@ Release 1.0 is commit ae9dce9, tagged `v1.0`. The commits after it add the
 threshold swap of the final stage (run swap-i, where the base's setup
 passes), the repaired ECO 1 patch and the eco1 revision routed, signed off
 and handed off (run eco1-i); they are not a release. A clean-clone `.ci/run`
-passed on commit 5716cc0 (29 minutes), which differs from it in documents,
-`signoff/pending` and the revisions' route recipe only. It holds the frozen RTL, the flow
+passed on commit 5716cc0 (29 minutes), which differs from the release in
+documents, `signoff/pending` and the revisions' route recipe only, and again
+on commit e0b9ab0 after this pass's changes (29 minutes). The release holds the frozen RTL, the flow
 that routes it (run route-h), the two late changes as patches with the
 scripts that build their revisions, and the hand-off views' build. It is not
 signed off: the misses of *Status* stand in `signoff/pending`. From a clean
