@@ -237,7 +237,9 @@ that, because the register file returns no data without a read.
 The rollback sequencer reads a journal bank in a cycle with no event read, an
 empty posted-write buffer and no arriving write. A forced sweep read (see
 Timeouts) needs only a cycle with no event read and a buffer that is not full,
-and it goes ahead of the posted writes.
+and it goes ahead of the posted writes. A waiting sweep read is issued in the
+first cycle that meets its conditions, and an ORET freeze cycle counts as one
+when the repeated read holds no event read, since its read slot is free.
 
 Design changes from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
