@@ -8,6 +8,9 @@ We looked for a sequence at the ports that makes each of them break a rule of
 them, it changes only the timing of sweep reads or TIMEOUT beats, within what
 the interface allows. The testbench is unchanged by this pass, so the score is
 the same before and after, and all three stay open for the reasons below.
+Unit properties written afterwards kill all three in ``make proofs`` (section
+*Unit properties that kill the survivors*), and the score of ``make mutants``
+is unchanged by them.
 
 .. code-block:: text
 
@@ -181,8 +184,148 @@ Open
 
 - Survivor 1 and survivor 97 are not equivalent, but each stays within the
   freedom that the interface gives the block. Only a cycle-exact reference of
-  the sweep and of the ingress gap could catch them.
+  the sweep and of the ingress gap could catch them at the ports.
 - Survivor 94 is reached in stress runs outside the bench with a timing
   effect only. That it can never lose a write is argued, not proved.
 - The bench already has twelve runs, the most that ``signoff`` takes, so a
   future directed case must go into one of them.
+
+Unit properties that kill the survivors
+---------------------------------------
+
+No check at the ports can see the three survivors, so we wrote the rules that
+they break as assertions on the unit that holds each of them. Two harnesses
+in ``formal/`` instantiate ``sbr_ingress`` and ``sbr_bank_port`` alone, read
+the unit's own state (skid count, credit count, buffer valids, read register)
+by hierarchical reference, and are proved with SymbiYosys in prove mode with
+``abc pdr``, so every result below is unbounded. The RTL's own assertions are
+removed from the model, as in the equivalence proofs. Reset is assumed in the
+first cycle and ``scan_en`` is held low. The clock gates keep their latch
+model, with ``multiclock on``.
+
+=========================== =================================================== ==========
+Assertion                   Rule                                                Survivor
+=========================== =================================================== ==========
+``timeout_gap``             *Bushtit-SBR block specification*, TIMEOUT beat      1
+                            insertion. While a TIMEOUT beat waits after an
+                            edge, ``ev_ready`` is 0 in the next cycle unless
+                            the skid empties at that edge, two credits remain
+                            and ``insert_next`` is set. ``insert_chain`` drops
+                            it in any case, and a dropped cycle that DEC cannot
+                            use is followed by the next drop.
+``sweep_issue_allowed``     *Bushtit-SBR block specification*, Bank ports and    94
+                            contention. A sweep read is registered only when
+                            requested, outside the init sweep, and either
+                            forced with a buffer that is not full, or with an
+                            empty buffer and no arriving write.
+``sweep_slot_free``         same section. A sweep read never shares its cycle    none
+                            with an event read.
+``sweep_takes_free_slot``   same section, sentence added in this pass. A         97
+                            waiting sweep read is registered in the first cycle
+                            that meets its conditions, and an ORET freeze cycle
+                            whose repeated read holds no event read is one.
+=========================== =================================================== ==========
+
+The ingress harness assumes what the issue stage and the egress guarantee by
+the specification: the head is popped, offered or held only when the skid
+holds a beat, a held head is not popped, a TIMEOUT beat enters DEC only with an
+empty skid and two credits, and no credit is returned that was not taken. The
+bank port harness assumes only that a forced sweep is also requested, since a
+bank is starved only while its sweep waits. All other inputs are free, and
+the width is 64, as in the journal banks.
+
+Two readings had to be fixed. The skid's emptying in ``timeout_gap`` is taken
+from the early pop without the ORET freeze, because the specification forms
+the ingress signals from the early DEC decisions without the freeze. Judged
+after the freeze, the rule fails on the RTL in a scratch run (step 9, a
+frozen head that was popped early keeps ``ev_ready`` at 1). The buffer
+conditions of the sweep rules are those of the cycle in which the bank port
+registers the sweep read, from the buffer's registered state and the write
+that arrives in that cycle. Read in the cycle of the macro read itself, the
+forced-sweep rule would fail on the RTL, since a write that arrives in the
+registering cycle fills the buffer during the read (the thin margin found
+above, cycle 8,576 of seed 361). That reading was not written as a property.
+
+The specification said when a sweep read may be issued, but not that it must
+take such a cycle, so survivor 97 broke no stated rule. We added the last
+sentence of the sweep paragraph in *Bank ports and contention*. It describes
+the RTL, where the frozen value of ``sweep_read_q`` is ``!event_read_q &&
+sweep_ready``, and the bank port's comment says that both read valids are
+formed for the freeze and take it at their final select. The sequencer's
+comment counts the sweep as one read slot of the bank, and *Timeouts* already
+has the sweep use the idle cycles of its bank. No RTL comment names the
+freeze cycle's slot directly. Survivor 94 breaks the existing sentence on the
+forced sweep, and survivor 1 the existing rules of TIMEOUT beat insertion.
+
+Each mutant is applied to a copy of the RTL by ``scripts/property_proof.sh``,
+which lists the labels of the failed assertions. ``make proofs`` reads the
+cases from ``tests/cases/formal/properties.txt`` and requires each to be proved
+or to fail at exactly its listed assertion. An undecided run, a time-out
+(``PROOF_SECONDS``), a missing tool or template, a patch that does not apply
+and a failure without a labelled assertion all fail the target. The bank port
+cases reuse the survivors' patches of the equivalence proofs. The study above
+places survivor 1 in the expansion of ``ready_after`` without a beat and with
+the freeze (``ingress-gap-in-freeze``). The mutant check names the line and
+not the expansion, so the other three are cases as well.
+
+.. code-block:: text
+
+   $ make proofs
+   property ingress: proved, 0 s
+   property ingress-gap-in-freeze: counterexample, timeout_gap (step 3)
+   property ingress-gap-idle: counterexample, timeout_gap (step 3)
+   property ingress-gap-beat: counterexample, timeout_gap (step 5)
+   property ingress-gap-beat-in-freeze: counterexample, timeout_gap (step 7)
+   property bank_port: proved, 0 s
+   property bank_port-forced-sweep-full: counterexample, sweep_issue_allowed (step 7)
+   property bank_port-sweep-in-freeze: counterexample, sweep_takes_free_slot (step 3)
+
+=============================== ================================= ========================= ======
+Case                            Change                            Result                    Time
+=============================== ================================= ========================= ======
+``ingress``                     none                              proved, PDR frame 6       0 s
+``ingress-gap-in-freeze``       survivor 1, no beat, freeze       ``timeout_gap``           0 s
+``ingress-gap-idle``            ``!gap`` at 1, no beat, no freeze ``timeout_gap``           0 s
+``ingress-gap-beat``            ``!gap`` at 1, beat, no freeze    ``timeout_gap``           0 s
+``ingress-gap-beat-in-freeze``  ``!gap`` at 1, beat, freeze       ``timeout_gap``           0 s
+``bank_port``                   none                              proved, PDR frame 4       0 s
+``bank_port-forced-sweep-full`` survivor 94                       ``sweep_issue_allowed``   0 s
+``bank_port-sweep-in-freeze``   survivor 97                       ``sweep_takes_free_slot`` 0 s
+=============================== ================================= ========================= ======
+
+A mutant's result is the assertion that its counterexample fails. The
+whole ``make proofs`` took 94 s, of which the five equivalence cases took
+about 85 s and ended as before. The counterexamples are short.
+
+- Survivor 1. In the first cycle after reset the block is frozen, no beat is
+  taken, the skid is empty and a TIMEOUT beat waits with ``insert_next`` at 0.
+  The RTL keeps ``ev_ready`` at 0 in the next cycle and the mutant raises it.
+- Survivor 94. An event read and a write arrive together, and a write to
+  another row follows while the read holds the macro, so the buffer is full.
+  The mutant then registers a forced sweep read.
+- Survivor 97. A forced sweep waits with an empty buffer in a freeze cycle
+  whose read register holds no read. The RTL registers the sweep read and the
+  mutant does not.
+
+Weaknesses
+~~~~~~~~~~
+
+- ``make mutants`` runs the bench only, so it still lists all three as
+  survivors, 28 of 30 and 17 of 20 as before. The kill is at the unit level in
+  ``make proofs``.
+- The counterexamples use the unit's free inputs. They are not traces of the
+  block. The block reaches each condition (survivor 1 in cycle 6,075 of
+  ``timeout_load``, survivor 97 in seven of the twelve runs, survivor 94 in
+  seven of the 600 stress runs), but the whole block was not proved.
+- Survivor 94's counterexample sends writes in adjacent cycles, which the
+  block does not do. A scratch run that also assumed writes at least two
+  cycles apart still failed ``sweep_issue_allowed`` at step 9. That
+  assumption is not in the harness, and that a full buffer can never lose a
+  write in the block is still argued only.
+- The assertions read the unit's internal state and follow the RTL's
+  decisions closely. They catch a change of these conditions, but not a rule
+  that the specification and the RTL get wrong together.
+- Every proof holds from reset for any input sequence within the listed
+  assumptions, and nothing checks that the assumptions hold in the block.
+  The premises of the rules are not covered on the RTL, and only the mutants'
+  counterexamples show that they can be reached.

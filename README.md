@@ -129,13 +129,17 @@ Open, each with a row in `signoff/pending` that names its attempts:
 - eco2 is patched and proved at every endpoint, and its chains shift; the
   route of its changed nets stopped at 82 markers, and its whole re-route,
   final database, sign-off and hand-off views are not done in this pass.
-- Three mutant survivors remain without a test or proof (`sbr_ingress.sv`
-  line 189, `sbr_bank_port.sv` lines 70 and 81). In every run that reaches
-  them they only move TIMEOUT beats and sweep reads within the interface's
-  freedom (runs record *Three mutant survivors without a test*). The same
-  study found a thin margin in the RTL: a forced sweep can start with one
-  buffer entry while a write arrives, and only the two-cycle spacing of
-  writes to one bank keeps the buffer from overflowing.
+- Three mutant survivors (`sbr_ingress.sv` line 189, `sbr_bank_port.sv`
+  lines 70 and 81) only move TIMEOUT beats and sweep reads within the
+  interface's freedom, so the bench cannot catch them and `make mutants`
+  still counts them. Each breaks a rule of the specification that a unit
+  property states, and `make proofs` proves the three rules on the RTL with
+  `abc pdr` and gives each mutant a counterexample at the unit's pins, not in
+  the whole block (runs record *Three mutant survivors without a test*,
+  section *Unit properties that kill the survivors*). The same study found a
+  thin margin in the RTL: a forced sweep can start with one buffer entry
+  while a write arrives, and only the two-cycle spacing of writes to one bank
+  keeps the buffer from overflowing.
 - CI takes about 27 minutes against the 20-minute aim.
 
 ## Release 1.0
@@ -169,14 +173,14 @@ The project needs these installed tools:
 | Verilator, Yosys (with `read_slang`), OpenROAD, OpenROAD-flow-scripts with the ASAP7 platform, KLayout | simulation, synthesis, layout |
 | Icarus Verilog | the four-state check of the netlist |
 | rumur (Debian package) | the protocol models, `make model`, outside CI |
-| SymbiYosys (`sby`) | the mutant proofs, `make proofs` |
+| SymbiYosys (`sby`) | the mutant proofs and unit properties, `make proofs` |
 
 | command | what it does |
 | --- | --- |
 | `make test` | the test command: `signoff run signoff/sbr.toml --only lock,design,bench` |
 | `make mutants`, `make coverage` | mutation testing and coverage of the testbench |
 | `make bench-cases` | the bench on broken copies of the RTL in `tests/cases/bench`, each of which must fail with its check's message |
-| `make proofs` | equivalence proofs of surviving mutants against the RTL, and the changes in `tests/cases/formal` that must give a counterexample |
+| `make proofs` | equivalence proofs of surviving mutants against the RTL, and the changes in `tests/cases/formal` that must give a counterexample; the unit properties of `formal/props_*.sv`, proved on the RTL and failed by each mutant in `tests/cases/formal/properties.txt` |
 | `make place` | synthesis, floorplan, power grid, scan-flop swap and global placement, each stage rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
