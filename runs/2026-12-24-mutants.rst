@@ -266,7 +266,9 @@ and a failure without a labelled assertion all fail the target. The bank port
 cases reuse the survivors' patches of the equivalence proofs. The study above
 places survivor 1 in the expansion of ``ready_after`` without a beat and with
 the freeze (``ingress-gap-in-freeze``). The mutant check names the line and
-not the expansion, so the other three are cases as well.
+not the expansion, so the other three are cases as well. No survivor breaks
+``sweep_slot_free``, so its bad input is a copy whose freeze branch gives the
+sweep the slot of a held event read (``bank_port-sweep-over-frozen-read``).
 
 .. code-block:: text
 
@@ -279,25 +281,27 @@ not the expansion, so the other three are cases as well.
    property bank_port: proved, 0 s
    property bank_port-forced-sweep-full: counterexample, sweep_issue_allowed (step 7)
    property bank_port-sweep-in-freeze: counterexample, sweep_takes_free_slot (step 3)
+   property bank_port-sweep-over-frozen-read: counterexample, sweep_slot_free (step 7)
 
-=============================== ================================= ========================= ======
-Case                            Change                            Result                    Time
-=============================== ================================= ========================= ======
-``ingress``                     none                              proved, PDR frame 6       0 s
-``ingress-gap-in-freeze``       survivor 1, no beat, freeze       ``timeout_gap``           0 s
-``ingress-gap-idle``            ``!gap`` at 1, no beat, no freeze ``timeout_gap``           0 s
-``ingress-gap-beat``            ``!gap`` at 1, beat, no freeze    ``timeout_gap``           0 s
-``ingress-gap-beat-in-freeze``  ``!gap`` at 1, beat, freeze       ``timeout_gap``           0 s
-``bank_port``                   none                              proved, PDR frame 4       0 s
-``bank_port-forced-sweep-full`` survivor 94                       ``sweep_issue_allowed``   0 s
-``bank_port-sweep-in-freeze``   survivor 97                       ``sweep_takes_free_slot`` 0 s
-=============================== ================================= ========================= ======
+==================================== ================================= ========================= ======
+Case                                 Change                            Result                    Time
+==================================== ================================= ========================= ======
+``ingress``                          none                              proved, PDR frame 6       0 s
+``ingress-gap-in-freeze``            survivor 1, no beat, freeze       ``timeout_gap``           0 s
+``ingress-gap-idle``                 ``!gap`` at 1, no beat, no freeze ``timeout_gap``           0 s
+``ingress-gap-beat``                 ``!gap`` at 1, beat, no freeze    ``timeout_gap``           0 s
+``ingress-gap-beat-in-freeze``       ``!gap`` at 1, beat, freeze       ``timeout_gap``           0 s
+``bank_port``                        none                              proved, PDR frame 4       0 s
+``bank_port-forced-sweep-full``      survivor 94                       ``sweep_issue_allowed``   0 s
+``bank_port-sweep-in-freeze``        survivor 97                       ``sweep_takes_free_slot`` 0 s
+``bank_port-sweep-over-frozen-read`` sweep over a held event read      ``sweep_slot_free``       0 s
+==================================== ================================= ========================= ======
 
 A mutant's result is the assertion that its counterexample fails. The
-whole ``make proofs`` took 94 s, of which the five equivalence cases took
+whole ``make proofs`` took 92 s, of which the five equivalence cases took
 about 85 s and ended as before. The counterexamples are short.
 
-- Survivor 1. In the first cycle after reset the block is frozen, no beat is
+- Survivor 1. In the first cycle after reset the freeze is high, no beat is
   taken, the skid is empty and a TIMEOUT beat waits with ``insert_next`` at 0.
   The RTL keeps ``ev_ready`` at 0 in the next cycle and the mutant raises it.
 - Survivor 94. An event read and a write arrive together, and a write to
@@ -317,8 +321,8 @@ Weaknesses
   block. The block reaches each condition (survivor 1 in cycle 6,075 of
   ``timeout_load``, survivor 97 in seven of the twelve runs, survivor 94 in
   seven of the 600 stress runs), but the whole block was not proved.
-- Survivor 94's counterexample sends writes in adjacent cycles, which the
-  block does not do. A scratch run that also assumed writes at least two
+- Survivor 94's counterexample sends writes in adjacent cycles, which no run
+  of the block did. A scratch run that also assumed writes at least two
   cycles apart still failed ``sweep_issue_allowed`` at step 9. That
   assumption is not in the harness, and that a full buffer can never lose a
   write in the block is still argued only.
@@ -327,5 +331,6 @@ Weaknesses
   that the specification and the RTL get wrong together.
 - Every proof holds from reset for any input sequence within the listed
   assumptions, and nothing checks that the assumptions hold in the block.
-  The premises of the rules are not covered on the RTL, and only the mutants'
-  counterexamples show that they can be reached.
+  No cover run was made on the RTL. In each of the three survivors'
+  counterexamples the mutant first differs from the RTL in the last step, so
+  the RTL reaches the same premise.
