@@ -83,7 +83,7 @@ $(1)-patch: $(1)-synth $(5) $$(SIM_MODELS)
 # of its changed nets alone kept about 430 markers from its eighth iteration and 905 after the twentieth
 # (run eco1-h), since the unchanged wires around a 536-cell patch have no guides and the router cannot
 # move them. ECO 2 is routed whole as well: the route of its changed nets alone (40 cells added, 16
-# removed) kept 80 markers from its eighth iteration to its sixteenth (run eco2-i).
+# removed) kept 80 to 82 markers from its eighth iteration to its sixteenth (run eco2-i).
 $(1)-route: $(1)-patch
 	$$(RUN_STAGE) --name $(1)-route --stamp $$($(1)_STAGES)/8_eco.hash --log $$($(1)_BUILD)/logs/8_eco.log \
 		--inputs $$($(1)_STAGES)/8_patch.odb $$($(1)_STAGES)/8_patch.nets $$(BACKEND_TCL) flow/eco_droute.tcl flow/eco_route.tcl $$(BACKEND_SDC) \

@@ -137,7 +137,8 @@ eco2: patch and route
    [INFO FLW-0815] 40 cells added, 16 removed, 54 resized, 0 moved; 278 nets changed, 238 wires cleared
 
 The route of the 278 changed nets went from 2,948 markers after its first
-iteration to 364, 263, 99 and then 91, 91, 82, 82 in its eighth; it was
-stopped there, since it kept the pattern of eco1-h's changed route, and the
-make rule's next mode, the whole re-route, followed. That route, the final
-stage, sign-off and views of eco2 did not finish in this pass.
+iteration to 364, 263, 99 and then 91, 91, 82, 82 in its eighth, and it
+still held 80 in its fifteenth and sixteenth, the pattern of eco1-h's changed
+route. It was stopped there, and the make rule's next mode, the whole
+re-route, followed; that route was still in detailed route when the pass
+ended. Run eco2-j below routes eco2 whole from the start.
