@@ -175,13 +175,24 @@ proc swap_slower {inst output} {
     return 1
 }
 
+# The cells and output pins of every missing path are read before the first swap, since a swap and the
+# search in swap_slower free the path ends of the last search (a crash in Path::vertex at 12 paths, eco2).
 for {set round 1} {$round <= $hold_rounds} {incr round} {
     unset_case_analysis [get_ports scan_en]
-    set path_ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1]
+    set misses {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+        set outputs {}
+        foreach pin [lreverse [[$path_end path] pins]] {
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            }
+        }
+        lappend misses [list [swap_path_cells $path_end] $outputs]
+    }
     set back 0
     set slower 0
-    foreach path_end $path_ends {
-        set cells [swap_path_cells $path_end]
+    foreach miss $misses {
+        lassign $miss cells outputs
         set found 0
         foreach inst $cells {
             if {[dict exists $swapped $inst]} {
@@ -192,10 +203,10 @@ for {set round 1} {$round <= $hold_rounds} {incr round} {
             }
         }
         if {$found} continue
-        foreach pin [lreverse [[$path_end path] pins]] {
+        foreach pin $outputs {
             set name [get_full_name $pin]
             set slash [string last / $name]
-            if {$slash < 0 || [get_property $pin direction] ne "output"} continue
+            if {$slash < 0} continue
             if {[swap_slower [swap_find_inst [string range $name 0 [expr {$slash - 1}]]] $pin]} {
                 incr slower
                 break
