@@ -142,3 +142,93 @@ still held 80 in its fifteenth and sixteenth, the pattern of eco1-h's changed
 route. It was stopped there, and the make rule's next mode, the whole
 re-route, followed; that route was still in detailed route when the pass
 ended. Run eco2-j below routes eco2 whole from the start.
+
+eco2: whole route, final stage and sign-off (run eco2-j)
+--------------------------------------------------------
+
+Run eco2-j routes the patched eco2 database of eco2-i whole, as eco1 is
+routed (``ECO_ROUTE_eco2 = whole``), then runs the final stage, the GDS and
+the whole sign-off. The route ended clean in 59 minutes of detailed route:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0825] detailed route: 0 markers after 1 attempts
+   [INFO FLW-0744] antennas: none left after 0 repairs, 0 router markers
+
+The first final stage stopped with a segmentation fault in
+``sta::Path::vertex`` at the threshold swap's first hold round. Twelve paths
+missed hold there, and the search inside ``swap_slower`` freed the path ends
+of the round's own search while the loop still read them. The base and eco1
+had one hold path each, so they never reached a second path end. The round
+now reads the cells and output pins of every missing path before its first
+swap. The second final stage ran through:
+
+.. code-block:: text
+
+   [INFO FLW-0850] routed: setup -320.7 ps at 198 endpoints, hold -11.2 ps at 11 endpoints (scan enable free), 1133 slew misses
+   [INFO FLW-0850] slew, 109 drivers swapped: setup -320.7 ps at 130 endpoints, hold -11.2 ps at 12 endpoints (scan enable free), 961 slew misses
+   [INFO FLW-0850] hold round 1, 0 cells swapped back, 0 swapped slower: setup -320.7 ps at 130 endpoints, hold -11.2 ps at 12 endpoints (scan enable free), 961 slew misses
+   [INFO FLW-0854] 418 cells swapped to SLVT and 0 one flavour slower, none moved
+
+The whole ``signoff run`` of ``signoff/sbr_eco2.toml`` (six jobs, recorded in
+``runs/signoff.csv``):
+
+.. code-block:: text
+
+   FAIL  electrical   3 of 13 items passed
+         fail slew/func/SS: 960 pins over; worst _135585_/A2 0.8172 ns (at most 0.32), place13063/A 0.817 ns (at most 0.32)
+         fail capacitance/func/TT: 1 pins over; worst _117189_/Y 23.1 fF (at most 23.04)
+   FAIL  slack        31 of 36 items passed
+         fail setup/func/SS: -0.32073 ns (at least 0), g_lane[0].u_lane.way_q$_DFF_P_/QN to g_lane[0].u_lane.u_journal_match.write_data_q[19]$_DFF_P_/D; 130 of 33433 endpoints miss, by 31.86 ns in all
+         fail hold/func/SS: -0.003285 ns (at least 0), ev_data[126] to u_ingress.g_entry[0].entry_value_q[126]$_DFF_P_/D; 2 of 33433 endpoints miss, by 0.003963 ns in all
+         fail hold/func/FF: -0.011211 ns (at least 0), g_order_bank[5].u_bank.u_port.newest_data_q[57]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.return_data[57]$_DFF_P_/D; 15 of 33433 endpoints miss, by 0.03275 ns in all
+   FAIL  clocks       8 of 10 items passed
+         fail slew/func/TT: 228.86 ps (at most 60), u_config.window_base[262]$_DFF_P_/CLK; 5076 of 15331 pins over
+   SIGNOFF FAIL sbr_eco2 (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Equivalence (the layout against the patched RTL of both ECOs) and the frozen
+check (ports, pins, pin order, outline and clock tree against eco1-i, M8, M9
+and their vias, with the new flop excepted) pass, as do bench, mutants, gate
+simulation, DRC, LVS, IR drop and the rest. Port skew passes on eco2, where
+eco1-i missed it by 0.3 ps at one register.
+
+The worst setup path is eco1-i's, 25 ps worse after a second whole re-route,
+since ECO 2 does not touch the journal match. The whole re-route also left 15
+hold misses at FF between the posted-write register and the return data of
+order bank 5, where eco1-i had one journal bank address. They are the
+base's class of short paths whose wires the re-route changed. ECO 2's own
+flop meets timing.
+
+Own checks: 16 chains shift (``make eco2-scan-shift-check``), the four-state
+check and the latency check (9 cycles) pass, and the count passes:
+
+.. code-block:: text
+
+   cells_added 40
+   cells_removed 16
+   cells_resized 462
+   cells_moved 20
+   cells_added agrees with sign-off
+   cells_moved agrees with sign-off
+   PASS eco_count: 40 cells added and 20 moved, at most 250
+
+The 20 moved cells are registers and gates of lane 0's journal set that the
+patch's repair resized, which legalization then shifted.
+
+``make handoff-eco2`` built every view. The hand-off SDCs agree with the flow
+SDC on all 18 port paths in each of the six mode and corner checks, and the
+Liberty model reads at most 42.4 ps better than the block. ``make
+pin-order-check`` finds the abstracts of base, eco1 and eco2 equal on all 297
+pins and equal to the pin table of the integration notes.
+
+=============================== ============== ===============
+eco2                            eco2-i         eco2-j
+=============================== ============== ===============
+route                           stopped at 80  whole, 0 markers
+setup at SS (ps)                not built      -320.7 at 130
+hold (ps)                       not built      -11.2 FF at 15, -3.3 SS at 2
+slew misses at SS               not built      960
+register clock pins over 60 ps  not built      5,076
+cells added and moved           40 and 0       40 and 20
+=============================== ============== ===============

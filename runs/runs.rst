@@ -499,3 +499,13 @@ named in the last column.
      - 0 router markers
      - 68,973
      - 2026-12-25-revisions.rst
+   * - eco2-j (ECO 2 on the eco1-i database, routed whole)
+     - patched (40 cells added, 16 removed), routed whole, GDS, whole sign-off
+     - 119,281
+     - -320.7 (sign-off)
+     - -31.86 (sign-off)
+     - -11.2 (sign-off, FF)
+     - 0
+     - 0 router markers, sign-off drc passes
+     - 68,973
+     - 2026-12-25-revisions.rst

@@ -33,3 +33,20 @@ sbr_eco1,setup_slack_ns,-0.295192
 sbr_eco1,synth_cells,90280
 sbr_eco1,timed_endpoints,67154
 sbr_eco1,wire_length_um,1.36877e+06
+sbr_eco2,bench_event_rate,1
+sbr_eco2,bench_fill_lanes,2
+sbr_eco2,bench_fill_rate,1
+sbr_eco2,bench_latency_cycles,9
+sbr_eco2,cell_area_um2,15624.2
+sbr_eco2,core_area_um2,68973.2
+sbr_eco2,die_area_um2,71822.5
+sbr_eco2,excepted_endpoints,0
+sbr_eco2,exceptions,2
+sbr_eco2,fill_rate_per_lane,0.5
+sbr_eco2,hold_slack_ns,-0.011211
+sbr_eco2,period_ns,1.111
+sbr_eco2,power_mw,161.643
+sbr_eco2,setup_slack_ns,-0.32073
+sbr_eco2,synth_cells,89936
+sbr_eco2,timed_endpoints,67158
+sbr_eco2,wire_length_um,1.3696e+06

@@ -13,7 +13,8 @@ SRAM macros and about 90,000 standard cells.
 
 The block is not signed off. On the base, setup now passes, and the whole
 `signoff run` leaves hold (1 ps), slew and clock-pin slew open; eco1 misses
-setup by 295 ps as well, and eco2 is not yet routed (see *Status*).
+setup by 295 ps as well, and so does eco2, which is routed and handed off
+(see *Status*).
 
 ## Revisions
 
@@ -21,7 +22,7 @@ setup by 295 ps as well, and eco2 is not yet routed (see *Status*).
 | --- | --- | --- | --- |
 | base | the frozen RTL | commit 7c02c2c | run swap-i (route-h's routed database, threshold-swapped), `make gds` |
 | eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-i, `make eco1` |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-i (patched; route not finished), `make eco2` |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-j (eco2-i's patch routed whole), `make eco2` |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
@@ -66,18 +67,18 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 Late-change revisions (records *Late-change revisions on the swapped base*
 and *Late-change revisions on the routed base*):
 
-| target | specification | eco1 (run eco1-i) | eco2 (run eco2-i) |
+| target | specification | eco1 (run eco1-i) | eco2 (runs eco2-i, eco2-j) |
 | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO (`make eco1-count`) | 629 added, 21 moved, 0 removed, 959 resized (`scripts/eco_count.py` on the final DEFs, agreeing with `signoff` frozen): fails | 40 added, 16 removed at the patch stage; not routed |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 629 added, 21 moved, 0 removed, 959 resized (`scripts/eco_count.py` on the final DEFs, agreeing with `signoff` frozen): fails | 40 added, 16 removed, 20 moved, 462 resized (`make eco2-count`, agreeing with `signoff` frozen): passes |
 | patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | passes |
-| scan chains | shift | 16 chains pass on the final netlist (`make eco1-checks`) | 16 chains pass at the patch stage; the flag's flop joins chain 5 and a free-tree leaf |
-| routing | no marker | 0 markers (whole re-route) | the route of the changed nets stopped at 82 markers after eight iterations; the whole re-route did not finish in this pass |
-| setup and hold | slack >= 0 | setup -295.2 ps at SS on 113 endpoints, hold -4.2 ps at SS (2), -2.3 ps at FF (1) (`signoff` slack) | not built |
-| slew, clock-pin slew, port skew | as the base | 1,040 slew misses; 248.2 ps at 5,114 clock pins; port skew 55.9 ps against 55.6 at one register | not built |
-| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass in the whole run: the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | not built |
-| four-state and latency | as the base | pass; 9 cycles | not built |
-| hand-off views | every revision | built, 18 port paths agree in each of six checks; pins agree with the base's | not built |
-| whole sign-off | SIGNOFF PASS | fails: slack, electrical, clocks (run eco1-i) | not run |
+| scan chains | shift | 16 chains pass on the final netlist (`make eco1-checks`) | 16 chains pass on the final netlist; the flag's flop joins chain 5 and a free-tree leaf |
+| routing | no marker | 0 markers (whole re-route) | 0 markers (whole re-route, eco2-j); the route of the changed nets alone had kept 80 (eco2-i) |
+| setup and hold | slack >= 0 | setup -295.2 ps at SS on 113 endpoints, hold -4.2 ps at SS (2), -2.3 ps at FF (1) (`signoff` slack) | setup -320.7 ps at SS on 130 endpoints (eco1's path), hold -11.2 ps at FF (15), -3.3 ps at SS (2) |
+| slew, clock-pin slew, port skew | as the base | 1,040 slew misses; 248.2 ps at 5,114 clock pins; port skew 55.9 ps against 55.6 at one register | 960 slew misses and one load miss (23.4 fF against 23.04); 228.9 ps at 5,076 clock pins; port skew passes |
+| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass in the whole run: the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | both pass: against the RTL of both ECOs, and against eco1-i with the new flop excepted |
+| four-state and latency | as the base | pass; 9 cycles | pass; 9 cycles |
+| hand-off views | every revision | built, 18 port paths agree in each of six checks; pins agree with the base's | built, 18 port paths agree in each of six checks; the three abstracts agree on all 297 pins |
+| whole sign-off | SIGNOFF PASS | fails: slack, electrical, clocks (run eco1-i) | fails: slack, electrical, clocks, 26 passed (run eco2-j) |
 
 ## Status
 
@@ -126,9 +127,11 @@ Open, each with a row in `signoff/pending` that names its attempts:
   revisions on the swapped base*). Its hold (4.2 ps), slew and clock-pin
   slew misses are the base's classes after its whole re-route, and one port
   register is 0.3 ps over the port-skew limit.
-- eco2 is patched and proved at every endpoint, and its chains shift; the
-  route of its changed nets stopped at 82 markers, and its whole re-route,
-  final database, sign-off and hand-off views are not done in this pass.
+- eco2 (run eco2-j, on eco1-i) is routed whole with no marker, and its whole
+  sign-off fails on eco1's setup path (-320.7 ps), hold (-11.2 ps at FF on
+  15 endpoints after its re-route) and the base's slew and clock-pin slew
+  classes; its own flop meets timing, and its count of 40 added and 20 moved
+  passes.
 - Three mutant survivors (`sbr_ingress.sv` line 189, `sbr_bank_port.sv`
   lines 70 and 81) only move TIMEOUT beats and sweep reads within the
   interface's freedom, so the bench cannot catch them and `make mutants`
@@ -189,7 +192,7 @@ The project needs these installed tools:
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
-| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole (eco2 first tries its changed nets alone), and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
+| `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole, and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
 | `make eco-select-fails` | the patch of `tests/cases/eco_select`, whose wrong cofactor must leave its endpoint to be copied whole |
