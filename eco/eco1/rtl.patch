@@ -65,15 +65,29 @@
    // LCHK
    input  logic                             reject,
    output order_write_t                     order_write,
-@@ -339,6 +341,7 @@
+@@ -322,8 +324,11 @@
+   logic [19:0]   quantity_filled;
+   logic [19:0]   quantity_restored;
+   logic [19:0]   remainder;
++  order_record_t set_record [2];
+ 
+   assign record = way_q ? set_q[127:64] : set_q[63:0];
++  assign set_record[0] = set_q[63:0];
++  assign set_record[1] = set_q[127:64];
+ 
+   sbr_journal_match u_journal_match (
+     .clk              (clk),
+@@ -339,13 +344,17 @@
      .entry_free       (entry_free_q),
      .fill             (action_q.fill),
      .clear            (action_q.confirm || action_q.rollback || action_q.restore),
 +    .price_kept       (action_q.modify && action_q.rollback && !jm_moved),
      .fill_quantity    (fill_quantity_q),
      .order_quantity   (record.quantity),
++    .way              (way_q),
++    .way_quantity     ({set_record[1].quantity, set_record[0].quantity}),
      .new_quantity     (jm_slot.quantity),
-@@ -346,6 +349,7 @@
+     .now              (now),
      .quantity_filled  (quantity_filled),
      .quantity_restored(quantity_restored),
      .remainder        (remainder),
@@ -81,7 +95,7 @@
      .journal_write    (journal_write),
      .write_banks      (journal_banks)
    );
-@@ -355,7 +359,8 @@
+@@ -355,7 +364,8 @@
    // registered, so the check selects after the register and stays off the
    // set merge. A refused add or modify writes its set back unchanged, so
    // that every write is posted whatever the check decides, and the
@@ -91,7 +105,7 @@
    order_record_t record_taken;
    order_record_t record_kept;
    logic          write_taken;
-@@ -372,7 +377,8 @@
+@@ -372,7 +382,8 @@
        if (action_q.rollback)
          record_kept.quantity = quantity_restored;
        record_taken.price = jm_slot.price;
@@ -103,15 +117,17 @@
      else if (action_q.remove) begin
 --- a/rtl/sbr_journal_match.sv
 +++ b/rtl/sbr_journal_match.sv
-@@ -15,6 +15,7 @@
+@@ -15,40 +15,83 @@
    input  logic           entry_free,
    input  logic           fill,
    input  logic           clear,
 +  input  logic           price_kept,       // with clear, the rollback of a modify at the order's price
    input  logic [19:0]    fill_quantity,
    input  logic [19:0]    order_quantity,
++  input  logic           way,              // the way of the order record
++  input  logic [1:0][19:0] way_quantity,   // the order quantity of each way
    input  logic [19:0]    new_quantity,
-@@ -22,6 +23,7 @@
+   input  logic [8:0]     now,
    output logic [19:0]    quantity_filled,
    output logic [19:0]    quantity_restored,
    output logic [19:0]    remainder,
@@ -119,22 +135,24 @@
    output journal_write_t journal_write,
    output logic [3:0]     write_banks       // the bank of the journal write, decoded
  );
-@@ -29,26 +31,36 @@
+ 
    journal_entry_t entry_old;
    journal_entry_t entry_new;
++  journal_entry_t set_entry [2];
    logic [19:0]    pending_sum;
-+  logic           raised;
    logic [63:0]    set_new;
    logic           write;
  
    assign entry_old = entry ? journal_set[63:32] : journal_set[31:0];
++  assign set_entry[0] = journal_set[31:0];
++  assign set_entry[1] = journal_set[63:32];
  
    // ARITHMETIC
 -  assign pending_sum = entry_old.quantity + fill_quantity;
 +  // A modify never merges a fill, and its access carries n as the fill
 +  // quantity, so the merge adder forms n - q for it.
-+  assign {raised, pending_sum} = (price_kept ? {1'b0, ~order_quantity} : {1'b0, entry_old.quantity})
-+                                 + {1'b0, fill_quantity} + {20'b0, price_kept};
++  assign pending_sum = (price_kept ? ~order_quantity : entry_old.quantity)
++                       + fill_quantity + 20'(price_kept);
    assign quantity_filled = order_quantity - fill_quantity;
    assign quantity_restored = order_quantity + entry_old.quantity;
    assign remainder = new_quantity - order_quantity;
@@ -143,7 +161,34 @@
 +  // A modify at the order's price that lowers it by less than the fill
 +  // (q < n < q + f) keeps n - q pending. It reaches JM as a rollback, and
 +  // n = q never does.
-+  assign partial = price_kept && raised && new_quantity < quantity_restored;
++  // Both tests are made for each way and entry from the registered sets, so
++  // that the late way and entry selects only pick a finished flag.
++  // n < q + f is one carry chain over the carry-save sum of q, f and ~n.
++  // Its bit 20 is inverted where q + f carries out, so that it wraps at 20
++  // bits as quantity_restored does.
++  function automatic logic below_restored(input logic [19:0] n, input logic [19:0] q, input logic [19:0] f);
++    logic [19:0] sum_bits;
++    logic [19:0] carry_bits;
++    logic [20:0] total;
++    logic [20:0] restored;
++    sum_bits = q ^ f ^ ~n;
++    carry_bits = (q & f) | (q & ~n) | (f & ~n);
++    total = {1'b0, sum_bits} + {carry_bits, 1'b0};
++    restored = {1'b0, q} + {1'b0, f};
++    return total[20] ^ restored[20];
++  endfunction
++
++  logic [1:0]      way_raised;         // n >= q, with n as the fill quantity
++  logic [1:0][1:0] way_below;          // n < q + f, by way and entry
++
++  always_comb
++    for (int w = 0; w < 2; w++) begin
++      way_raised[w] = fill_quantity >= way_quantity[w];
++      for (int e = 0; e < 2; e++)
++        way_below[w][e] = below_restored(new_quantity, way_quantity[w], set_entry[e].quantity);
++    end
++
++  assign partial = price_kept && way_raised[way] && way_below[way][entry];
 +
    // ENTRY SELECT
    always_comb begin
