@@ -11,23 +11,23 @@ import sys
 # (name, file, text of the patched RTL, replacement)
 EDITS = [
     ("partial-never", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && raised && new_quantity < quantity_restored;",
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
      "assign partial = 1'b0;"),
     ("partial-above-fill", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && raised && new_quantity < quantity_restored;",
-     "assign partial = price_kept && raised;"),
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
+     "assign partial = price_kept && way_raised[way];"),
     ("partial-at-fill", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && raised && new_quantity < quantity_restored;",
-     "assign partial = price_kept && raised && new_quantity <= quantity_restored;"),
+     "total = {1'b0, sum_bits} + {carry_bits, 1'b0};",
+     "total = {1'b0, sum_bits} + {carry_bits, 1'b1};"),
     ("partial-below-q", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && raised && new_quantity < quantity_restored;",
-     "assign partial = price_kept && new_quantity < quantity_restored;"),
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
+     "assign partial = price_kept && way_below[way][entry];"),
     ("partial-new-price", "rtl/sbr_fill_lane.sv",
      ".price_kept       (action_q.modify && action_q.rollback && !jm_moved),",
      ".price_kept       (action_q.modify && action_q.rollback),"),
     ("remainder-no-carry-in", "rtl/sbr_journal_match.sv",
-     "+ {1'b0, fill_quantity} + {20'b0, price_kept};",
-     "+ {1'b0, fill_quantity};"),
+     "+ fill_quantity + 20'(price_kept);",
+     "+ fill_quantity;"),
     ("remainder-bit19", "rtl/sbr_journal_match.sv",
      "      entry_new.quantity = pending_sum;\n",
      "      entry_new.quantity = partial ? pending_sum & 20'h7FFFF : pending_sum;\n"),
