@@ -16,7 +16,7 @@ define eco_source
 		-- python3 eco/eco_src.py --out build/$(1) $(2)
 endef
 
-.PHONY: eco1-src eco2-src eco-src-fails eco-mutants
+.PHONY: eco1-src eco2-src eco-src-fails eco-mutants eco1-patch-slack eco-patch-slack-fails
 
 eco1-src:
 	$(call eco_source,eco1,$(ECO1_PATCHES))
@@ -43,3 +43,20 @@ ECO_MUTANT_JOBS = 4
 
 eco-mutants: eco2-src
 	python3 eco/eco_mutants.py --src build/eco2/src --out build/eco-mutants -j $(ECO_MUTANT_JOBS)
+
+# PATCH SLACK
+# Setup slack of the patched eco1 database on placement estimates, over the block and at each changed
+# endpoint, with the worst paths. An endpoint of the list that the timer does not find fails the report:
+# the case names write data bit 64 of a 64-bit register.
+ECO1_PATCH_DB ?= build/eco1/flow/stages/8_patch.odb
+ECO_PATCH_SLACK = env SBR_CHECK_DB=$(ECO1_PATCH_DB) $(BACKEND_OPENROAD) scripts/eco_patch_slack.tcl
+
+eco1-patch-slack:
+	SBR_ECO_REGISTERS=eco/eco1/registers.txt $(ECO_PATCH_SLACK) > build/eco1/patch_slack.log 2>&1
+	grep -E '^(setup|endpoints below|changed endpoints)' build/eco1/patch_slack.log
+
+eco-patch-slack-fails:
+	! SBR_ECO_REGISTERS=tests/cases/eco_patch_slack_registers.txt $(ECO_PATCH_SLACK) > build/eco1/patch_slack_bad.log 2>&1
+	grep -q 'FLW-0870\] 1 listed endpoints have no setup path, first: g_lane\[0\].u_lane.u_journal_match.write_data_q\[64\]' \
+		build/eco1/patch_slack_bad.log
+	@echo "eco_patch_slack failed on the missing endpoint as expected"
