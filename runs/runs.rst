@@ -499,3 +499,13 @@ named in the last column.
      - 0 router markers
      - 68,973
      - 2026-12-25-revisions.rst
+   * - eco1-partial-a (trial: ECO 1 with the partial flag ahead of the late selects, on the swap-i database)
+     - patch stage only, placed and repaired, not routed
+     - 1,248 added, 0 removed, 0 moved
+     - -0.0 at 1 endpoint (patch stage), -3.0 (written database, placement estimates)
+     - not read
+     - -5.0 (patch stage, scan enable free)
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-25-eco1-partial-flag.rst
