@@ -80,6 +80,21 @@ The bad input ``tests/cases/formal/eco1/partial-no-wrap.patch`` drops the
 left exactly the flag unproved; it was run once and not kept. The whole
 ``make proofs`` passed with every case as listed (145 s).
 
+The eco1 bench does not tell the bad input apart. Built and run as
+``make eco-mutants`` builds its copies, on ``build/eco1/src`` with the edit of
+the bad input, it passed all twelve runs:
+
+.. code-block:: text
+
+   python3 -c 'import json, sys; sys.path.insert(0, "eco"); import eco_mutants as m;
+     d = json.load(open("build/eco1/src/design.json")); p = d["bench"]["plusargs"];
+     print(m.trial(("partial-no-wrap", "rtl/sbr_journal_match.sv", "return total[20] ^ restored[20];",
+       "return total[20];"), "build/eco1/src", "build/trial/no-wrap-bench", d,
+       [r for r in p if "+then=" in r] + [r for r in p if "+then=" not in r]))'
+   ('partial-no-wrap', 'survived', '')
+
+Its quantities stay far below 2^20, so only the proof covers the wrap.
+
 Bench and hand mutants
 ----------------------
 
@@ -232,5 +247,4 @@ Open and not checked
   are left as they were.
 - Not run: the route, the final stage, the revision's whole sign-off, its own
   checks, ``make mutants`` and coverage on eco1, and the eco2 patch stage on
-  this eco1. The bench of the ``partial-no-wrap`` copy was not run, so it is
-  not known whether the bench would catch it.
+  this eco1.
