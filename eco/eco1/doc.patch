@@ -20,7 +20,7 @@
  timestamp   9      time unit (64 cycles) in which the entry was written
  =========== ====== ==============================================
  
-@@ -652,15 +652,16 @@
+@@ -654,15 +654,16 @@
  ~~~~~~~~~~~~~
  
  The journal model (``model/sbr_journal.m``) applies adds, fills, agreeing and
@@ -41,7 +41,7 @@
    is the sum of the resting quantities, or less after a saturated rollback.
  - Order. A TIMEOUT beat does not roll back a fill that has not expired, and
    queued TIMEOUT beats may be applied in any order.
-@@ -681,7 +682,9 @@
+@@ -683,7 +684,9 @@
  
  It leaves out the timestamp arithmetic (an entry expires in one step, when the
  sweep reads it), the wrap, which the derivation above covers, IDs outside the
@@ -52,7 +52,7 @@
  
  Pipeline and level models
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -837,15 +840,70 @@
+@@ -839,15 +842,70 @@
  Two functional ECOs follow netlist freeze. Each adds or moves at most 250
  instances, and new flops join existing clock leaves and scan chains.
  
@@ -89,9 +89,13 @@
 +
 +- A modify never merges a fill, and its access carries ``n`` as the fill
 +  quantity, so the merge adder forms ``n - q`` for a modify at the order's
-+  price. Its carry gives ``n > q``, and a 20-bit compare gives ``n < q + f``.
-+  The journal select then writes ``n - q`` through the merge path, which keeps
-+  the entry's valid bit, slot and timestamp, instead of clearing the entry.
++  price. The flag itself is formed beside it, for both ways and both entries
++  of the registered order and journal sets: ``n >= q`` by a compare, and
++  ``n < q + f`` by one carry chain over the carry-save sum of ``q``, ``f`` and
++  ``~n``, wrapped at 20 bits as the restore adder wraps. The late way and
++  entry selects then only pick one of four finished flags. The journal select
++  writes ``n - q`` through the merge path, which keeps the entry's valid bit,
++  slot and timestamp, instead of clearing the entry.
 +- The order write takes the record unchanged (quantity ``q``) instead of
 +  ``n``. A refused write would take ``q + f``, but a partial case is never
 +  refused.
@@ -106,23 +110,19 @@
 +word, as the rollback would, and it takes the same buffer entries. Its
 +reported level is the one read.
 +
-+Every gate of the change lies between JM registers. The longest new path runs
-+from the order set through the way select, the restore adder and the compare
-+to the quantity selects of the journal and order writes. In the synthesized
-+fill lane, with ideal clocks and no wires, it arrives 91 ps later than the
-+worst path to the journal write data of the base, and the path to the waiting
-+order write 81 ps later. Those registers had 149 to 169 ps of setup slack in
-+the placement of the frozen RTL, so some 60 ps should remain. The ECO netlist
-+has not been timed with placement parasitics.
++Every gate of the change lies between JM registers, inside the one-cycle
++journal match loop. A first form took ``q + f`` from the restore adder after
++the way and entry selects and compared ``n`` with it, so an adder and a
++compare stood in series behind the late way register. Routed, it missed setup
++by 295 ps at SS (run eco1-i). Formed ahead of the selects, the flag's worst
++path starts at the registered journal set, and the patch read 0.0 ps at
++placement after its repair, against -238 ps for the first form (trial
++eco1-partial-a).
 +
-+The change adds the input select of the merge adder, the compare, the select
-+of the order quantity (20 bits each) and a few gates for the selects, the
-+status and the two check bits. Synthesized alone with the flow's settings,
-+this logic maps to 177 cells, and the carry-in and carry-out of the merge
-+adder add a few more, so ECO 1 stays below 200 of its 250. Synthesis of
-+whole modules is no guide at this size, because the speed mapping rebuilds
-+the logic around the change. The fill lane gains 349 cells, while the whole
-+block gives 90,301 cells against 90,303 for the base.
++The four flags cost cells. The patch adds 1,248 cells (629 for the first
++form), of which 814 form the flag and its selects, so ECO 1 is over the
++specification's 250 instances. Synthesis of whole modules is no guide at this
++size, because the speed mapping rebuilds the logic around the change.
 +
  Estimates
  ---------

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -844,10 +844,10 @@
+@@ -846,10 +846,10 @@
    pending fill confirm the matched part and keep the rest pending in the same
    entry. It is decided at JM inside ``sbr_journal_match``, whose registers are
    named, and the ORET decision is that of the base.
@@ -15,9 +15,9 @@
  
  Partial confirmation (ECO 1)
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -904,6 +904,19 @@
- the logic around the change. The fill lane gains 349 cells, while the whole
- block gives 90,301 cells against 90,303 for the base.
+@@ -906,6 +906,19 @@
+ specification's 250 instances. Synthesis of whole modules is no guide at this
+ size, because the speed mapping rebuilds the logic around the change.
  
 +Journal overflow flag (ECO 2)
 +~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
