@@ -239,12 +239,12 @@ Open and not checked
   rule that ``q + f`` never reaches 2^20. That rule should hold, because a
   fill only moves quantity from the order to its entry, but it is not proved
   at the block.
-- The specification's ECO 1 section, carried in ``eco/eco1/doc.patch``, still
-  describes the merge adder's carry, the 20-bit compare, the longest path
-  through the restore adder and the compare, and 177 cells for the change.
-  The comment of ``eco/eco1/select.ys`` still says that tying ``price_kept``
-  takes the adder's operand mux out of the flag, which no longer holds. Both
-  are left as they were.
+- The specification's ECO 1 section, carried in ``eco/eco1/doc.patch``, was
+  rewritten for the new form after the trial. The comment of
+  ``eco/eco1/select.ys`` still says that tying ``price_kept`` takes the
+  adder's operand mux out of the flag, which no longer holds. It is left as
+  it was, because the file is an input of the patch stage and a change would
+  rebuild the patch that run eco1-j routes.
 - Not run: the route, the final stage, the revision's whole sign-off, its own
   checks, ``make mutants`` and coverage on eco1, and the eco2 patch stage on
   this eco1.
