@@ -1,8 +1,9 @@
 ECO 1 partial flag ahead of the late selects
 ============================================
 
-This is a trial session at the patch stage, not a routed run. Run eco1-i
-missed setup by 295 ps at SS on 113 endpoints, and its patch stage read
+The trial ran the patch stage only, and run eco1-j then routed it (section
+*Routed: run eco1-j*). Run eco1-i missed setup by 295 ps at SS on 113
+endpoints, and its patch stage read
 -238.3 ps on placement estimates (record *Late-change revisions on the
 swapped base*). We changed the form of ECO 1's partial flag in
 ``eco/eco1/rtl.patch``, proved the new patched RTL equal to the old, ran the
@@ -224,12 +225,12 @@ the muxes.
 Open and not checked
 --------------------
 
-- The revision was not routed. In eco1-i the route and the final stage took
-  the worst slack from -238.3 ps at the patch stage to -323.2 ps, and the
-  threshold swap back to -295.2 ps. Here 97 of the 110 changed endpoints lie
-  within 25 ps of zero on placement estimates, and the repair has already
-  used more of the faster threshold, so the routed revision may still miss
-  by some tens of picoseconds. Only ``make eco1`` on this patch can tell.
+- The trial did not route the revision. In eco1-i the route and the final
+  stage took the worst slack from -238.3 ps at the patch stage to -323.2 ps,
+  and the threshold swap back to -295.2 ps. Here 97 of the 110 changed
+  endpoints lay within 25 ps of zero on placement estimates, so the routed
+  revision was expected to miss by some tens of picoseconds. Run eco1-j
+  below routed it.
 - The patch is twice the size: 1,248 cells added against 629 in eco1-i and
   the specification's 250. The select cone grew from 234 to 814 cells, since
   it now holds four three-operand compares with their wrap carries and two
@@ -248,3 +249,59 @@ Open and not checked
 - Not run: the route, the final stage, the revision's whole sign-off, its own
   checks, ``make mutants`` and coverage on eco1, and the eco2 patch stage on
   this eco1.
+
+Routed: run eco1-j
+------------------
+
+Run eco1-j is ``make eco1 ECO1_AFTER=`` with this patch on the final database
+of run swap-i: the patched database of trial eco1-partial-a (patch stage run
+at four threads, every later stage at eight), routed whole, then the final
+stage with the threshold swap and the GDS.
+
+.. code-block:: text
+
+   [INFO FLW-0830] whole route, 1767 changed nets
+   [INFO DRT-0267] cpu time = 06:04:12, elapsed time = 00:50:54, memory = 21151.37 (MB), peak = 24749.67 (MB)
+   [INFO FLW-0825] detailed route: 0 markers after 1 attempts
+   [INFO FLW-0850] routed: setup -137.8 ps at 255 endpoints, hold -1.6 ps at 2 endpoints (scan enable free), 1508 slew misses
+   [INFO FLW-0850] setup pass 1, 546 cells swapped: setup -91.1 ps at 167 endpoints, hold -1.6 ps at 2 endpoints (scan enable free), 1496 slew misses
+   [INFO FLW-0850] slew, 248 drivers swapped: setup -82.0 ps at 113 endpoints, hold -1.6 ps at 2 endpoints (scan enable free), 1231 slew misses
+   [INFO FLW-0854] 1053 cells swapped to SLVT and 0 one flavour slower, none moved
+   [INFO FLW-0855] final after the swap: setup -82.0 ps, hold -1.6 ps
+
+The first route of eco1-j was stopped by the kernel's out-of-memory killer in
+its second detailed-route iteration, while a whole sign-off and a hand-off
+build ran beside it (25 GB for the router, 15 GB for sign-off); it was run
+again alone.
+
+The whole ``signoff run`` of ``signoff/sbr_eco1.toml`` on eco1-j's GDS is
+recorded below once it ends.
+
+The worst path now starts at the journal set register and runs through the
+carry-save compare to the flag (813 ps from the clock pin), then through the
+flag's select gates and their buffers to the waiting order's write data. Its
+launching register sits behind the stage gate and its capturing register
+behind the wait gate, and the capture clock arrives 69 ps earlier than the
+launch clock at SS, which the path cannot afford:
+
+.. code-block:: text
+
+    453.41 ^ g_lane[0].u_lane.journal_set_q[60]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+   1266.62 v eco1_cell_1/Y (INVx2_ASAP7_75t_SL)                  the flag
+   1551.74 ^ g_lane[0].u_lane.wait_data_q[71]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+   1495.02 ^ g_lane[0].u_lane.wait_data_q[71]$_DFF_P_/CLK, capture edge 1111.00
+    -81.99   slack (VIOLATED)
+
+The next step is a shorter select behind the flag (the flag drives 110
+endpoints through three levels of AND gates and buffers) or a later capture
+clock at the waiting order's write data.
+
+=================================== ============ ============
+eco1                                eco1-i       eco1-j
+=================================== ============ ============
+patch stage setup (ps)              -238.3       -0.0
+routed, before the swap (ps)        -323.2       -137.8
+final, after the swap (ps)          -295.2       -82.0
+endpoints missing setup (final)     113          113
+cells added (patch)                 629          1,248
+=================================== ============ ============

@@ -519,3 +519,13 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-25-eco1-partial-flag.rst
+   * - eco1-j (ECO 1 with the partial flag ahead of the late selects, on the swap-i database, routed whole)
+     - patched (1,248 cells), routed whole, GDS
+     - 119,876
+     - -82.0 (final report)
+     - not read
+     - -1.6 (final report)
+     - 0
+     - 0 router markers
+     - 68,973
+     - 2026-12-25-eco1-partial-flag.rst
