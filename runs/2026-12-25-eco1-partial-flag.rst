@@ -274,8 +274,37 @@ its second detailed-route iteration, while a whole sign-off and a hand-off
 build ran beside it (25 GB for the router, 15 GB for sign-off); it was run
 again alone.
 
-The whole ``signoff run`` of ``signoff/sbr_eco1.toml`` on eco1-j's GDS is
-recorded below once it ends.
+The whole ``signoff run`` of ``signoff/sbr_eco1.toml`` on eco1-j's GDS (six
+jobs, recorded in ``runs/signoff.csv``; the verdict reads OPEN because the
+eco1 rows of ``signoff/pending`` stood from eco1-i):
+
+.. code-block:: text
+
+   fail slew/func/SS: 1223 pins over; worst _133710_/A2 0.8324 ns (at most 0.32), _132137_/A2 0.8299 ns (at most 0.32)
+   fail setup/func/SS: -0.081991 ns (at least 0), g_lane[0].u_lane.journal_set_q[60]$_DFF_P_/QN to g_lane[0].u_lane.wait_data_q[71]$_DFF_P_/D; 113 of 33431 endpoints miss, by 5.825 ns in all
+   fail hold/func/SS: -0.004304 ns (at least 0), ev_data[127] to u_ingress.g_entry[1].entry_value_q[127]$_DFF_P_/D; 8 of 33431 endpoints miss, by 0.01982 ns in all
+   fail hold/func/FF: -0.001638 ns (at least 0), u_config.window_base[264]$_DFF_P_/QN to u_config.window_base[456]$_DFF_P_/SI; 2 of 33431 endpoints miss, by 0.00278 ns in all
+   fail slew/func/TT: 237.27 ps (at most 60), g_order_bank[5].u_bank.u_port.return_data[60]$_DFF_P_/CLK; 5281 of 15330 pins over
+   SIGNOFF OPEN sbr_eco1 (not signed off): 26 passed; open: slack, clocks, electrical
+
+Equivalence (the layout against the patched RTL) and the frozen check pass,
+and port skew passes. The own checks: 16 chains shift, the four-state and
+latency checks (9 cycles) pass, and the count fails:
+
+.. code-block:: text
+
+   cells_added 1248
+   cells_resized 1033
+   cells_moved 77
+   cells_added agrees with sign-off
+   cells_moved agrees with sign-off
+   FAIL eco_count: 1248 cells added and 77 moved, over 250
+
+``make handoff-eco1`` built every view of eco1-j: the hand-off SDCs agree
+with the flow SDC on all 18 port paths in each of the six checks, the model
+reads at most 42.4 ps better than the block, and ``make pin-order-check``
+finds the abstracts of base, eco1 (eco1-j) and eco2 (eco2-j) equal on all
+297 pins.
 
 The worst path now starts at the journal set register and runs through the
 carry-save compare to the flag (813 ps from the clock pin), then through the
@@ -304,4 +333,21 @@ routed, before the swap (ps)        -323.2       -137.8
 final, after the swap (ps)          -295.2       -82.0
 endpoints missing setup (final)     113          113
 cells added (patch)                 629          1,248
+hold, worst (ps)                    -4.2 SS      -4.3 SS
+slew misses at SS                   1,040        1,223
+cells added and moved (count)       629 and 21   1,248 and 77
 =================================== ============ ============
+
+eco2 on eco1-j, patch stage (run eco2-k)
+----------------------------------------
+
+``make eco2-patch`` on eco1-j's final database (four threads) patched ECO 2
+as on eco1-i. It was not routed in this pass.
+
+.. code-block:: text
+
+   [INFO FLW-0840] patch placed: setup -420.8 ps at 3 endpoints, hold -5.0 ps at 8 endpoints (scan enable free), 8 slew and 0 load misses, placement estimates
+   [INFO FLW-0840] patch repaired: setup 3.2 ps at 0 endpoints, hold -5.0 ps at 8 endpoints (scan enable free), 0 slew and 0 load misses, placement estimates
+   SCAN SHIFT PASS: 16 chains
+   ECO CHECK PASS: 17801 endpoints and 15329 register clocks match the new netlist, 9547 of them by proof
+   [INFO FLW-0815] 50 cells added, 18 removed, 4 resized, 0 moved; 149 nets changed, 99 wires cleared

@@ -12,17 +12,18 @@ SRAM macros and about 90,000 standard cells.
 ![Routed layout](runs/img/routed.png)
 
 The block is not signed off. On the base, setup now passes, and the whole
-`signoff run` leaves hold (1 ps), slew and clock-pin slew open; eco1 misses
-setup by 295 ps as well, and so does eco2, which is routed and handed off
-(see *Status*).
+`signoff run` leaves hold (1 ps), slew and clock-pin slew open. eco1, with
+ECO 1's partial flag now formed ahead of its late selects, misses setup by
+82 ps as well (295 ps in its first form), and eco2, routed and handed off on
+the first form of eco1, by 321 ps (see *Status*).
 
 ## Revisions
 
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
 | base | the frozen RTL | commit 7c02c2c | run swap-i (route-h's routed database, threshold-swapped), `make gds` |
-| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-i, `make eco1` |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-j (eco2-i's patch routed whole), `make eco2` |
+| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-j (the partial flag ahead of the late selects; eco1-i had the first form), `make eco1` |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-j, built on eco1-i at commit fdff826; on eco1-j only its patch stage has run (eco2-k), `make eco2` |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
@@ -64,21 +65,23 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
 
-Late-change revisions (records *Late-change revisions on the swapped base*
-and *Late-change revisions on the routed base*):
+Late-change revisions (records *ECO 1 partial flag ahead of the late
+selects*, *Late-change revisions on the swapped base* and *Late-change
+revisions on the routed base*). Run eco1-j was built at commit 856e8ae and
+run eco2-j at commit fdff826, on eco1-i:
 
-| target | specification | eco1 (run eco1-i) | eco2 (runs eco2-i, eco2-j) |
+| target | specification | eco1 (run eco1-j) | eco2 (runs eco2-i, eco2-j) |
 | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO (`make eco1-count`) | 629 added, 21 moved, 0 removed, 959 resized (`scripts/eco_count.py` on the final DEFs, agreeing with `signoff` frozen): fails | 40 added, 16 removed, 20 moved, 462 resized (`make eco2-count`, agreeing with `signoff` frozen): passes |
-| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes: 17,800 endpoints and 15,328 register clocks, 10,470 by proof | passes |
+| instances added or moved | at most 250 per ECO (`make eco1-count`) | 1,248 added, 77 moved, 0 removed, 1,033 resized (`scripts/eco_count.py` on the final DEFs, agreeing with `signoff` frozen): fails (eco1-i: 629 and 21) | 40 added, 16 removed, 20 moved, 462 resized (`make eco2-count`, agreeing with `signoff` frozen): passes |
+| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes (trial eco1-partial-a); the new flag is proved equal to the first form (`make proofs`) | passes |
 | scan chains | shift | 16 chains pass on the final netlist (`make eco1-checks`) | 16 chains pass on the final netlist; the flag's flop joins chain 5 and a free-tree leaf |
 | routing | no marker | 0 markers (whole re-route) | 0 markers (whole re-route, eco2-j); the route of the changed nets alone had kept 80 (eco2-i) |
-| setup and hold | slack >= 0 | setup -295.2 ps at SS on 113 endpoints, hold -4.2 ps at SS (2), -2.3 ps at FF (1) (`signoff` slack) | setup -320.7 ps at SS on 130 endpoints (eco1's path), hold -11.2 ps at FF (15), -3.3 ps at SS (2) |
-| slew, clock-pin slew, port skew | as the base | 1,040 slew misses; 248.2 ps at 5,114 clock pins; port skew 55.9 ps against 55.6 at one register | 960 slew misses and one load miss (23.4 fF against 23.04); 228.9 ps at 5,076 clock pins; port skew passes |
+| setup and hold | slack >= 0 | setup -82.0 ps at SS on 113 endpoints (eco1-i: -295.2), hold -4.3 ps at SS (8), -1.6 ps at FF (2) (`signoff` slack) | setup -320.7 ps at SS on 130 endpoints (eco1-i's path), hold -11.2 ps at FF (15), -3.3 ps at SS (2) |
+| slew, clock-pin slew, port skew | as the base | 1,223 slew misses; 237.3 ps at 5,281 clock pins; port skew passes | 960 slew misses and one load miss (23.4 fF against 23.04); 228.9 ps at 5,076 clock pins; port skew passes |
 | equivalence and frozen layout | `signoff` equiv and frozen pass | both pass in the whole run: the layout against the patched RTL, and ports, pins, pin order, outline, clock tree and M8/M9 against the base | both pass: against the RTL of both ECOs, and against eco1-i with the new flop excepted |
 | four-state and latency | as the base | pass; 9 cycles | pass; 9 cycles |
 | hand-off views | every revision | built, 18 port paths agree in each of six checks; pins agree with the base's | built, 18 port paths agree in each of six checks; the three abstracts agree on all 297 pins |
-| whole sign-off | SIGNOFF PASS | fails: slack, electrical, clocks (run eco1-i) | fails: slack, electrical, clocks, 26 passed (run eco2-j) |
+| whole sign-off | SIGNOFF PASS | open: slack, electrical, clocks, 26 passed (run eco1-j) | fails: slack, electrical, clocks, 26 passed (run eco2-j) |
 
 ## Status
 
@@ -118,20 +121,23 @@ Open, each with a row in `signoff/pending` that names its attempts:
   level below each gate removed every slew miss at global route for 11.4 ps
   of setup (record *Leaf buffers below the clock gates*); it is not in this
   base.
-- ECO 1 adds 629 cells and moves 21 against the specification's 250 (536 for
-  the proved muxes of the patch, record *ECO 1 patch size*, and 93 repair
-  buffers).
-- eco1 misses setup by 295 ps at 113 endpoints: the partial flag's adder and
-  compare stand in series in front of the journal match's write data inside
-  its one-cycle loop, on cells that are all SLVT now (record *Late-change
-  revisions on the swapped base*). Its hold (4.2 ps), slew and clock-pin
-  slew misses are the base's classes after its whole re-route, and one port
-  register is 0.3 ps over the port-skew limit.
+- ECO 1 adds 1,248 cells and moves 77 against the specification's 250
+  (eco1-j). Its partial flag is now formed for both ways and both entries
+  ahead of the late selects, which took setup from -295.2 ps (eco1-i) to
+  -82.0 ps and doubled the patch (629 cells in eco1-i; record *ECO 1 partial
+  flag ahead of the late selects*).
+- eco1 misses setup by 82 ps at 113 endpoints. The path runs from the journal
+  set register through the flag's compare and its select gates to the
+  waiting order's write data, and its capture clock arrives 69 ps before the
+  launch clock. Its hold (4.3 ps), slew and clock-pin slew misses are the
+  base's classes after its whole re-route.
 - eco2 (run eco2-j, on eco1-i) is routed whole with no marker, and its whole
-  sign-off fails on eco1's setup path (-320.7 ps), hold (-11.2 ps at FF on
+  sign-off fails on eco1-i's setup path (-320.7 ps), hold (-11.2 ps at FF on
   15 endpoints after its re-route) and the base's slew and clock-pin slew
   classes; its own flop meets timing, and its count of 40 added and 20 moved
-  passes.
+  passes. On eco1-j, which `make eco2` now starts from, only its patch stage
+  has run (eco2-k: 50 added, 18 removed, proved, chains shift); its route,
+  sign-off and views there are not done.
 - Three mutant survivors (`sbr_ingress.sv` line 189, `sbr_bank_port.sv`
   lines 70 and 81) only move TIMEOUT beats and sweep reads within the
   interface's freedom, so the bench cannot catch them and `make mutants`
