@@ -106,7 +106,11 @@ Closed:
   GDS, abstract, Liberty at SS, TT and FF each from a session of its own,
   netlists, SPEF, and SDCs with numeric port delays that agree with the flow
   SDC on all 18 port paths of every mode and corner. The Liberty model reads
-  up to 42 ps better than the block (integration notes).
+  up to 42 ps better than the block (integration notes). The views of eco1
+  (run eco1-j) and eco2 (run eco2-j) build the same way, and the abstracts of
+  the three revisions agree on all 297 pins (`make pin-order-check`).
+- ECO 2 adds 40 cells and moves 20 (run eco2-j), within the specification's
+  250, and its flop meets timing.
 
 Open, each with a row in `signoff/pending` that names its attempts:
 
