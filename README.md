@@ -167,8 +167,8 @@ off (run eco2-j), the partial flag of ECO 1 formed ahead of its late selects,
 and the unit properties that kill the three mutant survivors; they are not a
 release. A clean-clone `.ci/run` passed on commit 5716cc0 (29 minutes), which
 differs from the release in documents, `signoff/pending` and the revisions'
-route recipe only, on commit e0b9ab0 (29 minutes) and on commit 856e8ae (21.5
-minutes). The release holds the frozen RTL, the flow
+route recipe only, on commit e0b9ab0 (29 minutes), on commit 856e8ae (21.5
+minutes) and on commit 779800e (25 minutes, beside a routing run). The release holds the frozen RTL, the flow
 that routes it (run route-h), the two late changes as patches with the
 scripts that build their revisions, and the hand-off views' build. It is not
 signed off: the misses of *Status* stand in `signoff/pending`. From a clean
