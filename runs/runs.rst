@@ -529,3 +529,13 @@ named in the last column.
      - 0 router markers
      - 68,973
      - 2026-12-25-eco1-partial-flag.rst
+   * - post-l (trial: a repair round after swap-i's ECO round, new wires estimated three times longer, changed nets routed alone)
+     - repaired (1,946 slew and 24 hold buffers), changed-net route stopped with markers
+     - 120,598 (1,970 added)
+     - -61.4 (repair session, new nets on estimates)
+     - not read
+     - +8.2 (repair session, scan enable free)
+     - not read
+     - 209 to 215 router markers over three rounds, not routed clean
+     - 68,973
+     - 2026-12-25-post-route.rst
