@@ -119,7 +119,16 @@ Open, each with a row in `signoff/pending` that names its attempts:
   ingress skid. Setup passes on the base since the threshold swap on the
   routed database (run swap-i, +4.5 ps; -65.6 ps before it).
 - 1,177 pins miss their slew limit on the base after the ECO round's whole
-  re-route (1,711 before the swap of their drivers); the rest need buffers.
+  re-route (1,711 before the swap of their drivers). They sit on 401 nets,
+  343 of them driven by repair buffers, in the congested middle of the
+  block, routed two to three and a half times their pin box, which the
+  repair's Steiner estimate reads as short. A repair round after the whole
+  route, with new wires estimated three times longer, left 74 misses on
+  estimates, but the route of its 3,045 changed nets alone held about 210 M2
+  shorts (run post-l, record *Slew misses on detoured wires and a post-route
+  repair round*, branch `post-route`). The estimate now stands in the ECO
+  round of the leaf-level tree's pass (branch `base-k`), ahead of its whole
+  route.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
