@@ -539,3 +539,13 @@ named in the last column.
      - 209 to 215 router markers over three rounds, not routed clean
      - 68,973
      - 2026-12-25-post-route.rst
+   * - leaf-m (branch base-k: the leaf level below the clock gates, and the detour estimate in the ECO round's slew repair)
+     - routed; ECO round repaired, its whole route running at the time of the record
+     - 121,162 at global route (taps left out)
+     - -32.2 (global route), -113.8 (routed, extracted), -24.4 (ECO round after sizing, new nets on estimates)
+     - not read
+     - -12.3 (routed, extracted, scan enable free)
+     - 0
+     - 0 router markers (detailed route)
+     - 68,973
+     - 2026-12-25-leaf-routed.rst

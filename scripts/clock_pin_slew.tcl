@@ -23,9 +23,13 @@ read_db $::env(SBR_CHECK_DB)
 set block [ord::get_db_block]
 source flow/wire_rc.tcl
 
-# Guides read back from a global route gave a worst register edge of 63 ps in run groute-g, where placement
-# parasitics gave 264 ps and the extracted wires of run route-g 234 ps, so placement parasitics are the default.
-if {[info exists ::env(SBR_CHECK_GUIDES)]} {
+# SBR_CHECK_SPEF reads the extracted wires of a routed database. Guides read back from a global route gave
+# a worst register edge of 63 ps in run groute-g, where placement parasitics gave 264 ps and the extracted
+# wires of run route-g 234 ps, so placement parasitics are the default before detailed route.
+if {[info exists ::env(SBR_CHECK_SPEF)]} {
+    read_spef $::env(SBR_CHECK_SPEF)
+    set parasitics "extracted wires ($::env(SBR_CHECK_SPEF))"
+} elseif {[info exists ::env(SBR_CHECK_GUIDES)]} {
     set_routing_layers -signal $signal_layers -clock $tree_layers
     read_guides $::env(SBR_CHECK_GUIDES)
     estimate_parasitics -global_routing

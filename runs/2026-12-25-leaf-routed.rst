@@ -1,0 +1,97 @@
+Leaf-level tree routed
+======================
+
+Run leaf-m takes the leaf level below the clock gates (record *Leaf buffers
+below the clock gates*, run tree-leaf) through detailed route and the ECO
+round, with the slew repair's detour estimate of run post-l (record *Slew
+misses on detoured wires and a post-route repair round*) in that round. It
+was built on branch ``base-k`` (main at commit 1f0a361 with branch
+``tree-leaf`` merged, and the estimate in ``flow/eco_repair.tcl``) from the
+base's stitched database, at eight threads, with ``make final``. Synthesis,
+floorplan, placement and stitch were kept from the base build, since their
+inputs are unchanged.
+
+Tree and global route
+---------------------
+
+The tree and global-route stages gave the figures of run tree-leaf to the
+digit: 452 clones of 108 gates, 1,891 leaf buffers, setup -32.2 ps and hold
++4.7 ps at global route, no overflow.
+
+Detailed route
+--------------
+
+0 markers after the tenth iteration, in 55 min 51 s (peak 22.2 GB); 46,655
+markers after the first iteration (route-g: 44,294).
+
+The routed database was extracted by the ECO round (its input parasitics),
+and read with ``scripts/clock_pin_slew.tcl``, which now takes
+``SBR_CHECK_SPEF``. On swap-i's final database with the sign-off's TT
+parasitics the script gives the sign-off's own figure (4,970 pins over 60 ps,
+worst 243.7 ps at ``u_config.window_base[359]``), so it stands in for the
+sign-off's clocks check until a whole run reads this tree.
+
+.. code-block:: text
+
+   parasitics: extracted wires (build/flow/stages/8_eco_in.spef), corner TT
+   group    pins  over 60  worst ps   worst pin
+   gated   13238        0      35.5   g_lane[0].u_lane.write_row_q[5]$_DFF_P_/CLK
+   free     2092        0      41.0   u_egress.credit_return[0]$_SDFF_PN0_/CLK
+   all     15330        0      41.0   u_egress.credit_return[0]$_SDFF_PN0_/CLK
+
+``scripts/clock_report.tcl`` at SS on the same wires, against swap-i's final
+database as ``make clock-report`` read it:
+
+============================ ================= =================
+point (SS, late arrival)     swap-i            leaf-m (routed)
+============================ ================= =================
+free flops, min to max       219.6 to 395.6    243.9 to 415.9
+gated flops, min to max      322.6 to 437.8    339.9 to 475.4
+macros, min to max           308.0 to 341.5    331.2 to 365.6
+skew (limit 60 ps)           218.2, fails      231.5, fails
+insertion (limit 450 ps)     437.8, passes     475.4, fails
+============================ ================= =================
+
+The leaves end the clock-pin slew misses on routed wires, but the latest
+register, ``u_config.window_base[454]``, a window-gate register, is now
+37.6 ps later than in swap-i and breaks the insertion limit that swap-i met.
+Those registers also set the sign-off's port-skew figure in swap-i
+(``window_base[334]``, 53.2 ps against 55.6 ps), so port skew is at risk on
+this tree; it has not been read.
+
+ECO round
+---------
+
+.. code-block:: text
+
+   before: setup -113.8 ps at 256 endpoints, hold -12.3 ps at 16 endpoints (scan enable free), 2007 slew and 0 load misses
+   Found 878 slew violations.  Resized 126 instances.  Inserted 2325 buffers in 878 nets.
+   sized: setup -24.4 ps at 3 endpoints, hold -12.3 ps at 16 endpoints (scan enable free), 227 slew and 0 load misses
+   Found 44 endpoints with hold violations.  Inserted 56 hold buffers.
+
+Against route-h's round on the old tree (2,185 misses before, 962 after its
+repair, setup -104.4 to -18.5 ps), the detour estimate leaves 227 misses of
+2,007 on the same reading, where the new nets carry estimates.
+
+Whole route and final stage
+---------------------------
+
+Not finished in this record's time: the round's whole route was running.
+
+Verdict so far
+--------------
+
+- The leaf level holds on routed wires: no register clock pin over 60 ps at
+  TT (4,970 in swap-i).
+- It costs insertion delay at the window gates (475.4 ps against the 450 ps
+  limit) and skew (231.5 ps), and port skew must be read again.
+- The ECO round's slew repair with the detour estimate leaves a quarter as
+  many misses as before; the count after the whole route is not yet known.
+
+Not checked
+-----------
+
+- No ``signoff run`` has read this tree; clock-pin slew is from the own
+  report, shown to agree with the sign-off on swap-i.
+- The FF corner of the clock report, hold at FF and the port-skew figure were
+  not read on the routed database.

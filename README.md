@@ -132,8 +132,13 @@ Open, each with a row in `signoff/pending` that names its attempts:
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
-  of setup (record *Leaf buffers below the clock gates*); it is not in this
-  base.
+  of setup (record *Leaf buffers below the clock gates*), and routed with no
+  marker it leaves no register clock pin over 60 ps at TT on the extracted
+  wires (worst 41.0 ps, own report; run leaf-m, branch `base-k`, record
+  *Leaf-level tree routed*). It raises the latest insertion to 475.4 ps at
+  SS, over the 450 ps limit, at the window-gate registers, and it is not in
+  this base: its ECO round and final stage were not finished and no `signoff
+  run` has read it.
 - ECO 1 adds 1,248 cells and moves 77 against the specification's 250
   (eco1-j). Its partial flag is now formed for both ways and both entries
   ahead of the late selects, which took setup from -295.2 ps (eco1-i) to
