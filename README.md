@@ -168,8 +168,9 @@ Open, each with a row in `signoff/pending` that names its attempts:
   while a write arrives, and only the two-cycle spacing of writes to one bank
   keeps the buffer from overflowing.
 - CI took 21.5 minutes in a clean-clone run of `.ci/run` on commit 856e8ae
-  (beside a routing run, at lower priority), against the 20-minute aim; the
-  placement stage is 16 of them.
+  (beside a routing run, at lower priority) and 24 minutes on commit 981f3fe
+  (beside a repair run), against the 20-minute aim; the placement stage is
+  16 of them.
 
 ## Release 1.0
 
@@ -177,16 +178,20 @@ Release 1.0 is commit ae9dce9, tagged `v1.0`. The commits after it add the
 threshold swap of the final stage (run swap-i, where the base's setup
 passes), the repaired ECO 1 patch and the eco1 revision routed, signed off
 and handed off (run eco1-i), the eco2 revision routed, signed off and handed
-off (run eco2-j), the partial flag of ECO 1 formed ahead of its late selects,
-and the unit properties that kill the three mutant survivors; they are not a
-release. A clean-clone `.ci/run` passed on commit 5716cc0 (29 minutes), which
-differs from the release in documents, `signoff/pending` and the revisions'
-route recipe only, on commit e0b9ab0 (29 minutes), on commit 856e8ae (21.5
-minutes) and on commit 779800e (25 minutes, beside a routing run). The release holds the frozen RTL, the flow
-that routes it (run route-h), the two late changes as patches with the
-scripts that build their revisions, and the hand-off views' build. It is not
-signed off: the misses of *Status* stand in `signoff/pending`. From a clean
-checkout of that commit:
+off (run eco2-j), the partial flag of ECO 1 formed ahead of its late
+selects, the unit properties that kill the three mutant survivors, and the
+records and report scripts of runs post-l and leaf-m (the base's slew and
+clock-pin slew studied, with their flow changes on branches); they are not a
+release. A clean-clone `.ci/run` passed on commit 5716cc0 (29 minutes),
+which differs from the release in documents, `signoff/pending` and the
+revisions' route recipe only, on commit e0b9ab0 (29 minutes), on commit
+856e8ae (21.5 minutes), on commit 779800e (25 minutes, beside a routing run)
+and on commit 981f3fe (24 minutes, with an empty environment, beside a
+repair run). The release holds the frozen RTL, the flow that routes it (run
+route-h), the two late changes as patches with the scripts that build their
+revisions, and the hand-off views' build. It is not signed off: the misses
+of *Status* stand in `signoff/pending`. From a clean checkout of that
+commit:
 
 | command | result |
 | --- | --- |
