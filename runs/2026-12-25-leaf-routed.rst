@@ -59,6 +59,24 @@ Those registers also set the sign-off's port-skew figure in swap-i
 (``window_base[334]``, 53.2 ps against 55.6 ps), so port skew is at risk on
 this tree; it has not been read.
 
+The capture clock of that register on the same wires (``report_checks
+-format full_clock_expanded`` to its D pin, SS, propagated clock only):
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        4   32.4   62.4   52.9 1394.0 ^ clkbuf_leaf_155_clk/Y (BUFx8_ASAP7_75t_L)
+        7   32.7  117.4   83.6 1477.6 ^ u_config.g_instrument[28].u_window_gate.u_icg/GCLK (ICGx5_ASAP7_75t_R)
+        2    6.8   25.7   92.3 1569.9 ^ clkbuf_gate_leaf_491/Y (BUFx8_ASAP7_75t_L)
+                  25.9    1.1 1571.0 ^ u_config.window_base[454]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The window gate spreads its 17 registers over about 137 um, so the leaf
+split gives it seven leaves, and the gate drives 32.7 fF with a 117 ps edge.
+The leaf below it then takes 92.3 ps for two registers. The time is lost in
+the gate's edge, not in the level count: splitting such a gate by span
+before its leaves are built, as gates over 32 registers are split by count,
+is the next fix to try.
+
 ECO round
 ---------
 
@@ -84,7 +102,8 @@ Verdict so far
 - The leaf level holds on routed wires: no register clock pin over 60 ps at
   TT (4,970 in swap-i).
 - It costs insertion delay at the window gates (475.4 ps against the 450 ps
-  limit) and skew (231.5 ps), and port skew must be read again.
+  limit), through the edge of a gate that drives seven leaves over 137 um,
+  and skew (231.5 ps); port skew must be read again.
 - The ECO round's slew repair with the detour estimate leaves a quarter as
   many misses as before; the count after the whole route is not yet known.
 
