@@ -86,6 +86,7 @@ ECO round
    Found 878 slew violations.  Resized 126 instances.  Inserted 2325 buffers in 878 nets.
    sized: setup -24.4 ps at 3 endpoints, hold -12.3 ps at 16 endpoints (scan enable free), 227 slew and 0 load misses
    Found 44 endpoints with hold violations.  Inserted 56 hold buffers.
+   2960 cells new, resized or moved (0 moved), 4833 nets to route again
 
 Against route-h's round on the old tree (2,185 misses before, 962 after its
 repair, setup -104.4 to -18.5 ps), the detour estimate leaves 227 misses of
@@ -94,7 +95,9 @@ repair, setup -104.4 to -18.5 ps), the detour estimate leaves 227 misses of
 Whole route and final stage
 ---------------------------
 
-Not finished in this record's time: the round's whole route was running.
+Not finished in this record's time: the round's database was written (its
+incremental global route again ended with congestion, as in route-h), and
+its whole route was running.
 
 Verdict so far
 --------------
