@@ -77,6 +77,36 @@ the gate's edge, not in the level count: splitting such a gate by span
 before its leaves are built, as gates over 32 registers are split by count,
 is the next fix to try.
 
+Trial tree-span
+~~~~~~~~~~~~~~~
+
+Branch ``tree-span`` (``base-k`` with that split: a gate whose registers
+spread over more than 60 um is cloned by place as well as by count) was
+built from the same stitched database to global route at eight threads and
+read on placement parasitics, as leaf-m's global-route database was:
+
+=================================== ===================== =====================
+point (global route, placement      leaf-m                tree-span
+parasitics; clock report at SS)
+=================================== ===================== =====================
+clones, gates split                 452 of 108            652 of 140
+leaf buffers, delay buffers         1,891, 289            1,889, 24
+latest insertion                    440.1 ps (window      418.6 ps (a level-bank
+                                    gate register)        register)
+skew                                184.5 ps              183.2 ps
+clock pins over 60 ps at TT         0                     0 (worst 56.3 ps)
+setup at global route, repaired     -32.2 ps              -52.7 ps
+hold at global route                +4.7 ps               +4.7 ps
+=================================== ===================== =====================
+
+The split takes 21.5 ps off the latest insertion on the estimate, but its
+worst setup endpoints at global route are the enables of four clones of one
+entry gate of journal bank 2, reached from the journal match's
+``write_banks`` register: each enable now drives more clones over a longer
+net. It was not taken further; a split that leaves the entry gates alone
+(they have no spread problem) would keep the insertion gain without this
+loss, and is not yet tried.
+
 ECO round
 ---------
 

@@ -549,3 +549,13 @@ named in the last column.
      - 0 router markers (detailed route)
      - 68,973
      - 2026-12-25-leaf-routed.rst
+   * - tree-span (trial, branch tree-span: leaf-m's tree with gates over 60 um split by place)
+     - global route, repaired
+     - 119,729 at global route (taps left out)
+     - -13.2 (tree repaired), -52.7 (global route, repaired)
+     - not read
+     - +4.7 (global route, placement parasitics)
+     - 0
+     - not run
+     - 68,973
+     - 2026-12-25-leaf-routed.rst
