@@ -107,6 +107,33 @@ net. It was not taken further; a split that leaves the entry gates alone
 (they have no spread problem) would keep the insertion gain without this
 loss, and is not yet tried.
 
+A second trial (same branch, commit "the split by place applies only to
+gates that the count leaves whole") splits by place only the gates of at
+most 32 registers, which on this netlist are the 32 window gates. Built
+from the same stitched database at four threads, it gives 525 clones of 140
+gates. On placement parasitics at global route the window-gate registers
+move 43 ps earlier and now sit beside the ingress and egress registers:
+
+================================== ================= =================
+clock arrival at SS (global route) leaf-m            window split
+================================== ================= =================
+``window_base`` registers (512)    388.1 / 411.2 /   359.3 / 368.3 /
+min / mean / max                   440.1 ps          389.9 ps
+ingress registers, mean            375.4 ps          374.0 ps
+egress registers, mean             376.7 ps          369.6 ps
+latest register                    440.1 ps          431.9 ps (journal
+                                                     bank 2)
+setup at global route, repaired    -32.2 ps          -47.4 ps
+hold at global route               +4.7 ps           -4.2 ps
+================================== ================= =================
+
+Its worst setup path is the one that led trial tree-span, the journal
+match's ``write_banks`` register into an entry-gate clone of journal bank
+2, now behind two hold buffers (175 ps) that the tree's hold repair put on
+the register's output for its other loads. The entry gates are split as in
+leaf-m, so the loss comes from the placement repair after the changed tree,
+not from the split. The window split is kept for the next pass.
+
 ECO round
 ---------
 
@@ -125,25 +152,63 @@ repair, setup -104.4 to -18.5 ps), the detour estimate leaves 227 misses of
 Whole route and final stage
 ---------------------------
 
-Not finished in this record's time: the round's database was written (its
-incremental global route again ended with congestion, as in route-h), and
-its whole route was running.
+The round's whole route (eight threads) ended with no marker in 52 minutes
+at a peak of 24.4 GB. The final stage then read the extracted wires and
+swapped thresholds:
 
-Verdict so far
---------------
+.. code-block:: text
 
-- The leaf level holds on routed wires: no register clock pin over 60 ps at
-  TT (4,970 in swap-i).
-- It costs insertion delay at the window gates (475.4 ps against the 450 ps
-  limit), through the edge of a gate that drives seven leaves over 137 um,
-  and skew (231.5 ps); port skew must be read again.
-- The ECO round's slew repair with the detour estimate leaves a quarter as
-  many misses as before; the count after the whole route is not yet known.
+   [INFO FLW-0825] detailed route: 0 markers after 1 attempts
+   [INFO FLW-0850] routed: setup -107.5 ps at 229 endpoints, hold -14.5 ps at 12 endpoints (scan enable free), 1203 slew misses
+   [INFO FLW-0850] setup pass 4, 67 cells swapped: setup -24.1 ps at 21 endpoints, hold -14.5 ps at 14 endpoints (scan enable free), 1185 slew misses
+   [INFO FLW-0850] slew, 388 drivers swapped: setup -24.1 ps at 5 endpoints, hold -14.5 ps at 14 endpoints (scan enable free), 840 slew misses
+   [INFO FLW-0854] 1711 cells swapped to SLVT and 0 one flavour slower, none moved
 
-Not checked
------------
+The detour estimate left 227 misses on estimates before the whole route and
+1,203 after it, so the route again made the repaired nets longer than the
+estimate.
 
-- No ``signoff run`` has read this tree; clock-pin slew is from the own
-  report, shown to agree with the sign-off on swap-i.
-- The FF corner of the clock report, hold at FF and the port-skew figure were
-  not read on the routed database.
+Sign-off
+--------
+
+The whole ``signoff run`` of ``signoff/sbr.toml`` on leaf-m's GDS (four jobs,
+in the branch's own build) reads the tree for the first time:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+   OPEN  slack        30 of 36 items passed
+   OPEN  clocks       9 of 10 items passed
+   fail slew/func/SS: 819 pins over; worst _152070_/A 0.8177 ns (at most 0.32)
+   fail hold/func/FF: -0.017544 ns (at least 0), scan_in[5] to u_config.window_base[429]$_DFF_P_/SI; 38 of 33431 endpoints miss
+   fail hold/func/SS: -0.014779 ns (at least 0), ev_data[73] to u_ingress.g_entry[1].entry_value_q[73]$_DFF_P_/D; 9 of 33431 endpoints miss
+   fail port_skew/func/SS/core_clk: 0.064951 ns (at most 0.05555), u_config.window_base[334]$_DFF_P_/CLK at 0.5125, mean 0.4475; 2 of 668 port registers over
+   figures: setup_slack_ns=0.00513 hold_slack_ns=-0.017544 wire_length_um=1.3643e+06 cell_area_um2=16107
+
+Setup passes at every mode and corner (+5.1 ps), and clock-pin slew passes
+(no pin over 60 ps at TT, against 4,970 in swap-i). The port-skew miss and
+the hold misses at FF and TT are the window-gate registers clocked late
+(``check_cfg_data`` to ``window_base`` at TT, and the scan path into
+``window_base[429]`` at FF). DRC, LVS, equivalence, the grid, IR drop and
+every function check pass. The record check fails because the figures of
+``runs/signoff.csv`` are swap-i's, since leaf-m is not on main.
+
+============================== ============ ============
+point (sign-off)               swap-i       leaf-m
+============================== ============ ============
+setup, worst                   +4.5 ps      +5.1 ps
+hold, worst                    -1.0 ps FF   -17.5 ps FF
+slew misses at SS              1,177        819
+clock pins over 60 ps at TT    4,970        0
+port skew at SS                53.2 ps      65.0 ps
+============================== ============ ============
+
+Verdict
+-------
+
+- The leaf level holds at sign-off: clock-pin slew passes, and setup too.
+- It clocks the window-gate registers late, which breaks port skew and the
+  hold of the paths into them. The split of the window gates by place
+  (second trial above) is the fix.
+- The slew misses fall by a third with the detour estimate but remain, since
+  the whole route makes the repaired nets long again.

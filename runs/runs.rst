@@ -540,13 +540,13 @@ named in the last column.
      - 68,973
      - 2026-12-25-post-route.rst
    * - leaf-m (branch base-k: the leaf level below the clock gates, and the detour estimate in the ECO round's slew repair)
-     - routed; ECO round repaired, its whole route running at the time of the record
+     - final, GDS and whole sign-off (SIGNOFF FAIL: slack, clocks, electrical open; record against swap-i's figures)
      - 121,162 at global route (taps left out)
-     - -32.2 (global route), -113.8 (routed, extracted), -24.4 (ECO round after sizing, new nets on estimates)
+     - -32.2 (global route), -113.8 (routed, extracted), -24.1 (final stage), +5.1 (sign-off)
      - not read
-     - -12.3 (routed, extracted, scan enable free)
+     - -14.5 (final stage, scan enable free), -17.5 (sign-off, FF)
      - 0
-     - 0 router markers (detailed route)
+     - 0 router markers; DRC passes
      - 68,973
      - 2026-12-25-leaf-routed.rst
    * - tree-span (trial, branch tree-span: leaf-m's tree with gates over 60 um split by place)
@@ -559,3 +559,43 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-25-leaf-routed.rst
+   * - window-split (trial, branch tree-span: leaf-m's tree with only the 32 window gates split by place, four threads)
+     - global route, repaired
+     - 131,487 at global route
+     - -47.4 (global route, repaired)
+     - not read
+     - -4.2 (global route, placement parasitics)
+     - 0
+     - not run
+     - 68,973
+     - 2026-12-25-leaf-routed.rst
+   * - spread (trial, branch place-spread: window-split with placement density 0.50)
+     - global route, repaired
+     - not counted
+     - -228.4 (placement, repair skipped), -40.3 (global route, repaired)
+     - not read
+     - -13.4 (global route)
+     - 0
+     - not run
+     - 68,973
+     - 2026-12-25-scan-order.rst
+   * - scan-leaf (branch scan-leaf: window-split with the chains reordered by clock leaf after the tree)
+     - global route; detailed route started
+     - 123,843 at global route (18,825 hold buffers)
+     - -23.0 (global route, repaired; 3 endpoints)
+     - -0.045 (global route)
+     - -6.0 (global route)
+     - 0
+     - not finished
+     - 68,973
+     - 2026-12-25-scan-order.rst
+   * - scan-leaf-margin (branch scan-leaf-margin: scan-leaf with the global route's hold margin at 15 ps, six threads)
+     - global route started
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not finished
+     - not run
+     - 68,973
+     - 2026-12-25-scan-order.rst

@@ -1,0 +1,138 @@
+Hold buffers on the shift paths and the scan order by clock leaf
+=================================================================
+
+Run leaf-m signed off its clock tree but kept 819 slew misses in the
+congested middle of the block (record *Leaf-level tree routed*). We looked
+for what fills that region besides the functional cells and found the hold
+buffers. ``scripts/hold_buffers.tcl`` (new; it counts the cells named
+``hold*`` and the pins that each chain of them drives, and stops with an error
+on a database without any, seen once on a stitched database) on leaf-m's
+ECO-round database:
+
+.. code-block:: text
+
+   pins driven       chains buffers
+   SI                 10188   15220
+   B+SI                1035    2729
+   A+SI                 905    2092
+   A                   1737    1988
+   macro               1511    1710
+   A1+SI                724    1549
+   hold buffers 26702 of 133950 instances; shift paths from a flop through hold buffers: 1213 on one leaf, 11655 across leaves
+
+Of 26,702 hold buffers, 15,220 drive only scan inputs, and 15,609 were put in
+by the tree's hold repair.
+
+Cause
+-----
+
+The chains were stitched by location before the tree (``flow/scan_stitch.tcl``,
+strips of 6 um), so neighbouring flops of one chain hang on different clock
+leaves. A shift path between two leaves carries the 5% derate of both clock
+paths below their common buffer, and at the fast corner the QN-to-SI path has
+no room for it. On the same leaf the path passes without a buffer; one case
+from leaf-m's tree database at FF (``report_checks -through`` the SI pin,
+placement parasitics):
+
+.. code-block:: text
+
+   245.11 ^ g_order_bank[0].u_bank.u_port.oldest_data_q[20]$_DFF_P_/CLK
+   275.46 v g_order_bank[0].u_bank.u_port.oldest_data_q[22]$_DFF_P_/SI
+   -33.82   clock reconvergence pessimism
+     4.65   library hold time
+    17.65   slack (MET)
+
+With the tree's hold margin of 15 ps, every shift path whose clock paths part
+above the leaf needs one or more buffers, and 12,932 of the 15,314 shift
+paths of the location order change leaf (FLW-0312 below).
+
+Fix
+---
+
+Once the tree is built, ``flow/cts.tcl`` now reorders each chain by clock
+leaf. A chain keeps its flops, its head (the two reset-register stages where
+present) and its tail (the known flop next to its scan output). From the last
+flop placed it goes to the nearest leaf not yet visited and through that
+leaf's flops, nearest first. The SI pins are reconnected to the new
+predecessor's QN net, and buffers left without loads are removed. The order
+is written to ``6_cts.chains``, which the scan shift check, the hand-off and
+the ECO revisions now read instead of ``5_stitch.chains``.
+
+.. code-block:: text
+
+   [INFO FLW-0312] scan chains by leaf: 12932 to 2897 changes of leaf, 40716 to 55827 um of scan wire, 3 buffers removed
+
+The reorder was first run alone on the tree database of the window-split
+trial, which already held its hold buffers. It removed 8,117 of them as dead,
+and ``scripts/scan_shift_check.sh`` on the written netlist with the new chain
+file passed all 16 chains.
+
+Run scan-leaf
+-------------
+
+Branch ``scan-leaf`` is the window-split trial (branch ``tree-span``, the
+leaf level of ``base-k`` with the 32 window gates split by place) plus the
+reorder, built from the same stitched database at eight threads.
+
+===================================== ============= ============= =============
+point                                 leaf-m        window split  scan-leaf
+===================================== ============= ============= =============
+hold buffers after the tree           15,609        15,533        10,417
+hold buffers after global route       26,646        26,465        18,825
+instances after global route          131,569       131,487       123,843
+setup at global route, repaired       -32.2 ps      -47.4 ps      -23.0 ps
+endpoints below 0 at global route     (not read)    (not read)    3
+hold at global route                  +4.7 ps       -4.2 ps       -6.0 ps
+overflow                              0             0             0
+===================================== ============= ============= =============
+
+The hold buffers that drive only SI pins after the tree fell from 8,033 to
+2,371 (``scripts/hold_buffers.tcl``), and only 35 shift paths within one leaf
+took any. Those on gate inputs rose (A, B and A1 pins: 2,385 to 5,190), since the
+setup repair of the tree left more room on those paths; the total still fell
+by a third. The three failing endpoints at global route start at the journal
+match's ``write_banks[2]`` register of lane 1 and end at the enables of an
+entry gate of journal bank 2 (-23.0, -15.1 ps) and at one of its return-data
+registers (-6.7 ps).
+
+At global route, though, the hold repair put 6,700 buffers on shift paths
+again, 6,426 of them within one leaf:
+
+.. code-block:: text
+
+   SI                  7872    9064
+   hold buffers 18825 of 123843 instances; shift paths from a flop through hold buffers: 6426 on one leaf, 2500 across leaves
+
+Its margin is 20 ps, above the 17 ps that such a path has at FF. Run
+scan-leaf-margin (branch ``scan-leaf-margin``) repeats global route with the
+tree's 15 ps; the ECO round repairs hold again on the extracted wires with
+8 ps.
+
+.. image:: img/scan_leaf_groute_congestion.png
+
+The congestion picture at global route still shows the full band under the
+macro rows; the count of cells in it fell, not its shape. Whether the routed
+nets there come out shorter is read after the detailed route.
+
+Trial spread (not taken)
+------------------------
+
+Branch ``place-spread`` lowered the placement target density from 0.62 to 0.50
+on the window-split branch, so that cells would fill the empty south-west of
+the core. The cells moved south but the band stayed as congested (picture not
+kept), and the placement's worst path grew to -228.4 ps on the window gates'
+enables from ``check_report``, which skips the placement's timing repair
+(a tenth of the period). At global route it gave setup -40.3 ps and hold
+-13.4 ps with 11,109 hold buffers. It was not routed.
+
+Not checked
+-----------
+
+- The detailed route, ECO round, final stage and sign-off of scan-leaf were
+  started in this record's time and are not in it.
+- The reorder raises the scan wire by 37% (by Manhattan distance between
+  flops). Setup in the shift mode has 10 ns, so only the slew of the longer
+  shift nets matters; it is repaired at global route like any other.
+- The reorder has no bad input of its own. A chain that lost or gained a
+  flop stops the stage (FLW-0311), and the scan shift check on the final
+  netlist is the test of the new order.
