@@ -126,19 +126,26 @@ Open, each with a row in `signoff/pending` that names its attempts:
   route, with new wires estimated three times longer, left 74 misses on
   estimates, but the route of its 3,045 changed nets alone held about 210 M2
   shorts (run post-l, record *Slew misses on detoured wires and a post-route
-  repair round*, branch `post-route`). The estimate now stands in the ECO
-  round of the leaf-level tree's pass (branch `base-k`), ahead of its whole
-  route.
+  repair round*, branch `post-route`). The same estimate in the ECO round of
+  the leaf-level tree's pass (run leaf-m) left 819 misses at sign-off. The
+  band is also where 26,702 of leaf-m's 133,950 instances are hold buffers,
+  15,220 of them on scan inputs alone, because the chains were stitched by
+  location and change clock leaf at 12,932 of 15,314 shift paths. Chains
+  reordered by clock leaf after the tree took the hold buffers at global
+  route from 26,465 to 18,825 and setup there to -23.0 ps (run scan-leaf,
+  branch `scan-leaf`, record *Hold buffers on the shift paths and the scan
+  order by clock leaf*); it is not yet routed through its ECO round.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
-  of setup (record *Leaf buffers below the clock gates*), and routed with no
-  marker it leaves no register clock pin over 60 ps at TT on the extracted
-  wires (worst 41.0 ps, own report; run leaf-m, branch `base-k`, record
-  *Leaf-level tree routed*). It raises the latest insertion to 475.4 ps at
-  SS, over the 450 ps limit, at the window-gate registers, and it is not in
-  this base: its ECO round and final stage were not finished and no `signoff
-  run` has read it.
+  of setup (record *Leaf buffers below the clock gates*). Routed and signed
+  off whole (run leaf-m, branch `base-k`, record *Leaf-level tree routed*),
+  it passes clock-pin slew and setup (+5.1 ps), but the window-gate
+  registers are clocked late: port skew is 65.0 ps against 55.6 ps, hold
+  -17.5 ps at FF into them, and the latest insertion 475.4 ps at SS against
+  the 450 ps limit. The 32 window gates split by place bring those registers
+  43 ps earlier at global route (branches `tree-span` and `scan-leaf`), not
+  yet signed off.
 - ECO 1 adds 1,248 cells and moves 77 against the specification's 250
   (eco1-j). Its partial flag is now formed for both ways and both entries
   ahead of the late selects, which took setup from -295.2 ps (eco1-i) to
