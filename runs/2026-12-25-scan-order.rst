@@ -103,10 +103,44 @@ again, 6,426 of them within one leaf:
    SI                  7872    9064
    hold buffers 18825 of 123843 instances; shift paths from a flop through hold buffers: 6426 on one leaf, 2500 across leaves
 
-Its margin is 20 ps, above the 17 ps that such a path has at FF. Run
-scan-leaf-margin (branch ``scan-leaf-margin``) repeats global route with the
-tree's 15 ps; the ECO round repairs hold again on the extracted wires with
-8 ps.
+Its margin is 20 ps, above the 17 ps that such a path has at FF.
+
+Run scan-leaf-margin
+--------------------
+
+Branch ``scan-leaf-margin`` repeats scan-leaf's global route (six threads,
+from the same tree database) with the tree's hold margin of 15 ps; the ECO
+round repairs hold again on the extracted wires with 8 ps.
+
+.. code-block:: text
+
+   [INFO FLW-0401] global route overflow 0
+   [INFO RSZ-0046] Found 129 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 174 hold buffers.
+   [INFO FLW-0402] global route: overflow 0, setup 2.0 ps, hold -10.0 ps
+   hold buffers 10590 of 115608 instances; shift paths from a flop through hold buffers: 37 on one leaf, 2105 across leaves
+
+At 20 ps, 8,611 endpoints had missed; at 15 ps, 129 do. With the hold buffers
+off the setup paths, setup at global route is met (TNS 0). The worst hold at
+global route, -10.0 ps on global-route parasitics, is a lane's
+``journal_set_q`` into the other lane's ``write_taken_q``; the repair itself
+reads placement parasitics, and the ECO round repairs hold on the extracted
+wires.
+
+============================= ============= ============= ================
+point (global route)          window split  scan-leaf     scan-leaf-margin
+============================= ============= ============= ================
+hold margin                   20 ps         20 ps         15 ps
+hold buffers                  26,465        18,825        10,590
+instances                     131,487       123,843       115,608
+design area                   36,186 um2    35,628 um2    35,028 um2
+setup, repaired               -47.4 ps      -23.0 ps      +2.0 ps
+hold                          -4.2 ps       -6.0 ps       -10.0 ps
+============================= ============= ============= ================
+
+Scan-leaf's detailed route was stopped in its second iteration (47,082
+violations after the first, against 46,655 in leaf-m) to give the machine to
+scan-leaf-margin's.
 
 .. image:: img/scan_leaf_groute_congestion.png
 
@@ -128,8 +162,8 @@ enables from ``check_report``, which skips the placement's timing repair
 Not checked
 -----------
 
-- The detailed route, ECO round, final stage and sign-off of scan-leaf were
-  started in this record's time and are not in it.
+- The detailed route, ECO round, final stage and sign-off of
+  scan-leaf-margin were started in this record's time and are not in it.
 - The reorder raises the scan wire by 37% (by Manhattan distance between
   flops). Setup in the shift mode has 10 ns, so only the slew of the longer
   shift nets matters; it is repaired at global route like any other.

@@ -580,7 +580,7 @@ named in the last column.
      - 68,973
      - 2026-12-25-scan-order.rst
    * - scan-leaf (branch scan-leaf: window-split with the chains reordered by clock leaf after the tree)
-     - global route; detailed route started
+     - global route; detailed route stopped in its second iteration
      - 123,843 at global route (18,825 hold buffers)
      - -23.0 (global route, repaired; 3 endpoints)
      - -0.045 (global route)
@@ -590,12 +590,12 @@ named in the last column.
      - 68,973
      - 2026-12-25-scan-order.rst
    * - scan-leaf-margin (branch scan-leaf-margin: scan-leaf with the global route's hold margin at 15 ps, six threads)
-     - global route started
+     - global route; detailed route started
+     - 115,608 at global route (10,590 hold buffers)
+     - +2.0 (global route, repaired)
+     - 0 (global route)
+     - -10.0 (global route)
+     - 0
      - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not finished
-     - not run
      - 68,973
      - 2026-12-25-scan-order.rst
