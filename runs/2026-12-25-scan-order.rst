@@ -142,6 +142,39 @@ Scan-leaf's detailed route was stopped in its second iteration (47,082
 violations after the first, against 46,655 in leaf-m) to give the machine to
 scan-leaf-margin's.
 
+Routed, and the ECO round read on extracted wires (eight threads; the route
+took 47 minutes at a peak of 21.5 GB and ended with no violation):
+
+.. code-block:: text
+
+   [INFO FLW-0501] detailed route: 0 violations
+   [INFO FLW-0701] before: setup -115.9 ps at 416 endpoints, hold -20.4 ps at 226 endpoints (scan enable free), 2212 slew and 0 load misses
+   [INFO FLW-0701] sized: setup -22.1 ps at 3 endpoints, hold -20.4 ps at 227 endpoints (scan enable free), 260 slew and 0 load misses
+   [INFO RSZ-0032] Inserted 618 hold buffers.
+   [INFO FLW-0702] 3811 cells new, resized or moved (0 moved), 6424 nets to route again
+
+==================================== ============= =================
+routed, extracted (ECO round input)  leaf-m        scan-leaf-margin
+==================================== ============= =================
+router violations after iteration 0  46,655        47,209
+setup                                -113.8 ps     -115.9 ps
+                                     (256 ends)    (416 ends)
+hold, scan enable free               -12.3 ps (16) -20.4 ps (226)
+slew misses                          2,007         2,212
+after the round's sizing: setup,     -24.4 ps,     -22.1 ps,
+slew misses                          227           260
+hold buffers of the round            56            618
+==================================== ============= =================
+
+A third fewer cells did not shorten the routed nets: the slew misses and the
+router's first-pass violations are as many as in leaf-m. The same global-route
+database read on its global-route parasitics (the guides read back,
+``estimate_parasitics -global_routing``, scan enable free) has 10 slew
+misses, and on placement parasitics none, so the nets become long in the
+detailed route, not in the guides. The hold that the global route left
+(-10.0 ps on its parasitics) arrives at -20.4 ps on extracted wires at 226
+endpoints, and the round's repair took 618 buffers for it.
+
 .. image:: img/scan_leaf_groute_congestion.png
 
 The congestion picture at global route still shows the full band under the
@@ -162,8 +195,11 @@ enables from ``check_report``, which skips the placement's timing repair
 Not checked
 -----------
 
-- The detailed route, ECO round, final stage and sign-off of
-  scan-leaf-margin were started in this record's time and are not in it.
+- Scan-leaf-margin's whole route after the ECO round, its final stage and
+  its sign-off were started in this record's time and are not in it.
+- How much longer than its guide each missing net is routed was not
+  measured here; the count on global-route parasitics is one query of
+  ``sta::max_slew_violation_count`` on the global-route database.
 - The reorder raises the scan wire by 37% (by Manhattan distance between
   flops). Setup in the shift mode has 10 ns, so only the slew of the longer
   shift nets matters; it is repaired at global route like any other.

@@ -590,12 +590,12 @@ named in the last column.
      - 68,973
      - 2026-12-25-scan-order.rst
    * - scan-leaf-margin (branch scan-leaf-margin: scan-leaf with the global route's hold margin at 15 ps, six threads)
-     - global route; detailed route started
+     - routed; ECO round repaired, its whole route running at the time of the record
      - 115,608 at global route (10,590 hold buffers)
-     - +2.0 (global route, repaired)
+     - +2.0 (global route, repaired), -115.9 (routed, extracted), -22.1 (ECO round after sizing)
      - 0 (global route)
-     - -10.0 (global route)
+     - -10.0 (global route), -20.4 (routed, extracted, scan enable free)
      - 0
-     - not finished
+     - 0 router violations (detailed route)
      - 68,973
      - 2026-12-25-scan-order.rst
