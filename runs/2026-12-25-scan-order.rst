@@ -167,11 +167,16 @@ hold buffers of the round            56            618
 ==================================== ============= =================
 
 A third fewer cells did not shorten the routed nets: the slew misses and the
-router's first-pass violations are as many as in leaf-m. The same global-route
-database read on its global-route parasitics (the guides read back,
-``estimate_parasitics -global_routing``, scan enable free) has 10 slew
-misses, and on placement parasitics none, so the nets become long in the
-detailed route, not in the guides. The hold that the global route left
+router's first-pass violations are as many as in leaf-m. On the 649 nets of
+the pins that miss at SS on extracted wires (one-off OpenROAD query of
+``report_check_types -max_slew -violators`` and each net's wire capacitance),
+the median net has 34.2 fF of extracted wire against 15.8 fF on placement
+parasitics. Read with its guides read back (``estimate_parasitics
+-global_routing``), 483 of those nets had no wire capacitance at all, so that
+reading (10 slew misses on the whole block) is not a measure of the global
+route, as the record *Leaf buffers below the clock gates* found for clock
+nets. Whether the length comes from the guides or from the detailed route is
+therefore still open. The hold that the global route left
 (-10.0 ps on its parasitics) arrives at -20.4 ps on extracted wires at 226
 endpoints, and the round's repair took 618 buffers for it.
 
@@ -198,8 +203,7 @@ Not checked
 - Scan-leaf-margin's whole route after the ECO round, its final stage and
   its sign-off were started in this record's time and are not in it.
 - How much longer than its guide each missing net is routed was not
-  measured here; the count on global-route parasitics is one query of
-  ``sta::max_slew_violation_count`` on the global-route database.
+  measured: the guides read back do not give the global route's parasitics.
 - The reorder raises the scan wire by 37% (by Manhattan distance between
   flops). Setup in the shift mode has 10 ns, so only the slew of the longer
   shift nets matters; it is repaired at global route like any other.
