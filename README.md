@@ -131,10 +131,14 @@ Open, each with a row in `signoff/pending` that names its attempts:
   band is also where 26,702 of leaf-m's 133,950 instances are hold buffers,
   15,220 of them on scan inputs alone, because the chains were stitched by
   location and change clock leaf at 12,932 of 15,314 shift paths. Chains
-  reordered by clock leaf after the tree took the hold buffers at global
-  route from 26,465 to 18,825 and setup there to -23.0 ps (run scan-leaf,
-  branch `scan-leaf`, record *Hold buffers on the shift paths and the scan
-  order by clock leaf*); it is not yet routed through its ECO round.
+  reordered by clock leaf after the tree, with the global route's hold
+  margin at the tree's 15 ps, took the hold buffers at global route from
+  26,465 to 10,590 and met setup there (+2.0 ps; run scan-leaf-margin,
+  branch `scan-leaf-margin`, record *Hold buffers on the shift paths and the
+  scan order by clock leaf*). Routed, it still has 2,212 slew misses on
+  extracted wires before its ECO round (leaf-m 2,007), so the cells in the
+  band are not what makes its nets long; its ECO round, whole route and
+  sign-off are not finished.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
