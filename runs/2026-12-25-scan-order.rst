@@ -175,8 +175,25 @@ parasitics. Read with its guides read back (``estimate_parasitics
 -global_routing``), 483 of those nets had no wire capacitance at all, so that
 reading (10 slew misses on the whole block) is not a measure of the global
 route, as the record *Leaf buffers below the clock gates* found for clock
-nets. Whether the length comes from the guides or from the detailed route is
-therefore still open. The hold that the global route left
+nets. The guides themselves were then measured against the routed DEF with
+the new ``scripts/guide_detour.py`` (it stops with an error when no named net
+is both guided and routed, seen once):
+
+.. code-block:: text
+
+   649 of 649 nets; median pin box 89.2 um, guide 188.7 um, routed 190.9 um
+   routed over guide (10, 25, 50, 75, 90%): 1.00 1.01 1.01 1.02 1.03
+   guide over pin box (10, 25, 50, 75, 90%): 1.63 1.81 2.11 2.61 3.16
+
+The detailed route follows the guides to within 3%. The length is made by the
+global route, which takes these nets around the band at twice their pin box.
+The global-route stage repairs slew on placement parasitics
+(``flow/route.tcl``), so it never sees that length; the ECO round sees it on
+extracted wires, and its whole route makes new detours for the nets that it
+buffers. The next fix is therefore a slew repair that reads the global
+route's own parasitics in the stage that made them (the earlier attempt there
+stopped on GRT-0183 inside the incremental route, run groute-g), or one that
+estimates the nets of the band at the measured detour. The hold that the global route left
 (-10.0 ps on its parasitics) arrives at -20.4 ps on extracted wires at 226
 endpoints, and the round's repair took 618 buffers for it.
 
@@ -202,8 +219,7 @@ Not checked
 
 - Scan-leaf-margin's whole route after the ECO round, its final stage and
   its sign-off were started in this record's time and are not in it.
-- How much longer than its guide each missing net is routed was not
-  measured: the guides read back do not give the global route's parasitics.
+- The detour was measured on the missing nets only, not on the whole block.
 - The reorder raises the scan wire by 37% (by Manhattan distance between
   flops). Setup in the shift mode has 10 ns, so only the slew of the longer
   shift nets matters; it is repaired at global route like any other.

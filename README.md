@@ -136,9 +136,12 @@ Open, each with a row in `signoff/pending` that names its attempts:
   26,465 to 10,590 and met setup there (+2.0 ps; run scan-leaf-margin,
   branch `scan-leaf-margin`, record *Hold buffers on the shift paths and the
   scan order by clock leaf*). Routed, it still has 2,212 slew misses on
-  extracted wires before its ECO round (leaf-m 2,007), so the cells in the
-  band are not what makes its nets long; its ECO round, whole route and
-  sign-off are not finished.
+  extracted wires before its ECO round (leaf-m 2,007). Their routes follow
+  the global route's guides to within 3%, and the guides take them around
+  the band at 2.1 times their pin box (median, `scripts/guide_detour.py`),
+  while the global-route stage repairs slew on placement parasitics, which
+  do not see that length. Its ECO round, whole route and sign-off are not
+  finished.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
