@@ -203,6 +203,25 @@ The congestion picture at global route still shows the full band under the
 macro rows; the count of cells in it fell, not its shape. Whether the routed
 nets there come out shorter is read after the detailed route.
 
+Trial gr-slew (stopped by the global router)
+--------------------------------------------
+
+Branch ``gr-slew`` (scan-leaf-margin's, six threads, from the same tree
+database) adds ``repair_design`` with the 20% margins right after the setup
+repair of the global-route stage, while the router's own parasitics are
+loaded. In that session the missing nets are seen:
+
+.. code-block:: text
+
+   [INFO FLW-0404] before the slew repair on global-route parasitics: 1867 slew and 0 load misses
+   [ERROR GRT-0183] Net _068647_: heap underflow during 3D maze routing.
+
+The repair re-routes each net that it buffers, and the router stopped on
+``_068647_``, one of the missing nets, with the error that stopped the same
+repair in run groute-g. The stage wrote no database. A repair that only
+resizes drivers (no new net), or one on placement parasitics with the band's
+nets estimated at the measured detour, is what remains to try.
+
 Trial spread (not taken)
 ------------------------
 

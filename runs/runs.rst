@@ -599,3 +599,13 @@ named in the last column.
      - 0 router violations (detailed route)
      - 68,973
      - 2026-12-25-scan-order.rst
+   * - gr-slew (trial, branch gr-slew: scan-leaf-margin with a slew repair on the global route's parasitics, six threads)
+     - global route: the repair stopped on GRT-0183 (heap underflow in the 3D maze route); no database
+     - not written
+     - not read
+     - not read
+     - not read
+     - 0 (before the repair)
+     - not run
+     - 68,973
+     - 2026-12-25-scan-order.rst
