@@ -209,7 +209,7 @@ Trial gr-slew (stopped by the global router)
 Branch ``gr-slew`` (scan-leaf-margin's, six threads, from the same tree
 database) adds ``repair_design`` with the 20% margins right after the setup
 repair of the global-route stage, while the router's own parasitics are
-loaded. In that session the missing nets are seen:
+loaded. There the missing nets are seen:
 
 .. code-block:: text
 
