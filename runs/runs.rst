@@ -609,3 +609,33 @@ named in the last column.
      - not run
      - 68,973
      - 2026-12-25-scan-order.rst
+   * - eco-changed (branch eco-changed: scan-leaf-margin's ECO round with only its 6,424 changed nets routed, six threads)
+     - ECO round: detailed route stopped on DRT-1231 at an unchanged flop's scan enable
+     - not written
+     - -22.1 (ECO round after sizing, estimates)
+     - not read
+     - not read
+     - not run
+     - stopped in the first iteration (27,553 violations at 50%)
+     - 68,973
+     - 2026-12-26-eco-route.rst
+   * - eco-guides (branch eco-changed: scan-leaf-margin's ECO round with every net routed again along its guides, six threads)
+     - ECO round routed, final stage (one round)
+     - not counted
+     - -440.5 (routed, extracted), -228.6 (after the threshold swap), -89.7 (second round after sizing)
+     - not read
+     - -10.9 (routed, extracted, scan enable free)
+     - not run
+     - 0 router violations; 351 slew misses on extracted wires (248 after the swap)
+     - 68,973
+     - 2026-12-26-eco-route.rst
+   * - gr-adjust (trial, branch gr-adjust: scan-leaf-margin's global route with a tenth of the tracks held back, four threads)
+     - global route
+     - not counted
+     - -2.9 (global route, repaired)
+     - not read
+     - -8.8 (global route)
+     - 0
+     - detailed route running at the time of the record
+     - 68,973
+     - 2026-12-26-eco-route.rst
