@@ -140,7 +140,17 @@ Open, each with a row in `signoff/pending` that names its attempts:
   the global route's guides to within 3%, and the guides take them around
   the band at 2.1 times their pin box (median, `scripts/guide_detour.py`),
   while the global-route stage repairs slew on placement parasitics, which
-  do not see that length. Its ECO round, whole route and sign-off are not
+  do not see that length. The ECO round's whole route adds to them: 294 of
+  the 318 nets still missing at leaf-m's sign-off were untouched by the
+  round and came out two to three times as long as in the database that it
+  repaired. Routing every net again along its guides instead kept them, and
+  left 351 misses on extracted wires (248 after the swap), but the round's
+  new wire buffers, routed round the band, cost setup (-228.6 ps after the
+  swap); routing only the changed nets stopped on DRT-1231 (runs
+  eco-changed and eco-guides, branch `eco-changed`, record *How the ECO
+  round routes, and a second round*). A global route that holds back a
+  tenth of the tracks instead of a quarter gives the missing nets 29% less
+  guide (trial gr-adjust, branch `gr-adjust`); its detailed route is not
   finished.
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
