@@ -127,6 +127,38 @@ new nets the detours of a full band. Both ways, the cause is the same band:
 the global route reaches no overflow only by sending nets two to three
 times their pin box round it.
 
+Run scan-leaf-margin signed off
+-------------------------------
+
+For a figure beside the trials, scan-leaf-margin's own round (whole route,
+one round, the branch as it stands) was routed at eight threads, taken
+through the final stage and the GDS, and read by the whole ``signoff run``
+and ``make signoff-own``:
+
+.. code-block:: text
+
+   [INFO FLW-0830] whole route, 6424 changed nets
+   [INFO FLW-0825] detailed route: 0 markers after 1 attempts
+   [INFO FLW-0502] final: 0 route violations, setup -118.0 ps, hold -9.3 ps
+   [INFO FLW-0850] slew, 356 drivers swapped: setup -8.0 ps at 2 endpoints, hold -9.3 ps at 4 endpoints (scan enable free), 785 slew misses
+   [INFO FLW-0855] final after the swap: setup -8.0 ps, hold -9.3 ps
+
+   OPEN  electrical   fail slew/func/SS: 785 pins over; worst _129116_/A2 0.814 ns (at most 0.32)
+   OPEN  slack        fail setup/func/SS: -0.008031 ns, g_order_bank[7].u_bank.u_port.return_data[104]$_DFF_P_/QN to
+                        u_level_update.issue_read_a_q[12]$_SDFF_PN0_/D; 2 of 33504 endpoints miss
+                      fail hold/func/SS: -0.009116 ns, ev_data[104] to u_ingress.g_entry[2].entry_value_q[104]$_DFF_P_/D; 6 miss
+                      fail hold/func/TT: -0.005088 ns, ev_data[104] to u_ingress.g_entry[1].entry_value_q[104]$_DFF_P_/D; 6 miss
+                      fail hold/func/FF: -0.009328 ns, g_journal_bank[2].u_bank.u_port.oldest_data_q[36]$_DFF_P_/QN to
+                        g_order_bank[4].u_bank.u_port.ret_row_q[7]$_DFFE_PP_/SI; 11 miss
+
+Against run swap-i, main's base, slew misses fall from 1,177 to 785, but
+setup (-8.0 against +4.5 ps) and hold (-9.3 against -1.0 ps) are worse, so
+the branch chain is not merged. The own checks pass on its final netlist
+(scan shift on the reordered chains, four-state, SLVT share 9.1% of 108,307
+cells, latency, floorplan) but for the own clock report's skew, 196.6 ps
+against its 60 ps (218.2 ps in swap-i; the enable launchers are moved up the
+tree on purpose).
+
 A second round
 --------------
 

@@ -589,16 +589,16 @@ named in the last column.
      - not finished
      - 68,973
      - 2026-12-25-scan-order.rst
-   * - scan-leaf-margin (branch scan-leaf-margin: scan-leaf with the global route's hold margin at 15 ps, six threads)
-     - routed; ECO round repaired, its whole route running at the time of the record
-     - 115,608 at global route (10,590 hold buffers)
-     - +2.0 (global route, repaired), -115.9 (routed, extracted), -22.1 (ECO round after sizing)
-     - 0 (global route)
-     - -10.0 (global route), -20.4 (routed, extracted, scan enable free)
+   * - scan-leaf-margin (branch scan-leaf-margin: scan-leaf with the global route's hold margin at 15 ps, six threads; ECO round whole route and final stage at eight)
+     - GDS, whole sign-off
+     - 115,608 at global route (10,590 hold buffers), 108,307 in the final netlist
+     - +2.0 (global route, repaired), -115.9 (routed, extracted), -22.1 (ECO round after sizing), -118.0 (ECO round routed), -8.0 (sign-off, SS, 2 endpoints)
+     - 0 (global route), -0.012 (sign-off)
+     - -10.0 (global route), -20.4 (routed, extracted, scan enable free), -9.3 (sign-off, FF, 11 endpoints), -9.1 (SS, 6), -5.1 (TT, 6)
      - 0
-     - 0 router violations (detailed route)
+     - 0 router violations; sign-off drc passes; 785 slew misses at SS
      - 68,973
-     - 2026-12-25-scan-order.rst
+     - 2026-12-25-scan-order.rst, 2026-12-26-eco-route.rst
    * - gr-slew (trial, branch gr-slew: scan-leaf-margin with a slew repair on the global route's parasitics, six threads)
      - global route: the repair stopped on GRT-0183 (heap underflow in the 3D maze route); no database
      - not written
