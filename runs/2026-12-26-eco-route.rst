@@ -151,7 +151,16 @@ and ``make signoff-own``:
                       fail hold/func/FF: -0.009328 ns, g_journal_bank[2].u_bank.u_port.oldest_data_q[36]$_DFF_P_/QN to
                         g_order_bank[4].u_bank.u_port.ret_row_q[7]$_DFFE_PP_/SI; 11 miss
 
-Against run swap-i, main's base, slew misses fall from 1,177 to 785, but
+Every clock check passes, clock-pin slew and port skew among them:
+
+.. code-block:: text
+
+   FAIL  clocks       10 of 11 items passed, 3540 s
+           fail pending/*: nothing fails under the pending row sbr:clocks: remove the row
+
+(the one failing item is the pending row of main's base, which this run no
+longer needs). Against run swap-i, main's base, slew misses fall from 1,177
+to 785 and the clock checks pass, but
 setup (-8.0 against +4.5 ps) and hold (-9.3 against -1.0 ps) are worse, so
 the branch chain is not merged. The own checks pass on its final netlist
 (scan shift on the reordered chains, four-state, SLVT share 9.1% of 108,307

@@ -164,8 +164,10 @@ Open, each with a row in `signoff/pending` that names its attempts:
   registers are clocked late: port skew is 65.0 ps against 55.6 ps, hold
   -17.5 ps at FF into them, and the latest insertion 475.4 ps at SS against
   the 450 ps limit. The 32 window gates split by place bring those registers
-  43 ps earlier at global route (branches `tree-span` and `scan-leaf`), not
-  yet signed off.
+  43 ps earlier at global route (branches `tree-span` and `scan-leaf`).
+  With them, run scan-leaf-margin passes every clock check of the whole
+  sign-off, clock-pin slew and port skew among them (record *How the ECO
+  round routes, and a second round*).
 - ECO 1 adds 1,248 cells and moves 77 against the specification's 250
   (eco1-j). Its partial flag is now formed for both ways and both entries
   ahead of the late selects, which took setup from -295.2 ps (eco1-i) to
