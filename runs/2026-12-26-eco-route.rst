@@ -222,4 +222,37 @@ The 649 nets that missed slew after scan-leaf-margin's detailed route take
 slew count on the stage's own parasitics has no match in the quarter-held
 run (run gr-slew counted 1,867 there, before the stage's repair on placement
 parasitics, and stopped). Whether the detailed route converges with the
-smaller reserve is the next question.
+smaller reserve was then tried: the detailed route (eight threads) ends at
+its 20-iteration limit with 15 markers, where scan-leaf-margin's had none:
+
+.. code-block:: text
+
+   gr-adjust           46958, 13200, 11513, 1793, 829, 569, 395, 356, 241, 147, 82, 68, 34, 27, 27, 26, 26, 26, 26, 17, 15
+   scan-leaf-margin    36889, 8884, 7279, 389, 74, 36, 22, 22, ... 1, 0
+
+The ECO round's whole route, which routes every net again, would clear
+them or stop. On the extracted wires of the routed database (the ECO round's
+first report, branch ``gr-adjust``):
+
+.. code-block:: text
+
+   [INFO FLW-0701] before: setup -100.8 ps at 382 endpoints, hold -17.7 ps at 147 endpoints (scan enable free), 1139 slew and 0 load misses
+   [INFO FLW-0701] sized: setup -19.5 ps at 4 endpoints, hold -17.7 ps at 147 endpoints (scan enable free), 117 slew and 0 load misses
+   [INFO FLW-0702] 2324 cells new, resized or moved (0 moved), 4188 nets to route again
+
+============================= ================== ==================
+routed, extracted             scan-leaf-margin   gr-adjust
+============================= ================== ==================
+slew misses before the round  2,212              1,139
+setup before the round        -115.9 ps (416)    -100.8 ps (382)
+hold before the round         -20.4 ps (226)     -17.7 ps (147)
+slew misses after sizing      260                117
+setup after sizing            -22.1 ps (3)       -19.5 ps (4)
+cells the round changes       3,811              2,324
+nets it routes again          6,424              4,188
+============================= ================== ==================
+
+With a tenth of the tracks held back, the routed block has half the slew
+misses and the round has two fifths fewer cells and nets to change. The
+round's own incremental global route still holds back a quarter
+(``flow/eco_repair.tcl``), so its new nets are routed on the old reserve.

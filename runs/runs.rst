@@ -632,10 +632,10 @@ named in the last column.
    * - gr-adjust (trial, branch gr-adjust: scan-leaf-margin's global route with a tenth of the tracks held back, four threads)
      - global route
      - not counted
-     - -2.9 (global route, repaired)
+     - -2.9 (global route, repaired), -100.8 (routed, extracted), -19.5 (ECO round after sizing)
      - not read
-     - -8.8 (global route)
+     - -8.8 (global route), -17.7 (routed, extracted, scan enable free)
      - 0
-     - detailed route running at the time of the record
+     - 15 router markers after 20 iterations; 1,139 slew misses on extracted wires (2,212 in scan-leaf-margin), 117 after the ECO round's sizing
      - 68,973
      - 2026-12-26-eco-route.rst

@@ -150,8 +150,9 @@ Open, each with a row in `signoff/pending` that names its attempts:
   eco-changed and eco-guides, branch `eco-changed`, record *How the ECO
   round routes, and a second round*). A global route that holds back a
   tenth of the tracks instead of a quarter gives the missing nets 29% less
-  guide (trial gr-adjust, branch `gr-adjust`); its detailed route is not
-  finished. scan-leaf-margin itself, with its round's whole route, signs
+  guide (trial gr-adjust, branch `gr-adjust`), and routed it has 1,139 slew
+  misses on extracted wires against 2,212 (15 router markers left after 20
+  iterations); its ECO round is not finished. scan-leaf-margin itself, with its round's whole route, signs
   off with 785 slew misses, but setup -8.0 ps (2 endpoints) and hold
   -9.3 ps (11 endpoints at FF), worse than swap-i, so its branch chain is
   not merged (record *How the ECO round routes, and a second round*).
