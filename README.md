@@ -152,10 +152,11 @@ Open, each with a row in `signoff/pending` that names its attempts:
   tenth of the tracks instead of a quarter gives the missing nets 29% less
   guide (trial gr-adjust, branch `gr-adjust`), and routed it has 1,139 slew
   misses on extracted wires against 2,212 (15 router markers left after 20
-  iterations); its ECO round is not finished. scan-leaf-margin itself, with its round's whole route, signs
-  off with 785 slew misses, but setup -8.0 ps (2 endpoints) and hold
-  -9.3 ps (11 endpoints at FF), worse than swap-i, so its branch chain is
-  not merged (record *How the ECO round routes, and a second round*).
+  iterations); its ECO round is not finished. scan-leaf-margin itself,
+  with its round's whole route, signs off with 785 slew misses, but setup
+  -8.0 ps (2 endpoints) and hold -9.3 ps (11 endpoints at FF), worse than
+  swap-i, so its branch chain is not merged (record *How the ECO round
+  routes, and a second round*).
 - Clock-pin slew (243.7 ps against 60 ps) and the own clock skew (218.2 ps):
   the cloned gates drive up to 32 registers with no tree below them. A leaf
   level below each gate removed every slew miss at global route for 11.4 ps
