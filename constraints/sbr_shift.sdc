@@ -8,8 +8,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Every scan flop takes its scan input and every clock gate is open while shifting.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en has no case analysis here, so that its input delay is timed at scan_clk from the pin through its
+# buffer tree to the scan-enable pin of every scan flop and the test enable of every clock gate, for setup
+# and hold (Integration notes, Timing at the ports: 9,357 ps inside in this mode). With scan_en free both
+# legs of each scan multiplexer are timed at scan_clk: the scan inputs, as in shifting, and the data inputs.
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -72,6 +72,8 @@ module sbr
   logic         insert_next;
   logic         insert_chain;
   logic [1:0]   credit_return;
+  logic         config_ahead;
+  logic         config_last;
 
   sbr_ingress u_ingress (
     .clk           (clk),
@@ -86,6 +88,8 @@ module sbr
     .head_pop_early(head_pop_early),
     .head_offer    (head_offer),
     .head_blocked  (head_blocked),
+    .config_ahead  (config_ahead),
+    .config_last   (config_last),
     .insert_early  (timeout_early),
     .insert_wait   (insert_wait),
     .insert_next   (insert_next),
@@ -119,8 +123,10 @@ module sbr
   logic       expired_more;
   logic       expired_other;
 
-  assign config_busy = (dec_slot.valid && dec_slot.op == OP_CONFIG) || (req_slot.valid && req_slot.op == OP_CONFIG)
-                       || (mem_slot.valid && mem_slot.op == OP_CONFIG) || (oret_slot.valid && oret_slot.op == OP_CONFIG);
+  assign config_ahead = (dec_slot.valid && dec_slot.op == OP_CONFIG) || (req_slot.valid && req_slot.op == OP_CONFIG)
+                        || (mem_slot.valid && mem_slot.op == OP_CONFIG);
+  assign config_last = oret_slot.valid && oret_slot.op == OP_CONFIG;
+  assign config_busy = config_ahead || config_last;
 
   sbr_issue u_issue (
     .clk           (clk),

@@ -14,6 +14,8 @@ module sbr_ingress
   input  logic         head_pop_early,   // the head leaves the skid unless the ORET freeze holds it
   input  logic         head_offer,       // DEC offers the head, which the freeze holds
   input  logic         head_blocked,     // DEC holds the head for a bank
+  input  logic         config_ahead,     // a configuration beat is at DEC, REQ or MEM
+  input  logic         config_last,      // a configuration beat is at ORET
   input  logic         insert_early,     // a TIMEOUT beat enters DEC unless the freeze holds it
   input  logic         insert_wait,
   input  logic         insert_next,
@@ -193,12 +195,36 @@ module sbr_ingress
 
   assign fill_taken = LANE_PAIRS == 1 && ev_data[127:125] == KIND_FILL;
 
+  // A configuration beat holds DEC until it has left ORET, so ready stays
+  // low from the cycle after one is taken until it leaves ORET, and no beat
+  // waits in the skid behind it. config_skid_q marks one in the skid; it is
+  // the last beat there, since none is taken behind it.
+  logic config_taken;
+  logic config_popped;
+  logic config_skid_q;
+  logic config_wait_free;
+  logic config_wait_frozen;
+
+  assign config_taken = ev_data[127:125] == KIND_CONFIG;
+  assign config_popped = head_pop_early && !freeze && head_data[127:125] == KIND_CONFIG;
+  assign config_wait_free = config_skid_q || config_ahead;
+  assign config_wait_frozen = config_wait_free || config_last;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      config_skid_q <= 1'b0;
+    else
+      config_skid_q <= (config_skid_q && !config_popped) || (accept && config_taken);
+  end
+
   always_ff @(posedge clk) begin
     if (reset)
       ready_q <= 1'b0;
     else
-      ready_q <= rst_n && late_bit(accept, freeze, ready_after(1'b0, 1'b0), ready_after(1'b0, 1'b1),
-                                   ready_after(1'b1, 1'b0) && !fill_taken, ready_after(1'b1, 1'b1) && !fill_taken);
+      ready_q <= rst_n && late_bit(accept, freeze, ready_after(1'b0, 1'b0) && !config_wait_free,
+                                   ready_after(1'b0, 1'b1) && !config_wait_frozen,
+                                   ready_after(1'b1, 1'b0) && !fill_taken && !config_taken && !config_wait_free,
+                                   ready_after(1'b1, 1'b1) && !fill_taken && !config_taken && !config_wait_frozen);
   end
 
   assign ev_ready = ready_q;
@@ -209,6 +235,7 @@ module sbr_ingress
       assert (!(count_q == 2'd3 && accept && !(head_pop_early && !freeze)));
       assert (!credits_next[5]);
       assert (credits_next <= 6'(FIFO_DEPTH));
+      assert (!(accept && (config_skid_q || config_ahead || config_last)));
     end
   end
 
