@@ -43,17 +43,18 @@ hold until the transfer.
 Reset
 -----
 
-``rst_n`` must stay low for at least 16 cycles. It clears every register of the
-block, including the configuration registers, counters, the output FIFO and the
-credit count. When ``rst_n`` has been sampled high, the block clears every row
-of every SRAM (the init sweep, 256 cycles, all memories together), and then
-raises ``ev_ready``. ``ev_ready`` is 1 at most 272 cycles after the first edge
-at which ``rst_n`` is sampled high. ``rst_n`` is registered before it is
-distributed, so ``upd_valid`` can stay 1 for up to three cycles after the first
-edge at which ``rst_n`` is sampled low. It is then 0 until the first event beat
-after reset has been taken, and a beat transferred in those three cycles has no
-meaning. A reset in mid-traffic drops every beat in flight and every beat in the
-output FIFO.
+``rst_n`` must stay low for at least 16 cycles. It clears every valid bit and
+state register of the block, the configuration registers, the counters, the
+output FIFO and the credit count. Data registers, such as those behind clock
+gates, have no reset and are loaded before they are used. When ``rst_n`` has
+been sampled high, the block clears every row of every SRAM (the init sweep,
+256 cycles, all memories together), and then raises ``ev_ready``. ``ev_ready``
+is 1 at most 272 cycles after the first edge at which ``rst_n`` is sampled
+high. ``rst_n`` is registered before it is distributed, so ``upd_valid`` can
+stay 1 for up to three cycles after the first edge at which ``rst_n`` is
+sampled low. It is then 0 until the first event beat after reset has been
+taken, and a beat transferred in those three cycles has no meaning. A reset in
+mid-traffic drops every beat in flight and every beat in the output FIFO.
 
 Event beat
 ----------
@@ -71,6 +72,8 @@ Code  Kind          Fields
 5     configuration address ``[7:0]``, write ``[8]``, write data ``[40:9]``
 0,6,7 (none)        rejected with status ``REJ_FORMAT``
 ===== ============= =================================================================
+
+With ``present`` at 0 the second fill's fields are unused.
 
 Side 0 is a bid (buy order) and side 1 an ask (sell order). The last-of-summary
 flag is carried for the neighbour and has no effect inside the block.
@@ -203,9 +206,10 @@ Add
 
 Modify
   Rejected with ``REJ_FORMAT`` for new quantity 0 and ``REJ_NOT_FOUND`` for an
-  unknown ID, with nothing changed. With a pending fill, the modify agrees when
-  the new price equals the order's price and the new quantity equals ``q``: the
-  fill is confirmed (its entry cleared), nothing else changes, and the status is
+  unknown ID, in that order of checks, with nothing changed. With a pending
+  fill, the modify agrees when the new price equals the order's price and the
+  new quantity equals ``q``: the fill is confirmed (its entry cleared), nothing
+  else changes, and the status is
   ``CONFIRMED``. When it disagrees, the fill is rolled back first (the order and
   its level regain ``f``, the entry is cleared) and the modify is then applied as
   below with status ``ROLLED_BACK``. The modify moves the order to the new
@@ -227,10 +231,12 @@ Delete
   remaining quantity and one order. Level A is the order's level.
 
 Fill
-  Each fill is applied in turn, the first before the second. A fill naming no
-  resting order is rejected (``REJ_NOT_FOUND``, or ``fill2`` 3), and so is a
-  quantity of 0 or above ``q`` (``REJ_FORMAT``, or ``fill2`` 4). Otherwise the
-  order and its level lose ``f``, with the order count unchanged. The fill is
+  Each fill is applied in turn, the first before the second, and is checked in
+  this order. A fill naming no resting order is rejected (``REJ_NOT_FOUND``, or
+  ``fill2`` 3), then one with a quantity of 0 or above ``q`` (``REJ_FORMAT``, or
+  ``fill2`` 4), then a second fill whose order rests on another instrument or
+  side than the first fill's resting order (``fill2`` 5). Otherwise the order
+  and its level lose ``f``, with the order count unchanged. The fill is
   journaled: when the order has a pending entry its quantity grows by ``f`` and
   its timestamp stays; else the first free entry of the journal set (entry 0
   first) takes the slot, ``f`` and the current time. With no free entry the fill
@@ -256,22 +262,30 @@ Pending fills and timeouts
 
 Time counts in units of 64 cycles from the end of the init sweep, and a journal
 entry keeps the 9-bit unit count at which it was written. The timeout is the
-``TIMEOUT`` register, in those units, and 0 turns timeouts off. The rollback
-sequencer reads every set of every journal bank in turn. Every journal bank gets
-a sweep read at least once every 64 cycles under any load, so a pass over the
-256 sets of a bank takes at most 16,384 cycles (256 units). The largest legal
-timeout is therefore 254 units: the timeout plus the longest pass plus the unit
-in which the entry was written stay below the 512 units of the timestamp's wrap.
+``TIMEOUT`` register, in those units, and 0 turns timeouts off. ``TIMEOUT``
+beats of entries found expired before a write of 0 may still follow it. The
+rollback sequencer reads every set of every journal bank in turn. Every journal
+bank gets a sweep read at least once every 64 cycles under any load, so a pass
+over the 256 sets of a bank takes at most 16,384 cycles (256 units). The
+largest legal timeout is therefore 254 units: the timeout plus the longest pass
+plus the unit in which the entry was written stay below the 512 units of the
+timestamp's wrap.
 
-A pending fill taken in cycle ``c`` with timeout ``T`` is rolled back by a
-``TIMEOUT`` beat that is offered no earlier than cycle ``c + 64 * T - 64`` and
-no later than ``c + 64 * (T + 1) + 16,384 + 128``, while ``upd_ready`` is 1 and
-the events after it meet no configuration beat. A ``TIMEOUT`` beat is applied between the events around it
-like any event. A ``TIMEOUT`` beat acts on its journal entry as it is when
-the beat is applied, after the events before it. It is dropped, and no update
-beat leaves for it, unless the entry is still pending for the same order with
-the same timestamp. Its rollback restores the entry's quantity at that point,
-including fills merged into the entry after it expired.
+A pending fill taken in cycle ``c`` with timeout ``T`` in force from then on is
+rolled back by a ``TIMEOUT`` beat that is offered no earlier than cycle
+``c + 64 * T - 64`` and no later than ``c + 64 * (T + 1) + 16,384 + 128``, while
+``upd_ready`` is 1 and the events after it meet no configuration beat. For a
+fill that is pending when ``TIMEOUT`` is written, the earlier bound holds with
+the smaller non-zero value of the two, and the later bound with the new value
+and ``c`` taken as the cycle of the write. The later bound grows by 16,384
+cycles when the entry's 9-bit timestamp wraps before the sweep reaches it.
+
+A ``TIMEOUT`` beat is applied between the events around it like any event. It
+acts on its journal entry as it is when the beat is applied, after the events
+before it. It is dropped, and no update beat leaves for it, unless the entry is
+still pending for the same order with the same timestamp. Its rollback
+restores the entry's quantity at that point, including fills merged into the
+entry after it expired.
 
 Configuration registers
 -----------------------
@@ -308,21 +322,42 @@ Throughput, contention and latency
 
 Each event uses banks: an add its order bank; a modify or delete its order bank
 and journal bank; a fill the order and journal banks of each fill; a ``TIMEOUT``
-beat the order and journal bank of its entry. Each event that changes a level
-also uses the level banks of the levels that it changes. The testbench
-classifies bank contention exactly as follows. In each case the block may hold
-the later event for one cycle, and it always does so for an order bank or a
-journal bank:
+beat the order and journal bank of its entry. Each event also uses the level
+bank of every level that it reads, whether or not it changes it:
+
+- an add reads the level of its own instrument, side and price;
+- a modify or delete reads the level of the order that it names, a fill beat
+  that of the order of each fill, and a modify also the level at its new price;
+- a ``TIMEOUT`` beat reads the level of the record in the way of its entry;
+- where an ID does not rest, the record in way 0 of its order set stands in,
+  which is price 0 of instrument 0, side 0 when that way is empty;
+- only levels in their instrument's window are read.
+
+The testbench classifies contention exactly as follows. In each case the block
+may hold the later event for one cycle, and it always does so for an order bank
+or a journal bank:
 
 - two events taken in adjacent cycles use one order bank, one journal bank, or
   one level bank;
 - the two fills of one fill beat use one order bank or one journal bank (the
   second fill is issued two cycles after the first, so that it sees the first
   fill's journal entry);
-- the two levels of one event fall in one level bank at different rows.
+- the two levels that one event reads fall in one level bank at different rows;
 - the event uses a journal bank that has been read or written in every cycle
   for so long that the rollback sequencer takes a guaranteed sweep cycle on it
-  (at most one in every 64 cycles for each journal bank).
+  (after 36 + 4j cycles without a sweep read of journal bank ``j``);
+- the event uses an order or journal bank whose posted-write buffer is full,
+  which happens only on a bank that is read or written in every cycle, after a
+  guaranteed sweep cycle or a hold for a level bank has taken one of its write
+  cycles;
+- the event uses the order set (order bank and row) of an add or modify taken
+  two cycles before it, while some level holds at least 240 orders or 2,097,152
+  contracts.
+
+The block sees a level reach or leave these thresholds late. An event taken 9
+or more cycles after the event that changed the level is judged on the new
+state, and one taken earlier on the old (10 cycles when the changing event read
+two levels in one level bank at different rows, more when it was held).
 
 A configuration beat is applied after every event taken before it, and it
 holds the ingress until it has been applied. A write to ``WINDOW[i]`` therefore
@@ -334,16 +369,27 @@ it: in a cycle in which no event is waiting, or after a cycle in which
 ``ev_ready`` was held at 0 for it. For contention it counts as an event taken
 in the cycle in which ``ev_ready`` was held at 0 for it, or in the idle cycle
 that it used, so the next event taken that uses one of its order or journal
-banks may be held for one cycle. With no contention, no configuration beat and ``upd_ready`` at
-1, the block takes one event per cycle, apart from one cycle for each
-``TIMEOUT`` beat. Fill beats are taken one per cycle with four fill lanes and one
-every second cycle with two.
+banks may be held for one cycle. With no contention, no configuration beat and
+``upd_ready`` at 1, the block takes one event per cycle, apart from one cycle
+for each ``TIMEOUT`` beat.
+
+Fill beats are taken one every second cycle with two fill lanes and one per
+cycle with four. At four lanes they can keep every journal bank read or
+written in every cycle (for example journal banks 0 and 1 in one beat, 2 and 3
+in the next). Such a stream meets the hold for each guaranteed sweep cycle
+and, depending on which journal banks share a beat, the hold for a full
+posted-write buffer after it. After a hold the block takes no new beat until
+the beats already taken have issued, which costs two more cycles. The stream is
+taken at 0.437 to 0.447 fills per cycle per lane (2,000 beats of two fills in
+2,237 to 2,287 cycles) while no entry expires.
 
 The latency of an event is the number of cycles from the edge at which it is
 taken to the edge after which its update beat is first offered. It is at most
-11 cycles for every kind when the event meets no contention and ``upd_ready``
-is 1. Within that bound the block's latency is not fixed by this note, and the
-testbench does not hold it to a single value.
+11 cycles for every kind when neither the event nor any event still in the
+pipeline when it was taken meets contention, and no update beat has waited for
+``upd_ready`` since the output FIFO was last empty. Within that bound the
+block's latency is not fixed by this note, and the testbench does not hold it
+to a single value.
 
 Order is free in these cases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -490,10 +490,13 @@ distributed as a synchronous reset. The ``ev_ready`` register is also cleared
 straight from the ``rst_n`` pin, and no beat is taken at the edges before the
 registered reset acts.
 
-The reset clears all registers of the block, including the configuration
-registers, the counters, the skid, the output FIFO and the credit count. The
-SRAMs are not reset. After release the init sweep writes all rows of all SRAMs
-together in 256 cycles, with ``ev_ready`` low.
+The reset clears every valid bit and state register of the block, the
+configuration registers, the counters, the skid, the output FIFO and the credit
+count. The data registers behind them, such as the skid and FIFO entries, the
+pipeline slots and the lane, bank-port and posted-write buffer registers, have
+no reset and are loaded before they are used. The SRAMs are not reset. After
+release the init sweep writes all rows of all SRAMs together in 256 cycles,
+with ``ev_ready`` low.
 
 ``rst_n`` must be low for at least 16 cycles:
 

@@ -20,7 +20,7 @@
  timestamp   9      time unit (64 cycles) in which the entry was written
  =========== ====== ==============================================
  
-@@ -654,15 +654,16 @@
+@@ -657,15 +657,16 @@
  ~~~~~~~~~~~~~
  
  The journal model (``model/sbr_journal.m``) applies adds, fills, agreeing and
@@ -41,7 +41,7 @@
    is the sum of the resting quantities, or less after a saturated rollback.
  - Order. A TIMEOUT beat does not roll back a fill that has not expired, and
    queued TIMEOUT beats may be applied in any order.
-@@ -683,7 +684,9 @@
+@@ -686,7 +687,9 @@
  
  It leaves out the timestamp arithmetic (an entry expires in one step, when the
  sweep reads it), the wrap, which the derivation above covers, IDs outside the
@@ -52,7 +52,7 @@
  
  Pipeline and level models
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -839,15 +842,70 @@
+@@ -842,15 +845,70 @@
  Two functional ECOs follow netlist freeze. Each adds or moves at most 250
  instances, and new flops join existing clock leaves and scan chains.
  
@@ -129,7 +129,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -127,7 +127,7 @@
+@@ -130,7 +130,7 @@
  Code   Name             Meaning
  ====== ================ =============================================================
  0      APPLIED          event applied
@@ -138,10 +138,10 @@
  2      ROLLED_BACK      a delete or modify disagreed with the pending fill; the fill was rolled back and the event applied
  3      TIMEOUT          beat of the rollback sequencer: a pending fill timed out and was rolled back
  4      UNJOURNALED      fill applied without a journal entry, because its journal set was full
-@@ -206,7 +206,15 @@
-   unknown ID, with nothing changed. With a pending fill, the modify agrees when
-   the new price equals the order's price and the new quantity equals ``q``: the
-   fill is confirmed (its entry cleared), nothing else changes, and the status is
+@@ -210,7 +210,15 @@
+   fill, the modify agrees when the new price equals the order's price and the
+   new quantity equals ``q``: the fill is confirmed (its entry cleared), nothing
+   else changes, and the status is
 -  ``CONFIRMED``. When it disagrees, the fill is rolled back first (the order and
 +  ``CONFIRMED``. At the order's price, a new quantity ``n`` with
 +  ``q < n < q + f`` (the order lowered by less than the fill) confirms
@@ -155,7 +155,7 @@
    its level regain ``f``, the entry is cleared) and the modify is then applied as
    below with status ``ROLLED_BACK``. The modify moves the order to the new
    quantity and price. At an unchanged price the level changes by the difference;
-@@ -216,7 +224,8 @@
+@@ -220,7 +228,8 @@
    grows past 16,777,215, at a new price when that level holds 255 orders or its
    quantity plus the new quantity passes 16,777,215. The order and levels then
    stay as they were after any rollback. A modify whose new price is outside the window is
@@ -165,9 +165,9 @@
    the level at the old price and level B the level at a new price.
  
  Delete
-@@ -273,6 +282,18 @@
- the same timestamp. Its rollback restores the entry's quantity at that point,
- including fills merged into the entry after it expired.
+@@ -287,6 +296,18 @@
+ restores the entry's quantity at that point, including fills merged into the
+ entry after it expired.
  
 +An entry that a modify left pending with ``n - q`` is an entry like any other,
 +and the rules above take ``n - q`` as the order's ``f``:
