@@ -247,8 +247,7 @@ Fill
   order when it rests, else of the second's.
 
 Configuration
-  Described below. A configuration beat holds the ingress until it has been
-  applied, so later events see its effect.
+  Described below. Events taken after a configuration beat see its effect.
 
 A rollback of a fill restores the order's quantity and the level's quantity.
 When the level would pass 16,777,215 it is held at 16,777,215 and the
@@ -359,10 +358,11 @@ or more cycles after the event that changed the level is judged on the new
 state, and one taken earlier on the old (10 cycles when the changing event read
 two levels in one level bank at different rows, more when it was held).
 
-A configuration beat is applied after every event taken before it, and it
-holds the ingress until it has been applied. A write to ``WINDOW[i]`` therefore
-counts every earlier add of instrument ``i`` in ``ORDERS[i]``, and every later
-event sees the new window.
+A configuration beat is applied after every event taken before it.
+``ev_ready`` is 0 from the cycle after it is taken until it has passed the
+order-set read of the pipeline, for at least five cycles, so no event waits
+behind it. A write to ``WINDOW[i]`` therefore counts every earlier add of
+instrument ``i`` in ``ORDERS[i]``, and every later event sees the new window.
 
 A ``TIMEOUT`` beat enters the pipeline only where no taken event waits for
 it: in a cycle in which no event is waiting, or after a cycle in which

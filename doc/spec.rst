@@ -20,7 +20,7 @@ Units
 =================== =================================================================
 Unit                Contents
 =================== =================================================================
-Ingress             three-entry skid, ``ev_ready`` register with the gap for TIMEOUT beats, credit count, order-ID hash
+Ingress             three-entry skid, ``ev_ready`` register with the gap for TIMEOUT beats and the wait behind a configuration beat, credit count, order-ID hash
 Issue               decode, contention and full-buffer check at DEC, fill-beat split to the lanes, fill pacing, TIMEOUT beat insertion, configuration hold
 Fill lanes          ``FILL_LANES`` lanes (2 built, 4 allowed), each with a crossbar path to all order and journal banks
 Order table         8 banks of ``fakeram_256x128``, one bank port each with a two-entry posted-write buffer
@@ -283,8 +283,8 @@ measured in the testbench's workload run, and the interface note allows 11.
 TIMEOUT beats take the same 9 cycles. An event with two levels in one level
 bank at different rows takes 10, because of its late level. A hold adds
 its cycles to the events behind it: contention or a full posted-write buffer
-at DEC, the bound-check hold at DEC, the ORET freeze, fill pacing, a journal
-bank waiting for its guaranteed sweep and a configuration beat.
+at DEC, the bound-check hold at DEC, the ORET freeze, fill pacing and a
+journal bank waiting for its guaranteed sweep.
 
 The spare cycles cannot hold a repeater stage. Configuration beats, which wait
 at DEC for the events ahead of them, take up to 11 cycles in the bench runs,
@@ -297,6 +297,12 @@ is empty (see Timeouts), so it costs a cycle of ``ev_ready`` and no cycle of
 latency. The event taken after it is held for one cycle when it shares an
 order or journal bank with the TIMEOUT beat, as for any contention, because
 it is still on the west pins when the TIMEOUT beat enters DEC.
+
+A configuration beat is not such a hold either. DEC takes no beat while one is
+between DEC and ORET, so that every later event sees its effect, and the
+ingress keeps ``ev_ready`` at 0 from the cycle after it takes one until it has
+left ORET. No beat waits in the skid behind it, and the next event meets the
+latency limit.
 
 Without contention the block takes one event per cycle, apart from one cycle
 for each TIMEOUT beat. ``FILL_LANES`` is 2,
@@ -592,9 +598,11 @@ Clocking
 --------
 
 ``clk`` is the only clock port. It carries ``core_clk`` (1.111 ns, 900 MHz) in
-mode ``func`` and ``scan_clk`` (10 ns, 100 MHz) in mode ``shift``, where
-``scan_en`` is 1 by case analysis. With no asynchronous input, the block has
-no clock-domain crossing.
+mode ``func`` and ``scan_clk`` (10 ns, 100 MHz) in mode ``shift``. Mode
+``func`` holds ``scan_en`` at 0 by case analysis. Mode ``shift`` leaves it
+free, so its input delay is timed at ``scan_clk`` from the pin to the
+scan-enable pin of every scan flop and the test enable of every clock gate.
+With no asynchronous input, the block has no clock-domain crossing.
 
 ========================== ========= =========
 Item                       func      shift

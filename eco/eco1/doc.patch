@@ -20,7 +20,7 @@
  timestamp   9      time unit (64 cycles) in which the entry was written
  =========== ====== ==============================================
  
-@@ -657,15 +657,16 @@
+@@ -665,15 +665,16 @@
  ~~~~~~~~~~~~~
  
  The journal model (``model/sbr_journal.m``) applies adds, fills, agreeing and
@@ -41,7 +41,7 @@
    is the sum of the resting quantities, or less after a saturated rollback.
  - Order. A TIMEOUT beat does not roll back a fill that has not expired, and
    queued TIMEOUT beats may be applied in any order.
-@@ -686,7 +687,9 @@
+@@ -694,7 +695,9 @@
  
  It leaves out the timestamp arithmetic (an entry expires in one step, when the
  sweep reads it), the wrap, which the derivation above covers, IDs outside the
@@ -52,7 +52,7 @@
  
  Pipeline and level models
  ~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -842,15 +845,70 @@
+@@ -850,15 +853,70 @@
  Two functional ECOs follow netlist freeze. Each adds or moves at most 250
  instances, and new flops join existing clock leaves and scan chains.
  
@@ -165,7 +165,7 @@
    the level at the old price and level B the level at a new price.
  
  Delete
-@@ -287,6 +296,18 @@
+@@ -286,6 +295,18 @@
  restores the entry's quantity at that point, including fills merged into the
  entry after it expired.
  

@@ -1,6 +1,6 @@
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -849,10 +849,10 @@
+@@ -857,10 +857,10 @@
    pending fill confirm the matched part and keep the rest pending in the same
    entry. It is decided at JM inside ``sbr_journal_match``, whose registers are
    named, and the ORET decision is that of the base.
@@ -15,7 +15,7 @@
  
  Partial confirmation (ECO 1)
  ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-@@ -909,6 +909,19 @@
+@@ -917,6 +917,19 @@
  specification's 250 instances. Synthesis of whole modules is no guide at this
  size, because the speed mapping rebuilds the logic around the change.
  
@@ -37,7 +37,7 @@
  
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -320,7 +320,7 @@
+@@ -319,7 +319,7 @@
  =========== ============= ===== ================= =============================================
  0x00        VERSION       RO    0x5342_0001       block version
  0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
@@ -46,7 +46,7 @@
  0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
  0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
  0x05        COUNT_TIMEOUT RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
-@@ -336,6 +336,22 @@
+@@ -335,6 +335,22 @@
  tick. Bits of the write data above a register's fields are ignored and read
  as 0. Writes to RO registers and any access to another address are rejected.
  
