@@ -355,8 +355,9 @@ or a journal bank:
 
 The block sees a level reach or leave these thresholds late. An event taken 9
 or more cycles after the event that changed the level is judged on the new
-state, and one taken earlier on the old (10 cycles when the changing event read
-two levels in one level bank at different rows, more when it was held).
+state, and one taken earlier on the old. Each cycle for which the changing
+event was itself held, including the cycle for two levels that it read in one
+level bank, moves that point one cycle later.
 
 A configuration beat is applied after every event taken before it.
 ``ev_ready`` is 0 from the cycle after it is taken until it has passed the
