@@ -293,20 +293,20 @@ A configuration beat reads or writes one 32-bit register. A read gives
 ``CFG_READ`` with the register's value. A write gives ``CFG_WRITE`` with the
 register's new value, or ``CFG_REJECTED``.
 
-=========== ============= ===== ================= =============================================
-Address     Name          Type  Reset             Bits
-=========== ============= ===== ================= =============================================
-0x00        VERSION       RO    0x5342_0001       block version
-0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
-0x02        STATUS        RO    0                 ``[0]`` reserved (journal overflow), reads 0
-0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
-0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
-0x05        COUNT_TIMEOUT RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
-0x06        COUNT_UNJOURNALED RC 0                ``[15:0]`` fills applied without journal entry
-0x07        COUNT_SATURATE RC   0                 ``[15:0]`` rollbacks that held a level at its bound
-0x20 + i    WINDOW[i]     RW    0                 ``[15:0]`` base price, ``[16]`` enable, for instrument ``i`` (0 to 31)
-0x40 + i    ORDERS[i]     RO    0                 ``[12:0]`` resting orders of instrument ``i``
-=========== ============= ===== ================= =============================================
+=========== ================= ===== ================= =============================================
+Address     Name              Type  Reset             Bits
+=========== ================= ===== ================= =============================================
+0x00        VERSION           RO    0x5342_0001       block version
+0x01        TIMEOUT           RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
+0x02        STATUS            RO    0                 ``[0]`` reserved (journal overflow), reads 0
+0x03        COUNT_REJECT      RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
+0x04        COUNT_ROLLBACK    RC    0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
+0x05        COUNT_TIMEOUT     RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
+0x06        COUNT_UNJOURNALED RC    0                 ``[15:0]`` fills applied without journal entry
+0x07        COUNT_SATURATE    RC    0                 ``[15:0]`` rollbacks that held a level at its bound
+0x20 + i    WINDOW[i]         RW    0                 ``[15:0]`` base price, ``[16]`` enable, for instrument ``i`` (0 to 31)
+0x40 + i    ORDERS[i]         RO    0                 ``[12:0]`` resting orders of instrument ``i``
+=========== ================= ===== ================= =============================================
 
 Counters stop at 65,535. A write of any value to an RC register clears it and
 returns ``CFG_WRITE`` with value 0. A write to ``WINDOW[i]`` is applied only

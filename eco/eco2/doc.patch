@@ -38,14 +38,14 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -319,7 +319,7 @@
- =========== ============= ===== ================= =============================================
- 0x00        VERSION       RO    0x5342_0001       block version
- 0x01        TIMEOUT       RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
--0x02        STATUS        RO    0                 ``[0]`` reserved (journal overflow), reads 0
-+0x02        STATUS        RC    0                 ``[0]`` journal overflow, sticky (below)
- 0x03        COUNT_REJECT  RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
- 0x04        COUNT_ROLLBACK RC   0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
- 0x05        COUNT_TIMEOUT RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
+ =========== ================= ===== ================= =============================================
+ 0x00        VERSION           RO    0x5342_0001       block version
+ 0x01        TIMEOUT           RW    16                ``[8:0]`` timeout in units of 64 cycles; a write whose 32-bit data is above 254 is rejected
+-0x02        STATUS            RO    0                 ``[0]`` reserved (journal overflow), reads 0
++0x02        STATUS            RC    0                 ``[0]`` journal overflow, sticky (below)
+ 0x03        COUNT_REJECT      RC    0                 ``[15:0]`` update beats with a ``REJ_*`` status
+ 0x04        COUNT_ROLLBACK    RC    0                 ``[15:0]`` update beats with status ``ROLLED_BACK``
+ 0x05        COUNT_TIMEOUT     RC    0                 ``[15:0]`` update beats with status ``TIMEOUT``
 @@ -335,6 +335,22 @@
  tick. Bits of the write data above a register's fields are ignored and read
  as 0. Writes to RO registers and any access to another address are rejected.
