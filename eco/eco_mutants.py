@@ -11,17 +11,17 @@ import sys
 # (name, file, text of the patched RTL, replacement)
 EDITS = [
     ("partial-never", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;",
      "assign partial = 1'b0;"),
     ("partial-above-fill", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
-     "assign partial = price_kept && way_raised[way];"),
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;",
+     "assign partial = price_kept && way_raised[way] && active;"),
     ("partial-at-fill", "rtl/sbr_journal_match.sv",
      "total = {1'b0, sum_bits} + {carry_bits, 1'b0};",
      "total = {1'b0, sum_bits} + {carry_bits, 1'b1};"),
     ("partial-below-q", "rtl/sbr_journal_match.sv",
-     "assign partial = price_kept && way_raised[way] && way_below[way][entry];",
-     "assign partial = price_kept && way_below[way][entry];"),
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;",
+     "assign partial = price_kept && way_below[way][entry] && active;"),
     ("partial-new-price", "rtl/sbr_fill_lane.sv",
      ".price_kept       (action_q.modify && action_q.rollback && !jm_moved),",
      ".price_kept       (action_q.modify && action_q.rollback),"),

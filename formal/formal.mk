@@ -31,11 +31,11 @@ proofs: eco1-partial-proof
 	exit $$status
 
 # ECO 1 PARTIAL FLAG
-# ECO 1's fill lane and journal match against the adder and compare that run eco1-i was built from
-# (formal/eco1_partial_reference.patch on the frozen RTL). Every signal named alike in both, registers
-# included, must be proved equal over its logic back to the matched signals before it, so the two agree
-# from any state in which their registers agree. The case drops the 20-bit wrap of n < q + f and must
-# leave the flag unproved.
+# ECO 1's fill lane and journal match against the adder and compare that run eco1-i was built from, with
+# the flag qualified by the lane's valid bit in both (formal/eco1_partial_reference.patch on the frozen
+# RTL). Every signal named alike in both, registers included, must be proved equal over its logic back to
+# the matched signals before it, so the two agree from any state in which their registers agree. The case
+# drops the 20-bit wrap of n < q + f and must leave the flag unproved.
 ECO1_PARTIAL_CASE := tests/cases/formal/eco1/partial-no-wrap.patch
 
 eco1-partial-proof: eco1-src

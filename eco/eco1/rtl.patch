@@ -1,6 +1,6 @@
 --- a/rtl/sbr.sv
 +++ b/rtl/sbr.sv
-@@ -328,6 +328,8 @@
+@@ -334,6 +334,8 @@
    logic [FILL_LANES-1:0][10:0]   waiting_targets;
    decision_t                     jm_decision;
    logic                          jm_merge;
@@ -9,7 +9,7 @@
  
    for (genvar l = 0; l < FILL_LANES; l++) begin : g_lane
      access_t access;
-@@ -364,11 +366,13 @@
+@@ -370,11 +372,13 @@
        .action        (lane_action[l]),
        .jm_slot       (jm_slot),
        .jm_checked    (jm_decision.bound_check),
@@ -23,7 +23,7 @@
        .reject        (reject),
        .order_write   (order_writes[l]),
        .write_banks   (order_write_banks[l]),
-@@ -443,6 +447,7 @@
+@@ -449,6 +453,7 @@
      .buffer_next  (level_buffer_next),
      .freeze       (freeze),
      .near         (near),
@@ -31,7 +31,7 @@
      .read_valid   (level_read_valid),
      .read_row     (level_read_row),
      .read_data    (level_read_data),
-@@ -494,6 +499,8 @@
+@@ -500,6 +505,8 @@
      jm_merge <= oret_merge;
    end
  
@@ -40,7 +40,7 @@
    always_comb begin
      jm_report = '0;
      jm_report.valid = jm_slot.valid;
-@@ -501,7 +508,7 @@
+@@ -507,7 +514,7 @@
      jm_report.split_first = jm_slot.split_first;
      jm_report.split_second = jm_slot.split_second;
      jm_report.drop = jm_slot.op == OP_TIMEOUT && jm_decision.drop;
@@ -117,7 +117,7 @@
      else if (action_q.remove) begin
 --- a/rtl/sbr_journal_match.sv
 +++ b/rtl/sbr_journal_match.sv
-@@ -15,40 +15,83 @@
+@@ -15,40 +15,86 @@
    input  logic           entry_free,
    input  logic           fill,
    input  logic           clear,
@@ -188,7 +188,10 @@
 +        way_below[w][e] = below_restored(new_quantity, way_quantity[w], set_entry[e].quantity);
 +    end
 +
-+  assign partial = price_kept && way_raised[way] && way_below[way][entry];
++  // The registers behind the lane's stage gate have no reset and keep the
++  // lane's last event while it is idle, so the flag is qualified by the
++  // lane's valid bit.
++  assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;
 +
    // ENTRY SELECT
    always_comb begin
