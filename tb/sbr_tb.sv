@@ -88,6 +88,7 @@ module sbr_tb;
   int         ready_low_pct;
   int         valid_drop_pct;
   bit         strict_timeouts;
+  bit         strict_latency;                      // every beat held to the latency bound, configuration beats too
   bit         workload;
   bit         sweep_excuse;                        // journal banks busy in every cycle
   bit         tally_latency;                       // late events are counted and reported once per phase
@@ -276,7 +277,15 @@ module sbr_tb;
     last_taken_cycle = event_taken.cycle;
     last_was_event = 1;
 
-    if (workload) begin
+    if (strict_latency) begin
+      latency_checks++;
+      note_latency(kind_index(event_taken.beat), latency);
+      if (contended)
+        fail($sformatf("case meets contention: %s", event_text(event_taken.beat)));
+      else if (latency > LATENCY_MAX)
+        fail($sformatf("latency %0d cycles among configuration beats: %s", latency, event_text(event_taken.beat)));
+    end
+    else if (workload) begin
       if (contended)
         fail($sformatf("workload event meets contention: %s", event_text(event_taken.beat)));
       if (!usage.configuration && latency > worst_latency)
@@ -1449,7 +1458,80 @@ module sbr_tb;
     stim.write_register(REG_COUNT_REJECT, 0, ST_CFG_WRITE);
     stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
     drain();
+
+    config_hold_latency();
   endtask
+
+  // LATENCY BESIDE CONFIGURATION BEATS
+  // Each group of beats is offered one per cycle from an idle block with upd_ready at 1. No two
+  // adjacent events share an order or level bank, so every beat, and every event taken behind a
+  // configuration beat's hold, must meet the latency bound.
+  task automatic config_hold_latency();
+    int number;
+    number = 0;
+    ready_mode = 0;
+    apply_reset(RESET_MIN);
+    wait_ready();
+    for (int inst = 0; inst < 8; inst++)
+      stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_03E8, ST_CFG_WRITE);
+    drain();
+    strict_latency = 1;
+
+    // one configuration beat, then an event
+    stim.read_register(REG_VERSION, ST_CFG_READ);
+    hold_add(number);
+    drain();
+    stim.write_register(REG_TIMEOUT, 16, ST_CFG_WRITE);
+    hold_add(number);
+    drain();
+    stim.write_register(REG_WINDOW + 9, 32'h0001_03E8, ST_CFG_WRITE);
+    stim.put(add_beat(stim.noise(), id_at(1, 140, 21'(990)), 9, 1, 1002, 5), ST_APPLIED);
+    drain();
+
+    // configuration beats in a row
+    stim.read_register(REG_VERSION, ST_CFG_READ);
+    stim.read_register(REG_COUNT_ROLLBACK, ST_CFG_READ);
+    drain();
+    stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
+    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
+    stim.read_register(REG_ORDERS + 1, ST_CFG_READ);
+    hold_add(number);
+    drain();
+
+    // events around a configuration beat
+    hold_add(number);
+    stim.read_register(REG_ORDERS + 3, ST_CFG_READ);
+    hold_add(number);
+    hold_add(number);
+    drain();
+    for (int index = 0; index < 6; index++)
+      hold_add(number);
+    stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
+    for (int index = 0; index < 6; index++)
+      hold_add(number);
+    drain();
+
+    // other kinds behind a configuration beat
+    stim.read_register(REG_ORDERS + 2, ST_CFG_READ);
+    stim.put(fill_beat(stim.noise(), id_at(2, 120, 21'(902)), 1, 0, 0, 0, 0), ST_APPLIED);
+    drain();
+    stim.read_register(REG_VERSION, ST_CFG_READ);
+    stim.put(modify_beat(stim.noise(), id_at(3, 120, 21'(903)), 4, 1000), ST_APPLIED);
+    stim.read_register(REG_VERSION, ST_CFG_READ);
+    stim.put(delete_beat(stim.noise(), id_at(4, 120, 21'(904))), ST_APPLIED);
+    stim.read_register(REG_VERSION, ST_CFG_READ);
+    stim.put(stim.unknown_beat(0), ST_REJ_FORMAT);
+    drain();
+    strict_latency = 0;
+  endtask
+
+  // An add of a new order at tick 0, in order and level bank number % 8, so that adds with
+  // consecutive numbers never share a bank.
+  function automatic void hold_add(ref int number);
+    stim.put(add_beat(stim.noise(), id_at(number % 8, 120 + number / 8, 21'(900 + number)), 5'(number % 8),
+                      number % 2, 1000, 10), ST_APPLIED);
+    number++;
+  endfunction
 
   // SEQUENCER
   initial begin
@@ -1474,6 +1556,7 @@ module sbr_tb;
     ready_low_pct = 20;
     valid_drop_pct = 0;
     strict_timeouts = 0;
+    strict_latency = 0;
     workload = 0;
     sweep_excuse = 0;
     tally_latency = 0;
