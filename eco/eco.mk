@@ -16,7 +16,7 @@ define eco_source
 		-- python3 eco/eco_src.py --out build/$(1) $(2)
 endef
 
-.PHONY: eco1-src eco2-src eco-src-fails eco-mutants eco1-patch-slack eco-patch-slack-fails
+.PHONY: eco1-src eco2-src eco-src-fails eco-mutants eco-four-lanes eco1-patch-slack eco-patch-slack-fails
 
 eco1-src:
 	$(call eco_source,eco1,$(ECO1_PATCHES))
@@ -43,6 +43,16 @@ ECO_MUTANT_JOBS = 4
 
 eco-mutants: eco2-src
 	python3 eco/eco_mutants.py --src build/eco2/src --out build/eco-mutants -j $(ECO_MUTANT_JOBS)
+
+# FOUR FILL LANES
+# FILL_LANES = 4 is a setting that the package keeps. Each revision's bench is built again with it, and
+# these runs must pass on that copy, in which an event can reach JM on the other lane pair.
+ECO_LANE_RUNS = "+test=modify_followers" \
+	$(foreach seed,3 8 44 57,"+test=modify_followers +power_up +verilator+rand+reset+2 +verilator+seed+$(seed)")
+
+eco-four-lanes: eco1-src eco2-src
+	python3 eco/eco_lanes.py --src build/eco1/src --out build/eco1/four-lanes $(ECO_LANE_RUNS)
+	python3 eco/eco_lanes.py --src build/eco2/src --out build/eco2/four-lanes $(ECO_LANE_RUNS)
 
 # PATCH SLACK
 # Setup slack of the patched eco1 database on placement estimates, over the block and at each changed

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 419f821..5f3596e 100644
+index 419f821..f78b8e9 100644
 --- a/design.json
 +++ b/design.json
 @@ -4,7 +4,7 @@
@@ -7,7 +7,7 @@ index 419f821..5f3596e 100644
    "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
    "reset": {"port": "rst_n", "active": "low", "sync": true},
 -  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
-+  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1 +power_up +verilator+rand+reset+2 +verilator+seed+2", "+test=holds +seed=2 +power_up +verilator+rand+reset+2 +verilator+seed+5", "+test=random +seed=3 +ready_high +power_up +verilator+rand+reset+2 +verilator+seed+44", "+test=reset +seed=4 +then=modify_followers", "+test=directed_a", "+test=directed_b +power_up +verilator+rand+reset+2 +verilator+seed+47", "+test=directed_c +power_up +verilator+rand+reset+2 +verilator+seed+57", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config +power_up +verilator+rand+reset+2 +verilator+seed+59", "+test=timeout_pair"]},
    "spec": "doc/spec.rst",
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
@@ -40,7 +40,7 @@ index 1a2c9e7..3c9d584 100644
          rolled = 1;
        end
 diff --git a/tb/sbr_stimulus_pkg.sv b/tb/sbr_stimulus_pkg.sv
-index 19d9ed3..4e254a2 100644
+index 19d9ed3..1bfc92b 100644
 --- a/tb/sbr_stimulus_pkg.sv
 +++ b/tb/sbr_stimulus_pkg.sv
 @@ -140,7 +140,7 @@ package sbr_stimulus_pkg;
@@ -62,7 +62,7 @@ index 19d9ed3..4e254a2 100644
        put(delete_beat(noise(), ids[4]), ST_APPLIED);
      endfunction
  
-@@ -1284,6 +1285,206 @@ package sbr_stimulus_pkg;
+@@ -1284,6 +1285,251 @@ package sbr_stimulus_pkg;
        end
      endfunction
  
@@ -266,16 +266,61 @@ index 19d9ed3..4e254a2 100644
 +      put(delete_beat(noise(), id_at(2, 182, 6721)), ST_APPLIED);
 +    endfunction
 +
++    // EVENTS AFTER A MODIFY AT THE ORDER'S PRICE
++    // The order rests with 1000 contracts at 6000 on instrument 8 and takes a fill. The modify rolls
++    // the fill back with n = q + f (shape 0) or n > q + f (shape 1), or keeps part of it pending with
++    // q < n < q + f (shape 2).
++    function void modify_leaders(bit [31:0] order, int shape);
++      put(add_beat(noise(), order, 8, 1, 6000, 1000), ST_APPLIED);
++      case (shape)
++        0: begin
++          put(fill_beat(noise(), order, 1, 0, 0, 0, 0), ST_APPLIED);
++          put(modify_beat(noise(), order, 1000, 6000), ST_ROLLED_BACK);
++        end
++        1: begin
++          put(fill_beat(noise(), order, 1, 0, 0, 0, 0), ST_APPLIED);
++          put(modify_beat(noise(), order, 1200, 6000), ST_ROLLED_BACK);
++        end
++        default: begin
++          put(fill_beat(noise(), order, 30, 0, 0, 0, 0), ST_APPLIED);
++          put(modify_beat(noise(), order, 990, 6000), ST_CONFIRMED);
++        end
++      endcase
++    endfunction
++
++    // After pause idle cycles and reads configuration beats come a beat of kind 0 with every other
++    // bit 0 and an add on another order bank, in either order. The beats between the modify and the
++    // add vary in number, so that at four lanes the add reaches both lane pairs.
++    function void case_modify_followers(int shape, int pause, int reads, bit add_first, int round);
++      bit [31:0] order;
++      bit [31:0] other;
++      order = id_at(3, 60 + round, 21'(3000 + round));
++      other = id_at(4, 65 + round, 21'(3500 + round));
++      modify_leaders(order, shape);
++      for (int index = 0; index < reads; index++)
++        void'(send(config_beat(noise(), index % 2 == 0 ? REG_ORDERS + 8 : REG_COUNT_ROLLBACK, 0, rand32()),
++                   index == 0 ? pause : 0, 0, ST_CFG_READ));
++      if (add_first)
++        void'(send(add_beat(noise(), other, 8, 0, 6005, 3), reads == 0 ? pause : 0, 0, ST_APPLIED));
++      void'(send(128'h0, reads == 0 && !add_first ? pause : 0, 0, ST_REJ_FORMAT));
++      if (!add_first)
++        put(add_beat(noise(), other, 8, 0, 6005, 3), ST_APPLIED);
++      put(unknown_beat(3'(6 + round % 2)), ST_REJ_FORMAT);
++      read_register(REG_COUNT_REJECT, ST_CFG_READ);
++      put(delete_beat(noise(), other), ST_APPLIED);
++      put(delete_beat(noise(), order), shape == 2 ? ST_ROLLED_BACK : ST_APPLIED);
++    endfunction
++
    endclass
  
  endpackage
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index af6d95c..56d92fb 100644
+index 3de21e0..7099e9d 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1451,6 +1451,201 @@ module sbr_tb;
-     drain();
-   endtask
+@@ -1533,6 +1533,282 @@ module sbr_tb;
+     number++;
+   endfunction
  
 +  // SPLIT-FILL CONFIRMATION
 +  task automatic run_split_fill();
@@ -472,22 +517,120 @@ index af6d95c..56d92fb 100644
 +    drain();
 +  endtask
 +
++  // EVENTS AFTER A MODIFY AT THE ORDER'S PRICE
++  task automatic run_modify_followers();
++    int pauses [4];
++    int reads [4];
++    int lengths [3];
++    int round;
++    bit [31:0] order;
++    pauses = '{0, 20, 0, 6};
++    reads = '{0, 0, 1, 2};
++    lengths = '{RESET_MIN, 137, 500};
++    ready_mode = 0;
++    apply_reset(RESET_MIN);
++    wait_ready();
++    modify_followers_setup();
++    round = 0;
++    for (int shape = 0; shape < 3; shape++)
++      for (int pause = 0; pause < 4; pause++)
++        for (int add_first = 0; add_first < 2; add_first++) begin
++          stim.case_modify_followers(shape, pauses[pause], reads[pause], add_first, round);
++          round++;
++        end
++    drain();
++
++    // across a reset and the init sweep
++    // Each round starts from a reset, so that the three beats take the same lanes in both rounds of a
++    // shape. The extra read moves the followers by one beat, so at four lanes the first add of one of
++    // the two rounds falls on the other lane pair.
++    for (int shape = 0; shape < 3; shape++)
++      for (int extra = 0; extra < 2; extra++) begin
++        order = id_at(3, 60, 21'(3100 + shape));
++        apply_reset(RESET_MIN);
++        wait_ready();
++        modify_followers_setup();
++        stim.modify_leaders(order, shape);
++        drain();
++        apply_reset(lengths[shape]);
++        wait_ready();
++        modify_followers_setup();
++        if (extra)
++          stim.read_register(REG_VERSION, ST_CFG_READ);
++        stim.put(128'h0, ST_REJ_FORMAT);
++        stim.put(add_beat(stim.noise(), id_at(4, 65, 21'(3600 + shape)), 8, 0, 6005, 3), ST_APPLIED);
++        stim.put(add_beat(stim.noise(), id_at(5, 66, 21'(3600 + shape)), 8, 1, 6010, 4), ST_APPLIED);
++        stim.put(stim.unknown_beat(7), ST_REJ_FORMAT);
++        stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
++        drain();
++      end
++  endtask
++
++  task automatic modify_followers_setup();
++    stim.write_register(REG_TIMEOUT, TIMEOUT_MAX, ST_CFG_WRITE);
++    stim.write_register(REG_WINDOW + 8, 32'h0001_1769, ST_CFG_WRITE);
++    drain();
++  endtask
++
++  // POWER-UP
++  // Registers without reset keep what power-up left in them (+verilator+rand+reset+2 and a seed in the
++  // run). The first events after the minimum reset and the init sweep are checked, and the block is
++  // reset again for the test.
++  task automatic power_up_check();
++    bit [31:0] order;
++    order = id_at(3, 60, 21'(3200));
++    ready_mode = 0;
++    apply_reset(RESET_MIN);
++    $asserton;
++    wait_ready();
++    stim.put(add_beat(stim.noise(), order, 8, 1, 6000, 0), ST_REJ_FORMAT);
++    stim.put(128'h0, ST_REJ_FORMAT);
++    stim.write_register(REG_WINDOW + 8, 32'h0001_1769, ST_CFG_WRITE);
++    stim.put(add_beat(stim.noise(), order, 8, 1, 6000, 1000), ST_APPLIED);
++    stim.put(modify_beat(stim.noise(), 32'h0BAD_0BAD, 10, 6000), ST_REJ_NOT_FOUND);
++    stim.put(fill_beat(stim.noise(), order, 1, 0, 0, 0, 0), ST_APPLIED);
++    stim.put(add_beat(stim.noise(), id_at(4, 65, 21'(3201)), 8, 0, 6005, 3), ST_APPLIED);
++    stim.put(stim.unknown_beat(6), ST_REJ_FORMAT);
++    stim.put(delete_beat(stim.noise(), order), ST_ROLLED_BACK);
++    stim.read_register(REG_COUNT_REJECT, ST_CFG_READ);
++    drain();
++    apply_reset(RESET_MIN);
++    wait_ready();
++  endtask
++
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1527,6 +1722,7 @@ module sbr_tb;
+@@ -1610,12 +1886,23 @@ module sbr_tb;
        "timeout_load": cycle_limit = 140000;
        "config":       cycle_limit = 150000;
        "timeout_pair": cycle_limit = 280000;
 +      "split_fill":   cycle_limit = 60000;
++      "modify_followers": cycle_limit = 20000;
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1548,9 +1744,22 @@ module sbr_tb;
+     endcase
+     $display("sbr_tb: test %s seed %0d, %0d fill lanes, clock %0.3f ns", test, seed, LANES, period_ns);
+ 
++    // FIRST EVENTS AFTER POWER-UP
++    // The RTL's assertions are qualified by its registered reset, which powers up at random too, so
++    // they are held off until the first reset has been applied.
++    if ($test$plusargs("power_up")) begin
++      $assertoff;
++      power_up_check();
++      cycle_limit += cycle;
++    end
++
+     case (test)
+       "workload":     run_workload();
+       "random":       run_random(0);
+@@ -1631,9 +1918,24 @@ module sbr_tb;
        end
        "config":       run_config();
        "timeout_pair": run_timeout_pair();
 +      "split_fill":   run_split_fill();
++      "modify_followers": run_modify_followers();
        default:        fail($sformatf("unknown test %s", test));
      endcase
  
@@ -499,6 +642,7 @@ index af6d95c..56d92fb 100644
 +      cycle_limit = cycle + 60000;
 +      case (test)
 +        "split_fill": run_split_fill();
++        "modify_followers": run_modify_followers();
 +        default:      fail($sformatf("unknown test %s", test));
 +      endcase
 +    end

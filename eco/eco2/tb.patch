@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 5f3596e..9ca5bd1 100644
+index f78b8e9..a15e6d1 100644
 --- a/design.json
 +++ b/design.json
 @@ -4,7 +4,7 @@
    "inc": [],
    "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
    "reset": {"port": "rst_n", "active": "low", "sync": true},
--  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
-+  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1", "+test=holds +seed=2", "+test=random +seed=3 +ready_high", "+test=reset +seed=4", "+test=directed_a +then=overflow_flag", "+test=directed_b", "+test=directed_c", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config", "+test=timeout_pair"]},
+-  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1 +power_up +verilator+rand+reset+2 +verilator+seed+2", "+test=holds +seed=2 +power_up +verilator+rand+reset+2 +verilator+seed+5", "+test=random +seed=3 +ready_high +power_up +verilator+rand+reset+2 +verilator+seed+44", "+test=reset +seed=4 +then=modify_followers", "+test=directed_a", "+test=directed_b +power_up +verilator+rand+reset+2 +verilator+seed+47", "+test=directed_c +power_up +verilator+rand+reset+2 +verilator+seed+57", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config +power_up +verilator+rand+reset+2 +verilator+seed+59", "+test=timeout_pair"]},
++  "bench": {"top": "sbr_tb", "files": ["tb/sbr_model_pkg.sv", "tb/sbr_stimulus_pkg.sv", "tb/sbr_tb.sv"], "inc": [], "data": [], "seconds": 40, "plusargs": ["+test=workload", "+test=random +seed=1 +power_up +verilator+rand+reset+2 +verilator+seed+2", "+test=holds +seed=2 +power_up +verilator+rand+reset+2 +verilator+seed+5", "+test=random +seed=3 +ready_high +power_up +verilator+rand+reset+2 +verilator+seed+44", "+test=reset +seed=4 +then=modify_followers", "+test=directed_a +then=overflow_flag", "+test=directed_b +power_up +verilator+rand+reset+2 +verilator+seed+47", "+test=directed_c +power_up +verilator+rand+reset+2 +verilator+seed+57", "+test=timeout_idle +then=split_fill", "+test=timeout_load +seed=7", "+test=config +power_up +verilator+rand+reset+2 +verilator+seed+59", "+test=timeout_pair"]},
    "spec": "doc/spec.rst",
    "model": "tb/sbr_model_pkg.sv",
    "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_128x64"],
@@ -60,11 +60,11 @@ index 3c9d584..b708ef1 100644
            REG_COUNT_ROLLBACK:    count_rollback = 0;
            REG_COUNT_TIMEOUT:     count_timeout = 0;
 diff --git a/tb/sbr_tb.sv b/tb/sbr_tb.sv
-index 56d92fb..686a243 100644
+index 7099e9d..048c5d7 100644
 --- a/tb/sbr_tb.sv
 +++ b/tb/sbr_tb.sv
-@@ -1646,6 +1646,172 @@ module sbr_tb;
-     drain();
+@@ -1809,6 +1809,172 @@ module sbr_tb;
+     wait_ready();
    endtask
  
 +  // JOURNAL OVERFLOW FLAG
@@ -236,26 +236,26 @@ index 56d92fb..686a243 100644
    // SEQUENCER
    initial begin
      rst_n = 0;
-@@ -1723,6 +1889,7 @@ module sbr_tb;
-       "config":       cycle_limit = 150000;
+@@ -1888,6 +2054,7 @@ module sbr_tb;
        "timeout_pair": cycle_limit = 280000;
        "split_fill":   cycle_limit = 60000;
+       "modify_followers": cycle_limit = 20000;
 +      "overflow_flag": cycle_limit = 60000;
        "directed_b":   cycle_limit = 60000;
        "directed_c":   cycle_limit = 100000;
        default:        cycle_limit = 40000;
-@@ -1745,6 +1912,7 @@ module sbr_tb;
-       "config":       run_config();
+@@ -1920,6 +2087,7 @@ module sbr_tb;
        "timeout_pair": run_timeout_pair();
        "split_fill":   run_split_fill();
+       "modify_followers": run_modify_followers();
 +      "overflow_flag": run_overflow_flag();
        default:        fail($sformatf("unknown test %s", test));
      endcase
  
-@@ -1756,6 +1924,7 @@ module sbr_tb;
-       cycle_limit = cycle + 60000;
+@@ -1932,6 +2100,7 @@ module sbr_tb;
        case (test)
          "split_fill": run_split_fill();
+         "modify_followers": run_modify_followers();
 +        "overflow_flag": run_overflow_flag();
          default:      fail($sformatf("unknown test %s", test));
        endcase

@@ -257,6 +257,7 @@ The project needs these installed tools:
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
+| `make eco-four-lanes` | each revision's bench built again with four fill lanes, where the late change's tests of events after a modify and of the first events after power-up must pass |
 | `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole, and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
