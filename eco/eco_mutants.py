@@ -22,6 +22,9 @@ EDITS = [
     ("partial-below-q", "rtl/sbr_journal_match.sv",
      "assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;",
      "assign partial = price_kept && way_below[way][entry] && active;"),
+    ("partial-idle-lane", "rtl/sbr_journal_match.sv",
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry] && active;",
+     "assign partial = price_kept && way_raised[way] && way_below[way][entry];"),
     ("partial-new-price", "rtl/sbr_fill_lane.sv",
      ".price_kept       (action_q.modify && action_q.rollback && !jm_moved),",
      ".price_kept       (action_q.modify && action_q.rollback),"),
