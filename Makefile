@@ -47,7 +47,7 @@ ci:
 	$(MAKE) -k -j 2 --output-sync=recurse ci-function ci-layout
 
 ci-function:
-	$(MAKE) -k -j 1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) BENCH_CASE_JOBS=$(CI_FUNCTION_JOBS) test coverage mutants bench-cases proofs eco-select-fails
+	$(MAKE) -k -j 1 SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) BENCH_CASE_JOBS=$(CI_FUNCTION_JOBS) test eco-test coverage mutants bench-cases proofs eco-select-fails
 
 ci-layout:
 	$(MAKE) -k -j 1 place early check-floorplan check-floorplan-fails

@@ -16,7 +16,7 @@ define eco_source
 		-- python3 eco/eco_src.py --out build/$(1) $(2)
 endef
 
-.PHONY: eco1-src eco2-src eco-src-fails eco-mutants eco-four-lanes eco1-patch-slack eco-patch-slack-fails
+.PHONY: eco1-src eco2-src eco-src-fails eco-test eco-mutants eco-four-lanes eco1-patch-slack eco-patch-slack-fails
 
 eco1-src:
 	$(call eco_source,eco1,$(ECO1_PATCHES))
@@ -43,6 +43,13 @@ ECO_MUTANT_JOBS = 4
 
 eco-mutants: eco2-src
 	python3 eco/eco_mutants.py --src build/eco2/src --out build/eco-mutants -j $(ECO_MUTANT_JOBS)
+
+# REVISION BENCHES
+# Each revision's patched bench, and both again at four fill lanes.
+eco-test: eco1-src eco2-src
+	signoff run signoff/sbr_eco1.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco1-test
+	signoff run signoff/sbr_eco2.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/eco2-test
+	$(MAKE) --no-print-directory eco-four-lanes
 
 # FOUR FILL LANES
 # FILL_LANES = 4 is a setting that the package keeps. Each revision's bench is built again with it, and
