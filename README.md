@@ -257,6 +257,7 @@ The project needs these installed tools:
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
+| `make eco-test` | the benches of eco1 and eco2 (`signoff run` on their configurations, lock, design and bench), then `make eco-four-lanes` |
 | `make eco-four-lanes` | each revision's bench built again with four fill lanes, where the late change's tests of events after a modify and of the first events after power-up must pass |
 | `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole, and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
@@ -266,7 +267,7 @@ The project needs these installed tools:
 | `make pin-order-check`, `make pin-order-check-fails` | the revisions' abstracts agree pin for pin with the pin table of the integration notes, and two swapped pins fail |
 
 `.ci/run` installs what it uses and runs `make ci`. The function checks (test,
-coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
+the revisions' benches, coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
 placement, the early sign-off and the floorplan checks, which keep the flow's
 8 threads. Each part prints its output as one block when it ends, and a
 failure in either fails the target. Build results go to `build/`.
