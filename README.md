@@ -11,33 +11,58 @@ SRAM macros and about 90,000 standard cells.
 
 ![Routed layout](runs/img/routed.png)
 
-The block is not signed off. On the base, setup now passes, and the whole
-`signoff run` leaves hold (1 ps), slew and clock-pin slew open. eco1, with
-ECO 1's partial flag now formed ahead of its late selects, misses setup by
-82 ps as well (295 ps in its first form), and eco2, routed and handed off on
-the first form of eco1, by 321 ps (see *Status*).
+The block is not signed off. The base with the ingress's wait behind
+configuration beats is laid out again (run rebuild-n) as far as its ECO
+round's route; its final stage, GDS and sign-off are not done. The last
+whole sign-off of a base is of the frozen RTL (run swap-i): setup passes,
+and hold (1 ps), slew and clock-pin slew stay open. eco1 and eco2, with ECO
+1's partial flag now qualified by the lane's valid bit, are not laid out on
+the present RTL (see *Status*).
 
 ## Revisions
 
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
-| base | the frozen RTL | commit 7c02c2c | run swap-i (route-h's routed database, threshold-swapped), `make gds` |
-| eco1 | base with ECO 1, split-fill confirmation | `eco/eco1/*.patch` on the frozen RTL | run eco1-j (the partial flag ahead of the late selects; eco1-i had the first form), `make eco1` |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | run eco2-j, built on eco1-i at commit fdff826; on eco1-j only its patch stage has run (eco2-k), `make eco2` |
+| base | the frozen RTL with the ingress's wait behind configuration beats | commit 7c02c2c, and `sbr_ingress.sv` and `sbr.sv` as of commit 34c4cc9 | run rebuild-n, laid out from an empty build, `make gds` |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not laid out on this RTL; `make eco1` builds it on run rebuild-n. Run eco1-j (commit 856e8ae) was laid out on the frozen RTL with the unqualified flag |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL; `make eco2` builds it on eco1. Run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
 
 ## Targets and results
 
-The RTL is frozen at commit 7c02c2c (see the specification, *RTL freeze*).
+The RTL was frozen at commit 7c02c2c (see the specification, *RTL freeze*).
+Since then the ingress keeps `ev_ready` low behind a configuration beat
+(commit 34c4cc9), and mode `shift` times `scan_en`; run rebuild-n lays out
+the base with both.
+
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, as the whole `signoff run` reads it on the GDS. The SRAM models
 have a typical view only, so every timing figure that involves a macro is an
 estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 
-Base (run swap-i: the routed database of run route-h through the final
-stage with the threshold swap, flow at commit edcd1b4 on the frozen RTL;
+The present base is laid out by run rebuild-n (record *Base laid out again
+with the configuration wait*), from an empty build with `make gds
+ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i. Its
+final stage, GDS and sign-off are not done:
+
+| target | specification | rebuild-n |
+| --- | --- | --- |
+| size | about 50,000 instances | 90,023 cells at synthesis, 91,931 after placement |
+| setup after placement | >= -56 ps | +0.5 ps after the stage's repair |
+| setup and hold at global route | setup within about 20 ps | overflow 0, setup -33.1 ps, hold +1.3 ps (8,524 hold buffers) |
+| routing | no marker | 0 markers after the detailed route |
+| routed, on extracted wires before the ECO round | | setup -98.5 ps (224 endpoints), hold -6.7 ps (13), 2,327 slew misses (route-h: -104.4 ps, -19.1 ps, 2,185) |
+| ECO round after its sizing, on estimates | | setup -53.4 ps (8), 997 slew misses, 1,343 cells changed (route-h: -18.5 ps, 962, 1,193) |
+| `scan_en` in mode `shift`, before the ECO round | slack >= 0 | hold +3.7 ps at SS and +9.6 ps at FF, setup +6,094 ps at SS, from the pin to every scan-enable and test-enable pin (OpenSTA on the routed database and its extraction, not the whole sign-off) |
+| outline, utilization, spare room | as below | `make check-floorplan` passes: 48.4% after placement, 81.0 of 84.0 um2 free beside the journal match |
+| event rate, fills per lane | >= 1.0, >= 0.5 | 1.0 and 0.5 (bench run `workload`, `make test`) |
+| event-to-update latency | <= 11 cycles | 9 in the workload, 11 for a configuration beat right behind an event, 9 for events behind a configuration beat (bench run `config`) |
+| mutants caught, RTL coverage | 26 of 30 and 14 of 20; 90% | 28 of 30 and 17 of 20; 99.6% of lines, 99.0% of branches (`make mutants`, `make coverage`) |
+
+The base of the frozen RTL (run swap-i: the routed database of run route-h
+through the final stage with the threshold swap, flow at commit edcd1b4;
 whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 *Threshold swap on the routed base*):
 
@@ -52,7 +77,7 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | clock skew and insertion (team limits 60 ps, 450 ps) | | 218.2 ps and 437.8 ps at SS (`make clock-report`): skew fails, since registers that launch gate enables were moved up the tree on purpose | swap-i |
 | event rate without contention | >= 1.0 per cycle | 1.0 | bench run `workload` |
 | fills per cycle per lane | >= 0.5 | 0.5 (2 lanes, 1.0 fills per cycle) | bench run `workload` |
-| event-to-update latency | <= 11 cycles | 9 cycles in the workload (`make latency-check`), 10 for an event with a late level read, 11 for a lone configuration beat | bench runs |
+| event-to-update latency | <= 11 cycles | 9 cycles in the workload (`make latency-check`), 10 for an event with a late level read, 11 for a lone configuration beat, 13 to 15 for an event right behind a configuration beat | bench runs |
 | SLVT share | <= 32% of cells | 7.9% of 118,628 cells (`make vt-share`) | swap-i |
 | starting utilization | 46% | 46% at the floorplan, 48.2% after placement, 52% after routing | route-h |
 | outline at freeze | 4:1, die area <= 71,823 um2 | core 523.476 x 131.760 um, die 527.796 x 136.080 um (71,822 um2), held by `make check-floorplan` | route-h |
@@ -68,7 +93,10 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 Late-change revisions (records *ECO 1 partial flag ahead of the late
 selects*, *Late-change revisions on the swapped base* and *Late-change
 revisions on the routed base*). Run eco1-j was built at commit 856e8ae and
-run eco2-j at commit fdff826, on eco1-i:
+run eco2-j at commit fdff826, on eco1-i. Both are layouts of the frozen RTL
+with ECO 1's partial flag not yet qualified by the lane's valid bit and with
+`scan_en` untimed, so they are not the revisions that the present patches
+give; the figures below are theirs:
 
 | target | specification | eco1 (run eco1-j) | eco2 (runs eco2-i, eco2-j) |
 | --- | --- | --- | --- |
@@ -91,6 +119,30 @@ Closed:
   self-checking testbench passes all twelve runs (`make test`). Mutants and
   coverage pass their bars, and `make proofs` proves two control survivors
   equivalent or gives their counterexamples.
+- An event taken right behind a configuration beat meets the latency
+  bound: the ingress keeps `ev_ready` low from the cycle after a
+  configuration beat is taken until it has left ORET. The bench run
+  `config` ends with every latency case around configuration beats held to
+  11 cycles (each beat takes 9, and 11 for a read right behind an add); the
+  bench case `config-hold-open` puts the old ready back and fails with
+  latency 13 (`make bench-cases`).
+- ECO 1's partial flag is qualified by the lane's valid bit, so a rollback
+  or split no longer leaves the idle lane's registers acting on later
+  events, across a reset and from power-up state too. The other lane
+  outputs that reach shared logic are qualified by their own valid bits or
+  read only under them. In the eco1 and eco2 benches the sequence
+  `modify_followers` (rollback, split, across resets of 16 to 500 cycles)
+  and six runs from random power-up state fail on the unqualified flag and
+  pass now, and `make eco-four-lanes` runs them at four fill lanes, where
+  the lost event sits on the other lane pair (`make eco-test`, in CI). The
+  hand mutant `partial-idle-lane` is caught (`make eco-mutants`: 20 of 22,
+  the 2 listed survivors aside), and `make proofs` proves the flag equal to
+  its first form with the same qualification.
+- Mode `shift` times `scan_en`: it sets no case analysis on the pin, so its
+  input delay is timed at `scan_clk` to every scan-enable and test-enable
+  pin, and the hand-off SDCs, written from the flow's, do the same. On run
+  rebuild-n's routed database, before its ECO round, hold there is +3.7 ps
+  at SS and +9.6 ps at FF (OpenSTA, not the whole sign-off).
 - The frozen base is routed with no marker (run route-h) and its cells are
   threshold-swapped on the routed wires (run swap-i). On its GDS the whole
   `signoff run` passes 25 checks, setup at every mode and corner among them,
@@ -112,7 +164,19 @@ Closed:
 - ECO 2 adds 40 cells and moves 20 (run eco2-j), within the specification's
   250, and its flop meets timing.
 
-Open, each with a row in `signoff/pending` that names its attempts:
+Open, each with a row in `signoff/pending` that names its attempts. The
+trial branches that this section and the run records name (`base-k`,
+`tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
+`gr-adjust`) are not in the repository; their records give their changes.
+
+- The present base (run rebuild-n) is routed with no marker, and its ECO
+  round's whole route was running when the work stopped: its final stage,
+  GDS, whole sign-off, own checks and hand-off views are not done. The rows
+  below are of run swap-i, the layout of the frozen RTL, which lacks the
+  configuration wait and was signed off with `scan_en` untimed.
+- eco1 and eco2 are not laid out on the present RTL and patches, so neither
+  is signed off again; `make eco1` and `make eco2` build them on the base's
+  final database. Their rows below are of runs eco1-j and eco2-j.
 
 - Hold misses by 1.0 ps on the base at one scan path at FF (two RVT hold
   buffers between two registers) and by 0.8 ps at SS on `ev_data` into the
@@ -187,7 +251,7 @@ Open, each with a row in `signoff/pending` that names its attempts:
   passes. On eco1-j, which `make eco2` now starts from, only its patch stage
   has run (eco2-k: 50 added, 18 removed, proved, chains shift); its route,
   sign-off and views there are not done.
-- Three mutant survivors (`sbr_ingress.sv` line 189, `sbr_bank_port.sv`
+- Three mutant survivors (`sbr_ingress.sv` line 191, `sbr_bank_port.sv`
   lines 70 and 81) only move TIMEOUT beats and sweep reads within the
   interface's freedom, so the bench cannot catch them and `make mutants`
   still counts them. Each breaks a rule of the specification that a unit
