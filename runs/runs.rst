@@ -639,3 +639,13 @@ named in the last column.
      - 15 router markers after 20 iterations; 1,139 slew misses on extracted wires (2,212 in scan-leaf-margin), 117 after the ECO round's sizing
      - 68,973
      - 2026-12-26-eco-route.rst
+   * - rebuild-n (base with the ingress's wait behind configuration beats, from an empty build)
+     - ECO round's route (not finished)
+     - 91,931 after placement
+     - +0.5 (placement), -33.1 (global route), -98.5 (routed, extracted), -53.4 (ECO round after sizing)
+     - not read
+     - +1.3 (global route), -6.7 (routed, extracted, scan enable free)
+     - 0
+     - 0 router markers after the detailed route; 2,327 slew misses on extracted wires, 997 after the ECO round's sizing
+     - 68,973
+     - 2026-12-26-rebuild.rst

@@ -1,0 +1,85 @@
+Base laid out again with the configuration wait
+===============================================
+
+Run rebuild-n lays out the base from an empty build (``make gds
+ROUTE_OPEN_TIMING=1``, eight threads) at commit 34c4cc9. Against run swap-i
+the inputs differ in two places:
+
+- the ingress keeps ``ev_ready`` low from the cycle after a configuration
+  beat is taken until the beat has left ORET (``config_skid_q``,
+  ``config_ahead`` and ``config_last`` in ``sbr_ingress.sv``), so no event
+  waits in the skid behind it;
+- mode ``shift`` sets no case analysis on ``scan_en``, so the pin and its
+  tree are timed at ``scan_clk`` against the port budget.
+
+The flow, its settings and the floorplan are those of runs route-h and
+swap-i. The flow's own repairs already treat ``scan_en`` as free at the
+global route and in the ECO round, so the mode change alters only what the
+sign-off and the hand-off SDCs time.
+
+Stages
+------
+
+Figures are at SS, from the stage logs (``FLW-0402``, ``FLW-0501``,
+``FLW-0701``).
+
+============================ ======================== ==========================
+Stage                        rebuild-n                route-h and earlier runs
+============================ ======================== ==========================
+synthesis                    90,023 cells             90,282 cells
+placement, after repair      setup +0.5 ps            +2.3 ps (place-closure-o)
+global route                 overflow 0, setup        overflow 0, setup
+                             -33.1 ps, hold +1.3 ps   -20.8 ps (groute-g)
+detailed route               0 markers                0 markers
+routed, extracted            setup -98.5 ps (224),    setup -104.4 ps (244),
+                             hold -6.7 ps (13),       hold -19.1 ps (18),
+                             2,327 slew misses        2,185 slew misses
+ECO round after sizing       setup -53.4 ps (8),      setup -18.5 ps (4),
+                             997 slew misses,         962 slew misses,
+                             1,343 cells changed      1,193 cells changed
+============================ ======================== ==========================
+
+.. code-block:: text
+
+   [INFO FLW-0402] global route: overflow 0, setup -33.1 ps, hold 1.3 ps
+   [INFO FLW-0501] detailed route: 0 violations
+   [INFO FLW-0701] before: setup -98.5 ps at 224 endpoints, hold -6.7 ps at 13 endpoints (scan enable free), 2327 slew and 0 load misses
+   [INFO FLW-0701] sized: setup -53.4 ps at 8 endpoints, hold -6.7 ps at 14 endpoints (scan enable free), 997 slew and 0 load misses
+   [INFO FLW-0702] 1343 cells new, resized or moved (0 moved), 3210 nets to route again
+   [INFO FLW-0746] whole route: wires of 118807 nets taken out
+
+The ECO round's sizing ends 35 ps further from closure than route-h's on
+about as many changed cells. The route stage's global route also ends
+12 ps worse. We have not read the paths of either, so whether the new
+ingress term is on them is not known.
+
+The ECO round's whole route converged slowly: 48,087 markers after its
+first iteration, 9,804 after the second and 8,257 after the third, where
+route-h's ended in 59 minutes. It was still running when the work stopped,
+so the final stage, the threshold swap, the GDS, the whole sign-off, the
+own checks and the hand-off views of rebuild-n are not done.
+
+Scan enable in mode shift
+-------------------------
+
+The shift mode's SDC read with OpenSTA on the routed database and its
+extraction before the ECO round (``8_route.odb``, ``8_eco_in.spef``), at SS
+and at FF, gives every path from ``scan_en``:
+
+.. code-block:: text
+
+   SS hold   u_config.window_base[322]$_DFF_P_/SE   3.67 (MET)
+   SS setup  u_egress.upd_data[20]$_DFF_P_/SE    6094.36 (MET)
+   FF hold   u_config.window_base[159]$_DFF_P_/SE   9.62 (MET)
+
+The hold margin at SS is thin, and the ECO round and the whole route move
+this tree, so the figure stands only for this database. The query was a
+scratch script, not kept in the project.
+
+Not done
+--------
+
+- The ECO round's route, the final stage, the GDS and the whole
+  ``signoff run`` of rebuild-n.
+- eco1 and eco2 are not laid out on this base, with or without the
+  qualified partial flag.
