@@ -49,9 +49,14 @@ ECO round after sizing       setup -53.4 ps (8),      setup -18.5 ps (4),
    [INFO FLW-0746] whole route: wires of 118807 nets taken out
 
 The ECO round's sizing ends 35 ps further from closure than route-h's on
-about as many changed cells. The route stage's global route also ends
-12 ps worse. We have not read the paths of either, so whether the new
-ingress term is on them is not known.
+about as many changed cells, and the global route 12 ps worse than
+groute-g's. Neither worst path runs through the ingress: at the global
+route it is ``init_active`` to the entry gate of journal bank 3
+(-33.1 ps), with ``rst_n`` to ``ev_ready`` fourth (-10.4 ps, its port
+budget), and in the ECO round's sizing it ends at
+``u_level_update.issue_decision[252]`` (-53.4 ps), the ORET decision
+path of earlier runs. Only the worst endpoints were read, not the spread
+of the 224.
 
 The ECO round's whole route converged slowly: 48,087 markers after its
 first iteration, 9,804 after the second and 8,257 after the third, where
