@@ -58,11 +58,25 @@ budget), and in the ECO round's sizing it ends at
 path of earlier runs. Only the worst endpoints were read, not the spread
 of the 224.
 
-The ECO round's whole route converged slowly: 48,087 markers after its
-first iteration, 9,804 after the second and 8,257 after the third, where
-route-h's ended in 59 minutes. It was still running when the work stopped,
-so the final stage, the threshold swap, the GDS, the whole sign-off, the
-own checks and the hand-off views of rebuild-n are not done.
+The ECO round's whole route converged more slowly than route-h's (48,087
+markers after its first iteration, 9,804 after the second, 8,257 after the
+third) and ended with 0 markers after 80 minutes, against 59. The final
+stage's threshold swap then ran its 20 setup passes:
+
+.. code-block:: text
+
+   [INFO FLW-0850] routed: setup -79.4 ps at 216 endpoints, hold -14.1 ps at 4 endpoints (scan enable free), 1831 slew misses
+   [INFO FLW-0850] setup pass 1, 836 cells swapped: setup -65.6 ps at 82 endpoints, hold -14.1 ps at 4 endpoints (scan enable free), 1808 slew misses
+   [INFO FLW-0850] setup pass 20, 10 cells swapped: setup -8.5 ps at 3 endpoints, hold -14.0 ps at 4 endpoints (scan enable free), 1803 slew misses
+   [INFO FLW-0850] slew, 546 drivers swapped: setup -8.5 ps at 3 endpoints, hold -14.0 ps at 5 endpoints (scan enable free), 1201 slew misses
+   [INFO FLW-0850] hold round 1, 1 cells swapped back, 0 swapped slower: setup -8.5 ps at 3 endpoints, hold -14.0 ps at 4 endpoints (scan enable free), 1201 slew misses
+
+Setup was still gaining 2 to 3 ps a pass at the 20-pass limit. Against
+swap-i (+4.5 ps, hold -1.0 ps, 1,183 slew misses at the same point) the
+base is 13 ps worse in setup and 13 ps worse in hold; the hold endpoints
+were not read. The GDS, the whole sign-off, the own checks and the
+hand-off views of rebuild-n are not done: the final stage was still in its
+hold rounds when the work stopped.
 
 Scan enable in mode shift
 -------------------------
@@ -84,7 +98,7 @@ scratch script, not kept in the project.
 Not done
 --------
 
-- The ECO round's route, the final stage, the GDS and the whole
-  ``signoff run`` of rebuild-n.
+- The GDS, the whole ``signoff run``, the own checks and the hand-off
+  views of rebuild-n.
 - eco1 and eco2 are not laid out on this base, with or without the
   qualified partial flag.

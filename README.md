@@ -12,8 +12,9 @@ SRAM macros and about 90,000 standard cells.
 ![Routed layout](runs/img/routed.png)
 
 The block is not signed off. The base with the ingress's wait behind
-configuration beats is laid out again (run rebuild-n) as far as its ECO
-round's route; its final stage, GDS and sign-off are not done. The last
+configuration beats is laid out again (run rebuild-n) through its ECO round
+and the final stage's threshold swap, where the flow reads setup -8.5 ps and
+hold -14.0 ps; its GDS and sign-off are not done. The last
 whole sign-off of a base is of the frozen RTL (run swap-i): setup passes,
 and hold (1 ps), slew and clock-pin slew stay open. eco1 and eco2, with ECO
 1's partial flag now qualified by the lane's valid bit, are not laid out on
@@ -45,7 +46,7 @@ estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 The present base is laid out by run rebuild-n (record *Base laid out again
 with the configuration wait*), from an empty build with `make gds
 ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i. Its
-final stage, GDS and sign-off are not done:
+GDS, whole sign-off, own checks and hand-off views are not done:
 
 | target | specification | rebuild-n |
 | --- | --- | --- |
@@ -55,6 +56,8 @@ final stage, GDS and sign-off are not done:
 | routing | no marker | 0 markers after the detailed route |
 | routed, on extracted wires before the ECO round | | setup -98.5 ps (224 endpoints), hold -6.7 ps (13), 2,327 slew misses (route-h: -104.4 ps, -19.1 ps, 2,185) |
 | ECO round after its sizing, on estimates | | setup -53.4 ps (8), 997 slew misses, 1,343 cells changed (route-h: -18.5 ps, 962, 1,193) |
+| ECO round's whole route | no marker | 0 markers; on extracted wires setup -79.4 ps (216), hold -14.1 ps (4), 1,831 slew misses (route-h: -65.6 ps, 1,711) |
+| final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -8.5 ps (3 endpoints), hold -14.0 ps (4, scan enable free), 1,201 slew misses (swap-i: +4.5 ps, -1.0 ps, 1,183) |
 | `scan_en` in mode `shift`, before the ECO round | slack >= 0 | hold +3.7 ps at SS and +9.6 ps at FF, setup +6,094 ps at SS, from the pin to every scan-enable and test-enable pin (OpenSTA on the routed database and its extraction, not the whole sign-off) |
 | outline, utilization, spare room | as below | `make check-floorplan` passes: 48.4% after placement, 81.0 of 84.0 um2 free beside the journal match |
 | event rate, fills per lane | >= 1.0, >= 0.5 | 1.0 and 0.5 (bench run `workload`, `make test`) |
@@ -169,9 +172,11 @@ trial branches that this section and the run records name (`base-k`,
 `tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
 `gr-adjust`) are not in the repository; their records give their changes.
 
-- The present base (run rebuild-n) is routed with no marker, and its ECO
-  round's whole route was running when the work stopped: its final stage,
-  GDS, whole sign-off, own checks and hand-off views are not done. The rows
+- The present base (run rebuild-n) is routed with no marker through its
+  ECO round, and the final stage's threshold swap leaves setup -8.5 ps at 3
+  endpoints, hold -14.0 ps at 4 and 1,201 slew misses by the flow's own
+  reading; its GDS, whole sign-off, own checks and hand-off views are not
+  done. The rows
   below are of run swap-i, the layout of the frozen RTL, which lacks the
   configuration wait and was signed off with `scan_en` untimed.
 - eco1 and eco2 are not laid out on the present RTL and patches, so neither
