@@ -74,9 +74,10 @@ stage's threshold swap then ran its 20 setup passes:
 Setup was still gaining 2 to 3 ps a pass at the 20-pass limit. Against
 swap-i (+4.5 ps, hold -1.0 ps, 1,183 slew misses at the same point) the
 base is 13 ps worse in setup and 13 ps worse in hold; the hold endpoints
-were not read. The GDS, the whole sign-off, the own checks and the
-hand-off views of rebuild-n are not done: the final stage was still in its
-hold rounds when the work stopped.
+were not read. The final stage and the GDS stage then ended (``make gds``).
+The whole sign-off, the own checks and the hand-off views of rebuild-n are
+not done; a run of the sign-off's timing checks alone had not ended when the
+work stopped.
 
 Scan enable in mode shift
 -------------------------
@@ -98,7 +99,7 @@ scratch script, not kept in the project.
 Not done
 --------
 
-- The GDS, the whole ``signoff run``, the own checks and the hand-off
-  views of rebuild-n.
+- The whole ``signoff run``, the own checks and the hand-off views of
+  rebuild-n.
 - eco1 and eco2 are not laid out on this base, with or without the
   qualified partial flag.

@@ -640,7 +640,7 @@ named in the last column.
      - 68,973
      - 2026-12-26-eco-route.rst
    * - rebuild-n (base with the ingress's wait behind configuration beats, from an empty build)
-     - final stage's threshold swap (GDS and sign-off not done)
+     - GDS (sign-off not done)
      - 91,931 after placement
      - +0.5 (placement), -33.1 (global route), -98.5 (routed, extracted), -53.4 (ECO round after sizing), -79.4 (after its whole route), -8.5 (final, after the swap)
      - not read

@@ -14,7 +14,7 @@ SRAM macros and about 90,000 standard cells.
 The block is not signed off. The base with the ingress's wait behind
 configuration beats is laid out again (run rebuild-n) through its ECO round
 and the final stage's threshold swap, where the flow reads setup -8.5 ps and
-hold -14.0 ps; its GDS and sign-off are not done. The last
+hold -14.0 ps, and to its GDS; its sign-off is not done. The last
 whole sign-off of a base is of the frozen RTL (run swap-i): setup passes,
 and hold (1 ps), slew and clock-pin slew stay open. eco1 and eco2, with ECO
 1's partial flag now qualified by the lane's valid bit, are not laid out on
@@ -46,7 +46,7 @@ estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 The present base is laid out by run rebuild-n (record *Base laid out again
 with the configuration wait*), from an empty build with `make gds
 ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i. Its
-GDS, whole sign-off, own checks and hand-off views are not done:
+GDS is written (`make gds` ended); its whole sign-off, own checks and hand-off views are not done:
 
 | target | specification | rebuild-n |
 | --- | --- | --- |
@@ -175,8 +175,8 @@ trial branches that this section and the run records name (`base-k`,
 - The present base (run rebuild-n) is routed with no marker through its
   ECO round, and the final stage's threshold swap leaves setup -8.5 ps at 3
   endpoints, hold -14.0 ps at 4 and 1,201 slew misses by the flow's own
-  reading; its GDS, whole sign-off, own checks and hand-off views are not
-  done. The rows
+  reading, and its GDS is written; its whole sign-off, own checks and
+  hand-off views are not done. The rows
   below are of run swap-i, the layout of the frozen RTL, which lacks the
   configuration wait and was signed off with `scan_en` untimed.
 - eco1 and eco2 are not laid out on the present RTL and patches, so neither
