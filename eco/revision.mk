@@ -47,8 +47,9 @@ $(1)_COFACTORS = $$(basename $$(notdir $$(sort $$(wildcard eco/$(1)/cofactor*.ys
 $(1)_VARIANTS = $$(if $$(wildcard eco/$(1)/select.ys),select $$($(1)_COFACTORS))
 $(1)_VARIANT_NETLISTS = $$(foreach variant,$$($(1)_VARIANTS),build/$(1)/$$(variant)/results/asap7/sbr/base/1_2_yosys.v)
 
+# A revision without variants (eco2) makes nothing here: an empty goal list would make the default goal.
 $(1)-synth-variants:
-	$$(MAKE) --no-print-directory -j $$(ECO_VARIANT_JOBS) $$(addprefix $(1)-variant-,$$($(1)_VARIANTS))
+	$$(if $$($(1)_VARIANTS),$$(MAKE) --no-print-directory -j $$(ECO_VARIANT_JOBS) $$(addprefix $(1)-variant-,$$($(1)_VARIANTS)),@true)
 
 $(1)-variant-%: export NUM_CORES = 1
 $(1)-variant-%:
