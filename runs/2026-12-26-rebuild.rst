@@ -73,11 +73,8 @@ stage's threshold swap then ran its 20 setup passes:
 
 Setup was still gaining 2 to 3 ps a pass at the 20-pass limit. Against
 swap-i (+4.5 ps, hold -1.0 ps, 1,183 slew misses at the same point) the
-base is 13 ps worse in setup and 13 ps worse in hold; the hold endpoints
-were not read. The final stage and the GDS stage then ended (``make gds``).
-The whole sign-off, the own checks and the hand-off views of rebuild-n are
-not done; a run of the sign-off's timing checks alone had not ended when the
-work stopped.
+base is 13 ps worse in setup and 13 ps worse in hold. The final stage and
+the GDS stage then ended (``make gds``).
 
 Scan enable in mode shift
 -------------------------
@@ -96,10 +93,47 @@ The hold margin at SS is thin, and the ECO round and the whole route move
 this tree, so the figure stands only for this database. The query was a
 scratch script, not kept in the project.
 
-Not done
+Sign-off
 --------
 
-- The whole ``signoff run``, the own checks and the hand-off views of
-  rebuild-n.
-- eco1 and eco2 are not laid out on this base, with or without the
-  qualified partial flag.
+The whole ``signoff run signoff/sbr.toml -j 6 --record`` on rebuild-n's GDS
+and final database took 88 minutes beside the eco1 layout run:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sbr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail setup/func/SS: -0.008543 ns (at least 0), g_order_bank[7].u_bank.u_port.return_data[103]$_DFF_P_/QN to u_level_update.issue_read_b_q[12]$_SDFF_PN0_/D; 3 of 33433 endpoints miss, by 0.01364 ns in all
+   fail hold/func/SS: -0.004655 ns (at least 0), ev_data[62] to u_ingress.g_entry[1].entry_value_q[62]$_DFF_P_/D; 1 of 33433 endpoints miss, by 0.004655 ns in all
+   fail hold/func/TT: -0.004759 ns (at least 0), g_order_bank[5].u_bank.u_port.return_data[43]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.newest_data_q[43]$_DFF_P_/SI; 2 of 33433 endpoints miss, by 0.006202 ns in all
+   fail hold/func/FF: -0.013998 ns (at least 0), g_order_bank[5].u_bank.u_port.return_data[43]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.newest_data_q[43]$_DFF_P_/SI; 4 of 33433 endpoints miss, by 0.02471 ns in all
+   fail hold/shift/FF: -0.013998 ns (at least 0), g_order_bank[5].u_bank.u_port.return_data[43]$_DFF_P_/QN to g_order_bank[5].u_bank.u_port.newest_data_q[43]$_DFF_P_/SI; 4 of 49400 endpoints miss, by 0.02471 ns in all
+   fail slew/func/SS: 1186 pins over; worst place15394/A 0.7676 ns (at most 0.32), place14036/A 0.7342 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.065477 ns (at most 0.05555), u_config.window_base[29]$_DFF_P_/CLK at 0.4745, mean 0.409; 1 of 667 port registers over
+   fail slew/func/TT: 227.81 ps (at most 60), u_config.window_base[420]$_DFF_P_/CLK; 5022 of 15331 pins over
+
+The sign-off's setup and hold figures equal the flow's own reading after
+the swap. Mode ``shift`` now times ``scan_en``, and its hold misses are the
+endpoints of mode ``func``: no path from ``scan_en`` misses at any corner.
+The worst hold path is a shift path inside order bank 5's port (the return
+register's QN through one RVT hold buffer into the newest-data register's
+SI), where the capture clock runs through another leaf and clock gate
+56 ps later than the launch clock at FF. The SS hold miss is ``ev_data``
+into the ingress skid, as in swap-i. Port skew, which swap-i passed, fails
+by 9.9 ps at one window-gate register (``window_base[29]``), whose clock
+arrives 65 ps after the port registers' mean. Against swap-i: setup -8.5 ps
+at 3 endpoints against +4.5 ps, hold -14.0 ps at FF against -1.0 ps, 1,186
+slew misses against 1,177, clock-pin slew 227.8 ps on 5,022 pins against
+243.7 ps on 4,970. The 25 checks that passed include equivalence against
+the present RTL, LVS, DRC, IR drop and the gate-level simulation. The
+figures are in ``runs/signoff.csv``.
+
+Own checks (``make signoff-own``): the scan shift check passes on 16 chains,
+the four-state check passes (``ev_ready`` rises 259 cycles after reset),
+SLVT is 7.6% of 120,566 cells, the latency check reads 9 cycles, the
+floorplan check passes, and each fails on its bad input. The own clock
+report fails, as in swap-i: skew 221.3 ps at SS against the 60 ps team
+limit (earliest 225.2 ps at ``g_lane[1].u_lane.write_banks[2]``, latest
+446.5 ps at ``u_config.window_base[324]``).
+
+eco1 and eco2 are built on this run's final database (record *ECO
+revisions on the rebuilt base*).

@@ -640,12 +640,12 @@ named in the last column.
      - 68,973
      - 2026-12-26-eco-route.rst
    * - rebuild-n (base with the ingress's wait behind configuration beats, from an empty build)
-     - GDS (sign-off not done)
-     - 91,931 after placement
-     - +0.5 (placement), -33.1 (global route), -98.5 (routed, extracted), -53.4 (ECO round after sizing), -79.4 (after its whole route), -8.5 (final, after the swap)
-     - not read
-     - +1.3 (global route), -6.7 (routed, extracted, scan enable free), -14.0 (final, after the swap)
+     - whole sign-off (open: slack, clocks, electrical; 25 passed)
+     - 91,931 after placement, 120,566 final
+     - +0.5 (placement), -33.1 (global route), -98.5 (routed, extracted), -53.4 (ECO round after sizing), -79.4 (after its whole route), -8.5 (final, after the swap, and at sign-off, 3 endpoints)
+     - -0.014 (sign-off)
+     - +1.3 (global route), -6.7 (routed, extracted, scan enable free), -14.0 (final, after the swap, and at sign-off at FF, 4 endpoints)
      - 0
-     - 0 router markers after the detailed route and the ECO round's whole route; 2,327 slew misses on extracted wires, 997 after the ECO round's sizing, 1,201 after the swap
+     - 0 router markers after the detailed route and the ECO round's whole route; 2,327 slew misses on extracted wires, 997 after the ECO round's sizing, 1,201 after the swap; sign-off: 1,186 slew misses at SS, clock-pin slew 227.8 ps on 5,022 pins, port skew 65.5 ps against 55.6 ps; DRC and LVS pass
      - 68,973
      - 2026-12-26-rebuild.rst

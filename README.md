@@ -9,14 +9,13 @@ arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
 SRAM macros and about 90,000 standard cells.
 
-![Routed layout](runs/img/routed.png)
+![Routed layout of run rebuild-n](runs/img/routed.png)
 
 The block is not signed off. The base with the ingress's wait behind
-configuration beats is laid out again (run rebuild-n) through its ECO round
-and the final stage's threshold swap, where the flow reads setup -8.5 ps and
-hold -14.0 ps, and to its GDS; its sign-off is not done. The last
-whole sign-off of a base is of the frozen RTL (run swap-i): setup passes,
-and hold (1 ps), slew and clock-pin slew stay open. eco1 and eco2, with ECO
+configuration beats is laid out again (run rebuild-n), and its whole
+sign-off passes 25 checks and leaves three open: slack (setup -8.5 ps at 3
+endpoints, hold -14.0 ps at 4), clocks (clock-pin slew, and port skew at
+one register) and electrical (1,186 slew misses). eco1 and eco2, with ECO
 1's partial flag now qualified by the lane's valid bit, are not laid out on
 the present RTL (see *Status*).
 
@@ -45,8 +44,8 @@ estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 
 The present base is laid out by run rebuild-n (record *Base laid out again
 with the configuration wait*), from an empty build with `make gds
-ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i. Its
-GDS is written (`make gds` ended); its whole sign-off, own checks and hand-off views are not done:
+ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i, and
+signed off whole (`signoff run`, recorded in `runs/signoff.csv`):
 
 | target | specification | rebuild-n |
 | --- | --- | --- |
@@ -58,7 +57,12 @@ GDS is written (`make gds` ended); its whole sign-off, own checks and hand-off v
 | ECO round after its sizing, on estimates | | setup -53.4 ps (8), 997 slew misses, 1,343 cells changed (route-h: -18.5 ps, 962, 1,193) |
 | ECO round's whole route | no marker | 0 markers; on extracted wires setup -79.4 ps (216), hold -14.1 ps (4), 1,831 slew misses (route-h: -65.6 ps, 1,711) |
 | final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -8.5 ps (3 endpoints), hold -14.0 ps (4, scan enable free), 1,201 slew misses (swap-i: +4.5 ps, -1.0 ps, 1,183) |
-| `scan_en` in mode `shift`, before the ECO round | slack >= 0 | hold +3.7 ps at SS and +9.6 ps at FF, setup +6,094 ps at SS, from the pin to every scan-enable and test-enable pin (OpenSTA on the routed database and its extraction, not the whole sign-off) |
+| whole sign-off | SIGNOFF PASS | open: slack, clocks, electrical; 25 passed, DRC, LVS, equivalence, IR drop and gate simulation among them |
+| setup and hold at sign-off | slack >= 0 | setup -8.5 ps at SS (3 endpoints: order bank 7's return data to the level update's issue read registers); hold -14.0 ps at FF (4, shift paths inside order bank 5's port), -4.8 ps at TT (2), -4.7 ps at SS (1, `ev_data` into the ingress skid) |
+| slew and load at sign-off | Liberty and SDC limits | 1,186 slew misses at SS (worst 0.77 ns against 0.32 ns), no load miss |
+| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | 227.8 ps on 5,022 of 15,331 register clock pins; port skew 65.5 ps against 55.6 ps at one window-gate register |
+| own checks (`make signoff-own`) | | scan shift (16 chains), four-state, SLVT share (7.6%), latency (9 cycles) and floorplan pass; the own clock skew fails (221.3 ps at SS against the team's 60 ps), as in swap-i |
+| `scan_en` in mode `shift` | slack >= 0 | no path from the pin misses in the whole sign-off; before the ECO round, hold +3.7 ps at SS and +9.6 ps at FF, setup +6,094 ps at SS, from the pin to every scan-enable and test-enable pin (OpenSTA on the routed database and its extraction, not the whole sign-off) |
 | outline, utilization, spare room | as below | `make check-floorplan` passes: 48.4% after placement, 81.0 of 84.0 um2 free beside the journal match |
 | event rate, fills per lane | >= 1.0, >= 0.5 | 1.0 and 0.5 (bench run `workload`, `make test`) |
 | event-to-update latency | <= 11 cycles | 9 in the workload, 11 for a configuration beat right behind an event, 9 for events behind a configuration beat (bench run `config`) |
@@ -172,13 +176,13 @@ trial branches that this section and the run records name (`base-k`,
 `tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
 `gr-adjust`) are not in the repository; their records give their changes.
 
-- The present base (run rebuild-n) is routed with no marker through its
-  ECO round, and the final stage's threshold swap leaves setup -8.5 ps at 3
-  endpoints, hold -14.0 ps at 4 and 1,201 slew misses by the flow's own
-  reading, and its GDS is written; its whole sign-off, own checks and
-  hand-off views are not done. The rows
-  below are of run swap-i, the layout of the frozen RTL, which lacks the
-  configuration wait and was signed off with `scan_en` untimed.
+- The present base (run rebuild-n) is signed off whole with three checks
+  open: setup -8.5 ps at SS on 3 endpoints, hold -14.0 ps at FF on 4 (shift
+  paths inside order bank 5's port) and -4.7 ps at SS on 1 (`ev_data` into
+  the ingress skid), 1,186 slew misses, clock-pin slew 227.8 ps, and port
+  skew 65.5 ps against 55.6 ps at one window-gate register, which swap-i
+  passed (record *Base laid out again with the configuration wait*). The
+  rows below that name swap-i are of the layout of the frozen RTL.
 - eco1 and eco2 are not laid out on the present RTL and patches, so neither
   is signed off again; `make eco1` and `make eco2` build them on the base's
   final database. Their rows below are of runs eco1-j and eco2-j.
