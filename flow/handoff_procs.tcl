@@ -21,12 +21,14 @@ proc read_corner_libraries {process} {
 
 # PORT TIMING
 # The worst setup and hold path of each port group, one line each: check, group, slack in ps, start, end.
+# scan_en has paths in mode shift only; mode func holds it by case analysis, and its lines read none.
 proc report_port_timing {file} {
     set groups {
         in ev_valid ev_valid
         in ev_data ev_data[*]
         in upd_ready upd_ready
         in rst_n rst_n
+        in scan_en scan_en
         in scan_in scan_in[*]
         out ev_ready ev_ready
         out upd_valid upd_valid

@@ -161,13 +161,16 @@ Closed:
 - The two late changes are specified, reviewed and carried as patches in
   `eco/`, with their own testbench patches: all twelve runs pass on both
   revisions, mutants 28 of 30 on each.
-- The hand-off views of the base build (`make handoff-base`, run swap-i):
+- The hand-off views of the base build (`make handoff-base`, run rebuild-n):
   GDS, abstract, Liberty at SS, TT and FF each from a session of its own,
   netlists, SPEF, and SDCs with numeric port delays that agree with the flow
-  SDC on all 18 port paths of every mode and corner. The Liberty model reads
-  up to 42 ps better than the block (integration notes). The views of eco1
-  (run eco1-j) and eco2 (run eco2-j) build the same way, and the abstracts of
-  the three revisions agree on all 297 pins (`make pin-order-check`).
+  SDC on all 20 port paths of every mode and corner, `scan_en` among them
+  (timed in mode `shift`, hold +0.11 ps at SS). The Liberty model, of mode
+  `func`, reads up to 43.4 ps better than the block (integration notes). The
+  views of eco1 (run eco1-j) and eco2 (run eco2-j), layouts of the frozen
+  RTL, were built the same way with the nine port groups of that time, and
+  the abstracts of those three revisions agreed on all 297 pins (`make
+  pin-order-check`).
 - ECO 2 adds 40 cells and moves 20 (run eco2-j), within the specification's
   250, and its flop meets timing.
 
