@@ -529,8 +529,10 @@ module sbr_tb;
     rst_n <= #(half_period / 2) 1;
   endtask
 
+  // Called after another test, it starts at a rising edge, so rst_n falls a quarter period later as in
+  // apply_reset.
   task automatic start_block();
-    rst_n <= 0;
+    rst_n <= #(half_period / 2) 0;
     idle(RESET_MIN + 4);
     rst_n <= #(half_period / 2) 1;
     wait_ready();
