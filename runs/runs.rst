@@ -649,3 +649,23 @@ named in the last column.
      - 0 router markers after the detailed route and the ECO round's whole route; 2,327 slew misses on extracted wires, 997 after the ECO round's sizing, 1,201 after the swap; sign-off: 1,186 slew misses at SS, clock-pin slew 227.8 ps on 5,022 pins, port skew 65.5 ps against 55.6 ps; DRC and LVS pass
      - 68,973
      - 2026-12-26-rebuild.rst
+   * - eco1-n (ECO 1 with the qualified partial flag, on the rebuild-n database, routed whole)
+     - whole sign-off (failed: mutants, gatesim; open: slack, clocks, electrical; 24 passed)
+     - 1,290 added by the patch
+     - -163.0 (patch on estimates), -280.9 (routed), -243.2 (final, after the swap), -243.3 (sign-off, 157 endpoints)
+     - -21.55 (sign-off)
+     - -3.4 (final), -3.4 at FF and -2.4 at SS (sign-off)
+     - 0
+     - 0 router markers after nine iterations of the whole route; sign-off: 1,676 slew misses and one load miss at SS, clock-pin slew 222.7 ps, port skew 70.3 ps; DRC and LVS pass; gate simulation failed on a bench race (``start_block``), and passes 24 of 24 with the mended bench
+     - 68,973
+     - 2026-12-27-eco-rebuilt.rst
+   * - eco2-n (ECO 2 on eco1-n)
+     - patch stage; whole route stopped in its first iteration
+     - 37 added, 17 removed
+     - -167.4 (patch on estimates)
+     - not run
+     - -5.3 (patch on estimates)
+     - not run
+     - not routed
+     - 68,973
+     - 2026-12-27-eco-rebuilt.rst

@@ -20,19 +20,19 @@ sbr_eco1,bench_event_rate,1
 sbr_eco1,bench_fill_lanes,2
 sbr_eco1,bench_fill_rate,1
 sbr_eco1,bench_latency_cycles,9
-sbr_eco1,cell_area_um2,15688
+sbr_eco1,cell_area_um2,15892.8
 sbr_eco1,core_area_um2,68973.2
 sbr_eco1,die_area_um2,71822.5
 sbr_eco1,excepted_endpoints,0
-sbr_eco1,exceptions,2
+sbr_eco1,exceptions,1
 sbr_eco1,fill_rate_per_lane,0.5
-sbr_eco1,hold_slack_ns,-0.004304
+sbr_eco1,hold_slack_ns,-0.003428
 sbr_eco1,period_ns,1.111
-sbr_eco1,power_mw,161.884
-sbr_eco1,setup_slack_ns,-0.081991
-sbr_eco1,synth_cells,91812
-sbr_eco1,timed_endpoints,67154
-sbr_eco1,wire_length_um,1.39525e+06
+sbr_eco1,power_mw,162.002
+sbr_eco1,setup_slack_ns,-0.243249
+sbr_eco1,synth_cells,90338
+sbr_eco1,timed_endpoints,83125
+sbr_eco1,wire_length_um,1.41768e+06
 sbr_eco2,bench_event_rate,1
 sbr_eco2,bench_fill_lanes,2
 sbr_eco2,bench_fill_rate,1

@@ -24,8 +24,8 @@ the present RTL (see *Status*).
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
 | base | the frozen RTL with the ingress's wait behind configuration beats | commit 7c02c2c, and `sbr_ingress.sv` and `sbr.sv` as of commit 34c4cc9 | run rebuild-n, laid out from an empty build, `make gds` |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not laid out on this RTL; `make eco1` builds it on run rebuild-n. Run eco1-j (commit 856e8ae) was laid out on the frozen RTL with the unqualified flag |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL; `make eco2` builds it on eco1. Run eco2-j (commit fdff826) was laid out on eco1-i |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | run eco1-n, `make eco1` on run rebuild-n (commit 1e46384) |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL: `make eco2` on eco1-n ran its patch stage (run eco2-n), and its whole route was stopped in its first iteration. Run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
@@ -97,6 +97,26 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
 
+The present eco1 is run eco1-n (record *ECO revisions on the rebuilt
+base*): `make eco1 ROUTE_OPEN_TIMING=1` on rebuild-n's final database, eight
+threads, signed off whole (`signoff run`, recorded in `runs/signoff.csv`).
+eco2 on it (run eco2-n) has run its patch stage only:
+
+| target | specification | eco1 (run eco1-n) | eco2 (run eco2-n) |
+| --- | --- | --- | --- |
+| instances added or moved | at most 250 per ECO | 1,290 added, 54 moved, 0 removed, 1,748 resized (`make eco1-count`, agreeing with `signoff` frozen): fails | patch stage: 37 added, 17 removed, 0 moved, 42 resized: within 250 |
+| patched netlist against the new RTL, before routing | every endpoint | ECO CHECK passes (17,801 endpoints, 10,594 by proof) | ECO CHECK passes (17,802 endpoints, 10,445 by proof) |
+| scan chains | shift | 16 chains pass on the final netlist (`make eco1-checks`) | 16 chains pass on the patched netlist; the flag's flop joins chain 6 |
+| routing | no marker | 0 markers (whole re-route, nine iterations) | not routed |
+| setup and hold at sign-off | slack >= 0 | setup -243.3 ps at SS on 157 endpoints; hold -3.4 ps at FF (4), -2.4 ps at SS (2) | not signed off |
+| slew and load | Liberty limits | 1,676 slew misses at SS; one load miss (46.2 fF against 46.08 fF) | |
+| clock-pin slew, port skew | as the base | 222.7 ps on 5,195 clock pins; port skew 70.3 ps against 55.6 ps at `window_base[29]`, as in rebuild-n | |
+| equivalence and frozen layout | `signoff` equiv and frozen pass | both pass | |
+| gate simulation | `signoff` gatesim | failed 12 of 24 in the whole run (a race in the bench's `start_block`, now mended); with it mended, `--only bench,gatesim` passes 24 of 24 | |
+| four-state and latency | as the base | pass; 9 cycles | |
+| hand-off views | every revision | built (`make handoff-eco1`), 20 port paths agree in each of six checks, the model reads at most 43.0 ps better than the block; pins agree with the base's | not built |
+| whole sign-off | SIGNOFF PASS | fails: mutants and gate simulation (both on the bench's reset race, before the mend), open: slack, clocks, electrical; 24 passed | not run |
+
 Late-change revisions (records *ECO 1 partial flag ahead of the late
 selects*, *Late-change revisions on the swapped base* and *Late-change
 revisions on the routed base*). Run eco1-j was built at commit 856e8ae and
@@ -148,8 +168,9 @@ Closed:
 - Mode `shift` times `scan_en`: it sets no case analysis on the pin, so its
   input delay is timed at `scan_clk` to every scan-enable and test-enable
   pin, and the hand-off SDCs, written from the flow's, do the same. On run
-  rebuild-n's routed database, before its ECO round, hold there is +3.7 ps
-  at SS and +9.6 ps at FF (OpenSTA, not the whole sign-off).
+  rebuild-n's final database no path from the pin misses in the whole
+  sign-off, and the hand-off check reads its hold at +0.11 ps at SS and
+  +11.5 ps at FF.
 - The frozen base is routed with no marker (run route-h) and its cells are
   threshold-swapped on the routed wires (run swap-i). On its GDS the whole
   `signoff run` passes 25 checks, setup at every mode and corner among them,
@@ -167,10 +188,11 @@ Closed:
   SDC on all 20 port paths of every mode and corner, `scan_en` among them
   (timed in mode `shift`, hold +0.11 ps at SS). The Liberty model, of mode
   `func`, reads up to 43.4 ps better than the block (integration notes). The
-  views of eco1 (run eco1-j) and eco2 (run eco2-j), layouts of the frozen
-  RTL, were built the same way with the nine port groups of that time, and
-  the abstracts of those three revisions agreed on all 297 pins (`make
-  pin-order-check`).
+  views of eco1 (run eco1-n) build the same way: 20 port paths agree in
+  each check, and its abstract agrees with the base's on all 297 pins and
+  with the pin table (`scripts/pin_order.py check`). eco2 has no views of
+  the present patches, so `make handoff` and `make pin-order-check` stop at
+  eco2.
 - ECO 2 adds 40 cells and moves 20 (run eco2-j), within the specification's
   250, and its flop meets timing.
 
@@ -186,9 +208,14 @@ trial branches that this section and the run records name (`base-k`,
   skew 65.5 ps against 55.6 ps at one window-gate register, which swap-i
   passed (record *Base laid out again with the configuration wait*). The
   rows below that name swap-i are of the layout of the frozen RTL.
-- eco1 and eco2 are not laid out on the present RTL and patches, so neither
-  is signed off again; `make eco1` and `make eco2` build them on the base's
-  final database. Their rows below are of runs eco1-j and eco2-j.
+- eco1 is laid out on the present patches and rebuild-n (run eco1-n) and
+  signed off whole: it fails on setup (-243.3 ps), and on mutants and gate
+  simulation, which both stopped on a race in the bench's `start_block`
+  that is now mended; hold, slew, one load, clock-pin slew and port skew
+  stay open. eco2 is not laid out on
+  the present patches: its patch stage on eco1-n ran (run eco2-n), and its
+  whole route was stopped in its first iteration for lack of time, so it is
+  not signed off again. Its rows below are of run eco2-j, on eco1-i.
 
 - Hold misses by 1.0 ps on the base at one scan path at FF (two RVT hold
   buffers between two registers) and by 0.8 ps at SS on `ev_data` into the
@@ -246,16 +273,21 @@ trial branches that this section and the run records name (`base-k`,
   With them, run scan-leaf-margin passes every clock check of the whole
   sign-off, clock-pin slew and port skew among them (record *How the ECO
   round routes, and a second round*).
-- ECO 1 adds 1,248 cells and moves 77 against the specification's 250
-  (eco1-j). Its partial flag is now formed for both ways and both entries
-  ahead of the late selects, which took setup from -295.2 ps (eco1-i) to
-  -82.0 ps and doubled the patch (629 cells in eco1-i; record *ECO 1 partial
-  flag ahead of the late selects*).
-- eco1 misses setup by 82 ps at 113 endpoints. The path runs from the journal
-  set register through the flag's compare and its select gates to the
-  waiting order's write data, and its capture clock arrives 69 ps before the
-  launch clock. Its hold (4.3 ps), slew and clock-pin slew misses are the
-  base's classes after its whole re-route.
+- ECO 1 adds 1,290 cells and moves 54 against the specification's 250
+  (eco1-n; eco1-j 1,248 and 77). Its partial flag is formed for both ways
+  and both entries ahead of the late selects, which took setup from
+  -295.2 ps (eco1-i) to -82.0 ps (eco1-j) and doubled the patch (629 cells
+  in eco1-i; record *ECO 1 partial flag ahead of the late selects*).
+- eco1 misses setup by 243.3 ps at 157 endpoints (eco1-n; -82.0 ps in
+  eco1-j). The path runs from the lane's set register through the flag's
+  compare and select cells to the journal match's write data, its capture
+  clock arrives 97 ps before the launch clock, and ten single-fanout
+  repair buffers in series (176 ps), made by the patch stage's repair, sit
+  on the flag's net (record *ECO revisions on the rebuilt base*). Removing
+  such chains after the repair is the next change to the patch stage; it
+  has not been run. Its hold (3.4 ps), slew and clock-pin slew misses are
+  the base's classes after its whole re-route, with one load miss
+  (46.2 fF against 46.08 fF).
 - eco2 (run eco2-j, on eco1-i) is routed whole with no marker, and its whole
   sign-off fails on eco1-i's setup path (-320.7 ps), hold (-11.2 ps at FF on
   15 endpoints after its re-route) and the base's slew and clock-pin slew
