@@ -98,7 +98,10 @@ mended bench, ``signoff run signoff/sbr_eco1.toml --only bench,gatesim``
 on the same netlists gives ``PASS  gatesim      24 of 24 items passed`` (and the bench 15 of 15).
 The mutants check stopped on the same race, in its run with no mutant on
 (the RTL as Yosys reads it); with the mended bench, ``--only mutants``
-gives MUTANTS_LINE.
+passes (``PASS  mutants      2 of 2 items passed``: 93.3% of the
+mutants and 85.0% of the control mutants caught; the survivors are at
+``sbr_ingress.sv`` line 191 and ``sbr_regfile_128x64.sv`` line 13, and in
+control at ``sbr_bank_port.sv`` lines 70, 81 and 101).
 
 Own checks (``make eco1-checks``): 16 chains shift, the four-state check
 passes, the latency check reads 9 cycles, and the count fails:

@@ -656,7 +656,7 @@ named in the last column.
      - -21.55 (sign-off)
      - -3.4 (final), -3.4 at FF and -2.4 at SS (sign-off)
      - 0
-     - 0 router markers after nine iterations of the whole route; sign-off: 1,676 slew misses and one load miss at SS, clock-pin slew 222.7 ps, port skew 70.3 ps; DRC and LVS pass; gate simulation failed on a bench race (``start_block``), and passes 24 of 24 with the mended bench
+     - 0 router markers after nine iterations of the whole route; sign-off: 1,676 slew misses and one load miss at SS, clock-pin slew 222.7 ps, port skew 70.3 ps; DRC and LVS pass; gate simulation and mutants failed on a bench race (``start_block``); with the mended bench gate simulation passes 24 of 24 and mutants pass
      - 68,973
      - 2026-12-27-eco-rebuilt.rst
    * - eco2-n (ECO 2 on eco1-n)

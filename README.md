@@ -15,9 +15,10 @@ The block is not signed off. The base with the ingress's wait behind
 configuration beats is laid out again (run rebuild-n), and its whole
 sign-off passes 25 checks and leaves three open: slack (setup -8.5 ps at 3
 endpoints, hold -14.0 ps at 4), clocks (clock-pin slew, and port skew at
-one register) and electrical (1,186 slew misses). eco1 and eco2, with ECO
-1's partial flag now qualified by the lane's valid bit, are not laid out on
-the present RTL (see *Status*).
+one register) and electrical (1,186 slew misses). eco1, with ECO 1's
+partial flag now qualified by the lane's valid bit, is laid out on it (run
+eco1-n) and misses setup by 243 ps. eco2 is not laid out on the present
+patches (see *Status*).
 
 ## Revisions
 
@@ -112,7 +113,7 @@ eco2 on it (run eco2-n) has run its patch stage only:
 | slew and load | Liberty limits | 1,676 slew misses at SS; one load miss (46.2 fF against 46.08 fF) | |
 | clock-pin slew, port skew | as the base | 222.7 ps on 5,195 clock pins; port skew 70.3 ps against 55.6 ps at `window_base[29]`, as in rebuild-n | |
 | equivalence and frozen layout | `signoff` equiv and frozen pass | both pass | |
-| gate simulation | `signoff` gatesim | failed 12 of 24 in the whole run (a race in the bench's `start_block`, now mended); with it mended, `--only bench,gatesim` passes 24 of 24 | |
+| gate simulation and mutants | `signoff` gatesim and mutants | both failed in the whole run on a race in the bench's `start_block`, now mended; with it mended, `--only bench,gatesim` passes 24 of 24 and `--only mutants` passes (93.3% and 85.0% caught) | |
 | four-state and latency | as the base | pass; 9 cycles | |
 | hand-off views | every revision | built (`make handoff-eco1`), 20 port paths agree in each of six checks, the model reads at most 43.0 ps better than the block; pins agree with the base's | not built |
 | whole sign-off | SIGNOFF PASS | fails: mutants and gate simulation (both on the bench's reset race, before the mend), open: slack, clocks, electrical; 24 passed | not run |
@@ -307,9 +308,9 @@ trial branches that this section and the run records name (`base-k`,
   while a write arrives, and only the two-cycle spacing of writes to one bank
   keeps the buffer from overflowing.
 - CI took 21.5 minutes in a clean-clone run of `.ci/run` on commit 856e8ae
-  (beside a routing run, at lower priority) and 24 minutes on commit 981f3fe
-  (beside a repair run), against the 20-minute aim; the placement stage is
-  16 of them.
+  (beside a routing run, at lower priority), 24 minutes on commit 981f3fe
+  (beside a repair run) and 32.5 minutes on commit 1e46384, against the
+  20-minute aim; the placement stage is 16 of them.
 
 ## Release 1.0
 
