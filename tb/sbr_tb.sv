@@ -89,6 +89,8 @@ module sbr_tb;
   int         valid_drop_pct;
   bit         strict_timeouts;
   bit         strict_latency;                      // every beat held to the latency bound, configuration beats too
+  bit         strict_split;                        // a split fill beat's own hold is let through the strict check
+  string      strict_case;                         // names the strict case in its failure messages
   bit         workload;
   bit         sweep_excuse;                        // journal banks busy in every cycle
   bit         tally_latency;                       // late events are counted and reported once per phase
@@ -226,6 +228,7 @@ module sbr_tb;
     taken_t event_taken;
     bit [127:0] expected;
     usage_t usage;
+    bit adjacent;
     bit contended;
     bit dirty;
     bit clean;
@@ -252,8 +255,8 @@ module sbr_tb;
     if (event_taken.expect_latency >= 0 && latency != event_taken.expect_latency)
       fail($sformatf("latency %0d cycles, case needs %0d: %s", latency, event_taken.expect_latency,
                      event_text(event_taken.beat)));
-    contended = usage.split || (last_was_event && last_taken_cycle == event_taken.cycle - 1 &&
-                                overlaps(last_usage, usage));
+    adjacent = last_was_event && last_taken_cycle == event_taken.cycle - 1 && overlaps(last_usage, usage);
+    contended = usage.split || adjacent;
     if (sweep_excuse && !contended && latency > LATENCY_MAX)
       contended = sweep_contended(usage, event_taken.cycle, latency);
     note_journal_use(usage, event_taken.cycle);
@@ -280,10 +283,10 @@ module sbr_tb;
     if (strict_latency) begin
       latency_checks++;
       note_latency(kind_index(event_taken.beat), latency);
-      if (contended)
+      if (contended && !(strict_split && usage.split && !adjacent))
         fail($sformatf("case meets contention: %s", event_text(event_taken.beat)));
       else if (latency > LATENCY_MAX)
-        fail($sformatf("latency %0d cycles among configuration beats: %s", latency, event_text(event_taken.beat)));
+        fail($sformatf("latency %0d cycles %s: %s", latency, strict_case, event_text(event_taken.beat)));
     end
     else if (workload) begin
       if (contended)
@@ -1462,6 +1465,7 @@ module sbr_tb;
     drain();
 
     config_hold_latency();
+    split_fill_latency();
   endtask
 
   // LATENCY BESIDE CONFIGURATION BEATS
@@ -1478,6 +1482,7 @@ module sbr_tb;
       stim.write_register(REG_WINDOW + 8'(inst), 32'h0001_03E8, ST_CFG_WRITE);
     drain();
     strict_latency = 1;
+    strict_case = "among configuration beats";
 
     // one configuration beat, then an event
     stim.read_register(REG_VERSION, ST_CFG_READ);
@@ -1527,6 +1532,50 @@ module sbr_tb;
     strict_latency = 0;
   endtask
 
+  // LATENCY BEHIND A SPLIT FILL
+  // The first fill beat has both fills in order bank 0, so it waits at DEC through the bubble before
+  // its second fill issues. No two fill beats in a row share an order or journal bank, and the orders
+  // rest below the window of instrument 9, so no beat reads a level. The split is the only contention,
+  // and every beat, the VERSION read included, must meet the latency bound.
+  task automatic split_fill_latency();
+    int banks [7] = '{2, 4, 6, 1, 3, 5, 7};
+    bit [31:0] first;
+    bit [31:0] partner;
+    bit [31:0] others [7];
+    ready_mode = 0;
+    apply_reset(RESET_MIN);
+    wait_ready();
+    stim.write_register(REG_WINDOW + 9, 32'h0001_4E20, ST_CFG_WRITE);
+    stim.write_register(REG_TIMEOUT, 0, ST_CFG_WRITE);
+
+    // resting orders
+    first = id_at(0, 150, 21'(960));
+    partner = id_at(0, 151, 21'(961));
+    stim.put(add_beat(stim.noise(), first, 9, 0, 100, 100000), ST_OUT_OF_WINDOW);
+    stim.put(add_beat(stim.noise(), partner, 9, 0, 100, 100000), ST_OUT_OF_WINDOW);
+    foreach (others[index]) begin
+      others[index] = id_at(banks[index], 150, 21'(962 + index));
+      stim.put(add_beat(stim.noise(), others[index], 9, 0, 100, 100000), ST_OUT_OF_WINDOW);
+    end
+    drain();
+    strict_latency = 1;
+    strict_split = 1;
+    strict_case = "behind a split fill";
+
+    // The read follows the last fill beat after 0, 1 and 2 idle cycles. One idle cycle falls in the fill
+    // beat's pacing cycle and takes the read as before, and two leave the block ready with nothing offered.
+    for (int gap = 0; gap < 3; gap++) begin
+      stim.put(fill_beat(stim.noise(), first, 1, 1, partner, 1, 0), ST_APPLIED, FILL2_APPLIED);
+      foreach (others[index])
+        stim.put(fill_beat(stim.noise(), others[index], 1, 0, 0, 0, 0), ST_APPLIED);
+      stim.put(fill_beat(stim.noise(), first, 1, 0, 0, 0, 0), ST_APPLIED);
+      void'(stim.send(config_beat(stim.noise(), REG_VERSION, 0, stim.rand32()), gap, 0, ST_CFG_READ));
+      drain();
+    end
+    strict_latency = 0;
+    strict_split = 0;
+  endtask
+
   // An add of a new order at tick 0, in order and level bank number % 8, so that adds with
   // consecutive numbers never share a bank.
   function automatic void hold_add(ref int number);
@@ -1559,6 +1608,8 @@ module sbr_tb;
     valid_drop_pct = 0;
     strict_timeouts = 0;
     strict_latency = 0;
+    strict_split = 0;
+    strict_case = "";
     workload = 0;
     sweep_excuse = 0;
     tally_latency = 0;
