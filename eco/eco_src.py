@@ -42,7 +42,7 @@ def moved(value, prefix, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
-    parser.add_argument("patches", nargs="+")
+    parser.add_argument("patches", nargs="*")
     args = parser.parse_args()
 
     source = os.path.join(args.out, "src")

@@ -4,6 +4,11 @@ BACKEND_TCL = flow/settings.tcl flow/checks.tcl flow/corners.tcl flow/wire_rc.tc
 BACKEND_SDC = constraints/sbr_func.sdc /opt/signoff/sdc.tcl
 BACKEND_OPENROAD = openroad -exit -no_init
 FINAL = $(FLOW_STAGES)/8_final
+
+# The base as handed over is the flow's layout with the RTL changes of the ECO round laid in
+# (eco/revision.mk), so the own checks, the picture and the views read the round's final database.
+BASE_FINAL = build/round/flow/stages/8_final
+BASE_CHAINS = build/round/flow/stages/8_eco.chains
 SIM_MODELS = $(BACKEND_BUILD)/sim/cells.v
 MACRO_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -105,11 +110,11 @@ gds: final
 			-r $(FLOW_HOME)/util/def2stream.py
 
 # PICTURES
-images: final
-	$(RUN_STAGE) --name image --stamp $(FLOW_STAGES)/8_final_image.hash --log $(FLOW_LOGS)/8_final_image.log \
-		--inputs $(FINAL).odb flow/settings.tcl flow/libraries.tcl flow/route_image.tcl \
+images: round-final
+	$(RUN_STAGE) --name image --stamp $(BACKEND_BUILD)/8_final_image.hash --log $(BACKEND_BUILD)/8_final_image.log \
+		--inputs $(BASE_FINAL).odb flow/settings.tcl flow/libraries.tcl flow/route_image.tcl \
 		--outputs $(BACKEND_BUILD)/8_final.png --env FLOW_HOME \
-		-- env QT_QPA_PLATFORM=offscreen SBR_IMAGE_DB=$(FINAL).odb SBR_IMAGE=$(BACKEND_BUILD)/8_final.png \
+		-- env QT_QPA_PLATFORM=offscreen SBR_IMAGE_DB=$(BASE_FINAL).odb SBR_IMAGE=$(BACKEND_BUILD)/8_final.png \
 			timeout 1800 openroad -gui -no_init flow/route_image.tcl
 
 # OWN CHECKS
@@ -120,18 +125,18 @@ $(SIM_MODELS): scripts/sim_models.tcl
 LATENCY_REPORT ?= build/signoff/backend-bench/report.json
 
 scan-shift-check: $(SIM_MODELS)
-	scripts/scan_shift_check.sh $(FINAL).v $(FLOW_STAGES)/5_stitch.chains $(BACKEND_BUILD)/scan_shift.log
+	scripts/scan_shift_check.sh $(BASE_FINAL).v $(BASE_CHAINS) $(BACKEND_BUILD)/scan_shift.log
 
 x-check: $(SIM_MODELS)
-	scripts/x_check.sh $(FINAL).v $(BACKEND_BUILD)/x_check.log
+	scripts/x_check.sh $(BASE_FINAL).v $(BACKEND_BUILD)/x_check.log
 
 vt-share:
-	tclsh scripts/vt_share.tcl $(FINAL).v
+	tclsh scripts/vt_share.tcl $(BASE_FINAL).v
 
 clock-report:
 	mkdir -p $(BACKEND_BUILD)
 	for corner in SS FF; do \
-		env SBR_CORNER=$$corner SBR_CHECK_DB=$(FINAL).odb $(BACKEND_OPENROAD) scripts/clock_report.tcl \
+		env SBR_CORNER=$$corner SBR_CHECK_DB=$(BASE_FINAL).odb $(BACKEND_OPENROAD) scripts/clock_report.tcl \
 			> $(BACKEND_BUILD)/clock_report_$$corner.log 2>&1; \
 		grep -E '^(group|free|gated|macros|earliest|latest|PASS|FAIL)' $(BACKEND_BUILD)/clock_report_$$corner.log; \
 		grep -q '^PASS clock_report' $(BACKEND_BUILD)/clock_report_$$corner.log || exit 1; \

@@ -26,6 +26,55 @@ if {$routed} {
     utl::info FLW 801 [format "start: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# MISSES OF THE START
+# The nets of the worst path to each endpoint that misses on the start's extraction, with scan enable
+# free for hold, are freed for the repair beside the patch's, so that the round also closes what its
+# start left open. The clock network stays held.
+proc find_named {kind name} {
+    set found [$::block find$kind $name]
+    if {$found eq "NULL"} {
+        set found [$::block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    return $found
+}
+
+proc miss_path_nets {path_ends} {
+    set nets {}
+    foreach path_end $path_ends {
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            set slash [string last / $name]
+            if {$slash < 0} {
+                set term [find_named BTerm $name]
+            } else {
+                set inst [find_named Inst [string range $name 0 [expr {$slash - 1}]]]
+                set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+            }
+            if {$term eq "NULL"} {
+                utl::error FLW 848 "pin $name of a missing path is not in the database"
+            }
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+set miss_nets {}
+if {$routed} {
+    unset_case_analysis [get_ports scan_en]
+    set hold_misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set hold_count [llength $hold_misses]
+    set miss_nets [miss_path_nets $hold_misses]
+    set_case_analysis 0 [get_ports scan_en]
+    set setup_misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set setup_count [llength $setup_misses]
+    set miss_nets [lsort -unique [concat $miss_nets [miss_path_nets $setup_misses]]]
+    utl::info FLW 845 "start: $hold_count hold and $setup_count setup endpoints miss, [llength $miss_nets] nets on their paths"
+}
+
 # CELLS AND NETS AS STARTED
 proc net_pins {net} {
     set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
@@ -417,6 +466,12 @@ close $handle
 # start that the repair resizes counts as resized. A repair that stops is reported and the patch goes on
 # as far as it got: the route and sign-off judge its timing.
 set free_nets {}
+foreach name $miss_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set free_nets $net 1
+    }
+}
 foreach inst $new_cells {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -459,12 +514,76 @@ set before_repair {}
 foreach inst [$block getInsts] {
     dict set before_repair $inst [[$inst getMaster] getName]
 }
+
+# BUFFER CHAINS
+# The setup repair can string single-load buffers in series as a delay line: on ECO 1 it placed ten
+# BUFx6f within 5 um on the partial flag's path (176 ps), which then set the worst path of the routed
+# revision (run eco1-n). Every run of three or more of the repair's own buffers, each driving only the
+# next, is removed, and the slew repair runs again on the nets that they leave.
+proc remove_buffer_chains {before} {
+    set block [ord::get_db_block]
+    set added {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before $inst] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            dict set added $inst 1
+        }
+    }
+    set next {}
+    set fed {}
+    foreach inst [dict keys $added] {
+        set loads {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [dict exists $added [lindex $loads 0]]} {
+            dict set next $inst [lindex $loads 0]
+            dict set fed [lindex $loads 0] 1
+        }
+    }
+    set names {}
+    set chains 0
+    foreach inst [dict keys $next] {
+        if {[dict exists $fed $inst]} continue
+        set chain [list $inst]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        if {[llength $chain] >= 3} {
+            incr chains
+            foreach member $chain {
+                lappend names [$member getName]
+            }
+        }
+    }
+    utl::info FLW 844 "[llength $names] repair buffers in $chains chains of three or more removed"
+    # An empty list would make remove_buffers strip every buffer, the clock tree's too.
+    if {[llength $names]} {
+        remove_buffers {*}$names
+        repair_design -slew_margin 10 -cap_margin 10
+    }
+}
+
+# The start's hold misses are repaired on its extraction, since the estimates of the clock nets lose the
+# late capture clocks that make them.
+if {[llength $miss_nets]} {
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10} message]} {
+        utl::warn FLW 846 "the hold repair of the start's misses stopped: $message"
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    utl::info FLW 847 [format "start's misses repaired on its extraction: setup %.1f ps, hold %.1f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
 estimate_parasitics -placement
 patch_state "patch placed"
 utl::info FLW 841 "[dict size $free] cells and [dict size $free_nets] nets free for the repair, [llength $held_cells] cells and [llength $held_nets] nets held"
 foreach {label command} {
     slew {repair_design -slew_margin 10 -cap_margin 10}
     setup {repair_timing -setup -skip_gate_cloning -skip_pin_swap -max_passes 20}
+    chains {remove_buffer_chains $before_repair}
     hold {repair_timing -hold -hold_margin 8 -max_buffer_percent 10}
 } {
     if {$label eq "hold"} {
@@ -474,6 +593,9 @@ foreach {label command} {
         utl::warn FLW 843 "the patch's $label repair stopped: $message"
     }
     set_case_analysis 0 [get_ports scan_en]
+    if {$label in {setup chains}} {
+        patch_state "after the $label step"
+    }
 }
 patch_state "patch repaired"
 foreach inst $held_cells {

@@ -10,9 +10,9 @@ export SBR_HANDOFF_THREADS = $(HANDOFF_THREADS)
 
 # REVISIONS
 # Final database, GDS and scan chains of each revision. The ECO revisions are built by their own rules.
-HANDOFF_BASE_ODB ?= $(FINAL).odb
-HANDOFF_BASE_GDS ?= $(FINAL).gds
-HANDOFF_BASE_CHAINS ?= $(FLOW_STAGES)/5_stitch.chains
+HANDOFF_BASE_ODB ?= $(BASE_FINAL).odb
+HANDOFF_BASE_GDS ?= $(BASE_FINAL).gds
+HANDOFF_BASE_CHAINS ?= $(BASE_CHAINS)
 HANDOFF_ECO1_ODB ?= build/eco1/flow/stages/8_final.odb
 HANDOFF_ECO1_GDS ?= build/eco1/flow/stages/8_final.gds
 HANDOFF_ECO1_CHAINS ?= build/eco1/flow/stages/8_eco.chains

@@ -1,0 +1,1 @@
+u_ingress.held_q
