@@ -41,7 +41,7 @@ signoff: round-gds
 # The function checks run beside synthesis and placement. The placement keeps its FLOW_THREADS
 # (8), and the function part takes CI_FUNCTION_JOBS, so the two stay within the 15 cores. Each part
 # is a make of its own with -k, and its output is printed as one block when it ends.
-CI_FUNCTION_JOBS = 4
+CI_FUNCTION_JOBS = 6
 
 ci:
 	$(MAKE) -k -j 2 --output-sync=recurse ci-function ci-layout

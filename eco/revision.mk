@@ -161,10 +161,11 @@ ECO_VARIANT_JOBS = 3
 # The base's ECO round lays RTL changes made after the base was routed into its final database. Its start
 # is the routed base of the RTL before them, which the flow made at an earlier commit, so the round never
 # rebuilds it: ROUND_START holds its final database, extraction and DEF, its synthesis netlist and its
-# chains. The changed nets are routed alone first, and the block again whole where markers remain.
+# chains. The round is routed whole: the route of its 26 changed nets alone stopped on DRT-1231 at the
+# scan-enable pins of two unchanged flops in the order banks' ports (run round-o).
 ROUND_START ?= build/start/flow
 ROUND_AFTER ?=
-ECO_ROUTE_round = changed whole
+ECO_ROUTE_round = whole
 ECO_ROUTE_eco1 = whole
 ECO_ROUTE_eco2 = whole
 

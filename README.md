@@ -154,6 +154,14 @@ Closed:
   11 cycles (each beat takes 9, and 11 for a read right behind an add); the
   bench case `config-hold-open` puts the old ready back and fails with
   latency 13 (`make bench-cases`).
+- Fill beats behind a split fill keep the full rate without its wait: the
+  head waiting in the split's bubble counts as held at DEC, so the ingress
+  empties the skid behind the split as after a bank hold. The bench run
+  `config` ends with a split fill, seven fill beats on other banks and a
+  `VERSION` read after 0, 1 and 2 idle cycles, each held to 11 cycles (the
+  beat taken in the bubble takes 11, the later fill beats 9, the read 10);
+  the bench case `split-bubble-unheld` puts the old DEC outputs back and
+  fails with latency 12 (`make bench-cases`).
 - ECO 1's partial flag is qualified by the lane's valid bit, so a rollback
   or split no longer leaves the idle lane's registers acting on later
   events, across a reset and from power-up state too. The other lane
@@ -376,7 +384,7 @@ The project needs these installed tools:
 | `make pin-order-check`, `make pin-order-check-fails` | the revisions' abstracts agree pin for pin with the pin table of the integration notes, and two swapped pins fail |
 
 `.ci/run` installs what it uses and runs `make ci`. The function checks (test,
-the revisions' benches, coverage, mutants, bench cases and mutant proofs, at 4 jobs) run beside the
+the revisions' benches, coverage, mutants, bench cases and mutant proofs, at 6 jobs) run beside the
 placement, the early sign-off and the floorplan checks, which keep the flow's
 8 threads. Each part prints its output as one block when it ends, and a
 failure in either fails the target. Build results go to `build/`.
