@@ -9,24 +9,20 @@ arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
 SRAM macros and about 90,000 standard cells.
 
-![Routed layout of run rebuild-n](runs/img/routed.png)
+![Routed layout of run round-o](runs/img/routed.png)
 
-The block is not signed off. The base with the ingress's wait behind
-configuration beats is laid out again (run rebuild-n), and its whole
-sign-off passes 25 checks and leaves three open: slack (setup -8.5 ps at 3
-endpoints, hold -14.0 ps at 4), clocks (clock-pin slew, and port skew at
-one register) and electrical (1,186 slew misses). eco1, with ECO 1's
-partial flag now qualified by the lane's valid bit, is laid out on it (run
-eco1-n) and misses setup by 243 ps. eco2 is not laid out on the present
-patches (see *Status*).
+The block is not signed off. The base is run round-o: the routed base of
+run rebuild-n with an ECO round that lays in the DEC stage's hold of the
+head in a split fill's bubble. Its whole sign-off had not ended when this was written: 19 checks had passed, equivalence with the present RTL, gate simulation, DRC, LVS and IR drop among them, slack and electrical were open, and clocks and nine other checks were still running. eco1 and
+eco2 are not laid out on the present RTL (see *Status*).
 
 ## Revisions
 
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
-| base | the frozen RTL with the ingress's wait behind configuration beats | commit 7c02c2c, and `sbr_ingress.sv` and `sbr.sv` as of commit 34c4cc9 | run rebuild-n, laid out from an empty build, `make gds` |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | run eco1-n, `make eco1` on run rebuild-n (commit 1e46384) |
-| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL: `make eco2` on eco1-n ran its patch stage (run eco2-n), and its whole route was stopped in its first iteration. Run eco2-j (commit fdff826) was laid out on eco1-i |
+| base | the frozen RTL with the ingress's wait behind configuration beats and the split fill's bubble held at DEC | commit 7c02c2c, and `sbr_ingress.sv`, `sbr.sv` and `sbr_issue.sv` as of commit 95e65e8 | run round-o: `make round-gds` on run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` laid out from an empty build at commit 1ac2f56 (copied to `build/start/flow`) |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not laid out on this RTL: `make eco1` on round-o ran its patch stage (run eco1-o) and its whole route was stopped. Run eco1-n (commit 1e46384) is eco1 on rebuild-n, without the split fill's hold |
+| eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL. Run eco2-n (patch stage only) is on eco1-n, and run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
 applies to a copy in `build/`, so the base's sources stay as they are.
@@ -35,18 +31,40 @@ applies to a copy in `build/`, so the base's sources stay as they are.
 
 The RTL was frozen at commit 7c02c2c (see the specification, *RTL freeze*).
 Since then the ingress keeps `ev_ready` low behind a configuration beat
-(commit 34c4cc9), and mode `shift` times `scan_en`; run rebuild-n lays out
-the base with both.
+(commit 34c4cc9), mode `shift` times `scan_en`, and DEC holds the head in a
+split fill's bubble (commit 95e65e8). Run rebuild-n lays out the base with
+the first two, and the ECO round of run round-o lays the third into it.
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, as the whole `signoff run` reads it on the GDS. The SRAM models
 have a typical view only, so every timing figure that involves a macro is an
 estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 
-The present base is laid out by run rebuild-n (record *Base laid out again
-with the configuration wait*), from an empty build with `make gds
+The present base is run round-o (record *ECO round of the base for the
+split fill's bubble*): `make round-gds`, with 14 threads for its route, on
+the final database of run rebuild-n. Its patch stage adds 11 cells (6 for
+the ingress's `held_q`, 5 hold buffers for rebuild-n's own hold misses) and
+removes 1, the ECO check proves the patched netlist against the present RTL,
+and the block is routed again whole. Signed off whole (`signoff run`,
+recorded in `runs/signoff.csv`):
+
+| target | specification | round-o |
+| --- | --- | --- |
+| patch | | 11 cells added, 1 removed, none moved; ECO CHECK passes (17,801 endpoints, 10,314 by proof); 16 chains shift |
+| routing | no marker | 0 markers after the whole route (the route of the 26 changed nets alone stopped on DRT-1231) |
+| final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -2.8 ps (1 endpoint), hold -0.3 ps (1, scan enable free), 1,285 slew misses (rebuild-n: -8.5 ps, -14.0 ps, 1,201) |
+| whole sign-off | SIGNOFF PASS | not finished: 19 passed, slack and electrical open, clocks, macros, routing, sdc, constrained, exceptions, levels, goals, faults and record still running |
+| setup and hold at sign-off | slack >= 0 | setup -2.8 ps at SS (1 endpoint: order bank 7's return data to the level update's issue read register); hold -8.2 ps at SS on 4 endpoints and -1.7 ps at FF on 3, all `ev_data` into the ingress skid; the four shift-path hold misses of rebuild-n are closed |
+| slew and load at sign-off | Liberty and SDC limits | 1,243 slew misses at SS (worst 0.86 ns against 0.32 ns), no load miss |
+| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | not finished (rebuild-n: 227.8 ps on 5,022 pins, port skew 65.5 ps against 55.6 ps) |
+| own checks | | scan shift (16 chains), four-state, SLVT share (8.3%) and latency (9 cycles) pass; the own clock report fails on skew (228.3 ps at SS) and insertion (454.7 ps at SS against 450 ps); the floorplan is rebuild-n's |
+| `scan_en` in mode `shift` | slack >= 0 | hold +2.77 ps at SS and +13.04 ps at FF, setup +6,067 ps at SS (`make handoff-base`, flow SDC) |
+| hand-off views | | built (`make handoff-base`): 20 port paths agree in each of six checks, the model reads at most 43.4 ps better than the block, and the abstract agrees with the pin table |
+
+Its start, run rebuild-n (record *Base laid out again with the
+configuration wait*), was laid out from an empty build with `make gds
 ROUTE_OPEN_TIMING=1` on eight threads, with the flow of run swap-i, and
-signed off whole (`signoff run`, recorded in `runs/signoff.csv`):
+signed off whole:
 
 | target | specification | rebuild-n |
 | --- | --- | --- |
@@ -210,21 +228,21 @@ trial branches that this section and the run records name (`base-k`,
 `tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
 `gr-adjust`) are not in the repository; their records give their changes.
 
-- The present base (run rebuild-n) is signed off whole with three checks
-  open: setup -8.5 ps at SS on 3 endpoints, hold -14.0 ps at FF on 4 (shift
-  paths inside order bank 5's port) and -4.7 ps at SS on 1 (`ev_data` into
-  the ingress skid), 1,186 slew misses, clock-pin slew 227.8 ps, and port
-  skew 65.5 ps against 55.6 ps at one window-gate register, which swap-i
-  passed (record *Base laid out again with the configuration wait*). The
-  rows below that name swap-i are of the layout of the frozen RTL.
-- eco1 is laid out on the present patches and rebuild-n (run eco1-n) and
-  signed off whole: it fails on setup (-243.3 ps), and on mutants and gate
-  simulation, which both stopped on a race in the bench's `start_block`
-  that is now mended; hold, slew, one load, clock-pin slew and port skew
-  stay open. eco2 is not laid out on
-  the present patches: its patch stage on eco1-n ran (run eco2-n), and its
-  whole route was stopped in its first iteration for lack of time, so it is
-  not signed off again. Its rows below are of run eco2-j, on eco1-i.
+- The present base (run round-o) has, in its whole sign-off, slack (setup -2.8 ps at SS on 1 endpoint, hold -8.2 ps at SS on 4 and -1.7 ps at FF on 3, all `ev_data` into the ingress skid) and electrical (1,243 slew misses at SS) open so far; its clocks check had not ended when this was written
+  (record *ECO round of the base for the split fill's bubble*). The own
+  clock report fails on skew (228.3 ps at SS against the team's 60 ps) and,
+  since the round's whole re-route, on insertion (454.7 ps at SS at
+  `u_config.window_base[324]` against 450 ps; rebuild-n 446.5 ps). The rows
+  below that name swap-i are of the layout of the frozen RTL.
+- eco1 and eco2 are not laid out on the present RTL, so neither is signed
+  off again. eco1's patch stage on round-o ran (run eco1-o: 1,137 cells
+  added, proved, chains shift, setup -1.0 ps on placement estimates against
+  eco1-n's -163.0 ps), and its whole route was stopped for lack of time;
+  `make eco1` resumes from its route in the build cache. Runs eco1-n and
+  eco2-n are eco1 and eco2 on rebuild-n, without the split fill's hold, and
+  their rows below are of those runs: eco1-n fails setup (-243.3 ps), and on
+  mutants and gate simulation, which both stopped on a race in the bench's
+  `start_block` that is now mended; eco2-n ran its patch stage only.
 
 - Hold misses by 1.0 ps on the base at one scan path at FF (two RVT hold
   buffers between two registers) and by 0.8 ps at SS on `ev_data` into the
@@ -292,9 +310,10 @@ trial branches that this section and the run records name (`base-k`,
   compare and select cells to the journal match's write data, its capture
   clock arrives 97 ps before the launch clock, and ten single-fanout
   repair buffers in series (176 ps), made by the patch stage's repair, sit
-  on the flag's net (record *ECO revisions on the rebuilt base*). Removing
-  such chains after the repair is the next change to the patch stage; it
-  has not been run. Its hold (3.4 ps), slew and clock-pin slew misses are
+  on the flag's net (record *ECO revisions on the rebuilt base*). The patch
+  stage now removes every run of three or more of its repair's own buffers
+  in series; in eco1-o's patch stage the repair made none and closed the
+  patch on placement estimates, which is not yet known routed. Its hold (3.4 ps), slew and clock-pin slew misses are
   the base's classes after its whole re-route, with one load miss
   (46.2 fF against 46.08 fF).
 - eco2 (run eco2-j, on eco1-i) is routed whole with no marker, and its whole
@@ -370,12 +389,13 @@ The project needs these installed tools:
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
 | `make model` | the Murphi models and their broken copies |
-| `make signoff` | rebuilds to GDS from a clean checkout, then runs the sign-off command and the own checks |
+| `make signoff` | the base's ECO round to GDS, then the sign-off command and the own checks; from a clean checkout it needs the round's start in `build/start/flow` |
 | `make gds ROUTE_OPEN_TIMING=1` | a pass to the GDS that carries open setup, routing violations and a failed ECO route on, so that every later check runs |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
 | `make eco-test` | the benches of eco1 and eco2 (`signoff run` on their configurations, lock, design and bench), then `make eco-four-lanes` |
 | `make eco-four-lanes` | each revision's bench built again with four fill lanes, where the late change's tests of events after a modify and of the first events after power-up must pass |
+| `make round-gds` | the base's ECO round: the present RTL synthesised, its changed endpoints patched into the routed base held in `build/start/flow` (final database, extraction, DEF, synthesis netlist and chains of run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` lays out at commit 1ac2f56) with the start's own timing misses repaired, the block routed again whole, and the final stage; the base's sign-off, own checks, picture and views read its final database in `build/round/flow/stages` |
 | `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole, and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
