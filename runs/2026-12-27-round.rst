@@ -118,3 +118,34 @@ the base's own -1.0 ps, against -163.0 ps in eco1-n, without any chain of
 its own buffers, so the chain removal had nothing to do here. Whether the
 routed revision keeps that is not known: eco1-n read -163.0 ps on estimates
 and -280.9 ps after its whole route.
+
+Sign-off
+--------
+
+The whole ``signoff run`` on round-o's GDS (``-j 10``, recorded in
+``runs/signoff.csv``) gives SIGNOFF OPEN: 25 checks pass, equivalence with
+the present RTL, gate simulation, DRC, LVS, IR drop, mutants and bench among
+them, and slack, clocks and electrical stay open.
+
+.. code-block:: text
+
+   OPEN  slack        31 of 36 items passed
+           fail setup/func/SS: -0.00281 ns, g_order_bank[7].u_bank.u_port.return_data[103]$_DFF_P_/QN to u_level_update.issue_read_b_q[12]$_SDFF_PN0_/D; 1 of 33433 endpoints miss
+           fail hold/func/SS: -0.008243 ns, ev_data[62] to u_ingress.g_entry[0].entry_value_q[62]$_DFF_P_/D; 4 of 33433 endpoints miss
+           fail hold/func/FF: -0.001733 ns, ev_data[47] to u_ingress.g_entry[0].entry_value_q[47]$_DFF_P_/D; 3 of 33433 endpoints miss
+   OPEN  clocks       7 of 10 items passed
+           fail port_skew/func/SS/core_clk: 0.070232 ns (at most 0.05555), u_config.window_base[29]$_DFF_P_/CLK
+           fail slew/func/TT: 227.88 ps (at most 60), u_config.window_base[468]$_DFF_P_/CLK; 4944 of 15331 pins over
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 1243 pins over; worst _133458_/B 0.855 ns (at most 0.32)
+   SIGNOFF OPEN sbr (not signed off): 25 passed; open: slack, clocks, electrical
+
+The four shift-path hold misses of rebuild-n are closed. The hold misses
+left are on ``ev_data`` into the skid entries at the west edge, which the
+patch stage's own reading did not show, since it freed only what missed on
+the start. Own checks: scan shift (16 chains), four-state, SLVT share
+(8.3%) and latency (9 cycles) pass; the own clock report fails on skew
+(228.3 ps at SS) and on insertion (454.7 ps at SS at
+``u_config.window_base[324]`` against 450 ps; rebuild-n 446.5 ps), the
+whole re-route having lengthened that gate's leaf. The floorplan check was
+not run again: the round moves no cell.

@@ -670,13 +670,13 @@ named in the last column.
      - 68,973
      - 2026-12-27-eco-rebuilt.rst
    * - round-o (base: rebuild-n with the ECO round of the split fill's bubble, routed whole)
-     - whole sign-off (not finished at this writing: 19 passed; open: slack, electrical)
+     - whole sign-off (open: slack, clocks, electrical; 25 passed)
      - 11 added and 1 removed by the patch
      - -8.5 (start), -1.0 (patch on estimates), -103.8 (routed), -2.8 (final, after the swap, 1 endpoint), -2.8 (sign-off)
      - -0.003 (sign-off)
      - -14.0 (start), +0.4 (start's misses repaired on its extraction), -0.3 (final), -8.2 at SS (4 endpoints) and -1.7 at FF (3), ``ev_data`` into the skid, (sign-off)
      - 0
-     - the route of the 26 changed nets alone stopped on DRT-1231; 0 router markers after eight iterations of the whole route; 1,285 slew misses after the swap; sign-off: 1,243 slew misses at SS; DRC and LVS pass; clocks not finished
+     - the route of the 26 changed nets alone stopped on DRT-1231; 0 router markers after eight iterations of the whole route; 1,285 slew misses after the swap; sign-off: 1,243 slew misses at SS, clock-pin slew 227.9 ps on 4,944 pins, port skew 70.2 ps against 55.6 ps; DRC and LVS pass
      - 68,973
      - 2026-12-27-round.rst
    * - eco1-o (ECO 1 on round-o)

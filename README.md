@@ -13,7 +13,9 @@ SRAM macros and about 90,000 standard cells.
 
 The block is not signed off. The base is run round-o: the routed base of
 run rebuild-n with an ECO round that lays in the DEC stage's hold of the
-head in a split fill's bubble. Its whole sign-off had not ended when this was written: 19 checks had passed, equivalence with the present RTL, gate simulation, DRC, LVS and IR drop among them, slack and electrical were open, and clocks and nine other checks were still running. eco1 and
+head in a split fill's bubble. Its whole sign-off passes 25 checks (equivalence with the present RTL, gate
+simulation, DRC, LVS and IR drop among them) and leaves slack, clocks and
+electrical open. eco1 and
 eco2 are not laid out on the present RTL (see *Status*).
 
 ## Revisions
@@ -53,10 +55,10 @@ recorded in `runs/signoff.csv`):
 | patch | | 11 cells added, 1 removed, none moved; ECO CHECK passes (17,801 endpoints, 10,314 by proof); 16 chains shift |
 | routing | no marker | 0 markers after the whole route (the route of the 26 changed nets alone stopped on DRT-1231) |
 | final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -2.8 ps (1 endpoint), hold -0.3 ps (1, scan enable free), 1,285 slew misses (rebuild-n: -8.5 ps, -14.0 ps, 1,201) |
-| whole sign-off | SIGNOFF PASS | not finished: 19 passed, slack and electrical open, clocks, macros, routing, sdc, constrained, exceptions, levels, goals, faults and record still running |
+| whole sign-off | SIGNOFF PASS | open: slack, clocks, electrical; 25 passed, DRC, LVS, equivalence, IR drop and gate simulation among them |
 | setup and hold at sign-off | slack >= 0 | setup -2.8 ps at SS (1 endpoint: order bank 7's return data to the level update's issue read register); hold -8.2 ps at SS on 4 endpoints and -1.7 ps at FF on 3, all `ev_data` into the ingress skid; the four shift-path hold misses of rebuild-n are closed |
 | slew and load at sign-off | Liberty and SDC limits | 1,243 slew misses at SS (worst 0.86 ns against 0.32 ns), no load miss |
-| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | not finished (rebuild-n: 227.8 ps on 5,022 pins, port skew 65.5 ps against 55.6 ps) |
+| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | 227.9 ps on 4,944 of 15,331 register clock pins; port skew 70.2 ps against 55.6 ps at `u_config.window_base[29]` (rebuild-n: 227.8 ps, 65.5 ps) |
 | own checks | | scan shift (16 chains), four-state, SLVT share (8.3%) and latency (9 cycles) pass; the own clock report fails on skew (228.3 ps at SS) and insertion (454.7 ps at SS against 450 ps); the floorplan is rebuild-n's |
 | `scan_en` in mode `shift` | slack >= 0 | hold +2.77 ps at SS and +13.04 ps at FF, setup +6,067 ps at SS (`make handoff-base`, flow SDC) |
 | hand-off views | | built (`make handoff-base`): 20 port paths agree in each of six checks, the model reads at most 43.4 ps better than the block, and the abstract agrees with the pin table |
@@ -228,7 +230,7 @@ trial branches that this section and the run records name (`base-k`,
 `tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
 `gr-adjust`) are not in the repository; their records give their changes.
 
-- The present base (run round-o) has, in its whole sign-off, slack (setup -2.8 ps at SS on 1 endpoint, hold -8.2 ps at SS on 4 and -1.7 ps at FF on 3, all `ev_data` into the ingress skid) and electrical (1,243 slew misses at SS) open so far; its clocks check had not ended when this was written
+- The present base (run round-o) is signed off whole with slack (setup -2.8 ps at SS on 1 endpoint, hold -8.2 ps at SS on 4 and -1.7 ps at FF on 3, all `ev_data` into the ingress skid) and electrical (1,243 slew misses at SS) open, and clocks (clock-pin slew 227.9 ps, port skew 70.2 ps against 55.6 ps at `u_config.window_base[29]`)
   (record *ECO round of the base for the split fill's bubble*). The own
   clock report fails on skew (228.3 ps at SS against the team's 60 ps) and,
   since the round's whole re-route, on insertion (454.7 ps at SS at
