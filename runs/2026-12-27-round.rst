@@ -93,10 +93,13 @@ eco1 on round-o: patch stage
 ----------------------------
 
 Run eco1-o is ``make eco1-gds`` on round-o's final database, with the patch
-stage's chain removal and its repair of the start's misses. Only its patch
-stage ran; its whole route was stopped in its first minutes to leave the
-cores to round-o's sign-off, since the route (about 106 minutes) and final
-stage could not end within the session.
+stage's chain removal and its repair of the start's misses. Its first whole
+route was stopped in its first minutes to leave the cores to round-o's
+sign-off; the route was started again later with 12 threads and ended with
+no marker (50,290, 11,382, 9,228, then down to 0), and the final stage reads
+setup -110.8 ps and hold -8.0 ps before its threshold swap (eco1-n:
+-280.9 ps and -3.5 ps). The final stage had not ended when this was
+written, so eco1-o has no final database, sign-off or views here.
 
 .. code-block:: text
 

@@ -680,12 +680,12 @@ named in the last column.
      - 68,973
      - 2026-12-27-round.rst
    * - eco1-o (ECO 1 on round-o)
-     - patch stage; whole route stopped
+     - whole route; final stage not ended
      - 1,137 added
-     - -1.0 (patch on estimates)
+     - -1.0 (patch on estimates), -110.8 (routed, before the swap)
      - not run
-     - +0.9 (patch on estimates)
+     - +0.9 (patch on estimates), -8.0 (routed)
      - not run
-     - not routed
+     - 0 router markers after the whole route
      - 68,973
      - 2026-12-27-round.rst

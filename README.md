@@ -23,7 +23,7 @@ eco2 are not laid out on the present RTL (see *Status*).
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
 | base | the frozen RTL with the ingress's wait behind configuration beats and the split fill's bubble held at DEC | commit 7c02c2c, and `sbr_ingress.sv`, `sbr.sv` and `sbr_issue.sv` as of commit 95e65e8 | run round-o: `make round-gds` on run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` laid out from an empty build at commit 1ac2f56 (copied to `build/start/flow`) |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not laid out on this RTL: `make eco1` on round-o ran its patch stage (run eco1-o) and its whole route was stopped. Run eco1-n (commit 1e46384) is eco1 on rebuild-n, without the split fill's hold |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not finished on this RTL: `make eco1` on round-o (run eco1-o) ran its patch stage and whole route, not its final stage. Run eco1-n (commit 1e46384) is eco1 on rebuild-n, without the split fill's hold |
 | eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL. Run eco2-n (patch stage only) is on eco1-n, and run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
@@ -239,8 +239,10 @@ trial branches that this section and the run records name (`base-k`,
 - eco1 and eco2 are not laid out on the present RTL, so neither is signed
   off again. eco1's patch stage on round-o ran (run eco1-o: 1,137 cells
   added, proved, chains shift, setup -1.0 ps on placement estimates against
-  eco1-n's -163.0 ps), and its whole route was stopped for lack of time;
-  `make eco1` resumes from its route in the build cache. Runs eco1-n and
+  eco1-n's -163.0 ps) and its whole route ended with no marker (setup
+  -110.8 ps and hold -8.0 ps routed, before the threshold swap; eco1-n
+  -280.9 ps), but its final stage had not ended when this was written, so
+  it has no sign-off or views; `make eco1` resumes from the build cache. Runs eco1-n and
   eco2-n are eco1 and eco2 on rebuild-n, without the split fill's hold, and
   their rows below are of those runs: eco1-n fails setup (-243.3 ps), and on
   mutants and gate simulation, which both stopped on a race in the bench's
