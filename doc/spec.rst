@@ -206,8 +206,8 @@ middle of the block too late for the west edge, and the third skid entry
 takes the one beat that can arrive in a freeze cycle. Every register that the
 freeze holds is formed for both of its values, and the freeze selects last. The
 ingress does the same for the accept from the pins. After any hold at DEC or
-ORET, the bubble of a split fill included, the ingress takes no new beat until
-the skid is empty. Beats taken apart
+ORET, the bubble of a split fill and a pacing cycle included, the ingress
+takes no new beat until the skid is empty. Beats taken apart
 would otherwise issue back to back behind the held one, meet holds of their
 own and keep a backlog.
 

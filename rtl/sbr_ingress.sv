@@ -13,7 +13,7 @@ module sbr_ingress
   input  logic         freeze,
   input  logic         head_pop_early,   // the head leaves the skid unless the ORET freeze holds it
   input  logic         head_offer,       // DEC offers the head, which the freeze holds
-  input  logic         head_blocked,     // DEC holds the head for a bank or a split's bubble
+  input  logic         head_blocked,     // DEC holds the head for a bank, a split's bubble or pacing
   input  logic         config_ahead,     // a configuration beat is at DEC, REQ or MEM
   input  logic         config_last,      // a configuration beat is at ORET
   input  logic         insert_early,     // a TIMEOUT beat enters DEC unless the freeze holds it

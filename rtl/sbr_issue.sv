@@ -20,7 +20,7 @@ module sbr_issue
   input  logic [31:0]  head_second_key,
   output logic         head_pop_early,   // the head leaves unless the ORET freeze holds it
   output logic         head_offer,       // the head is offered or held, and the freeze holds it
-  output logic         head_blocked,     // the head waits for a bank or the split's bubble
+  output logic         head_blocked,     // the head waits for a bank, the split's bubble or pacing
   input  logic         insert_credit,
   input  logic         timeout_valid,
   input  logic [1:0]   timeout_bank,
@@ -163,10 +163,12 @@ module sbr_issue
                       && !collides(beat_slot.access0, beat_slot.access1, slot_q)
                       && !(op == OP_CONFIG && (slot_q.valid || req_busy));
 
-  // The head waiting in a split fill's bubble counts as held, so the ingress
-  // empties the skid behind the split as it does after a bank hold.
-  assign head_offer = open && !insert_early && head_valid && !pace_q;
-  assign head_blocked = head_offer && (phase_q == PHASE_BUBBLE || collides(beat_slot.access0, beat_slot.access1, slot_q));
+  // The head waiting in a split fill's bubble or in a pacing cycle counts as
+  // held, so the ingress empties the skid behind it as it does after a bank
+  // hold.
+  assign head_offer = open && !insert_early && head_valid;
+  assign head_blocked = head_offer && (pace_q || phase_q == PHASE_BUBBLE
+                                       || collides(beat_slot.access0, beat_slot.access1, slot_q));
   assign timeout_early = insert_early;
   assign head_pop_early = beat_early && beat_final;
 

@@ -89,7 +89,7 @@ module sbr_tb;
   int         valid_drop_pct;
   bit         strict_timeouts;
   bit         strict_latency;                      // every beat held to the latency bound, configuration beats too
-  bit         strict_split;                        // a split fill beat's own hold is let through the strict check
+  bit         strict_split;                        // an event's own hold (split fill, two levels in one bank) passes the strict check
   string      strict_case;                         // names the strict case in its failure messages
   bit         workload;
   bit         sweep_excuse;                        // journal banks busy in every cycle
@@ -1466,6 +1466,7 @@ module sbr_tb;
 
     config_hold_latency();
     split_fill_latency();
+    pacing_freeze_latency();
   endtask
 
   // LATENCY BESIDE CONFIGURATION BEATS
@@ -1570,6 +1571,62 @@ module sbr_tb;
         stim.put(fill_beat(stim.noise(), others[index], 1, 0, 0, 0, 0), ST_APPLIED);
       stim.put(fill_beat(stim.noise(), first, 1, 0, 0, 0, 0), ST_APPLIED);
       void'(stim.send(config_beat(stim.noise(), REG_VERSION, 0, stim.rand32()), gap, 0, ST_CFG_READ));
+      drain();
+    end
+    strict_latency = 0;
+    strict_split = 0;
+  endtask
+
+  // LATENCY AFTER A FREEZE IN A PACING CYCLE
+  // Fill beats of orders in order banks 4, 6, 5 and 7, below the window of instrument 9, run at the full
+  // fill rate. Between them a modify moves order M of instrument 8 from tick 0 to tick 16, two rows of
+  // level bank 0, so its late level freezes IN to ORET while it is at LCHK, in DEC's pacing cycle after a
+  // fill beat when the next fill beat follows the one behind M after 2 idle cycles. After 17 more fill
+  // beats come an add below the window and a VERSION read. No two beats in a row share an order,
+  // journal or level bank, M's late level is its own contention, and every beat, the read included,
+  // must meet the latency bound. The group runs with 0 to 3 idle cycles after the fill beat behind M.
+  task automatic pacing_freeze_latency();
+    int banks [4] = '{4, 6, 5, 7};
+    bit [31:0] resting [4];
+    bit [31:0] mover;
+    int next;
+    ready_mode = 0;
+    apply_reset(RESET_MIN);
+    wait_ready();
+    stim.write_register(REG_WINDOW + 8, 32'h0001_03E8, ST_CFG_WRITE);
+    stim.write_register(REG_WINDOW + 9, 32'h0001_4E20, ST_CFG_WRITE);
+    stim.write_register(REG_TIMEOUT, 0, ST_CFG_WRITE);
+
+    // resting orders
+    foreach (resting[index]) begin
+      resting[index] = id_at(banks[index], 150, 21'(970 + index));
+      stim.put(add_beat(stim.noise(), resting[index], 9, 0, 100, 1000000), ST_OUT_OF_WINDOW);
+    end
+    drain();
+    strict_latency = 1;
+    strict_split = 1;
+    strict_case = "after a freeze in a pacing cycle";
+
+    for (int gap = 0; gap < 4; gap++) begin
+      mover = id_at(0, 150 + gap, 21'(980 + gap));
+      stim.put(add_beat(stim.noise(), mover, 8, 0, 1000, 500), ST_APPLIED);
+      drain();
+      next = 0;
+      for (int beat = 0; beat < 3; beat++) begin
+        stim.put(fill_beat(stim.noise(), resting[next % 4], 1, 0, 0, 0, 0), ST_APPLIED);
+        next++;
+      end
+      stim.put(modify_beat(stim.noise(), mover, 500, 1016), ST_APPLIED);
+      stim.put(fill_beat(stim.noise(), resting[next % 4], 1, 0, 0, 0, 0), ST_APPLIED);
+      next++;
+      void'(stim.send(fill_beat(stim.noise(), resting[next % 4], 1, 0, 0, 0, 0), gap, 0, ST_APPLIED));
+      next++;
+      for (int beat = 1; beat < 17; beat++) begin
+        stim.put(fill_beat(stim.noise(), resting[next % 4], 1, 0, 0, 0, 0), ST_APPLIED);
+        next++;
+      end
+      stim.put(add_beat(stim.noise(), id_at(6, 160 + gap, 21'(990 + gap)), 9, 0, 100, 5), ST_OUT_OF_WINDOW);
+      stim.put(config_beat(stim.noise(), REG_VERSION, 0, stim.rand32()), ST_CFG_READ);
       drain();
     end
     strict_latency = 0;
