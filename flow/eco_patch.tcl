@@ -14,15 +14,20 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
-read_constraints constraints/sbr_func.sdc
 file mkdir $stage_dir $report_dir
 
 # PARASITICS OF THE START
-# The previous revision's extracted wires, read per corner as sign-off reads them.
+# The previous revision's extracted wires, read per corner as sign-off reads them. The constraints are
+# read after them, so that the port budgets take their reference clock pin as sign-off takes it: read
+# on wires without parasitics, the reference moved and the start's hold misses from ev_data into the
+# ingress skid read as met.
 if {$routed} {
     foreach corner {slow fast} {
         read_spef -corner $corner $start.spef
     }
+}
+read_constraints constraints/sbr_func.sdc
+if {$routed} {
     utl::info FLW 801 [format "start: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 

@@ -8,16 +8,18 @@ read_db $stage_dir/8_route.odb
 set block [ord::get_db_block]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
-read_constraints constraints/sbr_func.sdc
 set_dont_use $dont_use_cells
 file mkdir $report_dir
 
 # EXTRACTED PARASITICS
 # The repair reads the routed wires, since hold and slew were repaired before detailed routing on
-# estimates that missed the routed tree by 150 ps. They were extracted in a session of their own.
+# estimates that missed the routed tree by 150 ps. They were extracted in a session of their own. The
+# constraints are read after them, so that the port budgets take their reference clock pin as sign-off
+# takes it.
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_eco_in.spef
 }
+read_constraints constraints/sbr_func.sdc
 
 proc report_state {label} {
     set setup [sta::worst_slack -max]

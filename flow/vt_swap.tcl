@@ -19,10 +19,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source flow/wire_rc.tcl
 set ::clock_tree_built 1
-read_constraints constraints/sbr_func.sdc
+# The constraints are read on the extracted wires, so that the port budgets take their reference clock
+# pin as sign-off takes it.
 foreach corner {slow fast} {
     read_spef -corner $corner $stage_dir/8_final.spef
 }
+read_constraints constraints/sbr_func.sdc
 set setup_margin 5.0                    ;# ps
 set setup_passes 20
 set hold_rounds 4
