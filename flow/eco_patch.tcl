@@ -34,7 +34,9 @@ if {$routed} {
 # MISSES OF THE START
 # The nets of the worst path to each endpoint that misses on the start's extraction, with scan enable
 # free for hold, are freed for the repair beside the patch's, so that the round also closes what its
-# start left open. The clock network stays held.
+# start left open. The clock network stays held. For hold, a path within the repair's hold margin
+# counts as a miss: a new route moves such paths by a few ps (round-o: the hold from ev_data into the
+# ingress skid went from -4.3 ps on rebuild-n's extraction to -8.2 ps at sign-off).
 proc find_named {kind name} {
     set found [$::block find$kind $name]
     if {$found eq "NULL"} {
@@ -67,17 +69,18 @@ proc miss_path_nets {path_ends} {
     return [dict keys $nets]
 }
 
+set hold_margin 8                       ;# ps
 set miss_nets {}
 if {$routed} {
     unset_case_analysis [get_ports scan_en]
-    set hold_misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set hold_misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1]
     set hold_count [llength $hold_misses]
     set miss_nets [miss_path_nets $hold_misses]
     set_case_analysis 0 [get_ports scan_en]
     set setup_misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
     set setup_count [llength $setup_misses]
     set miss_nets [lsort -unique [concat $miss_nets [miss_path_nets $setup_misses]]]
-    utl::info FLW 845 "start: $hold_count hold and $setup_count setup endpoints miss, [llength $miss_nets] nets on their paths"
+    utl::info FLW 845 "start: $hold_count hold endpoints within $hold_margin ps and $setup_count setup endpoints miss, [llength $miss_nets] nets on their paths"
 }
 
 # CELLS AND NETS AS STARTED
@@ -574,7 +577,7 @@ proc remove_buffer_chains {before} {
 # late capture clocks that make them.
 if {[llength $miss_nets]} {
     unset_case_analysis [get_ports scan_en]
-    if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 10} message]} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
         utl::warn FLW 846 "the hold repair of the start's misses stopped: $message"
     }
     set_case_analysis 0 [get_ports scan_en]
@@ -589,7 +592,7 @@ foreach {label command} {
     slew {repair_design -slew_margin 10 -cap_margin 10}
     setup {repair_timing -setup -skip_gate_cloning -skip_pin_swap -max_passes 20}
     chains {remove_buffer_chains $before_repair}
-    hold {repair_timing -hold -hold_margin 8 -max_buffer_percent 10}
+    hold {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10}
 } {
     if {$label eq "hold"} {
         unset_case_analysis [get_ports scan_en]
