@@ -597,8 +597,20 @@ foreach {label command} {
     if {$label eq "hold"} {
         unset_case_analysis [get_ports scan_en]
     }
+    # On ECO 1 over round-p the setup repair stopped in its first iteration on GRT-0703 (no route segment at
+    # a pin) in the incremental global route (run eco1-p). The global route is then brought up to date and
+    # started again, and the step runs once more.
     if {[catch $command message]} {
         utl::warn FLW 843 "the patch's $label repair stopped: $message"
+        if {$routed && [string match *GRT-0703* $message]} {
+            global_route -end_incremental -allow_congestion
+            global_route -start_incremental
+            if {[catch $command message]} {
+                utl::warn FLW 843 "the patch's $label repair stopped again: $message"
+            } else {
+                utl::info FLW 856 "the patch's $label repair ran again after the global route was brought up to date"
+            }
+        }
     }
     set_case_analysis 0 [get_ports scan_en]
     if {$label in {setup chains}} {
