@@ -680,12 +680,32 @@ named in the last column.
      - 68,973
      - 2026-12-27-round.rst
    * - eco1-o (ECO 1 on round-o)
-     - whole route; final stage not ended
+     - final stage and GDS; not signed off (its base RTL lacks the pacing cycle's hold)
      - 1,137 added
-     - -1.0 (patch on estimates), -110.8 (routed, before the swap)
-     - not run
-     - +0.9 (patch on estimates), -8.0 (routed)
+     - -1.0 (patch on estimates), -110.8 (routed, before the swap), -89.1 (after the swap, 116 endpoints)
+     - -6.14 (after the swap)
+     - +0.9 (patch on estimates), -8.0 (routed and after the swap)
      - not run
      - 0 router markers after the whole route
      - 68,973
-     - 2026-12-27-round.rst
+     - 2026-12-27-pacing.rst
+   * - round-p (base: rebuild-n with the ECO round of the split fill's bubble and the pacing cycle's hold, routed whole)
+     - whole sign-off (open: slack, clocks, electrical; 25 passed)
+     - 152 added (70 patch, 82 repair), 1 removed, 3 resized by the patch
+     - -8.5 (start), +3.7 (patch on estimates), -103.9 (routed), -19.5 (final, after the swap, 9 endpoints), -19.5 (sign-off)
+     - -0.064 (sign-off)
+     - -14.0 (start), +8.0 (start's paths within 8 ps repaired on its extraction), -4.0 (final), -4.0 at SS (1 shift path) and -1.0 at FF (1, ``ev_data[97]`` into the skid) (sign-off)
+     - 0
+     - 0 router markers after eight iterations of the whole route; 1,299 slew misses after the swap; sign-off: 1,286 slew misses at SS, clock-pin slew 238.3 ps on 4,931 pins, port skew 73.1 ps at SS and 55.9 ps at TT against 55.6 ps; DRC and LVS pass
+     - 68,973
+     - 2026-12-27-pacing.rst
+   * - eco1-p (ECO 1 on round-p)
+     - patch stage; whole route running at the last landing
+     - 1,230 added, 65 resized
+     - -1,075.8 (patch placed), -125.5 (patch on estimates, after two global-route errors in its repair)
+     - not run
+     - +0.9 (patch on estimates)
+     - not run
+     - not run
+     - 68,973
+     - 2026-12-27-pacing.rst
