@@ -182,8 +182,8 @@ eco1 on round-p: patch stage
 Run eco1-p is ``make eco1-gds`` on round-p's final database, 14 threads.
 Its first patch stage stopped the setup repair in its first iteration on
 GRT-0703 (no route segment at a pin) in the incremental global route, and
-went on with -211.9 ps on placement estimates; it was stopped before its
-route. The patch stage now ends and starts the incremental global route
+went on with -211.9 ps on placement estimates; it was stopped as its
+route began. The patch stage now ends and starts the incremental global route
 again on that error and runs the step once more (commit c437829). In the
 second run the setup repair stopped on the same error, ran again from
 -210.2 ps and ended at -137.8 ps, and the chain step then stopped on

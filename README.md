@@ -9,21 +9,22 @@ arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
 SRAM macros and about 90,000 standard cells.
 
-![Routed layout of run round-o](runs/img/routed.png)
+![Routed layout of run round-p](runs/img/routed.png)
 
-The block is not signed off. The base is run round-o: the routed base of
+The block is not signed off. The base is run round-p: the routed base of
 run rebuild-n with an ECO round that lays in the DEC stage's hold of the
-head in a split fill's bubble. Its whole sign-off passes 25 checks (equivalence with the present RTL, gate
+head in a split fill's bubble and in a fill pacing cycle. Its whole
+sign-off passes 25 checks (equivalence with the present RTL, gate
 simulation, DRC, LVS and IR drop among them) and leaves slack, clocks and
-electrical open. eco1 and
-eco2 are not laid out on the present RTL (see *Status*).
+electrical open. eco1 and eco2 are not laid out on the present RTL (see
+*Status*).
 
 ## Revisions
 
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
-| base | the frozen RTL with the ingress's wait behind configuration beats and the split fill's bubble held at DEC | commit 7c02c2c, and `sbr_ingress.sv`, `sbr.sv` and `sbr_issue.sv` as of commit 95e65e8 | run round-o: `make round-gds` on run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` laid out from an empty build at commit 1ac2f56 (copied to `build/start/flow`) |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not finished on this RTL: `make eco1` on round-o (run eco1-o) ran its patch stage and whole route, not its final stage. Run eco1-n (commit 1e46384) is eco1 on rebuild-n, without the split fill's hold |
+| base | the frozen RTL with the ingress's wait behind configuration beats and the head held at DEC in a split fill's bubble and in a pacing cycle | commit 7c02c2c, and `sbr_ingress.sv`, `sbr.sv` and `sbr_issue.sv` as of commit 6c5af81 | run round-p: `make round-gds` on run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` laid out from an empty build at commit 1ac2f56 (copied to `build/start/flow`); patch script as of commit 8098fca |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not finished on this RTL: `make eco1` on round-p (run eco1-p) ran its patch stage, whose setup repair stopped on global-route errors. Run eco1-o (commit 800c518) is eco1 on round-o, without the pacing cycle's hold, and run eco1-n (commit 1e46384) eco1 on rebuild-n |
 | eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL. Run eco2-n (patch stage only) is on eco1-n, and run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
@@ -34,34 +35,41 @@ applies to a copy in `build/`, so the base's sources stay as they are.
 The RTL was frozen at commit 7c02c2c (see the specification, *RTL freeze*).
 Since then the ingress keeps `ev_ready` low behind a configuration beat
 (commit 34c4cc9), mode `shift` times `scan_en`, and DEC holds the head in a
-split fill's bubble (commit 95e65e8). Run rebuild-n lays out the base with
-the first two, and the ECO round of run round-o lays the third into it.
+split fill's bubble (commit 95e65e8) and in a fill pacing cycle (commit
+6c5af81). Run rebuild-n lays out the base with the first two, and the ECO
+round of run round-p lays the last two into it.
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
 uncertainty, as the whole `signoff run` reads it on the GDS. The SRAM models
 have a typical view only, so every timing figure that involves a macro is an
 estimate. Each figure names its run; the runs table is `runs/runs.rst`.
 
-The present base is run round-o (record *ECO round of the base for the
-split fill's bubble*): `make round-gds`, with 14 threads for its route, on
-the final database of run rebuild-n. Its patch stage adds 11 cells (6 for
-the ingress's `held_q`, 5 hold buffers for rebuild-n's own hold misses) and
-removes 1, the ECO check proves the patched netlist against the present RTL,
-and the block is routed again whole. Signed off whole (`signoff run`,
-recorded in `runs/signoff.csv`):
+The present base is run round-p (record *ECO round of the base for the
+pacing cycle's hold*): `make round-gds`, with 14 threads for its route, on
+the final database of run rebuild-n. Its patch stage adds 152 cells (70 for
+the ingress's `held_q`, 82 from its repair, most of them hold buffers on
+rebuild-n's 104 hold paths within 8 ps) and removes 1, the ECO check proves
+the patched netlist against the present RTL, and the block is routed again
+whole. Signed off whole (`signoff run`, recorded in `runs/signoff.csv`):
 
-| target | specification | round-o |
+| target | specification | round-p |
 | --- | --- | --- |
-| patch | | 11 cells added, 1 removed, none moved; ECO CHECK passes (17,801 endpoints, 10,314 by proof); 16 chains shift |
-| routing | no marker | 0 markers after the whole route (the route of the 26 changed nets alone stopped on DRT-1231) |
-| final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -2.8 ps (1 endpoint), hold -0.3 ps (1, scan enable free), 1,285 slew misses (rebuild-n: -8.5 ps, -14.0 ps, 1,201) |
+| patch | | 152 cells added, 1 removed, 3 resized, none moved; ECO CHECK passes (17,801 endpoints, 9,558 by proof); 16 chains shift |
+| routing | no marker | 0 markers after the whole route (eight iterations) |
+| final stage after the threshold swap, flow's own reading at SS | slack >= 0, Liberty slew limits | setup -19.5 ps (9 endpoints), hold -4.0 ps (3, scan enable free), 1,299 slew misses (round-o: -2.8 ps, -0.3 ps, 1,285) |
 | whole sign-off | SIGNOFF PASS | open: slack, clocks, electrical; 25 passed, DRC, LVS, equivalence, IR drop and gate simulation among them |
-| setup and hold at sign-off | slack >= 0 | setup -2.8 ps at SS (1 endpoint: order bank 7's return data to the level update's issue read register); hold -8.2 ps at SS on 4 endpoints and -1.7 ps at FF on 3, all `ev_data` into the ingress skid; the four shift-path hold misses of rebuild-n are closed |
-| slew and load at sign-off | Liberty and SDC limits | 1,243 slew misses at SS (worst 0.86 ns against 0.32 ns), no load miss |
-| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | 227.9 ps on 4,944 of 15,331 register clock pins; port skew 70.2 ps against 55.6 ps at `u_config.window_base[29]` (rebuild-n: 227.8 ps, 65.5 ps) |
-| own checks | | scan shift (16 chains), four-state, SLVT share (8.3%) and latency (9 cycles) pass; the own clock report fails on skew (228.3 ps at SS) and insertion (454.7 ps at SS against 450 ps); the floorplan is rebuild-n's |
-| `scan_en` in mode `shift` | slack >= 0 | hold +2.77 ps at SS and +13.04 ps at FF, setup +6,067 ps at SS (`make handoff-base`, flow SDC) |
-| hand-off views | | built (`make handoff-base`): 20 port paths agree in each of six checks, the model reads at most 43.4 ps better than the block, and the abstract agrees with the pin table |
+| setup and hold at sign-off | slack >= 0 | setup -19.5 ps at SS on 9 endpoints (order bank 4's return data to `jm_decision[23]`, then order bank 7's return data to the level update's issue registers); hold -4.0 ps at SS on 1 (the shift path from `u_rollback_seq.cycle_q[3]` into order bank 7's `return_data[6]`) and -1.0 ps at FF on 1 (`ev_data[97]` into the ingress skid; round-o: -8.2 ps at SS on 4) |
+| slew and load at sign-off | Liberty and SDC limits | 1,286 slew misses at SS (worst 0.87 ns against 0.32 ns), no load miss |
+| clock-pin slew, port skew at sign-off | at most 60 ps at TT; the port budget | 238.3 ps on 4,931 of 15,331 register clock pins; port skew 73.1 ps at SS and 55.9 ps at TT against 55.6 ps at `u_config.window_base[29]` |
+| own checks | | scan shift (16 chains), four-state, SLVT share (8.5%) and latency (9 cycles) pass; the own clock report fails on skew (233.2 ps at SS) and insertion (459.5 ps at SS against 450 ps); the floorplan is rebuild-n's |
+| `scan_en` in mode `shift` | slack >= 0 | hold +11.18 ps at SS and +14.59 ps at FF, setup +5,992 ps at SS (`make handoff-base`, flow SDC) |
+| hand-off views | | built (`make handoff-base`): 20 port paths agree in each of six checks, the model reads at most 43.1 ps better than the block and 1.25 ps worse in one group (hold at `scan_out`, SS), and the abstract agrees with eco1-n's and with the pin table |
+| power | | 161.5 mW at TT on the workload |
+
+Run round-o, the same round without the pacing cycle's hold (record *ECO
+round of the base for the split fill's bubble*), signed off with setup
+-2.8 ps at SS on 1 endpoint and hold -8.2 ps at SS on 4 (`ev_data` into the
+skid), with the same open checks; it is superseded.
 
 Its start, run rebuild-n (record *Base laid out again with the
 configuration wait*), was laid out from an empty build with `make gds
@@ -118,10 +126,11 @@ whole sign-off recorded in `runs/signoff.csv`, records *Seventh pass* and
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `make mutants` |
 | RTL coverage | 90% of lines and branches | 99.5% lines, 98.7% branches | `make coverage` |
 
-The present eco1 is run eco1-n (record *ECO revisions on the rebuilt
-base*): `make eco1 ROUTE_OPEN_TIMING=1` on rebuild-n's final database, eight
-threads, signed off whole (`signoff run`, recorded in `runs/signoff.csv`).
-eco2 on it (run eco2-n) has run its patch stage only:
+The last eco1 signed off is run eco1-n (record *ECO revisions on the
+rebuilt base*), of the RTL before the holds in the split fill's bubble and
+the pacing cycle: `make eco1 ROUTE_OPEN_TIMING=1` on rebuild-n's final
+database, eight threads, signed off whole (`signoff run`, recorded in
+`runs/signoff.csv`). eco2 on it (run eco2-n) has run its patch stage only:
 
 | target | specification | eco1 (run eco1-n) | eco2 (run eco2-n) |
 | --- | --- | --- | --- |
@@ -182,6 +191,14 @@ Closed:
   beat taken in the bubble takes 11, the later fill beats 9, the read 10);
   the bench case `split-bubble-unheld` puts the old DEC outputs back and
   fails with latency 12 (`make bench-cases`).
+- Fill beats after an ORET freeze in DEC's pacing cycle keep the full rate
+  without its wait: the head waiting in a pacing cycle counts as held too.
+  The bench run `config` ends with a modify whose two levels sit at two rows
+  of one level bank among fill beats at the full fill rate, then 17 fill
+  beats, an add and a `VERSION` read, with 0 to 3 idle cycles after the fill
+  beat behind the modify, each held to 11 cycles; the bench case
+  `pacing-freeze-unheld` puts the pace term back and fails with latency 12
+  on the read (`make bench-cases`).
 - ECO 1's partial flag is qualified by the lane's valid bit, so a rollback
   or split no longer leaves the idle lane's registers acting on later
   events, across a reset and from power-up state too. The other lane
@@ -197,9 +214,9 @@ Closed:
 - Mode `shift` times `scan_en`: it sets no case analysis on the pin, so its
   input delay is timed at `scan_clk` to every scan-enable and test-enable
   pin, and the hand-off SDCs, written from the flow's, do the same. On run
-  rebuild-n's final database no path from the pin misses in the whole
-  sign-off, and the hand-off check reads its hold at +0.11 ps at SS and
-  +11.5 ps at FF.
+  round-p's final database no path from the pin misses in the whole
+  sign-off, and the hand-off check reads its hold at +11.18 ps at SS and
+  +14.59 ps at FF.
 - The frozen base is routed with no marker (run route-h) and its cells are
   threshold-swapped on the routed wires (run swap-i). On its GDS the whole
   `signoff run` passes 25 checks, setup at every mode and corner among them,
@@ -211,17 +228,17 @@ Closed:
 - The two late changes are specified, reviewed and carried as patches in
   `eco/`, with their own testbench patches: all twelve runs pass on both
   revisions, mutants 28 of 30 on each.
-- The hand-off views of the base build (`make handoff-base`, run rebuild-n):
+- The hand-off views of the base build (`make handoff-base`, run round-p):
   GDS, abstract, Liberty at SS, TT and FF each from a session of its own,
   netlists, SPEF, and SDCs with numeric port delays that agree with the flow
   SDC on all 20 port paths of every mode and corner, `scan_en` among them
-  (timed in mode `shift`, hold +0.11 ps at SS). The Liberty model, of mode
-  `func`, reads up to 43.4 ps better than the block (integration notes). The
-  views of eco1 (run eco1-n) build the same way: 20 port paths agree in
-  each check, and its abstract agrees with the base's on all 297 pins and
-  with the pin table (`scripts/pin_order.py check`). eco2 has no views of
-  the present patches, so `make handoff` and `make pin-order-check` stop at
-  eco2.
+  (timed in mode `shift`, hold +11.18 ps at SS). The Liberty model, of mode
+  `func`, reads up to 43.1 ps better than the block, and 1.25 ps worse at
+  `scan_out` hold at SS (integration notes). The views of eco1 (run eco1-n,
+  on rebuild-n) build the same way: 20 port paths agree in each check, and
+  its abstract agrees with the base's on all 297 pins and with the pin table
+  (`scripts/pin_order.py check`). eco1 and eco2 have no views of the present
+  RTL, so `make handoff` and `make pin-order-check` stop at eco2.
 - ECO 2 adds 40 cells and moves 20 (run eco2-j), within the specification's
   250, and its flop meets timing.
 
@@ -230,23 +247,33 @@ trial branches that this section and the run records name (`base-k`,
 `tree-span`, `scan-leaf`, `scan-leaf-margin`, `post-route`, `eco-changed`,
 `gr-adjust`) are not in the repository; their records give their changes.
 
-- The present base (run round-o) is signed off whole with slack (setup -2.8 ps at SS on 1 endpoint, hold -8.2 ps at SS on 4 and -1.7 ps at FF on 3, all `ev_data` into the ingress skid) and electrical (1,243 slew misses at SS) open, and clocks (clock-pin slew 227.9 ps, port skew 70.2 ps against 55.6 ps at `u_config.window_base[29]`)
-  (record *ECO round of the base for the split fill's bubble*). The own
-  clock report fails on skew (228.3 ps at SS against the team's 60 ps) and,
-  since the round's whole re-route, on insertion (454.7 ps at SS at
-  `u_config.window_base[324]` against 450 ps; rebuild-n 446.5 ps). The rows
-  below that name swap-i are of the layout of the frozen RTL.
+- The present base (run round-p) is signed off whole with slack (setup
+  -19.5 ps at SS on 9 endpoints; hold -4.0 ps at SS on one shift path and
+  -1.0 ps at FF on `ev_data[97]` into the ingress skid), electrical (1,286
+  slew misses at SS) and clocks (clock-pin slew 238.3 ps, port skew 73.1 ps
+  at SS and 55.9 ps at TT against 55.6 ps at `u_config.window_base[29]`)
+  open (record *ECO round of the base for the pacing cycle's hold*). The
+  whole re-route undoes rebuild-n's threshold swap where it lengthens wires
+  (-103.9 ps before the final stage's swap), and the swap brings it back to
+  -19.5 ps, against round-o's -2.8 ps. The own clock report fails on skew
+  (233.2 ps at SS against the team's 60 ps) and on insertion (459.5 ps at SS
+  against 450 ps; rebuild-n 446.5 ps). The rows below that name swap-i are
+  of the layout of the frozen RTL.
 - eco1 and eco2 are not laid out on the present RTL, so neither is signed
-  off again. eco1's patch stage on round-o ran (run eco1-o: 1,137 cells
-  added, proved, chains shift, setup -1.0 ps on placement estimates against
-  eco1-n's -163.0 ps) and its whole route ended with no marker (setup
-  -110.8 ps and hold -8.0 ps routed, before the threshold swap; eco1-n
-  -280.9 ps), but its final stage had not ended when this was written, so
-  it has no sign-off or views; `make eco1` resumes from the build cache. Runs eco1-n and
-  eco2-n are eco1 and eco2 on rebuild-n, without the split fill's hold, and
-  their rows below are of those runs: eco1-n fails setup (-243.3 ps), and on
-  mutants and gate simulation, which both stopped on a race in the bench's
-  `start_block` that is now mended; eco2-n ran its patch stage only.
+  off again. eco1's patch stage on round-p (run eco1-p) added 1,230 cells
+  and proved them, but its setup repair stopped on an error of the
+  incremental global route (GRT-0703), ran again, and its chain step
+  stopped on another (GRT-0013), leaving -125.5 ps on placement estimates;
+  its route was running when this was written. Run eco1-o, the same patch
+  on round-o (without the pacing cycle's hold), was routed whole and
+  finished at setup -89.1 ps after its threshold swap on 116 endpoints; its
+  worst path reads +10.9 ps on placement estimates, its new nets' routed
+  wires carry 1.30 times their estimated capacitance, and its launch clock
+  arrives 84 ps after the capture clock. Runs eco1-n and eco2-n are eco1
+  and eco2 on rebuild-n, and their rows below are of those runs: eco1-n
+  fails setup (-243.3 ps), and on mutants and gate simulation, which both
+  stopped on a race in the bench's `start_block` that is now mended; eco2-n
+  ran its patch stage only.
 
 - Hold misses by 1.0 ps on the base at one scan path at FF (two RVT hold
   buffers between two registers) and by 0.8 ps at SS on `ev_data` into the
@@ -399,7 +426,7 @@ The project needs these installed tools:
 | `make eco-mutants` | hand mutations of the lines that the late changes touch, each of which the patched bench must catch |
 | `make eco-test` | the benches of eco1 and eco2 (`signoff run` on their configurations, lock, design and bench), then `make eco-four-lanes` |
 | `make eco-four-lanes` | each revision's bench built again with four fill lanes, where the late change's tests of events after a modify and of the first events after power-up must pass |
-| `make round-gds` | the base's ECO round: the present RTL synthesised, its changed endpoints patched into the routed base held in `build/start/flow` (final database, extraction, DEF, synthesis netlist and chains of run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` lays out at commit 1ac2f56) with the start's own timing misses repaired, the block routed again whole, and the final stage; the base's sign-off, own checks, picture and views read its final database in `build/round/flow/stages` |
+| `make round-gds` | the base's ECO round: the present RTL synthesised, its changed endpoints patched into the routed base held in `build/start/flow` (final database, extraction, DEF, synthesis netlist and chains of run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` lays out at commit 1ac2f56) with the start's own timing misses repaired, the block routed again whole, and the final stage; the base's sign-off, own checks, picture and views read its final database in `build/round/flow/stages`. Run round-p was made with the patch script of commit 8098fca; the later rerun of a repair step after GRT-0703 changes the stage's inputs, so the round's stages run again on a build made before it |
 | `make eco1`, `make eco2` | the late-change revisions: the patched RTL synthesised as the base, its changed endpoints patched into the previous revision's final database and repaired, the block routed again whole, and the final stage's threshold swap; views and GDS in `build/eco1/flow/stages` and `build/eco2/flow/stages` |
 | `make eco1-signoff`, `make eco2-signoff` | a revision's whole `signoff run` on `signoff/sbr_eco1.toml` or `sbr_eco2.toml`, then its own checks |
 | `make eco1-checks`, `make eco2-checks`, `make eco-count-fails` | scan shift, four-state and latency checks of a revision, its cells added and moved against the specification's 250, and the count on a bad DEF pair that it must reject |
