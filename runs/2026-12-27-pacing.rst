@@ -209,7 +209,20 @@ GRT-0013 (a net missing from the global router's structures):
    [WARNING FLW-0819] 1230 cells added, over the 250 that the specification allows an ECO
 
 On round-o the same patch closed at -1.0 ps on estimates without an error.
-The repair does not need the incremental global route, since it reads
-placement estimates; running it with the global route ended is the next
-change. eco1-p's whole route was running at the last landing, so it has no
-final database, sign-off or views here, and eco2 was not laid out.
+A trial of the same patch stage with the incremental global route ended
+before the repair (a copy of the script run on the database only, stopped
+after the repair; not in the flow) had no global-route error, but its
+setup step ended at -180.3 ps on estimates, and the chain step, which
+removed 21 of the repair's buffers in 3 chains, left -63.6 ps at 107
+endpoints. The errors therefore do not explain the whole gap to eco1-o: on
+round-p the repair frees 2,986 cells (eco1-o 2,162), since the start's 9
+setup misses and 107 hold paths within 8 ps are freed too, and it does not
+converge on the patch's paths.
+
+eco1-p's whole route ended with no marker after nine iterations (51,447,
+12,296, 9,741, 596, 60, 11, 10, 10, then 0); its final stage reads setup
+-183.4 ps and hold -8.8 ps routed, and -145.4 ps at 160 endpoints, hold
+-8.9 ps at 3 and 1,943 slew misses after the swap (1,078 cells to SLVT).
+eco1-p is not signed off and has no views: its patch is far from eco1-o's,
+and the time left went to the base's sign-off and views. eco2 was not laid
+out.

@@ -700,12 +700,12 @@ named in the last column.
      - 68,973
      - 2026-12-27-pacing.rst
    * - eco1-p (ECO 1 on round-p)
-     - patch stage; whole route running at the last landing
+     - final stage; not signed off
      - 1,230 added, 65 resized
-     - -1,075.8 (patch placed), -125.5 (patch on estimates, after two global-route errors in its repair)
+     - -1,075.8 (patch placed), -125.5 (patch on estimates, after two global-route errors in its repair), -183.4 (routed), -145.4 (after the swap, 160 endpoints)
      - not run
-     - +0.9 (patch on estimates)
+     - +0.9 (patch on estimates), -8.8 (routed), -8.9 (after the swap, 3 endpoints)
      - not run
-     - not run
+     - 0 router markers after the whole route; 1,943 slew misses after the swap
      - 68,973
      - 2026-12-27-pacing.rst

@@ -24,7 +24,7 @@ electrical open. eco1 and eco2 are not laid out on the present RTL (see
 | revision | content | RTL | database |
 | --- | --- | --- | --- |
 | base | the frozen RTL with the ingress's wait behind configuration beats and the head held at DEC in a split fill's bubble and in a pacing cycle | commit 7c02c2c, and `sbr_ingress.sv`, `sbr.sv` and `sbr_issue.sv` as of commit 6c5af81 | run round-p: `make round-gds` on run rebuild-n, which `make gds ROUTE_OPEN_TIMING=1` laid out from an empty build at commit 1ac2f56 (copied to `build/start/flow`); patch script as of commit 8098fca |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not finished on this RTL: `make eco1` on round-p (run eco1-p) ran its patch stage, whose setup repair stopped on global-route errors. Run eco1-o (commit 800c518) is eco1 on round-o, without the pacing cycle's hold, and run eco1-n (commit 1e46384) eco1 on rebuild-n |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base RTL | not signed off on this RTL: `make eco1` on round-p (run eco1-p) was routed and finished (setup -145.4 ps after the swap), its patch repair having stopped on global-route errors. Run eco1-o (commit 800c518) is eco1 on round-o, without the pacing cycle's hold, and run eco1-n (commit 1e46384) eco1 on rebuild-n |
 | eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | not laid out on this RTL. Run eco2-n (patch stage only) is on eco1-n, and run eco2-j (commit fdff826) was laid out on eco1-i |
 
 Each revision's RTL, testbench and document changes are patches that make
@@ -263,8 +263,10 @@ trial branches that this section and the run records name (`base-k`,
   off again. eco1's patch stage on round-p (run eco1-p) added 1,230 cells
   and proved them, but its setup repair stopped on an error of the
   incremental global route (GRT-0703), ran again, and its chain step
-  stopped on another (GRT-0013), leaving -125.5 ps on placement estimates;
-  its route was running when this was written. Run eco1-o, the same patch
+  stopped on another (GRT-0013), leaving -125.5 ps on placement estimates.
+  Routed whole with no marker, it ends at setup -145.4 ps on 160 endpoints
+  and hold -8.9 ps after its threshold swap; it is not signed off and has
+  no views. Run eco1-o, the same patch
   on round-o (without the pacing cycle's hold), was routed whole and
   finished at setup -89.1 ps after its threshold swap on 116 endpoints; its
   worst path reads +10.9 ps on placement estimates, its new nets' routed
