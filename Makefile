@@ -31,7 +31,7 @@ bench-cases:
 
 # FULL SIGN-OFF
 # Rebuilds the layout to GDS, then runs the sign-off command and the team's own checks.
-signoff: round-gds
+signoff: gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k signoff-own || status=1; \

@@ -158,27 +158,15 @@ ORFS_ECO = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(FLOW_HOM
 # Each variant synthesis is one ABC process.
 ECO_VARIANT_JOBS = 3
 
-# The base's ECO round lays RTL changes made after the base was routed into its final database. Its start
-# is the routed base of the RTL before them, which the flow made at an earlier commit, so the round never
-# rebuilds it: ROUND_START holds its final database, extraction and DEF, its synthesis netlist and its
-# chains. The round is routed whole: the route of its 26 changed nets alone stopped on DRT-1231 at the
-# scan-enable pins of two unchanged flops in the order banks' ports (run round-o).
-ROUND_START ?= build/start/flow
-ROUND_AFTER ?=
-ECO_ROUTE_round = whole
+# ECO 1 patches the flow's own layout of the base (build/flow), ECO 2 patches ECO 1's. Both are routed
+# again whole: see the route modes above.
 ECO_ROUTE_eco1 = whole
 ECO_ROUTE_eco2 = whole
 
-ECO1_AFTER ?= round-final
+ECO1_AFTER ?= final
 ECO2_AFTER ?= eco1-final
 
-.PHONY: round-src
-
-round-src:
-	$(call eco_source,round,)
-
-$(eval $(call ECO_REVISION,round,$(ROUND_START),$(ROUND_START)/results/asap7/sbr/base/1_2_yosys.v,$(ROUND_START)/stages/5_stitch.chains,$$(ROUND_AFTER)))
-$(eval $(call ECO_REVISION,eco1,build/round/flow,$(round_NETLIST),$(round_CHAINS),$$(ECO1_AFTER)))
+$(eval $(call ECO_REVISION,eco1,$(FLOW_BUILD),$(SBR_NETLIST),$(FLOW_STAGES)/5_stitch.chains,$$(ECO1_AFTER)))
 $(eval $(call ECO_REVISION,eco2,build/eco1/flow,$(eco1_NETLIST),$(eco1_CHAINS),$$(ECO2_AFTER)))
 
 # BAD INPUT

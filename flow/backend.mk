@@ -5,10 +5,10 @@ BACKEND_SDC = constraints/sbr_func.sdc /opt/signoff/sdc.tcl
 BACKEND_OPENROAD = openroad -exit -no_init
 FINAL = $(FLOW_STAGES)/8_final
 
-# The base as handed over is the flow's layout with the RTL changes of the ECO round laid in
-# (eco/revision.mk), so the own checks, the picture and the views read the round's final database.
-BASE_FINAL = build/round/flow/stages/8_final
-BASE_CHAINS = build/round/flow/stages/8_eco.chains
+# The base as handed over is the flow's own layout of the present RTL: the own checks, the picture and
+# the views read its final database and the chains of its stitch stage.
+BASE_FINAL = $(FINAL)
+BASE_CHAINS = $(FLOW_STAGES)/5_stitch.chains
 SIM_MODELS = $(BACKEND_BUILD)/sim/cells.v
 MACRO_MODELS = sim/fakeram_256x128.v sim/fakeram_256x64.v sim/fakeregfile_128x64.v
 ASAP7 = $(FLOW_HOME)/platforms/asap7
@@ -110,7 +110,7 @@ gds: final
 			-r $(FLOW_HOME)/util/def2stream.py
 
 # PICTURES
-images: round-final
+images: final
 	$(RUN_STAGE) --name image --stamp $(BACKEND_BUILD)/8_final_image.hash --log $(BACKEND_BUILD)/8_final_image.log \
 		--inputs $(BASE_FINAL).odb flow/settings.tcl flow/libraries.tcl flow/route_image.tcl \
 		--outputs $(BACKEND_BUILD)/8_final.png --env FLOW_HOME \

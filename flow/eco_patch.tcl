@@ -33,10 +33,12 @@ if {$routed} {
 
 # MISSES OF THE START
 # The nets of the worst path to each endpoint that misses on the start's extraction, with scan enable
-# free for hold, are freed for the repair beside the patch's, so that the round also closes what its
-# start left open. The clock network stays held. For hold, a path within the repair's hold margin
-# counts as a miss: a new route moves such paths by a few ps (round-o: the hold from ev_data into the
-# ingress skid went from -4.3 ps on rebuild-n's extraction to -8.2 ps at sign-off).
+# free for hold, are freed for the repair beside the patch's, so that the revision also closes what its
+# start left open; the hold repair brings them to its margin. The clock network stays held. Only paths
+# that miss are freed: with every hold path within the repair's 8 ps margin freed as well (107 on
+# round-p), the hold repair of the start took its setup from -19.5 ps to -36.9 ps, and the patch's setup
+# repair over 2,986 free cells ended at -125.5 ps on estimates (run eco1-p), where it had closed at
+# -1.0 ps over 2,162 (run eco1-o).
 proc find_named {kind name} {
     set found [$::block find$kind $name]
     if {$found eq "NULL"} {
@@ -73,14 +75,14 @@ set hold_margin 8                       ;# ps
 set miss_nets {}
 if {$routed} {
     unset_case_analysis [get_ports scan_en]
-    set hold_misses [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1]
+    set hold_misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
     set hold_count [llength $hold_misses]
     set miss_nets [miss_path_nets $hold_misses]
     set_case_analysis 0 [get_ports scan_en]
     set setup_misses [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
     set setup_count [llength $setup_misses]
     set miss_nets [lsort -unique [concat $miss_nets [miss_path_nets $setup_misses]]]
-    utl::info FLW 845 "start: $hold_count hold endpoints within $hold_margin ps and $setup_count setup endpoints miss, [llength $miss_nets] nets on their paths"
+    utl::info FLW 845 "start: $hold_count hold endpoints and $setup_count setup endpoints miss, [llength $miss_nets] nets on their paths"
 }
 
 # CELLS AND NETS AS STARTED

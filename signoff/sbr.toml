@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/round/flow/results/asap7/sbr/base/1_2_yosys.v"
-odb = "build/round/flow/stages/8_final.odb"
-gds = "build/round/flow/stages/8_final.gds"
+synth = "build/flow/results/asap7/sbr/base/1_2_yosys.v"
+odb = "build/flow/stages/8_final.odb"
+gds = "build/flow/stages/8_final.gds"
 
 [[mode]]
 name = "func"

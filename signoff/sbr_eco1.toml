@@ -42,7 +42,7 @@ model = ["sim/fakeregfile_128x64.v"]
 mode = "func"
 
 [frozen]
-start = "build/round/flow/stages/8_final.odb"
+start = "build/flow/stages/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "ECO 1 adds no register: its patch puts a mux in front of each changed register's own next state, so the clock tree is kept whole. Placement is not kept, since the patch adds cells, which eco_count counts against the specification's 250. M8, M9 and their vias carry only the power grid."
