@@ -17,6 +17,8 @@ INVERTER = "INVx1_ASAP7_75t_R"
 SELECT_MUX = "AO22x1_ASAP7_75t_R"        # select * cofactor + !select * old
 SELECT_AND = "AND2x2_ASAP7_75t_R"
 SELECT_OR = "OR2x2_ASAP7_75t_R"
+HOLD_BUFFER = re.compile(r"hold\d+$")    # the name that the flow's hold repair gives its buffers
+BUFFER = re.compile(r"(BUF|HB)")
 MUX_TABLE = sum(1 << row for row in range(8) if (row & 1 and row >> 1 & 1) or (not row & 1 and row >> 2 & 1))
 
 
@@ -877,10 +879,32 @@ class Patch:
             if net in self.database.driver:
                 self.found.setdefault(key, []).append(net)
 
+    def behind_hold_buffer(self, net):
+        """True where the net is a copy of its signal made by a hold repair: a buffer named hold* lies
+        between it and the first cell that is not a buffer."""
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            instance, _ = self.database.driver.get(net, ("", ""))
+            if not instance:
+                return False
+            if HOLD_BUFFER.match(instance):
+                return True
+            pins = self.database.pins.get(instance, {})
+            if not BUFFER.match(self.database.instances.get(instance, "")) or "A" not in pins:
+                return False
+            net = pins["A"]
+        return False
+
     def database_net(self, key, near):
         candidates = self.found.get(key)
         if not candidates:
             return None
+        # A hold buffer delays its copy on purpose: on eco1-o a 57.6 ps one on the set register's output
+        # lay on the revision's worst path. A copy without one is taken wherever the database has it.
+        direct = [net for net in candidates if not self.behind_hold_buffer(net)]
+        if direct:
+            candidates = direct
         if near is None or len(candidates) == 1:
             return candidates[0]
 
