@@ -9,20 +9,19 @@ arrives or its timeout expires. Every change leaves as an update beat towards
 the trigger engine. The block is flat, in ASAP7, with one 900 MHz clock, 21
 SRAM macros and about 90,000 standard cells.
 
-![Routed layout of run round-p](runs/img/routed.png)
+![Routed layout of run base-q](runs/img/routed.png)
 
-The block is not signed off. The flow lays the base out from the present
-RTL; that layout has not finished yet, and the last finished layout of the
-base is run round-p, which carries every RTL and constraint change of the
-present commit. eco1 and eco2 have no finished layout of the present patches
-(see *Revisions*).
+The block is not signed off. The base is run base-q, the flow's own layout
+of the present RTL and constraints from an empty build, which carries every
+RTL and constraint change of the present commit. eco1 and eco2 have no
+finished layout of the present patches (see *Revisions*).
 
 ## Revisions
 
 | revision | content | sources | how it is built | last finished layout |
 | --- | --- | --- | --- | --- |
-| base | the RTL frozen at commit 7c02c2c, with the ingress's wait behind configuration beats and the head held at DEC in a split fill's bubble and in a pacing cycle | `rtl/`, `constraints/` | `make gds ROUTE_OPEN_TIMING=1`: synthesis to GDS in `build/flow` | run round-p, commit f819607: the ECO round `make round-gds` on run rebuild-n (commit 1ac2f56); carries every change of the present RTL and constraints; signed off whole, not passing |
-| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base | `make eco1`: the patched RTL synthesised, its changed endpoints patched into the base's final database, routed again whole | none of the present patches signed off. Run eco1-p (commit f819607, on round-p) has every mend and finished its final stage, not signed off; run eco1-n (commit 1e46384, on rebuild-n) is signed off and lacks DEC's holds in the bubble and the pacing cycle |
+| base | the RTL frozen at commit 7c02c2c, with the ingress's wait behind configuration beats and the head held at DEC in a split fill's bubble and in a pacing cycle | `rtl/`, `constraints/` | `make gds ROUTE_OPEN_TIMING=1 FLOW_THREADS=14 BACKEND_THREADS=14`: synthesis to GDS in `build/flow` | run base-q (commit 63c86ba): carries every change of the present RTL and constraints |
+| eco1 | base with ECO 1, split-fill confirmation, its partial flag qualified by the lane's valid bit | `eco/eco1/*.patch` on the base | `make eco1 ECO1_AFTER=`: the patched RTL synthesised, its changed endpoints patched into the base's final database, routed again whole | none on base-q. Run eco1-p (commit f819607, on run round-p, the base's ECO round on run rebuild-n) has every mend and finished its final stage, not signed off; run eco1-n (commit 1e46384, on rebuild-n) is signed off and lacks DEC's holds in the bubble and the pacing cycle |
 | eco2 | eco1 with ECO 2, sticky journal-overflow flag (STATUS bit 0) | `eco/eco2/*.patch` on eco1 | `make eco2`: as eco1, on eco1's final database | none of the present patches. Run eco2-j (commit fdff826, on eco1-i) lacks the partial flag's qualification, the configuration wait, DEC's two holds and `scan_en` timing |
 
 Each revision's RTL, testbench and document changes are patches that make
@@ -42,24 +41,26 @@ the sign-off figures are in `runs/signoff.csv`.
 
 ### Base
 
-| target | specification | run round-p | run swap-i (frozen RTL, before the mends) |
-| --- | --- | --- | --- |
-| whole sign-off | SIGNOFF PASS | open: slack, clocks, electrical; 25 passed, DRC, LVS, equivalence with the present RTL, IR drop and gate simulation among them | open: slack, clocks, electrical; 25 passed |
-| setup | slack >= 0 | -19.5 ps at SS on 9 endpoints (order bank 4's return data to `jm_decision[23]`, order bank 7's to the level update's issue registers) | +4.5 ps |
-| hold | slack >= 0 | -4.0 ps at SS on 1 (a shift path into order bank 7's `return_data[6]`), -1.0 ps at FF on 1 (`ev_data[97]` into the ingress skid) | -0.8 ps at SS, -1.0 ps at FF |
-| slew and load | Liberty and SDC limits | 1,286 slew misses at SS (worst 0.87 ns against 0.32 ns), no load miss | 1,177 |
-| clock-pin slew | at most 60 ps at TT | 238.3 ps on 4,931 of 15,331 register clock pins | 243.7 ps |
-| port skew | the port budget | 73.1 ps at SS and 55.9 ps at TT against 55.6 ps at `u_config.window_base[29]` | met |
-| clock skew and insertion (the team's 60 ps and 450 ps, `make clock-report`) | | 233.2 ps and 459.5 ps at SS | 218.2 ps and 437.8 ps |
-| `scan_en` in mode `shift` | slack >= 0 | hold +11.18 ps at SS, +14.59 ps at FF (`make handoff-base`) | not timed |
-| scan, four-state, SLVT share, latency | every chain shifts; <= 32%; <= 11 cycles | 16 chains shift, four-state passes, 8.5%, 9 cycles | 16 chains, passes, 7.9%, 9 cycles |
-| hand-off views | every revision | built; 20 port paths agree in each of six checks; the model reads at most 43.1 ps better than the block, 1.25 ps worse at `scan_out` hold at SS | built |
-| power | | 161.5 mW at TT on the workload | 161.3 mW |
+Run base-q (record *The base laid out from the present RTL*): `make gds
+ROUTE_OPEN_TIMING=1` on 14 threads from an empty build. The flow's own
+figures are read at SS after the final stage's threshold swap; the whole
+`signoff run` figures are recorded in `runs/signoff.csv`.
 
-The block has 90,023 cells at synthesis (about 50,000 planned; the outline
-was fixed from the synthesis of the frozen RTL), within an outline of
-527.796 x 136.080 um (71,822 um2 against 71,823), with 81.0 of 84.0 um2 free
-beside the journal match for the late changes (`make check-floorplan`).
+| target | specification | run base-q | run swap-i (frozen RTL, before the mends) |
+| --- | --- | --- | --- |
+| size | about 50,000 instances | 90,073 cells at synthesis, 120,671 after routing | 90,282, 118,628 |
+| setup after placement, at global route | >= -56 ps; within about 20 ps | +0.3 ps; -29.2 ps, overflow 0 | +2.3 ps; -20.8 ps |
+| routing | no marker | 0 markers (the final stage routed the one net that the whole route left with a marker again) | 0 markers |
+| setup, flow's reading | slack >= 0 | -26.3 ps at 37 endpoints (`oret_body_q[71]` to `u_level_update.issue_decision[241]`) | +4.5 ps |
+| hold, flow's reading | slack >= 0 | -2.0 ps at 6 endpoints (scan enable free) | -1.0 ps at FF, -0.8 ps at SS |
+| slew, flow's reading | Liberty limits | 1,108 misses | 1,177 |
+| whole sign-off | SIGNOFF PASS | not recorded at this commit | open: slack, clocks, electrical; 25 passed |
+| clock skew and insertion (the team's 60 ps and 450 ps, `make clock-report`) | | 199.9 ps (fails) and 422.8 ps (passes) at SS | 218.2 ps and 437.8 ps |
+| scan, four-state, SLVT share, latency (own checks) | every chain shifts; <= 32%; <= 11 cycles | 16 chains shift; four-state passes (`ev_ready` known after 416 cycles); 7.4% of 120,671 cells; 9 cycles | 16 chains, passes, 7.9%, 9 cycles |
+| outline, utilization, spare room (`make check-floorplan`) | 71,823 um2; 46%; 250 instances beside the journal match | passes: 48.3% after placement, 80.9 of 84.0 um2 free | passes |
+
+The block has about 90,000 cells at synthesis against about 50,000 planned;
+the outline was fixed from the synthesis of the frozen RTL.
 
 ### Function
 
