@@ -57,6 +57,8 @@ figures are read at SS after the final stage's threshold swap; the whole
 | whole sign-off | SIGNOFF PASS | not recorded at this commit | open: slack, clocks, electrical; 25 passed |
 | clock skew and insertion (the team's 60 ps and 450 ps, `make clock-report`) | | 199.9 ps (fails) and 422.8 ps (passes) at SS | 218.2 ps and 437.8 ps |
 | scan, four-state, SLVT share, latency (own checks) | every chain shifts; <= 32%; <= 11 cycles | 16 chains shift; four-state passes (`ev_ready` known after 416 cycles); 7.4% of 120,671 cells; 9 cycles | 16 chains, passes, 7.9%, 9 cycles |
+| `scan_en` in mode `shift` | slack >= 0 | hold +24.11 ps at SS, +13.15 ps at FF (`make handoff-base`, flow SDC) | not timed |
+| hand-off views (`make handoff-base`) | every revision | built: 20 port paths agree with the flow SDC in each of six checks; the Liberty model reads at most 45.1 ps better than the block, and 7.67 ps worse at `scan_out` hold at SS (0.84 ps at TT) | built |
 | outline, utilization, spare room (`make check-floorplan`) | 71,823 um2; 46%; 250 instances beside the journal match | passes: 48.3% after placement, 80.9 of 84.0 um2 free | passes |
 
 The block has about 90,000 cells at synthesis against about 50,000 planned;
@@ -74,36 +76,47 @@ the outline was fixed from the synthesis of the frozen RTL.
 
 ### eco1 and eco2
 
-No layout of the present patches is signed off. The runs that carry them:
+No layout of the present patches is finished on base-q. Run eco1-q (ECO 1
+on base-q) has run its patch stage; the earlier runs of the present patches
+are on starts that the present base replaces:
 
-| target | specification | eco1-p (on round-p) | eco1-n (on rebuild-n) | eco2-n (on eco1-n) |
-| --- | --- | --- | --- | --- |
-| instances added or moved | at most 250 per ECO | 1,230 added, 65 resized (patch stage) | 1,290 added, 54 moved | 37 added, 17 removed (patch stage) |
-| patched netlist against the new RTL | every endpoint | ECO CHECK passes | passes | passes |
-| routing | no marker | 0 markers | 0 markers | not routed |
-| setup | slack >= 0 | -145.4 ps on 160 endpoints (final stage, flow's reading) | -243.3 ps on 157 (sign-off) | |
-| hold | slack >= 0 | -8.9 ps (final stage) | -3.4 ps at FF, -2.4 ps at SS (sign-off) | |
-| slew | Liberty limits | 1,943 misses (final stage) | 1,676, one load miss | |
-| whole sign-off | SIGNOFF PASS | not run | failed (mutants and gate simulation on a bench race since mended); open slack, clocks, electrical | not run |
+| target | specification | eco1-q (on base-q) | eco1-p (on round-p) | eco1-n (on rebuild-n) | eco2-n (on eco1-n) |
+| --- | --- | --- | --- | --- | --- |
+| instances added or moved | at most 250 per ECO | 1,139 added, 96 resized, 0 moved (patch stage) | 1,230 added, 65 resized (patch stage) | 1,290 added, 54 moved | 37 added, 17 removed (patch stage) |
+| patched netlist against the new RTL | every endpoint | ECO CHECK passes; 16 chains shift | passes | passes | passes |
+| routing | no marker | not routed | 0 markers | 0 markers | not routed |
+| setup | slack >= 0 | -5.4 ps on 2 endpoints on placement estimates | -145.4 ps on 160 endpoints (final stage, flow's reading) | -243.3 ps on 157 (sign-off) | |
+| hold | slack >= 0 | +2.6 ps on placement estimates | -8.9 ps (final stage) | -3.4 ps at FF, -2.4 ps at SS (sign-off) | |
+| slew | Liberty limits | 0 misses on placement estimates | 1,943 misses (final stage) | 1,676, one load miss | |
+| whole sign-off | SIGNOFF PASS | not run | not run | failed (mutants and gate simulation on a bench race since mended); open slack, clocks, electrical | not run |
 
 The layouts of ECO 1 before the partial flag's qualification gave: run eco1-j
 (commit 856e8ae) setup -82.0 ps at SS, hold -4.3 ps at SS and -1.6 ps at
 FF, 1,223 slew misses, 1,248 cells added and 77 moved; run eco2-j (commit
 fdff826) setup -320.7 ps, hold -11.2 ps at FF and -3.3 ps at SS, 960 slew
-misses, 40 added and 20 moved.
+misses, 40 added and 20 moved. The last finished eco1 layout is therefore
+eco1-p (commit f819607), which has every mend but is not signed off; the
+last signed-off one is eco1-n (commit 1e46384), which lacks DEC's holds in
+the bubble and the pacing cycle. The last finished eco2 layout is eco2-j
+(commit fdff826), which lacks the partial flag's qualification, the
+configuration wait, DEC's two holds and `scan_en` timing.
 
 ## Open
 
 Each has a row in `signoff/pending` with its attempts.
 
-- No revision of the present commit has a finished layout yet; the base's is
-  under way (`make gds ROUTE_OPEN_TIMING=1`).
-- Base (round-p): setup, hold, slew, clock-pin slew and port skew miss as
-  the table gives; the own clock report fails on skew and insertion.
-- eco1 and eco2 are not signed off on the present patches. ECO 1 adds more
-  than the specification's 250 instances (1,230 in eco1-p): its partial flag
-  is formed for both ways and both entries ahead of the late selects, which
+- Base (base-q): setup misses by 26.3 ps at 37 endpoints on the ORET
+  decision path after the threshold swap, whose passes ran out of cells to
+  swap; hold -2.0 ps and 1,108 slew misses on the flow's reading; the own
+  clock report fails on skew (199.9 ps against the team's 60 ps).
+- eco1 and eco2 are not laid out on base-q beyond eco1's patch stage, and
+  not signed off on the present patches. ECO 1 adds more than the
+  specification's 250 instances (1,139 in eco1-q): its partial flag is
+  formed for both ways and both entries ahead of the late selects, which
   took setup from -295.2 ps to -82.0 ps and doubled the patch.
+- The stages up to placement hash their thread count with their command,
+  so every `make` on a build must name the thread count that made it
+  (`FLOW_THREADS=14` for base-q), or synthesis runs again.
 - Three mutant survivors (`sbr_ingress.sv` line 191, `sbr_bank_port.sv`
   lines 70 and 81) move TIMEOUT beats and sweep reads within the interface's
   freedom, so the bench cannot catch them; `make proofs` proves the rules
@@ -142,7 +155,7 @@ The project needs these installed tools:
 | `make place` | synthesis, floorplan, power grid, scan-flop swap and global placement, each stage rebuilt only when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-floorplan-fails` | the floorplan and scan check on the placed design, and on a bad floorplan that it must reject |
-| `make gds ROUTE_OPEN_TIMING=1` | the base to GDS: chains, clock tree, global and detailed route, the ECO round on the extracted wires with its whole re-route, fill and the threshold swap; open setup at the global route and a failed ECO route are carried on, so that every later check runs |
+| `make gds ROUTE_OPEN_TIMING=1` (base-q: `FLOW_THREADS=14 BACKEND_THREADS=14`) | the base to GDS: chains, clock tree, global and detailed route, the ECO round on the extracted wires with its whole re-route, fill and the threshold swap; open setup at the global route and a failed ECO route are carried on, so that every later check runs |
 | `make signoff` | `make gds`, then the base's whole `signoff run` and the own checks |
 | `make model` | the Murphi models and their broken copies |
 | `make eco1-src`, `make eco2-src` | the late changes' patches in `eco/` applied to a copy in `build/` |
