@@ -184,3 +184,75 @@ placement estimates (eco1-p: -125.5 ps after two errors, eco1-o: -1.0 ps).
 The hold repair of the start's six misses on its extraction made its setup
 -63.8 ps before the patch's repair, which freed those paths' cells too. The
 patch adds 1,139 cells against the specification's 250.
+
+Sign-off
+--------
+
+The whole ``signoff run signoff/sbr.toml -j 6 --record`` on base-q's GDS
+and final database, beside eco1-q's patch and route and the hand-off views,
+took 96 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN sbr (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The 25 checks that passed include equivalence with the present RTL, the
+bench, gate simulation, mutants, DRC, LVS, routing, IR drop and power
+(161.4 mW at TT). Its failing items, each under a row of
+``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.026311 ns (at least 0), oret_body_q[71]$_DFF_P_/QN to u_level_update.issue_decision[241]$_SDFF_PN0_/D; 37 of 33433 endpoints miss, by 0.4389 ns in all
+   fail hold/func/SS: -0.001353 ns (at least 0), ev_data[26] to u_ingress.g_entry[0].entry_value_q[26]$_DFF_P_/D; 5 of 33433 endpoints miss, by 0.004668 ns in all
+   fail hold/func/FF: -0.002015 ns (at least 0), g_order_bank[7].u_bank.u_port.newest_data_q[116]$_DFF_P_/QN to g_order_bank[7].u_bank.u_port.return_data[116]$_DFF_P_/D; 1 of 33433 endpoints miss, by 0.002015 ns in all
+   fail slew/func/SS: 1106 pins over; worst _133772_/A2 0.7489 ns (at most 0.32), _130409_/A2 0.7457 ns (at most 0.32)
+   fail port_skew/func/SS/core_clk: 0.12049 ns (at most 0.05555), u_level_update.ahead_at_q[12]$_SDFF_PN0_/CLK at 0.2942, mean 0.4146; 1 of 667 port registers over
+   fail slew/func/TT: 322.25 ps (at most 60), g_order_bank[5].u_bank.u_port.return_data[122]$_DFF_P_/CLK; 4984 of 15331 pins over
+
+The sign-off's setup figure equals the flow's reading after the swap. The
+port-skew miss is a chain end: ``u_level_update.ahead_at_q[12]``, the
+earliest-clocked register of the block (222.9 ps at SS in the own clock
+report), drives ``scan_out[10]`` and so counts as a port register (round-p
+missed at ``u_config.window_base[29]``). Clock-pin slew is worse than in
+every earlier base (swap-i 243.7 ps, round-p 238.3 ps).
+
+Hand-off views
+--------------
+
+``make handoff-base`` on base-q's final database (three threads):
+
+.. code-block:: text
+
+   PASS port_timing: 20 port paths of build/handoff/base/work/handoff_func_SS.rpt agree with build/handoff/base/work/flow_func_SS.rpt within 0.02 ps
+   SS shift hold  scan_en        24.11     24.11  scan_en -> u_config.window_enable[9]$_DFF_P_/SE
+   FF shift hold  scan_en        13.15     13.16  scan_en -> u_config.window_base[151]$_DFF_P_/SE
+   SS clock tree path 217.73 to 422.76 ps
+   hold   scan_out       45.35     37.68       -7.67  u_level_update.ahead_at_q[12]$_SDFF_PN0_/QN -> scan_out[10]
+
+All six port-timing checks pass (each mode at SS, TT and FF). The Liberty
+model reads at most 45.1 ps better than the block and worse only at
+``scan_out`` hold: 7.67 ps at SS and 0.84 ps at TT (round-p 1.25 ps at SS).
+The pin-order check across the revisions did not run: eco1 and eco2 have no
+views on base-q.
+
+Against swap-i
+--------------
+
+============================= ================= =================
+figure                        swap-i            base-q
+============================= ================= =================
+setup at SS                   +4.5 ps           -26.3 ps (37)
+hold                          -0.8 ps SS,       -1.4 ps SS (5),
+                              -1.0 ps FF        -2.0 ps FF (1)
+Liberty slew misses at SS     1,177             1,106
+clock-pin slew at TT          243.7 ps          322.3 ps
+port skew                     met               120.5 ps at SS
+own clock skew, insertion     218.2, 437.8 ps   199.9, 422.8 ps
+============================= ================= =================
+
+base-q is worse than swap-i in setup, hold, clock-pin slew and port skew,
+and better in Liberty slew and the own clock report.
+
+eco1-q's whole route was started after its patch stage and had not ended
+when this record was written; it is not in the repository's results.

@@ -710,17 +710,17 @@ named in the last column.
      - 68,973
      - 2026-12-27-pacing.rst
    * - base-q (base from an empty build, present RTL)
-     - final stage and GDS; whole sign-off
+     - whole sign-off (open: slack, clocks, electrical; 25 passed)
      - 90,073 (synthesis), 91,439 (placement), 120,671 (routed)
-     - +0.3 (placement), -29.2 (global route), -76.9 (routed), -22.9 (ECO round's sizing), -98.0 (whole route), -26.3 (final, after the swap, 37 endpoints)
-     - not read
-     - -5.0 (global route), -33.8 (routed), +8.0 (ECO round's hold step), -2.0 (final, 6 endpoints)
+     - +0.3 (placement), -29.2 (global route), -76.9 (routed), -22.9 (ECO round's sizing), -98.0 (whole route), -26.3 (final, after the swap, 37 endpoints), -26.3 (sign-off)
+     - -0.439 (sign-off)
+     - -5.0 (global route), -33.8 (routed), +8.0 (ECO round's hold step), -2.0 (final, 6 endpoints), -1.4 at SS (5, ``ev_data`` into the skid) and -2.0 at FF (1) (sign-off)
      - 0
-     - 0 markers after the detailed route; the ECO round's whole route kept 1 (M4 spacing at order bank 3's SRAM), which the final stage's marker repair cleared; 1,108 slew misses after the swap
+     - 0 markers after the detailed route; the ECO round's whole route kept 1 (M4 spacing at order bank 3's SRAM), which the final stage's marker repair cleared; sign-off: 1,106 slew misses at SS, clock-pin slew 322.3 ps on 4,984 pins, port skew 120.5 ps at SS against 55.6 ps; DRC, LVS and routing pass
      - 68,973
      - 2026-12-28-relayout.rst
    * - eco1-q (ECO 1 on base-q)
-     - patch stage; whole route started
+     - patch stage; whole route started, not ended
      - 1,139 added, 96 resized
      - -896.9 (patch placed), -5.4 (patch on estimates, 2 endpoints)
      - not run

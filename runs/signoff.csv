@@ -3,19 +3,19 @@ sbr,bench_event_rate,1
 sbr,bench_fill_lanes,2
 sbr,bench_fill_rate,1
 sbr,bench_latency_cycles,9
-sbr,cell_area_um2,15755.9
+sbr,cell_area_um2,15729.1
 sbr,core_area_um2,68973.2
 sbr,die_area_um2,71822.5
 sbr,excepted_endpoints,0
 sbr,exceptions,1
 sbr,fill_rate_per_lane,0.5
-sbr,hold_slack_ns,-0.003988
+sbr,hold_slack_ns,-0.002015
 sbr,period_ns,1.111
-sbr,power_mw,161.496
-sbr,setup_slack_ns,-0.019545
+sbr,power_mw,161.442
+sbr,setup_slack_ns,-0.026311
 sbr,synth_cells,90052
 sbr,timed_endpoints,83125
-sbr,wire_length_um,1.38077e+06
+sbr,wire_length_um,1.3514e+06
 sbr_eco1,bench_event_rate,1
 sbr_eco1,bench_fill_lanes,2
 sbr_eco1,bench_fill_rate,1

@@ -51,10 +51,13 @@ figures are read at SS after the final stage's threshold swap; the whole
 | size | about 50,000 instances | 90,073 cells at synthesis, 120,671 after routing | 90,282, 118,628 |
 | setup after placement, at global route | >= -56 ps; within about 20 ps | +0.3 ps; -29.2 ps, overflow 0 | +2.3 ps; -20.8 ps |
 | routing | no marker | 0 markers (the final stage routed the one net that the whole route left with a marker again) | 0 markers |
-| setup, flow's reading | slack >= 0 | -26.3 ps at 37 endpoints (`oret_body_q[71]` to `u_level_update.issue_decision[241]`) | +4.5 ps |
-| hold, flow's reading | slack >= 0 | -2.0 ps at 6 endpoints (scan enable free) | -1.0 ps at FF, -0.8 ps at SS |
-| slew, flow's reading | Liberty limits | 1,108 misses | 1,177 |
-| whole sign-off | SIGNOFF PASS | not recorded at this commit | open: slack, clocks, electrical; 25 passed |
+| setup at sign-off | slack >= 0 | -26.3 ps at SS on 37 endpoints (`oret_body_q[71]` to `u_level_update.issue_decision[241]`, the ORET decision path) | +4.5 ps |
+| hold at sign-off | slack >= 0 | -1.4 ps at SS on 5 (`ev_data` into the ingress skid), -2.0 ps at FF on 1 (order bank 7's newest-data register to its return data) | -0.8 ps at SS, -1.0 ps at FF |
+| slew and load at sign-off | Liberty and SDC limits | 1,106 slew misses at SS (worst 0.75 ns against 0.32 ns), no load miss | 1,177 |
+| clock-pin slew at sign-off | at most 60 ps at TT | 322.3 ps on 4,984 of 15,331 register clock pins | 243.7 ps on 4,970 |
+| port skew at sign-off | the port budget, 55.6 ps | 120.5 ps at SS, 88.6 ps at TT, 71.0 ps at FF at `u_level_update.ahead_at_q[12]`, the register that drives `scan_out[10]` | met |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical open; 25 passed, equivalence with the present RTL, gate simulation, DRC, LVS, routing, IR drop and mutants among them | open: slack, clocks, electrical; 25 passed |
+| power | | 161.4 mW at TT on the workload | 161.3 mW |
 | clock skew and insertion (the team's 60 ps and 450 ps, `make clock-report`) | | 199.9 ps (fails) and 422.8 ps (passes) at SS | 218.2 ps and 437.8 ps |
 | scan, four-state, SLVT share, latency (own checks) | every chain shifts; <= 32%; <= 11 cycles | 16 chains shift; four-state passes (`ev_ready` known after 416 cycles); 7.4% of 120,671 cells; 9 cycles | 16 chains, passes, 7.9%, 9 cycles |
 | `scan_en` in mode `shift` | slack >= 0 | hold +24.11 ps at SS, +13.15 ps at FF (`make handoff-base`, flow SDC) | not timed |
@@ -105,10 +108,18 @@ configuration wait, DEC's two holds and `scan_en` timing.
 
 Each has a row in `signoff/pending` with its attempts.
 
-- Base (base-q): setup misses by 26.3 ps at 37 endpoints on the ORET
-  decision path after the threshold swap, whose passes ran out of cells to
-  swap; hold -2.0 ps and 1,108 slew misses on the flow's reading; the own
-  clock report fails on skew (199.9 ps against the team's 60 ps).
+- Base (base-q), against the base of the frozen RTL (swap-i), which the
+  specification's targets are held to: setup -26.3 ps at 37 endpoints
+  (swap-i +4.5 ps) on the ORET decision path, where the threshold swap's
+  passes ran out of cells while three LVT cells stayed on the path; hold
+  -1.4 ps at SS and -2.0 ps at FF (swap-i -0.8 ps and -1.0 ps); clock-pin
+  slew 322.3 ps (swap-i 243.7 ps); port skew 120.5 ps at SS at the register
+  that drives `scan_out[10]` (swap-i met). Liberty slew (1,106 misses
+  against 1,177), the team's clock skew (199.9 ps against 218.2 ps) and
+  insertion (422.8 ps against 437.8 ps) are better than swap-i's, and
+  `scan_en` meets its budget. These are worse than swap-i in setup, hold,
+  clock-pin slew and port skew, so the base of every mend is not yet at
+  the figures that the frozen base had.
 - eco1 and eco2 are not laid out on base-q beyond eco1's patch stage, and
   not signed off on the present patches. ECO 1 adds more than the
   specification's 250 instances (1,139 in eco1-q): its partial flag is
